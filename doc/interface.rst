@@ -68,7 +68,7 @@ Top level ports
    * - ``bridge_serdes_tx``
      - out
      - 136
-     - ``bridge_host_rx`` three cycles later
+     - ``bridge_host_rx`` two cycles later
    * - ``bridge_serdes_rx``
      - in
      - 136
@@ -76,7 +76,7 @@ Top level ports
    * - ``bridge_host_tx``
      - out
      - 136
-     - ``bridge_serdes_rx`` three cycles later
+     - ``bridge_serdes_rx`` two cycles later
    * - ``scan_en``
      - in
      - 1
@@ -287,8 +287,12 @@ Each partition has one register in each direction, without reset:
 ``bridge_outer_in`` to ``bridge_spine_out`` and ``bridge_spine_in`` to
 ``bridge_outer_out``. At the top, ``bridge_host_rx`` enters ``u_lg4`` at its
 outer edge, passes to ``u_lg1`` across the spine and leaves as
-``bridge_serdes_tx``; ``bridge_serdes_rx`` takes the mirror path. Launch to
-capture takes 3 cycles in each direction. The bridge works whatever the switch
+``bridge_serdes_tx``; ``bridge_serdes_rx`` takes the mirror path. From an
+outside register that launches into ``bridge_host_rx`` to the outside register
+that captures ``bridge_serdes_tx`` takes 3 cycles, and the same holds in the
+other direction. Bit ``i`` of ``bridge_outer_in`` and of ``bridge_spine_out``
+sit at the same x on the partition's two edges, and likewise bit ``i`` of
+``bridge_spine_in`` and ``bridge_outer_out``. The bridge works whatever the switch
 core's reset does.
 
 Reset
@@ -301,6 +305,8 @@ of one cycle is enough.
 
 During reset ``lane_tx_valid`` and ``lane_rx_ready`` are low and
 ``lane_mode`` is sampled, and the last value sampled holds until the next reset.
+``lane_mode`` must therefore be steady from the edge where ``rst_n`` is first
+sampled low until four cycles after it is sampled high.
 A reset discards every packet in the core. A packet that was on ``lane_tx``
 ends without its end of packet. After reset the route tables are cleared (256
 cycles), and then ``lane_rx_ready`` rises on every port.

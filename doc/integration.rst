@@ -1,0 +1,158 @@
+Integration notes
+=================
+
+The switch core ``rio_switch`` is delivered as a hard macro for the chip, with
+its six ``lane_group`` partitions already placed inside it. It has one clock,
+one synchronous reset and the ports listed in *Switch core interface*. The
+chip sees only the top level. The partition views are handed over as well,
+because the top's timing and layout were built from them and a flat check
+needs them.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout and writes them under
+``build/handoff/``, one folder a level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - levels
+     - notes
+   * - GDS
+     - ``rio_switch``, ``lane_group``
+     - the top's GDS contains the partitions
+   * - LEF
+     - ``rio_switch``, ``lane_group``
+     - abstracts with pins, obstructions and supply pins; the partition's
+       comes with its feedthrough pin map
+   * - Liberty
+     - ``rio_switch``, ``lane_group``
+     - one timing view a corner (SS for setup, FF for hold)
+   * - netlist
+     - ``rio_switch``, ``lane_group``
+     - final routed Verilog, with scan stitched
+   * - SPEF
+     - ``rio_switch``, ``lane_group``
+     - one a corner, each level's own parasitics
+   * - SDC
+     - ``rio_switch``, ``lane_group``
+     - one a mode, ``func`` and ``shift``
+
+Each Liberty view is written in a session that has only its own corner
+loaded. With several corners loaded the fast view takes the slow clock to
+output and hides hold faults at the level above. The views are written from
+an SDC without a driving cell on the clock port, because that cell's delay
+would otherwise be counted into every arc.
+
+Every figure that rests on the SRAM macros is an estimate, because the PDK
+gives a typical view only and timing derates it by 10%.
+
+Partition abstract
+------------------
+
+One abstract serves all six partitions. The south row (``u_lg0`` to
+``u_lg2``) is placed R0 and the north row (``u_lg3`` to ``u_lg5``) MX, so
+each partition's spine edge faces the spine. MX keeps every pin's x
+coordinate, so a bus that leaves one row at a given x meets the other row at
+the same x.
+
+The feedthrough pin map lists each bit of ``bridge_outer_in``,
+``bridge_outer_out``, ``bridge_spine_in`` and ``bridge_spine_out`` with its
+edge, layer (M5) and x coordinate. Bit ``i`` of ``bridge_outer_in`` and of
+``bridge_spine_out`` share one x, as do bit ``i`` of ``bridge_spine_in`` and
+of ``bridge_outer_out``, so the bus runs straight through each partition.
+The hop across the spine between ``u_lg4`` and ``u_lg1`` joins two spine
+edges whose bands lie at the same x.
+
+Bridge feedthrough
+------------------
+
+Only the middle column carries the host bridge bus. ``bridge_host_rx`` enters
+``u_lg4`` at the north edge, crosses the spine to ``u_lg1`` and leaves as
+``bridge_serdes_tx`` at the south edge, and ``bridge_serdes_rx`` takes the
+mirror path to ``bridge_host_tx``. At the core's ports an output follows its
+input by two cycles, one register in ``u_lg4`` and one in ``u_lg1``. With the
+chip's launch and capture flops that makes three cycles from launch to
+capture in each direction.
+
+The four partitions outside the middle column have their bridge inputs tied
+to 0 inside the top and their bridge outputs left open, so their feedthrough
+registers hold 0. The chip needs no tie-off of its own. The bridge stages have
+no reset and keep passing words while the core is in reset.
+
+Scan chains
+-----------
+
+The core has 56 scan chains, stitched by location in each level. No chain
+crosses from one level to another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - owner
+   * - 0 to 7
+     - ``rio_switch`` (its own flops)
+   * - ``8+8g`` to ``15+8g``
+     - ``u_lg<g>``, wired from the top ports to the partition's
+       ``scan_in[7:0]`` and ``scan_out[7:0]``
+
+``scan_en`` must be 0 in functional mode and 1 during shift, which runs at
+200 MHz. The clock gates are forced open while ``scan_en`` is high.
+
+Reset and width capture
+-----------------------
+
+``rst_n`` is synchronous and active low. It passes four register stages to
+every flop of both levels, so a low ``rst_n`` sampled at edge ``t`` resets the
+whole core at edge ``t+4``. A pulse of one cycle is enough. After reset the
+route tables are cleared in 256 cycles, and ``lane_rx_ready`` rises on every
+port once that is done. The chip must not assume that any port takes a packet
+earlier.
+
+The group widths on ``lane_mode`` are sampled in every cycle of the internal
+reset, and the last value is held until the next reset. Because the internal
+reset follows ``rst_n`` by four cycles, ``lane_mode`` must be steady from the
+cycle in which ``rst_n`` falls until four cycles after it rises. A width
+change needs a reset of the core.
+
+Clocking
+--------
+
+``clk`` enters on the west edge near the spine. The core's own tree runs along
+the spine to every partition and is balanced against the insertion delay of
+the partition views, so the chip drives one clock pin and needs no balancing
+inside the core. The insertion delay of ``clk`` at the core's registers is
+given in the core's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - input and output delay outside the core
+   * - ``func``
+     - 941.17 ps
+     - 470 ps on ``bridge_`` ports and ``rst_n``, 330 ps on all others
+   * - ``shift``
+     - 5 ns
+     - 35% of the period (1.75 ns) on every port, with ``scan_en`` = 1
+
+Setup is checked at SS (0.63 V, 100 C) with 30 ps of uncertainty and hold at
+SS and FF with 10 ps, with a 5% OCV derate.
+
+Power
+-----
+
+The core's supplies are fed from the chip's M8 straps, which must cross the
+core's M7 straps at a pitch of 20 um or less and connect to them at every
+crossing. The core's IR analysis models this feed as sources at those
+crossings. A coarser chip grid invalidates that analysis.
+
+The static IR drop limit of 3% for each rail is shared out between the levels,
+because their drops add. The partition has 2.0%, since it carries the SRAM
+current through M1 to M6 past macros that block the lower layers, and the top
+has 1.0%, from the M8 crossings to the partitions' M6 supply pins. The drop in
+the chip's own grid above M7 is not part of these figures.

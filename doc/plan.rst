@@ -1,0 +1,505 @@
+Switch core plan
+================
+
+The switch core ``rio_switch`` is the port-aggregation stage of a 24-lane
+RapidIO switch for DSP farms, built in ASAP7 for one clock of 1.0625 GHz
+(941.17 ps). Its 24 PCS lanes form six lane groups. Each group is a hardened
+partition ``lane_group`` (instances ``u_lg0`` to ``u_lg5``) that packs its
+lanes into 128-bit words, looks up each packet's route, queues the packet in
+SRAM and sends it over a 144-bit crossbar bus. The top level holds the 7x7
+crossbar, the bus stations in front of it, the maintenance unit and the
+through-path of the host bridge bus.
+
+Ports, packet and header formats, the sideband bits, the route byte and the
+maintenance registers are specified in *Switch core interface*, which the RTL
+and the testbench both follow, and are not repeated here.
+
+Names
+-----
+
+The names below are used by the locked sign-off limits and must not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level (module and sign-off name)
+     - ``rio_switch``
+   * - partition (module and sign-off name)
+     - ``lane_group``, instances ``u_lg0`` to ``u_lg5``
+   * - clock and reset at both levels
+     - ``clk``, ``rst_n`` (synchronous, active low)
+   * - modes
+     - ``func`` (941.17 ps), ``shift`` (5 ns, ``scan_en`` = 1)
+   * - top port prefixes
+     - ``lane_``, ``bridge_``, ``scan_``
+   * - partition port prefixes
+     - ``lane_``, ``bridge_outer_``, ``bridge_spine_``, ``xbar_tx_``,
+       ``xbar_rx_``, ``cfg_``, ``scan_``
+   * - SRAM macros and wrappers
+     - ``fakeram_256x128`` in ``sram_256x128``, ``fakeram7_256x32`` in
+       ``sram_256x32``
+
+The reset is synchronous because no scan flop of the ASAP7 library has an
+asynchronous reset.
+
+Lane group
+----------
+
+A lane group runs four PCS lanes as one 4x port, two 2x ports or four 1x
+ports, as its width code says. The ingress path takes lane words to the
+crossbar, the egress path takes crossbar words back to the lanes, and the two
+share only the configuration port.
+
+Ingress
+~~~~~~~
+
+The units below are listed in the order a packet passes them.
+
+- **Ingress adapters**, one for each lane. The adapter of a port's first lane
+  packs the port's lane words into 128-bit words and opens a new word at each
+  start of packet. A 4x port can complete three words in one cycle (for
+  example the open word filled by lane 0, a last word of one lane word at
+  lane 1 and a whole 8-byte packet at lanes 2 and 3), so each adapter holds
+  three completed words. Staging takes two words a cycle from the adapters
+  in turn. The adapter also applies the early-end rules of *Switch core
+  interface*, section Receive.
+- **Header parse** with the route table (one ``sram_256x32``). A packet's
+  first lane word gives the destination ID, which addresses the table (entry
+  layout in *Switch core interface*, section Routing). Starts wait in a
+  lookup queue that takes two starts a cycle, because one 4x cycle can hold
+  two. Each port has its own lookup slot (every cycle in 4x, one
+  cycle in two in 2x, one in four in 1x), so four 1x ports that start
+  together never compete for the macro and the packing of the first word
+  hides the wait. In the read cycle the entry is decoded, the egress port's
+  width is checked against the ingress port's, and the route and the
+  cut-through decision are registered at the end of that cycle. Maintenance
+  packets (ftype 8) are sent to crossbar port 6 with the table's route and
+  its validity.
+- **Write-staging queue** and **ingress banks** (four ``sram_256x128``). Each
+  port owns a circular FIFO striped across the banks, with word ``n`` of
+  port ``p`` in bank ``(n + p) mod 4``, so ports that start together meet
+  different banks. A crossbar read wins its bank. A write that meets a read
+  waits in the staging queue, which writes every free bank in the same cycle.
+  The queue depth ``STAGE_DEPTH`` is 8, and depths from 4 to 12 are
+  accepted. The read side sees a word only once it is in its bank.
+- **Descriptor queues**. The banks hold exactly 128 data bits, so each
+  packet's framing and route are kept in a descriptor: port, first and last
+  address, lane-word count of the last word, route, cut-through flag and bad
+  flag. A group has 32 descriptors, shared out per port as the FIFO words
+  are.
+- **Transmit scheduler**. It picks round-robin a port whose head packet is
+  eligible (a cut-through packet with its first word stored, or a complete
+  packet) and sends that whole packet on ``xbar_tx``, one word a cycle,
+  before it picks again. The bank output is registered once and then drives
+  the output port register, so ``xbar_tx_*`` come straight from flops. A
+  port that has sent a maintenance packet sends nothing more until the
+  maintenance unit signals done for it.
+
+Egress
+~~~~~~
+
+- **Input port register**. ``xbar_rx`` words are captured at the spine edge.
+  ``xbar_rx_ready`` comes from a register and falls early enough to leave
+  room for every word that the output station may still send.
+- **Egress staging and banks** (two ``sram_256x128``, even and odd words).
+  Words enter per-port egress FIFOs through a write-staging queue of four
+  words. An adapter read wins a bank unless the queue is full, in which case
+  its write goes first. Egress descriptors keep each packet's framing.
+- **Egress adapters**, one for each port. They unpack words to the port's
+  width and prefetch one word, so a read delayed by a staged write never
+  shows at the lanes. A packet that cut through at ingress starts on
+  ``lane_tx`` once two of its words, or its end, are buffered. This covers
+  the independent gaps of the ingress and egress PCS lanes, so
+  ``lane_tx_valid`` never falls inside a packet. Any other packet starts once
+  complete.
+
+Cut-through
+~~~~~~~~~~~
+
+A packet cuts through when its egress port is no wider than its ingress port.
+The egress port then drains no faster than the ingress port fills, so once the
+egress adapter has two words in hand it never runs dry. Such a packet may leave
+on the crossbar once its first word is stored. Every other packet, and every
+maintenance packet, leaves once its last word is stored. The decision must be
+registered at the end of the route table's read cycle, because a later
+decision would delay every cut-through packet.
+
+Bridge stage and configuration port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge stage is one 136-bit register in each direction
+(``bridge_outer_in`` to ``bridge_spine_out`` and ``bridge_spine_in`` to
+``bridge_outer_out``). It has no reset, so the bridge bus works whatever the
+switch core's reset does.
+
+The configuration port serves the maintenance unit. It reads and writes route
+bytes and reads and clears the per-port drop counters. A route byte write is a
+read-modify-write of the whole entry in two free lookup slots, because the
+macro has no write mask and one entry holds the bytes of all four ports.
+
+Receive ready
+~~~~~~~~~~~~~
+
+``lane_rx_ready`` grants starts, not words, so the PCS never has to stop
+inside a packet. Each start reserves 18 words of its port's FIFO and one
+descriptor, and the unused part is released at the end of the packet. A
+port's ready is high only while its free words, free descriptors and free
+lookup-queue entries cover every start that can still arrive before a low
+ready reaches the PCS. Ready is registered and the PCS answers it one cycle
+later, so at least two cycles of starts must be covered. That is two starts
+(36 words and two descriptors) in 1x and 2x, and four in 4x, where one cycle
+can hold two. Each register between the lane pins and the reservation adds a
+cycle of starts to the margin.
+
+.. list-table:: Port shares of a lane group
+   :header-rows: 1
+
+   * - width
+     - ports
+     - ingress FIFO
+     - egress FIFO
+     - descriptors
+   * - 4x
+     - 1
+     - 1024 words
+     - 512 words
+     - 32
+   * - 2x
+     - 2
+     - 512 words
+     - 256 words
+     - 16
+   * - 1x
+     - 4
+     - 256 words
+     - 128 words
+     - 8
+
+The ingress FIFOs share the four banks of 256 words (1024 words a group), the
+egress FIFOs the two egress banks (512 words), and the descriptors the 32 of
+the group. The 18 words are the largest packet: 276 bytes are 69 lane words,
+and at four lane words to a word that is 17.25, rounded up to 18.
+
+Top level
+---------
+
+- **Reset distribution and width capture**. ``rst_n`` passes two register
+  stages at the top before it reaches the partitions, which add two more. The
+  top's own flops get four stages as well. ``lane_mode`` is sampled while the
+  internal reset is low, held until the next reset and sent to every
+  partition as ``cfg_width_map``.
+- **Input stations**, one for each partition, at the spine centre beside the
+  crossbar. A station is a skid-buffer register slice with valid, ready and a
+  two-entry buffer, and its ready to the upstream side comes from a register,
+  in the manner of the register slices in the Verilog AXI Components Readme
+  (section axi_register module).
+- **Crossbar** with seven inputs (six partitions and the maintenance unit) and
+  seven outputs, 128 data and 16 sideband bits (sideband layout in *Switch
+  core interface*, section Crossbar ports of the partition). Each output has
+  a round-robin allocator that grants an input whose head word is a start
+  for that output, and holds the grant until the word carrying end of packet
+  has passed. A new
+  grant and the 7:1 select act in the same cycle, and a held grant comes from
+  a register. The select is replicated so that no net fans out to all 144
+  bits. The output register loads only when its output station can take the
+  word.
+- **Output stations**, one in front of each partition, of the same slice as
+  the input stations.
+- **Maintenance unit** on crossbar port 6. It stores one whole maintenance
+  packet, checks its CRC first and then serves, forwards or drops it as
+  *Switch core interface* (section Maintenance unit) specifies. A forwarded
+  packet gets its hop count decremented and a new CRC-16. Route-table and
+  drop-counter registers are reached over the partitions' ``cfg_`` ports.
+  Whatever the outcome, the unit signals done to the packet's ingress port.
+  That port sends nothing more until then, so a detour through the unit never
+  reorders a port's packets. The time-to-live drop ends every wait, so the
+  unit never holds a port for ever.
+
+Latency
+-------
+
+Every crossbar pair takes the same four cycles from the source partition's
+output port register to the destination partition's input port register,
+without contention. The farthest pair is ``u_lg3`` (north-west) to ``u_lg2``
+(south-east).
+
+.. list-table:: Crossbar path
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - place
+   * - 0
+     - output port register
+     - source partition, spine edge
+   * - 1
+     - input station
+     - spine centre
+   * - 2
+     - crossbar output register (allocation and select in this cycle)
+     - spine centre
+   * - 3
+     - output station
+     - spine, in front of the destination partition
+   * - 4
+     - input port register
+     - destination partition, spine edge
+
+The specification allows four cycles, so no stage can be added. The two long
+hops (cycle 0 to 1 and cycle 2 to 3, about 200 um each for the farthest pair)
+carry no logic, only repeaters.
+
+The bridge bus takes three cycles from launch to capture in each direction.
+Going south, a word is launched outside the core, registered in ``u_lg4`` and
+in ``u_lg1`` and captured outside. The north direction is the mirror. The
+specification allows four cycles, and we keep the spare cycle for a spine
+station in case flat timing needs one.
+
+The bench measures the crossbar latency of the farthest pair from lane to
+lane and subtracts the partition's own ingress latency (start word at
+``lane_rx`` to the start word at ``xbar_tx``, 4x port, cut-through, no
+contention) and egress latency (start word captured in the input port
+register to ``lane_tx_sop``, 4x port, second word one cycle behind). It
+prints ``FIGURE xbar_latency_cycles`` and ``FIGURE bridge_latency_cycles``.
+
+Throughput
+----------
+
+A lane group moves one 128-bit word a cycle in each direction, which is
+128 bits x 1.0625 GHz = 136 Gb/s. A 4x port carries
+4 x 25.78125 Gbaud x 64/67 = 98.5 Gb/s, so the group has a speedup of 1.38.
+Each lane delivers 24.63 Gb/s of the 34 Gb/s that a 32-bit word every cycle
+would carry, so a lane word is valid in 72.4% of cycles.
+
+That margin covers two losses:
+
+- Bank conflicts cost at most one write cycle in eight at a staging depth of
+  4, leaving 119 Gb/s.
+- Every packet starts a new word, so a packet of ``L`` lane words fills
+  ``ceil(L/4)`` words. Over the workload's lengths (16 to 276 bytes, equally
+  likely) a 4x port at the PCS rate needs 0.75 words a cycle, or 0.86 with
+  the conflict cycles.
+
+Three limits follow from the structure, because FIFOs are per ingress port,
+allocation is held for a whole packet, and a port has one route lookup a slot.
+Ready holds the PCS back in each case and nothing is lost. The bench measures
+each one and prints the figure named below. None of them is a target of the
+specification.
+
+.. list-table:: Throughput limits
+   :header-rows: 1
+
+   * - limit
+     - rule
+     - bench figure
+   * - head-of-line blocking
+     - Under uniform random destinations a port's head packet can wait for a
+       busy crossbar output while packets behind it, for idle outputs, wait
+       too. The delivered rate then falls below the offered rate, and only
+       the speedup recovers part of it.
+     - ``FIGURE uniform_random_gbps``
+   * - narrow cut-through packets
+     - A cut-through packet from a 1x or 2x port leaves at its ingress rate
+       (a word every 5.5 or 2.8 cycles at the PCS rate) and holds its crossbar
+       output for its whole length. The source group's crossbar input is held
+       as well, because the scheduler finishes a packet before it picks again.
+     - ``FIGURE narrow_port_gbps``
+   * - shortest packets
+     - A port completes at most one route lookup a slot. At the PCS rate a
+       port receives 2.9 lane words in one slot period at every width, so
+       8-byte packets (2 lane words) reach at most 69% of the line rate.
+       A group receiving only 20-byte packets (5 lane words in two words)
+       needs 1.16 words a cycle and reaches at most 86%. Every other length
+       from 12 bytes up needs less than one word a cycle.
+     - ``FIGURE short_packet_gbps``
+
+The sustained workload (``test=workload``) runs every group in 4x with
+packets of 16 to 276 bytes and destinations that form a permutation of the
+groups, changed every few packets. It drives every lane as fast as ready
+allows and prints ``FIGURE lane_group_gbps``, the lowest delivered rate over
+groups and directions, against the 98.5 Gb/s target. A second run offers every
+port exactly the PCS rate and checks that all of it is delivered.
+
+Reset
+-----
+
+``rst_n`` passes four register stages to every flop of both levels. A low
+``rst_n`` sampled at edge ``t`` resets the whole core at edge ``t+4``, so a
+reset of one cycle is enough and no station is left holding part of a
+packet. The core has one clock domain and one reset. A reset does the
+following:
+
+- every packet in the core is discarded, and a packet that was leaving on
+  ``lane_tx`` ends without its end of packet;
+- ``lane_tx_valid`` and ``lane_rx_ready`` are low while reset is asserted;
+- ``lane_mode`` is sampled, and the last value sampled holds until the next
+  reset, so a width change needs a reset of the core;
+- drop counters and maintenance registers return to their reset values;
+- after reset the header parse writes every route-table entry invalid
+  (256 cycles), and only then does ``lane_rx_ready`` rise.
+
+No port accepts a packet while the logic behind it is in reset or clearing
+its table. The bridge stage has no reset and passes words through a reset
+unchanged.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - size (um)
+     - a partition
+     - in all
+   * - route table
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - 6
+   * - ingress banks
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 4
+     - 24
+   * - egress banks
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 2
+     - 12
+
+All signal pins are on the macro's left edge on M4, and M1 to M4 are blocked
+over it. The PDK gives one typical view of each macro (218 ps clock to output,
+50 ps setup and hold). Timing derates it by 10%, and power takes 6 mW for each
+256x128 and 2 mW for each 256x32 macro. Every figure that rests on these
+views, from the route-table budget to IR drop, is an estimate.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is drawn in its own coordinates with the spine edge at the top
+and the outer edge at the bottom. Its outline is near-square at 53% starting
+utilization:
+
+- macros: 6 x 16.72 x 84 + 8.36 x 42 = 8,780 um2;
+- logic: about 2,900 um2 for 21,000 cells;
+- (8,780 + 2,900) / 0.53 = 22,040 um2, about 148 x 148 um.
+
+The outline is set from the first synthesis.
+
+- The seven macros stand in one band across the middle, 84 um tall. The
+  banks form three pairs that face each other across a shared channel, so
+  that each bank's pin registers sit at its pins. The route table stands at
+  the end of the band nearest the header parse. The macros take 108.7 um of
+  the band and three channels of about 11.8 um take 35.4 um more, which
+  leaves about 4 um of the 148 um.
+- The channels hold only the banks' pin registers and their hold buffers,
+  because the macros need 50 ps of hold at every corner. The outer strip
+  holds the ingress and egress adapters, the header parse and the
+  write-staging queue. The spine strip holds the transmit scheduler, the
+  descriptor queues, the egress write side and the configuration port.
+- The bridge feedthrough runs straight across on M5, the only vertical layer
+  open over the macros. M6 is horizontal and carries the supply pins. The
+  feedthrough pins lie in a band about 30 um wide at the same x on both
+  edges, away from the centre of the spine edge where the crossbar pins sit.
+  Each edge has 272 feedthrough pins, which take 26 um at every second M5
+  track (96 nm). The M5 straps keep their pitch through the band, so every
+  macro still gets its straps. The feedthrough registers sit in the spine
+  strip.
+- Lane and ``bridge_outer_`` pins are on the outer edge. ``xbar_``,
+  ``bridge_spine_``, ``cfg_``, ``clk``, ``rst_n`` and ``scan_`` pins are on
+  the spine edge. Routing uses M1 to M6, with the supply pins on M6.
+
+Top
+~~~
+
+The partitions stand in two rows of three across a horizontal spine. The
+south row (``u_lg0``, ``u_lg1``, ``u_lg2``, west to east) is placed R0 and
+the north row (``u_lg3``, ``u_lg4``, ``u_lg5``) MX, so every spine edge faces
+the spine. Plain channels between partitions are at most 12 um.
+
+- The spine is about 45 um tall. It holds the crossbar and the input stations
+  at its centre, an output station in front of each partition and the
+  maintenance unit beside the crossbar.
+- About 750 bus wires cross each cut between columns: the 584 crossbar wires
+  of the two outer partitions (146 in each direction), about 110 ``cfg_``
+  wires, and scan and reset. They run on M4 and M6. The spine's 45 um holds
+  about 930 M4 tracks and 700 M6 tracks.
+- Lane ports lie on the die edge beyond each partition. ``bridge_host_rx``
+  and ``bridge_host_tx`` lie on the north edge above ``u_lg4``, and
+  ``bridge_serdes_rx`` and ``bridge_serdes_tx`` on the south edge below
+  ``u_lg1``, in line with the feedthrough band.
+- Every partition carries the feedthrough. The four outside the middle column
+  have their bridge inputs tied to 0 and their bridge outputs left open.
+- Routing uses M1 to M7, with M7 straps over the partitions.
+
+The die is about 476 x 350 um. Across, three partitions and two channels take
+3 x 148 + 2 x 12 = 468 um. Up, two partitions and the spine take
+2 x 148 + 45 = 341 um. The rest, about 4 um at each edge, holds the edge rows
+and the pins.
+
+Clock, scan and power
+---------------------
+
+- The top's clock tree runs from ``clk`` on the west edge along the spine and
+  reaches each partition's ``clk`` pin at the centre of its spine edge. It is
+  balanced against the insertion delay that each partition's timing view
+  gives. SRAM clock pins hang on the register tree, not on a tree of their
+  own.
+- Clock gates are the PDK's ICG cells behind the ``clock_gate`` wrapper, with
+  the test enable tied to ``scan_en``.
+- Scan flops replace every flop after the floorplan. Chains are stitched by
+  location in each level, eight in each partition and eight at the top, 56 in
+  all. ``scan_en`` gets its own buffer tree. Shift runs at 200 MHz in mode
+  ``shift``.
+- Static IR drop is limited to 3% for each rail and shared 2.0% to the
+  partition and 1.0% to the top, because the drops of the two levels add.
+  The partition gets the larger share because its SRAM current (38 mW a
+  partition) flows through M1 to M6 past macros that block the lower layers.
+  The top's feed is modelled as points on its M7 straps where the chip's M8
+  straps cross them, at a 20 um pitch.
+- At most 25% of the cells at each level are SLVT. Flops and clock buffers
+  are RVT or LVT.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - derivation
+     - result
+   * - top lane input
+     - 941 ps - 330 ps outside - 30 ps setup uncertainty
+     - 581 ps inside
+   * - top bridge input and ``rst_n``
+     - 941 ps - 470 ps outside - 30 ps setup uncertainty
+     - 441 ps inside
+   * - route-table read cycle
+     - 941 ps - 30 ps uncertainty - 240 ps SRAM clock to output (218 ps plus
+       10%)
+     - about 670 ps for decode, width check and decision, less the capturing
+       flop's setup (estimate)
+   * - cells
+     - 6 x 21,000 for the partitions + 18,000 at the top
+     - 144,000
+
+The 5% OCV derate applies inside these budgets. The partition's port budgets
+follow from the top's budgets and the station plan, and are derived in the
+port budget notes. The cell ceilings in the sign-off limits are twice the
+estimates, because synthesis settings alone move the count by half.
+
+Verification
+------------
+
+The testbench checks the core against a packet-level reference model written
+from *Switch core interface*. Every run prints its figures as ``FIGURE``
+lines, named in the sections above. The findings of the design review and
+the runs that cover them are listed in *Design review*.
