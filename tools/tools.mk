@@ -1,0 +1,57 @@
+# TOOLS
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+EQUIV_EXE := eqcheck
+SIM_EXE := poppy
+
+# Every tool run is pinned to this many threads.
+THREADS ?= 4
+
+# SYNTHESIS
+# Synthesis reads a copy of the sources, which the equivalence check reads
+# again, so that both see the same RTL while it is being edited.
+# $(1) level, $(2) output folder, $(3) libraries, $(4) LEFs, $(5) RTL files
+define synthesize
+	rm -rf $(2)/sources && mkdir -p $(2)/sources
+	cp $(5) $(2)/sources/
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(3)" SYNTH_LEFS="$(4)" SYNTH_FILES="$(addprefix $(2)/sources/,$(notdir $(5)))" \
+	SYNTH_SDC=constraints/$(1).sdc SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	$(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -40 $(2)/synth.log; false)
+endef
+
+# PLACE AND ROUTE
+# The flow's own steps run on the router in place of OpenROAD.
+PNR_FLOW_ARGS := OPENROAD_EXE=$(PNR_EXE)
+
+# $(1) script, $(2) log; the script reads its inputs from the environment
+define pnr_script
+	$(PNR_EXE) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -40 $(2); false)
+endef
+
+# EQUIVALENCE
+# The reference leaves out scan_out, which the RTL ties low and the flow
+# rewires to the chains; scan_en is held low for the functional compare.
+# $(1) level, $(2) work folder, $(3) libraries, $(4) RTL files, $(5) netlist
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
+	  --threads $(THREADS) -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(4) > $(2)/ref.log 2>&1
+	scripts/drop_port $(5) scan_out $(2)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['$(abspath $(6))']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" > $(2)/job.yaml
+	cd $(2) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1 || (tail -40 eqcheck.log; false)
+endef
