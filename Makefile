@@ -1,0 +1,130 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+include flow/common.mk
+
+LEVELS := lane_group
+
+.PHONY: help synth floorplan place check ci ci-flow check-floorplan-case FORCE
+help:
+	@echo "targets: synth floorplan place check ci-flow, or LEVEL-STAGE for one level"
+	@echo "levels: $(LEVELS)"
+	@echo "stages: synth floorplan place gate check eqcheck early image"
+
+synth: $(LEVELS:%=%-synth)
+floorplan: $(LEVELS:%=%-floorplan)
+place: $(LEVELS:%=%-place)
+check: $(LEVELS:%=%-check)
+
+# CONTINUOUS INTEGRATION
+# Synthesis and placement of the main partition, its flow checks, the
+# floorplan check and an equivalence proof of the placed netlist.
+ci: ci-flow lane_group-early
+ci-flow: lane_group-gate lane_group-check lane_group-eqcheck check-floorplan-case
+
+# The floorplan check must reject a small layout that breaks its rules.
+check-floorplan-case:
+	@mkdir -p $(BUILD)
+	LEFS="$(STD_LEFS) $(SRAM_LEFS)" DEF_FILE=tests/cases/floorplan_bad.def CONFIG=flow/lane_group/config.mk \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1; \
+	  status=$$?; grep -c "^FAIL" $(BUILD)/check_floorplan_case.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL: every port prefix on its edge" $(BUILD)/check_floorplan_case.log; then \
+	    echo "check_floorplan passed a layout that breaks its rules"; exit 1; fi
+
+# STAGES OF A LEVEL
+# Each stage has a stamp of its inputs' content. The stamp is remade on every
+# call but keeps its date while nothing changed, so a stage is redone only
+# when the content of a script, a setting or the stage before it changes.
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RTL ?= $$(shell scripts/design_files designs/$(1).json)
+$(1)_SDC := constraints/$(1).sdc
+$(1)_LIBS := $(STD_SS_LIBS) $$($(1)_MACRO_LIBS)
+$(1)_LEFS := $(STD_LEFS) $$($(1)_MACRO_LEFS)
+$(1)_FLOORPLAN_HOOKS := $$(sort $$(wildcard flow/$(1)/*)) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
+  flow/scripts/write_def.tcl flow/common.mk
+$(1)_PLACE_HOOKS := flow/$(1)/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl flow/common.mk
+$(1)_RESULTS := $$($(1)_DIR)/flow/results/asap7/$(1)/base
+$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$$($(1)_DIR)/flow FLOW_VARIANT=base \
+  PROJECT_DIR=$(CURDIR) LEVEL_DIR=$(CURDIR)/$$($(1)_DIR) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-check $(1)-eqcheck $(1)-early $(1)-image
+
+# SYNTHESIS
+$(1)-synth: $$($(1)_DIR)/synth/synth.v
+
+$$($(1)_DIR)/stamps/synth: FORCE
+	@scripts/stamp $$@ $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl flow/common.mk -- $(SYNTH_EXE) $$($(1)_LIBS)
+
+$$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/stamps/synth
+	$$(call synthesize,$(1),$$($(1)_DIR)/synth,$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_RTL))
+
+# FLOORPLAN
+# The flow starts from the synthesized netlist and the project's SDC.
+$(1)-floorplan: $$($(1)_DIR)/2_floorplan.def
+
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/synth/synth.v FORCE
+	@scripts/stamp $$@ $$($(1)_DIR)/synth/synth.v $$($(1)_SDC) $$($(1)_FLOORPLAN_HOOKS) -- $(PNR_EXE)
+
+$$($(1)_DIR)/2_floorplan.def: $$($(1)_DIR)/stamps/floorplan
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_DIR)/synth/synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) do-1_synth do-floorplan
+	DB_IN=$$($(1)_RESULTS)/2_floorplan.odb DEF_OUT=$$@ \
+	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/2_floorplan_def.log)
+
+# PLACEMENT
+# Global placement is timing driven. Scan chains are stitched after it, then
+# the design is repaired and legalized.
+$(1)-place: $$($(1)_DIR)/3_place.def
+
+$$($(1)_DIR)/stamps/place: $$($(1)_DIR)/2_floorplan.def FORCE
+	@scripts/stamp $$@ $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_HOOKS) -- $(PNR_EXE)
+
+$$($(1)_DIR)/3_place.def: $$($(1)_DIR)/stamps/place
+	$$($(1)_FLOW) do-place
+	DB_IN=$$($(1)_RESULTS)/3_place.odb DEF_OUT=$$@ NETLIST_OUT=$$($(1)_DIR)/3_place.v \
+	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/3_place_def.log)
+
+# FLOW CHECKS
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies fail the level.
+$(1)-gate: $$($(1)_DIR)/3_place.def
+	DB_IN=$$($(1)_RESULTS)/3_place.odb LIB_FILES="$$($(1)_LIBS)" SDC_FILE=$$($(1)_SDC) KIT_DIR=$(KIT_DIR) \
+	  $$(call pnr_script,flow/scripts/check_stage.tcl,$$($(1)_DIR)/gate.log)
+	@tail -3 $$($(1)_DIR)/gate.log
+
+# FLOORPLAN AND SCAN TARGETS
+$(1)-check: $$($(1)_DIR)/3_place.def
+	LEFS="$$($(1)_LEFS)" DEF_FILE=$$($(1)_DIR)/3_place.def CONFIG=flow/$(1)/config.mk \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
+	  > $$($(1)_DIR)/check_floorplan.log 2>&1 || (cat $$($(1)_DIR)/check_floorplan.log; false)
+	@grep -E "^(PASS|FAIL)" $$($(1)_DIR)/check_floorplan.log
+	scripts/vt_share $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/3_place.def
+
+# EQUIVALENCE OF THE PLACED NETLIST
+$(1)-eqcheck: $$($(1)_DIR)/3_place.def
+	$$(call equivalence,$(1),$$($(1)_DIR)/eqcheck,$$($(1)_LIBS),$$(addprefix $$($(1)_DIR)/synth/sources/,$$(notdir $$($(1)_RTL))),$$($(1)_DIR)/3_place.v,$$($(1)_DIR)/synth/stages)
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps of the placed level, in every mode.
+$(1)-early: $$($(1)_DIR)/3_place.def
+	signoff run signoff/$(1).toml --early $$($(1)_DIR)/3_place.def
+
+# PICTURE
+$(1)-image: $$($(1)_DIR)/3_place.def
+	LEFS="$$($(1)_LEFS)" DEF_FILE=$$($(1)_DIR)/3_place.def IMAGE=$(CURDIR)/$$($(1)_DIR)/3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \
+	  > $$($(1)_DIR)/image.log 2>&1 || (tail -20 $$($(1)_DIR)/image.log; false)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,0 +1,69 @@
+include $(PROJECT_DIR)/flow/common.mk
+
+export DESIGN_NAME = lane_group
+export DESIGN_NICKNAME = lane_group
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist and the SDC come from the project's synthesis step.
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/lane_group.sdc
+export CORNER = WC
+
+# LIBRARIES
+# Setup is repaired at SS and hold at FF. The SRAM macros have one typical
+# view, which serves both corners.
+export ASAP7_USE_VT = LVT RVT
+export ADDITIONAL_LIBS = $(lane_group_MACRO_LIBS)
+export ADDITIONAL_LEFS = $(lane_group_MACRO_LEFS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# A square core for 53% utilization of the synthesized netlist with scan
+# flops: 7,440 um2 of cells and 8,600 um2 of macros on 174.42 um (323 sites
+# of 0.54 um). The core keeps four rows (1.08 um) to the die edge.
+export DIE_AREA = 0 0 176.58 176.58
+export CORE_AREA = 1.08 1.08 175.5 175.5
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+
+# PINS
+# The bridge band starts 8 um from the left edge, clear of the crossbar pins
+# that stand within 30 um of the spine edge's centre.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/lane_group/pins.tcl
+export BRIDGE_BAND_LEFT = 8.0
+export CROSSBAR_PINS_HALF_WIDTH = 30.0
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lane_group/macros.tcl
+export MACRO_CHANNEL = 12.0
+export ROUTE_TABLE_STRIP = 4.32
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# TAPS AND GRID
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/lane_group/pdn.tcl
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_SPAN = 0.312
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 0.3
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 0

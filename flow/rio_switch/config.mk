@@ -1,0 +1,68 @@
+include $(PROJECT_DIR)/flow/common.mk
+
+export DESIGN_NAME = rio_switch
+export DESIGN_NICKNAME = rio_switch
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the project's synthesis step, with lane_group as a
+# hardened block.
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rio_switch.sdc
+export CORNER = WC
+
+# LIBRARIES
+# The partition enters by its abstract and by one timing view a corner,
+# written from its own database.
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/lane_group/views
+export ASAP7_USE_VT = LVT RVT
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lane_group.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/lane_group_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lane_group_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lane_group_fast.lib
+
+# FLOORPLAN
+# The die follows from the partition's outline, the channels between
+# partitions, the spine and the strip at each die edge.
+export TOP_CHANNEL = 12
+export TOP_SPINE = 45
+export TOP_EDGE = 4.5
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/rio_switch/die.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+
+# PARTITIONS AND PINS
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/rio_switch/block_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/rio_switch/pins.tcl
+# Rows stop more than half a channel from a partition's side, so the channels
+# between partitions and the strips beside the outer columns hold no rows.
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 6.48
+export MACRO_ROWS_HALO_Y = 0.54
+
+# TAPS AND GRID
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/rio_switch/pdn.tcl
+export TOP_M7_PITCH = 10.8
+export TOP_M7_OFFSET = 2.7
+
+# SPINE
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/rio_switch/spine.tcl
+export TOP_REGION_DENSITY = 0.3
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rio_switch/global_place.tcl
+export SCAN_CHAINS = 8
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15

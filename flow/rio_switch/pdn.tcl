@@ -1,0 +1,30 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2, straps on M5, M6 and M7. The M6 straps only join the
+# vertical M5 and M7 straps, so their pitch is four times the partition's to
+# leave M6 to the crossbar buses in the spine. The M7 straps run over the
+# partitions too, where the chip's M8 straps will cross them.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 17.28 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(TOP_M7_PITCH) -offset $::env(TOP_M7_OFFSET)
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# V6 cuts of the stock via arrays stand 34 nm apart where the rules want 45,
+# so every connection through V6 gets a cut pitch of 78 nm.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
+# PARTITIONS
+# Each partition brings its supply as M6 straps. The top's M7 straps cross
+# them and drop vias wherever they meet.
+define_pdn_grid -macro -cells {lane_group} -name partition -voltage_domains CORE \
+  -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078

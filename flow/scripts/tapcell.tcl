@@ -1,0 +1,8 @@
+# Rows are cut round the macros with the same halo that the channels allow
+# for, and every row piece gets a tap at each end.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)

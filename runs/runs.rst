@@ -1,0 +1,55 @@
+Runs
+====
+
+Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and wires
+estimated from placement. Hold before the clock tree is not meaningful and is
+given only for completeness. Areas are cell area without taps and fillers,
+and the core area, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - `lane_group_place_1 <lane_group_place_1.rst>`_
+     - placement
+     - -173.7
+     - -152.2
+     - 17.6
+     - not routed
+     - not routed
+     - 8,101 + 8,778 macros in 30,422
+   * - `lane_group_place_2 <lane_group_place_2.rst>`_
+     - placement
+     - -142.8
+     - -9.7
+     - 17.6
+     - not routed
+     - not routed
+     - 8,507 + 8,778 macros in 30,422
+   * - `lane_group_place_3 <lane_group_place_3.rst>`_
+     - placement
+     - -113.1
+     - -33.1
+     - 17.8
+     - not routed
+     - not routed
+     - 8,099 + 8,778 macros in 30,422
+
+Checks on the third placement:
+
+- The floorplan and scan check passes every item.
+- The early sign-off run on its DEF gives PARTIAL with lock, placement (taps),
+  exceptions, constrained and sdc all passed, in both modes and at both
+  corners. An earlier run had failed sdc because the SRAMs' early check derate
+  of 0.90 eased their hold times. It is 1.10 now.
+- The equivalence check of the placed netlist against the RTL had not
+  finished after 7 minutes of its 30-minute budget when this table was
+  written. Runs 1 and 2 have no valid equivalence result (run 2 compared
+  against RTL that had changed after synthesis).

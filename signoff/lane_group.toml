@@ -1,0 +1,45 @@
+include = "signoff/lane_group.limits.toml"
+design = "designs/lane_group.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_group.sdc"]
+
+[files]
+synth = "build/lane_group/synth/synth.v"
+def = "build/lane_group/3_place.def"
+
+# Port budgets of the partition, derived in doc/budgets.rst. The first entry
+# that matches a port binds it.
+[[timing.port]]
+name = ["lane_*"]
+modes = ["func"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["bridge_outer_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["bridge_spine_*", "xbar_*", "cfg_*", "rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 35.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
