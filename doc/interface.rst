@@ -242,6 +242,13 @@ words.
 A cut-through packet starts on ``lane_tx`` once two of its words, or its end,
 are in the egress FIFO. Any other packet starts once its last word is there.
 
+A started packet whose next word is not there when the link takes the last
+one buffered is ended at once, with ``lane_tx_eop`` and ``lane_tx_error`` on
+the port's first lane, and the rest of it is discarded as it arrives. At the
+PCS rate the two-word start covers the gaps of both links, so this happens
+only when the source stops (a link failure at ingress, see Receive).
+``lane_tx_error`` is asserted only on the lane that carries the eop.
+
 Crossbar ports of the partition
 -------------------------------
 
@@ -279,6 +286,13 @@ and holds the grant until the word with end of packet has passed.
 
 From the partition's output port register to the destination partition's input
 port register a word takes 4 cycles without contention, for every pair.
+
+Inside the partition, a start word of a cut-through packet of a 4x port with a
+valid route and no contention leaves on ``xbar_tx`` 9 cycles after it is
+presented at ``lane_rx``, and a start word captured in the input port register
+leaves on ``lane_tx`` 6 cycles later when its second word follows at once. A
+packet between two 4x ports therefore takes 19 cycles from ``lane_rx`` to
+``lane_tx``.
 
 Bridge bus
 ----------
