@@ -128,3 +128,5 @@ $(1)-image: $$($(1)_DIR)/3_place.def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+include flow/top_level.mk

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Lists the top's supply feed points for sign-off's [power] sources.
 
-The chip feeds the switch core from M8 straps, which cross the core's M7
-straps. Each point lies on an M7 strap of its net where an M8 strap of the
-same net would cross it. M8 straps of one net repeat at the pitch given, and
-those of the other net lie half a pitch away.
-"""
 import argparse
 import re
 import sys
@@ -48,6 +42,9 @@ def read_def(path):
 
 
 def main():
+    # The chip's M8 straps of one net repeat at the pitch, and those of the
+    # other net lie half a pitch away. Each feed point sits where an M8 strap
+    # would cross an M7 strap of the same net.
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("output")

@@ -26,7 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lane_group_fast.
 # The die follows from the partition's outline, the channels between
 # partitions, the spine and the strip at each die edge.
 export TOP_CHANNEL = 12
-export TOP_SPINE = 45
+export TOP_SPINE = 56
 export TOP_EDGE = 4.5
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/rio_switch/die.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl

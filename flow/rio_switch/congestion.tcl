@@ -1,7 +1,5 @@
-# GLOBAL ROUTE OF THE PLACED TOP
-# Routes the placed design globally with the flow's layer settings, writes the
-# congestion report and counts the nets that cross each cut between partition
-# columns inside the spine, layer by layer.
+# GLOBAL ROUTE
+# The layer settings are the flow's own.
 read_db $::env(DB_IN)
 set out $::env(REPORT_DIR)
 
@@ -11,6 +9,8 @@ global_route -allow_congestion -verbose \
   -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide
 
 # SPINE CUTS
+# Nets that cross the spine at each cut between partition columns and at the
+# die's centre line, by layer.
 set block [ord::get_db_block]
 set south_top 0
 set north_bottom [[$block getDieArea] yMax]
@@ -28,10 +28,12 @@ foreach inst [$block getInsts] {
   }
 }
 set columns [lsort -integer -index 0 $columns]
-set cuts {}
+set die [$block getDieArea]
+set cuts [list [expr {([$die xMin] + [$die xMax]) / 2}]]
 foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
   lappend cuts [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
 }
+set cuts [lsort -integer $cuts]
 
 set crossing [dict create]
 set handle [open $out/route.guide]

@@ -1,6 +1,6 @@
 # DIE FROM THE PARTITION OUTLINE
-# Two rows of three partitions across the spine. The outline grows with the
-# partition, so nothing here is typed in as a die size.
+# Two rows of three partitions across the spine, so the die follows the
+# partition's outline.
 set partition [[ord::get_db] findMaster lane_group]
 set partition_width [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]

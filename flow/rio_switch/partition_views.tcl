@@ -13,20 +13,24 @@ read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # PARASITICS
-# A placed partition is timed on estimated wires, a bare floorplan on ideal
-# ones. Behind a clock tree the clock is propagated.
-set block [ord::get_db_block]
-set placed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
-    set placed 1
-    break
+# A routed partition brings its extracted parasitics, a placed one is timed
+# on estimated wires and a bare floorplan on ideal ones. Behind a clock tree
+# the clock is propagated.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  set placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+      set placed 1
+      break
+    }
+  }
+  if {$placed} {
+    estimate_parasitics -placement
   }
 }
-if {$placed} {
-  estimate_parasitics -placement
-}
-if {[llength [get_cells -quiet -filter "ref_name =~ CLKBUF*"]] > 0} {
+if {$::env(VIEW_CLOCK) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]

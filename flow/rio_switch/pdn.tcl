@@ -7,8 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, straps on M5, M6 and M7. The M6 straps only join the
 # vertical M5 and M7 straps, so their pitch is four times the partition's to
 # leave M6 to the crossbar buses in the spine. The M7 straps run over the
-# partitions too, where the chip's M8 straps will cross them.
-define_pdn_grid -name top -voltage_domains CORE
+# partitions too and are the top's supply pins, which the chip's M8 straps
+# will cross.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5

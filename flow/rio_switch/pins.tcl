@@ -1,13 +1,11 @@
-# PIN PLACEMENT
-# A port wired to a partition pin on that partition's outer edge is placed on
-# the die edge straight beyond that pin, so lanes and the bridge leave the die
-# in front of their partition. Every other port goes to the west edge,
-# centred on the spine, with clk in the middle of the group.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_height [ord::dbu_to_microns [$die dy]]
-set tech [ord::get_db_tech]
 
+# PORTS BEYOND THEIR PARTITION
+# A port wired to a pin on a partition's outer edge goes to the die edge
+# straight beyond that pin, so lanes and the bridge leave the die in front of
+# their partition.
 proc outer_edge_pin {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -43,7 +41,6 @@ proc pin_layer {iterm} {
   return M5
 }
 
-# OUTER EDGE
 set west_ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -63,7 +60,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # WEST EDGE
-# Four M4 tracks between pins leave room for the port buffers' wires.
+# The other ports are centred on the spine, with clk in the middle of the
+# group. Four M4 tracks between pins leave room for the port buffers' wires.
 set order {}
 foreach pattern {scan_out* rst_n clk scan_en lane_mode* scan_in*} {
   foreach name [lsort -dictionary $west_ports] {

@@ -1,10 +1,4 @@
-# SPINE REGIONS
-# The crossbar, the input stations and the stations of the middle column sit
-# at the centre of the spine, the maintenance unit beside them, and each other
-# output station in front of its partition's crossbar pins. A region holds its
-# registers, found by their RTL names, and the logic that loads them, found
-# by tracing back from their inputs to the next register, block or port. The
-# placer keeps other cells out of a region, so a register's logic must join it.
+# SPINE EXTENT
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set density $::env(TOP_REGION_DENSITY)
@@ -44,17 +38,120 @@ proc pin_centre_x {inst pattern} {
   return [expr {$sum / $count}]
 }
 
+# CROSSBAR COLUMNS
+# About 2,000 bus wires meet at the centre, more than the spine's horizontal
+# tracks carry if the placer clusters them by input. Bit b of every input
+# station and of every crossbar output register is fixed in column b, so each
+# bus spreads out to the columns once and the 7:1 selects stay inside them.
+# The sideband bits take the middle columns, next to the allocators. Rows run
+# from the south inputs through the outputs to the north inputs.
+set width 144
+set columns {}
+for {set bit 0} {$bit < 64} {incr bit} { lappend columns $bit }
+for {set bit 128} {$bit < $width} {incr bit} { lappend columns $bit }
+for {set bit 64} {$bit < 128} {incr bit} { lappend columns $bit }
+
+set kinds {}
+foreach group {0 1 2} {
+  lappend kinds "g_station\[$group\].u_station_in.skid_word" 0
+  lappend kinds "g_station\[$group\].u_station_in.out_word" 0
+}
+foreach port {0 1 2 6 3 4 5} {
+  lappend kinds u_crossbar.out_word [expr {$port * $width}]
+}
+foreach group {3 4 5} {
+  lappend kinds "g_station\[$group\].u_station_in.out_word" 0
+  lappend kinds "g_station\[$group\].u_station_in.skid_word" 0
+}
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.*)\[(\d+)\]\$} $name -> base index]} {
+    dict set registers "$base $index" $inst
+  }
+}
+
+set site_width [ord::microns_to_dbu 0.054]
+set flop_width [[[dict get $registers "u_crossbar.out_word 0"] getMaster] getWidth]
+set pitch [expr {$site_width * int(ceil(1.04 * $flop_width / $site_width))}]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_left [expr {$site_width * (($centre_x - $width * $pitch / 2) / $site_width)}]
+set centre_right [expr {$centre_left + $width * $pitch}]
+
+set spine_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top &&
+      [$box xMin] <= $centre_left && [$box xMax] >= $centre_right} {
+    lappend spine_rows [list [$box yMin] [$row getOrient]]
+  }
+}
+set spine_rows [lsort -integer -index 0 -unique $spine_rows]
+
+proc occupied {y} {
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK"} {
+      set box [$inst getBBox]
+      if {[$box yMin] == $y} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $taken]
+}
+
+set kind_count [expr {[llength $kinds] / 2}]
+set kind_index 0
+set fixed 0
+foreach {base offset} $kinds {
+  set row [lindex $spine_rows [expr {int(($kind_index + 0.5) * [llength $spine_rows] / $kind_count)}]]
+  lassign $row y orientation
+  set taken [occupied $y]
+  set slot 0
+  foreach bit $columns {
+    set key "$base [expr {$offset + $bit}]"
+    set x [expr {$centre_left + $slot * $pitch}]
+    incr slot
+    if {![dict exists $registers $key]} {
+      continue
+    }
+    set inst [dict get $registers $key]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach interval $taken {
+        lassign $interval left right
+        if {$x < $right && $x + $flop_width > $left} {
+          set x [expr {$site_width * int(ceil(double($right) / $site_width))}]
+          set moved 1
+        }
+      }
+    }
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x [expr {$x + $flop_width}]]
+    incr fixed
+  }
+  incr kind_index
+}
+puts [format "Crossbar columns %.1f to %.1f um, %d registers in %d rows" \
+  [ord::dbu_to_microns $centre_left] [ord::dbu_to_microns $centre_right] \
+  $fixed $kind_count]
+
 # REGISTERS BY NAME
 proc group_of {name} {
   set name [string map {\\ {}} $name]
   if {[regexp {^g_station\[(\d+)\]\.u_station_out\.} $name -> group]} {
     return front$group
   }
-  if {[regexp {^(g_station\[\d+\]\.u_station_in|u_crossbar)\.} $name]} {
-    return centre
-  }
   if {[string match u_maintenance.* $name]} {
     return maintenance
+  }
+  if {[regexp {^(g_station\[\d+\]\.u_station_in|u_crossbar)\.} $name]} {
+    return centre
   }
   return {}
 }
@@ -70,8 +167,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# MIDDLE COLUMN
+# The output stations of the partitions behind the crossbar columns are left
+# to the placer, between the columns and their partitions' pins.
+foreach group [dict keys $partitions] {
+  set outline [[dict get $partitions $group] getBBox]
+  if {$centre_x > [$outline xMin] && $centre_x < [$outline xMax]} {
+    dict unset members front$group
+  }
+}
+
 # LOGIC BY FAN-IN
-# The centre is traced first, so logic shared with a station stays there.
+# A region holds its registers and the logic that loads them, traced back from
+# their inputs to the next register, block or port, because the placer keeps
+# every other cell out of a region. The crossbar's logic is traced first and
+# kept out of every region, so the allocators stay with the columns.
 set owner [dict create]
 foreach group [dict keys $members] {
   foreach inst [dict get $members $group] {
@@ -136,26 +246,6 @@ proc make_region {name insts box} {
   puts [format "Region %-12s %5d cells  %.1f %.1f %.1f %.1f um" $name [llength $insts] \
     {*}[lmap value $box {ord::dbu_to_microns $value}]]
 }
-
-# CENTRE
-# The output station of a partition whose crossbar pins face the centre
-# joins it.
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-foreach group [dict keys $partitions] {
-  if {![dict exists $members front$group]} {
-    continue
-  }
-  set outline [[dict get $partitions $group] getBBox]
-  if {$centre_x > [$outline xMin] && $centre_x < [$outline xMax]} {
-    dict set members centre [concat [dict get $members centre] [dict get $members front$group]]
-    dict unset members front$group
-  }
-}
-set centre_width [region_width [dict get $members centre] $spine_height $density]
-set centre_left [expr {$centre_x - $centre_width / 2}]
-set centre_right [expr {$centre_x + $centre_width / 2}]
-make_region centre [dict get $members centre] \
-  [list $centre_left $spine_bottom $centre_right $spine_top]
 
 # MAINTENANCE UNIT
 # It takes the side of the centre away from the bridge band of the middle column.

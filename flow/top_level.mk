@@ -1,0 +1,60 @@
+# TOP LEVEL
+# rio_switch takes lane_group as a hardened block: its abstract and one timing
+# view a corner come from the partition's database at PARTITION_STAGE.
+LEVELS += rio_switch
+
+STD_FF_LIBS := $(subst _SS_,_FF_,$(STD_SS_LIBS))
+PARTITION_STAGE ?= 3_place
+PARTITION_VIEWS := $(abspath $(BUILD)/lane_group/views)
+PARTITION_DB = $(lane_group_RESULTS)/$(PARTITION_STAGE).odb
+PARTITION_CLOCK = $(if $(filter 1_% 2_% 3_%,$(PARTITION_STAGE)),ideal,propagated)
+
+rio_switch_RTL := rtl/reset_pipe.sv rtl/clock_gate.sv rtl/width_capture.sv rtl/bus_station.sv \
+  rtl/output_allocator.sv rtl/crossbar.sv rtl/crc16.sv rtl/maintenance_registers.sv \
+  rtl/maintenance_unit.sv rtl/rio_switch.sv
+rio_switch_MACRO_LIBS := $(PARTITION_VIEWS)/lane_group_slow.lib
+rio_switch_MACRO_LEFS := $(PARTITION_VIEWS)/lane_group.lef
+
+$(eval $(call level_rules,rio_switch))
+
+# PARTITION VIEWS
+# One session a corner. The SDC loses its set_driving_cell lines, which would
+# count the input driver into every arc of the view.
+.PHONY: lane_group-views
+lane_group-views: $(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group_fast.lib
+
+$(PARTITION_VIEWS)/stamp: $(PARTITION_DB) FORCE
+	@scripts/stamp $@ $(PARTITION_DB) constraints/lane_group.sdc flow/rio_switch/partition_views.tcl \
+	  -- $(PARTITION_CLOCK)
+
+$(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group.lef: $(PARTITION_VIEWS)/stamp
+	grep -v set_driving_cell constraints/lane_group.sdc > $(PARTITION_VIEWS)/lane_group_views.sdc
+	DB_IN=$(PARTITION_DB) VIEW_CLOCK=$(PARTITION_CLOCK) VIEW_CORNER=slow VIEW_LIBS="$(STD_SS_LIBS) $(lane_group_MACRO_LIBS)" \
+	  VIEW_SDC=$(PARTITION_VIEWS)/lane_group_views.sdc VIEWS_DIR=$(PARTITION_VIEWS) \
+	  $(call pnr_script,flow/rio_switch/partition_views.tcl,$(PARTITION_VIEWS)/slow.log)
+
+$(PARTITION_VIEWS)/lane_group_fast.lib: $(PARTITION_VIEWS)/lane_group_slow.lib
+	DB_IN=$(PARTITION_DB) VIEW_CLOCK=$(PARTITION_CLOCK) VIEW_CORNER=fast VIEW_LIBS="$(STD_FF_LIBS) $(lane_group_MACRO_LIBS)" \
+	  VIEW_SDC=$(PARTITION_VIEWS)/lane_group_views.sdc VIEWS_DIR=$(PARTITION_VIEWS) \
+	  $(call pnr_script,flow/rio_switch/partition_views.tcl,$(PARTITION_VIEWS)/fast.log)
+
+# The top's synthesis and floorplan read the views.
+$(BUILD)/rio_switch/synth/synth.v: $(PARTITION_VIEWS)/lane_group_slow.lib
+$(BUILD)/rio_switch/2_floorplan.def: $(PARTITION_VIEWS)/lane_group_fast.lib
+
+# POWER SOURCES
+# Feed points for sign-off where the chip's M8 straps cross the top's M7 straps.
+.PHONY: rio_switch-power
+rio_switch-power: $(BUILD)/rio_switch/power_sources.toml
+
+$(BUILD)/rio_switch/power_sources.toml: $(BUILD)/rio_switch/3_place.def scripts/top_power_sources.py
+	python3 scripts/top_power_sources.py $(BUILD)/rio_switch/3_place.def $@
+
+# SPINE CONGESTION
+# Global route of the placed top and the nets that cross each column cut.
+.PHONY: rio_switch-congestion
+rio_switch-congestion: $(BUILD)/rio_switch/3_place.def
+	mkdir -p $(BUILD)/rio_switch/congestion
+	DB_IN=$(rio_switch_RESULTS)/3_place.odb REPORT_DIR=$(BUILD)/rio_switch/congestion \
+	  $(call pnr_script,flow/rio_switch/congestion.tcl,$(BUILD)/rio_switch/congestion/global_route.log)
+	@cat $(BUILD)/rio_switch/congestion/spine_cuts.rpt
