@@ -510,7 +510,14 @@ The unit finishes each packet in one of these ways, in this order of checks:
 
 A response has destination ID and source ID of the request swapped, the same
 transaction ID and priority, hop count 0xFF, status 0 in the size field and
-link bits 0. A read of an offset that is not in the table below returns 0; a
+link bits 0. It leaves as one crossbar word to the request's source port, with
+source crossbar port 6. A forwarded packet keeps its link bits and its source
+fields. A packet of fewer than 3 lane words, or whose end word carries bad, is
+dropped and counted with the oversized ones.
+
+The time to live counts from the cycle in which the unit is ready to send a
+forward or response until its start word is granted; once that word has left,
+the rest of the packet follows. A value of 0 drops at once. A read of an offset that is not in the table below returns 0; a
 write to it, or to a read-only register, is ignored. Both are answered.
 
 A forward or a response that has not left within the time to live is dropped

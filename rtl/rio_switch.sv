@@ -43,25 +43,25 @@ module rio_switch (
   logic                    station_rst_n;
   logic                    crossbar_rst_n;
   logic                    maintenance_rst_n;
-  logic                    width_rst_n;
 
   reset_pipe #(.STAGES(1)) u_reset_pin         (.clk(clk), .rst_n_in(rst_n),        .rst_n_out(reset_pin_n));
   reset_pipe #(.STAGES(1)) u_reset_core        (.clk(clk), .rst_n_in(reset_pin_n),  .rst_n_out(reset_core_n));
   reset_pipe #(.STAGES(2)) u_reset_station     (.clk(clk), .rst_n_in(reset_core_n), .rst_n_out(station_rst_n));
   reset_pipe #(.STAGES(2)) u_reset_crossbar    (.clk(clk), .rst_n_in(reset_core_n), .rst_n_out(crossbar_rst_n));
   reset_pipe #(.STAGES(2)) u_reset_maintenance (.clk(clk), .rst_n_in(reset_core_n), .rst_n_out(maintenance_rst_n));
-  reset_pipe #(.STAGES(2)) u_reset_width       (.clk(clk), .rst_n_in(reset_core_n), .rst_n_out(width_rst_n));
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_reset
     reset_pipe #(.STAGES(1)) u_reset (.clk(clk), .rst_n_in(reset_pin_n), .rst_n_out(group_rst_n[g]));
   end
 
   // WIDTH CAPTURE
+  // The map is taken two stages before the core leaves reset, so that the
+  // partitions' own registered copies of it settle before their units start.
   logic [11:0] width_map;
 
   width_capture u_width_capture (
     .clk       (clk),
-    .rst_n     (width_rst_n),
+    .rst_n     (reset_core_n),
     .lane_mode (lane_mode),
     .width_map (width_map)
   );
