@@ -14,7 +14,7 @@ LEVELS := lane_group
 help:
 	@echo "targets: synth floorplan place check ci-flow, or LEVEL-STAGE for one level"
 	@echo "levels: $(LEVELS)"
-	@echo "stages: synth floorplan place gate check eqcheck early image"
+	@echo "stages: synth floorplan place gate check equiv early image"
 
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
@@ -24,8 +24,10 @@ check: $(LEVELS:%=%-check)
 # CONTINUOUS INTEGRATION
 # Synthesis and placement of the main partition, its flow checks, the
 # floorplan check and an equivalence proof of the placed netlist.
-ci: ci-flow lane_group-early
-ci-flow: lane_group-gate lane_group-check lane_group-eqcheck check-floorplan-case
+ci:
+	scripts/ci_steps
+
+ci-flow: lane_group-gate lane_group-check lane_group-equiv check-floorplan-case
 
 # The floorplan check must reject a small layout that breaks its rules.
 check-floorplan-case:
@@ -56,7 +58,7 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PROJECT_DIR=$(CURDIR) LEVEL_DIR=$(CURDIR)/$$($(1)_DIR) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-check $(1)-eqcheck $(1)-early $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-check $(1)-equiv $(1)-early $(1)-image
 
 # SYNTHESIS
 $(1)-synth: $$($(1)_DIR)/synth/synth.v
@@ -112,8 +114,8 @@ $(1)-check: $$($(1)_DIR)/3_place.def
 	scripts/vt_share $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/3_place.def
 
 # EQUIVALENCE OF THE PLACED NETLIST
-$(1)-eqcheck: $$($(1)_DIR)/3_place.def
-	$$(call equivalence,$(1),$$($(1)_DIR)/eqcheck,$$($(1)_LIBS),$$(addprefix $$($(1)_DIR)/synth/sources/,$$(notdir $$($(1)_RTL))),$$($(1)_DIR)/3_place.v,$$($(1)_DIR)/synth/stages)
+$(1)-equiv: $$($(1)_DIR)/3_place.def
+	$$(call equivalence,$(1),$$($(1)_DIR)/equiv,$$($(1)_LIBS),$$(addprefix $$($(1)_DIR)/synth/sources/,$$(notdir $$($(1)_RTL))),$$($(1)_DIR)/3_place.v,$$($(1)_DIR)/synth/stages)
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps of the placed level, in every mode.
@@ -130,3 +132,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/top_level.mk
+
+# The top is judged early on its synthesized netlist, which CI does not place.
+.PHONY: rio_switch-early-synth
+rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v
+	signoff run signoff/rio_switch.toml --early $(BUILD)/rio_switch/synth/synth.v

@@ -2,12 +2,11 @@
 module egress_adapter #(
   parameter int PORT = 0,
   parameter int MAX_LANES = 4,           // widest mode of this port
-  parameter int DEPTH = 4,               // words fetched ahead of the lanes, including reads in flight
+  parameter int DEPTH = 6,               // prefetch slots outside 1x, three in 1x
   parameter int PTR_BITS = 9             // word index in the largest FIFO of this port
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
   input  logic                   wide4,
   input  logic                   wide2,
 
@@ -21,9 +20,9 @@ module egress_adapter #(
   output logic [7:0]             read_addr,
   input  logic                   read_grant,
   input  logic                   return_valid,
-  input  logic                   return_odd,
-  input  logic [127:0]           return_even_data,
-  input  logic [127:0]           return_odd_data,
+  input  logic [127:0]           incoming,         // the bank word returned to this port
+  output logic [DEPTH-1:0]       slot_write,
+  input  logic [127:0]           slot_value [DEPTH],
 
   input  logic                   head_valid,
   input  logic                   head_cut,
@@ -31,6 +30,8 @@ module egress_adapter #(
   input  logic                   head_bad,
   input  logic [1:0]             head_last,
   input  logic [4:0]             head_length,
+  input  logic                   next_done,
+  input  logic [4:0]             next_length,
   output logic                   head_pop,
 
   input  logic                   column_load,
@@ -41,7 +42,8 @@ module egress_adapter #(
   output logic [MAX_LANES-1:0]   column_eop,
   output logic [MAX_LANES-1:0]   column_error,
 
-  output logic                   words_room,
+  output logic                   words_room,       // registered, see FIFO POINTERS
+  output logic                   words_spare,
   output logic                   packet_room
 );
 
@@ -49,6 +51,7 @@ module egress_adapter #(
   localparam int PACKET_WORDS = 18;      // 69 lane words
   localparam int SLOT_BITS = (DEPTH > 4) ? 3 : (DEPTH > 2) ? 2 : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int NARROW_DEPTH = 3;       // slots of a port in 1x
 
   logic four_lanes;
   logic two_lanes;
@@ -61,16 +64,15 @@ module egress_adapter #(
   logic [PTR_BITS-1:0] arrive_next;
   logic [PTR_BITS-1:0] fetch_next;
   logic [PTR_BITS-1:0] occupancy;
-  logic [PTR_BITS-1:0] occupancy_next;
   logic [PTR_BITS-1:0] written_in_packet;
 
-  logic [127:0]         entry [DEPTH];
+  logic [SLOT_BITS-1:0]  depth_last;
+  logic [COUNT_BITS-1:0] depth;
   logic [SLOT_BITS-1:0] entry_write_index;
   logic [SLOT_BITS-1:0] entry_read_index;
   logic [COUNT_BITS-1:0] stored;
   logic [COUNT_BITS-1:0] pending;
   logic [127:0]         word;
-  logic [127:0]         incoming;
   logic [127:0]         stored_word;
 
   logic [1:0] column;
@@ -81,6 +83,9 @@ module egress_adapter #(
   logic       last_column;
   logic       word_ready;
   logic       packet_complete;
+  logic       complete_now;
+  logic       next_complete;
+  logic [5:0] length_both;
   logic [COUNT_BITS:0] prefetched;
   logic       first_words;
   logic       released;
@@ -129,49 +134,48 @@ module egress_adapter #(
   assign arrive_addr = word_address(arrive_pointer[PTR_BITS-1:1], wide4, wide2);
   assign read_bank = fetch_pointer[0];
   assign read_addr = word_address(fetch_pointer[PTR_BITS-1:1], wide4, wide2);
-  assign read_request = (fetch_pointer != written_pointer) && (pending < COUNT_BITS'(DEPTH));
+  assign read_request = (fetch_pointer != written_pointer) && (pending < depth);
 
-  // Room is judged on the words held now and the one arriving, leaving out
-  // this cycle's read, which keeps the grant off the path to the ready.
   assign arrive_next = arrive ? ((arrive_pointer + 1'b1) & mask) : arrive_pointer;
   assign fetch_next = read_grant ? ((fetch_pointer + 1'b1) & mask) : fetch_pointer;
   assign occupancy = (arrive_pointer - fetch_pointer) & mask;
-  assign occupancy_next = occupancy + PTR_BITS'(arrive);
-  assign words_room = (occupancy_next <= mask - PTR_BITS'(WORD_MARGIN - 1));
-  assign packet_room = (occupancy_next <= mask - PTR_BITS'(PACKET_WORDS + WORD_MARGIN - 1));
 
+  // The room flags are registered so that the crossbar ready has little
+  // logic before it. Each flag is judged a cycle early on the words held,
+  // with room for this cycle's arrival and one more, and leaves out the
+  // reads, which only free words.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrive_pointer <= '0;
       written_pointer <= '0;
       fetch_pointer <= '0;
+      words_room <= 1'b1;
+      words_spare <= 1'b1;
+      packet_room <= 1'b1;
     end else begin
       arrive_pointer <= arrive_next;
       written_pointer <= (written_pointer + PTR_BITS'(written)) & mask;
       fetch_pointer <= fetch_next;
+      words_room <= (occupancy <= mask - PTR_BITS'(WORD_MARGIN + 1));
+      words_spare <= (occupancy <= mask - PTR_BITS'(2));
+      packet_room <= (occupancy <= mask - PTR_BITS'(PACKET_WORDS + WORD_MARGIN + 1));
     end
   end
 
   // PREFETCHED WORDS
-  assign incoming = return_odd ? return_odd_data : return_even_data;
+  // The slots are held outside, in a pool that is split by width mode.
+  if (DEPTH > NARROW_DEPTH) begin : g_depth
+    assign depth_last = (wide4 || wide2) ? SLOT_BITS'(DEPTH - 1) : SLOT_BITS'(NARROW_DEPTH - 1);
+    assign depth = (wide4 || wide2) ? COUNT_BITS'(DEPTH) : COUNT_BITS'(NARROW_DEPTH);
+  end else begin : g_depth
+    assign depth_last = SLOT_BITS'(DEPTH - 1);
+    assign depth = COUNT_BITS'(DEPTH);
+  end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (return_valid && (entry_write_index == SLOT_BITS'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    logic [127:0] value;
-
-    always_ff @(posedge entry_clk) begin
-      value <= incoming;
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      slot_write[i] = return_valid && (entry_write_index == SLOT_BITS'(i));
     end
-
-    assign entry[i] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -182,10 +186,10 @@ module egress_adapter #(
       pending <= '0;
     end else begin
       if (return_valid) begin
-        entry_write_index <= (entry_write_index == SLOT_BITS'(DEPTH - 1)) ? '0 : entry_write_index + 1'b1;
+        entry_write_index <= (entry_write_index == depth_last) ? '0 : entry_write_index + 1'b1;
       end
       if (word_done) begin
-        entry_read_index <= (entry_read_index == SLOT_BITS'(DEPTH - 1)) ? '0 : entry_read_index + 1'b1;
+        entry_read_index <= (entry_read_index == depth_last) ? '0 : entry_read_index + 1'b1;
       end
       stored <= stored + COUNT_BITS'(return_valid) - COUNT_BITS'(word_done);
       pending <= pending + COUNT_BITS'(read_grant) - COUNT_BITS'(word_done);
@@ -193,10 +197,10 @@ module egress_adapter #(
   end
 
   always_comb begin
-    stored_word = entry[0];
+    stored_word = slot_value[0];
     for (int i = 1; i < DEPTH; i++) begin
       if (entry_read_index == SLOT_BITS'(i)) begin
-        stored_word = entry[i];
+        stored_word = slot_value[i];
       end
     end
   end
@@ -207,8 +211,24 @@ module egress_adapter #(
   assign word_ready = (stored != '0) || return_valid;
 
   // HEAD PACKET
+  // Whether the head packet is wholly in the banks is registered, and is
+  // judged for the packet after it as well, so that a pop selects between
+  // the two. A store-and-forward packet therefore starts a cycle after its
+  // last word is written.
   assign written_in_packet = (written_pointer - frame_pointer) & mask;
-  assign packet_complete = head_done && (written_in_packet >= PTR_BITS'(head_length));
+  assign length_both = {1'b0, head_length} + {1'b0, next_length};
+  assign complete_now = head_done && (written_in_packet >= PTR_BITS'(head_length));
+  assign next_complete = next_done && (written_in_packet >= PTR_BITS'(length_both));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_complete <= 1'b0;
+    end else if (packet_done) begin
+      packet_complete <= next_complete;
+    end else begin
+      packet_complete <= complete_now;
+    end
+  end
 
   // A packet starts once its first two words, or its only word, are in the
   // prefetch or arriving. Counting words in the banks instead would spend
@@ -301,11 +321,11 @@ module egress_adapter #(
   end
 
   // CHECKS
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(arrive && (occupancy == mask) && !read_grant));
 
-  prefetch_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(return_valid && (stored == COUNT_BITS'(DEPTH)) && !word_done));
+  prefetch_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(return_valid && (stored == depth) && !word_done));
 
   // A packet whose words have all been in the banks for longer than the
   // read latency must never run dry.
@@ -319,10 +339,10 @@ module egress_adapter #(
     end
   end
 
-  underrun_after_complete: assert property (@(posedge clk) disable iff (!rst_n)
+  underrun_after_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(advance && starved && (complete_age >= 3'd4)));
 
-  word_without_packet: assert property (@(posedge clk) disable iff (!rst_n)
+  word_without_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(word_ready && !head_valid));
 
 endmodule

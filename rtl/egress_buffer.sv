@@ -20,8 +20,8 @@ module egress_buffer (
   input  logic [7:0]   read_addr [4],
   output logic [3:0]   read_grant,
 
-  output logic [1:0]   return_valid,     // per bank, read data on return_data this cycle
-  output logic [1:0]   return_port [2],
+  output logic [3:0]   return_to,        // per port, its read data is on return_data this cycle
+  output logic [3:0]   return_odd,       // and comes from the odd bank
   output logic [127:0] return_data [2]
 );
 
@@ -149,14 +149,17 @@ module egress_buffer (
   );
 
   // READ RETURN
+  // The returning port is decoded a cycle early, so that the bank data
+  // select and the prefetch writes start from registers.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    for (int p = 0; p < 4; p++) begin
       if (!rst_n) begin
-        return_valid[b] <= 1'b0;
+        return_to[p] <= 1'b0;
+        return_odd[p] <= 1'b0;
       end else begin
-        return_valid[b] <= pin_read[b];
+        return_to[p] <= (pin_read[0] && (pin_port[0] == p[1:0])) || (pin_read[1] && (pin_port[1] == p[1:0]));
+        return_odd[p] <= pin_read[1] && (pin_port[1] == p[1:0]);
       end
-      return_port[b] <= pin_port[b];
     end
   end
 

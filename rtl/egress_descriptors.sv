@@ -21,9 +21,11 @@ module egress_descriptors (
   output logic [3:0] head_bad,
   output logic [1:0] head_last [4],
   output logic [4:0] head_length [4],
+  output logic [3:0] next_done,          // the entry after the head, not done while it is written
+  output logic [4:0] next_length [4],
 
-  output logic [3:0] room_one,           // at least one free descriptor after this cycle
-  output logic [3:0] room_margin         // enough free descriptors to start packets
+  output logic [3:0] room_one,           // registered, see PER-PORT QUEUES
+  output logic [3:0] room_margin
 );
 
   // The pool holds 32 descriptors, split between the ports like the egress FIFOs.
@@ -38,19 +40,26 @@ module egress_descriptors (
 
   logic [4:0] open_index;
   logic [4:0] allocate_index [4];
-  logic [4:0] head_index [4];
+  logic [4:0] after_index [4];
   logic [3:0] allocate_port;
   logic [4:0] write_index;
+  logic       entry_write;
+  logic [3:0] head_hit;
+  logic [3:0] after_hit;
 
   // PER-PORT QUEUES
   for (genvar p = 0; p < 4; p++) begin : g_port
     localparam int BITS = (p == 0) ? 5 : (p == 1) ? 4 : 3;
 
     logic [BITS-1:0] write_pointer;
-    logic [BITS-1:0] read_pointer;
+    logic [BITS-1:0] after_pointer;      // the entry after the head, which a pop loads
     logic [BITS-1:0] pointer_mask;
     logic [BITS:0]   count;
     logic [BITS:0]   count_next;
+    logic [BITS:0]   count_held;
+    logic            one_free;
+    logic            margin_free;
+    logic            port_write;
     logic [BITS:0]   size;
     logic [4:0]      base;
 
@@ -70,44 +79,89 @@ module egress_descriptors (
 
     assign allocate_port[p] = allocate && (write_port == p[1:0]);
     assign allocate_index[p] = base | 5'(write_pointer);
-    assign head_index[p] = base | 5'(read_pointer);
+    assign after_index[p] = base | 5'(after_pointer);
     assign count_next = count + (BITS+1)'(allocate_port[p]) - (BITS+1)'(pop[p]);
+    assign count_held = count + (BITS+1)'(allocate_port[p]);
 
+    assign port_write = entry_write && (write_port == p[1:0]);
+    assign head_hit[p] = port_write && (count == (allocate ? '0 : (BITS+1)'(1)));
+    assign after_hit[p] = port_write && (count == (allocate ? (BITS+1)'(1) : (BITS+1)'(2)));
+
+    // The room flags feed the crossbar ready from registers. They are judged
+    // a cycle early, with room for one more start, and leave out the pops,
+    // which only free descriptors and come late from the transmit ready.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer <= '0;
-        read_pointer <= '0;
+        after_pointer <= (BITS)'(1);
         count <= '0;
+        one_free <= 1'b1;
+        margin_free <= 1'b1;
       end else begin
         if (allocate_port[p]) begin
           write_pointer <= (write_pointer + 1'b1) & pointer_mask;
         end
         if (pop[p]) begin
-          read_pointer <= (read_pointer + 1'b1) & pointer_mask;
+          after_pointer <= (after_pointer + 1'b1) & pointer_mask;
         end
         count <= count_next;
+        one_free <= (count_held + 1'b1 < size);
+        margin_free <= (count_held + (BITS+1)'(START_MARGIN + 1) <= size);
       end
     end
 
     assign head_valid[p] = (count != '0);
-    assign room_one[p] = (count_next < size);
-    assign room_margin[p] = (count_next + (BITS+1)'(START_MARGIN) <= size);
+    assign room_one[p] = one_free;
+    assign room_margin[p] = margin_free;
 
-    descriptor_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    descriptor_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(allocate_port[p] && (count == size) && !pop[p]));
 
-    descriptor_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    descriptor_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(pop[p] && (count == '0)));
   end
 
   // HEADS
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      head_cut[p] = entry_cut[head_index[p]];
-      head_done[p] = entry_done[head_index[p]];
-      head_bad[p] = entry_bad[head_index[p]];
-      head_last[p] = entry_last[head_index[p]];
-      head_length[p] = entry_length[head_index[p]];
+  // Each port's head descriptor is held in registers, so that the adapters
+  // see it without the pool's read multiplexer. A pop loads the entry after
+  // the head, and a write to the head or to that entry in the same cycle is
+  // taken directly. Packets do not interleave, so a write meets the head
+  // when the queue holds no other descriptor, and the entry after it when
+  // the queue holds one more.
+  for (genvar p = 0; p < 4; p++) begin : g_head
+    logic       after_cut;
+    logic       after_done;
+    logic       after_bad;
+    logic [1:0] after_last;
+    logic [4:0] after_length;
+
+    assign after_cut = (after_hit[p] && allocate) ? write_cut : entry_cut[after_index[p]];
+    assign after_done = after_hit[p] ? write_done : entry_done[after_index[p]];
+    assign after_bad = after_hit[p] ? write_bad : entry_bad[after_index[p]];
+    assign after_last = after_hit[p] ? write_last : entry_last[after_index[p]];
+    assign after_length = after_hit[p] ? write_length : entry_length[after_index[p]];
+
+    // The adapter's completion check takes the stored entry and counts one
+    // being written as not done, which keeps the write off its path.
+    assign next_done[p] = !after_hit[p] && entry_done[after_index[p]];
+    assign next_length[p] = entry_length[after_index[p]];
+
+    always_ff @(posedge clk) begin
+      if (pop[p]) begin
+        head_cut[p] <= after_cut;
+        head_done[p] <= after_done;
+        head_bad[p] <= after_bad;
+        head_last[p] <= after_last;
+        head_length[p] <= after_length;
+      end else if (head_hit[p]) begin
+        if (allocate) begin
+          head_cut[p] <= write_cut;
+        end
+        head_done[p] <= write_done;
+        head_bad[p] <= write_bad;
+        head_last[p] <= write_last;
+        head_length[p] <= write_length;
+      end
     end
   end
 
@@ -115,6 +169,7 @@ module egress_descriptors (
   // Packets do not interleave on the crossbar output, so the descriptor that
   // an end word completes is always the one allocated last.
   assign write_index = allocate ? allocate_index[write_port] : open_index;
+  assign entry_write = allocate || complete;
 
   always_ff @(posedge clk) begin
     if (allocate) begin
@@ -126,7 +181,7 @@ module egress_descriptors (
     if (allocate) begin
       entry_cut[write_index] <= write_cut;
     end
-    if (allocate || complete) begin
+    if (entry_write) begin
       entry_done[write_index] <= write_done;
       entry_bad[write_index] <= write_bad;
       entry_last[write_index] <= write_last;

@@ -26,7 +26,6 @@ module egress_path (
   logic       wide1;
   logic [5:0] cut_group;                 // source groups wide enough for cut-through
   logic       word_cut;
-  logic [3:0] port_active;
 
   always_comb begin
     case (group_id)
@@ -50,15 +49,13 @@ module egress_path (
     end
   end
 
-  assign port_active = wide4 ? 4'b0001 : wide2 ? 4'b0011 : 4'b1111;
-
   // INPUT PORT REGISTER
   logic         rx_valid;
   logic [127:0] rx_data;
   logic         rx_start;
   logic         rx_end;
   logic [1:0]   rx_last;
-  logic [1:0]   rx_port;
+  logic [1:0]   rx_port;                 // port of this group, folded by the width mode
   logic [2:0]   rx_source;
   logic         rx_flag;
   logic         rx_take;
@@ -89,7 +86,7 @@ module egress_path (
     rx_start <= xbar_rx_side[15];
     rx_end <= xbar_rx_side[14];
     rx_last <= xbar_rx_side[13:12];
-    rx_port <= xbar_rx_side[8:7];
+    rx_port <= wide4 ? 2'd0 : wide2 ? {1'b0, xbar_rx_side[7]} : xbar_rx_side[8:7];
     rx_source <= xbar_rx_side[6:4];
     rx_flag <= xbar_rx_side[0];
   end
@@ -109,7 +106,7 @@ module egress_path (
   logic       open_next;
   logic [1:0] open_port_next;
 
-  assign word_port = wide4 ? 2'd0 : wide2 ? {1'b0, rx_port[0]} : rx_port;
+  assign word_port = rx_port;
   assign word_bank = arrive_bank[word_port];
   assign word_addr = arrive_addr[word_port];
   assign word_bad = rx_end && !rx_start && rx_flag;
@@ -197,8 +194,6 @@ module egress_path (
   logic [3:0]   read_bank;
   logic [7:0]   read_addr [4];
   logic [3:0]   read_grant;
-  logic [1:0]   return_valid;
-  logic [1:0]   return_port [2];
   logic [127:0] return_data [2];
   logic [1:0]   written [4];
   logic [3:0]   port_return;
@@ -222,16 +217,14 @@ module egress_path (
     .read_bank     (read_bank),
     .read_addr     (read_addr),
     .read_grant    (read_grant),
-    .return_valid  (return_valid),
-    .return_port   (return_port),
+    .return_to     (port_return),
+    .return_odd    (port_return_odd),
     .return_data   (return_data)
   );
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       written[p] = {1'b0, retire_head && (head_port == p[1:0])} + {1'b0, retire_second && (second_port == p[1:0])};
-      port_return[p] = (return_valid[0] && (return_port[0] == p[1:0])) || (return_valid[1] && (return_port[1] == p[1:0]));
-      port_return_odd[p] = return_valid[1] && (return_port[1] == p[1:0]);
     end
   end
 
@@ -243,6 +236,8 @@ module egress_path (
   logic [3:0] desc_bad;
   logic [1:0] desc_last [4];
   logic [4:0] desc_length [4];
+  logic [3:0] desc_next_done;
+  logic [4:0] desc_next_length [4];
   logic [3:0] desc_room_one;
   logic [3:0] desc_room_margin;
 
@@ -266,9 +261,69 @@ module egress_path (
     .head_bad     (desc_bad),
     .head_last    (desc_last),
     .head_length  (desc_length),
+    .next_done    (desc_next_done),
+    .next_length  (desc_next_length),
     .room_one     (desc_room_one),
     .room_margin  (desc_room_margin)
   );
+
+  // PREFETCH POOL
+  // Twelve words in four groups of three slots. Outside 1x, port 0 takes the
+  // group of port 2 as well (six words) and port 1 one slot of the group of
+  // port 3 (four words). In 1x every port has its own three. Every slot is
+  // written from one of the two bank outputs, so sharing adds no data
+  // multiplexer.
+  logic [3:0]   group_odd;
+  logic [127:0] group_data [4];
+  logic [2:0]   group_write [4];
+  logic [127:0] pool [4][3];
+  logic [5:0]   slot_write0;
+  logic [3:0]   slot_write1;
+  logic [2:0]   slot_write2;
+  logic [2:0]   slot_write3;
+  logic [127:0] slot_value0 [6];
+  logic [127:0] slot_value1 [4];
+
+  assign group_odd[0] = port_return_odd[0];
+  assign group_odd[1] = port_return_odd[1];
+  assign group_odd[2] = wide1 ? port_return_odd[2] : port_return_odd[0];
+  assign group_odd[3] = wide1 ? port_return_odd[3] : port_return_odd[1];
+
+  assign group_write[0] = slot_write0[2:0];
+  assign group_write[1] = slot_write1[2:0];
+  assign group_write[2] = wide1 ? slot_write2 : slot_write0[5:3];
+  assign group_write[3] = wide1 ? slot_write3 : {2'b00, slot_write1[3]};
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    assign group_data[g] = group_odd[g] ? return_data[1] : return_data[0];
+
+    for (genvar j = 0; j < 3; j++) begin : g_slot
+      logic         slot_clk;
+      logic [127:0] value;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_write[g][j]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        value <= group_data[g];
+      end
+
+      assign pool[g][j] = value;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      slot_value0[j] = pool[0][j];
+      slot_value0[j + 3] = pool[2][j];
+      slot_value1[j] = pool[1][j];
+    end
+    slot_value1[3] = pool[3][0];
+  end
 
   // ADAPTERS
   logic [3:0]   column_load;
@@ -291,12 +346,12 @@ module egress_path (
   logic         column_eop3;
   logic         column_error3;
   logic [3:0]   words_room;
+  logic [3:0]   words_spare;
   logic [3:0]   packet_room;
 
   egress_adapter #(.PORT(0), .MAX_LANES(4), .DEPTH(6), .PTR_BITS(9)) u_adapter0 (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[0]),
@@ -308,15 +363,17 @@ module egress_path (
     .read_addr        (read_addr[0]),
     .read_grant       (read_grant[0]),
     .return_valid     (port_return[0]),
-    .return_odd       (port_return_odd[0]),
-    .return_even_data (return_data[0]),
-    .return_odd_data  (return_data[1]),
+    .incoming         (group_data[0]),
+    .slot_write       (slot_write0),
+    .slot_value       (slot_value0),
     .head_valid       (desc_valid[0]),
     .head_cut         (desc_cut[0]),
     .head_done        (desc_done[0]),
     .head_bad         (desc_bad[0]),
     .head_last        (desc_last[0]),
     .head_length      (desc_length[0]),
+    .next_done        (desc_next_done[0]),
+    .next_length      (desc_next_length[0]),
     .head_pop         (head_pop[0]),
     .column_load      (column_load[0]),
     .column_valid     (column_valid[0]),
@@ -326,13 +383,13 @@ module egress_path (
     .column_eop       (column_eop0),
     .column_error     (column_error0),
     .words_room       (words_room[0]),
+    .words_spare      (words_spare[0]),
     .packet_room      (packet_room[0])
   );
 
   egress_adapter #(.PORT(1), .MAX_LANES(2), .DEPTH(4), .PTR_BITS(8)) u_adapter1 (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[1]),
@@ -344,15 +401,17 @@ module egress_path (
     .read_addr        (read_addr[1]),
     .read_grant       (read_grant[1]),
     .return_valid     (port_return[1]),
-    .return_odd       (port_return_odd[1]),
-    .return_even_data (return_data[0]),
-    .return_odd_data  (return_data[1]),
+    .incoming         (group_data[1]),
+    .slot_write       (slot_write1),
+    .slot_value       (slot_value1),
     .head_valid       (desc_valid[1]),
     .head_cut         (desc_cut[1]),
     .head_done        (desc_done[1]),
     .head_bad         (desc_bad[1]),
     .head_last        (desc_last[1]),
     .head_length      (desc_length[1]),
+    .next_done        (desc_next_done[1]),
+    .next_length      (desc_next_length[1]),
     .head_pop         (head_pop[1]),
     .column_load      (column_load[1]),
     .column_valid     (column_valid[1]),
@@ -362,13 +421,13 @@ module egress_path (
     .column_eop       (column_eop1),
     .column_error     (column_error1),
     .words_room       (words_room[1]),
+    .words_spare      (words_spare[1]),
     .packet_room      (packet_room[1])
   );
 
   egress_adapter #(.PORT(2), .MAX_LANES(1), .DEPTH(3), .PTR_BITS(7)) u_adapter2 (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[2]),
@@ -380,15 +439,17 @@ module egress_path (
     .read_addr        (read_addr[2]),
     .read_grant       (read_grant[2]),
     .return_valid     (port_return[2]),
-    .return_odd       (port_return_odd[2]),
-    .return_even_data (return_data[0]),
-    .return_odd_data  (return_data[1]),
+    .incoming         (group_data[2]),
+    .slot_write       (slot_write2),
+    .slot_value       (pool[2]),
     .head_valid       (desc_valid[2]),
     .head_cut         (desc_cut[2]),
     .head_done        (desc_done[2]),
     .head_bad         (desc_bad[2]),
     .head_last        (desc_last[2]),
     .head_length      (desc_length[2]),
+    .next_done        (desc_next_done[2]),
+    .next_length      (desc_next_length[2]),
     .head_pop         (head_pop[2]),
     .column_load      (column_load[2]),
     .column_valid     (column_valid[2]),
@@ -398,13 +459,13 @@ module egress_path (
     .column_eop       (column_eop2),
     .column_error     (column_error2),
     .words_room       (words_room[2]),
+    .words_spare      (words_spare[2]),
     .packet_room      (packet_room[2])
   );
 
   egress_adapter #(.PORT(3), .MAX_LANES(1), .DEPTH(3), .PTR_BITS(7)) u_adapter3 (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[3]),
@@ -416,15 +477,17 @@ module egress_path (
     .read_addr        (read_addr[3]),
     .read_grant       (read_grant[3]),
     .return_valid     (port_return[3]),
-    .return_odd       (port_return_odd[3]),
-    .return_even_data (return_data[0]),
-    .return_odd_data  (return_data[1]),
+    .incoming         (group_data[3]),
+    .slot_write       (slot_write3),
+    .slot_value       (pool[3]),
     .head_valid       (desc_valid[3]),
     .head_cut         (desc_cut[3]),
     .head_done        (desc_done[3]),
     .head_bad         (desc_bad[3]),
     .head_last        (desc_last[3]),
     .head_length      (desc_length[3]),
+    .next_done        (desc_next_done[3]),
+    .next_length      (desc_next_length[3]),
     .head_pop         (head_pop[3]),
     .column_load      (column_load[3]),
     .column_valid     (column_valid[3]),
@@ -434,26 +497,31 @@ module egress_path (
     .column_eop       (column_eop3),
     .column_error     (column_error3),
     .words_room       (words_room[3]),
+    .words_spare      (words_spare[3]),
     .packet_room      (packet_room[3])
   );
 
   // CROSSBAR READY
-  // Between packets every port must have room for a whole packet and for
-  // the starts that can still arrive. Inside a packet only its own port
-  // counts, so a packet once started never waits on another port. The
-  // staging queue must also take the two words that can still arrive, so
-  // that a write that finds no bank holds the crossbar rather than a read.
+  // Between packets the next word can be a start for any port, so every port
+  // must have room for a whole packet and for the starts still in flight.
+  // Inside a packet the next start can come at the earliest two words on,
+  // and a port that is not receiving can only gain room, so the other ports
+  // need only a few words and a descriptor. A cut-through packet that has
+  // begun on its lanes is then never held up by another port. The staging
+  // queue must also take the two words that can still arrive, so that a
+  // write that finds no bank holds the crossbar rather than a read. A port
+  // that the width mode does not have stays empty, so its flags stay high.
   logic [3:0] port_room;
   logic       ready_next;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      if (!port_active[p]) begin
-        port_room[p] = 1'b1;
-      end else if (open_next && (open_port_next == p[1:0])) begin
+      if (!open_next) begin
+        port_room[p] = packet_room[p] && desc_room_margin[p];
+      end else if (open_port_next == p[1:0]) begin
         port_room[p] = words_room[p] && desc_room_one[p];
       end else begin
-        port_room[p] = packet_room[p] && desc_room_margin[p];
+        port_room[p] = words_spare[p] && desc_room_one[p];
       end
     end
   end
@@ -564,12 +632,24 @@ module egress_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      if (lane_load[l]) begin
-        lane_tx_data[32*l +: 32] <= next_data[l];
-      end
+  // The data registers are clock gated by lane, so that the transmit ready,
+  // which arrives late from the PCS, drives four gates and not 128 enables.
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic        lane_clk;
+    logic [31:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_load[l]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      data <= next_data[l];
     end
+
+    assign lane_tx_data[32*l +: 32] = data;
   end
 
   // CHECKS
@@ -606,7 +686,7 @@ module egress_path (
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_lane_check
-    valid_inside_packet: assert property (@(posedge clk) disable iff (!rst_n)
+    valid_inside_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(tx_open[l] && first_lane[l] && !lane_tx_valid[l]));
   end
 

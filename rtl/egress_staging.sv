@@ -48,7 +48,9 @@ module egress_staging (
 
   assign count_next = count + {2'b00, push} - {1'b0, retire_count};
   assign full = (count == 3'd4);
-  assign room = (count_next <= 3'd2);
+  // Room leaves out this cycle's retires, which come late from the bank
+  // arbitration, so that the crossbar ready needs only the count and the push.
+  assign room = (count + {2'b00, push} <= 3'd2);
   assign head_valid = (count != 3'd0);
   assign second_valid = (count > 3'd1);
 
@@ -103,10 +105,10 @@ module egress_staging (
   end
 
   // CHECKS
-  staging_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  staging_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && full && !retire_head));
 
-  second_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  second_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(retire_second && !retire_head));
 
 endmodule

@@ -1,9 +1,11 @@
 // Packs the lane words of one ingress port into 128-bit words.
 module ingress_adapter #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int SLOTS = 4                         // completed words and the open one
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [LANES-1:0]      lane_enable,      // lanes of this port in the group's mode
   input  logic [32*LANES-1:0]   lane_data,
   input  logic [LANES-1:0]      lane_valid,
@@ -19,11 +21,20 @@ module ingress_adapter #(
 
   localparam int MAX_LANE_WORDS = 69;
   localparam int IDLE_LIMIT     = 63;
+  localparam int SLOT_BITS      = $clog2(SLOTS);
+
+  // slot a given number of places after another, round the ring
+  function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot, input logic [2:0] step);
+    logic [3:0] sum;
+
+    sum = 4'(slot) + 4'(step);
+    slot_after = SLOT_BITS'(sum % 4'(SLOTS));
+  endfunction
 
   // STATE
-  logic [3:0][3:0][31:0] slot_data;
-  logic [3:0][4:0]       slot_meta;
-  logic [1:0]            head;
+  logic [SLOTS-1:0][3:0][31:0] slot_data;
+  logic [SLOTS-1:0][4:0]       slot_meta;
+  logic [SLOT_BITS-1:0]        head;
   logic [2:0]            completed;
   logic                  packet_open;
   logic                  partial_start;
@@ -148,19 +159,48 @@ module ingress_adapter #(
   end
 
   // SLOT WRITE
-  logic [1:0] partial_slot;
+  // Every lane word of a slot has its own gated clock, because it loads once a packet word.
+  logic [SLOT_BITS-1:0] partial_slot;
 
-  assign partial_slot = head + completed[1:0];
+  assign partial_slot = slot_after(head, completed);
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    for (genvar q = 0; q < 4; q++) begin : g_word
+      logic        word_clk;
+      logic        word_load;
+      logic [31:0] word_value;
+      logic [31:0] word_stored;
+
+      always_comb begin
+        word_load  = 1'b0;
+        word_value = lane_data[31:0];
+        for (int i = 0; i < LANES; i++) begin
+          if (place[i] && slot_after(partial_slot, {1'b0, place_offset[i]}) == SLOT_BITS'(k) && ~place_position[i] == 2'(q)) begin
+            word_load  = 1'b1;
+            word_value = lane_data[32*i +: 32];
+          end
+        end
+      end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word_stored <= word_value;
+      end
+
+      assign slot_data[k][q] = word_stored;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (place[i]) begin
-        slot_data[partial_slot + place_offset[i]][~place_position[i]] <= lane_data[32*i +: 32];
-      end
-    end
     for (int o = 0; o < 4; o++) begin
       if (close[o]) begin
-        slot_meta[partial_slot + 2'(o)] <= close_meta[o];
+        slot_meta[slot_after(partial_slot, 3'(o))] <= close_meta[o];
       end
     end
   end
@@ -176,7 +216,7 @@ module ingress_adapter #(
       lane_words    <= '0;
       idle_cycles   <= '0;
     end else begin
-      head          <= head + take;
+      head          <= slot_after(head, {1'b0, take});
       completed     <= completed - {1'b0, take} + offset;
       packet_open   <= open_walk;
       partial_start <= start_walk;
@@ -192,10 +232,25 @@ module ingress_adapter #(
 
   // OUTPUTS
   assign word_count   = completed;
-  assign head_data[0] = slot_data[head];
-  assign head_data[1] = slot_data[head + 2'd1];
-  assign head_meta[0] = slot_meta[head];
-  assign head_meta[1] = slot_meta[head + 2'd1];
+  // The ring need not fill a power of two, so the heads are picked by compare.
+  logic [SLOT_BITS-1:0] next_head;
+
+  assign next_head = slot_after(head, 3'd1);
+
+  always_comb begin
+    head_data = '0;
+    head_meta = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (head == SLOT_BITS'(k)) begin
+        head_data[0] = slot_data[k];
+        head_meta[0] = slot_meta[k];
+      end
+      if (next_head == SLOT_BITS'(k)) begin
+        head_data[1] = slot_data[k];
+        head_meta[1] = slot_meta[k];
+      end
+    end
+  end
   assign start_count  = starts[1:0];
   assign start_header = headers;
 
@@ -204,7 +259,7 @@ module ingress_adapter #(
 
   assign slots_needed = {1'b0, completed} - {2'b0, take} + {1'b0, offset} + {3'b0, open_walk && fill_walk != 3'd0};
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slots_needed <= 4'd4);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slots_needed <= 4'(SLOTS));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) starts <= 3'd2);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, take} <= completed);
 

@@ -105,6 +105,31 @@ module ingress_admission (
     endcase
   end
 
+  // RETURNS
+  // Words and descriptors come back a cycle late, to keep the scheduler's
+  // issue decision off the path to lane_rx_ready.
+  logic       free_late_valid;
+  logic [1:0] free_late_port;
+  logic [4:0] free_late_words;
+  logic       retire_late_valid;
+  logic [1:0] retire_late_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_late_valid   <= 1'b0;
+      retire_late_valid <= 1'b0;
+    end else begin
+      free_late_valid   <= free_valid;
+      retire_late_valid <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_late_port   <= free_port;
+    free_late_words  <= free_words;
+    retire_late_port <= retire_port;
+  end
+
   // CREDITS
   logic [3:0][11:0] word_credit;
   logic [3:0][11:0] word_credit_next;
@@ -117,10 +142,10 @@ module ingress_admission (
       word_credit_next[p] = word_credit[p]
                           - 12'(starts[p]) * 12'(PACKET_WORDS)
                           + 12'(release_words[p])
-                          + ((free_valid && free_port == 2'(p)) ? 12'(free_words) : 12'd0);
+                          + ((free_late_valid && free_late_port == 2'(p)) ? 12'(free_late_words) : 12'd0);
       descriptors_used_next[p] = descriptors_used[p]
                                + 6'(starts[p])
-                               - ((retire_valid && retire_port == 2'(p)) ? 6'd1 : 6'd0);
+                               - ((retire_late_valid && retire_late_port == 2'(p)) ? 6'd1 : 6'd0);
       port_ready_next[p] = table_ready
                         && port_exists[p]
                         && word_credit_next[p] >= word_margin

@@ -55,13 +55,27 @@ module ingress_buffer (
   end
 
   // READ OUTPUT
-  logic [1:0] bank_at_pins;
-  logic [1:0] bank_at_macro;
+  // The bank select is decoded one cycle early and kept in one copy for every
+  // 16 bits of the output, so that no select net fans out across the word.
+  localparam int SELECT_COPIES = 8;
+
+  logic [1:0]                          bank_at_pins;
+  logic [SELECT_COPIES-1:0][3:0]       bank_select;
 
   always_ff @(posedge clk) begin
-    bank_at_pins  <= read_bank;
-    bank_at_macro <= bank_at_pins;
-    read_data     <= bank_out[bank_at_macro];
+    bank_at_pins <= read_bank;
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      bank_select[c] <= 4'b0001 << bank_at_pins;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      read_data[16*c +: 16] <= ({16{bank_select[c][0]}} & bank_out[0][16*c +: 16])
+                             | ({16{bank_select[c][1]}} & bank_out[1][16*c +: 16])
+                             | ({16{bank_select[c][2]}} & bank_out[2][16*c +: 16])
+                             | ({16{bank_select[c][3]}} & bank_out[3][16*c +: 16]);
+    end
   end
 
   // CHECKS

@@ -1,6 +1,6 @@
 // Lane group partition: four PCS lanes, their ingress and egress paths and the bridge feedthrough.
 module lane_group #(
-  parameter int STAGE_DEPTH = 8
+  parameter int STAGE_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -50,7 +50,9 @@ module lane_group #(
 
   // scan
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]   scan_in,         // read only once the chains are stitched
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out
 );
 
@@ -200,8 +202,9 @@ module lane_group #(
     endcase
   end
 
-  ingress_adapter #(.LANES(4)) u_adapter_0 (
+  ingress_adapter #(.LANES(4), .SLOTS(4)) u_adapter_0 (
     .clk,
+    .scan_en,
     .rst_n        (reset_adapter_n[0]),
     .lane_enable  (enable_first),
     .lane_data    (lane_data),
@@ -216,8 +219,9 @@ module lane_group #(
     .start_header (start_header[0])
   );
 
-  ingress_adapter #(.LANES(1)) u_adapter_1 (
+  ingress_adapter #(.LANES(1), .SLOTS(3)) u_adapter_1 (
     .clk,
+    .scan_en,
     .rst_n        (reset_adapter_n[1]),
     .lane_enable  (enable_second),
     .lane_data    (lane_data[63:32]),
@@ -232,8 +236,9 @@ module lane_group #(
     .start_header (start_header[1])
   );
 
-  ingress_adapter #(.LANES(2)) u_adapter_2 (
+  ingress_adapter #(.LANES(2), .SLOTS(3)) u_adapter_2 (
     .clk,
+    .scan_en,
     .rst_n        (reset_adapter_n[2]),
     .lane_enable  (enable_third),
     .lane_data    (lane_data[127:64]),
@@ -248,8 +253,9 @@ module lane_group #(
     .start_header (start_header[2])
   );
 
-  ingress_adapter #(.LANES(1)) u_adapter_3 (
+  ingress_adapter #(.LANES(1), .SLOTS(3)) u_adapter_3 (
     .clk,
+    .scan_en,
     .rst_n        (reset_adapter_n[3]),
     .lane_enable  (enable_fourth),
     .lane_data    (lane_data[127:96]),
@@ -285,6 +291,7 @@ module lane_group #(
 
   write_staging #(.STAGE_DEPTH(STAGE_DEPTH)) u_staging (
     .clk,
+    .scan_en,
     .rst_n (reset_staging_n),
     .group_mode,
     .word_count,
@@ -413,6 +420,7 @@ module lane_group #(
   // TRANSMIT SCHEDULER
   transmit_scheduler u_scheduler (
     .clk,
+    .scan_en,
     .rst_n (reset_scheduler_n),
     .group_mode,
     .group_id,

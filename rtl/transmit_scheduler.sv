@@ -4,6 +4,7 @@ module transmit_scheduler #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [1:0]          group_mode,
   input  logic [2:0]          group_id,
 
@@ -273,19 +274,40 @@ module transmit_scheduler #(
   assign queue_pop     = output_load && pop_moving;
   assign queue_push    = output_load ? push_moving : push_holding;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      queue_word[queue_tail] <= {stage_side[2], read_data};
+  // Queue entries and the port register load on gated clocks, so that their
+  // enables reach one gate each rather than 144 hold multiplexers.
+  for (genvar q = 0; q < 4; q++) begin : g_queue
+    logic         entry_clk;
+    logic [143:0] entry_value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[2] && queue_tail == 2'(q)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= {stage_side[2], read_data};
     end
+
+    assign queue_word[q] = entry_value;
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      if (queue_count != 3'd0) begin
-        {xbar_tx_side, xbar_tx_data} <= queue_word[queue_head];
-      end else begin
-        {xbar_tx_side, xbar_tx_data} <= {stage_side[2], read_data};
-      end
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (queue_count != 3'd0) begin
+      {xbar_tx_side, xbar_tx_data} <= queue_word[queue_head];
+    end else begin
+      {xbar_tx_side, xbar_tx_data} <= {stage_side[2], read_data};
     end
   end
 

@@ -1,9 +1,10 @@
 // Takes packed words from the adapters, gives them FIFO addresses and stages them for the banks.
 module write_staging #(
-  parameter int STAGE_DEPTH = 8
+  parameter int STAGE_DEPTH = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [1:0]            group_mode,
 
   // adapters
@@ -162,34 +163,36 @@ module write_staging #(
   end
 
   // BANK WRITES
-  // Each bank free of the read takes its lowest staged word.
-  logic [3:0][STAGE_DEPTH-1:0] slot_pick;
+  // Each bank takes its lowest staged word unless the read has it. The data
+  // and row follow the staged words alone, so the read, which is decided late
+  // in the cycle, reaches only the write enables.
+  logic [3:0][STAGE_DEPTH-1:0] slot_first;
   logic [STAGE_DEPTH-1:0]      slot_leave;
+  logic [3:0]                  bank_blocked;
 
   always_comb begin
-    slot_pick  = '0;
+    slot_first = '0;
     slot_leave = '0;
-    bank_write = '0;
     bank_row   = '0;
     bank_data  = '0;
     for (int b = 0; b < 4; b++) begin
       for (int s = STAGE_DEPTH - 1; s >= 0; s--) begin
         if (slot_valid[s] && slot_bank[s] == 2'(b)) begin
-          slot_pick[b]    = '0;
-          slot_pick[b][s] = 1'b1;
+          slot_first[b]    = '0;
+          slot_first[b][s] = 1'b1;
         end
       end
-      if (read_valid && read_bank == 2'(b)) begin
-        slot_pick[b] = '0;
-      end
-      bank_write[b] = |slot_pick[b];
       for (int s = 0; s < STAGE_DEPTH; s++) begin
-        if (slot_pick[b][s]) begin
+        if (slot_first[b][s]) begin
           bank_row[b]  = slot_row[s];
           bank_data[b] = slot_data[s];
         end
       end
-      slot_leave = slot_leave | slot_pick[b];
+      bank_blocked[b] = read_valid && read_bank == 2'(b);
+      bank_write[b]   = |slot_first[b] && !bank_blocked[b];
+      if (!bank_blocked[b]) begin
+        slot_leave = slot_leave | slot_first[b];
+      end
     end
   end
 
@@ -212,18 +215,38 @@ module write_staging #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGE_DEPTH; s++) begin
-      for (int w = 0; w < 2; w++) begin
-        if (slot_fill[w][s]) begin
-          slot_port[s]  <= word_port[w];
-          slot_index[s] <= word_index[w];
-          slot_bank[s]  <= word_bank_of[w];
-          slot_row[s]   <= word_row(group_mode, word_port[w], word_index[w][9:2]);
-          slot_data[s]  <= word_data[w];
-        end
-      end
+  // Each slot loads on its own gated clock, because its 150 bits load rarely.
+  for (genvar s = 0; s < STAGE_DEPTH; s++) begin : g_slot
+    logic         slot_clk;
+    logic         second;
+    logic [1:0]   stored_port;
+    logic [9:0]   stored_index;
+    logic [1:0]   stored_bank;
+    logic [7:0]   stored_row;
+    logic [127:0] stored_data;
+
+    assign second = slot_fill[1][s];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_fill[0][s] || slot_fill[1][s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_port  <= word_port[second];
+      stored_index <= word_index[second];
+      stored_bank  <= word_bank_of[second];
+      stored_row   <= word_row(group_mode, word_port[second], word_index[second][9:2]);
+      stored_data  <= word_data[second];
     end
+
+    assign slot_port[s]  = stored_port;
+    assign slot_index[s] = stored_index;
+    assign slot_bank[s]  = stored_bank;
+    assign slot_row[s]   = stored_row;
+    assign slot_data[s]  = stored_data;
   end
 
   always_ff @(posedge clk) begin
