@@ -22,10 +22,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # A square core for 53% utilization of the synthesized netlist with scan
-# flops: 7,440 um2 of cells and 8,600 um2 of macros on 174.42 um (323 sites
-# of 0.54 um). The core keeps four rows (1.08 um) to the die edge.
-export DIE_AREA = 0 0 176.58 176.58
-export CORE_AREA = 1.08 1.08 175.5 175.5
+# flops: about 5,800 um2 of cells and 8,780 um2 of macros on 164.16 um (304
+# sites of 0.54 um). The core keeps four rows (1.08 um) to the die edge.
+export DIE_AREA = 0 0 166.32 166.32
+export CORE_AREA = 1.08 1.08 165.24 165.24
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 
 # PINS
