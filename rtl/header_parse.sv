@@ -147,7 +147,12 @@ module header_parse (
   logic       route_usable;
 
   always_comb begin
-    route_byte   = table_entry[8*lookup_read_port +: 8];
+    case (lookup_read_port)
+      2'd0:    route_byte = table_entry[7:0];
+      2'd1:    route_byte = table_entry[15:8];
+      2'd2:    route_byte = table_entry[23:16];
+      default: route_byte = table_entry[31:24];
+    endcase
     egress_group = route_byte[4:2];
     egress_port  = route_byte[1:0];
     case (egress_group)
@@ -179,9 +184,16 @@ module header_parse (
   // ROUTE BYTE ACCESS
   logic [31:0] entry_with_byte;
 
+  // Bytes are picked by case, not by a variable part-select, to keep the
+  // write merge free of negative shift offsets in translated netlists.
   always_comb begin
     entry_with_byte = table_entry;
-    entry_with_byte[8*table_port +: 8] = table_wdata;
+    case (table_port)
+      2'd0:    entry_with_byte[7:0]   = table_wdata;
+      2'd1:    entry_with_byte[15:8]  = table_wdata;
+      2'd2:    entry_with_byte[23:16] = table_wdata;
+      default: entry_with_byte[31:24] = table_wdata;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -218,7 +230,14 @@ module header_parse (
   end
 
   assign table_done  = (access_state == ACCESS_MERGE && !table_write) || access_write;
-  assign table_rdata = table_entry[8*table_port +: 8];
+  always_comb begin
+    case (table_port)
+      2'd0:    table_rdata = table_entry[7:0];
+      2'd1:    table_rdata = table_entry[15:8];
+      2'd2:    table_rdata = table_entry[23:16];
+      default: table_rdata = table_entry[31:24];
+    endcase
+  end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lookup_take |=> lookup_read);

@@ -18,8 +18,8 @@ def = "build/lane_group/3_place.def"
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func"]
-input_ns = [0.0, 0.33]
-output_ns = [0.0, 0.33]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
 
 [[timing.port]]
 name = ["bridge_outer_*"]
@@ -43,3 +43,11 @@ output_pct = [0.0, 35.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]

@@ -1,0 +1,594 @@
+package switch_env_pkg;
+
+  import switch_tb_pkg::*;
+  import switch_model_pkg::*;
+
+  // GENERATORS
+  localparam int GEN_PERMUTATION = 0;
+  localparam int GEN_UNIFORM = 1;
+  localparam int GEN_LIST = 2;
+  localparam int PERMUTATIONS = 32;
+  localparam int PERMUTATION_PACKETS = 4;
+
+  localparam int MAX_FAILURES_SHOWN = 40;
+
+  class switch_env;
+    switch_model model;
+    lane_driver drivers[PORTS];
+    lane_monitor monitors[PORTS];
+    lane_pattern rx_pattern[PORTS];
+    lane_pattern tx_pattern[PORTS];
+    rng random;
+    real period_ns;
+    int cycle;
+    int errors;
+    int max_cycles;
+    bit timed_out;
+    bit verbose;
+
+    bit [11:0] mode_request;
+    int reset_request;
+    int reset_first_low;
+    int reset_last_low;
+    bit reset_started;
+    bit reset_seen;
+    bit waiting_rise;
+    int ready_rise[PORTS];
+    bit [23:0] ready_prev;
+    bit tx_lanes_apart;        // lanes above a port's first lane get their own lane_tx_ready
+
+    bit gen_on[PORTS];
+    int gen_kind;
+    int gen_min[PORTS];
+    int gen_max[PORTS];
+    int gen_targets[PORTS][$];
+    int permutation[PERMUTATIONS][GROUPS];
+    int generated[PORTS];
+
+    int sequence_number;
+    int transaction_id;
+    int shadow_route_port;
+    int shadow_route_dest;
+
+    int latency[PORTS][PORTS];
+    int offset_seen[PORTS][4];
+
+    bit [135:0] host_history[8];
+    bit [135:0] serdes_history[8];
+    int bridge_latency[2];
+
+    int window_rx[GROUPS];
+    int window_tx[GROUPS];
+    int window_start;
+
+    function new(int seed, real period);
+      random = new(seed);
+      period_ns = period;
+      model = new();
+      model.reset(12'h000);
+      for (int l = 0; l < PORTS; l++) begin
+        rx_pattern[l] = new(PATTERN_FULL, seed * 131 + l);
+        tx_pattern[l] = new(PATTERN_FULL, seed * 137 + 64 + l);
+      end
+      // No reset window until the first reset is asked for
+      reset_first_low = -100;
+      reset_last_low = -100;
+      max_cycles = 60000;
+    endfunction
+
+    // FAILURES
+    function void fail(string text);
+      errors++;
+      if (errors <= MAX_FAILURES_SHOWN)
+        $display("BENCH FAIL %s", text);
+    endfunction
+
+    function void collect_failures();
+      while (model.failures.size() > 0)
+        fail(model.take_failure());
+      for (int n = 0; n < PORTS; n++)
+        if (monitors[n] != null)
+          while (monitors[n].problems.size() > 0)
+            fail(monitors[n].take_problem());
+    endfunction
+
+    // PORTS OF THE MODE
+    function int first_lane(int n);
+      return 4 * (n / 4) + (n % 4) * model.lanes_of_port(n);
+    endfunction
+
+    function bit ready_of(int n);
+      return ready_prev[first_lane(n)];
+    endfunction
+
+    function void build_ports();
+      for (int n = 0; n < PORTS; n++) begin
+        drivers[n] = null;
+        monitors[n] = null;
+        gen_on[n] = 1'b0;
+        if (model.port_exists(n)) begin
+          drivers[n] = new(n, model.lanes_of_port(n));
+          monitors[n] = new(n, model.lanes_of_port(n));
+        end
+      end
+    endfunction
+
+    // LANE PATTERNS
+    function void set_rx_pattern(int lane, int mode, int percent);
+      rx_pattern[lane].mode = mode;
+      rx_pattern[lane].percent = percent;
+    endfunction
+
+    function void set_tx_pattern(int lane, int mode, int percent);
+      tx_pattern[lane].mode = mode;
+      tx_pattern[lane].percent = percent;
+    endfunction
+
+    function void all_rx(int mode);
+      for (int l = 0; l < PORTS; l++)
+        set_rx_pattern(l, mode, 100);
+    endfunction
+
+    function void all_tx(int mode);
+      for (int l = 0; l < PORTS; l++)
+        set_tx_pattern(l, mode, 100);
+    endfunction
+
+    function void random_tx();
+      for (int l = 0; l < PORTS; l++)
+        set_tx_pattern(l, PATTERN_RANDOM, random.range(30, 90));
+    endfunction
+
+    function void port_tx(int n, int mode, int percent);
+      for (int k = 0; k < model.lanes_of_port(n); k++)
+        set_tx_pattern(first_lane(n) + k, mode, percent);
+    endfunction
+
+    // PACKETS
+    function word_t header_word(int source, int dest_id, int ftype, int prio, int link);
+      return {6'(link), 2'd0, 2'(prio), 2'd0, 4'(ftype), 8'(dest_id), 8'(SOURCE_BASE + source)};
+    endfunction
+
+    function packet data_packet(int source, int dest_id, int length);
+      packet p = new();
+      int ftypes[7] = '{2, 5, 6, 9, 10, 11, 13};
+      p.source = source;
+      p.id = sequence_number;
+      p.what = "packet";
+      p.words.push_back(header_word(source, dest_id, ftypes[random.range(0, 6)], random.range(0, 3),
+                                    random.range(0, 63)));
+      for (int i = 1; i < length; i++)
+        p.words.push_back(random.next());
+      if (length >= 3)
+        p.words[1] = {8'(SOURCE_BASE + source), 24'(sequence_number)};
+      if (length >= 2) begin
+        p.words[length - 1] = {16'(sequence_number), 16'h0};
+        p.words[length - 1][15:0] = packet_crc(p.words);
+      end
+      sequence_number++;
+      return p;
+    endfunction
+
+    function packet maint_packet(int source, int dest_id, int ttype, int size, int hop,
+                                 word_t body[$], int link);
+      packet p = new();
+      p.source = source;
+      p.id = sequence_number++;
+      p.what = "maintenance";
+      p.words.push_back(header_word(source, dest_id, 8, random.range(0, 2), link));
+      p.words.push_back({4'(ttype), 4'(size), 8'(transaction_id), 8'(hop), 8'h00});
+      transaction_id++;
+      foreach (body[i])
+        p.words.push_back(body[i]);
+      p.words.push_back(32'h0);
+      p.words[p.words.size() - 1][15:0] = packet_crc(p.words);
+      return p;
+    endfunction
+
+    // A queue inside an element of a handle array is changed through the element's own method,
+    // because the simulator applied a queue method called through the indexed handle to a copy.
+    function void send(packet p);
+      drivers[p.source].add(p);
+    endfunction
+
+    function void send_data(int source, int target, int length);
+      send(data_packet(source, DEST_BASE + target, length));
+    endfunction
+
+    function void send_many(int source, int target, int count, int length);
+      for (int i = 0; i < count; i++)
+        send_data(source, target, length);
+    endfunction
+
+    function packet read_packet(int via, int offset);
+      word_t body[$];
+      body.push_back({8'h0, 24'(offset)});
+      return maint_packet(via, SWITCH_ID, TTYPE_READ, 0, 0, body, random.range(0, 63));
+    endfunction
+
+    function void reg_read(int via, int offset);
+      send(read_packet(via, offset));
+    endfunction
+
+    function void reg_write(int via, int offset, word_t data);
+      word_t body[$];
+      body.push_back({8'h0, 24'(offset)});
+      body.push_back(data);
+      send(maint_packet(via, SWITCH_ID, TTYPE_WRITE, 0, 0, body, random.range(0, 63)));
+    endfunction
+
+    function void random_body(ref word_t body[$], input int count);
+      body.delete();
+      for (int i = 0; i < count; i++)
+        body.push_back(random.next());
+    endfunction
+
+    function bit [7:0] route_to(int target);
+      return {1'b1, 2'b00, 3'(target / 4), 2'(target % 4)};
+    endfunction
+
+    function void set_route_byte(int via, int port, int dest_id, bit [7:0] value);
+      if (shadow_route_port != port) begin
+        reg_write(via, REG_ROUTE_PORT, 32'(port));
+        shadow_route_port = port;
+      end
+      if (shadow_route_dest != dest_id) begin
+        reg_write(via, REG_ROUTE_DEST, 32'(dest_id));
+        shadow_route_dest = dest_id;
+      end
+      reg_write(via, REG_ROUTE_ENTRY, 32'(value));
+    endfunction
+
+    function void set_route(int via, int source, int target);
+      set_route_byte(via, source, DEST_BASE + target, route_to(target));
+    endfunction
+
+    function void set_routes(int via, int sources[$], int targets[$]);
+      foreach (sources[i])
+        set_route(via, sources[i], targets[i]);
+    endfunction
+
+    function void read_route(int via, int port, int dest_id);
+      reg_write(via, REG_ROUTE_PORT, 32'(port));
+      reg_write(via, REG_ROUTE_DEST, 32'(dest_id));
+      reg_read(via, REG_ROUTE_ENTRY);
+      shadow_route_port = port;
+      shadow_route_dest = dest_id;
+    endfunction
+
+    function void read_drop_counters(int via, int ports[$]);
+      foreach (ports[i])
+        reg_read(via, REG_PORT_DROPS + 4 * ports[i]);
+      reg_read(via, REG_MAINT_DROPS);
+    endfunction
+
+    // GENERATORS
+    function void start_generator(int source, int kind, int shortest, int longest);
+      gen_on[source] = 1'b1;
+      gen_kind = kind;
+      gen_min[source] = shortest;
+      gen_max[source] = longest;
+    endfunction
+
+    function void start_list(int sources[$], int targets[$], int shortest, int longest);
+      foreach (sources[i])
+        gen_targets[sources[i]] = {};
+      foreach (sources[i]) begin
+        int list[$] = gen_targets[sources[i]];
+        list.push_back(targets[i]);
+        gen_targets[sources[i]] = list;
+        start_generator(sources[i], GEN_LIST, shortest, longest);
+      end
+    endfunction
+
+    function void stop_generators();
+      for (int n = 0; n < PORTS; n++)
+        gen_on[n] = 1'b0;
+    endfunction
+
+    // Under permutation traffic every source draws the same length for its k-th packet. With
+    // lengths of their own the sources drift apart, and the traffic at the crossbar becomes
+    // uniform random instead of a permutation.
+    function int packet_length(int source);
+      rng common;
+      if (gen_kind != GEN_PERMUTATION)
+        return random.range(gen_min[source], gen_max[source]);
+      common = new(generated[source] + 7);
+      return common.range(gen_min[source], gen_max[source]);
+    endfunction
+
+    function void refill(int source);
+      packet p;
+      int target;
+      if (!gen_on[source] || drivers[source] == null || drivers[source].queue.size() >= 2)
+        return;
+      case (gen_kind)
+        GEN_PERMUTATION: target = 4 * permutation[(generated[source] / PERMUTATION_PACKETS) % PERMUTATIONS][source / 4];
+        GEN_UNIFORM: target = 4 * random.range(0, GROUPS - 1);
+        default: target = gen_targets[source][random.range(0, gen_targets[source].size() - 1)];
+      endcase
+      p = data_packet(source, DEST_BASE + target, packet_length(source));
+      drivers[source].add(p);
+      generated[source]++;
+    endfunction
+
+    function void make_permutations();
+      for (int i = 0; i < PERMUTATIONS; i++) begin
+        for (int g = 0; g < GROUPS; g++)
+          permutation[i][g] = g;
+        for (int g = GROUPS - 1; g > 0; g--) begin
+          int other = random.range(0, g);
+          int keep = permutation[i][g];
+          permutation[i][g] = permutation[i][other];
+          permutation[i][other] = keep;
+        end
+      end
+    endfunction
+
+    // QUIET
+    function bit quiet();
+      for (int n = 0; n < PORTS; n++) begin
+        if (drivers[n] != null && !drivers[n].idle())
+          return 1'b0;
+        if (monitors[n] != null && monitors[n].active)
+          return 1'b0;
+      end
+      return model.required() == 0;
+    endfunction
+
+    function void give_up(string what, int timeout);
+      fail($sformatf("cycle %0d: %s did not finish within %0d cycles", cycle, what, timeout));
+      model.report_missing(8);
+      for (int n = 0; n < PORTS; n++)
+        if (drivers[n] != null && !drivers[n].idle())
+          fail($sformatf("port %0d still holds %0d packets to send, lane_rx_ready %0d",
+                         n, drivers[n].queue.size() + drivers[n].busy(), ready_of(n)));
+      stop_generators();
+      for (int n = 0; n < PORTS; n++)
+        if (drivers[n] != null)
+          drivers[n].abort();
+      model.make_optional();
+    endfunction
+
+    function void clear_offsets();
+      for (int n = 0; n < PORTS; n++)
+        for (int k = 0; k < 4; k++)
+          offset_seen[n][k] = 0;
+    endfunction
+
+    // THROUGHPUT
+    function void window_open();
+      for (int g = 0; g < GROUPS; g++) begin
+        window_rx[g] = 0;
+        window_tx[g] = 0;
+      end
+      for (int n = 0; n < PORTS; n++)
+        if (drivers[n] != null) begin
+          window_rx[n / 4] -= drivers[n].words_sent;
+          window_tx[n / 4] -= monitors[n].words_taken;
+        end
+      window_start = cycle;
+    endfunction
+
+    function void window_close();
+      for (int n = 0; n < PORTS; n++)
+        if (drivers[n] != null) begin
+          window_rx[n / 4] += drivers[n].words_sent;
+          window_tx[n / 4] += monitors[n].words_taken;
+        end
+    endfunction
+
+    function real gbps(int words);
+      return 32.0 * words / ((cycle - window_start) * period_ns);
+    endfunction
+
+    function real lowest_rate();
+      real lowest = 1.0e9;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (gbps(window_rx[g]) < lowest)
+          lowest = gbps(window_rx[g]);
+        if (gbps(window_tx[g]) < lowest)
+          lowest = gbps(window_tx[g]);
+      end
+      return lowest;
+    endfunction
+
+    function real mean_egress_rate();
+      real sum = 0.0;
+      for (int g = 0; g < GROUPS; g++)
+        sum += gbps(window_tx[g]);
+      return sum / GROUPS;
+    endfunction
+
+    function void show_rates(string label);
+      string line = $sformatf("%s, Gb/s in and out:", label);
+      for (int g = 0; g < GROUPS; g++)
+        line = {line, $sformatf(" g%0d %0.1f %0.1f", g, gbps(window_rx[g]), gbps(window_tx[g]))};
+      $display("%s", line);
+    endfunction
+
+    // ONE CYCLE
+    function void step(input bit [23:0] ready_now, input bit [767:0] tx_data,
+                       input bit [23:0] tx_valid, input bit [23:0] tx_sop, input bit [23:0] tx_eop,
+                       input bit [23:0] tx_error, input bit [135:0] serdes_tx, input bit [135:0] host_tx,
+                       output bit [767:0] rx_data, output bit [23:0] rx_valid, output bit [23:0] rx_sop,
+                       output bit [23:0] rx_eop, output bit [23:0] tx_ready, output bit [11:0] mode,
+                       output bit reset_n, output bit [135:0] host_rx, output bit [135:0] serdes_rx);
+      bit avail[PORTS];
+
+      cycle++;
+
+      // RESET RULES
+      if (cycle >= reset_first_low + 5 && cycle <= reset_last_low + 5 + 250 && ready_now != 0)
+        fail($sformatf("cycle %0d: lane_rx_ready %06h during reset or route-table clearing", cycle, ready_now));
+      if (waiting_rise && cycle >= reset_first_low + 5 && tx_valid != 0)
+        fail($sformatf("cycle %0d: lane_tx_valid %06h during reset", cycle, tx_valid));
+      if (waiting_rise && cycle > reset_last_low + 5) begin
+        bit all_up = 1'b1;
+        for (int n = 0; n < PORTS; n++)
+          if (drivers[n] != null) begin
+            if (ready_now[first_lane(n)] && ready_rise[n] < 0)
+              ready_rise[n] = cycle;
+            if (ready_rise[n] < 0)
+              all_up = 1'b0;
+          end
+        if (all_up)
+          waiting_rise = 1'b0;
+        else if (cycle > reset_last_low + 5 + 256 + 200) begin
+          fail($sformatf("cycle %0d: lane_rx_ready has not risen on every port after reset", cycle));
+          waiting_rise = 1'b0;
+        end
+      end
+
+      for (int n = 0; n < PORTS; n++)
+        if (drivers[n] != null)
+          for (int k = 1; k < drivers[n].lanes; k++)
+            if (ready_now[first_lane(n) + k] != ready_now[first_lane(n)])
+              fail($sformatf("cycle %0d port %0d: lane_rx_ready differs between the lanes of the port",
+                             cycle, n));
+
+      // BRIDGE
+      if (cycle > 4) begin
+        if (serdes_tx != host_history[(cycle - 2) % 8])
+          fail($sformatf("cycle %0d: bridge_serdes_tx is not bridge_host_rx of two cycles before", cycle));
+        if (host_tx != serdes_history[(cycle - 2) % 8])
+          fail($sformatf("cycle %0d: bridge_host_tx is not bridge_serdes_rx of two cycles before", cycle));
+      end
+      // Launched at the edge that starts cycle (cycle - back), captured at the edge that ends this one
+      for (int back = 0; back < 6 && cycle > 8; back++)
+        if (serdes_tx == host_history[(cycle - back) % 8]) begin
+          if (back + 1 > bridge_latency[0])
+            bridge_latency[0] = back + 1;
+          break;
+        end
+      for (int back = 0; back < 6 && cycle > 8; back++)
+        if (host_tx == serdes_history[(cycle - back) % 8]) begin
+          if (back + 1 > bridge_latency[1])
+            bridge_latency[1] = back + 1;
+          break;
+        end
+      host_rx = {random.next(), random.next(), random.next(), random.next(), 8'(random.next())};
+      serdes_rx = {random.next(), random.next(), random.next(), random.next(), 8'(random.next())};
+      host_history[cycle % 8] = host_rx;
+      serdes_history[cycle % 8] = serdes_rx;
+
+      // RESET
+      if (reset_request > 0) begin
+        reset_first_low = cycle;
+        reset_last_low = cycle + reset_request - 1;
+        reset_request = 0;
+        reset_started = 1'b1;
+        stop_generators();
+        for (int n = 0; n < PORTS; n++)
+          if (drivers[n] != null)
+            drivers[n].abort();
+        model.make_optional();
+      end
+      mode = mode_request;
+      reset_n = reset_started && !(cycle >= reset_first_low && cycle <= reset_last_low);
+      if (cycle == reset_first_low + 5) begin
+        model.reset(mode_request);
+        build_ports();
+        reset_seen = 1'b1;
+        waiting_rise = 1'b1;
+        shadow_route_port = 0;
+        shadow_route_dest = 0;
+        for (int n = 0; n < PORTS; n++)
+          ready_rise[n] = -1;
+      end
+
+      // TRANSMIT
+      for (int l = 0; l < PORTS; l++)
+        tx_ready[l] = tx_pattern[l].next();
+      for (int n = 0; n < PORTS; n++)
+        if (drivers[n] != null && !tx_lanes_apart)
+          for (int k = 1; k < drivers[n].lanes; k++)
+            tx_ready[first_lane(n) + k] = tx_ready[first_lane(n)];
+
+      for (int n = 0; n < PORTS; n++) begin
+        word_t data[4];
+        bit valid[4];
+        bit sop[4];
+        bit eop[4];
+        bit error[4];
+        int base;
+        int lanes;
+        if (monitors[n] == null)
+          continue;
+        base = first_lane(n);
+        lanes = monitors[n].lanes;
+        for (int k = 0; k < 4; k++) begin
+          int l = base + (k < lanes ? k : 0);
+          data[k] = tx_data[32 * l +: 32];
+          valid[k] = k < lanes && tx_valid[l];
+          sop[k] = k < lanes && tx_sop[l];
+          eop[k] = k < lanes && tx_eop[l];
+          error[k] = k < lanes && tx_error[l];
+        end
+        if (cycle >= reset_first_low + 5 && waiting_rise) begin
+          monitors[n].abandon();
+          continue;
+        end
+        monitors[n].step(cycle, data, valid, sop, eop, error, tx_ready[base]);
+        while (monitors[n].finished.size() > 0) begin
+          delivery d;
+          expected item;
+          d = monitors[n].take_finished();
+          if (verbose)
+            $display("cycle %0d port %0d: end of delivery, %0d words, header %08h, word 1 %08h, error %0d",
+                     cycle, n, d.words.size(), d.words[0], d.words.size() > 1 ? d.words[1] : 32'h0, d.error);
+          item = model.deliver(d);
+          if (item != null)
+            latency[item.source][n] = d.start_cycle - item.issue_cycle;
+        end
+      end
+
+      // RECEIVE
+      for (int l = 0; l < PORTS; l++)
+        avail[l] = rx_pattern[l].next();
+      rx_valid = '0;
+      rx_sop = '0;
+      rx_eop = '0;
+      rx_data = '0;
+      for (int n = 0; n < PORTS; n++) begin
+        word_t data[4];
+        bit valid[4];
+        bit sop[4];
+        bit eop[4];
+        bit lane_avail[4];
+        int base;
+        if (drivers[n] == null)
+          continue;
+        refill(n);
+        base = first_lane(n);
+        for (int k = 0; k < 4; k++)
+          lane_avail[k] = k < drivers[n].lanes && avail[base + (k < drivers[n].lanes ? k : 0)];
+        drivers[n].step(cycle, lane_avail, ready_prev[base], data, valid, sop, eop);
+        for (int k = 0; k < drivers[n].lanes; k++) begin
+          rx_data[32 * (base + k) +: 32] = data[k];
+          rx_valid[base + k] = valid[k];
+          rx_sop[base + k] = sop[k];
+          rx_eop[base + k] = eop[k];
+        end
+        while (drivers[n].started.size() > 0) begin
+          packet p;
+          p = drivers[n].take_started();
+          if (verbose)
+            $display("cycle %0d port %0d: start of %s, %0d words, header %08h, word 1 %08h, %0d queued", cycle, n,
+                     p.what, p.words.size(), p.words[0], p.words.size() > 1 ? p.words[1] : 32'h0, drivers[n].queue.size());
+          model.ingress(p, cycle);
+          if (p.words.size() == 2)
+            offset_seen[n][p.start_lane]++;
+        end
+      end
+      ready_prev = ready_now;
+
+      collect_failures();
+      if (cycle > max_cycles && !timed_out) begin
+        fail($sformatf("cycle %0d: watchdog, the run did not finish", cycle));
+        timed_out = 1'b1;
+      end
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,881 @@
+module switch_tb;
+
+  import switch_tb_pkg::*;
+  import switch_model_pkg::*;
+  import switch_env_pkg::*;
+
+  // PARTITION LATENCIES
+  // The crossbar figure is the lane-to-lane latency less these two, which the interface states
+  // for a 4x packet whose second word follows its first at once.
+  localparam int INGRESS_CYCLES = 9;
+  localparam int EGRESS_CYCLES = 6;
+  localparam int XBAR_CYCLES = 4;
+
+  // CLOCK
+  logic clk = 1'b0;
+  real period_ns = 0.94117;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DEVICE UNDER TEST
+  logic         rst_n;
+  logic [767:0] lane_rx_data;
+  logic [23:0]  lane_rx_valid;
+  logic [23:0]  lane_rx_sop;
+  logic [23:0]  lane_rx_eop;
+  logic [23:0]  lane_rx_ready;
+  logic [767:0] lane_tx_data;
+  logic [23:0]  lane_tx_valid;
+  logic [23:0]  lane_tx_sop;
+  logic [23:0]  lane_tx_eop;
+  logic [23:0]  lane_tx_error;
+  logic [23:0]  lane_tx_ready;
+  logic [11:0]  lane_mode;
+  logic [135:0] bridge_host_rx;
+  logic [135:0] bridge_serdes_tx;
+  logic [135:0] bridge_serdes_rx;
+  logic [135:0] bridge_host_tx;
+  logic         scan_en;
+  logic [55:0]  scan_in;
+  logic [55:0]  scan_out;
+
+  rio_switch dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .lane_rx_data     (lane_rx_data),
+    .lane_rx_valid    (lane_rx_valid),
+    .lane_rx_sop      (lane_rx_sop),
+    .lane_rx_eop      (lane_rx_eop),
+    .lane_rx_ready    (lane_rx_ready),
+    .lane_tx_data     (lane_tx_data),
+    .lane_tx_valid    (lane_tx_valid),
+    .lane_tx_sop      (lane_tx_sop),
+    .lane_tx_eop      (lane_tx_eop),
+    .lane_tx_error    (lane_tx_error),
+    .lane_tx_ready    (lane_tx_ready),
+    .lane_mode        (lane_mode),
+    .bridge_host_rx   (bridge_host_rx),
+    .bridge_serdes_tx (bridge_serdes_tx),
+    .bridge_serdes_rx (bridge_serdes_rx),
+    .bridge_host_tx   (bridge_host_tx),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  switch_env env;
+  string test_name;
+  int seed;
+
+  // ONE CYCLE
+  // Outputs are read and inputs driven at the falling edge, so both are settled at the rising edge.
+  always @(negedge clk) begin
+    bit [767:0] rx_data;
+    bit [23:0] rx_valid;
+    bit [23:0] rx_sop;
+    bit [23:0] rx_eop;
+    bit [23:0] tx_ready;
+    bit [11:0] mode;
+    bit reset_n;
+    bit [135:0] host_rx;
+    bit [135:0] serdes_rx;
+
+    if (env != null) begin
+      if (env.reset_seen) begin
+        if ($isunknown(lane_rx_ready) || $isunknown(lane_tx_valid) || $isunknown(lane_tx_sop) ||
+            $isunknown(lane_tx_eop) || $isunknown(lane_tx_error))
+          env.fail($sformatf("cycle %0d: a control output is unknown", env.cycle + 1));
+        for (int l = 0; l < 24; l++)
+          if (lane_tx_valid[l] === 1'b1 && $isunknown(lane_tx_data[32 * l +: 32]))
+            env.fail($sformatf("cycle %0d lane %0d: transmit data unknown while valid", env.cycle + 1, l));
+      end
+      if (env.cycle > 4 && ($isunknown(bridge_serdes_tx) || $isunknown(bridge_host_tx)))
+        env.fail($sformatf("cycle %0d: a bridge output is unknown", env.cycle + 1));
+
+      env.step(lane_rx_ready, lane_tx_data, lane_tx_valid, lane_tx_sop, lane_tx_eop, lane_tx_error,
+               bridge_serdes_tx, bridge_host_tx, rx_data, rx_valid, rx_sop, rx_eop, tx_ready, mode,
+               reset_n, host_rx, serdes_rx);
+      lane_rx_data <= rx_data;
+      lane_rx_valid <= rx_valid;
+      lane_rx_sop <= rx_sop;
+      lane_rx_eop <= rx_eop;
+      lane_tx_ready <= tx_ready;
+      lane_mode <= mode;
+      rst_n <= reset_n;
+      bridge_host_rx <= host_rx;
+      bridge_serdes_rx <= serdes_rx;
+      if (env.timed_out)
+        finish_run();
+    end
+  end
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(int timeout, string what);
+    int waited = 0;
+    while (!env.quiet() && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!env.quiet())
+      env.give_up(what, timeout);
+    // Late ends of bad cut-through packets
+    wait_cycles(150);
+    env.model.clear_optional();
+  endtask
+
+  task automatic wait_between(int source, int target, int timeout, string what);
+    int waited = 0;
+    while ((!env.drivers[source].idle() || env.model.required_between(source, target) > 0) &&
+           waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (env.model.required_between(source, target) > 0)
+      env.fail($sformatf("cycle %0d: %s from port %0d to port %0d not delivered within %0d cycles",
+                         env.cycle, what, source, target, timeout));
+  endtask
+
+  task automatic wait_ready_low(int port, int timeout);
+    int waited = 0;
+    while (env.ready_of(port) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (env.ready_of(port))
+      env.fail($sformatf("cycle %0d: port %0d kept lane_rx_ready high behind a stopped egress port",
+                         env.cycle, port));
+  endtask
+
+  // RESET AND START
+  task automatic reset_core(int cycles, bit [11:0] mode);
+    int first;
+    env.mode_request = mode;
+    wait_cycles(2);
+    env.reset_request = cycles;
+    wait_cycles(1);
+    if (env.verbose)
+      $display("cycle %0d: rst_n low from cycle %0d for %0d cycles, lane_mode %03h", env.cycle,
+               env.reset_first_low, cycles, mode);
+    first = env.reset_first_low;
+    while (env.cycle < first + 6)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ready_all();
+    while (env.waiting_rise)
+      @(posedge clk);
+  endtask
+
+  task automatic start_switch(bit [11:0] mode);
+    env.all_rx(PATTERN_FULL);
+    env.all_tx(PATTERN_FULL);
+    reset_core(8, mode);
+    wait_ready_all();
+  endtask
+
+  task automatic program_routes(int sources[$], int targets[$]);
+    if (env.verbose)
+      $display("cycle %0d: %0d routes to program", env.cycle, sources.size());
+    env.set_routes(0, sources, targets);
+    wait_quiet(200 * sources.size() + 500, "route programming");
+  endtask
+
+  task automatic check_drop_counters(int ports[$]);
+    env.read_drop_counters(0, ports);
+    wait_quiet(100 * ports.size() + 500, "drop counter reads");
+  endtask
+
+  task automatic measure(int cycles, string label);
+    env.window_open();
+    wait_cycles(cycles);
+    env.window_close();
+    env.show_rates(label);
+  endtask
+
+  task automatic block_port(int target, int filler, int count);
+    env.port_tx(target, PATTERN_LOW, 0);
+    env.send_many(filler, target, count, MAX_WORDS);
+    wait_cycles(500);
+  endtask
+
+  // TESTS
+
+  // All groups 4x, destinations a permutation that changes every few packets.
+  task automatic test_workload();
+    int ports[$] = '{0, 4, 8, 12, 16, 20};
+    int sources[$];
+    int targets[$];
+    int next_group[$];
+    real lowest;
+    real uniform;
+    real shortest;
+
+    start_switch(12'h000);
+    foreach (ports[i])
+      foreach (ports[j]) begin
+        sources.push_back(ports[i]);
+        targets.push_back(ports[j]);
+      end
+    program_routes(sources, targets);
+    env.make_permutations();
+
+    // Permutation traffic
+    foreach (ports[i])
+      env.start_generator(ports[i], GEN_PERMUTATION, 4, MAX_WORDS);
+    wait_cycles(300);
+    measure(2500, "permutation");
+    lowest = env.lowest_rate();
+
+    env.stop_generators();
+    wait_quiet(3000, "permutation traffic");
+
+    // Uniform random traffic
+    foreach (ports[i])
+      env.start_generator(ports[i], GEN_UNIFORM, 4, MAX_WORDS);
+    wait_cycles(300);
+    measure(2000, "uniform random");
+    uniform = env.mean_egress_rate();
+
+    env.stop_generators();
+    wait_quiet(3000, "uniform random traffic");
+
+    // Shortest packets, each group to the next one
+    foreach (ports[i])
+      next_group.push_back(ports[(i + 1) % ports.size()]);
+    env.start_list(ports, next_group, 2, 2);
+    wait_cycles(200);
+    measure(1500, "8-byte packets");
+    shortest = env.lowest_rate();
+
+    env.stop_generators();
+    wait_quiet(3000, "8-byte packets");
+    check_drop_counters(ports);
+
+    $display("FIGURE lane_group_gbps %0.2f", lowest);
+    $display("FIGURE uniform_random_gbps %0.2f", uniform);
+    $display("FIGURE shortest_packet_gbps %0.2f", shortest);
+  endtask
+
+  // Every port offered exactly the PCS rate, each group to the next one.
+  task automatic test_line_rate();
+    int sources[$] = '{0, 4, 8, 12, 16, 20};
+    int targets[$] = '{4, 8, 12, 16, 20, 0};
+    int stalls[PORTS];
+    real lowest;
+
+    // All groups are 4x: cut-through packets from 2x and 1x ports that share a crossbar
+    // output are held to their ingress rate, below the PCS rate of the group.
+    start_switch(12'h000);
+    program_routes(sources, targets);
+
+    env.all_rx(PATTERN_RATE);
+    env.all_tx(PATTERN_RATE);
+    env.start_list(sources, targets, 4, MAX_WORDS);
+    wait_cycles(300);
+    foreach (sources[i])
+      stalls[sources[i]] = env.drivers[sources[i]].ready_stalls;
+    measure(3000, "line rate");
+    lowest = env.lowest_rate();
+    foreach (sources[i])
+      if (env.drivers[sources[i]].ready_stalls != stalls[sources[i]])
+        env.fail($sformatf("port %0d: lane_rx_ready held back starts in %0d cycles at the PCS rate",
+                           sources[i], env.drivers[sources[i]].ready_stalls - stalls[sources[i]]));
+
+    env.stop_generators();
+    env.all_tx(PATTERN_FULL);
+    env.all_rx(PATTERN_FULL);
+    wait_quiet(3000, "line-rate traffic");
+    check_drop_counters(sources);
+    $display("FIGURE line_rate_gbps %0.2f", lowest);
+  endtask
+
+  // One packet at a time between every pair of groups.
+  task automatic test_latency();
+    int ports[$] = '{0, 4, 8, 12, 16, 20};
+    int sources[$];
+    int targets[$];
+    int reference;
+
+    start_switch(12'h000);
+    foreach (ports[i])
+      foreach (ports[j]) begin
+        sources.push_back(ports[i]);
+        targets.push_back(ports[j]);
+      end
+    program_routes(sources, targets);
+
+    foreach (ports[i])
+      foreach (ports[j]) begin
+        env.latency[ports[i]][ports[j]] = -1;
+        env.send_data(ports[i], ports[j], 8);
+        wait_between(ports[i], ports[j], 200, "latency packet");
+        wait_cycles(10);
+      end
+
+    reference = env.latency[12][8];
+    if (reference < 0)
+      env.fail("no latency measured from u_lg3 to u_lg2");
+    else if (reference != INGRESS_CYCLES + XBAR_CYCLES + EGRESS_CYCLES)
+      env.fail($sformatf("lane-to-lane latency from u_lg3 to u_lg2 is %0d cycles where the interface states %0d",
+                         reference, INGRESS_CYCLES + XBAR_CYCLES + EGRESS_CYCLES));
+    foreach (ports[i])
+      foreach (ports[j])
+        if (env.latency[ports[i]][ports[j]] != reference)
+          env.fail($sformatf("lane-to-lane latency from port %0d to port %0d is %0d cycles, from u_lg3 to u_lg2 %0d",
+                             ports[i], ports[j], env.latency[ports[i]][ports[j]], reference));
+    wait_quiet(500, "latency traffic");
+
+    if (env.bridge_latency[0] == 0 || env.bridge_latency[1] == 0)
+      env.fail("a bridge direction never showed its input at its output");
+    $display("lane-to-lane latency from u_lg3 to u_lg2: %0d cycles", reference);
+    $display("bridge latency south-going %0d, north-going %0d cycles", env.bridge_latency[0],
+             env.bridge_latency[1]);
+    $display("FIGURE xbar_latency_cycles %0d", reference - INGRESS_CYCLES - EGRESS_CYCLES);
+    $display("FIGURE bridge_latency_cycles %0d",
+             env.bridge_latency[0] > env.bridge_latency[1] ? env.bridge_latency[0] : env.bridge_latency[1]);
+  endtask
+
+  // 4x, 2x and 1x groups together, cut-through and store-and-forward in both directions.
+  task automatic test_mixed();
+    int active[$] = '{0, 12, 4, 5, 16, 17, 8, 9, 10, 11, 20, 21, 22, 23};
+    int sources[$] = '{0, 0, 0, 12, 12, 12, 4, 4, 4, 5, 5, 5, 16, 16, 16, 17, 17, 17,
+                       8, 8, 8, 9, 9, 9, 10, 10, 10, 11, 11, 11, 20, 20, 20, 21, 21, 21,
+                       22, 22, 22, 23, 23, 23};
+    int targets[$] = '{9, 17, 12, 21, 4, 0, 0, 16, 10, 12, 22, 5, 0, 8, 17, 12, 23, 4,
+                       0, 4, 20, 12, 16, 21, 0, 5, 22, 12, 17, 23, 0, 4, 8, 12, 16, 9,
+                       0, 5, 10, 12, 17, 11};
+    int narrow_sources[$] = '{8, 9, 10, 11};
+    int narrow_targets[$] = '{20, 21, 22, 23};
+    real narrow;
+
+    // Group 5 takes the code 3, which reads as 1x.
+    start_switch(12'hD24);
+    program_routes(sources, targets);
+
+    env.all_tx(PATTERN_RATE);
+    env.start_list(sources, targets, 2, MAX_WORDS);
+    wait_cycles(2500);
+    env.stop_generators();
+    wait_quiet(4000, "mixed-width traffic");
+
+    // Four 1x ports into the four 1x ports of another group
+    env.all_tx(PATTERN_FULL);
+    env.start_list(narrow_sources, narrow_targets, MAX_WORDS, MAX_WORDS);
+    wait_cycles(300);
+    measure(1500, "1x cut-through");
+    narrow = env.gbps(env.window_tx[5]);
+    env.stop_generators();
+    wait_quiet(3000, "1x traffic");
+    check_drop_counters(active);
+    $display("FIGURE narrow_port_gbps %0.2f", narrow);
+  endtask
+
+  // Registers, route programming, forwarding, the hold, every drop case and the time to live.
+  task automatic test_maintenance();
+    int ports[$] = '{0, 4, 5, 6, 7, 8, 9, 12, 16, 20, 21, 22, 23};
+    int offsets[$] = '{REG_DEVICE_IDENTITY, REG_FEATURES, REG_PORT_INFO, REG_DEST_LIMIT,
+                       REG_COMPONENT_TAG, REG_ROUTE_PORT, REG_ROUTE_DEST, REG_ROUTE_ENTRY,
+                       REG_GROUP_WIDTH, REG_TIME_TO_LIVE, REG_MAINT_DROPS, REG_PORT_DROPS,
+                       REG_PORT_DROPS + 4 * 23, REG_PORT_DROPS + 4 * 24, 24'h000100, 24'h000004};
+    int sources[$] = '{12, 12, 12, 12, 5, 16, 16, 9};
+    int targets[$] = '{4, 16, 9, 20, 0, 20, 12, 12};
+    word_t body[$];
+    packet p;
+    int drops_before;
+
+    start_switch(12'h818);
+
+    // Reads from ports of every width
+    foreach (offsets[i])
+      env.reg_read(0, offsets[i]);
+    env.reg_read(5, REG_PORT_INFO);
+    env.reg_read(9, REG_PORT_INFO);
+    env.reg_read(22, REG_DEVICE_IDENTITY);
+    wait_quiet(3000, "register reads");
+
+    // Writes from a 1x port, read back from the 4x port
+    env.reg_write(5, REG_COMPONENT_TAG, 32'h5A5A_C3C3);
+    env.reg_write(5, REG_DEVICE_IDENTITY, 32'h1234_5678);
+    env.reg_write(5, 24'h000200, 32'hFFFF_FFFF);
+    env.reg_write(5, REG_GROUP_WIDTH, 32'h0000_0FFF);
+    env.reg_write(5, REG_TIME_TO_LIVE, 32'h0000_0123);
+    env.reg_write(5, REG_ROUTE_PORT, 32'd17);
+    env.reg_write(5, REG_ROUTE_DEST, 32'h0000_00A5);
+    wait_quiet(2000, "register writes");
+    foreach (offsets[i])
+      env.reg_read(0, offsets[i]);
+    env.reg_write(0, REG_TIME_TO_LIVE, 32'h0000_0400);
+    env.reg_write(0, REG_ROUTE_PORT, 32'd0);
+    env.reg_write(0, REG_ROUTE_DEST, 32'd0);
+    wait_quiet(3000, "register read back");
+    env.shadow_route_port = 0;
+    env.shadow_route_dest = 0;
+
+    // Route programming and read back
+    env.set_routes(0, sources, targets);
+    env.read_route(0, 12, DEST_BASE + 9);
+    env.read_route(0, 12, DEST_BASE + 13);
+    wait_quiet(4000, "route programming");
+
+    // Two ports' bytes of one entry, then every port of the group
+    env.set_route_byte(0, 4, 8'h33, env.route_to(16));
+    env.set_route_byte(0, 6, 8'h33, env.route_to(0));
+    for (int k = 4; k < 8; k++)
+      env.read_route(0, k, 8'h33);
+    wait_quiet(2000, "one entry: writes");
+    for (int k = 4; k < 8; k++)
+      env.send(env.data_packet(k, 8'h33, 12));
+    wait_quiet(1000, "one entry: traffic");
+    env.set_route_byte(0, 5, 8'h33, env.route_to(12));
+    env.set_route_byte(0, 7, 8'h33, env.route_to(9));
+    for (int k = 4; k < 8; k++)
+      env.read_route(0, k, 8'h33);
+    wait_quiet(2000, "one entry: rewrites");
+    for (int k = 4; k < 8; k++)
+      env.send(env.data_packet(k, 8'h33, 7));
+    wait_quiet(1000, "one entry: traffic");
+
+    // Forwards with the hop count decremented
+    body = '{32'h0001_0000};
+    env.send(env.maint_packet(12, DEST_BASE + 16, TTYPE_READ, 0, 1, body, 0));
+    env.random_body(body, 10);
+    env.send(env.maint_packet(12, DEST_BASE + 9, TTYPE_PORT_WRITE, 0, 3, body, 0));
+    body = '{32'h0000_006C, 32'hDEAD_BEEF};
+    env.send(env.maint_packet(5, DEST_BASE + 0, TTYPE_WRITE, 0, 1, body, 0));
+    body.delete();
+    env.send(env.maint_packet(16, DEST_BASE + 20, TTYPE_WRITE_RESPONSE, 0, 200, body, 0));
+    env.random_body(body, 18);
+    env.send(env.maint_packet(16, DEST_BASE + 12, TTYPE_PORT_WRITE, 0, 1, body, 0));
+    wait_quiet(2000, "maintenance forwards");
+
+    // Hold: a forward, then ordinary packets and a request from the same port
+    body = '{32'h0000_0010};
+    env.send(env.maint_packet(12, DEST_BASE + 16, TTYPE_READ, 0, 1, body, 0));
+    env.send_data(12, 16, 3);
+    env.send_data(12, 16, 40);
+    env.send_data(12, 16, 9);
+    env.reg_read(12, REG_PORT_INFO);
+    env.send_data(12, 16, 20);
+    body = '{32'h0000_0014, 32'h0};
+    env.send(env.maint_packet(5, DEST_BASE + 0, TTYPE_WRITE, 0, 2, body, 0));
+    env.send_data(5, 0, 30);
+    wait_quiet(2000, "maintenance hold");
+
+    // Drop cases, each followed by an ordinary packet from the same port
+    env.set_route_byte(0, 12, 8'h36, 8'h98);
+    env.set_route_byte(0, 12, 8'h37, 8'h9C);
+    env.set_route_byte(0, 12, 8'h38, 8'h82);
+    wait_quiet(2000, "drop case routes");
+    drops_before = env.model.maint_drops;
+    body = '{32'h0};
+    env.send(env.maint_packet(12, 8'h77, TTYPE_READ, 0, 1, body, 0));
+    env.send_data(12, 16, 6);
+    env.send(env.maint_packet(12, 8'h36, TTYPE_READ, 0, 1, body, 0));
+    env.send_data(12, 16, 6);
+    env.send(env.maint_packet(12, 8'h37, TTYPE_READ, 0, 1, body, 0));
+    env.send_data(12, 16, 6);
+    env.send(env.maint_packet(12, 8'h38, TTYPE_READ, 0, 1, body, 0));
+    env.send_data(12, 16, 6);
+    body = '{32'h1, 32'h2, 32'h3};
+    env.send(env.maint_packet(12, SWITCH_ID, TTYPE_PORT_WRITE, 0, 0, body, 0));
+    env.send_data(12, 16, 6);
+    env.random_body(body, 19);
+    env.send(env.maint_packet(12, SWITCH_ID, TTYPE_PORT_WRITE, 0, 0, body, 0));
+    env.send_data(12, 16, 6);
+    env.send(env.maint_packet(12, DEST_BASE + 16, TTYPE_PORT_WRITE, 0, 1, body, 0));
+    env.send_data(12, 16, 6);
+    body = '{32'h0000_0000};
+    env.send(env.maint_packet(12, SWITCH_ID, TTYPE_READ_RESPONSE, 0, 0, body, 0));
+    env.send_data(12, 16, 6);
+    env.send(env.maint_packet(12, SWITCH_ID, TTYPE_READ, 1, 0, body, 0));
+    env.send_data(12, 16, 6);
+    body = '{32'h0000_0000, 32'h0};
+    env.send(env.maint_packet(12, SWITCH_ID, TTYPE_READ, 0, 0, body, 0));
+    env.send_data(12, 16, 6);
+    body = '{32'h0000_0000};
+    p = env.maint_packet(12, SWITCH_ID, TTYPE_READ, 0, 0, body, 0);
+    p.words[3] = p.words[3] ^ 32'h0000_0100;
+    env.send(p);
+    env.send_data(12, 16, 6);
+    env.send(env.maint_packet(12, SWITCH_ID, 7, 0, 0, body, 0));
+    env.send_data(12, 16, 6);
+    p = env.data_packet(12, SWITCH_ID, 2);
+    p.words[0][19:16] = 4'd8;
+    p.words[1] = {16'h0, packet_crc(p.words)};
+    env.send(p);
+    env.send_data(12, 16, 6);
+    wait_quiet(3000, "maintenance drop cases");
+    if (env.model.maint_drops - drops_before != 13)
+      env.fail($sformatf("the model counts %0d maintenance drops where the test plans 13",
+                         env.model.maint_drops - drops_before));
+    env.reg_read(12, REG_MAINT_DROPS);
+    env.reg_write(12, REG_MAINT_DROPS, 32'h0);
+    env.reg_read(12, REG_MAINT_DROPS);
+    wait_quiet(1000, "maintenance drop counter");
+
+    // Time to live: a forward to a port whose lane_tx_ready stays low
+    env.reg_write(0, REG_TIME_TO_LIVE, 32'h0000_0002);
+    wait_quiet(1000, "time to live write");
+    env.port_tx(20, PATTERN_LOW, 0);
+    env.send_many(16, 20, 12, MAX_WORDS);
+    wait_cycles(400);
+    body = '{32'h0000_0000};
+    p = env.maint_packet(12, DEST_BASE + 20, TTYPE_READ, 0, 1, body, 0);
+    p.lost_to_ttl = 1'b1;
+    env.send(p);
+    wait_cycles(300);
+    env.send_data(12, 16, 10);
+    env.send_data(12, 16, 50);
+    wait_between(12, 16, 600, "packet behind a forward that timed out");
+    env.port_tx(20, PATTERN_FULL, 100);
+    wait_quiet(3000, "packets held at a stopped port");
+    env.reg_read(0, REG_MAINT_DROPS);
+    wait_quiet(1000, "time to live drop count");
+
+    // A time to live of 0 drops every response at once
+    env.reg_write(0, REG_TIME_TO_LIVE, 32'h0000_0000);
+    wait_quiet(1000, "time to live of 0");
+    env.reg_read(12, REG_DEVICE_IDENTITY);
+    env.send_data(12, 16, 10);
+    wait_between(12, 16, 600, "packet behind a dropped response");
+    env.reg_write(0, REG_TIME_TO_LIVE, 32'h0000_0400);
+    wait_quiet(1000, "time to live restore");
+    env.reg_write(0, REG_MAINT_DROPS, 32'h0);
+    env.reg_read(0, REG_TIME_TO_LIVE);
+    env.reg_read(0, REG_MAINT_DROPS);
+    wait_quiet(1000, "time to live read back");
+
+    check_drop_counters(ports);
+  endtask
+
+  // A one-cycle reset in mid-packet, an access in the first cycle allowed, and a width change.
+  task automatic test_reset();
+    int sources[$] = '{0, 12, 4, 20, 8, 16, 5, 9};
+    int targets[$] = '{12, 0, 20, 4, 16, 8, 9, 5};
+    int ports[$] = '{0, 4, 5, 8, 9, 12, 16, 20};
+    int new_sources[$] = '{0, 12, 4, 8, 16, 20};
+    int new_targets[$] = '{12, 0, 8, 4, 20, 16};
+    packet first[3];
+    int waited;
+
+    start_switch(12'h624);
+    program_routes(sources, targets);
+    env.reg_write(0, REG_COMPONENT_TAG, 32'h0000_1234);
+    env.reg_write(0, REG_TIME_TO_LIVE, 32'h0000_0077);
+    wait_quiet(500, "register writes");
+
+    env.start_list(sources, targets, 8, MAX_WORDS);
+    wait_cycles(600);
+
+    // Reset while port 0 is inside a packet and a port is transmitting one
+    waited = 0;
+    while (waited < 400 && !(env.drivers[0].busy() && env.drivers[0].position > 2 &&
+                             (env.monitors[12].active || env.monitors[0].active))) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400)
+      env.fail("no cycle found with packets in flight on both sides");
+    reset_core(1, 12'h624);
+
+    // First cycle allowed after reset
+    first[0] = env.read_packet(0, REG_DEVICE_IDENTITY);
+    env.send(first[0]);
+    env.reg_read(0, REG_COMPONENT_TAG);
+    env.reg_read(0, REG_TIME_TO_LIVE);
+    first[1] = env.data_packet(4, DEST_BASE + 20, 10);
+    env.send(first[1]);
+    first[2] = env.data_packet(8, DEST_BASE + 16, 10);
+    env.send(first[2]);
+    wait_ready_all();
+    wait_cycles(4);
+    foreach (first[i])
+      if (first[i].start_cycle != env.ready_rise[first[i].source] + 1)
+        env.fail($sformatf("port %0d: first packet after reset started in cycle %0d, ready rose in cycle %0d",
+                           first[i].source, first[i].start_cycle, env.ready_rise[first[i].source]));
+    wait_quiet(1000, "first packets after reset");
+    check_drop_counters(ports);
+
+    // Traffic again
+    program_routes(sources, targets);
+    env.start_list(sources, targets, 2, MAX_WORDS);
+    wait_cycles(500);
+
+    // A new width code outside reset must not take effect
+    env.mode_request = 12'h918;
+    if (env.verbose)
+      $display("cycle %0d: lane_mode %03h outside reset", env.cycle, env.mode_request);
+    wait_cycles(300);
+    env.stop_generators();
+    wait_quiet(3000, "traffic after a width code change");
+
+    reset_core(3, 12'h918);
+    wait_ready_all();
+    env.reg_read(0, REG_GROUP_WIDTH);
+    program_routes(new_sources, new_targets);
+    env.start_list(new_sources, new_targets, 2, MAX_WORDS);
+    wait_cycles(600);
+    env.stop_generators();
+    wait_quiet(3000, "traffic in the new widths");
+    check_drop_counters(new_sources);
+  endtask
+
+  // lane_tx_ready at random, low for long stretches, and only the first lane of a port counts.
+  task automatic test_backpressure();
+    int active[$] = '{0, 8, 16, 12, 13, 4, 20, 21};
+    int sources[$] = '{0, 0, 0, 8, 8, 8, 16, 16, 16, 12, 12, 13, 13, 4, 4, 20, 20, 21, 21};
+    int targets[$] = '{8, 20, 13, 0, 12, 4, 21, 0, 12, 5, 16, 22, 8, 0, 23, 16, 6, 8, 7};
+
+    start_switch(12'h848);
+    program_routes(sources, targets);
+
+    env.tx_lanes_apart = 1'b1;
+    env.random_tx();
+    env.start_list(sources, targets, 2, MAX_WORDS);
+    wait_cycles(800);
+    env.port_tx(0, PATTERN_LOW, 0);
+    env.port_tx(21, PATTERN_LOW, 0);
+    wait_cycles(500);
+    env.port_tx(0, PATTERN_RANDOM, 60);
+    env.port_tx(21, PATTERN_RANDOM, 20);
+    wait_cycles(800);
+    env.port_tx(8, PATTERN_LOW, 0);
+    wait_cycles(400);
+    env.port_tx(8, PATTERN_RANDOM, 90);
+    wait_cycles(600);
+    env.stop_generators();
+    wait_quiet(6000, "back-pressured traffic");
+    env.tx_lanes_apart = 1'b0;
+    env.all_tx(PATTERN_FULL);
+    check_drop_counters(active);
+  endtask
+
+  // Every ingress drop rule, each followed by an ordinary packet from the same port.
+  task automatic test_errors();
+    int sources[$] = '{0, 0, 8, 8, 9, 9, 10, 10, 11, 4, 12, 20};
+    int targets[$] = '{16, 12, 0, 16, 12, 20, 20, 17, 18, 17, 20, 12};
+    int background_sources[$] = '{10, 10, 11, 4, 12, 20};
+    int background_targets[$] = '{20, 17, 18, 17, 20, 12};
+    int ports[$] = '{0, 4, 8, 9, 10, 11, 12, 20};
+    packet p;
+
+    start_switch(12'h224);
+    program_routes(sources, targets);
+    env.set_route_byte(0, 0, 8'h71, 8'h98);
+    env.set_route_byte(0, 0, 8'h72, 8'h9C);
+    env.set_route_byte(0, 0, 8'h73, 8'h8D);
+    env.set_route_byte(0, 0, 8'h74, 8'h86);
+    wait_quiet(2000, "error routes");
+
+    // Background traffic on other ports of the same groups and on other groups
+    env.start_list(background_sources, background_targets, 4, 40);
+
+    // Route drops
+    env.send(env.data_packet(0, 8'h70, 4));
+    env.send_data(0, 12, 5);
+    env.send(env.data_packet(0, 8'h71, 4));
+    env.send_data(0, 12, 5);
+    env.send(env.data_packet(0, 8'h72, 4));
+    env.send_data(0, 12, 5);
+    env.send(env.data_packet(0, 8'h73, 4));
+    env.send_data(0, 12, 5);
+    env.send(env.data_packet(0, 8'h74, 4));
+    env.send_data(0, 12, 5);
+
+    // Over-length, cut-through and store-and-forward
+    env.send_data(0, 16, 75);
+    env.send_data(0, 16, 8);
+    env.send_data(8, 0, 72);
+    env.send_data(8, 0, 8);
+
+    // Start before end
+    p = env.data_packet(0, DEST_BASE + 16, 30);
+    p.no_eop = 1'b1;
+    env.send(p);
+    env.send_data(0, 16, 8);
+    p = env.data_packet(0, DEST_BASE + 12, 30);
+    p.no_eop = 1'b1;
+    env.send(p);
+    env.send_data(0, 12, 8);
+    p = env.data_packet(8, DEST_BASE + 0, 20);
+    p.no_eop = 1'b1;
+    env.send(p);
+    env.send_data(8, 0, 8);
+
+    // Single lane word
+    env.send_data(0, 16, 1);
+    env.send_data(0, 16, 8);
+    wait_cycles(400);
+
+    // Link stops inside a cut-through packet and inside a stored one, and a short stop that is no error
+    p = env.data_packet(8, DEST_BASE + 16, 60);
+    p.pause_after = 20;
+    p.pause_cycles = 100;
+    env.send(p);
+    env.send_data(8, 16, 8);
+    p = env.data_packet(9, DEST_BASE + 12, 50);
+    p.pause_after = 10;
+    p.pause_cycles = 40;
+    env.send(p);
+    p = env.data_packet(9, DEST_BASE + 12, 50);
+    p.pause_after = 30;
+    p.pause_cycles = 90;
+    env.send(p);
+    env.send_data(9, 12, 8);
+    wait_cycles(500);
+    env.stop_generators();
+    wait_quiet(3000, "error cases");
+    check_drop_counters(ports);
+  endtask
+
+  // Descriptors and FIFOs at their limits, aligned 1x starts and every lane offset.
+  task automatic test_corners();
+    int sources[$] = '{0, 4, 4, 4, 5, 6, 7, 4, 12, 0, 8, 16, 17, 18, 19};
+    int targets[$] = '{8, 8, 12, 20, 0, 0, 0, 0, 16, 20, 9, 8, 8, 8, 8};
+    int ports[$] = '{0, 4, 5, 6, 7, 8, 12, 16, 17, 18, 19};
+    packet first[4];
+    int rounds;
+
+    start_switch(12'h218);
+    program_routes(sources, targets);
+
+    // Short stored packets queued behind a long one until descriptors run out
+    block_port(8, 0, 18);
+    env.send_data(4, 8, MAX_WORDS);
+    for (int i = 0; i < 12; i++)
+      env.send_data(4, i % 3 == 0 ? 8 : (i % 3 == 1 ? 12 : 20), 4);
+    wait_ready_low(4, 300);
+    wait_cycles(100);
+    if (env.drivers[4].idle())
+      env.fail($sformatf("cycle %0d: port 4 took every packet behind a blocked packet", env.cycle));
+    env.port_tx(8, PATTERN_FULL, 100);
+    wait_quiet(3000, "packets behind a blocked store-and-forward packet");
+
+    // Four 1x ports started together into one 4x port
+    for (int k = 0; k < 4; k++) begin
+      first[k] = env.data_packet(4 + k, DEST_BASE + 0, 4 + k);
+      first[k].not_before = env.cycle + 5;
+      env.send(first[k]);
+      for (int i = 1; i < 6; i++)
+        env.send_data(4 + k, 0, 4 + 12 * i + k);
+    end
+    wait_cycles(10);
+    for (int k = 0; k < 4; k++)
+      if (first[k].start_cycle != first[0].start_cycle)
+        env.fail($sformatf("1x port %0d started in cycle %0d, port 4 in cycle %0d",
+                           k + 4, first[k].start_cycle, first[0].start_cycle));
+    wait_quiet(2000, "aligned 1x packets");
+
+    // A FIFO to the edge with back-to-back starts and an over-length packet
+    env.port_tx(16, PATTERN_LOW, 0);
+    for (int i = 0; i < 40; i++)
+      env.send_data(12, 16, i == 9 ? 75 : (i % 2 == 0 ? 2 : MAX_WORDS));
+    wait_ready_low(12, 800);
+    wait_cycles(100);
+    env.port_tx(16, PATTERN_FULL, 100);
+    wait_quiet(4000, "packets at the edge of the FIFO");
+
+    // 8-byte packets at every lane offset
+    env.clear_offsets();
+    for (int i = 0; i < 30; i++) begin
+      env.send_data(0, 20, (i % 3 == 1 || i % 7 == 3) ? 3 : 2);
+      env.send_data(8, 9, (i % 3 == 1) ? 3 : 2);
+    end
+    wait_quiet(1000, "8-byte packets");
+    for (int k = 0; k < 4; k++)
+      if (env.offset_seen[0][k] == 0)
+        env.fail($sformatf("no 8-byte packet started on lane %0d of the 4x port", k));
+    for (int k = 0; k < 2; k++)
+      if (env.offset_seen[8][k] == 0)
+        env.fail($sformatf("no 8-byte packet started on lane %0d of the 2x port", k));
+
+    // Four 1x ports starting together while descriptors are nearly used up
+    block_port(8, 0, 18);
+    rounds = 0;
+    while (rounds < 12 && env.ready_of(16) && env.ready_of(17) && env.ready_of(18) && env.ready_of(19)) begin
+      for (int k = 0; k < 4; k++) begin
+        first[k] = env.data_packet(16 + k, DEST_BASE + 8, 4);
+        first[k].not_before = env.cycle + 3;
+        env.send(first[k]);
+      end
+      wait_cycles(12);
+      // A port whose ready fell meanwhile may start later; the others start together.
+      for (int k = 0; k < 4; k++)
+        if (first[k].start_cycle >= 0 && first[0].start_cycle >= 0 &&
+            first[k].start_cycle != first[0].start_cycle)
+          env.fail($sformatf("round %0d: 1x port %0d started in cycle %0d, port 16 in cycle %0d",
+                             rounds, k + 16, first[k].start_cycle, first[0].start_cycle));
+      rounds++;
+    end
+    if (rounds < 2 || rounds == 12)
+      env.fail($sformatf("the 1x ports took %0d rounds of starts before lane_rx_ready fell", rounds));
+    env.port_tx(8, PATTERN_FULL, 100);
+    wait_quiet(3000, "1x packets at the descriptor limit");
+    check_drop_counters(ports);
+  endtask
+
+  // END OF RUN
+  function automatic void finish_run();
+    // Every test delivers far more than this, so a lower count means the bench lost its traffic.
+    if (env.model.delivered < 40)
+      env.fail($sformatf("only %0d packets delivered in the whole run", env.model.delivered));
+    env.collect_failures();
+    $display("test %s: %0d packets delivered, %0d maintenance requests served", test_name,
+             env.model.delivered, env.model.served);
+    $display("FIGURE cycles %0d", env.cycle);
+    if (env.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", env.errors, test_name);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  // MAIN
+  initial begin
+    rst_n = 1'b0;
+    lane_rx_data = '0;
+    lane_rx_valid = '0;
+    lane_rx_sop = '0;
+    lane_rx_eop = '0;
+    lane_tx_ready = '0;
+    lane_mode = '0;
+    bridge_host_rx = '0;
+    bridge_serdes_rx = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    env = new(seed, period_ns);
+    env.verbose = $test$plusargs("verbose");
+
+    case (test_name)
+      "workload": test_workload();
+      "line_rate": test_line_rate();
+      "latency": test_latency();
+      "mixed": test_mixed();
+      "maintenance": test_maintenance();
+      "reset": test_reset();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "corners": test_corners();
+      default: env.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(5);
+    finish_run();
+  end
+
+endmodule

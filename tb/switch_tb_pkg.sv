@@ -1,0 +1,380 @@
+package switch_tb_pkg;
+
+  // SIZES
+  localparam int GROUPS = 6;
+  localparam int PORTS = 24;
+  localparam int MAX_WORDS = 69;
+  localparam int MAINT_MAX_WORDS = 21;
+  localparam int TIMEOUT_CYCLES = 64;
+  localparam int DEST_BASE = 8'h40;     // destination ID of switch port n is DEST_BASE + n
+  localparam int SWITCH_ID = 8'hFE;     // destination ID used for the switch's own maintenance
+  localparam int SOURCE_BASE = 8'h80;   // source ID of a packet sent on switch port n
+
+  // LANE PATTERNS
+  localparam int PATTERN_FULL = 0;
+  localparam int PATTERN_RATE = 1;
+  localparam int PATTERN_RANDOM = 2;
+  localparam int PATTERN_LOW = 3;
+
+  typedef bit [31:0] word_t;
+
+  function automatic int lanes_of(int code);
+    if (code == 0)
+      return 4;
+    if (code == 1)
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic int ports_of(int code);
+    return 4 / lanes_of(code);
+  endfunction
+
+  // CRC-16
+  function automatic bit [15:0] crc_byte(bit [15:0] crc, bit [7:0] data);
+    crc = crc ^ {data, 8'h00};
+    for (int i = 0; i < 8; i++)
+      crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+    return crc;
+  endfunction
+
+  // Covers every byte ahead of the CRC field, including the zero half of the last word.
+  function automatic bit [15:0] packet_crc(word_t words[$]);
+    bit [15:0] crc = 16'hFFFF;
+    int last = words.size() - 1;
+    for (int i = 0; i < last; i++) begin
+      word_t word = words[i];
+      if (i == 0)
+        word[31:26] = 6'd0;
+      for (int b = 3; b >= 0; b--)
+        crc = crc_byte(crc, word[8*b +: 8]);
+    end
+    crc = crc_byte(crc, words[last][31:24]);
+    crc = crc_byte(crc, words[last][23:16]);
+    return crc;
+  endfunction
+
+  // RANDOM NUMBERS
+  // A private generator keeps the stimulus equal in every simulator.
+  class rng;
+    bit [31:0] state;
+
+    function new(int seed);
+      state = 32'h9E3779B9 ^ seed;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function bit [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      bit [31:0] span = 32'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+  endclass
+
+  class lane_pattern;
+    int mode;
+    int percent;
+    int accumulator;
+    int numerator = 724;
+    int denominator = 1000;
+    rng random;
+
+    function new(int mode_value, int seed);
+      mode = mode_value;
+      percent = 50;
+      random = new(seed);
+      accumulator = random.range(0, 999);
+    endfunction
+
+    function bit next();
+      case (mode)
+        PATTERN_FULL:
+          return 1'b1;
+        PATTERN_RATE: begin
+          accumulator += numerator;
+          if (accumulator >= denominator) begin
+            accumulator -= denominator;
+            return 1'b1;
+          end
+          return 1'b0;
+        end
+        PATTERN_RANDOM:
+          return random.range(0, 99) < percent;
+        default:
+          return 1'b0;
+      endcase
+    endfunction
+  endclass
+
+  // PACKETS
+  class packet;
+    word_t words[$];
+    int source;
+    int id;
+    string what;
+    bit no_eop;           // the next start cuts it
+    int pause_after;      // lane words sent before the link stops
+    int pause_cycles;
+    int gap_before;
+    int not_before;       // earliest start cycle
+    bit lost_to_ttl;      // a forward that the time to live must drop
+    int start_cycle;
+    int start_lane;
+
+    function new();
+      start_cycle = -1;
+    endfunction
+
+    function bit bad();
+      return no_eop || words.size() > MAX_WORDS || words.size() == 1 ||
+             (pause_after > 0 && pause_cycles >= TIMEOUT_CYCLES);
+    endfunction
+  endclass
+
+  class delivery;
+    word_t words[$];
+    int port;
+    bit error;
+    bit gap;
+    int start_cycle;
+    int end_cycle;
+  endclass
+
+  // RECEIVE DRIVER
+  class lane_driver;
+    int port;
+    int lanes;
+    packet queue[$];
+    packet current;
+    packet started[$];
+    int position;
+    int pause_left;
+    bit pause_taken;
+    int idle_left;
+    int words_sent;
+    int ready_stalls;     // cycles in which a start waited for ready
+
+    function new(int port_number, int lane_count);
+      port = port_number;
+      lanes = lane_count;
+    endfunction
+
+    function void abort();
+      queue.delete();
+      started.delete();
+      current = null;
+      pause_left = 0;
+      idle_left = 0;
+    endfunction
+
+    function bit idle();
+      return current == null && queue.size() == 0;
+    endfunction
+
+    function bit busy();
+      return current != null;
+    endfunction
+
+    function void add(packet p);
+      queue.push_back(p);
+    endfunction
+
+    function packet take_started();
+      packet p = started[0];
+      started.delete(0);
+      return p;
+    endfunction
+
+    function void step(int cycle, bit avail[4], bit ready_prev, output word_t data[4],
+                       output bit valid[4], output bit sop[4], output bit eop[4]);
+      int starts = 0;
+      for (int k = 0; k < 4; k++) begin
+        data[k] = '0;
+        valid[k] = 1'b0;
+        sop[k] = 1'b0;
+        eop[k] = 1'b0;
+      end
+
+      if (pause_left > 0) begin
+        pause_left--;
+        return;
+      end
+      if (current == null && idle_left > 0) begin
+        idle_left--;
+        return;
+      end
+
+      for (int k = 0; k < lanes; k++) begin
+        if (!avail[k])
+          continue;
+        if (current == null) begin
+          if (queue.size() == 0)
+            break;
+          if (queue[0].not_before > cycle)
+            break;
+          if (queue[0].gap_before > 0) begin
+            packet head = queue[0];
+            idle_left = head.gap_before - 1;
+            head.gap_before = 0;
+            break;
+          end
+          if (!ready_prev) begin
+            ready_stalls++;
+            break;
+          end
+          if (starts == 2)
+            break;
+          current = queue.pop_front();
+          position = 0;
+          pause_taken = 1'b0;
+          current.start_cycle = cycle;
+          current.start_lane = k;
+          started.push_back(current);
+          starts++;
+        end
+
+        data[k] = current.words[position];
+        valid[k] = 1'b1;
+        sop[k] = position == 0;
+        eop[k] = position == current.words.size() - 1 && !current.no_eop;
+        position++;
+        words_sent++;
+
+        if (position == current.words.size()) begin
+          current = null;
+        end else if (current.pause_after == position && !pause_taken) begin
+          pause_taken = 1'b1;
+          pause_left = current.pause_cycles;
+          break;
+        end
+      end
+    endfunction
+  endclass
+
+  // TRANSMIT MONITOR
+  class lane_monitor;
+    int port;
+    int lanes;
+    bit active;
+    bit gap;
+    int start_cycle;
+    word_t words[$];
+    bit held;
+    word_t held_data[4];
+    bit [3:0] held_flags[4];
+    delivery finished[$];
+    string problems[$];
+    int words_taken;
+
+    function new(int port_number, int lane_count);
+      port = port_number;
+      lanes = lane_count;
+    endfunction
+
+    function void abandon();
+      active = 1'b0;
+      held = 1'b0;
+      words.delete();
+    endfunction
+
+    function delivery take_finished();
+      delivery d = finished[0];
+      finished.delete(0);
+      return d;
+    endfunction
+
+    function string take_problem();
+      string text = problems[0];
+      problems.delete(0);
+      return text;
+    endfunction
+
+    function void report(int cycle, string text);
+      problems.push_back($sformatf("cycle %0d port %0d: %s", cycle, port, text));
+    endfunction
+
+    function void step(int cycle, word_t data[4], bit valid[4], bit sop[4], bit eop[4],
+                       bit error[4], bit ready);
+      bit ended = 1'b0;
+
+      if (held) begin
+        for (int k = 0; k < lanes; k++) begin
+          if (data[k] != held_data[k] || {valid[k], sop[k], eop[k], error[k]} != held_flags[k])
+            report(cycle, $sformatf("lane %0d changed while the column waited for ready", k));
+        end
+      end
+      held = 1'b0;
+
+      if (active && !valid[0])
+        gap = 1'b1;
+
+      if (!valid[0]) begin
+        for (int k = 1; k < lanes; k++)
+          if (valid[k])
+            report(cycle, $sformatf("lane %0d valid while the first lane is not", k));
+        return;
+      end
+
+      if (!ready) begin
+        held = 1'b1;
+        for (int k = 0; k < lanes; k++) begin
+          held_data[k] = data[k];
+          held_flags[k] = {valid[k], sop[k], eop[k], error[k]};
+        end
+        return;
+      end
+
+      for (int k = 0; k < lanes; k++) begin
+        if (ended) begin
+          if (valid[k])
+            report(cycle, $sformatf("lane %0d valid above the end of packet", k));
+          continue;
+        end
+        if (!valid[k]) begin
+          report(cycle, $sformatf("column ends at lane %0d without end of packet", k));
+          break;
+        end
+        if (error[k] && !eop[k])
+          report(cycle, $sformatf("lane_tx_error on lane %0d without end of packet", k));
+        if (error[k] && k != 0)
+          report(cycle, $sformatf("packet cut short on lane %0d, not the first lane", k));
+        if (sop[k]) begin
+          if (k != 0)
+            report(cycle, $sformatf("start of packet on lane %0d, not the first lane", k));
+          if (active)
+            report(cycle, "start of packet inside a packet");
+          active = 1'b1;
+          gap = 1'b0;
+          start_cycle = cycle;
+          words.delete();
+        end else if (!active) begin
+          report(cycle, $sformatf("word on lane %0d outside a packet", k));
+          continue;
+        end
+        words.push_back(data[k]);
+        words_taken++;
+        if (eop[k]) begin
+          delivery d = new();
+          d.words = words;
+          d.port = port;
+          d.error = error[k];
+          d.gap = gap;
+          d.start_cycle = start_cycle;
+          d.end_cycle = cycle;
+          finished.push_back(d);
+          words.delete();
+          active = 1'b0;
+          ended = 1'b1;
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
