@@ -230,14 +230,18 @@ decision are registered at the end of the route table's read cycle.
 Transmit
 --------
 
-A packet on ``lane_tx`` starts on the port's first lane. Each cycle carries a
-column of up to ``width`` lane words in lane order. The last column of a packet
-has its ``lane_tx_eop`` on the lane of the last lane word, and the lanes above
-it are not valid. The port's first lane's ``lane_tx_ready`` governs the whole
-column: the column is taken in a cycle where valid and that ready are high, and
-is held until then. Between the start and the end of a packet ``lane_tx_valid``
-never falls. A link that is down keeps ``lane_tx_ready`` high and discards the
-words.
+Each cycle carries a column of up to ``width`` lane words of the port in lane
+order, from the port's first lane up. A packet starts on the port's first lane
+or on the lane just after the previous packet's last lane word in the same
+column, as on receive. The core packs the next packet into the free lanes of
+a column whenever that packet is ready to start, so that a 4x link carries as
+many lane words as it receives. Lanes of a column that carry no word are not
+valid, and they are always the top ones. The port's
+first lane's ``lane_tx_ready`` governs the whole column: the column is taken
+in a cycle where valid and that ready are high, and is held until then.
+Between the start and the end of a packet ``lane_tx_valid`` never falls on the
+port's first lane. A link that is down keeps ``lane_tx_ready`` high and
+discards the words.
 
 A cut-through packet starts on ``lane_tx`` once two of its words, or its end,
 are in the egress FIFO. Any other packet starts once its last word is there.
