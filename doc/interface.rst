@@ -292,10 +292,10 @@ From the partition's output port register to the destination partition's input
 port register a word takes 4 cycles without contention, for every pair.
 
 Inside the partition, a start word of a cut-through packet of a 4x port with a
-valid route and no contention leaves on ``xbar_tx`` 9 cycles after it is
+valid route and no contention leaves on ``xbar_tx`` 10 cycles after it is
 presented at ``lane_rx``, and a start word captured in the input port register
 leaves on ``lane_tx`` 6 cycles later when its second word follows at once. A
-packet between two 4x ports therefore takes 19 cycles from ``lane_rx`` to
+packet between two 4x ports therefore takes 20 cycles from ``lane_rx`` to
 ``lane_tx``.
 
 Bridge bus
