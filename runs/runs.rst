@@ -41,6 +41,22 @@ and the core area, in um2.
      - not routed
      - not routed
      - 8,099 + 8,778 macros in 30,422
+   * - `lane_group_place_4 <lane_group_place_4.rst>`_
+     - placement
+     - -30.2
+     - -0.64
+     - not measured
+     - not routed
+     - not routed
+     - 6,200 + 8,778 macros in 30,780
+   * - `lane_group_place_5 <lane_group_place_4.rst>`_
+     - placement
+     - -81.7
+     - -2.17
+     - not measured
+     - not routed
+     - not routed
+     - 6,189 + 8,778 macros in 26,949
 
 Checks on the third placement:
 
