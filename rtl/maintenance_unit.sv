@@ -168,14 +168,22 @@ module maintenance_unit #(
   assign lane_word[31:MAX_LANES] = '0;
 
   // CRC PASS
-  // Lane words are fetched into a register one cycle ahead of the CRC step, to keep the
-  // read multiplexer and the XOR tree in separate cycles.
+  // The CRC is linear, so the share of each lane word is taken from a zero state one
+  // cycle ahead and only the 16-bit state runs round the loop. A pass therefore reads a
+  // lane word into a register, registers its share, and then folds it into the state.
   logic [4:0]  fetch_index;
   logic [31:0] fetch_data;
   logic [31:0] crc_word;
   logic        crc_word_valid;
   logic        crc_word_last;                       // the last lane word, of which only the upper half counts
+  logic [15:0] word_share_next;
+  logic [15:0] word_share;
+  logic        share_valid;
+  logic        share_last;
+  logic [15:0] share_field;                         // lower half of the lane word, the received CRC on the last
+  logic        crc_pass;
   logic [15:0] crc;
+  logic [15:0] crc_shifted;
   logic [15:0] crc_next;
   logic        crc_last;
   logic        substitute_hop;
@@ -193,14 +201,23 @@ module maintenance_unit #(
     end
   end
 
-  assign crc_last = crc_word_valid && crc_word_last;
-
-  crc16 u_crc16 (
-    .crc_in          (crc),
+  crc16 u_word_share (
+    .crc_in          (16'h0000),
     .data            (crc_word),
     .upper_half_only (crc_word_last),
-    .crc_out         (crc_next)
+    .crc_out         (word_share_next)
   );
+
+  crc16 u_state_shift (
+    .crc_in          (crc),
+    .data            (32'h0),
+    .upper_half_only (share_last),
+    .crc_out         (crc_shifted)
+  );
+
+  assign crc_pass = (state == CHECK) || (state == REGENERATE);
+  assign crc_next = crc_shifted ^ word_share;
+  assign crc_last = share_valid && share_last;
 
   // FIELDS
   logic [1:0]  packet_priority;
@@ -301,13 +318,29 @@ module maintenance_unit #(
 
   assign issue = (state == ACCESS) && remote;
 
+  // Answers are registered as they arrive, so the long wires from the partitions end at flops.
+  logic [GROUPS-1:0]       answer_valid;
+  logic [GROUPS-1:0][15:0] answer_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= '0;
+    end else begin
+      answer_valid <= cfg_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_data <= cfg_rsp_data;
+  end
+
   always_comb begin
     partition_answer = 1'b0;
     partition_data   = '0;
     for (int g = 0; g < GROUPS; g++) begin
       if (pending_group == 3'(g)) begin
-        partition_answer = cfg_rsp_valid[g];
-        partition_data   = cfg_rsp_data[g];
+        partition_answer = answer_valid[g];
+        partition_data   = answer_data[g];
       end
     end
   end
@@ -377,19 +410,23 @@ module maintenance_unit #(
   logic [127:0] send_data;
   logic [15:0] send_side;
   logic        send_load;
+  logic        word_waiting;                        // a word of the packet is still to be loaded
   logic        out_accept;
   logic        start_left;
-  logic [19:0] wait_cycles;
+  logic [3:0]  tick;                                // cycles into the current unit of 16
+  logic [15:0] live_left;                           // units of 16 cycles left to the start word
+  logic        live_out;                            // live_left is 0
   logic        expired;
 
   assign send_words = 3'((lane_count + 5'd3) >> 2);
   assign last_index = send_words - 3'd1;
   assign last_lane  = 2'(lane_count - 5'd1);
   assign out_accept = out_valid && out_ready[0];
-  assign send_load  = (state == SEND) && (!out_valid || out_accept) && (send_index != send_words) && !expired;
+  assign word_waiting = (state == SEND) && (send_index != send_words);
+  assign send_load    = word_waiting && (!out_valid || out_accept) && !expired;
 
   // A packet that has started to leave is always sent to its end, so the limit only holds the start word.
-  assign expired    = (state == SEND) && !start_left && !out_accept && (wait_cycles >= {time_to_live, 4'h0});
+  assign expired    = (state == SEND) && !start_left && !out_accept && live_out;
 
   logic [7:0][127:0] send_source;
 
@@ -447,18 +484,26 @@ module maintenance_unit #(
     localparam int LOW  = s * SLICE_WIDTH;
     localparam int HIGH = (LOW + SLICE_WIDTH > WIDTH) ? WIDTH - 1 : LOW + SLICE_WIDTH - 1;
 
+    logic slice_load;
+
+    assign slice_load = out_ready[s] ? word_waiting : (word_waiting && !out_valid);
+
     always_ff @(posedge clk) begin
-      if ((state == SEND) && (!out_valid || out_ready[s]) && (send_index != send_words)) begin
+      if (slice_load) begin
         out_word[HIGH:LOW] <= send_word[HIGH:LOW];
       end
     end
   end
 
+  // The count runs down from the time to live, which no write changes during a send,
+  // and its end is kept in a flag to leave the comparison out of the late drop path.
   always_ff @(posedge clk) begin
     if (state != SEND) begin
-      send_index  <= '0;
-      start_left  <= 1'b0;
-      wait_cycles <= '0;
+      send_index <= '0;
+      start_left <= 1'b0;
+      tick       <= '0;
+      live_left  <= time_to_live;
+      live_out   <= time_to_live == 16'h0000;
     end else begin
       if (send_load) begin
         send_index <= send_index + 3'd1;
@@ -467,7 +512,11 @@ module maintenance_unit #(
         start_left <= 1'b1;
       end
       if (!start_left) begin
-        wait_cycles <= wait_cycles + 20'd1;
+        tick <= tick + 4'd1;
+        if (tick == 4'hF && !live_out) begin
+          live_left <= live_left - 16'd1;
+          live_out  <= live_left == 16'd1;
+        end
       end
     end
   end
@@ -515,22 +564,28 @@ module maintenance_unit #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == CHECK || state == REGENERATE) begin
+    if (crc_pass) begin
       fetch_index    <= fetch_index + 5'd1;
       crc_word       <= fetch_data;
       crc_word_valid <= 1'b1;
       crc_word_last  <= fetch_index == lane_count - 5'd1;
-      if (crc_word_valid) begin
+      word_share     <= word_share_next;
+      share_valid    <= crc_word_valid;
+      share_last     <= crc_word_last;
+      share_field    <= crc_word[15:0];
+      if (share_valid) begin
         crc <= crc_next;
       end
       if (crc_last) begin
         packet_crc   <= crc_next;
-        received_crc <= crc_word[15:0];
+        received_crc <= share_field;
       end
     end else begin
       fetch_index    <= '0;
       crc_word_valid <= 1'b0;
       crc_word_last  <= 1'b0;
+      share_valid    <= 1'b0;
+      share_last     <= 1'b0;
       crc            <= 16'hFFFF;
     end
   end

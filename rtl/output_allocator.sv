@@ -18,9 +18,9 @@ module output_allocator #(
 );
 
   logic [INPUTS-1:0] priority_mask;                   // inputs after the last one granted
-  logic [INPUTS-1:0] masked_request;
-  logic [INPUTS-1:0] candidates;
+  logic [INPUTS-1:0][INPUTS-1:0] ahead;               // [i][j]: input j goes before input i
   logic [INPUTS-1:0] new_grant;
+  logic [INPUTS-1:0] next_mask;
   logic [INPUTS-1:0] grant;
   logic              locked;
   logic [INPUTS-1:0] held_grant;
@@ -30,9 +30,24 @@ module output_allocator #(
   logic [COPIES-1:0][INPUTS-1:0] held_copy;
 
   // ROUND ROBIN
-  assign masked_request = request & priority_mask;
-  assign candidates     = (masked_request != '0) ? masked_request : request;
-  assign new_grant      = candidates & (~candidates + INPUTS'(1));
+  // The order of the inputs is decoded from the pointer alone, so a new grant is one
+  // AND-OR level behind the requests. Inputs after the last grant come first, and lower
+  // inputs go first within each of the two ranges.
+  always_comb begin
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int j = 0; j < INPUTS; j++) begin
+        if (priority_mask[j] != priority_mask[i]) begin
+          ahead[i][j] = priority_mask[j];
+        end else begin
+          ahead[i][j] = j < i;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_grant
+    assign new_grant[i] = request[i] && ((request & ahead[i]) == '0);
+  end
 
   // GRANT
   // Copy 0 of the held state steers the control, every copy steers its slice of the select.
@@ -62,11 +77,17 @@ module output_allocator #(
   end
 
   // POINTER
+  assign next_mask[0] = 1'b0;
+
+  for (genvar i = 1; i < INPUTS; i++) begin : g_mask
+    assign next_mask[i] = grant[i-1:0] != '0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '0;
     end else if (move && !locked) begin
-      priority_mask <= ~(grant | (grant - INPUTS'(1)));
+      priority_mask <= next_mask;
     end
   end
 

@@ -24,7 +24,9 @@ module rio_switch (
   output logic [135:0] bridge_host_tx,
 
   input  logic         scan_en,
-  input  logic [55:0]  scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [55:0]  scan_in,                   // chains 0 to 7 are stitched after placement
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [55:0]  scan_out
 );
 
@@ -75,6 +77,17 @@ module rio_switch (
   logic [GROUPS-1:0][15:0]  group_rx_side;
   logic [GROUPS-1:0]        group_rx_valid;
   logic [GROUPS-1:0]        group_rx_ready;
+
+  logic [GROUPS-1:0]        unit_req_valid;
+  logic [GROUPS-1:0]        unit_req_write;
+  logic [GROUPS-1:0]        unit_req_kind;
+  logic [GROUPS-1:0][1:0]   unit_req_port;
+  logic [GROUPS-1:0][7:0]   unit_req_dest;
+  logic [GROUPS-1:0][7:0]   unit_req_wdata;
+  logic [GROUPS-1:0]        unit_rsp_valid;
+  logic [GROUPS-1:0][15:0]  unit_rsp_data;
+  logic [GROUPS-1:0]        unit_done_valid;
+  logic [GROUPS-1:0][1:0]   unit_done_port;
 
   logic [GROUPS-1:0]        cfg_req_valid;
   logic [GROUPS-1:0]        cfg_req_write;
@@ -166,17 +179,68 @@ module rio_switch (
     .out_valid      (xbar_in_valid[GROUPS]),
     .out_word       (xbar_in_word[GROUPS]),
     .out_ready      (xbar_in_ready[GROUPS]),
-    .cfg_req_valid  (cfg_req_valid),
-    .cfg_req_write  (cfg_req_write),
-    .cfg_req_kind   (cfg_req_kind),
-    .cfg_req_port   (cfg_req_port),
-    .cfg_req_dest   (cfg_req_dest),
-    .cfg_req_wdata  (cfg_req_wdata),
-    .cfg_rsp_valid  (cfg_rsp_valid),
-    .cfg_rsp_data   (cfg_rsp_data),
-    .cfg_done_valid (cfg_done_valid),
-    .cfg_done_port  (cfg_done_port)
+    .cfg_req_valid  (unit_req_valid),
+    .cfg_req_write  (unit_req_write),
+    .cfg_req_kind   (unit_req_kind),
+    .cfg_req_port   (unit_req_port),
+    .cfg_req_dest   (unit_req_dest),
+    .cfg_req_wdata  (unit_req_wdata),
+    .cfg_rsp_valid  (unit_rsp_valid),
+    .cfg_rsp_data   (unit_rsp_data),
+    .cfg_done_valid (unit_done_valid),
+    .cfg_done_port  (unit_done_port)
   );
+
+  // CONFIGURATION STAGES
+  // One register stage for each partition's cfg_ port, placed in front of the partition
+  // beside its output station. The hop to the maintenance unit, which registers both ends
+  // of it, then carries no logic. A request, answer or done arrives a cycle later on each
+  // side, which the unit's handshake waits for.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_config_stage
+    logic        req_valid;
+    logic        req_write;
+    logic        req_kind;
+    logic [1:0]  req_port;
+    logic [7:0]  req_dest;
+    logic [7:0]  req_wdata;
+    logic        rsp_valid;
+    logic [15:0] rsp_data;
+    logic        done_valid;
+    logic [1:0]  done_port;
+
+    always_ff @(posedge clk) begin
+      if (!station_rst_n) begin
+        req_valid  <= 1'b0;
+        rsp_valid  <= 1'b0;
+        done_valid <= 1'b0;
+      end else begin
+        req_valid  <= unit_req_valid[g];
+        rsp_valid  <= cfg_rsp_valid[g];
+        done_valid <= unit_done_valid[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      req_write <= unit_req_write[g];
+      req_kind  <= unit_req_kind[g];
+      req_port  <= unit_req_port[g];
+      req_dest  <= unit_req_dest[g];
+      req_wdata <= unit_req_wdata[g];
+      rsp_data  <= cfg_rsp_data[g];
+      done_port <= unit_done_port[g];
+    end
+
+    assign cfg_req_valid[g]  = req_valid;
+    assign cfg_req_write[g]  = req_write;
+    assign cfg_req_kind[g]   = req_kind;
+    assign cfg_req_port[g]   = req_port;
+    assign cfg_req_dest[g]   = req_dest;
+    assign cfg_req_wdata[g]  = req_wdata;
+    assign unit_rsp_valid[g] = rsp_valid;
+    assign unit_rsp_data[g]  = rsp_data;
+    assign cfg_done_valid[g] = done_valid;
+    assign cfg_done_port[g]  = done_port;
+  end
 
   // SCAN
   // The chains of this level are stitched after placement.
@@ -184,6 +248,7 @@ module rio_switch (
 
   // LANE GROUPS
   // Only u_lg4 and u_lg1 carry the bridge bus; the other groups have their bridge inputs tied off.
+  /* verilator lint_off PINCONNECTEMPTY */
 
   lane_group u_lg0 (
     .clk              (clk),
@@ -442,5 +507,6 @@ module rio_switch (
     .scan_in          (scan_in[55:48]),
     .scan_out         (scan_out[55:48])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
