@@ -147,6 +147,9 @@ proc group_of {name} {
   if {[regexp {^g_station\[(\d+)\]\.u_station_out\.} $name -> group]} {
     return front$group
   }
+  if {[regexp {^g_config_stage\[(\d+)\]\.} $name -> group]} {
+    return front$group
+  }
   if {[string match u_maintenance.* $name]} {
     return maintenance
   }
