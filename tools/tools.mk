@@ -21,8 +21,14 @@ define synthesize
 endef
 
 # PLACE AND ROUTE
-# The flow's own steps run on the router in place of OpenROAD.
-PNR_FLOW_ARGS := OPENROAD_EXE=$(PNR_EXE)
+# The flow's own steps run on laypnr in place of OpenROAD. Its tree builder
+# spends skew on timing unless -max_skew bounds it, and aims at a 37.5 ps
+# slew at the registers unless -max_slew sets another; both options are its
+# own, so the levels' CTS_ARGS take them from here. 30 ps keeps the port
+# registers near the mean arrival that the budgets count from, and 50 ps at
+# the slow corner stays under sign-off's 60 ps at the typical one.
+CTS_TOOL_ARGS := -max_skew 30 -max_slew 50
+PNR_FLOW_ARGS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # $(1) script, $(2) log; the script reads its inputs from the environment
 define pnr_script
