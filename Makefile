@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
+IMAGE_STAGE ?= 3_place
 
 empty :=
 space := $(empty) $(empty)
@@ -10,15 +11,17 @@ include flow/common.mk
 
 LEVELS := lane_group
 
-.PHONY: help synth floorplan place check ci ci-flow check-floorplan-case FORCE
+.PHONY: help synth floorplan place cts grt check ci ci-flow check-floorplan-case FORCE
 help:
-	@echo "targets: synth floorplan place check ci-flow, or LEVEL-STAGE for one level"
+	@echo "targets: synth floorplan place cts grt check ci-flow, or LEVEL-STAGE for one level"
 	@echo "levels: $(LEVELS)"
-	@echo "stages: synth floorplan place gate check equiv early image"
+	@echo "stages: synth floorplan place cts grt gate check equiv early image"
 
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
 place: $(LEVELS:%=%-place)
+cts: $(LEVELS:%=%-cts)
+grt: $(LEVELS:%=%-grt)
 check: $(LEVELS:%=%-check)
 
 # CONTINUOUS INTEGRATION
@@ -48,17 +51,21 @@ $(1)_RTL ?= $$(shell scripts/design_files designs/$(1).json)
 $(1)_SDC := constraints/$(1).sdc
 $(1)_LIBS := $(STD_SS_LIBS) $$($(1)_MACRO_LIBS)
 $(1)_LEFS := $(STD_LEFS) $$($(1)_MACRO_LEFS)
-$(1)_FLOORPLAN_HOOKS := $$(sort $$(wildcard flow/$(1)/*)) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
+$(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route.tcl,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/write_def.tcl flow/common.mk
 $(1)_PLACE_HOOKS := flow/$(1)/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl flow/common.mk
+$(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/level_constraints.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
+$(1)_GRT_HOOKS := flow/$(1)/config.mk flow/$(1)/global_route.tcl flow/scripts/level_constraints.tcl \
+  flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
 $(1)_RESULTS := $$($(1)_DIR)/flow/results/asap7/$(1)/base
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$$($(1)_DIR)/flow FLOW_VARIANT=base \
   PROJECT_DIR=$(CURDIR) LEVEL_DIR=$(CURDIR)/$$($(1)_DIR) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS)
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS) $$($(1)_FLOW_ARGS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gate $(1)-check $(1)-equiv $(1)-early $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-gate $(1)-check $(1)-equiv $(1)-early $(1)-image
 
 # SYNTHESIS
 $(1)-synth: $$($(1)_DIR)/synth/synth.v
@@ -97,6 +104,34 @@ $$($(1)_DIR)/3_place.def: $$($(1)_DIR)/stamps/place
 	DB_IN=$$($(1)_RESULTS)/3_place.odb DEF_OUT=$$@ NETLIST_OUT=$$($(1)_DIR)/3_place.v \
 	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/3_place_def.log)
 
+# CLOCK TREE
+# The tree is built, the SDC read again behind it, and setup and hold are
+# repaired with the clock propagated.
+$(1)-cts: $$($(1)_DIR)/4_cts.def
+
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.def FORCE
+	@scripts/stamp $$@ $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_HOOKS) -- $(PNR_EXE)
+
+$$($(1)_DIR)/4_cts.def: $$($(1)_DIR)/stamps/cts
+	$$($(1)_FLOW) do-cts
+	DB_IN=$$($(1)_RESULTS)/4_cts.odb DEF_OUT=$$@ NETLIST_OUT=$$($(1)_DIR)/4_cts.v \
+	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/4_cts_def.log)
+	@grep -A1 -E "^== (setup|hold)" $$($(1)_DIR)/flow/reports/asap7/$(1)/base/4_cts_timing.rpt | grep -v "^--"
+
+# GLOBAL ROUTE
+# Global route, then repair on its parasitics estimate. Overflow stands in
+# the stage's log and congestion report, timing in 5_1_grt_timing.rpt.
+$(1)-grt: $$($(1)_DIR)/5_1_grt.def
+
+$$($(1)_DIR)/stamps/grt: $$($(1)_DIR)/4_cts.def FORCE
+	@scripts/stamp $$@ $$($(1)_RESULTS)/4_cts.odb $$($(1)_GRT_HOOKS) -- $(PNR_EXE)
+
+$$($(1)_DIR)/5_1_grt.def: $$($(1)_DIR)/stamps/grt
+	$$($(1)_FLOW) do-5_1_grt
+	DB_IN=$$($(1)_RESULTS)/5_1_grt.odb DEF_OUT=$$@ NETLIST_OUT=$$($(1)_DIR)/5_1_grt.v \
+	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/5_1_grt_def.log)
+	@grep -A1 -E "^== (setup|hold)" $$($(1)_DIR)/flow/reports/asap7/$(1)/base/5_1_grt_timing.rpt | grep -v "^--"
+
 # FLOW CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies fail the level.
@@ -123,8 +158,9 @@ $(1)-early: $$($(1)_DIR)/3_place.def
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/3_place.def
 
 # PICTURE
-$(1)-image: $$($(1)_DIR)/3_place.def
-	LEFS="$$($(1)_LEFS)" DEF_FILE=$$($(1)_DIR)/3_place.def IMAGE=$(CURDIR)/$$($(1)_DIR)/3_place.png \
+# Of the placement, or of the stage named by IMAGE_STAGE (4_cts, 5_1_grt).
+$(1)-image: $$($(1)_DIR)/$$(IMAGE_STAGE).def
+	LEFS="$$($(1)_LEFS)" DEF_FILE=$$($(1)_DIR)/$$(IMAGE_STAGE).def IMAGE=$(CURDIR)/$$($(1)_DIR)/$$(IMAGE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \
 	  > $$($(1)_DIR)/image.log 2>&1 || (tail -20 $$($(1)_DIR)/image.log; false)
 endef

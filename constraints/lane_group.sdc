@@ -76,8 +76,9 @@ if {$sdc_mode eq "shift"} {
   # 35% of the shift period on every port
   set_port_budget {lane_* bridge_* xbar_* cfg_* scan_* rst_n} 1750
 } else {
-  # PCS lanes, pins on the die edge beside the partition
-  set_port_budget {lane_*} 330
+  # PCS lanes, pins on the die edge beside the partition. The top's 330 ps
+  # plus its port buffer and wire.
+  set_port_budget {lane_*} 370
 
   # Host bridge bus at the outer edge
   set_port_budget {bridge_outer_*} 470

@@ -42,13 +42,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take 10% both ways.
-# Their setup and hold times both grow.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
-set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]

@@ -21,8 +21,10 @@ We start from the top's budgets in its limits file: 330 ps outside on the PCS
 lane ports, and 470 ps on the bridge ports and ``rst_n``.
 
 - **Lane ports** lie on the die edge straight beyond the partition's outer
-  edge, so the wire between die pin and partition pin is short. The partition
-  takes the top's budget unchanged: 330 ps outside, 581 ps inside.
+  edge, about 5 um from the partition pin. Between the two the top has its
+  own port buffer and that wire, which took 31 ps at the slow corner in the
+  top's placement. The partition therefore takes the top's 330 ps plus 40 ps,
+  which leaves it 541 ps inside.
 - **Bridge ports at the outer edge** of ``u_lg4`` and ``u_lg1`` face the host
   bridge and the SerDes quad across the die edge. They take the top's 470 ps
   outside, which leaves 441 ps inside. That is enough to cross the partition
@@ -63,8 +65,8 @@ Budgets
    * - ``lane_*``
      - outer
      - func
-     - 330
-     - 581
+     - 370
+     - 541
      - PCS, through the die edge
    * - ``bridge_outer_*``
      - outer

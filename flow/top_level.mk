@@ -1,10 +1,10 @@
 # TOP LEVEL
 # rio_switch takes lane_group as a hardened block: its abstract and one timing
-# view a corner come from the partition's database at PARTITION_STAGE.
+# view a corner and mode come from the partition's database at PARTITION_STAGE.
 LEVELS += rio_switch
 
 STD_FF_LIBS := $(subst _SS_,_FF_,$(STD_SS_LIBS))
-PARTITION_STAGE ?= 3_place
+PARTITION_STAGE ?= 4_cts
 PARTITION_VIEWS := $(abspath $(BUILD)/lane_group/views)
 PARTITION_DB = $(lane_group_RESULTS)/$(PARTITION_STAGE).odb
 PARTITION_CLOCK = $(if $(filter 1_% 2_% 3_%,$(PARTITION_STAGE)),ideal,propagated)
@@ -14,33 +14,50 @@ rio_switch_RTL := rtl/reset_pipe.sv rtl/clock_gate.sv rtl/width_capture.sv rtl/b
   rtl/maintenance_unit.sv rtl/rio_switch.sv
 rio_switch_MACRO_LIBS := $(PARTITION_VIEWS)/lane_group_slow.lib
 rio_switch_MACRO_LEFS := $(PARTITION_VIEWS)/lane_group.lef
+rio_switch_FLOW_ARGS := PARTITION_VIEWS=$(PARTITION_VIEWS)
 
 $(eval $(call level_rules,rio_switch))
 
 # PARTITION VIEWS
-# One session a corner. The SDC loses its set_driving_cell lines, which would
-# count the input driver into every arc of the view.
+# One session a corner and mode. The SDC loses its set_driving_cell lines,
+# which would count the input driver into every arc of the view. The
+# functional views (lane_group_slow.lib, lane_group_fast.lib) hold scan_en
+# at 0, the shift views (lane_group_shift_*.lib) at 1.
 .PHONY: lane_group-views
-lane_group-views: $(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group_fast.lib
+lane_group-views: $(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group_fast.lib \
+  $(PARTITION_VIEWS)/lane_group_shift_slow.lib $(PARTITION_VIEWS)/lane_group_shift_fast.lib
 
-$(PARTITION_VIEWS)/stamp: $(PARTITION_DB) FORCE
+$(PARTITION_VIEWS)/stamp: $(lane_group_DIR)/$(PARTITION_STAGE).def FORCE
 	@scripts/stamp $@ $(PARTITION_DB) constraints/lane_group.sdc flow/rio_switch/partition_views.tcl \
 	  -- $(PARTITION_CLOCK)
 
-$(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group.lef: $(PARTITION_VIEWS)/stamp
-	grep -v set_driving_cell constraints/lane_group.sdc > $(PARTITION_VIEWS)/lane_group_views.sdc
-	DB_IN=$(PARTITION_DB) VIEW_CLOCK=$(PARTITION_CLOCK) VIEW_CORNER=slow VIEW_LIBS="$(STD_SS_LIBS) $(lane_group_MACRO_LIBS)" \
+# $(1) mode, $(2) corner, $(3) libraries, $(4) view
+define partition_view
+	DB_IN=$(PARTITION_DB) VIEW_CLOCK=$(PARTITION_CLOCK) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	  VIEW_LIBS="$(3) $(lane_group_MACRO_LIBS)" \
 	  VIEW_SDC=$(PARTITION_VIEWS)/lane_group_views.sdc VIEWS_DIR=$(PARTITION_VIEWS) \
-	  $(call pnr_script,flow/rio_switch/partition_views.tcl,$(PARTITION_VIEWS)/slow.log)
+	  $(call pnr_script,flow/rio_switch/partition_views.tcl,$(PARTITION_VIEWS)/$(4).log)
+endef
 
-$(PARTITION_VIEWS)/lane_group_fast.lib: $(PARTITION_VIEWS)/lane_group_slow.lib
-	DB_IN=$(PARTITION_DB) VIEW_CLOCK=$(PARTITION_CLOCK) VIEW_CORNER=fast VIEW_LIBS="$(STD_FF_LIBS) $(lane_group_MACRO_LIBS)" \
-	  VIEW_SDC=$(PARTITION_VIEWS)/lane_group_views.sdc VIEWS_DIR=$(PARTITION_VIEWS) \
-	  $(call pnr_script,flow/rio_switch/partition_views.tcl,$(PARTITION_VIEWS)/fast.log)
+$(PARTITION_VIEWS)/lane_group_views.sdc: $(PARTITION_VIEWS)/stamp
+	grep -v set_driving_cell constraints/lane_group.sdc > $@
 
-# The top's synthesis and floorplan read the views.
+$(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group.lef: $(PARTITION_VIEWS)/lane_group_views.sdc
+	$(call partition_view,func,slow,$(STD_SS_LIBS),lane_group_slow)
+
+$(PARTITION_VIEWS)/lane_group_fast.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
+	$(call partition_view,func,fast,$(STD_FF_LIBS),lane_group_fast)
+
+$(PARTITION_VIEWS)/lane_group_shift_slow.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
+	$(call partition_view,shift,slow,$(STD_SS_LIBS),lane_group_shift_slow)
+
+$(PARTITION_VIEWS)/lane_group_shift_fast.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
+	$(call partition_view,shift,fast,$(STD_FF_LIBS),lane_group_shift_fast)
+
+# The top's synthesis and floorplan read the functional views.
 $(BUILD)/rio_switch/synth/synth.v: $(PARTITION_VIEWS)/lane_group_slow.lib
-$(BUILD)/rio_switch/2_floorplan.def: $(PARTITION_VIEWS)/lane_group_fast.lib
+$(BUILD)/rio_switch/2_floorplan.def: $(PARTITION_VIEWS)/lane_group_fast.lib $(PARTITION_VIEWS)/lane_group_shift_slow.lib \
+  $(PARTITION_VIEWS)/lane_group_shift_fast.lib
 
 # POWER SOURCES
 # Feed points for sign-off where the chip's M8 straps cross the top's M7 straps.

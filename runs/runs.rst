@@ -1,9 +1,11 @@
 Runs
 ====
 
-Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and wires
-estimated from placement. Hold before the clock tree is not meaningful and is
-given only for completeness. Areas are cell area without taps and fillers,
+Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one.
+Placement runs have ideal clocks and wires estimated from placement, and
+their hold is given only for completeness. Clock tree runs have the clock
+propagated on wires estimated from placement, global route runs on the
+global routes. Areas are cell area without taps and fillers,
 and the core area, in um2.
 
 .. list-table::
@@ -57,6 +59,38 @@ and the core area, in um2.
      - not routed
      - not routed
      - 6,189 + 8,778 macros in 26,949
+   * - `lane_group_cts_1 <lane_group_cts_1.rst>`_
+     - clock tree
+     - +0.6
+     - 0
+     - +12.9
+     - not routed
+     - not routed
+     - 7,161 + 8,778 macros in 26,949
+   * - `lane_group_grt_1 <lane_group_grt_1.rst>`_
+     - global route
+     - +14.9
+     - 0
+     - +8.1
+     - 27 tracks
+     - not routed
+     - 7,069 + 8,778 macros in 26,949
+   * - `rio_switch_grt_1 <rio_switch_grt_1.rst>`_, first
+     - global route
+     - -135.1
+     - -6.50
+     - +4.5
+     - 1,265 tracks
+     - not routed
+     - 172,766 with partitions
+   * - `rio_switch_grt_1 <rio_switch_grt_1.rst>`_, second
+     - global route
+     - -75.1
+     - -2.96
+     - +15.1
+     - 75 tracks
+     - not routed
+     - 172,189 with partitions
 
 Checks on the third placement:
 

@@ -64,6 +64,26 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # TIMING REPAIR
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than alone,
+# so it is repaired to 8 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 export SKIP_REPORT_METRICS = 0
+
+# CLOCK TREE
+# The tree grows from the clk pin at the spine edge, from LVT buffers, with
+# the skew bound and slew aim of tools/tools.mk. The SRAM clock pins are hung
+# on the register tree after it is built. Timing is repaired in the hook,
+# with the SDC read again behind the tree.
+export LEVEL_SDC := $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export CTS_DETACHED_MACROS = fakeram*
+export CTS_ARGS = $(CTS_TOOL_ARGS) \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export RELEASED_REGIONS = macro_channel_*
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_report.tcl

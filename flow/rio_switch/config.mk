@@ -12,8 +12,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rio_switch.sdc
 export CORNER = WC
 
 # LIBRARIES
-# The partition enters by its abstract and by one timing view a corner,
-# written from its own database.
+# The partition enters by its abstract and by timing views written from its
+# clock tree database. The flow and the functional mode use the functional
+# views (lane_group_slow.lib, lane_group_fast.lib), written with scan_en at 0
+# so that no scan arc looks like a functional path. The shift mode uses the
+# shift views (lane_group_shift_slow.lib, lane_group_shift_fast.lib).
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/lane_group/views
 export ASAP7_USE_VT = LVT RVT
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lane_group.lef
@@ -66,3 +69,25 @@ export SCAN_CHAINS = 8
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+
+# CLOCK TREE
+# The tree runs from clk on the west edge along the spine to the top's
+# registers and to each partition's clk pin. The partition's timing view
+# gives its insertion delay, which the tree balances against.
+export LEVEL_SDC := $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export CTS_ARGS = $(CTS_TOOL_ARGS) \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The builder balances against the latest register of the partition. Buffers
+# on each partition's clk pin then align the partition's mean arrival, which
+# the view run writes, with the top's.
+export BLOCK_INSERTION_FILE = $(PARTITION_VIEWS)/lane_group_slow.insertion
+export BLOCK_CLOCK_CELL = BUFx4f_ASAP7_75t_L
+export BLOCK_CLOCK_STEP = 20
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rio_switch/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_report.tcl

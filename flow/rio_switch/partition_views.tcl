@@ -2,13 +2,18 @@
 # One corner a session: with several corners loaded, the fast view would get
 # the slow clock-to-output and hide hold misses at the top. The SDC comes
 # without set_driving_cell, which would add the input driver into every arc.
+# VIEW_MODE names the SDC's mode, so the functional view is written with
+# scan_en held at 0 and has no scan arcs.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set out $::env(VIEWS_DIR)
 
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(DB_IN)
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built [expr {$::env(VIEW_CLOCK) eq "propagated"}]
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
@@ -36,8 +41,18 @@ if {$::env(VIEW_CLOCK) eq "propagated"} {
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name lane_group_$corner $out/lane_group_$corner.lib
-if {$corner eq "slow"} {
+set name [expr {$mode eq "func" ? "lane_group_$corner" : "lane_group_${mode}_$corner"}]
+write_timing_model -library_name $name $out/$name.lib
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/lane_group.lef
 }
+
+# INSERTION DELAY
+# The mean clock arrival at the partition's registers, which the top's tree
+# brings in line with its own registers.
+set handle [open $out/$name.insertion w]
+puts $handle [format %.1f [mean_clock_arrival clk]]
+close $handle
+
 report_checks -path_delay max -group_path_count 5 -format end
+report_clock_skew -digits 1
