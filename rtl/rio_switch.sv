@@ -57,13 +57,14 @@ module rio_switch (
   end
 
   // WIDTH CAPTURE
-  // The map is taken two stages before the core leaves reset, so that the
-  // partitions' own registered copies of it settle before their units start.
+  // The map is taken three stages before the core leaves reset, so that the
+  // copies in front of the partitions and the partitions' own registers
+  // settle before their units start.
   logic [11:0] width_map;
 
   width_capture u_width_capture (
     .clk       (clk),
-    .rst_n     (reset_core_n),
+    .rst_n     (reset_pin_n),
     .lane_mode (lane_mode),
     .width_map (width_map)
   );
@@ -196,6 +197,8 @@ module rio_switch (
   // beside its output station. The hop to the maintenance unit, which registers both ends
   // of it, then carries no logic. A request, answer or done arrives a cycle later on each
   // side, which the unit's handshake waits for.
+  logic [11:0] partition_width_map [GROUPS];
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_config_stage
     logic        req_valid;
     logic        req_write;
@@ -207,6 +210,7 @@ module rio_switch (
     logic [15:0] rsp_data;
     logic        done_valid;
     logic [1:0]  done_port;
+    logic [11:0] width_copy;             // static after reset
 
     always_ff @(posedge clk) begin
       if (!station_rst_n) begin
@@ -228,7 +232,10 @@ module rio_switch (
       req_wdata <= unit_req_wdata[g];
       rsp_data  <= cfg_rsp_data[g];
       done_port <= unit_done_port[g];
+      width_copy <= width_map;
     end
+
+    assign partition_width_map[g] = width_copy;
 
     assign cfg_req_valid[g]  = req_valid;
     assign cfg_req_write[g]  = req_write;
@@ -277,7 +284,7 @@ module rio_switch (
     .xbar_rx_valid    (group_rx_valid[0]),
     .xbar_rx_ready    (group_rx_ready[0]),
     .cfg_group_id     (3'd0),
-    .cfg_width_map    (width_map),
+    .cfg_width_map    (partition_width_map[0]),
     .cfg_req_valid    (cfg_req_valid[0]),
     .cfg_req_write    (cfg_req_write[0]),
     .cfg_req_kind     (cfg_req_kind[0]),
@@ -320,7 +327,7 @@ module rio_switch (
     .xbar_rx_valid    (group_rx_valid[1]),
     .xbar_rx_ready    (group_rx_ready[1]),
     .cfg_group_id     (3'd1),
-    .cfg_width_map    (width_map),
+    .cfg_width_map    (partition_width_map[1]),
     .cfg_req_valid    (cfg_req_valid[1]),
     .cfg_req_write    (cfg_req_write[1]),
     .cfg_req_kind     (cfg_req_kind[1]),
@@ -363,7 +370,7 @@ module rio_switch (
     .xbar_rx_valid    (group_rx_valid[2]),
     .xbar_rx_ready    (group_rx_ready[2]),
     .cfg_group_id     (3'd2),
-    .cfg_width_map    (width_map),
+    .cfg_width_map    (partition_width_map[2]),
     .cfg_req_valid    (cfg_req_valid[2]),
     .cfg_req_write    (cfg_req_write[2]),
     .cfg_req_kind     (cfg_req_kind[2]),
@@ -406,7 +413,7 @@ module rio_switch (
     .xbar_rx_valid    (group_rx_valid[3]),
     .xbar_rx_ready    (group_rx_ready[3]),
     .cfg_group_id     (3'd3),
-    .cfg_width_map    (width_map),
+    .cfg_width_map    (partition_width_map[3]),
     .cfg_req_valid    (cfg_req_valid[3]),
     .cfg_req_write    (cfg_req_write[3]),
     .cfg_req_kind     (cfg_req_kind[3]),
@@ -449,7 +456,7 @@ module rio_switch (
     .xbar_rx_valid    (group_rx_valid[4]),
     .xbar_rx_ready    (group_rx_ready[4]),
     .cfg_group_id     (3'd4),
-    .cfg_width_map    (width_map),
+    .cfg_width_map    (partition_width_map[4]),
     .cfg_req_valid    (cfg_req_valid[4]),
     .cfg_req_write    (cfg_req_write[4]),
     .cfg_req_kind     (cfg_req_kind[4]),
@@ -492,7 +499,7 @@ module rio_switch (
     .xbar_rx_valid    (group_rx_valid[5]),
     .xbar_rx_ready    (group_rx_ready[5]),
     .cfg_group_id     (3'd5),
-    .cfg_width_map    (width_map),
+    .cfg_width_map    (partition_width_map[5]),
     .cfg_req_valid    (cfg_req_valid[5]),
     .cfg_req_write    (cfg_req_write[5]),
     .cfg_req_kind     (cfg_req_kind[5]),
