@@ -246,8 +246,8 @@ discards the words.
 A cut-through packet starts on ``lane_tx`` once two of its words, or its end,
 are in the egress FIFO. Any other packet starts once its last word is there.
 
-A started packet whose next word is not there when the link takes the last
-one buffered is ended at once, with ``lane_tx_eop`` and ``lane_tx_error`` on
+A started packet whose next words are not there when the next full column
+must be formed is ended at once, with ``lane_tx_eop`` and ``lane_tx_error`` on
 the port's first lane, and the rest of it is discarded as it arrives. At the
 PCS rate the two-word start covers the gaps of both links, so this happens
 only when the source stops (a link failure at ingress, see Receive).

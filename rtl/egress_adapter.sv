@@ -7,6 +7,7 @@ module egress_adapter #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   wide4,
   input  logic                   wide2,
 
@@ -30,15 +31,20 @@ module egress_adapter #(
   input  logic                   head_bad,
   input  logic [1:0]             head_last,
   input  logic [4:0]             head_length,
+  input  logic                   next_valid,
+  input  logic                   next_cut,
   input  logic                   next_done,
+  input  logic                   next_bad,
+  input  logic [1:0]             next_last,
   input  logic [4:0]             next_length,
   output logic                   head_pop,
+  output logic                   head_pop_two,
 
   input  logic                   column_load,
   output logic                   column_valid,
   output logic [MAX_LANES*32-1:0] column_data,
   output logic [MAX_LANES-1:0]   column_lanes,
-  output logic                   column_sop,
+  output logic [MAX_LANES-1:0]   column_sop,
   output logic [MAX_LANES-1:0]   column_eop,
   output logic [MAX_LANES-1:0]   column_error,
 
@@ -52,6 +58,7 @@ module egress_adapter #(
   localparam int SLOT_BITS = (DEPTH > 4) ? 3 : (DEPTH > 2) ? 2 : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int NARROW_DEPTH = 3;       // slots of a port in 1x
+  localparam int CARRY_LANES = (MAX_LANES > 1) ? MAX_LANES - 1 : 1;
 
   logic four_lanes;
   logic two_lanes;
@@ -75,16 +82,17 @@ module egress_adapter #(
   logic [127:0]         word;
   logic [127:0]         stored_word;
 
-  logic [1:0] column;
-  logic [4:0] word_index;
+  logic [127:0] second_word;
+  logic [SLOT_BITS-1:0] entry_after_index;
+
+  logic [4:0] word_number;               // of the head word in its packet, from 1
   logic       started;
   logic       last_word;
-  logic [1:0] last_lane;
-  logic       last_column;
   logic       word_ready;
   logic       packet_complete;
   logic       complete_now;
   logic       next_complete;
+  logic       after_complete;
   logic [5:0] length_both;
   logic [COUNT_BITS:0] prefetched;
   logic       first_words;
@@ -93,8 +101,36 @@ module egress_adapter #(
   logic       starved;
   logic       aborting;
   logic       advance;
-  logic       word_done;
+  logic [1:0] word_done;
   logic       packet_done;
+
+  logic [2:0] width;
+  logic [1:0] offset;                    // lane words of the head word already sent
+  logic [1:0] carry_count;
+  logic       carry_end;                 // the carry holds the end of a finished packet
+  logic       carry_error;
+  logic [31:0] carry_data [CARRY_LANES];
+  logic [2:0] full_left;
+  logic [2:0] final_left;
+  logic [2:0] head_left;
+  logic [2:0] head_room;
+  logic [2:0] head_rest;
+  logic [2:0] follow_room;
+  logic       head_start;
+  logic       head_used;
+  logic       head_fits;
+  logic       head_retire;
+  logic       head_ends;
+  logic       follow_ready;
+  logic       follow;
+  logic       follow_single;
+  logic [2:0] follow_count;
+  logic       follow_fits;
+  logic [2:0] follow_rest;
+  logic       follow_retire;
+  logic       follow_ends;
+  logic [2:0] fill;
+  logic       discard_retire;
 
   // MODE
   if (MAX_LANES == 4) begin : g_four
@@ -178,18 +214,26 @@ module egress_adapter #(
     end
   end
 
+  // Up to two words leave the slots in a cycle, when a packet ends in a
+  // column and the next one starts in its free lanes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_write_index <= '0;
       entry_read_index <= '0;
+      entry_after_index <= SLOT_BITS'(1);
       stored <= '0;
       pending <= '0;
     end else begin
       if (return_valid) begin
         entry_write_index <= (entry_write_index == depth_last) ? '0 : entry_write_index + 1'b1;
       end
-      if (word_done) begin
-        entry_read_index <= (entry_read_index == depth_last) ? '0 : entry_read_index + 1'b1;
+      if (word_done == 2'd1) begin
+        entry_read_index <= entry_after_index;
+        entry_after_index <= (entry_after_index == depth_last) ? '0 : entry_after_index + 1'b1;
+      end else if (word_done == 2'd2) begin
+        entry_read_index <= (entry_after_index == depth_last) ? '0 : entry_after_index + 1'b1;
+        entry_after_index <= (entry_after_index == depth_last) ? SLOT_BITS'(1) :
+                             (entry_after_index + 1'b1 == depth_last) ? '0 : entry_after_index + SLOT_BITS'(2);
       end
       stored <= stored + COUNT_BITS'(return_valid) - COUNT_BITS'(word_done);
       pending <= pending + COUNT_BITS'(read_grant) - COUNT_BITS'(word_done);
@@ -203,6 +247,21 @@ module egress_adapter #(
         stored_word = slot_value[i];
       end
     end
+  end
+
+  // The word after the head is taken from the slots alone, because a packet
+  // is packed behind another only with three words prefetched.
+  if (MAX_LANES > 1) begin : g_second
+    always_comb begin
+      second_word = slot_value[0];
+      for (int i = 1; i < DEPTH; i++) begin
+        if (entry_after_index == SLOT_BITS'(i)) begin
+          second_word = slot_value[i];
+        end
+      end
+    end
+  end else begin : g_second
+    assign second_word = stored_word;
   end
 
   // A word that arrives while the prefetch is empty is used at once, and is
@@ -223,10 +282,13 @@ module egress_adapter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_complete <= 1'b0;
+      after_complete <= 1'b0;
     end else if (packet_done) begin
-      packet_complete <= next_complete;
+      packet_complete <= next_complete && !head_pop_two;
+      after_complete <= 1'b0;
     end else begin
       packet_complete <= complete_now;
+      after_complete <= next_complete;
     end
   end
 
@@ -237,60 +299,152 @@ module egress_adapter #(
   assign first_words = (prefetched >= (COUNT_BITS+1)'(2)) || (prefetched != '0 && head_done && head_length == 5'd1);
   assign released = (head_cut || packet_complete) && first_words;
   assign discard = (!started && head_valid && head_bad) || aborting;
-  assign last_word = head_done && (word_index + 5'd1 == head_length);
-  assign last_lane = last_word ? head_last : 2'd3;
-
-  always_comb begin
-    if (four_lanes) begin
-      last_column = 1'b1;
-    end else if (two_lanes) begin
-      last_column = (column[0] == last_lane[1]);
-    end else begin
-      last_column = (column == last_lane);
-    end
-  end
+  assign last_word = head_done && (word_number == head_length);
 
   // COLUMN
+  // A column holds the carry first, the lane words that the last column
+  // left over from its word, then the head word from its offset, and, when
+  // the head packet ends with lanes to spare, the first word of the next
+  // packet. Words never straddle two columns in the slots, so the carry is
+  // what lets a packet start on any lane.
+  assign width = four_lanes ? 3'd4 : two_lanes ? 3'd2 : 3'd1;
+  assign head_room = width - {1'b0, carry_count};
+
+  // Both cases of the head word are worked out from registers, and
+  // last_word, which comes later, only selects between them.
+  assign full_left = 3'd4 - {1'b0, offset};
+  assign final_left = {1'b0, head_last} + 3'd1 - {1'b0, offset};
+  assign head_left = last_word ? final_left : full_left;
+  assign head_fits = last_word ? (final_left <= head_room) : (full_left <= head_room);
+  assign head_rest = last_word ? (final_left - head_room) : (full_left - head_room);
+  assign follow_room = head_room - final_left;
+
+  assign head_start = !started && head_valid && !discard && released && word_ready;
+  assign head_used = started ? word_ready : head_start;
+  assign head_retire = head_used && (head_fits || head_rest < width);
+  assign head_ends = head_used && head_fits && last_word;
+
+  // The next packet is packed behind a started one when its own start rule
+  // holds and its first two words, or its only word, follow the head word
+  // in the prefetch.
+  assign follow_single = next_done && (next_length == 5'd1);
+  assign follow_ready = next_valid && !next_bad && (next_cut || after_complete) &&
+                        (follow_single ? (stored >= COUNT_BITS'(2)) : (prefetched >= (COUNT_BITS+1)'(3)));
+  assign follow = (MAX_LANES > 1) && started && head_ends && (follow_room != 3'd0) && follow_ready;
+  assign follow_count = follow_single ? {1'b0, next_last} + 3'd1 : 3'd4;
+  assign follow_fits = (follow_count <= follow_room);
+  assign follow_rest = follow_count - follow_room;
+  assign follow_retire = follow && (four_lanes || (follow_single && next_last <= 2'd1));
+  assign follow_ends = follow && follow_single && follow_fits;
+
   // When the source of a started packet stalls and the prefetch runs dry,
   // the packet is ended at once with eop and error on its first lane, so
   // that valid never falls inside it. The rest of it is dropped on arrival.
   assign starved = started && !word_ready;
-  assign column_valid = starved || (word_ready && head_valid && !discard && (started || released));
-  assign column_sop = !started;
+  assign column_valid = starved || (carry_count != 2'd0) || head_used;
 
+  always_comb begin
+    if (starved) begin
+      fill = 3'd1;
+    end else if (follow_ends) begin
+      fill = {1'b0, carry_count} + final_left + follow_count;
+    end else if (follow || (head_used && !head_fits)) begin
+      fill = width;
+    end else if (head_used) begin
+      fill = {1'b0, carry_count} + head_left;
+    end else begin
+      fill = {1'b0, carry_count};
+    end
+  end
+
+  // The lane selects are worked out from registers alone, apart from
+  // last_word, to keep the data path short.
   for (genvar s = 0; s < MAX_LANES; s++) begin : g_slot
-    logic [1:0] lane_word;
-    logic       in_use;
+    logic [2:0] position;                // of this lane in the head word
+    logic [1:0] follow_lane;
+    logic       in_carry;
+    logic       in_head;
+    logic       carry_last;
+    logic       head_last_lane;
+    logic       follow_last_lane;
+    logic [31:0] value;
 
-    if (s == 0) begin : g_first
-      assign lane_word = four_lanes ? 2'd0 : two_lanes ? {column[0], 1'b0} : column;
-      assign in_use = 1'b1;
-    end else if (s == 1) begin : g_second
-      assign lane_word = four_lanes ? 2'd1 : {column[0], 1'b1};
-      assign in_use = four_lanes || two_lanes;
-    end else begin : g_upper
-      assign lane_word = 2'(s);
-      assign in_use = four_lanes;
+    assign position = {1'b0, offset} + 3'(s) - {1'b0, carry_count};
+    assign follow_lane = 2'(position - {1'b0, head_last} - 3'd1);
+    assign in_carry = (3'(s) < {1'b0, carry_count});
+    assign in_head = !last_word || (position <= {1'b0, head_last});
+    assign carry_last = carry_end && (3'(s) + 3'd1 == {1'b0, carry_count});
+    assign head_last_lane = head_ends && (position == {1'b0, head_last});
+    assign follow_last_lane = follow_ends && (3'(s) + 3'd1 == {1'b0, carry_count} + final_left + follow_count);
+
+    if (s < MAX_LANES - 1) begin : g_carried
+      assign value = in_carry ? carry_data[s] : in_head ? word[127 - 32*position[1:0] -: 32] : second_word[127 - 32*follow_lane -: 32];
+    end else begin : g_top
+      assign value = in_head ? word[127 - 32*position[1:0] -: 32] : second_word[127 - 32*follow_lane -: 32];
     end
 
-    assign column_data[32*s +: 32] = word[127 - 32*lane_word -: 32];
-    assign column_lanes[s] = starved ? (s == 0) : in_use && (lane_word <= last_lane);
-    assign column_eop[s] = starved ? (s == 0) : in_use && last_word && (lane_word == last_lane);
-    assign column_error[s] = starved ? (s == 0) : column_eop[s] && head_bad;
+    assign column_data[32*s +: 32] = value;
+    assign column_lanes[s] = (3'(s) < fill);
+    assign column_sop[s] = !starved && ((head_start && 3'(s) == {1'b0, carry_count}) ||
+                                        (follow && 3'(s) == {1'b0, carry_count} + final_left));
+    assign column_eop[s] = starved ? (s == 0) : (carry_last || head_last_lane || follow_last_lane);
+    assign column_error[s] = starved ? (s == 0) : ((carry_last && carry_error) || (head_last_lane && head_bad));
+  end
+
+  // CARRY
+  // The lane words of a word that do not fit the column wait here for the
+  // next one. The carry is clock gated, since the transmit ready that takes
+  // the column comes late.
+  logic        carry_from_follow;
+  logic [1:0]  carry_base;
+  logic [127:0] carry_source;
+  logic        carry_clk;
+  logic        carry_take;
+
+  assign carry_from_follow = follow;
+  assign carry_base = carry_from_follow ? follow_room[1:0] : 2'(offset + head_room[1:0]);
+  assign carry_source = carry_from_follow ? second_word : word;
+  assign carry_take = advance && !starved && ((head_retire && !head_fits) || (follow_retire && !follow_fits));
+
+  if (MAX_LANES > 1) begin : g_carry
+    clock_gate u_carry_gate (
+      .clk         (clk),
+      .enable      (carry_take),
+      .test_enable (scan_en),
+      .gated_clk   (carry_clk)
+    );
+
+    for (genvar j = 0; j < CARRY_LANES; j++) begin : g_lane
+      logic [1:0] source_lane;
+
+      assign source_lane = 2'(carry_base + 2'(j));
+
+      always_ff @(posedge carry_clk) begin
+        carry_data[j] <= carry_source[127 - 32*source_lane -: 32];
+      end
+    end
+  end else begin : g_carry
+    assign carry_clk = clk;
+    assign carry_data[0] = '0;
   end
 
   // PROGRESS
   // A bad packet that has not started is dropped whole: its words are taken
   // from the prefetch one a cycle, without a column.
   assign advance = column_load && column_valid;
-  assign word_done = (advance && !starved && last_column) || (discard && word_ready);
-  assign packet_done = word_done && last_word;
+  assign discard_retire = discard && word_ready;
+  assign word_done = ((advance && !starved) ? (2'(head_retire) + 2'(follow_retire)) : 2'd0) + 2'(discard_retire);
+  assign packet_done = (advance && !starved && head_retire && last_word) || (discard_retire && last_word);
   assign head_pop = packet_done;
+  assign head_pop_two = packet_done && follow_single && follow_retire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      column <= 2'd0;
-      word_index <= 5'd0;
+      offset <= 2'd0;
+      carry_count <= 2'd0;
+      carry_end <= 1'b0;
+      carry_error <= 1'b0;
+      word_number <= 5'd1;
       started <= 1'b0;
       aborting <= 1'b0;
       frame_pointer <= '0;
@@ -300,21 +454,49 @@ module egress_adapter #(
       end else if (advance && starved) begin
         aborting <= 1'b1;
       end
-      if (word_done) begin
-        column <= 2'd0;
-      end else if (advance && !starved) begin
-        column <= column + 2'd1;
+
+      if (advance) begin
+        if (starved) begin
+          offset <= 2'd0;
+          carry_count <= 2'd0;
+          carry_end <= 1'b0;
+        end else begin
+          if (head_used && !head_retire) begin
+            offset <= 2'(offset + head_room[1:0]);
+          end else if (follow && !follow_retire) begin
+            offset <= follow_room[1:0];
+          end else begin
+            offset <= 2'd0;
+          end
+          if (head_retire && !head_fits) begin
+            carry_count <= head_rest[1:0];
+            carry_end <= last_word;
+            carry_error <= head_bad;
+          end else if (follow_retire && !follow_fits) begin
+            carry_count <= follow_rest[1:0];
+            carry_end <= follow_single;
+            carry_error <= 1'b0;
+          end else begin
+            carry_count <= 2'd0;
+            carry_end <= 1'b0;
+          end
+        end
       end
+
       if (packet_done) begin
-        word_index <= 5'd0;
-        started <= 1'b0;
-        frame_pointer <= (frame_pointer + PTR_BITS'(head_length)) & mask;
+        word_number <= (follow_retire && !follow_single) ? 5'd2 : 5'd1;
+        started <= advance && follow && !head_pop_two;
+        if (head_pop_two) begin
+          frame_pointer <= (frame_pointer + PTR_BITS'(head_length) + 1'b1) & mask;
+        end else begin
+          frame_pointer <= (frame_pointer + PTR_BITS'(head_length)) & mask;
+        end
       end else begin
-        if (word_done) begin
-          word_index <= word_index + 5'd1;
+        if (word_done != 2'd0) begin
+          word_number <= word_number + 5'd1;
         end
         if (advance) begin
-          started <= !starved;
+          started <= !starved && (started || head_start);
         end
       end
     end
@@ -325,7 +507,10 @@ module egress_adapter #(
     !(arrive && (occupancy == mask) && !read_grant));
 
   prefetch_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(return_valid && (stored == depth) && !word_done));
+    !(return_valid && (stored == depth) && (word_done == 2'd0)));
+
+  carry_inside_column: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !({1'b0, carry_count} >= width && carry_count != 2'd0));
 
   // A packet whose words have all been in the banks for longer than the
   // read latency must never run dry.

@@ -15,13 +15,18 @@ module egress_descriptors (
   input  logic [4:0] write_length,
 
   input  logic [3:0] pop,
+  input  logic [3:0] pop_two,            // the entry after the head leaves with it
   output logic [3:0] head_valid,
   output logic [3:0] head_cut,
   output logic [3:0] head_done,
   output logic [3:0] head_bad,
   output logic [1:0] head_last [4],
   output logic [4:0] head_length [4],
-  output logic [3:0] next_done,          // the entry after the head, not done while it is written
+  output logic [3:0] next_valid,         // the entry after the head, registered
+  output logic [3:0] next_cut,
+  output logic [3:0] next_done,
+  output logic [3:0] next_bad,
+  output logic [1:0] next_last [4],
   output logic [4:0] next_length [4],
 
   output logic [3:0] room_one,           // registered, see PER-PORT QUEUES
@@ -41,11 +46,14 @@ module egress_descriptors (
   logic [4:0] open_index;
   logic [4:0] allocate_index [4];
   logic [4:0] after_index [4];
+  logic [4:0] later_index [4];
   logic [3:0] allocate_port;
   logic [4:0] write_index;
   logic       entry_write;
   logic [3:0] head_hit;
   logic [3:0] after_hit;
+  logic [3:0] later_hit;
+  logic [3:0] next_done_held;
 
   // PER-PORT QUEUES
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -53,6 +61,7 @@ module egress_descriptors (
 
     logic [BITS-1:0] write_pointer;
     logic [BITS-1:0] after_pointer;      // the entry after the head, which a pop loads
+    logic [BITS-1:0] later_pointer;
     logic [BITS-1:0] pointer_mask;
     logic [BITS:0]   count;
     logic [BITS:0]   count_next;
@@ -79,13 +88,16 @@ module egress_descriptors (
 
     assign allocate_port[p] = allocate && (write_port == p[1:0]);
     assign allocate_index[p] = base | 5'(write_pointer);
+    assign later_pointer = (after_pointer + 1'b1) & pointer_mask;
     assign after_index[p] = base | 5'(after_pointer);
-    assign count_next = count + (BITS+1)'(allocate_port[p]) - (BITS+1)'(pop[p]);
+    assign later_index[p] = base | 5'(later_pointer);
+    assign count_next = count + (BITS+1)'(allocate_port[p]) - (BITS+1)'(pop[p]) - (BITS+1)'(pop_two[p]);
     assign count_held = count + (BITS+1)'(allocate_port[p]);
 
     assign port_write = entry_write && (write_port == p[1:0]);
     assign head_hit[p] = port_write && (count == (allocate ? '0 : (BITS+1)'(1)));
     assign after_hit[p] = port_write && (count == (allocate ? (BITS+1)'(1) : (BITS+1)'(2)));
+    assign later_hit[p] = port_write && (count == (allocate ? (BITS+1)'(2) : (BITS+1)'(3)));
 
     // The room flags feed the crossbar ready from registers. They are judged
     // a cycle early, with room for one more start, and leave out the pops,
@@ -101,8 +113,10 @@ module egress_descriptors (
         if (allocate_port[p]) begin
           write_pointer <= (write_pointer + 1'b1) & pointer_mask;
         end
-        if (pop[p]) begin
-          after_pointer <= (after_pointer + 1'b1) & pointer_mask;
+        if (pop_two[p]) begin
+          after_pointer <= (later_pointer + 1'b1) & pointer_mask;
+        end else if (pop[p]) begin
+          after_pointer <= later_pointer;
         end
         count <= count_next;
         one_free <= (count_held + 1'b1 < size);
@@ -111,6 +125,15 @@ module egress_descriptors (
     end
 
     assign head_valid[p] = (count != '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_valid[p] <= 1'b0;
+      end else begin
+        next_valid[p] <= (count_next > (BITS+1)'(1)) && !pop_two[p];
+      end
+    end
+
     assign room_one[p] = one_free;
     assign room_margin[p] = margin_free;
 
@@ -118,22 +141,28 @@ module egress_descriptors (
       !(allocate_port[p] && (count == size) && !pop[p]));
 
     descriptor_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(pop[p] && (count == '0)));
+      !(pop[p] && (count == '0)) && !(pop_two[p] && (!pop[p] || count < (BITS+1)'(2))));
   end
 
   // HEADS
   // Each port's head descriptor is held in registers, so that the adapters
   // see it without the pool's read multiplexer. A pop loads the entry after
-  // the head, and a write to the head or to that entry in the same cycle is
-  // taken directly. Packets do not interleave, so a write meets the head
-  // when the queue holds no other descriptor, and the entry after it when
-  // the queue holds one more.
+  // the head, or the one after that when a packet of one word leaves with
+  // the head, and a write to the entry loaded in the same cycle is taken
+  // directly. Packets do not interleave, so a write meets the head when the
+  // queue holds no other descriptor, and each later entry when the queue
+  // holds one more.
   for (genvar p = 0; p < 4; p++) begin : g_head
     logic       after_cut;
     logic       after_done;
     logic       after_bad;
     logic [1:0] after_last;
     logic [4:0] after_length;
+    logic       later_cut;
+    logic       later_done;
+    logic       later_bad;
+    logic [1:0] later_last;
+    logic [4:0] later_length;
 
     assign after_cut = (after_hit[p] && allocate) ? write_cut : entry_cut[after_index[p]];
     assign after_done = after_hit[p] ? write_done : entry_done[after_index[p]];
@@ -141,13 +170,41 @@ module egress_descriptors (
     assign after_last = after_hit[p] ? write_last : entry_last[after_index[p]];
     assign after_length = after_hit[p] ? write_length : entry_length[after_index[p]];
 
-    // The adapter's completion check takes the stored entry and counts one
-    // being written as not done, which keeps the write off its path.
-    assign next_done[p] = !after_hit[p] && entry_done[after_index[p]];
-    assign next_length[p] = entry_length[after_index[p]];
+    assign later_cut = (later_hit[p] && allocate) ? write_cut : entry_cut[later_index[p]];
+    assign later_done = later_hit[p] ? write_done : entry_done[later_index[p]];
+    assign later_bad = later_hit[p] ? write_bad : entry_bad[later_index[p]];
+    assign later_last = later_hit[p] ? write_last : entry_last[later_index[p]];
+    assign later_length = later_hit[p] ? write_length : entry_length[later_index[p]];
 
+    // The entry after the head is held in registers as well, for the
+    // adapter's decision to pack a packet behind the head. After two pops it
+    // is marked not valid for a cycle instead of reading a third entry.
     always_ff @(posedge clk) begin
       if (pop[p]) begin
+        next_cut[p] <= later_cut;
+        next_done_held[p] <= later_done;
+        next_bad[p] <= later_bad;
+        next_last[p] <= later_last;
+        next_length[p] <= later_length;
+      end else begin
+        next_cut[p] <= after_cut;
+        next_done_held[p] <= after_done;
+        next_bad[p] <= after_bad;
+        next_last[p] <= after_last;
+        next_length[p] <= after_length;
+      end
+    end
+
+    assign next_done[p] = next_done_held[p] && next_valid[p];
+
+    always_ff @(posedge clk) begin
+      if (pop_two[p]) begin
+        head_cut[p] <= later_cut;
+        head_done[p] <= later_done;
+        head_bad[p] <= later_bad;
+        head_last[p] <= later_last;
+        head_length[p] <= later_length;
+      end else if (pop[p]) begin
         head_cut[p] <= after_cut;
         head_done[p] <= after_done;
         head_bad[p] <= after_bad;

@@ -230,13 +230,18 @@ module egress_path (
 
   // DESCRIPTORS
   logic [3:0] head_pop;
+  logic [3:0] head_pop_two;
+  logic [1:0] desc_next_last [4];
   logic [3:0] desc_valid;
   logic [3:0] desc_cut;
   logic [3:0] desc_done;
   logic [3:0] desc_bad;
   logic [1:0] desc_last [4];
   logic [4:0] desc_length [4];
+  logic [3:0] desc_next_valid;
+  logic [3:0] desc_next_cut;
   logic [3:0] desc_next_done;
+  logic [3:0] desc_next_bad;
   logic [4:0] desc_next_length [4];
   logic [3:0] desc_room_one;
   logic [3:0] desc_room_margin;
@@ -255,13 +260,18 @@ module egress_path (
     .write_last   (rx_last),
     .write_length (word_length),
     .pop          (head_pop),
+    .pop_two      (head_pop_two),
     .head_valid   (desc_valid),
     .head_cut     (desc_cut),
     .head_done    (desc_done),
     .head_bad     (desc_bad),
     .head_last    (desc_last),
     .head_length  (desc_length),
+    .next_valid   (desc_next_valid),
+    .next_cut     (desc_next_cut),
     .next_done    (desc_next_done),
+    .next_bad     (desc_next_bad),
+    .next_last    (desc_next_last),
     .next_length  (desc_next_length),
     .room_one     (desc_room_one),
     .room_margin  (desc_room_margin)
@@ -328,8 +338,11 @@ module egress_path (
   // ADAPTERS
   logic [3:0]   column_load;
   logic [3:0]   column_valid;
-  logic [3:0]   column_sop;
   logic [127:0] column_data0;
+  logic [3:0]   column_sop0;
+  logic [1:0]   column_sop1;
+  logic         column_sop2;
+  logic         column_sop3;
   logic [3:0]   column_lanes0;
   logic [3:0]   column_eop0;
   logic [3:0]   column_error0;
@@ -352,6 +365,7 @@ module egress_path (
   egress_adapter #(.PORT(0), .MAX_LANES(4), .DEPTH(6), .PTR_BITS(9)) u_adapter0 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[0]),
@@ -372,14 +386,19 @@ module egress_path (
     .head_bad         (desc_bad[0]),
     .head_last        (desc_last[0]),
     .head_length      (desc_length[0]),
+    .next_valid       (desc_next_valid[0]),
+    .next_cut         (desc_next_cut[0]),
     .next_done        (desc_next_done[0]),
+    .next_bad         (desc_next_bad[0]),
+    .next_last        (desc_next_last[0]),
     .next_length      (desc_next_length[0]),
     .head_pop         (head_pop[0]),
+    .head_pop_two     (head_pop_two[0]),
     .column_load      (column_load[0]),
     .column_valid     (column_valid[0]),
     .column_data      (column_data0),
     .column_lanes     (column_lanes0),
-    .column_sop       (column_sop[0]),
+    .column_sop       (column_sop0),
     .column_eop       (column_eop0),
     .column_error     (column_error0),
     .words_room       (words_room[0]),
@@ -390,6 +409,7 @@ module egress_path (
   egress_adapter #(.PORT(1), .MAX_LANES(2), .DEPTH(4), .PTR_BITS(8)) u_adapter1 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[1]),
@@ -410,14 +430,19 @@ module egress_path (
     .head_bad         (desc_bad[1]),
     .head_last        (desc_last[1]),
     .head_length      (desc_length[1]),
+    .next_valid       (desc_next_valid[1]),
+    .next_cut         (desc_next_cut[1]),
     .next_done        (desc_next_done[1]),
+    .next_bad         (desc_next_bad[1]),
+    .next_last        (desc_next_last[1]),
     .next_length      (desc_next_length[1]),
     .head_pop         (head_pop[1]),
+    .head_pop_two     (head_pop_two[1]),
     .column_load      (column_load[1]),
     .column_valid     (column_valid[1]),
     .column_data      (column_data1),
     .column_lanes     (column_lanes1),
-    .column_sop       (column_sop[1]),
+    .column_sop       (column_sop1),
     .column_eop       (column_eop1),
     .column_error     (column_error1),
     .words_room       (words_room[1]),
@@ -428,6 +453,7 @@ module egress_path (
   egress_adapter #(.PORT(2), .MAX_LANES(1), .DEPTH(3), .PTR_BITS(7)) u_adapter2 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[2]),
@@ -448,14 +474,19 @@ module egress_path (
     .head_bad         (desc_bad[2]),
     .head_last        (desc_last[2]),
     .head_length      (desc_length[2]),
+    .next_valid       (desc_next_valid[2]),
+    .next_cut         (desc_next_cut[2]),
     .next_done        (desc_next_done[2]),
+    .next_bad         (desc_next_bad[2]),
+    .next_last        (desc_next_last[2]),
     .next_length      (desc_next_length[2]),
     .head_pop         (head_pop[2]),
+    .head_pop_two     (head_pop_two[2]),
     .column_load      (column_load[2]),
     .column_valid     (column_valid[2]),
     .column_data      (column_data2),
     .column_lanes     (column_lanes2),
-    .column_sop       (column_sop[2]),
+    .column_sop       (column_sop2),
     .column_eop       (column_eop2),
     .column_error     (column_error2),
     .words_room       (words_room[2]),
@@ -466,6 +497,7 @@ module egress_path (
   egress_adapter #(.PORT(3), .MAX_LANES(1), .DEPTH(3), .PTR_BITS(7)) u_adapter3 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[3]),
@@ -486,14 +518,19 @@ module egress_path (
     .head_bad         (desc_bad[3]),
     .head_last        (desc_last[3]),
     .head_length      (desc_length[3]),
+    .next_valid       (desc_next_valid[3]),
+    .next_cut         (desc_next_cut[3]),
     .next_done        (desc_next_done[3]),
+    .next_bad         (desc_next_bad[3]),
+    .next_last        (desc_next_last[3]),
     .next_length      (desc_next_length[3]),
     .head_pop         (head_pop[3]),
+    .head_pop_two     (head_pop_two[3]),
     .column_load      (column_load[3]),
     .column_valid     (column_valid[3]),
     .column_data      (column_data3),
     .column_lanes     (column_lanes3),
-    .column_sop       (column_sop[3]),
+    .column_sop       (column_sop3),
     .column_eop       (column_eop3),
     .column_error     (column_error3),
     .words_room       (words_room[3]),
@@ -554,7 +591,7 @@ module egress_path (
     lane_load[0] = column_load[0];
     next_data[0] = column_data0[31:0];
     next_valid[0] = column_valid[0] && column_lanes0[0];
-    next_sop[0] = column_valid[0] && column_sop[0];
+    next_sop[0] = column_valid[0] && column_sop0[0];
     next_eop[0] = column_valid[0] && column_eop0[0];
     next_error[0] = column_valid[0] && column_error0[0];
 
@@ -562,14 +599,14 @@ module egress_path (
       lane_load[1] = column_load[1];
       next_data[1] = column_data1[31:0];
       next_valid[1] = column_valid[1] && column_lanes1[0];
-      next_sop[1] = column_valid[1] && column_sop[1];
+      next_sop[1] = column_valid[1] && column_sop1[0];
       next_eop[1] = column_valid[1] && column_eop1[0];
       next_error[1] = column_valid[1] && column_error1[0];
     end else begin
       lane_load[1] = column_load[0];
       next_data[1] = column_data0[63:32];
       next_valid[1] = column_valid[0] && column_lanes0[1];
-      next_sop[1] = 1'b0;
+      next_sop[1] = column_valid[0] && column_sop0[1];
       next_eop[1] = column_valid[0] && column_eop0[1];
       next_error[1] = column_valid[0] && column_error0[1];
     end
@@ -578,39 +615,39 @@ module egress_path (
       lane_load[2] = column_load[0];
       next_data[2] = column_data0[95:64];
       next_valid[2] = column_valid[0] && column_lanes0[2];
-      next_sop[2] = 1'b0;
+      next_sop[2] = column_valid[0] && column_sop0[2];
       next_eop[2] = column_valid[0] && column_eop0[2];
       next_error[2] = column_valid[0] && column_error0[2];
       lane_load[3] = column_load[0];
       next_data[3] = column_data0[127:96];
       next_valid[3] = column_valid[0] && column_lanes0[3];
-      next_sop[3] = 1'b0;
+      next_sop[3] = column_valid[0] && column_sop0[3];
       next_eop[3] = column_valid[0] && column_eop0[3];
       next_error[3] = column_valid[0] && column_error0[3];
     end else if (wide2) begin
       lane_load[2] = column_load[1];
       next_data[2] = column_data1[31:0];
       next_valid[2] = column_valid[1] && column_lanes1[0];
-      next_sop[2] = column_valid[1] && column_sop[1];
+      next_sop[2] = column_valid[1] && column_sop1[0];
       next_eop[2] = column_valid[1] && column_eop1[0];
       next_error[2] = column_valid[1] && column_error1[0];
       lane_load[3] = column_load[1];
       next_data[3] = column_data1[63:32];
       next_valid[3] = column_valid[1] && column_lanes1[1];
-      next_sop[3] = 1'b0;
+      next_sop[3] = column_valid[1] && column_sop1[1];
       next_eop[3] = column_valid[1] && column_eop1[1];
       next_error[3] = column_valid[1] && column_error1[1];
     end else begin
       lane_load[2] = column_load[2];
       next_data[2] = column_data2;
       next_valid[2] = column_valid[2] && column_lanes2;
-      next_sop[2] = column_valid[2] && column_sop[2];
+      next_sop[2] = column_valid[2] && column_sop2;
       next_eop[2] = column_valid[2] && column_eop2;
       next_error[2] = column_valid[2] && column_error2;
       lane_load[3] = column_load[3];
       next_data[3] = column_data3;
       next_valid[3] = column_valid[3] && column_lanes3;
-      next_sop[3] = column_valid[3] && column_sop[3];
+      next_sop[3] = column_valid[3] && column_sop3;
       next_eop[3] = column_valid[3] && column_eop3;
       next_error[3] = column_valid[3] && column_error3;
     end
@@ -654,11 +691,13 @@ module egress_path (
 
   // CHECKS
   // A port's packet is open on its first lane from the taken start column
-  // up to the taken end column, and the lane must stay valid in between.
+  // up to the taken end column, and the lane must stay valid in between. A
+  // column can end one packet and start the next, so the open state after
+  // it follows the highest lane that carries a start or an end.
   logic [3:0] first_lane;
   logic [3:0] lanes_from_first [4];
   logic [3:0] column_taken;
-  logic [3:0] column_end;
+  logic [3:0] open_after;
   logic [3:0] tx_open;
 
   always_comb begin
@@ -669,7 +708,15 @@ module egress_path (
     lanes_from_first[3] = 4'b1000;
     for (int l = 0; l < 4; l++) begin
       column_taken[l] = first_lane[l] && lane_tx_valid[l] && lane_tx_ready[l];
-      column_end[l] = |(lane_tx_eop & lanes_from_first[l]);
+      open_after[l] = tx_open[l];
+      for (int k = 0; k < 4; k++) begin
+        if (lanes_from_first[l][k] && lane_tx_valid[k] && lane_tx_eop[k]) begin
+          open_after[l] = 1'b0;
+        end
+        if (lanes_from_first[l][k] && lane_tx_valid[k] && lane_tx_sop[k]) begin
+          open_after[l] = 1'b1;
+        end
+      end
     end
   end
 
@@ -679,7 +726,7 @@ module egress_path (
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (column_taken[l]) begin
-          tx_open[l] <= (tx_open[l] || lane_tx_sop[l]) && !column_end[l];
+          tx_open[l] <= open_after[l];
         end
       end
     end
