@@ -1,4 +1,4 @@
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 IMAGE_STAGE ?= 3_place
 
@@ -54,10 +54,11 @@ $(1)_LEFS := $(STD_LEFS) $$($(1)_MACRO_LEFS)
 $(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route.tcl,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/write_def.tcl flow/common.mk
 $(1)_PLACE_HOOKS := flow/$(1)/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl flow/common.mk
-$(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
+$(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl \
   flow/scripts/level_constraints.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
 $(1)_GRT_HOOKS := flow/$(1)/config.mk flow/$(1)/global_route.tcl flow/scripts/level_constraints.tcl \
   flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
+$(1)_ROUTE_HOOKS := flow/$(1)/config.mk flow/scripts/write_def.tcl
 $(1)_RESULTS := $$($(1)_DIR)/flow/results/asap7/$(1)/base
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -65,7 +66,8 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PROJECT_DIR=$(CURDIR) LEVEL_DIR=$(CURDIR)/$$($(1)_DIR) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS) $$($(1)_FLOW_ARGS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-gate $(1)-check $(1)-equiv $(1)-early $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gate $(1)-check $(1)-equiv \
+  $(1)-early $(1)-image
 
 # SYNTHESIS
 $(1)-synth: $$($(1)_DIR)/synth/synth.v
@@ -131,6 +133,32 @@ $$($(1)_DIR)/5_1_grt.def: $$($(1)_DIR)/stamps/grt
 	DB_IN=$$($(1)_RESULTS)/5_1_grt.odb DEF_OUT=$$@ NETLIST_OUT=$$($(1)_DIR)/5_1_grt.v \
 	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/5_1_grt_def.log)
 	@grep -A1 -E "^== (setup|hold)" $$($(1)_DIR)/flow/reports/asap7/$(1)/base/5_1_grt_timing.rpt | grep -v "^--"
+
+# DETAILED ROUTE
+# Detailed routing, then filler cells in every free site.
+$(1)-route: $$($(1)_DIR)/5_route.def
+
+$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/5_1_grt.def FORCE
+	@scripts/stamp $$@ $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUTE_HOOKS) -- $(PNR_EXE)
+
+$$($(1)_DIR)/5_route.def: $$($(1)_DIR)/stamps/route
+	$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB_IN=$$($(1)_RESULTS)/5_route.odb DEF_OUT=$$@ NETLIST_OUT=$$($(1)_DIR)/5_route.v \
+	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/5_route_def.log)
+	@grep -E "DRT-0198|Total wire length =|Total number of vias" $$($(1)_DIR)/flow/logs/asap7/$(1)/base/5_2_route.log | tail -3
+
+# FINAL DATABASE AND GDS
+# The final report extracts the routed level (6_final.spef). The GDS merges
+# the cells' and blocks' layouts, and the kit's SRAMs stay empty boxes.
+$(1)-final: $$($(1)_DIR)/final.gds
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/5_route.def
+	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final.def
+	DB_IN=$$($(1)_RESULTS)/6_final.odb DEF_OUT=$$($(1)_DIR)/final_check.def NETLIST_OUT=$$($(1)_DIR)/final.v \
+	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/final_def.log)
+	rm -f $$($(1)_DIR)/final_check.def
+	cp $$($(1)_RESULTS)/6_final.gds $$@
 
 # FLOW CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
