@@ -41,9 +41,11 @@ lane ports, and 470 ps on the bridge ports and ``rst_n``.
   these ports the same 500 ps outside, so that the hop keeps 500 ps less the
   station's setup, and the partition keeps 411 ps for a register and a port
   buffer.
-- **Configuration ports** come from and go to the maintenance unit beside the
-  crossbar at the spine centre, over the same distance as the crossbar. They
-  take 500 ps.
+- **Configuration ports** come from and go to the top's configuration stage
+  in front of the partition, which stands beside its output station and
+  registers every ``cfg_`` signal, ``cfg_width_map`` included
+  (``cfg_group_id`` is tied). The hop is short and carries no logic. These
+  ports take 500 ps.
 - **Reset** comes from the top's second reset stage, which is a register. It
   takes 500 ps like the other spine ports.
 - **Scan ports** join the chains of the top and the partitions. In
@@ -91,7 +93,7 @@ Budgets
      - func
      - 500
      - 411
-     - maintenance unit
+     - configuration stage in front of the partition
    * - ``rst_n``
      - spine
      - func

@@ -1,18 +1,23 @@
 Design review
 =============
 
-The plan was reviewed twice by reading it against the requirements. Every
-finding below came with a concrete failing case, and *Switch core plan* and
-*Switch core interface* now carry each fix. No requirement was eased.
-Findings R1 to R13 come from the first review, S1 to S5 from the second.
+The plan was reviewed twice by reading it against the requirements, and
+every finding came with a concrete failing case. R1 to R13 come from the
+first review and S1 to S5 from the second. S6 to S8 are our own findings from
+later work, one from the bench's line-rate analysis and two from the top's
+layout runs. *Switch core plan* and *Switch core interface* carry each fix.
+No requirement was eased.
 
-A row stays open until the test or run that covers it exists and passes.
-Bench runs are named by their plusargs. Assertions named in a row sit in the
-RTL and fire in every bench run.
+A row is closed when the test or run that covers it exists and passes.
+Bench runs are named by their ``test=`` plusarg, and run records by their
+run. Every bench run (workload, line_rate, latency, mixed, maintenance,
+reset, backpressure, errors and corners) passes, and the RTL assertions named
+below are checked in all of them. Rows that need a layout result stay open
+until a run in the run table shows it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 28 20 5
+   :widths: 5 32 8 27 22 6
 
    * - id
      - failing case
@@ -27,9 +32,9 @@ RTL and fire in every bench run.
      - high
      - Staging takes two words a cycle, ready counts staging and
        descriptors, and the margin is taken against the PCS rate of 72.4%.
-     - ``test=workload`` loses nothing, ``test=line_rate`` delivers all
-       offered, staging overflow assertion
-     - open
+     - ``workload`` (nothing lost), ``line_rate`` (all offered is
+       delivered), adapter slot and admission credit assertions
+     - closed
    * - R2
      - In 1x or 2x, egress reads hold one bank for several cycles while the
        crossbar writes a word every cycle, and a one-word staging register
@@ -37,9 +42,9 @@ RTL and fire in every bench run.
      - high
      - Four-word egress staging queue whose write goes first when full,
        adapters that prefetch a word, ready that covers words in flight.
-     - ``test=mixed_width`` with back-to-back packets to several egress
-       ports of one group, egress staging overflow assertion
-     - open
+     - ``mixed`` and ``backpressure``, egress ``staging_overflow`` and
+       ``prefetch_overflow`` assertions
+     - closed
    * - R3
      - The banks store no framing, and one route register is overwritten
        while a long store-and-forward packet waits, so the short packet
@@ -47,27 +52,27 @@ RTL and fire in every bench run.
      - high
      - Descriptor queues at ingress (32 a group) and egress, ready needs a
        free descriptor.
-     - ``test=mixed_width``: short store-and-forward packets behind a long
-       one to several destinations until descriptors run out
-     - open
+     - ``corners``: short stored packets behind a blocked long one, to three
+       destinations, until ready falls; descriptor overflow assertions
+     - closed
    * - R4
      - After reset four 1x ports run in step from address 0 and write the
        same bank every cycle, which fills a 4-deep staging queue.
      - high
      - Word ``n`` of port ``p`` in bank ``(n + p) mod 4``, and staging writes
        every free bank in one cycle.
-     - ``test=mixed_width``: four 1x ports started together into one 4x
-       egress, staging overflow assertion
-     - open
+     - ``corners``: four 1x ports started in one cycle into one 4x port,
+       adapter slot assertion
+     - closed
    * - R5
      - A 4x to 4x cut-through packet with independent PCS gaps on both sides
        runs dry, so ``lane_tx_valid`` falls inside the packet.
      - medium
      - Egress starts a cut-through packet once two words or its end are
        buffered.
-     - bench check on every run that valid never falls inside a packet,
-       RTL assertion
-     - open
+     - the bench's transmit monitor in every run, ``line_rate`` with both
+       links at the PCS rate, ``valid_inside_packet`` assertion
+     - closed
    * - R6
      - A hop-1 maintenance packet after reset carries an invalid route, and
        the unit waits for ever, delivers to port 0 or drops without done, so
@@ -76,35 +81,35 @@ RTL and fire in every bench run.
      - high
      - Route-valid sideband bit, the unit applies the ingress drop rules, and
        done follows every finished packet.
-     - ``test=maintenance``: each drop case followed by an ordinary packet
-       from the same port
-     - open
+     - ``maintenance``: each drop case followed by an ordinary packet from
+       the same port
+     - closed
    * - R7
      - The route-table macro has no write mask, so writing one port's byte
        destroys the other three ports' routes.
      - high
      - Route byte writes are read-modify-write in header parse.
-     - ``test=maintenance``: two writes to different bytes of one entry,
-       then reads and traffic on all four ports
-     - open
+     - ``maintenance``: writes to two bytes of one entry, reads and traffic
+       on all four ports, then the other two bytes
+     - closed
    * - R8
      - A one-cycle reset clears the stations a cycle before the partitions,
        which then send the rest of a packet. A word without a start is left
        in a station and is never granted.
      - high
      - Four reset stages to every flop of both levels.
-     - ``test=reset``: one-cycle reset in mid-packet, then a start in the
-       first cycle allowed
-     - open
+     - ``reset``: one-cycle reset in mid-packet, then a start in the first
+       cycle allowed
+     - closed
    * - R9
      - A forward to a port whose ``lane_tx_ready`` stays low never finishes,
        so done never comes and the host cannot even read the port's status.
      - medium
      - The time-to-live drop raises done. A link that is down keeps
        ``lane_tx_ready`` high and discards words.
-     - ``test=maintenance``: forward to a stopped port, then traffic from the
+     - ``maintenance``: forward to a stopped port, then traffic from the
        same ingress port
-     - open
+     - closed
    * - R10
      - With 18 words free, ready still admits a 276-byte start right behind
        a one-word packet, and the second packet's last word has no room. An
@@ -113,26 +118,27 @@ RTL and fire in every bench run.
      - Each start reserves 18 words, ready needs room for the starts still
        in flight, and an over-length packet is ended, marked bad and
        dropped.
-     - ``test=errors``: FIFO filled to the edge with back-to-back starts, an
-       over-length packet
-     - open
+     - ``corners``: a FIFO filled to the edge with back-to-back starts;
+       ``errors``: over-length packets, cut-through and stored
+     - closed
    * - R11
      - The 11.8 um macro channels would hold the staging queue, pin registers
        and hold buffers of two banks, 65 to 73% of their rows before repair.
      - medium
      - Only pin registers and their hold buffers stay in the channels. The
        staging queue moves to the outer strip.
-     - partition placement run: cell density in each channel
-     - open
+     - partition placement with the cell density of each channel
+     - open, no run reports the channel density yet
    * - R12
      - Four 1x starts in one cycle need four lookups from one SRAM port, and
        the last decision lands three cycles after its read.
      - medium
      - A fixed lookup slot for each port, taken from the first lane word.
-     - ``test=mixed_width``: four 1x starts together, RTL assertion that
-       each decision is registered at the end of its read cycle, placed
-       timing of that path
-     - open
+     - ``corners``: four 1x starts in one cycle; the descriptor queue's
+       assertion that each route result lands at the end of its read cycle;
+       placed timing report of the decision path
+     - open, the path's own report is not in a run record (the partition
+       meets setup by 14.9 ps after global route in ``lane_group_grt_1``)
    * - R13
      - North-south feedthrough wires on M6 run against the layer and cross
        every supply strap.
@@ -141,42 +147,42 @@ RTL and fire in every bench run.
        straps at their pitch.
      - routed partition with the feedthrough nets on M5 alone, floorplan
        check of the pin band
-     - open
+     - open, the floorplan check passes (``lane_group_place_4``) but the
+       partition is not routed in detail
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.
      - high
-     - An open packet with no word for 64 cycles is ended as bad (contract,
-       section Receive).
-     - ``test=errors``: link stopped inside a cut-through packet, other
-       ports and groups keep flowing
-     - open
+     - An open packet with no word for 64 cycles is ended as bad.
+     - ``errors``: links stopped inside a cut-through and a stored packet,
+       a short stop that is no error, other ports and groups flowing
+     - closed
    * - S2
      - A cut-through packet that turns bad after it began to leave has no way
        to be marked, so its egress port sends it as good.
      - high
      - Sideband bit 0 on an end word that is not a start means bad, and the
        egress ends a started packet with ``lane_tx_error``.
-     - ``test=errors``: the stopped packet ends with ``lane_tx_error`` or
-       does not appear
-     - open
+     - ``errors``: the stopped packet ends with ``lane_tx_error`` or does
+       not appear
+     - closed
    * - S3
      - Four 1x ports that see the same free count of a shared descriptor
        queue can all start and claim its last entries.
      - high
      - Descriptors shared out per port (32, 16 or 8 by width), and each
        port's ready taken from its own share.
-     - ``test=mixed_width``: four 1x ports starting together with
-       descriptors nearly exhausted
-     - open
+     - ``corners``: four 1x ports starting together while descriptors run
+       out, admission assertions
+     - closed
    * - S4
      - The maintenance unit regenerates the CRC of a forwarded packet, so a
        packet corrupted on the link leaves with a valid CRC.
      - high
      - The received CRC is checked first, and a wrong one is dropped,
        counted and answered with done.
-     - ``test=maintenance``: request with a corrupted CRC
-     - open
+     - ``maintenance``: request with a corrupted CRC
+     - closed
    * - S5
      - An 8-byte packet lets a 4x adapter complete three words in one cycle
        and brings two starts in one cycle, more than adapters of two words
@@ -184,16 +190,59 @@ RTL and fire in every bench run.
      - high
      - Adapters sized for three completions, a lookup queue that takes two
        starts a cycle, and both counted in the ready margin.
-     - ``test=errors``: 8-byte packets at every lane offset in 4x and 2x,
-       staging and descriptor overflow assertions
-     - open
+     - ``corners``: 8-byte packets at every lane offset in 4x and 2x;
+       ``workload``: 8-byte packets on every group; adapter slot and start
+       assertions
+     - closed
+   * - S6
+     - Transmit started every packet on the port's first lane, so the last
+       column of each packet went out partly empty. A 4x link at exactly the
+       PCS rate then carried about 94.4 Gb/s against the 98.5 Gb/s that a 4x
+       receive link delivers, and the egress FIFO fell behind in a sustained
+       run.
+     - high
+     - Transmit packs the next packet into the free lanes of a column. A
+       carry register holds the lane words that do not fit, and the next
+       packet's first word is read in the cycle its predecessor ends.
+     - ``line_rate``: every group sends within 1% of what it receives over
+       16,000 cycles with both links at the PCS rate, and ready never holds
+       a start back; ``carry_inside_column`` assertion
+     - closed
+   * - S7
+     - A spine 45 um tall overflowed the horizontal tracks at its centre,
+       where the buses of all seven crossbar ports cross. Global routing
+       counted 2,194 nets across the centre on M2, M4 and M6 against about
+       2,050 usable tracks, and 38,803 tracks of overflow
+       (``rio_switch_place_2``).
+     - high
+     - A spine of 56 um, with the crossbar and station registers in bit
+       columns at its centre. Overflow fell to
+       879 tracks after placement and to 75 after global route and repair
+       (``rio_switch_grt_1``, second run).
+     - ``rio_switch_place_2``, ``rio_switch_grt_1``, then a detailed route
+       of the top
+     - open, the top is not routed in detail
+   * - S8
+     - The synthesized partition (32,466 cells and 13,687 um2 with the
+       macros, ``lane_group_place_4``) needs far more area than the 21,000
+       cells of the estimate, so it cannot reach 53% starting utilization in
+       the 148 um outline of the plan. The die grows with it.
+     - high
+     - Partition outline 166.32 um square for 53% with the scan flops, die
+       532.008 x 397.71 um from the outline, the 12 um channels, the 56 um
+       spine and the edge strips.
+     - ``lane_group_place_4`` (fifth placement, floorplan and scan check
+       passes every item), ``rio_switch_grt_1`` placed on that die
+     - closed
+
+The cell count stays above the estimate. The run record ``cell_count`` has
+the figures by unit and the reasons.
 
 Scan chain mapping
 ------------------
 
 The plan did not say how the partitions' scan chains reach the top's scan
-ports. The top now has 56 chains on ``scan_in`` and ``scan_out``. Chains 0 to
-7 are the top's own, and chains ``8+8g`` to ``15+8g`` are those of
-``u_lg<g>``, wired straight from the top port to the partition port. No
-chain passes from one level to the other, so each level is stitched and
-tested alone.
+ports. The top has 56 chains on ``scan_in`` and ``scan_out``. Chains 0 to 7
+are the top's own, and chains ``8+8g`` to ``15+8g`` are those of ``u_lg<g>``,
+wired straight from the top port to the partition port. No chain passes from
+one level to the other, so each level is stitched and tested alone.

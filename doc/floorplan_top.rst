@@ -23,7 +23,7 @@ Outline
      - size (um)
      - setting
    * - partition
-     - 176.58 x 176.58
+     - 166.32 x 166.32
      - the partition's own floorplan
    * - channel between partitions of a row
      - 12
@@ -35,12 +35,18 @@ Outline
      - 4.5
      - ``TOP_EDGE``
    * - die
-     - 562.788 x 418.23
-     - 3 x 176.58 + 2 x 12 + 2 x 4.5 wide, 2 x 176.58 + 56 + 2 x 4.5 tall
+     - 532.008 x 397.71
+     - 3 x 166.32 + 2 x 12 + 2 x 4.5 wide, 2 x 166.32 + 56 + 2 x 4.5 tall
 
 The width is rounded up to whole sites (0.054 um) and the height to whole
 rows (0.27 um). The core is the whole die. Placing a partition snaps it to the
-routing tracks by up to 0.04 um, so the channels measure 11.96 and 12.01 um.
+routing tracks by up to 0.04 um, so a channel can differ from 12 um by that
+much.
+
+The partition's outline comes from its synthesized netlist at 53% starting
+utilization. The estimate before synthesis, 148 um for the partition and
+45 um for the spine, gave a die of about 476 x 350 um. Both sizes grew
+(findings S7 and S8 of *Design review*).
 
 Channels and edge strips
 ------------------------
@@ -48,7 +54,7 @@ Channels and edge strips
 The channels between partitions carry no logic and no signal. Rows stop
 6.48 um from a partition's side, more than half a channel, so the channels and
 the narrow strips beside the outer columns hold no rows. We keep the channels
-at the plan's ceiling of 12 um while the partition outline may still change.
+at the specification's ceiling of 12 um while the partition outline may still change.
 Narrowing them to 2 um would take 20 um off the die width and shorten the
 longest crossbar hop by about 10 um.
 
@@ -72,7 +78,8 @@ below) a placement with a 45 um spine had 2,194 nets crossing the centre on
 these layers, against about 2,050 usable tracks, and 2.1% of the die above the
 router's capacity. The local wiring of the crossbar's cells comes on top of
 that. A spine of 56 um gives about 2,600 usable tracks. Run
-``runs/rio_switch_place_2.rst`` has the figures of both heights.
+``rio_switch_place_2`` has the figures of both heights, and the global route
+of ``rio_switch_grt_1`` left 75 tracks of overflow at the columns.
 
 The M6 supply straps in the spine take about 4% of its M6 tracks.
 
@@ -97,14 +104,15 @@ and the 7:1 select of a bit stays inside its column.
 - A register whose column position meets a tap moves east to the next free
   site.
 
-The output stations of ``u_lg1`` and ``u_lg4`` are left to the placer, which
-puts them between the columns and those partitions' crossbar pins.
+The output stations and configuration stages of ``u_lg1`` and ``u_lg4`` are
+left to the placer, which puts them between the columns and those
+partitions' pins.
 
 Regions
 -------
 
-The maintenance unit and the output stations of the outer partitions are held
-in placement regions. A region contains its registers, found by their RTL
+The maintenance unit and the output stations and configuration stages of
+the outer partitions are held in placement regions. A region contains its registers, found by their RTL
 instance names, and the logic that loads them, found by tracing back from the
 registers' inputs to the next register, block or port. The placer keeps every
 other cell out of a region, so a register's logic must be in the region with
@@ -122,7 +130,8 @@ it. The crossbar's logic is traced first and kept out of every region.
        middle column (east, since the band lies at the west side of the
        partition)
    * - ``station_out<g>``
-     - ``g_station[g].u_station_out``, g = 0, 2, 3, 5
+     - ``g_station[g].u_station_out`` and ``g_config_stage[g]``, g = 0, 2, 3,
+       5
      - centred on the mean x of ``u_lg<g>``'s ``xbar_rx`` pins, in the half of
        the spine next to ``u_lg<g>``
 
@@ -200,10 +209,10 @@ Partition views
 
 The top reads ``lane_group`` as an abstract (``write_abstract_lef
 -bloat_occupied_layers``, which blocks M1 to M6 over the whole partition) and
-one Liberty view a corner (``write_timing_model``), written by
-``flow/rio_switch/partition_views.tcl`` from the partition's placed database,
-each corner in a session of its own. The views are written from the
-partition's SDC without its ``set_driving_cell`` lines, which would add the
-input driver into every arc. Until the partition has a clock tree, its views
-have ideal clock latency, so every top timing figure that rests on them is an
-estimate.
+one Liberty view for each corner and mode (``write_timing_model``), written by
+``flow/rio_switch/partition_views.tcl`` from the partition's clock tree
+database, each in a session of its own. The functional views are written
+with ``scan_en`` held at 0. The views are written
+from the partition's SDC without its ``set_driving_cell`` lines, which would
+add the input driver into every arc. The partition is not routed in detail,
+so every top timing figure that rests on these views is an estimate.

@@ -4,9 +4,10 @@ Integration notes
 The switch core ``rio_switch`` is delivered as a hard macro for the chip, with
 its six ``lane_group`` partitions already placed inside it. It has one clock,
 one synchronous reset and the ports listed in *Switch core interface*. The
-chip sees only the top level. The partition views are handed over as well,
-because the top's timing and layout were built from them and a flat check
-needs them.
+chip sees only the top level, a block of 532.008 x 397.71 um that routes on
+M1 to M7 and has its supply pins on M7. The partition views are handed over
+as well, because the top's timing and layout were built from them and a
+flat check needs them.
 
 Hand-off views
 --------------
@@ -52,7 +53,7 @@ gives a typical view only and timing derates it by 10%.
 Partition abstract
 ------------------
 
-One abstract serves all six partitions. The south row (``u_lg0`` to
+One abstract serves all six partitions, each 166.32 um square. The south row (``u_lg0`` to
 ``u_lg2``) is placed R0 and the north row (``u_lg3`` to ``u_lg5``) MX, so
 each partition's spine edge faces the spine. MX keeps every pin's x
 coordinate, so a bus that leaves one row at a given x meets the other row at
@@ -112,11 +113,33 @@ route tables are cleared in 256 cycles, and ``lane_rx_ready`` rises on every
 port once that is done. The chip must not assume that any port takes a packet
 earlier.
 
-The group widths on ``lane_mode`` are sampled in every cycle of the internal
-reset, and the last value is held until the next reset. Because the internal
-reset follows ``rst_n`` by four cycles, ``lane_mode`` must be steady from the
-cycle in which ``rst_n`` falls until four cycles after it rises. A width
-change needs a reset of the core.
+The group widths on ``lane_mode`` are sampled while the top's first reset
+stage is low, one cycle behind ``rst_n``, and the last value is held until
+the next reset. Inside the core the widths reach each partition through a
+register stage in front of it, and they settle before any unit leaves reset.
+``lane_mode`` must be steady from the edge where ``rst_n`` is first sampled
+low until four cycles after it is sampled high. A width change needs a reset
+of the core.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+   * - ``lane_rx`` start word to ``lane_tx_sop`` between two 4x ports,
+       cut-through, no contention
+     - 20
+   * - ``bridge_host_rx`` to ``bridge_serdes_tx``, and ``bridge_serdes_rx`` to
+       ``bridge_host_tx``
+     - 2
+
+The crossbar takes 4 of the 20 cycles for every pair of groups, so the
+latency does not depend on where the two ports lie. A packet to a wider
+egress port, and every maintenance packet, leaves the ingress partition only
+once its last word is stored.
 
 Clocking
 --------

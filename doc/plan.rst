@@ -82,8 +82,11 @@ The units below are listed in the order a packet passes them.
   port ``p`` in bank ``(n + p) mod 4``, so ports that start together meet
   different banks. A crossbar read wins its bank. A write that meets a read
   waits in the staging queue, which writes every free bank in the same cycle.
-  The queue depth ``STAGE_DEPTH`` is 8, and depths from 4 to 12 are
-  accepted. The read side sees a word only once it is in its bank.
+  The queue depth ``STAGE_DEPTH`` is 4. The specification accepts 4 to 12,
+  and 4 is the depth nearest the cell estimate. The intake takes two cycles.
+  Up to two adapter words are picked into an intake register in the first,
+  and their slots, rows and banks are assigned from registers in the second.
+  The read side sees a word only once it is in its bank.
 - **Descriptor queues**. The banks hold exactly 128 data bits, so each
   packet's framing and route are kept in a descriptor: port, first and last
   address, lane-word count of the last word, route, cut-through flag and bad
@@ -93,7 +96,11 @@ The units below are listed in the order a packet passes them.
   eligible (a cut-through packet with its first word stored, or a complete
   packet) and sends that whole packet on ``xbar_tx``, one word a cycle,
   before it picks again. The bank output is registered once and then drives
-  the output port register, so ``xbar_tx_*`` come straight from flops. A
+  the output port register, so ``xbar_tx_*`` come straight from flops.
+  Behind the read register a four-word output queue takes the words that
+  the port register could not. Every issued word holds a credit until it
+  leaves, so the queue never fills and ``xbar_tx_ready`` reaches no queue
+  enable. A
   port that has sent a maintenance packet sends nothing more until the
   maintenance unit signals done for it.
 
@@ -114,6 +121,13 @@ Egress
   the independent gaps of the ingress and egress PCS lanes, so
   ``lane_tx_valid`` never falls inside a packet. Any other packet starts once
   complete.
+- **Transmit packing**. A packet starts on the port's first lane, or on the
+  lane just after the previous packet's last lane word in the same column.
+  The next packet's first word is read in the cycle its predecessor ends,
+  and a carry register holds the lane words of a word that did not fit the
+  column. Without packing, the last column of every packet leaves partly
+  empty and a 4x link at the PCS rate falls behind its receive link (finding
+  S6 of *Design review*).
 
 Cut-through
 ~~~~~~~~~~~
@@ -188,8 +202,10 @@ Top level
 - **Reset distribution and width capture**. ``rst_n`` passes two register
   stages at the top before it reaches the partitions, which add two more. The
   top's own flops get four stages as well. ``lane_mode`` is sampled while the
-  internal reset is low, held until the next reset and sent to every
-  partition as ``cfg_width_map``.
+  first reset stage is low and held until the next reset. Each partition
+  receives it as ``cfg_width_map`` from its own configuration stage. The map
+  is taken three stages before the core leaves reset, so the copies and the
+  partitions' own registers settle before their units start.
 - **Input stations**, one for each partition, at the spine centre beside the
   crossbar. A station is a skid-buffer register slice with valid, ready and a
   two-entry buffer, and its ready to the upstream side comes from a register,
@@ -207,10 +223,19 @@ Top level
   word.
 - **Output stations**, one in front of each partition, of the same slice as
   the input stations.
+- **Configuration stages** (``g_config_stage``), one register on every
+  ``cfg_`` signal of each partition and a registered copy of the width map,
+  placed in front of the partition beside its output station. The
+  maintenance unit registers its own end, so every long ``cfg_`` hop runs
+  from register to register. A request, answer or done takes one cycle more
+  in each direction, which the unit's handshake waits for.
 - **Maintenance unit** on crossbar port 6. It stores one whole maintenance
   packet, checks its CRC first and then serves, forwards or drops it as
   *Switch core interface* (section Maintenance unit) specifies. A forwarded
-  packet gets its hop count decremented and a new CRC-16. Route-table and
+  packet gets its hop count decremented and a new CRC-16. The CRC is
+  linear, so the share of each lane word is computed from a zero state and
+  registered a cycle ahead, and only the 16-bit state goes round the loop.
+  Route-table and
   drop-counter registers are reached over the partitions' ``cfg_`` ports.
   Whatever the outcome, the unit signals done to the packet's ingress port.
   That port sends nothing more until then, so a detour through the unit never
@@ -257,12 +282,34 @@ in ``u_lg1`` and captured outside. The north direction is the mirror. The
 specification allows four cycles, and we keep the spare cycle for a spine
 station in case flat timing needs one.
 
-The bench measures the crossbar latency of the farthest pair from lane to
-lane and subtracts the partition's own ingress latency (start word at
-``lane_rx`` to the start word at ``xbar_tx``, 4x port, cut-through, no
-contention) and egress latency (start word captured in the input port
-register to ``lane_tx_sop``, 4x port, second word one cycle behind). It
-prints ``FIGURE xbar_latency_cycles`` and ``FIGURE bridge_latency_cycles``.
+The partitions add their own latency at both ends. For a cut-through
+packet of a 4x port with a valid route and no contention it is as follows:
+
+.. list-table:: Partition latency
+   :header-rows: 1
+
+   * - path
+     - from
+     - to
+     - cycles
+   * - ingress
+     - start word at ``lane_rx``
+     - start word at ``xbar_tx``
+     - 10
+   * - egress
+     - start word in the input port register, second word one cycle behind
+     - ``lane_tx_sop``
+     - 6
+   * - lane to lane
+     - start word at ``lane_rx``
+     - ``lane_tx_sop`` of the other 4x port
+     - 20
+
+The ingress latency includes the two-cycle intake of the staging queue. The
+latency run (``test=latency``) sends one packet at a time between every pair
+of groups, checks that every pair takes the same 20 cycles, and subtracts
+the ingress and egress latencies from the farthest pair's figure. It prints
+``FIGURE xbar_latency_cycles`` and ``FIGURE bridge_latency_cycles``.
 
 Throughput
 ----------
@@ -319,8 +366,11 @@ The sustained workload (``test=workload``) runs every group in 4x with
 packets of 16 to 276 bytes and destinations that form a permutation of the
 groups, changed every few packets. It drives every lane as fast as ready
 allows and prints ``FIGURE lane_group_gbps``, the lowest delivered rate over
-groups and directions, against the 98.5 Gb/s target. A second run offers every
-port exactly the PCS rate and checks that all of it is delivered.
+groups and directions, against the 98.5 Gb/s target. The line-rate run
+(``test=line_rate``) offers every 4x port exactly the PCS rate and takes
+words on transmit at the PCS rate as well. Over 16,000 cycles each group
+must send within 1% of what it receives, and ready must never hold a start
+back. It prints ``FIGURE line_rate_gbps``.
 
 Reset
 -----
@@ -384,21 +434,25 @@ Partition
 ~~~~~~~~~
 
 The partition is drawn in its own coordinates with the spine edge at the top
-and the outer edge at the bottom. Its outline is near-square at 53% starting
-utilization:
+and the outer edge at the bottom. Its outline is 166.32 um square, with a
+core of 164.16 um, for 53% starting utilization of the synthesized netlist:
 
 - macros: 6 x 16.72 x 84 + 8.36 x 42 = 8,780 um2;
-- logic: about 2,900 um2 for 21,000 cells;
-- (8,780 + 2,900) / 0.53 = 22,040 um2, about 148 x 148 um.
+- cells and macros of the synthesized netlist: 13,687 um2 (run
+  ``lane_group_place_4``);
+- 13,687 / (164.16 x 164.16) = 51% at the floorplan, and 53% once the
+  scan flops are swapped in.
 
-The outline is set from the first synthesis.
+The estimate before synthesis was about 148 um, from 21,000 cells and about
+2,900 um2 of logic. The netlist is larger (see Cells below), so the outline
+and the die grew (finding S8 of *Design review*).
 
 - The seven macros stand in one band across the middle, 84 um tall. The
   banks form three pairs that face each other across a shared channel, so
   that each bank's pin registers sit at its pins. The route table stands at
-  the end of the band nearest the header parse. The macros take 108.7 um of
-  the band and three channels of about 11.8 um take 35.4 um more, which
-  leaves about 4 um of the 148 um.
+  the end of the band nearest the header parse. With channels of 12 um the
+  band is about 149 um wide. It is centred in the core, and the rest at
+  both ends is open to logic.
 - The channels hold only the banks' pin registers and their hold buffers,
   because the macros need 50 ps of hold at every corner. The outer strip
   holds the ingress and egress adapters, the header parse and the
@@ -424,13 +478,17 @@ south row (``u_lg0``, ``u_lg1``, ``u_lg2``, west to east) is placed R0 and
 the north row (``u_lg3``, ``u_lg4``, ``u_lg5``) MX, so every spine edge faces
 the spine. Plain channels between partitions are at most 12 um.
 
-- The spine is about 45 um tall. It holds the crossbar and the input stations
-  at its centre, an output station in front of each partition and the
-  maintenance unit beside the crossbar.
+- The spine is 56 um tall. The crossbar and the input stations stand at its
+  centre in one column for each bus bit, an output station and a
+  configuration stage stand in front of each partition, and the maintenance
+  unit stands beside the crossbar. A 45 um spine overflowed the horizontal
+  tracks at the centre, where 2,194 nets crossed against about 2,050 usable
+  tracks (run ``rio_switch_place_2``, finding S7 of *Design review*).
 - About 750 bus wires cross each cut between columns: the 584 crossbar wires
   of the two outer partitions (146 in each direction), about 110 ``cfg_``
-  wires, and scan and reset. They run on M4 and M6. The spine's 45 um holds
-  about 930 M4 tracks and 700 M6 tracks.
+  wires, and scan and reset. They run on M4 and M6. The spine's 56 um holds
+  about 1,160 M4 tracks and 870 M6 tracks. Run ``rio_switch_place_2``
+  counted 680 nets on these layers at the west cut.
 - Lane ports lie on the die edge beyond each partition. ``bridge_host_rx``
   and ``bridge_host_tx`` lie on the north edge above ``u_lg4``, and
   ``bridge_serdes_rx`` and ``bridge_serdes_tx`` on the south edge below
@@ -439,10 +497,12 @@ the spine. Plain channels between partitions are at most 12 um.
   have their bridge inputs tied to 0 and their bridge outputs left open.
 - Routing uses M1 to M7, with M7 straps over the partitions.
 
-The die is about 476 x 350 um. Across, three partitions and two channels take
-3 x 148 + 2 x 12 = 468 um. Up, two partitions and the spine take
-2 x 148 + 45 = 341 um. The rest, about 4 um at each edge, holds the edge rows
-and the pins.
+The die is 532.008 x 397.71 um. Across, three partitions, two channels and
+two edge strips of 4.5 um take 3 x 166.32 + 2 x 12 + 2 x 4.5 = 531.96 um,
+rounded up to whole sites. Up, two partitions, the spine and the two strips
+take 2 x 166.32 + 56 + 2 x 4.5 = 397.64 um, rounded up to whole rows. The
+estimate before synthesis was about 476 x 350 um, from 148 um partitions and
+a 45 um spine. *Top floorplan* gives the details.
 
 Clock, scan and power
 ---------------------
@@ -487,19 +547,38 @@ Budgets
        10%)
      - about 670 ps for decode, width check and decision, less the capturing
        flop's setup (estimate)
-   * - cells
+   * - cells (estimate)
      - 6 x 21,000 for the partitions + 18,000 at the top
      - 144,000
 
 The 5% OCV derate applies inside these budgets. The partition's port budgets
-follow from the top's budgets and the station plan, and are derived in the
-port budget notes. The cell ceilings in the sign-off limits are twice the
-estimates, because synthesis settings alone move the count by half.
+follow from the top's budgets and the station plan, and are derived in
+*Port budgets of the lane group*.
+
+Cells
+-----
+
+The design has about 37,000 cells a partition and 24,000 at the top, about
+246,000 in all, against the estimate of 144,000. The run record
+``cell_count`` gives the figures by unit. The main reasons are these:
+
+- A partition holds about 9,300 flops. Every flop of the library has an
+  inverted output only, so a register costs a flop and an inverter.
+- Word-wide stores sit in the ingress adapters, the staging queue, the
+  egress prefetch, the transmit carry and the output queue.
+- The top has 12 bus stations, each with two entries of 145 bits.
+
+The staging depth is already at the lowest accepted value. The cell ceilings
+in the sign-off limits are twice the estimates (42,000 a partition and
+36,000 at the top), because synthesis settings alone move the count by
+half.
 
 Verification
 ------------
 
 The testbench checks the core against a packet-level reference model written
-from *Switch core interface*. Every run prints its figures as ``FIGURE``
-lines, named in the sections above. The findings of the design review and
+from *Switch core interface*. It has nine runs, chosen by ``test=``:
+workload, line_rate, latency, mixed, maintenance, reset, backpressure,
+errors and corners. Every run prints its figures as ``FIGURE`` lines, named
+in the sections above. The findings of the design review and
 the runs that cover them are listed in *Design review*.

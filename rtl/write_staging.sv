@@ -516,6 +516,6 @@ module write_staging #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pick_enter[0] -> |slot_fill[0]) && (pick_enter[1] -> |slot_fill[1]));
+  staging_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pick_enter[0] -> |slot_fill[0]) && (pick_enter[1] -> |slot_fill[1]));
 
 endmodule
