@@ -11,17 +11,19 @@ include flow/common.mk
 
 LEVELS := lane_group
 
-.PHONY: help synth floorplan place cts grt check ci ci-flow check-floorplan-case FORCE
+.PHONY: help synth floorplan place cts grt route final check ci ci-flow check-floorplan-case FORCE
 help:
-	@echo "targets: synth floorplan place cts grt check ci-flow, or LEVEL-STAGE for one level"
+	@echo "targets: synth floorplan place cts grt route final check ci-flow, or LEVEL-STAGE for one level"
 	@echo "levels: $(LEVELS)"
-	@echo "stages: synth floorplan place cts grt gate check equiv early image"
+	@echo "stages: synth floorplan place cts grt route final gate check equiv early image picture"
 
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
 place: $(LEVELS:%=%-place)
 cts: $(LEVELS:%=%-cts)
 grt: $(LEVELS:%=%-grt)
+route: $(LEVELS:%=%-route)
+final: $(LEVELS:%=%-final)
 check: $(LEVELS:%=%-check)
 
 # CONTINUOUS INTEGRATION
@@ -54,10 +56,11 @@ $(1)_LEFS := $(STD_LEFS) $$($(1)_MACRO_LEFS)
 $(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route.tcl,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/write_def.tcl flow/common.mk
 $(1)_PLACE_HOOKS := flow/$(1)/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl flow/common.mk
-$(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl \
-  flow/scripts/level_constraints.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
+$(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/scan_reorder.tcl flow/scripts/block_clocks.tcl flow/scripts/level_constraints.tcl \
+  flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
 $(1)_GRT_HOOKS := flow/$(1)/config.mk flow/$(1)/global_route.tcl flow/scripts/level_constraints.tcl \
-  flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
+  flow/scripts/block_clocks.tcl flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
 $(1)_ROUTE_HOOKS := flow/$(1)/config.mk flow/scripts/write_def.tcl
 $(1)_RESULTS := $$($(1)_DIR)/flow/results/asap7/$(1)/base
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -67,7 +70,7 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS) $$($(1)_FLOW_ARGS)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gate $(1)-check $(1)-equiv \
-  $(1)-early $(1)-image
+  $(1)-early $(1)-image $(1)-picture
 
 # SYNTHESIS
 $(1)-synth: $$($(1)_DIR)/synth/synth.v
@@ -155,9 +158,7 @@ $(1)-final: $$($(1)_DIR)/final.gds
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/5_route.def
 	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final.def
-	DB_IN=$$($(1)_RESULTS)/6_final.odb DEF_OUT=$$($(1)_DIR)/final_check.def NETLIST_OUT=$$($(1)_DIR)/final.v \
-	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/final_def.log)
-	rm -f $$($(1)_DIR)/final_check.def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/final.v
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
 # FLOW CHECKS
@@ -191,6 +192,14 @@ $(1)-image: $$($(1)_DIR)/$$(IMAGE_STAGE).def
 	LEFS="$$($(1)_LEFS)" DEF_FILE=$$($(1)_DIR)/$$(IMAGE_STAGE).def IMAGE=$(CURDIR)/$$($(1)_DIR)/$$(IMAGE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \
 	  > $$($(1)_DIR)/image.log 2>&1 || (tail -20 $$($(1)_DIR)/image.log; false)
+
+# DOCUMENT PICTURE
+# The routed level, about 600 pixels wide, for doc/images.
+$(1)-picture: $$($(1)_DIR)/final.gds
+	mkdir -p doc/images
+	LEFS="$$($(1)_LEFS)" DEF_FILE=$$($(1)_DIR)/final.def IMAGE=$(CURDIR)/doc/images/$(1).png IMAGE_PIXELS=600 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \
+	  > $$($(1)_DIR)/picture.log 2>&1 || (tail -20 $$($(1)_DIR)/picture.log; false)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -201,3 +210,11 @@ include flow/top_level.mk
 .PHONY: rio_switch-early-synth
 rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v
 	signoff run signoff/rio_switch.toml --early $(BUILD)/rio_switch/synth/synth.v
+
+# FOUR-STATE SIMULATION
+# The reset run in four states: every control output must be known once the
+# reset has acted, and the bench checks that.
+.PHONY: sim-four-state
+sim-four-state:
+	$(call four_state_sim,+test=reset,$(BUILD)/sim/four_state_reset.log)
+	@grep -E "BENCH (PASS|FAIL)" $(BUILD)/sim/four_state_reset.log

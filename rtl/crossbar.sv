@@ -122,7 +122,7 @@ module crossbar #(
     for (genvar o = 0; o < PORTS; o++) begin : g_word
       always_ff @(posedge clk) begin
         if (rst_n && take[o][i]) begin
-          assert (selected_word[o] == in_word[i]);
+          assert (selected_word[o] === in_word[i]);  // unused lanes of a last word may be unknown
         end
       end
     end

@@ -7,9 +7,14 @@ module switch_tb;
   // PARTITION LATENCIES
   // The crossbar figure is the lane-to-lane latency less these two, which the interface states
   // for a 4x packet whose second word follows its first at once.
-  localparam int INGRESS_CYCLES = 9;
+  localparam int INGRESS_CYCLES = 10;
   localparam int EGRESS_CYCLES = 6;
   localparam int XBAR_CYCLES = 4;
+
+  // LINE RATE
+  // A 4% transmit deficit leaves about 1,850 lane words behind in this window, where the words
+  // in flight through a core that keeps up vary by a few hundred.
+  localparam int LINE_RATE_CYCLES = 16000;
 
   // CLOCK
   logic clk = 1'b0;
@@ -153,6 +158,27 @@ module switch_tb;
                          env.cycle, port));
   endtask
 
+  // GROUP ROTATION
+  // A run can move its whole arrangement up by some groups. Without it u_lg0 and u_lg3 would be
+  // 4x in every run and never show their narrow widths.
+  int rotation;
+
+  function automatic int at(int port);
+    return (port + 4 * rotation) % PORTS;
+  endfunction
+
+  function automatic void move_ports(ref int list[$]);
+    foreach (list[i])
+      list[i] = at(list[i]);
+  endfunction
+
+  function automatic bit [11:0] moved_mode(bit [11:0] mode);
+    bit [11:0] result;
+    for (int g = 0; g < GROUPS; g++)
+      result[2 * ((g + rotation) % GROUPS) +: 2] = mode[2 * g +: 2];
+    return result;
+  endfunction
+
   // RESET AND START
   task automatic reset_core(int cycles, bit [11:0] mode);
     int first;
@@ -260,14 +286,15 @@ module switch_tb;
 
     $display("FIGURE lane_group_gbps %0.2f", lowest);
     $display("FIGURE uniform_random_gbps %0.2f", uniform);
-    $display("FIGURE shortest_packet_gbps %0.2f", shortest);
+    $display("FIGURE short_packet_gbps %0.2f", shortest);
   endtask
 
-  // Every port offered exactly the PCS rate, each group to the next one.
+  // Every port offered exactly the PCS rate and sent at it, each group to the next one.
   task automatic test_line_rate();
     int sources[$] = '{0, 4, 8, 12, 16, 20};
     int targets[$] = '{4, 8, 12, 16, 20, 0};
     int stalls[PORTS];
+    int packed_starts;
     real lowest;
 
     // All groups are 4x: cut-through packets from 2x and 1x ports that share a crossbar
@@ -281,17 +308,34 @@ module switch_tb;
     wait_cycles(300);
     foreach (sources[i])
       stalls[sources[i]] = env.drivers[sources[i]].ready_stalls;
-    measure(3000, "line rate");
-    lowest = env.lowest_rate();
+    packed_starts = 0;
+    foreach (sources[i])
+      packed_starts -= env.monitors[sources[i]].packed_starts;
+    measure(LINE_RATE_CYCLES, "line rate");
+
+    // Delivered against offered
+    lowest = 1.0e9;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (env.window_tx[g] < env.window_rx[g] - env.window_rx[g] / 100)
+        env.fail($sformatf("group %0d: %0d lane words sent on lane_tx against %0d received at the PCS rate in %0d cycles",
+                           g, env.window_tx[g], env.window_rx[g], LINE_RATE_CYCLES));
+      if (env.gbps(env.window_tx[g]) < lowest)
+        lowest = env.gbps(env.window_tx[g]);
+    end
     foreach (sources[i])
       if (env.drivers[sources[i]].ready_stalls != stalls[sources[i]])
         env.fail($sformatf("port %0d: lane_rx_ready held back starts in %0d cycles at the PCS rate",
                            sources[i], env.drivers[sources[i]].ready_stalls - stalls[sources[i]]));
+    foreach (sources[i])
+      packed_starts += env.monitors[sources[i]].packed_starts;
+    $display("packets started above the first lane of a column: %0d", packed_starts);
 
+    // Drain at the PCS rate, because a transmit link faster than the receive link may cut a
+    // cut-through packet short.
     env.stop_generators();
+    wait_quiet(3000, "line-rate traffic");
     env.all_tx(PATTERN_FULL);
     env.all_rx(PATTERN_FULL);
-    wait_quiet(3000, "line-rate traffic");
     check_drop_counters(sources);
     $display("FIGURE line_rate_gbps %0.2f", lowest);
   endtask
@@ -330,6 +374,14 @@ module switch_tb;
         if (env.latency[ports[i]][ports[j]] != reference)
           env.fail($sformatf("lane-to-lane latency from port %0d to port %0d is %0d cycles, from u_lg3 to u_lg2 %0d",
                              ports[i], ports[j], env.latency[ports[i]][ports[j]], reference));
+
+    // A long cut-through packet starts as early as a short one
+    env.latency[12][8] = -1;
+    env.send_data(12, 8, MAX_WORDS);
+    wait_between(12, 8, 300, "long latency packet");
+    if (env.latency[12][8] != reference)
+      env.fail($sformatf("lane-to-lane latency of a %0d-word packet from u_lg3 to u_lg2 is %0d cycles, of an 8-word one %0d",
+                         MAX_WORDS, env.latency[12][8], reference));
     wait_quiet(500, "latency traffic");
 
     if (env.bridge_latency[0] == 0 || env.bridge_latency[1] == 0)
@@ -355,8 +407,14 @@ module switch_tb;
     int narrow_targets[$] = '{20, 21, 22, 23};
     real narrow;
 
-    // Group 5 takes the code 3, which reads as 1x.
-    start_switch(12'hD24);
+    // Moved up by one group, so u_lg0 takes the code 3, which reads as 1x.
+    rotation = 1;
+    move_ports(active);
+    move_ports(sources);
+    move_ports(targets);
+    move_ports(narrow_sources);
+    move_ports(narrow_targets);
+    start_switch(moved_mode(12'hD24));
     program_routes(sources, targets);
 
     env.all_tx(PATTERN_RATE);
@@ -370,7 +428,7 @@ module switch_tb;
     env.start_list(narrow_sources, narrow_targets, MAX_WORDS, MAX_WORDS);
     wait_cycles(300);
     measure(1500, "1x cut-through");
-    narrow = env.gbps(env.window_tx[5]);
+    narrow = env.gbps(env.window_tx[at(20) / 4]);
     env.stop_generators();
     wait_quiet(3000, "1x traffic");
     check_drop_counters(active);
@@ -441,6 +499,14 @@ module switch_tb;
     for (int k = 4; k < 8; k++)
       env.send(env.data_packet(k, 8'h33, 7));
     wait_quiet(1000, "one entry: traffic");
+
+    // Every byte of one entry in every group, each field bit written both ways and read back
+    for (int pass = 0; pass < 2; pass++)
+      for (int n = 0; n < PORTS; n++) begin
+        env.set_route_byte(0, n, 8'h3A, (n / 4 + n + pass) % 2 == 0 ? 8'h9F : 8'h80);
+        env.reg_read(0, REG_ROUTE_ENTRY);
+      end
+    wait_quiet(6000, "route bytes of every port");
 
     // Forwards with the hop count decremented
     body = '{32'h0001_0000};
@@ -633,22 +699,27 @@ module switch_tb;
     int sources[$] = '{0, 0, 0, 8, 8, 8, 16, 16, 16, 12, 12, 13, 13, 4, 4, 20, 20, 21, 21};
     int targets[$] = '{8, 20, 13, 0, 12, 4, 21, 0, 12, 5, 16, 22, 8, 0, 23, 16, 6, 8, 7};
 
-    start_switch(12'h848);
+    // Moved up by three groups, so u_lg0 runs as 2x.
+    rotation = 3;
+    move_ports(active);
+    move_ports(sources);
+    move_ports(targets);
+    start_switch(moved_mode(12'h848));
     program_routes(sources, targets);
 
     env.tx_lanes_apart = 1'b1;
     env.random_tx();
     env.start_list(sources, targets, 2, MAX_WORDS);
     wait_cycles(800);
-    env.port_tx(0, PATTERN_LOW, 0);
-    env.port_tx(21, PATTERN_LOW, 0);
+    env.port_tx(at(0), PATTERN_LOW, 0);
+    env.port_tx(at(21), PATTERN_LOW, 0);
     wait_cycles(500);
-    env.port_tx(0, PATTERN_RANDOM, 60);
-    env.port_tx(21, PATTERN_RANDOM, 20);
+    env.port_tx(at(0), PATTERN_RANDOM, 60);
+    env.port_tx(at(21), PATTERN_RANDOM, 20);
     wait_cycles(800);
-    env.port_tx(8, PATTERN_LOW, 0);
+    env.port_tx(at(8), PATTERN_LOW, 0);
     wait_cycles(400);
-    env.port_tx(8, PATTERN_RANDOM, 90);
+    env.port_tx(at(8), PATTERN_RANDOM, 90);
     wait_cycles(600);
     env.stop_generators();
     wait_quiet(6000, "back-pressured traffic");
@@ -666,69 +737,76 @@ module switch_tb;
     int ports[$] = '{0, 4, 8, 9, 10, 11, 12, 20};
     packet p;
 
-    start_switch(12'h224);
+    // Moved up by four groups, so the 1x ports of u_lg0 meet the drop rules.
+    rotation = 4;
+    move_ports(sources);
+    move_ports(targets);
+    move_ports(background_sources);
+    move_ports(background_targets);
+    move_ports(ports);
+    start_switch(moved_mode(12'h224));
     program_routes(sources, targets);
-    env.set_route_byte(0, 0, 8'h71, 8'h98);
-    env.set_route_byte(0, 0, 8'h72, 8'h9C);
-    env.set_route_byte(0, 0, 8'h73, 8'h8D);
-    env.set_route_byte(0, 0, 8'h74, 8'h86);
+    env.set_route_byte(0, at(0), 8'h71, 8'h98);
+    env.set_route_byte(0, at(0), 8'h72, 8'h9C);
+    env.set_route_byte(0, at(0), 8'h73, env.route_to(at(13)));
+    env.set_route_byte(0, at(0), 8'h74, env.route_to(at(6)));
     wait_quiet(2000, "error routes");
 
     // Background traffic on other ports of the same groups and on other groups
     env.start_list(background_sources, background_targets, 4, 40);
 
     // Route drops
-    env.send(env.data_packet(0, 8'h70, 4));
-    env.send_data(0, 12, 5);
-    env.send(env.data_packet(0, 8'h71, 4));
-    env.send_data(0, 12, 5);
-    env.send(env.data_packet(0, 8'h72, 4));
-    env.send_data(0, 12, 5);
-    env.send(env.data_packet(0, 8'h73, 4));
-    env.send_data(0, 12, 5);
-    env.send(env.data_packet(0, 8'h74, 4));
-    env.send_data(0, 12, 5);
+    env.send(env.data_packet(at(0), 8'h70, 4));
+    env.send_data(at(0), at(12), 5);
+    env.send(env.data_packet(at(0), 8'h71, 4));
+    env.send_data(at(0), at(12), 5);
+    env.send(env.data_packet(at(0), 8'h72, 4));
+    env.send_data(at(0), at(12), 5);
+    env.send(env.data_packet(at(0), 8'h73, 4));
+    env.send_data(at(0), at(12), 5);
+    env.send(env.data_packet(at(0), 8'h74, 4));
+    env.send_data(at(0), at(12), 5);
 
     // Over-length, cut-through and store-and-forward
-    env.send_data(0, 16, 75);
-    env.send_data(0, 16, 8);
-    env.send_data(8, 0, 72);
-    env.send_data(8, 0, 8);
+    env.send_data(at(0), at(16), 75);
+    env.send_data(at(0), at(16), 8);
+    env.send_data(at(8), at(0), 72);
+    env.send_data(at(8), at(0), 8);
 
     // Start before end
-    p = env.data_packet(0, DEST_BASE + 16, 30);
+    p = env.data_packet(at(0), DEST_BASE + at(16), 30);
     p.no_eop = 1'b1;
     env.send(p);
-    env.send_data(0, 16, 8);
-    p = env.data_packet(0, DEST_BASE + 12, 30);
+    env.send_data(at(0), at(16), 8);
+    p = env.data_packet(at(0), DEST_BASE + at(12), 30);
     p.no_eop = 1'b1;
     env.send(p);
-    env.send_data(0, 12, 8);
-    p = env.data_packet(8, DEST_BASE + 0, 20);
+    env.send_data(at(0), at(12), 8);
+    p = env.data_packet(at(8), DEST_BASE + at(0), 20);
     p.no_eop = 1'b1;
     env.send(p);
-    env.send_data(8, 0, 8);
+    env.send_data(at(8), at(0), 8);
 
     // Single lane word
-    env.send_data(0, 16, 1);
-    env.send_data(0, 16, 8);
+    env.send_data(at(0), at(16), 1);
+    env.send_data(at(0), at(16), 8);
     wait_cycles(400);
 
     // Link stops inside a cut-through packet and inside a stored one, and a short stop that is no error
-    p = env.data_packet(8, DEST_BASE + 16, 60);
+    p = env.data_packet(at(8), DEST_BASE + at(16), 60);
     p.pause_after = 20;
     p.pause_cycles = 100;
     env.send(p);
-    env.send_data(8, 16, 8);
-    p = env.data_packet(9, DEST_BASE + 12, 50);
+    env.send_data(at(8), at(16), 8);
+    p = env.data_packet(at(9), DEST_BASE + at(12), 50);
     p.pause_after = 10;
     p.pause_cycles = 40;
     env.send(p);
-    p = env.data_packet(9, DEST_BASE + 12, 50);
+    p = env.data_packet(at(9), DEST_BASE + at(12), 50);
     p.pause_after = 30;
     p.pause_cycles = 90;
     env.send(p);
-    env.send_data(9, 12, 8);
+    env.send_data(at(9), at(12), 8);
     wait_cycles(500);
     env.stop_generators();
     wait_quiet(3000, "error cases");
@@ -743,65 +821,71 @@ module switch_tb;
     packet first[4];
     int rounds;
 
-    start_switch(12'h218);
+    // Moved up by five groups, so u_lg0 and u_lg3 run as 1x and u_lg1 as 2x.
+    rotation = 5;
+    move_ports(sources);
+    move_ports(targets);
+    move_ports(ports);
+    start_switch(moved_mode(12'h218));
     program_routes(sources, targets);
 
     // Short stored packets queued behind a long one until descriptors run out
-    block_port(8, 0, 18);
-    env.send_data(4, 8, MAX_WORDS);
+    block_port(at(8), at(0), 18);
+    env.send_data(at(4), at(8), MAX_WORDS);
     for (int i = 0; i < 12; i++)
-      env.send_data(4, i % 3 == 0 ? 8 : (i % 3 == 1 ? 12 : 20), 4);
-    wait_ready_low(4, 300);
+      env.send_data(at(4), at(i % 3 == 0 ? 8 : (i % 3 == 1 ? 12 : 20)), 4);
+    wait_ready_low(at(4), 300);
     wait_cycles(100);
-    if (env.drivers[4].idle())
-      env.fail($sformatf("cycle %0d: port 4 took every packet behind a blocked packet", env.cycle));
-    env.port_tx(8, PATTERN_FULL, 100);
+    if (env.drivers[at(4)].idle())
+      env.fail($sformatf("cycle %0d: port %0d took every packet behind a blocked packet", env.cycle, at(4)));
+    env.port_tx(at(8), PATTERN_FULL, 100);
     wait_quiet(3000, "packets behind a blocked store-and-forward packet");
 
     // Four 1x ports started together into one 4x port
     for (int k = 0; k < 4; k++) begin
-      first[k] = env.data_packet(4 + k, DEST_BASE + 0, 4 + k);
+      first[k] = env.data_packet(at(4 + k), DEST_BASE + at(0), 4 + k);
       first[k].not_before = env.cycle + 5;
       env.send(first[k]);
       for (int i = 1; i < 6; i++)
-        env.send_data(4 + k, 0, 4 + 12 * i + k);
+        env.send_data(at(4 + k), at(0), 4 + 12 * i + k);
     end
     wait_cycles(10);
     for (int k = 0; k < 4; k++)
       if (first[k].start_cycle != first[0].start_cycle)
-        env.fail($sformatf("1x port %0d started in cycle %0d, port 4 in cycle %0d",
-                           k + 4, first[k].start_cycle, first[0].start_cycle));
+        env.fail($sformatf("1x port %0d started in cycle %0d, port %0d in cycle %0d",
+                           at(4 + k), first[k].start_cycle, at(4), first[0].start_cycle));
     wait_quiet(2000, "aligned 1x packets");
 
     // A FIFO to the edge with back-to-back starts and an over-length packet
-    env.port_tx(16, PATTERN_LOW, 0);
+    env.port_tx(at(16), PATTERN_LOW, 0);
     for (int i = 0; i < 40; i++)
-      env.send_data(12, 16, i == 9 ? 75 : (i % 2 == 0 ? 2 : MAX_WORDS));
-    wait_ready_low(12, 800);
+      env.send_data(at(12), at(16), i == 9 ? 75 : (i % 2 == 0 ? 2 : MAX_WORDS));
+    wait_ready_low(at(12), 800);
     wait_cycles(100);
-    env.port_tx(16, PATTERN_FULL, 100);
+    env.port_tx(at(16), PATTERN_FULL, 100);
     wait_quiet(4000, "packets at the edge of the FIFO");
 
     // 8-byte packets at every lane offset
     env.clear_offsets();
     for (int i = 0; i < 30; i++) begin
-      env.send_data(0, 20, (i % 3 == 1 || i % 7 == 3) ? 3 : 2);
-      env.send_data(8, 9, (i % 3 == 1) ? 3 : 2);
+      env.send_data(at(0), at(20), (i % 3 == 1 || i % 7 == 3) ? 3 : 2);
+      env.send_data(at(8), at(9), (i % 3 == 1) ? 3 : 2);
     end
     wait_quiet(1000, "8-byte packets");
     for (int k = 0; k < 4; k++)
-      if (env.offset_seen[0][k] == 0)
+      if (env.offset_seen[at(0)][k] == 0)
         env.fail($sformatf("no 8-byte packet started on lane %0d of the 4x port", k));
     for (int k = 0; k < 2; k++)
-      if (env.offset_seen[8][k] == 0)
+      if (env.offset_seen[at(8)][k] == 0)
         env.fail($sformatf("no 8-byte packet started on lane %0d of the 2x port", k));
 
     // Four 1x ports starting together while descriptors are nearly used up
-    block_port(8, 0, 18);
+    block_port(at(8), at(0), 18);
     rounds = 0;
-    while (rounds < 12 && env.ready_of(16) && env.ready_of(17) && env.ready_of(18) && env.ready_of(19)) begin
+    while (rounds < 12 && env.ready_of(at(16)) && env.ready_of(at(17)) && env.ready_of(at(18)) &&
+           env.ready_of(at(19))) begin
       for (int k = 0; k < 4; k++) begin
-        first[k] = env.data_packet(16 + k, DEST_BASE + 8, 4);
+        first[k] = env.data_packet(at(16 + k), DEST_BASE + at(8), 4);
         first[k].not_before = env.cycle + 3;
         env.send(first[k]);
       end
@@ -810,13 +894,13 @@ module switch_tb;
       for (int k = 0; k < 4; k++)
         if (first[k].start_cycle >= 0 && first[0].start_cycle >= 0 &&
             first[k].start_cycle != first[0].start_cycle)
-          env.fail($sformatf("round %0d: 1x port %0d started in cycle %0d, port 16 in cycle %0d",
-                             rounds, k + 16, first[k].start_cycle, first[0].start_cycle));
+          env.fail($sformatf("round %0d: 1x port %0d started in cycle %0d, port %0d in cycle %0d",
+                             rounds, at(16 + k), first[k].start_cycle, at(16), first[0].start_cycle));
       rounds++;
     end
     if (rounds < 2 || rounds == 12)
       env.fail($sformatf("the 1x ports took %0d rounds of starts before lane_rx_ready fell", rounds));
-    env.port_tx(8, PATTERN_FULL, 100);
+    env.port_tx(at(8), PATTERN_FULL, 100);
     wait_quiet(3000, "1x packets at the descriptor limit");
     check_drop_counters(ports);
   endtask

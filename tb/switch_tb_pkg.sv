@@ -272,6 +272,7 @@ package switch_tb_pkg;
     delivery finished[$];
     string problems[$];
     int words_taken;
+    int packed_starts;    // starts above the first lane
 
     function new(int port_number, int lane_count);
       port = port_number;
@@ -302,7 +303,9 @@ package switch_tb_pkg;
 
     function void step(int cycle, word_t data[4], bit valid[4], bit sop[4], bit eop[4],
                        bit error[4], bit ready);
-      bit ended = 1'b0;
+      bit ended = 1'b0;        // the lane below carried an end of packet
+      bit stopped = 1'b0;      // a lane below was not valid
+      int first_empty = lanes; // the lowest lane that is not valid
 
       if (held) begin
         for (int k = 0; k < lanes; k++) begin
@@ -311,6 +314,10 @@ package switch_tb_pkg;
         end
       end
       held = 1'b0;
+
+      for (int k = 0; k < lanes; k++)
+        if (error[k] && !(valid[k] && eop[k]))
+          report(cycle, $sformatf("lane_tx_error on lane %0d without end of packet", k));
 
       if (active && !valid[0])
         gap = 1'b1;
@@ -332,24 +339,25 @@ package switch_tb_pkg;
       end
 
       for (int k = 0; k < lanes; k++) begin
-        if (ended) begin
-          if (valid[k])
-            report(cycle, $sformatf("lane %0d valid above the end of packet", k));
+        if (!valid[k]) begin
+          if (!stopped)
+            first_empty = k;
+          stopped = 1'b1;
           continue;
         end
-        if (!valid[k]) begin
-          report(cycle, $sformatf("column ends at lane %0d without end of packet", k));
-          break;
+        if (stopped) begin
+          report(cycle, $sformatf("lane %0d valid above a lane that is not", k));
+          continue;
         end
-        if (error[k] && !eop[k])
-          report(cycle, $sformatf("lane_tx_error on lane %0d without end of packet", k));
         if (error[k] && k != 0)
           report(cycle, $sformatf("packet cut short on lane %0d, not the first lane", k));
         if (sop[k]) begin
-          if (k != 0)
-            report(cycle, $sformatf("start of packet on lane %0d, not the first lane", k));
+          if (k != 0 && !ended)
+            report(cycle, $sformatf("start of packet on lane %0d, neither the first lane nor just after an end", k));
           if (active)
             report(cycle, "start of packet inside a packet");
+          if (k != 0)
+            packed_starts++;
           active = 1'b1;
           gap = 1'b0;
           start_cycle = cycle;
@@ -358,6 +366,7 @@ package switch_tb_pkg;
           report(cycle, $sformatf("word on lane %0d outside a packet", k));
           continue;
         end
+        ended = 1'b0;
         words.push_back(data[k]);
         words_taken++;
         if (eop[k]) begin
@@ -374,6 +383,10 @@ package switch_tb_pkg;
           ended = 1'b1;
         end
       end
+
+      // A packet goes on in full columns or is ended with lane_tx_error.
+      if (active && stopped)
+        report(cycle, $sformatf("column inside a packet ends at lane %0d", first_empty));
     endfunction
   endclass
 
