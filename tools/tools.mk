@@ -28,7 +28,11 @@ endef
 # registers near the mean arrival that the budgets count from, and 50 ps at
 # the slow corner stays under sign-off's 60 ps at the typical one.
 CTS_TOOL_ARGS := -max_skew 30 -max_slew 50
-PNR_FLOW_ARGS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+
+# Global route settings of laypnr's own, which a level's global route hook
+# reads from GRT_TOOL_TCL.
+GRT_TOOL_TCL := $(CURDIR)/tools/grt_settings.tcl
+PNR_FLOW_ARGS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" GRT_TOOL_TCL=$(GRT_TOOL_TCL)
 
 # $(1) script, $(2) log; the script reads its inputs from the environment
 define pnr_script
@@ -60,4 +64,14 @@ define equivalence
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1800" > $(2)/job.yaml
 	cd $(2) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1 || (tail -40 eqcheck.log; false)
+endef
+
+# FOUR-STATE SIMULATION
+# One bench run of the RTL with unknown start values, on the simulator that
+# keeps x and z. $(1) plusargs, $(2) log
+define four_state_sim
+	mkdir -p $(dir $(2))
+	$(SIM_EXE) sim --timescale 1ns/1ps $(shell scripts/design_files designs/rio_switch.json --bench) \
+	  --top switch_tb --seed 1 $(1) +period_ns=0.94117 > $(2) 2>&1 || (tail -20 $(2); false)
+	@tail -1 $(2) | grep -qx "BENCH PASS" || (echo "no BENCH PASS in $(2)"; false)
 endef
