@@ -11,6 +11,7 @@ package switch_env_pkg;
   localparam int PERMUTATION_PACKETS = 4;
 
   localparam int MAX_FAILURES_SHOWN = 40;
+  localparam int CROSSBAR_CYCLES = 4;
 
   class switch_env;
     switch_model model;
@@ -52,6 +53,13 @@ package switch_env_pkg;
 
     int latency[PORTS][PORTS];
     int offset_seen[PORTS][4];
+
+    // START RULES
+    int last_end[PORTS];           // end of the last packet taken on each transmit port
+    bit cut_start_check;           // set while nothing else contends for the ports in use
+    int cut_latency;
+    int stored_margin = 1 << 30;   // least margin over the store-and-forward bound
+    int cut_margin = 1 << 30;      // least margin under the cut-through bound
 
     bit [135:0] host_history[8];
     bit [135:0] serdes_history[8];
@@ -350,6 +358,38 @@ package switch_env_pkg;
       model.make_optional();
     endfunction
 
+    // A store-and-forward packet crosses after its last lane word is stored, one word a cycle,
+    // and starts on lane_tx only once that word is written at egress. This bound takes one
+    // cycle for each store, so it holds whatever the pipelines add.
+    function void check_start(expected item, delivery d, int n);
+      packet p = item.origin;
+      int words;
+      int bound;
+      if (p == null || d.error || item.may_error)
+        return;
+      words = (p.words.size() + 3) / 4;
+      if (!model.cut_through(item.source, n)) begin
+        bound = p.end_cycle + 1 + (words - 1) + CROSSBAR_CYCLES + 1;
+        if (verbose)
+          $display("cycle %0d port %0d: store-and-forward start from port %0d, %0d words, %0d cycles after the bound",
+                   d.start_cycle, n, item.source, words, d.start_cycle - bound);
+        if (d.start_cycle - bound < stored_margin)
+          stored_margin = d.start_cycle - bound;
+        if (d.start_cycle < bound)
+          fail($sformatf("cycle %0d port %0d: store-and-forward packet from port %0d (%0d lane words, last one in cycle %0d) started before cycle %0d",
+                         d.start_cycle, n, item.source, p.words.size(), p.end_cycle, bound));
+      end else if (cut_start_check) begin
+        bound = p.start_cycle + cut_latency;
+        if (last_end[n] + 1 > bound)
+          bound = last_end[n] + 1;
+        if (bound - d.start_cycle < cut_margin)
+          cut_margin = bound - d.start_cycle;
+        if (d.start_cycle > bound)
+          fail($sformatf("cycle %0d port %0d: cut-through packet from port %0d (%0d lane words, first one in cycle %0d) waited past cycle %0d",
+                         d.start_cycle, n, item.source, p.words.size(), p.start_cycle, bound));
+      end
+    endfunction
+
     function void clear_offsets();
       for (int n = 0; n < PORTS; n++)
         for (int k = 0; k < 4; k++)
@@ -538,8 +578,17 @@ package switch_env_pkg;
             $display("cycle %0d port %0d: end of delivery, %0d words, header %08h, word 1 %08h, error %0d",
                      cycle, n, d.words.size(), d.words[0], d.words.size() > 1 ? d.words[1] : 32'h0, d.error);
           item = model.deliver(d);
-          if (item != null)
+          // A packet ended for want of words carries its error on the first lane. Only a bad
+          // packet that arrived whole ends on the lane of its own last word.
+          if (d.error && d.error_lane != 0 &&
+              !(item != null && item.may_error && d.words.size() == item.words.size()))
+            fail($sformatf("cycle %0d port %0d: packet cut short on lane %0d, not the first lane",
+                           d.end_cycle, n, d.error_lane));
+          if (item != null) begin
             latency[item.source][n] = d.start_cycle - item.issue_cycle;
+            check_start(item, d, n);
+          end
+          last_end[n] = d.end_cycle;
         end
       end
 

@@ -32,6 +32,7 @@ package switch_model_pkg;
     int target;
     int issue_cycle;
     string what;
+    packet origin;    // the packet as offered at ingress, for its start rules
   endclass
 
   class switch_model;
@@ -288,6 +289,7 @@ package switch_model_pkg;
         return;
       end
       enqueue(source, route_target(route), p.words, cycle, p.what);
+      last_match.origin = p;
     endfunction
 
     // EGRESS

@@ -128,11 +128,28 @@ module switch_tb;
       @(posedge clk);
       waited++;
     end
-    if (!env.quiet())
+    if (!env.quiet()) begin
       env.give_up(what, timeout);
-    // Late ends of bad cut-through packets
-    wait_cycles(150);
+      wait_cycles(150);
+    end else begin
+      // Late ends of bad cut-through packets, then an empty core, which holds no port back
+      wait_cycles(110);
+      check_ready_high(40, what);
+    end
     env.model.clear_optional();
+  endtask
+
+  task automatic check_ready_high(int cycles, string what);
+    bit low[PORTS];
+    repeat (cycles) begin
+      @(posedge clk);
+      for (int n = 0; n < PORTS; n++)
+        if (env.drivers[n] != null && !env.ready_of(n) && !low[n]) begin
+          env.fail($sformatf("cycle %0d: port %0d holds lane_rx_ready low with the core empty, after %s",
+                             env.cycle, n, what));
+          low[n] = 1'b1;
+        end
+    end
   endtask
 
   task automatic wait_between(int source, int target, int timeout, string what);
@@ -343,6 +360,8 @@ module switch_tb;
   // One packet at a time between every pair of groups.
   task automatic test_latency();
     int ports[$] = '{0, 4, 8, 12, 16, 20};
+    int chain_sources[$] = '{12, 0, 20};
+    int chain_targets[$] = '{0, 20, 4};
     int sources[$];
     int targets[$];
     int reference;
@@ -384,6 +403,20 @@ module switch_tb;
                          MAX_WORDS, env.latency[12][8], reference));
     wait_quiet(500, "latency traffic");
 
+    // Cut-through packets one behind another, with every gap up to the pipeline's length
+    env.cut_latency = reference;
+    env.cut_start_check = 1'b1;
+    foreach (chain_sources[i]) begin
+      for (int gap = 0; gap < 16; gap++) begin
+        packet p = env.data_packet(chain_sources[i], DEST_BASE + chain_targets[i], 30 + gap % 3);
+        p.gap_before = gap;
+        env.send(p);
+      end
+      wait_between(chain_sources[i], chain_targets[i], 2000, "packets one behind another");
+    end
+    env.cut_start_check = 1'b0;
+    $display("least margin of a cut-through start: %0d cycles", env.cut_margin);
+
     if (env.bridge_latency[0] == 0 || env.bridge_latency[1] == 0)
       env.fail("a bridge direction never showed its input at its output");
     $display("lane-to-lane latency from u_lg3 to u_lg2: %0d cycles", reference);
@@ -405,6 +438,8 @@ module switch_tb;
                        0, 5, 10, 12, 17, 11};
     int narrow_sources[$] = '{8, 9, 10, 11};
     int narrow_targets[$] = '{20, 21, 22, 23};
+    int stored_sources[$] = '{9, 5, 21, 4, 8, 20, 9};
+    int stored_targets[$] = '{12, 12, 12, 0, 4, 4, 16};
     real narrow;
 
     // Moved up by one group, so u_lg0 takes the code 3, which reads as 1x.
@@ -414,6 +449,8 @@ module switch_tb;
     move_ports(targets);
     move_ports(narrow_sources);
     move_ports(narrow_targets);
+    move_ports(stored_sources);
+    move_ports(stored_targets);
     start_switch(moved_mode(12'hD24));
     program_routes(sources, targets);
 
@@ -423,8 +460,14 @@ module switch_tb;
     env.stop_generators();
     wait_quiet(4000, "mixed-width traffic");
 
-    // Four 1x ports into the four 1x ports of another group
+    // The longest stored packets one at a time, narrow ports into wider ones
     env.all_tx(PATTERN_FULL);
+    foreach (stored_sources[i]) begin
+      env.send_data(stored_sources[i], stored_targets[i], MAX_WORDS);
+      wait_between(stored_sources[i], stored_targets[i], 400, "stored packet");
+    end
+
+    // Four 1x ports into the four 1x ports of another group
     env.start_list(narrow_sources, narrow_targets, MAX_WORDS, MAX_WORDS);
     wait_cycles(300);
     measure(1500, "1x cut-through");
@@ -499,6 +542,13 @@ module switch_tb;
     for (int k = 4; k < 8; k++)
       env.send(env.data_packet(k, 8'h33, 7));
     wait_quiet(1000, "one entry: traffic");
+
+    // A single lane word and an over-length packet on 1x ports
+    env.send(env.data_packet(6, 8'h33, 1));
+    env.send(env.data_packet(6, 8'h33, 8));
+    env.send_data(5, 0, 75);
+    env.send_data(5, 0, 8);
+    wait_quiet(1000, "errors on 1x ports");
 
     // Every byte of one entry in every group, each field bit written both ways and read back
     for (int pass = 0; pass < 2; pass++)
@@ -766,6 +816,10 @@ module switch_tb;
     env.send_data(at(0), at(12), 5);
     env.send(env.data_packet(at(0), 8'h74, 4));
     env.send_data(at(0), at(12), 5);
+    env.send(env.data_packet(at(12), 8'h70, 40));
+    env.send_data(at(12), at(20), 5);
+    env.send(env.data_packet(at(20), 8'h70, 60));
+    env.send_data(at(20), at(12), 5);
 
     // Over-length, cut-through and store-and-forward
     env.send_data(at(0), at(16), 75);
@@ -815,10 +869,12 @@ module switch_tb;
 
   // Descriptors and FIFOs at their limits, aligned 1x starts and every lane offset.
   task automatic test_corners();
-    int sources[$] = '{0, 4, 4, 4, 5, 6, 7, 4, 12, 0, 8, 16, 17, 18, 19};
-    int targets[$] = '{8, 8, 12, 20, 0, 0, 0, 0, 16, 20, 9, 8, 8, 8, 8};
-    int ports[$] = '{0, 4, 5, 6, 7, 8, 12, 16, 17, 18, 19};
+    int sources[$] = '{0, 4, 4, 4, 5, 6, 7, 4, 12, 0, 8, 16, 17, 18, 19, 4, 9, 0, 8};
+    int targets[$] = '{8, 8, 12, 20, 0, 0, 0, 0, 16, 20, 9, 8, 8, 8, 8, 9, 0, 9, 20};
+    int ports[$] = '{0, 4, 5, 6, 7, 8, 9, 12, 16, 17, 18, 19};
+    int odd_lengths[$] = '{5, 7, 9, 3, 11, 13, 5, 21, 7, 9, 15};
     packet first[4];
+    packet p;
     int rounds;
 
     // Moved up by five groups, so u_lg0 and u_lg3 run as 1x and u_lg1 as 2x.
@@ -902,6 +958,42 @@ module switch_tb;
       env.fail($sformatf("the 1x ports took %0d rounds of starts before lane_rx_ready fell", rounds));
     env.port_tx(at(8), PATTERN_FULL, 100);
     wait_quiet(3000, "1x packets at the descriptor limit");
+
+    // The longest stored packet alone, from a 2x port into a 4x port
+    env.send_data(at(8), at(20), MAX_WORDS);
+    wait_between(at(8), at(20), 400, "stored packet");
+
+    // Stored packets waiting at a 2x port leave packed, each behind the one before in its column
+    env.port_tx(at(9), PATTERN_LOW, 0);
+    foreach (odd_lengths[i])
+      env.send_data(at(4), at(9), odd_lengths[i]);
+    wait_cycles(400);
+    env.monitors[at(9)].open_ends = 0;
+    env.port_tx(at(9), PATTERN_FULL, 100);
+    wait_quiet(1000, "stored packets waiting at a 2x port");
+    if (env.monitors[at(9)].open_ends > 1)
+      env.fail($sformatf("port %0d: %0d columns left lanes free between packets that were all waiting",
+                         at(9), env.monitors[at(9)].open_ends));
+
+    // Bad starts on the second port of a 2x group, up to three packet ends in one column
+    env.send_data(at(9), at(0), 1);
+    env.send_data(at(9), at(0), 8);
+    for (int length = 2; length < 6; length++) begin
+      p = env.data_packet(at(9), DEST_BASE + at(0), length);
+      p.no_eop = 1'b1;
+      env.send(p);
+      env.send_data(at(9), at(0), 1);
+      env.send_data(at(9), at(0), 1);
+      env.send_data(at(9), at(0), 8);
+    end
+    wait_quiet(1500, "bad starts on a 2x port");
+
+    // The second port of a 2x group with its egress FIFO full of the largest packets
+    env.port_tx(at(9), PATTERN_LOW, 0);
+    env.send_many(at(0), at(9), 24, MAX_WORDS);
+    wait_cycles(800);
+    env.port_tx(at(9), PATTERN_FULL, 100);
+    wait_quiet(4000, "packets at the edge of a 2x egress FIFO");
     check_drop_counters(ports);
   endtask
 
@@ -913,6 +1005,8 @@ module switch_tb;
     env.collect_failures();
     $display("test %s: %0d packets delivered, %0d maintenance requests served", test_name,
              env.model.delivered, env.model.served);
+    if (env.stored_margin < (1 << 30))
+      $display("least margin of a store-and-forward start: %0d cycles", env.stored_margin);
     $display("FIGURE cycles %0d", env.cycle);
     if (env.errors == 0) begin
       $display("BENCH PASS");

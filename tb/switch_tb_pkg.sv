@@ -127,9 +127,11 @@ package switch_tb_pkg;
     bit lost_to_ttl;      // a forward that the time to live must drop
     int start_cycle;
     int start_lane;
+    int end_cycle;        // its last lane word presented
 
     function new();
       start_cycle = -1;
+      end_cycle = -1;
     endfunction
 
     function bit bad();
@@ -142,6 +144,7 @@ package switch_tb_pkg;
     word_t words[$];
     int port;
     bit error;
+    int error_lane;
     bit gap;
     int start_cycle;
     int end_cycle;
@@ -248,6 +251,7 @@ package switch_tb_pkg;
         words_sent++;
 
         if (position == current.words.size()) begin
+          current.end_cycle = cycle;
           current = null;
         end else if (current.pause_after == position && !pause_taken) begin
           pause_taken = 1'b1;
@@ -273,6 +277,7 @@ package switch_tb_pkg;
     string problems[$];
     int words_taken;
     int packed_starts;    // starts above the first lane
+    int open_ends;        // columns that end with a packet and leave lanes free
 
     function new(int port_number, int lane_count);
       port = port_number;
@@ -349,8 +354,6 @@ package switch_tb_pkg;
           report(cycle, $sformatf("lane %0d valid above a lane that is not", k));
           continue;
         end
-        if (error[k] && k != 0)
-          report(cycle, $sformatf("packet cut short on lane %0d, not the first lane", k));
         if (sop[k]) begin
           if (k != 0 && !ended)
             report(cycle, $sformatf("start of packet on lane %0d, neither the first lane nor just after an end", k));
@@ -374,6 +377,7 @@ package switch_tb_pkg;
           d.words = words;
           d.port = port;
           d.error = error[k];
+          d.error_lane = k;
           d.gap = gap;
           d.start_cycle = start_cycle;
           d.end_cycle = cycle;
@@ -383,6 +387,9 @@ package switch_tb_pkg;
           ended = 1'b1;
         end
       end
+
+      if (ended && stopped)
+        open_ends++;
 
       // A packet goes on in full columns or is ended with lane_tx_error.
       if (active && stopped)
