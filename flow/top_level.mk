@@ -1,39 +1,46 @@
 # TOP LEVEL
 # rio_switch takes lane_group as a hardened block: its abstract and one timing
 # view a corner and mode come from the partition's database at PARTITION_STAGE.
+# The final database brings its extracted parasitics and its GDS.
 LEVELS += rio_switch
 
 STD_FF_LIBS := $(subst _SS_,_FF_,$(STD_SS_LIBS))
-PARTITION_STAGE ?= 4_cts
+STD_TT_LIBS := $(subst _SS_,_TT_,$(STD_SS_LIBS))
+PARTITION_STAGE ?= 6_final
 PARTITION_VIEWS := $(abspath $(BUILD)/lane_group/views)
 PARTITION_DB = $(lane_group_RESULTS)/$(PARTITION_STAGE).odb
 PARTITION_CLOCK = $(if $(filter 1_% 2_% 3_%,$(PARTITION_STAGE)),ideal,propagated)
+PARTITION_SPEF = $(if $(filter 6_final,$(PARTITION_STAGE)),$(lane_group_RESULTS)/6_final.spef)
+PARTITION_DONE = $(if $(filter 6_final,$(PARTITION_STAGE)),$(lane_group_DIR)/final.gds,$(lane_group_DIR)/$(PARTITION_STAGE).def)
 
 rio_switch_RTL := rtl/reset_pipe.sv rtl/clock_gate.sv rtl/width_capture.sv rtl/bus_station.sv \
   rtl/output_allocator.sv rtl/crossbar.sv rtl/crc16.sv rtl/maintenance_registers.sv \
   rtl/maintenance_unit.sv rtl/rio_switch.sv
 rio_switch_MACRO_LIBS := $(PARTITION_VIEWS)/lane_group_slow.lib
 rio_switch_MACRO_LEFS := $(PARTITION_VIEWS)/lane_group.lef
-rio_switch_FLOW_ARGS := PARTITION_VIEWS=$(PARTITION_VIEWS)
+rio_switch_FLOW_ARGS := PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_GDS=$(abspath $(lane_group_DIR)/final.gds)
 
 $(eval $(call level_rules,rio_switch))
+rio_switch_GRT_HOOKS += $(GRT_TOOL_TCL)
 
 # PARTITION VIEWS
 # One session a corner and mode. The SDC loses its set_driving_cell lines,
 # which would count the input driver into every arc of the view. The
-# functional views (lane_group_slow.lib, lane_group_fast.lib) hold scan_en
-# at 0, the shift views (lane_group_shift_*.lib) at 1.
+# functional views (lane_group_slow.lib, lane_group_typical.lib,
+# lane_group_fast.lib) hold scan_en at 0, the shift views
+# (lane_group_shift_*.lib) at 1. Sign-off reads the typical view for power.
 .PHONY: lane_group-views
 lane_group-views: $(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group_fast.lib \
+  $(PARTITION_VIEWS)/lane_group_typical.lib \
   $(PARTITION_VIEWS)/lane_group_shift_slow.lib $(PARTITION_VIEWS)/lane_group_shift_fast.lib
 
-$(PARTITION_VIEWS)/stamp: $(lane_group_DIR)/$(PARTITION_STAGE).def FORCE
-	@scripts/stamp $@ $(PARTITION_DB) constraints/lane_group.sdc flow/rio_switch/partition_views.tcl \
-	  -- $(PARTITION_CLOCK)
+$(PARTITION_VIEWS)/stamp: $(PARTITION_DONE) FORCE
+	@scripts/stamp $@ $(PARTITION_DB) $(PARTITION_SPEF) constraints/lane_group.sdc \
+	  flow/rio_switch/partition_views.tcl -- $(PARTITION_CLOCK)
 
 # $(1) mode, $(2) corner, $(3) libraries, $(4) view
 define partition_view
-	DB_IN=$(PARTITION_DB) VIEW_CLOCK=$(PARTITION_CLOCK) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	DB_IN=$(PARTITION_DB) VIEW_SPEF=$(PARTITION_SPEF) VIEW_CLOCK=$(PARTITION_CLOCK) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 	  VIEW_LIBS="$(3) $(lane_group_MACRO_LIBS)" \
 	  VIEW_SDC=$(PARTITION_VIEWS)/lane_group_views.sdc VIEWS_DIR=$(PARTITION_VIEWS) \
 	  $(call pnr_script,flow/rio_switch/partition_views.tcl,$(PARTITION_VIEWS)/$(4).log)
@@ -47,6 +54,9 @@ $(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group.lef: $(PART
 
 $(PARTITION_VIEWS)/lane_group_fast.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
 	$(call partition_view,func,fast,$(STD_FF_LIBS),lane_group_fast)
+
+$(PARTITION_VIEWS)/lane_group_typical.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
+	$(call partition_view,func,typical,$(STD_TT_LIBS),lane_group_typical)
 
 $(PARTITION_VIEWS)/lane_group_shift_slow.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
 	$(call partition_view,shift,slow,$(STD_SS_LIBS),lane_group_shift_slow)

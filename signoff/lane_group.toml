@@ -9,9 +9,22 @@ sdc = ["constraints/lane_group.sdc"]
 name = "shift"
 sdc = ["constraints/lane_group.sdc"]
 
+# The build folder of the run under judgement (-D build=FOLDER).
+[vars]
+build = "build"
+
 [files]
-synth = "build/lane_group/synth/synth.v"
-def = "build/lane_group/3_place.def"
+synth = "$build/lane_group/synth/synth.v"
+def = "$build/lane_group/final.def"
+gds = "$build/lane_group/final.gds"
+
+# The layout swaps every flop for its scan twin and stitches the chains, so
+# the netlists are compared with scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis"
 
 # Port budgets of the partition, derived in doc/budgets.rst. The first entry
 # that matches a port binds it.

@@ -79,6 +79,7 @@ export LEVEL_SDC := $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
 export CTS_DETACHED_MACROS = fakeram*
+export MACRO_LEAF_CELL = BUFx16f_ASAP7_75t_L
 export CTS_ARGS = $(CTS_TOOL_ARGS) \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -116,10 +116,13 @@ proc place_fixed {name x y orientation} {
 
 place_fixed [[lindex $tables 0] getName] $table_x $band_bottom R0
 
+# Macros that stand back to back abut exactly. Snapped to sites they left
+# gaps of 10 to 20 nm between their obstructions, which break the metal
+# spacing rules on M1 to M4.
 set channels {}
 set next_x $first_bank_x
 for {set pair 0} {$pair < 3} {incr pair} {
-  set left_x [snap $next_x $site $core_left]
+  set left_x $next_x
   set right_x [snap [expr {$left_x + $bank_width + $channel}] $site $core_left]
   set next_x [expr {$right_x + $bank_width}]
   place_fixed [lindex $order [expr {2 * $pair}]] $left_x $band_bottom MY

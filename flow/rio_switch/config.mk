@@ -25,6 +25,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lane_group_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lane_group_fast.lib
 
+# The GDS merges the routed partition's own GDS.
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+
 # FLOORPLAN
 # The die follows from the partition's outline, the channels between
 # partitions, the spine and the strip at each die edge.
@@ -34,9 +37,8 @@ export TOP_EDGE = 4.5
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/rio_switch/die.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 
-# PARTITIONS AND PINS
+# PARTITIONS
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/rio_switch/block_place.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/rio_switch/pins.tcl
 # Rows stop more than half a channel from a partition's side, so the channels
 # between partitions and the strips beside the outer columns hold no rows.
 export MACRO_PLACE_HALO = 1 1
@@ -49,8 +51,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/rio_switch/pdn.tcl
 export TOP_M7_PITCH = 10.8
 export TOP_M7_OFFSET = 2.7
 
-# SPINE
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/rio_switch/spine.tcl
+# PINS AND SPINE
+# Pins are placed once the grid stands, so that ports on the north and south
+# edges keep clear of its M5 straps.
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/rio_switch/post_pdn.tcl
 export TOP_REGION_DENSITY = 0.3
 
 # ROUTING LAYERS
@@ -77,7 +81,11 @@ export HOLD_SLACK_MARGIN = 15
 export LEVEL_SDC := $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
-export CTS_ARGS = $(CTS_TOOL_ARGS) \
+# No wire of the tree runs longer than 50 um between two of its cells. The
+# top's registers wait behind the partitions' own trees, and hops of 100 to
+# 200 um came out up to 30 ps slower on their global routes than estimated,
+# while their delay hardly scales from the slow corner to the fast one.
+export CTS_ARGS = $(CTS_TOOL_ARGS) -distance_between_buffers 50 \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 

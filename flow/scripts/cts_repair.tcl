@@ -3,7 +3,18 @@ set block [ord::get_db_block]
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each detached macro clock pin joins the leaf net of the register nearest to
-# it, which is one of the pin registers in its channel.
+# it, which is one of the pin registers in its channel. Only leaves that a
+# buffer of the tree drives are taken, never the output of a clock gate, and
+# no leaf takes two macros.
+proc tree_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![[[$iterm getInst] getMaster] isSequential]}]
+    }
+  }
+  return 0
+}
+
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -11,10 +22,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [tree_leaf [$clock_pin getNet]]} {
     lappend registers [list [$inst getLocation] [$clock_pin getNet]]
   }
 }
+set macro_leaves {}
 foreach detached $::detached_clock_pins {
   lassign $detached name original_net
   set iterm [[$block findInst $name] findITerm clk]
@@ -22,14 +34,32 @@ foreach detached $::detached_clock_pins {
   set best {}
   foreach register $registers {
     lassign $register location net
+    if {$net in $macro_leaves} {
+      continue
+    }
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$best eq {} || $distance < [lindex $best 0]} {
       set best [list $distance $net]
     }
   }
   $iterm connect [lindex $best 1]
+  lappend macro_leaves [lindex $best 1]
   puts [format "%s clk joins %s, %.1f um away" $name [[lindex $best 1] getName] \
     [ord::dbu_to_microns [lindex $best 0]]]
+}
+
+# An SRAM clock pin loads its leaf about as much as 20 registers do, and
+# left 155 register clock pins at 83 ps of slew at the typical corner, over
+# sign-off's 60 ps. The leaves that take a macro get the tree's largest
+# buffer.
+if {[info exists ::env(MACRO_LEAF_CELL)]} {
+  foreach net $macro_leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        replace_cell [[$iterm getInst] getName] $::env(MACRO_LEAF_CELL)
+      }
+    }
+  }
 }
 
 # CONSTRAINTS BEHIND THE TREE
@@ -42,31 +72,16 @@ estimate_parasitics -placement
 # PARTITION CLOCKS
 # The tree builder balances the top's registers against the latest register
 # of each partition, as the partition's timing view gives it, which leaves
-# the top's registers later than the partition's mean arrival. Buffers on
-# each partition's clk pin bring that mean to the top's own, because the port
-# budgets of both levels count from the mean.
+# the top's registers later than the partition's mean arrival.
 if {[info exists ::env(BLOCK_INSERTION_FILE)]} {
-  set handle [open $::env(BLOCK_INSERTION_FILE)]
-  set insertion [string trim [read $handle]]
-  close $handle
-  set target [mean_clock_arrival clk slow]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
-      continue
-    }
-    set name [$inst getName]
-    for {set added 0} {$added < 12} {incr added} {
-      set gap [expr {$target - [get_property [get_pins $name/clk] arrival_max_rise] - $insertion}]
-      if {$gap < $::env(BLOCK_CLOCK_STEP) / 2} {
-        break
-      }
-      insert_buffer -buffer_cell $::env(BLOCK_CLOCK_CELL) -load_pins [get_pins $name/clk] \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-      estimate_parasitics -placement
-    }
-    puts [format "%s: %d clock delay buffers, mean arrival %.1f ps from the top's" $name $added \
-      [expr {-$gap}]]
-  }
+  source $::env(PROJECT_DIR)/flow/scripts/block_clocks.tcl
+  align_block_clocks {} {estimate_parasitics -placement}
+}
+
+# SCAN CHAINS BY CLOCK LEAF
+if {[info exists ::env(SCAN_CHAINS)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/scan_reorder.tcl
+  estimate_parasitics -placement
 }
 stage_report 4_cts_before_repair
 
