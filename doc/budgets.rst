@@ -17,7 +17,7 @@ port registers.
 Derivation
 ----------
 
-The start is the top's budgets in its limits file: 330 ps outside on the PCS
+We start from the top's budgets in its limits file: 330 ps outside on the PCS
 lane ports, and 470 ps on the bridge ports and ``rst_n``.
 
 - **Lane ports** lie on the die edge straight beyond the partition's outer
@@ -32,13 +32,13 @@ lane ports, and 470 ps on the bridge ports and ``rst_n``.
 - **Bridge ports at the spine edge** join the stage register of ``u_lg4`` to
   that of ``u_lg1`` across the spine, about 70 um including both channels.
   Both partitions are the same design with the same budget X, so the hop gets
-  911 - 2 (911 - X) = 2X - 911 ps. X is 500 ps, which leaves each
+  911 - 2 (911 - X) = 2X - 911 ps. We choose X = 500 ps, which leaves each
   partition 411 ps and the hop 89 ps. A 70 um wire on M6 needs about 30 ps.
 - **Crossbar ports** run from the partition's output port register to the
   input station at the spine centre, and from the output station in front of
   the partition to its input port register. The longer of the two hops is
-  about 200 um, about 100 ps of repeated wire at the slow corner. These
-  ports get the same 500 ps outside, so that the hop keeps 500 ps less the
+  about 200 um, about 100 ps of repeated wire at the slow corner. We give
+  these ports the same 500 ps outside, so that the hop keeps 500 ps less the
   station's setup, and the partition keeps 411 ps for a register and a port
   buffer.
 - **Configuration ports** come from and go to the top's configuration stage

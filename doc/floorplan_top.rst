@@ -53,7 +53,7 @@ Channels and edge strips
 
 The channels between partitions carry no logic and no signal. Rows stop
 6.48 um from a partition's side, more than half a channel, so the channels and
-the narrow strips beside the outer columns hold no rows. The channels stay
+the narrow strips beside the outer columns hold no rows. We keep the channels
 at the specification's ceiling of 12 um while the partition outline may still change.
 Narrowing them to 2 um would take 20 um off the die width and shorten the
 longest crossbar hop by about 10 um.

@@ -279,7 +279,7 @@ carry no logic, only repeaters.
 The bridge bus takes three cycles from launch to capture in each direction.
 Going south, a word is launched outside the core, registered in ``u_lg4`` and
 in ``u_lg1`` and captured outside. The north direction is the mirror. The
-specification allows four cycles, and the spare cycle is kept for a spine
+specification allows four cycles, and we keep the spare cycle for a spine
 station in case flat timing needs one.
 
 The partitions add their own latency at both ends. For a cut-through

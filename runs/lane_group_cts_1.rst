@@ -29,7 +29,7 @@ different clock gates. With 390 ps of insertion, the 5% early and late
 derates alone spread two leaves by about 35 ps, and the flow also asked
 for 15 ps of margin on every hold check.
 
-Two things changed for the next run:
+We changed two things for the next run:
 
 - The tree is built from LVT buffers only (``BUFx4f`` to ``BUFx16f``), with a
   slew aim of 50 ps at the slow corner in place of the builder's 37.5 ps. The

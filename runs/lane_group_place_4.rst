@@ -20,7 +20,7 @@ scan flops that are swapped in after the floorplan). Its WNS fell to -81.7 ps:
 
 The smaller core made the intake path of the staging queue longer in wire,
 and the queue was deciding the turn, the slot, the row and the bank in one
-cycle. It is now split into a pick cycle into an intake register and a slot cycle
+cycle. We split it into a pick cycle into an intake register and a slot cycle
 from registers (one more cycle of ingress latency, 10 in all). The second
 failing path, from the bank pin registers to the macro's data pins (-14.8
 ps), is a hold check at the fast corner and is left to hold repair after the

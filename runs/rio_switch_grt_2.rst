@@ -12,7 +12,7 @@ each partition.
 Hold buffers at global route
 ----------------------------
 
-The clock tree database of ``rio_switch_grt_1`` was timed twice in one
+We timed the clock tree database of ``rio_switch_grt_1`` twice in one
 session, on the placement estimate that the clock tree stage uses and on a
 fresh global route, before any repair:
 

@@ -3,7 +3,7 @@ rio_switch, spine height and crossbar columns
 
 The first placement overflowed the global router across the centre of the
 spine. Spreading the centre region to 30% density only took the overflow from
-60,324 to 40,696 tracks. Two changes were then tried, each alone and together:
+60,324 to 40,696 tracks. We then tried two changes, each alone and together:
 the crossbar and its input stations fixed in one column for each bus bit
 (``doc/floorplan_top.rst``), and a spine of 56 um instead of 45.
 
@@ -68,7 +68,7 @@ The taller spine removes the overflow with either centre. The columns hardly
 change the overflow but take the TNS from -263 to -6 ns: in one region the
 placer clusters the crossbar by input, and the maintenance unit's bus and the
 allocators' selects then run across the whole cluster (864 endpoints at
--191 ps from ``u_maintenance.out_word``). The columns stay, with a 56 um
+-191 ps from ``u_maintenance.out_word``). We keep the columns and a 56 um
 spine, which adds 11 um to the die height (562.8 x 418.2 um).
 
 The top's RTL changed after these runs (22,762 cells, 6,134 registers), and
