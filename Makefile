@@ -205,6 +205,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/top_level.mk
+include flow/measure.mk
 
 # The top is judged early on its synthesized netlist, which CI does not place.
 .PHONY: rio_switch-early-synth
