@@ -165,6 +165,7 @@ proc net_wires {net} {
 
 # NETS OF EVERY BIT
 set stray_length {}
+set stray_nets {}
 set nets_checked 0
 set nets_on_layer 0
 set total_length 0
@@ -202,6 +203,9 @@ for {set bit 0} {$bit <= $last_bit} {incr bit} {
       if {[dict size $lengths] == 0} {
         fail "feedthrough net [$net getName] has no wires"
       } elseif {[llength $stray] > 0} {
+        foreach layer [lsort -unique [lmap shape $stray {lindex $shape 0}]] {
+          dict incr stray_nets $layer
+        }
         fail "feedthrough net leaves $feedthrough_layer away from its pins, $line; [llength $stray] shapes, first [lrange $stray 0 2]"
       } else {
         incr nets_on_layer
@@ -212,9 +216,12 @@ for {set bit 0} {$bit <= $last_bit} {incr bit} {
 }
 
 # VERDICT
-set stray_layers [lmap layer [lsort [dict keys $stray_length]] {
-  format "%s %.1f um" $layer [microns [dict get $stray_length $layer]]
-}]
+set stray_layers {}
+foreach layer [lsort [dict keys $stray_nets]] {
+  if {$layer eq "via"} continue
+  set length [expr {[dict exists $stray_length $layer] ? [dict get $stray_length $layer] : 0}]
+  lappend stray_layers [format "%s %.1f um on %d nets" $layer [microns $length] [dict get $stray_nets $layer]]
+}
 if {[llength $stray_layers] > 0} {
   puts "wire off $feedthrough_layer away from pins: [join $stray_layers {, }]"
 }
