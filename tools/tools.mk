@@ -75,3 +75,8 @@ define four_state_sim
 	  --top switch_tb --seed 1 $(1) +period_ns=0.94117 > $(2) 2>&1 || (tail -20 $(2); false)
 	@tail -1 $(2) | grep -qx "BENCH PASS" || (echo "no BENCH PASS in $(2)"; false)
 endef
+
+# SCAN SHIFT SIMULATION
+# A netlist with the kit's cell models and no specify blocks, in four states.
+# The scan check fills in {files} (a file list) and {top}.
+SCAN_SIM := $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 -f {files} --top {top}
