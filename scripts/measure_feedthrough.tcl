@@ -34,7 +34,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$last_bit < 0} {
-  fail "bridge ports found (none in [$block getName])"
+  fail "port not found: no bridge port in [$block getName]"
 }
 
 # PATH OF A BIT
@@ -83,13 +83,11 @@ proc path_nets {from_net to_net} {
 proc pin_boxes {net} {
   global access_margin
   set boxes {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend boxes [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
-      [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
-  }
+  set shapes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
   foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
+    lappend shapes [$bterm getBBox]
+  }
+  foreach box $shapes {
     lappend boxes [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
       [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
   }
