@@ -1,0 +1,196 @@
+Layout measures
+===============
+
+A few rules of the plan concern the layout but are not judged by sign-off:
+the bridge feedthrough on M5 alone (finding R13 of *Design review*), the
+utilization of each level, the width of the top's plain channels and the
+split of the IR-drop limit between the levels. We measure them with short
+OpenROAD scripts that read the DEF of a level. Each has a make target, and
+each must reject a small case of its own under ``tests/cases``
+(``make measure-bad-cases``). The targets never start the flow, so a measure
+whose DEF is missing fails.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 20 16 10 18
+
+   * - measure
+     - target
+     - rule
+     - figure
+     - result
+     - run
+   * - feedthrough nets on M5 alone
+     - ``measure-feedthrough``
+     - every wire on M5 away from the pins
+     - 302 of 1,590 nets
+     - fails
+     - ``lane_group/final.def`` written 10:29 UTC, scripts at 5145385
+   * - partition utilization, placement
+     - ``measure-utilization-lane_group``
+     - none specified, printed only
+     - 37.5%
+     - printed
+     - ``lane_group/3_place.def`` written 10:27 UTC, scripts at 5145385
+   * - partition utilization, final
+     - ``measure-utilization-lane_group``
+     - none specified, printed only
+     - 40.6%
+     - printed
+     - ``lane_group/final.def`` written 10:29 UTC, scripts at 5145385
+   * - top utilization, placement and final
+     - ``measure-utilization-rio_switch``
+     - none specified, printed only
+     - not run yet
+     - 
+     - the top has no placed DEF yet
+   * - top plain channels
+     - ``measure-channels``
+     - at most 12 um
+     - not run yet on the design
+     - 
+     - the top has no placed DEF yet
+   * - IR-drop split
+     - none
+     - partition and top together at most 3% a rail
+     - not measured
+     - 
+     - no sign-off IR report of either level in ``build/``
+
+Feedthrough on M5
+-----------------
+
+The nets of a bridge bit are found by following the netlist from
+``bridge_outer_in[i]`` to ``bridge_spine_out[i]``, and from
+``bridge_spine_in[i]`` to ``bridge_outer_out[i]``. The path passes buffers,
+inverters and the bridge register (D to its output), and never a scan input.
+Every net on the path is checked, because repair puts repeaters on the
+feedthrough. The script prints each net's length on every layer and its via
+count.
+
+A net passes when all of its wire is on M5. Wire, patches and vias on any
+other layer are allowed only as pin access, which means inside the box of a
+cell or port of the same net grown by 0.5 um. That margin holds the via
+stack down to an M1 pin and the short jogs beside it. A net with no wire, a
+missing port or a bit with no path through the register also fails.
+
+On the routed partition the measure fails:
+
+.. code-block:: text
+
+   wire off M5 away from pins: M2 291.9 um on 410 nets, M3 13077.9 um on 1171 nets,
+     M4 953.0 um on 727 nets, M6 1277.0 um on 437 nets
+   FIGURE feedthrough_nets_on_M5 302 of 1590 (136 bits each way, 48332.1 um of wire)
+
+- The 272 paths hold 1,590 nets, so repair put about four repeaters on each
+  path.
+- 437 nets jog on M6 between M5 tracks, which is the hazard of R13, since
+  M6 carries the supply straps.
+- Most of the off-M5 wire is on M3, the other vertical layer, over the
+  whole height of the partition, and 69% of it lies at x = 8 to 20 um. The
+  bridge band spans x = 7.98 to 36.54 um, but macros block M1 to M4 over
+  only part of it. The route table covers x = 13.0 to 21.4 um from
+  y = 41 to 83 um, and the first bank starts at x = 21.4 um. In the outer
+  and spine strips, and beside and above the route table, the router is
+  free to take M3.
+- With a margin of 2 um in place of 0.5 um, 599 nets pass and the M6 and M3
+  figures hardly change, so the verdict does not rest on the margin.
+
+Utilization
+-----------
+
+The figure is standard-cell area over the core area less the area of the
+blocks in it (the SRAM macros in a partition, the partitions at the top).
+Fillers and decaps are left out of the cell area, so the figure reads the
+same before and after fill, and tap cells are counted. Halos are not taken
+off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - cells (um2)
+     - core (um2)
+     - blocks (um2)
+     - utilization
+   * - ``lane_group``
+     - placement
+     - 6,820.3
+     - 26,948.5
+     - 8,778.0
+     - 37.5%
+   * - ``lane_group``
+     - final
+     - 7,373.6
+     - 26,948.5
+     - 8,778.0
+     - 40.6%
+   * - ``rio_switch``
+     - placement, final
+     - not run yet
+     - 
+     - 
+     - 
+
+The final partition figure agrees with the flow's own report of 16,152 um2
+of cells and macros. The specification names only the partition's starting
+utilization of 53%, which counts the macros and which the floorplan check
+holds at placement. No bar applies to this figure, so the targets print it
+and judge nothing. ``make measure-utilization UTILIZATION_MAX=0.7`` would
+fail any level over 70%.
+
+Top channels
+------------
+
+Two partitions are neighbours when they overlap along one axis and no third
+partition stands between them along the other. The gap between them is a
+plain channel when it holds no logic cell (taps and fillers do not count).
+Every plain channel must be at most 12 um wide. The spine holds the crossbar
+and stations, so it is listed but not held to that width. The measure also
+fails when it does not find six placed partitions or any plain channel.
+
+``measure-channels`` reads ``build/rio_switch/final.def`` where it exists,
+else ``3_place.def``. Neither has been written yet, so the measure has run
+only on ``tests/cases/measure_channels_good.def``. That case draws the
+planned floorplan by hand (die 532.008 x 397.71 um, partitions where
+``flow/rio_switch/block_place.tcl`` puts them, one spine cell in front of
+each column). It gives four plain channels of 12.000 um and three spine gaps
+of 56 um.
+
+IR-drop split
+-------------
+
+The limit of 3% a rail is shared 2.0% to the partition and 1.0% to the top,
+because the drops of the two levels add. A measure of the sum would read
+each level's drop from sign-off's own report. No sign-off run of either
+level with its IR check has been made, so the split is not measured.
+
+Bad cases
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - measure
+     - expected failure
+   * - ``feedthrough_bad.def``
+     - feedthrough
+     - an M6 jog between two M5 tracks, a net with no wire, bit 1 with
+       missing ports
+   * - ``measure_utilization_dense.def``
+     - utilization
+     - 90% against a bar of 70% given in the target
+   * - ``measure_utilization_covered.def``
+     - utilization
+     - a partition block over the whole core, nothing to measure
+   * - ``measure_channels_bad.def``
+     - top channels
+     - the east column 2 um further out, two channels of 14 um
+
+The top cases read ``measure_partition.lef``, an outline of the partition
+without pins.
