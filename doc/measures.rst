@@ -41,18 +41,24 @@ Results
      - 40.6%
      - printed
      - ``lane_group/final.def`` written 10:29 UTC, scripts at 5145385
-   * - top utilization, placement and final
+   * - top utilization, placement
+     - ``measure-utilization-rio_switch``
+     - none specified, printed only
+     - 11.1%
+     - printed
+     - ``rio_switch/3_place.def`` written 10:43 UTC, scripts at f24d989
+   * - top utilization, final
      - ``measure-utilization-rio_switch``
      - none specified, printed only
      - not run yet
      - 
-     - the top has no placed DEF yet
+     - the top has no final DEF yet
    * - top plain channels
      - ``measure-channels``
      - at most 12 um
-     - not run yet on the design
-     - 
-     - the top has no placed DEF yet
+     - widest 12.000 um
+     - passes
+     - ``rio_switch/3_place.def`` written 10:43 UTC, scripts at f24d989
    * - IR-drop split
      - none
      - partition and top together at most 3% a rail
@@ -130,13 +136,21 @@ off.
      - 8,778.0
      - 40.6%
    * - ``rio_switch``
-     - placement, final
+     - placement
+     - 5,054.8
+     - 211,584.9
+     - 165,974.1
+     - 11.1%
+   * - ``rio_switch``
+     - final
      - not run yet
      - 
      - 
      - 
 
-The final partition figure agrees with the flow's own report of 16,152 um2
+At the top the free area also counts the channels and the spaces beside the
+partitions, which hold no rows, so the figure stays low. The final partition
+figure agrees with the flow's own report of 16,152 um2
 of cells and macros. The specification names only the partition's starting
 utilization of 53%, which counts the macros and which the floorplan check
 holds at placement. No bar applies to this figure, so the targets print it
@@ -154,12 +168,42 @@ and stations, so it is listed but not held to that width. The measure also
 fails when it does not find six placed partitions or any plain channel.
 
 ``measure-channels`` reads ``build/rio_switch/final.def`` where it exists,
-else ``3_place.def``. Neither has been written yet, so the measure has run
-only on ``tests/cases/measure_channels_good.def``. That case draws the
-planned floorplan by hand (die 532.008 x 397.71 um, partitions where
-``flow/rio_switch/block_place.tcl`` puts them, one spine cell in front of
-each column). It gives four plain channels of 12.000 um and three spine gaps
-of 56 um.
+else ``3_place.def``. On the top's placement every channel between the
+partitions of a row is 12.000 um wide and plain, and the spine gaps of
+56 um hold logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partitions
+     - gap (um)
+     - logic cells in the gap
+     - kind
+   * - ``u_lg0`` and ``u_lg1``, ``u_lg1`` and ``u_lg2``
+     - 12.000
+     - 0
+     - plain channel
+   * - ``u_lg3`` and ``u_lg4``, ``u_lg4`` and ``u_lg5``
+     - 12.000
+     - 0
+     - plain channel
+   * - ``u_lg0`` and ``u_lg3``
+     - 56.000
+     - 3,530
+     - spine
+   * - ``u_lg1`` and ``u_lg4``
+     - 56.000
+     - 16,886
+     - spine
+   * - ``u_lg2`` and ``u_lg5``
+     - 56.000
+     - 8,566
+     - spine
+
+The measure was first written against ``tests/cases/measure_channels_good.def``,
+which draws the planned floorplan by hand (die 532.008 x 397.71 um,
+partitions where ``flow/rio_switch/block_place.tcl`` puts them, one spine
+cell in front of each column) and gives the same widths.
 
 IR-drop split
 -------------
