@@ -59,49 +59,54 @@ Running it
      - checks the top's latest netlist with the partition's
    * - ``make scan-bad-case``
      - runs the check on broken copies of the partition's netlist
-   * - ``lane_group_SCAN_NETLIST=FILE``
-     - checks another netlist, such as ``3_place.v``
+   * - ``lane_group_SCAN_NETLIST=FILE``, ``rio_switch_SCAN_NETLIST=FILE``
+     - check another netlist of the level, such as ``3_place.v``
 
 Neither level target builds its netlist, and work files go to
-``build/scan/``. A run of the partition takes about 5 seconds.
+``build/scan/``.
 
 Results
 -------
 
-We ran the check on the partition built by the flow at commit ``9a2285c``.
-Every chain passed at each stage.
+We ran the check on both levels as built by the flow at commit ``9a2285c``.
+Every chain passed at each stage. The top was checked with the partition's
+``final.v`` in every ``lane_group`` instance.
 
 .. list-table::
    :header-rows: 1
 
    * - netlist
-     - chains
-     - flops on chains
-     - link inverters a chain
+     - chains and flops
+     - inverters on a chain's links
      - result
    * - ``lane_group/3_place.v``
-     - 7 of 1186, 1 of 1183
-     - 9485 of 9485
+     - 7 of 1186, 1 of 1183 (9485 flops)
      - 0
      - SCAN PASS
    * - ``lane_group/4_cts.v``
-     - 7 of 1186, 1 of 1183
-     - 9485 of 9485
-     - 8 to 32, always even
+     - 7 of 1186, 1 of 1183 (9485 flops)
+     - 8 to 32
      - SCAN PASS
    * - ``lane_group/final.v``
-     - 7 of 1186, 1 of 1183
-     - 9485 of 9485
-     - 4 to 32, always even
+     - 7 of 1186, 1 of 1183 (9485 flops)
+     - 4 to 32
+     - SCAN PASS
+   * - ``rio_switch/3_place.v``
+     - own chains 7 of 828, 1 of 825 (6621 flops), and 48 partition chains
+     - 0 on the own chains
+     - SCAN PASS
+   * - ``rio_switch/4_cts.v``
+     - own chains 7 of 828, 1 of 825 (6621 flops), and 48 partition chains
+     - 0 on the own chains
      - SCAN PASS
 
-Chains 0 to 6 return their input true and chain 7 returns it inverted,
-because 1186 is even and 1183 odd. Each chain compared 2436 bits.
-
-The top was not checked, because its netlist after the clock tree was not
-built yet. ``make rio_switch-scan`` runs once ``rio_switch/4_cts.v`` or
-``final.v`` is there. The tracing through a partition was tried on a small
-hand-written top around the partition's netlist.
+Every flop of each level is on a chain, and the links of each chain carry an
+even number of inverters in all. Chains of even length return their input true, and the
+last chain of each level, of odd length, returns it inverted. Each chain
+compared 2436 bits. A run takes about 5 seconds for the partition and 15 for
+the top with its six partitions. The top's routed netlist was not built when
+these runs were made, and ``make rio_switch-scan`` takes its ``final.v`` once
+it is there.
 
 Broken chains
 -------------
