@@ -99,14 +99,16 @@ Every chain passed at each stage. The top was checked with the partition's
      - own chains 7 of 828, 1 of 825 (6621 flops), and 48 partition chains
      - 0 on the own chains
      - SCAN PASS
+   * - ``rio_switch/final.v``
+     - own chains 7 of 828, 1 of 825 (6621 flops), and 48 partition chains
+     - 0 on the own chains
+     - SCAN PASS
 
 Every flop of each level is on a chain, and the links of each chain carry an
-even number of inverters in all. Chains of even length return their input true, and the
-last chain of each level, of odd length, returns it inverted. Each chain
-compared 2436 bits. A run takes about 5 seconds for the partition and 15 for
-the top with its six partitions. The top's routed netlist was not built when
-these runs were made, and ``make rio_switch-scan`` takes its ``final.v`` once
-it is there.
+even number of inverters in all. Chains of even length return their input
+true, and the last chain of each level, of odd length, returns it inverted.
+Each chain compared 2436 bits. A run takes about 5 seconds for the partition
+and 15 for the top with its six partitions.
 
 Broken chains
 -------------
