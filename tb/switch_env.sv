@@ -79,8 +79,8 @@ package switch_env_pkg;
         tx_pattern[l] = new(PATTERN_FULL, seed * 137 + 64 + l);
       end
       // No reset window until the first reset is asked for
-      reset_first_low = -100;
-      reset_last_low = -100;
+      reset_first_low = -100000;
+      reset_last_low = -100000;
       max_cycles = 60000;
     endfunction
 
