@@ -3,14 +3,35 @@ set block [ord::get_db_block]
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each detached macro clock pin joins the leaf net of the register nearest to
-# it, which is one of the pin registers in its channel. Only leaves that a
-# buffer of the tree drives are taken, never the output of a clock gate, and
-# no leaf takes two macros.
-proc tree_leaf {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [expr {![[[$iterm getInst] getMaster] isSequential]}]
+# it, which is one of the pin registers in its channel. A leaf is taken only
+# if buffers alone lead back from it to the clock port, and no leaf takes two
+# macros. A leaf behind a clock gate's buffers once took a bank's clock, so
+# that bank would have missed writes whenever the gate was closed.
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
     }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isSequential] || ![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
   }
   return 0
 }
@@ -22,7 +43,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [tree_leaf [$clock_pin getNet]]} {
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [ungated_leaf [$clock_pin getNet]]} {
     lappend registers [list [$inst getLocation] [$clock_pin getNet]]
   }
 }
