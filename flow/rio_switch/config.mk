@@ -68,6 +68,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rio_switch/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/rio_switch/detail_place.tcl
 export SCAN_CHAINS = 8
 
 # TIMING REPAIR
