@@ -26,6 +26,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis"
 
+# The crossbar sideband carries the route's destination port, the source
+# ingress port and the detour bit for the crossbar and the maintenance unit.
+# Egress takes only its own port, the source port and the flags.
+[[allow]]
+what = "unread_input"
+names = ["xbar_rx_side[11]", "xbar_rx_side[10]", "xbar_rx_side[9]", "xbar_rx_side[3]", "xbar_rx_side[2]", "xbar_rx_side[1]"]
+reason = "destination crossbar port, source ingress port and detour bit of the sideband, which only the crossbar and the maintenance unit use"
+
 # Port budgets of the partition, derived in doc/budgets.rst. The first entry
 # that matches a port binds it.
 [[timing.port]]
