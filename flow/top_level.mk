@@ -72,10 +72,9 @@ $(BUILD)/rio_switch/2_floorplan.def: $(PARTITION_VIEWS)/lane_group_fast.lib $(PA
 # POWER SOURCES
 # Feed points for sign-off where the chip's M8 straps cross the top's M7 straps.
 .PHONY: rio_switch-power
-rio_switch-power: $(BUILD)/rio_switch/power_sources.toml
-
-$(BUILD)/rio_switch/power_sources.toml: $(BUILD)/rio_switch/3_place.def scripts/top_power_sources.py
-	python3 scripts/top_power_sources.py $(BUILD)/rio_switch/3_place.def $@
+# The committed signoff/rio_switch_power.toml is made by this target.
+rio_switch-power: $(BUILD)/rio_switch/3_place.def scripts/top_power_sources.py
+	python3 scripts/top_power_sources.py $(BUILD)/rio_switch/3_place.def signoff/rio_switch_power.toml
 
 # SPINE CONGESTION
 # Global route of the placed top and the nets that cross each column cut.

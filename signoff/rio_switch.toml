@@ -1,4 +1,4 @@
-include = "signoff/rio_switch.limits.toml"
+include = ["signoff/rio_switch.limits.toml", "signoff/rio_switch_power.toml"]
 design = "designs/rio_switch.json"
 
 [[mode]]
