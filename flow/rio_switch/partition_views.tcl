@@ -1,6 +1,6 @@
-# PARTITION VIEWS
+# TIMING VIEWS AND ABSTRACT
 # One corner a session: with several corners loaded, the fast view would get
-# the slow clock-to-output and hide hold misses at the top. The SDC comes
+# the slow clock-to-output and hide hold misses a level up. The SDC comes
 # without set_driving_cell, which would add the input driver into every arc.
 # VIEW_MODE names the SDC's mode, so the functional view is written with
 # scan_en held at 0 and has no scan arcs.
@@ -12,13 +12,14 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(DB_IN)
+set level [[ord::get_db_block] getName]
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built [expr {$::env(VIEW_CLOCK) eq "propagated"}]
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # PARASITICS
-# A routed partition brings its extracted parasitics, a placed one is timed
+# A routed level brings its extracted parasitics, a placed one is timed
 # on estimated wires and a bare floorplan on ideal ones. Behind a clock tree
 # the clock is propagated.
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
@@ -41,15 +42,15 @@ if {$::env(VIEW_CLOCK) eq "propagated"} {
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-set name [expr {$mode eq "func" ? "lane_group_$corner" : "lane_group_${mode}_$corner"}]
+set name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
 write_timing_model -library_name $name $out/$name.lib
 if {$corner eq "slow" && $mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $out/lane_group.lef
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
 
 # INSERTION DELAY
-# The mean clock arrival at the partition's registers, which the top's tree
-# brings in line with its own registers.
+# The mean clock arrival at the level's registers. The top's tree brings the
+# partition's in line with its own registers.
 set handle [open $out/$name.insertion w]
 puts $handle [format %.1f [mean_clock_arrival clk]]
 close $handle
