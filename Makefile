@@ -220,3 +220,4 @@ rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v
 sim-four-state:
 	$(call four_state_sim,+test=reset,$(BUILD)/sim/four_state_reset.log)
 	@grep -E "BENCH (PASS|FAIL)" $(BUILD)/sim/four_state_reset.log
+include flow/handoff.mk

@@ -12,40 +12,57 @@ flat check needs them.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and writes them under
-``build/handoff/``, one folder a level.
+``make handoff`` builds both levels to GDS and writes the views for chip
+integration under ``build/handoff/``, one folder a level. Like the flow's
+stages, every view is written again only when the content of its inputs has
+changed. ``build/handoff/MANIFEST`` is written last and gives the SHA-256 sum
+of every file. In the table, ``LEVEL`` stands for ``lane_group`` or
+``rio_switch``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - levels
-     - notes
-   * - GDS
-     - ``rio_switch``, ``lane_group``
-     - the top's GDS contains the partitions
-   * - LEF
-     - ``rio_switch``, ``lane_group``
-     - abstracts with pins, obstructions and supply pins; the partition's
-       comes with its feedthrough pin map
-   * - Liberty
-     - ``rio_switch``, ``lane_group``
-     - one timing view a corner (SS for setup, FF for hold)
-   * - netlist
-     - ``rio_switch``, ``lane_group``
-     - final routed Verilog, with scan stitched
-   * - SPEF
-     - ``rio_switch``, ``lane_group``
-     - one a corner, each level's own parasitics
-   * - SDC
-     - ``rio_switch``, ``lane_group``
-     - one a mode, ``func`` and ``shift``
+   * - file
+     - contents
+   * - ``final.gds``
+     - the routed layout. The top's contains the partitions, and the kit's
+       SRAMs stay empty boxes in both
+   * - ``final.v``
+     - the routed netlist, with the scan chains stitched
+   * - ``6_final.spef``
+     - the parasitics of the level's own nets
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints, with the mode set in the first line
+   * - ``LEVEL.lef``
+     - the abstract, with pins, obstructions and supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views in functional mode at SS, TT and FF
 
-Each Liberty view is written in a session that has only its own corner
-loaded. With several corners loaded the fast view takes the slow clock to
-output and hides hold faults at the level above. The views are written from
-an SDC without a driving cell on the clock port, because that cell's delay
-would otherwise be counted into every arc.
+We hand over one SPEF a level and not one a corner. The flow extracts a
+single process corner from the kit's one set of extraction rules, so the
+slow, typical and fast analyses all read the same parasitics. The top's SPEF
+stops at the partitions' pins, and a flat analysis reads the partition's
+SPEF once for each of ``u_lg0`` to ``u_lg5``.
+
+Each Liberty view is written from the level's final database in a session
+that has only its own corner loaded. With several corners loaded the fast
+view takes the slow clock-to-output and hides hold faults at the level
+above. The views are written from the level's SDC without its
+``set_driving_cell`` lines, because the input driver would otherwise be
+counted into every arc. They hold ``scan_en`` at 0 and have no scan arcs.
+The top's views read the partition's view of the same corner, so they rest
+on the partition's views and not on its netlist.
+
+The SDCs source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
+from which the port budgets count. A reader without that file must supply
+the procedure.
+
+A view that is missing, empty, cut short or named for another level stops
+``make handoff``. ``make handoff-bad-case`` shows that check rejecting a
+partition view that ends inside its cell (``tests/cases/handoff_cut_view.lib``).
+Sign-off does not compare a Liberty view with its layout, so the views are
+checked for completeness only. Both SDCs of the partition were read back onto
+its routed database and gave the clocks of the two modes (941.17 ps and 5 ns).
 
 Every figure that rests on the SRAM macros is an estimate, because the PDK
 gives a typical view only and timing derates it by 10%.

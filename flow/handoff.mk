@@ -1,0 +1,140 @@
+# TOP VIEWS
+# The top's abstract and functional timing views, written from its final
+# database like the partition's, one session a corner. Each session reads the
+# partition's view of its own corner.
+TOP_VIEWS := $(abspath $(BUILD)/rio_switch/views)
+HANDOFF_CORNERS := slow typical fast
+TOP_PARTITION_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_VIEWS)/lane_group_$(corner).lib)
+
+.PHONY: rio_switch-views
+rio_switch-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/rio_switch_$(corner).lib)
+
+$(TOP_VIEWS)/stamp: $(rio_switch_DIR)/final.gds $(TOP_PARTITION_LIBS) FORCE
+	@scripts/stamp $@ $(rio_switch_RESULTS)/6_final.odb $(rio_switch_RESULTS)/6_final.spef \
+	  constraints/rio_switch.sdc flow/rio_switch/partition_views.tcl $(TOP_PARTITION_LIBS)
+
+$(TOP_VIEWS)/rio_switch_views.sdc: $(TOP_VIEWS)/stamp
+	grep -v set_driving_cell constraints/rio_switch.sdc > $@
+
+# A session that ends without writing its view must not leave the last one
+# behind, so the view is removed first.
+# $(1) corner, $(2) standard cell libraries
+define top_view
+	rm -f $(TOP_VIEWS)/rio_switch_$(1).lib $(if $(filter slow,$(1)),$(TOP_VIEWS)/rio_switch.lef)
+	DB_IN=$(rio_switch_RESULTS)/6_final.odb VIEW_SPEF=$(rio_switch_RESULTS)/6_final.spef VIEW_CLOCK=propagated \
+	  VIEW_MODE=func VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(PARTITION_VIEWS)/lane_group_$(1).lib" \
+	  VIEW_SDC=$(TOP_VIEWS)/rio_switch_views.sdc VIEWS_DIR=$(TOP_VIEWS) \
+	  $(call pnr_script,flow/rio_switch/partition_views.tcl,$(TOP_VIEWS)/rio_switch_$(1).log)
+endef
+
+$(TOP_VIEWS)/rio_switch_slow.lib $(TOP_VIEWS)/rio_switch.lef &: $(TOP_VIEWS)/rio_switch_views.sdc
+	$(call top_view,slow,$(STD_SS_LIBS))
+
+$(TOP_VIEWS)/rio_switch_typical.lib: $(TOP_VIEWS)/rio_switch_views.sdc
+	$(call top_view,typical,$(STD_TT_LIBS))
+
+$(TOP_VIEWS)/rio_switch_fast.lib: $(TOP_VIEWS)/rio_switch_views.sdc
+	$(call top_view,fast,$(STD_FF_LIBS))
+
+# HAND-OFF
+# One folder a level under $(BUILD)/handoff. The flow extracts a single
+# process corner, so each level has one SPEF for all three timing corners.
+# Each SDC is the level's own with its mode set in the first line.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+
+# $(1) level, $(2) folder of its timing views and abstract
+define handoff_level
+$(1)_HANDOFF_VIEWS := $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib)
+$(1)_HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(1)/,final.gds final.v 6_final.spef \
+  $(HANDOFF_MODES:%=$(1)_%.sdc) $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib))
+
+$$($(1)_DIR)/stamps/handoff: $$($(1)_DIR)/final.gds $$($(1)_HANDOFF_VIEWS) FORCE
+	@scripts/stamp $$@ $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.v $$($(1)_RESULTS)/6_final.spef \
+	  $$($(1)_SDC) $$($(1)_HANDOFF_VIEWS)
+
+$$($(1)_HANDOFF_FILES) &: $$($(1)_DIR)/stamps/handoff
+	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/MANIFEST && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.v $$($(1)_RESULTS)/6_final.spef $$($(1)_HANDOFF_VIEWS) \
+	  $(HANDOFF_DIR)/$(1)/
+	for mode in $(HANDOFF_MODES); do \
+	  { echo "set ::SIGNOFF_MODE $$$$mode"; cat $$($(1)_SDC); } > $(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc; \
+	done
+	@( $$(call handoff_check,$(1),$$($(1)_HANDOFF_FILES)) ) || { rm -rf $(HANDOFF_DIR)/$(1); false; }
+endef
+
+# VIEW CHECK
+# Every text view must name its level and end on its closing line, so that a
+# view that a tool left empty or cut short stops the hand-off. The level's
+# folder is then removed, or the next call would take the copies as done.
+# $(1) level, $(2) files
+define handoff_check
+	for file in $(2); do \
+	  case $$file in \
+	    *.v) pattern='^module $(1) '; last='endmodule' ;; \
+	    *.spef) pattern='^\*DESIGN "$(1)"'; last='*END' ;; \
+	    *.lef) pattern='^MACRO $(1)$$'; last='END LIBRARY' ;; \
+	    *.lib) pattern='^library \($(1)_'; last='}' ;; \
+	    *.sdc) pattern='^create_clock '; last='' ;; \
+	    *) pattern=''; last='' ;; \
+	  esac; \
+	  if [ ! -s $$file ] || { [ -n "$$pattern" ] && ! grep -Eq "$$pattern" $$file; } || \
+	    { [ -n "$$last" ] && [ "$$(tail -n 1 $$file)" != "$$last" ]; }; then \
+	    echo "FAIL: hand-off view $$file is missing, empty, cut short or not of $(1)"; exit 1; \
+	  fi; \
+	done
+endef
+
+$(eval $(call handoff_level,lane_group,$(PARTITION_VIEWS)))
+$(eval $(call handoff_level,rio_switch,$(TOP_VIEWS)))
+
+.PHONY: handoff handoff-bad-case
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+$(HANDOFF_DIR)/MANIFEST: $(lane_group_HANDOFF_FILES) $(rio_switch_HANDOFF_FILES)
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > MANIFEST.new && mv MANIFEST.new MANIFEST
+	@cat $@
+
+# The view check must reject a partition view that stops inside its cell.
+HANDOFF_CASE := tests/cases/handoff_cut_view.lib
+
+handoff-bad-case:
+	@mkdir -p $(BUILD)
+	@if ( $(call handoff_check,lane_group,$(HANDOFF_CASE)) ) > $(BUILD)/handoff_bad_case.log 2>&1 || \
+	  ! grep -q "^FAIL: hand-off view $(HANDOFF_CASE) " $(BUILD)/handoff_bad_case.log; then \
+	  echo "the hand-off view check did not reject $(HANDOFF_CASE)"; exit 1; fi
+	@echo "rejected: $$(cat $(BUILD)/handoff_bad_case.log)"
+
+# SIGN-OFF
+# Every stage of both levels is redone from the checkout, then each level is
+# judged alone, since a run needs up to 36 GB, and the project's own checks
+# follow. A failed step is counted and the next one still runs.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_FAILED := $(SIGNOFF_DIR)/failed_steps
+SIGNOFF_CHECKS := lane_group-scan rio_switch-scan scan-bad-case sim-four-state \
+  $(if $(wildcard flow/measure.mk),measure measure-bad-cases)
+SIGNOFF_STEPS := lane_group-build rio_switch-build lane_group-signoff rio_switch-signoff $(SIGNOFF_CHECKS)
+
+define newline
+
+
+endef
+
+# $(1) step, $(2) command
+define signoff_step
+	@echo "== $(1)"
+	@$(2) || echo "$(1)" >> $(SIGNOFF_FAILED)
+endef
+
+.PHONY: signoff
+signoff:
+	rm -rf $(foreach level,$(LEVELS),$($(level)_DIR)/stamps $($(level)_DIR)/views/stamp)
+	@mkdir -p $(SIGNOFF_DIR) && : > $(SIGNOFF_FAILED)
+	$(call signoff_step,lane_group-build,$(MAKE) --no-print-directory lane_group-final lane_group-views)
+	$(call signoff_step,rio_switch-build,$(MAKE) --no-print-directory rio_switch-final)
+	$(call signoff_step,lane_group-signoff,signoff run signoff/lane_group.toml -j 4 -D build=$(BUILD) --out $(SIGNOFF_DIR)/lane_group)
+	$(call signoff_step,rio_switch-signoff,signoff run signoff/rio_switch.toml -j 4 -D build=$(BUILD) --out $(SIGNOFF_DIR)/rio_switch)
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))$(newline))
+	@count=$$(wc -l < $(SIGNOFF_FAILED)); names=$$(xargs < $(SIGNOFF_FAILED)); \
+	  echo "make signoff: $$count of $(words $(SIGNOFF_STEPS)) steps failed$${names:+: $$names}"; \
+	  [ $$count -eq 0 ]
