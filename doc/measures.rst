@@ -148,7 +148,7 @@ off.
      - 
      - 
 
-At the top the free area also counts the channels and the spaces beside the
+At the top the free area also counts the channels and the halos beside the
 partitions, which hold no rows, so the figure stays low. The final partition
 figure agrees with the flow's own report of 16,152 um2
 of cells and macros. The specification names only the partition's starting
