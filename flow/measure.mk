@@ -12,7 +12,13 @@ UTILIZATION_MAX ?=
 .PHONY: measure measure-feedthrough measure-utilization measure-utilization-lane_group \
   measure-utilization-rio_switch measure-channels measure-bad-cases
 
-measure: measure-feedthrough measure-utilization measure-channels
+# Every measure runs and prints its figure even when one before it fails.
+measure:
+	@status=0; \
+	for target in measure-feedthrough measure-utilization-lane_group measure-utilization-rio_switch measure-channels; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # $(1) script, $(2) LEFs, $(3) DEF, $(4) log, $(5) environment
 define measure_run
