@@ -13,6 +13,10 @@ whose DEF is missing fails.
 Results
 -------
 
+The figures come from ``make measure`` with the scripts of commit 3f97fc2,
+on the DEFs in ``build/`` that were written on 21 December 2026 at the times
+given (UTC).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 18 20 16 10 18
@@ -28,37 +32,37 @@ Results
      - every wire on M5 away from the pins
      - 302 of 1,590 nets
      - fails
-     - ``lane_group/final.def`` written 10:29 UTC, scripts at 5145385
+     - ``lane_group/final.def`` of 10:29
    * - partition utilization, placement
      - ``measure-utilization-lane_group``
      - none specified, printed only
      - 37.5%
      - printed
-     - ``lane_group/3_place.def`` written 10:27 UTC, scripts at 5145385
+     - ``lane_group/3_place.def`` of 10:27
    * - partition utilization, final
      - ``measure-utilization-lane_group``
      - none specified, printed only
      - 40.6%
      - printed
-     - ``lane_group/final.def`` written 10:29 UTC, scripts at 5145385
+     - ``lane_group/final.def`` of 10:29
    * - top utilization, placement
      - ``measure-utilization-rio_switch``
      - none specified, printed only
      - 11.1%
      - printed
-     - ``rio_switch/3_place.def`` written 10:43 UTC, scripts at f24d989
+     - ``rio_switch/3_place.def`` of 10:43
    * - top utilization, final
      - ``measure-utilization-rio_switch``
      - none specified, printed only
-     - not run yet
-     - 
-     - the top has no final DEF yet
+     - 11.6%
+     - printed
+     - ``rio_switch/final.def`` of 10:46
    * - top plain channels
      - ``measure-channels``
      - at most 12 um
      - widest 12.000 um
      - passes
-     - ``rio_switch/3_place.def`` written 10:43 UTC, scripts at f24d989
+     - ``rio_switch/final.def`` of 10:46
    * - IR-drop split
      - none
      - partition and top together at most 3% a rail
@@ -104,6 +108,10 @@ On the routed partition the measure fails:
   free to take M3.
 - With a margin of 2 um in place of 0.5 um, 599 nets pass and the M6 and M3
   figures hardly change, so the verdict does not rest on the margin.
+- A second rebuild of both levels in ``build/b2`` (written 10:46 UTC) gives
+  the same picture, with 272 of 1,590 nets on M5 alone and 466 nets on M6.
+  Its top also has channels of 12.000 um, and its utilization figures differ
+  from those below by less than 0.2 points.
 
 Utilization
 -----------
@@ -143,10 +151,10 @@ off.
      - 11.1%
    * - ``rio_switch``
      - final
-     - not run yet
-     - 
-     - 
-     - 
+     - 5,296.1
+     - 211,584.9
+     - 165,974.1
+     - 11.6%
 
 At the top the free area also counts the channels and the halos beside the
 partitions, which hold no rows, so the figure stays low. The final partition
@@ -168,9 +176,9 @@ and stations, so it is listed but not held to that width. The measure also
 fails when it does not find six placed partitions or any plain channel.
 
 ``measure-channels`` reads ``build/rio_switch/final.def`` where it exists,
-else ``3_place.def``. On the top's placement every channel between the
-partitions of a row is 12.000 um wide and plain, and the spine gaps of
-56 um hold logic:
+else ``3_place.def``. On the top's placement and on its final layout every
+channel between the partitions of a row is 12.000 um wide and plain, and the
+spine gaps of 56 um hold logic. The counts below are of the final layout:
 
 .. list-table::
    :header-rows: 1
@@ -189,15 +197,15 @@ partitions of a row is 12.000 um wide and plain, and the spine gaps of
      - plain channel
    * - ``u_lg0`` and ``u_lg3``
      - 56.000
-     - 3,530
+     - 3,533
      - spine
    * - ``u_lg1`` and ``u_lg4``
      - 56.000
-     - 16,886
+     - 17,712
      - spine
    * - ``u_lg2`` and ``u_lg5``
      - 56.000
-     - 8,566
+     - 8,749
      - spine
 
 The measure was first written against ``tests/cases/measure_channels_good.def``,
