@@ -37,6 +37,9 @@ of every file. In the table, ``LEVEL`` stands for ``lane_group`` or
      - the abstract, with pins, obstructions and supply pins
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing views in functional mode at SS, TT and FF
+   * - ``feedthrough_pins.csv`` (partition only)
+     - the feedthrough pin map: each bridge bit with its port, edge, layer
+       and x, from the abstract
 
 We hand over one SPEF a level and not one a corner. The flow extracts a
 single process corner from the kit's one set of extraction rules, so the

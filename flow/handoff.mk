@@ -88,10 +88,18 @@ endef
 $(eval $(call handoff_level,lane_group,$(PARTITION_VIEWS)))
 $(eval $(call handoff_level,rio_switch,$(TOP_VIEWS)))
 
-.PHONY: handoff handoff-bad-case
+# FEEDTHROUGH PIN MAP
+# Each bridge bit of the partition with its edge, layer and x, from its
+# abstract. The script fails unless bit i enters and leaves at one x.
+FEEDTHROUGH_MAP := $(HANDOFF_DIR)/lane_group/feedthrough_pins.csv
+
+$(FEEDTHROUGH_MAP): $(lane_group_HANDOFF_FILES) scripts/feedthrough_map.py
+	python3 scripts/feedthrough_map.py $(HANDOFF_DIR)/lane_group/lane_group.lef $@
+
+.PHONY: handoff handoff-bad-case feedthrough-map-bad-case
 handoff: $(HANDOFF_DIR)/MANIFEST
 
-$(HANDOFF_DIR)/MANIFEST: $(lane_group_HANDOFF_FILES) $(rio_switch_HANDOFF_FILES)
+$(HANDOFF_DIR)/MANIFEST: $(lane_group_HANDOFF_FILES) $(rio_switch_HANDOFF_FILES) $(FEEDTHROUGH_MAP)
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > MANIFEST.new && mv MANIFEST.new MANIFEST
 	@cat $@
 
@@ -104,6 +112,14 @@ handoff-bad-case:
 	  ! grep -q "^FAIL: hand-off view $(HANDOFF_CASE) " $(BUILD)/handoff_bad_case.log; then \
 	  echo "the hand-off view check did not reject $(HANDOFF_CASE)"; exit 1; fi
 	@echo "rejected: $$(cat $(BUILD)/handoff_bad_case.log)"
+
+# The map must refuse an abstract whose bit does not run straight through.
+feedthrough-map-bad-case:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/feedthrough_map.py tests/cases/feedthrough_map_bad.lef $(BUILD)/feedthrough_map_bad.csv \
+	  > $(BUILD)/feedthrough_map_bad.log 2>&1 || ! grep -q "not at one x" $(BUILD)/feedthrough_map_bad.log; then \
+	  echo "the feedthrough pin map took tests/cases/feedthrough_map_bad.lef"; exit 1; fi
+	@echo "rejected: $$(cat $(BUILD)/feedthrough_map_bad.log)"
 
 # SIGN-OFF
 # Every stage of both levels is redone from the checkout, then each level is
