@@ -207,6 +207,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/top_level.mk
 include flow/measure.mk
 include flow/scan.mk
+include flow/flat.mk
 
 # The top is judged early on its synthesized netlist, which CI does not place.
 .PHONY: rio_switch-early-synth
