@@ -1,0 +1,296 @@
+Flat timing
+===========
+
+Sign-off times each level alone, and the top sees every ``lane_group``
+instance only through the partition's Liberty view. Flat timing closes that
+gap. The top's routed netlist is linked with each of ``u_lg0`` to ``u_lg5``
+expanded to the partition's routed netlist, so every path that crosses a
+partition pin is timed from register to register. The top's SPEF stops at the
+partitions' pins, and the partition's SPEF is read once for each instance
+under its path (``read_spef -path u_lgN``).
+
+What the check does
+-------------------
+
+``scripts/flat_timing.tcl`` runs in the layout tool, one session a mode and
+corner, with only that corner's libraries loaded. In each session it:
+
+- links the design from the cells' and SRAMs' Liberty, and fails when a
+  cell is in no library or an instance of ``lane_group`` comes without its
+  netlist;
+- reads the top's SPEF and the partition's SPEF for each instance, and fails
+  when a file is missing or can't be read, or when more than 1% of the nets
+  have a driver without parasitics;
+- reads ``constraints/rio_switch.sdc`` with ``SIGNOFF_MODE`` set to ``func``
+  or ``shift``, and propagates the clock. The parasitics are read first, so
+  the port budgets count from the mean clock arrival, with wires, at the
+  registers of both levels;
+- derates the SRAMs by 10% both ways, as the partition's SDC does, because
+  they have a typical view only and the top's SDC never saw them;
+- reports setup at SS and hold at SS and FF for each path class, with the
+  worst slack, its start and end, and the number of endpoints below zero.
+
+The classes overlap, and ``all`` holds every timed path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - paths
+   * - ``inside``
+     - both ends in one ``u_lgN``
+   * - ``partition_to_top``
+     - from a cell of any partition to a cell of the top
+   * - ``top_to_partition``
+     - from a cell of the top to a cell of any partition
+   * - ``crossbar``
+     - from or to a register of the top's ``u_crossbar`` or of a
+       ``g_station`` bus station
+   * - ``bridge``
+     - from or to a ``u_bridge_north`` or ``u_bridge_south`` register of any
+       partition, or through the top's ``bridge_*`` nets
+   * - ``ports``
+     - from an input port other than ``clk``, or to an output port
+   * - ``all``
+     - every timed path
+
+Each session prints one ``CLASS`` line a class and ends with ``FLAT PASS`` or
+``FLAT FAIL``. It fails on any negative slack, on a class with no path for a
+check it makes, on a missing or unread SPEF, on missing parasitics beyond 1%
+and on any error, and then exits non-zero.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make flat-timing``
+     - all four sessions, logs in ``build/flat/MODE_CORNER.log`` and the
+       table in ``build/flat/summary.txt``, and fails unless all four pass
+   * - ``make flat-bad-case``
+     - the functional SS session on three bad inputs, each of which must
+       fail for its own reason alone
+   * - ``FLAT_FROM=FOLDER``
+     - times the routed levels of another build folder (default ``build``)
+
+Neither target builds a level. Each session took about 17 seconds for the
+308,000 cells of both levels.
+
+Results
+-------
+
+We ran the check of commit ``cc7a0c9`` on the routed levels in
+``build/b2``, which were built from commit ``3df38b2`` with the top
+placement change of ``1bf3c74``. The inputs were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, first 12 digits
+   * - ``rio_switch/final.v``
+     - ``838eafdc4c17``
+   * - ``lane_group/final.v``
+     - ``eb55b08e4f84``
+   * - ``rio_switch/.../6_final.spef``
+     - ``de1038e83497``
+   * - ``lane_group/.../6_final.spef``
+     - ``314456ad2e16``
+   * - ``constraints/rio_switch.sdc``
+     - ``d6c79a0c1584``
+
+Of the 323,110 nets, 93 have a driver without parasitics (0.03%). Each is
+the ``CON`` output of a full adder that drives nothing (15 at the top and 13
+in each partition). All four sessions pass, with no failing endpoint in any
+class.
+
+.. list-table:: Worst slack in ps
+   :header-rows: 1
+
+   * - class
+     - func SS setup
+     - func SS hold
+     - func FF hold
+     - shift SS setup
+     - shift SS hold
+     - shift FF hold
+   * - ``inside``
+     - 32.1
+     - 33.4
+     - 12.2
+     - 4090.9
+     - 33.4
+     - 12.2
+   * - ``partition_to_top``
+     - 98.2
+     - 112.9
+     - 41.8
+     - 4157.0
+     - 112.9
+     - 41.8
+   * - ``top_to_partition``
+     - 129.1
+     - 125.6
+     - 52.0
+     - 4187.9
+     - 125.6
+     - 52.0
+   * - ``crossbar``
+     - 32.4
+     - 45.5
+     - 16.7
+     - 2788.8
+     - 45.5
+     - 16.7
+   * - ``bridge``
+     - 50.4
+     - 23.1
+     - 13.5
+     - 2829.3
+     - 23.1
+     - 13.5
+   * - ``ports``
+     - 36.2
+     - 23.1
+     - 5.0
+     - 2675.0
+     - 23.1
+     - 5.0
+   * - ``all``
+     - 32.1
+     - 23.1
+     - 5.0
+     - 2675.0
+     - 23.1
+     - 5.0
+
+Hold is the same in both modes, because the functional and the scan input
+of every flop are checked in both, and the port budgets have a 0 ps minimum
+in both. The
+tightest functional paths are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - slack (ps)
+     - from
+     - to
+   * - ``inside``
+     - SS setup
+     - 32.1
+     - ``u_lg0/u_egress.u_adapter0.fetch_pointer[3]``
+     - ``u_lg0/u_egress.u_adapter3.written_pointer[6]``
+   * - ``inside``
+     - FF hold
+     - 12.2
+     - ``u_lg1/u_staging.g_slot[0].stored_data[87]``
+     - ``u_lg1/u_adapter_3.g_slot[2].g_word[3].word_stored[23]``, scan input
+   * - ``partition_to_top``
+     - SS setup
+     - 98.2
+     - ``u_lg0/u_scheduler.xbar_tx_data[111]``
+     - ``g_station[0].u_station_in.out_word[111]``
+   * - ``top_to_partition``
+     - SS setup
+     - 129.1
+     - ``g_station[0].u_station_in.in_ready``
+     - ``u_lg0/u_scheduler.in_flight[3]``
+   * - ``crossbar``
+     - SS setup
+     - 32.4
+     - ``g_station[0].u_station_in.out_word[139]``
+     - ``g_station[1].u_station_in.out_word[89]``
+   * - ``crossbar``
+     - FF hold
+     - 16.7
+     - ``u_reset_maintenance.stage[2]``
+     - ``g_station[3].u_station_in.out_word[127]``, scan input
+   * - ``bridge``
+     - SS setup
+     - 50.4
+     - ``u_lg1/u_bridge_north.data_out[126]``
+     - ``bridge_serdes_tx[126]``
+   * - ``bridge``
+     - FF hold
+     - 13.5
+     - ``bridge_serdes_rx[47]``
+     - ``u_lg1/u_bridge_south.data_out[47]``
+   * - ``ports``
+     - SS setup
+     - 36.2
+     - ``lane_tx_ready[19]``
+     - ``u_lg4/u_egress.u_adapter3.pending[1]``
+   * - ``ports``
+     - FF hold
+     - 5.0
+     - ``lane_mode[0]``
+     - ``u_width_capture.width_map[0]``
+
+The last one is the tightest hold of the core. ``lane_mode[0]`` enters at
+the mean arrival with a 0 ps minimum and passes two cells to a top register
+whose clock arrives 36 ps after the mean at FF::
+
+   301.46  301.46   clock network delay (propagated)
+     0.00  301.46 v input external delay
+     8.78  310.24 v lane_mode[0] (in)
+    33.43  343.67 v input1387/Y (BUFx4_ASAP7_75t_R)
+    14.76  358.43 v _30163_/Y (AO32x1_ASAP7_75t_R)
+     0.05  358.48 v u_width_capture.width_map[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+   ...
+   337.76  337.76   clock network delay (propagated)
+    10.00  347.76   clock uncertainty
+     5.69  353.46   library hold time
+             5.02   slack (MET)
+
+No path in the tables starts or ends at an SRAM. The slacks of paths that do
+rest on the SRAMs' typical view with its 10% derate, so they are estimates.
+
+Partition alone
+---------------
+
+We also timed the partition alone in the layout tool, with
+``constraints/lane_group.sdc`` and the same SPEF. The setup path of
+``inside`` reads 32.05 ps there as well, and the SS hold path of ``inside``
+(``u_egress.u_staging.g_entry[0].data[127]`` to the scan input of
+``g_entry[3].data[124]``) reads 33.43 ps alone and 33.4 ps flat. The top's
+clock tree thus costs the partition's own paths nothing, since the launch and
+capture clocks of such a path part only inside the partition. Sign-off's
+timing of the same partition layout, on its own extraction, reads 40.8 ps on
+that setup path and 35.3 ps on that hold path, so a gap between these figures
+and sign-off's comes from the parasitics and not from the flat context.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - what the check reports
+   * - ``flat_period_cut``
+     - ``tests/cases/flat_period_cut.sdc``, the top's SDC with the
+       functional period cut to 880 ps
+     - setup fails in ``inside`` (-29.1 ps, 804 endpoints), ``crossbar``,
+       ``bridge``, ``ports`` and ``all`` (912 endpoints)
+   * - ``flat_one_net_partition``
+     - ``tests/cases/flat_one_net_partition.spef`` as the partition's SPEF,
+       one net only
+     - parasitics missing on 85.92% of the nets
+   * - ``flat_cut_partition``
+     - ``tests/cases/flat_cut_partition.spef`` as the partition's SPEF, cut
+       off after its header
+     - SPEF not read for ``u_lg0``
+
+Not run
+-------
+
+- The typical corner, which the targets do not time, and setup at FF.
+- Slew, capacitance and fanout, which sign-off checks at each level.
+- Crosstalk. The SPEF's coupling capacitances are taken as grounded.
+- Sign-off of the top on these layouts.
