@@ -84,3 +84,21 @@ rio_switch-congestion: $(BUILD)/rio_switch/3_place.def
 	DB_IN=$(rio_switch_RESULTS)/3_place.odb REPORT_DIR=$(BUILD)/rio_switch/congestion \
 	  $(call pnr_script,flow/rio_switch/congestion.tcl,$(BUILD)/rio_switch/congestion/global_route.log)
 	@cat $(BUILD)/rio_switch/congestion/spine_cuts.rpt
+
+# PLACEMENT LEGALITY WITH GAPS BETWEEN ROWS
+# Stands in for the sign-off command's own placement check at the top, which
+# stops on rows that leave gaps in y. The case must be refused.
+.PHONY: rio_switch-placement-check placement-gap-case
+rio_switch-placement-check: $(BUILD)/rio_switch/final.def
+	LEFS="$(rio_switch_LEFS)" DEF_FILE=$< openroad -exit -no_splash -threads $(THREADS) \
+	  scripts/check_placement_gaps.tcl > $(BUILD)/rio_switch/placement_check.log 2>&1 || \
+	  (tail -20 $(BUILD)/rio_switch/placement_check.log; false)
+	@grep -E "^(PASS|FAIL)" $(BUILD)/rio_switch/placement_check.log
+
+placement-gap-case:
+	@mkdir -p $(BUILD)
+	@if LEFS="$(STD_LEFS)" DEF_FILE=tests/cases/placement_gap_rows_overlap.def openroad -exit -no_splash \
+	  scripts/check_placement_gaps.tcl > $(BUILD)/placement_gap_case.log 2>&1 || \
+	  ! grep -q "^FAIL: placement is not legal" $(BUILD)/placement_gap_case.log; then \
+	  tail -5 $(BUILD)/placement_gap_case.log; echo "the placement check took an overlap"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/placement_gap_case.log
