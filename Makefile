@@ -208,6 +208,7 @@ include flow/top_level.mk
 include flow/measure.mk
 include flow/scan.mk
 include flow/flat.mk
+include flow/bus.mk
 
 # The top is judged early on its synthesized netlist, which CI does not place.
 .PHONY: rio_switch-early-synth
