@@ -1017,8 +1017,22 @@ module switch_tb;
     $finish;
   endfunction
 
+  // ASSERTIONS
+  // The design's assertions judge its state, which means nothing before the
+  // first reset has acted (netlist runs start from random states), so they
+  // are switched on only then.
+  bit assertions_on;
+
+  always @(posedge clk) begin
+    if (env != null && env.reset_seen && !assertions_on) begin
+      $asserton;
+      assertions_on = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin
+    $assertoff;
     rst_n = 1'b0;
     lane_rx_data = '0;
     lane_rx_valid = '0;
