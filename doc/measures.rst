@@ -68,7 +68,7 @@ given (UTC).
      - partition and top together at most 3% a rail
      - not measured
      - 
-     - no sign-off IR report of either level in ``build/``
+     - the partition's drop is reported, the top's IR check has not run
 
 Feedthrough on M5
 -----------------
@@ -217,9 +217,17 @@ IR-drop split
 -------------
 
 The limit of 3% a rail is shared 2.0% to the partition and 1.0% to the top,
-because the drops of the two levels add. A measure of the sum would read
-each level's drop from sign-off's own report. No sign-off run of either
-level with its IR check has been made, so the split is not measured.
+because the drops of the two levels add. The split is to be read from
+sign-off's own reports of both levels, not computed here.
+
+- Sign-off of the partition rebuilt in ``build/b2`` reports a static drop of
+  0.473% on VDD and 0.588% on VSS, against its share of 2.0%.
+- Sign-off of the top in ``build/b2`` could not run its IR check, because the
+  partition's typical timing view (``lane_group_typical.lib``) was missing
+  there. No other report of the top's drop exists.
+
+The sum of the two levels is therefore not measured, and no script for it
+has been written.
 
 Bad cases
 ---------
