@@ -128,7 +128,8 @@ until a run in the run table shows it.
      - Only pin registers and their hold buffers stay in the channels. The
        staging queue moves to the outer strip.
      - partition placement with the cell density of each channel
-     - open, no run reports the channel density yet
+     - closed, the three bank channels hold 11 to 12% cell density after
+       placement and 18 to 19% in the final layout (``lane_group_route_2``)
    * - R12
      - Four 1x starts in one cycle need four lookups from one SRAM port, and
        the last decision lands three cycles after its read.
@@ -137,8 +138,9 @@ until a run in the run table shows it.
      - ``corners``: four 1x starts in one cycle; the descriptor queue's
        assertion that each route result lands at the end of its read cycle;
        placed timing report of the decision path
-     - open, the path's own report is not in a run record (the partition
-       meets setup by 14.9 ps after global route in ``lane_group_grt_1``)
+     - closed, the decision path from the table's read data to
+       ``u_descriptors.entry_cut`` meets setup by 58.6 ps at SS in the
+       routed partition (``lane_group_route_2``)
    * - R13
      - North-south feedthrough wires on M6 run against the layer and cross
        every supply strap.
@@ -147,8 +149,11 @@ until a run in the run table shows it.
        straps at their pitch.
      - routed partition with the feedthrough nets on M5 alone, floorplan
        check of the pin band
-     - open, the floorplan check passes (``lane_group_place_4``) but the
-       partition is not routed in detail
+     - open, in the routed partition only 272 of the 1,590 feedthrough
+       nets stay on M5 alone. The others leave it near the bridge registers
+       and repeaters (11.6 mm of M3 on 1,165 nets), and 466 nets have
+       1.2 mm of M6 in all (``make measure-feedthrough`` on
+       ``lane_group_route_2``, *Layout measures*)
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.
@@ -221,7 +226,8 @@ until a run in the run table shows it.
        (``rio_switch_grt_1``, second run).
      - ``rio_switch_place_2``, ``rio_switch_grt_1``, then a detailed route
        of the top
-     - open, the top is not routed in detail
+     - closed, the top routes with no router violation
+       (``rio_switch_route_1``)
    * - S8
      - The synthesized partition (32,466 cells and 13,687 um2 with the
        macros, ``lane_group_place_4``) needs far more area than the 21,000

@@ -92,6 +92,43 @@ and the core area, in um2.
      - not routed
      - 172,189 with partitions
 
+   * - `lane_group_route_1 <lane_group_route_1.rst>`_, fourth
+     - detailed route, GDS
+     - +31.1
+     - 0
+     - +12.4
+     - 84 tracks
+     - 0
+     - 45,923 cells
+   * - `rio_switch_grt_2 <rio_switch_grt_2.rst>`_, second
+     - global route
+     - +15.3
+     - 0
+     - +16.8
+     - 32 tracks
+     - not routed
+     - 34,477 cells
+   * - `lane_group_route_2 <lane_group_route_2.rst>`_
+     - sign-off
+     - +40.8
+     - 0
+     - +7.8
+     - 123 tracks
+     - 0
+     - 7,218 in 26,949
+   * - `rio_switch_route_1 <rio_switch_route_1.rst>`_
+     - detailed route, GDS
+     - +32.4
+     - 0
+     - +17.1
+     - 51 tracks
+     - 0
+     - 34,619 cells
+
+The last rows give the slack of the flow's final report on the extracted
+layout, or of sign-off where it ran, and the hold slack at global route
+where sign-off did not run. Overflow is at global route.
+
 Checks on the third placement:
 
 - The floorplan and scan check passes every item.
