@@ -67,7 +67,12 @@ package switch_env_pkg;
 
     int window_rx[GROUPS];
     int window_tx[GROUPS];
+    int window_wide_rx[GROUPS];
+    int window_wide_tx[GROUPS];
     int window_start;
+
+    bit back_to_back[PORTS];       // packets that all wait must leave with no column between them
+    int idle_between[PORTS];
 
     function new(int seed, real period);
       random = new(seed);
@@ -401,11 +406,15 @@ package switch_env_pkg;
       for (int g = 0; g < GROUPS; g++) begin
         window_rx[g] = 0;
         window_tx[g] = 0;
+        window_wide_rx[g] = 0;
+        window_wide_tx[g] = 0;
       end
       for (int n = 0; n < PORTS; n++)
         if (drivers[n] != null) begin
           window_rx[n / 4] -= drivers[n].words_sent;
           window_tx[n / 4] -= monitors[n].words_taken;
+          window_wide_rx[n / 4] -= drivers[n].wide_words_sent;
+          window_wide_tx[n / 4] -= monitors[n].wide_words_taken;
         end
       window_start = cycle;
     endfunction
@@ -415,6 +424,8 @@ package switch_env_pkg;
         if (drivers[n] != null) begin
           window_rx[n / 4] += drivers[n].words_sent;
           window_tx[n / 4] += monitors[n].words_taken;
+          window_wide_rx[n / 4] += drivers[n].wide_words_sent;
+          window_wide_tx[n / 4] += monitors[n].wide_words_taken;
         end
     endfunction
 
@@ -587,6 +598,12 @@ package switch_env_pkg;
           if (item != null) begin
             latency[item.source][n] = d.start_cycle - item.issue_cycle;
             check_start(item, d, n);
+          end
+          if (back_to_back[n] && last_end[n] >= 0 && d.start_cycle != last_end[n] + 1) begin
+            idle_between[n]++;
+            if (verbose)
+              $display("cycle %0d port %0d: start %0d cycles after the end before it", d.start_cycle, n,
+                       d.start_cycle - last_end[n]);
           end
           last_end[n] = d.end_cycle;
         end

@@ -28,6 +28,7 @@ package switch_model_pkg;
     word_t masks[$];
     bit optional;     // may never arrive
     bit may_error;    // a bad packet: only a prefix ended by lane_tx_error may arrive
+    bit whole_prefix; // its end word, when it arrives, is the last word of the prefix
     int source;
     int target;
     int issue_cycle;
@@ -275,6 +276,7 @@ package switch_model_pkg;
           enqueue(source, route_target(route), prefix, cycle, "bad cut-through packet");
           last_match.optional = 1'b1;
           last_match.may_error = 1'b1;
+          last_match.whole_prefix = p.words.size() > MAX_WORDS && !p.no_eop && p.pause_after == 0;
         end
         return;
       end
@@ -295,9 +297,13 @@ package switch_model_pkg;
     // EGRESS
     function bit fits(expected item, delivery d);
       if (d.error) begin
+        int compared = d.words.size() - 1;
         if (!item.may_error || d.words.size() - 1 > item.words.size())
           return 1'b0;
-        for (int k = 0; k < d.words.size() - 1; k++)
+        // An over-length packet that arrived whole ends on its 69th lane word, which is kept.
+        if (item.whole_prefix && d.words.size() == item.words.size())
+          compared = d.words.size();
+        for (int k = 0; k < compared; k++)
           if (d.words[k] != item.words[k])
             return 1'b0;
         return 1'b1;

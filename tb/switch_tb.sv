@@ -242,6 +242,43 @@ module switch_tb;
     env.show_rates(label);
   endtask
 
+  // Bank conflicts cost at most one cycle in eight, so a saturated group moves at least 7/8 of
+  // a 128-bit word a cycle in each direction.
+  task automatic check_word_rate(string what);
+    int cycles = env.cycle - env.window_start;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (env.verbose)
+        $display("group %0d: %0.3f words a cycle in, %0.3f out", g, real'(env.window_wide_rx[g]) / cycles,
+                 real'(env.window_wide_tx[g]) / cycles);
+      if (8 * env.window_wide_rx[g] < 7 * cycles || 8 * env.window_wide_tx[g] < 7 * cycles)
+        env.fail($sformatf("group %0d under %s: %0d words in and %0d out in %0d cycles, below 7/8 of a word a cycle",
+                           g, what, env.window_wide_rx[g], env.window_wide_tx[g], cycles));
+    end
+  endtask
+
+  // Responses that wait at a port leave one behind another once its link takes words again.
+  task automatic check_back_to_back(int ports[$], int count);
+    foreach (ports[i])
+      env.port_tx(ports[i], PATTERN_LOW, 0);
+    foreach (ports[i])
+      for (int k = 0; k < count; k++)
+        env.reg_read(ports[i], k % 2 == 0 ? REG_DEVICE_IDENTITY : REG_PORT_INFO);
+    wait_cycles(60 * count * ports.size() + 200);
+    foreach (ports[i]) begin
+      env.last_end[ports[i]] = -1;
+      env.idle_between[ports[i]] = 0;
+      env.back_to_back[ports[i]] = 1'b1;
+      env.port_tx(ports[i], PATTERN_FULL, 100);
+    end
+    wait_quiet(1000, "responses that waited");
+    foreach (ports[i]) begin
+      env.back_to_back[ports[i]] = 1'b0;
+      if (env.idle_between[ports[i]] > 0)
+        env.fail($sformatf("port %0d: %0d of %0d waiting responses left a column free before them",
+                           ports[i], env.idle_between[ports[i]], count - 1));
+    end
+  endtask
+
   task automatic block_port(int target, int filler, int count);
     env.port_tx(target, PATTERN_LOW, 0);
     env.send_many(filler, target, count, MAX_WORDS);
@@ -275,6 +312,7 @@ module switch_tb;
     wait_cycles(300);
     measure(2500, "permutation");
     lowest = env.lowest_rate();
+    check_word_rate("permutation traffic");
 
     env.stop_generators();
     wait_quiet(3000, "permutation traffic");
@@ -550,13 +588,16 @@ module switch_tb;
     env.send_data(5, 0, 8);
     wait_quiet(1000, "errors on 1x ports");
 
-    // Every byte of one entry in every group, each field bit written both ways and read back
-    for (int pass = 0; pass < 2; pass++)
+    // Every byte of one entry in every group, each bit written both ways and read back
+    for (int pass = 0; pass < 4; pass++)
       for (int n = 0; n < PORTS; n++) begin
-        env.set_route_byte(0, n, 8'h3A, (n / 4 + n + pass) % 2 == 0 ? 8'h9F : 8'h80);
+        bit [7:0] value = (n / 4 + n + pass) % 2 == 0 ? 8'h9F : 8'h80;
+        if (pass >= 2)
+          value = value ^ 8'h60;
+        env.set_route_byte(0, n, 8'h3A, value);
         env.reg_read(0, REG_ROUTE_ENTRY);
       end
-    wait_quiet(6000, "route bytes of every port");
+    wait_quiet(12000, "route bytes of every port");
 
     // Forwards with the hop count decremented
     body = '{32'h0001_0000};
@@ -676,8 +717,9 @@ module switch_tb;
     int sources[$] = '{0, 12, 4, 20, 8, 16, 5, 9};
     int targets[$] = '{12, 0, 20, 4, 16, 8, 9, 5};
     int ports[$] = '{0, 4, 5, 8, 9, 12, 16, 20};
-    int new_sources[$] = '{0, 12, 4, 8, 16, 20};
-    int new_targets[$] = '{12, 0, 8, 4, 20, 16};
+    int narrow_ports[$] = '{8, 9, 10, 11, 16, 17, 18, 19};
+    int new_sources[$] = '{0, 12, 4, 8, 16, 20, 21, 22, 23};
+    int new_targets[$] = '{12, 0, 8, 4, 20, 16, 22, 23, 5};
     packet first[3];
     int waited;
 
@@ -686,6 +728,7 @@ module switch_tb;
     env.reg_write(0, REG_COMPONENT_TAG, 32'h0000_1234);
     env.reg_write(0, REG_TIME_TO_LIVE, 32'h0000_0077);
     wait_quiet(500, "register writes");
+    check_back_to_back(narrow_ports, 4);
 
     env.start_list(sources, targets, 8, MAX_WORDS);
     wait_cycles(600);
@@ -780,8 +823,8 @@ module switch_tb;
 
   // Every ingress drop rule, each followed by an ordinary packet from the same port.
   task automatic test_errors();
-    int sources[$] = '{0, 0, 8, 8, 9, 9, 10, 10, 11, 4, 12, 20};
-    int targets[$] = '{16, 12, 0, 16, 12, 20, 20, 17, 18, 17, 20, 12};
+    int sources[$] = '{0, 0, 8, 8, 9, 9, 9, 10, 10, 11, 4, 12, 20};
+    int targets[$] = '{16, 12, 0, 16, 12, 20, 18, 20, 17, 18, 17, 20, 12};
     int background_sources[$] = '{10, 10, 11, 4, 12, 20};
     int background_targets[$] = '{20, 17, 18, 17, 20, 12};
     int ports[$] = '{0, 4, 8, 9, 10, 11, 12, 20};
@@ -826,6 +869,8 @@ module switch_tb;
     env.send_data(at(0), at(16), 8);
     env.send_data(at(8), at(0), 72);
     env.send_data(at(8), at(0), 8);
+    env.send_data(at(9), at(18), 75);
+    env.send_data(at(9), at(18), 8);
 
     // Start before end
     p = env.data_packet(at(0), DEST_BASE + at(16), 30);

@@ -162,6 +162,7 @@ package switch_tb_pkg;
     bit pause_taken;
     int idle_left;
     int words_sent;
+    int wide_words_sent;  // 128-bit words that the lane words fill
     int ready_stalls;     // cycles in which a start waited for ready
 
     function new(int port_number, int lane_count);
@@ -247,6 +248,8 @@ package switch_tb_pkg;
         valid[k] = 1'b1;
         sop[k] = position == 0;
         eop[k] = position == current.words.size() - 1 && !current.no_eop;
+        if (position % 4 == 0)
+          wide_words_sent++;
         position++;
         words_sent++;
 
@@ -276,6 +279,7 @@ package switch_tb_pkg;
     delivery finished[$];
     string problems[$];
     int words_taken;
+    int wide_words_taken;
     int packed_starts;    // starts above the first lane
     int open_ends;        // columns that end with a packet and leave lanes free
 
@@ -370,6 +374,8 @@ package switch_tb_pkg;
           continue;
         end
         ended = 1'b0;
+        if (words.size() % 4 == 0)
+          wide_words_taken++;
         words.push_back(data[k]);
         words_taken++;
         if (eop[k]) begin
