@@ -15,7 +15,8 @@ UTILIZATION_MAX ?=
 # Every measure runs and prints its figure even when one before it fails.
 measure:
 	@status=0; \
-	for target in measure-feedthrough measure-utilization-lane_group measure-utilization-rio_switch measure-channels; do \
+	for target in measure-feedthrough measure-utilization-lane_group measure-utilization-rio_switch measure-channels \
+	  measure-ir-split; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -54,6 +55,16 @@ measure-utilization-rio_switch:
 measure-channels:
 	$(call measure_run,scripts/measure_channels.tcl,$(rio_switch_LEFS),$(MEASURE_TOP_DEF),$(MEASURE_DIR)/channels.log)
 
+# IR-DROP SPLIT
+# Both levels' drops from their own sign-off reports, as make signoff writes
+# them, summed on each rail.
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/lane_group/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/rio_switch/report.json
+
+.PHONY: measure-ir-split
+measure-ir-split:
+	python3 scripts/measure_ir_split.py $(IR_PARTITION_REPORT) $(IR_TOP_REPORT)
+
 # BAD CASES
 # Every measure must reject its own case under tests/cases, with the message
 # named here.
@@ -75,4 +86,10 @@ measure-bad-cases:
 	$(call measure_rejects,scripts/measure_utilization.tcl,$(STD_LEFS),tests/cases/measure_utilization_dense.def,$(MEASURE_DIR)/cases/utilization_dense.log,UTILIZATION_MAX=0.70,utilization of lane_group at measure_utilization_dense 0.9000 is over the bar of 0.70)
 	$(call measure_rejects,scripts/measure_utilization.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_utilization_covered.def,$(MEASURE_DIR)/cases/utilization_covered.log,,nothing to measure)
 	$(call measure_rejects,scripts/measure_channels.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_channels_bad.def,$(MEASURE_DIR)/cases/channels_bad.log,,plain channel over 12.0 um)
+	@python3 scripts/measure_ir_split.py tests/cases/measure_ir_partition.json tests/cases/measure_ir_top.json \
+	  > $(MEASURE_DIR)/cases/ir_split.log 2>&1; \
+	  if [ $$? -eq 0 ] || ! grep -qF "FAIL: rail VDD drops 3.100% in all" $(MEASURE_DIR)/cases/ir_split.log; then \
+	    echo "measure_ir_split.py did not reject the case pair measure_ir_partition.json and measure_ir_top.json"; exit 1; \
+	  fi; \
+	  echo "measure_ir_split.py rejects measure_ir_partition.json with measure_ir_top.json: $$(grep -m1 '^FAIL' $(MEASURE_DIR)/cases/ir_split.log)"
 	$(call measure_run,scripts/measure_channels.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_channels_good.def,$(MEASURE_DIR)/cases/channels_good.log)
