@@ -4,16 +4,17 @@ Layout measures
 A few rules of the plan concern the layout but are not judged by sign-off:
 the bridge feedthrough on M5 alone (finding R13 of *Design review*), the
 utilization of each level, the width of the top's plain channels and the
-split of the IR-drop limit between the levels. We measure them with short
-OpenROAD scripts that read the DEF of a level. Each has a make target, and
+split of the IR-drop limit between the levels. We measure the layout rules
+with short OpenROAD scripts that read the DEF of a level, and the split from
+the two levels' sign-off reports. Each has a make target, and
 each must reject a small case of its own under ``tests/cases``
 (``make measure-bad-cases``). The targets never start the flow, so a measure
-whose DEF is missing fails.
+whose DEF or report is missing fails.
 
 Results
 -------
 
-The figures come from ``make measure`` with the scripts of commit 3f97fc2,
+The layout figures come from ``make measure`` with the scripts of commit 3f97fc2,
 on the DEFs in ``build/`` that were written on 21 December 2026 at the times
 given (UTC).
 
@@ -64,11 +65,12 @@ given (UTC).
      - passes
      - ``rio_switch/final.def`` of 10:46
    * - IR-drop split
-     - none
+     - ``measure-ir-split``
      - partition and top together at most 3% a rail
-     - not measured
-     - 
-     - the partition's drop is reported, the top's IR check has not run
+     - VDD 3.052%, VSS 3.216%
+     - fails
+     - sign-off runs of both levels rebuilt in ``build/b2``, read by hand
+       (see below)
 
 Feedthrough on M5
 -----------------
@@ -217,17 +219,37 @@ IR-drop split
 -------------
 
 The limit of 3% a rail is shared 2.0% to the partition and 1.0% to the top,
-because the drops of the two levels add. The split is to be read from
-sign-off's own reports of both levels, not computed here.
+because the drops of the two levels add. ``measure-ir-split`` reads each
+level's drop on every rail from its own sign-off report (``report.json``,
+by default where ``make signoff`` writes it) and fails a rail whose sum is
+over 3%. It computes no drop itself, and a missing report, IR check or rail
+fails it.
 
-- Sign-off of the partition rebuilt in ``build/b2`` reports a static drop of
-  0.473% on VDD and 0.588% on VSS, against its share of 2.0%.
-- Sign-off of the top in ``build/b2`` could not run its IR check, because the
-  partition's typical timing view (``lane_group_typical.lib``) was missing
-  there. No other report of the top's drop exists.
+The levels rebuilt in ``build/b2`` were judged by sign-off on 21 December
+2026. The partition's run had written its report. The top's run had printed
+its IR result but had not finished, so its report did not exist yet and the
+sum below was read by hand from the two runs.
 
-The sum of the two levels is therefore not measured, and no script for it
-has been written.
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - ``lane_group`` (share 2.0%)
+     - ``rio_switch`` (share 1.0%)
+     - sum (limit 3%)
+   * - VDD
+     - 0.473%
+     - 2.579%
+     - 3.052%
+   * - VSS
+     - 0.588%
+     - 2.628%
+     - 3.216%
+
+Both rails are over the limit. The top alone is over its share, with its
+worst points at the partitions (``u_lg2`` on VDD, ``u_lg1`` on VSS). The
+top's drop is found with its feed at the 1,016 VDD and 949 VSS points of
+``power.sources``, and the partition's over its 31 M6 pin shapes a net.
 
 Bad cases
 ---------
@@ -251,6 +273,9 @@ Bad cases
    * - ``measure_channels_bad.def``
      - top channels
      - the east column 2 um further out, two channels of 14 um
+   * - ``measure_ir_partition.json`` with ``measure_ir_top.json``
+     - IR-drop split
+     - 1.9% and 1.2% on VDD, 3.1% in all
 
 The top cases read ``measure_partition.lef``, an outline of the partition
 without pins.
