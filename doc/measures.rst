@@ -99,8 +99,9 @@ On the routed partition the measure fails:
 
 - The 272 paths hold 1,590 nets, so repair put about four repeaters on each
   path.
-- 437 nets jog on M6 between M5 tracks, which is the hazard of R13, since
-  M6 carries the supply straps.
+- 437 nets carry M6 wire away from their pins, 1,277 um in all and about
+  3 um a net, mostly jogs between M5 tracks. This is the hazard of R13,
+  because M6 carries the supply straps.
 - Most of the off-M5 wire is on M3, the other vertical layer, over the
   whole height of the partition, and 69% of it lies at x = 8 to 20 um. The
   bridge band spans x = 7.98 to 36.54 um, but macros block M1 to M4 over
