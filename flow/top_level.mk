@@ -102,3 +102,25 @@ placement-gap-case:
 	  ! grep -q "^FAIL: placement is not legal" $(BUILD)/placement_gap_case.log; then \
 	  tail -5 $(BUILD)/placement_gap_case.log; echo "the placement check took an overlap"; exit 1; fi
 	@grep "^FAIL" $(BUILD)/placement_gap_case.log
+
+# TOP IR DROP AT THE PARTITIONS' PINS
+# Stands in for the sign-off command's IR check at the top, which draws each
+# partition's current at the middle of its supply pins. Here the current of
+# the partition's own sign-off run (runs/signoff.csv) is spread along its M6
+# pins, and the top's M7 straps take it to the chip's feed points. The case
+# with one strap a net must fail.
+PARTITION_MW = $(shell awk -F, '$$1 == "lane_group" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+
+.PHONY: rio_switch-ir-partitions top-ir-sparse-case
+rio_switch-ir-partitions: $(BUILD)/rio_switch/final.def
+	@test -n "$(PARTITION_MW)" || (echo "no partition power in runs/signoff.csv"; false)
+	python3 scripts/top_ir_partitions.py $< $(PARTITION_VIEWS)/lane_group.lef signoff/rio_switch_power.toml \
+	  --partition-mw $(PARTITION_MW)
+
+top-ir-sparse-case:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/top_ir_partitions.py tests/cases/top_ir_sparse.def tests/cases/top_ir_partition.lef \
+	  tests/cases/top_ir_sparse_sources.toml --partition-mw 20 > $(BUILD)/top_ir_sparse.log 2>&1 || \
+	  ! grep -qx "TOP IR FAIL" $(BUILD)/top_ir_sparse.log; then \
+	  cat $(BUILD)/top_ir_sparse.log; echo "the top IR check passed a grid of one strap a net"; exit 1; fi
+	@grep -E "worst|TOP IR" $(BUILD)/top_ir_sparse.log

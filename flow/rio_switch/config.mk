@@ -48,7 +48,10 @@ export MACRO_ROWS_HALO_Y = 0.54
 # TAPS AND GRID
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/rio_switch/pdn.tcl
-export TOP_M7_PITCH = 10.8
+# M7 straps of each net every 5.4 um. At 10.8 um the partitions' current,
+# spread along their M6 pins, dropped 1.01% on VSS from the chip's feed
+# points to the pins of u_lg1, over the top's share of 1.0%.
+export TOP_M7_PITCH = 5.4
 export TOP_M7_OFFSET = 2.7
 
 # PINS AND SPINE
