@@ -871,6 +871,8 @@ module switch_tb;
     env.send_data(at(8), at(0), 8);
     env.send_data(at(9), at(18), 75);
     env.send_data(at(9), at(18), 8);
+    env.send_data(at(10), at(17), 75);
+    env.send_data(at(10), at(17), 8);
 
     // Start before end
     p = env.data_packet(at(0), DEST_BASE + at(16), 30);
