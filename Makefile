@@ -211,8 +211,9 @@ include flow/flat.mk
 include flow/bus.mk
 
 # The top is judged early on its synthesized netlist, which CI does not place.
+# Sign-off reads the partition's typical view for power.
 .PHONY: rio_switch-early-synth
-rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v
+rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v $(PARTITION_VIEWS)/lane_group_typical.lib
 	signoff run signoff/rio_switch.toml --early $(BUILD)/rio_switch/synth/synth.v
 
 # FOUR-STATE SIMULATION
