@@ -211,9 +211,9 @@ include flow/flat.mk
 include flow/bus.mk
 
 # The top is judged early on its synthesized netlist, which CI does not place.
-# Sign-off reads the partition's typical view for power.
+# Sign-off reads the partition's views of every corner.
 .PHONY: rio_switch-early-synth
-rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v $(PARTITION_VIEWS)/lane_group_typical.lib
+rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v lane_group-views
 	signoff run signoff/rio_switch.toml --early $(BUILD)/rio_switch/synth/synth.v
 
 # FOUR-STATE SIMULATION
