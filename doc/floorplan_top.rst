@@ -187,7 +187,7 @@ Power grid
      - spine and edge strips
    * - M7
      - 0.544
-     - 10.8
+     - 5.4
      - whole die, over the partitions too
 
 The M6 straps only join the vertical M5 and M7 straps, and their pitch is four
@@ -201,8 +201,15 @@ The chip feeds the core from M8 straps at a 20 um pitch for each net, those of
 VSS half a pitch from those of VDD. Sign-off takes the crossings of these M8
 straps with the top's M7 straps of the same net as the power sources:
 ``scripts/top_power_sources.py`` reads them from the top's DEF and writes the
-``[power]`` table (VDD at y = 10 + 20k um, VSS at y = 20k um, about 1,100
-points a net). The IR drop at the top has not been analysed yet.
+``[power]`` table in ``signoff/rio_switch_power.toml`` (VDD at y = 10 + 20k
+um, VSS at y = 20k um, about 1,900 points a net).
+
+The M7 pitch follows from the partitions' current. Each partition draws about
+106 mA (74.4 mW at 0.7 V in its sign-off run), and the top's share of the IR
+limit is 1.0%. With the current spread along the partitions' M6 pins
+(``make rio_switch-ir-partitions``), straps every 10.8 um gave 1.01% on VSS
+at the pins of ``u_lg1``, because M7 has 0.401 ohm a square. Straps every
+5.4 um give 0.43% on VSS and 0.21% on VDD (``rio_switch_route_2``).
 
 Partition views
 ---------------
@@ -210,9 +217,8 @@ Partition views
 The top reads ``lane_group`` as an abstract (``write_abstract_lef
 -bloat_occupied_layers``, which blocks M1 to M6 over the whole partition) and
 one Liberty view for each corner and mode (``write_timing_model``), written by
-``flow/rio_switch/partition_views.tcl`` from the partition's clock tree
-database, each in a session of its own. The functional views are written
+``flow/rio_switch/partition_views.tcl`` from the partition's final database
+and its extracted parasitics, each in a session of its own. The functional views are written
 with ``scan_en`` held at 0. The views are written
 from the partition's SDC without its ``set_driving_cell`` lines, which would
-add the input driver into every arc. The partition is not routed in detail,
-so every top timing figure that rests on these views is an estimate.
+add the input driver into every arc.

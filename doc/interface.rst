@@ -202,7 +202,7 @@ at bits ``[8p+7:8p]``.
    * - ``[7]``
      - valid
    * - ``[6:5]``
-     - reserved, 0
+     - reserved: stored and read back as written, ignored by routing
    * - ``[4:2]``
      - crossbar port of the egress group, 0 to 5
    * - ``[1:0]``
@@ -235,7 +235,9 @@ order, from the port's first lane up. A packet starts on the port's first lane
 or on the lane just after the previous packet's last lane word in the same
 column, as on receive. The core packs the next packet into the free lanes of
 a column whenever that packet is ready to start, so that a 4x link carries as
-many lane words as it receives. Lanes of a column that carry no word are not
+many lane words as it receives. A packet that is ready when the one before it
+ends starts no later than the next column, so a 1x port sends waiting packets
+back to back. Lanes of a column that carry no word are not
 valid, and they are always the top ones. The port's
 first lane's ``lane_tx_ready`` governs the whole column: the column is taken
 in a cycle where valid and that ready are high, and is held until then.
