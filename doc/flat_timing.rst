@@ -250,6 +250,63 @@ whose clock arrives 36 ps after the mean at FF::
 No path in the tables starts or ends at an SRAM. The slacks of paths that do
 rest on the SRAMs' typical view with its 10% derate, so they are estimates.
 
+Top with M7 straps every 5.4 um
+-------------------------------
+
+The top was routed again with its M7 straps at half the pitch
+(``rio_switch_route_2``, commit ``ac90529``), on the same partition. The
+check of commit ``cc7a0c9`` gives, in ps, with no failing endpoint in any
+class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - func SS setup
+     - func SS hold
+     - func FF hold
+     - shift SS setup
+   * - inside
+     - 32.1
+     - 33.4
+     - 12.2
+     - 4090.9
+   * - partition to top
+     - 70.9
+     - 113.0
+     - 39.2
+     - 4129.7
+   * - top to partition
+     - 102.9
+     - 126.8
+     - 55.9
+     - 4161.8
+   * - crossbar
+     - 49.3
+     - 48.7
+     - 16.7
+     - 2764.1
+   * - bridge
+     - 57.8
+     - 32.2
+     - 16.3
+     - 2836.6
+   * - ports
+     - 34.8
+     - 32.2
+     - 16.1
+     - 2673.6
+   * - all
+     - 32.1
+     - 32.2
+     - 12.2
+     - 2673.6
+
+Hold in shift mode equals hold in the functional mode, as before. The top's
+netlist now hashes to ``dacd25073626`` and its SPEF to ``46230d3d3b62``. The tables above
+this section belong to the first top, whose bus figures ``doc/bus_plan.rst``
+also gives.
+
 Partition alone
 ---------------
 
