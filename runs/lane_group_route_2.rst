@@ -2,7 +2,8 @@ lane_group, SRAM clocks on ungated leaves, routed and signed off in full
 =======================================================================
 
 This run rebuilt the partition from synthesis to GDS on 4 threads, from
-commit 3df38b2, and went through a whole sign-off run. The top of
+commit 3df38b2, and went through two whole sign-off runs. The second gave
+SIGNOFF PASS. The top of
 ``rio_switch_route_1`` reads its views.
 
 SRAM clock on a gated leaf
@@ -133,6 +134,19 @@ during the run, with test changes that landed later.
 
 The drc check ran the deck on 58 of the die's 289 windows, as it does for a
 block of this size.
+
+A second whole run on the same layout, from a clean export of commit
+d0dbfce with the bench's later tests and assertion switch
+(``signoff run signoff/lane_group.toml -j 4 --record``, 61 minutes):
+
+::
+
+  PASS  gatesim      18 of 18 items passed, 3041 s
+  PASS  drc          3 of 3 items passed, 3502 s
+  PASS  mutants      2 of 2 items passed, 3650 s
+  SIGNOFF PASS lane_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those of the first run and stand in ``runs/signoff.csv``.
 
 Macro channels
 --------------
