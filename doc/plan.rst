@@ -582,3 +582,12 @@ workload, line_rate, latency, mixed, maintenance, reset, backpressure,
 errors and corners. Every run prints its figures as ``FIGURE`` lines, named
 in the sections above. The findings of the design review and
 the runs that cover them are listed in *Design review*.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``4de9f52``, the last commit that
+changed ``rtl/``. Both levels have been routed and signed off or judged in
+full on it, and flat timing meets the clock in both modes. From here on an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
