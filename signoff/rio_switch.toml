@@ -37,6 +37,8 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # The routed partition's abstract, GDS and functional timing views.
 [[macro]]
 name = "lane_group"
+# The partition's own whole sign-off run, as make signoff writes it.
+report = "$build/signoff/lane_group/report.json"
 lef = "$build/lane_group/views/lane_group.lef"
 gds = "$build/lane_group/final.gds"
 lib = { slow = "$build/lane_group/views/lane_group_slow.lib", typical = "$build/lane_group/views/lane_group_typical.lib", fast = "$build/lane_group/views/lane_group_fast.lib" }
