@@ -67,9 +67,9 @@ given (UTC).
    * - IR-drop split
      - ``measure-ir-split``
      - partition and top together at most 3% a rail
-     - VDD 3.052%, VSS 3.216%
-     - fails
-     - sign-off runs of both levels rebuilt in ``build/b2``, read by hand
+     - VDD 1.985%, VSS 2.105%
+     - passes
+     - sign-off runs of ``lane_group_route_2`` and ``rio_switch_route_2``
        (see below)
 
 Feedthrough on M5
@@ -247,10 +247,25 @@ sum below was read by hand from the two runs.
      - 2.628%
      - 3.216%
 
-Both rails are over the limit. The top alone is over its share, with its
+On the first top (``rio_switch_route_1``) both rails are over the limit. The
+top alone is over its share, with its
 worst points at the partitions (``u_lg2`` on VDD, ``u_lg1`` on VSS). The
 top's drop is found with its feed at the 1,016 VDD and 949 VSS points of
 ``power.sources``, and the partition's over its 31 M6 pin shapes a net.
+
+On the second top (``rio_switch_route_2``, M7 straps every 5.4 um) the
+measure reads both sign-off reports itself:
+
+::
+
+  PASS: rail VDD drops 1.985% in all (lane_group 0.473%, rio_switch 1.513%), limit 3.0%
+  PASS: rail VSS drops 2.105% in all (lane_group 0.588%, rio_switch 1.518%), limit 3.0%
+
+The sum passes, but the top alone is over its share of 1.0% by sign-off's
+figure. Sign-off draws each partition's current at the middle of its M6
+pins, which the top's own check ``make rio_switch-ir-partitions`` does not:
+spread along the pins, the top's part is 0.21% on VDD and 0.43% on VSS,
+and the sums are 0.68% and 1.02%.
 
 Bad cases
 ---------
