@@ -843,6 +843,18 @@ the target with an error. The target never builds a level.
 
 The whole target took about 70 seconds.
 
+Second top
+----------
+
+The top was routed again with M7 straps every 5.4 um
+(``rio_switch_route_2``, commit ``ac90529``) on the same partition. The same
+report on that layout (``make bus-plan BUS_FROM=build/b2``, top DEF
+``bb627a8441d7``) finds every hop met: the tightest crossbar setup is
+49.3 ps (``in5`` hop 2, into the maintenance unit's output register), the
+tightest bridge setup 57.8 ps (``north`` hop 3) and the tightest hold
+16.3 ps at the bridge's input ports (``north`` hop 1). The lengths, layers
+and repeaters below are those of the first top.
+
 Inputs
 ------
 
