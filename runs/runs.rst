@@ -117,13 +117,22 @@ and the core area, in um2.
      - 0
      - 7,218 in 26,949
    * - `rio_switch_route_1 <rio_switch_route_1.rst>`_
-     - detailed route, GDS
-     - +32.4
+     - sign-off, stopped at IR
+     - +41.5
      - 0
-     - +17.1
+     - +0.2
      - 51 tracks
      - 0
      - 34,619 cells
+
+   * - `rio_switch_route_2 <rio_switch_route_2.rst>`_
+     - sign-off
+     - +42.9
+     - 0
+     - +13.2
+     - 47 tracks
+     - 0
+     - 33,794 cells
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route

@@ -1,0 +1,147 @@
+# rio_switch
+
+`rio_switch` is the port-aggregation core of a 24-lane RapidIO switch for DSP
+farms, in ASAP7 at 1.0625 GHz (941.17 ps). Six hardened `lane_group`
+partitions (`u_lg0` to `u_lg5`) each take four 25.78 Gbaud PCS lanes as one
+4x, two 2x or four 1x ports, pack them into 128-bit words, look up each
+packet's route and queue it in four SRAM banks. A 7x7 crossbar of 144 bits
+at the top joins the six groups and a maintenance unit, and a 136-bit host
+bridge bus crosses the middle column through one register in each partition
+it passes. Each partition holds 7 SRAM macros, 42 in all.
+
+![rio_switch, routed](doc/images/rio_switch.png)
+
+The routed top, with the six partitions as blocks (north row mirrored) and
+the crossbar in bit columns at the centre of the spine.
+
+## Targets and results
+
+The layouts were built from commit ac90529 (the partition's flow is
+unchanged since 3df38b2): run `lane_group_route_2` for the partition and
+`rio_switch_route_2` for the top, both records under `runs/`. Bench figures
+come from the sign-off bench runs of the same commit. Setup is at SS (0.63 V,
+100 C) and hold at FF, with 30 ps and 10 ps of uncertainty and 5% derates.
+
+| target | specified | measured | from |
+|---|---|---|---|
+| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +40.8 ps, hold +7.8 ps | sign-off, `lane_group_route_2` |
+| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +42.9 ps, hold +13.2 ps | sign-off, `rio_switch_route_2` |
+| flat timing, both levels | meets the clock | setup +32.1 ps, hold +12.2 ps, both modes | `make flat-timing`, `doc/flat_timing.rst` |
+| I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels, partition budgets in `doc/budgets.rst` | sign-off `sdc`, `constrained` |
+| partition outline | near-square, 53% starting utilization | 166.32 um square, 51% at the floorplan, 57.9% placed | floorplan check, `lane_group_route_2` |
+| layers | M1 to M6 in the partition, M1 to M7 at the top | as specified, no router violation | sign-off `routing` at both levels |
+| plain channels between partitions | at most 12 um | 12.0 um | `make measure-channels`, `doc/measures.rst` |
+| SLVT share | at most 25% of cells a level | 0% at both levels | `scripts/vt_share` |
+| static IR drop | 3% a rail: 2.0% partition, 1.0% top | partition 0.59%; top 0.43% (own check), 1.52% by sign-off, which lumps each partition's current (a tool row in `signoff/pending`) | sign-off, `make rio_switch-ir-partitions` |
+| crossbar latency, farthest pair | at most 4 cycles | 4 cycles, `u_lg3` to `u_lg2` | bench `test=latency` |
+| bridge bus latency | at most 4 cycles | 3 cycles | bench `test=latency` |
+| route decision | registered at the end of the SRAM read cycle | registered, +58.6 ps at SS | bench assertion, `lane_group_route_2` |
+| lane group throughput | 98.5 Gb/s a direction (4x) | 129.84 Gb/s, lowest group and direction | bench `test=workload` |
+| line rate | everything offered at the PCS rate is delivered | 98.46 Gb/s delivered, nothing lost | bench `test=line_rate` |
+| size | about 144,000 cells and 42 macros | 242,082 cells at synthesis, 308,000 placed, 42 macros | `runs/cell_count.rst` |
+
+The bench also prints the three throughput limits of the plan: 73.55 Gb/s
+under uniform random destinations, 96.74 Gb/s from four 1x ports into one
+group, and 68 Gb/s with 8-byte packets. They are figures, not targets.
+
+## Status
+
+The design is not signed off. The partition `lane_group` is signed off: a whole
+sign-off run on `lane_group_route_2` gives SIGNOFF PASS with 27 checks
+passed. The top `rio_switch` is judged check by check on `rio_switch_route_2`
+(run records under `runs/`). Every check passes except three, which stand in
+`signoff/pending`, and the top is therefore not signed off.
+
+Closed:
+
+- RTL of both levels at full size, the testbench with its packet-level
+  reference model (nine runs, BENCH PASS in Verilator and in four states),
+  mutants above their bars at both levels (27 of 30, and 19 of 20 in control
+  logic), line and branch coverage 99.2% and 97.9% in the partition.
+- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
+  the review table (`doc/design_review.rst`), the port budgets, the bus plan
+  (`doc/bus_plan.rst`) and the integration notes.
+- Both levels synthesized, placed, with clock trees, routed with no router
+  violation and merged to GDS; hand-off views by `make handoff`.
+- Scan: 8 chains in each partition and 8 at the top, stitched again by clock
+  leaf after the tree, shifted through every chain at 200 MHz
+  (`make lane_group-scan rio_switch-scan`, `doc/scan.rst`).
+
+Open:
+
+- Top IR drop (`rio_switch:ir`): the sign-off command draws each
+  partition's current at the middle of its M6 supply pins and reads 1.51%
+  (VDD) and 1.52% (VSS) against the top's 1.0%. This is a fault of the
+  command, listed as a `tool:` row. The project's own check, which spreads
+  the current along the pins (`make rio_switch-ir-partitions`), stands in
+  and reads 0.21% and 0.43%. With the partition's 0.59% the two levels add
+  to 1.0% of the 3% a rail.
+- Top placement legality (`rio_switch:placement:legal`): the command's check
+  stops with a vector range error on the top, whose rows leave gaps in y
+  under the partitions. A `tool:` row; `make rio_switch-placement-check`
+  stands in and passes.
+- The top's `drc` and `levels` checks have not been judged on
+  `rio_switch_route_2`: the split runs left `drc` out, and `levels` read a
+  partition report from a failed run.
+- Finding R13 of the review: the bridge feedthrough does not stay on M5
+  alone. Only 272 of its 1,590 nets do, the rest use M3 and M4 near the
+  bridge registers and jog onto M6 (`make measure-feedthrough` fails).
+- Not written yet: an own script for clock skew at the port registers across
+  the levels, and a four-state run of the partition alone (the four-state
+  run is the top's reset test with the partitions in place).
+- `make signoff` has not run end to end from a clean checkout; its parts
+  were run one by one. No ECO stage exists, since the routed levels had no
+  violation left to mend.
+- Size: 242,082 cells at synthesis against the estimate of about 144,000,
+  for the reasons in `runs/cell_count.rst`, with `STAGE_DEPTH` at 4, the
+  lowest that the plan accepts.
+- CI takes about 40 minutes against an aim of 20, most of it the top's
+  mutants.
+
+The RTL is frozen at the RTL of commit 4de9f52 (see the plan). An RTL change
+now needs a reason from a report, a review or a failing test.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
+runs the sign-off command's lock, design, bench, mutant and coverage checks
+at both levels, the partition's flow through placement with its flow checks, the
+floorplan and scan check with its bad case, the equivalence proof of the
+placed netlist, the scan shift of the placed partition, the project's own
+checks on their bad cases, and the early sign-off of both levels. It takes about 40 minutes on four threads.
+
+| target | what it does |
+|---|---|
+| `make lane_group-final`, `make rio_switch-final` | a level to GDS; the top builds the partition and its views first |
+| `make LEVEL-STAGE` | one stage: synth, floorplan, place, cts, grt, route, final |
+| `make LEVEL-check`, `LEVEL-gate`, `LEVEL-equiv` | floorplan and scan check, flow checks, equivalence |
+| `make LEVEL-scan`, `scan-bad-case` | scan shift simulation and its broken-chain cases |
+| `make flat-timing`, `bus-plan`, `measure` | flat timing, bus report, layout measures |
+| `make rio_switch-ir-partitions`, `rio_switch-placement-check` | the top's own IR and placement checks that stand in for sign-off's |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the feedthrough pin map of both levels |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command on each level and the project's own checks |
+
+A stage is redone only when the content of its inputs changes. Every tool run
+is pinned to `THREADS` threads (4 by default). `build/` may be a link to a
+folder outside the checkout.
+
+The project needs the machine's `signoff` command, which is its sign-off (only
+SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its
+ASAP7 platform, OpenROAD, Verilator and Python 3 with NumPy. The synthesis,
+layout, simulation and equivalence tools that the flow runs, their versions
+and the step each one runs are listed in `tools/README.rst`.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/plan.rst` | specification: units, pipelines, floorplan, clocking, sizes and margins |
+| `doc/interface.rst` | ports of both levels, packet and sideband formats, maintenance registers |
+| `doc/design_review.rst` | review findings, their fixes and the tests or runs that cover them |
+| `doc/budgets.rst` | partition port budgets derived from the top's |
+| `doc/floorplan_top.rst` | the top's die, spine, channels and grid |
+| `doc/bus_plan.rst` | each crossbar bus and bridge direction: stations, layers, repeaters, length, slack |
+| `doc/flat_timing.rst` | flat timing of both levels by path class |
+| `doc/integration.rst` | notes for chip integration and the hand-off views |
+| `doc/scan.rst`, `doc/measures.rst` | the project's own scan and layout checks |
+| `runs/runs.rst` | the table of runs, with a record of each run that decided something |
