@@ -76,6 +76,15 @@ define four_state_sim
 	@tail -1 $(2) | grep -qx "BENCH PASS" || (echo "no BENCH PASS in $(2)"; false)
 endef
 
+# FOUR-STATE BENCH
+# Any other bench in four states, on RTL or on a netlist with the kit's cell
+# models (specify blocks left out). The sources come first, so that a bench
+# without a timescale takes this one and not that of the cell models. The
+# command's own status is returned and the caller judges its log.
+# $(1) sources, $(2) file lists, $(3) bench top, $(4) plusargs
+four_state_bench = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
+  $(1) $(foreach list,$(2),-f $(list)) --top $(3) $(4) +period_ns=0.94117
+
 # SCAN SHIFT SIMULATION
 # A netlist with the kit's cell models and no specify blocks, in four states.
 # The scan check fills in {files} (a file list) and {top}.
