@@ -217,10 +217,85 @@ rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v lane_group-views
 	signoff run signoff/rio_switch.toml --early $(BUILD)/rio_switch/synth/synth.v
 
 # FOUR-STATE SIMULATION
-# The reset run in four states: every control output must be known once the
-# reset has acted, and the bench checks that.
-.PHONY: sim-four-state
-sim-four-state:
-	$(call four_state_sim,+test=reset,$(BUILD)/sim/four_state_reset.log)
-	@grep -E "BENCH (PASS|FAIL)" $(BUILD)/sim/four_state_reset.log
+# Reset runs in four states at both levels: every control output must be
+# known once the reset has acted, and the benches check that. The top runs
+# its bench's reset test. The partition has a reset bench of its own, run
+# after an 8-cycle reset in 4x and after the shortest one, of one cycle, in
+# 1x and 2x.
+FOUR_STATE_DIR := $(BUILD)/sim
+LANE_GROUP_RESET_BENCH := tb/lane_group_reset_tb.sv
+LANE_GROUP_RESET_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+LANE_GROUP_RESET_SOURCES = $(LANE_GROUP_RESET_BENCH) $(lane_group_RTL) $(LANE_GROUP_RESET_MODELS) \
+  tb/models/ICGx1_ASAP7_75t_R.sv
+LANE_GROUP_RESET_RUNS := reset8_4x reset1_1x reset1_2x
+reset8_4x_PLUSARGS := +reset_cycles=8 +width=0 +group=1
+reset1_1x_PLUSARGS := +reset_cycles=1 +width=2 +group=4
+reset1_2x_PLUSARGS := +reset_cycles=1 +width=1 +group=0
+FOUR_STATE_TIMEOUT := 120
+
+.PHONY: sim-four-state rio_switch-four-state lane_group-four-state lane_group-four-state-netlist four-state-bad-case
+sim-four-state: rio_switch-four-state lane_group-four-state
+
+rio_switch-four-state:
+	$(call four_state_sim,+test=reset,$(FOUR_STATE_DIR)/four_state_reset.log)
+	@grep -E "BENCH (PASS|FAIL)" $(FOUR_STATE_DIR)/four_state_reset.log
+
+# Every run goes ahead after a failed one, and the target fails unless each
+# log ends in BENCH PASS. $(1) logs
+define bench_verdict
+	@failed=0; \
+	for log in $(1); do \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "$$log: BENCH PASS"; continue; fi; \
+	  failed=1; \
+	  echo "$$log:"; \
+	  grep -E "^ERROR |^BENCH" $$log | sed 's/^/  /' || tail -5 $$log | sed 's/^/  /'; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+lane_group-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@$(foreach run,$(LANE_GROUP_RESET_RUNS),\
+	  timeout $(FOUR_STATE_TIMEOUT) $(call four_state_bench,$(LANE_GROUP_RESET_SOURCES),,lane_group_reset_tb,$($(run)_PLUSARGS)) \
+	    > $(FOUR_STATE_DIR)/lane_group_$(run).log 2>&1;)true
+	$(call bench_verdict,$(LANE_GROUP_RESET_RUNS:%=$(FOUR_STATE_DIR)/lane_group_%.log))
+
+# The synthesized netlist runs with the kit's cell models, which hold the
+# clock gate's own. A gate passes on an unknown that an if statement of the
+# RTL would turn into its else branch, so unknown inputs and flops without
+# reset reach further here. The check never builds the netlist.
+LANE_GROUP_FOUR_STATE_NETLIST ?= $(BUILD)/lane_group/synth/synth.v
+
+lane_group-four-state-netlist:
+	@test -f $(LANE_GROUP_FOUR_STATE_NETLIST) || (echo "missing netlist $(LANE_GROUP_FOUR_STATE_NETLIST)"; false)
+	scripts/netlist_models --cells $(KIT_DIR)/verilog/stdcell --netlist $(LANE_GROUP_FOUR_STATE_NETLIST) \
+	  $(addprefix --macro ,$(LANE_GROUP_RESET_MODELS)) --out $(FOUR_STATE_DIR)/lane_group_netlist
+	@$(foreach run,$(LANE_GROUP_RESET_RUNS),\
+	  timeout $(FOUR_STATE_TIMEOUT) $(call four_state_bench,$(LANE_GROUP_RESET_BENCH) $(LANE_GROUP_FOUR_STATE_NETLIST),\
+	    $(FOUR_STATE_DIR)/lane_group_netlist/models.f,lane_group_reset_tb,$($(run)_PLUSARGS)) \
+	    > $(FOUR_STATE_DIR)/lane_group_netlist_$(run).log 2>&1;)true
+	$(call bench_verdict,$(LANE_GROUP_RESET_RUNS:%=$(FOUR_STATE_DIR)/lane_group_netlist_%.log))
+
+# BAD CASES OF THE FOUR-STATE BENCH
+# Each case gives an output and the plusargs of a run. The run must end in
+# BENCH FAIL and name that output as unknown.
+FOUR_STATE_CASES := tests/cases/four_state_skip_reset.txt tests/cases/four_state_unknown_input.txt
+
+four-state-bad-case:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@for case in $(FOUR_STATE_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  log=$(FOUR_STATE_DIR)/$$name.log; \
+	  output=$$(grep -v "^#" $$case | awk 'NF { print $$1; exit }'); \
+	  plusargs=$$(grep -v "^#" $$case | awk 'NF { $$1 = ""; print; exit }'); \
+	  timeout $(FOUR_STATE_TIMEOUT) $(call four_state_bench,$(LANE_GROUP_RESET_SOURCES),,lane_group_reset_tb,$$plusargs) \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E "^ERROR .* unknown in|^BENCH" $$log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^BENCH FAIL" $$log || ! grep -qF "ERROR $$output unknown in" $$log; then \
+	    echo "$$case: the four-state bench did not fail on $$output"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected, $$output named"; \
+	done
+
 include flow/handoff.mk
