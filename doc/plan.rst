@@ -583,6 +583,15 @@ errors and corners. Every run prints its figures as ``FIGURE`` lines, named
 in the sections above. The findings of the design review and
 the runs that cover them are listed in *Design review*.
 
+The partition has a reset testbench of its own, which runs in four states
+from unknown registers with every input idle and known. It is run after an
+8-cycle reset in 4x and after a one-cycle reset in 1x and 2x, on the RTL and
+on the synthesized netlist. Every control output, the whole crossbar
+sideband among them, must be 0 or 1 from the cycle in which the reset acts,
+two cycles after the partition samples ``rst_n`` low. The data outputs count
+only while their valid is high, and the bridge outputs must be known from
+the first cycle.
+
 RTL freeze
 ----------
 

@@ -149,3 +149,7 @@ Checks on the third placement:
   finished after 7 minutes of its 30-minute budget when this table was
   written. Runs 1 and 2 have no valid equivalence result (run 2 compared
   against RTL that had changed after synthesis).
+
+Simulation runs that decided something have records of their own:
+`lane_group_four_state_1 <lane_group_four_state_1.rst>`_ gives the
+partition's reset in four states on its RTL and its synthesized netlist.

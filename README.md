@@ -86,9 +86,14 @@ Open:
 - Finding R13 of the review: the bridge feedthrough does not stay on M5
   alone. Only 272 of its 1,590 nets do, the rest use M3 and M4 near the
   bridge registers and jog onto M6 (`make measure-feedthrough` fails).
+- Reset of the partition alone in four states (`make lane_group-four-state`,
+  run record `lane_group_four_state_1`): `xbar_tx_side[11:7]` stays unknown
+  while `xbar_tx_valid` is low, from the cycle the reset acts until the first
+  packet, and the rest of the sideband for four cycles, on the RTL and on the
+  synthesized netlist. Every other control output is known. The frozen RTL
+  is unchanged, and the miss stands in `signoff/pending`.
 - Not written yet: an own script for clock skew at the port registers across
-  the levels, and a four-state run of the partition alone (the four-state
-  run is the top's reset test with the partitions in place).
+  the levels.
 - `make signoff` has not run end to end from a clean checkout; its parts
   were run one by one. No ECO stage exists, since the routed levels had no
   violation left to mend.
@@ -107,8 +112,9 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the sign-off command's lock, design, bench, mutant and coverage checks
 at both levels, the partition's flow through placement with its flow checks, the
 floorplan and scan check with its bad case, the equivalence proof of the
-placed netlist, the scan shift of the placed partition, the project's own
-checks on their bad cases, and the early sign-off of both levels. It takes about 40 minutes on four threads.
+placed netlist, the reset runs in four states of both levels and of the
+synthesized partition, the scan shift of the placed partition, the project's
+own checks on their bad cases, and the early sign-off of both levels. It takes about 40 minutes on four threads.
 
 | target | what it does |
 |---|---|
@@ -116,6 +122,7 @@ checks on their bad cases, and the early sign-off of both levels. It takes about
 | `make LEVEL-STAGE` | one stage: synth, floorplan, place, cts, grt, route, final |
 | `make LEVEL-check`, `LEVEL-gate`, `LEVEL-equiv` | floorplan and scan check, flow checks, equivalence |
 | `make LEVEL-scan`, `scan-bad-case` | scan shift simulation and its broken-chain cases |
+| `make sim-four-state`, `lane_group-four-state-netlist`, `four-state-bad-case` | reset runs in four states of both levels and of the synthesized partition, and the bad cases of the partition's reset testbench |
 | `make flat-timing`, `bus-plan`, `measure` | flat timing, bus report, layout measures |
 | `make rio_switch-ir-partitions`, `rio_switch-placement-check` | the top's own IR and placement checks that stand in for sign-off's |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the feedthrough pin map of both levels |
