@@ -92,3 +92,92 @@ flat-bad-case:
 	$(call flat_rejects,flat_period_cut,tests/cases/flat_period_cut.sdc,$(FLAT_PARTITION_SPEF),setup slack)
 	$(call flat_rejects,flat_one_net_partition,$(FLAT_SDC),tests/cases/flat_one_net_partition.spef,parasitics missing)
 	$(call flat_rejects,flat_cut_partition,$(FLAT_SDC),tests/cases/flat_cut_partition.spef,SPEF not read)
+
+# PORT SKEW
+# Clock arrival at the registers on both sides of every partition pin, in the
+# same flat sessions. Each register must sit within 30 ps of the mean arrival
+# of the registers across the boundary that it exchanges data with.
+PORT_SKEW_CASE := tests/cases/port_skew_late_partition.sdc
+
+.PHONY: flat-port-skew flat-port-skew-bad-case
+
+# $(1) mode, $(2) corner, $(3) log and table name, $(4) overlay, $(5) top SPEF
+define port_skew_session
+	case $(2) in slow) libs="$(STD_SS_LIBS)";; fast) libs="$(STD_FF_LIBS)";; esac; \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$libs $(SRAM_LIBS)" \
+	  $(call flat_inputs,$(FLAT_SDC),$(FLAT_PARTITION_SPEF)) TOP_SPEF=$(5) \
+	  PORT_SKEW_OVERLAY=$(4) PORT_SKEW_TABLE=$(FLAT_DIR)/$(3).txt \
+	  $(call pnr_script,scripts/port_skew.tcl,$(FLAT_DIR)/$(3).log)
+endef
+
+flat-port-skew:
+	@mkdir -p $(FLAT_DIR)
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "port skew, $$mode mode, $$corner corner"; \
+	    $(call port_skew_session,$$mode,$$corner,port_skew_$${mode}_$${corner},,$(FLAT_TOP_SPEF)) || true; \
+	    tail -1 $(FLAT_DIR)/port_skew_$${mode}_$${corner}.log; \
+	  done; \
+	done
+	@$(port_skew_summary)
+	@cat $(FLAT_DIR)/port_skew_summary.txt
+	@test "$$(tail -1 $(FLAT_DIR)/port_skew_summary.txt)" = "PORT SKEW PASS"
+
+# The mean arrival of each level's port registers in every session, then
+# each session's worst pair and register, and the worst pair of all.
+define port_skew_summary
+	{ \
+	  echo "port skew of rio_switch with lane_group netlists from $(FLAT_FROM)"; \
+	  echo; \
+	  sha256sum $(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_SDC); \
+	  echo; \
+	  printf "%-7s %-6s %-6s %10s %8s %8s %8s\n" level mode corner registers mean_ps min_ps max_ps; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    awk -F' [|] ' '/^LEVEL / { split($$1, head, " "); split($$2, count, " "); split($$3, mean, " "); \
+	      split($$4, low, " "); split($$5, high, " "); \
+	      printf "%-7s %-6s %-6s %10s %8s %8s %8s\n", head[2], head[3], head[4], count[1], mean[2], low[2], high[2] }' \
+	      $(FLAT_DIR)/port_skew_$${mode}_$${corner}.log; \
+	  done; done; \
+	  echo; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    grep -E "^(SPREAD|WORST) " $(FLAT_DIR)/port_skew_$${mode}_$${corner}.log; \
+	  done; done; \
+	  echo; \
+	  cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/port_skew_$(mode)_$(corner).log)) | \
+	    awk '/^WORST PAIR / { skew = $$(NF - 1) + 0; size = (skew < 0 ? -skew : skew); \
+	      if (line == "" || size > worst) { worst = size; line = $$0 } } \
+	      END { if (line != "") print "worst of all: " line; else print "worst of all: none" }'; \
+	  echo; \
+	  passed=0; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    verdict=$$(tail -1 $(FLAT_DIR)/port_skew_$${mode}_$${corner}.log | grep -xE "PORT SKEW (PASS|FAIL)" || echo "PORT SKEW FAIL (no verdict)"); \
+	    [ "$$verdict" = "PORT SKEW PASS" ] && passed=$$((passed + 1)); \
+	    echo "$$mode $$corner: $$verdict"; \
+	  done; done; \
+	  if [ $$passed -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) ]; then echo "PORT SKEW PASS"; else echo "PORT SKEW FAIL"; fi; \
+	} > $(FLAT_DIR)/port_skew_summary.txt
+endef
+
+# The first case clocks u_lg2 about 60 ps late, so its port registers and the
+# top registers facing it must fail on skew and on nothing else. The second
+# names a top SPEF that does not exist.
+flat-port-skew-bad-case:
+	@mkdir -p $(FLAT_DIR)
+	@log=$(FLAT_DIR)/port_skew_late_partition.log; \
+	if $(call port_skew_session,func,slow,port_skew_late_partition,$(PORT_SKEW_CASE),$(FLAT_TOP_SPEF)); then \
+	  echo "port_skew_late_partition: the port skew check passed a bad case"; exit 1; \
+	fi; \
+	grep -E "^(WORST|OUTSIDE|PORT SKEW)" $$log; \
+	if [ "$$(tail -1 $$log)" != "PORT SKEW FAIL" ] || ! grep -q "^OUTSIDE u_lg2 " $$log || \
+	  ! grep -q "^WORST REGISTER .*| u_lg2/" $$log || grep "^FAIL" $$log | grep -vq "^FAIL port skew "; then \
+	  echo "port_skew_late_partition: the check did not fail on the skew of u_lg2 alone (log $$log)"; exit 1; \
+	fi; \
+	echo "port_skew_late_partition: rejected, u_lg2 off its partners"
+	@log=$(FLAT_DIR)/port_skew_missing_spef.log; \
+	if $(call port_skew_session,func,slow,port_skew_missing_spef,,$(FLAT_DIR)/missing.spef); then \
+	  echo "port_skew_missing_spef: the port skew check passed without a top SPEF"; exit 1; \
+	fi; \
+	if [ "$$(tail -1 $$log)" != "PORT SKEW FAIL" ] || ! grep -q "^FAIL missing input TOP_SPEF" $$log; then \
+	  echo "port_skew_missing_spef: the check did not fail on the missing SPEF (log $$log)"; exit 1; \
+	fi; \
+	echo "port_skew_missing_spef: rejected, $$(grep '^FAIL' $$log)"

@@ -128,7 +128,7 @@ feedthrough-map-bad-case:
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/failed_steps
 SIGNOFF_CHECKS := lane_group-scan rio_switch-scan scan-bad-case sim-four-state \
-  lane_group-four-state-netlist four-state-bad-case \
+  lane_group-four-state-netlist four-state-bad-case flat-port-skew flat-port-skew-bad-case \
   $(if $(wildcard flow/measure.mk),measure measure-bad-cases)
 # SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
