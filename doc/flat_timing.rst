@@ -73,10 +73,17 @@ Running it
    * - ``make flat-bad-case``
      - the functional SS session on three bad inputs, each of which must
        fail for its own reason alone
+   * - ``make flat-port-skew``
+     - the clock skew at the port registers (below) in the same four
+       sessions, logs and tables in ``build/flat/port_skew_MODE_CORNER.*``
+       and the summary in ``build/flat/port_skew_summary.txt``, and fails
+       unless all four pass
+   * - ``make flat-port-skew-bad-case``
+     - the port skew check on two bad inputs, each of which must fail
    * - ``FLAT_FROM=FOLDER``
      - times the routed levels of another build folder (default ``build``)
 
-Neither target builds a level. Each session took about 17 seconds for the
+None of these targets builds a level. Each session took about 17 seconds for the
 308,000 cells of both levels.
 
 Results
@@ -343,6 +350,241 @@ Bad inputs
      - ``tests/cases/flat_cut_partition.spef`` as the partition's SPEF, cut
        off after its header
      - SPEF not read for ``u_lg0``
+
+Clock skew at the port registers
+--------------------------------
+
+Every port budget counts from the mean clock arrival at the registers of its
+own level (Port budgets of the lane group). Sign-off holds the registers on
+port paths of each level within 30 ps of that level's mean, which for ASAP7
+at this period is the lesser of 5% of the period (47 ps) and 30 ps. It never
+compares the two levels. When the top's tree brings a partition's clock pin
+in early or late, every hop between that partition and the top gains or
+loses the difference, and neither level's sign-off sees it.
+
+We therefore hold every port register within 30 ps of the mean clock arrival
+of the registers across the boundary that it exchanges data with. This is
+the bar that each level already meets inside, so a hop across the boundary
+loses no more of its budget to skew than a hop within one level.
+
+``scripts/port_skew.tcl`` links the design, reads the parasitics and the SDC
+as the flat timing does, from the same inputs. In each session it:
+
+- traces every pin of every ``lane_group`` instance except ``clk`` back to
+  the registers that launch onto it and forward to the registers that
+  capture from it;
+- keeps every pair whose two registers lie on different levels (a partition
+  instance or the top), and counts a pair that crosses two partition pins,
+  as on the bridge spine hop, once;
+- takes the clock arrival of the rising edge at each register's clock pin,
+  propagated with the extracted parasitics, midway between early and late as
+  the port budgets take it;
+- gives the skew of each pair (capture arrival less launch arrival), the
+  offset of each register from the mean arrival of its partners, the mean of
+  each level's port registers and the spread of all port registers about
+  their mean, and writes one row a register to
+  ``build/flat/port_skew_MODE_CORNER.txt``.
+
+A session fails on any offset over 30 ps, on an instance without crossbar
+pairs in both directions, when no bridge spine pair or no pair at all is
+found, and on the missing inputs, unread SPEF and missing parasitics that
+fail the flat timing. It ends with ``PORT SKEW PASS`` or ``PORT SKEW FAIL``.
+
+The trace finds these interfaces. The maintenance unit has no register on a
+partition pin, because the configuration stages stand between it and the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - partition registers
+     - registers across the boundary
+     - pairs a partition, out and in
+   * - ``xbar_*``
+     - ``u_scheduler`` (transmit), ``u_egress`` (receive)
+     - ``g_station[N].u_station_in``, ``g_station[N].u_station_out``
+     - 438, 151
+   * - ``cfg_*``
+     - ``u_config``, the width and cut-through registers of ``u_egress``
+     - ``g_config_stage[N]``
+     - 17, 63
+   * - ``rst_n``
+     - ``u_reset_pin``
+     - ``g_group_reset[N].u_reset``
+     - 0, 1
+   * - ``bridge_spine_*``
+     - ``u_bridge_south`` and ``u_bridge_north`` of ``u_lg1`` and ``u_lg4``
+     - the same registers of the facing partition
+     - 136, 136
+   * - ``lane_*``, ``bridge_outer_*``, ``scan_*``
+     - none, these pins run to the core's ports
+     -
+     - 0, 0
+
+Capturing pins that are not on a register are left out. In each partition
+the trace ends 14 times at a clock gate enable (the gates of the receive
+path, of the transmit port and of the lanes) and 10 times at a cell behind
+``cfg_width_map`` whose output is held constant because ``cfg_group_id`` is
+tied.
+
+Results
+~~~~~~~
+
+We ran the check of commit ``a2f1090`` on ``rio_switch_route_2`` with
+``lane_group_route_2``, rebuilt from the committed flow. The netlists and
+SPEF files hash to the values given above for this top and its partition
+(top ``dacd25073626`` and ``46230d3d3b62``, partition ``eb55b08e4f84`` and
+``314456ad2e16``). All four sessions pass. The shift sessions give the same
+arrivals and pairs as the functional ones, because the modes share the clock
+tree.
+
+.. list-table:: Clock arrival at the port registers in ps
+   :header-rows: 1
+
+   * - level
+     - registers
+     - SS mean
+     - SS min
+     - SS max
+     - FF mean
+     - FF min
+     - FF max
+   * - top
+     - 2952
+     - 524.5
+     - 509.3
+     - 531.5
+     - 317.7
+     - 310.2
+     - 322.9
+   * - ``u_lg0``
+     - 359
+     - 528.3
+     - 514.3
+     - 533.6
+     - 314.2
+     - 309.9
+     - 326.9
+   * - ``u_lg1``
+     - 631
+     - 530.2
+     - 517.5
+     - 537.1
+     - 318.3
+     - 313.4
+     - 330.5
+   * - ``u_lg2``
+     - 359
+     - 533.9
+     - 519.9
+     - 539.2
+     - 319.0
+     - 314.7
+     - 331.7
+   * - ``u_lg3``
+     - 359
+     - 528.4
+     - 514.4
+     - 533.7
+     - 314.3
+     - 310.0
+     - 327.0
+   * - ``u_lg4``
+     - 631
+     - 530.8
+     - 518.0
+     - 537.7
+     - 318.8
+     - 313.9
+     - 331.0
+   * - ``u_lg5``
+     - 359
+     - 534.0
+     - 520.0
+     - 539.2
+     - 319.1
+     - 314.7
+     - 331.8
+   * - all
+     - 5650
+     - 527.5
+     - 509.3
+     - 539.2
+     - 317.6
+     - 309.9
+     - 331.8
+
+At SS the partitions' port registers are clocked 4 to 10 ps later than the
+top's on average, the east column (``u_lg2``, ``u_lg5``) latest. All port
+registers lie within -18.2 and +11.7 ps of their common mean at SS, and
+within -7.8 and +14.2 ps at FF.
+
+.. list-table:: Worst pair of each corner
+   :header-rows: 1
+
+   * - corner
+     - launch
+     - capture
+     - launch (ps)
+     - capture (ps)
+     - skew (ps)
+   * - SS
+     - ``g_station[5].u_station_out.out_word[93]``
+     - ``u_lg5/u_egress.rx_data[93]``
+     - 511.4
+     - 538.8
+     - +27.3
+   * - FF
+     - ``g_config_stage[5].width_copy[11]``
+     - ``u_lg5/u_egress.wide1``
+     - 312.4
+     - 331.8
+     - +19.4
+
+Each capture register of these pairs has only the one partner, so its offset
+equals the pair's skew. The worst pair at SS leaves 2.7 ps to the bar. Its
+station register is clocked 13 ps before the top's mean and its receive
+register 5 ps after the mean of ``u_lg5``. The timer's setup and hold
+reports of the pair agree. In the setup report the launch clock arrives at
+548.19 ps (late) and the capture clock at 1439.66 ps, one period plus
+498.49 ps (early)::
+
+     3.58  548.19 ^ g_station[5].u_station_out.out_word[93]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     1.32 1439.66 ^ u_lg5/u_egress.rx_data[93]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+In the hold report the launch clock arrives at 474.64 ps (early) and the
+capture clock at 579.02 ps (late)::
+
+   474.64  474.64   clock network delay (propagated)
+   579.02  579.02   clock network delay (propagated)
+
+Midway, these give the 511.4 and 538.8 ps of the table.
+
+Bad inputs of the port skew check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - what the check reports
+   * - ``port_skew_late_partition``
+     - ``tests/cases/port_skew_late_partition.sdc``, read after the top's
+       SDC, which gives the top's wire into the clock pin of ``u_lg2`` 65 ps
+       in place of its extracted 5.3 ps
+     - the mean of ``u_lg2`` moves from 533.9 to 594.1 ps at SS, and all 359
+       port registers of ``u_lg2`` and the 492 top registers facing it are
+       over the bar, worst +84.7 ps at ``u_lg2/u_egress.rx_data[31]``
+   * - ``port_skew_missing_spef``
+     - a top SPEF that does not exist
+     - missing input ``TOP_SPEF``
+
+Each session took about 13 seconds. The check that fails when no port
+register is found has no case of its own. The check was not run at the
+typical corner, and the clock gates on partition pins were not held to the
+bar.
 
 Not run
 -------
