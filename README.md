@@ -27,6 +27,7 @@ come from the sign-off bench runs of the same commit. Setup is at SS (0.63 V,
 | clock, `lane_group` | 941.17 ps, both modes, every corner | setup +40.8 ps, hold +7.8 ps | sign-off, `lane_group_route_2` |
 | clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +42.9 ps, hold +13.2 ps | sign-off, `rio_switch_route_2` |
 | flat timing, both levels | meets the clock | setup +32.1 ps, hold +12.2 ps, both modes | `make flat-timing`, `doc/flat_timing.rst` |
+| clock skew at the port registers across the levels | each within 30 ps of the registers it exchanges data with | +27.3 ps at SS, +19.4 ps at FF, worst pair | `make flat-port-skew`, `rio_switch_route_2` |
 | I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels, partition budgets in `doc/budgets.rst` | sign-off `sdc`, `constrained` |
 | partition outline | near-square, 53% starting utilization | 166.32 um square, 51% at the floorplan, 57.9% placed | floorplan check, `lane_group_route_2` |
 | layers | M1 to M6 in the partition, M1 to M7 at the top | as specified, no router violation | sign-off `routing` at both levels |
@@ -92,8 +93,6 @@ Open:
   packet, and the rest of the sideband for four cycles, on the RTL and on the
   synthesized netlist. Every other control output is known. The frozen RTL
   is unchanged, and the miss stands in `signoff/pending`.
-- Not written yet: an own script for clock skew at the port registers across
-  the levels.
 - `make signoff` has not run end to end from a clean checkout; its parts
   were run one by one. No ECO stage exists, since the routed levels had no
   violation left to mend.
@@ -123,7 +122,7 @@ own checks on their bad cases, and the early sign-off of both levels. It takes a
 | `make LEVEL-check`, `LEVEL-gate`, `LEVEL-equiv` | floorplan and scan check, flow checks, equivalence |
 | `make LEVEL-scan`, `scan-bad-case` | scan shift simulation and its broken-chain cases |
 | `make sim-four-state`, `lane_group-four-state-netlist`, `four-state-bad-case` | reset runs in four states of both levels and of the synthesized partition, and the bad cases of the partition's reset testbench |
-| `make flat-timing`, `bus-plan`, `measure` | flat timing, bus report, layout measures |
+| `make flat-timing`, `flat-port-skew`, `bus-plan`, `measure` | flat timing, port skew across the levels, bus report, layout measures |
 | `make rio_switch-ir-partitions`, `rio_switch-placement-check` | the top's own IR and placement checks that stand in for sign-off's |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the feedthrough pin map of both levels |
 | `make signoff` | rebuilds every level to GDS, runs the sign-off command on each level and the project's own checks |
