@@ -305,9 +305,33 @@ module transmit_scheduler #(
 
   always_ff @(posedge port_clk) begin
     if (queue_count != 3'd0) begin
-      {xbar_tx_side, xbar_tx_data} <= queue_word[queue_head];
+      xbar_tx_data <= queue_word[queue_head][127:0];
     end else begin
-      {xbar_tx_side, xbar_tx_data} <= {stage_side[2], read_data};
+      xbar_tx_data <= read_data;
+    end
+  end
+
+  // The sideband is reset and cleared between words, so that the route
+  // fields at the partition's edge are never unknown after a reset. Its gate
+  // also opens in reset, since output_load is unknown before the first one.
+  logic side_clk;
+
+  clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (output_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    if (!rst_n) begin
+      xbar_tx_side <= '0;
+    end else if (queue_count != 3'd0) begin
+      xbar_tx_side <= queue_word[queue_head][143:128];
+    end else if (stage_valid[2]) begin
+      xbar_tx_side <= stage_side[2];
+    end else begin
+      xbar_tx_side <= '0;
     end
   end
 
