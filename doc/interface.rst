@@ -260,6 +260,8 @@ Crossbar ports of the partition
 
 Each crossbar direction is a valid and ready handshake: a word moves in a cycle
 where valid and ready are both high. Every word carries 16 sideband bits.
+The partition's ``xbar_tx_side`` is 0 from the cycle the reset acts and in
+every cycle in which ``xbar_tx_valid`` is low.
 
 .. list-table::
    :header-rows: 1

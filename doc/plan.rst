@@ -600,3 +600,17 @@ changed ``rtl/``. Both levels have been routed and signed off or judged in
 full on it, and flat timing meets the clock in both modes. From here on an
 RTL change needs a reason from a report, a review or a failing test, and its
 commit names that reason.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``e92d7d3``
+     - The transmit scheduler's sideband register has a reset, a clock gate
+       of its own that also opens in reset, and is cleared in a cycle
+       without a word.
+     - The partition's four-state reset test found ``xbar_tx_side[11:7]``
+       unknown until the first packet (run record
+       ``lane_group_four_state_1``).

@@ -97,10 +97,34 @@ word with an unknown field is ever taken. The top's reset run in four states
 passes, so in the RTL no unknown from the sideband reaches a control output
 of the top. The top's netlist has not been run in four states.
 
-The RTL is frozen, so nothing was changed. Two ways out remain open: reset
-the 16 sideband bits of the output port register and load them only with a
-valid word, or state in the interface that the sideband, like the data, is
-defined only while ``xbar_tx_valid`` is high.
+Fix
+---
+
+The output port register of the transmit scheduler now keeps the sideband
+apart from the data (commit ``e92d7d3``, the first RTL change after the
+freeze). The 16 sideband flops have a reset and a clock gate of their own,
+whose enable is the port register's load or the reset, since the load is
+unknown before the first reset. In a load without a word they are cleared.
+``xbar_tx_ready`` still reaches only clock-gate enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (commit ``0e6dc39``)
+     - after (commit ``e92d7d3``)
+   * - RTL, three reset runs
+     - BENCH FAIL, 8 errors each
+     - BENCH PASS
+   * - synthesized netlist, three reset runs
+     - BENCH FAIL
+     - BENCH PASS
+   * - top's reset run in four states
+     - BENCH PASS
+     - BENCH PASS
+   * - benches of both levels (sign-off ``bench``) and coverage
+     - pass
+     - pass, the same figures
 
 Bad cases
 ---------

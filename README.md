@@ -87,12 +87,6 @@ Open:
 - Finding R13 of the review: the bridge feedthrough does not stay on M5
   alone. Only 272 of its 1,590 nets do, the rest use M3 and M4 near the
   bridge registers and jog onto M6 (`make measure-feedthrough` fails).
-- Reset of the partition alone in four states (`make lane_group-four-state`,
-  run record `lane_group_four_state_1`): `xbar_tx_side[11:7]` stays unknown
-  while `xbar_tx_valid` is low, from the cycle the reset acts until the first
-  packet, and the rest of the sideband for four cycles, on the RTL and on the
-  synthesized netlist. Every other control output is known. The frozen RTL
-  is unchanged, and the miss stands in `signoff/pending`.
 - `make signoff` has not run end to end from a clean checkout; its parts
   were run one by one. No ECO stage exists, since the routed levels had no
   violation left to mend.
@@ -102,7 +96,8 @@ Open:
 - CI takes about 40 minutes against an aim of 20, most of it the top's
   mutants.
 
-The RTL is frozen at the RTL of commit 4de9f52 (see the plan). An RTL change
+The RTL is frozen at the RTL of commit 4de9f52, with one change since, which
+the plan lists with its reason. An RTL change
 now needs a reason from a report, a review or a failing test.
 
 ## Building and testing
