@@ -2,11 +2,13 @@ source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
 set block [ord::get_db_block]
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each detached macro clock pin joins the leaf net of the register nearest to
-# it, which is one of the pin registers in its channel. A leaf is taken only
-# if buffers alone lead back from it to the clock port, and no leaf takes two
-# macros. A leaf behind a clock gate's buffers once took a bank's clock, so
-# that bank would have missed writes whenever the gate was closed.
+# Each detached macro clock pin joins the leaf whose buffer stands nearest to
+# it. A leaf is taken only if buffers alone lead back from it to the clock
+# port, and no leaf takes two macros. A leaf behind a clock gate's buffers
+# once took a bank's clock, so that bank would have missed writes whenever
+# the gate was closed. Joining the leaf of the nearest register instead hung
+# bank 3 on a leaf whose buffer stood 35 um away, and five of its registers
+# saw 70.7 ps of clock slew at the typical corner, over sign-off's 60 ps.
 proc ungated_leaf {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -36,15 +38,25 @@ proc ungated_leaf {net} {
   return 0
 }
 
-set registers {}
+set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || ![$master isSequential]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [ungated_leaf [$clock_pin getNet]]} {
-    lappend registers [list [$inst getLocation] [$clock_pin getNet]]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {[dict exists $leaves $net] || ![ungated_leaf $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found buffer_x buffer_y
+      dict set leaves $net [list $buffer_x $buffer_y]
+    }
   }
 }
 set macro_leaves {}
@@ -53,8 +65,7 @@ foreach detached $::detached_clock_pins {
   set iterm [[$block findInst $name] findITerm clk]
   lassign [$iterm getAvgXY] found x y
   set best {}
-  foreach register $registers {
-    lassign $register location net
+  dict for {net location} $leaves {
     if {$net in $macro_leaves} {
       continue
     }
