@@ -133,6 +133,14 @@ and the core area, in um2.
      - 47 tracks
      - 0
      - 33,794 cells
+   * - `lane_group_route_3 <lane_group_route_3.rst>`_
+     - sign-off, failed clock slew
+     - +17.0
+     - 0
+     - +7.6
+     - 90 tracks
+     - 0
+     - 45,990 cells
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route
