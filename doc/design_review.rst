@@ -129,7 +129,7 @@ until a run in the run table shows it.
        staging queue moves to the outer strip.
      - partition placement with the cell density of each channel
      - closed, the three bank channels hold 11 to 12% cell density after
-       placement and 18 to 19% in the final layout (``lane_group_route_2``)
+       placement and 17 to 20% in the final layout (``lane_group_route_4``)
    * - R12
      - Four 1x starts in one cycle need four lookups from one SRAM port, and
        the last decision lands three cycles after its read.
@@ -139,8 +139,8 @@ until a run in the run table shows it.
        assertion that each route result lands at the end of its read cycle;
        placed timing report of the decision path
      - closed, the decision path from the table's read data to
-       ``u_descriptors.entry_cut`` meets setup by 58.6 ps at SS in the
-       routed partition (``lane_group_route_2``)
+       ``u_descriptors.entry_cut`` meets setup by 64.5 ps at SS in the
+       routed partition (``lane_group_route_4``)
    * - R13
      - North-south feedthrough wires on M6 run against the layer and cross
        every supply strap.
@@ -149,11 +149,11 @@ until a run in the run table shows it.
        straps at their pitch.
      - routed partition with the feedthrough nets on M5 alone, floorplan
        check of the pin band
-     - open, in the routed partition only 272 of the 1,590 feedthrough
+     - open, in the routed partition only 618 of the 2,111 feedthrough
        nets stay on M5 alone. The others leave it near the bridge registers
-       and repeaters (11.6 mm of M3 on 1,165 nets), and 466 nets have
-       1.2 mm of M6 in all (``make measure-feedthrough`` on
-       ``lane_group_route_2``, *Layout measures*)
+       and repeaters (14.0 mm of M3 on 1,328 nets), and 436 nets have
+       1.1 mm of M6 in all (``make measure-feedthrough`` on
+       ``lane_group_route_4``, *Layout measures*)
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.

@@ -593,3 +593,104 @@ Not run
 - Slew, capacitance and fanout, which sign-off checks at each level.
 - Crosstalk. The SPEF's coupling capacitances are taken as grounded.
 - Sign-off of the top on these layouts.
+
+Layouts after the sideband fix
+------------------------------
+
+Both levels were rebuilt by ``make signoff`` from commit ``80189e7``
+(``lane_group_route_4`` and ``rio_switch_route_4``), after the transmit
+scheduler's sideband reset and the new choice of leaf for the SRAM clocks.
+The top's netlist hashes to ``153f876acc01`` and its SPEF to
+``70b36e1f324e``, the partition's netlist to ``9516699f832e`` and its SPEF to
+``6c0e8196927e``. The flat timing fails in the functional mode at SS, and
+the port skew fails in every session.
+
+.. list-table:: Flat timing, ps
+   :header-rows: 1
+
+   * - class
+     - func SS setup
+     - func SS hold
+     - func FF hold
+   * - inside
+     - 22.3
+     - 38.2
+     - 10.2
+   * - partition_to_top
+     - 88.9
+     - 104.4
+     - 45.1
+   * - top_to_partition
+     - 81.0
+     - 170.0
+     - 57.8
+   * - crossbar
+     - 28.8
+     - 43.6
+     - 16.0
+   * - bridge
+     - 4.4
+     - 58.3
+     - 19.1
+   * - ports
+     - -6.6 (4 endpoints)
+     - 75.3
+     - 27.2
+
+The four failing endpoints are registers of the egress descriptors in
+``u_lg1`` and ``u_lg4`` behind ``lane_tx_ready``. The worst path enters at
+``lane_tx_ready[19]`` at the top's mean arrival (608.9 ps) plus the 330 ps
+outside, and passes the top's input buffer and a hold buffer of the top
+(83 ps together) before it reaches ``u_lg4``. Its capture register is clocked
+at 530.6 ps, 78 ps before the top's mean::
+
+  330.00  938.91 v input external delay
+   39.70  980.54 v input2249/Y (BUFx4_ASAP7_75t_R)
+   43.26 1023.80 v hold13562/Y (BUFx4_ASAP7_75t_R)
+   35.80 1059.60 v u_lg4/input509/Y (BUFx6f_ASAP7_75t_R)
+  ...
+         1422.42   data arrival time
+  530.58 1471.75   clock network delay (propagated)
+           -6.63   slack (VIOLATED)
+
+The top's sign-off passes this path on the partition's timing view. The
+view's setup arc at ``lane_tx_ready`` counts from the partition's mean
+arrival, and the flat timing shows the actual register, which the
+partition's tree clocks early. We have not fixed it. A fix either budgets
+the top's buffers on the lane inputs into the partition's input delay, or
+drops the hold buffer that the top put on an input with a 0 ps minimum.
+
+Port skew on the same layouts (ps, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mean
+     - min
+     - max
+   * - top
+     - 555.5
+     - 538.8
+     - 566.4
+   * - ``u_lg0``, ``u_lg3``
+     - 562.1, 561.7
+     - 556.4, 556.1
+     - 578.9, 578.5
+   * - ``u_lg1``, ``u_lg4``
+     - 576.0, 576.1
+     - 569.4, 569.5
+     - 591.9, 591.9
+   * - ``u_lg2``, ``u_lg5``
+     - 558.9, 559.0
+     - 553.3, 553.4
+     - 575.8, 575.8
+
+The worst pair launches at ``u_lg4/u_scheduler.xbar_tx_data[0]`` (572.5 ps)
+and captures at ``g_station[4].u_station_in.skid_word[0]`` (538.8 ps), a skew
+of -33.8 ps against the 30 ps bar, and 71 registers are over it at SS. At FF
+the worst is +32.3 ps, from ``g_config_stage[1].width_copy[7]`` to
+``u_lg1/u_egress.cut_group[3]``. The partitions of the middle column
+(``u_lg1``, ``u_lg4``), which also hold the bridge's spine registers, are
+clocked about 15 ps later than the others, and we have not traced why. On
+``rio_switch_route_2`` the worst pair was +27.3 ps. This is open.
