@@ -72,6 +72,36 @@ given (UTC).
      - sign-off runs of ``lane_group_route_2`` and ``rio_switch_route_2``
        (see below)
 
+On the layouts of ``make signoff`` from commit 80189e7
+(``lane_group_route_4`` and ``rio_switch_route_4``) the measures give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - figure
+     - result
+   * - feedthrough nets on M5 alone
+     - 618 of 2,111 nets
+     - fails
+   * - partition utilization, placement and final
+     - 37.5%, 40.6%
+     - printed
+   * - top utilization, placement and final
+     - 11.0%, 11.6%
+     - printed
+   * - top plain channels
+     - widest 12.000 um
+     - passes
+   * - IR-drop split
+     - no figure, since the top's ``ir`` check is open on its tool row
+     - fails
+
+By the figures in the two sign-off reports the rails would add to 2.37%
+(0.85% in the partition, 1.52% at the top), and with the top's own check
+(0.43% on VSS) to 1.28%, both under 3%. The split script takes no figure
+from an open check, so it fails rather than read one.
+
 Feedthrough on M5
 -----------------
 

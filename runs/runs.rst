@@ -141,6 +141,22 @@ and the core area, in um2.
      - 90 tracks
      - 0
      - 45,990 cells
+   * - `lane_group_route_4 <lane_group_route_4.rst>`_
+     - sign-off, SIGNOFF PASS
+     - +17.2
+     - 0
+     - +9.8
+     - 81 tracks
+     - 0
+     - 45,730 cells
+   * - `rio_switch_route_4 <rio_switch_route_4.rst>`_
+     - sign-off, failed drc
+     - +5.6
+     - 0
+     - +15.0
+     - 78 tracks
+     - 0
+     - 35,537 cells
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route

@@ -16,30 +16,32 @@ the crossbar in bit columns at the centre of the spine.
 
 ## Targets and results
 
-The layouts were built from commit ac90529 (the partition's flow is
-unchanged since 3df38b2): run `lane_group_route_2` for the partition and
-`rio_switch_route_2` for the top, both records under `runs/`. Bench figures
-come from the sign-off bench runs of the same commit. Setup is at SS (0.63 V,
-100 C) and hold at FF, with 30 ps and 10 ps of uncertainty and 5% derates.
+The layouts were built by `make signoff` from commit 80189e7 on a clean
+worktree: run `lane_group_route_4` for the partition and `rio_switch_route_4`
+for the top, both records under `runs/`, with the sign-off figures in
+`runs/signoff.csv`. Bench figures come from the sign-off bench runs of the
+same commit. Setup is at SS (0.63 V, 100 C) and hold at FF, with 30 ps and
+10 ps of uncertainty and 5% derates.
 
 | target | specified | measured | from |
 |---|---|---|---|
-| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +40.8 ps, hold +7.8 ps | sign-off, `lane_group_route_2` |
-| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +42.9 ps, hold +13.2 ps | sign-off, `rio_switch_route_2` |
-| flat timing, both levels | meets the clock | setup +32.1 ps, hold +12.2 ps, both modes | `make flat-timing`, `doc/flat_timing.rst` |
-| clock skew at the port registers across the levels | each within 30 ps of the registers it exchanges data with | +27.3 ps at SS, +19.4 ps at FF, worst pair | `make flat-port-skew`, `rio_switch_route_2` |
+| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +17.2 ps, hold +9.8 ps | sign-off, `lane_group_route_4` |
+| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +5.6 ps, hold +15.0 ps | sign-off, `rio_switch_route_4` |
+| flat timing, both levels | meets the clock | fails by 6.6 ps at SS in the functional mode on 4 endpoints behind `lane_tx_ready`; hold +10.2 ps; shift mode passes | `make flat-timing`, `doc/flat_timing.rst` |
+| clock skew at the port registers across the levels | each within 30 ps of the registers it exchanges data with | fails, worst pair -33.8 ps at SS, +32.3 ps at FF | `make flat-port-skew`, `doc/flat_timing.rst` |
 | I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels, partition budgets in `doc/budgets.rst` | sign-off `sdc`, `constrained` |
-| partition outline | near-square, 53% starting utilization | 166.32 um square, 51% at the floorplan, 57.9% placed | floorplan check, `lane_group_route_2` |
+| partition outline | near-square, 53% starting utilization | 166.32 um square, 51% at the floorplan, 59.9% by sign-off's count in the final layout | floorplan check, sign-off `size` |
 | layers | M1 to M6 in the partition, M1 to M7 at the top | as specified, no router violation | sign-off `routing` at both levels |
+| DRC | no class of error beyond a stock block's | partition passes; top fails M4.S.2 with 30 markers at the pins of SRAM bank 1 inside each partition | sign-off `drc`, `rio_switch_route_4` |
 | plain channels between partitions | at most 12 um | 12.0 um | `make measure-channels`, `doc/measures.rst` |
 | SLVT share | at most 25% of cells a level | 0% at both levels | `scripts/vt_share` |
-| static IR drop | 3% a rail: 2.0% partition, 1.0% top | partition 0.59%; top 0.43% (own check), 1.52% by sign-off, which lumps each partition's current (a tool row in `signoff/pending`) | sign-off, `make rio_switch-ir-partitions` |
+| static IR drop | 3% a rail: 2.0% partition, 1.0% top | partition 0.85%; top 0.43% (own check), 1.52% by sign-off, which lumps each partition's current (a tool row in `signoff/pending`) | sign-off, `make rio_switch-ir-partitions` |
 | crossbar latency, farthest pair | at most 4 cycles | 4 cycles, `u_lg3` to `u_lg2` | bench `test=latency` |
 | bridge bus latency | at most 4 cycles | 3 cycles | bench `test=latency` |
-| route decision | registered at the end of the SRAM read cycle | registered, +58.6 ps at SS | bench assertion, `lane_group_route_2` |
+| route decision | registered at the end of the SRAM read cycle | registered, +64.5 ps at SS | bench assertion, `lane_group_route_4` |
 | lane group throughput | 98.5 Gb/s a direction (4x) | 129.84 Gb/s, lowest group and direction | bench `test=workload` |
 | line rate | everything offered at the PCS rate is delivered | 98.46 Gb/s delivered, nothing lost | bench `test=line_rate` |
-| size | about 144,000 cells and 42 macros | 242,082 cells at synthesis, 308,000 placed, 42 macros | `runs/cell_count.rst` |
+| size | about 144,000 cells and 42 macros | 242,029 cells at synthesis over all levels, 42 macros | sign-off `size`, `runs/cell_count.rst` |
 
 The bench also prints the three throughput limits of the plan: 73.55 Gb/s
 under uniform random destinations, 96.74 Gb/s from four 1x ports into one
@@ -47,18 +49,23 @@ group, and 68 Gb/s with 8-byte packets. They are figures, not targets.
 
 ## Status
 
-The design is not signed off. The partition `lane_group` is signed off: a whole
-sign-off run on `lane_group_route_2` gives SIGNOFF PASS with 27 checks
-passed. The top `rio_switch` is judged check by check on `rio_switch_route_2`
-(run records under `runs/`). Every check passes except three, which stand in
-`signoff/pending`, and the top is therefore not signed off.
+The design is not signed off. The partition `lane_group` is signed off: the
+whole sign-off run on `lane_group_route_4` gives SIGNOFF PASS with 27 checks
+passed. The top `rio_switch` gives SIGNOFF FAIL on `rio_switch_route_4`: 26
+checks pass, `drc` fails, and `placement` and `ir` are open on `tool:` rows.
+`make signoff` ran end to end from a clean worktree of commit 80189e7 and
+reported 8 of its 24 steps failed. Two of them, the scan checks of both
+levels and their broken-chain case, failed on a fault of the scan check,
+which commit da7e96f mends and which then passes on the same layouts. The
+rest are listed below.
 
 Closed:
 
 - RTL of both levels at full size, the testbench with its packet-level
   reference model (nine runs, BENCH PASS in Verilator and in four states),
   mutants above their bars at both levels (27 of 30, and 19 of 20 in control
-  logic), line and branch coverage 99.2% and 97.9% in the partition.
+  logic), line and branch coverage 99.2% and 97.9% in the partition and
+  99.4% and 98.1% at the top.
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
   the review table (`doc/design_review.rst`), the port budgets, the bus plan
   (`doc/bus_plan.rst`) and the integration notes.
@@ -67,38 +74,53 @@ Closed:
 - Scan: 8 chains in each partition and 8 at the top, stitched again by clock
   leaf after the tree, shifted through every chain at 200 MHz
   (`make lane_group-scan rio_switch-scan`, `doc/scan.rst`).
+- Reset in four states: the top's bench, and the partition alone on its RTL
+  and its synthesized netlist. The partition's run found the crossbar
+  sideband unknown until the first packet, which the one RTL change since
+  the freeze mends (run record `lane_group_four_state_1`).
 
 Open:
 
+- Top DRC (`rio_switch:drc`): 30 markers of M4.S.2 at the pins of SRAM bank
+  1, at the same place in every partition that the deck sampled. The
+  partition's own run sampled 58 of its 289 windows and missed the spot, so
+  the error is in `lane_group_route_4` although its sign-off passes.
+- Flat timing fails by 6.6 ps on four paths from `lane_tx_ready` into the
+  egress descriptors of `u_lg1` and `u_lg4`. The top puts an input buffer
+  and a hold buffer on the path (83 ps), and the capture register is clocked
+  78 ps before the top's mean. The top's sign-off, on the partition's timing
+  view, passes the same path.
+- Clock skew at the port registers across the levels reaches 33.8 ps against
+  30 ps, with `u_lg1` and `u_lg4` about 15 ps later than the other
+  partitions. The late-partition bad case of that check then fails beyond
+  the instance it delays.
 - Top IR drop (`rio_switch:ir`): the sign-off command draws each
   partition's current at the middle of its M6 supply pins and reads 1.51%
   (VDD) and 1.52% (VSS) against the top's 1.0%. This is a fault of the
-  command, listed as a `tool:` row. The project's own check, which spreads
-  the current along the pins (`make rio_switch-ir-partitions`), stands in
-  and reads 0.21% and 0.43%. With the partition's 0.59% the two levels add
-  to 1.0% of the 3% a rail.
+  command, listed as a `tool:` row and seen again with signoff 1.6d. The
+  project's own check, which spreads the current along the pins
+  (`make rio_switch-ir-partitions`), stands in and reads 0.21% and 0.43%.
+  With the partition's 0.85% the two levels add to 1.28% of the 3% a rail,
+  but `make measure-ir-split` fails, since it reads the top's figure only
+  from a passed `ir` check.
 - Top placement legality (`rio_switch:placement:legal`): the command's check
   stops with a vector range error on the top, whose rows leave gaps in y
-  under the partitions. A `tool:` row; `make rio_switch-placement-check`
-  stands in and passes.
-- The top's `drc` and `levels` checks have not been judged on
-  `rio_switch_route_2`: the split runs left `drc` out, and `levels` read a
-  partition report from a failed run.
+  under the partitions. A `tool:` row, seen again with signoff 1.6d;
+  `make rio_switch-placement-check` stands in and passes.
 - Finding R13 of the review: the bridge feedthrough does not stay on M5
-  alone. Only 272 of its 1,590 nets do, the rest use M3 and M4 near the
+  alone. Only 618 of its 2,111 nets do, the rest use M3 and M4 near the
   bridge registers and jog onto M6 (`make measure-feedthrough` fails).
-- `make signoff` has not run end to end from a clean checkout; its parts
-  were run one by one. No ECO stage exists, since the routed levels had no
-  violation left to mend.
-- Size: 242,082 cells at synthesis against the estimate of about 144,000,
+- No ECO stage exists. The misses above would need one, or a rebuild.
+- Size: 242,029 cells at synthesis against the estimate of about 144,000,
   for the reasons in `runs/cell_count.rst`, with `STAGE_DEPTH` at 4, the
   lowest that the plan accepts.
 - CI takes about 40 minutes against an aim of 20, most of it the top's
   mutants.
 
-The RTL is frozen at the RTL of commit 4de9f52, with one change since, which
-the plan lists with its reason. An RTL change
-now needs a reason from a report, a review or a failing test.
+Each open item that is a check has a row in `signoff/pending`. The RTL is
+frozen at the RTL of commit 4de9f52, with one change since, which the plan
+lists with its reason. An RTL change now needs a reason from a report, a
+review or a failing test.
 
 ## Building and testing
 
