@@ -11,7 +11,7 @@ it passes. Each partition holds 7 SRAM macros, 42 in all.
 
 ![rio_switch, routed](doc/images/rio_switch.png)
 
-The routed top, with the six partitions as blocks (north row mirrored) and
+The routed top of `rio_switch_route_4`, with the six partitions as blocks (north row mirrored) and
 the crossbar in bit columns at the centre of the spine.
 
 ## Targets and results
