@@ -855,6 +855,18 @@ tightest bridge setup 57.8 ps (``north`` hop 3) and the tightest hold
 16.3 ps at the bridge's input ports (``north`` hop 1). The lengths, layers
 and repeaters below are those of the first top.
 
+Fourth layouts
+--------------
+
+On the layouts of ``make signoff`` from commit ``80189e7``
+(``lane_group_route_4``, ``rio_switch_route_4``) every hop is still met.
+The tightest crossbar setup is 28.8 ps (``in4`` hop 2, into the crossbar's
+select logic), the tightest hold 32.6 ps (``out4`` hop 1). The bridge's
+output hops are nearly used up: 4.4 ps of setup on ``north`` hop 3 and
+4.6 ps on ``south`` hop 3, from the last bridge register of ``u_lg4`` and
+``u_lg1`` to the top's ``bridge_host_tx`` and ``bridge_serdes_tx`` ports.
+These agree with the bridge class of the flat timing on the same layouts.
+
 Inputs
 ------
 

@@ -614,3 +614,8 @@ commit names that reason.
      - The partition's four-state reset test found ``xbar_tx_side[11:7]``
        unknown until the first packet (run record
        ``lane_group_four_state_1``).
+
+After that change both levels were rebuilt and judged in full
+(``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which
+fails ``drc``). Flat timing on those layouts misses by 6.6 ps in the
+functional mode, as *Flat timing* records.
