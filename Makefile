@@ -40,7 +40,8 @@ check-floorplan-case:
 	LEFS="$(STD_LEFS) $(SRAM_LEFS)" DEF_FILE=tests/cases/floorplan_bad.def CONFIG=flow/lane_group/config.mk \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1; \
 	  status=$$?; grep -c "^FAIL" $(BUILD)/check_floorplan_case.log; \
-	  if [ $$status -eq 0 ] || ! grep -q "^FAIL: every port prefix on its edge" $(BUILD)/check_floorplan_case.log; then \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL: every port prefix on its edge" $(BUILD)/check_floorplan_case.log \
+	    || ! grep -q "^FAIL: no supply via within 40 nm of a macro's signal pins (1 of 1 vias" $(BUILD)/check_floorplan_case.log; then \
 	    echo "check_floorplan passed a layout that breaks its rules"; exit 1; fi
 
 # STAGES OF A LEVEL

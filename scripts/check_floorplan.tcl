@@ -398,6 +398,52 @@ result [expr {[llength $plain] == 0}] "every flop is a scan flop ([llength $plai
 result [expr {[llength $off_chain] == 0 && [llength $flops] > 0}] \
   "every flop is on one chain ([dict size $on_chain] of [llength $flops]; off the chains [lrange $off_chain 0 3])"
 
+# SUPPLY VIAS AT MACRO PINS
+# A macro's signal pins are M4 stubs on its pin edge, and its supply bars
+# start 24 nm inside them. Where a supply strap crosses the pin edge, its via
+# down to the bar lands beside the stubs, and the router's wire into a stub
+# then breaks the 40 nm M4 spacing. No supply via may come within 40 nm of
+# the band that a macro's signal pins span.
+set spacing [ord::microns_to_dbu 0.040]
+set pin_bands {}
+foreach inst $macros {
+  set band {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {$band eq ""} {
+      set band [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $band x0 y0 x1 y1
+      set band [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  if {$band ne ""} {
+    lappend pin_bands [list [$inst getName] {*}$band]
+  }
+}
+set near_vias {}
+set supply_vias 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      incr supply_vias
+      foreach band $pin_bands {
+        lassign $band name x0 y0 x1 y1
+        if {[$sbox xMin] < $x1 + $spacing && [$sbox xMax] > $x0 - $spacing \
+            && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+          lappend near_vias "[$net getName] at ([format %.3f [microns [$sbox xMin]]], [format %.3f [microns [$sbox yMin]]]) by $name"
+        }
+      }
+    }
+  }
+}
+result [expr {$supply_vias > 0 && [llength $near_vias] == 0}] \
+  "no supply via within 40 nm of a macro's signal pins ([llength $near_vias] of $supply_vias vias[expr {[llength $near_vias] ? ": [lrange $near_vias 0 3]" : ""}])"
+
 # SCAN ENABLE TREE
 set scan_enable [$block findBTerm scan_en]
 set loads {}

@@ -49,7 +49,12 @@ export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
 export PDN_M5_SPAN = 0.312
 export PDN_M5_PITCH = 5.4
-export PDN_M5_OFFSET = 0.3
+# At an offset of 0.3 um a strap crossed the pin edge of the second bank,
+# and its vias down to the bank's supply bars stood 37 nm from the router's
+# wires into the pins (M4 spacing is 40 nm; drc of rio_switch_route_4). At
+# 0.12 um every strap keeps 60 nm or more from each macro's pin edge, and the
+# floorplan check holds each supply via 40 nm from the pins.
+export PDN_M5_OFFSET = 0.12
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -26,6 +26,11 @@ PINS 6 ;
 - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
   + PORT + LAYER M4 ( -500 -50 ) ( 500 50 ) + FIXED ( 0 80000 ) E ;
 END PINS
+SPECIALNETS 1 ;
+- VDD ( * VDD ) + USE POWER
+  + ROUTED M5 120 + SHAPE STRIPE ( 20084 40000 ) ( 20084 124000 )
+    NEW M5 0 + SHAPE STRIPE ( 20084 68016 ) VIA45 ;
+END SPECIALNETS
 NETS 5 ;
 - clk ( PIN clk ) ( flop_a CLK ) ;
 - lane_rx_data[0] ( PIN lane_rx_data[0] ) ( flop_a D ) ;
