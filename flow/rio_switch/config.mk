@@ -93,11 +93,16 @@ export CTS_ARGS = $(CTS_TOOL_ARGS) -distance_between_buffers 50 \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The builder balances against the latest register of the partition. Buffers
-# on each partition's clk pin then align the partition's mean arrival, which
-# the view run writes, with the top's.
-export BLOCK_INSERTION_FILE = $(PARTITION_VIEWS)/lane_group_slow.insertion
+# The builder balances against the latest register of the partition. The
+# partition's clk pin then moves up the tree, takes delay buffers, and its
+# driver a size, until the partition's mean arrival, from the insertion delay
+# that the view run writes for each corner, is aligned with the top's
+# (flow/scripts/block_clocks.tcl).
+export BLOCK_INSERTION_FILES = slow $(PARTITION_VIEWS)/lane_group_slow.insertion \
+  fast $(PARTITION_VIEWS)/lane_group_fast.insertion
 export BLOCK_CLOCK_CELL = BUFx4f_ASAP7_75t_L
+export BLOCK_CLOCK_SIZES = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L
 export BLOCK_CLOCK_STEP = 20
 
 # GLOBAL ROUTE

@@ -1,29 +1,81 @@
-# Buffers on a partition's clk pin bring the partition's mean clock arrival
-# at the slow corner to the top's own, because the port budgets of both
-# levels count from the mean. A partition that comes too late first moves up
-# the tree: its clk pin leaves its leaf net for the net that feeds the leaf's
-# buffer, one level a round (rio_switch_route_4 had all six partitions late,
-# by 14 to 28 ps at global route, and none early, so no buffer was added).
-# Then each round adds at most one buffer to each partition that is early.
-# The scripts before and after a round keep the parasitics current:
+# PARTITION CLOCKS
+# The port budgets of both levels count from the mean clock arrival at the
+# registers, and the port registers of the two levels must stay within the
+# skew bar of each other. A partition's registers are clocked at its clk pin's
+# arrival plus its own insertion delay, which its view run writes for each
+# corner. The gap of a partition is the top's mean arrival less that sum,
+# averaged over the corners: the partition's tree scales less from the fast
+# corner to the slow one than the top's (1.60 against 1.67 on
+# rio_switch_route_5), so a partition aligned at the slow corner alone came
+# 16 ps late at the fast one. Arrivals are midway between early and late, as
+# the mean is.
+#
+# Three steps, each kept only where it brings a partition nearer:
+# 1. A late partition's clk pin leaves its net for the net that feeds the
+#    buffer driving it, one level a round (rio_switch_route_4 had all six
+#    partitions late, by 14 to 28 ps, and none early).
+# 2. An early partition gets a delay buffer on its clk pin, one a round.
+# 3. A buffer that drives partition clk pins alone takes the size, among
+#    BLOCK_CLOCK_SIZES, that brings its partitions nearest.
+# The scripts before and after a change keep the parasitics current:
 # placement estimates after the tree, global routes after global routing.
-proc block_clock_gap {name target insertion} {
-  expr {$target - [get_property [get_pins $name/clk] arrival_max_rise] - $insertion}
+
+proc block_clock_corners {} {
+  dict keys $::env(BLOCK_INSERTION_FILES)
+}
+
+proc block_clock_insertion {corner} {
+  set handle [open [dict get $::env(BLOCK_INSERTION_FILES) $corner]]
+  set value [string trim [read $handle]]
+  close $handle
+  return $value
+}
+
+# The rising clock arrival at PIN in CORNER, midway between early and late.
+proc pin_clock_midway {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin in $corner: $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc block_clock_targets {} {
+  set targets {}
+  foreach corner [block_clock_corners] {
+    dict set targets $corner [mean_clock_arrival clk $corner]
+  }
+  return $targets
+}
+
+proc block_clock_gap {name targets} {
+  set sum 0.0
+  foreach corner [block_clock_corners] {
+    set sum [expr {$sum + [dict get $targets $corner] - [pin_clock_midway $name/clk $corner] \
+      - [block_clock_insertion $corner]}]
+  }
+  expr {$sum / [llength [block_clock_corners]]}
+}
+
+proc block_clock_driver {name} {
+  set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # The clk pin of partition NAME joins the input net of the buffer that
 # drives it. Returns the net that it left, or "" where that net is driven by
 # no buffer, or the buffer by the clock port.
 proc raise_block_clock {name} {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $name] findITerm clk]
+  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
   set net [$iterm getNet]
-  set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-    }
-  }
+  set driver [block_clock_driver $name]
   if {$driver eq ""} {
     return ""
   }
@@ -57,24 +109,27 @@ proc remove_unloaded_clock_buffers {nets} {
 }
 
 proc align_block_clocks {before after} {
-  set handle [open $::env(BLOCK_INSERTION_FILE)]
-  set insertion [string trim [read $handle]]
-  close $handle
-  set target [mean_clock_arrival clk slow]
+  set step $::env(BLOCK_CLOCK_STEP)
   set blocks {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK" && [$inst findITerm clk] ne "NULL"} {
       lappend blocks [$inst getName]
     }
   }
+  set targets [block_clock_targets]
+  foreach name $blocks {
+    dict set start $name [block_clock_gap $name $targets]
+  }
+
+  # 1. LATE PARTITIONS MOVE UP THE TREE
   set raised [dict create]
   set left {}
   set done {}
   for {set round 0} {$round < 4} {incr round} {
     set late {}
     foreach name $blocks {
-      set gap [block_clock_gap $name $target $insertion]
-      if {$gap <= -$::env(BLOCK_CLOCK_STEP) / 2 && $name ni $done} {
+      set gap [block_clock_gap $name $targets]
+      if {$gap <= -$step / 2.0 && $name ni $done} {
         lappend late $name
         dict set before_gap $name $gap
       }
@@ -82,9 +137,6 @@ proc align_block_clocks {before after} {
     if {[llength $late] == 0} {
       break
     }
-    # A level up has the shorter path but may have the longer wire: a move
-    # that leaves the partition no nearer the target is undone, and the
-    # partition stays where it is.
     uplevel #0 $before
     set moves {}
     foreach name $late {
@@ -99,11 +151,12 @@ proc align_block_clocks {before after} {
     if {[llength $moves] == 0} {
       break
     }
-    set target [mean_clock_arrival clk slow]
+    # A level up has the shorter path but may have the longer wire: a move
+    # that leaves the partition no nearer is undone.
+    set targets [block_clock_targets]
     set undo {}
     foreach {name net} $moves {
-      set gap [block_clock_gap $name $target $insertion]
-      if {abs($gap) >= abs([dict get $before_gap $name])} {
+      if {abs([block_clock_gap $name $targets]) >= abs([dict get $before_gap $name])} {
         lappend undo $name $net
         lappend done $name
       } else {
@@ -119,40 +172,89 @@ proc align_block_clocks {before after} {
         $iterm connect $net
       }
       uplevel #0 $after
-      set target [mean_clock_arrival clk slow]
+      set targets [block_clock_targets]
     }
   }
   if {[llength $left] > 0} {
     uplevel #0 $before
     remove_unloaded_clock_buffers [lsort -unique $left]
     uplevel #0 $after
-    set target [mean_clock_arrival clk slow]
+    set targets [block_clock_targets]
   }
+
+  # 2. EARLY PARTITIONS GET DELAY BUFFERS
   set added [dict create]
   for {set round 0} {$round < 12} {incr round} {
-    set late {}
+    set early {}
     foreach name $blocks {
-      set gap [block_clock_gap $name $target $insertion]
-      dict set gaps $name $gap
-      if {$gap >= $::env(BLOCK_CLOCK_STEP) / 2} {
-        lappend late $name
+      if {[block_clock_gap $name $targets] >= $step / 2.0} {
+        lappend early $name
       }
     }
-    if {[llength $late] == 0} {
+    if {[llength $early] == 0} {
       break
     }
     uplevel #0 $before
-    foreach name $late {
+    foreach name $early {
       insert_buffer -buffer_cell $::env(BLOCK_CLOCK_CELL) -load_pins [get_pins $name/clk] \
         -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
       dict incr added $name
     }
     uplevel #0 $after
+    set targets [block_clock_targets]
   }
+
+  # 3. SIZES OF THE BUFFERS THAT DRIVE PARTITIONS ALONE
+  set drivers {}
+  foreach name $blocks {
+    set driver [block_clock_driver $name]
+    if {$driver ne ""} {
+      dict lappend drivers [$driver getName] $name
+    }
+  }
+  set sized {}
+  dict for {driver names} $drivers {
+    set inst [[ord::get_db_block] findInst $driver]
+    set net [[[[ord::get_db_block] findInst [lindex $names 0]] findITerm clk] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != [llength $names] || [[$inst getMaster] getName] ni $::env(BLOCK_CLOCK_SIZES)} {
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    set best_cell $original
+    set best [tcl::mathfunc::max {*}[lmap name $names {expr {abs([block_clock_gap $name $targets])}}]]
+    foreach cell $::env(BLOCK_CLOCK_SIZES) {
+      if {$cell eq $original} continue
+      uplevel #0 $before
+      replace_cell $driver $cell
+      uplevel #0 $after
+      set trial [block_clock_targets]
+      set worst [tcl::mathfunc::max {*}[lmap name $names {expr {abs([block_clock_gap $name $trial])}}]]
+      if {$worst < $best} {
+        set best $worst
+        set best_cell $cell
+      }
+    }
+    uplevel #0 $before
+    replace_cell $driver $best_cell
+    uplevel #0 $after
+    set targets [block_clock_targets]
+    if {$best_cell ne $original} {
+      lappend sized "$driver $original -> $best_cell"
+    }
+  }
+  foreach line $sized {
+    puts "partition clock driver $line"
+  }
+
   foreach name $blocks {
     set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
     set levels [expr {[dict exists $raised $name] ? [dict get $raised $name] : 0}]
-    puts [format "%s: raised %d levels, %d clock delay buffers added, mean arrival %.1f ps from the top's at the slow corner" \
-      $name $levels $count [expr {-[block_clock_gap $name $target $insertion]}]]
+    set corners [lmap corner [block_clock_corners] {
+      format "%s %+.1f" $corner [expr {[pin_clock_midway $name/clk $corner] + [block_clock_insertion $corner] \
+        - [dict get $targets $corner]}]
+    }]
+    puts [format "%s: raised %d levels, %d clock delay buffers added, mean arrival %+.1f ps from the top's (was %+.1f; %s)" \
+      $name $levels $count [expr {-[block_clock_gap $name $targets]}] [expr {-[dict get $start $name]}] [join $corners {, }]]
   }
 }

@@ -105,7 +105,7 @@ estimate_parasitics -placement
 # The tree builder balances the top's registers against the latest register
 # of each partition, as the partition's timing view gives it, which leaves
 # the top's registers later than the partition's mean arrival.
-if {[info exists ::env(BLOCK_INSERTION_FILE)]} {
+if {[info exists ::env(BLOCK_INSERTION_FILES)]} {
   source $::env(PROJECT_DIR)/flow/scripts/block_clocks.tcl
   align_block_clocks {} {estimate_parasitics -placement}
 }
