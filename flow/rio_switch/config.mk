@@ -108,3 +108,8 @@ export BLOCK_CLOCK_STEP = 20
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rio_switch/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_report.tcl
+
+# DETAILED ROUTE
+# The partitions' clocks are aligned once more on the extracted top, as an
+# ECO at the end of the stage.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/rio_switch/detail_route.tcl
