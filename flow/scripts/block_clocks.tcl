@@ -183,25 +183,54 @@ proc align_block_clocks {before after} {
   }
 
   # 2. EARLY PARTITIONS GET DELAY BUFFERS
+  # A partition early by a quarter step or more gets a buffer; one that the
+  # buffer leaves no nearer loses it again, and step 3 sizes those kept.
   set added [dict create]
+  set done {}
   for {set round 0} {$round < 12} {incr round} {
     set early {}
     foreach name $blocks {
-      if {[block_clock_gap $name $targets] >= $step / 2.0} {
+      set gap [block_clock_gap $name $targets]
+      if {$gap >= $step / 4.0 && $name ni $done} {
         lappend early $name
+        dict set before_gap $name $gap
       }
     }
     if {[llength $early] == 0} {
       break
     }
     uplevel #0 $before
+    set inserted {}
     foreach name $early {
+      set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
       insert_buffer -buffer_cell $::env(BLOCK_CLOCK_CELL) -load_pins [get_pins $name/clk] \
         -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-      dict incr added $name
+      lappend inserted $name $net
     }
     uplevel #0 $after
     set targets [block_clock_targets]
+    set undo {}
+    foreach {name net} $inserted {
+      if {abs([block_clock_gap $name $targets]) >= abs([dict get $before_gap $name])} {
+        lappend undo $name $net
+        lappend done $name
+      } else {
+        dict incr added $name
+      }
+    }
+    if {[llength $undo] > 0} {
+      uplevel #0 $before
+      set left {}
+      foreach {name net} $undo {
+        set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+        lappend left [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      remove_unloaded_clock_buffers $left
+      uplevel #0 $after
+      set targets [block_clock_targets]
+    }
   }
 
   # 3. SIZES OF THE BUFFERS THAT DRIVE PARTITIONS ALONE
