@@ -15,8 +15,11 @@
 #    buffer driving it, one level a round (rio_switch_route_4 had all six
 #    partitions late, by 14 to 28 ps, and none early).
 # 2. An early partition gets a delay buffer on its clk pin, one a round.
-# 3. A buffer that drives partition clk pins alone takes the size, among
-#    BLOCK_CLOCK_SIZES, that brings its partitions nearest.
+# 3. A buffer that drives partition clk pins alone takes the cell, among
+#    BLOCK_CLOCK_SIZES, that leaves its partitions' largest gap at any one
+#    corner smallest. The list holds RVT buffers as well as LVT ones, since
+#    their delay grows more from the fast corner to the slow one (BUFx4f:
+#    2.03 times against 1.86), which the partitions' clk pins lack.
 # The scripts before and after a change keep the parasitics current:
 # placement estimates after the tree, global routes after global routing.
 
@@ -57,6 +60,17 @@ proc block_clock_gap {name targets} {
       - [block_clock_insertion $corner]}]
   }
   expr {$sum / [llength [block_clock_corners]]}
+}
+
+# The largest gap of partition NAME at any one corner.
+proc block_clock_worst_gap {name targets} {
+  set worst 0.0
+  foreach corner [block_clock_corners] {
+    set gap [expr {[dict get $targets $corner] - [pin_clock_midway $name/clk $corner] \
+      - [block_clock_insertion $corner]}]
+    set worst [expr {max($worst, abs($gap))}]
+  }
+  return $worst
 }
 
 proc block_clock_driver {name} {
@@ -251,14 +265,14 @@ proc align_block_clocks {before after} {
     }
     set original [[$inst getMaster] getName]
     set best_cell $original
-    set best [tcl::mathfunc::max {*}[lmap name $names {expr {abs([block_clock_gap $name $targets])}}]]
+    set best [tcl::mathfunc::max {*}[lmap name $names {block_clock_worst_gap $name $targets}]]
     foreach cell $::env(BLOCK_CLOCK_SIZES) {
       if {$cell eq $original} continue
       uplevel #0 $before
       replace_cell $driver $cell
       uplevel #0 $after
       set trial [block_clock_targets]
-      set worst [tcl::mathfunc::max {*}[lmap name $names {expr {abs([block_clock_gap $name $trial])}}]]
+      set worst [tcl::mathfunc::max {*}[lmap name $names {block_clock_worst_gap $name $trial}]]
       if {$worst < $best} {
         set best $worst
         set best_cell $cell
