@@ -466,6 +466,12 @@ and the die grew (finding S8 of *Design review*).
   track (96 nm). The M5 straps keep their pitch through the band, so every
   macro still gets its straps. The feedthrough registers sit in the spine
   strip.
+- No M5 strap crosses a macro's pin edge. Where one did (bank 1, at the
+  first strap offset of 0.3 um), its vias to the SRAM's M4 supply bars stood
+  37 nm from the router's wires into the pins, under the 40 nm M4 spacing.
+  At an offset of 0.12 um every strap keeps 60 nm or more from each pin
+  edge, and the floorplan check holds every supply via 40 nm from the
+  macros' signal pins.
 - Lane and ``bridge_outer_`` pins are on the outer edge. ``xbar_``,
   ``bridge_spine_``, ``cfg_``, ``clk``, ``rst_n`` and ``scan_`` pins are on
   the spine edge. Routing uses M1 to M6, with the supply pins on M6.
@@ -510,8 +516,16 @@ Clock, scan and power
 - The top's clock tree runs from ``clk`` on the west edge along the spine and
   reaches each partition's ``clk`` pin at the centre of its spine edge. It is
   balanced against the insertion delay that each partition's timing view
-  gives. SRAM clock pins hang on the register tree, not on a tree of their
-  own.
+  gives. Each partition's mean clock arrival, its clk pin's arrival plus the
+  insertion delay that its view run writes for each corner, is then aligned
+  with the mean arrival at the top's registers, averaged over the slow and
+  the fast corner: after the tree and after global routing on estimated
+  wires, and last as an ECO on the routed top with extracted parasitics,
+  since the estimates put the top's registers 55 ps later at the slow corner
+  than the extraction does. The alignment moves a late partition's pin up
+  the tree, adds delay buffers to an early one, and sizes a buffer that
+  drives partition pins alone, RVT ones included.
+- SRAM clock pins hang on the register tree, not on a tree of their own.
 - Clock gates are the PDK's ICG cells behind the ``clock_gate`` wrapper, with
   the test enable tied to ``scan_en``.
 - Scan flops replace every flop after the floorplan. Chains are stitched by

@@ -11,10 +11,12 @@
 # the mean is.
 #
 # Three steps, each kept only where it brings a partition nearer:
-# 1. A late partition's clk pin leaves its net for the net that feeds the
-#    buffer driving it, one level a round (rio_switch_route_4 had all six
-#    partitions late, by 14 to 28 ps, and none early).
-# 2. An early partition gets a delay buffer on its clk pin, one a round.
+# 1. A partition late by a quarter step or more has its clk pin leave its
+#    net for the net that feeds the buffer driving it, one level a round
+#    (rio_switch_route_4 had all six partitions late, by 14 to 28 ps, and
+#    none early).
+# 2. A partition early by a quarter step or more gets a delay buffer on its
+#    clk pin, one a round.
 # 3. A buffer that drives partition clk pins alone takes the cell, among
 #    BLOCK_CLOCK_SIZES, that leaves its partitions' largest gap at any one
 #    corner smallest. The list holds RVT buffers as well as LVT ones, since
@@ -143,7 +145,7 @@ proc align_block_clocks {before after} {
     set late {}
     foreach name $blocks {
       set gap [block_clock_gap $name $targets]
-      if {$gap <= -$step / 2.0 && $name ni $done} {
+      if {$gap <= -$step / 4.0 && $name ni $done} {
         lappend late $name
         dict set before_gap $name $gap
       }
