@@ -916,8 +916,8 @@ module switch_tb;
 
   // Descriptors and FIFOs at their limits, aligned 1x starts and every lane offset.
   task automatic test_corners();
-    int sources[$] = '{0, 4, 4, 4, 5, 6, 7, 4, 12, 0, 8, 16, 17, 18, 19, 4, 9, 0, 8};
-    int targets[$] = '{8, 8, 12, 20, 0, 0, 0, 0, 16, 20, 9, 8, 8, 8, 8, 9, 0, 9, 20};
+    int sources[$] = '{0, 4, 4, 4, 5, 6, 7, 4, 12, 0, 8, 16, 17, 18, 19, 4, 9, 0, 8, 9};
+    int targets[$] = '{8, 8, 12, 20, 0, 0, 0, 0, 16, 20, 9, 8, 8, 8, 8, 9, 0, 9, 20, 8};
     int ports[$] = '{0, 4, 5, 6, 7, 8, 9, 12, 16, 17, 18, 19};
     int odd_lengths[$] = '{5, 7, 9, 3, 11, 13, 5, 21, 7, 9, 15};
     packet first[4];
@@ -1034,6 +1034,14 @@ module switch_tb;
       env.send_data(at(9), at(0), 8);
     end
     wait_quiet(1500, "bad starts on a 2x port");
+
+    // Over-length packets on the second port of a 2x group
+    env.send_data(at(9), at(0), 75);
+    env.send_data(at(9), at(0), 8);
+    env.send_data(at(9), at(8), 72);
+    env.send_data(at(9), at(8), 8);
+    env.send_data(at(9), at(8), MAX_WORDS);
+    wait_quiet(1500, "over-length packets on a 2x port");
 
     // The second port of a 2x group with its egress FIFO full of the largest packets
     env.port_tx(at(9), PATTERN_LOW, 0);
