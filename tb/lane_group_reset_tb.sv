@@ -8,6 +8,7 @@ module lane_group_reset_tb;
   localparam int READY_MARGIN = 64;     // cycles after clearing by which ready must be high
   localparam int PRE_RESET_CYCLES = 4;  // rst_n high, every register still unknown
   localparam int REPORT_LINES = 40;     // unknown outputs printed cycle by cycle
+  localparam int ANSWER_CYCLES = 64;    // longest wait for a configuration answer
 
   // CLOCK
   logic clk = 1'b0;
@@ -126,6 +127,24 @@ module lane_group_reset_tb;
   int last_unknown[string];
   string unknown_order[$];
 
+  // CONFIGURATION ACCESSES
+  // Once the table is cleared, each kind of request is made once at the cfg_ port.
+  typedef struct {
+    bit        write;
+    bit        kind;
+    bit [1:0]  port;
+    bit [7:0]  dest;
+    bit [7:0]  wdata;
+    bit [15:0] answer;
+    bit [15:0] mask;   // a cleared route byte is only known to be invalid
+    string     what;
+  } access_t;
+
+  access_t accesses[$];
+  int access_next;
+  int access_issued = -1;
+  bit access_open;
+
   function automatic void fail(string text);
     errors++;
     $display("ERROR %s", text);
@@ -203,6 +222,46 @@ module lane_group_reset_tb;
     endcase
   endtask
 
+  // One request at a time, each after the answer to the one before.
+  task automatic drive_access();
+    access_t access;
+    if (skip_reset || unknown_input != "" || cycle < ready_by || access_open ||
+        access_next >= accesses.size())
+      return;
+    access = accesses[access_next];
+    cfg_req_valid = 1'b1;
+    cfg_req_write = access.write;
+    cfg_req_kind = access.kind;
+    cfg_req_port = access.port;
+    cfg_req_dest = access.dest;
+    cfg_req_wdata = access.wdata;
+    access_open = 1'b1;
+    access_issued = cycle;
+  endtask
+
+  function automatic void check_answer();
+    access_t access;
+    if (cfg_rsp_valid !== 1'b1) begin
+      if (access_open && cycle - access_issued > ANSWER_CYCLES) begin
+        fail($sformatf("cycle %0d: no answer to the %s within %0d cycles", cycle,
+                       accesses[access_next].what, ANSWER_CYCLES));
+        access_open = 1'b0;
+        access_next++;
+      end
+      return;
+    end
+    if (!access_open) begin
+      fail($sformatf("cycle %0d: cfg_rsp_valid high with no request", cycle));
+      return;
+    end
+    access = accesses[access_next];
+    if (((cfg_rsp_data ^ access.answer) & access.mask) != 0 || $isunknown(cfg_rsp_data & access.mask))
+      fail($sformatf("cycle %0d: cfg_rsp_data %04h for the %s, expected %04h under mask %04h", cycle,
+                     cfg_rsp_data, access.what, access.answer, access.mask));
+    access_open = 1'b0;
+    access_next++;
+  endfunction
+
   // OUTPUT CHECKS
   task automatic check_outputs();
     // The bridge registers have no reset, and their inputs are known from the start.
@@ -243,8 +302,7 @@ module lane_group_reset_tb;
       fail($sformatf("cycle %0d: lane_tx_valid %b in an idle core", cycle, lane_tx_valid));
     if (xbar_tx_valid === 1'b1)
       fail($sformatf("cycle %0d: xbar_tx_valid high in an idle core", cycle));
-    if (cfg_rsp_valid === 1'b1)
-      fail($sformatf("cycle %0d: cfg_rsp_valid high with no request", cycle));
+    check_answer();
 
     // Ready during reset and table clearing, then on every lane
     if (cycle < last_low + RESET_STAGES + CLEAR_CYCLES && lane_rx_ready !== 4'b0000 &&
@@ -274,6 +332,7 @@ module lane_group_reset_tb;
       check_outputs();
     drive_idle(cycle + 1);
     drive_unknown();
+    drive_access();
     if (cycle >= last_cycle)
       finish_run();
   end
@@ -285,6 +344,11 @@ module lane_group_reset_tb;
       fail($sformatf("%s unknown in %0d cycles, first cycle %0d, last cycle %0d", name,
                      unknown_cycles[name], first_unknown[name], last_unknown[name]));
     end
+    if (!skip_reset && unknown_input == "" && access_next < accesses.size())
+      fail($sformatf("%0d of %0d configuration accesses not answered by cycle %0d",
+                     accesses.size() - access_next, accesses.size(), cycle));
+    if (!skip_reset && unknown_input == "")
+      $display("%0d of %0d configuration accesses answered", access_next, accesses.size());
     if (report_lines > REPORT_LINES)
       $display("%0d more unknown outputs not printed cycle by cycle", report_lines - REPORT_LINES);
     if (skip_reset)
@@ -334,6 +398,13 @@ module lane_group_reset_tb;
       "cfg_width_map", "cfg_req_valid", "cfg_done_valid", "scan_en", "rst_n": ;
       default: fail({"no input named ", unknown_input, " can be left unknown"});
     endcase
+
+    // The answer to every write is 0, and a route byte or a count is read into the low bits.
+    accesses.push_back('{1'b1, 1'b0, 2'd0, 8'h5A, 8'hE6, 16'h0000, 16'hFFFF, "route byte write"});
+    accesses.push_back('{1'b0, 1'b0, 2'd0, 8'h5A, 8'h00, 16'h00E6, 16'hFFFF, "route byte read"});
+    accesses.push_back('{1'b0, 1'b0, 2'd3, 8'h5A, 8'h00, 16'h0000, 16'hFF80, "cleared route byte read"});
+    accesses.push_back('{1'b0, 1'b1, 2'd0, 8'h00, 8'h00, 16'h0000, 16'hFFFF, "drop counter read"});
+    accesses.push_back('{1'b1, 1'b1, 2'd0, 8'h00, 8'h00, 16'h0000, 16'hFFFF, "drop counter clear"});
 
     cycle = 0;
     ready_rise = -1;
