@@ -604,7 +604,11 @@ on the synthesized netlist. Every control output, the whole crossbar
 sideband among them, must be 0 or 1 from the cycle in which the reset acts,
 two cycles after the partition samples ``rst_n`` low. The data outputs count
 only while their valid is high, and the bridge outputs must be known from
-the first cycle.
+the first cycle. Once the route table is cleared, the bench makes one
+configuration access of each kind (a route byte written and read back, a
+cleared byte read, a drop counter read and cleared) and compares each
+answer in all 16 bits. The top's bench cannot see the data of a write
+answer, which must be 0.
 
 RTL freeze
 ----------
