@@ -610,6 +610,47 @@ cleared byte read, a drop counter read and cleared) and compares each
 answer in all 16 bits. The top's bench cannot see the data of a write
 answer, which must be 0.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant draw leaves four survivors at each level on
+the frozen RTL. Two now have a test that catches them. We found no port or
+interface behaviour that tells the other six from the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - fault
+     - caught by
+   * - partition, 107 (control)
+     - the lane-word count of the upper lanes of a 2x port never reaches 69
+       (``ingress_adapter.sv``)
+     - ``corners``: over-length packets of 72 and 75 lane words on the
+       second port of a 2x group, one stored and one cut through
+   * - partition, 26; top, 19
+     - a route-byte write is answered with bit 5 (bit 4) set
+       (``config_port.sv``)
+     - the partition reset bench, which compares every configuration answer
+       in all 16 bits. The top's bench cannot see it, and sign-off runs only
+       the top's bench, so sign-off still counts both as survivors.
+   * - partition, 23
+     - the egress adapter's room flag of port 1 held high
+     - none: it can fall only for a packet longer than 18 words, which the
+       interface forbids
+   * - partition, 29; top, 102
+     - ``after_complete`` or ``next_valid`` wrong for one cycle after reset
+     - none: both are recomputed from reset state in the next cycle, and
+       their only uses also need ``started``, which is reset
+   * - top, 0
+     - a lane-select bit of the egress adapter stuck at 0
+     - none: the changed value reaches lane 0 only in cycles in which lane 0
+       carries no valid word
+   * - top, 17
+     - every ingress bank enabled in every cycle
+     - none: it changes power and the read data of cycles in which nothing
+       is read
+
 RTL freeze
 ----------
 
