@@ -867,6 +867,19 @@ output hops are nearly used up: 4.4 ps of setup on ``north`` hop 3 and
 ``u_lg1`` to the top's ``bridge_host_tx`` and ``bridge_serdes_tx`` ports.
 These agree with the bridge class of the flat timing on the same layouts.
 
+Layouts with the partition clocks aligned after routing
+-------------------------------------------------------
+
+On the layouts of ``make signoff`` from commit ``f7a35af``
+(``lane_group_route_5``, ``rio_switch_route_10``) every hop is met. The
+tightest setup is now at the bridge's input ports, 23.1 ps on ``south``
+hop 1 and 24.9 ps on ``north`` hop 1. The bridge's output hops, which had
+4.4 and 4.6 ps on the fourth layouts, have 40.8 ps or more, since the
+partitions' clocks no longer come late. The tightest crossbar setup is
+41.4 ps (``in3`` hop 2) and the tightest hold 23.5 ps (``out1`` hop 1). The
+figures come from ``make bus-plan`` in that run (``build/bus/summary.txt``),
+on the netlists and SPEFs of *Flat timing*, section on the same layouts.
+
 Inputs
 ------
 

@@ -149,11 +149,11 @@ until a run in the run table shows it.
        straps at their pitch.
      - routed partition with the feedthrough nets on M5 alone, floorplan
        check of the pin band
-     - open, in the routed partition only 618 of the 2,111 feedthrough
+     - open, in the routed partition only 588 of the 1,983 feedthrough
        nets stay on M5 alone. The others leave it near the bridge registers
-       and repeaters (14.0 mm of M3 on 1,328 nets), and 436 nets have
-       1.1 mm of M6 in all (``make measure-feedthrough`` on
-       ``lane_group_route_4``, *Layout measures*)
+       and repeaters (13.2 mm of M3 on 1,257 nets), and 441 nets have
+       1.4 mm of M6 in all (``make measure-feedthrough`` on
+       ``lane_group_route_5``, *Layout measures*)
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.

@@ -694,3 +694,84 @@ the worst is +32.3 ps, from ``g_config_stage[1].width_copy[7]`` to
 (``u_lg1``, ``u_lg4``), which also hold the bridge's spine registers, are
 clocked about 15 ps later than the others, and we have not traced why. On
 ``rio_switch_route_2`` the worst pair was +27.3 ps. This is open.
+
+Layouts with the partition clocks aligned on the routed top
+-----------------------------------------------------------
+
+Both levels were rebuilt by ``make signoff`` from commit ``f7a35af``
+(``lane_group_route_5`` and ``rio_switch_route_10``): the partition with its
+supply straps clear of the SRAM pin edges, the top with the partitions'
+clocks aligned over both corners and once more on the extracted routed top
+(*Switch core plan*, Clock, scan and power). The top's netlist hashes to
+``00dad8c339be`` and its SPEF to ``e239c4bf82c5``, the partition's netlist
+to ``dfcf89a6f9d0`` and its SPEF to ``505f573545e9``. The flat timing passes
+in both modes.
+
+.. list-table:: Flat timing, ps
+   :header-rows: 1
+
+   * - class
+     - func SS setup
+     - func SS hold
+     - func FF hold
+   * - inside
+     - 24.8
+     - 37.0
+     - 10.8
+   * - partition_to_top
+     - 114.0
+     - 87.2
+     - 48.3
+   * - top_to_partition
+     - 65.6
+     - 179.7
+     - 45.3
+   * - crossbar
+     - 38.4
+     - 48.8
+     - 16.2
+   * - bridge
+     - 23.1
+     - 49.9
+     - 15.3
+   * - ports
+     - 6.2
+     - 55.2
+     - 28.7
+
+The tightest path is still a ``lane_tx_ready`` input, now into ``u_lg2``. It
+passes the top's input buffer and a smaller hold buffer (53 ps together),
+and its capture register is clocked 99 ps before the reference register of
+the input delay.
+
+The port skew still fails, by less at SS and by more registers at FF:
+
+.. list-table:: Port skew, ps
+   :header-rows: 1
+
+   * - corner
+     - worst pair
+     - registers over 30 ps
+   * - SS
+     - -32.2, ``u_lg1/u_scheduler.xbar_tx_data[2]`` to
+       ``g_station[1].u_station_in.skid_word[2]``
+     - 9
+   * - FF
+     - -36.1, ``u_lg1/u_scheduler.xbar_tx_data[1]`` to
+       ``g_station[1].u_station_in.skid_word[1]``
+     - 584
+
+The partitions' port registers come 2 to 9 ps after the top's at SS and 16
+to 25 ps after them at FF. Two things keep the bar out of reach of the
+alignment:
+
+- The partition's tree (insertion 320.4 ps at SS, 200.6 ps at FF) grows by
+  1.60 times from FF to SS, the top's registers by 1.67 times, so a shift
+  that centres a partition at one corner leaves it 16 ps off at the other.
+- The port registers of each level spread over about 31 ps on their own,
+  so a centred partition still has pairs near the bar.
+
+A closure needs trees that scale alike at both levels and hold the port
+registers tighter, or port registers of the partition clocked from a leaf
+group of their own. The run records ``rio_switch_route_5`` and
+``lane_group_route_5`` give the trials.

@@ -102,6 +102,35 @@ By the figures in the two sign-off reports the rails would add to 2.37%
 (0.43% on VSS) to 1.28%, both under 3%. The split script takes no figure
 from an open check, so it fails rather than read one.
 
+On the layouts of ``make signoff`` from commit f7a35af
+(``lane_group_route_5`` and ``rio_switch_route_10``) the measures give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - figure
+     - result
+   * - feedthrough nets on M5 alone
+     - 588 of 1,983 nets
+     - fails
+   * - partition utilization, placement and final
+     - 37.5%, 41.2%
+     - printed
+   * - top utilization, placement and final
+     - 11.0%, 12.1%
+     - printed
+   * - top plain channels
+     - widest 12.000 um
+     - passes
+   * - IR-drop split
+     - no figure, since the top's ``ir`` check is open on its tool row
+     - fails
+
+By the sign-off reports the rails would add to 2.16% (0.63% in the
+partition, 1.53% at the top), and with the top's own check (0.44% on VSS)
+to 1.07%.
+
 Feedthrough on M5
 -----------------
 
