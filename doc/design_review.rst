@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed twice by reading it against the requirements, and
 every finding came with a concrete failing case. R1 to R13 come from the
-first review and S1 to S5 from the second. S6 to S8 are our own findings from
-later work, one from the bench's line-rate analysis and two from the top's
+first review and S1 to S5 from the second. S6 to S10 are our own findings from
+later work, one from the bench's line-rate analysis and four from the
 layout runs. *Switch core plan* and *Switch core interface* carry each fix.
 No requirement was eased.
 
@@ -240,6 +240,33 @@ until a run in the run table shows it.
      - ``lane_group_place_4`` (fifth placement, floorplan and scan check
        passes every item), ``rio_switch_grt_1`` placed on that die
      - closed
+   * - S9
+     - An M5 supply strap of the partition crossed the pin edge of SRAM bank
+       1, and its vias to the bank's M4 supply bars stood 37 nm from the
+       router's wires into the signal pins, under the 40 nm M4 spacing. The
+       top's drc found it in every partition it sampled; the partition's own
+       drc sampled 58 of 289 windows and missed it (``rio_switch_route_4``).
+     - high
+     - Strap offset of 0.12 um, which keeps every strap 60 nm or more from
+       each macro's pin edge, and a floorplan rule that no supply via stands
+       within 40 nm of a macro's signal pins.
+     - floorplan check on the partition and on its bad-case DEF, the top's
+       drc on ``rio_switch_route_10``
+     - closed
+   * - S10
+     - The partitions' clocks, aligned with the top's on estimated wires and
+       at the slow corner alone, came 8 to 19 ps late on the extracted
+       layout, and later still at the fast corner. The port skew across the
+       levels failed, and a hold buffer on ``lane_tx_ready`` failed the flat
+       timing (``rio_switch_route_4`` to ``route_6``).
+     - medium
+     - Alignment over both corners, and once more as an ECO on the extracted
+       routed top.
+     - ``make flat-timing`` and ``make flat-port-skew`` on
+       ``rio_switch_route_10``
+     - open, the flat timing passes, the port skew reaches -36.1 ps against
+       30 ps because the two levels' trees scale differently between the
+       corners (*Flat timing*)
 
 The cell count stays above the estimate. The run record ``cell_count`` has
 the figures by unit and the reasons.
