@@ -157,6 +157,30 @@ and the core area, in um2.
      - 78 tracks
      - 0
      - 35,537 cells
+   * - `lane_group_route_5 <lane_group_route_5.rst>`_
+     - sign-off, SIGNOFF PASS
+     - +38.8
+     - 0
+     - +4.8
+     - 111 tracks
+     - 0
+     - 46,838 cells
+   * - `rio_switch_route_5 <rio_switch_route_5.rst>`_ to route_9
+     - routed, not signed off
+     - +15.7 to +5.7
+     - 0
+     - not kept
+     - not kept
+     - 0
+     - not kept
+   * - `rio_switch_route_10 <rio_switch_route_10.rst>`_
+     - sign-off, SIGNOFF OPEN on tool rows
+     - +7.7
+     - 0
+     - +15.0
+     - 57 tracks
+     - 0
+     - 37,148 cells
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route
