@@ -87,7 +87,8 @@ Closed:
 - The partitions' clocks are aligned with the top's over both corners, last
   as an ECO at the end of the top's routing stage on the extracted routed
   database (`flow/rio_switch/detail_route.tcl`).
-- CI runs in about 14 minutes (821 s on a fresh clone of f7a35af).
+- CI runs in about 14 minutes (821 s on a fresh clone of f7a35af, 848 s on
+  d8e2ba1).
 
 Open:
 
@@ -131,8 +132,10 @@ Each open item that is a check has a row in `signoff/pending`. The RTL is
 frozen at the RTL of commit 4de9f52, with one change since, which the plan
 lists with its reason. An RTL change now needs a reason from a report, a
 review or a failing test. The testbench changed after the layouts of
-f7a35af (commits f46eaef and d7e9a30); their bench, mutant and coverage
-figures are those of the CI run of the last commit.
+f7a35af (commits f46eaef and d7e9a30). With them, the CI run of commit
+d8e2ba1 (848 s) passes bench and coverage at both levels and catches 27 of
+30 mutants at each level, 20 of 20 in the partition's control logic and 19
+of 20 in the top's.
 
 ## Building and testing
 
