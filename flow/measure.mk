@@ -63,7 +63,8 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/rio_switch/report.json
 
 .PHONY: measure-ir-split
 measure-ir-split:
-	python3 scripts/measure_ir_split.py $(IR_PARTITION_REPORT) $(IR_TOP_REPORT)
+	python3 scripts/measure_ir_split.py $(IR_PARTITION_REPORT) signoff/lane_group.limits.toml \
+	  $(IR_TOP_REPORT) signoff/rio_switch.limits.toml
 
 # BAD CASES
 # Every measure must reject its own case under tests/cases, with the message
@@ -79,6 +80,16 @@ define measure_rejects
 	  echo "$(notdir $(1)) rejects $(notdir $(3)): $$(grep -m1 -F "FAIL: $(6)" $(4) | cut -c1-150)"
 endef
 
+# $(1) partition case against the top's case, $(2) message
+define ir_split_rejects
+	@python3 scripts/measure_ir_split.py tests/cases/$(1) signoff/lane_group.limits.toml \
+	  tests/cases/measure_ir_top.json signoff/rio_switch.limits.toml > $(MEASURE_DIR)/cases/ir_split_$(1:.json=).log 2>&1; \
+	  if [ $$? -eq 0 ] || ! grep -qF "FAIL: $(2)" $(MEASURE_DIR)/cases/ir_split_$(1:.json=).log; then \
+	    echo "measure_ir_split.py did not reject $(1) with measure_ir_top.json"; exit 1; \
+	  fi; \
+	  echo "measure_ir_split.py rejects $(1) with measure_ir_top.json: $$(grep -m1 -F 'FAIL: $(2)' $(MEASURE_DIR)/cases/ir_split_$(1:.json=).log)"
+endef
+
 measure-bad-cases:
 	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bad.def,$(MEASURE_DIR)/cases/feedthrough_bad.log,,feedthrough net leaves M5 away from its pins)
 	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bad.def,$(MEASURE_DIR)/cases/feedthrough_bad.log,,feedthrough net bridge_outer_out[0] has no wires)
@@ -86,10 +97,6 @@ measure-bad-cases:
 	$(call measure_rejects,scripts/measure_utilization.tcl,$(STD_LEFS),tests/cases/measure_utilization_dense.def,$(MEASURE_DIR)/cases/utilization_dense.log,UTILIZATION_MAX=0.70,utilization of lane_group at measure_utilization_dense 0.9000 is over the bar of 0.70)
 	$(call measure_rejects,scripts/measure_utilization.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_utilization_covered.def,$(MEASURE_DIR)/cases/utilization_covered.log,,nothing to measure)
 	$(call measure_rejects,scripts/measure_channels.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_channels_bad.def,$(MEASURE_DIR)/cases/channels_bad.log,,plain channel over 12.0 um)
-	@python3 scripts/measure_ir_split.py tests/cases/measure_ir_partition.json tests/cases/measure_ir_top.json \
-	  > $(MEASURE_DIR)/cases/ir_split.log 2>&1; \
-	  if [ $$? -eq 0 ] || ! grep -qF "FAIL: rail VDD drops 3.100% in all" $(MEASURE_DIR)/cases/ir_split.log; then \
-	    echo "measure_ir_split.py did not reject the case pair measure_ir_partition.json and measure_ir_top.json"; exit 1; \
-	  fi; \
-	  echo "measure_ir_split.py rejects measure_ir_partition.json with measure_ir_top.json: $$(grep -m1 '^FAIL' $(MEASURE_DIR)/cases/ir_split.log)"
+	$(call ir_split_rejects,measure_ir_partition.json,rail VDD drops 3.100% in all)
+	$(call ir_split_rejects,measure_ir_partition_over.json,rail VDD drops 1.500% at lane_group$(comma) share 1.2%)
 	$(call measure_run,scripts/measure_channels.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_channels_good.def,$(MEASURE_DIR)/cases/channels_good.log)

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 36000                 # twice the 18,000-cell estimate of the top alone
 
 [limits]
-ir_drop_pct = 1.0             # of 3% a rail; each partition has the other 2.0%
+ir_drop_pct = 1.8             # of 3% a rail; each partition has the other 1.2%
 
 [routing]
 top_layer = "M7"
@@ -55,3 +55,7 @@ max = 4
 [[goal]]                       # bridge bus, launch to capture
 figure = "bench_bridge_latency_cycles"
 max = 4
+
+[[goal]]                       # die from the partition outline, 12 um channels and the spine, set at RTL freeze
+figure = "die_area_um2"
+max = 212000
