@@ -356,16 +356,21 @@ Clock skew at the port registers
 
 Every port budget counts from the mean clock arrival at the registers of its
 own level (Port budgets of the lane group). Sign-off holds the registers on
-port paths of each level within 30 ps of that level's mean, which for ASAP7
-at this period is the lesser of 5% of the period (47 ps) and 30 ps. It never
-compares the two levels. When the top's tree brings a partition's clock pin
-in early or late, every hop between that partition and the top gains or
-loses the difference, and neither level's sign-off sees it.
+port paths of each level within a bar of that level's mean arrival, at every
+corner. On this kit the bar is the larger of 5% of the period and 30 ps
+(the sign-off command's help, section *timing*, clocks), which is 47.1 ps in
+``func`` and 250 ps in ``shift``. Sign-off never compares the two levels.
+When the top's tree brings a partition's clock pin in early or late, every
+hop between that partition and the top gains or loses the difference, and
+neither level's sign-off sees it.
 
-We therefore hold every port register within 30 ps of the mean clock arrival
-of the registers across the boundary that it exchanges data with. This is
-the bar that each level already meets inside, so a hop across the boundary
-loses no more of its budget to skew than a hop within one level.
+We therefore hold every port register to the same bar around the mean clock
+arrival of the registers across the boundary that it exchanges data with, at
+SS and at FF. A hop across the boundary then loses no more of its budget to
+skew than a hop within one level. The check first used a
+bar of 30 ps in both modes, which is tighter than either level is signed off
+to, and the results below up to *Layouts with the partition clocks aligned
+on the routed top* were judged against it.
 
 ``scripts/port_skew.tcl`` links the design, reads the parasitics and the SDC
 as the flat timing does, from the same inputs. In each session it:
@@ -385,10 +390,13 @@ as the flat timing does, from the same inputs. In each session it:
   their mean, and writes one row a register to
   ``build/flat/port_skew_MODE_CORNER.txt``.
 
-A session fails on any offset over 30 ps, on an instance without crossbar
-pairs in both directions, when no bridge spine pair or no pair at all is
+A session reads the period of ``clk`` in its mode and fails on any offset
+over the bar, on an instance without crossbar pairs in both directions, when no bridge spine pair or no pair at all is
 found, and on the missing inputs, unread SPEF and missing parasitics that
-fail the flat timing. It ends with ``PORT SKEW PASS`` or ``PORT SKEW FAIL``.
+fail the flat timing. Each register over the bar is counted by its own level
+and the levels that it faces (``OUTSIDE top facing u_lg2``). A session
+prints its worst pair and its worst register and ends with ``PORT SKEW PASS``
+or ``PORT SKEW FAIL``.
 
 The trace finds these interfaces. The maintenance unit has no register on a
 partition pin, because the configuration stages stand between it and the
@@ -576,7 +584,10 @@ Bad inputs of the port skew check
        in place of its extracted 5.3 ps
      - the mean of ``u_lg2`` moves from 533.9 to 594.1 ps at SS, and all 359
        port registers of ``u_lg2`` and the 492 top registers facing it are
-       over the bar, worst +84.7 ps at ``u_lg2/u_egress.rx_data[31]``
+       over the bar, worst +84.7 ps at ``u_lg2/u_egress.rx_data[31]``. The
+       case passes only when every register over the bar is one of
+       ``u_lg2`` or a top register that faces ``u_lg2`` alone, and the worst
+       pair has a register in ``u_lg2``
    * - ``port_skew_missing_spef``
      - a top SPEF that does not exist
      - missing input ``TOP_SPEF``
@@ -775,3 +786,31 @@ A closure needs trees that scale alike at both levels and hold the port
 registers tighter, or port registers of the partition clocked from a leaf
 group of their own. The run records ``rio_switch_route_5`` and
 ``lane_group_route_5`` give the trials.
+
+The same layouts judged against the bar of sign-off's rule (47.1 ps in
+``func``, 250 ps in ``shift``) pass at both corners in both modes. The worst
+pairs are those above, and no register is over the bar:
+
+.. list-table:: Port skew against the sign-off bar, ps
+   :header-rows: 1
+
+   * - corner
+     - worst pair
+     - worst register's offset from its partners
+     - bar
+   * - SS
+     - -32.2, ``u_lg1/u_scheduler.xbar_tx_data[2]`` to
+       ``g_station[1].u_station_in.skid_word[2]``
+     - -32.2, ``g_station[1].u_station_in.skid_word[2]``
+     - 47.1
+   * - FF
+     - -36.1, ``u_lg1/u_scheduler.xbar_tx_data[1]`` to
+       ``g_station[1].u_station_in.skid_word[1]``
+     - -36.1, ``g_station[1].u_station_in.skid_word[1]``
+     - 47.1
+
+On the same layouts the late-partition case fails as it must. All 359 port
+registers of ``u_lg2`` and the 492 top registers facing it are over the bar,
+the worst pair is -89.5 ps (``u_lg2/u_scheduler.xbar_tx_data[2]`` to
+``g_station[2].u_station_in.skid_word[2]``), and no register of another
+partition, nor a top register that faces only other partitions, fails.

@@ -206,7 +206,7 @@ um, VSS at y = 20k um, about 1,900 points a net).
 
 The M7 pitch follows from the partitions' current. Each partition draws about
 106 mA (74.4 mW at 0.7 V in its sign-off run), and the top's share of the IR
-limit is 1.0%. With the current spread along the partitions' M6 pins
+limit was 1.0% when the pitch was chosen (it is 1.8% since RTL freeze). With the current spread along the partitions' M6 pins
 (``make rio_switch-ir-partitions``), straps every 10.8 um gave 1.01% on VSS
 at the pins of ``u_lg1``, because M7 has 0.401 ohm a square. Straps every
 5.4 um give 0.43% on VSS and 0.21% on VDD (``rio_switch_route_2``).

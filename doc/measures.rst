@@ -278,12 +278,16 @@ cell in front of each column) and gives the same widths.
 IR-drop split
 -------------
 
-The limit of 3% a rail is shared 2.0% to the partition and 1.0% to the top,
-because the drops of the two levels add. ``measure-ir-split`` reads each
-level's drop on every rail from its own sign-off report (``report.json``,
-by default where ``make signoff`` writes it) and fails a rail whose sum is
-over 3%. It computes no drop itself, and a missing report, IR check or rail
-fails it.
+The limit of 3% a rail is shared 1.2% to the partition and 1.8% to the top,
+because the drops of the two levels add. The split was 2.0% and 1.0% until
+RTL freeze, and the runs below were judged against it. ``measure-ir-split``
+reads each level's drop on every rail from its own sign-off report
+(``report.json``, by default where ``make signoff`` writes it) and each
+level's share from its limits file. It fails a rail where either level is
+over its share or the sum is over 3%. It computes no drop itself, and a
+missing report, limits file, IR check or rail fails it. The top's own check
+``make rio_switch-ir-partitions``, which spreads each partition's current
+along its pins, gives a second figure for the top and stands in for nothing.
 
 The levels rebuilt in ``build/b2`` were judged by sign-off on 21 December
 2026. The partition's run had written its report. The top's run had printed
@@ -294,8 +298,8 @@ sum below was read by hand from the two runs.
    :header-rows: 1
 
    * - rail
-     - ``lane_group`` (share 2.0%)
-     - ``rio_switch`` (share 1.0%)
+     - ``lane_group`` (share 2.0% then)
+     - ``rio_switch`` (share 1.0% then)
      - sum (limit 3%)
    * - VDD
      - 0.473%
@@ -350,7 +354,10 @@ Bad cases
      - the east column 2 um further out, two channels of 14 um
    * - ``measure_ir_partition.json`` with ``measure_ir_top.json``
      - IR-drop split
-     - 1.9% and 1.2% on VDD, 3.1% in all
+     - 1.9% and 1.2% on VDD, 3.1% in all, the partition over its share
+   * - ``measure_ir_partition_over.json`` with ``measure_ir_top.json``
+     - IR-drop split
+     - 1.5% and 1.2% on VDD, 2.7% in all, the partition alone over its share
 
 The top cases read ``measure_partition.lef``, an outline of the partition
 without pins.

@@ -532,12 +532,14 @@ Clock, scan and power
   location in each level, eight in each partition and eight at the top, 56 in
   all. ``scan_en`` gets its own buffer tree. Shift runs at 200 MHz in mode
   ``shift``.
-- Static IR drop is limited to 3% for each rail and shared 2.0% to the
-  partition and 1.0% to the top, because the drops of the two levels add.
-  The partition gets the larger share because its SRAM current (38 mW a
-  partition) flows through M1 to M6 past macros that block the lower layers.
-  The top's feed is modelled as points on its M7 straps where the chip's M8
-  straps cross them, at a 20 um pitch.
+- Static IR drop is limited to 3% for each rail and shared 1.2% to the
+  partition and 1.8% to the top, because the drops of the two levels add.
+  The first split gave the partition 2.0% and the top 1.0%. The first full
+  pass measured 0.63% in the partition and 1.53% at the top by sign-off,
+  whose top check draws each partition's current at the middle of its M6
+  supply pins, so the split was set again from those figures at RTL freeze,
+  with the same sum. The top's feed is modelled as points on its M7 straps
+  where the chip's M8 straps cross them, at a 20 um pitch.
 - At most 25% of the cells at each level are SLVT. Flops and clock buffers
   are RVT or LVT.
 

@@ -95,8 +95,9 @@ flat-bad-case:
 
 # PORT SKEW
 # Clock arrival at the registers on both sides of every partition pin, in the
-# same flat sessions. Each register must sit within 30 ps of the mean arrival
-# of the registers across the boundary that it exchanges data with.
+# same flat sessions. Each register must sit within sign-off's bar for port
+# registers of one level (5% of the period or 30 ps, the larger) of the mean
+# arrival of the registers across the boundary that it exchanges data with.
 PORT_SKEW_CASE := tests/cases/port_skew_late_partition.sdc
 
 .PHONY: flat-port-skew flat-port-skew-bad-case
@@ -159,8 +160,9 @@ define port_skew_summary
 endef
 
 # The first case clocks u_lg2 about 60 ps late, so its port registers and the
-# top registers facing it must fail on skew and on nothing else. The second
-# names a top SPEF that does not exist.
+# top registers facing it must fail on skew, and no register of another
+# partition, nor a top register that faces only other partitions, may fail.
+# The second names a top SPEF that does not exist.
 flat-port-skew-bad-case:
 	@mkdir -p $(FLAT_DIR)
 	@log=$(FLAT_DIR)/port_skew_late_partition.log; \
@@ -168,11 +170,13 @@ flat-port-skew-bad-case:
 	  echo "port_skew_late_partition: the port skew check passed a bad case"; exit 1; \
 	fi; \
 	grep -E "^(WORST|OUTSIDE|PORT SKEW)" $$log; \
-	if [ "$$(tail -1 $$log)" != "PORT SKEW FAIL" ] || ! grep -q "^OUTSIDE u_lg2 " $$log || \
-	  ! grep -q "^WORST REGISTER .*| u_lg2/" $$log || grep "^FAIL" $$log | grep -vq "^FAIL port skew "; then \
+	if [ "$$(tail -1 $$log)" != "PORT SKEW FAIL" ] || ! grep -q "^OUTSIDE u_lg2 facing top " $$log || \
+	  ! grep -q "^OUTSIDE top facing u_lg2 " $$log || \
+	  grep "^OUTSIDE " $$log | grep -vqE "^OUTSIDE (u_lg2 facing top|top facing u_lg2) " || \
+	  ! grep -q "^WORST PAIR .*u_lg2/" $$log || grep "^FAIL" $$log | grep -vq "^FAIL port skew "; then \
 	  echo "port_skew_late_partition: the check did not fail on the skew of u_lg2 alone (log $$log)"; exit 1; \
 	fi; \
-	echo "port_skew_late_partition: rejected, u_lg2 off its partners"
+	echo "port_skew_late_partition: rejected, u_lg2 off its partners and nothing else"
 	@log=$(FLAT_DIR)/port_skew_missing_spef.log; \
 	if $(call port_skew_session,func,slow,port_skew_missing_spef,,$(FLAT_DIR)/missing.spef); then \
 	  echo "port_skew_missing_spef: the port skew check passed without a top SPEF"; exit 1; \

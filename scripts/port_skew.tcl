@@ -2,7 +2,6 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top $::env(TOP_LEVEL)
 set partition $::env(PARTITION_LEVEL)
-set bar 30.0                             ;# ps, the per-level sign-off bar for ASAP7 at this period
 set failures {}
 
 proc fail {reason} {
@@ -101,6 +100,16 @@ if {[catch {
   if {"PORT_SKEW_OVERLAY" in $names} {
     read_sdc $::env(PORT_SKEW_OVERLAY)
   }
+
+  # BAR
+  # The rule that sign-off holds port registers to within one level, the
+  # larger of 5% of the period and 30 ps on this kit.
+  set period [get_property [get_clocks clk] period]
+  if {![string is double -strict $period] || $period <= 0} {
+    error "no period for clk in mode $mode"
+  }
+  set bar [expr {max(0.05 * $period, 30.0)}]
+  puts [format "bar %.1f ps, 5%% of %.2f ps or 30 ps" $bar $period]
 
   # REGISTERS AND LEVELS
   # A register counts when the rising edge of clk clocks it. Its level is the
@@ -270,7 +279,8 @@ if {[catch {
       set worst_register [list $offset $register [dict get $arrival $register] [llength $others] $mean]
     }
     if {abs($offset) > $bar} {
-      lappend outside [list $offset $register]
+      set facing [lsort -unique [lmap other $others { level_of $other }]]
+      lappend outside [list $offset $register [join $facing ,]]
     }
     puts $table [format "%-9s %-14s %9.1f %8d %12.1f %9.1f  %s" [level_of $register] \
       [join [lsort -unique [dict get $interface_of $register]] ,] [dict get $arrival $register] \
@@ -300,24 +310,25 @@ if {[catch {
   puts [format "WORST PAIR %s %s | %s | launch %.1f ps %s | capture %.1f ps %s | skew %+.1f ps" \
     $mode $corner $interface [dict get $arrival $launch] $launch [dict get $arrival $capture] $capture $skew]
   lassign $worst_register offset register time count mean
-  puts [format "WORST REGISTER %s %s | %s | arrival %.1f ps | %d partners at %.1f ps | offset %+.1f ps | bar %.0f ps" \
+  puts [format "WORST REGISTER %s %s | %s | arrival %.1f ps | %d partners at %.1f ps | offset %+.1f ps | bar %.1f ps" \
     $mode $corner $register $time $count $mean $offset $bar]
 
   # BAR
   set outside [lsort -real -decreasing -index 0 [lmap item $outside { list [expr {abs([lindex $item 0])}] {*}$item }]]
   foreach item [lrange $outside 0 19] {
-    lassign $item size offset register
-    fail [format "port skew %+.1f ps at %s (%s), over %.0f ps" $offset $register [level_of $register] $bar]
+    lassign $item size offset register facing
+    fail [format "port skew %+.1f ps at %s (%s, facing %s), over %.1f ps" $offset $register [level_of $register] $facing $bar]
   }
   if {[llength $outside] > 20} {
-    fail [format "port skew over %.0f ps at %d more registers" $bar [expr {[llength $outside] - 20}]]
+    fail [format "port skew over %.1f ps at %d more registers" $bar [expr {[llength $outside] - 20}]]
   }
-  set count_by_level {}
+  # Registers over the bar, by their own level and the levels they face.
+  set count_by_side {}
   foreach item $outside {
-    dict incr count_by_level [level_of [lindex $item 2]]
+    dict incr count_by_side "[level_of [lindex $item 2]] facing [lindex $item 3]"
   }
-  dict for {level count} $count_by_level {
-    puts "OUTSIDE $level $count registers"
+  dict for {side count} $count_by_side {
+    puts "OUTSIDE $side | $count registers"
   }
 
 } message]} {

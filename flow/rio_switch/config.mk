@@ -50,7 +50,7 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/rio_switch/pdn.tcl
 # M7 straps of each net every 5.4 um. At 10.8 um the partitions' current,
 # spread along their M6 pins, dropped 1.01% on VSS from the chip's feed
-# points to the pins of u_lg1, over the top's share of 1.0%.
+# points to the pins of u_lg1, over the share of 1.0% that the top had then.
 export TOP_M7_PITCH = 5.4
 export TOP_M7_OFFSET = 2.7
 
