@@ -47,6 +47,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # TAPS AND GRID
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/rio_switch/edge_rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/rio_switch/pdn.tcl
 # M7 straps of each net every 5.4 um. At 10.8 um the partitions' current,
 # spread along their M6 pins, dropped 1.01% on VSS from the chip's feed
