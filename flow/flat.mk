@@ -2,7 +2,7 @@
 # Both levels timed as one design: the top's routed netlist with every
 # lane_group instance expanded to the partition's routed netlist, and each
 # level with its own extracted parasitics. One session a mode and corner,
-# setup at SS and hold at SS and FF. The check reads the routed levels under
+# setup and hold at SS and FF. The check reads the routed levels under
 # FLAT_FROM and never rebuilds them, so a missing netlist or SPEF fails.
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_FROM ?= $(BUILD)

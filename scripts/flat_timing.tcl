@@ -185,16 +185,10 @@ if {[catch {
   }
 
   # SLACK
-  # Setup is checked at the slow corner, hold at both.
-  set checks [expr {$corner eq "slow" ? {setup max hold min} : {hold min}}]
   dict for {class searches} $classes {
     set fields {}
-    foreach check {setup hold} {
-      if {![dict exists $checks $check]} {
-        lappend fields "$check -"
-        continue
-      }
-      set result [class_slack [dict get $checks $check] $searches]
+    foreach {check delay} {setup max hold min} {
+      set result [class_slack $delay $searches]
       if {$result eq ""} {
         lappend fields "$check none"
         fail "no $check paths in class $class"
@@ -210,10 +204,8 @@ if {[catch {
   }
 
   # WORST PATHS
-  if {$corner eq "slow"} {
-    report_checks -path_delay max -group_path_count 5 -format end
-    report_checks -path_delay max
-  }
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay max
   report_checks -path_delay min -group_path_count 5 -format end
   report_checks -path_delay min
 
