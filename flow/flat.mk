@@ -93,6 +93,91 @@ flat-bad-case:
 	$(call flat_rejects,flat_one_net_partition,$(FLAT_SDC),tests/cases/flat_one_net_partition.spef,parasitics missing)
 	$(call flat_rejects,flat_cut_partition,$(FLAT_SDC),tests/cases/flat_cut_partition.spef,SPEF not read)
 
+# PORT BUDGETS
+# The partition's port budgets against what the flat sessions measure at
+# every pin of every instance. Each pin group must meet its budget in both
+# modes at both corners, and a group that misses is listed with its figure.
+BUDGET_SDC ?= constraints/lane_group.sdc
+BUDGET_CASE := tests/cases/flat_budgets_tight_xbar_rx.sdc
+
+.PHONY: flat-budgets flat-budgets-bad-case
+
+# $(1) mode, $(2) corner, $(3) log and table name, $(4) overlay
+define budget_session
+	case $(2) in slow) libs="$(STD_SS_LIBS)";; fast) libs="$(STD_FF_LIBS)";; esac; \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$libs $(SRAM_LIBS)" \
+	  $(call flat_inputs,$(FLAT_SDC),$(FLAT_PARTITION_SPEF)) \
+	  PARTITION_SDC=$(BUDGET_SDC) BUDGET_OVERLAY=$(4) BUDGET_TABLE=$(FLAT_DIR)/$(3).txt \
+	  $(call pnr_script,scripts/flat_budgets.tcl,$(FLAT_DIR)/$(3).log)
+endef
+
+flat-budgets:
+	@mkdir -p $(FLAT_DIR)
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "port budgets, $$mode mode, $$corner corner"; \
+	    rm -f $(FLAT_DIR)/budgets_$${mode}_$${corner}.txt; \
+	    $(call budget_session,$$mode,$$corner,budgets_$${mode}_$${corner},) || true; \
+	    tail -1 $(FLAT_DIR)/budgets_$${mode}_$${corner}.log; \
+	  done; \
+	done
+	@$(budget_summary)
+	@cat $(FLAT_DIR)/budgets_summary.txt
+	@test "$$(tail -1 $(FLAT_DIR)/budgets_summary.txt)" = "FLAT BUDGETS PASS"
+
+# The worst pin of each group, direction and check over the six instances in
+# every session, then every miss and each session's verdict. A session
+# without a table or a verdict line failed.
+define budget_summary
+	{ \
+	  echo "port budgets of lane_group in rio_switch with netlists from $(FLAT_FROM)"; \
+	  echo; \
+	  sha256sum $(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_SDC) $(BUDGET_SDC); \
+	  echo; \
+	  printf "%-13s %-6s %-5s %-6s %-5s %9s %9s %9s %7s  %s\n" group dir mode corner check measured allowed margin wire "instance/pin"; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    table=$(FLAT_DIR)/budgets_$${mode}_$${corner}.txt; \
+	    if [ ! -s $$table ]; then echo "$$mode $$corner: no table"; continue; fi; \
+	    awk 'NR > 1 { key = $$2 " " $$3 " " $$8; pin = $$13; sub(/;$$/, "", pin); \
+	      if (!(key in seen)) { seen[key] = 1; order[++count] = key } \
+	      if ($$8 == "-") { idle[key] = sprintf("%-13s %-6s %-5s %-6s none timed in any instance", $$2, $$3, $$4, $$5); next } \
+	      if (!(key in best) || $$11 + 0 < best[key]) { best[key] = $$11 + 0; \
+	        row[key] = sprintf("%-13s %-6s %-5s %-6s %-5s %9s %9s %9s %7s  %s/%s", $$2, $$3, $$4, $$5, $$8, $$9, $$10, $$11, $$12, $$1, pin) } } \
+	      END { for (item = 1; item <= count; item++) { key = order[item]; split(key, part, " "); \
+	        if (key in row) print row[key]; \
+	        else if (!((part[1] " " part[2] " late") in row)) print idle[key] } }' $$table; \
+	  done; done; \
+	  echo; \
+	  cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/budgets_$(mode)_$(corner).log)) | \
+	    grep -E "^(MISS|FAIL) " || echo "no miss"; \
+	  echo; \
+	  passed=0; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    verdict=$$(tail -1 $(FLAT_DIR)/budgets_$${mode}_$${corner}.log | grep -xE "FLAT BUDGETS (PASS|FAIL)" || echo "FLAT BUDGETS FAIL (no verdict)"); \
+	    [ -s $(FLAT_DIR)/budgets_$${mode}_$${corner}.txt ] || verdict="FLAT BUDGETS FAIL (no table)"; \
+	    [ "$$verdict" = "FLAT BUDGETS PASS" ] && passed=$$((passed + 1)); \
+	    echo "$$mode $$corner: $$verdict"; \
+	  done; done; \
+	  if [ $$passed -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) ]; then echo "FLAT BUDGETS PASS"; else echo "FLAT BUDGETS FAIL"; fi; \
+	} > $(FLAT_DIR)/budgets_summary.txt
+endef
+
+# The case reads an overlay after the partition's SDC that cuts the
+# functional budget of the xbar_rx pins to 150 ps, which every instance's
+# crossbar receive inputs must then miss.
+flat-budgets-bad-case:
+	@mkdir -p $(FLAT_DIR)
+	@log=$(FLAT_DIR)/budgets_tight_xbar_rx.log; \
+	if $(call budget_session,func,slow,budgets_tight_xbar_rx,$(BUDGET_CASE)); then \
+	  echo "budgets_tight_xbar_rx: the budget check passed a bad case"; exit 1; \
+	fi; \
+	grep -E "^MISS .* xbar_rx input " $$log; \
+	if [ "$$(tail -1 $$log)" != "FLAT BUDGETS FAIL" ] || grep -q "^FAIL error" $$log || \
+	  [ $$(grep -cE "^MISS u_lg[0-5] xbar_rx input func slow late " $$log) -ne 6 ]; then \
+	  echo "budgets_tight_xbar_rx: the check did not miss the xbar_rx inputs of all six instances (log $$log)"; exit 1; \
+	fi; \
+	echo "budgets_tight_xbar_rx: rejected, xbar_rx inputs over a 150 ps budget in every instance"
+
 # PORT SKEW
 # Clock arrival at the registers on both sides of every partition pin, in the
 # same flat sessions. Each register must sit within sign-off's bar for port

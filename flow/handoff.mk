@@ -129,8 +129,8 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/failed_steps
 SIGNOFF_CHECKS := lane_group-scan rio_switch-scan scan-bad-case sim-four-state \
   lane_group-four-state-netlist four-state-bad-case flat-timing flat-bad-case flat-port-skew flat-port-skew-bad-case \
-  bus-plan rio_switch-placement-check placement-gap-case rio_switch-ir-partitions top-ir-sparse-case \
-  handoff handoff-bad-case feedthrough-map-bad-case measure measure-bad-cases
+  flat-budgets flat-budgets-bad-case bus-plan rio_switch-placement-check placement-gap-case \
+  rio_switch-ir-partitions top-ir-sparse-case handoff handoff-bad-case feedthrough-map-bad-case measure measure-bad-cases
 # SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := lane_group-build rio_switch-build lane_group-signoff rio_switch-signoff $(SIGNOFF_CHECKS)

@@ -1,0 +1,6 @@
+# XBAR_RX BUDGET
+# Read after the partition's SDC. 150 ps outside leaves no room for the
+# output station's register and the hop to the partition.
+if {$sdc_mode eq "func"} {
+  set_port_budget {xbar_rx_*} 150
+}
