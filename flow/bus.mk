@@ -1,8 +1,8 @@
 # BUS PLAN
 # Every crossbar bus and both bridge directions, hop by hop between their
-# register stages: routed length, layers and repeaters from the routed DEF of
-# each level, and the flat slack of the paths over each hop with both levels
-# linked as flat-timing links them. The target reads the routed levels under
+# register stages: routed length by layer and repeaters from the routed DEF of
+# each level, and the flat setup and hold slack at SS and FF of the paths over
+# each hop with both levels linked as flat-timing links them. The target reads the routed levels under
 # BUS_FROM and never rebuilds them, so a missing DEF, netlist or SPEF fails.
 BUS_DIR ?= $(BUILD)/bus
 BUS_FROM ?= $(BUILD)
@@ -10,7 +10,7 @@ BUS_SDC ?= constraints/rio_switch.sdc
 BUS_TOP_SPEF = $(BUS_FROM)/rio_switch/flow/results/asap7/rio_switch/base/6_final.spef
 BUS_PARTITION_SPEF = $(BUS_FROM)/lane_group/flow/results/asap7/lane_group/base/6_final.spef
 BUS_FILES = BUS_GEOMETRY=$(BUS_DIR)/geometry_top.tcl BUS_PARTITION_GEOMETRY=$(BUS_DIR)/geometry_partition.tcl \
-  BUS_SETUP=$(BUS_DIR)/slack_slow.tcl BUS_HOLD=$(BUS_DIR)/slack_fast.tcl BUS_TABLE=$(BUS_DIR)/bus_plan.txt
+  BUS_SLACKS="$(BUS_DIR)/slack_slow.tcl $(BUS_DIR)/slack_fast.tcl" BUS_TABLE=$(BUS_DIR)/bus_plan.txt
 
 .PHONY: bus-plan
 

@@ -109,6 +109,32 @@ proc hop_key {hop} {
   return "[dict get $hop level] [dict get $hop bus] [dict get $hop order]"
 }
 
+# BUSES
+# Each bus from register to register, its stations in order and the hops
+# of its data wire. The partition's own ends count too, and one partition
+# layout serves every instance.
+set buses {}
+proc bus {name stations parts} {
+  global buses
+  dict set buses $name [dict create stations $stations parts $parts]
+}
+
+foreach group {0 1 2 3 4 5} {
+  set station "g_station\[$group\]"
+  bus in$group [list u_lg$group/u_scheduler $station.u_station_in u_crossbar] \
+    [list {partition transmit 1} "top in$group 1" "top in$group 2"]
+  bus out$group [list u_crossbar $station.u_station_out u_lg$group/u_egress] \
+    [list "top out$group 1" "top out$group 2" {partition receive 1}]
+}
+bus in6 {u_maintenance u_crossbar} {{top in6 1}}
+bus out6 {u_crossbar u_maintenance} {{top out6 1}}
+bus south {bridge_host_rx u_lg4/u_bridge_south u_lg1/u_bridge_north bridge_serdes_tx} \
+  {{top south 1} {partition feedthrough 1} {partition feedthrough 2} {top south 2}
+    {partition feedthrough 3} {partition feedthrough 4} {top south 3}}
+bus north {bridge_serdes_rx u_lg1/u_bridge_south u_lg4/u_bridge_north bridge_host_tx} \
+  {{top north 1} {partition feedthrough 1} {partition feedthrough 2} {top north 2}
+    {partition feedthrough 3} {partition feedthrough 4} {top north 3}}
+
 # GEOMETRY
 # One level's routed DEF. Every bit of a hop is traced from its source net
 # through repeaters, and the routed length of every net on the way is added
@@ -194,7 +220,7 @@ proc trace {start} {
         dict set seen [$next getName] 1
         lappend nets $next
         lappend parents $index
-        lappend drivers $kind
+        lappend drivers [list $kind [$master getName]]
       }
     }
   }
@@ -215,7 +241,7 @@ proc trace {start} {
     if {!$flag} continue
     lappend kept $net
     if {$parent >= 0} {
-      lappend repeaters [list $driver $parent]
+      lappend repeaters [list {*}$driver $parent]
     }
   }
   set reached {}
@@ -267,6 +293,7 @@ proc geometry {} {
     set bit_lengths {}
     set layers [dict create]
     set counts [dict create buffer 0 inverter 0 output 0 scan 0]
+    set cells {}
     set absent {}
     set unread {}
     set first_nets {}
@@ -329,9 +356,11 @@ proc geometry {} {
       lappend first_nets [$start getName]
       lappend bit_lengths [list $length [lrange $source 1 end]]
       foreach repeater $repeaters {
-        lassign $repeater kind depth
+        lassign $repeater kind master depth
         if {$type eq "register" && $kind eq "inverter" && $depth == 0} {
           set kind output
+        } else {
+          dict incr cells $master
         }
         dict incr counts $kind
       }
@@ -380,15 +409,20 @@ proc geometry {} {
       scan_sinks [dict get $counts scan] from [mean_point $source_points] to [mean_point $sink_points] \
       nets $first_nets]
     set shares {}
+    set lengths {}
     foreach layer [lsort [dict keys $layers]] {
       set value [dict get $layers $layer]
       lappend shares $layer [format %.1f [expr {100.0 * $value / $total}]]
+      lappend lengths $layer [format %.1f [microns $value]]
     }
     dict set record layers $shares
+    dict set record layer_um $lengths
+    dict set record total [microns $total]
+    dict set record cells $cells
     puts $out [list dict set geometry $key $record]
-    puts [format "HOP %-24s %3d bits  mean %7.2f um  longest %7.2f um  %4d buffers  %4d inverters  %3d output inverters  layers %s" \
+    puts [format "HOP %-24s %3d bits  mean %7.2f um  longest %7.2f um  %4d buffers  %4d inverters  %3d output inverters  layers %s um" \
       $key $bits [dict get $record mean] [dict get $record longest] \
-      [dict get $record buffers] [dict get $record inverters] [dict get $record output_inverters] $shares]
+      [dict get $record buffers] [dict get $record inverters] [dict get $record output_inverters] $lengths]
     if {[llength $absent] > 0} {
       puts "HOP $key absent from the netlist: $absent"
     }
@@ -409,8 +443,8 @@ if {$pass eq "geometry"} {
 # TIMING PASS
 # Both levels linked from their routed netlists, each lane_group instance
 # with the partition's SPEF under its path, as the flat timing check does.
-# Setup is taken at the slow corner and hold at the fast one, in func mode,
-# over the paths through the first net of every bit of a hop that end beyond
+# Setup and hold are taken at the session's corner, in func mode, over the
+# paths through the first net of every bit of a hop that end beyond
 # the stage they start from. A stage's own loops (the hold mux of an enabled
 # register, its handshake) share those nets and are left out, and so are the
 # scan paths, which end at a scan input or at scan_out.
@@ -479,8 +513,6 @@ if {$pass eq "timing"} {
   }
 
   # SLACK OF EACH HOP
-  set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-  set delay [expr {$corner eq "slow" ? "max" : "min"}]
   set out [open $::env(BUS_SLACK) w]
   foreach hop $hops {
     if {[dict get $hop level] ne "top"} continue
@@ -492,21 +524,23 @@ if {$pass eq "timing"} {
     }
     set from [dict get $hop from]
     set own [expr {[string match u_lg* $from] ? "$from/" : [string match bridge_* $from] ? "" : "$from."}]
-    set worst {}
-    foreach end [find_timing_paths -through $nets -path_delay $delay -group_path_count 2000 -endpoint_path_count 1] {
-      set endpoint [get_full_name [get_property $end endpoint]]
-      if {[string match */SI $endpoint] || [string match scan_out* $endpoint]} continue
-      if {$own ne "" && [string first $own $endpoint] == 0} continue
-      set slack [get_property $end slack]
-      if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $end startpoint]] $endpoint]
+    foreach {check delay} {setup max hold min} {
+      set worst {}
+      foreach end [find_timing_paths -through $nets -path_delay $delay -group_path_count 2000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        if {[string match */SI $endpoint] || [string match scan_out* $endpoint]} continue
+        if {$own ne "" && [string first $own $endpoint] == 0} continue
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $end startpoint]] $endpoint]
+        }
       }
+      if {$worst eq ""} {
+        stop "$key: no $check path"
+      }
+      puts $out [list dict set slack $key $corner $check $worst]
+      puts [format "SLACK %-18s %-5s %s %8.1f ps  %s -> %s" $key $corner $check {*}$worst]
     }
-    if {$worst eq ""} {
-      stop "$key: no $check path"
-    }
-    puts $out [list dict set slack $key $check $worst]
-    puts [format "SLACK %-18s %s %8.1f ps  %s -> %s" $key $check {*}$worst]
   }
   close $out
   puts "BUS TIMING DONE"
@@ -514,93 +548,154 @@ if {$pass eq "timing"} {
 }
 
 # TABLE PASS
-# One row a hop, then one row a bus: the wire of a bit summed over its data
-# hops, the layers weighted by length and the repeaters of those hops, and
-# the worst slack of all its hops with the ready.
+# One row a hop and one a bus. A bus gets the wire, layers and repeaters of
+# its data hops, and the worst slack of its hops at the top with the ready,
+# whose paths take in the partition's ends as well.
 if {$pass eq "table"} {
-  foreach name {BUS_GEOMETRY BUS_PARTITION_GEOMETRY BUS_SETUP BUS_HOLD} {
+  foreach name {BUS_GEOMETRY BUS_PARTITION_GEOMETRY} {
     if {![file readable $::env($name)]} {
       stop "missing input $name ($::env($name))"
     }
     source $::env($name)
   }
-  set out [open $::env(BUS_TABLE) w]
-  set rows {}
-  set columns "%-9s %-11s %-5s %-26s %-26s %4s %8s %8s %-40s %5s %5s %5s %9s %9s  %s"
-  lappend rows [format $columns level bus hop from to bits mean_um long_um longest_bit \
-    buf inv q_inv setup_ps hold_ps layers_percent]
-  set buses {}
+  foreach file $::env(BUS_SLACKS) {
+    if {![file readable $file]} {
+      stop "missing slack file $file"
+    }
+    source $file
+  }
+  set corners {slow fast}
+  set checks {setup hold}
   foreach hop $hops {
     set key [hop_key $hop]
     if {![dict exists $geometry $key]} {
       stop "$key: no geometry"
     }
-    set record [dict get $geometry $key]
-    set setup -
-    set hold -
-    if {[dict get $hop level] eq "top"} {
-      if {![dict exists $slack $key setup] || ![dict exists $slack $key hold]} {
-        stop "$key: no slack"
+    if {[dict get $hop level] ne "top"} continue
+    foreach corner $corners {
+      foreach check $checks {
+        if {![dict exists $slack $key $corner $check]} {
+          stop "$key: no $check slack at the $corner corner"
+        }
       }
-      set setup [format %.1f [lindex [dict get $slack $key setup] 0]]
-      set hold [format %.1f [lindex [dict get $slack $key hold] 0]]
     }
-    lappend rows [format $columns \
+  }
+
+  proc slack_field {key corner check} {
+    global slack
+    return [format %.1f [lindex [dict get $slack $key $corner $check] 0]]
+  }
+
+  proc merge {totals values} {
+    foreach {name value} $values {
+      dict set totals $name [expr {([dict exists $totals $name] ? [dict get $totals $name] : 0) + $value}]
+    }
+    return $totals
+  }
+
+  proc join_pairs {pairs {format %s}} {
+    set words {}
+    foreach name [lsort -dictionary [dict keys $pairs]] {
+      lappend words "$name [format $format [dict get $pairs $name]]"
+    }
+    return [join $words ", "]
+  }
+
+  # Cells by size, both threshold voltages together
+  proc by_size {cells} {
+    set sizes {}
+    dict for {master count} $cells {
+      regsub {_ASAP7_.*$} $master {} size
+      dict incr sizes $size $count
+    }
+    return $sizes
+  }
+
+  set out [open $::env(BUS_TABLE) w]
+  set columns "%-9s %-11s %-5s %-26s %-26s %4s %8s %8s %-40s %5s %5s %5s %9s %9s %9s %9s  %s"
+  puts $out [format $columns level bus hop from to bits mean_um long_um longest_bit \
+    buf inv q_inv setup_ss setup_ff hold_ss hold_ff layers_um]
+  foreach hop $hops {
+    set key [hop_key $hop]
+    set record [dict get $geometry $key]
+    set figures {- - - -}
+    if {[dict get $hop level] eq "top"} {
+      set figures [list [slack_field $key slow setup] [slack_field $key fast setup] \
+        [slack_field $key slow hold] [slack_field $key fast hold]]
+    }
+    puts $out [format $columns \
       [dict get $hop level] [dict get $hop bus] [dict get $hop order] [dict get $hop from] [dict get $hop to] \
       [dict get $record bits] [format %.1f [dict get $record mean]] [format %.1f [dict get $record longest]] \
       [dict get $record longest_bit] \
       [dict get $record buffers] [dict get $record inverters] [dict get $record output_inverters] \
-      $setup $hold [dict get $record layers]]
-    if {[dict get $hop level] ne "top"} continue
+      {*}$figures [dict get $record layer_um]]
+  }
 
-    set bus [dict get $hop bus]
-    if {![dict exists $buses $bus]} {
-      dict set buses $bus [dict create length 0 longest 0 repeaters 0 layers {} setup {} hold {} stages {}]
+  # Bus rows, then each bus's layers and repeater cells
+  set rows {}
+  set layer_rows {}
+  set cell_rows {}
+  dict for {bus plan} $buses {
+    set parts [dict get $plan parts]
+    set bits {}
+    set per_bit 0.0
+    set total 0.0
+    set repeaters 0
+    set layers {}
+    set cells {}
+    foreach part $parts {
+      if {![dict exists $geometry $part]} {
+        stop "$bus: no geometry of $part"
+      }
+      set record [dict get $geometry $part]
+      if {$bits eq "" && [lindex $part 0] eq "top"} {
+        set bits [dict get $record bits]
+      }
+      set per_bit [expr {$per_bit + [dict get $record mean]}]
+      set total [expr {$total + [dict get $record total]}]
+      incr repeaters [expr {[dict get $record buffers] + [dict get $record inverters]}]
+      set layers [merge $layers [dict get $record layer_um]]
+      set cells [merge $cells [dict get $record cells]]
     }
-    foreach check {setup hold} {
-      set value [lindex [dict get $slack $key $check] 0]
-      set worst [dict get $buses $bus $check]
-      if {$worst eq "" || $value < $worst} {
-        dict set buses $bus $check $value
+
+    set worst {}
+    foreach hop $hops {
+      if {[dict get $hop level] ne "top" || [dict get $hop bus] ne $bus} continue
+      set key [hop_key $hop]
+      foreach corner $corners {
+        foreach check $checks {
+          set value [lindex [dict get $slack $key $corner $check] 0]
+          if {![dict exists $worst $corner $check] || $value < [dict get $worst $corner $check]} {
+            dict set worst $corner $check $value
+          }
+        }
       }
     }
-    if {[dict get $hop order] eq "ready"} continue
-    dict set buses $bus repeaters [expr {[dict get $buses $bus repeaters] + [dict get $record buffers] + [dict get $record inverters]}]
-    dict set buses $bus length [expr {[dict get $buses $bus length] + [dict get $record mean]}]
-    dict set buses $bus longest [expr {max([dict get $buses $bus longest], [dict get $record longest])}]
-    set weight [expr {[dict get $record mean] * [dict get $record bits]}]
-    foreach {layer share} [dict get $record layers] {
-      set layers [dict get $buses $bus layers]
-      set before [expr {[dict exists $layers $layer] ? [dict get $layers $layer] : 0}]
-      dict set layers $layer [expr {$before + $weight * $share}]
-      dict set buses $bus layers $layers
+    if {[dict size $worst] == 0} {
+      stop "$bus: no hop at the top"
     }
-    set stages [dict get $buses $bus stages]
-    if {[llength $stages] == 0} {
-      lappend stages [dict get $hop from]
-    }
-    lappend stages [dict get $hop to]
-    dict set buses $bus stages $stages
-  }
-  foreach row $rows {
-    puts $out $row
+    lappend rows [format "%-6s %4d %9.1f %10.1f %5d %9.1f %9.1f %9.1f %9.1f  %s" $bus $bits $per_bit $total $repeaters \
+      [dict get $worst slow setup] [dict get $worst fast setup] [dict get $worst slow hold] [dict get $worst fast hold] \
+      [join [dict get $plan stations] " > "]]
+    lappend layer_rows [format "%-6s %s" $bus [join_pairs $layers %.1f]]
+    lappend cell_rows [format "%-6s %s" $bus [join_pairs [by_size $cells]]]
   }
 
   puts $out ""
-  puts $out [format "%-6s %-72s %9s %8s %5s %10s %10s  %s" bus stages wire_um long_um reps setup_ps hold_ps layers_percent]
-  dict for {bus figures} $buses {
-    set layers [dict get $figures layers]
-    set total 0
-    dict for {layer value} $layers {
-      set total [expr {$total + $value}]
-    }
-    set shares {}
-    foreach layer [lsort [dict keys $layers]] {
-      lappend shares $layer [format %.1f [expr {100.0 * [dict get $layers $layer] / $total}]]
-    }
-    puts $out [format "%-6s %-72s %9.1f %8.1f %5d %10.1f %10.1f  %s" $bus [join [dict get $figures stages] " > "] \
-      [dict get $figures length] [dict get $figures longest] [dict get $figures repeaters] \
-      [dict get $figures setup] [dict get $figures hold] $shares]
+  puts $out [format "%-6s %4s %9s %10s %5s %9s %9s %9s %9s  %s" bus bits bit_um total_um reps \
+    setup_ss setup_ff hold_ss hold_ff stations]
+  foreach row $rows {
+    puts $out $row
+  }
+  puts $out ""
+  puts $out "routed length of each bus by layer, um over all bits"
+  foreach row $layer_rows {
+    puts $out $row
+  }
+  puts $out ""
+  puts $out "repeater cells of each bus, by size"
+  foreach row $cell_rows {
+    puts $out $row
   }
 
   puts $out ""
@@ -608,8 +703,10 @@ if {$pass eq "table"} {
   foreach hop $hops {
     set key [hop_key $hop]
     if {[dict get $hop level] ne "top"} continue
-    foreach check {setup hold} {
-      puts $out [format "%-16s %-5s %8.1f  %s -> %s" $key $check {*}[dict get $slack $key $check]]
+    foreach corner $corners {
+      foreach check $checks {
+        puts $out [format "%-16s %-4s %-5s %8.1f  %s -> %s" $key $corner $check {*}[dict get $slack $key $corner $check]]
+      }
     }
   }
   foreach hop $hops {
