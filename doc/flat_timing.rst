@@ -27,8 +27,8 @@ corner, with only that corner's libraries loaded. In each session it:
   registers of both levels;
 - derates the SRAMs by 10% both ways, as the partition's SDC does, because
   they have a typical view only and the top's SDC never saw them;
-- reports setup at SS and hold at SS and FF for each path class, with the
-  worst slack, its start and end, and the number of endpoints below zero.
+- reports setup and hold at SS and FF for each path class, with the worst
+  slack, its start and end, and the number of endpoints below zero.
 
 The classes overlap, and ``all`` holds every timed path.
 
@@ -80,18 +80,22 @@ Running it
        unless all four pass
    * - ``make flat-port-skew-bad-case``
      - the port skew check on two bad inputs, each of which must fail
+   * - ``make flat-budgets``, ``make flat-budgets-bad-case``
+     - the partition's port budgets against every pin of every instance in
+       the same four sessions (*Port budgets of the lane group*, Checks)
    * - ``FLAT_FROM=FOLDER``
      - times the routed levels of another build folder (default ``build``)
 
-None of these targets builds a level. Each session took about 17 seconds for the
-308,000 cells of both levels.
+None of these targets builds a level. The four sessions of ``make
+flat-timing`` took 43 seconds on the layouts below.
 
 Results
 -------
 
-We ran the check of commit ``cc7a0c9`` on the routed levels in
-``build/b2``, which were built from commit ``3df38b2`` with the top
-placement change of ``1bf3c74``. The inputs were:
+We ran the check with the scripts of commit ``f39e145`` on the layouts that
+``make signoff`` built from commit ``f7a35af``, ``lane_group_route_5`` for the
+partition and ``rio_switch_route_10`` for the top, read in place from that
+run's build folder. The inputs were:
 
 .. list-table::
    :header-rows: 1
@@ -99,84 +103,82 @@ placement change of ``1bf3c74``. The inputs were:
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.v``
-     - ``838eafdc4c17``
+     - ``00dad8c339be``
    * - ``lane_group/final.v``
-     - ``eb55b08e4f84``
+     - ``dfcf89a6f9d0``
    * - ``rio_switch/.../6_final.spef``
-     - ``de1038e83497``
+     - ``e239c4bf82c5``
    * - ``lane_group/.../6_final.spef``
-     - ``314456ad2e16``
+     - ``505f573545e9``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
-Of the 323,110 nets, 93 have a driver without parasitics (0.03%). Each is
-the ``CON`` output of a full adder that drives nothing (15 at the top and 13
-in each partition). All four sessions pass, with no failing endpoint in any
-class.
+Of the 332,661 nets, 95 have a driver without parasitics (0.03%). All four
+sessions pass, with no failing endpoint in any class.
 
 .. list-table:: Worst slack in ps
    :header-rows: 1
 
    * - class
      - func SS setup
+     - func FF setup
      - func SS hold
      - func FF hold
      - shift SS setup
-     - shift SS hold
-     - shift FF hold
+     - shift FF setup
    * - ``inside``
-     - 32.1
-     - 33.4
-     - 12.2
-     - 4090.9
-     - 33.4
-     - 12.2
+     - 24.8
+     - 389.8
+     - 37.0
+     - 10.8
+     - 4083.6
+     - 4448.7
    * - ``partition_to_top``
-     - 98.2
-     - 112.9
-     - 41.8
-     - 4157.0
-     - 112.9
-     - 41.8
+     - 114.0
+     - 461.6
+     - 87.2
+     - 48.3
+     - 4172.9
+     - 4520.4
    * - ``top_to_partition``
-     - 129.1
-     - 125.6
-     - 52.0
-     - 4187.9
-     - 125.6
-     - 52.0
+     - 65.6
+     - 491.2
+     - 179.7
+     - 45.3
+     - 4124.5
+     - 4550.1
    * - ``crossbar``
-     - 32.4
-     - 45.5
-     - 16.7
-     - 2788.8
-     - 45.5
-     - 16.7
+     - 38.4
+     - 344.6
+     - 48.8
+     - 16.2
+     - 2760.6
+     - 2983.5
    * - ``bridge``
-     - 50.4
      - 23.1
-     - 13.5
-     - 2829.3
-     - 23.1
-     - 13.5
+     - 212.8
+     - 49.9
+     - 15.3
+     - 2801.9
+     - 2991.7
    * - ``ports``
-     - 36.2
-     - 23.1
-     - 5.0
-     - 2675.0
-     - 23.1
-     - 5.0
+     - 6.2
+     - 212.8
+     - 55.2
+     - 28.7
+     - 2645.1
+     - 2906.4
    * - ``all``
-     - 32.1
-     - 23.1
-     - 5.0
-     - 2675.0
-     - 23.1
-     - 5.0
+     - 6.2
+     - 212.8
+     - 37.0
+     - 10.8
+     - 2645.1
+     - 2906.4
 
-Hold is the same in both modes, because the functional and the scan input
-of every flop are checked in both, and the port budgets have a 0 ps minimum
-in both. The
+Hold in the shift mode equals hold in the functional mode in every class at
+both corners, because the functional and the scan input of every flop are
+checked in both, and the port budgets have a 0 ps minimum in both. The
 tightest functional paths are these:
 
 .. list-table::
@@ -187,137 +189,63 @@ tightest functional paths are these:
      - slack (ps)
      - from
      - to
-   * - ``inside``
-     - SS setup
-     - 32.1
-     - ``u_lg0/u_egress.u_adapter0.fetch_pointer[3]``
-     - ``u_lg0/u_egress.u_adapter3.written_pointer[6]``
-   * - ``inside``
-     - FF hold
-     - 12.2
-     - ``u_lg1/u_staging.g_slot[0].stored_data[87]``
-     - ``u_lg1/u_adapter_3.g_slot[2].g_word[3].word_stored[23]``, scan input
-   * - ``partition_to_top``
-     - SS setup
-     - 98.2
-     - ``u_lg0/u_scheduler.xbar_tx_data[111]``
-     - ``g_station[0].u_station_in.out_word[111]``
-   * - ``top_to_partition``
-     - SS setup
-     - 129.1
-     - ``g_station[0].u_station_in.in_ready``
-     - ``u_lg0/u_scheduler.in_flight[3]``
-   * - ``crossbar``
-     - SS setup
-     - 32.4
-     - ``g_station[0].u_station_in.out_word[139]``
-     - ``g_station[1].u_station_in.out_word[89]``
-   * - ``crossbar``
-     - FF hold
-     - 16.7
-     - ``u_reset_maintenance.stage[2]``
-     - ``g_station[3].u_station_in.out_word[127]``, scan input
-   * - ``bridge``
-     - SS setup
-     - 50.4
-     - ``u_lg1/u_bridge_north.data_out[126]``
-     - ``bridge_serdes_tx[126]``
-   * - ``bridge``
-     - FF hold
-     - 13.5
-     - ``bridge_serdes_rx[47]``
-     - ``u_lg1/u_bridge_south.data_out[47]``
    * - ``ports``
      - SS setup
-     - 36.2
-     - ``lane_tx_ready[19]``
-     - ``u_lg4/u_egress.u_adapter3.pending[1]``
-   * - ``ports``
+     - 6.2
+     - ``lane_tx_ready[8]``
+     - ``u_lg2/u_egress.u_descriptors.head_length[18]``
+   * - ``bridge``
+     - SS setup
+     - 23.1
+     - ``bridge_host_rx[107]``
+     - ``u_lg4/u_bridge_south.data_out[107]``
+   * - ``inside``
+     - SS setup
+     - 24.8
+     - ``u_lg1/u_adapter_0.lane_words[3]``
+     - ``u_lg1/u_adapter_0.slot_meta[19]``
+   * - ``crossbar``
+     - SS setup
+     - 38.4
+     - ``g_station[4].u_station_in.out_word[139]``
+     - ``g_station[4].u_station_in.out_word[58]``
+   * - ``bridge``, ``ports``
+     - FF setup
+     - 212.8
+     - ``u_lg1/u_bridge_north.data_out[129]``
+     - ``bridge_serdes_tx[129]``
+   * - ``inside``
+     - SS hold
+     - 37.0
+     - ``u_lg0/u_descriptors.head_pointer[13]``
+     - ``u_lg0/u_descriptors.allocate_pointer[16]``, scan input
+   * - ``inside``
      - FF hold
-     - 5.0
-     - ``lane_mode[0]``
-     - ``u_width_capture.width_map[0]``
+     - 10.8
+     - ``u_lg0/u_egress.u_buffer.pin_addr[1][5]``
+     - address pin of ``u_lg0/u_egress.u_buffer.u_bank_odd.u_macro``
+   * - ``bridge``
+     - FF hold
+     - 15.3
+     - ``u_lg0/u_bridge_south.data_out[20]``
+     - ``u_lg0/u_bridge_south.data_out[16]``, scan input
+   * - ``crossbar``
+     - FF hold
+     - 16.2
+     - ``u_crossbar.out_word[247]``
+     - ``u_crossbar.out_word[248]``, scan input
 
-The last one is the tightest hold of the core. ``lane_mode[0]`` enters at
-the mean arrival with a 0 ps minimum and passes two cells to a top register
-whose clock arrives 36 ps after the mean at FF::
-
-   301.46  301.46   clock network delay (propagated)
-     0.00  301.46 v input external delay
-     8.78  310.24 v lane_mode[0] (in)
-    33.43  343.67 v input1387/Y (BUFx4_ASAP7_75t_R)
-    14.76  358.43 v _30163_/Y (AO32x1_ASAP7_75t_R)
-     0.05  358.48 v u_width_capture.width_map[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
-   ...
-   337.76  337.76   clock network delay (propagated)
-    10.00  347.76   clock uncertainty
-     5.69  353.46   library hold time
-             5.02   slack (MET)
-
-No path in the tables starts or ends at an SRAM. The slacks of paths that do
-rest on the SRAMs' typical view with its 10% derate, so they are estimates.
-
-Top with M7 straps every 5.4 um
--------------------------------
-
-The top was routed again with its M7 straps at half the pitch
-(``rio_switch_route_2``, commit ``ac90529``), on the same partition. The
-check of commit ``cc7a0c9`` gives, in ps, with no failing endpoint in any
-class:
-
-.. list-table::
-   :header-rows: 1
-
-   * - class
-     - func SS setup
-     - func SS hold
-     - func FF hold
-     - shift SS setup
-   * - inside
-     - 32.1
-     - 33.4
-     - 12.2
-     - 4090.9
-   * - partition to top
-     - 70.9
-     - 113.0
-     - 39.2
-     - 4129.7
-   * - top to partition
-     - 102.9
-     - 126.8
-     - 55.9
-     - 4161.8
-   * - crossbar
-     - 49.3
-     - 48.7
-     - 16.7
-     - 2764.1
-   * - bridge
-     - 57.8
-     - 32.2
-     - 16.3
-     - 2836.6
-   * - ports
-     - 34.8
-     - 32.2
-     - 16.1
-     - 2673.6
-   * - all
-     - 32.1
-     - 32.2
-     - 12.2
-     - 2673.6
-
-Hold in shift mode equals hold in the functional mode, as before. The top's
-netlist now hashes to ``dacd25073626`` and its SPEF to ``46230d3d3b62``. The tables above
-this section belong to the first top, whose bus figures ``doc/bus_plan.rst``
-also gives.
+Setup at FF is 189.7 ps or more above setup at SS in every class, so SS
+decides setup. The tightest FF hold ends at an SRAM pin, and the tightest FF
+setup of ``inside`` (389.8 ps) starts at an SRAM read port. Both rest on the
+SRAMs' typical view with its 10% derate and are estimates. The
+``lane_tx_ready`` path of 6.2 ps is described with these layouts below.
 
 Partition alone
 ---------------
 
-We also timed the partition alone in the layout tool, with
+On the first layouts (commit ``3df38b2``, partition SPEF ``314456ad2e16``)
+we also timed the partition alone in the layout tool, with
 ``constraints/lane_group.sdc`` and the same SPEF. The setup path of
 ``inside`` reads 32.05 ps there as well, and the SS hold path of ``inside``
 (``u_egress.u_staging.g_entry[0].data[127]`` to the scan input of
@@ -340,16 +268,19 @@ Bad inputs
    * - ``flat_period_cut``
      - ``tests/cases/flat_period_cut.sdc``, the top's SDC with the
        functional period cut to 880 ps
-     - setup fails in ``inside`` (-29.1 ps, 804 endpoints), ``crossbar``,
-       ``bridge``, ``ports`` and ``all`` (912 endpoints)
+     - setup fails in ``inside`` (-36.4 ps, 588 endpoints), ``crossbar``,
+       ``bridge``, ``ports`` and ``all`` (-54.9 ps, 1417 endpoints)
    * - ``flat_one_net_partition``
      - ``tests/cases/flat_one_net_partition.spef`` as the partition's SPEF,
        one net only
-     - parasitics missing on 85.92% of the nets
+     - parasitics missing on 85.56% of the nets
    * - ``flat_cut_partition``
      - ``tests/cases/flat_cut_partition.spef`` as the partition's SPEF, cut
        off after its header
      - SPEF not read for ``u_lg0``
+
+The figures are those of ``make flat-bad-case`` on the layouts of the
+results above.
 
 Clock skew at the port registers
 --------------------------------
@@ -600,7 +531,7 @@ bar.
 Not run
 -------
 
-- The typical corner, which the targets do not time, and setup at FF.
+- The typical corner, which the targets do not time.
 - Slew, capacitance and fanout, which sign-off checks at each level.
 - Crosstalk. The SPEF's coupling capacitances are taken as grounded.
 - Sign-off of the top on these layouts.
@@ -716,39 +647,7 @@ clocks aligned over both corners and once more on the extracted routed top
 (*Switch core plan*, Clock, scan and power). The top's netlist hashes to
 ``00dad8c339be`` and its SPEF to ``e239c4bf82c5``, the partition's netlist
 to ``dfcf89a6f9d0`` and its SPEF to ``505f573545e9``. The flat timing passes
-in both modes.
-
-.. list-table:: Flat timing, ps
-   :header-rows: 1
-
-   * - class
-     - func SS setup
-     - func SS hold
-     - func FF hold
-   * - inside
-     - 24.8
-     - 37.0
-     - 10.8
-   * - partition_to_top
-     - 114.0
-     - 87.2
-     - 48.3
-   * - top_to_partition
-     - 65.6
-     - 179.7
-     - 45.3
-   * - crossbar
-     - 38.4
-     - 48.8
-     - 16.2
-   * - bridge
-     - 23.1
-     - 49.9
-     - 15.3
-   * - ports
-     - 6.2
-     - 55.2
-     - 28.7
+in both modes at both corners, with the figures of Results above.
 
 The tightest path is still a ``lane_tx_ready`` input, now into ``u_lg2``. It
 passes the top's input buffer and a smaller hold buffer (53 ps together),
