@@ -60,14 +60,16 @@ from the crossbar to ``u_lg<g>``. Bit ``b`` of crossbar output ``o`` is bit
        capture outside
      - the mirror of ``south``
 
-The stations stand where the floorplan puts them. Each input station fills
-rows of the 144 columns (x = 165 to 367 um), those of the south row at
-y = 176 to 187 um and those of the north row at 210 to 222 um, with the
-crossbar output registers between them. The output stations of the
-outer partitions sit at the mean x of their partition's ``xbar_rx`` pins
-(111.2 um in the west column and 464 um in the east), and those of
-``u_lg1`` and ``u_lg4`` at x = 276 to 279 um, next to the columns. The
-maintenance unit's output register lies at x = 382 um.
+The stations stand where the floorplan puts them. By the mean place of their
+registers' output pins in the routed top, every input station and every
+crossbar output register is centred on x = 267 um, the middle of the 144 bit
+columns. The input stations of the south row lie at y = 176 to 188 um and
+those of the north row at 210 to 222 um, with the crossbar output registers
+between them at 190 to 207 um. The output stations of the outer partitions
+sit at x = 111 um in the west column and 464 to 465 um in the east, and
+those of ``u_lg1`` and ``u_lg4`` at x = 277 um, next to the columns. The
+maintenance unit's output register lies at x = 384 um. Both bridge
+directions cross the spine at x = 205 um, from y = 170.8 to 226.9 um.
 
 Latency
 -------
@@ -94,167 +96,122 @@ from lane to lane, and the crossbar's share of it is the figure below.
      - 3 cycles
      - 4 cycles
 
-Both figures come from the bench check of the sign-off command
-(``signoff run signoff/rio_switch.toml --only bench``) on a clean export of
-commit ``1bf3c74``, from which the layouts below were built. Its 12 items
-passed, and the ``latency`` run printed ``FIGURE xbar_latency_cycles 4`` and
-``FIGURE bridge_latency_cycles 3``, south-going and north-going 3 cycles
-each. The RTL and the testbench are the same at ``3df38b2``. The latency was
-simulated on the RTL only. No netlist of the whole core was simulated for
-this plan.
+Both are bench figures. They come from the bench check of the top's sign-off
+in the ``make signoff`` run of commit ``f7a35af``, the run that built the
+layouts below, whose ``latency`` run printed ``FIGURE xbar_latency_cycles 4``
+and ``FIGURE bridge_latency_cycles 3`` and ended with ``BENCH PASS``. The RTL
+is the same at later commits. The latency was simulated on the RTL only, and
+no netlist of the whole core was simulated for this plan.
 
 The crossbar figure is the one the stage count gives. The path of the
-farthest pair is ``in3`` followed by ``out2``, two hops on each bus, with
-the two long hops ``in3`` 1 and ``out2`` 1 at 221 and 215 um a bit (below).
-The plan expected about 200 um for each.
+farthest pair is ``in3`` followed by ``out2``, with the two long hops
+``in3`` 1 and ``out2`` 1 at 223 and 213 um a bit (below). The plan expected
+about 200 um for each.
 
 Results
 -------
 
-The table gives each bus as routed at the top level. The wire of a bit is
-the sum over the bus's hops of the mean routed length of a bit. The
-longest bit is the longest single hop of any bit. Layers are shares of the
-routed length of the bus in percent. Repeaters are the buffers and inverters
-on the hops, the ready and the inverters at a register's own output
-excluded. The slack is the worst of every hop of the bus and of its ready,
-flat across both levels, with setup at SS and hold at FF in the functional
-mode.
+The figures come from ``make bus-plan`` with the scripts of commit
+``f39e145`` on the layouts that ``make signoff`` built from commit
+``f7a35af``, ``lane_group_route_5`` and ``rio_switch_route_10``, read in place
+from that run's build folder. The inputs are listed at the end.
 
-.. list-table:: Buses at the top level
-   :header-rows: 1
-   :widths: 10 12 12 32 10 12 12
+Each bus is taken from register to register. Its wire counts the hops at the
+top and the partition's own ends between its port registers and its pins,
+which are the transmit hop for ``in<g>``, the receive hop for ``out<g>`` and
+the four feedthrough hops, two in each partition, for the bridge. The wire of
+a bit is the sum of the hops' mean routed length of a bit, and the wire of
+all bits is the routed length of the whole bus. Repeaters are the buffers and
+inverters on those hops, the inverters at a register's own output left out.
+The slack is the worst of every hop of the bus at the top and of its ready,
+flat across both levels in the functional mode. Those paths run through the
+partition's ends as well. All figures are in ps and um.
 
-   * - bus
-     - wire of a bit, mean (um)
-     - longest bit (um)
-     - layers (% of length)
-     - repeaters
-     - setup, SS (ps)
-     - hold, FF (ps)
-   * - ``in0``
-     - 252.6
-     - 334.3
-     - M2 31, M4 29, M6 22, M3 11, M5 8
-     - 340
-     - 32.4
-     - 43.8
-   * - ``in1``
-     - 90.8
-     - 141.6
-     - M4 29, M3 22, M2 19, M5 16, M6 14
-     - 55
-     - 49.3
-     - 41.8
-   * - ``in2``
-     - 195.3
-     - 285.0
-     - M4 31, M6 28, M2 23, M3 12, M5 6
-     - 276
-     - 49.3
-     - 43.9
-   * - ``in3``
-     - 243.4
-     - 331.6
-     - M4 34, M6 26, M2 25, M3 10, M5 5, M7 1
-     - 429
-     - 50.5
-     - 45.9
-   * - ``in4``
-     - 91.4
-     - 150.9
-     - M4 26, M6 23, M3 22, M2 15, M5 14, M7 2
-     - 90
-     - 61.4
-     - 45.1
-   * - ``in5``
-     - 206.0
-     - 290.4
-     - M4 31, M2 25, M6 22, M3 11, M5 10, M7 1
-     - 307
-     - 50.0
-     - 49.9
-   * - ``in6``
-     - 154.9
-     - 379.5
-     - M6 33, M4 32, M2 22, M3 7, M5 5, M7 1
-     - 421
-     - 70.9
-     - 66.2
-   * - ``out0``
-     - 191.5
-     - 319.6
-     - M4 47, M2 21, M6 20, M3 7, M5 5
-     - 284
-     - 220.1
-     - 26.2
-   * - ``out1``
-     - 83.0
-     - 185.5
-     - M4 38, M3 17, M2 16, M5 16, M6 13, M7 2
-     - 85
-     - 275.6
-     - 19.3
-   * - ``out2``
-     - 242.3
-     - 386.8
-     - M4 33, M6 31, M2 24, M3 6, M5 5, M7 1
-     - 445
-     - 170.0
-     - 44.9
-   * - ``out3``
-     - 198.4
-     - 320.8
-     - M4 41, M2 24, M6 20, M3 7, M5 6, M7 1
-     - 284
-     - 186.3
-     - 27.9
-   * - ``out4``
-     - 81.0
-     - 110.5
-     - M4 40, M2 19, M3 16, M5 15, M6 9, M7 1
-     - 78
-     - 204.1
-     - 36.6
-   * - ``out5``
-     - 237.2
-     - 373.1
-     - M4 34, M6 29, M2 27, M3 6, M5 4
-     - 405
-     - 200.7
-     - 46.7
-   * - ``out6``
-     - 148.1
-     - 309.2
-     - M4 39, M6 31, M2 17, M5 6, M3 6, M7 2
-     - 325
-     - 139.3
-     - 28.1
-   * - ``south``
-     - 65.7
-     - 58.1
-     - M5 47, M3 26, M7 26
-     - 408
-     - 50.4
-     - 13.5
-   * - ``north``
-     - 65.7
-     - 57.3
-     - M5 56, M3 22, M7 20
-     - 414
-     - 54.4
-     - 13.5
+.. table:: Buses
 
-The outer partitions pay for their distance. Their long hop is 167 to
-221 um a bit on average, with 1.8 to 3.1 repeaters a bit, where that of
-``u_lg1`` and ``u_lg4`` is 53 to 63 um with 0.3 to 0.6. The spine's
-horizontal layers M2, M4 and M6 carry about 80 to 90% of the outer buses'
-wire.
+   =========  ====  ==========  =============  =========  ========  ========  =======  =======
+   bus        bits  a bit (um)  all bits (um)  repeaters  setup SS  setup FF  hold SS  hold FF
+   =========  ====  ==========  =============  =========  ========  ========  =======  =======
+   ``in0``    145   273.6       39666.7        491        44.8      444.8     83.2     26.0
+   ``out0``   145   208.8       30202.0        890        203.5     549.7     114.2    42.0
+   ``in1``    145   107.6       15605.3        204        47.2      448.8     90.9     43.0
+   ``out1``   145   92.4        13324.3        719        193.8     522.0     79.2     23.5
+   ``in2``    145   212.3       30779.4        425        43.1      452.6     100.8    42.2
+   ``out2``   145   252.7       36560.2        1056       177.3     519.2     108.3    37.6
+   ``in3``    145   262.0       37985.5        580        41.4      450.8     102.0    37.1
+   ``out3``   145   211.8       30638.7        893        136.7     508.7     120.1    44.0
+   ``in4``    145   108.2       15690.5        246        57.0      455.8     87.2     38.8
+   ``out4``   145   93.7        13516.5        716        125.0     489.0     84.4     31.7
+   ``in5``    145   222.3       32227.1        466        50.4      455.6     104.7    34.0
+   ``out5``   145   250.3       36213.9        1031       191.5     545.0     104.3    36.9
+   ``in6``    145   153.1       22204.0        384        60.6      460.0     108.0    47.9
+   ``out6``   144   148.6       21398.7        370        130.4     518.8     85.9     30.4
+   ``south``  136   426.8       58047.3        1830       23.1      212.8     99.8     37.4
+   ``north``  136   427.1       58080.7        1838       24.9      214.9     100.8    36.4
+   =========  ====  ==========  =============  =========  ========  ========  =======  =======
 
-Every bus meets setup and hold. The tightest setup of the crossbar, 32.4 ps,
-is not a data path (see Tightest paths). The bridge's tightest paths are
-those at its ports, which carry the 470 ps budget outside the core. For the
-bridge the table counts the top's wire only, and the partitions add most of
-it (see Bridge through the partitions).
+.. table:: Routed length of each bus by layer, all bits (um)
+
+   =========  =====  =====  =====  =====  ====  ====
+   bus        M2     M3     M4     M5     M6    M7
+   =========  =====  =====  =====  =====  ====  ====
+   ``in0``    10443  4881   10887  3743   9425  288
+   ``out0``   6550   2576   11195  1791   7878  213
+   ``in1``    3338   3655   3610   2800   2057  145
+   ``out1``   2333   2743   4514   1913   1640  180
+   ``in2``    7157   4165   9178   2406   7660  213
+   ``out2``   9970   2864   11037  2291   9988  410
+   ``in3``    10530  4516   11765  2503   8297  375
+   ``out3``   6431   2613   10588  2241   8314  450
+   ``in4``    2642   3957   3828   2572   2563  129
+   ``out4``   2265   2632   4240   2123   2009  247
+   ``in5``    7177   4144   9648   3810   7188  259
+   ``out5``   9796   2598   11797  1949   9807  268
+   ``in6``    5906   1719   8052   944    5430  152
+   ``out6``   3368   1379   8248   1272   6828  304
+   ``south``  914    15527  1330   37028  1382  1867
+   ``north``  927    15339  1331   37090  1383  2011
+   =========  =====  =====  =====  =====  ====  ====
+
+.. table:: Repeater cells of each bus
+
+   =========  =====  =====  =====  ============  =========
+   bus        BUFx2  BUFx3  BUFx4  BUFx5 to x16  inverters
+   =========  =====  =====  =====  ============  =========
+   ``in0``    281    111    50     48            1
+   ``out0``   486    75     278    47            4
+   ``in1``    158    22     6      7             11
+   ``out1``   427    26     266    0             0
+   ``in2``    252    50     52     64            7
+   ``out2``   595    62     312    86            1
+   ``in3``    329    129    61     58            3
+   ``out3``   499    49     292    52            1
+   ``in4``    184    24     13     12            13
+   ``out4``   420    25     271    0             0
+   ``in5``    305    38     37     71            15
+   ``out5``   566    63     321    80            1
+   ``in6``    180    107    38     46            13
+   ``out6``   169    41     74     67            19
+   ``south``  991    194    571    22            52
+   ``north``  989    197    581    19            52
+   =========  =====  =====  =====  ============  =========
+
+Every bus meets setup and hold at both corners. The tightest setup of the
+crossbar buses, 41.4 ps on ``in3``, is not a data path (see Tightest paths).
+The bridge's tightest paths are those at its input ports, which carry the
+470 ps budget outside the core and the top's hold buffers behind them.
+
+The outer partitions pay for their distance. Their long hop is 169 to
+223 um a bit on average, with 1.9 to 3.1 repeaters a bit, where that of
+``u_lg1`` and ``u_lg4`` is 56 to 63 um with 0.2 to 0.7. The spine's
+horizontal layers M2, M4 and M6 carry 74 to 87% of the outer buses' wire.
+Most of the bridge's wire lies on M5 and M3 inside the partitions, and the
+spine hop between them runs on M5, M7 and M3. The buffers of ``out<g>`` are
+mostly those of the partition's receive hop, its input buffers and hold
+repair, 611 for the bus's 139 read bits.
+
+The cells are the kit's ``BUFx*`` and ``INVx*`` buffers and inverters, in
+both RVT and LVT. ``build/bus/summary.txt`` lists them by name for every bus.
 
 Hops
 ~~~~
@@ -267,396 +224,72 @@ station, and hop 2 from the station to the partition's pins. The bridge has
 three hops at the top: from the input port to the first partition, across
 the spine, and from the second partition to the output port.
 
-.. list-table:: Hops at the top level
-   :header-rows: 1
-   :widths: 8 6 10 10 30 8 8 10 10
-
-   * - bus
-     - hop
-     - mean (um)
-     - longest (um)
-     - layers (% of length)
-     - buffers
-     - inverters
-     - setup, SS (ps)
-     - hold, FF (ps)
-   * - ``in0``
-     - 1
-     - 217.8
-     - 334.3
-     - M2 34, M4 32, M6 25, M3 5, M5 3
-     - 326
-     - 0
-     - 98.2
-     - 106.3
-   * - ``in0``
-     - 2
-     - 34.7
-     - 92.9
-     - M3 46, M5 37, M2 8, M4 6, M7 2
-     - 11
-     - 3
-     - 32.4
-     - 43.8
-   * - ``in1``
-     - 1
-     - 62.7
-     - 141.6
-     - M4 38, M2 23, M6 20, M5 11, M3 7
-     - 45
-     - 0
-     - 356.9
-     - 41.8
-   * - ``in1``
-     - 2
-     - 28.1
-     - 90.0
-     - M3 55, M5 26, M2 9, M4 7, M7 2, M6 1
-     - 7
-     - 3
-     - 49.3
-     - 46.7
-   * - ``in2``
-     - 1
-     - 173.8
-     - 285.0
-     - M4 34, M6 31, M2 24, M5 6, M3 4
-     - 256
-     - 13
-     - 177.2
-     - 60.9
-   * - ``in2``
-     - 2
-     - 21.5
-     - 93.2
-     - M3 73, M2 12, M4 7, M5 6, M6 1
-     - 6
-     - 1
-     - 49.3
-     - 43.9
-   * - ``in3``
-     - 1
-     - 220.6
-     - 331.6
-     - M4 37, M6 28, M2 25, M5 4, M3 4, M7 1
-     - 419
-     - 0
-     - 147.3
-     - 74.1
-   * - ``in3``
-     - 2
-     - 22.8
-     - 205.0
-     - M3 67, M2 16, M5 7, M4 7, M6 2
-     - 6
-     - 4
-     - 50.5
-     - 45.9
-   * - ``in4``
-     - 1
-     - 63.3
-     - 150.9
-     - M4 33, M6 32, M2 17, M5 10, M3 6, M7 1
-     - 77
-     - 0
-     - 392.5
-     - 47.0
-   * - ``in4``
-     - 2
-     - 28.1
-     - 116.6
-     - M3 58, M5 21, M2 9, M4 8, M7 3, M6 1
-     - 8
-     - 5
-     - 61.4
-     - 45.1
-   * - ``in5``
-     - 1
-     - 172.9
-     - 290.4
-     - M4 36, M2 28, M6 26, M3 6, M5 4
-     - 245
-     - 14
-     - 132.2
-     - 59.5
-   * - ``in5``
-     - 2
-     - 33.1
-     - 101.1
-     - M3 41, M5 40, M2 8, M4 5, M7 4, M6 2
-     - 25
-     - 23
-     - 50.0
-     - 49.9
-   * - ``in6``
-     - 1
-     - 154.9
-     - 379.5
-     - M6 33, M4 32, M2 22, M3 7, M5 5, M7 1
-     - 409
-     - 12
-     - 70.9
-     - 66.2
-   * - ``out0``
-     - 1
-     - 167.2
-     - 319.6
-     - M4 50, M6 22, M2 21, M3 4, M5 2
-     - 282
-     - 2
-     - 290.8
-     - 26.2
-   * - ``out0``
-     - 2
-     - 24.3
-     - 72.4
-     - M5 29, M3 28, M4 22, M2 17, M6 2, M7 2
-     - 0
-     - 0
-     - 472.5
-     - 62.4
-   * - ``out1``
-     - 1
-     - 59.5
-     - 185.5
-     - M4 41, M2 16, M5 15, M6 13, M3 13, M7 2
-     - 85
-     - 0
-     - 466.1
-     - 19.3
-   * - ``out1``
-     - 2
-     - 23.5
-     - 68.7
-     - M4 29, M3 26, M5 18, M2 14, M6 11, M7 2
-     - 0
-     - 0
-     - 463.5
-     - 67.6
-   * - ``out2``
-     - 1
-     - 215.2
-     - 386.8
-     - M6 34, M4 34, M2 25, M3 3, M5 3, M7 1
-     - 442
-     - 1
-     - 207.0
-     - 44.9
-   * - ``out2``
-     - 2
-     - 27.2
-     - 114.9
-     - M5 26, M3 26, M4 24, M2 18, M7 3, M6 3
-     - 1
-     - 1
-     - 425.0
-     - 52.0
-   * - ``out3``
-     - 1
-     - 171.6
-     - 320.8
-     - M4 44, M2 24, M6 23, M3 4, M5 3
-     - 281
-     - 3
-     - 286.3
-     - 27.9
-   * - ``out3``
-     - 2
-     - 26.8
-     - 74.0
-     - M5 28, M3 24, M4 20, M2 18, M7 6, M6 3
-     - 0
-     - 0
-     - 482.7
-     - 62.5
-   * - ``out4``
-     - 1
-     - 53.0
-     - 110.5
-     - M4 45, M2 19, M3 14, M5 13, M6 8, M7 1
-     - 78
-     - 0
-     - 509.7
-     - 36.6
-   * - ``out4``
-     - 2
-     - 28.0
-     - 74.2
-     - M4 29, M3 22, M2 19, M5 19, M6 10, M7 2
-     - 0
-     - 0
-     - 461.5
-     - 60.1
-   * - ``out5``
-     - 1
-     - 212.9
-     - 373.1
-     - M4 35, M6 32, M2 28, M3 3, M5 2
-     - 403
-     - 2
-     - 200.7
-     - 46.7
-   * - ``out5``
-     - 2
-     - 24.4
-     - 66.9
-     - M5 27, M3 25, M4 24, M2 18, M6 3, M7 2
-     - 0
-     - 0
-     - 493.7
-     - 54.5
-   * - ``out6``
-     - 1
-     - 148.1
-     - 309.2
-     - M4 39, M6 31, M2 17, M5 6, M3 6, M7 2
-     - 313
-     - 12
-     - 139.3
-     - 28.1
-   * - ``south``
-     - 1
-     - 4.7
-     - 5.9
-     - M3 60, M5 34, M2 3, M4 3
-     - 151
-     - 0
-     - 83.2
-     - 13.5
-   * - ``south``
-     - 2
-     - 56.3
-     - 58.1
-     - M5 48, M7 30, M3 22
-     - 121
-     - 0
-     - 347.4
-     - 101.4
-   * - ``south``
-     - 3
-     - 4.7
-     - 5.7
-     - M5 53, M3 40, M4 3, M2 2
-     - 136
-     - 0
-     - 50.4
-     - 74.7
-   * - ``north``
-     - 1
-     - 4.7
-     - 5.3
-     - M3 61, M5 32, M2 3, M4 3
-     - 157
-     - 0
-     - 83.8
-     - 13.5
-   * - ``north``
-     - 2
-     - 56.3
-     - 57.3
-     - M5 58, M7 24, M3 18
-     - 121
-     - 0
-     - 345.0
-     - 97.7
-   * - ``north``
-     - 3
-     - 4.7
-     - 5.1
-     - M5 56, M3 38, M4 3, M2 2
-     - 136
-     - 0
-     - 54.4
-     - 77.3
-
-The kit's scan flops have an inverted output only, and an inverter on a
-register's own output net restores the polarity. Such inverters are counted
-apart and not as repeaters: 122 to 145 on hop 2 of every station bus, 127 on
-``out6``, and 2 to 5 on hop 1 of ``out<g>`` and on ``in6``. ``out6`` has
-144 bits, because synthesis removed ``u_crossbar.out_word[993]``, the detour
-flag of output 6, which the maintenance unit never reads.
-
-Ready
-~~~~~
-
 The ready of each station hop runs from a register to a register as well.
 The input station's ``in_ready`` flop drives the partition's
 ``xbar_tx_ready`` pin and the station's own load enables, and the
 partition's ``xbar_rx_ready`` flop drives the output station's control and
-its six slice enables. The length is that of the whole tree up to the first
+its six slice enables. Its length is that of the whole tree up to the first
 logic cells, so it includes those enables. For ``out2``, ``out4`` and
 ``out5`` the first logic cell stands at the partition's pin, and the tree is
 short.
 
-.. list-table:: Ready at the top level
-   :header-rows: 1
-   :widths: 20 20 20 20 20
+.. table:: Hops at the top level
 
-   * - bus
-     - tree length (um)
-     - repeaters
-     - setup, SS (ps)
-     - hold, FF (ps)
-   * - ``in0``
-     - 652
-     - 14
-     - 129.1
-     - 203.1
-   * - ``in1``
-     - 596
-     - 15
-     - 196.2
-     - 155.2
-   * - ``in2``
-     - 857
-     - 47
-     - 180.5
-     - 173.6
-   * - ``in3``
-     - 677
-     - 19
-     - 135.9
-     - 201.8
-   * - ``in4``
-     - 663
-     - 15
-     - 296.8
-     - 118.4
-   * - ``in5``
-     - 834
-     - 45
-     - 167.7
-     - 166.7
-   * - ``out0``
-     - 397
-     - 7
-     - 220.1
-     - 94.6
-   * - ``out1``
-     - 387
-     - 8
-     - 275.6
-     - 95.0
-   * - ``out2``
-     - 31
-     - 1
-     - 170.0
-     - 94.8
-   * - ``out3``
-     - 407
-     - 10
-     - 186.3
-     - 98.9
-   * - ``out4``
-     - 9
-     - 1
-     - 204.1
-     - 69.0
-   * - ``out5``
-     - 20
-     - 1
-     - 315.4
-     - 86.8
+   ===============  =====  ====  =========  ============  =======  =========  ========  ========  =======  =======
+   bus              hop    bits  mean (um)  longest (um)  buffers  inverters  setup SS  setup FF  hold SS  hold FF
+   ===============  =====  ====  =========  ============  =======  =========  ========  ========  =======  =======
+   ``in0``          1      145   220.2      339.2         322      1          114.0     461.6     192.1    106.5
+   ``in0``          2      145   35.5       351.0         23       0          44.8      444.8     83.2     26.0
+   ``in0``          ready  1     696.2      696.2         13       1          100.6     491.2     406.6    193.8
+   ``out0``         1      145   168.9      326.6         275      4          260.5     549.7     114.2    42.0
+   ``out0``         2      145   27.5       76.8          0        0          425.3     689.0     180.0    56.8
+   ``out0``         ready  1     401.2      401.2         6        2          203.5     552.1     221.7    104.7
+   ``in1``          1      145   61.8       154.4         32       0          336.6     593.1     90.9     50.7
+   ``in1``          2      145   27.9       112.4         16       11         47.2      448.8     119.4    43.0
+   ``in1``          ready  1     493.1      493.1         11       1          219.0     592.3     324.4    120.6
+   ``out1``         1      145   56.4       123.3         108      0          466.1     696.5     79.2     23.5
+   ``out1``         2      145   23.7       69.1          0        0          394.1     679.1     196.8    62.1
+   ``out1``         ready  1     395.0      395.0         5        3          193.8     522.0     193.5    93.2
+   ``in2``          1      145   173.5      283.7         266      5          171.2     529.1     122.0    67.9
+   ``in2``          2      145   20.9       88.8          7        2          43.1      452.6     100.8    42.2
+   ``in2``          ready  1     658.6      658.6         13       8          104.1     519.6     400.1    169.8
+   ``out2``         1      145   213.2      329.1         444      1          177.3     519.2     108.3    37.6
+   ``out2``         2      145   27.1       63.2          0        0          448.1     703.0     179.7    57.3
+   ``out2``         ready  1     28.1       28.1          0        1          256.7     570.9     164.8    85.0
+   ``in3``          1      145   223.1      333.8         426      0          117.5     496.8     201.9    109.5
+   ``in3``          2      145   21.0       132.2         6        3          41.4      450.8     102.0    37.1
+   ``in3``          ready  1     876.4      876.4         16       3          171.6     523.3     376.2    181.6
+   ``out3``         1      145   169.7      304.4         281      1          265.6     584.0     120.1    44.0
+   ``out3``         2      145   29.8       72.9          0        0          439.8     696.6     181.7    61.2
+   ``out3``         ready  1     411.0      411.0         7        3          136.7     508.7     178.8    81.4
+   ``in4``          1      145   62.6       159.0         47       0          390.7     632.3     87.2     48.3
+   ``in4``          2      145   27.7       95.6          41       13         57.0      455.8     110.0    38.8
+   ``in4``          ready  1     553.9      553.9         13       2          65.6      506.3     420.6    171.6
+   ``out4``         1      145   55.6       111.7         105      0          449.9     685.4     84.4     31.7
+   ``out4``         2      145   25.8       75.1          0        0          392.8     681.0     194.6    63.4
+   ``out4``         ready  1     38.0       38.0          0        1          125.0     489.0     164.1    86.4
+   ``in5``          1      145   171.5      300.3         271      2          133.0     488.6     114.5    63.8
+   ``in5``          2      145   32.8       98.1          35       13         50.4      455.6     104.7    34.0
+   ``in5``          ready  1     572.9      572.9         12       5          119.6     508.4     386.7    174.1
+   ``out5``         1      145   212.3      372.3         418      0          191.5     559.3     104.3    36.9
+   ``out5``         2      145   25.5       87.9          1        1          432.1     700.0     180.5    56.2
+   ``out5``         ready  1     31.7       31.7          0        1          216.0     545.0     163.9    83.1
+   ``in6``          1      145   153.1      273.5         371      13         60.6      460.0     108.0    47.9
+   ``out6``         1      144   148.6      312.4         351      19         130.4     518.8     85.9     30.4
+   ``south``        1      136   5.9        9.2           422      0          23.1      234.2     99.8     37.4
+   ``south``        2      136   56.3       57.6          105      0          290.1     613.4     262.4    105.6
+   ``south``        3      136   4.8        5.4           136      0          40.8      212.8     147.6    68.6
+   ``north``        1      136   6.1        9.5           430      0          24.9      234.5     100.8    36.4
+   ``north``        2      136   56.3       58.3          105      0          284.3     608.3     278.4    115.4
+   ``north``        3      136   4.8        5.5           136      0          43.6      214.9     144.4    66.2
+   ===============  =====  ====  =========  ============  =======  =========  ========  ========  =======  =======
+
+The kit's scan flops have an inverted output only, and an inverter on a
+register's own output net restores the polarity. Such inverters are counted
+apart and not as repeaters: 132 to 145 on hop 2 of every station bus and 119
+on ``out6``. ``out6`` has 144 bits, because synthesis removed
+``u_crossbar.out_word[993]``, the detour flag of output 6, which the
+maintenance unit never reads.
 
 Bridge through the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -664,9 +297,9 @@ Bridge through the partitions
 Most of the bridge's wire lies inside ``u_lg4`` and ``u_lg1``, on the M5
 band that the partition's floorplan keeps for it. One partition layout
 serves every instance, so its figures hold for both. Each cycle of a
-direction then spans the wire below, with hop 2 of the top in the middle.
+direction spans the wire below, with hop 2 of the top in the middle.
 
-.. list-table:: Bridge wire of a bit, each direction
+.. list-table:: Bridge wire of a bit, south direction
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -675,22 +308,22 @@ direction then spans the wire below, with hop 2 of the top in the middle.
      - at the top (um)
      - in all (um)
    * - launch to the first partition's register
-     - 123.8
-     - 4.7
-     - 128.5
+     - 124.8
+     - 5.9
+     - 130.7
    * - first partition's register to the second's
-     - 55.0 + 49.6
+     - 55.2 + 50.0
      - 56.3
-     - 160.9
+     - 161.5
    * - second partition's register to capture
-     - 126.7
-     - 4.7
-     - 131.4
+     - 129.8
+     - 4.8
+     - 134.6
 
 The south direction enters ``u_lg4`` at ``bridge_outer_in`` and leaves
 ``u_lg1`` at ``bridge_outer_out``. The north direction enters ``u_lg1`` and
-leaves ``u_lg4`` through the same partition hops, so its lengths are the
-same.
+leaves ``u_lg4`` through the same partition hops, and its top hops are 6.1,
+56.3 and 4.8 um.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -705,51 +338,49 @@ routed layout.
    * - hop
      - mean (um)
      - longest (um)
-     - layers (% of length)
+     - layers, all bits (um)
      - buffers
      - inverters
    * - output port register ``u_scheduler.xbar_tx_*`` to the pins
-     - 19.1
-     - 127.4
-     - M3 43, M5 26, M2 14, M4 13, M6 4
-     - 225
-     - 1
+     - 17.9
+     - 61.6
+     - M2 452, M3 929, M4 364, M5 805, M6 42
+     - 145
+     - 0
    * - ``xbar_rx`` pins to the input port register ``u_egress.rx_*``
-     - 10.6
-     - 55.4
-     - M3 43, M4 19, M2 18, M5 18, M6 2
-     - 461
+     - 12.4
+     - 48.5
+     - M2 370, M3 737, M4 287, M5 328
+     - 611
      - 0
    * - ``bridge_outer_in`` to ``u_bridge_south``
-     - 123.8
-     - 172.0
-     - M5 71, M3 21, M6 4, M4 3
-     - 110
-     - 96
+     - 124.8
+     - 174.2
+     - M2 169, M3 4592, M4 563, M5 10961, M6 688
+     - 242
+     - 52
    * - ``u_bridge_south`` to ``bridge_spine_out``
-     - 55.0
-     - 111.2
-     - M5 66, M3 28, M2 2, M4 2
+     - 55.2
+     - 108.4
+     - M2 173, M3 2640, M4 151, M5 4499, M6 49
      - 136
      - 0
    * - ``bridge_spine_in`` to ``u_bridge_north``
-     - 49.6
-     - 79.0
-     - M5 75, M3 21, M4 1, M2 1
-     - 296
+     - 50.0
+     - 82.2
+     - M2 247, M3 1937, M4 132, M5 4430, M6 52
+     - 601
      - 0
    * - ``u_bridge_north`` to ``bridge_outer_out``
-     - 126.7
-     - 175.1
-     - M5 67, M3 27, M6 3, M4 2, M2 1
+     - 129.8
+     - 224.2
+     - M2 180, M3 4312, M4 394, M5 12193, M6 573
      - 136
      - 0
 
-Every input pin has its input buffer, and hold repair added 321 buffers
-behind the ``xbar_rx`` pins and 160 behind ``bridge_spine_in``. Six sideband
-inputs (``xbar_rx_side[1]`` to ``[3]`` and ``[9]`` to ``[11]``) are read by
-nothing inside the partition and have no wire there, so the ``xbar_rx`` row
-counts 139 bits.
+Six sideband inputs (``xbar_rx_side[1]`` to ``[3]`` and ``[9]`` to ``[11]``)
+are read by nothing inside the partition and have no wire there, so the
+``xbar_rx`` row counts 139 bits.
 
 Tightest paths
 ~~~~~~~~~~~~~~
@@ -763,43 +394,46 @@ Tightest paths
      - slack (ps)
      - from
      - to
-   * - ``in0`` 2
+   * - ``south`` 1
      - SS setup
-     - 32.4
-     - ``g_station[0].u_station_in.out_word[139]``
-     - ``g_station[1].u_station_in.out_word[89]``
+     - 23.1
+     - ``bridge_host_rx[107]``
+     - ``u_lg4/u_bridge_south.data_out[107]``
+   * - ``in3`` 2
+     - SS setup
+     - 41.4
+     - ``g_station[3].u_station_in.out_word[139]``
+     - ``g_station[4].u_station_in.out_word[58]``
    * - ``in0`` 1
      - SS setup
-     - 98.2
-     - ``u_lg0/u_scheduler.xbar_tx_data[111]``
-     - ``g_station[0].u_station_in.out_word[111]``
+     - 114.0
+     - ``u_lg0/u_scheduler.xbar_tx_data[125]``
+     - ``g_station[0].u_station_in.out_word[125]``
    * - ``south`` 3
      - SS setup
-     - 50.4
-     - ``u_lg1/u_bridge_north.data_out[126]``
-     - ``bridge_serdes_tx[126]``
-   * - ``south`` 1, ``north`` 1
-     - FF hold
-     - 13.5
-     - ``bridge_host_rx[47]``, ``bridge_serdes_rx[47]``
-     - ``u_lg4/u_bridge_south.data_out[47]``,
-       ``u_lg1/u_bridge_south.data_out[47]``
+     - 40.8
+     - ``u_lg1/u_bridge_north.data_out[123]``
+     - ``bridge_serdes_tx[123]``
    * - ``out1`` 1
      - FF hold
-     - 19.3
-     - ``u_crossbar.out_word[276]``
-     - ``g_station[1].u_station_out.skid_word[132]``
+     - 23.5
+     - ``u_crossbar.out_word[166]``
+     - ``g_station[1].u_station_out.skid_word[22]``
+   * - ``in0`` 2
+     - FF hold
+     - 26.0
+     - ``g_station[0].u_station_in.out_word[57]``
+     - ``u_crossbar.out_word[921]``
 
 The tightest setup of the crossbar starts at a sideband bit of input
-station 0 (bit 139, part of the destination port), which the head decode
-and the allocator of an output turn into the select and into the ready of
-input station 1. That ready steers the load of station 1's output register.
-It is the path that the crossbar class of *Flat timing* reports, and it
-crosses no long wire. The maintenance unit's bus reaches 70.9 ps on the same
-kind of path, from its detour flag (bit 129) to the ready of input station 2.
-Of the long hops into an input station, ``in0`` 1 is the tightest at
-98.2 ps. The tightest hold is at the bridge's input ports, whose minimum
-budget is 0 ps.
+station 3 (bit 139, part of the destination port), which the head decode and
+the allocator of an output turn into the select and into the ready of input
+station 4. That ready steers the load of station 4's output register, and
+the path crosses no long wire. The crossbar class of *Flat timing* reports
+38.4 ps on the same kind of path from station 4 into its own load, which the
+bus report leaves out as a loop of the source stage. Of the long hops into an input station, ``in0`` 1 is the tightest
+at 114.0 ps. At FF the tightest setup is 212.8 ps (``south`` 3), and the
+tightest hold at SS is 79.2 ps (``out1`` 1).
 
 How the figures are made
 ------------------------
@@ -811,22 +445,24 @@ order:
   a hop is followed from the net on its source pin (a register's output, a
   partition pin or a port) through buffers and inverters to every other
   cell, pin or port. The routed length of every net on the way is summed by
-  layer from the DEF's wires. A branch that ends only at scan inputs or at
-  ``scan_out`` is left out, because the last register of a chain drives
-  ``scan_out`` through buffers to the west edge. Where the next stage is a
-  pin or port, bit ``i`` must reach bit ``i`` of it, and a bit that does not
-  fails the pass.
+  layer from the DEF's wires, and every repeater is counted by its cell. A
+  branch that ends only at scan inputs or at ``scan_out`` is left out,
+  because the last register of a chain drives ``scan_out`` through buffers
+  to the west edge. Where the next stage is a pin or port, bit ``i`` must
+  reach bit ``i`` of it, and a bit that does not fails the pass.
 - Timing, once at SS and once at FF, in the layout tool. Both levels are
   linked from their routed netlists and read with their SPEFs, the
-  partition's under each instance, as in *Flat timing*. The worst path
-  through the first net of every bit of a hop is taken, leaving out the
-  source stage's own loops (the hold mux of an enabled register, its own
-  handshake) and the scan paths.
-- Table, which writes one row a hop and one a bus.
+  partition's under each instance, as in *Flat timing*. At each corner the
+  worst setup and the worst hold path through the first net of every bit of
+  a hop are taken, leaving out the source stage's own loops (the hold mux of
+  an enabled register, its own handshake) and the scan paths.
+- Table, which writes one row a hop and one a bus, each bus's length by
+  layer and its repeater cells by size.
 
 A missing DEF, netlist, SPEF or register, a bit that reaches nothing, a hop
-without a timed path, or parasitics missing on more than 1% of the nets stop
-the target with an error. The target never builds a level.
+without a timed path at either corner, or parasitics missing on more than
+1% of the nets stop the target with an error. The target never builds a
+level.
 
 .. list-table::
    :header-rows: 1
@@ -841,51 +477,10 @@ the target with an error. The target never builds a level.
      - measures the routed levels of another build folder (default
        ``build``)
 
-The whole target took about 70 seconds.
-
-Second top
-----------
-
-The top was routed again with M7 straps every 5.4 um
-(``rio_switch_route_2``, commit ``ac90529``) on the same partition. The same
-report on that layout (``make bus-plan BUS_FROM=build/b2``, top DEF
-``bb627a8441d7``) finds every hop met: the tightest crossbar setup is
-49.3 ps (``in5`` hop 2, into the maintenance unit's output register), the
-tightest bridge setup 57.8 ps (``north`` hop 3) and the tightest hold
-16.3 ps at the bridge's input ports (``north`` hop 1). The lengths, layers
-and repeaters below are those of the first top.
-
-Fourth layouts
---------------
-
-On the layouts of ``make signoff`` from commit ``80189e7``
-(``lane_group_route_4``, ``rio_switch_route_4``) every hop is still met.
-The tightest crossbar setup is 28.8 ps (``in4`` hop 2, into the crossbar's
-select logic), the tightest hold 32.6 ps (``out4`` hop 1). The bridge's
-output hops are nearly used up: 4.4 ps of setup on ``north`` hop 3 and
-4.6 ps on ``south`` hop 3, from the last bridge register of ``u_lg4`` and
-``u_lg1`` to the top's ``bridge_host_tx`` and ``bridge_serdes_tx`` ports.
-These agree with the bridge class of the flat timing on the same layouts.
-
-Layouts with the partition clocks aligned after routing
--------------------------------------------------------
-
-On the layouts of ``make signoff`` from commit ``f7a35af``
-(``lane_group_route_5``, ``rio_switch_route_10``) every hop is met. The
-tightest setup is now at the bridge's input ports, 23.1 ps on ``south``
-hop 1 and 24.9 ps on ``north`` hop 1. The bridge's output hops, which had
-4.4 and 4.6 ps on the fourth layouts, have 40.8 ps or more, since the
-partitions' clocks no longer come late. The tightest crossbar setup is
-41.4 ps (``in3`` hop 2) and the tightest hold 23.5 ps (``out1`` hop 1). The
-figures come from ``make bus-plan`` in that run (``build/bus/summary.txt``),
-on the netlists and SPEFs of *Flat timing*, section on the same layouts.
+The whole target took about 30 seconds.
 
 Inputs
 ------
-
-The figures come from ``make bus-plan BUS_FROM=build/b2`` with the script of
-commit ``47ca565``, on the routed levels in ``build/b2``, which were built
-from commit ``3df38b2`` with the top placement change of ``1bf3c74``.
 
 .. list-table::
    :header-rows: 1
@@ -893,29 +488,29 @@ from commit ``3df38b2`` with the top placement change of ``1bf3c74``.
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.def``
-     - ``6688d7794734``
+     - ``ce2a86765787``
    * - ``lane_group/final.def``
-     - ``2ba64536ca2c``
+     - ``97cb6cbf98ee``
    * - ``rio_switch/final.v``
-     - ``838eafdc4c17``
+     - ``00dad8c339be``
    * - ``lane_group/final.v``
-     - ``eb55b08e4f84``
+     - ``dfcf89a6f9d0``
    * - ``rio_switch/.../6_final.spef``
-     - ``de1038e83497``
+     - ``e239c4bf82c5``
    * - ``lane_group/.../6_final.spef``
-     - ``314456ad2e16``
+     - ``505f573545e9``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
-These are the netlists, SPEFs and SDC of *Flat timing*, and its slack by
-class agrees with the figures here (32.4 ps crossbar setup, 50.4 ps bridge
-setup, 13.5 ps bridge hold). No bus path starts or ends at an SRAM, so no
-figure here rests on the SRAMs' typical view.
+These are the netlists, SPEFs and SDC of *Flat timing*, and its bridge class
+agrees with the figures here (23.1 ps setup at SS, 212.8 ps at FF). No bus
+path starts or ends
+at an SRAM, so no figure here rests on the SRAMs' typical view.
 
 Not measured
 ------------
 
-- The shift mode, hold at SS and the typical corner.
+- The shift mode and the typical corner.
 - Crosstalk. The SPEF's coupling capacitances are taken as grounded.
 - Slew, capacitance and fanout on the bus nets, which sign-off checks at each
   level.
@@ -930,4 +525,3 @@ Not measured
 - The configuration stages (``g_config_stage``) and their ``cfg_`` hops,
   which carry no bus.
 - Latency in a netlist simulation. The bench figures come from the RTL.
-- Sign-off of the top on these layouts.
