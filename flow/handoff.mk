@@ -36,27 +36,59 @@ $(TOP_VIEWS)/rio_switch_typical.lib: $(TOP_VIEWS)/rio_switch_views.sdc
 $(TOP_VIEWS)/rio_switch_fast.lib: $(TOP_VIEWS)/rio_switch_views.sdc
 	$(call top_view,fast,$(STD_FF_LIBS))
 
+# CORNER PARASITICS
+# One extraction a level and corner, in a session that reads that corner's
+# libraries alone. The kit has one set of extraction rules with a single
+# process model, so the three SPEFs of a level hold the same parasitics.
+SPEF_RULES := $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_LIBS_slow := $(STD_SS_LIBS)
+HANDOFF_LIBS_typical := $(STD_TT_LIBS)
+HANDOFF_LIBS_fast := $(STD_FF_LIBS)
+corner_libs = $(HANDOFF_LIBS_$(2)) $(subst _slow.lib,_$(2).lib,$($(1)_MACRO_LIBS))
+
+# $(1) level
+define level_spefs
+$(1)_SPEFS := $(HANDOFF_CORNERS:%=$$($(1)_DIR)/spef/$(1)_%.spef)
+$(1)_SPEF_LIBS := $(sort $(foreach corner,$(HANDOFF_CORNERS),$(call corner_libs,$(1),$(corner))))
+
+$$($(1)_DIR)/spef/stamp: $$($(1)_DIR)/final.gds $$($(1)_SPEF_LIBS) FORCE
+	@scripts/stamp $$@ $$($(1)_RESULTS)/6_final.odb scripts/extract_corner.tcl $(SPEF_RULES) \
+	  $$($(1)_SPEF_LIBS) -- $(PNR_EXE)
+endef
+
+# A session that fails must not leave the last SPEF behind.
+# $(1) level, $(2) corner
+define corner_spef
+$$($(1)_DIR)/spef/$(1)_$(2).spef: $$($(1)_DIR)/spef/stamp
+	rm -f $$@
+	DB_IN=$$($(1)_RESULTS)/6_final.odb SPEF_CORNER=$(2) SPEF_LIBS="$(call corner_libs,$(1),$(2))" \
+	  RCX_RULES=$(SPEF_RULES) SPEF_OUT=$$@ \
+	  $$(call pnr_script,scripts/extract_corner.tcl,$$($(1)_DIR)/spef/$(1)_$(2).log)
+endef
+
+$(foreach level,lane_group rio_switch,$(eval $(call level_spefs,$(level)))\
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_spef,$(level),$(corner)))))
+
 # HAND-OFF
-# One folder a level under $(BUILD)/handoff. The flow extracts a single
-# process corner, so each level has one SPEF for all three timing corners.
-# Each SDC is the level's own with its mode set in the first line.
+# One folder a level under $(BUILD)/handoff, with a SPEF, a Liberty view and
+# an SDC of each corner and mode. Each SDC is the level's own with its mode
+# set in the first line.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 
 # $(1) level, $(2) folder of its timing views and abstract
 define handoff_level
 $(1)_HANDOFF_VIEWS := $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib)
-$(1)_HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(1)/,final.gds final.v 6_final.spef \
+$(1)_HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(1)/,final.gds final.v $(HANDOFF_CORNERS:%=$(1)_%.spef) \
   $(HANDOFF_MODES:%=$(1)_%.sdc) $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib))
 
-$$($(1)_DIR)/stamps/handoff: $$($(1)_DIR)/final.gds $$($(1)_HANDOFF_VIEWS) FORCE
-	@scripts/stamp $$@ $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.v $$($(1)_RESULTS)/6_final.spef \
+$$($(1)_DIR)/stamps/handoff: $$($(1)_DIR)/final.gds $$($(1)_SPEFS) $$($(1)_HANDOFF_VIEWS) FORCE
+	@scripts/stamp $$@ $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.v $$($(1)_SPEFS) \
 	  $$($(1)_SDC) $$($(1)_HANDOFF_VIEWS)
 
 $$($(1)_HANDOFF_FILES) &: $$($(1)_DIR)/stamps/handoff
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/MANIFEST && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.v $$($(1)_RESULTS)/6_final.spef $$($(1)_HANDOFF_VIEWS) \
-	  $(HANDOFF_DIR)/$(1)/
+	cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.v $$($(1)_SPEFS) $$($(1)_HANDOFF_VIEWS) $(HANDOFF_DIR)/$(1)/
 	for mode in $(HANDOFF_MODES); do \
 	  { echo "set ::SIGNOFF_MODE $$$$mode"; cat $$($(1)_SDC); } > $(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc; \
 	done
@@ -103,15 +135,19 @@ $(HANDOFF_DIR)/MANIFEST: $(lane_group_HANDOFF_FILES) $(rio_switch_HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > MANIFEST.new && mv MANIFEST.new MANIFEST
 	@cat $@
 
-# The view check must reject a partition view that stops inside its cell.
-HANDOFF_CASE := tests/cases/handoff_cut_view.lib
+# The view check must reject a partition view that stops inside its cell and
+# a SPEF that stops inside its nets.
+HANDOFF_CASES := tests/cases/handoff_cut_view.lib tests/cases/handoff_cut_view.spef
 
 handoff-bad-case:
 	@mkdir -p $(BUILD)
-	@if ( $(call handoff_check,lane_group,$(HANDOFF_CASE)) ) > $(BUILD)/handoff_bad_case.log 2>&1 || \
-	  ! grep -q "^FAIL: hand-off view $(HANDOFF_CASE) " $(BUILD)/handoff_bad_case.log; then \
-	  echo "the hand-off view check did not reject $(HANDOFF_CASE)"; exit 1; fi
-	@echo "rejected: $$(cat $(BUILD)/handoff_bad_case.log)"
+	@for case in $(HANDOFF_CASES); do \
+	  log=$(BUILD)/handoff_bad_case_$$(basename $$case | tr . _).log; \
+	  if ( $(call handoff_check,lane_group,$$case) ) > $$log 2>&1 || \
+	    ! grep -q "^FAIL: hand-off view $$case " $$log; then \
+	    echo "the hand-off view check did not reject $$case"; exit 1; fi; \
+	  echo "rejected: $$(cat $$log)"; \
+	done
 
 # The map must refuse an abstract whose bit does not run straight through.
 feedthrough-map-bad-case:
