@@ -121,12 +121,16 @@ $(eval $(call handoff_level,lane_group,$(PARTITION_VIEWS)))
 $(eval $(call handoff_level,rio_switch,$(TOP_VIEWS)))
 
 # FEEDTHROUGH PIN MAP
-# Each bridge bit of the partition with its edge, layer and x, from its
-# abstract. The script fails unless bit i enters and leaves at one x.
+# Each bridge bit of the partition with its pins and register, read from the
+# routed layout and held to the abstract. The script fails unless bit i
+# enters and leaves at one x through one register.
 FEEDTHROUGH_MAP := $(HANDOFF_DIR)/lane_group/feedthrough_pins.csv
+FEEDTHROUGH_MAP_ARGS := $(STD_LEFS:%=--cell-lef %)
 
-$(FEEDTHROUGH_MAP): $(lane_group_HANDOFF_FILES) scripts/feedthrough_map.py
-	python3 scripts/feedthrough_map.py $(HANDOFF_DIR)/lane_group/lane_group.lef $@
+$(FEEDTHROUGH_MAP): $(lane_group_HANDOFF_FILES) $(lane_group_DIR)/final.def scripts/feedthrough_map.py
+	rm -f $@
+	python3 scripts/feedthrough_map.py --def $(lane_group_DIR)/final.def --lef $(HANDOFF_DIR)/lane_group/lane_group.lef \
+	  $(FEEDTHROUGH_MAP_ARGS) $@
 
 .PHONY: handoff handoff-bad-case feedthrough-map-bad-case
 handoff: $(HANDOFF_DIR)/MANIFEST
@@ -149,13 +153,28 @@ handoff-bad-case:
 	  echo "rejected: $$(cat $$log)"; \
 	done
 
-# The map must refuse an abstract whose bit does not run straight through.
+# Each case must be refused for its own reason and for no other: a bit that
+# does not run straight, a layout pin that stands elsewhere than in the
+# abstract, and two bits whose outputs are driven by each other's register.
+# tests/cases/feedthrough_map_cases.py writes the layouts from the first
+# case's abstract.
+# $(1) case, $(2) layout, $(3) abstract, $(4) reason
+define feedthrough_rejects
+	@log=$(BUILD)/$(1).log; \
+	if python3 scripts/feedthrough_map.py --def $(2) --lef $(3) $(FEEDTHROUGH_MAP_ARGS) $(BUILD)/$(1).csv > $$log 2>&1; then \
+	  echo "$(1): the feedthrough pin map took $(2) with $(3)"; exit 1; \
+	fi; \
+	if ! grep -q "^FAIL .*$(4)" $$log || grep "^FAIL" $$log | grep -vq "$(4)"; then \
+	  cat $$log; echo "$(1): the feedthrough pin map did not refuse it for \"$(4)\" alone"; exit 1; \
+	fi; \
+	echo "$(1): rejected, $$(grep -m 1 '^FAIL' $$log)"
+endef
+
 feedthrough-map-bad-case:
 	@mkdir -p $(BUILD)
-	@if python3 scripts/feedthrough_map.py tests/cases/feedthrough_map_bad.lef $(BUILD)/feedthrough_map_bad.csv \
-	  > $(BUILD)/feedthrough_map_bad.log 2>&1 || ! grep -q "not at one x" $(BUILD)/feedthrough_map_bad.log; then \
-	  echo "the feedthrough pin map took tests/cases/feedthrough_map_bad.lef"; exit 1; fi
-	@echo "rejected: $$(cat $(BUILD)/feedthrough_map_bad.log)"
+	$(call feedthrough_rejects,feedthrough_map_bad,tests/cases/feedthrough_map_bad.def,tests/cases/feedthrough_map_bad.lef,not at one x)
+	$(call feedthrough_rejects,feedthrough_map_moved,tests/cases/feedthrough_map_straight.def,tests/cases/feedthrough_map_bad.lef,layout and abstract disagree)
+	$(call feedthrough_rejects,feedthrough_map_crossed,tests/cases/feedthrough_map_crossed.def,tests/cases/feedthrough_map_straight.lef,is driven by)
 
 # SIGN-OFF
 # Every stage of both levels is redone from the checkout, then each level is
