@@ -132,7 +132,7 @@ $(FEEDTHROUGH_MAP): $(lane_group_HANDOFF_FILES) $(lane_group_DIR)/final.def scri
 	python3 scripts/feedthrough_map.py --def $(lane_group_DIR)/final.def --lef $(HANDOFF_DIR)/lane_group/lane_group.lef \
 	  $(FEEDTHROUGH_MAP_ARGS) $@
 
-.PHONY: handoff handoff-bad-case feedthrough-map-bad-case
+.PHONY: handoff handoff-bad-case feedthrough-map-bad-case insertion-delay
 handoff: $(HANDOFF_DIR)/MANIFEST
 
 $(HANDOFF_DIR)/MANIFEST: $(lane_group_HANDOFF_FILES) $(rio_switch_HANDOFF_FILES) $(FEEDTHROUGH_MAP)
@@ -175,6 +175,33 @@ feedthrough-map-bad-case:
 	$(call feedthrough_rejects,feedthrough_map_bad,tests/cases/feedthrough_map_bad.def,tests/cases/feedthrough_map_bad.lef,not at one x)
 	$(call feedthrough_rejects,feedthrough_map_moved,tests/cases/feedthrough_map_straight.def,tests/cases/feedthrough_map_bad.lef,layout and abstract disagree)
 	$(call feedthrough_rejects,feedthrough_map_crossed,tests/cases/feedthrough_map_crossed.def,tests/cases/feedthrough_map_straight.lef,is driven by)
+
+# CLOCK INSERTION DELAY
+# The clock latency from the top's clk port to each partition's clk pin and
+# from that pin to the mean of the partition's registers, in a flat session
+# of the routed levels under FLAT_FROM at each corner. The layouts are only
+# read.
+INSERTION_DIR := $(BUILD)/insertion
+INSERTION_CORNERS := slow fast
+
+insertion-delay:
+	@mkdir -p $(INSERTION_DIR)
+	@for corner in $(INSERTION_CORNERS); do \
+	  case $$corner in slow) libs="$(STD_SS_LIBS)";; fast) libs="$(STD_FF_LIBS)";; esac; \
+	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_LIBS="$$libs $(SRAM_LIBS)" INSERTION_TABLE=$(INSERTION_DIR)/func_$$corner.txt \
+	    $(call flat_inputs,$(FLAT_SDC),$(FLAT_PARTITION_SPEF)) \
+	    $(call pnr_script,scripts/clock_insertion.tcl,$(INSERTION_DIR)/func_$$corner.log) || exit 1; \
+	  grep -E "^annotation " $(INSERTION_DIR)/func_$$corner.log; \
+	done
+	@{ \
+	  echo "clock insertion of rio_switch with lane_group netlists from $(FLAT_FROM)"; \
+	  echo; \
+	  sha256sum $(FLAT_NETLISTS) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_SDC); \
+	  echo; \
+	  head -1 $(INSERTION_DIR)/func_slow.txt; \
+	  for corner in $(INSERTION_CORNERS); do tail -n +2 $(INSERTION_DIR)/func_$$corner.txt; done; \
+	} > $(INSERTION_DIR)/summary.txt
+	@cat $(INSERTION_DIR)/summary.txt
 
 # SIGN-OFF
 # Every stage of both levels is redone from the checkout, then each level is
