@@ -51,6 +51,9 @@ define level_spefs
 $(1)_SPEFS := $(HANDOFF_CORNERS:%=$$($(1)_DIR)/spef/$(1)_%.spef)
 $(1)_SPEF_LIBS := $(sort $(foreach corner,$(HANDOFF_CORNERS),$(call corner_libs,$(1),$(corner))))
 
+.PHONY: $(1)-spef
+$(1)-spef: $$($(1)_SPEFS)
+
 $$($(1)_DIR)/spef/stamp: $$($(1)_DIR)/final.gds $$($(1)_SPEF_LIBS) FORCE
 	@scripts/stamp $$@ $$($(1)_RESULTS)/6_final.odb scripts/extract_corner.tcl $(SPEF_RULES) \
 	  $$($(1)_SPEF_LIBS) -- $(PNR_EXE)
