@@ -1,174 +1,384 @@
 Integration notes
 =================
 
-The switch core ``rio_switch`` is delivered as a hard macro for the chip, with
-its six ``lane_group`` partitions already placed inside it. It has one clock,
-one synchronous reset and the ports listed in *Switch core interface*. The
-chip sees only the top level, a block of 532.008 x 397.71 um that routes on
-M1 to M7 and has its supply pins on M7. The partition views are handed over
-as well, because the top's timing and layout were built from them and a
-flat check needs them.
+The switch core ``rio_switch`` goes into the chip as one hard macro of
+532.008 x 397.71 um. It routes on M1 to M7, blocks M1 to M7 over its whole
+area, and has its supply pins on M7. It has one clock, one synchronous reset
+and the ports of *Switch core interface*. Inside it six instances of the
+hardened partition ``lane_group`` are placed in two rows across a horizontal
+spine. We hand over the views of both levels, because the top was built from
+the partition's views and a flat analysis needs the partition's netlist and
+parasitics.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS and writes the views for chip
-integration under ``build/handoff/``, one folder a level. Like the flow's
-stages, every view is written again only when the content of its inputs has
-changed. ``build/handoff/MANIFEST`` is written last and gives the SHA-256 sum
-of every file. In the table, ``LEVEL`` stands for ``lane_group`` or
-``rio_switch``.
+``make handoff`` builds both levels to GDS from a clean checkout and writes
+their views under ``build/handoff/lane_group/`` and
+``build/handoff/rio_switch/``. None of them is committed. Like the flow's
+stages, a view is written again only when the content of its inputs changes.
+``build/handoff/MANIFEST`` is written last with the SHA-256 sum of every
+file. ``LEVEL`` is ``lane_group`` or ``rio_switch``.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - built by
    * - ``final.gds``
-     - the routed layout. The top's contains the partitions, and the kit's
-       SRAMs stay empty boxes in both
+     - the routed layout, the top's with the partitions merged in, the SRAMs
+       as the kit's empty boxes
+     - ``make LEVEL-final``
    * - ``final.v``
-     - the routed netlist, with the scan chains stitched
-   * - ``6_final.spef``
-     - the parasitics of the level's own nets
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the level's constraints, with the mode set in the first line
+     - the routed netlist with the scan chains stitched
+     - ``make LEVEL-final``
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the parasitics of the level's own nets, one extraction a corner
+     - ``make LEVEL-spef`` (``scripts/extract_corner.tcl``)
    * - ``LEVEL.lef``
-     - the abstract, with pins, obstructions and supply pins
+     - the abstract: pins, supply pins, obstructions
+     - ``make lane_group-views``, ``make rio_switch-views``
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing views in functional mode at SS, TT and FF
-   * - ``feedthrough_pins.csv`` (partition only)
-     - the feedthrough pin map: each bridge bit with its port, edge, layer
-       and x, from the abstract
-
-We hand over one SPEF a level and not one a corner. The flow extracts a
-single process corner from the kit's one set of extraction rules, so the
-slow, typical and fast analyses all read the same parasitics. The top's SPEF
-stops at the partitions' pins, and a flat analysis reads the partition's
-SPEF once for each of ``u_lg0`` to ``u_lg5``.
+     - ``make lane_group-views``, ``make rio_switch-views``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's SDC, with its mode set in the first line
+     - ``make handoff``
+   * - ``lane_group/feedthrough_pins.csv``
+     - the feedthrough pin map (see Bridge feedthrough)
+     - ``make handoff`` (``scripts/feedthrough_map.py``)
 
 Each Liberty view is written from the level's final database in a session
-that has only its own corner loaded. With several corners loaded the fast
-view takes the slow clock-to-output and hides hold faults at the level
-above. The views are written from the level's SDC without its
-``set_driving_cell`` lines, because the input driver would otherwise be
-counted into every arc. They hold ``scan_en`` at 0 and have no scan arcs.
-The top's views read the partition's view of the same corner, so they rest
-on the partition's views and not on its netlist.
+that reads only its own corner's libraries, from the level's SDC without its
+``set_driving_cell`` lines. With several corners loaded the fast view would
+take the slow clock-to-output, and the driving cell would be counted into
+every arc. The views hold ``scan_en`` at 0 and have no scan arcs. The top's
+views read the partition's view of the same corner.
+
+Each SPEF is likewise extracted in a session of its own corner. The three
+SPEFs of a level are equal, because the PDK gives one set of extraction rules
+with a single process model, so wire R and C do not change with the corner.
+We ran ``make handoff`` at commit d81e131 on the layouts of
+``lane_group_route_5`` and ``rio_switch_route_10`` (``make signoff`` of
+commit f7a35af), so only the views, SPEFs and map were written. There the fast
+SPEF of each level is byte for byte the flow's own ``6_final.spef``. The slow
+and typical ones list the same nets, connections and total capacitance on
+every net. On 15 of the partition's 48,444 nets and 10 of the top's 40,814
+the extractor divides a wire at other points in one corner's session than in
+another's, which changes the network's nodes and the net's summed resistance
+by less than 0.002%. The top's SPEF stops at the partitions' pins, and a flat
+analysis reads the partition's SPEF once for each of ``u_lg0`` to ``u_lg5``.
 
 The SDCs source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
-from which the port budgets count. A reader without that file must supply
-the procedure.
+from which the port delays count. A reader without it must supply that
+procedure.
 
 A view that is missing, empty, cut short or named for another level stops
-``make handoff``. ``make handoff-bad-case`` shows that check rejecting a
-partition view that ends inside its cell (``tests/cases/handoff_cut_view.lib``).
-Sign-off does not compare a Liberty view with its layout, so the views are
-checked for completeness only. Both SDCs of the partition were read back onto
-its routed database and gave the clocks of the two modes (941.17 ps and 5 ns).
+``make handoff`` and removes its level's folder. ``make handoff-bad-case``
+shows the check rejecting a Liberty view that ends inside its cell and a SPEF
+that ends inside its nets (``tests/cases/handoff_cut_view.*``). The views are
+checked for completeness only, since sign-off does not compare a Liberty view
+with its layout. Every figure that rests on the SRAMs is an estimate, because
+the PDK gives them a typical view only, which timing derates by 10%.
 
-Every figure that rests on the SRAM macros is an estimate, because the PDK
-gives a typical view only and timing derates it by 10%.
+Placement
+---------
 
-Partition abstract
-------------------
-
-One abstract serves all six partitions, each 166.32 um square. The south row (``u_lg0`` to
-``u_lg2``) is placed R0 and the north row (``u_lg3`` to ``u_lg5``) MX, so
-each partition's spine edge faces the spine. MX keeps every pin's x
-coordinate, so a bus that leaves one row at a given x meets the other row at
-the same x.
-
-The feedthrough pin map lists each bit of ``bridge_outer_in``,
-``bridge_outer_out``, ``bridge_spine_in`` and ``bridge_spine_out`` with its
-edge, layer (M5) and x coordinate. Bit ``i`` of ``bridge_outer_in`` and of
-``bridge_spine_out`` share one x, as do bit ``i`` of ``bridge_spine_in`` and
-of ``bridge_outer_out``, so the bus runs straight through each partition.
-The hop across the spine between ``u_lg4`` and ``u_lg1`` joins two spine
-edges whose bands lie at the same x.
-
-Bridge feedthrough
-------------------
-
-Only the middle column carries the host bridge bus. ``bridge_host_rx`` enters
-``u_lg4`` at the north edge, crosses the spine to ``u_lg1`` and leaves as
-``bridge_serdes_tx`` at the south edge, and ``bridge_serdes_rx`` takes the
-mirror path to ``bridge_host_tx``. At the core's ports an output follows its
-input by two cycles, one register in ``u_lg4`` and one in ``u_lg1``. With the
-chip's launch and capture flops that makes three cycles from launch to
-capture in each direction.
-
-The four partitions outside the middle column have their bridge inputs tied
-to 0 inside the top and their bridge outputs left open, so their feedthrough
-registers hold 0. The chip needs no tie-off of its own. The bridge stages have
-no reset and keep passing words while the core is in reset.
-
-Scan chains
------------
-
-The core has 56 scan chains, stitched by location in each level. No chain
-crosses from one level to another.
+One abstract serves all six partitions, each 166.32 um square. The spine
+edge is at the top of the partition's own coordinates. The south row is
+placed R0 and the north row MX (``FS`` in DEF), so every spine edge faces the
+spine. MX keeps each pin's x, so a bus that leaves one row at some x meets
+the other row at the same x.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
-     - owner
-   * - 0 to 7
-     - ``rio_switch`` (its own flops)
-   * - ``8+8g`` to ``15+8g``
-     - ``u_lg<g>``, wired from the top ports to the partition's
-       ``scan_in[7:0]`` and ``scan_out[7:0]``
+   * - instance
+     - origin (um)
+     - orientation
+     - bridge bus
+   * - ``u_lg0``, ``u_lg1``, ``u_lg2``
+     - (4.56, 4.535), (182.88, 4.535), (361.2, 4.535)
+     - R0
+     - ``u_lg1`` only
+   * - ``u_lg3``, ``u_lg4``, ``u_lg5``
+     - (4.56, 226.855), (182.88, 226.855), (361.2, 226.855)
+     - MX
+     - ``u_lg4`` only
 
-``scan_en`` must be 0 in functional mode and 1 during shift, which runs at
-200 MHz. The clock gates are forced open while ``scan_en`` is high.
+The channels between columns are 12 um wide, the spine 56 um tall, and the
+strips at the die edges 4.5 um. *Top floorplan* derives these.
+
+Partition pins
+--------------
+
+Every signal pin of the partition is a 24 x 84 nm shape on M5 at one of its
+two horizontal edges. The outer edge faces the die edge, the spine edge the
+spine. The x ranges below are in the partition's own coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - x (um)
+   * - ``lane_rx_*``, ``lane_tx_*``
+     - 292
+     - outer
+     - 6.924 to 137.772
+   * - ``bridge_outer_in``, ``bridge_outer_out``
+     - 272
+     - outer
+     - 7.980 to 36.540
+   * - ``bridge_spine_in``, ``bridge_spine_out``
+     - 272
+     - spine
+     - 7.980 to 36.540
+   * - ``xbar_tx_*``, ``xbar_rx_*``
+     - 292
+     - spine
+     - 53.196 to 113.100
+   * - ``cfg_*``
+     - 56
+     - spine
+     - 0.780 to 42.444
+   * - ``clk``
+     - 1
+     - spine
+     - 83.148
+   * - ``rst_n``
+     - 1
+     - spine
+     - 37.644
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     - spine
+     - 51.180, 164.460 to 165.516, 140.556 to 141.804
+   * - ``VDD``, ``VSS``
+     - 31 straps each
+     - across, on M6
+     - 1.08 to 165.24
+
+Bridge feedthrough
+------------------
+
+Only the middle column carries the host bridge bus. ``bridge_host_rx``
+enters ``u_lg4`` at the north die edge, crosses the spine to ``u_lg1`` and
+leaves as ``bridge_serdes_tx`` at the south edge, and ``bridge_serdes_rx``
+takes the mirror path to ``bridge_host_tx``. Each partition holds one
+register a bit in each direction (``u_bridge_south`` from
+``bridge_outer_in`` to ``bridge_spine_out``, ``u_bridge_north`` from
+``bridge_spine_in`` to ``bridge_outer_out``), without reset, so the bus works
+whatever the core's reset does. An output follows its input by two cycles at
+the core's ports, three from the chip's launch flop to its capture flop.
+
+The pins lie in one band from x = 7.980 to 36.540 um on M5, on both edges.
+Bit ``i`` of ``bridge_outer_in`` and of ``bridge_spine_out`` share one x,
+and bit ``i`` of ``bridge_spine_in`` and of ``bridge_outer_out`` stand
+0.096 um to its east. The pins of one direction are 0.192 um apart, in six
+groups separated by gaps of 0.672 and 0.72 um for the partition's M5 supply
+straps. In the top the band of the middle column lies at x = 190.860 to
+219.420 um, where the top's bridge ports stand.
+
+``feedthrough_pins.csv`` gives the 272 pairs. ``scripts/feedthrough_map.py``
+reads them from the partition's routed layout (``final.def`` of its final
+database), holds every pin to the abstract, and follows each bit through its
+buffers to its one register. It fails, and writes no map, when a pin is
+missing, off its edge or elsewhere than in the abstract, when the two pins of
+a bit are not at one x, or when they do not meet at one register. Its first
+line names the script and the layout and abstract it read, with their
+SHA-256 sums. A row is one bit of one direction, in the partition's own
+coordinates (pin centres, the register's placement origin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``direction``
+     - ``outer_to_spine`` or ``spine_to_outer``
+   * - ``bit``
+     - 0 to 135
+   * - ``in_pin``, ``in_layer``, ``in_x_um``, ``in_y_um``
+     - the pin where the bit enters
+   * - ``out_pin``, ``out_layer``, ``out_x_um``, ``out_y_um``
+     - the pin where it leaves
+   * - ``register``, ``register_x_um``, ``register_y_um``
+     - the bit's register
+   * - ``cells_in``, ``cells_out``
+     - buffers and inverters between the pins and the register
+
+From the map of ``lane_group_route_5``::
+
+  outer_to_spine,0,bridge_outer_in[0],M5,7.980,0.042,bridge_spine_out[0],M5,7.980,166.278,u_bridge_south.data_out[0]$_DFF_P_,7.560,104.760,2,2
+  outer_to_spine,135,bridge_outer_in[135],M5,36.444,0.042,bridge_spine_out[135],M5,36.444,166.278,u_bridge_south.data_out[135]$_DFF_P_,35.748,135.540,2,2
+  spine_to_outer,0,bridge_spine_in[0],M5,8.076,166.278,bridge_outer_out[0],M5,8.076,0.042,u_bridge_north.data_out[0]$_DFF_P_,6.804,115.830,4,2
+  spine_to_outer,135,bridge_spine_in[135],M5,36.540,166.278,bridge_outer_out[135],M5,36.540,0.042,u_bridge_north.data_out[135]$_DFF_P_,36.558,162.270,6,2
+
+``make feedthrough-map-bad-case`` runs the script on three small layouts in
+``tests/cases/`` (a bit whose spine pin stands 0.192 um off, a layout pin
+that the abstract places elsewhere, two bits whose outputs come from each
+other's register) and passes only when each is refused for its own reason.
+
+The four partitions outside the middle column are tied off inside the top.
+The RTL (``rtl/rio_switch.sv``) ties their ``bridge_outer_in`` and
+``bridge_spine_in`` to 0 and leaves ``bridge_outer_out`` and
+``bridge_spine_out`` open. In the routed netlist of ``rio_switch_route_10``
+each of those 1,088 inputs has a ``TIELOx1`` cell of its own, and the 1,088
+outputs connect to nothing. Their bridge registers then hold 0. The chip
+needs no tie-off of its own and must not reach these pins.
+
+Supply
+------
+
+Each partition brings VDD and VSS as 31 horizontal M6 straps a net, 0.288 um
+wide and 5.4 um apart, across its whole width, with VSS 0.384 um below each
+VDD strap. The top has vertical M7 straps, 0.544 um wide, every 5.4 um for
+each net (VDD at x = 5.4k um, VSS at 2.7 + 5.4k um, and one more VDD strap
+at x = 1.104 um and VSS strap at x = 528.144 um by the die edges). They run
+over the partitions and drop vias onto their M6 straps at every crossing. These M7 straps are the core's
+supply pins in ``rio_switch.lef``.
+
+We assumed that the chip feeds the core from horizontal M8 straps 20 um apart
+for each net, VDD at y = 10 + 20k um and VSS at y = 20k um, with a via at
+every crossing with an M7 strap of the same net. The top's IR analysis takes
+exactly these crossings as its sources, about 1,900 a net
+(``signoff/rio_switch_power.toml``, written by ``make rio_switch-power`` with
+``scripts/top_power_sources.py``). The static IR limit of 3% a rail is shared
+1.2% to the partition and 1.8% to the top, because the drops of the levels
+add. The drop in the chip's grid above M7 is not part of either share. The
+measured drops are in the README.
+
+Clock
+-----
+
+``clk`` enters on M4 at the west die edge, at y = 198.876 um on the spine's
+centre line. The top's tree runs along the spine and reaches each
+partition's ``clk`` pin at the middle of its spine edge (x = 87.708, 266.028
+and 444.348 um in the die). The tree was built and then aligned on the
+extracted routed top so that each partition's registers meet the top's own
+at their mean arrival over SS and FF. The chip drives one clock pin and needs
+no balancing of its own inside the core. The SDC puts a ``BUFx2_ASAP7_75t_R``
+behind every input, ``clk`` among them, and the delays below include it.
+
+We measured the insertion delay with ``make insertion-delay``
+(``scripts/clock_insertion.tcl``, commit f02a5ae), with ``FLAT_FROM`` set to
+the build folder of ``lane_group_route_5`` and ``rio_switch_route_10``
+(``make signoff`` of commit f7a35af), which it only reads. Each corner is one flat session of both
+levels with their extracted parasitics, functional mode and the clock
+propagated. An arrival is taken midway between early and late, as the port
+budgets take it. The partition's clock is taken at the input of its root
+clock buffer, next to its pin, and the mean is over its 9,485 flops (the
+SRAM clock pins are left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS: ``clk`` to pin (ps)
+     - SS: pin to mean (ps)
+     - SS: mean (ps)
+     - FF: ``clk`` to pin (ps)
+     - FF: pin to mean (ps)
+     - FF: mean (ps)
+   * - top, 6,621 flops
+     -
+     -
+     - 617.8
+     -
+     -
+     - 370.6
+   * - ``u_lg0``
+     - 290.0
+     - 327.6
+     - 617.6
+     - 178.1
+     - 203.8
+     - 381.8
+   * - ``u_lg1``
+     - 297.3
+     - 324.4
+     - 621.7
+     - 185.2
+     - 202.8
+     - 387.9
+   * - ``u_lg2``
+     - 291.1
+     - 325.5
+     - 616.6
+     - 181.4
+     - 203.1
+     - 384.5
+   * - ``u_lg3``
+     - 289.8
+     - 327.6
+     - 617.4
+     - 177.9
+     - 203.7
+     - 381.7
+   * - ``u_lg4``
+     - 295.6
+     - 322.9
+     - 618.5
+     - 183.8
+     - 201.6
+     - 385.4
+   * - ``u_lg5``
+     - 291.3
+     - 325.5
+     - 616.8
+     - 181.5
+     - 203.2
+     - 384.6
+
+The partitions' registers come within 3.9 ps of the top's mean at SS and are
+11.1 to 17.3 ps late at FF. Every partition's registers spread over about
+45 ps at SS, as do the top's. The partition's own view session, with an ideal
+edge at its pin, gives 320.4 ps at SS, 244.0 ps at TT and 200.6 ps at FF from
+the pin to the mean, 1 to 7 ps less than in the core, where the pin gets the
+top's clock edge. The top's Liberty views, written without the
+driving cell, give 609.7, 455.2 and 366.8 ps to the mean of its own
+registers.
+
+Scan chains
+-----------
+
+The core has 56 chains, stitched by location within each level, and no chain
+crosses from one level to another. Shift runs at 200 MHz with ``scan_en``
+high. Every flop is an SDFH scan flop with only a QN output, so the data
+inverts at each flop. The clock gates are forced open while ``scan_en`` is
+high. *Scan shift check* gives the check and its results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains (``scan_in``, ``scan_out`` bits)
+     - owner
+     - flops
+   * - 0 to 7
+     - the top's own flops
+     - 7 chains of 828 and one of 825
+   * - ``8+8g`` to ``15+8g``
+     - ``u_lg<g>``, wired to its ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - 7 chains of 1,186 and one of 1,183
 
 Reset and width capture
 -----------------------
 
 ``rst_n`` is synchronous and active low. It passes four register stages to
-every flop of both levels, so a low ``rst_n`` sampled at edge ``t`` resets the
-whole core at edge ``t+4``. A pulse of one cycle is enough. After reset the
-route tables are cleared in 256 cycles, and ``lane_rx_ready`` rises on every
-port once that is done. The chip must not assume that any port takes a packet
-earlier.
+every flop of both levels, so a low ``rst_n`` sampled at edge ``t`` resets
+the whole core at edge ``t+4``, and a pulse of one cycle is enough. After
+reset the route tables are cleared in 256 cycles, and then ``lane_rx_ready``
+rises on every port. No port takes a packet earlier.
 
-The group widths on ``lane_mode`` are sampled while the top's first reset
-stage is low, one cycle behind ``rst_n``, and the last value is held until
-the next reset. Inside the core the widths reach each partition through a
-register stage in front of it, and they settle before any unit leaves reset.
-``lane_mode`` must be steady from the edge where ``rst_n`` is first sampled
-low until four cycles after it is sampled high. A width change needs a reset
-of the core.
+``lane_mode`` is sampled during reset and held until the next one. It must be
+steady from the edge where ``rst_n`` is first sampled low until four cycles
+after it is sampled high. A width change needs a reset of the core.
 
-Latency
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - cycles
-   * - ``lane_rx`` start word to ``lane_tx_sop`` between two 4x ports,
-       cut-through, no contention
-     - 20
-   * - ``bridge_host_rx`` to ``bridge_serdes_tx``, and ``bridge_serdes_rx`` to
-       ``bridge_host_tx``
-     - 2
-
-The crossbar takes 4 of the 20 cycles for every pair of groups, so the
-latency does not depend on where the two ports lie. A packet to a wider
-egress port, and every maintenance packet, leaves the ingress partition only
-once its last word is stored.
-
-Clocking
---------
-
-``clk`` enters on the west edge near the spine. The core's own tree runs along
-the spine to every partition and is balanced against the insertion delay of
-the partition views, so the chip drives one clock pin and needs no balancing
-inside the core. The insertion delay of ``clk`` at the core's registers is
-given in the core's Liberty views.
+Port budgets and latency
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -181,21 +391,44 @@ given in the core's Liberty views.
      - 470 ps on ``bridge_`` ports and ``rst_n``, 330 ps on all others
    * - ``shift``
      - 5 ns
-     - 35% of the period (1.75 ns) on every port, with ``scan_en`` = 1
+     - 1.75 ns on every port, with ``scan_en`` = 1
 
-Setup is checked at SS (0.63 V, 100 C) with 30 ps of uncertainty and hold at
-SS and FF with 10 ps, with a 5% OCV derate.
+Delays count from the mean clock arrival at the core's registers. Setup is
+checked at SS (0.63 V, 100 C) with 30 ps of uncertainty and hold at SS and FF
+with 10 ps, with a 5% derate on cells and wires. The partition's own port
+budgets follow from these and from the station plan, and are derived in
+*Port budgets of the lane group* (``doc/budgets.rst``).
 
-Power
------
+A packet between two 4x ports takes 20 cycles from its start word on
+``lane_rx`` to ``lane_tx_sop`` when it cuts through without contention, 4 of
+them in the crossbar for every pair of groups. A packet to a wider egress
+port, and every maintenance packet, leaves its partition only once its last
+word is stored.
 
-The core's supplies are fed from the chip's M8 straps, which must cross the
-core's M7 straps at a pitch of 20 um or less and connect to them at every
-crossing. The core's IR analysis models this feed as sources at those
-crossings. A coarser chip grid invalidates that analysis.
+What the integrator must not change
+-----------------------------------
 
-The static IR drop limit of 3% for each rail is shared out between the levels,
-because their drops add. The partition has 2.0%, since it carries the SRAM
-current through M1 to M6 past macros that block the lower layers, and the top
-has 1.0%, from the M8 crossings to the partitions' M6 supply pins. The drop in
-the chip's own grid above M7 is not part of these figures.
+- The partitions' places and orientations inside the core. One abstract
+  serves all six, and any other place or orientation breaks the bridge band,
+  the spine hops and the clock alignment.
+- Anything inside the core below M8. The abstract blocks M1 to M7 over the
+  whole core, and the chip's wires and fill stay above it.
+- The M8 feed. The straps of each net must stand at most 20 um apart, at the
+  offsets above, with a via at every M7 crossing. Another grid needs the
+  top's IR analysis run again.
+- The clock entry. ``clk`` must be driven at least as strongly as by a
+  ``BUFx2``, and the core's tree must not be rebuilt or buffered again,
+  since it aligns the partitions with the top.
+- ``scan_en`` at 0 in functional operation. The functional views and the
+  ``func`` SDC hold it there.
+- The bridge hookup. Only the middle column's bridge ports exist at the
+  core's boundary, and the tie-offs of the other partitions are part of the
+  core.
+
+Not checked
+-----------
+
+The Liberty views were not compared with their layouts, and no corner gets
+wire RC of its own, because the PDK has none. The chip's M8 grid is an
+assumption of the top's IR analysis and was not drawn. The insertion delays
+rest on the SRAMs' typical view and are estimates.
