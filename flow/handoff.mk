@@ -130,7 +130,8 @@ $(eval $(call handoff_level,rio_switch,$(TOP_VIEWS)))
 FEEDTHROUGH_MAP := $(HANDOFF_DIR)/lane_group/feedthrough_pins.csv
 FEEDTHROUGH_MAP_ARGS := $(STD_LEFS:%=--cell-lef %)
 
-$(FEEDTHROUGH_MAP): $(lane_group_HANDOFF_FILES) $(lane_group_DIR)/final.def scripts/feedthrough_map.py
+# final.def is written with final.gds.
+$(FEEDTHROUGH_MAP): $(lane_group_HANDOFF_FILES) $(lane_group_DIR)/final.gds scripts/feedthrough_map.py
 	rm -f $@
 	python3 scripts/feedthrough_map.py --def $(lane_group_DIR)/final.def --lef $(HANDOFF_DIR)/lane_group/lane_group.lef \
 	  $(FEEDTHROUGH_MAP_ARGS) $@
