@@ -35,6 +35,75 @@ proc eco_route {} {
 routed_parasitics
 align_block_clocks {global_route -start_incremental} eco_route
 
+# SPARE HOLD BUFFERS
+# Hold repair before routing leaves buffers on port paths into the
+# partitions that the extracted top does not need: on rio_switch_route_12,
+# bridge_host_rx[91] into u_lg4 missed setup by 2.2 ps at SS through three
+# hold buffers and kept 59.4 ps of hold at FF. On every path under the setup
+# margin, the hold buffer whose removal leaves the most hold at the fast
+# corner goes, if that still clears the hold margin by 5 ps. One buffer a path
+# a round, since the paths are timed again between rounds.
+proc early_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene fast $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall]} {
+    error "no early arrival at $pin: $text"
+  }
+  expr {min($rise, $fall)}
+}
+
+proc remove_spare_hold_buffers {} {
+  set floor [expr {$::env(ECO_HOLD_MARGIN) + 5.0}]
+  set removed {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set best {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {![string match hold* $name] || $name in $removed} continue
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set hold [get_property [find_timing_paths -path_delay min -through $pin -scene fast] slack]
+      set left [expr {$hold - ([early_arrival $pin] - [early_arrival $input])}]
+      if {$left >= $floor && ($best eq {} || $left > [lindex $best 1])} {
+        set best [list $name $left]
+      }
+    }
+    if {$best ne {}} {
+      lappend removed [lindex $best 0]
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts "Spare hold buffers removed: [llength $removed]"
+  return [llength $removed]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  global_route -start_incremental
+  if {[remove_spare_hold_buffers] == 0} {
+    global_route -end_incremental
+    break
+  }
+  eco_route
+}
+
+# LAST REPAIR
+# The alignment moves each partition's clk pin against the top's registers,
+# and the port paths into the partitions feel it first, since each lies
+# between its input delay and the partition's setup arc with hold buffers in
+# it. Setup and then hold are repaired once more on the extracted parasitics.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_route
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Rerouted clock nets can break the antenna rules again.
 if {[repair_antennas]} {
   detailed_route {*}$::all_args
