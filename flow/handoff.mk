@@ -219,6 +219,7 @@ SIGNOFF_CHECKS := lane_group-scan rio_switch-scan scan-bad-case sim-four-state \
   rio_switch-ir-partitions top-ir-sparse-case handoff handoff-bad-case feedthrough-map-bad-case measure measure-bad-cases
 # SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := lane_group-build rio_switch-build lane_group-signoff rio_switch-signoff $(SIGNOFF_CHECKS)
 
 define newline
@@ -238,8 +239,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR) && : > $(SIGNOFF_FAILED)
 	$(call signoff_step,lane_group-build,$(MAKE) --no-print-directory lane_group-final lane_group-views)
 	$(call signoff_step,rio_switch-build,$(MAKE) --no-print-directory rio_switch-final)
-	$(call signoff_step,lane_group-signoff,signoff run signoff/lane_group.toml -j 4 -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/lane_group)
-	$(call signoff_step,rio_switch-signoff,signoff run signoff/rio_switch.toml -j 4 -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/rio_switch)
+	$(call signoff_step,lane_group-signoff,signoff run signoff/lane_group.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/lane_group)
+	$(call signoff_step,rio_switch-signoff,signoff run signoff/rio_switch.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/rio_switch)
 	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))$(newline))
 	@count=$$(wc -l < $(SIGNOFF_FAILED)); names=$$(xargs < $(SIGNOFF_FAILED)); \
 	  echo "make signoff: $$count of $(words $(SIGNOFF_STEPS)) steps failed$${names:+: $$names}"; \
