@@ -52,8 +52,16 @@ Channels and edge strips
 ------------------------
 
 The channels between partitions carry no logic and no signal. Rows stop
-6.48 um from a partition's side, more than half a channel, so the channels and
-the narrow strips beside the outer columns hold no rows. We keep the channels
+6.48 um from a partition's side, more than half a channel, so the channels
+hold no rows. The placement checker indexes rows by height and stops on a
+layout whose rows leave gaps in y, so ``flow/rio_switch/edge_rows.tcl`` keeps
+a row segment at every height that has no row, in each strip between a die
+edge and an outer column: 55 sites from 10 sites inside the die edge to 1 um
+short of the partition on the west, 54 on the east. Both strips lie under
+hard placement blockages over the partitions' height, so no cell stands
+there. The segments keep clear of the die edge because rails that reach it
+become supply pins there and took the west edge's room for the partitions'
+scan ports. We keep the channels
 at the specification's ceiling of 12 um while the partition outline may still change.
 Narrowing them to 2 um would take 20 um off the die width and shorten the
 longest crossbar hop by about 10 um.

@@ -41,8 +41,8 @@ align_block_clocks {global_route -start_incremental} eco_route
 # bridge_host_rx[91] into u_lg4 missed setup by 2.2 ps at SS through three
 # hold buffers and kept 59.4 ps of hold at FF. On every path under the setup
 # margin, the hold buffer whose removal leaves the most hold at the fast
-# corner goes, if that still clears the hold margin by 5 ps. One buffer a path
-# a round, since the paths are timed again between rounds.
+# corner goes, if that still clears the hold margin. One buffer a path a
+# round, since the paths are timed again between rounds.
 proc early_arrival {pin} {
   sta::redirect_string_begin
   report_arrival -scene fast $pin
@@ -54,7 +54,7 @@ proc early_arrival {pin} {
 }
 
 proc remove_spare_hold_buffers {} {
-  set floor [expr {$::env(ECO_HOLD_MARGIN) + 5.0}]
+  set floor $::env(ECO_HOLD_MARGIN)
   set removed {}
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
       -slack_max $::env(ECO_SETUP_MARGIN)] {
@@ -83,14 +83,18 @@ proc remove_spare_hold_buffers {} {
   return [llength $removed]
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  global_route -start_incremental
-  if {[remove_spare_hold_buffers] == 0} {
-    global_route -end_incremental
-    break
+proc spare_hold_rounds {} {
+  for {set round 0} {$round < 3} {incr round} {
+    global_route -start_incremental
+    if {[remove_spare_hold_buffers] == 0} {
+      global_route -end_incremental
+      break
+    }
+    eco_route
   }
-  eco_route
 }
+
+spare_hold_rounds
 
 # LAST REPAIR
 # The alignment moves each partition's clk pin against the top's registers,
@@ -101,6 +105,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 eco_route
+
+# The last repair resizes cells on the port paths, after which more hold
+# buffers turn out spare (124 on rio_switch_route_14).
+spare_hold_rounds
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
