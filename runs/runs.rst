@@ -181,6 +181,38 @@ and the core area, in um2.
      - 57 tracks
      - 0
      - 37,148 cells
+   * - `lane_group_route_6 <lane_group_route_6.rst>`_
+     - sign-off timing only, budgets set from the top's side, dropped
+     - -23.8
+     - -0.131
+     - -6.6
+     - not measured
+     - not measured
+     - not measured
+   * - `rio_switch_route_11 <rio_switch_route_11.rst>`_
+     - GDS, sign-off placement and timing only, rows at every height
+     - -2.5
+     - -0.014
+     - +14.9
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_12 to route_15 (`record <rio_switch_route_11.rst>`_)
+     - GDS, sign-off timing only, steps of the ECO
+     - -2.2 to +3.3
+     - -0.010 to 0
+     - +16.8
+     - not measured
+     - 0
+     - not measured
+   * - `rio_switch_route_16 <rio_switch_route_11.rst>`_
+     - GDS, sign-off placement, timing, grid and macros only
+     - +8.7
+     - 0
+     - +16.8
+     - 64 tracks
+     - 0
+     - not measured
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route
