@@ -116,7 +116,7 @@ and at the configuration stage of ``u_lg5`` at FF.
 The partition's port budgets still do not hold on these layouts (``make
 flat-budgets``). The top takes 523.1 ps against 370 ps on a lane input at
 SS, and 690.8 ps against 470 ps on a bridge input, mostly in the hold buffers
-in front of the partition pins. ``lane_group_route_6`` gives the attempt to
+in front of the partition pins. ``lane_group_route_7`` gives the attempt to
 set the budgets from these figures.
 
 Not checked on these builds: drc, lvs, ir and the whole sign-off run, which

@@ -181,7 +181,7 @@ and the core area, in um2.
      - 57 tracks
      - 0
      - 37,148 cells
-   * - `lane_group_route_6 <lane_group_route_6.rst>`_
+   * - `lane_group_route_7 <lane_group_route_7.rst>`_
      - sign-off timing only, budgets set from the top's side, dropped
      - -23.8
      - -0.131

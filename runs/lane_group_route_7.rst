@@ -22,7 +22,7 @@ on the flow of commit e24c64b.
 
    * - figure
      - ``lane_group_route_5``
-     - ``lane_group_route_6``
+     - ``lane_group_route_7``
    * - setup / hold at global route
      - +19.2 / +8.1 ps
      - -26.8 / -4.1 ps
