@@ -34,7 +34,8 @@ endef
 
 # FEEDTHROUGH ON M5
 # Every net from an outer-edge bridge port to its spine-edge partner, through
-# the bridge register and any repeaters, of the routed partition.
+# the bridge register and any repeaters, of the routed partition: on M5 over
+# the macro band, M6 in east-west jogs of 5 um at most.
 measure-feedthrough:
 	$(call measure_run,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),$(BUILD)/lane_group/final.def,$(MEASURE_DIR)/feedthrough.log)
 
@@ -91,9 +92,12 @@ define ir_split_rejects
 endef
 
 measure-bad-cases:
-	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bad.def,$(MEASURE_DIR)/cases/feedthrough_bad.log,,feedthrough net leaves M5 away from its pins)
+	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bad.def,$(MEASURE_DIR)/cases/feedthrough_bad.log,,macro band not found)
 	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bad.def,$(MEASURE_DIR)/cases/feedthrough_bad.log,,feedthrough net bridge_outer_out[0] has no wires)
 	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bad.def,$(MEASURE_DIR)/cases/feedthrough_bad.log,,port not found)
+	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bank_m6.def,$(MEASURE_DIR)/cases/feedthrough_bank_m6.log,,feedthrough net runs north-south on M6)
+	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bank_m6.def,$(MEASURE_DIR)/cases/feedthrough_bank_m6.log,,feedthrough net leaves M5 over the macro band$(comma) bridge_outer_in[2])
+	$(call measure_rejects,scripts/measure_feedthrough.tcl,$(STD_LEFS) $(SRAM_LEFS),tests/cases/feedthrough_bank_m6.def,$(MEASURE_DIR)/cases/feedthrough_bank_m6.log,,feedthrough net has an M6 jog over 5.0 um)
 	$(call measure_rejects,scripts/measure_utilization.tcl,$(STD_LEFS),tests/cases/measure_utilization_dense.def,$(MEASURE_DIR)/cases/utilization_dense.log,UTILIZATION_MAX=0.70,utilization of lane_group at measure_utilization_dense 0.9000 is over the bar of 0.70)
 	$(call measure_rejects,scripts/measure_utilization.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_utilization_covered.def,$(MEASURE_DIR)/cases/utilization_covered.log,,nothing to measure)
 	$(call measure_rejects,scripts/measure_channels.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_channels_bad.def,$(MEASURE_DIR)/cases/channels_bad.log,,plain channel over 12.0 um)
