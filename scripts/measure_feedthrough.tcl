@@ -66,9 +66,15 @@ if {$last_bit < 0} {
 }
 
 # PATH OF A BIT
-# Breadth first from the input port's net through buffers, inverters and the
-# bridge register (D to its output) to the net of the output port. A scan
-# input is never followed, so the chain through the register stays out.
+# Breadth first from the input port's net through repeaters and the bridge
+# register (D to its output) to the net of the output port. A repeater is any
+# cell with one signal input and one output, since repair also takes clock
+# inverters and delay cells. A scan input is never followed, so the chain
+# through the register stays out.
+proc signal_pins {master} {
+  llength [lsearch -all -inline -not [lmap mterm [$master getMTerms] {$mterm getSigType}] {[PG]*}]
+}
+
 proc path_nets {from_net to_net} {
   set parent [dict create $from_net ""]
   set frontier [list $from_net]
@@ -88,8 +94,8 @@ proc path_nets {from_net to_net} {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         set pin [[$iterm getMTerm] getName]
-        set repeater [regexp {^(BUF|INV|HB)} [$master getName]]
         set register [expr {[$master isSequential] && [$master getType] ne "BLOCK" && $pin eq "D"}]
+        set repeater [expr {![$master isSequential] && [$master getType] ne "BLOCK" && [signal_pins $master] == 2}]
         if {!$repeater && !$register} continue
         foreach output [$inst getITerms] {
           if {![$output isOutputSignal]} continue
