@@ -32,7 +32,12 @@ CTS_TOOL_ARGS := -max_skew 30 -max_slew 50
 # Global route settings of laypnr's own, which a level's global route hook
 # reads from GRT_TOOL_TCL.
 GRT_TOOL_TCL := $(CURDIR)/tools/grt_settings.tcl
-PNR_FLOW_ARGS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" GRT_TOOL_TCL=$(GRT_TOOL_TCL)
+
+# Per-net layers and length bound, for the partition's feedthrough, in a
+# proc that the level's global route hook calls.
+NET_ROUTING_TCL := $(CURDIR)/tools/net_routing.tcl
+PNR_FLOW_ARGS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" GRT_TOOL_TCL=$(GRT_TOOL_TCL) \
+  NET_ROUTING_TCL=$(NET_ROUTING_TCL)
 
 # $(1) script, $(2) log; the script reads its inputs from the environment
 define pnr_script
