@@ -204,6 +204,7 @@ $(1)-picture: $$($(1)_DIR)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+lane_group_GRT_HOOKS += $(NET_ROUTING_TCL)
 
 include flow/top_level.mk
 include flow/measure.mk

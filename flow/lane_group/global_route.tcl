@@ -1,3 +1,140 @@
 # ROUTING LAYERS
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
+
+# MACRO BAND
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set band_bottom {}
+set band_top {}
+set banks {}
+set tables {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  if {$band_bottom eq "" || [$box yMin] < $band_bottom} {
+    set band_bottom [$box yMin]
+  }
+  if {$band_top eq "" || [$box yMax] > $band_top} {
+    set band_top [$box yMax]
+  }
+  if {[$master getName] eq "fakeram7_256x32"} {
+    lappend tables $box
+  } else {
+    lappend banks [list [$box xMin] [$box xMax]]
+  }
+}
+if {[llength $tables] != 1 || [llength $banks] == 0} {
+  error "expected one route table and the banks, found [llength $tables] and [llength $banks]"
+}
+set table [lindex $tables 0]
+lassign [lindex [lsort -integer -index 0 $banks] 0] bank_left bank_right
+
+# The route table's strip holds the rows beside its pins, which the band end
+# keep-out of the floorplan left in place.
+set strip_left [$table xMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [$table xMin] && [$box yMin] >= [$table yMin] && [$box yMax] <= [$table yMax]} {
+    set strip_left [expr {min($strip_left, [$box xMin])}]
+  }
+}
+
+# BRIDGE FEEDTHROUGH
+# Every net from a bridge port at one edge to its partner at the other,
+# through repeaters (one signal input, one output) and the bridge register
+# (D to its output).
+proc signal_pins {master} {
+  llength [lsearch -all -inline -not [lmap mterm [$master getMTerms] {$mterm getSigType}] {[PG]*}]
+}
+
+set feedthrough {}
+set slot_of {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^bridge_(outer|spine)_in\[\d+\]$} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set slot [expr {([$box xMin] + [$box xMax]) / 2}]
+  set frontier [list [$bterm getNet]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      dict set feedthrough [$net getName] $net
+      dict set slot_of [$net getName] $slot
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master getType] eq "BLOCK"} continue
+        set register [expr {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"}]
+        set repeater [expr {![$master isSequential] && [signal_pins $master] == 2}]
+        if {!$register && !$repeater} continue
+        foreach output [[$iterm getInst] getITerms] {
+          set out_net [$output getNet]
+          if {![$output isOutputSignal] || $out_net eq "NULL" || [dict exists $feedthrough [$out_net getName]]} continue
+          lappend next $out_net
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+puts "bridge feedthrough: [dict size $feedthrough] nets"
+
+# CELLS UNDER THE BAND
+# Repair places some feedthrough repeaters beyond the end of the pin band,
+# below the first channel, whose net then crosses the macro band over the
+# channel, where the router jogs on M4. Each is moved back over the pin slot
+# of its bit and legalized. Moved to the band's end they crowded its last
+# tracks, and a net there found none.
+set port_x [lmap bterm [$block getBTerms] {
+  if {![regexp {^bridge_} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}]
+set ports_left [tcl::mathfunc::min {*}$port_x]
+set ports_right [tcl::mathfunc::max {*}$port_x]
+set moved 0
+dict for {name net} $feedthrough {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    if {[$inst isFixed] || ([$box xMin] <= $ports_right && [$box xMax] >= $ports_left)} continue
+    $inst setLocation [expr {[dict get $slot_of $name] - [$box dx] / 2}] [$box yMin]
+    incr moved
+  }
+}
+puts "bridge feedthrough: $moved cells moved over their pin slots"
+if {$moved > 0} {
+  detailed_placement
+}
+
+# FEEDTHROUGH ON M5
+# The nets keep to M5, and leave it only on the ways into their pins. A
+# crossing is 166 um and its reach to the cells in the strips a few um, so
+# 200 um bounds every net, and the bound has them routed first.
+source $::env(NET_ROUTING_TCL)
+route_nets_within [dict keys $feedthrough] M5 200
+
+# OBSTRUCTIONS OVER THE BAND
+# Wherever a horizontal layer is open over the macro band under the
+# feedthrough, the router takes it for jogs between M5 tracks. Over the band
+# from the core edge to the first channel, M6 carries only the supply straps.
+# The band end keep-out holds no cell, so M2 and M4 are closed there. In the
+# route table's strip M4 stays open only next to the table's pin edge, where
+# its pins are reached.
+set pin_edge [expr {[$table xMin] - [ord::microns_to_dbu 0.3]}]
+set keep_out_right [expr {min($strip_left, $pin_edge)}]
+set obstructions [list \
+  M6 [$core xMin] $band_bottom $bank_right $band_top \
+  M2 [$core xMin] $band_bottom $keep_out_right $band_top \
+  M4 [$core xMin] $band_bottom $keep_out_right $band_top \
+  M2 $strip_left [$table yMax] $bank_left $band_top \
+  M4 $strip_left [$table yMax] $bank_left $band_top \
+  M4 $strip_left [$table yMin] $pin_edge [$table yMax]]
+foreach {layer x0 y0 x1 y1} $obstructions {
+  if {$x1 <= $x0 || $y1 <= $y0} continue
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  puts [format "obstruction on %s x %.3f to %.3f, y %.3f to %.3f" $layer \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
+}

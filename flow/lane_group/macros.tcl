@@ -155,3 +155,54 @@ foreach channel_box $channels {
   puts "macro_channel_$number: [dict size $cells] pin cells for $macro_names"
   incr number
 }
+
+# BAND END KEEP-OUT
+# The rows left of the first bank, beside and above the route table, are cut
+# away, so that no register or repeater of the bridge feedthrough stands
+# inside the macro band and pulls its wires off M5 there. Cutting the rows is
+# the keep-out that placement and every later repair respect: a region
+# without members was ignored, and a blockage over the rows' tap cells fails
+# the placement check.
+set strip_left [snap $band_left $site $core_left]
+set table_top [ord::dbu_to_microns [[[lindex $tables 0] getBBox] yMax]]
+set band_top [expr {$band_bottom + $bank_height}]
+set keep_outs [list \
+  [list $core_left $band_bottom $strip_left $band_top] \
+  [list $strip_left $table_top $first_bank_x $band_top]]
+
+foreach keep_out $keep_outs {
+  lassign [lmap value $keep_out {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    set row_site [$row getSite]
+    set site_width [$row_site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set row_y [$box yMin]
+
+    # Row pieces on either side
+    set pieces {}
+    set left_sites [expr {($x0 - [$box xMin]) / $site_width}]
+    if {$left_sites > 0} {
+      lappend pieces [list [$box xMin] $left_sites]
+    }
+    set right_x [expr {[$box xMin] + $site_width * int(ceil(($x1 - [$box xMin]) / double($site_width)))}]
+    set right_sites [expr {([$box xMax] - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      lappend pieces [list $right_x $right_sites]
+    }
+
+    odb::dbRow_destroy $row
+    set number 0
+    foreach piece $pieces {
+      lassign $piece x count
+      odb::dbRow_create $block "${name}_$number" $row_site $x $row_y $orientation HORIZONTAL $count $site_width
+      incr number
+    }
+    incr cut
+  }
+  lassign $keep_out x0 y0 x1 y1
+  puts [format "band end keep-out x %.3f to %.3f, y %.3f to %.3f: %d rows cut" $x0 $x1 $y0 $y1 $cut]
+}
