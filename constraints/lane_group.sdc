@@ -89,3 +89,14 @@ if {$sdc_mode eq "shift"} {
   # Scan ports, from and to the spine
   set_port_budget {scan_*} 500
 }
+
+# HOLD AT THE BRIDGE INPUTS
+# The flow repairs port hold against the mean clock arrival of its own
+# estimate, which lies 27 to 52 ps later at global route than on the
+# extracted layout. The bridge registers at the west end of the spine strip
+# are clocked about 30 ps after the mean, and their long inputs from the
+# outer edge carry no other delay. In the flow these inputs may change 15 ps
+# before the mean arrival, so that repair leaves them that much more hold.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$outside -min -15 [get_ports -filter "direction == input" bridge_outer_*]
+}
