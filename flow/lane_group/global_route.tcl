@@ -43,9 +43,9 @@ foreach row [$block getRows] {
 }
 
 # BRIDGE FEEDTHROUGH
-# Every net from a bridge port at one edge to its partner at the other,
-# through repeaters (one signal input, one output) and the bridge register
-# (D to its output).
+# Every net reached from a bridge input port through repeaters (one signal
+# input, one output) and the bridge register (D to its output), which holds
+# each path to the partner port at the other edge.
 proc signal_pins {master} {
   llength [lsearch -all -inline -not [lmap mterm [$master getMTerms] {$mterm getSigType}] {[PG]*}]
 }
