@@ -145,15 +145,18 @@ until a run in the run table shows it.
      - North-south feedthrough wires on M6 run against the layer and cross
        every supply strap.
      - medium
-     - The whole feedthrough on M5 in a band about 30 um wide, with the M5
-       straps at their pitch.
-     - routed partition with the feedthrough nets on M5 alone, floorplan
+     - The feedthrough on M5 in a band about 30 um wide, with the M5 straps
+       at their pitch. Over the macro band it stays on M5, and M6 carries
+       only east-west jogs of at most 5 um. No row is left at the band's
+       west end, and M6 there carries only the straps.
+     - ``make measure-feedthrough`` on the routed partition, floorplan
        check of the pin band
-     - open, in the routed partition only 588 of the 1,983 feedthrough
-       nets stay on M5 alone. The others leave it near the bridge registers
-       and repeaters (13.2 mm of M3 on 1,257 nets), and 441 nets have
-       1.4 mm of M6 in all (``make measure-feedthrough`` on
-       ``lane_group_route_5``, *Layout measures*)
+     - open, 1,958 of the 1,960 feedthrough nets pass on
+       ``lane_group_route_6`` (commit b3e308e), against 1,108 of 1,983 on
+       ``lane_group_route_5``. No net runs north-south on M6, and the
+       longest M6 jog is 0.19 um. The two others leave M5 over the band
+       for 7.5 um in all, one in the route table's strip beside its pins
+       and one detoured into the first channel (*Layout measures*)
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.

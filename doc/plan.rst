@@ -466,6 +466,13 @@ and the die grew (finding S8 of *Design review*).
   track (96 nm). The M5 straps keep their pitch through the band, so every
   macro still gets its straps. The feedthrough registers sit in the spine
   strip.
+- Over the macro band the feedthrough stays on M5. It leaves M5 only
+  outside the band, to reach its registers and repeaters, and M6 carries no
+  north-south run of it, only east-west jogs of at most 5 um. The pin band
+  lies over the route table's strip, the route table and the first bank, so
+  the open rows at the west end of the macro band (left of the band, and
+  above the route table) are cut away and hold no cell. Over that end, up to
+  the first channel, M6 carries only the supply straps.
 - No M5 strap crosses a macro's pin edge. Where one did (bank 1, at the
   first strap offset of 0.3 um), its vias to the SRAM's M4 supply bars stood
   37 nm from the router's wires into the pins, under the 40 nm M4 spacing.

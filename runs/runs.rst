@@ -181,6 +181,14 @@ and the core area, in um2.
      - 57 tracks
      - 0
      - 37,148 cells
+   * - `lane_group_route_6 <lane_group_route_6.rst>`_
+     - sign-off timing and routing only, passed
+     - +29.6
+     - 0
+     - +8.8
+     - 165 tracks
+     - 0
+     - 46,947 cells (DEF count)
    * - `lane_group_route_7 <lane_group_route_7.rst>`_
      - sign-off timing only, budgets set from the top's side, dropped
      - -23.8
