@@ -71,6 +71,13 @@ given (UTC).
      - passes
      - sign-off runs of ``lane_group_route_2`` and ``rio_switch_route_2``
        (see below)
+   * - SLVT share, final
+     - ``measure-vt-share``
+     - at most 25% of the cells at each level
+     - 0.0% at both levels
+     - passes
+     - ``lane_group_route_5`` (46,838 cells) and ``rio_switch_route_16``
+       (37,300 cells)
 
 On the layouts of ``make signoff`` from commit 80189e7
 (``lane_group_route_4`` and ``rio_switch_route_4``) the measures give:
@@ -399,6 +406,9 @@ Bad cases
    * - ``measure_channels_bad.def``
      - top channels
      - the east column 2 um further out, two channels of 14 um
+   * - ``vt_share_slvt.def``
+     - SLVT share
+     - two SLVT cells of three, 66.7%
    * - ``measure_ir_partition.json`` with ``measure_ir_top.json``
      - IR-drop split
      - 1.9% and 1.2% on VDD, 3.1% in all, the partition over its share

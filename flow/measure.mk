@@ -10,13 +10,13 @@ MEASURE_CASE_LEFS = $(STD_LEFS) tests/cases/measure_partition.lef
 UTILIZATION_MAX ?=
 
 .PHONY: measure measure-feedthrough measure-utilization measure-utilization-lane_group \
-  measure-utilization-rio_switch measure-channels measure-bad-cases
+  measure-utilization-rio_switch measure-channels measure-vt-share measure-bad-cases
 
 # Every measure runs and prints its figure even when one before it fails.
 measure:
 	@status=0; \
 	for target in measure-feedthrough measure-utilization-lane_group measure-utilization-rio_switch measure-channels \
-	  measure-ir-split; do \
+	  measure-vt-share measure-ir-split; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -55,6 +55,12 @@ measure-utilization-rio_switch:
 # The top's final DEF where it exists, else its placement.
 measure-channels:
 	$(call measure_run,scripts/measure_channels.tcl,$(rio_switch_LEFS),$(MEASURE_TOP_DEF),$(MEASURE_DIR)/channels.log)
+
+# SLVT SHARE
+# Cells of each level's final layout by threshold voltage, taps and fillers
+# left out.
+measure-vt-share:
+	scripts/vt_share $(BUILD)/lane_group/final.def $(BUILD)/rio_switch/final.def
 
 # IR-DROP SPLIT
 # Both levels' drops from their own sign-off reports, as make signoff writes
@@ -101,6 +107,10 @@ measure-bad-cases:
 	$(call measure_rejects,scripts/measure_utilization.tcl,$(STD_LEFS),tests/cases/measure_utilization_dense.def,$(MEASURE_DIR)/cases/utilization_dense.log,UTILIZATION_MAX=0.70,utilization of lane_group at measure_utilization_dense 0.9000 is over the bar of 0.70)
 	$(call measure_rejects,scripts/measure_utilization.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_utilization_covered.def,$(MEASURE_DIR)/cases/utilization_covered.log,,nothing to measure)
 	$(call measure_rejects,scripts/measure_channels.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_channels_bad.def,$(MEASURE_DIR)/cases/channels_bad.log,,plain channel over 12.0 um)
+	@if scripts/vt_share tests/cases/vt_share_slvt.def > $(MEASURE_DIR)/cases/vt_share_slvt.log 2>&1 || \
+	  ! grep -q "^FAIL: SLVT 66.7%" $(MEASURE_DIR)/cases/vt_share_slvt.log; then \
+	  echo "vt_share did not reject vt_share_slvt.def"; exit 1; fi; \
+	  echo "vt_share rejects vt_share_slvt.def: $$(cat $(MEASURE_DIR)/cases/vt_share_slvt.log)"
 	$(call ir_split_rejects,measure_ir_partition.json,rail VDD drops 3.100% in all)
 	$(call ir_split_rejects,measure_ir_partition_over.json,rail VDD drops 1.500% at lane_group$(comma) share 1.2%)
 	$(call measure_run,scripts/measure_channels.tcl,$(MEASURE_CASE_LEFS),tests/cases/measure_channels_good.def,$(MEASURE_DIR)/cases/channels_good.log)
