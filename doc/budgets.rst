@@ -164,7 +164,7 @@ worst pin of each group over the six instances, the misses and the verdicts to
 Results
 ~~~~~~~
 
-We ran the check with the scripts of commit ``f39e145`` on the layouts that
+We ran the check with the scripts of commit ``15899ee`` on the layouts that
 ``make signoff`` built from commit ``f7a35af``, ``lane_group_route_5`` and
 ``rio_switch_route_10``, with the netlists and SPEF files of *Flat timing*
 and ``constraints/lane_group.sdc`` at ``8b54c8ba63fd``. Every group meets its

@@ -112,7 +112,7 @@ Results
 -------
 
 The figures come from ``make bus-plan`` with the scripts of commit
-``f39e145`` on the layouts that ``make signoff`` built from commit
+``15899ee`` on the layouts that ``make signoff`` built from commit
 ``f7a35af``, ``lane_group_route_5`` and ``rio_switch_route_10``, read in place
 from that run's build folder. The inputs are listed at the end.
 

@@ -152,7 +152,7 @@ until a run in the run table shows it.
      - ``make measure-feedthrough`` on the routed partition, floorplan
        check of the pin band
      - open, 1,958 of the 1,960 feedthrough nets pass on
-       ``lane_group_route_6`` (commit b3e308e), against 1,108 of 1,983 on
+       ``lane_group_route_6`` (commit 65f50a8), against 1,108 of 1,983 on
        ``lane_group_route_5``. No net runs north-south on M6, and the
        longest M6 jog is 0.19 um. The two others leave M5 over the band
        for 7.5 um in all, one in the route table's strip beside its pins

@@ -92,7 +92,7 @@ flat-timing`` took 43 seconds on the layouts below.
 Results
 -------
 
-We ran the check with the scripts of commit ``f39e145`` on the layouts that
+We ran the check with the scripts of commit ``15899ee`` on the layouts that
 ``make signoff`` built from commit ``f7a35af``, ``lane_group_route_5`` for the
 partition and ``rio_switch_route_10`` for the top, read in place from that
 run's build folder. The inputs were:

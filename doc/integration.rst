@@ -59,7 +59,7 @@ views read the partition's view of the same corner.
 Each SPEF is likewise extracted in a session of its own corner. The three
 SPEFs of a level are equal, because the PDK gives one set of extraction rules
 with a single process model, so wire R and C do not change with the corner.
-We ran ``make handoff`` at commit d81e131 on the layouts of
+We ran ``make handoff`` at commit 4647931 on the layouts of
 ``lane_group_route_5`` and ``rio_switch_route_10`` (``make signoff`` of
 commit f7a35af), so only the views, SPEFs and map were written. There the fast
 SPEF of each level is byte for byte the flow's own ``6_final.spef``. The slow
@@ -264,7 +264,7 @@ no balancing of its own inside the core. The SDC puts a ``BUFx2_ASAP7_75t_R``
 behind every input, ``clk`` among them, and the delays below include it.
 
 We measured the insertion delay with ``make insertion-delay``
-(``scripts/clock_insertion.tcl``, commit f02a5ae), with ``FLAT_FROM`` set to
+(``scripts/clock_insertion.tcl``, commit d91ee50), with ``FLAT_FROM`` set to
 the build folder of ``lane_group_route_5`` and ``rio_switch_route_10``
 (``make signoff`` of commit f7a35af), which it only reads. Each corner is one flat session of both
 levels with their extracted parasitics, functional mode and the clock

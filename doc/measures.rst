@@ -196,8 +196,8 @@ break the rule, and the figures below.
      - 0.19 um, none
 
 Both columns are ``make measure-feedthrough`` with the script of commit
-485ef49. ``lane_group_route_5`` is the partition of ``make signoff`` from
-commit f7a35af, ``lane_group_route_6`` the rebuild of commit b3e308e
+e80f5bd. ``lane_group_route_5`` is the partition of ``make signoff`` from
+commit f7a35af, ``lane_group_route_6`` the rebuild of commit 65f50a8
 (*lane_group_route_6* in the run records).
 
 On ``lane_group_route_5`` the placer had put 167 of the 272 bridge

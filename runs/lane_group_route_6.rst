@@ -1,7 +1,7 @@
 lane_group, bridge feedthrough kept on M5 over the macro band
 =============================================================
 
-This run rebuilt the partition from commit b3e308e with ``make
+This run rebuilt the partition from commit 65f50a8 with ``make
 lane_group-final THREADS=4`` in a worktree of its own, from the synthesis and
 stages of ``lane_group_route_5`` (the partition of ``make signoff`` from
 commit f7a35af). Synthesis was run again on the changed SDC and gave the same
