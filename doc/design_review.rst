@@ -264,12 +264,13 @@ until a run in the run table shows it.
        timing (``rio_switch_route_4`` to ``route_6``).
      - medium
      - Alignment over both corners, and once more as an ECO on the extracted
-       routed top.
+       routed top. Every port register is held to the bar that sign-off
+       applies within one level (47.1 ps in ``func``) around its partners'
+       mean arrival.
      - ``make flat-timing`` and ``make flat-port-skew`` on
-       ``rio_switch_route_10``
-     - open, the flat timing passes, the port skew reaches -36.1 ps against
-       30 ps because the two levels' trees scale differently between the
-       corners (*Flat timing*)
+       ``rio_switch_route_17`` with ``lane_group_route_6``
+     - closed, the flat timing passes (setup +0.6 ps, hold +9.5 ps) and the
+       worst pair is -17.6 ps at SS and -15.6 ps at FF (*Flat timing*)
 
 The cell count stays above the estimate. The run record ``cell_count`` has
 the figures by unit and the reasons.

@@ -182,13 +182,13 @@ and the core area, in um2.
      - 0
      - 37,148 cells
    * - `lane_group_route_6 <lane_group_route_6.rst>`_
-     - sign-off timing and routing only, passed
+     - sign-off, SIGNOFF PASS (28 checks)
      - +29.6
      - 0
      - +8.8
      - 165 tracks
      - 0
-     - 46,947 cells (DEF count)
+     - 46,940 cells, 7,350 um2 in 26,949
    * - `lane_group_route_7 <lane_group_route_7.rst>`_
      - sign-off timing only, budgets set from the top's side, dropped
      - -23.8
@@ -221,6 +221,14 @@ and the core area, in um2.
      - 64 tracks
      - 0
      - not measured
+   * - `rio_switch_route_17 <rio_switch_route_17.rst>`_
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +3.7
+     - 0
+     - +10.0
+     - 69 tracks
+     - 0
+     - 34,807 cells, 5,237 um2 in 211,585
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route
