@@ -120,3 +120,8 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/rio_switch/detail_route.tcl
 # (-1.2 against +10.0 ps), so the setup margin covers that.
 export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 15
+# Buffers between a core port and a partition pin are sized on paths under
+# this margin, among these cells.
+export ECO_SIZING_MARGIN = 40
+export ECO_PORT_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L

@@ -109,6 +109,59 @@ eco_route
 # The last repair resizes cells on the port paths, after which more hold
 # buffers turn out spare (124 on rio_switch_route_14).
 spare_hold_rounds
+# PORT PATH BUFFERS
+# Repair leaves the buffers between a core port and a partition pin as they
+# are: on rio_switch_route_17, lane_tx_ready[20] into u_lg5 kept 3.7 ps of
+# setup behind an RVT BUFx2 input buffer at 5.8 fF, where an LVT BUFx4f gave
+# 22 ps more and left 15.9 ps of hold at FF. Each buffer on a path from or to
+# a core port under the sizing margin takes the cell of ECO_PORT_BUFFERS
+# that leaves the path the most setup while its hold at the fast corner
+# keeps the hold margin.
+proc path_slack {pin delay args} {
+  get_property [find_timing_paths -path_delay $delay -through $pin {*}$args] slack
+}
+
+proc size_port_buffers {} {
+  set resized 0
+  set done {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SIZING_MARGIN)] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] >= 0 && [string first / $end] >= 0} continue
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {$name in $done || ![string match BUF* $master]} continue
+      lappend done $name
+      set best [list $master [path_slack $pin max]]
+      foreach candidate $::env(ECO_PORT_BUFFERS) {
+        if {$candidate eq $master} continue
+        replace_cell $name $candidate
+        set setup [path_slack $pin max]
+        if {$setup > [lindex $best 1] && [path_slack $pin min -scene fast] >= $::env(ECO_HOLD_MARGIN)} {
+          set best [list $candidate $setup]
+        }
+      }
+      replace_cell $name [lindex $best 0]
+      if {[lindex $best 0] ne $master} {
+        incr resized
+      }
+    }
+  }
+  puts "Port path buffers resized: $resized"
+  return $resized
+}
+
+global_route -start_incremental
+if {[size_port_buffers] > 0} {
+  eco_route
+} else {
+  global_route -end_incremental
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
