@@ -159,230 +159,100 @@ direction, a ``MISS`` line for every check that falls short, and
 ``FLAT BUDGETS PASS`` or ``FLAT BUDGETS FAIL``. Its table goes to
 ``build/flat/budgets_MODE_CORNER.txt``, and ``make flat-budgets`` writes the
 worst pin of each group over the six instances, the misses and the verdicts to
-``build/flat/budgets_summary.txt``. The four sessions took 40 seconds.
+``build/flat/budgets_summary.txt``.
 
 Results
 ~~~~~~~
 
-We ran the check with the scripts of commit ``15899ee`` on the layouts that
-``make signoff`` built from commit ``f7a35af``, ``lane_group_route_5`` and
-``rio_switch_route_10``, with the netlists and SPEF files of *Flat timing*
-and ``constraints/lane_group.sdc`` at ``8b54c8ba63fd``. Every group meets its
-early budget in every session. Several late budgets do not hold, so the check
-fails. The figures are the worst of the six instances, in ps from the mean.
+The figures are those of ``make flat-budgets`` in the ``make signoff`` run
+of commit ``b3f191b``, on ``lane_group_route_6`` with ``rio_switch_route_17``,
+with the netlists and SPEF files of *Flat timing* and
+``constraints/lane_group.sdc`` at ``a523375c5944``. Each row gives the worst
+pin of the group over the six instances, in ps from the mean. Measured is
+the latest or earliest arrival for an input, and the setup or hold required
+time for an output. The margin is negative where the budget does not hold.
 
-.. list-table:: Inputs, latest and earliest arrival
-   :header-rows: 1
+.. table:: Port budgets in func, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
 
-   * - pins
-     - mode
-     - late budget
-     - latest, SS
-     - latest, FF
-     - earliest, SS
-     - earliest, FF
-     - late budget holds
-   * - ``lane_*``
-     - func
-     - 370
-     - 507.5
-     - 412.0
-     - 20.1
-     - 7.6
-     - no
-   * - ``bridge_outer_in``
-     - func
-     - 470
-     - 685.0
-     - 572.7
-     - 59.5
-     - 26.5
-     - no
-   * - ``bridge_spine_in``
-     - func
-     - 500
-     - 407.9
-     - 190.3
-     - 145.4
-     - 74.3
-     - yes
-   * - ``xbar_tx_ready``
-     - func
-     - 500
-     - 441.8
-     - 218.1
-     - 247.1
-     - 100.6
-     - yes
-   * - ``xbar_rx_*``
-     - func
-     - 500
-     - 251.1
-     - 99.2
-     - 100.0
-     - 33.5
-     - yes
-   * - ``cfg_*``
-     - func
-     - 500
-     - 382.0
-     - 155.8
-     - 106.1
-     - 33.1
-     - yes
-   * - ``rst_n``
-     - func
-     - 500
-     - 216.4
-     - 81.1
-     - 102.0
-     - 31.6
-     - yes
-   * - ``scan_in``
-     - func
-     - 500
-     - 594.1
-     - 473.2
-     - 26.4
-     - 10.5
-     - no, at SS
-   * - ``lane_*``
-     - shift
-     - 1750
-     - 1927.5
-     - 1832.0
-     - 20.1
-     - 7.6
-     - no
-   * - ``bridge_outer_in``
-     - shift
-     - 1750
-     - 1965.0
-     - 1852.7
-     - 59.5
-     - 26.5
-     - no
-   * - ``scan_in``
-     - shift
-     - 1750
-     - 2014.1
-     - 1893.2
-     - 26.4
-     - 10.5
-     - no
-   * - other inputs
-     - shift
-     - 1750
-     - 441.8 or less
-     - 218.1 or less
-     - as in func
-     - as in func
-     - yes
+   ================  ======  =====  =======  =======  =========  =======  =========
+   group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
+   ================  ======  =====  =======  =======  =========  =======  =========
+   ``lane``          input   late   370.0    495.6    -125.6     407.7    -37.7
+   ``lane``          input   early  0.0      18.8     18.8       9.7      9.7
+   ``lane``          output  late   541.2    449.9    -91.2      489.6    -51.5
+   ``lane``          output  early  10.0     -46.6    56.6       -20.0    30.0
+   ``bridge_outer``  input   late   470.0    622.1    -152.1     540.7    -70.7
+   ``bridge_outer``  input   early  0.0      27.1     27.1       10.7     10.7
+   ``bridge_outer``  output  late   441.2    338.4    -102.7     353.0    -88.2
+   ``bridge_outer``  output  early  10.0     -67.4    77.4       -25.4    35.4
+   ``bridge_spine``  input   late   500.0    344.0    156.0      158.6    341.4
+   ``bridge_spine``  input   early  0.0      149.3    149.3      69.8     69.8
+   ``bridge_spine``  output  late   411.2    653.5    242.3      790.1    379.0
+   ``bridge_spine``  output  early  10.0     -155.2   165.2      -66.7    76.7
+   ``xbar_tx``       input   late   500.0    412.0    88.0       200.2    299.8
+   ``xbar_tx``       input   early  0.0      186.0    186.0      83.1     83.1
+   ``xbar_tx``       output  late   411.2    383.9    -27.2      629.1    217.9
+   ``xbar_tx``       output  early  10.0     -26.1    36.1       -18.2    28.2
+   ``xbar_rx``       input   late   500.0    269.3    230.7      113.6    386.4
+   ``xbar_rx``       input   early  0.0      100.7    100.7      42.4     42.4
+   ``xbar_rx``       output  late   411.2    478.1    66.9       676.4    265.2
+   ``xbar_rx``       output  early  10.0     -58.8    68.8       -23.3    33.3
+   ``cfg``           input   late   500.0    361.0    139.0      167.2    332.8
+   ``cfg``           input   early  0.0      102.4    102.4      41.1     41.1
+   ``cfg``           output  late   411.2    744.6    333.4      825.4    414.2
+   ``cfg``           output  early  10.0     -8.4     18.4       -3.5     13.5
+   ``rst_n``         input   late   500.0    146.4    353.6      61.9     438.1
+   ``rst_n``         input   early  0.0      88.0     88.0       38.3     38.3
+   ``scan``          input   late   500.0    591.1    -91.1      457.5    42.5
+   ``scan``          input   early  0.0      44.0     44.0       17.8     17.8
+   ``scan``          output  late   411.2    390.1    -21.0      438.6    27.4
+   ``scan``          output  early  10.0     -86.1    96.1       -38.3    48.3
+   ================  ======  =====  =======  =======  =========  =======  =========
 
-.. list-table:: Outputs, setup and hold required time
-   :header-rows: 1
+.. table:: Port budgets in shift, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
 
-   * - pins
-     - mode
-     - setup required, at least
-     - setup, SS
-     - setup, FF
-     - hold, SS
-     - hold, FF
-     - late budget holds
-   * - ``lane_*``
-     - func
-     - 541.2
-     - 476.6
-     - 508.8
-     - -59.0
-     - -26.7
-     - no
-   * - ``bridge_outer_out``
-     - func
-     - 441.2
-     - 343.1
-     - 357.3
-     - -53.8
-     - -23.7
-     - no
-   * - ``bridge_spine_out``
-     - func
-     - 411.2
-     - 598.2
-     - 753.5
-     - -187.4
-     - -77.0
-     - yes
-   * - ``xbar_tx_*``
-     - func
-     - 411.2
-     - 381.5
-     - 603.1
-     - -22.0
-     - -25.2
-     - no, at SS
-   * - ``xbar_rx_ready``
-     - func
-     - 411.2
-     - 440.6
-     - 643.7
-     - -60.4
-     - -41.6
-     - yes
-   * - ``cfg_*``
-     - func
-     - 411.2
-     - 757.7
-     - 818.4
-     - -18.8
-     - -24.2
-     - yes
-   * - ``scan_out``
-     - func
-     - 411.2
-     - 388.2
-     - 427.8
-     - -91.1
-     - -37.1
-     - no, at SS
-   * - ``lane_*``
-     - shift
-     - 3220
-     - 3115.4
-     - 3147.7
-     - -59.0
-     - -26.7
-     - no
-   * - ``bridge_outer_out``
-     - shift
-     - 3220
-     - 3121.9
-     - 3136.1
-     - -53.8
-     - -23.7
-     - no
-   * - ``scan_out``
-     - shift
-     - 3220
-     - 3027.0
-     - 3066.7
-     - -91.1
-     - -37.1
-     - no
-   * - other outputs
-     - shift
-     - 3220
-     - 4440.3 or more
-     - 4661.9 or more
-     - as in func
-     - as in func
-     - yes
+   ================  ======  =====  =======  =======  =========  =======  =========
+   group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
+   ================  ======  =====  =======  =======  =========  =======  =========
+   ``lane``          input   late   1750.0   1915.6   -165.6     1827.7   -77.7
+   ``lane``          input   early  0.0      18.8     18.8       9.7      9.7
+   ``lane``          output  late   3220.0   3088.8   -131.2     3128.5   -91.5
+   ``lane``          output  early  10.0     -46.6    56.6       -20.0    30.0
+   ``bridge_outer``  input   late   1750.0   1902.1   -152.1     1820.7   -70.7
+   ``bridge_outer``  input   early  0.0      27.1     27.1       10.7     10.7
+   ``bridge_outer``  output  late   3220.0   3117.3   -102.7     3131.8   -88.2
+   ``bridge_outer``  output  early  10.0     -67.4    77.4       -25.4    35.4
+   ``bridge_spine``  input   late   1750.0   344.0    1406.0     158.6    1591.4
+   ``bridge_spine``  input   early  0.0      149.3    149.3      69.8     69.8
+   ``bridge_spine``  output  late   3220.0   4712.3   1492.3     4849.0   1629.0
+   ``bridge_spine``  output  early  10.0     -155.2   165.2      -66.7    76.7
+   ``xbar_tx``       input   late   1750.0   412.0    1338.0     200.2    1549.8
+   ``xbar_tx``       input   early  0.0      186.0    186.0      83.1     83.1
+   ``xbar_tx``       output  late   3220.0   4442.8   1222.8     4687.9   1467.9
+   ``xbar_tx``       output  early  10.0     -26.1    36.1       -18.2    28.2
+   ``xbar_rx``       input   late   1750.0   269.3    1480.7     113.6    1636.4
+   ``xbar_rx``       input   early  0.0      100.7    100.7      42.4     42.4
+   ``xbar_rx``       output  late   3220.0   4536.9   1316.9     4735.2   1515.2
+   ``xbar_rx``       output  early  10.0     -58.8    68.8       -23.3    33.3
+   ``cfg``           input   late   1750.0   361.0    1389.0     167.2    1582.8
+   ``cfg``           input   early  0.0      102.4    102.4      41.1     41.1
+   ``cfg``           output  late   3220.0   4803.4   1583.4     4884.2   1664.2
+   ``cfg``           output  early  10.0     -8.4     18.4       -3.5     13.5
+   ``rst_n``         input   late   1750.0   146.4    1603.6     61.9     1688.1
+   ``rst_n``         input   early  0.0      88.0     88.0       38.3     38.3
+   ``scan``          input   late   1750.0   2011.1   -261.1     1877.5   -127.5
+   ``scan``          input   early  0.0      44.0     44.0       17.8     17.8
+   ``scan``          output  late   3220.0   3029.0   -191.0     3077.4   -142.6
+   ``scan``          output  early  10.0     -86.1    96.1       -38.3    48.3
+   ================  ======  =====  =======  =======  =========  =======  =========
 
-Every hold required time is below the 10 ps that the early budget allows.
-The misses, each as the most that any instance falls short in ps:
+Every early budget holds in every session, and the early figures of the
+shift mode equal those of the functional mode. These late budgets hold at
+both corners in both modes: ``bridge_spine``, ``xbar_rx``, ``cfg``,
+``rst_n`` and the ``xbar_tx_ready`` input. These do not, so every session
+fails (24 misses at func SS, 16 at func FF, 28 in each shift session):
 
-.. list-table:: Misses
+.. list-table:: Late misses, most that any instance falls short in ps, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
    :header-rows: 1
 
    * - pins
@@ -393,77 +263,80 @@ The misses, each as the most that any instance falls short in ps:
      - shift FF
    * - ``lane_*`` inputs
      - all six
-     - 137.5
-     - 42.0
-     - 177.5
-     - 82.0
+     - 125.6
+     - 37.7
+     - 165.6
+     - 77.7
    * - ``lane_*`` outputs
      - all six
-     - 64.6
-     - 32.3
-     - 104.6
-     - 72.3
+     - 91.2
+     - 51.5
+     - 131.2
+     - 91.5
    * - ``bridge_outer_in``
      - ``u_lg1``, ``u_lg4``
-     - 215.0
-     - 102.7
-     - 215.0
-     - 102.7
+     - 152.1
+     - 70.7
+     - 152.1
+     - 70.7
    * - ``bridge_outer_out``
      - ``u_lg1``, ``u_lg4``
-     - 98.1
-     - 83.9
-     - 98.1
-     - 83.9
+     - 102.7
+     - 88.2
+     - 102.7
+     - 88.2
    * - ``xbar_tx_*`` outputs
-     - ``u_lg0``, ``u_lg3``, ``u_lg5``
-     - 29.7
+     - ``u_lg3`` in func SS
+     - 27.2
      -
      -
      -
    * - ``scan_in``
-     - all but ``u_lg4`` in func, all six in shift
-     - 94.1
+     - all but ``u_lg4`` in func SS, all six in shift
+     - 91.1
      -
-     - 264.1
-     - 143.2
+     - 261.1
+     - 127.5
    * - ``scan_out``
-     - ``u_lg0``, ``u_lg3`` in func, all six in shift
-     - 23.0
+     - ``u_lg0``, ``u_lg3`` in func SS, all six in shift
+     - 21.0
      -
-     - 193.0
-     - 153.3
+     - 191.0
+     - 142.6
+
+The worst pins are ``lane_rx_sop[0]`` of ``u_lg5`` (SS) and ``u_lg3`` (FF),
+``lane_tx_error[3]``, ``bridge_outer_in[69]`` of ``u_lg1``,
+``bridge_outer_out[116]`` and ``[106]``, ``xbar_tx_data[106]`` of ``u_lg3``
+and ``scan_in[1]`` and ``scan_out[5]`` of ``u_lg3``.
 
 The flat timing of the same layouts passes in both modes, because the
 partition's side of each of these paths is faster than its budget assumed.
 The misses are of the budgets and not of timing, but they mean that the
 partition's own sign-off does not cover these paths, and that a partition
-built again could use time that the top has already taken. They have three
-causes.
+built again could use time that the top has already taken. The worst flat
+setup, +0.6 ps on ``lane_tx_ready[20]`` into ``u_lg5``, shows how little is
+left. The causes were traced on the layouts of commit ``f7a35af``
+(``lane_group_route_5`` with ``rio_switch_route_10``) and not again on these:
 
 - The top's port cells. On the lane, bridge and scan ports the top puts an
-  input or output buffer at its own port and, because the minimum input delay
-  at its ports is 0 ps, hold buffers on the inputs. ``lane_rx_eop[2]`` into
-  ``u_lg0`` passes the input buffer and three hold buffers, about 170 ps
-  from the port to the partition where the derivation above allows 40 ps. On
-  ``bridge_serdes_rx[57]`` into ``u_lg1`` three hold buffers, the input
-  buffer and the wire to the partition's own buffer take 215 ps, where the
-  budget leaves the top nothing beyond the 470 ps outside the core. The
-  output buffers of ``lane_rx_ready[3]`` and ``bridge_serdes_tx[91]`` take
-  127 and 114 ps with the wire in front of them. The shift budgets of these
+  input or output buffer at its own port and, because the minimum input
+  delay at its ports is 0 ps, hold buffers on the inputs. These took up to
+  215 ps on a bridge input, where the derivation above leaves the top 40 ps
+  on a lane port and nothing on a bridge port. The shift budgets of these
   ports equal the top's own, so any cell of the top misses them.
-- The long crossbar hops. The hop from ``u_lg0``, ``u_lg3`` or ``u_lg5`` to
-  its input station takes up to 530 ps at SS, the station's input select
-  included, against the 500 ps of the budget. ``xbar_tx_data[112]`` of
-  ``u_lg0`` crosses 3 repeaters and two AO32 cells of the station.
+- The long crossbar hops. The hop from an outer partition to its input
+  station, the station's input select included, can take more than the
+  500 ps of the budget at SS. On these layouts only ``u_lg3`` misses.
 - The scan chains at the top. In functional mode the top's scan ports carry
-  330 ps, and ``scan_in[13]`` reaches ``u_lg0`` through three buffers of the
-  top, 264 ps with the wire to the partition's buffer, against the 170 ps
-  that the partition's 500 ps leaves.
+  330 ps, and the top's buffers on the chain take more than the 170 ps that
+  the partition's 500 ps leaves.
 
-We have not changed the budgets. A fix either raises the lane, bridge and
-scan budgets by what the top's port cells take and checks the partition again,
-or keeps the top's hold buffers off its input ports.
+The budgets stay as derived, and the misses stay listed under
+``flat-budgets`` in ``signoff/pending``. We tried budgets re-derived from the
+measured top side with about 20 ps to spare (run record
+``lane_group_route_7``). The partition then ended at -23.8 ps setup and
+-6.6 ps hold in sign-off timing, so that attempt was dropped. Flat timing decides
+whether the paths meet timing, and it passes.
 
 Bad input
 ~~~~~~~~~
@@ -471,8 +344,10 @@ Bad input
 ``make flat-budgets-bad-case`` runs the functional SS session with
 ``tests/cases/flat_budgets_tight_xbar_rx.sdc`` read after the partition's SDC.
 It cuts the functional budget of the ``xbar_rx`` pins to 150 ps, and the
-check must then miss the ``xbar_rx`` inputs of all six instances. It does, by
-39.7 ps (``u_lg2``) to 101.1 ps (``u_lg1``), and the session fails.
+check must then miss the ``xbar_rx`` inputs of all six instances. In the
+run of commit ``b3f191b`` (``lane_group_route_6`` with
+``rio_switch_route_17``) it does, by 39.6 ps (``u_lg2``) to 119.3 ps
+(``u_lg4``), and the session fails.
 
 Not checked
 ~~~~~~~~~~~

@@ -97,24 +97,23 @@ from lane to lane, and the crossbar's share of it is the figure below.
      - 4 cycles
 
 Both are bench figures. They come from the bench check of the top's sign-off
-in the ``make signoff`` run of commit ``f7a35af``, the run that built the
-layouts below, whose ``latency`` run printed ``FIGURE xbar_latency_cycles 4``
-and ``FIGURE bridge_latency_cycles 3`` and ended with ``BENCH PASS``. The RTL
-is the same at later commits. The latency was simulated on the RTL only, and
+in the ``make signoff`` run of commit ``b3f191b``, the run that built
+``lane_group_route_6`` and ``rio_switch_route_17``, whose report gives
+``bench_xbar_latency_cycles`` 4 and ``bench_bridge_latency_cycles`` 3. The latency was simulated on the RTL only, and
 no netlist of the whole core was simulated for this plan.
 
 The crossbar figure is the one the stage count gives. The path of the
 farthest pair is ``in3`` followed by ``out2``, with the two long hops
-``in3`` 1 and ``out2`` 1 at 223 and 213 um a bit (below). The plan expected
+``in3`` 1 and ``out2`` 1 at 223 and 217 um a bit (below). The plan expected
 about 200 um for each.
 
 Results
 -------
 
-The figures come from ``make bus-plan`` with the scripts of commit
-``15899ee`` on the layouts that ``make signoff`` built from commit
-``f7a35af``, ``lane_group_route_5`` and ``rio_switch_route_10``, read in place
-from that run's build folder. The inputs are listed at the end.
+The figures come from ``make bus-plan`` in the ``make signoff`` run of
+commit ``b3f191b``, with the scripts of that commit, on
+``lane_group_route_6`` and ``rio_switch_route_17``. The inputs are listed at
+the end.
 
 Each bus is taken from register to register. Its wire counts the hops at the
 top and the partition's own ends between its port registers and its pins,
@@ -127,91 +126,112 @@ The slack is the worst of every hop of the bus at the top and of its ready,
 flat across both levels in the functional mode. Those paths run through the
 partition's ends as well. All figures are in ps and um.
 
-.. table:: Buses
+.. list-table:: Stations of each bus
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bus
+     - register stages in order
+   * - ``in<g>``
+     - ``u_lg<g>/u_scheduler``, ``g_station[g].u_station_in``, ``u_crossbar``
+   * - ``out<g>``
+     - ``u_crossbar``, ``g_station[g].u_station_out``, ``u_lg<g>/u_egress``
+   * - ``in6``
+     - ``u_maintenance``, ``u_crossbar``
+   * - ``out6``
+     - ``u_crossbar``, ``u_maintenance``
+   * - ``south``
+     - ``bridge_host_rx``, ``u_lg4/u_bridge_south``,
+       ``u_lg1/u_bridge_north``, ``bridge_serdes_tx``
+   * - ``north``
+     - ``bridge_serdes_rx``, ``u_lg1/u_bridge_south``,
+       ``u_lg4/u_bridge_north``, ``bridge_host_tx``
+
+.. table:: Buses, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
 
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
    bus        bits  a bit (um)  all bits (um)  repeaters  setup SS  setup FF  hold SS  hold FF
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
-   ``in0``    145   273.6       39666.7        491        44.8      444.8     83.2     26.0
-   ``out0``   145   208.8       30202.0        890        203.5     549.7     114.2    42.0
-   ``in1``    145   107.6       15605.3        204        47.2      448.8     90.9     43.0
-   ``out1``   145   92.4        13324.3        719        193.8     522.0     79.2     23.5
-   ``in2``    145   212.3       30779.4        425        43.1      452.6     100.8    42.2
-   ``out2``   145   252.7       36560.2        1056       177.3     519.2     108.3    37.6
-   ``in3``    145   262.0       37985.5        580        41.4      450.8     102.0    37.1
-   ``out3``   145   211.8       30638.7        893        136.7     508.7     120.1    44.0
-   ``in4``    145   108.2       15690.5        246        57.0      455.8     87.2     38.8
-   ``out4``   145   93.7        13516.5        716        125.0     489.0     84.4     31.7
-   ``in5``    145   222.3       32227.1        466        50.4      455.6     104.7    34.0
-   ``out5``   145   250.3       36213.9        1031       191.5     545.0     104.3    36.9
-   ``in6``    145   153.1       22204.0        384        60.6      460.0     108.0    47.9
-   ``out6``   144   148.6       21398.7        370        130.4     518.8     85.9     30.4
-   ``south``  136   426.8       58047.3        1830       23.1      212.8     99.8     37.4
-   ``north``  136   427.1       58080.7        1838       24.9      214.9     100.8    36.4
+   ``in0``    145   273.9       39721.8        601        53.8      470.5     116.2    44.4
+   ``out0``   145   202.8       29343.5        868        189.6     552.2     104.8    42.2
+   ``in1``    145   108.3       15709.4        312        26.4      461.4     113.2    46.2
+   ``out1``   145   93.6        13502.5        691        206.2     545.3     90.6     36.8
+   ``in2``    145   215.5       31251.5        565        40.6      461.5     108.4    41.7
+   ``out2``   145   254.5       36837.5        1020       247.8     543.6     127.4    54.8
+   ``in3``    145   265.0       38432.1        709        49.2      466.1     120.6    42.0
+   ``out3``   145   215.0       31113.2        891        210.1     559.8     105.1    40.3
+   ``in4``    145   110.2       15972.1        332        37.4      462.3     113.3    43.2
+   ``out4``   145   92.5        13342.8        677        241.8     572.9     89.2     33.8
+   ``in5``    145   223.9       32472.1        608        59.5      465.5     128.3    47.7
+   ``out5``   145   253.3       36654.4        1022       202.8     535.0     127.7    53.7
+   ``in6``    145   146.4       21222.5        405        68.3      464.3     127.8    62.0
+   ``out6``   144   148.2       21336.8        296        169.3     521.8     86.0     33.9
+   ``south``  136   409.2       55653.8        1567       18.9      213.9     58.5     12.7
+   ``north``  136   409.3       55664.9        1566       19.0      213.5     58.3     12.7
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
 
-.. table:: Routed length of each bus by layer, all bits (um)
+.. table:: Routed length of each bus by layer, all bits (um), ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
 
-   =========  =====  =====  =====  =====  ====  ====
-   bus        M2     M3     M4     M5     M6    M7
-   =========  =====  =====  =====  =====  ====  ====
-   ``in0``    10443  4881   10887  3743   9425  288
-   ``out0``   6550   2576   11195  1791   7878  213
-   ``in1``    3338   3655   3610   2800   2057  145
-   ``out1``   2333   2743   4514   1913   1640  180
-   ``in2``    7157   4165   9178   2406   7660  213
-   ``out2``   9970   2864   11037  2291   9988  410
-   ``in3``    10530  4516   11765  2503   8297  375
-   ``out3``   6431   2613   10588  2241   8314  450
-   ``in4``    2642   3957   3828   2572   2563  129
-   ``out4``   2265   2632   4240   2123   2009  247
-   ``in5``    7177   4144   9648   3810   7188  259
-   ``out5``   9796   2598   11797  1949   9807  268
-   ``in6``    5906   1719   8052   944    5430  152
-   ``out6``   3368   1379   8248   1272   6828  304
-   ``south``  914    15527  1330   37028  1382  1867
-   ``north``  927    15339  1331   37090  1383  2011
-   =========  =====  =====  =====  =====  ====  ====
+   =========  =====  ====  =====  =====  =====  ====
+   bus        M2     M3    M4     M5     M6     M7
+   =========  =====  ====  =====  =====  =====  ====
+   ``in0``    10124  5051  10936  3938   9424   248
+   ``out0``   7739   2488  10636  1652   6513   316
+   ``in1``    2856   4167  3743   2775   2047   121
+   ``out1``   1934   2699  4422   2131   2045   271
+   ``in2``    7137   4481  9054   2599   7722   259
+   ``out2``   8551   2637  11619  2336   11227  466
+   ``in3``    9331   4920  11540  2520   9614   507
+   ``out3``   7062   2596  11450  2331   7378   296
+   ``in4``    2577   4337  3653   2629   2620   154
+   ``out4``   2501   2659  4540   2127   1330   185
+   ``in5``    8392   4221  9586   4047   6006   220
+   ``out5``   9259   2666  12420  1813   10230  268
+   ``in6``    4755   1489  6630   1103   6975   271
+   ``out6``   3636   1150  8688   1348   6182   333
+   ``south``  403    1689  765    50228  25     2545
+   ``north``  404    1524  764    50069  29     2875
+   =========  =====  ====  =====  =====  =====  ====
 
-.. table:: Repeater cells of each bus
+.. table:: Repeater cells of each bus, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
 
-   =========  =====  =====  =====  ============  =========
-   bus        BUFx2  BUFx3  BUFx4  BUFx5 to x16  inverters
-   =========  =====  =====  =====  ============  =========
-   ``in0``    281    111    50     48            1
-   ``out0``   486    75     278    47            4
-   ``in1``    158    22     6      7             11
-   ``out1``   427    26     266    0             0
-   ``in2``    252    50     52     64            7
-   ``out2``   595    62     312    86            1
-   ``in3``    329    129    61     58            3
-   ``out3``   499    49     292    52            1
-   ``in4``    184    24     13     12            13
-   ``out4``   420    25     271    0             0
-   ``in5``    305    38     37     71            15
-   ``out5``   566    63     321    80            1
-   ``in6``    180    107    38     46            13
-   ``out6``   169    41     74     67            19
-   ``south``  991    194    571    22            52
-   ``north``  989    197    581    19            52
-   =========  =====  =====  =====  ============  =========
+   =========  =====  =====  ==========  =============  ========  ============  ====
+   bus        BUFx2  BUFx3  BUFx4, x4f  BUFx5 to x16f  HB1, HB2  INVx1 to x11  all
+   =========  =====  =====  ==========  =============  ========  ============  ====
+   ``in0``    339    64     88          105            0         5             601
+   ``out0``   411    85     350         20             0         2             868
+   ``in1``    238    13     50          8              0         3             312
+   ``out1``   351    21     319         0              0         0             691
+   ``in2``    354    47     88          75             0         1             565
+   ``out2``   489    25     383         122            0         1             1020
+   ``in3``    402    115    101         83             2         6             709
+   ``out3``   430    67     343         44             0         7             891
+   ``in4``    246    10     52          18             1         5             332
+   ``out4``   334    24     319         0              0         0             677
+   ``in5``    395    31     78          79             0         25            608
+   ``out5``   518    34     377         89             0         4             1022
+   ``in6``    226    64     37          69             0         9             405
+   ``out6``   131    38     31          73             12        11            296
+   ``south``  827    178    389         10             87        76            1567
+   ``north``  827    179    391         8              85        76            1566
+   =========  =====  =====  ==========  =============  ========  ============  ====
 
 Every bus meets setup and hold at both corners. The tightest setup of the
-crossbar buses, 41.4 ps on ``in3``, is not a data path (see Tightest paths).
+crossbar buses, 26.4 ps on ``in1``, is not a data path (see Tightest paths).
 The bridge's tightest paths are those at its input ports, which carry the
 470 ps budget outside the core and the top's hold buffers behind them.
 
-The outer partitions pay for their distance. Their long hop is 169 to
-223 um a bit on average, with 1.9 to 3.1 repeaters a bit, where that of
-``u_lg1`` and ``u_lg4`` is 56 to 63 um with 0.2 to 0.7. The spine's
+The outer partitions pay for their distance. Their long hop is 166 to
+223 um a bit on average, with 1.8 to 2.9 repeaters a bit, where that of
+``u_lg1`` and ``u_lg4`` is 57 to 61 um with 0.2 to 0.6. The spine's
 horizontal layers M2, M4 and M6 carry 74 to 87% of the outer buses' wire.
-Most of the bridge's wire lies on M5 and M3 inside the partitions, and the
-spine hop between them runs on M5, M7 and M3. The buffers of ``out<g>`` are
-mostly those of the partition's receive hop, its input buffers and hold
-repair, 611 for the bus's 139 read bits.
+90% of the bridge's wire lies on M5, most of it on the partitions' M5 band,
+and the spine hop between the partitions runs on M5 and M7. The buffers of
+``out<g>`` are mostly those of the partition's receive hop, its input
+buffers and hold repair, 599 for the bus's 139 read bits.
 
-The cells are the kit's ``BUFx*`` and ``INVx*`` buffers and inverters, in
-both RVT and LVT. ``build/bus/summary.txt`` lists them by name for every bus.
+The cells are the kit's ``BUFx*``, ``HB1xp67``, ``HB2xp67`` and ``INVx*``
+buffers and inverters, in both RVT and LVT. ``build/bus/summary.txt`` lists them by name for every bus.
 
 Hops
 ~~~~
@@ -233,61 +253,61 @@ logic cells, so it includes those enables. For ``out2``, ``out4`` and
 ``out5`` the first logic cell stands at the partition's pin, and the tree is
 short.
 
-.. table:: Hops at the top level
+.. table:: Hops at the top level, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
 
-   ===============  =====  ====  =========  ============  =======  =========  ========  ========  =======  =======
-   bus              hop    bits  mean (um)  longest (um)  buffers  inverters  setup SS  setup FF  hold SS  hold FF
-   ===============  =====  ====  =========  ============  =======  =========  ========  ========  =======  =======
-   ``in0``          1      145   220.2      339.2         322      1          114.0     461.6     192.1    106.5
-   ``in0``          2      145   35.5       351.0         23       0          44.8      444.8     83.2     26.0
-   ``in0``          ready  1     696.2      696.2         13       1          100.6     491.2     406.6    193.8
-   ``out0``         1      145   168.9      326.6         275      4          260.5     549.7     114.2    42.0
-   ``out0``         2      145   27.5       76.8          0        0          425.3     689.0     180.0    56.8
-   ``out0``         ready  1     401.2      401.2         6        2          203.5     552.1     221.7    104.7
-   ``in1``          1      145   61.8       154.4         32       0          336.6     593.1     90.9     50.7
-   ``in1``          2      145   27.9       112.4         16       11         47.2      448.8     119.4    43.0
-   ``in1``          ready  1     493.1      493.1         11       1          219.0     592.3     324.4    120.6
-   ``out1``         1      145   56.4       123.3         108      0          466.1     696.5     79.2     23.5
-   ``out1``         2      145   23.7       69.1          0        0          394.1     679.1     196.8    62.1
-   ``out1``         ready  1     395.0      395.0         5        3          193.8     522.0     193.5    93.2
-   ``in2``          1      145   173.5      283.7         266      5          171.2     529.1     122.0    67.9
-   ``in2``          2      145   20.9       88.8          7        2          43.1      452.6     100.8    42.2
-   ``in2``          ready  1     658.6      658.6         13       8          104.1     519.6     400.1    169.8
-   ``out2``         1      145   213.2      329.1         444      1          177.3     519.2     108.3    37.6
-   ``out2``         2      145   27.1       63.2          0        0          448.1     703.0     179.7    57.3
-   ``out2``         ready  1     28.1       28.1          0        1          256.7     570.9     164.8    85.0
-   ``in3``          1      145   223.1      333.8         426      0          117.5     496.8     201.9    109.5
-   ``in3``          2      145   21.0       132.2         6        3          41.4      450.8     102.0    37.1
-   ``in3``          ready  1     876.4      876.4         16       3          171.6     523.3     376.2    181.6
-   ``out3``         1      145   169.7      304.4         281      1          265.6     584.0     120.1    44.0
-   ``out3``         2      145   29.8       72.9          0        0          439.8     696.6     181.7    61.2
-   ``out3``         ready  1     411.0      411.0         7        3          136.7     508.7     178.8    81.4
-   ``in4``          1      145   62.6       159.0         47       0          390.7     632.3     87.2     48.3
-   ``in4``          2      145   27.7       95.6          41       13         57.0      455.8     110.0    38.8
-   ``in4``          ready  1     553.9      553.9         13       2          65.6      506.3     420.6    171.6
-   ``out4``         1      145   55.6       111.7         105      0          449.9     685.4     84.4     31.7
-   ``out4``         2      145   25.8       75.1          0        0          392.8     681.0     194.6    63.4
-   ``out4``         ready  1     38.0       38.0          0        1          125.0     489.0     164.1    86.4
-   ``in5``          1      145   171.5      300.3         271      2          133.0     488.6     114.5    63.8
-   ``in5``          2      145   32.8       98.1          35       13         50.4      455.6     104.7    34.0
-   ``in5``          ready  1     572.9      572.9         12       5          119.6     508.4     386.7    174.1
-   ``out5``         1      145   212.3      372.3         418      0          191.5     559.3     104.3    36.9
-   ``out5``         2      145   25.5       87.9          1        1          432.1     700.0     180.5    56.2
-   ``out5``         ready  1     31.7       31.7          0        1          216.0     545.0     163.9    83.1
-   ``in6``          1      145   153.1      273.5         371      13         60.6      460.0     108.0    47.9
-   ``out6``         1      144   148.6      312.4         351      19         130.4     518.8     85.9     30.4
-   ``south``        1      136   5.9        9.2           422      0          23.1      234.2     99.8     37.4
-   ``south``        2      136   56.3       57.6          105      0          290.1     613.4     262.4    105.6
-   ``south``        3      136   4.8        5.4           136      0          40.8      212.8     147.6    68.6
-   ``north``        1      136   6.1        9.5           430      0          24.9      234.5     100.8    36.4
-   ``north``        2      136   56.3       58.3          105      0          284.3     608.3     278.4    115.4
-   ``north``        3      136   4.8        5.5           136      0          43.6      214.9     144.4    66.2
-   ===============  =====  ====  =========  ============  =======  =========  ========  ========  =======  =======
+   =========  =====  ====  =========  ============  =======  =========  ================  ========  ========  =======  =======
+   bus        hop    bits  mean (um)  longest (um)  buffers  inverters  output inverters  setup SS  setup FF  hold SS  hold FF
+   =========  =====  ====  =========  ============  =======  =========  ================  ========  ========  =======  =======
+   ``in0``    1      145   218.9      337.6         311      4          0                 128.6     506.5     207.7    90.4
+   ``in0``    2      145   34.3       119.2         6        1          144               53.8      470.5     116.2    44.4
+   ``in0``    ready  1     615.0      615.0         13       9          1                 181.6     505.9     347.3    185.0
+   ``out0``   1      145   166.5      318.5         266      1          2                 308.4     605.6     104.8    42.2
+   ``out0``   2      145   24.9       74.5          1        1          144               413.6     667.3     177.7    71.0
+   ``out0``   ready  1     420.0      420.0         5        2          0                 189.6     552.2     154.1    56.8
+   ``in1``    1      145   59.9       149.3         25       0          0                 320.9     626.3     125.7    47.7
+   ``in1``    2      145   27.6       98.1          5        3          142               26.4      461.4     113.2    46.2
+   ``in1``    ready  1     598.5      598.5         11       1          1                 285.8     603.7     263.8    117.1
+   ``out1``   1      145   58.7       129.4         92       0          4                 491.9     711.4     90.6     36.8
+   ``out1``   2      145   23.6       69.0          0        0          145               414.0     676.3     179.3    63.7
+   ``out1``   ready  1     397.8      397.8         6        2          0                 206.2     545.3     161.4    74.8
+   ``in2``    1      145   173.7      291.4         280      0          0                 152.6     512.9     154.3    60.4
+   ``in2``    2      145   21.0       88.7          5        1          144               40.6      461.5     108.4    41.7
+   ``in2``    ready  1     681.0      681.0         13       2          1                 192.5     547.9     335.0    150.7
+   ``out2``   1      145   216.9      397.8         420      1          5                 247.8     543.6     127.4    54.8
+   ``out2``   2      145   26.2       59.5          0        0          145               465.0     690.7     161.5    64.2
+   ``out2``   ready  1     27.8       27.8          0        1          0                 252.9     576.3     173.4    70.6
+   ``in3``    1      145   222.6      339.5         415      0          0                 80.2      498.1     166.1    61.9
+   ``in3``    2      145   21.7       111.2         9        6          142               49.2      466.1     120.6    42.0
+   ``in3``    ready  1     718.8      718.8         15       2          1                 118.2     519.5     387.6    181.1
+   ``out3``   1      145   174.6      323.5         285      7          0                 299.5     602.6     105.1    40.3
+   ``out3``   2      145   29.1       75.3          0        0          145               396.6     653.2     163.0    68.5
+   ``out3``   ready  1     430.4      430.4         8        2          0                 210.1     559.8     180.1    66.9
+   ``in4``    1      145   60.9       148.0         37       0          0                 369.3     642.9     121.6    45.7
+   ``in4``    2      145   28.5       158.2         11       5          142               37.4      462.3     113.3    43.2
+   ``in4``    ready  1     587.1      587.1         11       2          1                 291.8     606.1     265.8    115.5
+   ``out4``   1      145   56.8       115.8         78       0          3                 511.0     713.4     89.2     33.8
+   ``out4``   2      145   24.3       102.8         0        0          145               377.4     665.2     179.7    66.0
+   ``out4``   ready  1     12.5       12.5          0        1          0                 241.8     572.9     165.7    72.7
+   ``in5``    1      145   169.9      288.7         274      0          0                 153.4     513.9     137.9    51.9
+   ``in5``    2      145   33.2       141.6         30       25         120               59.5      465.5     128.3    47.7
+   ``in5``    ready  1     666.2      666.2         12       1          1                 214.2     540.4     326.8    158.7
+   ``out5``   1      145   216.4      397.7         419      4          1                 202.8     535.0     127.7    53.7
+   ``out5``   2      145   25.5       82.5          0        0          145               425.9     681.3     163.3    64.9
+   ``out5``   ready  1     26.0       26.0          0        1          0                 228.6     538.3     160.4    64.7
+   ``in6``    1      145   146.4      278.7         396      9          4                 68.3      464.3     127.8    62.0
+   ``out6``   1      144   148.2      305.4         285      11         130               169.3     521.8     86.0     33.9
+   ``south``  1      136   4.8        5.7           226      0          0                 18.9      237.9     58.5     12.7
+   ``south``  2      136   56.3       57.7          61       0          0                 357.4     643.4     244.3    106.2
+   ``south``  3      136   4.7        5.8           136      0          0                 23.8      213.9     152.6    65.6
+   ``north``  1      136   4.8        5.8           225      0          0                 19.0      238.1     58.3     12.7
+   ``north``  2      136   56.4       57.7          61       0          0                 352.3     642.1     243.4    106.1
+   ``north``  3      136   4.7        5.7           136      0          0                 35.1      213.5     164.2    65.7
+   =========  =====  ====  =========  ============  =======  =========  ================  ========  ========  =======  =======
 
 The kit's scan flops have an inverted output only, and an inverter on a
 register's own output net restores the polarity. Such inverters are counted
-apart and not as repeaters: 132 to 145 on hop 2 of every station bus and 119
-on ``out6``. ``out6`` has 144 bits, because synthesis removed
+apart and not as repeaters (column output inverters): 120 to 145 on hop 2
+of every station bus and 130 on ``out6``. ``out6`` has 144 bits, because synthesis removed
 ``u_crossbar.out_word[993]``, the detour flag of output 6, which the
 maintenance unit never reads.
 
@@ -299,7 +319,7 @@ band that the partition's floorplan keeps for it. One partition layout
 serves every instance, so its figures hold for both. Each cycle of a
 direction spans the wire below, with hop 2 of the top in the middle.
 
-.. list-table:: Bridge wire of a bit, south direction
+.. list-table:: Bridge wire of a bit, south direction, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -308,22 +328,22 @@ direction spans the wire below, with hop 2 of the top in the middle.
      - at the top (um)
      - in all (um)
    * - launch to the first partition's register
-     - 124.8
-     - 5.9
-     - 130.7
-   * - first partition's register to the second's
-     - 55.2 + 50.0
-     - 56.3
-     - 161.5
-   * - second partition's register to capture
-     - 129.8
+     - 143.1
      - 4.8
-     - 134.6
+     - 147.9
+   * - first partition's register to the second's
+     - 28.1 + 25.4
+     - 56.3
+     - 109.8
+   * - second partition's register to capture
+     - 146.8
+     - 4.7
+     - 151.5
 
 The south direction enters ``u_lg4`` at ``bridge_outer_in`` and leaves
 ``u_lg1`` at ``bridge_outer_out``. The north direction enters ``u_lg1`` and
-leaves ``u_lg4`` through the same partition hops, and its top hops are 6.1,
-56.3 and 4.8 um.
+leaves ``u_lg4`` through the same partition hops, and its top hops are 4.8,
+56.4 and 4.7 um.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -331,9 +351,9 @@ Inside the partition
 The partition's own ends of the buses are measured the same way in its
 routed layout.
 
-.. list-table:: Hops inside ``lane_group``
+.. list-table:: Hops inside ``lane_group``, ``lane_group_route_6`` (commit ``b3f191b``)
    :header-rows: 1
-   :widths: 34 11 11 24 10 10
+   :widths: 30 10 10 26 8 8 8
 
    * - hop
      - mean (um)
@@ -341,42 +361,49 @@ routed layout.
      - layers, all bits (um)
      - buffers
      - inverters
+     - output inverters
    * - output port register ``u_scheduler.xbar_tx_*`` to the pins
-     - 17.9
-     - 61.6
-     - M2 452, M3 929, M4 364, M5 805, M6 42
-     - 145
+     - 20.8
+     - 57.8
+     - M2 360, M3 1197, M4 400, M5 1001, M6 58
+     - 279
      - 0
+     - 145
    * - ``xbar_rx`` pins to the input port register ``u_egress.rx_*``
-     - 12.4
-     - 48.5
-     - M2 370, M3 737, M4 287, M5 328
-     - 611
+     - 11.4
+     - 33.9
+     - M2 354, M3 741, M4 182, M5 305
+     - 599
+     - 0
      - 0
    * - ``bridge_outer_in`` to ``u_bridge_south``
-     - 124.8
-     - 174.2
-     - M2 169, M3 4592, M4 563, M5 10961, M6 688
-     - 242
-     - 52
+     - 143.1
+     - 192.1
+     - M2 71, M3 25, M4 188, M5 19175, M6 0
+     - 218
+     - 76
+     - 0
    * - ``u_bridge_south`` to ``bridge_spine_out``
-     - 55.2
-     - 108.4
-     - M2 173, M3 2640, M4 151, M5 4499, M6 49
+     - 28.1
+     - 135.9
+     - M2 58, M3 33, M4 165, M5 3558, M6 1
      - 136
      - 0
+     - 136
    * - ``bridge_spine_in`` to ``u_bridge_north``
-     - 50.0
-     - 82.2
-     - M2 247, M3 1937, M4 132, M5 4430, M6 52
-     - 601
+     - 25.4
+     - 42.5
+     - M2 161, M3 29, M4 145, M5 3126, M6 1
+     - 578
+     - 0
      - 0
    * - ``u_bridge_north`` to ``bridge_outer_out``
-     - 129.8
-     - 224.2
-     - M2 180, M3 4312, M4 394, M5 12193, M6 573
+     - 146.8
+     - 169.9
+     - M2 58, M3 39, M4 206, M5 19663, M6 0
      - 136
      - 0
+     - 136
 
 Six sideband inputs (``xbar_rx_side[1]`` to ``[3]`` and ``[9]`` to ``[11]``)
 are read by nothing inside the partition and have no wire there, so the
@@ -385,7 +412,7 @@ are read by nothing inside the partition and have no wire there, so the
 Tightest paths
 ~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Tightest hops, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
    :header-rows: 1
    :widths: 10 10 10 35 35
 
@@ -396,44 +423,48 @@ Tightest paths
      - to
    * - ``south`` 1
      - SS setup
-     - 23.1
-     - ``bridge_host_rx[107]``
-     - ``u_lg4/u_bridge_south.data_out[107]``
-   * - ``in3`` 2
+     - 18.9
+     - ``bridge_host_rx[67]``
+     - ``u_lg4/u_bridge_south.data_out[67]``
+   * - ``north`` 1
      - SS setup
-     - 41.4
-     - ``g_station[3].u_station_in.out_word[139]``
-     - ``g_station[4].u_station_in.out_word[58]``
-   * - ``in0`` 1
-     - SS setup
-     - 114.0
-     - ``u_lg0/u_scheduler.xbar_tx_data[125]``
-     - ``g_station[0].u_station_in.out_word[125]``
+     - 19.0
+     - ``bridge_serdes_rx[16]``
+     - ``u_lg1/u_bridge_south.data_out[16]``
    * - ``south`` 3
      - SS setup
-     - 40.8
-     - ``u_lg1/u_bridge_north.data_out[123]``
-     - ``bridge_serdes_tx[123]``
-   * - ``out1`` 1
+     - 23.8
+     - ``u_lg1/u_bridge_north.data_out[76]``
+     - ``bridge_serdes_tx[76]``
+   * - ``in1`` 2
+     - SS setup
+     - 26.4
+     - ``g_station[1].u_station_in.out_word[139]``
+     - ``u_crossbar.out_word[680]``
+   * - ``in3`` 1
+     - SS setup
+     - 80.2
+     - ``u_lg3/u_scheduler.xbar_tx_data[106]``
+     - ``g_station[3].u_station_in.out_word[106]``
+   * - ``south`` 1, ``north`` 1
      - FF hold
-     - 23.5
-     - ``u_crossbar.out_word[166]``
-     - ``g_station[1].u_station_out.skid_word[22]``
-   * - ``in0`` 2
+     - 12.7
+     - ``bridge_host_rx[91]``, ``bridge_serdes_rx[91]``
+     - ``u_lg4/u_bridge_south.data_out[91]``,
+       ``u_lg1/u_bridge_south.data_out[91]``
+   * - ``out4`` 1
      - FF hold
-     - 26.0
-     - ``g_station[0].u_station_in.out_word[57]``
-     - ``u_crossbar.out_word[921]``
+     - 33.8
+     - ``u_crossbar.out_word[708]``
+     - ``g_station[4].u_station_out.skid_word[132]``
 
 The tightest setup of the crossbar starts at a sideband bit of input
-station 3 (bit 139, part of the destination port), which the head decode and
-the allocator of an output turn into the select and into the ready of input
-station 4. That ready steers the load of station 4's output register, and
-the path crosses no long wire. The crossbar class of *Flat timing* reports
-38.4 ps on the same kind of path from station 4 into its own load, which the
-bus report leaves out as a loop of the source stage. Of the long hops into an input station, ``in0`` 1 is the tightest
-at 114.0 ps. At FF the tightest setup is 212.8 ps (``south`` 3), and the
-tightest hold at SS is 79.2 ps (``out1`` 1).
+station 1 (bit 139, part of the destination port), which the head decode and
+the allocator of an output turn into the select of a crossbar output
+register. The path crosses no long wire, and the *Flat timing* crossbar
+class reports the same path. Of the long hops into an input station,
+``in3`` 1 is the tightest at 80.2 ps. At FF the tightest setup is 213.5 ps
+(``north`` 3), and the tightest hold at SS is 58.3 ps (``north`` 1).
 
 How the figures are made
 ------------------------
@@ -477,8 +508,6 @@ level.
      - measures the routed levels of another build folder (default
        ``build``)
 
-The whole target took about 30 seconds.
-
 Inputs
 ------
 
@@ -488,22 +517,22 @@ Inputs
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.def``
-     - ``ce2a86765787``
+     - ``be31dac1e9d5``
    * - ``lane_group/final.def``
-     - ``97cb6cbf98ee``
+     - ``9fdf69c2ed26``
    * - ``rio_switch/final.v``
-     - ``00dad8c339be``
+     - ``768a378d2647``
    * - ``lane_group/final.v``
-     - ``dfcf89a6f9d0``
+     - ``8cf1a9d12dbb``
    * - ``rio_switch/.../6_final.spef``
-     - ``e239c4bf82c5``
+     - ``d743cf9bb55c``
    * - ``lane_group/.../6_final.spef``
-     - ``505f573545e9``
+     - ``f100d8416c96``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
 These are the netlists, SPEFs and SDC of *Flat timing*, and its bridge class
-agrees with the figures here (23.1 ps setup at SS, 212.8 ps at FF). No bus
+agrees with the figures here (18.9 ps setup at SS, 213.5 ps at FF). No bus
 path starts or ends
 at an SRAM, so no figure here rests on the SRAMs' typical view.
 
