@@ -57,18 +57,21 @@ every arc. The views hold ``scan_en`` at 0 and have no scan arcs. The top's
 views read the partition's view of the same corner.
 
 Each SPEF is likewise extracted in a session of its own corner. The three
-SPEFs of a level are equal, because the PDK gives one set of extraction rules
-with a single process model, so wire R and C do not change with the corner.
-We ran ``make handoff`` at commit 4647931 on the layouts of
-``lane_group_route_5`` and ``rio_switch_route_10`` (``make signoff`` of
-commit f7a35af), so only the views, SPEFs and map were written. There the fast
-SPEF of each level is byte for byte the flow's own ``6_final.spef``. The slow
-and typical ones list the same nets, connections and total capacitance on
-every net. On 15 of the partition's 48,444 nets and 10 of the top's 40,814
-the extractor divides a wire at other points in one corner's session than in
-another's, which changes the network's nodes and the net's summed resistance
-by less than 0.002%. The top's SPEF stops at the partitions' pins, and a flat
-analysis reads the partition's SPEF once for each of ``u_lg0`` to ``u_lg5``.
+SPEFs of a level are equal, because the PDK gives one set of extraction
+rules with a single process model, so wire R and C do not change with the
+corner. The views handed over are those of ``make signoff`` from commit
+b3f191b (``lane_group_route_6`` and ``rio_switch_route_17``), which ran
+``make handoff`` on its own layouts and wrote ``MANIFEST`` with 23 files.
+There the fast SPEF of each level has the same SHA-256 sum as the flow's own
+``6_final.spef``. We compared the slow and typical SPEFs with the fast one
+on the layouts of ``lane_group_route_5`` and ``rio_switch_route_10`` (``make
+handoff`` at commit 4647931) and not again on these. They listed the same
+nets, connections and total capacitance on every net. On 15 of the
+partition's 48,444 nets and 10 of the top's 40,814 the extractor divided a
+wire at other points in one corner's session than in another's, which
+changed the network's nodes and the net's summed resistance by less than
+0.002%. The top's SPEF stops at the partitions' pins, and a flat analysis
+reads the partition's SPEF once for each of ``u_lg0`` to ``u_lg5``.
 
 The SDCs source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
 from which the port delays count. A reader without it must supply that
@@ -174,13 +177,17 @@ register a bit in each direction (``u_bridge_south`` from
 whatever the core's reset does. An output follows its input by two cycles at
 the core's ports, three from the chip's launch flop to its capture flop.
 
-The pins lie in one band from x = 7.980 to 36.540 um on M5, on both edges.
-Bit ``i`` of ``bridge_outer_in`` and of ``bridge_spine_out`` share one x,
-and bit ``i`` of ``bridge_spine_in`` and of ``bridge_outer_out`` stand
-0.096 um to its east. The pins of one direction are 0.192 um apart, in six
-groups separated by gaps of 0.672 and 0.72 um for the partition's M5 supply
-straps. In the top the band of the middle column lies at x = 190.860 to
-219.420 um, where the top's bridge ports stand.
+The figures below are read from the map of ``lane_group_route_6`` (``make
+signoff`` of commit b3f191b). Every one of the 544 pins is on M5, in one
+band from x = 7.980 to 36.540 um on both edges. Bit ``i`` of
+``bridge_outer_in`` and of ``bridge_spine_out`` share one x, and so do bit
+``i`` of ``bridge_spine_in`` and of ``bridge_outer_out``. The pins of one
+direction are 0.192 um apart, in six groups separated by gaps of 0.672 and
+0.72 um for the partition's M5 supply straps. The ``spine_to_outer`` pins of
+a bit stand 0.096 um east of its ``outer_to_spine`` pins, except on bits 20,
+71 and 122, where a strap gap falls between the two and the step is 0.624
+um. In the top the band of the middle column lies at x = 190.860 to 219.420
+um, where the top's bridge ports stand.
 
 ``feedthrough_pins.csv`` gives the 272 pairs. ``scripts/feedthrough_map.py``
 reads them from the partition's routed layout (``final.def`` of its final
@@ -210,12 +217,19 @@ coordinates (pin centres, the register's placement origin):
    * - ``cells_in``, ``cells_out``
      - buffers and inverters between the pins and the register
 
-From the map of ``lane_group_route_5``::
+From the map of ``lane_group_route_6`` (``make signoff`` of commit
+b3f191b)::
 
-  outer_to_spine,0,bridge_outer_in[0],M5,7.980,0.042,bridge_spine_out[0],M5,7.980,166.278,u_bridge_south.data_out[0]$_DFF_P_,7.560,104.760,2,2
-  outer_to_spine,135,bridge_outer_in[135],M5,36.444,0.042,bridge_spine_out[135],M5,36.444,166.278,u_bridge_south.data_out[135]$_DFF_P_,35.748,135.540,2,2
-  spine_to_outer,0,bridge_spine_in[0],M5,8.076,166.278,bridge_outer_out[0],M5,8.076,0.042,u_bridge_north.data_out[0]$_DFF_P_,6.804,115.830,4,2
-  spine_to_outer,135,bridge_spine_in[135],M5,36.540,166.278,bridge_outer_out[135],M5,36.540,0.042,u_bridge_north.data_out[135]$_DFF_P_,36.558,162.270,6,2
+  outer_to_spine,0,bridge_outer_in[0],M5,7.980,0.042,bridge_spine_out[0],M5,7.980,166.278,u_bridge_south.data_out[0]$_DFF_P_,6.696,134.730,2,2
+  outer_to_spine,135,bridge_outer_in[135],M5,36.444,0.042,bridge_spine_out[135],M5,36.444,166.278,u_bridge_south.data_out[135]$_DFF_P_,36.288,126.090,2,2
+  spine_to_outer,0,bridge_spine_in[0],M5,8.076,166.278,bridge_outer_out[0],M5,8.076,0.042,u_bridge_north.data_out[0]$_DFF_P_,7.830,132.300,4,2
+  spine_to_outer,135,bridge_spine_in[135],M5,36.540,166.278,bridge_outer_out[135],M5,36.540,0.042,u_bridge_north.data_out[135]$_DFF_P_,35.910,129.060,3,2
+
+In this layout all 272 bridge registers stand between y = 126.09 and
+164.43 um, north of the macro band (y = 41.04 to 125.04 um). Each bit has two
+cells between its register and its outgoing pin. Between the incoming pin
+and the register an ``outer_to_spine`` bit has one to three cells and a
+``spine_to_outer`` bit three to six.
 
 ``make feedthrough-map-bad-case`` runs the script on three small layouts in
 ``tests/cases/`` (a bit whose spine pin stands 0.192 um off, a layout pin
@@ -225,10 +239,11 @@ other's register) and passes only when each is refused for its own reason.
 The four partitions outside the middle column are tied off inside the top.
 The RTL (``rtl/rio_switch.sv``) ties their ``bridge_outer_in`` and
 ``bridge_spine_in`` to 0 and leaves ``bridge_outer_out`` and
-``bridge_spine_out`` open. In the routed netlist of ``rio_switch_route_10``
-each of those 1,088 inputs has a ``TIELOx1`` cell of its own, and the 1,088
-outputs connect to nothing. Their bridge registers then hold 0. The chip
-needs no tie-off of its own and must not reach these pins.
+``bridge_spine_out`` open. In the routed netlist of ``rio_switch_route_17``
+(``make signoff`` of commit b3f191b) each of those 1,088 inputs has a
+``TIELOx1`` cell of its own, and the 1,088 outputs connect to nothing. Their
+bridge registers then hold 0. The chip needs no tie-off of its own and must
+not reach these pins.
 
 Supply
 ------
@@ -238,18 +253,55 @@ wide and 5.4 um apart, across its whole width, with VSS 0.384 um below each
 VDD strap. The top has vertical M7 straps, 0.544 um wide, every 5.4 um for
 each net (VDD at x = 5.4k um, VSS at 2.7 + 5.4k um, and one more VDD strap
 at x = 1.104 um and VSS strap at x = 528.144 um by the die edges). They run
-over the partitions and drop vias onto their M6 straps at every crossing. These M7 straps are the core's
-supply pins in ``rio_switch.lef``.
+over the partitions and drop vias onto their M6 straps at every crossing.
+These M7 straps are the core's supply pins in ``rio_switch.lef``.
 
 We assumed that the chip feeds the core from horizontal M8 straps 20 um apart
 for each net, VDD at y = 10 + 20k um and VSS at y = 20k um, with a via at
 every crossing with an M7 strap of the same net. The top's IR analysis takes
-exactly these crossings as its sources, about 1,900 a net
-(``signoff/rio_switch_power.toml``, written by ``make rio_switch-power`` with
-``scripts/top_power_sources.py``). The static IR limit of 3% a rail is shared
-1.2% to the partition and 1.8% to the top, because the drops of the levels
-add. The drop in the chip's grid above M7 is not part of either share. The
-measured drops are in the README.
+exactly these crossings as its sources (``signoff/rio_switch_power.toml``,
+written by ``make rio_switch-power`` with ``scripts/top_power_sources.py``).
+On ``rio_switch_route_17`` these are 1,978 points for VDD and 1,880 for VSS,
+and ``rio_switch.lef`` holds 100 M7 shapes for each net. The static IR limit
+of 3% a rail is shared 1.2% to the partition and 1.8% to the top, because the
+drops of the levels add. The drop in the chip's grid above M7 is not part of
+either share.
+
+The sign-off reports of ``make signoff`` from commit b3f191b give these
+static drops, each level with ideal supplies at its own pins or sources.
+Power is at TT on the workload test, and the top counts each partition with
+the 75.2 mW of the partition's own run. The SRAMs have a typical view only,
+so these figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (run)
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - share
+   * - ``lane_group`` (``lane_group_route_6``)
+     - 75.2
+     - 0.677%
+     - 0.676%
+     - 1.2%
+   * - ``rio_switch`` (``rio_switch_route_17``)
+     - 471.5
+     - 1.528%
+     - 1.533%
+     - 1.8%
+   * - sum
+     -
+     - 2.205%
+     - 2.209%
+     - 3%
+
+The top's worst points are at the partitions' M6 pins (``u_lg2`` on VDD,
+``u_lg0`` on VSS), where sign-off draws each partition's current at the
+middle of its pins. ``make rio_switch-ir-partitions`` spreads that current
+along the pins and gives 0.207% on VDD and 0.438% on VSS for the top on the
+same layout.
 
 Clock
 -----
@@ -263,15 +315,17 @@ at their mean arrival over SS and FF. The chip drives one clock pin and needs
 no balancing of its own inside the core. The SDC puts a ``BUFx2_ASAP7_75t_R``
 behind every input, ``clk`` among them, and the delays below include it.
 
-We measured the insertion delay with ``make insertion-delay``
-(``scripts/clock_insertion.tcl``, commit d91ee50), with ``FLAT_FROM`` set to
-the build folder of ``lane_group_route_5`` and ``rio_switch_route_10``
-(``make signoff`` of commit f7a35af), which it only reads. Each corner is one flat session of both
-levels with their extracted parasitics, functional mode and the clock
-propagated. An arrival is taken midway between early and late, as the port
-budgets take it. The partition's clock is taken at the input of its root
-clock buffer, next to its pin, and the mean is over its 9,485 flops (the
-SRAM clock pins are left out).
+We measured the insertion delay on the layouts of ``make signoff`` from
+commit b3f191b (``lane_group_route_6`` and ``rio_switch_route_17``). That run
+did not include the measure, so we ran ``make insertion-delay`` afterwards at
+commit 791cea5 (``scripts/clock_insertion.tcl`` of commit d91ee50), with
+``FLAT_FROM`` set to that run's build folder, which it only reads. Each corner
+is one flat session of both levels with their extracted parasitics,
+functional mode and the clock propagated. The parasitics cover all but 93 of
+the 330,934 drivers (0.03%). An arrival is taken midway between early and
+late, as the port budgets take it. The partition's clock is taken at the input
+of its root clock buffer, next to its pin, and the mean is over its 9,485
+flops (the SRAM clock pins are left out).
 
 .. list-table::
    :header-rows: 1
@@ -286,61 +340,66 @@ SRAM clock pins are left out).
    * - top, 6,621 flops
      -
      -
-     - 617.8
+     - 598.5
      -
      -
-     - 370.6
+     - 359.0
    * - ``u_lg0``
-     - 290.0
-     - 327.6
-     - 617.6
-     - 178.1
-     - 203.8
-     - 381.8
+     - 306.6
+     - 294.3
+     - 600.9
+     - 183.0
+     - 178.7
+     - 361.7
    * - ``u_lg1``
-     - 297.3
-     - 324.4
-     - 621.7
-     - 185.2
-     - 202.8
-     - 387.9
+     - 304.7
+     - 294.3
+     - 599.1
+     - 187.5
+     - 178.6
+     - 366.1
    * - ``u_lg2``
-     - 291.1
-     - 325.5
-     - 616.6
-     - 181.4
-     - 203.1
-     - 384.5
+     - 301.6
+     - 294.5
+     - 596.1
+     - 185.8
+     - 178.8
+     - 364.5
    * - ``u_lg3``
-     - 289.8
-     - 327.6
-     - 617.4
-     - 177.9
-     - 203.7
-     - 381.7
+     - 308.7
+     - 295.3
+     - 604.0
+     - 183.4
+     - 179.1
+     - 362.5
    * - ``u_lg4``
-     - 295.6
-     - 322.9
-     - 618.5
-     - 183.8
-     - 201.6
-     - 385.4
+     - 304.7
+     - 294.3
+     - 598.9
+     - 187.4
+     - 178.6
+     - 366.0
    * - ``u_lg5``
-     - 291.3
-     - 325.5
-     - 616.8
-     - 181.5
-     - 203.2
-     - 384.6
+     - 301.4
+     - 294.6
+     - 596.0
+     - 185.5
+     - 178.8
+     - 364.3
 
-The partitions' registers come within 3.9 ps of the top's mean at SS and are
-11.1 to 17.3 ps late at FF. Every partition's registers spread over about
-45 ps at SS, as do the top's. The partition's own view session, with an ideal
-edge at its pin, gives 320.4 ps at SS, 244.0 ps at TT and 200.6 ps at FF from
-the pin to the mean, 1 to 7 ps less than in the core, where the pin gets the
-top's clock edge. The top's Liberty views, written without the
-driving cell, give 609.7, 455.2 and 366.8 ps to the mean of its own
-registers.
+The partitions' registers come within 5.5 ps of the top's mean at SS (2.5 ps
+early to 5.5 ps late) and are 2.7 to 7.1 ps late at FF. Every partition's
+registers spread over 23.5 ps at SS and 27.5 ps at FF, and the top's over
+43.0 ps and 27.0 ps. The partition's own view session, with an ideal edge at
+its pin, gives 291.7 ps at SS, 218.8 ps at TT and 177.6 ps at FF from the pin
+to the mean, 2.6 to 3.6 ps less at SS and 1.0 to 1.5 ps less at FF than in
+the core, where the pin gets the top's clock edge. The top's Liberty views,
+written without the driving cell, give 590.4, 440.9 and 355.2 ps to the mean
+of its own registers. All of these figures come from the same run.
+
+On the earlier layouts (``lane_group_route_5`` and ``rio_switch_route_10``,
+``make signoff`` of commit f7a35af) the partitions had come within 3.9 ps of
+the top's mean of 617.8 ps at SS and had been 11.1 to 17.3 ps late at FF.
 
 Scan chains
 -----------
@@ -431,4 +490,7 @@ Not checked
 The Liberty views were not compared with their layouts, and no corner gets
 wire RC of its own, because the PDK has none. The chip's M8 grid is an
 assumption of the top's IR analysis and was not drawn. The insertion delays
-rest on the SRAMs' typical view and are estimates.
+rest on the SRAMs' typical view and are estimates. They were measured after
+``make signoff`` of commit b3f191b, on its layouts, and are not part of that
+run's log. The slow and typical SPEFs of that run were not compared with the
+fast ones.
