@@ -4,139 +4,156 @@ Layout measures
 A few rules of the plan concern the layout but are not judged by sign-off:
 the bridge feedthrough on M5 over the macro band (finding R13 of *Design
 review*), the utilization of each level, the width of the top's plain
-channels and the split of the IR-drop limit between the levels. We measure the layout rules
-with short OpenROAD scripts that read the DEF of a level, and the split from
-the two levels' sign-off reports. Each has a make target, and
-each must reject a small case of its own under ``tests/cases``
-(``make measure-bad-cases``). The targets never start the flow, so a measure
-whose DEF or report is missing fails.
+channels and the split of the IR-drop limit between the levels. We measure
+the layout rules with short OpenROAD scripts that read the DEF of a level,
+and the split from the two levels' sign-off reports. Each has a make target,
+and each must reject a small case of its own under ``tests/cases`` (``make
+measure-bad-cases``). The targets never start the flow, so a measure whose
+DEF or report is missing fails.
 
 Results
 -------
 
-The layout figures come from ``make measure`` with the scripts of commit 3f97fc2,
-on the DEFs in ``build/`` that were written on 21 December 2026 at the times
-given (UTC).
+The layouts handed over are those of ``make signoff`` from commit b3f191b
+(``lane_group_route_6`` and ``rio_switch_route_17``), where both levels pass
+sign-off. That run includes ``make measure`` with the scripts of the same
+commit, and the figures below are from its log, except the SLVT share. The
+``measure-vt-share`` target came later and did not run there, so we ran
+``scripts/vt_share`` by hand (commit 791cea5) on the two ``final.def`` files
+of that run. The run lists ``measure`` among its two failed steps, because the
+feedthrough measure fails on two nets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 20 16 10 18
+   :widths: 20 20 22 20 18
 
    * - measure
      - target
      - rule
      - figure
      - result
-     - run
-   * - feedthrough nets on M5 alone (first rule)
+   * - feedthrough nets over the macro band
      - ``measure-feedthrough``
-     - every wire on M5 away from the pins
-     - 302 of 1,590 nets
-     - fails
-     - ``lane_group/final.def`` of 10:29
+     - M5 only over the band, no north-south M6, M6 jogs of 5 um at most
+     - 1,958 of 1,960 nets
+     - fails on 2 nets
    * - partition utilization, placement
      - ``measure-utilization-lane_group``
      - none specified, printed only
-     - 37.5%
+     - 37.6%
      - printed
-     - ``lane_group/3_place.def`` of 10:27
    * - partition utilization, final
      - ``measure-utilization-lane_group``
      - none specified, printed only
-     - 40.6%
+     - 41.1%
      - printed
-     - ``lane_group/final.def`` of 10:29
    * - top utilization, placement
      - ``measure-utilization-rio_switch``
      - none specified, printed only
-     - 11.1%
+     - 11.0%
      - printed
-     - ``rio_switch/3_place.def`` of 10:43
    * - top utilization, final
      - ``measure-utilization-rio_switch``
      - none specified, printed only
-     - 11.6%
+     - 11.7%
      - printed
-     - ``rio_switch/final.def`` of 10:46
    * - top plain channels
      - ``measure-channels``
      - at most 12 um
-     - widest 12.000 um
+     - widest 12.000 um (4 plain channels of 7 gaps)
      - passes
-     - ``rio_switch/final.def`` of 10:46
+   * - SLVT share, final
+     - ``scripts/vt_share``, by hand
+     - at most 25% of the cells at each level
+     - 0.0% of 46,940 cells in the partition, 0.0% of 34,807 at the top
+     - passes
    * - IR-drop split
      - ``measure-ir-split``
-     - partition and top together at most 3% a rail
-     - VDD 1.985%, VSS 2.105%
+     - each level within its share (1.2% and 1.8%), at most 3% together
+     - VDD 2.205%, VSS 2.209%
      - passes
-     - sign-off runs of ``lane_group_route_2`` and ``rio_switch_route_2``
-       (see below)
-   * - SLVT share, final
-     - ``measure-vt-share``
-     - at most 25% of the cells at each level
-     - 0.0% at both levels
-     - passes
-     - ``lane_group_route_5`` (46,838 cells) and ``rio_switch_route_16``
-       (37,300 cells)
 
-On the layouts of ``make signoff`` from commit 80189e7
-(``lane_group_route_4`` and ``rio_switch_route_4``) the measures give:
+The two failing nets, as the run prints them::
+
+  FAIL: feedthrough net leaves M5 over the macro band, bridge_outer_out[22] (bridge_spine_in[22] to bridge_outer_out[22]): M1 0.00, M2 0.16, M3 5.76, M4 0.64, M5 123.41, 129.97 um, 50 vias; 82 shapes, first {M2 wire at 12.897 74.871} {M2 wire at 12.825 78.111} {M3 wire at 12.825 41.040}
+  FAIL: feedthrough net leaves M5 over the macro band, net189 (bridge_outer_in[99] to bridge_spine_out[99]): M1 0.00, M2 9.79, M3 0.23, M4 11.21, M5 93.26, 114.50 um, 45 vias; 41 shapes, first {M4 patch at 38.709 50.844} {M3 patch at 38.709 50.844} {M4 patch at 38.673 50.748}
+
+The layer lengths are those of the whole net. Over the band the two nets
+leave M5 for M2 0.2 um, M3 5.8 um and M4 1.5 um, with 60 vias. Both cross
+where the router has other layers at hand inside the band (see Feedthrough
+on M5). No pin access counts over the band, no feedthrough wire runs
+north-south on M6, and the longest M6 jog is 0.192 um
+(``bridge_spine_out[106]``, one of 14 jogs).
+
+The SLVT share as ``scripts/vt_share`` prints it:
+
+::
+
+  PASS: SLVT 0.0% of 46940 cells in /var/cache/rio_switch/rel1/lane_group/final.def (LVT 4877, RVT 42063)
+  PASS: SLVT 0.0% of 34807 cells in /var/cache/rio_switch/rel1/rio_switch/final.def (LVT 6188, RVT 28619)
+
+The IR split reads the two sign-off reports of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - ``lane_group`` (share 1.2%)
+     - ``rio_switch`` (share 1.8%)
+     - sum (limit 3%)
+     - result
+   * - VDD
+     - 0.677%
+     - 1.528%
+     - 2.205%
+     - passes
+   * - VSS
+     - 0.676%
+     - 1.533%
+     - 2.209%
+     - passes
+
+Earlier layouts
+~~~~~~~~~~~~~~~
+
+The measures ran on three earlier pairs of layouts. The feedthrough row of
+the first two counts the first rule (M5 alone on every net away from its
+pins), which was dropped (see Feedthrough on M5). No IR split was found on
+``rio_switch_route_4`` or ``rio_switch_route_10``, because the top's ``ir``
+check was open on its tool row and the split script takes no figure from an
+open check.
 
 .. list-table::
    :header-rows: 1
 
    * - measure
-     - figure
-     - result
-   * - feedthrough nets on M5 alone (first rule)
-     - 618 of 2,111 nets
-     - fails
+     - layouts of commit 3f97fc2
+     - ``lane_group_route_4``, ``rio_switch_route_4`` (commit 80189e7)
+     - ``lane_group_route_5``, ``rio_switch_route_10`` (commit f7a35af)
+   * - feedthrough, first rule
+     - 302 of 1,590 nets, fails
+     - 618 of 2,111 nets, fails
+     - 588 of 1,983 nets, fails
    * - partition utilization, placement and final
      - 37.5%, 40.6%
-     - printed
-   * - top utilization, placement and final
-     - 11.0%, 11.6%
-     - printed
-   * - top plain channels
-     - widest 12.000 um
-     - passes
-   * - IR-drop split
-     - no figure, since the top's ``ir`` check is open on its tool row
-     - fails
-
-By the figures in the two sign-off reports the rails would add to 2.37%
-(0.85% in the partition, 1.52% at the top), and with the top's own check
-(0.43% on VSS) to 1.28%, both under 3%. The split script takes no figure
-from an open check, so it fails rather than read one.
-
-On the layouts of ``make signoff`` from commit f7a35af
-(``lane_group_route_5`` and ``rio_switch_route_10``) the measures give:
-
-.. list-table::
-   :header-rows: 1
-
-   * - measure
-     - figure
-     - result
-   * - feedthrough nets on M5 alone (first rule)
-     - 588 of 1,983 nets
-     - fails
-   * - partition utilization, placement and final
+     - 37.5%, 40.6%
      - 37.5%, 41.2%
-     - printed
    * - top utilization, placement and final
+     - 11.1%, 11.6%
+     - 11.0%, 11.6%
      - 11.0%, 12.1%
-     - printed
    * - top plain channels
-     - widest 12.000 um
-     - passes
+     - 12.000 um, passes
+     - 12.000 um, passes
+     - 12.000 um, passes
    * - IR-drop split
-     - no figure, since the top's ``ir`` check is open on its tool row
-     - fails
+     - VDD 1.985%, VSS 2.105% (``lane_group_route_2``,
+       ``rio_switch_route_2``), passes
+     - no figure, fails
+     - no figure, fails
 
-By the sign-off reports the rails would add to 2.16% (0.63% in the
-partition, 1.53% at the top), and with the top's own check (0.44% on VSS)
-to 1.07%.
+The SLVT share was 0.0% on ``lane_group_route_5`` (46,838 cells) and
+``rio_switch_route_16`` (37,300 cells).
 
 Feedthrough on M5
 -----------------
@@ -198,7 +215,8 @@ break the rule, and the figures below.
 Both columns are ``make measure-feedthrough`` with the script of commit
 e80f5bd. ``lane_group_route_5`` is the partition of ``make signoff`` from
 commit f7a35af, ``lane_group_route_6`` the rebuild of commit 65f50a8
-(*lane_group_route_6* in the run records).
+(*lane_group_route_6* in the run records). ``make signoff`` from commit
+b3f191b built ``lane_group_route_6`` again and gives the same figures.
 
 On ``lane_group_route_5`` the placer had put 167 of the 272 bridge
 registers, with their input, output and hold buffers, into the open rows at
@@ -233,48 +251,56 @@ Fillers and decaps are left out of the cell area, so the figure reads the
 same before and after fill, and tap cells are counted. Halos are not taken
 off.
 
+The table gives the figures of ``make signoff`` from commit b3f191b
+(``lane_group_route_6`` and ``rio_switch_route_17``).
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - stage
      - cells (um2)
+     - instances
      - core (um2)
      - blocks (um2)
      - utilization
    * - ``lane_group``
      - placement
-     - 6,820.3
+     - 6,828.2
+     - 44,995
      - 26,948.5
      - 8,778.0
-     - 37.5%
+     - 37.6%
    * - ``lane_group``
      - final
-     - 7,373.6
+     - 7,475.5
+     - 51,258
      - 26,948.5
      - 8,778.0
-     - 40.6%
+     - 41.1%
    * - ``rio_switch``
      - placement
-     - 5,054.8
+     - 5,034.3
+     - 36,322
      - 211,584.9
      - 165,974.1
-     - 11.1%
+     - 11.0%
    * - ``rio_switch``
      - final
-     - 5,296.1
+     - 5,323.4
+     - 37,758
      - 211,584.9
      - 165,974.1
-     - 11.6%
+     - 11.7%
 
 At the top the free area also counts the channels and the halos beside the
-partitions, which hold no rows, so the figure stays low. The final partition
-figure agrees with the flow's own report of 16,152 um2
-of cells and macros. The specification names only the partition's starting
-utilization of 53%, which counts the macros and which the floorplan check
-holds at placement. No bar applies to this figure, so the targets print it
-and judge nothing. ``make measure-utilization UTILIZATION_MAX=0.7`` would
-fail any level over 70%.
+partitions, which hold no rows, so the figure stays low. On the layout of
+commit 3f97fc2 the final partition figure agreed with the flow's own report
+of 16,152 um2 of cells and macros. The specification names only the
+partition's starting utilization of 53%, which counts the macros and which
+the floorplan check holds at placement. No bar applies to this figure, so
+the targets print it and judge nothing. ``make measure-utilization
+UTILIZATION_MAX=0.7`` would fail any level over 70%.
 
 Top channels
 ------------
@@ -289,7 +315,8 @@ fails when it does not find six placed partitions or any plain channel.
 ``measure-channels`` reads ``build/rio_switch/final.def`` where it exists,
 else ``3_place.def``. On the top's placement and on its final layout every
 channel between the partitions of a row is 12.000 um wide and plain, and the
-spine gaps of 56 um hold logic. The counts below are of the final layout:
+spine gaps of 56 um hold logic. The counts below are of the final layout of
+``rio_switch_route_17`` (``make signoff`` of commit b3f191b):
 
 .. list-table::
    :header-rows: 1
@@ -308,28 +335,29 @@ spine gaps of 56 um hold logic. The counts below are of the final layout:
      - plain channel
    * - ``u_lg0`` and ``u_lg3``
      - 56.000
-     - 3,533
+     - 3,723
      - spine
    * - ``u_lg1`` and ``u_lg4``
      - 56.000
-     - 17,712
+     - 17,312
      - spine
    * - ``u_lg2`` and ``u_lg5``
      - 56.000
-     - 8,749
+     - 8,844
      - spine
 
-The measure was first written against ``tests/cases/measure_channels_good.def``,
-which draws the planned floorplan by hand (die 532.008 x 397.71 um,
-partitions where ``flow/rio_switch/block_place.tcl`` puts them, one spine
-cell in front of each column) and gives the same widths.
+The measure was first written against
+``tests/cases/measure_channels_good.def``, which draws the planned floorplan
+by hand (die 532.008 x 397.71 um, partitions where
+``flow/rio_switch/block_place.tcl`` puts them, one spine cell in front of
+each column) and gives the same widths.
 
 IR-drop split
 -------------
 
 The limit of 3% a rail is shared 1.2% to the partition and 1.8% to the top,
 because the drops of the two levels add. The split was 2.0% and 1.0% until
-RTL freeze, and the runs below were judged against it. ``measure-ir-split``
+RTL freeze. ``measure-ir-split``
 reads each level's drop on every rail from its own sign-off report
 (``report.json``, by default where ``make signoff`` writes it) and each
 level's share from its limits file. It fails a rail where either level is
@@ -337,6 +365,18 @@ over its share or the sum is over 3%. It computes no drop itself, and a
 missing report, limits file, IR check or rail fails it. The top's own check
 ``make rio_switch-ir-partitions``, which spreads each partition's current
 along its pins, gives a second figure for the top and stands in for nothing.
+
+On ``lane_group_route_6`` and ``rio_switch_route_17`` (``make signoff`` of
+commit b3f191b) the measure prints:
+
+::
+
+  PASS: rail VDD drops 2.205% in all (lane_group 0.677%, rio_switch 1.528%), limit 3.0%
+  PASS: rail VSS drops 2.209% in all (lane_group 0.676%, rio_switch 1.533%), limit 3.0%
+
+Each level is within its own share on both rails. The top's own check gives
+0.207% on VDD and 0.438% on VSS on the same top. The runs below are older
+and were judged against the earlier split.
 
 The levels rebuilt in ``build/b2`` were judged by sign-off on 21 December
 2026. The partition's run had written its report. The top's run had printed
