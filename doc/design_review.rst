@@ -268,9 +268,10 @@ until a run in the run table shows it.
        applies within one level (47.1 ps in ``func``) around its partners'
        mean arrival.
      - ``make flat-timing`` and ``make flat-port-skew`` on
-       ``rio_switch_route_17`` with ``lane_group_route_6``
-     - closed, the flat timing passes (setup +0.6 ps, hold +9.5 ps) and the
-       worst pair is -17.6 ps at SS and -15.6 ps at FF (*Flat timing*)
+       ``rio_switch_route_18`` with ``lane_group_route_6``, the release run
+       of commit 1876471
+     - closed, the flat timing passes (setup +17.7 ps, hold +9.5 ps) and
+       the port skew is within the bar at both corners (*Flat timing*)
 
 The cell count stays above the estimate. The run record ``cell_count`` has
 the figures by unit and the reasons.

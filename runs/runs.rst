@@ -229,6 +229,14 @@ and the core area, in um2.
      - 69 tracks
      - 0
      - 34,807 cells, 5,237 um2 in 211,585
+   * - `rio_switch_route_18 <rio_switch_route_18.rst>`_
+     - sign-off at the release bars, SIGNOFF PASS (30 checks)
+     - +20.6
+     - 0
+     - +10.0
+     - 69 tracks
+     - 0
+     - 34,807 cells, 5,238 um2 in 211,585
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route

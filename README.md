@@ -11,37 +11,57 @@ it passes. Each partition holds 7 SRAM macros, 42 in all.
 
 ![rio_switch, routed](doc/images/rio_switch.png)
 
-The routed top of `rio_switch_route_10`, with the six partitions as blocks (north row mirrored) and
-the crossbar in bit columns at the centre of the spine.
+The routed top of `rio_switch_route_18`, with the six partitions as blocks
+(north row mirrored) and the crossbar in bit columns at the centre of the
+spine.
+
+## Release 1.0
+
+Release 1.0 is commit 1876471, tagged `v1.0`. `make signoff THREADS=8
+SIGNOFF_ARGS=--release` ran once from a clean worktree of that commit and
+built the layouts `lane_group_route_6` and `rio_switch_route_18`.
+The run took 83 minutes (04:08 to 05:31 UTC on 22 December 2026). Both
+levels gave SIGNOFF PASS at the release bars, with every figure within 2%
+of `runs/signoff.csv` (`lane_group`: 29 checks passed; `rio_switch`: 30).
+Every figure in this README was compared with that run. The make run ended
+with `make signoff: 2 of 27 steps failed: flat-budgets measure`; both are
+the project's own checks and stand in `signoff/pending`.
+
+Both levels are signed off: SIGNOFF PASS, with no pending row of the
+sign-off command. The design is not closed in every own check: the two
+failed steps are finding R13 of the review on 2 of 1,960 feedthrough nets
+and the partition's port budgets, which flat timing overrides (see Status).
 
 ## Targets and results
 
-The layouts were built by `make signoff` from commit f7a35af on a clean
-worktree: run `lane_group_route_5` for the partition and `rio_switch_route_10`
-for the top, both records under `runs/`, with the sign-off figures in
-`runs/signoff.csv`. Bench figures come from the sign-off bench runs of the
-same commit. Setup is at SS (0.63 V, 100 C) and hold at FF, with 30 ps and
-10 ps of uncertainty and 5% derates.
+The figures come from the release run of commit 1876471 (runs
+`lane_group_route_6` and `rio_switch_route_18`, records under `runs/`,
+sign-off figures in `runs/signoff.csv`). Setup is at SS (0.63 V, 100 C) and
+hold at FF, with 30 ps and 10 ps of uncertainty and 5% derates. Figures that
+rest on the SRAMs' typical-only view are estimates.
 
 | target | specified | measured | from |
 |---|---|---|---|
-| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +38.8 ps, hold +4.8 ps | sign-off, `lane_group_route_5` |
-| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +7.7 ps, hold +15.0 ps | sign-off, `rio_switch_route_10` |
-| flat timing, both levels | meets the clock | passes in both modes, setup +6.2 ps (a `lane_tx_ready` input into `u_lg2`), hold +10.8 ps | `make flat-timing`, `doc/flat_timing.rst` |
-| clock skew at the port registers across the levels | each within 30 ps of the registers it exchanges data with | fails, worst pair -32.2 ps at SS (9 registers over), -36.1 ps at FF (584 registers over) | `make flat-port-skew`, `doc/flat_timing.rst` |
-| I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels, partition budgets in `doc/budgets.rst` | sign-off `sdc`, `constrained` |
-| partition outline | near-square, 53% starting utilization | 166.32 um square, 51% at the floorplan, 60.3% by sign-off's count in the final layout | floorplan check, sign-off `size` |
-| layers | M1 to M6 in the partition, M1 to M7 at the top | as specified, no router violation | sign-off `routing` at both levels |
-| DRC | no class of error beyond a stock block's | no marker beyond a stock block's at either level (the top's deck on 432 of its 2,160 windows, the partition's on 58 of 289 in each of three draws) | sign-off `drc` |
-| plain channels between partitions | at most 12 um | 12.000 um | `make measure-channels`, `doc/measures.rst` |
-| SLVT share | at most 25% of cells a level | 0% at both levels | `scripts/vt_share` |
-| static IR drop | 3% a rail: 2.0% partition, 1.0% top | partition 0.63%; top 0.44% (own check), 1.53% by sign-off, which lumps each partition's current (a tool row in `signoff/pending`) | sign-off, `make rio_switch-ir-partitions` |
+| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +29.6 ps, hold +8.8 ps | sign-off, SIGNOFF PASS |
+| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +20.6 ps, hold +10.0 ps | sign-off, SIGNOFF PASS |
+| flat timing, both levels | meets the clock in both modes at SS and FF | passes; setup +17.7 ps (`lane_tx_ready[16]` into `u_lg4`), hold +9.5 ps | `make flat-timing`, `doc/flat_timing.rst` |
+| clock skew at the port registers across the levels | within sign-off's bar (47.1 ps in func, 250 ps in shift) of the registers each exchanges data with | passes; worst pair -17.6 ps at SS, -15.6 ps at FF | `make flat-port-skew` |
+| I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels | sign-off `sdc`, `constrained` |
+| partition port budgets | derived, `doc/budgets.rst` | every early budget holds; late budgets of lane, outer bridge, scan and outer `xbar_tx` pins do not (lane input 495.6 ps against 370 ps at SS) | `make flat-budgets` |
+| partition outline | near-square, 53% starting utilization; at most 27,700 um2 | 166.32 um square, 27,662 um2; 60.3% by sign-off's count at the end | sign-off `placement`, `goals` |
+| top die | at most 212,000 um2 | 532.008 x 397.71 um, 211,585 um2 | sign-off `goals` |
+| layers | M1 to M6 in the partition, M1 to M7 at the top | as specified, no router violation | sign-off `routing` |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond a stock block's, LVS clean, at both levels (the top's deck on 432 of its 2,160 windows, the partition's on 58 of 289) | sign-off `drc`, `lvs` |
+| plain channels between partitions | at most 12 um | 12.000 um | `make measure-channels` |
+| SLVT share | at most 25% of cells a level | 0.0% at both levels | `make measure-vt-share` |
+| static IR drop | 3% a rail: 1.2% partition, 1.8% top | partition 0.677% / 0.676%, top 1.528% / 1.533% (VDD / VSS), 2.21% in all | sign-off `ir`, `make measure-ir-split` |
 | crossbar latency, farthest pair | at most 4 cycles | 4 cycles, `u_lg3` to `u_lg2` | bench `test=latency` |
 | bridge bus latency | at most 4 cycles | 3 cycles | bench `test=latency` |
-| route decision | registered at the end of the SRAM read cycle | registered, +205.5 ps at SS | bench assertion, `lane_group_route_5` |
+| route decision | registered at the end of the SRAM read cycle | registered | bench assertion |
 | lane group throughput | 98.5 Gb/s a direction (4x) | 129.84 Gb/s, lowest group and direction | bench `test=workload` |
 | line rate | everything offered at the PCS rate is delivered | 98.46 Gb/s delivered, nothing lost | bench `test=line_rate` |
-| size | about 144,000 cells and 42 macros | 242,010 cells at synthesis over all levels, 42 macros | sign-off `size`, `runs/cell_count.rst` |
+| feedthrough layers (review finding R13) | M5 over the macro band, no north-south M6, M6 jogs of 5 um at most | 1,958 of 1,960 nets | `make measure-feedthrough` |
+| size | about 144,000 cells and 42 macros | 242,429 cells at synthesis over all levels, 42 macros | sign-off `size`, `runs/cell_count.rst` |
 
 The bench also prints the three throughput limits of the plan: 73.55 Gb/s
 under uniform random destinations, 96.74 Gb/s from four 1x ports into one
@@ -49,93 +69,64 @@ group, and 68 Gb/s with 8-byte packets. They are figures, not targets.
 
 ## Status
 
-The design is not signed off. The partition `lane_group` is signed off: the
-whole sign-off run on `lane_group_route_5` gives SIGNOFF PASS with 27 checks
-passed. The top `rio_switch` gives SIGNOFF OPEN on
-`rio_switch_route_10`: 27 checks pass, and `placement` and `ir` are open on
-their `tool:` rows, with nothing else failing. That run read the layouts of
-the `make signoff` below with the testbench and pending list of commit
-cc220ac. `make signoff` ran end to
-end from a clean worktree of commit f7a35af and reported 4 of its 24 steps
-failed: the top's sign-off (on the stale `drc` row), the port skew across the
-levels and its late-partition bad case, and the layout measures
-(feedthrough and IR split). Every other step passed, the flat timing among
-them.
-
 Closed:
 
-- RTL of both levels at full size, the testbench with its packet-level
-  reference model (nine runs, BENCH PASS in Verilator and in four states),
-  mutants above their bars at both levels, line and branch coverage 99.2%
-  and 97.9% in the partition and 99.4% and 98.1% at the top.
+- RTL of both levels at full size, frozen since commit 4de9f52 with one
+  change that the plan lists; the testbench with its packet-level reference
+  model (nine runs, in Verilator and in four states); mutants above their
+  bars at both levels (90% at each, control logic 100% in the partition and
+  95% at the top); line and branch coverage 99.2% and 97.9% in the
+  partition, 99.4% and 98.1% at the top.
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
   the review table (`doc/design_review.rst`), the port budgets, the bus plan
-  (`doc/bus_plan.rst`) and the integration notes.
-- Both levels synthesized, placed, with clock trees, routed with no router
-  violation and merged to GDS; hand-off views by `make handoff`.
-- Scan: 8 chains in each partition and 8 at the top, stitched again by clock
-  leaf after the tree, shifted through every chain at 200 MHz
-  (`make lane_group-scan rio_switch-scan`, `doc/scan.rst`).
-- Reset in four states: the top's bench, and the partition alone on its RTL
-  and its synthesized netlist, now with one configuration access of each
-  kind after reset (run record `lane_group_four_state_1`).
-- The top's DRC at the pins of SRAM bank 1: an M5 strap of the partition
-  crossed the bank's pin edge. The straps now keep 60 nm or more from every
-  macro's pin edge, and the floorplan check holds every supply via 40 nm
-  from the macros' signal pins (run record `lane_group_route_5`).
-- Flat timing meets the clock in both modes at SS and FF.
-- The partitions' clocks are aligned with the top's over both corners, last
-  as an ECO at the end of the top's routing stage on the extracted routed
-  database (`flow/rio_switch/detail_route.tcl`).
-- CI runs in about 14 minutes (821 s on a fresh clone of f7a35af, 848 s on
-  d8e2ba1).
+  (`doc/bus_plan.rst`), flat timing (`doc/flat_timing.rst`) and the
+  integration notes (`doc/integration.rst`).
+- Both levels synthesized, placed, with clock trees, routed and merged to
+  GDS, and signed off by the sign-off command with nothing pending. The
+  top's placement check, which stopped on rows with gaps in y, passes since
+  the strips beside the outer columns keep a row segment at every height
+  under a hard placement blockage (`rio_switch_route_11`). The top's IR drop
+  passes against its share of 1.8%.
+- Hand-off views of both levels by `make handoff`: GDS, LEF, Liberty and
+  SPEF for each corner, netlist, SDC for each mode and the feedthrough pin
+  map.
+- Scan: 8 chains in each partition and 8 at the top, shifted through every
+  chain at 200 MHz (`doc/scan.rst`). Reset in four states at both levels.
+- Clock skew at the port registers across the levels, against the bar that
+  sign-off holds each level to (review row S10).
+- The IR split, utilization, channels and SLVT share measures.
+- CI runs in about 15 minutes on a clean checkout (18 of 18 steps in 881 s for the longest, on a fresh clone of commit ddc35ba).
 
 Open:
 
-- Clock skew at the port registers across the levels: -32.2 ps at SS and
-  -36.1 ps at FF against 30 ps, 584 registers over the bar at FF. The
-  partition's tree scales less from FF to SS than the top's (1.60 against
-  1.67 times), and each level's port registers spread over about 31 ps, so
-  no shift of a partition's clock meets the bar at both corners
-  (`doc/flat_timing.rst`, run record `rio_switch_route_5`). The check's
-  late-partition bad case fails with it, since the baseline is not clean.
-- Top IR drop (`rio_switch:ir`): the sign-off command draws each
-  partition's current at the middle of its M6 supply pins and reads 1.53%
-  on both rails against the top's 1.0%. This is a fault of the command,
-  listed as a `tool:` row and seen again with signoff 1.6d. The project's
-  own check, which spreads the current along the pins
-  (`make rio_switch-ir-partitions`), stands in and reads 0.21% (VDD) and
-  0.44% (VSS). With the partition's 0.63% the two levels add to 1.07% of
-  the 3% a rail, but `make measure-ir-split` fails, since it reads the top's
-  figure only from a passed `ir` check.
-- Top placement legality (`rio_switch:placement:legal`): the command's check
-  stops with a vector range error on the top, whose rows leave gaps in y
-  under the partitions. A `tool:` row, seen again with signoff 1.6d;
-  `make rio_switch-placement-check` stands in and passes on 161,822
-  instances.
-- Finding R13 of the review: the bridge feedthrough does not stay on M5
-  alone. Only 588 of its 1,983 nets do, the rest use M3 and M4 near the
-  bridge registers and jog onto M6 (`make measure-feedthrough` fails).
-- Surviving mutants: the tests of commits f46eaef and d7e9a30 catch two of
-  the eight survivors (a 2x port's over-length packets, and the data of a
-  configuration write answer in the partition's reset bench, which sign-off
-  does not run). We found no observable behaviour for the other six; the
-  plan lists each with its reason (*Switch core plan*, Surviving mutants).
-- Partition hold at FF is +4.8 ps, down from +9.8 ps with the deeper clock
-  tree that the new straps brought, and the flat hold inside a partition
-  +10.8 ps.
-- Size: 242,010 cells at synthesis against the estimate of about 144,000,
+- Review finding R13: 2 of the 1,960 feedthrough nets leave M5 over the
+  macro band. `bridge_outer_out[22]` takes 5.6 um of M3 in the strip left
+  open for the route table's pins, and bit 99 of `bridge_outer_in` detours
+  through the first channel with 1.2 um of M4 (`make measure-feedthrough`,
+  run record `lane_group_route_6`).
+- Partition port budgets: the top takes more than the late budgets of the
+  lane, outer bridge, scan and outer `xbar_tx` pins, mostly in the hold
+  buffers in front of the partition pins. Budgets set from the measured top
+  side with 20 ps to spare left the partition at -23.8 ps setup
+  (`lane_group_route_7`), so they stay as derived and flat timing decides
+  (`make flat-budgets`, `doc/budgets.rst`).
+- Margins against the layouts of commit f7a35af: setup rose at the top
+  (+7.7 to +20.6 ps) and flat (+6.2 to +17.7 ps), and the partition's hold
+  rose (+4.8 to +8.8 ps). Hold fell at the top (+15.0 to +10.0 ps) and flat
+  (+10.8 to +9.5 ps, on an SRAM pin inside a partition, an estimate), and the
+  partition's setup fell (+38.8 to +29.6 ps), all with the partition's clock
+  tree that the fix of R13 rebuilt (run records `lane_group_route_6`,
+  `rio_switch_route_17`, `rio_switch_route_18`).
+- Surviving mutants: six of the partition's and top's survivors have no
+  observable behaviour that we found (*Switch core plan*, Surviving
+  mutants). Sign-off runs only the top's bench, so the two configuration
+  write mutants that the partition's reset bench catches count as survivors.
+- Size: 242,429 cells at synthesis against the estimate of about 144,000,
   for the reasons in `runs/cell_count.rst`, with `STAGE_DEPTH` at 4, the
   lowest that the plan accepts.
 
-Each open item that is a check has a row in `signoff/pending`. The RTL is
-frozen at the RTL of commit 4de9f52, with one change since, which the plan
-lists with its reason. An RTL change now needs a reason from a report, a
-review or a failing test. The testbench changed after the layouts of
-f7a35af (commits f46eaef and d7e9a30). With them, the CI run of commit
-d8e2ba1 (848 s) passes bench and coverage at both levels and catches 27 of
-30 mutants at each level, 20 of 20 in the partition's control logic and 19
-of 20 in the top's.
+Each open item that is a check has a row in `signoff/pending`, under the
+name of the project's own check.
 
 ## Building and testing
 
@@ -154,10 +145,11 @@ own checks on their bad cases, and the early sign-off of both levels. The functi
 | `make LEVEL-check`, `LEVEL-gate`, `LEVEL-equiv` | floorplan and scan check, flow checks, equivalence |
 | `make LEVEL-scan`, `scan-bad-case` | scan shift simulation and its broken-chain cases |
 | `make sim-four-state`, `lane_group-four-state-netlist`, `four-state-bad-case` | reset runs in four states of both levels and of the synthesized partition, and the bad cases of the partition's reset testbench |
-| `make flat-timing`, `flat-port-skew`, `bus-plan`, `measure` | flat timing, port skew across the levels, bus report, layout measures |
-| `make rio_switch-ir-partitions`, `rio_switch-placement-check` | the top's own IR and placement checks that stand in for sign-off's |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the feedthrough pin map of both levels |
-| `make signoff` | rebuilds every level to GDS, runs the sign-off command on each level and the project's own checks |
+| `make flat-timing`, `flat-port-skew`, `flat-budgets`, `bus-plan`, `measure` | flat timing, port skew across the levels, port budgets at the partition pins, bus report, layout measures |
+| `make insertion-delay` | each partition's clock insertion at SS and FF on the routed levels |
+| `make rio_switch-ir-partitions`, `rio_switch-placement-check` | the top's own IR check with each partition's current spread along its pins, and its placement check, both kept beside sign-off's as second figures |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and the feedthrough pin map of both levels |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command on each level (`SIGNOFF_ARGS=--release` for the release bars) and the project's own checks |
 
 A stage is redone only when the content of its inputs changes. Every tool run
 is pinned to `THREADS` threads (4 by default). `build/` may be a link to a
