@@ -35,8 +35,9 @@ and the partition's port budgets, which flat timing overrides (see Status).
 ## Targets and results
 
 The figures come from the release run of commit 1876471 (runs
-`lane_group_route_6` and `rio_switch_route_18`, records under `runs/`,
-sign-off figures in `runs/signoff.csv`). Setup is at SS (0.63 V, 100 C) and
+`lane_group_route_6` and `rio_switch_route_18`, records under `runs/`).
+`runs/signoff.csv` holds the sign-off figures recorded by the run of commit
+b3f191b, which the release run matched within 2%. Setup is at SS (0.63 V, 100 C) and
 hold at FF, with 30 ps and 10 ps of uncertainty and 5% derates. Figures that
 rest on the SRAMs' typical-only view are estimates.
 
