@@ -164,15 +164,16 @@ worst pin of each group over the six instances, the misses and the verdicts to
 Results
 ~~~~~~~
 
-The figures are those of ``make flat-budgets`` in the ``make signoff`` run
-of commit ``b3f191b``, on ``lane_group_route_6`` with ``rio_switch_route_17``,
+The figures are those of ``make flat-budgets`` on the build of the release
+run, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean tree of
+commit ``1876471``, on ``lane_group_route_6`` with ``rio_switch_route_18``,
 with the netlists and SPEF files of *Flat timing* and
 ``constraints/lane_group.sdc`` at ``a523375c5944``. Each row gives the worst
 pin of the group over the six instances, in ps from the mean. Measured is
 the latest or earliest arrival for an input, and the setup or hold required
 time for an output. The margin is negative where the budget does not hold.
 
-.. table:: Port budgets in func, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. table:: Port budgets in func, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
 
    ================  ======  =====  =======  =======  =========  =======  =========
    group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
@@ -182,7 +183,7 @@ time for an output. The margin is negative where the budget does not hold.
    ``lane``          output  late   541.2    449.9    -91.2      489.6    -51.5
    ``lane``          output  early  10.0     -46.6    56.6       -20.0    30.0
    ``bridge_outer``  input   late   470.0    622.1    -152.1     540.7    -70.7
-   ``bridge_outer``  input   early  0.0      27.1     27.1       10.7     10.7
+   ``bridge_outer``  input   early  0.0      27.0     27.0       10.7     10.7
    ``bridge_outer``  output  late   441.2    338.4    -102.7     353.0    -88.2
    ``bridge_outer``  output  early  10.0     -67.4    77.4       -25.4    35.4
    ``bridge_spine``  input   late   500.0    344.0    156.0      158.6    341.4
@@ -209,7 +210,7 @@ time for an output. The margin is negative where the budget does not hold.
    ``scan``          output  early  10.0     -86.1    96.1       -38.3    48.3
    ================  ======  =====  =======  =======  =========  =======  =========
 
-.. table:: Port budgets in shift, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. table:: Port budgets in shift, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
 
    ================  ======  =====  =======  =======  =========  =======  =========
    group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
@@ -219,7 +220,7 @@ time for an output. The margin is negative where the budget does not hold.
    ``lane``          output  late   3220.0   3088.8   -131.2     3128.5   -91.5
    ``lane``          output  early  10.0     -46.6    56.6       -20.0    30.0
    ``bridge_outer``  input   late   1750.0   1902.1   -152.1     1820.7   -70.7
-   ``bridge_outer``  input   early  0.0      27.1     27.1       10.7     10.7
+   ``bridge_outer``  input   early  0.0      27.0     27.0       10.7     10.7
    ``bridge_outer``  output  late   3220.0   3117.3   -102.7     3131.8   -88.2
    ``bridge_outer``  output  early  10.0     -67.4    77.4       -25.4    35.4
    ``bridge_spine``  input   late   1750.0   344.0    1406.0     158.6    1591.4
@@ -252,7 +253,7 @@ both corners in both modes: ``bridge_spine``, ``xbar_rx``, ``cfg``,
 ``rst_n`` and the ``xbar_tx_ready`` input. These do not, so every session
 fails (24 misses at func SS, 16 at func FF, 28 in each shift session):
 
-.. list-table:: Late misses, most that any instance falls short in ps, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. list-table:: Late misses, most that any instance falls short in ps, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
    :header-rows: 1
 
    * - pins
@@ -314,7 +315,7 @@ partition's side of each of these paths is faster than its budget assumed.
 The misses are of the budgets and not of timing, but they mean that the
 partition's own sign-off does not cover these paths, and that a partition
 built again could use time that the top has already taken. The worst flat
-setup, +0.6 ps on ``lane_tx_ready[20]`` into ``u_lg5``, shows how little is
+setup, +17.7 ps on ``lane_tx_ready[16]`` into ``u_lg4``, shows how little is
 left. The causes were traced on the layouts of commit ``f7a35af``
 (``lane_group_route_5`` with ``rio_switch_route_10``) and not again on these:
 
@@ -345,8 +346,8 @@ Bad input
 ``tests/cases/flat_budgets_tight_xbar_rx.sdc`` read after the partition's SDC.
 It cuts the functional budget of the ``xbar_rx`` pins to 150 ps, and the
 check must then miss the ``xbar_rx`` inputs of all six instances. In the
-run of commit ``b3f191b`` (``lane_group_route_6`` with
-``rio_switch_route_17``) it does, by 39.6 ps (``u_lg2``) to 119.3 ps
+release run of commit ``1876471`` (``lane_group_route_6`` with
+``rio_switch_route_18``) it does, by 39.6 ps (``u_lg2``) to 119.3 ps
 (``u_lg4``), and the session fails.
 
 Not checked

@@ -97,8 +97,8 @@ from lane to lane, and the crossbar's share of it is the figure below.
      - 4 cycles
 
 Both are bench figures. They come from the bench check of the top's sign-off
-in the ``make signoff`` run of commit ``b3f191b``, the run that built
-``lane_group_route_6`` and ``rio_switch_route_17``, whose report gives
+in the release run of commit ``1876471``, the run that built
+``lane_group_route_6`` and ``rio_switch_route_18``, whose report gives
 ``bench_xbar_latency_cycles`` 4 and ``bench_bridge_latency_cycles`` 3. The latency was simulated on the RTL only, and
 no netlist of the whole core was simulated for this plan.
 
@@ -110,9 +110,10 @@ about 200 um for each.
 Results
 -------
 
-The figures come from ``make bus-plan`` in the ``make signoff`` run of
-commit ``b3f191b``, with the scripts of that commit, on
-``lane_group_route_6`` and ``rio_switch_route_17``. The inputs are listed at
+The figures come from ``make bus-plan`` on the build of the release run,
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean tree of
+commit ``1876471``, with the scripts of that commit, on
+``lane_group_route_6`` and ``rio_switch_route_18``. The inputs are listed at
 the end.
 
 Each bus is taken from register to register. Its wire counts the hops at the
@@ -147,7 +148,7 @@ partition's ends as well. All figures are in ps and um.
      - ``bridge_serdes_rx``, ``u_lg1/u_bridge_south``,
        ``u_lg4/u_bridge_north``, ``bridge_host_tx``
 
-.. table:: Buses, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. table:: Buses, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
 
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
    bus        bits  a bit (um)  all bits (um)  repeaters  setup SS  setup FF  hold SS  hold FF
@@ -166,11 +167,11 @@ partition's ends as well. All figures are in ps and um.
    ``out5``   145   253.3       36654.4        1022       202.8     535.0     127.7    53.7
    ``in6``    145   146.4       21222.5        405        68.3      464.3     127.8    62.0
    ``out6``   144   148.2       21336.8        296        169.3     521.8     86.0     33.9
-   ``south``  136   409.2       55653.8        1567       18.9      213.9     58.5     12.7
-   ``north``  136   409.3       55664.9        1566       19.0      213.5     58.3     12.7
+   ``south``  136   409.2       55654.6        1567       20.1      213.9     58.5     12.7
+   ``north``  136   409.3       55666.8        1566       19.0      213.5     58.3     12.7
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
 
-.. table:: Routed length of each bus by layer, all bits (um), ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. table:: Routed length of each bus by layer, all bits (um), ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
 
    =========  =====  ====  =====  =====  =====  ====
    bus        M2     M3    M4     M5     M6     M7
@@ -189,11 +190,11 @@ partition's ends as well. All figures are in ps and um.
    ``out5``   9259   2666  12420  1813   10230  268
    ``in6``    4755   1489  6630   1103   6975   271
    ``out6``   3636   1150  8688   1348   6182   333
-   ``south``  403    1689  765    50228  25     2545
-   ``north``  404    1524  764    50069  29     2875
+   ``south``  403    1687  765    50230  25     2545
+   ``north``  406    1520  765    50073  29     2875
    =========  =====  ====  =====  =====  =====  ====
 
-.. table:: Repeater cells of each bus, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. table:: Repeater cells of each bus, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
 
    =========  =====  =====  ==========  =============  ========  ============  ====
    bus        BUFx2  BUFx3  BUFx4, x4f  BUFx5 to x16f  HB1, HB2  INVx1 to x11  all
@@ -212,8 +213,8 @@ partition's ends as well. All figures are in ps and um.
    ``out5``   518    34     377         89             0         4             1022
    ``in6``    226    64     37          69             0         9             405
    ``out6``   131    38     31          73             12        11            296
-   ``south``  827    178    389         10             87        76            1567
-   ``north``  827    179    391         8              85        76            1566
+   ``south``  812    189    387         16             87        76            1567
+   ``north``  813    189    389         14             85        76            1566
    =========  =====  =====  ==========  =============  ========  ============  ====
 
 Every bus meets setup and hold at both corners. The tightest setup of the
@@ -253,7 +254,7 @@ logic cells, so it includes those enables. For ``out2``, ``out4`` and
 ``out5`` the first logic cell stands at the partition's pin, and the tree is
 short.
 
-.. table:: Hops at the top level, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. table:: Hops at the top level, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
 
    =========  =====  ====  =========  ============  =======  =========  ================  ========  ========  =======  =======
    bus        hop    bits  mean (um)  longest (um)  buffers  inverters  output inverters  setup SS  setup FF  hold SS  hold FF
@@ -296,10 +297,10 @@ short.
    ``out5``   ready  1     26.0       26.0          0        1          0                 228.6     538.3     160.4    64.7
    ``in6``    1      145   146.4      278.7         396      9          4                 68.3      464.3     127.8    62.0
    ``out6``   1      144   148.2      305.4         285      11         130               169.3     521.8     86.0     33.9
-   ``south``  1      136   4.8        5.7           226      0          0                 18.9      237.9     58.5     12.7
+   ``south``  1      136   4.8        5.7           226      0          0                 20.1      240.9     58.5     12.7
    ``south``  2      136   56.3       57.7          61       0          0                 357.4     643.4     244.3    106.2
    ``south``  3      136   4.7        5.8           136      0          0                 23.8      213.9     152.6    65.6
-   ``north``  1      136   4.8        5.8           225      0          0                 19.0      238.1     58.3     12.7
+   ``north``  1      136   4.8        5.8           225      0          0                 19.0      241.4     58.3     12.7
    ``north``  2      136   56.4       57.7          61       0          0                 352.3     642.1     243.4    106.1
    ``north``  3      136   4.7        5.7           136      0          0                 35.1      213.5     164.2    65.7
    =========  =====  ====  =========  ============  =======  =========  ================  ========  ========  =======  =======
@@ -319,7 +320,7 @@ band that the partition's floorplan keeps for it. One partition layout
 serves every instance, so its figures hold for both. Each cycle of a
 direction spans the wire below, with hop 2 of the top in the middle.
 
-.. list-table:: Bridge wire of a bit, south direction, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. list-table:: Bridge wire of a bit, south direction, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -351,7 +352,7 @@ Inside the partition
 The partition's own ends of the buses are measured the same way in its
 routed layout.
 
-.. list-table:: Hops inside ``lane_group``, ``lane_group_route_6`` (commit ``b3f191b``)
+.. list-table:: Hops inside ``lane_group``, ``lane_group_route_6`` (release run, commit ``1876471``)
    :header-rows: 1
    :widths: 30 10 10 26 8 8 8
 
@@ -412,7 +413,7 @@ are read by nothing inside the partition and have no wire there, so the
 Tightest paths
 ~~~~~~~~~~~~~~
 
-.. list-table:: Tightest hops, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. list-table:: Tightest hops, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
    :header-rows: 1
    :widths: 10 10 10 35 35
 
@@ -421,16 +422,16 @@ Tightest paths
      - slack (ps)
      - from
      - to
-   * - ``south`` 1
-     - SS setup
-     - 18.9
-     - ``bridge_host_rx[67]``
-     - ``u_lg4/u_bridge_south.data_out[67]``
    * - ``north`` 1
      - SS setup
      - 19.0
      - ``bridge_serdes_rx[16]``
      - ``u_lg1/u_bridge_south.data_out[16]``
+   * - ``south`` 1
+     - SS setup
+     - 20.1
+     - ``bridge_host_rx[3]``
+     - ``u_lg4/u_bridge_south.data_out[3]``
    * - ``south`` 3
      - SS setup
      - 23.8
@@ -517,22 +518,22 @@ Inputs
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.def``
-     - ``be31dac1e9d5``
+     - ``fe1170c88969``
    * - ``lane_group/final.def``
      - ``9fdf69c2ed26``
    * - ``rio_switch/final.v``
-     - ``768a378d2647``
+     - ``e45828a2160a``
    * - ``lane_group/final.v``
      - ``8cf1a9d12dbb``
    * - ``rio_switch/.../6_final.spef``
-     - ``d743cf9bb55c``
+     - ``0a11192c02f3``
    * - ``lane_group/.../6_final.spef``
      - ``f100d8416c96``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
 These are the netlists, SPEFs and SDC of *Flat timing*, and its bridge class
-agrees with the figures here (18.9 ps setup at SS, 213.5 ps at FF). No bus
+agrees with the figures here (19.0 ps setup at SS, 213.5 ps at FF). No bus
 path starts or ends
 at an SRAM, so no figure here rests on the SRAMs' typical view.
 

@@ -91,11 +91,12 @@ None of these targets builds a level.
 Results
 -------
 
-The figures are those of ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
-run from a clean tree of commit ``b3f191b``, with the scripts of that commit.
-It built ``lane_group_route_6`` for the partition and
-``rio_switch_route_17`` for the top, and both levels gave ``SIGNOFF PASS``
-(28 checks on the partition, 29 on the top). The inputs were:
+The figures are those of the release run, ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` from a clean tree of commit ``1876471``, with the
+scripts of that commit. It built ``lane_group_route_6`` for the partition
+(the same ``final.def`` as in the run of commit ``b3f191b``) and
+``rio_switch_route_18`` for the top, and both levels gave ``SIGNOFF PASS``
+(29 checks on the partition, 30 on the top). The inputs were:
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +104,11 @@ It built ``lane_group_route_6`` for the partition and
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.v``
-     - ``768a378d2647``
+     - ``e45828a2160a``
    * - ``lane_group/final.v``
      - ``8cf1a9d12dbb``
    * - ``rio_switch/.../6_final.spef``
-     - ``d743cf9bb55c``
+     - ``0a11192c02f3``
    * - ``lane_group/.../6_final.spef``
      - ``f100d8416c96``
    * - ``constraints/rio_switch.sdc``
@@ -116,7 +117,7 @@ It built ``lane_group_route_6`` for the partition and
 Of the 330,934 nets, 93 have a driver without parasitics (0.03%). All four
 sessions pass, with no failing endpoint in any class.
 
-.. list-table:: Worst slack in ps, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. list-table:: Worst slack in ps, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
    :header-rows: 1
 
    * - class
@@ -155,26 +156,26 @@ sessions pass, with no failing endpoint in any class.
      - 2764.8
      - 2966.5
    * - ``bridge``
-     - 18.9
+     - 19.0
      - 213.5
      - 57.3
      - 12.7
-     - 2797.7
+     - 2797.8
      - 2992.3
    * - ``ports``
-     - 0.6
+     - 17.7
      - 213.5
      - 37.2
      - 12.7
-     - 2639.4
-     - 2905.7
+     - 2656.6
+     - 2912.8
    * - ``all``
-     - 0.6
+     - 17.7
      - 213.5
      - 34.8
      - 9.5
-     - 2639.4
-     - 2905.7
+     - 2656.6
+     - 2912.8
 
 Hold in the shift mode equals hold in the functional mode in every class at
 both corners, because the functional and the scan input of every flop are
@@ -182,7 +183,7 @@ checked in both, and the port budgets have a 0 ps minimum in both. The worst
 functional path of each class, as the session logs name it (flop pins and
 the ``$_DFF*`` suffixes left out):
 
-.. list-table:: Worst functional paths, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. list-table:: Worst functional paths, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
    :header-rows: 1
    :widths: 14 10 8 34 34
 
@@ -263,9 +264,9 @@ the ``$_DFF*`` suffixes left out):
      - ``g_station[0].u_station_out.out_word[52]``, scan input
    * - ``bridge``
      - SS setup
-     - 18.9
-     - ``bridge_host_rx[67]``
-     - ``u_lg4/u_bridge_south.data_out[67]``
+     - 19.0
+     - ``bridge_serdes_rx[16]``
+     - ``u_lg1/u_bridge_south.data_out[16]``
    * - ``bridge``, ``ports``
      - FF setup
      - 213.5
@@ -283,9 +284,9 @@ the ``$_DFF*`` suffixes left out):
      - ``u_lg1/u_bridge_south.data_out[91]``
    * - ``ports``
      - SS setup
-     - 0.6
-     - ``lane_tx_ready[20]``
-     - ``u_lg5/u_egress.u_descriptors.next_valid[0]``
+     - 17.7
+     - ``lane_tx_ready[16]``
+     - ``u_lg4/u_egress.u_descriptors.next_valid[0]``
    * - ``ports``
      - SS hold
      - 37.2
@@ -296,37 +297,37 @@ the ``$_DFF*`` suffixes left out):
 with three exceptions: the ``inside`` setup path at SS is the same path in
 ``u_lg5``, the ``crossbar`` setup path at SS runs from
 ``g_station[4].u_station_in.out_word[103]`` to ``scan_out[4]``, and the
-``ports`` setup path at FF ends at
-``u_lg5/u_egress.u_descriptors.g_port[0].after_pointer[0]``.
+``ports`` setup path at FF runs from ``lane_tx_ready[4]`` to
+``u_lg1/u_egress.u_descriptors.g_port[0].after_pointer[0]``.
 
 Setup at FF is at least 189 ps above setup at SS in every class, so SS
 decides setup. The tightest FF hold of ``inside`` ends at an SRAM write
 data pin, and its tightest FF setup starts at an SRAM read port. Both rest
 on the SRAMs' typical view with its 10% derate and are estimates.
 
-The worst flat setup is +0.6 ps at SS, on ``lane_tx_ready[20]`` into
-``u_lg5`` (class ``ports``). That is down from +6.2 ps on the layouts of
-commit ``f7a35af`` (``lane_group_route_5`` with ``rio_switch_route_10``) and
-+9.9 ps on ``rio_switch_route_16`` with the older partition
-(``lane_group_route_5``). The path still meets timing, but it has no margin
-left, and a rebuild of either level can take the last 0.6 ps. It enters at
-the top's mean clock arrival (641.8 ps) plus the 330 ps outside the core,
-passes the top's hold buffer and input buffer (71 ps together), and is
-captured by a register that the partition's tree clocks at 550.7 ps, 91 ps
-before that reference::
+The worst flat setup is +17.7 ps at SS, on ``lane_tx_ready[16]`` into
+``u_lg4`` (class ``ports``). On ``rio_switch_route_17`` (the run of commit
+``b3f191b``, before the top's ECO sized the buffers on port paths) the worst
+flat setup was +0.6 ps on ``lane_tx_ready[20]`` into ``u_lg5``. On this path
+the top's hold buffer and input buffer are now a ``BUFx4`` and a
+``BUFx6f``. The path
+enters at the top's mean clock arrival (641.8 ps) plus the 330 ps outside
+the core, passes the two buffers (65 ps together), and is captured by a
+register that the partition's tree clocks at 553.5 ps, 88 ps before that
+reference::
 
    330.00  971.84 v input external delay
-    28.15 1002.14 v hold11216/Y (BUFx2_ASAP7_75t_R)
-    43.09 1045.23 v input2251/Y (BUFx2_ASAP7_75t_R)
+    40.85 1015.54 v hold11218/Y (BUFx4_ASAP7_75t_R)
+    24.32 1039.86 v input2246/Y (BUFx6f_ASAP7_75t_L)
     ...
-          1443.97   data arrival time
-   550.66 1491.83   clock network delay (propagated)
-             0.59   slack (MET)
+          1429.63   data arrival time
+   553.48 1494.65   clock network delay (propagated)
+            17.75   slack (MET)
 
-The same register of ``u_lg2`` follows at +0.6 ps. The
-partition's port budget of these inputs does not hold on these layouts
-(*Port budgets of the lane group*), which is the same shortfall seen from
-the partition's side.
+The same register of ``u_lg1`` follows at +17.8 ps. The partition's port
+budget of these inputs still does not hold on these layouts (*Port budgets
+of the lane group*), which is the same shortfall seen from the partition's
+side.
 
 Bad inputs
 ----------
@@ -341,8 +342,8 @@ Bad inputs
      - ``tests/cases/flat_period_cut.sdc``, the top's SDC with the
        functional period cut to 880 ps
      - setup fails in ``inside`` (-35.2 ps, 2280 endpoints), ``crossbar``
-       (-34.8 ps, 11), ``bridge`` (-42.3 ps, 184), ``ports`` and ``all``
-       (-60.6 ps, 557 and 2798 endpoints)
+       (-34.8 ps, 11), ``bridge`` (-42.2 ps, 172), ``ports`` and ``all``
+       (-43.4 ps, 521 and 2766 endpoints)
    * - ``flat_one_net_partition``
      - ``tests/cases/flat_one_net_partition.spef`` as the partition's SPEF,
        one net only
@@ -352,9 +353,9 @@ Bad inputs
        off after its header
      - SPEF not read for ``u_lg0``
 
-The figures are those of ``make flat-bad-case`` in the same run of commit
-``b3f191b`` (``lane_group_route_6`` with ``rio_switch_route_17``). Each case
-was rejected for its own reason.
+The figures are those of ``make flat-bad-case`` in the release run of
+commit ``1876471`` (``lane_group_route_6`` with ``rio_switch_route_18``).
+Each case was rejected for its own reason.
 
 Clock skew at the port registers
 --------------------------------
@@ -441,13 +442,14 @@ tied.
 Results
 ~~~~~~~
 
-The figures are those of ``make flat-port-skew`` in the ``make signoff`` run
-of commit ``b3f191b``, on ``lane_group_route_6`` with ``rio_switch_route_17``
-and the inputs of *Results* above. All four sessions pass. The shift
-sessions give the same arrivals and pairs as the functional ones, because
-the modes share the clock tree.
+The figures are those of ``make flat-port-skew`` on the build of the
+release run (commit ``1876471``), on ``lane_group_route_6`` with
+``rio_switch_route_18`` and the inputs of *Results* above. They equal those
+of ``rio_switch_route_17`` (commit ``b3f191b``) in every figure. All four
+sessions pass. The shift sessions give the same arrivals and pairs as the
+functional ones, because the modes share the clock tree.
 
-.. list-table:: Clock arrival at the port registers in ps, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. list-table:: Clock arrival at the port registers in ps, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
    :header-rows: 1
 
    * - level
@@ -527,7 +529,7 @@ At SS every partition's mean lies within 5.4 ps of the top's. All port
 registers lie within -17.8 and +10.9 ps of their common mean at SS, and
 within -9.5 and +14.9 ps at FF.
 
-.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_6`` with ``rio_switch_route_17`` (commit ``b3f191b``)
+.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
    :header-rows: 1
 
    * - corner
@@ -581,7 +583,7 @@ Bad inputs of the port skew check
      - a top SPEF that does not exist
      - missing input ``TOP_SPEF``
 
-Both cases were rejected in the same run of commit ``b3f191b``, the first
+Both cases were rejected on the build of the release run, the first
 as ``u_lg2`` off its partners and nothing else. The check that fails when no
 port register is found has no case of its own. The check was not run at the
 typical corner, and the clock gates on partition pins were not held to the
@@ -612,7 +614,10 @@ input buffer and a hold buffer in front of a capture register that the
 partition's tree clocks early. Smaller hold buffers on the top of commit
 ``f7a35af`` gave +6.2 ps, and the hold-buffer removal of the top's ECO gave
 +9.9 ps on ``rio_switch_route_16``. On ``lane_group_route_6`` with
-``rio_switch_route_17`` it is down to +0.6 ps, as given above.
+``rio_switch_route_17`` it was down to +0.6 ps. The top of commit
+``1876471`` (``rio_switch_route_18``) sizes the buffers on paths from or to
+the core's ports for setup within a hold limit at FF, and brings the worst
+of these inputs to +17.7 ps, as given above.
 
 Not run
 -------

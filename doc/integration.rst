@@ -59,8 +59,9 @@ views read the partition's view of the same corner.
 Each SPEF is likewise extracted in a session of its own corner. The three
 SPEFs of a level are equal, because the PDK gives one set of extraction
 rules with a single process model, so wire R and C do not change with the
-corner. The views handed over are those of ``make signoff`` from commit
-b3f191b (``lane_group_route_6`` and ``rio_switch_route_17``), which ran
+corner. The views handed over are those of the release run, ``make signoff
+THREADS=8 SIGNOFF_ARGS=--release`` from a clean tree of commit 1876471
+(``lane_group_route_6`` and ``rio_switch_route_18``), which ran
 ``make handoff`` on its own layouts and wrote ``MANIFEST`` with 23 files.
 There the fast SPEF of each level has the same SHA-256 sum as the flow's own
 ``6_final.spef``. We compared the slow and typical SPEFs with the fast one
@@ -177,8 +178,8 @@ register a bit in each direction (``u_bridge_south`` from
 whatever the core's reset does. An output follows its input by two cycles at
 the core's ports, three from the chip's launch flop to its capture flop.
 
-The figures below are read from the map of ``lane_group_route_6`` (``make
-signoff`` of commit b3f191b). Every one of the 544 pins is on M5, in one
+The figures below are read from the map of ``lane_group_route_6`` (release
+run of commit 1876471). Every one of the 544 pins is on M5, in one
 band from x = 7.980 to 36.540 um on both edges. Bit ``i`` of
 ``bridge_outer_in`` and of ``bridge_spine_out`` share one x, and so do bit
 ``i`` of ``bridge_spine_in`` and of ``bridge_outer_out``. The pins of one
@@ -217,8 +218,7 @@ coordinates (pin centres, the register's placement origin):
    * - ``cells_in``, ``cells_out``
      - buffers and inverters between the pins and the register
 
-From the map of ``lane_group_route_6`` (``make signoff`` of commit
-b3f191b)::
+From the map of ``lane_group_route_6`` (release run of commit 1876471)::
 
   outer_to_spine,0,bridge_outer_in[0],M5,7.980,0.042,bridge_spine_out[0],M5,7.980,166.278,u_bridge_south.data_out[0]$_DFF_P_,6.696,134.730,2,2
   outer_to_spine,135,bridge_outer_in[135],M5,36.444,0.042,bridge_spine_out[135],M5,36.444,166.278,u_bridge_south.data_out[135]$_DFF_P_,36.288,126.090,2,2
@@ -239,8 +239,8 @@ other's register) and passes only when each is refused for its own reason.
 The four partitions outside the middle column are tied off inside the top.
 The RTL (``rtl/rio_switch.sv``) ties their ``bridge_outer_in`` and
 ``bridge_spine_in`` to 0 and leaves ``bridge_outer_out`` and
-``bridge_spine_out`` open. In the routed netlist of ``rio_switch_route_17``
-(``make signoff`` of commit b3f191b) each of those 1,088 inputs has a
+``bridge_spine_out`` open. In the routed netlist of ``rio_switch_route_18``
+(the release run of commit 1876471) each of those 1,088 inputs has a
 ``TIELOx1`` cell of its own, and the 1,088 outputs connect to nothing. Their
 bridge registers then hold 0. The chip needs no tie-off of its own and must
 not reach these pins.
@@ -261,13 +261,13 @@ for each net, VDD at y = 10 + 20k um and VSS at y = 20k um, with a via at
 every crossing with an M7 strap of the same net. The top's IR analysis takes
 exactly these crossings as its sources (``signoff/rio_switch_power.toml``,
 written by ``make rio_switch-power`` with ``scripts/top_power_sources.py``).
-On ``rio_switch_route_17`` these are 1,978 points for VDD and 1,880 for VSS,
+On ``rio_switch_route_18`` these are 1,978 points for VDD and 1,880 for VSS,
 and ``rio_switch.lef`` holds 100 M7 shapes for each net. The static IR limit
 of 3% a rail is shared 1.2% to the partition and 1.8% to the top, because the
 drops of the levels add. The drop in the chip's grid above M7 is not part of
 either share.
 
-The sign-off reports of ``make signoff`` from commit b3f191b give these
+The sign-off reports of the release run of commit 1876471 give these
 static drops, each level with ideal supplies at its own pins or sources.
 Power is at TT on the workload test, and the top counts each partition with
 the 75.2 mW of the partition's own run. The SRAMs have a typical view only,
@@ -286,7 +286,7 @@ so these figures are estimates.
      - 0.677%
      - 0.676%
      - 1.2%
-   * - ``rio_switch`` (``rio_switch_route_17``)
+   * - ``rio_switch`` (``rio_switch_route_18``)
      - 471.5
      - 1.528%
      - 1.533%
@@ -315,11 +315,11 @@ at their mean arrival over SS and FF. The chip drives one clock pin and needs
 no balancing of its own inside the core. The SDC puts a ``BUFx2_ASAP7_75t_R``
 behind every input, ``clk`` among them, and the delays below include it.
 
-We measured the insertion delay on the layouts of ``make signoff`` from
-commit b3f191b (``lane_group_route_6`` and ``rio_switch_route_17``). That run
-did not include the measure, so we ran ``make insertion-delay`` afterwards at
-commit 791cea5 (``scripts/clock_insertion.tcl`` of commit d91ee50), with
-``FLAT_FROM`` set to that run's build folder, which it only reads. Each corner
+The insertion delays below are those of ``make insertion-delay`` on the
+build of the release run, ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+from a clean tree of commit 1876471 (``lane_group_route_6`` and
+``rio_switch_route_18``), with the scripts of that commit. They equal those
+of ``rio_switch_route_17`` (commit b3f191b) in every figure. Each corner
 is one flat session of both levels with their extracted parasitics,
 functional mode and the clock propagated. The parasitics cover all but 93 of
 the 330,934 drivers (0.03%). An arrival is taken midway between early and
@@ -490,7 +490,5 @@ Not checked
 The Liberty views were not compared with their layouts, and no corner gets
 wire RC of its own, because the PDK has none. The chip's M8 grid is an
 assumption of the top's IR analysis and was not drawn. The insertion delays
-rest on the SRAMs' typical view and are estimates. They were measured after
-``make signoff`` of commit b3f191b, on its layouts, and are not part of that
-run's log. The slow and typical SPEFs of that run were not compared with the
-fast ones.
+rest on the SRAMs' typical view and are estimates. The slow and typical
+SPEFs of the release run were not compared with the fast ones.

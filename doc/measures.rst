@@ -14,14 +14,13 @@ DEF or report is missing fails.
 Results
 -------
 
-The layouts handed over are those of ``make signoff`` from commit b3f191b
-(``lane_group_route_6`` and ``rio_switch_route_17``), where both levels pass
+The layouts handed over are those of the release run, ``make signoff
+THREADS=8 SIGNOFF_ARGS=--release`` from a clean tree of commit 1876471
+(``lane_group_route_6`` and ``rio_switch_route_18``), where both levels pass
 sign-off. That run includes ``make measure`` with the scripts of the same
-commit, and the figures below are from its log, except the SLVT share. The
-``measure-vt-share`` target came later and did not run there, so we ran
-``scripts/vt_share`` by hand (commit 791cea5) on the two ``final.def`` files
-of that run. The run lists ``measure`` among its two failed steps, because the
-feedthrough measure fails on two nets.
+commit, and the figures below are from its log. The run lists ``measure``
+among its two failed steps, because the feedthrough measure fails on two
+nets.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +62,7 @@ feedthrough measure fails on two nets.
      - widest 12.000 um (4 plain channels of 7 gaps)
      - passes
    * - SLVT share, final
-     - ``scripts/vt_share``, by hand
+     - ``measure-vt-share``
      - at most 25% of the cells at each level
      - 0.0% of 46,940 cells in the partition, 0.0% of 34,807 at the top
      - passes
@@ -85,12 +84,12 @@ on M5). No pin access counts over the band, no feedthrough wire runs
 north-south on M6, and the longest M6 jog is 0.192 um
 (``bridge_spine_out[106]``, one of 14 jogs).
 
-The SLVT share as ``scripts/vt_share`` prints it:
+The SLVT share as the run prints it:
 
 ::
 
-  PASS: SLVT 0.0% of 46940 cells in /var/cache/rio_switch/rel1/lane_group/final.def (LVT 4877, RVT 42063)
-  PASS: SLVT 0.0% of 34807 cells in /var/cache/rio_switch/rel1/rio_switch/final.def (LVT 6188, RVT 28619)
+  PASS: SLVT 0.0% of 46940 cells in build/lane_group/final.def (LVT 4877, RVT 42063)
+  PASS: SLVT 0.0% of 34807 cells in build/rio_switch/final.def (LVT 6223, RVT 28584)
 
 The IR split reads the two sign-off reports of the run:
 
@@ -216,7 +215,8 @@ Both columns are ``make measure-feedthrough`` with the script of commit
 e80f5bd. ``lane_group_route_5`` is the partition of ``make signoff`` from
 commit f7a35af, ``lane_group_route_6`` the rebuild of commit 65f50a8
 (*lane_group_route_6* in the run records). ``make signoff`` from commit
-b3f191b built ``lane_group_route_6`` again and gives the same figures.
+b3f191b and the release run of commit 1876471 built ``lane_group_route_6``
+again and give the same figures.
 
 On ``lane_group_route_5`` the placer had put 167 of the 272 bridge
 registers, with their input, output and hold buffers, into the open rows at
@@ -251,8 +251,8 @@ Fillers and decaps are left out of the cell area, so the figure reads the
 same before and after fill, and tap cells are counted. Halos are not taken
 off.
 
-The table gives the figures of ``make signoff`` from commit b3f191b
-(``lane_group_route_6`` and ``rio_switch_route_17``).
+The table gives the figures of the release run of commit 1876471
+(``lane_group_route_6`` and ``rio_switch_route_18``).
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ The table gives the figures of ``make signoff`` from commit b3f191b
      - 11.0%
    * - ``rio_switch``
      - final
-     - 5,323.4
+     - 5,324.5
      - 37,758
      - 211,584.9
      - 165,974.1
@@ -316,7 +316,7 @@ fails when it does not find six placed partitions or any plain channel.
 else ``3_place.def``. On the top's placement and on its final layout every
 channel between the partitions of a row is 12.000 um wide and plain, and the
 spine gaps of 56 um hold logic. The counts below are of the final layout of
-``rio_switch_route_17`` (``make signoff`` of commit b3f191b):
+``rio_switch_route_18`` (release run of commit 1876471):
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +366,8 @@ missing report, limits file, IR check or rail fails it. The top's own check
 ``make rio_switch-ir-partitions``, which spreads each partition's current
 along its pins, gives a second figure for the top and stands in for nothing.
 
-On ``lane_group_route_6`` and ``rio_switch_route_17`` (``make signoff`` of
-commit b3f191b) the measure prints:
+On ``lane_group_route_6`` and ``rio_switch_route_18`` (release run of
+commit 1876471) the measure prints:
 
 ::
 
