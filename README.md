@@ -96,7 +96,7 @@ Closed:
 - Clock skew at the port registers across the levels, against the bar that
   sign-off holds each level to (review row S10).
 - The IR split, utilization, channels and SLVT share measures.
-- CI runs in about 15 minutes on a clean checkout (18 of 18 steps in 881 s for the longest, on a fresh clone of commit ddc35ba).
+- CI runs in about 15 minutes on a clean checkout (18 of 18 steps, 828 s for the longest, on a fresh clone of commit 05a75f2).
 
 Open:
 
