@@ -641,8 +641,8 @@ interface behaviour that tells the other six from the design.
      - a route-byte write is answered with bit 5 (bit 4) set
        (``config_port.sv``)
      - the partition reset bench, which compares every configuration answer
-       in all 16 bits. The top's bench cannot see it, and sign-off runs only
-       the top's bench, so sign-off still counts both as survivors.
+       in all 16 bits. No port of the top shows it, so sign-off, which runs
+       only the top's bench, counts both as survivors (see below).
    * - partition, 23
      - the egress adapter's room flag of port 1 held high
      - none: it can fall only for a packet longer than 18 words, which the
@@ -659,6 +659,22 @@ interface behaviour that tells the other six from the design.
      - every ingress bank enabled in every cycle
      - none: it changes power and the read data of cycles in which nothing
        is read
+
+The maintenance unit keeps a partition's answer only in ``read_value``.
+A write's response packet carries 64 zero bits in its place, because
+``access_write`` is set from the decode of that packet through its build
+cycle. Every later build reloads ``read_value`` in the cycle that enters
+it, from the local register or from the answer to its own request, and only
+one request is outstanding at a time. No other output of the unit reads the
+answer, and ``cfg_rsp_valid`` does not change, so neither timing nor data
+at any port of the top differ. The bench may not reach inside ``dut``, so
+no run of it can catch these two. We simulated all nine runs with bit 4 and
+with bit 5 set in every partition's write answer and printed every output of
+the top in every cycle. The outputs matched the unchanged design's in every
+cycle, in 312 build cycles of write responses whose ``read_value`` held the
+changed bit. Both mutants' own runs from the sign-off command's mutant check
+also end in BENCH PASS. This rests on that reading of the RTL and on those
+runs, not on a formal proof.
 
 RTL freeze
 ----------
