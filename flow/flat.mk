@@ -270,3 +270,18 @@ flat-port-skew-bad-case:
 	  echo "port_skew_missing_spef: the check did not fail on the missing SPEF (log $$log)"; exit 1; \
 	fi; \
 	echo "port_skew_missing_spef: rejected, $$(grep '^FAIL' $$log)"
+
+# PORT TRACE
+# The worst setup and hold paths through given partition pins, cell by cell,
+# in one flat session (TRACE_PINS, TRACE_MODE, TRACE_CORNER).
+TRACE_MODE ?= func
+TRACE_CORNER ?= slow
+
+.PHONY: port-trace
+port-trace:
+	@mkdir -p $(FLAT_DIR)
+	case $(TRACE_CORNER) in slow) libs="$(STD_SS_LIBS)";; fast) libs="$(STD_FF_LIBS)";; esac; \
+	FLAT_MODE=$(TRACE_MODE) FLAT_LIBS="$$libs $(SRAM_LIBS)" TRACE_PINS="$(TRACE_PINS)" \
+	  $(call flat_inputs,$(FLAT_SDC),$(FLAT_PARTITION_SPEF)) \
+	  $(call pnr_script,scripts/port_trace.tcl,$(FLAT_DIR)/trace_$(TRACE_MODE)_$(TRACE_CORNER).log)
+	@grep -q "^TRACE DONE" $(FLAT_DIR)/trace_$(TRACE_MODE)_$(TRACE_CORNER).log
