@@ -182,7 +182,8 @@ feedthrough-map-bad-case:
 
 # CLOCK INSERTION DELAY
 # The clock latency from the top's clk port to each partition's clk pin and
-# from that pin to the mean of the partition's registers, in a flat session
+# from that pin to the mean of the partition's registers, with the spread
+# between late and early arrival at both, in a flat session
 # of the routed levels under FLAT_FROM at each corner. The layouts are only
 # read.
 INSERTION_DIR := $(BUILD)/insertion

@@ -75,6 +75,12 @@ if {[catch {
     expr {($early + $late) / 2.0}
   }
 
+  # Late less early: what the derates and the slews of each view take from
+  # the part of the tree that a launch and a capture do not share.
+  proc spread {pin} {
+    expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}
+  }
+
   # A partition's clock is taken at the cells that its clk pin drives inside
   # it, because a hierarchical pin has no arrival of its own and the tool
   # gives it the driver's or the load's.
@@ -84,20 +90,24 @@ if {[catch {
       error "no cell on the clk net inside $instance"
     }
     set sum 0.0
+    set spread_sum 0.0
     foreach load $loads {
       set sum [expr {$sum + [midway $load]}]
+      set spread_sum [expr {$spread_sum + [spread $load]}]
     }
-    expr {$sum / [llength $loads]}
+    list [expr {$sum / [llength $loads]}] [expr {$spread_sum / [llength $loads]}]
   }
 
   # Flops only: the SRAM clock pins hang on the same tree but are no
   # registers of the port budgets.
   set arrivals {}
+  set spreads {}
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
     set head [lindex [split [get_full_name $pin] /] 0]
     set level [expr {$head in $instances ? $head : "top"}]
     dict lappend arrivals $level [midway $pin]
+    dict lappend spreads $level [spread $pin]
   }
   foreach level [list top {*}$instances] {
     if {![dict exists $arrivals $level]} {
@@ -106,17 +116,20 @@ if {[catch {
   }
 
   set table [open $::env(INSERTION_TABLE) w]
-  puts $table [format "%-6s %-6s %-6s %9s %10s %11s %8s %8s %8s" level mode corner registers clk_pin_ps pin_to_mean mean_ps min_ps max_ps]
+  puts $table [format "%-6s %-6s %-6s %9s %10s %11s %8s %8s %8s %10s %10s" level mode corner registers clk_pin_ps pin_to_mean mean_ps min_ps max_ps pin_spread spread_ps]
   foreach level [list top {*}$instances] {
     set times [dict get $arrivals $level]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread_list [dict get $spreads $level]
     if {$level eq "top"} {
       set pin_time [midway [get_ports clk]]
+      set pin_spread [spread [get_ports clk]]
     } else {
-      set pin_time [entry_arrival $level]
+      lassign [entry_arrival $level] pin_time pin_spread
     }
-    puts $table [format "%-6s %-6s %-6s %9d %10.1f %11.1f %8.1f %8.1f %8.1f" $level $mode $corner [llength $times] \
-      $pin_time [expr {$mean - $pin_time}] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    puts $table [format "%-6s %-6s %-6s %9d %10.1f %11.1f %8.1f %8.1f %8.1f %10.1f %10.1f" $level $mode $corner [llength $times] \
+      $pin_time [expr {$mean - $pin_time}] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      $pin_spread [expr {[tcl::mathop::+ {*}$spread_list] / [llength $spread_list]}]]
   }
   close $table
 
