@@ -92,4 +92,4 @@ export RELEASED_REGIONS = macro_channel_*
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route_guides.tcl

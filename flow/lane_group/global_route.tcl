@@ -50,35 +50,39 @@ proc signal_pins {master} {
   llength [lsearch -all -inline -not [lmap mterm [$master getMTerms] {$mterm getSigType}] {[PG]*}]
 }
 
-set feedthrough {}
-set slot_of {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^bridge_(outer|spine)_in\[\d+\]$} [$bterm getName]]} continue
-  set box [$bterm getBBox]
-  set slot [expr {([$box xMin] + [$box xMax]) / 2}]
-  set frontier [list [$bterm getNet]]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach net $frontier {
-      dict set feedthrough [$net getName] $net
-      dict set slot_of [$net getName] $slot
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master getType] eq "BLOCK"} continue
-        set register [expr {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"}]
-        set repeater [expr {![$master isSequential] && [signal_pins $master] == 2}]
-        if {!$register && !$repeater} continue
-        foreach output [[$iterm getInst] getITerms] {
-          set out_net [$output getNet]
-          if {![$output isOutputSignal] || $out_net eq "NULL" || [dict exists $feedthrough [$out_net getName]]} continue
-          lappend next $out_net
+proc feedthrough_slots {block} {
+  set slot_of {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^bridge_(outer|spine)_in\[\d+\]$} [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set slot [expr {([$box xMin] + [$box xMax]) / 2}]
+    set frontier [list [$bterm getNet]]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach net $frontier {
+        dict set slot_of [$net getName] $slot
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set master [[$iterm getInst] getMaster]
+          if {[$master getType] eq "BLOCK"} continue
+          set register [expr {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"}]
+          set repeater [expr {![$master isSequential] && [signal_pins $master] == 2}]
+          if {!$register && !$repeater} continue
+          foreach output [[$iterm getInst] getITerms] {
+            set out_net [$output getNet]
+            if {![$output isOutputSignal] || $out_net eq "NULL" || [dict exists $slot_of [$out_net getName]]} continue
+            lappend next $out_net
+          }
         }
       }
+      set frontier $next
     }
-    set frontier $next
   }
+  return $slot_of
 }
+
+set slot_of [feedthrough_slots $block]
+set feedthrough [dict map {name slot} $slot_of {$block findNet $name}]
 puts "bridge feedthrough: [dict size $feedthrough] nets"
 
 # CELLS UNDER THE BAND
