@@ -148,15 +148,17 @@ until a run in the run table shows it.
      - The feedthrough on M5 in a band about 30 um wide, with the M5 straps
        at their pitch. Over the macro band it stays on M5, and M6 carries
        only east-west jogs of at most 5 um. No row is left at the band's
-       west end, and M6 there carries only the straps.
+       west end, and M6 there carries only the straps. A crossing net that
+       the global route moves off the column of its slot after repair is
+       given guides on M5 in that column.
      - ``make measure-feedthrough`` on the routed partition, floorplan
        check of the pin band
-     - open, 1,958 of the 1,960 feedthrough nets pass on
-       ``lane_group_route_6`` (commit 65f50a8), against 1,108 of 1,983 on
-       ``lane_group_route_5``. No net runs north-south on M6, and the
-       longest M6 jog is 0.19 um. The two others leave M5 over the band
-       for 7.5 um in all, one in the route table's strip beside its pins
-       and one detoured into the first channel (*Layout measures*)
+     - open until its run record is written. On a rebuild with these
+       guides all 1,960 feedthrough nets pass
+       ``make measure-feedthrough``, with no north-south M6 and a longest
+       M6 jog of 0.29 um. On ``lane_group_route_6`` (commit 65f50a8) 1,958
+       of 1,960 passed, one net dropping to M3 beside the route table's
+       pins and one detoured through the first channel (*Layout measures*)
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.

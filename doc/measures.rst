@@ -236,6 +236,22 @@ router has other layers at hand inside the band:
   jogs and 22 vias, and comes back on M2 above the band. Both of its cells
   stand within 2 um of its pin slot.
 
+Both come from the global route after repair, which reroutes the changed
+nets around those already in place. Where M5 runs short, beside a strap or
+over the route table's pins, it moved feedthrough nets a few columns off
+their slots. Bit 99 south lost its column beside the strap at x 28.2 um to a
+scan net that repair had buffered across the band, and was sent through the
+channel. Bit 23 north was given the column of bit 22 north over the table's
+pins, with jogs on M2 and M4 inside the band, and bit 22 north then dropped
+to M3 there in detailed routing. A tighter length bound on each net (its own
+span plus 4 um) left the layout unchanged, and routing the level again from
+the start after repair cleared bit 22 but not bit 99. A hook after global
+route now gives every crossing net whose guides leave the columns of its
+pins and slot, or take another layer than M5 over the band, guides on M5 in
+the column of its slot (21 nets on a rebuild of the partition). All 1,960
+nets then pass, with bit 22 north at 129.7 um (129.4 um on M5, 8 vias) and
+bit 99 south at 93.4 um (92.6 um on M5, 9 vias).
+
 The first rule, M5 alone on every net away from its pins, failed on every
 layout (302 of 1,590 nets on the layout of commit 3f97fc2, 618 of 2,111 on
 ``lane_group_route_4`` and 588 of 1,983 on ``lane_group_route_5``, in the
