@@ -54,13 +54,13 @@ $(1)_RTL ?= $$(shell scripts/design_files designs/$(1).json)
 $(1)_SDC := constraints/$(1).sdc
 $(1)_LIBS := $(STD_SS_LIBS) $$($(1)_MACRO_LIBS)
 $(1)_LEFS := $(STD_LEFS) $$($(1)_MACRO_LEFS)
-$(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route.tcl,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
+$(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route%,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/write_def.tcl flow/common.mk
 $(1)_PLACE_HOOKS := flow/$(1)/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl flow/common.mk
 $(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
   flow/scripts/scan_reorder.tcl flow/scripts/block_clocks.tcl flow/scripts/level_constraints.tcl \
   flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
-$(1)_GRT_HOOKS := flow/$(1)/config.mk flow/$(1)/global_route.tcl flow/scripts/level_constraints.tcl \
+$(1)_GRT_HOOKS := flow/$(1)/config.mk $$(wildcard flow/$(1)/global_route*.tcl) flow/scripts/level_constraints.tcl \
   flow/scripts/block_clocks.tcl flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
 $(1)_ROUTE_HOOKS := flow/$(1)/config.mk flow/scripts/write_def.tcl
 $(1)_RESULTS := $$($(1)_DIR)/flow/results/asap7/$(1)/base
