@@ -120,6 +120,11 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/rio_switch/detail_route.tcl
 # (-1.2 against +10.0 ps), so the setup margin covers that.
 export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 15
+# Partition pins joined to the core's ports. The partition repairs the hold
+# of their inputs inside, and the top keeps only its port buffers and wire
+# on them, sized among the fast cells (doc/budgets.rst).
+export ECO_BUDGET_PINS = lane_* bridge_outer_* scan_*
+export ECO_BUDGET_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 # Buffers between a core port and a partition pin are sized on paths under
 # this margin, among these cells.
 export ECO_SIZING_MARGIN = 40

@@ -53,11 +53,10 @@ proc early_arrival {pin} {
   expr {min($rise, $fall)}
 }
 
-proc remove_spare_hold_buffers {} {
+proc remove_spare_hold_buffers {search} {
   set floor $::env(ECO_HOLD_MARGIN)
   set removed {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach path [{*}$search] {
     set best {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -83,10 +82,28 @@ proc remove_spare_hold_buffers {} {
   return [llength $removed]
 }
 
-proc spare_hold_rounds {} {
+proc tight_paths {} {
+  find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)
+}
+
+# The partition's port budgets leave the top its port buffer and wire on
+# the inputs from the core's ports, and the partition repairs their hold
+# inside. A hold buffer on such a path goes whatever its setup, as long as
+# the path keeps the hold margin.
+proc budget_paths {} {
+  set pins [get_pins -quiet -filter "direction == input" \
+    [lmap pattern $::env(ECO_BUDGET_PINS) {string cat u_lg*/ $pattern}]]
+  if {[llength $pins] == 0} {
+    return {}
+  }
+  find_timing_paths -path_delay max -to $pins -group_path_count 4000 -endpoint_path_count 1
+}
+
+proc spare_hold_rounds {search} {
   for {set round 0} {$round < 3} {incr round} {
     global_route -start_incremental
-    if {[remove_spare_hold_buffers] == 0} {
+    if {[remove_spare_hold_buffers $search] == 0} {
       global_route -end_incremental
       break
     }
@@ -94,7 +111,8 @@ proc spare_hold_rounds {} {
   }
 }
 
-spare_hold_rounds
+spare_hold_rounds tight_paths
+spare_hold_rounds budget_paths
 
 # LAST REPAIR
 # The alignment moves each partition's clk pin against the top's registers,
@@ -108,7 +126,8 @@ eco_route
 
 # The last repair resizes cells on the port paths, after which more hold
 # buffers turn out spare (124 on rio_switch_route_14).
-spare_hold_rounds
+spare_hold_rounds tight_paths
+spare_hold_rounds budget_paths
 # PORT PATH BUFFERS
 # Repair leaves the buffers between a core port and a partition pin as they
 # are: on rio_switch_route_17, lane_tx_ready[20] into u_lg5 kept 3.7 ps of
@@ -121,11 +140,33 @@ proc path_slack {pin delay args} {
   get_property [find_timing_paths -path_delay $delay -through $pin {*}$args] slack
 }
 
-proc size_port_buffers {} {
+proc sizing_paths {} {
+  find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SIZING_MARGIN)
+}
+
+# Paths between the core's ports and the partition pins under port budgets,
+# whatever their slack, since the budget and not the top's slack binds them.
+proc budget_port_paths {} {
+  set patterns [lmap pattern $::env(ECO_BUDGET_PINS) {string cat u_lg*/ $pattern}]
+  set inputs [get_pins -quiet -filter "direction == input" $patterns]
+  set outputs [get_pins -quiet -filter "direction == output" $patterns]
+  set paths {}
+  if {[llength $inputs] > 0} {
+    lappend paths {*}[find_timing_paths -path_delay max -from [all_inputs -no_clocks] -to $inputs \
+      -group_path_count 4000 -endpoint_path_count 1]
+  }
+  if {[llength $outputs] > 0} {
+    lappend paths {*}[find_timing_paths -path_delay max -through $outputs -to [all_outputs] \
+      -group_path_count 4000 -endpoint_path_count 1]
+  }
+  return $paths
+}
+
+proc size_port_buffers {search candidates} {
   set resized 0
   set done {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $::env(ECO_SIZING_MARGIN)] {
+  foreach path [{*}$search] {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     if {[string first / $start] >= 0 && [string first / $end] >= 0} continue
@@ -138,7 +179,7 @@ proc size_port_buffers {} {
       if {$name in $done || ![string match BUF* $master]} continue
       lappend done $name
       set best [list $master [path_slack $pin max]]
-      foreach candidate $::env(ECO_PORT_BUFFERS) {
+      foreach candidate $candidates {
         if {$candidate eq $master} continue
         replace_cell $name $candidate
         set setup [path_slack $pin max]
@@ -156,11 +197,13 @@ proc size_port_buffers {} {
   return $resized
 }
 
-global_route -start_incremental
-if {[size_port_buffers] > 0} {
-  eco_route
-} else {
-  global_route -end_incremental
+foreach {search candidates} [list sizing_paths $::env(ECO_PORT_BUFFERS) budget_port_paths $::env(ECO_BUDGET_BUFFERS)] {
+  global_route -start_incremental
+  if {[size_port_buffers $search $candidates] > 0} {
+    eco_route
+  } else {
+    global_route -end_incremental
+  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
