@@ -39,20 +39,56 @@ reason = "destination crossbar port, source ingress port and detour bit of the s
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func"]
-input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.37]
+input_ns = [-0.045, 0.39]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["bridge_outer_*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [-0.03, 0.525]
+output_ns = [0.0, 0.595]
 
 [[timing.port]]
-name = ["bridge_spine_*", "xbar_*", "cfg_*", "rst_n", "scan_*"]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [-0.045, 0.52]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["xbar_tx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["xbar_rx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = ["bridge_spine_*", "cfg_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["lane_*"]
+modes = ["shift"]
+input_ns = [-0.045, 1.81]
+output_ns = [0.0, 1.87]
+
+[[timing.port]]
+name = ["bridge_outer_*"]
+modes = ["shift"]
+input_ns = [-0.03, 1.805]
+output_ns = [0.0, 1.875]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [-0.045, 1.94]
+output_ns = [0.0, 1.905]
 
 [[timing.port]]
 name = ["*"]

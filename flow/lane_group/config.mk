@@ -41,6 +41,8 @@ export MACRO_CHANNEL = 12.0
 export ROUTE_TABLE_STRIP = 4.32
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
+# 272 bridge registers at half density under the 40 um of the bridge pins
+export BRIDGE_REGISTER_DEPTH = 6.48
 
 # TAPS AND GRID
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
@@ -70,9 +72,10 @@ export SCAN_CHAINS = 8
 
 # TIMING REPAIR
 # Hold inside the partition reads 4 to 6 ps worse in flat timing than alone,
-# so it is repaired to 8 ps.
+# and an SRAM data pin kept 8.1 ps flat after a repair to 8 ps
+# (lane_group_route_10), so it is repaired to 10 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 0
 
 # CLOCK TREE
@@ -91,5 +94,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export RELEASED_REGIONS = macro_channel_*
 
 # GLOBAL ROUTE
+# Feedthrough cells stand within this reach of their bit's pin slot.
+export FEEDTHROUGH_SLOT_REACH = 1.0
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route_guides.tcl

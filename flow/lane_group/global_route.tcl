@@ -85,31 +85,50 @@ set slot_of [feedthrough_slots $block]
 set feedthrough [dict map {name slot} $slot_of {$block findNet $name}]
 puts "bridge feedthrough: [dict size $feedthrough] nets"
 
-# CELLS UNDER THE BAND
-# Repair places some feedthrough repeaters beyond the end of the pin band,
-# below the first channel, whose net then crosses the macro band over the
-# channel, where the router jogs on M4. Each is moved back over the pin slot
-# of its bit and legalized. Moved to the band's end they crowded its last
+# CELLS OVER THEIR SLOTS
+# Repair places feedthrough cells away from the pin slot of their bit:
+# repeaters beyond the end of the pin band, whose net then crosses the macro
+# band over the channel on M4, and bridge registers anywhere across their
+# region, whose net then enters the band beside its column and jogs at its
+# edge. Each cell further than FEEDTHROUGH_SLOT_REACH from its slot is moved
+# over it and legalized. Moved to the band's end they crowded its last
 # tracks, and a net there found none.
-set port_x [lmap bterm [$block getBTerms] {
-  if {![regexp {^bridge_} [$bterm getName]]} continue
-  set box [$bterm getBBox]
-  expr {([$box xMin] + [$box xMax]) / 2}
-}]
-set ports_left [tcl::mathfunc::min {*}$port_x]
-set ports_right [tcl::mathfunc::max {*}$port_x]
+set reach [ord::microns_to_dbu $::env(FEEDTHROUGH_SLOT_REACH)]
 set moved 0
 dict for {name net} $feedthrough {
+  set slot [dict get $slot_of $name]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set box [$inst getBBox]
-    if {[$inst isFixed] || ([$box xMin] <= $ports_right && [$box xMax] >= $ports_left)} continue
-    $inst setLocation [expr {[dict get $slot_of $name] - [$box dx] / 2}] [$box yMin]
+    if {[$inst isFixed] || abs(([$box xMin] + [$box xMax]) / 2 - $slot) <= $reach} continue
+    $inst setLocation [expr {$slot - [$box dx] / 2}] [$box yMin]
     incr moved
   }
 }
 puts "bridge feedthrough: $moved cells moved over their pin slots"
-if {$moved > 0} {
+
+# OUTPUT BUFFERS AT THEIR PINS
+# An output buffer that repair left inside the core drives the wire to its
+# pin, and its slow edge then slows the top's port buffer too (up to 107 ps
+# of wire on lane_group_route_11). Each output port's buffer outside the
+# bridge band is moved to its pin.
+set at_pins 0
+set core_box [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match bridge_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[$inst isFixed] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set box [$inst getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [$box dx] / 2, [$core_box xMin]), [$core_box xMax] - [$box dx])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - [$box dy] / 2, [$core_box yMin]), [$core_box yMax] - [$box dy])}]
+  $inst setLocation $x $y
+  incr at_pins
+}
+puts "output buffers moved to their pins: $at_pins"
+if {$moved + $at_pins > 0} {
   detailed_placement
 }
 
@@ -124,7 +143,7 @@ route_nets_within [dict keys $feedthrough] M5 200
 # Wherever a horizontal layer is open over the macro band under the
 # feedthrough, the router takes it for jogs between M5 tracks. Over the band
 # from the core edge to the first channel, M6 carries only the supply straps.
-# The band end keep-out holds no cell, so M2 and M4 are closed there. In the
+# The band end keep-out holds no cell, so M2 to M4 are closed there. In the
 # route table's strip M4 stays open only next to the table's pin edge, where
 # its pins are reached.
 set pin_edge [expr {[$table xMin] - [ord::microns_to_dbu 0.3]}]
@@ -132,6 +151,7 @@ set keep_out_right [expr {min($strip_left, $pin_edge)}]
 set obstructions [list \
   M6 [$core xMin] $band_bottom $bank_right $band_top \
   M2 [$core xMin] $band_bottom $keep_out_right $band_top \
+  M3 [$core xMin] $band_bottom $keep_out_right $band_top \
   M4 [$core xMin] $band_bottom $keep_out_right $band_top \
   M2 $strip_left [$table yMax] $bank_left $band_top \
   M4 $strip_left [$table yMax] $bank_left $band_top \

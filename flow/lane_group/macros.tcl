@@ -206,3 +206,27 @@ foreach keep_out $keep_outs {
   lassign $keep_out x0 y0 x1 y1
   puts [format "band end keep-out x %.3f to %.3f, y %.3f to %.3f: %d rows cut" $x0 $x1 $y0 $y1 $cut]
 }
+
+# BRIDGE REGISTERS
+# The bridge registers stand at the outer edge under their pins, so that the
+# outer ports' paths are short and the crossing of the partition falls on
+# the spine side, whose budgets have room (doc/budgets.rst). Later buffers
+# may share the region.
+set bridge_x {}
+foreach bterm [$block getBTerms] {
+  if {![string match bridge_outer_* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  lappend bridge_x [$box xMin] [$box xMax]
+}
+set region [odb::dbRegion_create $block bridge_registers]
+odb::dbBox_create $region [tcl::mathfunc::min {*}$bridge_x] [$core yMin] [tcl::mathfunc::max {*}$bridge_x] \
+  [expr {[$core yMin] + [ord::microns_to_dbu $::env(BRIDGE_REGISTER_DEPTH)]}]
+$region setRegionType INCLUSIVE
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bridge_(south|north)\.data_out} [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "bridge_registers: $members registers within [format %.2f $::env(BRIDGE_REGISTER_DEPTH)] um of the outer edge"
