@@ -1,10 +1,11 @@
 # Chains are stitched again once the tree is built. Neighbours on a chain
 # stitched by location often sit on different leaves, and every such link
 # needs hold buffers. Each chain now takes whole leaves, and visits them from
-# the latest clock arrival to the earliest, so that a link between two
-# leaves launches on the later clock and a link inside a leaf shares its
-# clock. Chains still start at the scan_in buffer and end at the scan_out
-# buffer of the first stitch, which move next to their new flops.
+# the latest clock arrival to the earliest, after the part nearest its
+# scan_in, so that a link between two leaves launches on the later clock and
+# a link inside a leaf shares its clock. Chains still start at the scan_in
+# buffer and end at the scan_out buffer of the first stitch, which move next
+# to their new flops.
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
@@ -138,6 +139,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "chain $chain has no scan port buffers"
   }
   lassign [centre $in_buffer] x y
+
+  # The chain enters at the part nearest its scan_in buffer, which the first
+  # stitch left near the pin. Entered at the latest leaf, a chain of
+  # lane_group_route_12 began 150 um from scan_in, and that path missed
+  # setup by 29 ps in functional mode.
+  set nearest 0
+  set best_distance -1
+  set index 0
+  foreach part $chain_parts {
+    foreach flop [lindex $part 1] {
+      set distance [expr {abs([lindex $flop 2] - $x) + abs([lindex $flop 3] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set nearest $index
+      }
+    }
+    incr index
+  }
+  set chain_parts [linsert [lreplace $chain_parts $nearest $nearest] 0 [lindex $chain_parts $nearest]]
   set order {}
   foreach part $chain_parts {
     set path [leaf_path [lindex $part 1] $x $y]
