@@ -154,19 +154,19 @@ with 32.8 ps of hold buffers at FF, the same picture.
 Fixes
 -----
 
-- The early budget of every input fed from a core port becomes -45 ps:
-  the clk pin's 24.4 ps, the registers' 5.2 ps and 7.1 ps of reference
-  offsets, and the top's margin of 15 ps, less the 12 ps of the port
-  buffer's own delay over the driving cell's 9 ps, and less the partition's
-  margin of 8 ps, rounded up (*Port budgets of the lane group*).
+- Every input fed from a core port gets a negative early budget, derived in
+  *Port budgets of the lane group* from the clk pin's spread, the
+  registers' offsets and both levels' hold margins, so that the partition
+  repairs that hold inside.
 - The top's ECO removes hold buffers on those inputs whatever the path's
   setup, wherever the path keeps 15 ps of hold, and sizes their port
   buffers among the fast LVT buffers.
-- The late budgets are set from the top's port buffer and wire, in both
-  modes, with the core's own delays as the base: ``lane_*`` 410 and 480 ps,
-  ``bridge_outer_*`` 570 and 595 ps, ``scan_*`` 610 and 540 ps, and
-  ``xbar_tx`` outputs 545 ps from the measured hop of ``u_lg3``. In shift
-  mode each takes the same top share over the core's 1,750 ps.
+- The late budgets are set again from the top's port buffer and wire, in
+  both modes, with the core's own delays as the base, and the crossbar
+  outputs from the measured hop.
+
+``lane_group_route_8`` to ``lane_group_route_11`` record the builds that
+followed.
 
 Files
 -----
