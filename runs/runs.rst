@@ -197,6 +197,54 @@ and the core area, in um2.
      - not measured
      - not measured
      - not measured
+   * - `lane_group_route_8 <lane_group_route_8.rst>`_
+     - routed, flow report; early budgets, bridge inputs fail
+     - -0.8
+     - not measured
+     - -39.2
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_9 <lane_group_route_9.rst>`_
+     - routed, flow report; bridge registers at their pins
+     - +11.7
+     - 0
+     - -23.3
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_10 <lane_group_route_10.rst>`_
+     - sign-off timing only; bridge early budget -30 ps
+     - +38.7
+     - 0
+     - -2.6
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_11 <lane_group_route_11.rst>`_
+     - sign-off timing only; scan flow margin, feedthrough guides
+     - +35.3
+     - 0
+     - +7.8
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_12 <lane_group_route_12.rst>`_
+     - global route, stopped; cells over their slots
+     - -29.2
+     - not measured
+     - +7.5
+     - not measured
+     - not routed
+     - not measured
+   * - `lane_group_route_13 <lane_group_route_13.rst>`_
+     - sign-off routing and timing; chains enter near scan_in
+     - +32.9
+     - 0
+     - +9.8
+     - not measured
+     - 0
+     - not measured
    * - `rio_switch_route_11 <rio_switch_route_11.rst>`_
      - GDS, sign-off placement and timing only, rows at every height
      - -2.5
@@ -237,6 +285,46 @@ and the core area, in um2.
      - 69 tracks
      - 0
      - 34,807 cells, 5,238 um2 in 211,585
+   * - rio_switch_route_19, in `lane_group_route_8 <lane_group_route_8.rst>`_
+     - routed, flow report
+     - +65.2
+     - 0
+     - +15.1
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_20, in `lane_group_route_9 <lane_group_route_9.rst>`_
+     - routed, flow report; ECO clears budget paths
+     - +26.2
+     - 0
+     - +14.1
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_21, in `lane_group_route_10 <lane_group_route_10.rst>`_
+     - routed, flow report
+     - +44.3
+     - 0
+     - +17.2
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_22, in `lane_group_route_11 <lane_group_route_11.rst>`_
+     - routed, flow report
+     - +42.5
+     - 0
+     - +15.7
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_23, in `lane_group_route_13 <lane_group_route_13.rst>`_
+     - routed, flow report
+     - +32.3
+     - 0
+     - +17.9
+     - not measured
+     - 0
+     - not measured
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route
@@ -253,6 +341,10 @@ Checks on the third placement:
   finished after 7 minutes of its 30-minute budget when this table was
   written. Runs 1 and 2 have no valid equivalence result (run 2 compared
   against RTL that had changed after synthesis).
+
+The trace of the release layouts' port paths, which found the top's hold
+buffers in front of the partition inputs, is in
+`port_budgets_1 <port_budgets_1.rst>`_.
 
 Simulation runs that decided something have records of their own:
 `lane_group_four_state_1 <lane_group_four_state_1.rst>`_ gives the
