@@ -96,5 +96,6 @@ export RELEASED_REGIONS = macro_channel_*
 # GLOBAL ROUTE
 # Feedthrough cells stand within this reach of their bit's pin slot.
 export FEEDTHROUGH_SLOT_REACH = 1.0
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route_guides.tcl

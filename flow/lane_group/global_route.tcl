@@ -128,7 +128,36 @@ foreach bterm [$block getBTerms] {
   incr at_pins
 }
 puts "output buffers moved to their pins: $at_pins"
-if {$moved + $at_pins > 0} {
+
+# PORT BUFFERS
+# Repair's logic rebuilds can fold a port's buffer into the logic behind it:
+# lane_tx_ready[2] met a gate directly on lane_group_route_13, which
+# sign-off's port buffer check failed. A port that meets anything but one
+# buffer gets a buffer at its pin again, and later repair leaves every net
+# between a port and its buffer as it is.
+set inserted 0
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  set first_master [[[lindex $iterms 0] getInst] getMaster]
+  set buffered [expr {[llength $iterms] == 1 && [string match BUF* [$first_master getName]]}]
+  if {!$buffered} {
+    set pin [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]]
+    set y [ord::dbu_to_microns [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net
+    puts "port buffer inserted at [$bterm getName]"
+    incr inserted
+  }
+  lappend port_nets [[$bterm getNet] getName]
+}
+set_dont_touch [get_nets $port_nets]
+puts "port buffers inserted: $inserted; [llength $port_nets] port nets left to themselves"
+if {$moved + $at_pins + $inserted > 0} {
   detailed_placement
 }
 
