@@ -8,27 +8,63 @@ partition's registers, so the top's clock tree has to bring every partition's
 uncertainty takes 30 ps of it, which leaves 911 ps for any path from one
 register to the next. An input delay of X leaves the partition 911 - X ps
 from its pin to the capturing register, and an output delay of X leaves it the
-same from the launching register to its pin.
+same from the launching register to its pin. The early delay (``-min``) of
+an input is the earliest that it may change, counted the same way.
 
-Every ``-min`` delay is 0 ps. A port then looks as if its far register sat at
-the pin with no wire, which is the worst case for hold at the partition's own
-port registers.
+Late budgets
+------------
 
-Derivation
-----------
+We start from the top's own budgets in its limits file: 330 ps outside on
+the PCS lane ports and 470 ps on the bridge ports and ``rst_n``, and 35% of
+the 5 ns period in shift mode. A partition pin that meets a core port gets
+the top's delay plus the top's share of the path, which is its port buffer
+and the wire to the pin. We measured that share at SS on the routed top of
+``rio_switch_route_20``, the first top without hold buffers in front of the
+partitions, and add 20 ps to it, rounded up to 5 ps. The shares of the
+release layouts were larger, because the top's hold buffers stood on the
+inputs (run record ``port_budgets_1``). A share is the same in both modes,
+so the shift budgets are the top's 1,750 ps plus the same share.
 
-We start from the top's budgets in its limits file: 330 ps outside on the PCS
-lane ports, and 470 ps on the bridge ports and ``rst_n``.
+.. list-table::
+   :header-rows: 1
 
-- **Lane ports** lie on the die edge straight beyond the partition's outer
-  edge, about 5 um from the partition pin. Between the two the top has its
-  own port buffer and that wire, which took 31 ps at the slow corner in the
-  top's placement. The partition therefore takes the top's 330 ps plus 40 ps,
-  which leaves it 541 ps inside.
-- **Bridge ports at the outer edge** of ``u_lg4`` and ``u_lg1`` face the host
-  bridge and the SerDes quad across the die edge. They take the top's 470 ps
-  outside, which leaves 441 ps inside. That is enough to cross the partition
-  on M5 to the bridge register in the spine strip.
+   * - ports
+     - top's delay (ps)
+     - top's share at SS (ps)
+     - budget (ps)
+   * - ``lane_*`` inputs
+     - 330
+     - 39.0
+     - 390
+   * - ``lane_*`` outputs
+     - 330
+     - 100.4
+     - 450
+   * - ``bridge_outer_*`` inputs
+     - 470
+     - 35.3
+     - 525
+   * - ``bridge_outer_*`` outputs
+     - 470
+     - 104.0
+     - 595
+   * - ``scan_*`` inputs
+     - 330
+     - 167.5
+     - 520
+   * - ``scan_*`` outputs
+     - 330
+     - 135.1
+     - 490
+
+- **Lane ports** lie on the die edge 4.5 um beyond the partition's outer
+  edge. On the outputs the top's port buffer is slowed by the slew that the
+  partition's output buffer delivers, which is why the partition keeps its
+  output buffers at their pins.
+- **Bridge ports at the outer edge** of ``u_lg4`` and ``u_lg1`` face the
+  host bridge and the SerDes quad across the die edge. The bridge registers
+  stand at the outer edge under their pins, so the outer ports' paths are
+  short and the crossing of the partition falls on the spine ports.
 - **Bridge ports at the spine edge** join the stage register of ``u_lg4`` to
   that of ``u_lg1`` across the spine, about 70 um including both channels.
   Both partitions are the same design with the same budget X, so the hop gets
@@ -36,11 +72,11 @@ lane ports, and 470 ps on the bridge ports and ``rst_n``.
   partition 411 ps and the hop 89 ps. A 70 um wire on M6 needs about 30 ps.
 - **Crossbar ports** run from the partition's output port register to the
   input station at the spine centre, and from the output station in front of
-  the partition to its input port register. The longer of the two hops is
-  about 200 um, about 100 ps of repeated wire at the slow corner. We give
-  these ports the same 500 ps outside, so that the hop keeps 500 ps less the
-  station's setup, and the partition keeps 411 ps for a register and a port
-  buffer.
+  the partition to its input port register. The inputs take 500 ps. The
+  outputs take the measured hop plus 20 ps: 555 ps on ``xbar_tx``, whose
+  hop from an outer partition through the station's input select took
+  533.5 ps at SS, and 540 ps on ``xbar_rx_ready``, whose hop to the output
+  station took 517.5 ps (*Crossbar bus plan*).
 - **Configuration ports** come from and go to the top's configuration stage
   in front of the partition, which stands beside its output station and
   registers every ``cfg_`` signal, ``cfg_width_map`` included
@@ -48,9 +84,47 @@ lane ports, and 470 ps on the bridge ports and ``rst_n``.
   ports take 500 ps.
 - **Reset** comes from the top's second reset stage, which is a register. It
   takes 500 ps like the other spine ports.
-- **Scan ports** join the chains of the top and the partitions. In
-  functional mode they take 500 ps. In shift mode every port takes 35% of the
-  5 ns period, as at the top.
+- **Scan ports** join the chains to the core's scan ports, which stand far
+  from most partitions. Each chain enters the partition at the leaf nearest
+  its scan input, so that the functional-mode path from the core's scan
+  port fits the period.
+
+Early budgets
+-------------
+
+A pin that meets a spine register gets 0 ps: the register's clock-to-output
+and the hop leave every such input at least 35 ps of hold at FF. A pin that
+meets a core port changes at the top's minimum input delay, 0 ps from the
+top's mean, plus the top's port buffer. At the top the partition's input
+hold arc then asks for more than the partition's own timing gives
+(``port_budgets_1``):
+
+- The partition's ``clk`` pin arrives up to 24.4 ps later on the late edge
+  than on the early one at FF. A hold check at the top takes the late edge
+  there, and a launch from an input delay shares no clock path with it, so
+  nothing of it comes back as reconvergence credit.
+- The partitions' registers sit up to 5.2 ps after the top's by their early
+  mean at FF, and each level's reference register lies a few ps off its own
+  mean, up to 7.1 ps between the two.
+- The top repairs hold to 15 ps. The partition repaired hold to 8 ps when
+  these budgets were derived and repairs to 10 ps now, which only adds to
+  what the top finds.
+
+The partition's own timing counts a ``BUFx2_ASAP7_75t_R`` driving cell of
+about 9 ps into every input, and the top's port buffer stands in its place.
+On a lane or scan input the port buffer takes about 12 ps at FF, so the
+partition must leave 24.4 + 5.2 + 7.1 + 15 - 8 + 9 - 12 = 40.7 ps more than
+its own check asks, and those inputs take -45 ps. On a bridge input the
+port buffer drives the long net to the bridge registers and takes about
+25 ps, which leaves 27.7 ps, and those inputs take -30 ps. The partition's
+repair then puts the hold delay inside, where the port paths have time
+left, and the top's port path carries its port buffer and wire alone. The
+top's own minimum input delay stays at 0 ps. The top's ECO removes any hold
+buffer that its earlier repair left on these paths and that the path does
+not need for its 15 ps (``flow/rio_switch/detail_route.tcl``).
+
+Outputs keep an early budget of 0 ps. Every output path of the top has at
+least 24 ps of hold beyond it.
 
 Budgets
 -------
@@ -61,61 +135,95 @@ Budgets
    * - ports
      - edge
      - mode
-     - outside (ps)
-     - inside (ps)
+     - late in / out (ps)
+     - inside in / out (ps)
+     - early in (ps)
      - far end
    * - ``lane_*``
      - outer
      - func
-     - 370
-     - 541
+     - 390 / 450
+     - 521 / 461
+     - -45
      - PCS, through the die edge
    * - ``bridge_outer_*``
      - outer
      - func
-     - 470
-     - 441
+     - 525 / 595
+     - 386 / 316
+     - -30
      - host bridge or SerDes quad
    * - ``bridge_spine_*``
      - spine
      - func
-     - 500
-     - 411
+     - 500 / 500
+     - 411 / 411
+     - 0
      - bridge register of the facing partition
-   * - ``xbar_*``
+   * - ``xbar_rx_*``
      - spine
      - func
-     - 500
-     - 411
-     - input or output station
-   * - ``cfg_*``
+     - 500 / 540
+     - 411 / 371
+     - 0
+     - output station
+   * - ``xbar_tx_*``
      - spine
      - func
-     - 500
-     - 411
-     - configuration stage in front of the partition
-   * - ``rst_n``
+     - 500 / 555
+     - 411 / 356
+     - 0
+     - input station
+   * - ``cfg_*``, ``rst_n``
      - spine
      - func
-     - 500
-     - 411
-     - top reset register
+     - 500 / 500
+     - 411 / 411
+     - 0
+     - configuration stage, top reset register
    * - ``scan_*``
      - spine
      - func
-     - 500
-     - 411
-     - scan chains of the top
-   * - all but ``clk``
-     - both
+     - 520 / 490
+     - 391 / 421
+     - -45
+     - core scan ports
+   * - ``lane_*``
+     - outer
      - shift
-     - 1750
-     - 3220
+     - 1810 / 1870
+     - 3160 / 3100
+     - -45
+     - as in func
+   * - ``bridge_outer_*``
+     - outer
+     - shift
+     - 1805 / 1875
+     - 3165 / 3095
+     - -30
+     - as in func
+   * - ``scan_*``
+     - spine
+     - shift
+     - 1940 / 1905
+     - 3030 / 3065
+     - -45
+     - as in func
+   * - all others
+     - spine
+     - shift
+     - 1750 / 1750
+     - 3220 / 3220
+     - 0
      - 35% of 5 ns
 
 Each port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 8 fF, as at
 the top. The same figures stand as ``[[timing.port]]`` entries in
-``signoff/lane_group.toml``, where sign-off holds the SDC to them.
+``signoff/lane_group.toml``, where sign-off holds the SDC to them. In the
+flow the bridge and scan inputs may change 15 ps earlier still and the lane
+inputs 5 ps, because the flow repairs hold against its own estimate of the
+clock, which lies 27 to 52 ps later at global route than on the extracted
+layout, and long input nets lose hold between global route and extraction.
 
 Checks
 ------
@@ -138,7 +246,7 @@ from what sign-off times. In each session:
   arrival for a capture. The check counts the same way.
 - An input's latest arrival, less the late mean, must not exceed its late
   budget, and its earliest arrival, less the early mean, must not fall below
-  its early budget (0 ps).
+  its early budget (0, -30 or -45 ps).
 - An output's setup required time, less the early mean, must leave the
   partition at least the period less 30 ps and the late budget (411.2 ps for
   500 ps). Its hold required time, less the late mean, must not exceed 10 ps
@@ -164,191 +272,133 @@ worst pin of each group over the six instances, the misses and the verdicts to
 Results
 ~~~~~~~
 
-The figures are those of ``make flat-budgets`` on the build of the release
-run, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean tree of
-commit ``1876471``, on ``lane_group_route_6`` with ``rio_switch_route_18``,
-with the netlists and SPEF files of *Flat timing* and
-``constraints/lane_group.sdc`` at ``a523375c5944``. Each row gives the worst
-pin of the group over the six instances, in ps from the mean. Measured is
-the latest or earliest arrival for an input, and the setup or hold required
-time for an output. The margin is negative where the budget does not hold.
+The figures are those of ``make flat-budgets`` on ``lane_group_route_14``
+with ``rio_switch_route_24`` (commit 24203a5, ``THREADS=8``), with the
+netlists and SPEF files of *Flat timing* and the budgets above. Each row
+gives the worst pin of the group over the six instances, in ps from the
+mean. Measured is the latest or earliest arrival for an input, and the
+setup or hold required time for an output. Every budget holds, in both
+modes at both corners, and each of the four sessions ends in ``FLAT BUDGETS
+PASS``.
 
-.. table:: Port budgets in func, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
-
-   ================  ======  =====  =======  =======  =========  =======  =========
-   group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
-   ================  ======  =====  =======  =======  =========  =======  =========
-   ``lane``          input   late   370.0    495.6    -125.6     407.7    -37.7
-   ``lane``          input   early  0.0      18.8     18.8       9.7      9.7
-   ``lane``          output  late   541.2    449.9    -91.2      489.6    -51.5
-   ``lane``          output  early  10.0     -46.6    56.6       -20.0    30.0
-   ``bridge_outer``  input   late   470.0    622.1    -152.1     540.7    -70.7
-   ``bridge_outer``  input   early  0.0      27.0     27.0       10.7     10.7
-   ``bridge_outer``  output  late   441.2    338.4    -102.7     353.0    -88.2
-   ``bridge_outer``  output  early  10.0     -67.4    77.4       -25.4    35.4
-   ``bridge_spine``  input   late   500.0    344.0    156.0      158.6    341.4
-   ``bridge_spine``  input   early  0.0      149.3    149.3      69.8     69.8
-   ``bridge_spine``  output  late   411.2    653.5    242.3      790.1    379.0
-   ``bridge_spine``  output  early  10.0     -155.2   165.2      -66.7    76.7
-   ``xbar_tx``       input   late   500.0    412.0    88.0       200.2    299.8
-   ``xbar_tx``       input   early  0.0      186.0    186.0      83.1     83.1
-   ``xbar_tx``       output  late   411.2    383.9    -27.2      629.1    217.9
-   ``xbar_tx``       output  early  10.0     -26.1    36.1       -18.2    28.2
-   ``xbar_rx``       input   late   500.0    269.3    230.7      113.6    386.4
-   ``xbar_rx``       input   early  0.0      100.7    100.7      42.4     42.4
-   ``xbar_rx``       output  late   411.2    478.1    66.9       676.4    265.2
-   ``xbar_rx``       output  early  10.0     -58.8    68.8       -23.3    33.3
-   ``cfg``           input   late   500.0    361.0    139.0      167.2    332.8
-   ``cfg``           input   early  0.0      102.4    102.4      41.1     41.1
-   ``cfg``           output  late   411.2    744.6    333.4      825.4    414.2
-   ``cfg``           output  early  10.0     -8.4     18.4       -3.5     13.5
-   ``rst_n``         input   late   500.0    146.4    353.6      61.9     438.1
-   ``rst_n``         input   early  0.0      88.0     88.0       38.3     38.3
-   ``scan``          input   late   500.0    591.1    -91.1      457.5    42.5
-   ``scan``          input   early  0.0      44.0     44.0       17.8     17.8
-   ``scan``          output  late   411.2    390.1    -21.0      438.6    27.4
-   ``scan``          output  early  10.0     -86.1    96.1       -38.3    48.3
-   ================  ======  =====  =======  =======  =========  =======  =========
-
-.. table:: Port budgets in shift, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. table:: Port budgets in func, ``lane_group_route_14`` with ``rio_switch_route_24``
 
    ================  ======  =====  =======  =======  =========  =======  =========
    group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
    ================  ======  =====  =======  =======  =========  =======  =========
-   ``lane``          input   late   1750.0   1915.6   -165.6     1827.7   -77.7
-   ``lane``          input   early  0.0      18.8     18.8       9.7      9.7
-   ``lane``          output  late   3220.0   3088.8   -131.2     3128.5   -91.5
-   ``lane``          output  early  10.0     -46.6    56.6       -20.0    30.0
-   ``bridge_outer``  input   late   1750.0   1902.1   -152.1     1820.7   -70.7
-   ``bridge_outer``  input   early  0.0      27.0     27.0       10.7     10.7
-   ``bridge_outer``  output  late   3220.0   3117.3   -102.7     3131.8   -88.2
-   ``bridge_outer``  output  early  10.0     -67.4    77.4       -25.4    35.4
-   ``bridge_spine``  input   late   1750.0   344.0    1406.0     158.6    1591.4
-   ``bridge_spine``  input   early  0.0      149.3    149.3      69.8     69.8
-   ``bridge_spine``  output  late   3220.0   4712.3   1492.3     4849.0   1629.0
-   ``bridge_spine``  output  early  10.0     -155.2   165.2      -66.7    76.7
-   ``xbar_tx``       input   late   1750.0   412.0    1338.0     200.2    1549.8
-   ``xbar_tx``       input   early  0.0      186.0    186.0      83.1     83.1
-   ``xbar_tx``       output  late   3220.0   4442.8   1222.8     4687.9   1467.9
-   ``xbar_tx``       output  early  10.0     -26.1    36.1       -18.2    28.2
-   ``xbar_rx``       input   late   1750.0   269.3    1480.7     113.6    1636.4
-   ``xbar_rx``       input   early  0.0      100.7    100.7      42.4     42.4
-   ``xbar_rx``       output  late   3220.0   4536.9   1316.9     4735.2   1515.2
-   ``xbar_rx``       output  early  10.0     -58.8    68.8       -23.3    33.3
-   ``cfg``           input   late   1750.0   361.0    1389.0     167.2    1582.8
-   ``cfg``           input   early  0.0      102.4    102.4      41.1     41.1
-   ``cfg``           output  late   3220.0   4803.4   1583.4     4884.2   1664.2
-   ``cfg``           output  early  10.0     -8.4     18.4       -3.5     13.5
-   ``rst_n``         input   late   1750.0   146.4    1603.6     61.9     1688.1
-   ``rst_n``         input   early  0.0      88.0     88.0       38.3     38.3
-   ``scan``          input   late   1750.0   2011.1   -261.1     1877.5   -127.5
-   ``scan``          input   early  0.0      44.0     44.0       17.8     17.8
-   ``scan``          output  late   3220.0   3029.0   -191.0     3077.4   -142.6
-   ``scan``          output  early  10.0     -86.1    96.1       -38.3    48.3
+   ``lane``          input   late     390.0    357.7       32.3    343.7       46.3
+   ``lane``          input   early    -45.0     18.3       63.3      8.9       53.9
+   ``lane``          output  late     461.2    577.7      116.6    578.0      116.8
+   ``lane``          output  early     10.0    -38.1       48.1    -17.0       27.0
+   ``xbar_tx``       input   late     500.0    428.1       71.9    205.3      294.7
+   ``xbar_tx``       input   early      0.0    204.5      204.5     89.7       89.7
+   ``xbar_tx``       output  late     356.2    443.5       87.4    639.6      283.5
+   ``xbar_tx``       output  early     10.0    -16.0       26.0    -18.2       28.2
+   ``xbar_rx``       input   late     500.0    272.4      227.6    110.5      389.5
+   ``xbar_rx``       input   early      0.0     99.1       99.1     38.5       38.5
+   ``xbar_rx``       output  late     371.2    399.8       28.7    631.6      260.5
+   ``xbar_rx``       output  early     10.0    -54.4       64.4    -33.4       43.4
+   ``cfg``           input   late     500.0    375.0      125.0    159.1      340.9
+   ``cfg``           input   early      0.0     91.5       91.5     35.2       35.2
+   ``cfg``           output  late     411.2    775.0      363.8    827.9      416.7
+   ``cfg``           output  early     10.0    -14.3       24.3    -17.1       27.1
+   ``rst_n``         input   late     500.0    198.8      301.2     82.3      417.7
+   ``rst_n``         input   early      0.0    110.9      110.9     41.6       41.6
+   ``scan``          input   late     520.0    468.6       51.4    417.5      102.5
+   ``scan``          input   early    -45.0     26.6       71.6     11.4       56.4
+   ``scan``          output  late     421.2    528.0      106.8    536.2      115.1
+   ``scan``          output  early     10.0    -48.3       58.3    -24.9       34.9
+   ``bridge_outer``  input   late     525.0    495.0       30.0    484.5       40.5
+   ``bridge_outer``  input   early    -30.0     18.9       48.9     11.7       41.7
+   ``bridge_outer``  output  late     316.2    447.0      130.9    438.1      121.9
+   ``bridge_outer``  output  early     10.0    -57.1       67.1    -17.5       27.5
+   ``bridge_spine``  input   late     500.0    408.0       92.0    217.6      282.4
+   ``bridge_spine``  input   early      0.0    216.2      216.2    114.9      114.9
+   ``bridge_spine``  output  late     411.2    602.6      191.4    770.4      359.2
+   ``bridge_spine``  output  early     10.0   -157.2      167.2    -81.0       91.0
    ================  ======  =====  =======  =======  =========  =======  =========
 
-Every early budget holds in every session, and the early figures of the
-shift mode equal those of the functional mode. These late budgets hold at
-both corners in both modes: ``bridge_spine``, ``xbar_rx``, ``cfg``,
-``rst_n`` and the ``xbar_tx_ready`` input. These do not, so every session
-fails (24 misses at func SS, 16 at func FF, 28 in each shift session):
+.. table:: Port budgets in shift, ``lane_group_route_14`` with ``rio_switch_route_24``
 
-.. list-table:: Late misses, most that any instance falls short in ps, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
-   :header-rows: 1
+   ================  ======  =====  =======  =======  =========  =======  =========
+   group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
+   ================  ======  =====  =======  =======  =========  =======  =========
+   ``lane``          input   late    1810.0   1777.7       32.3   1763.7       46.3
+   ``lane``          input   early    -45.0     18.3       63.3      8.9       53.9
+   ``lane``          output  late    3100.0   3216.6      116.6   3216.8      116.8
+   ``lane``          output  early     10.0    -38.1       48.1    -17.0       27.0
+   ``xbar_tx``       input   late    1750.0    428.1     1321.9    205.3     1544.7
+   ``xbar_tx``       input   early      0.0    204.5      204.5     89.7       89.7
+   ``xbar_tx``       output  late    3220.0   4502.4     1282.4   4698.5     1478.5
+   ``xbar_tx``       output  early     10.0    -16.0       26.0    -18.2       28.2
+   ``xbar_rx``       input   late    1750.0    272.4     1477.6    110.5     1639.5
+   ``xbar_rx``       input   early      0.0     99.1       99.1     38.5       38.5
+   ``xbar_rx``       output  late    3220.0   4458.7     1238.7   4690.5     1470.5
+   ``xbar_rx``       output  early     10.0    -54.4       64.4    -33.4       43.4
+   ``cfg``           input   late    1750.0    375.0     1375.0    159.1     1590.9
+   ``cfg``           input   early      0.0     91.5       91.5     35.2       35.2
+   ``cfg``           output  late    3220.0   4833.8     1613.8   4886.7     1666.7
+   ``cfg``           output  early     10.0    -14.3       24.3    -17.1       27.1
+   ``rst_n``         input   late    1750.0    198.8     1551.2     82.3     1667.7
+   ``rst_n``         input   early      0.0    110.9      110.9     41.6       41.6
+   ``scan``          input   late    1940.0   1888.6       51.4   1837.5      102.5
+   ``scan``          input   early    -45.0     26.6       71.6     11.4       56.4
+   ``scan``          output  late    3065.0   3166.8      101.8   3175.1      110.1
+   ``scan``          output  early     10.0    -48.3       58.3    -24.9       34.9
+   ``bridge_outer``  input   late    1805.0   1775.0       30.0   1764.5       40.5
+   ``bridge_outer``  input   early    -30.0     18.9       48.9     11.7       41.7
+   ``bridge_outer``  output  late    3095.0   3225.9      130.9   3216.9      121.9
+   ``bridge_outer``  output  early     10.0    -57.1       67.1    -17.5       27.5
+   ``bridge_spine``  input   late    1750.0    408.0     1342.0    217.6     1532.4
+   ``bridge_spine``  input   early      0.0    216.2      216.2    114.9      114.9
+   ``bridge_spine``  output  late    3220.0   4661.4     1441.4   4829.2     1609.2
+   ``bridge_spine``  output  early     10.0   -157.2      167.2    -81.0       91.0
+   ================  ======  =====  =======  =======  =========  =======  =========
 
-   * - pins
-     - instances
-     - func SS
-     - func FF
-     - shift SS
-     - shift FF
-   * - ``lane_*`` inputs
-     - all six
-     - 125.6
-     - 37.7
-     - 165.6
-     - 77.7
-   * - ``lane_*`` outputs
-     - all six
-     - 91.2
-     - 51.5
-     - 131.2
-     - 91.5
-   * - ``bridge_outer_in``
-     - ``u_lg1``, ``u_lg4``
-     - 152.1
-     - 70.7
-     - 152.1
-     - 70.7
-   * - ``bridge_outer_out``
-     - ``u_lg1``, ``u_lg4``
-     - 102.7
-     - 88.2
-     - 102.7
-     - 88.2
-   * - ``xbar_tx_*`` outputs
-     - ``u_lg3`` in func SS
-     - 27.2
-     -
-     -
-     -
-   * - ``scan_in``
-     - all but ``u_lg4`` in func SS, all six in shift
-     - 91.1
-     -
-     - 261.1
-     - 127.5
-   * - ``scan_out``
-     - ``u_lg0``, ``u_lg3`` in func SS, all six in shift
-     - 21.0
-     -
-     - 191.0
-     - 142.6
+The tightest late budgets are the ``xbar_rx_ready`` outputs (28.7 ps to
+spare at SS), the outer bridge inputs (30.0 ps) and the lane inputs
+(32.3 ps). The early budgets keep 41.7 ps or more on every input from a
+core port, and the early checks of the outputs 24.3 ps or more. The top
+keeps one hold buffer in front of a partition input, on the ``xbar_tx_ready``
+pin of one instance, whose early budget is 0 ps.
 
-The worst pins are ``lane_rx_sop[0]`` of ``u_lg5`` (SS) and ``u_lg3`` (FF),
-``lane_tx_error[3]``, ``bridge_outer_in[69]`` of ``u_lg1``,
-``bridge_outer_out[116]`` and ``[106]``, ``xbar_tx_data[106]`` of ``u_lg3``
-and ``scan_in[1]`` and ``scan_out[5]`` of ``u_lg3``.
+The partition meets these budgets in its own sign-off (setup +39.1 ps at SS,
+hold +8.9 ps at FF on an SRAM data pin), and flat timing passes with setup
++38.3 ps and hold +11.0 ps (*Flat timing*).
 
-The flat timing of the same layouts passes in both modes, because the
-partition's side of each of these paths is faster than its budget assumed.
-The misses are of the budgets and not of timing, but they mean that the
-partition's own sign-off does not cover these paths, and that a partition
-built again could use time that the top has already taken. The worst flat
-setup, +17.7 ps on ``lane_tx_ready[16]`` into ``u_lg4``, shows how little is
-left. The causes were traced on the layouts of commit ``f7a35af``
-(``lane_group_route_5`` with ``rio_switch_route_10``) and not again on these:
+Attempts
+~~~~~~~~
 
-- The top's port cells. On the lane, bridge and scan ports the top puts an
-  input or output buffer at its own port and, because the minimum input
-  delay at its ports is 0 ps, hold buffers on the inputs. These took up to
-  215 ps on a bridge input, where the derivation above leaves the top 40 ps
-  on a lane port and nothing on a bridge port. The shift budgets of these
-  ports equal the top's own, so any cell of the top misses them.
-- The long crossbar hops. The hop from an outer partition to its input
-  station, the station's input select included, can take more than the
-  500 ps of the budget at SS. On these layouts only ``u_lg3`` misses.
-- The scan chains at the top. In functional mode the top's scan ports carry
-  330 ps, and the top's buffers on the chain take more than the 170 ps that
-  the partition's 500 ps leaves.
+On the release layouts of commit 1876471 the late budgets of the lane, outer
+bridge, scan and outer ``xbar_tx`` pins did not hold, by up to 152.1 ps on a
+bridge input. The trace of those layouts (run record ``port_budgets_1``)
+found the top's hold buffers in front of 409 of the 1,184 partition inputs
+fed from core ports, asked for by the partition's input hold arcs at the
+top. These attempts followed:
 
-The budgets stay as derived, and the misses stay listed under
-``flat-budgets`` in ``signoff/pending``. We tried budgets re-derived from the
-measured top side with about 20 ps to spare (run record
-``lane_group_route_7``). The partition then ended at -23.8 ps setup and
--6.6 ps hold in sign-off timing, so that attempt was dropped. Flat timing decides
-whether the paths meet timing, and it passes.
+- Budgets set from the measured top side, with the hold buffers in it
+  (``lane_group_route_7``): the partition missed sign-off setup by 23.8 ps
+  on the bridge inputs.
+- Early budgets on the inputs from core ports, and late budgets from the
+  top's port buffer and wire (``lane_group_route_8``): the top's hold
+  buffers fell from 448 to 7, but the bridge inputs, which crossed the
+  partition to registers at its spine edge, could not meet their hold and
+  setup budgets together.
+- The bridge registers at the outer edge under their pins
+  (``lane_group_route_9``), with the bridge's early budget from its own
+  port buffer (``lane_group_route_10``), and the build faults that followed
+  mended (``lane_group_route_11`` to ``lane_group_route_14``): every budget
+  holds.
 
 Bad input
 ~~~~~~~~~
 
 ``make flat-budgets-bad-case`` runs the functional SS session with
 ``tests/cases/flat_budgets_tight_xbar_rx.sdc`` read after the partition's SDC.
-It cuts the functional budget of the ``xbar_rx`` pins to 150 ps, and the
-check must then miss the ``xbar_rx`` inputs of all six instances. In the
-release run of commit ``1876471`` (``lane_group_route_6`` with
-``rio_switch_route_18``) it does, by 39.6 ps (``u_lg2``) to 119.3 ps
-(``u_lg4``), and the session fails.
+It cuts the functional input budget of the ``xbar_rx`` pins to 150 ps, and
+the check must then miss the ``xbar_rx`` inputs of all six instances. On
+``lane_group_route_14`` with ``rio_switch_route_24`` it does, by 33.1 ps
+(``u_lg5``) to 122.4 ps (``u_lg4``), and the session fails.
 
 Not checked
 ~~~~~~~~~~~

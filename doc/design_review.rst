@@ -150,15 +150,21 @@ until a run in the run table shows it.
        only east-west jogs of at most 5 um. No row is left at the band's
        west end, and M6 there carries only the straps. A crossing net that
        the global route moves off the column of its slot after repair is
-       given guides on M5 in that column.
+       given guides on M5 in that column, and every feedthrough cell stands
+       over its slot.
      - ``make measure-feedthrough`` on the routed partition, floorplan
        check of the pin band
-     - open until its run record is written. On a rebuild with these
-       guides all 1,960 feedthrough nets pass
-       ``make measure-feedthrough``, with no north-south M6 and a longest
-       M6 jog of 0.29 um. On ``lane_group_route_6`` (commit 65f50a8) 1,958
-       of 1,960 passed, one net dropping to M3 beside the route table's
-       pins and one detoured through the first channel (*Layout measures*)
+     - open after three attempts, 2,606 of the 2,607 feedthrough nets pass
+       on ``lane_group_route_14``. The first, length bounds and
+       obstructions over the band, left 2 of 1,960 off M5
+       (``lane_group_route_6``). The second, slot-column guides, passed all
+       1,960 on a rebuild of that layout but 2,614 of 2,619 on
+       ``lane_group_route_11``, where the bridge registers stand at the
+       outer edge. The third moves every feedthrough cell over its slot and
+       closes M3 over the band end. The one net left is bit 134 north, the
+       band's last slot, which runs beside the first bank's pin edge where
+       M4 stays open for the bank's pins and takes 3.7 um of M4 and 0.4 um
+       of M6 (*Layout measures*). No net runs north-south on M6.
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.
