@@ -14,8 +14,9 @@ joins the crossbar without stations, because it stands beside the columns.
 
 The host bridge bus is 136 bits wide in each direction and runs straight
 through the middle column. Each direction is registered once in ``u_lg4``
-and once in ``u_lg1``. It runs mostly on M5 inside the partitions and on M5,
-M7 and M3 across the spine between them.
+and once in ``u_lg1``, in registers that stand at the partition's outer edge
+under their pins. It runs mostly on M5 inside the partitions and on M5, M7
+and M3 across the spine between them.
 
 Register stages
 ---------------
@@ -53,7 +54,7 @@ from the crossbar to ``u_lg<g>``. Bit ``b`` of crossbar output ``o`` is bit
    * - ``south`` (host to SerDes)
      - launch outside, ``u_lg4/u_bridge_south``, ``u_lg1/u_bridge_north``,
        capture outside
-     - north edge, ``u_lg4`` and ``u_lg1`` about 50 um from their spine
+     - north edge, ``u_lg4`` and ``u_lg1`` within about 6 um of their outer
        edges, south edge
    * - ``north`` (SerDes to host)
      - launch outside, ``u_lg1/u_bridge_south``, ``u_lg4/u_bridge_north``,
@@ -62,14 +63,17 @@ from the crossbar to ``u_lg<g>``. Bit ``b`` of crossbar output ``o`` is bit
 
 The stations stand where the floorplan puts them. By the mean place of their
 registers' output pins in the routed top, every input station and every
-crossbar output register is centred on x = 267 um, the middle of the 144 bit
-columns. The input stations of the south row lie at y = 176 to 188 um and
-those of the north row at 210 to 222 um, with the crossbar output registers
-between them at 190 to 207 um. The output stations of the outer partitions
-sit at x = 111 um in the west column and 464 to 465 um in the east, and
-those of ``u_lg1`` and ``u_lg4`` at x = 277 um, next to the columns. The
-maintenance unit's output register lies at x = 384 um. Both bridge
-directions cross the spine at x = 205 um, from y = 170.8 to 226.9 um.
+crossbar output register lies at x = 265 to 267 um, in the middle of the
+144 bit columns. The input stations of the south row lie at y = 176 to
+188 um and those of the north row at 210 to 222 um, with the crossbar output
+registers between them at 190 to 207 um. The output stations of the outer
+partitions sit at x = 111 um in the west column and 464 to 465 um in the
+east, and those of ``u_lg1`` and ``u_lg4`` at x = 275 to 276 um, next to the
+columns. The maintenance unit's output register lies at x = 382 um. Both
+bridge directions cross the spine at x = 205 um, from y = 170.8 to
+226.9 um. In the partition the bridge registers' output pins lie 3.2 um
+(``u_bridge_south``) and 6.3 um (``u_bridge_north``) from the outer edge on
+average.
 
 Latency
 -------
@@ -88,33 +92,33 @@ from lane to lane, and the crossbar's share of it is the figure below.
      - limit
    * - farthest pair, ``u_lg3`` output port register to ``u_lg2`` input
        port register
-     - ``bench_xbar_latency_cycles``
+     - ``xbar_latency_cycles``
      - 4 cycles
      - 4 cycles
    * - bridge bus, launch to capture, each direction
-     - ``bench_bridge_latency_cycles``
+     - ``bridge_latency_cycles``
      - 3 cycles
      - 4 cycles
 
-Both are bench figures. They come from the bench check of the top's sign-off
-in the release run of commit ``1876471``, the run that built
-``lane_group_route_6`` and ``rio_switch_route_18``, whose report gives
-``bench_xbar_latency_cycles`` 4 and ``bench_bridge_latency_cycles`` 3. The latency was simulated on the RTL only, and
-no netlist of the whole core was simulated for this plan.
+Both are bench figures. They come from the ``latency`` run of the bench
+check in the top's sign-off on commit ``24203a5``, whose log gives
+``FIGURE xbar_latency_cycles 4`` and ``FIGURE bridge_latency_cycles 3``, as
+the release run of commit ``1876471`` did. The latency was simulated on the
+RTL only, which has not changed since the release, and no netlist of the
+whole core was simulated for this plan.
 
 The crossbar figure is the one the stage count gives. The path of the
 farthest pair is ``in3`` followed by ``out2``, with the two long hops
-``in3`` 1 and ``out2`` 1 at 223 and 217 um a bit (below). The plan expected
+``in3`` 1 and ``out2`` 1 at 208 and 226 um a bit (below). The plan expected
 about 200 um for each.
 
 Results
 -------
 
-The figures come from ``make bus-plan`` on the build of the release run,
-``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean tree of
-commit ``1876471``, with the scripts of that commit, on
-``lane_group_route_6`` and ``rio_switch_route_18``. The inputs are listed at
-the end.
+The figures come from ``make bus-plan`` on ``lane_group_route_14`` with
+``rio_switch_route_24``, the layouts that commit ``24203a5`` built with
+``THREADS=8``, measured with the scripts of that commit. A later release
+run will reproduce them. The inputs are listed at the end.
 
 Each bus is taken from register to register. Its wire counts the hops at the
 top and the partition's own ends between its port registers and its pins,
@@ -148,91 +152,95 @@ partition's ends as well. All figures are in ps and um.
      - ``bridge_serdes_rx``, ``u_lg1/u_bridge_south``,
        ``u_lg4/u_bridge_north``, ``bridge_host_tx``
 
-.. table:: Buses, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. table:: Buses, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
 
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
    bus        bits  a bit (um)  all bits (um)  repeaters  setup SS  setup FF  hold SS  hold FF
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
-   ``in0``    145   273.9       39721.8        601        53.8      470.5     116.2    44.4
-   ``out0``   145   202.8       29343.5        868        189.6     552.2     104.8    42.2
-   ``in1``    145   108.3       15709.4        312        26.4      461.4     113.2    46.2
-   ``out1``   145   93.6        13502.5        691        206.2     545.3     90.6     36.8
-   ``in2``    145   215.5       31251.5        565        40.6      461.5     108.4    41.7
-   ``out2``   145   254.5       36837.5        1020       247.8     543.6     127.4    54.8
-   ``in3``    145   265.0       38432.1        709        49.2      466.1     120.6    42.0
-   ``out3``   145   215.0       31113.2        891        210.1     559.8     105.1    40.3
-   ``in4``    145   110.2       15972.1        332        37.4      462.3     113.3    43.2
-   ``out4``   145   92.5        13342.8        677        241.8     572.9     89.2     33.8
-   ``in5``    145   223.9       32472.1        608        59.5      465.5     128.3    47.7
-   ``out5``   145   253.3       36654.4        1022       202.8     535.0     127.7    53.7
-   ``in6``    145   146.4       21222.5        405        68.3      464.3     127.8    62.0
-   ``out6``   144   148.2       21336.8        296        169.3     521.8     86.0     33.9
-   ``south``  136   409.2       55654.6        1567       20.1      213.9     58.5     12.7
-   ``north``  136   409.3       55666.8        1566       19.0      213.5     58.3     12.7
+   ``in0``    145   256.5       37191.9        650        71.6      457.3     98.3     40.9
+   ``out0``   145   212.2       30704.5        834        179.0     537.2     117.1    41.4
+   ``in1``    145   107.7       15621.0        428        57.4      463.5     103.5    46.2
+   ``out1``   145   95.4        13766.3        637        176.3     515.8     86.0     35.0
+   ``in2``    145   227.0       32910.7        632        68.3      457.1     93.5     42.2
+   ``out2``   145   265.5       38430.8        923        146.0     494.4     137.4    52.5
+   ``in3``    145   249.8       36221.2        679        60.7      467.6     99.5     45.7
+   ``out3``   145   214.4       31022.8        868        194.2     568.5     116.0    37.1
+   ``in4``    145   108.1       15674.8        429        62.9      452.7     86.9     40.7
+   ``out4``   145   91.9        13261.9        645        164.0     529.9     90.0     34.2
+   ``in5``    145   241.0       34941.1        764        44.8      462.0     119.5    44.4
+   ``out5``   145   270.2       39126.1        907        169.8     534.0     133.8    49.5
+   ``in6``    145   151.6       21988.1        293        59.1      458.4     144.1    63.9
+   ``out6``   144   159.1       22914.0        406        109.8     521.6     96.3     43.2
+   ``south``  136   429.1       58356.1        2201       40.5      249.1     82.0     29.6
+   ``north``  136   429.1       58357.7        2201       41.0      249.0     89.3     29.4
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
 
-.. table:: Routed length of each bus by layer, all bits (um), ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. table:: Routed length of each bus by layer, all bits (um), ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
 
    =========  =====  ====  =====  =====  =====  ====
    bus        M2     M3    M4     M5     M6     M7
    =========  =====  ====  =====  =====  =====  ====
-   ``in0``    10124  5051  10936  3938   9424   248
-   ``out0``   7739   2488  10636  1652   6513   316
-   ``in1``    2856   4167  3743   2775   2047   121
-   ``out1``   1934   2699  4422   2131   2045   271
-   ``in2``    7137   4481  9054   2599   7722   259
-   ``out2``   8551   2637  11619  2336   11227  466
-   ``in3``    9331   4920  11540  2520   9614   507
-   ``out3``   7062   2596  11450  2331   7378   296
-   ``in4``    2577   4337  3653   2629   2620   154
-   ``out4``   2501   2659  4540   2127   1330   185
-   ``in5``    8392   4221  9586   4047   6006   220
-   ``out5``   9259   2666  12420  1813   10230  268
-   ``in6``    4755   1489  6630   1103   6975   271
-   ``out6``   3636   1150  8688   1348   6182   333
-   ``south``  403    1687  765    50230  25     2545
-   ``north``  406    1520  765    50073  29     2875
+   ``in0``    10092  5526  10353  2940   8077   205
+   ``out0``   5732   2849  12146  1798   7939   240
+   ``in1``    2622   4369  4021   2265   2247   98
+   ``out1``   1717   2991  5616   1875   1476   91
+   ``in2``    5081   4372  10654  2350   10091  364
+   ``out2``   6668   3010  11284  2887   13977  605
+   ``in3``    5711   4593  11850  2499   11246  323
+   ``out3``   4974   2903  11052  2355   9262   477
+   ``in4``    2115   4441  4047   2196   2812   64
+   ``out4``   1953   2626  4982   1981   1649   71
+   ``in5``    7324   4868  10096  3707   8451   496
+   ``out5``   5512   2733  11709  2750   14516  1906
+   ``in6``    4372   2196  9208   1255   4758   200
+   ``out6``   4577   1732  8389   1856   5991   369
+   ``south``  814    2213  1463   51890  28     1949
+   ``north``  807    2310  1471   51513  25     2233
    =========  =====  ====  =====  =====  =====  ====
 
-.. table:: Repeater cells of each bus, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. table:: Repeater cells of each bus, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
 
    =========  =====  =====  ==========  =============  ========  ============  ====
-   bus        BUFx2  BUFx3  BUFx4, x4f  BUFx5 to x16f  HB1, HB2  INVx1 to x11  all
+   bus        BUFx2  BUFx3  BUFx4, x4f  BUFx5 to x16f  HB1       INVx1 to x4   all
    =========  =====  =====  ==========  =============  ========  ============  ====
-   ``in0``    339    64     88          105            0         5             601
-   ``out0``   411    85     350         20             0         2             868
-   ``in1``    238    13     50          8              0         3             312
-   ``out1``   351    21     319         0              0         0             691
-   ``in2``    354    47     88          75             0         1             565
-   ``out2``   489    25     383         122            0         1             1020
-   ``in3``    402    115    101         83             2         6             709
-   ``out3``   430    67     343         44             0         7             891
-   ``in4``    246    10     52          18             1         5             332
-   ``out4``   334    24     319         0              0         0             677
-   ``in5``    395    31     78          79             0         25            608
-   ``out5``   518    34     377         89             0         4             1022
-   ``in6``    226    64     37          69             0         9             405
-   ``out6``   131    38     31          73             12        11            296
-   ``south``  812    189    387         16             87        76            1567
-   ``north``  813    189    389         14             85        76            1566
+   ``in0``    333    194    98          20             0         5             650
+   ``out0``   541    157    135         0              0         1             834
+   ``in1``    314    15     87          1              1         10            428
+   ``out1``   502    11     123         0              0         1             637
+   ``in2``    354    158    111         7              0         2             632
+   ``out2``   611    64     203         44             0         1             923
+   ``in3``    379    160    117         18             0         5             679
+   ``out3``   589    144    128         2              0         5             868
+   ``in4``    303    28     92          0              0         6             429
+   ``out4``   499    15     125         0              1         5             645
+   ``in5``    491    88     105         19             0         61            764
+   ``out5``   568    87     194         57             0         1             907
+   ``in6``    96     149    24          14             0         10            293
+   ``out6``   179    143    41          8              0         35            406
+   ``south``  1507   109    188         294            0         103           2201
+   ``north``  1510   108    188         292            0         103           2201
    =========  =====  =====  ==========  =============  ========  ============  ====
 
 Every bus meets setup and hold at both corners. The tightest setup of the
-crossbar buses, 26.4 ps on ``in1``, is not a data path (see Tightest paths).
+crossbar buses, 44.8 ps on ``in5``, is not a data path (see Tightest paths).
 The bridge's tightest paths are those at its input ports, which carry the
-470 ps budget outside the core and the top's hold buffers behind them.
+470 ps budget outside the core, the top's port buffer and the hold buffers
+that the partition puts between its pin and the bridge register.
 
-The outer partitions pay for their distance. Their long hop is 166 to
-223 um a bit on average, with 1.8 to 2.9 repeaters a bit, where that of
-``u_lg1`` and ``u_lg4`` is 57 to 61 um with 0.2 to 0.6. The spine's
-horizontal layers M2, M4 and M6 carry 74 to 87% of the outer buses' wire.
-90% of the bridge's wire lies on M5, most of it on the partitions' M5 band,
-and the spine hop between the partitions runs on M5 and M7. The buffers of
-``out<g>`` are mostly those of the partition's receive hop, its input
-buffers and hold repair, 599 for the bus's 139 read bits.
+The outer partitions pay for their distance. Their long hop is 173 to
+235 um a bit on average, with 1.6 to 2.6 repeaters a bit, where that of
+``u_lg1`` and ``u_lg4`` is 55 to 63 um with 0.2 to 0.6. The spine's
+horizontal layers M2, M4 and M6 carry 74 to 84% of the outer buses' wire.
+89% of the bridge's wire lies on M5, most of it on the partitions' M5 band,
+and the spine hop between the partitions runs on M5, M7 and M3. The buffers
+of ``out<g>`` are mostly those of the partition's receive hop, its input
+buffers and hold repair, 543 for the bus's 139 read bits. Of the bridge's
+repeaters, 1,194 stand on the partition's hop from ``bridge_outer_in`` to
+its register, the input buffers and the hold buffers behind them.
 
-The cells are the kit's ``BUFx*``, ``HB1xp67``, ``HB2xp67`` and ``INVx*``
-buffers and inverters, in both RVT and LVT. ``build/bus/summary.txt`` lists them by name for every bus.
+The cells are the kit's ``BUFx*``, ``HB1xp67`` and ``INVx*`` buffers and
+inverters, in both RVT and LVT. ``build/bus/summary.txt`` lists them by name
+for every bus.
 
 Hops
 ~~~~
@@ -254,63 +262,63 @@ logic cells, so it includes those enables. For ``out2``, ``out4`` and
 ``out5`` the first logic cell stands at the partition's pin, and the tree is
 short.
 
-.. table:: Hops at the top level, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. table:: Hops at the top level, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
 
    =========  =====  ====  =========  ============  =======  =========  ================  ========  ========  =======  =======
    bus        hop    bits  mean (um)  longest (um)  buffers  inverters  output inverters  setup SS  setup FF  hold SS  hold FF
    =========  =====  ====  =========  ============  =======  =========  ================  ========  ========  =======  =======
-   ``in0``    1      145   218.9      337.6         311      4          0                 128.6     506.5     207.7    90.4
-   ``in0``    2      145   34.3       119.2         6        1          144               53.8      470.5     116.2    44.4
-   ``in0``    ready  1     615.0      615.0         13       9          1                 181.6     505.9     347.3    185.0
-   ``out0``   1      145   166.5      318.5         266      1          2                 308.4     605.6     104.8    42.2
-   ``out0``   2      145   24.9       74.5          1        1          144               413.6     667.3     177.7    71.0
-   ``out0``   ready  1     420.0      420.0         5        2          0                 189.6     552.2     154.1    56.8
-   ``in1``    1      145   59.9       149.3         25       0          0                 320.9     626.3     125.7    47.7
-   ``in1``    2      145   27.6       98.1          5        3          142               26.4      461.4     113.2    46.2
-   ``in1``    ready  1     598.5      598.5         11       1          1                 285.8     603.7     263.8    117.1
-   ``out1``   1      145   58.7       129.4         92       0          4                 491.9     711.4     90.6     36.8
-   ``out1``   2      145   23.6       69.0          0        0          145               414.0     676.3     179.3    63.7
-   ``out1``   ready  1     397.8      397.8         6        2          0                 206.2     545.3     161.4    74.8
-   ``in2``    1      145   173.7      291.4         280      0          0                 152.6     512.9     154.3    60.4
-   ``in2``    2      145   21.0       88.7          5        1          144               40.6      461.5     108.4    41.7
-   ``in2``    ready  1     681.0      681.0         13       2          1                 192.5     547.9     335.0    150.7
-   ``out2``   1      145   216.9      397.8         420      1          5                 247.8     543.6     127.4    54.8
-   ``out2``   2      145   26.2       59.5          0        0          145               465.0     690.7     161.5    64.2
-   ``out2``   ready  1     27.8       27.8          0        1          0                 252.9     576.3     173.4    70.6
-   ``in3``    1      145   222.6      339.5         415      0          0                 80.2      498.1     166.1    61.9
-   ``in3``    2      145   21.7       111.2         9        6          142               49.2      466.1     120.6    42.0
-   ``in3``    ready  1     718.8      718.8         15       2          1                 118.2     519.5     387.6    181.1
-   ``out3``   1      145   174.6      323.5         285      7          0                 299.5     602.6     105.1    40.3
-   ``out3``   2      145   29.1       75.3          0        0          145               396.6     653.2     163.0    68.5
-   ``out3``   ready  1     430.4      430.4         8        2          0                 210.1     559.8     180.1    66.9
-   ``in4``    1      145   60.9       148.0         37       0          0                 369.3     642.9     121.6    45.7
-   ``in4``    2      145   28.5       158.2         11       5          142               37.4      462.3     113.3    43.2
-   ``in4``    ready  1     587.1      587.1         11       2          1                 291.8     606.1     265.8    115.5
-   ``out4``   1      145   56.8       115.8         78       0          3                 511.0     713.4     89.2     33.8
-   ``out4``   2      145   24.3       102.8         0        0          145               377.4     665.2     179.7    66.0
-   ``out4``   ready  1     12.5       12.5          0        1          0                 241.8     572.9     165.7    72.7
-   ``in5``    1      145   169.9      288.7         274      0          0                 153.4     513.9     137.9    51.9
-   ``in5``    2      145   33.2       141.6         30       25         120               59.5      465.5     128.3    47.7
-   ``in5``    ready  1     666.2      666.2         12       1          1                 214.2     540.4     326.8    158.7
-   ``out5``   1      145   216.4      397.7         419      4          1                 202.8     535.0     127.7    53.7
-   ``out5``   2      145   25.5       82.5          0        0          145               425.9     681.3     163.3    64.9
-   ``out5``   ready  1     26.0       26.0          0        1          0                 228.6     538.3     160.4    64.7
-   ``in6``    1      145   146.4      278.7         396      9          4                 68.3      464.3     127.8    62.0
-   ``out6``   1      144   148.2      305.4         285      11         130               169.3     521.8     86.0     33.9
-   ``south``  1      136   4.8        5.7           226      0          0                 20.1      240.9     58.5     12.7
-   ``south``  2      136   56.3       57.7          61       0          0                 357.4     643.4     244.3    106.2
-   ``south``  3      136   4.7        5.8           136      0          0                 23.8      213.9     152.6    65.6
-   ``north``  1      136   4.8        5.8           225      0          0                 19.0      241.4     58.3     12.7
-   ``north``  2      136   56.4       57.7          61       0          0                 352.3     642.1     243.4    106.1
-   ``north``  3      136   4.7        5.7           136      0          0                 35.1      213.5     164.2    65.7
+   ``in0``    1      145   202.3      317.3         254      0          0                 161.6     498.9     143.2    72.8
+   ``in0``    2      145   36.4       105.6         15       5          140               71.6      457.3     98.3     40.9
+   ``in0``    ready  1     653.2      653.2         12       1          1                 153.3     506.6     361.3    173.1
+   ``out0``   1      145   173.5      324.7         290      1          4                 263.4     581.0     117.1    41.4
+   ``out0``   2      145   28.7       84.8          0        0          145               460.6     693.5     158.1    59.9
+   ``out0``   ready  1     405.0      405.0         7        2          0                 179.0     537.2     141.7    62.0
+   ``in1``    1      145   61.5       150.2         30       0          0                 313.7     612.8     107.2    50.2
+   ``in1``    2      145   28.4       96.6          12       10         135               57.4      463.5     103.5    46.2
+   ``in1``    ready  1     525.4      525.4         12       1          1                 260.7     589.6     278.4    118.6
+   ``out1``   1      145   55.4       132.2         92       0          4                 448.7     682.0     86.0     35.0
+   ``out1``   2      145   30.0       69.3          1        1          144               399.3     674.1     155.3    54.8
+   ``out1``   ready  1     465.5      465.5         8        3          0                 176.3     515.8     149.1    68.0
+   ``in2``    1      145   187.6      307.8         248      0          0                 185.3     545.1     162.5    75.6
+   ``in2``    2      145   21.5       76.4          6        2          130               68.3      457.1     93.5     42.2
+   ``in2``    ready  1     555.7      555.7         11       1          1                 109.7     501.2     401.0    179.8
+   ``out2``   1      145   226.4      410.9         377      0          7                 146.0     494.4     144.2    58.7
+   ``out2``   2      145   29.1       99.7          2        1          144               453.1     698.1     147.0    52.5
+   ``out2``   ready  1     30.0       30.0          0        1          0                 259.9     560.6     137.4    69.0
+   ``in3``    1      145   208.4      327.3         282      0          0                 184.2     515.7     149.3    69.9
+   ``in3``    2      145   23.5       199.9         16       5          140               60.7      467.6     99.5     45.7
+   ``in3``    ready  1     789.8      789.8         13       1          1                 155.3     518.5     370.2    169.3
+   ``out3``   1      145   176.1      319.5         316      3          4                 194.2     568.5     116.0    37.1
+   ``out3``   2      145   28.2       92.2          4        2          143               469.8     697.9     148.9    56.8
+   ``out3``   ready  1     458.7      458.7         6        2          0                 250.0     570.8     131.8    59.0
+   ``in4``    1      145   62.6       134.6         34       0          0                 365.7     630.9     86.9     40.7
+   ``in4``    2      145   27.7       108.5         13       6          139               62.9      452.7     110.7    46.5
+   ``in4``    ready  1     499.7      499.7         12       1          1                 255.7     589.2     300.5    122.5
+   ``out4``   1      145   55.3       130.9         92       0          5                 472.1     684.9     90.0     34.2
+   ``out4``   2      145   26.6       77.2          5        5          140               437.4     693.4     154.4    53.5
+   ``out4``   ready  1     8.3        8.3           0        1          0                 164.0     529.9     106.2    52.5
+   ``in5``    1      145   189.0      316.3         227      0          0                 167.7     510.3     154.4    75.0
+   ``in5``    2      145   34.1       122.2         100      61         84                44.8      462.0     119.5    44.4
+   ``in5``    ready  1     570.8      570.8         11       1          1                 202.5     530.1     332.5    159.1
+   ``out5``   1      145   234.9      383.8         362      0          5                 202.8     534.0     138.4    49.5
+   ``out5``   2      145   25.3       63.0          1        1          144               450.1     695.5     151.2    53.5
+   ``out5``   ready  1     24.3       24.3          0        1          0                 169.8     536.0     133.8    63.4
+   ``in6``    1      145   151.6      298.7         283      10         4                 59.1      458.4     144.1    63.9
+   ``out6``   1      144   159.1      294.2         371      35         106               109.8     521.6     96.3     43.2
+   ``south``  1      136   4.9        5.6           136      0          0                 40.5      249.1     129.9    46.4
+   ``south``  2      136   56.3       58.8          135      0          0                 246.8     571.7     309.4    156.5
+   ``south``  3      136   4.9        5.5           136      0          0                 168.7     288.0     82.0     29.6
+   ``north``  1      136   4.9        5.6           136      0          0                 41.0      249.0     130.3    46.5
+   ``north``  2      136   56.3       58.1          135      0          0                 244.6     571.5     309.7    156.9
+   ``north``  3      136   4.9        5.6           136      0          0                 176.3     288.1     89.3     29.4
    =========  =====  ====  =========  ============  =======  =========  ================  ========  ========  =======  =======
 
 The kit's scan flops have an inverted output only, and an inverter on a
 register's own output net restores the polarity. Such inverters are counted
-apart and not as repeaters (column output inverters): 120 to 145 on hop 2
-of every station bus and 130 on ``out6``. ``out6`` has 144 bits, because synthesis removed
-``u_crossbar.out_word[993]``, the detour flag of output 6, which the
-maintenance unit never reads.
+apart and not as repeaters (column output inverters): 84 to 145 on hop 2
+of every station bus and 106 on ``out6``. ``out6`` has 144 bits, because
+synthesis removed ``u_crossbar.out_word[993]``, the detour flag of output 6,
+which the maintenance unit never reads.
 
 Bridge through the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +328,7 @@ band that the partition's floorplan keeps for it. One partition layout
 serves every instance, so its figures hold for both. Each cycle of a
 direction spans the wire below, with hop 2 of the top in the middle.
 
-.. list-table:: Bridge wire of a bit, south direction, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. list-table:: Bridge wire of a bit, south direction, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -329,22 +337,30 @@ direction spans the wire below, with hop 2 of the top in the middle.
      - at the top (um)
      - in all (um)
    * - launch to the first partition's register
-     - 143.1
-     - 4.8
-     - 147.9
+     - 21.6
+     - 4.9
+     - 26.5
    * - first partition's register to the second's
-     - 28.1 + 25.4
+     - 165.9 + 161.8
      - 56.3
-     - 109.8
+     - 384.0
    * - second partition's register to capture
-     - 146.8
-     - 4.7
-     - 151.5
+     - 13.6
+     - 4.9
+     - 18.6
 
 The south direction enters ``u_lg4`` at ``bridge_outer_in`` and leaves
 ``u_lg1`` at ``bridge_outer_out``. The north direction enters ``u_lg1`` and
-leaves ``u_lg4`` through the same partition hops, and its top hops are 4.8,
-56.4 and 4.7 um.
+leaves ``u_lg4`` through the same partition hops, and its top hops are 4.9,
+56.3 and 4.9 um.
+
+Because the bridge registers stand at the outer edge under their pins, both
+crossings of the M5 band fall into the middle cycle, between the spine ports
+of the two partitions. That cycle carries 384.0 um a bit and still keeps
+244.6 ps of setup at SS (``north`` 2). The cycles at the core's ports are
+short but carry the 470 ps outside the core. The input side also carries the
+hold buffers of the partition's outer bridge inputs and has the bridge's
+tightest setup, and the output side has its tightest hold.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +368,7 @@ Inside the partition
 The partition's own ends of the buses are measured the same way in its
 routed layout.
 
-.. list-table:: Hops inside ``lane_group``, ``lane_group_route_6`` (release run, commit ``1876471``)
+.. list-table:: Hops inside ``lane_group``, ``lane_group_route_14`` (commit ``24203a5``)
    :header-rows: 1
    :widths: 30 10 10 26 8 8 8
 
@@ -364,44 +380,44 @@ routed layout.
      - inverters
      - output inverters
    * - output port register ``u_scheduler.xbar_tx_*`` to the pins
-     - 20.8
-     - 57.8
-     - M2 360, M3 1197, M4 400, M5 1001, M6 58
-     - 279
+     - 17.8
+     - 130.8
+     - M2 501, M3 1304, M4 249, M5 525, M6 7
+     - 376
      - 0
      - 145
    * - ``xbar_rx`` pins to the input port register ``u_egress.rx_*``
-     - 11.4
-     - 33.9
-     - M2 354, M3 741, M4 182, M5 305
-     - 599
+     - 10.0
+     - 40.7
+     - M2 299, M3 659, M4 234, M5 176, M6 21
+     - 543
      - 0
      - 0
    * - ``bridge_outer_in`` to ``u_bridge_south``
-     - 143.1
-     - 192.1
-     - M2 71, M3 25, M4 188, M5 19175, M6 0
-     - 218
-     - 76
+     - 21.6
+     - 34.3
+     - M2 501, M3 257, M4 635, M5 1541, M6 2
+     - 1194
+     - 0
      - 0
    * - ``u_bridge_south`` to ``bridge_spine_out``
-     - 28.1
-     - 135.9
-     - M2 58, M3 33, M4 165, M5 3558, M6 1
-     - 136
-     - 0
-     - 136
+     - 165.9
+     - 170.8
+     - M2 62, M3 120, M4 259, M5 22117, M6 1
+     - 139
+     - 3
+     - 133
    * - ``bridge_spine_in`` to ``u_bridge_north``
-     - 25.4
-     - 42.5
-     - M2 161, M3 29, M4 145, M5 3126, M6 1
-     - 578
-     - 0
+     - 161.8
+     - 166.8
+     - M2 65, M3 82, M4 182, M5 21670, M6 1
+     - 222
+     - 100
      - 0
    * - ``u_bridge_north`` to ``bridge_outer_out``
-     - 146.8
-     - 169.9
-     - M2 58, M3 39, M4 206, M5 19663, M6 0
+     - 13.6
+     - 54.1
+     - M2 121, M3 176, M4 271, M5 1285, M6 2
      - 136
      - 0
      - 136
@@ -413,7 +429,7 @@ are read by nothing inside the partition and have no wire there, so the
 Tightest paths
 ~~~~~~~~~~~~~~
 
-.. list-table:: Tightest hops, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. list-table:: Tightest hops, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
    :header-rows: 1
    :widths: 10 10 10 35 35
 
@@ -422,50 +438,50 @@ Tightest paths
      - slack (ps)
      - from
      - to
-   * - ``north`` 1
-     - SS setup
-     - 19.0
-     - ``bridge_serdes_rx[16]``
-     - ``u_lg1/u_bridge_south.data_out[16]``
    * - ``south`` 1
      - SS setup
-     - 20.1
-     - ``bridge_host_rx[3]``
-     - ``u_lg4/u_bridge_south.data_out[3]``
-   * - ``south`` 3
+     - 40.5
+     - ``bridge_host_rx[10]``
+     - ``u_lg4/u_bridge_south.data_out[10]``
+   * - ``north`` 1
      - SS setup
-     - 23.8
-     - ``u_lg1/u_bridge_north.data_out[76]``
-     - ``bridge_serdes_tx[76]``
-   * - ``in1`` 2
+     - 41.0
+     - ``bridge_serdes_rx[10]``
+     - ``u_lg1/u_bridge_south.data_out[10]``
+   * - ``in5`` 2
      - SS setup
-     - 26.4
-     - ``g_station[1].u_station_in.out_word[139]``
-     - ``u_crossbar.out_word[680]``
-   * - ``in3`` 1
+     - 44.8
+     - ``g_station[5].u_station_in.out_valid``
+     - ``g_station[3].u_station_in.out_word[12]``
+   * - ``out2`` 1
      - SS setup
-     - 80.2
-     - ``u_lg3/u_scheduler.xbar_tx_data[106]``
-     - ``g_station[3].u_station_in.out_word[106]``
-   * - ``south`` 1, ``north`` 1
+     - 146.0
+     - ``u_crossbar.out_word[294]``
+     - ``g_station[2].u_station_out.out_word[6]``
+   * - ``in0`` 1
+     - SS setup
+     - 161.6
+     - ``u_lg0/u_scheduler.xbar_tx_data[114]``
+     - ``g_station[0].u_station_in.out_word[114]``
+   * - ``north`` 3, ``south`` 3
      - FF hold
-     - 12.7
-     - ``bridge_host_rx[91]``, ``bridge_serdes_rx[91]``
-     - ``u_lg4/u_bridge_south.data_out[91]``,
-       ``u_lg1/u_bridge_south.data_out[91]``
+     - 29.4, 29.6
+     - ``u_lg4/u_bridge_north.data_out[71]``,
+       ``u_lg1/u_bridge_north.data_out[71]``
+     - ``bridge_host_tx[71]``, ``bridge_serdes_tx[71]``
    * - ``out4`` 1
      - FF hold
-     - 33.8
-     - ``u_crossbar.out_word[708]``
-     - ``g_station[4].u_station_out.skid_word[132]``
+     - 34.2
+     - ``u_crossbar.out_word[712]``
+     - ``g_station[4].u_station_out.skid_word[136]``
 
-The tightest setup of the crossbar starts at a sideband bit of input
-station 1 (bit 139, part of the destination port), which the head decode and
-the allocator of an output turn into the select of a crossbar output
-register. The path crosses no long wire, and the *Flat timing* crossbar
-class reports the same path. Of the long hops into an input station,
-``in3`` 1 is the tightest at 80.2 ps. At FF the tightest setup is 213.5 ps
-(``north`` 3), and the tightest hold at SS is 58.3 ps (``north`` 1).
+The tightest setup of the crossbar runs from the valid of input station 5
+through the allocator of an output and the crossbar's ready to the output
+register of input station 3. The path crosses no long wire, and
+the *Flat timing* crossbar class reports the same path. Of the long hops,
+``out2`` 1 is the tightest at 146.0 ps, and of those into an input station
+``in0`` 1 at 161.6 ps. At FF the tightest setup is 249.0 ps (``north`` 1),
+and the tightest hold at SS is 82.0 ps (``south`` 3).
 
 How the figures are made
 ------------------------
@@ -518,24 +534,24 @@ Inputs
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.def``
-     - ``fe1170c88969``
+     - ``373a92706725``
    * - ``lane_group/final.def``
-     - ``9fdf69c2ed26``
+     - ``06de0801b06a``
    * - ``rio_switch/final.v``
-     - ``e45828a2160a``
+     - ``c9c23c197ffd``
    * - ``lane_group/final.v``
-     - ``8cf1a9d12dbb``
+     - ``f374501ec29c``
    * - ``rio_switch/.../6_final.spef``
-     - ``0a11192c02f3``
+     - ``a5978794786b``
    * - ``lane_group/.../6_final.spef``
-     - ``f100d8416c96``
+     - ``fd2b94178a49``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
 These are the netlists, SPEFs and SDC of *Flat timing*, and its bridge class
-agrees with the figures here (19.0 ps setup at SS, 213.5 ps at FF). No bus
-path starts or ends
-at an SRAM, so no figure here rests on the SRAMs' typical view.
+agrees with the figures here (40.5 ps setup at SS, 249.0 ps at FF). No bus
+path starts or ends at an SRAM, so no figure here rests on the SRAMs'
+typical view.
 
 Not measured
 ------------

@@ -91,12 +91,10 @@ None of these targets builds a level.
 Results
 -------
 
-The figures are those of the release run, ``make signoff THREADS=8
-SIGNOFF_ARGS=--release`` from a clean tree of commit ``1876471``, with the
-scripts of that commit. It built ``lane_group_route_6`` for the partition
-(the same ``final.def`` as in the run of commit ``b3f191b``) and
-``rio_switch_route_18`` for the top, and both levels gave ``SIGNOFF PASS``
-(29 checks on the partition, 30 on the top). The inputs were:
+The figures are those of ``make flat-timing`` on ``lane_group_route_14``
+for the partition and ``rio_switch_route_24`` for the top, the layouts that
+commit ``24203a5`` built with ``THREADS=8``, timed with the scripts of that
+commit. A later release run will reproduce them. The inputs were:
 
 .. list-table::
    :header-rows: 1
@@ -104,20 +102,20 @@ scripts of that commit. It built ``lane_group_route_6`` for the partition
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.v``
-     - ``e45828a2160a``
+     - ``c9c23c197ffd``
    * - ``lane_group/final.v``
-     - ``8cf1a9d12dbb``
+     - ``f374501ec29c``
    * - ``rio_switch/.../6_final.spef``
-     - ``0a11192c02f3``
+     - ``a5978794786b``
    * - ``lane_group/.../6_final.spef``
-     - ``f100d8416c96``
+     - ``fd2b94178a49``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
-Of the 330,934 nets, 93 have a driver without parasitics (0.03%). All four
+Of the 340,448 nets, 127 have a driver without parasitics (0.04%). All four
 sessions pass, with no failing endpoint in any class.
 
-.. list-table:: Worst slack in ps, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. list-table:: Worst slack in ps, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
    :header-rows: 1
 
    * - class
@@ -128,54 +126,54 @@ sessions pass, with no failing endpoint in any class.
      - shift SS setup
      - shift FF setup
    * - ``inside``
-     - 26.0
-     - 304.4
-     - 34.8
-     - 9.5
-     - 4084.8
-     - 4363.3
+     - 38.3
+     - 305.9
+     - 35.8
+     - 11.0
+     - 4097.1
+     - 4364.7
    * - ``partition_to_top``
-     - 80.2
-     - 498.1
-     - 99.4
-     - 44.7
-     - 4139.0
-     - 4556.9
+     - 161.6
+     - 498.9
+     - 86.9
+     - 40.7
+     - 4220.4
+     - 4557.7
    * - ``top_to_partition``
-     - 118.2
-     - 505.9
-     - 156.7
-     - 55.3
-     - 4177.1
-     - 4564.7
+     - 109.7
+     - 501.2
+     - 140.8
+     - 51.2
+     - 4168.5
+     - 4560.0
    * - ``crossbar``
-     - 26.4
-     - 327.6
-     - 47.5
-     - 17.1
-     - 2764.8
-     - 2966.5
+     - 44.8
+     - 332.2
+     - 46.9
+     - 17.7
+     - 2762.3
+     - 2971.0
    * - ``bridge``
-     - 19.0
-     - 213.5
-     - 57.3
-     - 12.7
-     - 2797.8
-     - 2992.3
+     - 40.5
+     - 249.0
+     - 37.3
+     - 12.4
+     - 2819.3
+     - 3027.8
    * - ``ports``
-     - 17.7
-     - 213.5
-     - 37.2
-     - 12.7
-     - 2656.6
-     - 2912.8
+     - 40.5
+     - 247.0
+     - 54.8
+     - 29.4
+     - 2684.2
+     - 2921.1
    * - ``all``
-     - 17.7
-     - 213.5
-     - 34.8
-     - 9.5
-     - 2656.6
-     - 2912.8
+     - 38.3
+     - 247.0
+     - 35.8
+     - 11.0
+     - 2684.2
+     - 2921.1
 
 Hold in the shift mode equals hold in the functional mode in every class at
 both corners, because the functional and the scan input of every flop are
@@ -183,7 +181,7 @@ checked in both, and the port budgets have a 0 ps minimum in both. The worst
 functional path of each class, as the session logs name it (flop pins and
 the ``$_DFF*`` suffixes left out):
 
-.. list-table:: Worst functional paths, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. list-table:: Worst functional paths, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
    :header-rows: 1
    :widths: 14 10 8 34 34
 
@@ -194,140 +192,156 @@ the ``$_DFF*`` suffixes left out):
      - to
    * - ``inside``
      - SS setup
-     - 26.0
-     - ``u_lg2/u_egress.u_descriptors.head_length[13]``
-     - ``u_lg2/u_egress.lane_tx_valid[2]``
+     - 38.3
+     - ``u_lg0/u_descriptors.head_pointer[2]``
+     - ``u_lg0/u_descriptors.head_pointer[17]``
    * - ``inside``
      - FF setup
-     - 304.4
-     - ``u_lg2/u_parse.u_table.u_macro/rd_out[10]``
-     - ``u_lg2/u_descriptors.entry_drop[31]``
+     - 305.9
+     - ``u_lg1/u_parse.u_table.u_macro/rd_out[27]``
+     - ``u_lg1/u_descriptors.entry_drop[28]``
    * - ``inside``
      - SS hold
-     - 34.8
-     - ``u_lg0/u_staging.turn_mask[0]``
-     - ``u_lg0/u_staging.turn_mask[2]``, scan input
+     - 35.8
+     - ``u_lg0/u_descriptors.allocate_pointer[0]``
+     - ``u_lg0/u_descriptors.allocate_pointer[17]``, scan input
    * - ``inside``
      - FF hold
-     - 9.5
-     - ``u_lg0/u_buffer.pin_data[475]``
-     - ``u_lg0/u_buffer.g_bank[3].u_bank.u_macro/wd_in[91]``
+     - 11.0
+     - ``u_lg0/u_buffer.pin_data[203]``
+     - ``u_lg0/u_buffer.g_bank[1].u_bank.u_macro/wd_in[75]``
    * - ``partition_to_top``
-     - SS setup
-     - 80.2
-     - ``u_lg3/u_scheduler.xbar_tx_data[106]``
-     - ``g_station[3].u_station_in.out_word[106]``
+     - SS and FF setup
+     - 161.6, 498.9
+     - ``u_lg0/u_scheduler.xbar_tx_data[114]``
+     - ``g_station[0].u_station_in.out_word[114]``
    * - ``partition_to_top``
-     - FF setup
-     - 498.1
-     - ``u_lg3/u_scheduler.xbar_tx_data[121]``
-     - ``g_station[3].u_station_in.out_word[121]``
+     - SS hold
+     - 86.9
+     - ``u_lg4/u_scheduler.xbar_tx_side[2]``
+     - ``g_station[4].u_station_in.out_word[130]``
    * - ``partition_to_top``
-     - SS and FF hold
-     - 99.4, 44.7
-     - ``u_lg0/u_config.cfg_rsp_data[5]``
-     - ``g_config_stage[0].rsp_data[5]``
+     - FF hold
+     - 40.7
+     - ``u_lg4/u_scheduler.xbar_tx_data[47]``
+     - ``g_station[4].u_station_in.out_word[47]``
    * - ``top_to_partition``
-     - SS setup
-     - 118.2
-     - ``g_station[3].u_station_in.in_ready``
-     - ``u_lg3/u_scheduler.in_flight[3]``
-   * - ``top_to_partition``
-     - FF setup
-     - 505.9
-     - ``g_station[0].u_station_in.in_ready``
-     - ``u_lg0/u_scheduler.in_flight[3]``
+     - SS and FF setup
+     - 109.7, 501.2
+     - ``g_station[2].u_station_in.in_ready``
+     - ``u_lg2/u_scheduler.in_flight[3]``
    * - ``top_to_partition``
      - SS and FF hold
-     - 156.7, 55.3
-     - ``g_group_reset[0].u_reset.stage[1]``
-     - ``u_lg0/u_reset_pin.stage[1]``
+     - 140.8, 51.2
+     - ``g_config_stage[5].width_copy[10]``
+     - ``u_lg5/u_egress.cut_group[5]``
    * - ``crossbar``
      - SS setup
-     - 26.4
-     - ``g_station[1].u_station_in.out_word[139]``
-     - ``u_crossbar.out_word[680]``
+     - 44.8
+     - ``g_station[5].u_station_in.out_valid``
+     - ``g_station[3].u_station_in.out_word[12]``
    * - ``crossbar``
      - FF setup
-     - 327.6
-     - ``u_crossbar.out_word[569]``
-     - ``scan_out[3]``
+     - 332.2
+     - ``g_station[2].u_station_out.out_word[137]``
+     - ``scan_out[7]``
    * - ``crossbar``
-     - SS hold
-     - 47.5
-     - ``g_station[0].u_station_in.out_word[129]``
-     - ``g_station[1].u_station_out.skid_word[32]``, scan input
-   * - ``crossbar``
-     - FF hold
-     - 17.1
-     - ``u_width_capture.width_map[5]``
-     - ``g_station[0].u_station_out.out_word[52]``, scan input
-   * - ``bridge``
-     - SS setup
-     - 19.0
-     - ``bridge_serdes_rx[16]``
-     - ``u_lg1/u_bridge_south.data_out[16]``
+     - SS and FF hold
+     - 46.9, 17.7
+     - ``g_station[4].u_station_out.in_ready``
+     - ``g_station[4].u_station_in.skid_word[67]``, scan input
    * - ``bridge``, ``ports``
+     - SS setup
+     - 40.5
+     - ``bridge_host_rx[10]``
+     - ``u_lg4/u_bridge_south.data_out[10]``
+   * - ``bridge``
      - FF setup
-     - 213.5
-     - ``u_lg4/u_bridge_north.data_out[76]``
-     - ``bridge_host_tx[76]``
+     - 249.0
+     - ``bridge_serdes_rx[64]``
+     - ``u_lg1/u_bridge_south.data_out[64]``
    * - ``bridge``
      - SS hold
-     - 57.3
-     - ``u_lg0/u_bridge_south.data_out[131]``
-     - ``u_lg0/u_bridge_north.data_out[131]``, scan input
-   * - ``bridge``, ``ports``
+     - 37.3
+     - ``u_lg0/u_bridge_north.data_out[45]``
+     - ``u_lg0/u_bridge_north.data_out[49]``, scan input
+   * - ``bridge``
      - FF hold
-     - 12.7
-     - ``bridge_serdes_rx[91]``
-     - ``u_lg1/u_bridge_south.data_out[91]``
+     - 12.4
+     - ``u_lg2/u_bridge_north.data_out[45]``
+     - ``u_lg2/u_bridge_north.data_out[49]``, scan input
    * - ``ports``
-     - SS setup
-     - 17.7
-     - ``lane_tx_ready[16]``
-     - ``u_lg4/u_egress.u_descriptors.next_valid[0]``
+     - FF setup
+     - 247.0
+     - ``rst_n``
+     - ``u_reset_pin.stage[1]``
    * - ``ports``
      - SS hold
-     - 37.2
-     - ``lane_tx_ready[12]``
-     - ``u_lg3/u_egress.u_adapter0.started``
+     - 54.8
+     - ``scan_in[2]``
+     - ``g_station[4].u_station_out.out_word[2]``, scan input
+   * - ``ports``
+     - FF hold
+     - 29.4
+     - ``u_lg4/u_bridge_north.data_out[71]``
+     - ``bridge_host_tx[71]``
 
-``all`` takes the worst of these. The shift sessions report the same paths
-with three exceptions: the ``inside`` setup path at SS is the same path in
-``u_lg5``, the ``crossbar`` setup path at SS runs from
-``g_station[4].u_station_in.out_word[103]`` to ``scan_out[4]``, and the
-``ports`` setup path at FF runs from ``lane_tx_ready[4]`` to
-``u_lg1/u_egress.u_descriptors.g_port[0].after_pointer[0]``.
+``all`` takes the worst of these. Its SS setup path is the ``inside`` path
+in ``u_lg1``, at the same slack. The shift sessions report the same paths
+with these exceptions: the ``inside`` setup paths are the same paths in
+``u_lg3`` at SS and ``u_lg0`` at FF, the ``crossbar`` setup path at SS is
+the one given above for FF, and the ``ports`` and ``all`` setup paths start
+at ``lane_tx_ready[8]`` into
+``u_lg2/u_egress.u_adapter0.entry_after_index[0]`` at SS and at
+``lane_tx_ready[18]`` into ``u_lg4/u_egress.u_adapter1.entry_after_index[0]``
+at FF. In shift every input carries 1,750 ps outside the core, so the
+bridge and reset inputs no longer carry 140 ps more than the lane inputs,
+as they do in ``func``.
 
-Setup at FF is at least 189 ps above setup at SS in every class, so SS
+Setup at FF is at least 206 ps above setup at SS in every class, so SS
 decides setup. The tightest FF hold of ``inside`` ends at an SRAM write
 data pin, and its tightest FF setup starts at an SRAM read port. Both rest
 on the SRAMs' typical view with its 10% derate and are estimates.
 
-The worst flat setup is +17.7 ps at SS, on ``lane_tx_ready[16]`` into
-``u_lg4`` (class ``ports``). On ``rio_switch_route_17`` (the run of commit
-``b3f191b``, before the top's ECO sized the buffers on port paths) the worst
-flat setup was +0.6 ps on ``lane_tx_ready[20]`` into ``u_lg5``. On this path
-the top's hold buffer and input buffer are now a ``BUFx4`` and a
-``BUFx6f``. The path
-enters at the top's mean clock arrival (641.8 ps) plus the 330 ps outside
-the core, passes the two buffers (65 ps together), and is captured by a
-register that the partition's tree clocks at 553.5 ps, 88 ps before that
-reference::
+The worst flat setup is +38.3 ps at SS, inside the partition (class
+``inside``). It runs through 20 cells of the descriptor queue's logic from
+``u_descriptors.head_pointer[2]`` to ``head_pointer[17]``, and the session
+lists the same path at 38.29 ps in five instances. The launch clock
+arrives at 612.5 ps (late) and the capture clock at 528.5 ps (early), and
+reconvergence pessimism gives 59.5 ps of the difference back::
 
-   330.00  971.84 v input external delay
-    40.85 1015.54 v hold11218/Y (BUFx4_ASAP7_75t_R)
-    24.32 1039.86 v input2246/Y (BUFx6f_ASAP7_75t_L)
-    ...
-          1429.63   data arrival time
-   553.48 1494.65   clock network delay (propagated)
-            17.75   slack (MET)
+   612.50  612.50   clock network delay (propagated)
+   130.32  742.82 v u_lg1/u_descriptors.head_pointer[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+   ...
+    28.42 1432.00 ^ u_lg1/remap7651/Y (AO22x1_ASAP7_75t_L)
+          1432.05   data arrival time
+   528.50 1469.67   clock network delay (propagated)
+    59.45 1499.13   clock reconvergence pessimism
+   -28.78 1470.35   library setup time
+            38.29   slack (MET)
 
-The same register of ``u_lg1`` follows at +17.8 ps. The partition's port
-budget of these inputs still does not hold on these layouts (*Port budgets
-of the lane group*), which is the same shortfall seen from the partition's
-side.
+The tightest path across a partition pin is +40.5 ps, from
+``bridge_host_rx[10]`` into ``u_lg4/u_bridge_south.data_out[10]`` (classes
+``bridge`` and ``ports``). That register now stands at the outer edge under
+its pin. The path carries the 470 ps outside the core, the top's port
+buffer, and the partition's input buffer and the hold buffers that the
+partition's early budget asks for (*Bus plan*).
+
+On the release layouts (``lane_group_route_6`` with
+``rio_switch_route_18``, commit ``1876471``) the worst flat setup was
++17.7 ps on ``lane_tx_ready[16]`` into ``u_lg4``. There the top had put a
+hold buffer and its input buffer in front of a register that the
+partition's tree clocks early. With the early budgets on the inputs from
+core ports, the partition repairs that hold inside. In the shift sessions,
+where these inputs are the worst port paths, the top's side of
+``lane_tx_ready[8]`` and ``[18]`` is its input buffer alone (``BUFx6f``),
+followed by the partition's own buffers. The sessions print no functional
+slack of the ``lane_tx_ready`` inputs, so on these layouts it is known only
+to be at least the 40.5 ps of the ``ports`` class.
+
+``make flat-budgets`` passes in all four sessions on these layouts, with no
+miss, so the partition's port budgets hold at every pin of every instance
+(*Port budgets of the lane group*).
 
 Bad inputs
 ----------
@@ -355,7 +369,9 @@ Bad inputs
 
 The figures are those of ``make flat-bad-case`` in the release run of
 commit ``1876471`` (``lane_group_route_6`` with ``rio_switch_route_18``).
-Each case was rejected for its own reason.
+Each case was rejected for its own reason. The target was not run on
+``lane_group_route_14`` with ``rio_switch_route_24``, so these figures are
+still those of the release layouts.
 
 Clock skew at the port registers
 --------------------------------
@@ -434,22 +450,23 @@ partitions.
      - 0, 0
 
 Capturing pins that are not on a register are left out. In each partition
-the trace ends 14 times at a clock gate enable (the gates of the receive
-path, of the transmit port and of the lanes) and 10 times at a cell behind
-``cfg_width_map`` whose output is held constant because ``cfg_group_id`` is
-tied.
+the trace ends 15 times at a clock gate enable (among them the gates of the
+receive path, of the transmit port and of the lanes) and 10 times at an
+AND-OR or OR-AND cell. On the release layouts those 10 were traced to cells
+behind ``cfg_width_map`` whose output is held constant because
+``cfg_group_id`` is tied. On these layouts the session log gives the same
+count by cell type, and they were not traced again.
 
 Results
 ~~~~~~~
 
-The figures are those of ``make flat-port-skew`` on the build of the
-release run (commit ``1876471``), on ``lane_group_route_6`` with
-``rio_switch_route_18`` and the inputs of *Results* above. They equal those
-of ``rio_switch_route_17`` (commit ``b3f191b``) in every figure. All four
-sessions pass. The shift sessions give the same arrivals and pairs as the
-functional ones, because the modes share the clock tree.
+The figures are those of ``make flat-port-skew`` on ``lane_group_route_14``
+with ``rio_switch_route_24`` (commit ``24203a5``) and the inputs of
+*Results* above. All four sessions pass. The shift sessions give the same
+arrivals and pairs as the functional ones, because the modes share the
+clock tree.
 
-.. list-table:: Clock arrival at the port registers in ps, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. list-table:: Clock arrival at the port registers in ps, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
    :header-rows: 1
 
    * - level
@@ -462,74 +479,75 @@ functional ones, because the modes share the clock tree.
      - FF max
    * - top
      - 2952
-     - 597.6
-     - 580.3
-     - 609.0
-     - 358.2
-     - 349.8
-     - 367.0
+     - 570.6
+     - 555.4
+     - 583.3
+     - 337.0
+     - 331.3
+     - 345.7
    * - ``u_lg0``
      - 359
-     - 599.9
-     - 597.8
-     - 602.8
-     - 355.9
-     - 351.0
-     - 365.2
+     - 564.8
+     - 558.2
+     - 573.2
+     - 339.9
+     - 334.9
+     - 353.4
    * - ``u_lg1``
      - 631
-     - 599.1
-     - 596.0
-     - 607.7
-     - 363.7
-     - 355.4
-     - 374.2
+     - 570.0
+     - 560.7
+     - 576.9
+     - 346.1
+     - 334.3
+     - 357.8
    * - ``u_lg2``
      - 359
-     - 595.2
-     - 593.0
-     - 598.0
-     - 358.7
-     - 353.8
-     - 368.1
+     - 563.4
+     - 556.9
+     - 572.0
+     - 342.2
+     - 337.1
+     - 355.7
    * - ``u_lg3``
      - 359
-     - 603.0
-     - 600.9
-     - 605.9
-     - 356.6
-     - 351.8
-     - 366.0
+     - 564.7
+     - 558.1
+     - 573.0
+     - 339.8
+     - 334.7
+     - 353.2
    * - ``u_lg4``
      - 631
-     - 599.0
-     - 595.9
-     - 607.6
-     - 363.6
-     - 355.3
-     - 374.1
+     - 570.0
+     - 560.7
+     - 576.9
+     - 346.0
+     - 334.2
+     - 357.7
    * - ``u_lg5``
      - 359
-     - 595.0
-     - 592.9
-     - 597.9
-     - 358.5
-     - 353.6
-     - 367.8
+     - 563.5
+     - 556.9
+     - 572.1
+     - 342.3
+     - 337.2
+     - 355.8
    * - all
      - 5650
-     - 598.1
-     - 580.3
-     - 609.0
-     - 359.2
-     - 349.8
-     - 374.2
+     - 568.8
+     - 555.4
+     - 583.3
+     - 340.0
+     - 331.3
+     - 357.8
 
-At SS every partition's mean lies within 5.4 ps of the top's. All port
-registers lie within -17.8 and +10.9 ps of their common mean at SS, and
-within -9.5 and +14.9 ps at FF.
+At SS every partition's mean lies within 7.2 ps of the top's, and at FF
+every partition's mean lies 2.8 to 9.1 ps after it. All port registers lie
+within -13.4 and +14.5 ps of their common mean at SS, and within -8.8 and
++17.7 ps at FF.
 
-.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_6`` with ``rio_switch_route_18`` (release run, commit ``1876471``)
+.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_14`` with ``rio_switch_route_24`` (commit ``24203a5``)
    :header-rows: 1
 
    * - corner
@@ -540,24 +558,27 @@ within -9.5 and +14.9 ps at FF.
      - skew (ps)
      - bar, func and shift (ps)
    * - SS
-     - ``u_lg2/u_config.cfg_rsp_data[12]``
-     - ``g_config_stage[2].rsp_data[12]``
-     - 597.9
-     - 580.3
-     - -17.6
+     - ``u_lg5/u_scheduler.xbar_tx_side[2]``
+     - ``g_station[5].u_station_in.skid_word[130]``
+     - 557.2
+     - 582.2
+     - +24.9
      - 47.1, 250
    * - FF
-     - ``u_lg2/u_config.cfg_rsp_data[12]``
-     - ``g_config_stage[2].rsp_data[12]``
-     - 368.0
-     - 352.4
-     - -15.6
+     - ``g_config_stage[2].width_copy[5]``
+     - ``u_lg2/u_egress.wide2``
+     - 334.4
+     - 355.7
+     - +21.3
      - 47.1, 250
 
-The worst pair is the same at both corners and in both modes. Its capture
-register has the one partner only, so its offset equals the pair's skew. It
-leaves 29.5 ps to the functional bar at SS, and no register is over the bar
-in any session.
+Each corner gives the same worst pair in both modes. At SS it is a crossbar
+pair, and its capture register has the one partner only, so its offset
+equals the pair's skew and leaves 22.2 ps to the functional bar. At FF it
+is a configuration pair, and the worst register is its capture register,
++21.1 ps from its two partners. No register is over the bar in any
+session. On the release layouts the worst pair was -17.6 ps at SS, from
+``u_lg2/u_config.cfg_rsp_data[12]`` to ``g_config_stage[2].rsp_data[12]``.
 
 Bad inputs of the port skew check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,7 +605,10 @@ Bad inputs of the port skew check
      - missing input ``TOP_SPEF``
 
 Both cases were rejected on the build of the release run, the first
-as ``u_lg2`` off its partners and nothing else. The check that fails when no
+as ``u_lg2`` off its partners and nothing else. ``make
+flat-port-skew-bad-case`` was not run on ``lane_group_route_14`` with
+``rio_switch_route_24``, so the figures above are those of the release
+layouts. The check that fails when no
 port register is found has no case of its own. The check was not run at the
 typical corner, and the clock gates on partition pins were not held to the
 bar.
@@ -608,16 +632,19 @@ own bar (47.1 ps in ``func``, 250 ps in ``shift``), against which those
 layouts already passed. The trials are in the run records
 ``rio_switch_route_5`` and ``lane_group_route_5``.
 
-The ``lane_tx_ready`` inputs have been the tightest flat paths since
-``rio_switch_route_4``, where they failed by 6.6 ps because the top put its
+The ``lane_tx_ready`` inputs were the tightest flat paths from
+``rio_switch_route_4`` to the release layouts. On ``rio_switch_route_4`` they failed by 6.6 ps because the top put its
 input buffer and a hold buffer in front of a capture register that the
 partition's tree clocks early. Smaller hold buffers on the top of commit
 ``f7a35af`` gave +6.2 ps, and the hold-buffer removal of the top's ECO gave
 +9.9 ps on ``rio_switch_route_16``. On ``lane_group_route_6`` with
 ``rio_switch_route_17`` it was down to +0.6 ps. The top of commit
 ``1876471`` (``rio_switch_route_18``) sizes the buffers on paths from or to
-the core's ports for setup within a hold limit at FF, and brings the worst
-of these inputs to +17.7 ps, as given above.
+the core's ports for setup within a hold limit at FF, and brought the worst
+of these inputs to +17.7 ps. Under the early budgets on its inputs from
+core ports, the partition now repairs their hold inside, and on
+``lane_group_route_14`` with ``rio_switch_route_24`` they are no longer the
+tightest (*Results*).
 
 Not run
 -------
@@ -625,3 +652,5 @@ Not run
 - The typical corner, which the targets do not time.
 - Slew, capacitance and fanout, which sign-off checks at each level.
 - Crosstalk. The SPEF's coupling capacitances are taken as grounded.
+- ``make flat-bad-case`` and ``make flat-port-skew-bad-case`` on
+  ``lane_group_route_14`` with ``rio_switch_route_24``.
