@@ -355,23 +355,20 @@ Bad inputs
    * - ``flat_period_cut``
      - ``tests/cases/flat_period_cut.sdc``, the top's SDC with the
        functional period cut to 880 ps
-     - setup fails in ``inside`` (-35.2 ps, 2280 endpoints), ``crossbar``
-       (-34.8 ps, 11), ``bridge`` (-42.2 ps, 172), ``ports`` and ``all``
-       (-43.4 ps, 521 and 2766 endpoints)
+     - setup fails in ``inside`` (-22.9 ps, 138 endpoints), ``crossbar``
+       (-16.3 ps, 10), ``bridge`` (-20.7 ps, 272), ``ports`` (-20.7 ps,
+       333) and ``all`` (-22.9 ps, 481 endpoints)
    * - ``flat_one_net_partition``
      - ``tests/cases/flat_one_net_partition.spef`` as the partition's SPEF,
        one net only
-     - parasitics missing on 86.19% of the nets
+     - parasitics missing on 86.83% of the nets
    * - ``flat_cut_partition``
      - ``tests/cases/flat_cut_partition.spef`` as the partition's SPEF, cut
        off after its header
      - SPEF not read for ``u_lg0``
 
-The figures are those of ``make flat-bad-case`` in the release run of
-commit ``1876471`` (``lane_group_route_6`` with ``rio_switch_route_18``).
-Each case was rejected for its own reason. The target was not run on
-``lane_group_route_14`` with ``rio_switch_route_24``, so these figures are
-still those of the release layouts.
+The figures are those of ``make flat-bad-case`` on ``lane_group_route_14``
+with ``rio_switch_route_24``. Each case was rejected for its own reason.
 
 Clock skew at the port registers
 --------------------------------
@@ -593,22 +590,20 @@ Bad inputs of the port skew check
      - ``tests/cases/port_skew_late_partition.sdc``, read after the top's
        SDC, which sets the top's wire into the clock pin of ``u_lg2`` to
        65 ps
-     - the mean of ``u_lg2`` moves from 595.2 to 659.9 ps at SS, and all 359
-       port registers of ``u_lg2`` and the 492 top registers facing it are
-       over the bar, worst pair -82.4 ps from
-       ``u_lg2/u_config.cfg_rsp_data[12]`` to
-       ``g_config_stage[2].rsp_data[12]``. The case passes only when every
-       register over the bar is one of ``u_lg2`` or a top register that
-       faces ``u_lg2`` alone, and the worst pair has a register in ``u_lg2``
+     - the mean of the port registers of ``u_lg2`` moves from 563.4 to
+       623.8 ps at SS, and 300 of its 359 port registers and 376 top
+       registers facing it are over the bar, worst pair +75.3 ps from
+       ``g_config_stage[2].done_valid`` to ``u_lg2/u_config.done_valid``.
+       The case passes only when every register over the bar is one of
+       ``u_lg2`` or a top register that faces ``u_lg2`` alone, and the worst
+       pair has a register in ``u_lg2``
    * - ``port_skew_missing_spef``
      - a top SPEF that does not exist
      - missing input ``TOP_SPEF``
 
-Both cases were rejected on the build of the release run, the first
-as ``u_lg2`` off its partners and nothing else. ``make
-flat-port-skew-bad-case`` was not run on ``lane_group_route_14`` with
-``rio_switch_route_24``, so the figures above are those of the release
-layouts. The check that fails when no
+Both cases were rejected by ``make flat-port-skew-bad-case`` on
+``lane_group_route_14`` with ``rio_switch_route_24``, the first as ``u_lg2``
+off its partners and nothing else. The check that fails when no
 port register is found has no case of its own. The check was not run at the
 typical corner, and the clock gates on partition pins were not held to the
 bar.
