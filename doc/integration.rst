@@ -59,19 +59,18 @@ views read the partition's view of the same corner.
 Each SPEF is likewise extracted in a session of its own corner. The three
 SPEFs of a level are equal, because the PDK gives one set of extraction
 rules with a single process model, so wire R and C do not change with the
-corner. The views handed over are those of the release run, ``make signoff
-THREADS=8 SIGNOFF_ARGS=--release`` from a clean tree of commit 1876471
-(``lane_group_route_6`` and ``rio_switch_route_18``), which ran
-``make handoff`` on its own layouts and wrote ``MANIFEST`` with 23 files.
-There the fast SPEF of each level has the same SHA-256 sum as the flow's own
-``6_final.spef``. We compared the slow and typical SPEFs with the fast one
-on the layouts of ``lane_group_route_5`` and ``rio_switch_route_10`` (``make
-handoff`` at commit 4647931) and not again on these. They listed the same
-nets, connections and total capacitance on every net. On 15 of the
-partition's 48,444 nets and 10 of the top's 40,814 the extractor divided a
-wire at other points in one corner's session than in another's, which
-changed the network's nodes and the net's summed resistance by less than
-0.002%. The top's SPEF stops at the partitions' pins, and a flat analysis
+corner. The layouts of this release are ``lane_group_route_14`` and
+``rio_switch_route_24``, built from commit 24203a5 with ``THREADS=8``.
+``make handoff`` has not been run on them, so their hand-off folder, its
+``MANIFEST`` and the sums of their SPEFs against the flow's own
+``6_final.spef`` are not yet checked. We compared the slow and typical SPEFs
+with the fast one on the layouts of ``lane_group_route_5`` and
+``rio_switch_route_10`` (``make handoff`` at commit 4647931) and not again
+since. They listed the same nets, connections and total capacitance on every
+net. On 15 of the partition's 48,444 nets and 10 of the top's 40,814 the
+extractor divided a wire at other points in one corner's session than in
+another's, which changed the network's nodes and the net's summed resistance
+by less than 0.002%. The top's SPEF stops at the partitions' pins, and a flat analysis
 reads the partition's SPEF once for each of ``u_lg0`` to ``u_lg5``.
 
 The SDCs source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
@@ -128,10 +127,14 @@ spine. The x ranges below are in the partition's own coordinates.
      - count
      - edge
      - x (um)
-   * - ``lane_rx_*``, ``lane_tx_*``
-     - 292
+   * - ``lane_rx_*``
+     - 144
      - outer
-     - 6.924 to 137.772
+     - 6.924 to 101.772
+   * - ``lane_tx_*``
+     - 148
+     - outer
+     - 105.996 to 162.732
    * - ``bridge_outer_in``, ``bridge_outer_out``
      - 272
      - outer
@@ -147,7 +150,7 @@ spine. The x ranges below are in the partition's own coordinates.
    * - ``cfg_*``
      - 56
      - spine
-     - 0.780 to 42.444
+     - 4.428 to 102.348
    * - ``clk``
      - 1
      - spine
@@ -155,11 +158,12 @@ spine. The x ranges below are in the partition's own coordinates.
    * - ``rst_n``
      - 1
      - spine
-     - 37.644
+     - 113.196
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 17
      - spine
-     - 51.180, 164.460 to 165.516, 140.556 to 141.804
+     - 158.892, 0.780 to 1.068 (bits 7 to 4) and 158.988 to 159.276 (bits 3
+       to 0), 113.292 to 113.964
    * - ``VDD``, ``VSS``
      - 31 straps each
      - across, on M6
@@ -178,8 +182,8 @@ register a bit in each direction (``u_bridge_south`` from
 whatever the core's reset does. An output follows its input by two cycles at
 the core's ports, three from the chip's launch flop to its capture flop.
 
-The figures below are read from the map of ``lane_group_route_6`` (release
-run of commit 1876471). Every one of the 544 pins is on M5, in one
+The figures below are read from the map of ``lane_group_route_14`` (commit
+24203a5). Every one of the 544 pins is on M5, in one
 band from x = 7.980 to 36.540 um on both edges. Bit ``i`` of
 ``bridge_outer_in`` and of ``bridge_spine_out`` share one x, and so do bit
 ``i`` of ``bridge_spine_in`` and of ``bridge_outer_out``. The pins of one
@@ -218,18 +222,22 @@ coordinates (pin centres, the register's placement origin):
    * - ``cells_in``, ``cells_out``
      - buffers and inverters between the pins and the register
 
-From the map of ``lane_group_route_6`` (release run of commit 1876471)::
+From the map of ``lane_group_route_14`` (commit 24203a5)::
 
-  outer_to_spine,0,bridge_outer_in[0],M5,7.980,0.042,bridge_spine_out[0],M5,7.980,166.278,u_bridge_south.data_out[0]$_DFF_P_,6.696,134.730,2,2
-  outer_to_spine,135,bridge_outer_in[135],M5,36.444,0.042,bridge_spine_out[135],M5,36.444,166.278,u_bridge_south.data_out[135]$_DFF_P_,36.288,126.090,2,2
-  spine_to_outer,0,bridge_spine_in[0],M5,8.076,166.278,bridge_outer_out[0],M5,8.076,0.042,u_bridge_north.data_out[0]$_DFF_P_,7.830,132.300,4,2
-  spine_to_outer,135,bridge_spine_in[135],M5,36.540,166.278,bridge_outer_out[135],M5,36.540,0.042,u_bridge_north.data_out[135]$_DFF_P_,35.910,129.060,3,2
+  outer_to_spine,0,bridge_outer_in[0],M5,7.980,0.042,bridge_spine_out[0],M5,7.980,166.278,u_bridge_south.data_out[0]$_DFF_P_,7.992,4.590,7,2
+  outer_to_spine,135,bridge_outer_in[135],M5,36.444,0.042,bridge_spine_out[135],M5,36.444,166.278,u_bridge_south.data_out[135]$_DFF_P_,35.154,2.970,7,2
+  spine_to_outer,0,bridge_spine_in[0],M5,8.076,166.278,bridge_outer_out[0],M5,8.076,0.042,u_bridge_north.data_out[0]$_DFF_P_,8.262,5.130,2,2
+  spine_to_outer,135,bridge_spine_in[135],M5,36.540,166.278,bridge_outer_out[135],M5,36.540,0.042,u_bridge_north.data_out[135]$_DFF_P_,35.154,6.750,2,2
 
-In this layout all 272 bridge registers stand between y = 126.09 and
-164.43 um, north of the macro band (y = 41.04 to 125.04 um). Each bit has two
-cells between its register and its outgoing pin. Between the incoming pin
-and the register an ``outer_to_spine`` bit has one to three cells and a
-``spine_to_outer`` bit three to six.
+In this layout all 272 bridge registers stand in a region 6.48 um deep at
+the outer edge, under their pins, between y = 1.08 and 7.29 um and
+x = 7.992 and 35.154 um. The macro band lies at y = 41.04 to 125.04 um, so
+the long run of every bit is on the spine side of its register. Between the
+incoming pin and the register an ``outer_to_spine`` bit has seven or nine
+cells (the input buffer and the hold buffers that the bridge inputs' early
+budget asks for) and a ``spine_to_outer`` bit two or three. Between the
+register and the outgoing pin an ``outer_to_spine`` bit has two or three
+cells and a ``spine_to_outer`` bit two.
 
 ``make feedthrough-map-bad-case`` runs the script on three small layouts in
 ``tests/cases/`` (a bit whose spine pin stands 0.192 um off, a layout pin
@@ -239,8 +247,8 @@ other's register) and passes only when each is refused for its own reason.
 The four partitions outside the middle column are tied off inside the top.
 The RTL (``rtl/rio_switch.sv``) ties their ``bridge_outer_in`` and
 ``bridge_spine_in`` to 0 and leaves ``bridge_outer_out`` and
-``bridge_spine_out`` open. In the routed netlist of ``rio_switch_route_18``
-(the release run of commit 1876471) each of those 1,088 inputs has a
+``bridge_spine_out`` open. In the routed netlist of ``rio_switch_route_24``
+(commit 24203a5) each of those 1,088 inputs has a
 ``TIELOx1`` cell of its own, and the 1,088 outputs connect to nothing. Their
 bridge registers then hold 0. The chip needs no tie-off of its own and must
 not reach these pins.
@@ -261,11 +269,12 @@ for each net, VDD at y = 10 + 20k um and VSS at y = 20k um, with a via at
 every crossing with an M7 strap of the same net. The top's IR analysis takes
 exactly these crossings as its sources (``signoff/rio_switch_power.toml``,
 written by ``make rio_switch-power`` with ``scripts/top_power_sources.py``).
-On ``rio_switch_route_18`` these are 1,978 points for VDD and 1,880 for VSS,
-and ``rio_switch.lef`` holds 100 M7 shapes for each net. The static IR limit
-of 3% a rail is shared 1.2% to the partition and 1.8% to the top, because the
-drops of the levels add. The drop in the chip's grid above M7 is not part of
-either share.
+These are 1,978 points for VDD and 1,880 for VSS. The final layout of
+``rio_switch_route_24`` has 100 M7 strap shapes for each net. Its abstract
+was not written, so the supply pins of ``rio_switch.lef`` were not counted
+on this layout. The static IR limit of 3% a rail is shared 1.2% to the
+partition and 1.8% to the top, because the drops of the levels add. The drop
+in the chip's grid above M7 is not part of either share.
 
 The sign-off reports of the release run of commit 1876471 give these
 static drops, each level with ideal supplies at its own pins or sources.
@@ -315,17 +324,14 @@ at their mean arrival over SS and FF. The chip drives one clock pin and needs
 no balancing of its own inside the core. The SDC puts a ``BUFx2_ASAP7_75t_R``
 behind every input, ``clk`` among them, and the delays below include it.
 
-The insertion delays below are those of ``make insertion-delay`` on the
-build of the release run, ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
-from a clean tree of commit 1876471 (``lane_group_route_6`` and
-``rio_switch_route_18``), with the scripts of that commit. They equal those
-of ``rio_switch_route_17`` (commit b3f191b) in every figure. Each corner
-is one flat session of both levels with their extracted parasitics,
-functional mode and the clock propagated. The parasitics cover all but 93 of
-the 330,934 drivers (0.03%). An arrival is taken midway between early and
-late, as the port budgets take it. The partition's clock is taken at the input
-of its root clock buffer, next to its pin, and the mean is over its 9,485
-flops (the SRAM clock pins are left out).
+The insertion delays below are those of ``make insertion-delay`` on
+``lane_group_route_14`` and ``rio_switch_route_24``, with the scripts of
+commit 24203a5. Each corner is one flat session of both levels with their
+extracted parasitics, functional mode and the clock propagated. In it 127
+drivers of the 340,448 nets have no parasitics (0.04%). An arrival is taken
+midway between early and late, as the port budgets take it. The partition's
+clock is taken at the input of its root clock buffer, next to its pin, and
+the mean is over its 9,485 flops (the SRAM clock pins are left out).
 
 .. list-table::
    :header-rows: 1
@@ -340,62 +346,118 @@ flops (the SRAM clock pins are left out).
    * - top, 6,621 flops
      -
      -
-     - 598.5
+     - 572.6
      -
      -
-     - 359.0
+     - 339.0
    * - ``u_lg0``
-     - 306.6
-     - 294.3
-     - 600.9
-     - 183.0
-     - 178.7
-     - 361.7
+     - 312.0
+     - 256.8
+     - 568.8
+     - 193.9
+     - 152.9
+     - 346.7
    * - ``u_lg1``
-     - 304.7
-     - 294.3
-     - 599.1
-     - 187.5
-     - 178.6
-     - 366.1
+     - 318.0
+     - 253.4
+     - 571.4
+     - 195.0
+     - 151.2
+     - 346.2
    * - ``u_lg2``
-     - 301.6
-     - 294.5
-     - 596.1
-     - 185.8
-     - 178.8
-     - 364.5
+     - 315.3
+     - 252.3
+     - 567.6
+     - 198.1
+     - 150.9
+     - 349.0
    * - ``u_lg3``
-     - 308.7
-     - 295.3
-     - 604.0
-     - 183.4
-     - 179.1
-     - 362.5
+     - 311.9
+     - 256.8
+     - 568.7
+     - 193.8
+     - 152.8
+     - 346.6
    * - ``u_lg4``
-     - 304.7
-     - 294.3
-     - 598.9
-     - 187.4
-     - 178.6
-     - 366.0
+     - 317.8
+     - 253.5
+     - 571.4
+     - 194.8
+     - 151.3
+     - 346.1
    * - ``u_lg5``
-     - 301.4
-     - 294.6
-     - 596.0
-     - 185.5
-     - 178.8
-     - 364.3
+     - 315.4
+     - 252.3
+     - 567.7
+     - 198.2
+     - 150.9
+     - 349.1
 
-The partitions' registers come within 5.5 ps of the top's mean at SS (2.5 ps
-early to 5.5 ps late) and are 2.7 to 7.1 ps late at FF. Every partition's
-registers spread over 23.5 ps at SS and 27.5 ps at FF, and the top's over
-43.0 ps and 27.0 ps. The partition's own view session, with an ideal edge at
-its pin, gives 291.7 ps at SS, 218.8 ps at TT and 177.6 ps at FF from the pin
-to the mean, 2.6 to 3.6 ps less at SS and 1.0 to 1.5 ps less at FF than in
-the core, where the pin gets the top's clock edge. The top's Liberty views,
-written without the driving cell, give 590.4, 440.9 and 355.2 ps to the mean
-of its own registers. All of these figures come from the same run.
+The partitions' registers come 1.2 to 5.0 ps before the top's mean at SS
+and 7.1 to 10.1 ps after it at FF. The midway arrivals of each partition's
+registers lie within 33.2 to 33.5 ps of each other at SS and 25.4 to 25.5 ps
+at FF, and the top's within 60.5 ps and 38.7 ps. The partition's own view
+session, with an ideal edge at its pin, gives 252.6 ps at SS, 188.9 ps at TT
+and 153.4 ps at FF from the pin to the mean. That is 0.3 ps more to 4.2 ps
+less at SS than in the core, where the pin gets the top's clock edge, and
+0.5 to 2.5 ps more at FF. The top's Liberty views were not written for
+these layouts, so their insertion is not given here.
+
+Each arrival is taken late and early, with the 5% derates on cells and wires
+and with each view's slews. The difference, late less early, is the spread,
+and ``make insertion-delay`` prints it at each partition's ``clk`` pin
+(``pin_spread``) and averaged over each level's registers (``spread_ps``).
+The spread of the partition's own tree, from its pin to its registers, is
+the difference of the two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the tree
+     - SS: insertion (ps)
+     - SS: spread (ps)
+     - FF: insertion (ps)
+     - FF: spread (ps)
+   * - top's ``clk`` to its own registers
+     - 572.6
+     - 80.2
+     - 339.0
+     - 45.0
+   * - top's ``clk`` to a partition's ``clk`` pin
+     - 311.9 to 318.0
+     - 43.2 to 44.0
+     - 193.8 to 198.2
+     - 25.5 to 26.5
+   * - partition's ``clk`` pin to its registers
+     - 252.3 to 256.8
+     - 39.2 to 39.7
+     - 150.9 to 152.9
+     - 22.0 to 22.2
+   * - top's ``clk`` to a partition's registers
+     - 567.6 to 571.4
+     - 82.6 to 83.2
+     - 346.1 to 349.1
+     - 47.5 to 48.5
+   * - trunk shared by ``u_lg3/xbar_tx_data[106]`` and its input station,
+       returned as reconvergence credit
+     -
+     - 23.9
+     -
+     - 14.1
+
+Only the unshared part of the tree costs a path its spread. A path between a
+top register and a partition register loses about half of each end's
+spread, less the credit of the trunk that the two share. For ``u_lg3`` that
+is 40.1 + 41.6 - 23.9 = 57.8 ps at SS and 22.5 + 24.1 - 14.1 = 32.5 ps at FF.
+The traced path from ``u_lg3/u_scheduler.xbar_tx_data[106]`` to its input
+station loses 56.6 ps at SS and 31.2 ps at FF, and its credit equals the
+spread at ``clkbuf_6_0_0_clk``, the last buffer of the common trunk (181.9
+late against 158.0 ps early at SS). A port path gets no credit. The input
+delay of ``u_lg5/lane_tx_ready[0]`` counts from the top's reference register,
+but the timer sees no clock path shared with the capture, and the trace shows
+0.0 ps of reconvergence pessimism at both corners (``make port-trace
+TRACE_PINS="u_lg3/xbar_tx_data[106] u_lg5/lane_tx_ready[0]"``, one run a
+corner).
 
 On the earlier layouts (``lane_group_route_5`` and ``rio_switch_route_10``,
 ``make signoff`` of commit f7a35af) the partitions had come within 3.9 ps of
@@ -490,5 +552,9 @@ Not checked
 The Liberty views were not compared with their layouts, and no corner gets
 wire RC of its own, because the PDK has none. The chip's M8 grid is an
 assumption of the top's IR analysis and was not drawn. The insertion delays
-rest on the SRAMs' typical view and are estimates. The slow and typical
-SPEFs of the release run were not compared with the fast ones.
+rest on the SRAMs' typical view and are estimates. ``make handoff`` was not
+run on ``lane_group_route_14`` and ``rio_switch_route_24``, so their
+hand-off views and ``MANIFEST`` are not checked, and the top's abstract and
+Liberty views of these layouts were not written. The slow and typical SPEFs
+were last compared with the fast ones on ``lane_group_route_5`` and
+``rio_switch_route_10``.
