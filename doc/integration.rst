@@ -70,8 +70,9 @@ since. They listed the same nets, connections and total capacitance on every
 net. On 15 of the partition's 48,444 nets and 10 of the top's 40,814 the
 extractor divided a wire at other points in one corner's session than in
 another's, which changed the network's nodes and the net's summed resistance
-by less than 0.002%. The top's SPEF stops at the partitions' pins, and a flat analysis
-reads the partition's SPEF once for each of ``u_lg0`` to ``u_lg5``.
+by less than 0.002%. The top's SPEF stops at the partitions' pins, and a
+flat analysis reads the partition's SPEF once for each of ``u_lg0`` to
+``u_lg5``.
 
 The SDCs source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
 from which the port delays count. A reader without it must supply that
@@ -276,11 +277,9 @@ on this layout. The static IR limit of 3% a rail is shared 1.2% to the
 partition and 1.8% to the top, because the drops of the levels add. The drop
 in the chip's grid above M7 is not part of either share.
 
-The sign-off reports of the release run of commit 1876471 give these
-static drops, each level with ideal supplies at its own pins or sources.
-Power is at TT on the workload test, and the top counts each partition with
-the 75.2 mW of the partition's own run. The SRAMs have a typical view only,
-so these figures are estimates.
+The sign-off report of ``lane_group_route_14`` gives the partition's static
+drops, with ideal supplies at its own pins. Power is at TT on the workload
+test. The SRAMs have a typical view only, so these figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -290,27 +289,24 @@ so these figures are estimates.
      - VDD drop
      - VSS drop
      - share
-   * - ``lane_group`` (``lane_group_route_6``)
-     - 75.2
-     - 0.677%
-     - 0.676%
+   * - ``lane_group`` (``lane_group_route_14``)
+     - 75.3
+     - 0.573%
+     - 0.453%
      - 1.2%
-   * - ``rio_switch`` (``rio_switch_route_18``)
-     - 471.5
-     - 1.528%
-     - 1.533%
+   * - ``rio_switch`` (``rio_switch_route_24``)
+     - not obtained
+     - not obtained
+     - not obtained
      - 1.8%
-   * - sum
-     -
-     - 2.205%
-     - 2.209%
-     - 3%
 
-The top's worst points are at the partitions' M6 pins (``u_lg2`` on VDD,
-``u_lg0`` on VSS), where sign-off draws each partition's current at the
-middle of its pins. ``make rio_switch-ir-partitions`` spreads that current
-along the pins and gives 0.207% on VDD and 0.438% on VSS for the top on the
-same layout.
+The partition's worst point on both rails is at ``clkbuf_leaf_2_clk`` (x
+159.6 um, y 75.6 to 75.9 um). The top's sign-off run on
+``rio_switch_route_24`` looked for the partition's report, from which it
+takes each partition's power, before that report was written, and its
+``power`` and ``ir`` checks ended in error. The top's power, its drops and
+the sum of the two levels are therefore missing for these layouts, and
+``make rio_switch-ir-partitions`` was not run on them.
 
 Clock
 -----
@@ -393,14 +389,14 @@ the mean is over its 9,485 flops (the SRAM clock pins are left out).
      - 150.9
      - 349.1
 
-The partitions' registers come 1.2 to 5.0 ps before the top's mean at SS
-and 7.1 to 10.1 ps after it at FF. The midway arrivals of each partition's
+The partitions' registers come 1.2 to 5.0 ps before the top's mean at SS and
+7.1 to 10.1 ps after it at FF. The midway arrivals of each partition's
 registers lie within 33.2 to 33.5 ps of each other at SS and 25.4 to 25.5 ps
-at FF, and the top's within 60.5 ps and 38.7 ps. The partition's own view
-session, with an ideal edge at its pin, gives 252.6 ps at SS, 188.9 ps at TT
-and 153.4 ps at FF from the pin to the mean. That is 0.3 ps more to 4.2 ps
-less at SS than in the core, where the pin gets the top's clock edge, and
-0.5 to 2.5 ps more at FF. The top's Liberty views were not written for
+at FF, and the top's within 60.5 ps at SS and 38.7 ps at FF. The partition's
+own view session, with an ideal edge at its pin, gives 252.6 ps at SS, 188.9
+ps at TT and 153.4 ps at FF from the pin to the mean. That is 0.3 ps more to
+4.2 ps less at SS than in the core, where the pin gets the top's clock edge,
+and 0.5 to 2.5 ps more at FF. The top's Liberty views were not written for
 these layouts, so their insertion is not given here.
 
 Each arrival is taken late and early, with the 5% derates on cells and wires
@@ -438,26 +434,25 @@ the difference of the two:
      - 82.6 to 83.2
      - 346.1 to 349.1
      - 47.5 to 48.5
-   * - trunk shared by ``u_lg3/xbar_tx_data[106]`` and its input station,
-       returned as reconvergence credit
-     -
+   * - trunk to ``clkbuf_6_0_0_clk``, shared by ``u_lg3/xbar_tx_data[106]``
+       and its input station (spread returned as reconvergence credit)
+     - 170.0
      - 23.9
-     -
+     - 105.1
      - 14.1
 
 Only the unshared part of the tree costs a path its spread. A path between a
-top register and a partition register loses about half of each end's
-spread, less the credit of the trunk that the two share. For ``u_lg3`` that
-is 40.1 + 41.6 - 23.9 = 57.8 ps at SS and 22.5 + 24.1 - 14.1 = 32.5 ps at FF.
-The traced path from ``u_lg3/u_scheduler.xbar_tx_data[106]`` to its input
-station loses 56.6 ps at SS and 31.2 ps at FF, and its credit equals the
-spread at ``clkbuf_6_0_0_clk``, the last buffer of the common trunk (181.9
-late against 158.0 ps early at SS). A port path gets no credit. The input
-delay of ``u_lg5/lane_tx_ready[0]`` counts from the top's reference register,
-but the timer sees no clock path shared with the capture, and the trace shows
-0.0 ps of reconvergence pessimism at both corners (``make port-trace
-TRACE_PINS="u_lg3/xbar_tx_data[106] u_lg5/lane_tx_ready[0]"``, one run a
-corner).
+top register and a partition register loses about half of each end's spread
+less the trunk's credit, which for ``u_lg3`` comes to 40.1 + 41.6 - 23.9 =
+57.8 ps at SS and 22.5 + 24.1 - 14.1 = 32.5 ps at FF, and the traced path
+from ``u_lg3/u_scheduler.xbar_tx_data[106]`` to its input station loses
+56.6 ps and 31.2 ps. A port path gets no credit, because the timer shares no
+clock path between an input delay and its capture, so
+``u_lg5/lane_tx_ready[0]`` shows 0.0 ps of reconvergence pessimism at both
+corners although its delay counts from a register inside ``u_lg4`` at SS and
+``u_lg0`` at FF. The traces are ``make port-trace`` with
+``TRACE_PINS="u_lg3/xbar_tx_data[106] u_lg5/lane_tx_ready[0]"``, run once
+at each corner.
 
 On the earlier layouts (``lane_group_route_5`` and ``rio_switch_route_10``,
 ``make signoff`` of commit f7a35af) the partitions had come within 3.9 ps of
@@ -555,6 +550,7 @@ assumption of the top's IR analysis and was not drawn. The insertion delays
 rest on the SRAMs' typical view and are estimates. ``make handoff`` was not
 run on ``lane_group_route_14`` and ``rio_switch_route_24``, so their
 hand-off views and ``MANIFEST`` are not checked, and the top's abstract and
-Liberty views of these layouts were not written. The slow and typical SPEFs
-were last compared with the fast ones on ``lane_group_route_5`` and
-``rio_switch_route_10``.
+Liberty views of these layouts were not written. The top's power and IR
+drop on ``rio_switch_route_24`` are missing (see Supply). The slow and
+typical SPEFs were last compared with the fast ones on ``lane_group_route_5``
+and ``rio_switch_route_10``.
