@@ -14,13 +14,11 @@ DEF or report is missing fails.
 Results
 -------
 
-The layouts handed over are those of the release run, ``make signoff
-THREADS=8 SIGNOFF_ARGS=--release`` from a clean tree of commit 1876471
-(``lane_group_route_6`` and ``rio_switch_route_18``), where both levels pass
-sign-off. That run includes ``make measure`` with the scripts of the same
-commit, and the figures below are from its log. The run lists ``measure``
-among its two failed steps, because the feedthrough measure fails on two
-nets.
+The layouts of this release are ``lane_group_route_14`` and
+``rio_switch_route_24``, built from commit 24203a5 with ``THREADS=8``. The
+figures below come from the measure targets of that commit, run on that
+build, and the IR split reads the two levels' sign-off reports of the same
+layouts. The feedthrough measure fails on one net.
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +32,17 @@ nets.
    * - feedthrough nets over the macro band
      - ``measure-feedthrough``
      - M5 only over the band, no north-south M6, M6 jogs of 5 um at most
-     - 1,958 of 1,960 nets
-     - fails on 2 nets
+     - 2,606 of 2,607 nets
+     - fails on 1 net
    * - partition utilization, placement
      - ``measure-utilization-lane_group``
      - none specified, printed only
-     - 37.6%
+     - 37.5%
      - printed
    * - partition utilization, final
      - ``measure-utilization-lane_group``
      - none specified, printed only
-     - 41.1%
+     - 41.9%
      - printed
    * - top utilization, placement
      - ``measure-utilization-rio_switch``
@@ -64,53 +62,34 @@ nets.
    * - SLVT share, final
      - ``measure-vt-share``
      - at most 25% of the cells at each level
-     - 0.0% of 46,940 cells in the partition, 0.0% of 34,807 at the top
+     - 0.0% of 48,666 cells in the partition, 0.0% of 33,991 at the top
      - passes
    * - IR-drop split
      - ``measure-ir-split``
      - each level within its share (1.2% and 1.8%), at most 3% together
-     - VDD 2.205%, VSS 2.209%
-     - passes
+     - no figure, the top's IR check ended in error
+     - fails
 
-The two failing nets, as the run prints them::
+The failing net, as the measure prints it::
 
-  FAIL: feedthrough net leaves M5 over the macro band, bridge_outer_out[22] (bridge_spine_in[22] to bridge_outer_out[22]): M1 0.00, M2 0.16, M3 5.76, M4 0.64, M5 123.41, 129.97 um, 50 vias; 82 shapes, first {M2 wire at 12.897 74.871} {M2 wire at 12.825 78.111} {M3 wire at 12.825 41.040}
-  FAIL: feedthrough net leaves M5 over the macro band, net189 (bridge_outer_in[99] to bridge_spine_out[99]): M1 0.00, M2 9.79, M3 0.23, M4 11.21, M5 93.26, 114.50 um, 45 vias; 41 shapes, first {M4 patch at 38.709 50.844} {M3 patch at 38.709 50.844} {M4 patch at 38.673 50.748}
+  FAIL: feedthrough net leaves M5 over the macro band, net4719 (bridge_spine_in[134] to bridge_outer_out[134]): M1 0.00, M2 0.04, M3 0.14, M4 3.74, M5 119.47, M6 0.38, 123.77 um, 37 vias; 30 shapes, first {M6 wire at 38.412 68.880} {M6 wire at 38.508 52.176} {M6 wire at 38.508 51.088}
 
-The layer lengths are those of the whole net. Over the band the two nets
-leave M5 for M2 0.2 um, M3 5.8 um and M4 1.5 um, with 60 vias. Both cross
-where the router has other layers at hand inside the band (see Feedthrough
-on M5). No pin access counts over the band, no feedthrough wire runs
-north-south on M6, and the longest M6 jog is 0.192 um
-(``bridge_spine_out[106]``, one of 14 jogs).
+The layer lengths are those of the whole net. Over the band it leaves M5
+for M4 1.2 um and M6 0.4 um, with 20 vias (see Feedthrough on M5). Eight
+shapes over the band count as pin access. No feedthrough wire runs
+north-south on M6, and the longest M6 jog is 0.432 um (``net611``, bit 104
+north-going, one of 40 jogs).
 
-The SLVT share as the run prints it:
+The SLVT share as the measure prints it:
 
 ::
 
-  PASS: SLVT 0.0% of 46940 cells in build/lane_group/final.def (LVT 4877, RVT 42063)
-  PASS: SLVT 0.0% of 34807 cells in build/rio_switch/final.def (LVT 6223, RVT 28584)
+  PASS: SLVT 0.0% of 48666 cells in build/lane_group/final.def (LVT 12617, RVT 36049)
+  PASS: SLVT 0.0% of 33991 cells in build/rio_switch/final.def (LVT 10196, RVT 23795)
 
-The IR split reads the two sign-off reports of the run:
+The IR split finds no figure for the top (see IR-drop split)::
 
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - ``lane_group`` (share 1.2%)
-     - ``rio_switch`` (share 1.8%)
-     - sum (limit 3%)
-     - result
-   * - VDD
-     - 0.677%
-     - 1.528%
-     - 2.205%
-     - passes
-   * - VSS
-     - 0.676%
-     - 1.533%
-     - 2.209%
-     - passes
+  FAIL: no IR figure in build/signoff/rio_switch/report.json (ir check error)
 
 Earlier layouts
 ~~~~~~~~~~~~~~~
@@ -172,8 +151,7 @@ checked in three parts:
 - Every wire of a feedthrough net over the macro band is on M5. The part of
   a vertical wire inside the band counts, and so does every via there. Wire
   and vias off M5 inside the box of a cell or port of the same net, grown by
-  0.5 um, count as pin access. That figure is printed as well, and it is 0
-  once no feedthrough cell stands in the band.
+  0.5 um, count as pin access. That figure is printed as well.
 - No feedthrough wire runs north-south on M6, anywhere.
 - Every east-west M6 jog is at most 5 um long. Touching segments on one
   track count as one jog.
@@ -188,69 +166,58 @@ break the rule, and the figures below.
 
    * - figure
      - ``lane_group_route_5``
-     - ``lane_group_route_6``
+     - ``lane_group_route_14``
    * - nets passing
      - 1,108 of 1,983
-     - 1,958 of 1,960
+     - 2,606 of 2,607
    * - nets off M5 over the band
      - 873
-     - 2
+     - 1
    * - wire off M5 over the band
      - M2 142 um, M3 7,092 um, M4 543 um, M6 1,019 um
-     - M2 0.2 um, M3 5.8 um, M4 1.5 um
+     - M4 1.2 um, M6 0.4 um
    * - vias over the band, away from pins
      - 3,187
-     - 60
+     - 20
    * - pin access over the band (shapes)
      - 7,129
-     - 0
+     - 8
    * - north-south M6
      - none
      - none
    * - longest M6 jog, jogs over 5 um
      - 20.2 um, on 52 nets
-     - 0.19 um, none
+     - 0.43 um, none
 
-Both columns are ``make measure-feedthrough`` with the script of commit
-e80f5bd. ``lane_group_route_5`` is the partition of ``make signoff`` from
-commit f7a35af, ``lane_group_route_6`` the rebuild of commit 65f50a8
-(*lane_group_route_6* in the run records). ``make signoff`` from commit
-b3f191b and the release run of commit 1876471 built ``lane_group_route_6``
-again and give the same figures.
+Both columns are ``make measure-feedthrough`` with the same script, which
+has not changed since commit e80f5bd. ``lane_group_route_5`` is the
+partition of ``make signoff`` from commit f7a35af. The net count is higher
+on ``lane_group_route_14`` because the hold buffers of the bridge inputs
+stand in the bits' chains there.
 
 On ``lane_group_route_5`` the placer had put 167 of the 272 bridge
 registers, with their input, output and hold buffers, into the open rows at
 the west end of the macro band, left of the first bank and above the route
 table (x 4 to 21 um, y 80 to 125 um). The nets left M5 there to reach them,
-on M3 and M4, and jogged between M5 tracks on M6 over the banks. The fix is
-in *lane_group_route_6*.
+on M3 and M4, and jogged between M5 tracks on M6 over the banks.
 
-The two nets that still fail on ``lane_group_route_6`` cross where the
-router has other layers at hand inside the band:
+On ``lane_group_route_14`` the bridge registers are held in a region
+6.48 um deep at the outer edge, under their pins, and every other
+feedthrough cell further than 1 um from its bit's pin slot is moved over
+the slot before global routing (1,044 cells on this build). M3 is closed
+over the band end. After repair at global route, a hook gives every
+crossing net whose guides leave the columns of its pins and slot, or take
+another layer than M5 over the band, guides on M5 in the column of its slot
+(51 nets on this build). The few pin access shapes lie at feedthrough cells
+in the rows along the band's edges, within the 0.5 um by which the measure
+grows each cell.
 
-- ``bridge_outer_out[22]`` drops to M3 for 5.6 um at x 12.8 um, with 38
-  vias, in the 0.3 um of the route table's strip where M4 stays open for
-  the table's pins.
-- ``net189`` (bit 99, south-going) runs from x 29 um across the outer strip
-  into the first channel (x 38.7 um), climbs there with 1.2 um of short M4
-  jogs and 22 vias, and comes back on M2 above the band. Both of its cells
-  stand within 2 um of its pin slot.
-
-Both come from the global route after repair, which reroutes the changed
-nets around those already in place. Where M5 runs short, beside a strap or
-over the route table's pins, it moved feedthrough nets a few columns off
-their slots. Bit 99 south lost its column beside the strap at x 28.2 um to a
-scan net that repair had buffered across the band, and was sent through the
-channel. Bit 23 north was given the column of bit 22 north over the table's
-pins, with jogs on M2 and M4 inside the band, and bit 22 north then dropped
-to M3 there in detailed routing. A tighter length bound on each net (its own
-span plus 4 um) left the layout unchanged, and routing the level again from
-the start after repair cleared bit 22 but not bit 99. A hook after global
-route now gives every crossing net whose guides leave the columns of its
-pins and slot, or take another layer than M5 over the band, guides on M5 in
-the column of its slot (21 nets on a rebuild of the partition). All 1,960
-nets then pass, with bit 22 north at 129.7 um (129.4 um on M5, 8 vias) and
-bit 99 south at 93.4 um (92.6 um on M5, 9 vias).
+The net that fails is bit 134 north-going (``net4719``), at the east end of
+the band. It runs from its buffer just north of the band (x 37.8 um) to its
+register at the outer edge, about 2 um east of its pin slot (x 36.348 um)
+and beside the pin edge of the first bank (x 38.09 um), where M4 stays open
+for the bank's pins. There it steps between M5 tracks seven times on M4 and
+three times on M6. It is not among the 51 nets that the hook re-guided.
 
 The first rule, M5 alone on every net away from its pins, failed on every
 layout (302 of 1,590 nets on the layout of commit 3f97fc2, 618 of 2,111 on
@@ -267,8 +234,8 @@ Fillers and decaps are left out of the cell area, so the figure reads the
 same before and after fill, and tap cells are counted. Halos are not taken
 off.
 
-The table gives the figures of the release run of commit 1876471
-(``lane_group_route_6`` and ``rio_switch_route_18``).
+The table gives the figures of ``lane_group_route_14`` and
+``rio_switch_route_24`` (commit 24203a5).
 
 .. list-table::
    :header-rows: 1
@@ -282,29 +249,29 @@ The table gives the figures of the release run of commit 1876471
      - utilization
    * - ``lane_group``
      - placement
-     - 6,828.2
-     - 44,995
+     - 6,822.2
+     - 45,006
      - 26,948.5
      - 8,778.0
-     - 37.6%
+     - 37.5%
    * - ``lane_group``
      - final
-     - 7,475.5
-     - 51,258
+     - 7,604.9
+     - 52,984
      - 26,948.5
      - 8,778.0
-     - 41.1%
+     - 41.9%
    * - ``rio_switch``
      - placement
-     - 5,034.3
-     - 36,322
+     - 5,021.5
+     - 36,071
      - 211,584.9
      - 165,974.1
      - 11.0%
    * - ``rio_switch``
      - final
-     - 5,324.5
-     - 37,758
+     - 5,344.0
+     - 36,942
      - 211,584.9
      - 165,974.1
      - 11.7%
@@ -332,7 +299,7 @@ fails when it does not find six placed partitions or any plain channel.
 else ``3_place.def``. On the top's placement and on its final layout every
 channel between the partitions of a row is 12.000 um wide and plain, and the
 spine gaps of 56 um hold logic. The counts below are of the final layout of
-``rio_switch_route_18`` (release run of commit 1876471):
+``rio_switch_route_24`` (commit 24203a5):
 
 .. list-table::
    :header-rows: 1
@@ -351,15 +318,15 @@ spine gaps of 56 um hold logic. The counts below are of the final layout of
      - plain channel
    * - ``u_lg0`` and ``u_lg3``
      - 56.000
-     - 3,723
+     - 3,524
      - spine
    * - ``u_lg1`` and ``u_lg4``
      - 56.000
-     - 17,312
+     - 17,448
      - spine
    * - ``u_lg2`` and ``u_lg5``
      - 56.000
-     - 8,844
+     - 8,577
      - spine
 
 The measure was first written against
@@ -382,17 +349,20 @@ missing report, limits file, IR check or rail fails it. The top's own check
 ``make rio_switch-ir-partitions``, which spreads each partition's current
 along its pins, gives a second figure for the top and stands in for nothing.
 
-On ``lane_group_route_6`` and ``rio_switch_route_18`` (release run of
-commit 1876471) the measure prints:
+On ``lane_group_route_14`` and ``rio_switch_route_24`` the two levels were
+judged by sign-off at the same time. The top's run looked for the
+partition's report, from which it takes each partition's power, before the
+partition's run had written it, so its ``ir``, ``power`` and ``levels``
+checks ended in error::
 
-::
+  macro.report: there is no file build/signoff/lane_group/report.json
 
-  PASS: rail VDD drops 2.205% in all (lane_group 0.677%, rio_switch 1.528%), limit 3.0%
-  PASS: rail VSS drops 2.209% in all (lane_group 0.676%, rio_switch 1.533%), limit 3.0%
-
-Each level is within its own share on both rails. The top's own check gives
-0.207% on VDD and 0.438% on VSS on the same top. The runs below are older
-and were judged against the earlier split.
+The measure therefore fails, and there is no sum for these layouts. The
+partition alone drops 0.573% on VDD and 0.453% on VSS, within its share of
+1.2%. The top's figure needs a sign-off run of the top that starts after the
+partition's report exists. The top's own check ``make
+rio_switch-ir-partitions`` was not run on this top either. The runs below
+are older and were judged against the earlier split.
 
 The levels rebuilt in ``build/b2`` were judged by sign-off on 21 December
 2026. The partition's run had written its report. The top's run had printed
