@@ -18,7 +18,8 @@ The layouts of this release are ``lane_group_route_14`` and
 ``rio_switch_route_24``, built from commit 24203a5 with ``THREADS=8``. The
 figures below come from the measure targets of that commit, run on that
 build, and the IR split reads the two levels' sign-off reports of the same
-layouts. The feedthrough measure fails on one net.
+layouts. The feedthrough measure fails on one net, and the IR split fails
+because the top's report has no IR figure.
 
 .. list-table::
    :header-rows: 1
