@@ -61,9 +61,9 @@ SPEFs of a level are equal, because the PDK gives one set of extraction
 rules with a single process model, so wire R and C do not change with the
 corner. The layouts of this release are ``lane_group_route_14`` and
 ``rio_switch_route_24``, built from commit 24203a5 with ``THREADS=8``.
-``make handoff`` has not been run on them, so their hand-off folder, its
-``MANIFEST`` and the sums of their SPEFs against the flow's own
-``6_final.spef`` are not yet checked. We compared the slow and typical SPEFs
+``make handoff`` on them wrote ``MANIFEST`` with 23 files, and the fast
+SPEF of each level has the same SHA-256 sum as the flow's own
+``6_final.spef``. We compared the slow and typical SPEFs
 with the fast one on the layouts of ``lane_group_route_5`` and
 ``rio_switch_route_10`` (``make handoff`` at commit 4647931) and not again
 since. They listed the same nets, connections and total capacitance on every
@@ -271,9 +271,8 @@ every crossing with an M7 strap of the same net. The top's IR analysis takes
 exactly these crossings as its sources (``signoff/rio_switch_power.toml``,
 written by ``make rio_switch-power`` with ``scripts/top_power_sources.py``).
 These are 1,978 points for VDD and 1,880 for VSS. The final layout of
-``rio_switch_route_24`` has 100 M7 strap shapes for each net. Its abstract
-was not written, so the supply pins of ``rio_switch.lef`` were not counted
-on this layout. The static IR limit of 3% a rail is shared 1.2% to the
+``rio_switch_route_24`` has 100 M7 strap shapes for each net, and its
+abstract ``rio_switch.lef`` gives each supply those 100 M7 shapes as pins. The static IR limit of 3% a rail is shared 1.2% to the
 partition and 1.8% to the top, because the drops of the levels add. The drop
 in the chip's grid above M7 is not part of either share.
 
@@ -295,18 +294,19 @@ test. The SRAMs have a typical view only, so these figures are estimates.
      - 0.453%
      - 1.2%
    * - ``rio_switch`` (``rio_switch_route_24``)
-     - not obtained
-     - not obtained
-     - not obtained
+     - 472.4
+     - 1.529%
+     - 1.534%
      - 1.8%
 
 The partition's worst point on both rails is at ``clkbuf_leaf_2_clk`` (x
-159.6 um, y 75.6 to 75.9 um). The top's sign-off run on
-``rio_switch_route_24`` looked for the partition's report, from which it
-takes each partition's power, before that report was written, and its
-``power`` and ``ir`` checks ended in error. The top's power, its drops and
-the sum of the two levels are therefore missing for these layouts, and
-``make rio_switch-ir-partitions`` was not run on them.
+159.6 um, y 75.6 to 75.9 um). The top's worst points are at the partitions'
+M6 pins (``u_lg2`` on VDD, ``u_lg0`` on VSS), where sign-off draws each
+partition's current at the middle of its pins. The top's figures come from
+its ``power``, ``ir`` and ``levels`` checks run again once the partition's
+report existed, since the first top run had started before it. ``make
+rio_switch-ir-partitions`` spreads that current along the pins and gives
+0.208% on VDD and 0.438% on VSS for the top on the same layout.
 
 Clock
 -----
@@ -396,8 +396,9 @@ at FF, and the top's within 60.5 ps at SS and 38.7 ps at FF. The partition's
 own view session, with an ideal edge at its pin, gives 252.6 ps at SS, 188.9
 ps at TT and 153.4 ps at FF from the pin to the mean. That is 0.3 ps more to
 4.2 ps less at SS than in the core, where the pin gets the top's clock edge,
-and 0.5 to 2.5 ps more at FF. The top's Liberty views were not written for
-these layouts, so their insertion is not given here.
+and 0.5 to 2.5 ps more at FF. The top's Liberty views, written without the
+driving cell, give a clock tree path of 618.8, 463.8 and 383.4 ps at SS, TT
+and FF (``max_clock_tree_path`` at the smallest input slew).
 
 Each arrival is taken late and early, with the 5% derates on cells and wires
 and with each view's slews. The difference, late less early, is the spread,
@@ -547,10 +548,7 @@ Not checked
 The Liberty views were not compared with their layouts, and no corner gets
 wire RC of its own, because the PDK has none. The chip's M8 grid is an
 assumption of the top's IR analysis and was not drawn. The insertion delays
-rest on the SRAMs' typical view and are estimates. ``make handoff`` was not
-run on ``lane_group_route_14`` and ``rio_switch_route_24``, so their
-hand-off views and ``MANIFEST`` are not checked, and the top's abstract and
-Liberty views of these layouts were not written. The top's power and IR
-drop on ``rio_switch_route_24`` are missing (see Supply). The slow and
+rest on the SRAMs' typical view and are estimates. The hand-off views
+are checked for completeness only. The slow and
 typical SPEFs were last compared with the fast ones on ``lane_group_route_5``
 and ``rio_switch_route_10``.

@@ -68,8 +68,8 @@ because the top's report has no IR figure.
    * - IR-drop split
      - ``measure-ir-split``
      - each level within its share (1.2% and 1.8%), at most 3% together
-     - no figure, the top's IR check ended in error
-     - fails
+     - 2.102% on VDD (0.573% + 1.529%), 1.987% on VSS (0.453% + 1.534%)
+     - passes
 
 The failing net, as the measure prints it::
 
@@ -351,19 +351,39 @@ missing report, limits file, IR check or rail fails it. The top's own check
 along its pins, gives a second figure for the top and stands in for nothing.
 
 On ``lane_group_route_14`` and ``rio_switch_route_24`` the two levels were
-judged by sign-off at the same time. The top's run looked for the
+first judged by sign-off at the same time. The top's run looked for the
 partition's report, from which it takes each partition's power, before the
 partition's run had written it, so its ``ir``, ``power`` and ``levels``
 checks ended in error::
 
   macro.report: there is no file build/signoff/lane_group/report.json
 
-The measure therefore fails, and there is no sum for these layouts. The
-partition alone drops 0.573% on VDD and 0.453% on VSS, within its share of
-1.2%. The top's figure needs a sign-off run of the top that starts after the
-partition's report exists. The top's own check ``make
-rio_switch-ir-partitions`` was not run on this top either. The runs below
-are older and were judged against the earlier split.
+Those three checks were run again on the same top once the partition's
+report existed (``signoff run signoff/rio_switch.toml --only
+power,ir,levels``), and all three passed. ``make measure-ir-split`` with
+that report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - ``lane_group`` (share 1.2%)
+     - ``rio_switch`` (share 1.8%)
+     - sum (limit 3%)
+   * - VDD
+     - 0.573%
+     - 1.529%
+     - 2.102%
+   * - VSS
+     - 0.453%
+     - 1.534%
+     - 1.987%
+
+The top's own check ``make rio_switch-ir-partitions`` gives 0.208% on VDD
+and 0.438% on VSS at the partitions' pins for the top on the same layout.
+In ``make signoff`` the partition is judged before the top, so the race does
+not arise there. The runs below are older and were judged against the
+earlier split.
 
 The levels rebuilt in ``build/b2`` were judged by sign-off on 21 December
 2026. The partition's run had written its report. The top's run had printed

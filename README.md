@@ -11,58 +11,64 @@ it passes. Each partition holds 7 SRAM macros, 42 in all.
 
 ![rio_switch, routed](doc/images/rio_switch.png)
 
-The routed top of `rio_switch_route_18`, with the six partitions as blocks
+The routed top of `rio_switch_route_24`, with the six partitions as blocks
 (north row mirrored) and the crossbar in bit columns at the centre of the
 spine.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 1876471, tagged `v1.0`. `make signoff THREADS=8
-SIGNOFF_ARGS=--release` ran once from a clean worktree of that commit and
-built the layouts `lane_group_route_6` and `rio_switch_route_18`.
-The run took 83 minutes (04:08 to 05:31 UTC on 22 December 2026). Both
-levels gave SIGNOFF PASS at the release bars, with every figure within 2%
-of `runs/signoff.csv` (`lane_group`: 29 checks passed; `rio_switch`: 30).
-Every figure in this README was compared with that run. The make run ended
-with `make signoff: 2 of 27 steps failed: flat-budgets measure`; both are
-the project's own checks and stand in `signoff/pending`.
+Release 1.1 is the commit tagged `v1.1`. It keeps the RTL of release 1.0
+and changes constraints and layout only. The partition's port budgets now
+hold at every pin of every instance (`make flat-budgets` passes in both
+modes at both corners), because the partition repairs the hold of its
+inputs from core ports inside against new early budgets, its bridge
+registers stand at the outer edge under their pins, and the late budgets
+are derived from the top's measured port paths (`doc/budgets.rst`). The
+top keeps no hold buffer in front of a partition input fed from a core
+port (448 in release 1.0). Finding R13 is closer but still open: 2,606 of
+the 2,607 feedthrough nets stay on M5 over the macro band, after three
+attempts (see Status). `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
+a clean checkout of the release commit is the release run.
 
-Both levels are signed off: SIGNOFF PASS, with no pending row of the
-sign-off command. The design is not closed in every own check: the two
-failed steps are finding R13 of the review on 2 of 1,960 feedthrough nets
-and the partition's port budgets, which flat timing overrides (see Status).
+Release 1.0 is commit 1876471, tagged `v1.0`, and stays buildable. Its
+release run built `lane_group_route_6` and `rio_switch_route_18`, gave SIGNOFF
+PASS at both levels (29 and 30 checks) and ended with `make signoff: 2 of 27
+steps failed: flat-budgets measure`.
 
 ## Targets and results
 
-The figures come from the release run of commit 1876471 (runs
-`lane_group_route_6` and `rio_switch_route_18`, records under `runs/`).
-`runs/signoff.csv` holds the sign-off figures recorded by the run of commit
-b3f191b, which the release run matched within 2%. Setup is at SS (0.63 V, 100 C) and
-hold at FF, with 30 ps and 10 ps of uncertainty and 5% derates. Figures that
-rest on the SRAMs' typical-only view are estimates.
+The figures come from the layouts `lane_group_route_14` and
+`rio_switch_route_24`, built with `THREADS=8` from commit 24203a5, whose
+flow the release commit keeps (records under `runs/`). `runs/signoff.csv`
+holds the sign-off figures recorded on them (`signoff run --record`). The
+top's power, IR and level checks were run again there after the partition's
+report existed, since the first top run had started before it. Setup is at
+SS (0.63 V, 100 C) and hold at FF, with 30 ps and 10 ps of uncertainty and
+5% derates. Figures that rest on the SRAMs' typical-only view are
+estimates.
 
 | target | specified | measured | from |
 |---|---|---|---|
-| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +29.6 ps, hold +8.8 ps | sign-off, SIGNOFF PASS |
-| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +20.6 ps, hold +10.0 ps | sign-off, SIGNOFF PASS |
-| flat timing, both levels | meets the clock in both modes at SS and FF | passes; setup +17.7 ps (`lane_tx_ready[16]` into `u_lg4`), hold +9.5 ps | `make flat-timing`, `doc/flat_timing.rst` |
-| clock skew at the port registers across the levels | within sign-off's bar (47.1 ps in func, 250 ps in shift) of the registers each exchanges data with | passes; worst pair -17.6 ps at SS, -15.6 ps at FF | `make flat-port-skew` |
+| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +39.1 ps, hold +8.9 ps | sign-off, SIGNOFF PASS |
+| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +34.7 ps, hold +15.6 ps | sign-off |
+| flat timing, both levels | meets the clock in both modes at SS and FF | passes; setup +38.3 ps (inside a partition, `u_descriptors.head_pointer`), hold +11.0 ps (an SRAM pin, estimate) | `make flat-timing`, `doc/flat_timing.rst` |
+| clock skew at the port registers across the levels | within sign-off's bar (47.1 ps in func, 250 ps in shift) of the registers each exchanges data with | passes; worst pair +24.9 ps at SS, +21.3 ps at FF | `make flat-port-skew` |
 | I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels | sign-off `sdc`, `constrained` |
-| partition port budgets | derived, `doc/budgets.rst` | every early budget holds; late budgets of lane, outer bridge, scan and outer `xbar_tx` pins do not (lane input 495.6 ps against 370 ps at SS) | `make flat-budgets` |
-| partition outline | near-square, 53% starting utilization; at most 27,700 um2 | 166.32 um square, 27,662 um2; 60.3% by sign-off's count at the end | sign-off `placement`, `goals` |
+| partition port budgets | derived, `doc/budgets.rst` | every late and early budget holds at every pin, in both modes at SS and FF; tightest 28.7 ps (`xbar_rx_ready` outputs) | `make flat-budgets` |
+| partition outline | near-square, 53% starting utilization; at most 27,700 um2 | 166.32 um square, 27,662 um2; 41.9% of the core in cells at the end | sign-off `placement`, `goals`, `make measure-utilization` |
 | top die | at most 212,000 um2 | 532.008 x 397.71 um, 211,585 um2 | sign-off `goals` |
 | layers | M1 to M6 in the partition, M1 to M7 at the top | as specified, no router violation | sign-off `routing` |
 | DRC, LVS | no class of error beyond a stock block's | no marker beyond a stock block's, LVS clean, at both levels (the top's deck on 432 of its 2,160 windows, the partition's on 58 of 289) | sign-off `drc`, `lvs` |
 | plain channels between partitions | at most 12 um | 12.000 um | `make measure-channels` |
 | SLVT share | at most 25% of cells a level | 0.0% at both levels | `make measure-vt-share` |
-| static IR drop | 3% a rail: 1.2% partition, 1.8% top | partition 0.677% / 0.676%, top 1.528% / 1.533% (VDD / VSS), 2.21% in all | sign-off `ir`, `make measure-ir-split` |
+| static IR drop | 3% a rail: 1.2% partition, 1.8% top | partition 0.573% / 0.453%, top 1.529% / 1.534% (VDD / VSS), 2.10% and 1.99% in all | sign-off `ir`, `make measure-ir-split` |
 | crossbar latency, farthest pair | at most 4 cycles | 4 cycles, `u_lg3` to `u_lg2` | bench `test=latency` |
 | bridge bus latency | at most 4 cycles | 3 cycles | bench `test=latency` |
 | route decision | registered at the end of the SRAM read cycle | registered | bench assertion |
 | lane group throughput | 98.5 Gb/s a direction (4x) | 129.84 Gb/s, lowest group and direction | bench `test=workload` |
 | line rate | everything offered at the PCS rate is delivered | 98.46 Gb/s delivered, nothing lost | bench `test=line_rate` |
-| feedthrough layers (review finding R13) | M5 over the macro band, no north-south M6, M6 jogs of 5 um at most | 1,958 of 1,960 nets | `make measure-feedthrough` |
-| size | about 144,000 cells and 42 macros | 242,429 cells at synthesis over all levels, 42 macros | sign-off `size`, `runs/cell_count.rst` |
+| feedthrough layers (review finding R13) | M5 over the macro band, no north-south M6, M6 jogs of 5 um at most | 2,606 of 2,607 nets | `make measure-feedthrough` |
+| size | about 144,000 cells and 42 macros | 241,800 cells at synthesis over all levels, 42 macros | sign-off `size`, `runs/cell_count.rst` |
 
 The bench also prints the three throughput limits of the plan: 73.55 Gb/s
 under uniform random destinations, 96.74 Gb/s from four 1x ports into one
@@ -83,11 +89,20 @@ Closed:
   (`doc/bus_plan.rst`), flat timing (`doc/flat_timing.rst`) and the
   integration notes (`doc/integration.rst`).
 - Both levels synthesized, placed, with clock trees, routed and merged to
-  GDS, and signed off by the sign-off command with nothing pending. The
-  top's placement check, which stopped on rows with gaps in y, passes since
-  the strips beside the outer columns keep a row segment at every height
-  under a hard placement blockage (`rio_switch_route_11`). The top's IR drop
-  passes against its share of 1.8%.
+  GDS. The partition is signed off (SIGNOFF PASS, 28 checks) on
+  `lane_group_route_14`. Every check of the top passed on
+  `rio_switch_route_24`; its power, IR and level checks passed when they were
+  run again after the partition's report existed.
+- Partition port budgets: every late and early budget holds at every pin of
+  every instance, in both modes at SS and FF (`make flat-budgets`). The
+  partition repairs the hold of its inputs from core ports inside, against
+  early budgets of -45 ps (lane, scan) and -30 ps (bridge), and the top's
+  ECO keeps its port paths to port buffer and wire. Three attempts led
+  there (`doc/budgets.rst`, run records `port_budgets_1` and
+  `lane_group_route_7` to `lane_group_route_14`).
+- Margins against release 1.0: partition setup +29.6 to +39.1 ps and hold
+  +8.8 to +8.9 ps, top setup +20.6 to +34.7 ps and hold +10.0 to +15.6 ps,
+  flat setup +17.7 to +38.3 ps and hold +9.5 to +11.0 ps.
 - Hand-off views of both levels by `make handoff`: GDS, LEF, Liberty and
   SPEF for each corner, netlist, SDC for each mode and the feedthrough pin
   map.
@@ -96,33 +111,25 @@ Closed:
 - Clock skew at the port registers across the levels, against the bar that
   sign-off holds each level to (review row S10).
 - The IR split, utilization, channels and SLVT share measures.
-- CI runs in about 15 minutes on a clean checkout (18 of 18 steps, 828 s for the longest, on a fresh clone of commit 05a75f2).
+- CI runs in about 14 minutes on a clean checkout (18 of 18 steps, on a
+  fresh clone of commit 69c38b4).
 
 Open:
 
-- Review finding R13: 2 of the 1,960 feedthrough nets leave M5 over the
-  macro band. `bridge_outer_out[22]` takes 5.6 um of M3 in the strip left
-  open for the route table's pins, and bit 99 of `bridge_outer_in` detours
-  through the first channel with 1.2 um of M4 (`make measure-feedthrough`,
-  run record `lane_group_route_6`).
-- Partition port budgets: the top takes more than the late budgets of the
-  lane, outer bridge, scan and outer `xbar_tx` pins, mostly in the hold
-  buffers in front of the partition pins. Budgets set from the measured top
-  side with 20 ps to spare left the partition at -23.8 ps setup
-  (`lane_group_route_7`), so they stay as derived and flat timing decides
-  (`make flat-budgets`, `doc/budgets.rst`).
-- Margins against the layouts of commit f7a35af: setup rose at the top
-  (+7.7 to +20.6 ps) and flat (+6.2 to +17.7 ps), and the partition's hold
-  rose (+4.8 to +8.8 ps). Hold fell at the top (+15.0 to +10.0 ps) and flat
-  (+10.8 to +9.5 ps, on an SRAM pin inside a partition, an estimate), and the
-  partition's setup fell (+38.8 to +29.6 ps), all with the partition's clock
-  tree that the fix of R13 rebuilt (run records `lane_group_route_6`,
-  `rio_switch_route_17`, `rio_switch_route_18`).
+- Review finding R13, after three attempts: 1 of the 2,607 feedthrough nets
+  leaves M5 over the macro band. Bit 134 north, the band's last slot, runs
+  beside the first bank's pin edge, where M4 stays open for the bank's
+  pins, and takes 3.7 um of M4 and 0.4 um of M6 (`make
+  measure-feedthrough`, run records `lane_group_route_11` to
+  `lane_group_route_14`). Moving the band so that its last slot clears the
+  bank was not tried, since it places both levels again.
 - Surviving mutants: six of the partition's and top's survivors have no
   observable behaviour that we found (*Switch core plan*, Surviving
-  mutants). Sign-off runs only the top's bench, so the two configuration
-  write mutants that the partition's reset bench catches count as survivors.
-- Size: 242,429 cells at synthesis against the estimate of about 144,000,
+  mutants). Among them are the two configuration-write mutants (partition
+  26, top 19): the changed bit of a write's answer reaches no port of the
+  top in any cycle, and the bench may not look inside the design, so no run
+  of the switch bench can catch them. The partition's reset bench does.
+- Size: 241,800 cells at synthesis against the estimate of about 144,000,
   for the reasons in `runs/cell_count.rst`, with `STAGE_DEPTH` at 4, the
   lowest that the plan accepts.
 
