@@ -245,6 +245,14 @@ and the core area, in um2.
      - not measured
      - 0
      - not measured
+   * - `lane_group_route_14 <lane_group_route_14.rst>`_
+     - sign-off, SIGNOFF PASS (28 checks), release 1.1 layout
+     - +39.1
+     - 0
+     - +8.9
+     - not measured
+     - 0
+     - 7,479 um2 of cells in 26,949
    * - `rio_switch_route_11 <rio_switch_route_11.rst>`_
      - GDS, sign-off placement and timing only, rows at every height
      - -2.5
@@ -325,6 +333,14 @@ and the core area, in um2.
      - not measured
      - 0
      - not measured
+   * - rio_switch_route_24, in `lane_group_route_14 <lane_group_route_14.rst>`_
+     - sign-off, every check passed (power, IR and levels run again), release 1.1 layout
+     - +34.7
+     - 0
+     - +15.6
+     - not measured
+     - 0
+     - 5,258 um2 of cells in 211,585
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route
