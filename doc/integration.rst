@@ -57,22 +57,22 @@ every arc. The views hold ``scan_en`` at 0 and have no scan arcs. The top's
 views read the partition's view of the same corner.
 
 Each SPEF is likewise extracted in a session of its own corner. The three
-SPEFs of a level are equal, because the PDK gives one set of extraction
-rules with a single process model, so wire R and C do not change with the
-corner. The layouts of this release are ``lane_group_route_14`` and
-``rio_switch_route_24``, built from commit 24203a5 with ``THREADS=8``.
-``make handoff`` on them wrote ``MANIFEST`` with 23 files, and the fast
-SPEF of each level has the same SHA-256 sum as the flow's own
-``6_final.spef``. We compared the slow and typical SPEFs
-with the fast one on the layouts of ``lane_group_route_5`` and
-``rio_switch_route_10`` (``make handoff`` at commit 4647931) and not again
-since. They listed the same nets, connections and total capacitance on every
-net. On 15 of the partition's 48,444 nets and 10 of the top's 40,814 the
-extractor divided a wire at other points in one corner's session than in
-another's, which changed the network's nodes and the net's summed resistance
-by less than 0.002%. The top's SPEF stops at the partitions' pins, and a
-flat analysis reads the partition's SPEF once for each of ``u_lg0`` to
-``u_lg5``.
+SPEFs of a level carry the same parasitics, because the PDK gives one set of
+extraction rules with a single process model, so wire R and C do not change
+with the corner. The layouts of this release are ``lane_group_route_14`` and
+``rio_switch_route_24``, built from commit 24203a5 with ``THREADS=8`` and
+built again, to the same final DEFs, by the release run of commit d16fcb1
+(run record ``release_1_1``). ``make handoff`` in that run wrote
+``MANIFEST`` with 23 files, and the fast SPEF of each level has the same
+SHA-256 sum as the flow's own ``6_final.spef``. On that run's views,
+``scripts/spef_corners.py`` compared the slow and typical SPEFs with the
+fast one: they list the same nets, 50,270 in the partition and 37,655 at
+the top, with the same total capacitance on every net. On 29 (slow) and 24
+(typical) of the partition's nets and 4 of the top's, the extractor divided
+a wire at other points in one corner's session than in another's, which
+changed the network's nodes and the net's summed resistance by at most
+0.0004%. The top's SPEF stops at the partitions' pins, and a flat analysis
+reads the partition's SPEF once for each of ``u_lg0`` to ``u_lg5``.
 
 The SDCs source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
 from which the port delays count. A reader without it must supply that
