@@ -29,6 +29,13 @@ counted with the six partitions as blocks.
      - 144,000
      -
 
+The release run of release 1.1 (commit d16fcb1, run record
+``release_1_1``), with the RTL unchanged and the constraints of that
+release, gave 36,385 cells and 9,485 registers in the partition and 23,490
+cells and 6,621 registers at the top alone, 241,800 cells over all levels
+(sign-off's ``synth_cells``). The breakdown below is from the synthesis at
+8e7b635.
+
 ``STAGE_DEPTH`` is 4. The first synthesis of the partition, with the depth at
 8 and before any of the size and timing work, gave 45,315 cells and 10,363
 registers. Setting the depth to 4, the lowest that the plan accepts, is the

@@ -362,6 +362,10 @@ The trace of the release layouts' port paths, which found the top's hold
 buffers in front of the partition inputs, is in
 `port_budgets_1 <port_budgets_1.rst>`_.
 
+The release run of release 1.1, which built ``lane_group_route_14`` and
+``rio_switch_route_24`` again from a clean checkout of commit d16fcb1 and
+signed both off, is in `release_1_1 <release_1_1.rst>`_.
+
 Simulation runs that decided something have records of their own:
 `lane_group_four_state_1 <lane_group_four_state_1.rst>`_ gives the
 partition's reset in four states on its RTL and its synthesized netlist.

@@ -30,6 +30,13 @@ the 2,607 feedthrough nets stay on M5 over the macro band, after three
 attempts (see Status). `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
 a clean checkout of the release commit is the release run.
 
+Release 1.1 is commit d16fcb1, tagged `v1.1`. Its release run (2026-12-22,
+19:16 to 20:29 UTC, run record `runs/release_1_1.rst`) built
+`lane_group_route_14` and `rio_switch_route_24` again to the same final DEFs,
+gave SIGNOFF PASS at both levels (29 and 30 checks) with the figures of
+`runs/signoff.csv`, passed `flat-budgets`, and ended with `make signoff: 1 of
+27 steps failed: measure`, for `measure-feedthrough` (finding R13).
+
 Release 1.0 is commit 1876471, tagged `v1.0`, and stays buildable. Its
 release run built `lane_group_route_6` and `rio_switch_route_18`, gave SIGNOFF
 PASS at both levels (29 and 30 checks) and ended with `make signoff: 2 of 27
@@ -39,10 +46,11 @@ steps failed: flat-budgets measure`.
 
 The figures come from the layouts `lane_group_route_14` and
 `rio_switch_route_24`, built with `THREADS=8` from commit 24203a5, whose
-flow the release commit keeps (records under `runs/`). `runs/signoff.csv`
-holds the sign-off figures recorded on them (`signoff run --record`). The
-top's power, IR and level checks were run again there after the partition's
-report existed, since the first top run had started before it. Setup is at
+flow the release commit d16fcb1 keeps (records under `runs/`).
+`runs/signoff.csv` holds the sign-off figures recorded on them (`signoff run
+--record`). The release run of d16fcb1 built the same layouts again from a
+clean checkout and gave the same figures in every row below
+(`runs/release_1_1.rst`). Setup is at
 SS (0.63 V, 100 C) and hold at FF, with 30 ps and 10 ps of uncertainty and
 5% derates. Figures that rest on the SRAMs' typical-only view are
 estimates.
@@ -89,10 +97,9 @@ Closed:
   (`doc/bus_plan.rst`), flat timing (`doc/flat_timing.rst`) and the
   integration notes (`doc/integration.rst`).
 - Both levels synthesized, placed, with clock trees, routed and merged to
-  GDS. The partition is signed off (SIGNOFF PASS, 28 checks) on
-  `lane_group_route_14`. Every check of the top passed on
-  `rio_switch_route_24`; its power, IR and level checks passed when they were
-  run again after the partition's report existed.
+  GDS. Both are signed off on `lane_group_route_14` and
+  `rio_switch_route_24`: SIGNOFF PASS with 29 checks in the partition and 30
+  at the top, in the release run of commit d16fcb1.
 - Partition port budgets: every late and early budget holds at every pin of
   every instance, in both modes at SS and FF (`make flat-budgets`). The
   partition repairs the hold of its inputs from core ports inside, against
@@ -112,7 +119,7 @@ Closed:
   sign-off holds each level to (review row S10).
 - The IR split, utilization, channels and SLVT share measures.
 - CI runs in about 14 minutes on a clean checkout (18 of 18 steps, on a
-  fresh clone of commit 69c38b4).
+  fresh clone of commit d16fcb1 with an empty HOME).
 
 Open:
 
