@@ -54,7 +54,7 @@ $(1)_RTL ?= $$(shell scripts/design_files designs/$(1).json)
 $(1)_SDC := constraints/$(1).sdc
 $(1)_LIBS := $(STD_SS_LIBS) $$($(1)_MACRO_LIBS)
 $(1)_LEFS := $(STD_LEFS) $$($(1)_MACRO_LEFS)
-$(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route% flow/$(1)/detail_route%,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
+$(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route%,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/write_def.tcl flow/common.mk
 $(1)_PLACE_HOOKS := flow/$(1)/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl flow/common.mk
 $(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
@@ -205,7 +205,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 lane_group_GRT_HOOKS += $(NET_ROUTING_TCL)
-lane_group_ROUTE_HOOKS += flow/lane_group/detail_route.tcl flow/scripts/level_constraints.tcl $(lane_group_SDC)
 
 include flow/top_level.mk
 include flow/measure.mk

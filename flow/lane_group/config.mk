@@ -29,14 +29,10 @@ export CORE_AREA = 1.08 1.08 165.24 165.24
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 
 # PINS
-# The bridge band starts 6 um from the left edge, clear of the crossbar pins
-# that stand within 30 um of the spine edge's centre. Its last slots then
-# lie 3 um west of the first bank's pin edge: at 8 um the repeaters at the
-# band's north end were legalized up to that edge, and bit 134 north
-# stepped between M5 tracks beside the bank's pins on M4 (finding R13,
-# lane_group_route_14 and lane_group_route_15).
+# The bridge band starts 8 um from the left edge, clear of the crossbar pins
+# that stand within 30 um of the spine edge's centre.
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/lane_group/pins.tcl
-export BRIDGE_BAND_LEFT = 6.0
+export BRIDGE_BAND_LEFT = 8.0
 export CROSSBAR_PINS_HALF_WIDTH = 30.0
 
 # MACROS
@@ -103,18 +99,3 @@ export FEEDTHROUGH_SLOT_REACH = 1.0
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route_guides.tcl
-
-# DETAILED ROUTE
-# Setup is brought to this margin on the extracted partition, by sizing, as
-# an ECO at the end of the stage (flow/lane_group/detail_route.tcl). On the
-# routed layout of lane_group_route_15 the ECO's extraction read setup
-# 6.1 ps and hold 4.2 ps under sign-off (+7.3 and +5.1 against +13.4 and
-# +9.3 ps), so the setup margin is the 30 ps aimed at plus 5, and the ECO's
-# hold repair, which only mends what its sizing breaks, works to no margin.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/detail_route.tcl
-export ECO_SETUP_MARGIN = 35
-export ECO_HOLD_MARGIN = 0
-# A hold buffer on a path under the setup margin goes if the path keeps this
-# much hold at FF on the flow's extraction, the margin of the repair before
-# routing.
-export ECO_SPARE_HOLD_FLOOR = 10
