@@ -154,8 +154,8 @@ until a run in the run table shows it.
        over its slot.
      - ``make measure-feedthrough`` on the routed partition, floorplan
        check of the pin band
-     - open after three attempts, 2,606 of the 2,607 feedthrough nets pass
-       on ``lane_group_route_14``. The first, length bounds and
+     - open after four attempts, 2,606 of the 2,607 feedthrough nets pass
+       on ``lane_group_route_14``, the layout of release 1.1. The first, length bounds and
        obstructions over the band, left 2 of 1,960 off M5
        (``lane_group_route_6``). The second, slot-column guides, passed all
        1,960 on a rebuild of that layout but 2,614 of 2,619 on
@@ -164,7 +164,12 @@ until a run in the run table shows it.
        closes M3 over the band end. The one net left is bit 134 north, the
        band's last slot, which runs beside the first bank's pin edge where
        M4 stays open for the bank's pins and takes 3.7 um of M4 and 0.4 um
-       of M6 (*Layout measures*). No net runs north-south on M6.
+       of M6 (*Layout measures*). No net runs north-south on M6. The
+       fourth moves the band 2 um west, so that its last slots clear that
+       edge by 3 um, and gives the routed partition a setup ECO: all 2,493
+       nets pass at +35.3 / +9.2 ps (``lane_group_route_23``), but the top
+       rebuilt on that partition misses the ``xbar_rx_ready`` budget of
+       ``u_lg2`` by 24.9 ps, so release 1.1 does not take it.
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.

@@ -253,6 +253,78 @@ and the core area, in um2.
      - not measured
      - 0
      - 7,479 um2 of cells in 26,949
+   * - `lane_group_route_15 <lane_group_route_15.rst>`_
+     - sign-off timing; bridge band at 6 um, R13 passes
+     - +13.4
+     - 0
+     - +9.3
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_16 <lane_group_route_16.rst>`_
+     - stopped in detailed routing; band at 7 um
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 1,435 at the stop
+     - not measured
+   * - `lane_group_route_17 <lane_group_route_17.rst>`_
+     - routed, flow report; band at 6.5 um, R13 passes
+     - +10.7
+     - 0
+     - +1.1
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_18 <lane_group_route_18.rst>`_
+     - failed in detailed routing; setup margin 30 ps in repair
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 44
+     - not measured
+   * - `lane_group_route_19 <lane_group_route_19.rst>`_
+     - sign-off timing; setup ECO, HB cells
+     - +16.2
+     - 0
+     - +9.3
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_20 <lane_group_route_20.rst>`_
+     - sign-off timing; setup ECO under dont-use
+     - +20.3
+     - 0
+     - +9.4
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_21 <lane_group_route_21.rst>`_
+     - sign-off timing; spare hold buffers out
+     - +20.6
+     - 0
+     - +9.3
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_22 <lane_group_route_22.rst>`_
+     - sign-off timing; floor 4 ps
+     - +24.8
+     - 0
+     - +9.7
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_23 <lane_group_route_23.rst>`_
+     - sign-off timing; fourth R13 attempt, not released
+     - +35.3
+     - 0
+     - +9.2
+     - not measured
+     - 0
+     - not measured
    * - `rio_switch_route_11 <rio_switch_route_11.rst>`_
      - GDS, sign-off placement and timing only, rows at every height
      - -2.5
@@ -341,6 +413,14 @@ and the core area, in um2.
      - not measured
      - 0
      - 5,258 um2 of cells in 211,585
+   * - rio_switch_route_25, in `lane_group_route_23 <lane_group_route_23.rst>`_
+     - sign-off timing; on lane_group_route_23, one port budget missed
+     - +33.5
+     - 0
+     - +16.6
+     - not measured
+     - 0
+     - not measured
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route

@@ -26,7 +26,7 @@ registers stand at the outer edge under their pins, and the late budgets
 are derived from the top's measured port paths (`doc/budgets.rst`). The
 top keeps no hold buffer in front of a partition input fed from a core
 port (448 in release 1.0). Finding R13 is closer but still open: 2,606 of
-the 2,607 feedthrough nets stay on M5 over the macro band, after three
+the 2,607 feedthrough nets stay on M5 over the macro band, after four
 attempts (see Status). `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
 a clean checkout of the release commit is the release run.
 
@@ -123,13 +123,26 @@ Closed:
 
 Open:
 
-- Review finding R13, after three attempts: 1 of the 2,607 feedthrough nets
+- Review finding R13, after four attempts: 1 of the 2,607 feedthrough nets
   leaves M5 over the macro band. Bit 134 north, the band's last slot, runs
   beside the first bank's pin edge, where M4 stays open for the bank's
   pins, and takes 3.7 um of M4 and 0.4 um of M6 (`make
   measure-feedthrough`, run records `lane_group_route_11` to
-  `lane_group_route_14`). Moving the band so that its last slot clears the
-  bank was not tried, since it places both levels again.
+  `lane_group_route_14`). The fourth attempt, after release 1.1's run,
+  moved the band 2 um west and gave the routed partition a setup ECO
+  (commit 1c23d64, run records `lane_group_route_15` to
+  `lane_group_route_23`): every feedthrough net passes (2,493 of 2,493) at
+  +35.3 / +9.2 ps in the partition, but the top rebuilt on it misses the
+  `xbar_rx_ready` budget of `u_lg2` by 24.9 ps at func SS, because the
+  top's repair does not see the budget of a partition output. Commit
+  21c5cd0 takes that flow out again, so main builds release 1.1's layouts.
+- The top's ECO after detailed routing (`flow/rio_switch/detail_route.tcl`)
+  runs without the flow's dont-use list, which the routing stage does not
+  set: its repair left 115 HB1xp67 and HB2xp67 delay cells in the top of
+  release 1.1, cells that the list bars in every other stage. Sign-off
+  passes with them; the partition of release 1.1 has none. Found while
+  writing the partition's ECO of the fourth R13 attempt, and not changed,
+  since it changes the released top.
 - Surviving mutants: six of the partition's and top's survivors have no
   observable behaviour that we found (*Switch core plan*, Surviving
   mutants). Among them are the two configuration-write mutants (partition
