@@ -325,6 +325,14 @@ and the core area, in um2.
      - not measured
      - 0
      - not measured
+   * - `lane_group_route_24 <lane_group_route_24.rst>`_
+     - routed, flow's ECO report; ready budget at 585 ps, dropped
+     - +5.8
+     - 0
+     - +10.1
+     - not measured
+     - 0
+     - not measured
    * - `rio_switch_route_11 <rio_switch_route_11.rst>`_
      - GDS, sign-off placement and timing only, rows at every height
      - -2.5

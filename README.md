@@ -131,11 +131,14 @@ Open:
   `lane_group_route_14`). The fourth attempt, after release 1.1's run,
   moved the band 2 um west and gave the routed partition a setup ECO
   (commit 1c23d64, run records `lane_group_route_15` to
-  `lane_group_route_23`): every feedthrough net passes (2,493 of 2,493) at
+  `lane_group_route_24`): every feedthrough net passes (2,493 of 2,493) at
   +35.3 / +9.2 ps in the partition, but the top rebuilt on it misses the
   `xbar_rx_ready` budget of `u_lg2` by 24.9 ps at func SS, because the
-  top's repair does not see the budget of a partition output. Commit
-  21c5cd0 takes that flow out again, so main builds release 1.1's layouts.
+  top's repair does not see the budget of a partition output; a budget
+  re-derived from that hop moved the partition, whose ECO then reached only
+  +5.8 ps (`lane_group_route_24`). Commit 21c5cd0 takes that flow out
+  again, so main builds release 1.1's layouts (checked: the same final DEFs
+  as `lane_group_route_14` and `rio_switch_route_24`).
 - The top's ECO after detailed routing (`flow/rio_switch/detail_route.tcl`)
   runs without the flow's dont-use list, which the routing stage does not
   set: its repair left 115 HB1xp67 and HB2xp67 delay cells in the top of
