@@ -119,7 +119,7 @@ Closed:
   sign-off holds each level to (review row S10).
 - The IR split, utilization, channels and SLVT share measures.
 - CI runs in about 14 minutes on a clean checkout (18 of 18 steps, on a
-  fresh clone of commit d16fcb1 with an empty HOME).
+  fresh clone of commit d16fcb1 and again of c6ad741, with an empty HOME).
 
 Open:
 
