@@ -5,6 +5,7 @@ module bus_station #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              in_valid,
   input  logic [WIDTH-1:0]  in_word,
@@ -54,11 +55,19 @@ module bus_station #(
 
   // PAYLOAD
   // The skid entry is empty whenever in_ready is high, so it may load every such cycle.
+  // Its clock is gated by in_ready, which comes from a flop.
   // Each slice of the output word is steered by its own copy of out_ready, which arrives late.
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
-      skid_word <= in_word;
-    end
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= in_word;
   end
 
   for (genvar s = 0; s < COPIES; s++) begin : g_slice

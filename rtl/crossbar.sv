@@ -7,6 +7,7 @@ module crossbar #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [PORTS-1:0]            in_valid,
   input  logic [PORTS-1:0][WIDTH-1:0] in_word,
@@ -83,10 +84,18 @@ module crossbar #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (out_ready[o]) begin
-        out_word[o] <= selected_word[o];
-      end
+    // The output word loads on out_ready, a flop at the receiving station.
+    logic word_clk;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (out_ready[o]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      out_word[o] <= selected_word[o];
     end
   end
 

@@ -121,6 +121,7 @@ module rio_switch (
     ) u_station_in (
       .clk       (clk),
       .rst_n     (station_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (group_tx_valid[g]),
       .in_word   ({group_tx_side[g], group_tx_data[g]}),
       .in_ready  (group_tx_ready[g]),
@@ -135,6 +136,7 @@ module rio_switch (
     ) u_station_out (
       .clk       (clk),
       .rst_n     (station_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (xbar_out_valid[g]),
       .in_word   (xbar_out_word[g]),
       .in_ready  (xbar_out_ready[g]),
@@ -155,6 +157,7 @@ module rio_switch (
   ) u_crossbar (
     .clk       (clk),
     .rst_n     (crossbar_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (xbar_in_valid),
     .in_word   (xbar_in_word),
     .in_ready  (xbar_in_ready),
