@@ -2,6 +2,7 @@
 module config_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // pins
   input  logic [2:0]  cfg_group_id,
@@ -95,13 +96,20 @@ module config_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_valid && !request_kind) begin
-      table_write <= request_write;
-      table_port  <= request_port;
-      table_dest  <= request_dest;
-      table_wdata <= request_wdata;
-    end
+  logic table_clk;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (request_valid && !request_kind),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    table_write <= request_write;
+    table_port  <= request_port;
+    table_dest  <= request_dest;
+    table_wdata <= request_wdata;
   end
 
   // DROP COUNTERS

@@ -2,6 +2,7 @@
 module descriptor_queue (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [1:0]          group_mode,
 
   // starts from the adapters
@@ -136,10 +137,17 @@ module descriptor_queue (
   assign lookup_dest        = entry_route[lookup_entry];
   assign lookup_maintenance = entry_maintenance[lookup_entry];
 
-  always_ff @(posedge clk) begin
-    if (lookup_take) begin
-      result_entry <= lookup_entry;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (lookup_take),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_entry <= lookup_entry;
   end
 
   // FRAMING
@@ -158,13 +166,27 @@ module descriptor_queue (
   end
 
   // ENTRY WRITES
+  // The route byte of an entry loads through its own gate, on allocation or
+  // on its lookup result.
+  for (genvar e = 0; e < 32; e++) begin : g_route
+    logic route_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate[e] || (result_valid && result_entry == 5'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (route_clk)
+    );
+
+    always_ff @(posedge route_clk) begin
+      entry_route[e] <= allocate[e] ? allocate_header[e][7:0] : result_route;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 32; e++) begin
       if (allocate[e]) begin
-        entry_route[e]       <= allocate_header[e][7:0];
         entry_maintenance[e] <= allocate_header[e][8];
-      end else if (result_valid && result_entry == 5'(e)) begin
-        entry_route[e]       <= result_route;
       end
       for (int w = 0; w < 2; w++) begin
         if (frame_valid[w] && frame_end[w] && frame_entry[w] == 5'(e)) begin
@@ -216,19 +238,35 @@ module descriptor_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_pointer <= '0;
-      lookup_pointer   <= '0;
       frame_pointer    <= '0;
       head_pointer     <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         allocate_pointer[p] <= allocate_pointer[p] + 6'(port_starts[p]);
       end
-      if (lookup_take) begin
-        lookup_pointer[lookup_port] <= lookup_pointer[lookup_port] + 6'd1;
-      end
       frame_pointer <= frame_pointer_next;
       if (pick_valid) begin
         head_pointer[pick_port] <= head_pointer[pick_port] + 6'd1;
+      end
+    end
+  end
+
+  // The lookup pointers load through a gate each, reset included.
+  for (genvar p = 0; p < 4; p++) begin : g_lookup
+    logic lookup_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (lookup_take && lookup_port == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk) begin
+      if (!rst_n) begin
+        lookup_pointer[p] <= '0;
+      end else begin
+        lookup_pointer[p] <= lookup_pointer[p] + 6'd1;
       end
     end
   end

@@ -2,6 +2,7 @@
 module egress_descriptors (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       wide4,
   input  logic       wide2,
 
@@ -238,11 +239,24 @@ module egress_descriptors (
     if (allocate) begin
       entry_cut[write_index] <= write_cut;
     end
-    if (entry_write) begin
-      entry_done[write_index] <= write_done;
-      entry_bad[write_index] <= write_bad;
-      entry_last[write_index] <= write_last;
-      entry_length[write_index] <= write_length;
+  end
+
+  // Each entry's framing fields load through a gate of their own.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write && write_index == 5'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_done[e] <= write_done;
+      entry_bad[e] <= write_bad;
+      entry_last[e] <= write_last;
+      entry_length[e] <= write_length;
     end
   end
 

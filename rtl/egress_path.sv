@@ -249,6 +249,7 @@ module egress_path (
   egress_descriptors u_descriptors (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .wide4        (wide4),
     .wide2        (wide2),
     .allocate     (rx_valid && rx_start),

@@ -2,6 +2,7 @@
 module header_parse (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  group_mode,
   input  logic [11:0] width_map,
 
@@ -55,13 +56,26 @@ module header_parse (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clearing   <= 1'b1;
+      clearing <= 1'b1;
+    end else if (clearing && clear_dest == 8'hff) begin
+      clearing <= 1'b0;
+    end
+  end
+
+  logic clear_clk;
+
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clearing),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    if (!rst_n) begin
       clear_dest <= '0;
-    end else if (clearing) begin
+    end else begin
       clear_dest <= clear_dest + 8'd1;
-      if (clear_dest == 8'hff) begin
-        clearing <= 1'b0;
-      end
     end
   end
 
@@ -223,10 +237,17 @@ module header_parse (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_state == ACCESS_MERGE) begin
-      merged_entry <= entry_with_byte;
-    end
+  logic merge_clk;
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (access_state == ACCESS_MERGE),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merged_entry <= entry_with_byte;
   end
 
   assign table_done  = (access_state == ACCESS_MERGE && !table_write) || access_write;

@@ -103,6 +103,7 @@ module lane_group #(
   config_port u_config (
     .clk,
     .rst_n (reset_config_n),
+    .scan_en,
     .cfg_group_id,
     .cfg_width_map,
     .cfg_req_valid,
@@ -359,6 +360,7 @@ module lane_group #(
   descriptor_queue u_descriptors (
     .clk,
     .rst_n (reset_descriptor_n),
+    .scan_en,
     .group_mode,
     .start_count,
     .start_header,
@@ -396,6 +398,7 @@ module lane_group #(
   header_parse u_parse (
     .clk,
     .rst_n (reset_parse_n),
+    .scan_en,
     .group_mode,
     .width_map,
     .lookup_port,

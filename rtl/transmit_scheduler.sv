@@ -190,17 +190,28 @@ module transmit_scheduler #(
 
   assign dropped_words = current_words;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pointer <= '0;
-    end else if (issue) begin
-      read_pointer[current_port] <= word_pointer + 11'd1;
-    end else if (current_active && current_dropping) begin
-      read_pointer[current_port] <= word_pointer + 11'(dropped_words);
+  assign free_valid   = issue || (current_active && current_dropping);
+
+  // Each port's read pointer loads through its own gate, reset included.
+  for (genvar p = 0; p < 4; p++) begin : g_read
+    logic read_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (free_valid && current_port == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      if (!rst_n) begin
+        read_pointer[p] <= '0;
+      end else begin
+        read_pointer[p] <= word_pointer + 11'(free_words);
+      end
     end
   end
 
-  assign free_valid   = issue || (current_active && current_dropping);
   assign free_port    = current_port;
   assign free_words   = issue ? 5'd1 : dropped_words;
   assign retire_valid = retire;

@@ -424,39 +424,52 @@ module write_staging #(
   end
 
   // A port moves on by none, one or two words, so the pointer two and three
-  // places on are ready before the step is known.
+  // places on are ready before the step is known. Each port's pointers load
+  // through their own gate, reset included.
+  logic [3:0][1:0] step;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      step[p] = '0;
+      if (pick_moves) begin
+        step[p] = step_both[p];
+      end else if (pick_shifts && pick_port[0] == 2'(p)) begin
+        step[p] = 2'd1;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pointer
+    logic pointer_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || step[p] != 2'd0),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+      if (!rst_n) begin
+        pointer[p]       <= '0;
+        pointer_after[p] <= 11'd1;
+      end else if (step[p] == 2'd1) begin
+        pointer[p]       <= pointer_after[p];
+        pointer_after[p] <= pointer_after[p] + 11'd1;
+      end else begin
+        pointer[p]       <= pointer_after[p] + 11'd1;
+        pointer_after[p] <= pointer_after[p] + 11'd2;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer       <= '0;
-      pointer_after <= {4{11'd1}};
-      packet_words  <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        logic [1:0] step;
-
-        step = '0;
-        if (pick_moves) begin
-          step = step_both[p];
-        end else if (pick_shifts && pick_port[0] == 2'(p)) begin
-          step = 2'd1;
-        end
-        case (step)
-          2'd0: ;
-          2'd1: begin
-            pointer[p]       <= pointer_after[p];
-            pointer_after[p] <= pointer_after[p] + 11'd1;
-          end
-          default: begin
-            pointer[p]       <= pointer_after[p] + 11'd1;
-            pointer_after[p] <= pointer_after[p] + 11'd2;
-          end
-        endcase
-      end
-      if (pick_moves) begin
-        packet_words <= words_both;
-      end else if (pick_shifts) begin
-        packet_words <= words_first;
-      end
+      packet_words <= '0;
+    end else if (pick_moves) begin
+      packet_words <= words_both;
+    end else if (pick_shifts) begin
+      packet_words <= words_first;
     end
   end
 
