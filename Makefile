@@ -211,6 +211,7 @@ include flow/measure.mk
 include flow/scan.mk
 include flow/flat.mk
 include flow/bus.mk
+include flow/groups.mk
 
 # The top is judged early on its synthesized netlist, which CI does not place.
 # Sign-off reads the partition's views of every corner.
