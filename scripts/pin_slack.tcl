@@ -13,7 +13,8 @@ set_propagated_clock [all_clocks]
 # Drivers of open nets, such as the bridge outputs of the outer partitions,
 # carry no wire.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   puts "FAIL parasitic annotation report not understood: $annotation"
   exit 1
 }
@@ -34,7 +35,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 set nets [llength [get_nets *]]
-puts "annotation: $unannotated of $nets drivers without parasitics, $loaded of them loaded"
+puts "annotation: [expr {$unannotated + $partial}] of $nets drivers without full parasitics, $loaded of them loaded"
 if {$loaded > 0.01 * $nets} {
   puts "FAIL parasitics missing on $loaded loaded drivers"
   exit 1

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Register groups that hold through a multiplexer, and the clock gates, of a
-flat gate-level netlist."""
 
 import argparse
 import collections
@@ -119,7 +117,7 @@ class Netlist:
             if kind in ("input", "output", "inout"):
                 self.ports[name] = kind
 
-    def _bits(self, name):
+    def bits(self, name):
         if name not in self.ranges:
             return [name]
         msb, lsb = self.ranges[name]
@@ -151,7 +149,7 @@ class Netlist:
                     nets.append(f"{name}[{tokens[position + 2]}]")
                     position += 4
                 continue
-            nets.extend(self._bits(name))
+            nets.extend(self.bits(name))
             position += 1
         return nets
 
@@ -198,7 +196,7 @@ class Netlist:
 
     def _connect(self):
         for name, kind in self.ports.items():
-            for bit in self._bits(name):
+            for bit in self.bits(name):
                 if kind == "input":
                     self.driver[bit] = (None, bit)
                 else:
@@ -248,7 +246,7 @@ def output_pin(instance, netlist):
 
 
 def unit_of(name):
-    return name.split(".")[0] if "." in name else "(top)"
+    return name.split(".")[0]
 
 
 def register_of(name):
@@ -436,6 +434,18 @@ def hold_multiplexers(netlist):
     return found
 
 
+def drives_port(netlist, flop):
+    """Whether the flop reaches an output port or a hardened block's pin
+    through buffers and inverters alone."""
+    output = flop.pins.get("QN") or flop.pins.get("Q")
+    for net in copies(netlist, output, inversions=2):
+        for instance, _ in netlist.loads.get(net, []):
+            if instance is None or base_cell(instance.cell) == instance.cell and not is_flop(instance.cell) \
+                    and "fakeram" not in instance.cell:
+                return True
+    return False
+
+
 def group_multiplexers(netlist, muxes, reset_marked):
     groups = collections.OrderedDict()
     for entry in muxes:
@@ -465,6 +475,7 @@ def group_multiplexers(netlist, muxes, reset_marked):
             "load_enable": ",".join(shared),
             "reset": "yes" if any(net.lstrip("!") in reset_marked for net in key) else "no",
             "mux_cells": ",".join(sorted({base_cell(entry["mux"].cell) for entry in members})),
+            "ports": sum(1 for entry in members if drives_port(netlist, entry["flop"])),
             "pins": [pin for pins in flop_pins.values() for pin in pins],
             "flop_pins": flop_pins,
             "flop_mux": {entry["flop"].name: entry["mux"].name for entry in members},
@@ -505,10 +516,87 @@ def clock_gates(netlist):
             "width": len(flops),
             "enable": enable_root,
             "enable_driver": describe_driver(netlist, enable_root) if enable is not None else "unconnected",
+            "ports": sum(1 for name in flops if drives_port(netlist, netlist.instances[name])),
             "pins": [f"{instance.name}/ENA"],
             "flops": flops,
         })
     return rows
+
+
+# UNITS
+def clock_tree(netlist, clock="clk"):
+    """Buffers and inverters that carry the clock from its port, through
+    clock gates, to the registers."""
+    tree = set()
+    queue = [clock]
+    seen = {clock}
+    while queue:
+        net = queue.pop()
+        for instance, pin in netlist.loads.get(net, []):
+            if instance is None:
+                continue
+            if is_buffer(instance.cell) or is_inverter(instance.cell) or (is_clock_gate(instance.cell) and pin == "CLK"):
+                if not is_clock_gate(instance.cell):
+                    tree.add(instance.name)
+                output = instance.pins.get(output_pin(instance, netlist))
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    queue.append(output)
+    return tree
+
+
+def units(netlist, muxes):
+    """Unit of every cell. Registers, gates and macros carry it in their
+    names. Synthesis names logic cells after no unit, so each takes the unit
+    of the nearest register or macro that it feeds; a polarity inverter and a
+    hold multiplexer take their flop's, and the clock tree is a unit of its
+    own."""
+    unit = {}
+    named = [instance for instance in netlist.instances.values()
+             if "." in instance.name or base_cell(instance.cell) == instance.cell]
+    level = []
+    for instance in named:
+        unit[instance.name] = unit_of(instance.name)
+        for pin, net in instance.pins.items():
+            if net is not None and netlist.direction(instance.cell, pin) == "input":
+                level.append((net, unit[instance.name]))
+    for name in netlist.ports:
+        if netlist.ports[name] == "output":
+            level.extend((bit, "(ports)") for bit in netlist.bits(name))
+
+    # Cells are reached in rings of equal depth, and one that two units reach
+    # in the same ring is shared.
+    while level:
+        reached = collections.defaultdict(set)
+        for net, owner in level:
+            source = netlist.driver.get(net)
+            if source is None or source[0] is None or source[0].name in unit:
+                continue
+            reached[source[0].name].add(owner)
+        level = []
+        for name, owners in reached.items():
+            owner = owners.pop() if len(owners) == 1 else "(shared)"
+            unit[name] = owner
+            instance = netlist.instances[name]
+            for pin, value in instance.pins.items():
+                if value is not None and netlist.direction(instance.cell, pin) == "input":
+                    level.append((value, owner))
+    for entry in muxes:
+        owner = unit_of(entry["flop"].name)
+        unit[entry["mux"].name] = owner
+        for pin, _ in entry["select"]:
+            if pin.rsplit("/", 1)[0] != entry["mux"].name:
+                unit.setdefault(pin.rsplit("/", 1)[0], owner)
+    for instance in netlist.instances.values():
+        if is_inverter(instance.cell):
+            source = netlist.driver.get(instance.pins.get("A"))
+            if source is not None and source[0] is not None and is_flop(source[0].cell):
+                unit[instance.name] = unit_of(source[0].name)
+    for name in clock_tree(netlist):
+        unit[name] = "(clock tree)"
+    for instance in netlist.instances.values():
+        unit.setdefault(instance.name, "(unattributed)")
+    return unit
 
 
 # SLACK
@@ -575,11 +663,11 @@ def routed_pins(groups, netlist, routed):
 
 
 COLUMNS = ["kind", "unit", "registers", "width", "enable", "enable_driver", "load_enable", "reset_in_enable",
-           "cells", "slack_ps", "slack_pin", "gate_rule", "bits"]
+           "cells", "slack_ps", "slack_pin", "gate_rule", "port_flops", "bits"]
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Hold multiplexer groups and clock gates of a flat netlist")
     parser.add_argument("netlist", help="synthesized netlist, which sets the groups")
     parser.add_argument("--top", required=True)
     parser.add_argument("--routed", help="routed netlist, whose pins are timed")
@@ -661,7 +749,7 @@ def main():
                     else:
                         fields = ["mux", row["unit"], row["registers"], row["width"], row["select"],
                                   row["select_driver"], row["load_enable"], row["reset"], row["mux_cells"]]
-                    fields += ["" if value is None else f"{value:.1f}", where, rule, row["bits"]]
+                    fields += ["" if value is None else f"{value:.1f}", where, rule, row["ports"], row["bits"]]
                     handle.write("\t".join(str(field) for field in fields) + "\n")
             if unconstrained:
                 raise NetlistError(f"{unconstrained} rows have no timed path at their enable pins")
