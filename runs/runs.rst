@@ -429,6 +429,15 @@ and the core area, in um2.
      - not measured
      - 0
      - not measured
+   * - `recovery_1 <recovery_1.rst>`_
+     - measure only, on lane_group_route_14 and rio_switch_route_24: register
+       groups, cells by kind, power by unit and group (power check alone)
+     - +28.2 and +39.8 (func SS, own timing session)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - as lane_group_route_14 and rio_switch_route_24
 
 The last rows give the slack of the flow's final report on the extracted
 layout, or of sign-off where it ran, and the hold slack at global route
