@@ -4,6 +4,7 @@ module maintenance_registers #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [23:0] offset,
   input  logic [31:0] write_data,
@@ -70,40 +71,90 @@ module maintenance_registers #(
   end
 
   // LOCAL WRITE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      component_tag     <= '0;
-      route_port_select <= '0;
-      route_dest_select <= '0;
-      time_to_live      <= 16'h0400;
-    end else if (write_enable) begin
-      case (offset)
-        COMPONENT_TAG:     component_tag     <= write_data;
-        ROUTE_PORT_SELECT: route_port_select <= write_data[4:0];
-        ROUTE_DEST_SELECT: route_dest_select <= write_data[7:0];
-        TIME_TO_LIVE:      time_to_live      <= write_data[15:0];
-        default:           ;
-      endcase
-    end
+  // Each register loads through its own clock gate, which reset also opens.
+  logic tag_write;
+  logic port_select_write;
+  logic dest_select_write;
+  logic live_write;
+  logic tag_clk;
+  logic port_select_clk;
+  logic dest_select_clk;
+  logic live_clk;
+
+  assign tag_write         = write_enable && (offset == COMPONENT_TAG);
+  assign port_select_write = write_enable && (offset == ROUTE_PORT_SELECT);
+  assign dest_select_write = write_enable && (offset == ROUTE_DEST_SELECT);
+  assign live_write        = write_enable && (offset == TIME_TO_LIVE);
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    component_tag <= rst_n ? write_data : '0;
+  end
+
+  clock_gate u_port_select_gate (
+    .clk         (clk),
+    .enable      (port_select_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_select_clk)
+  );
+
+  always_ff @(posedge port_select_clk) begin
+    route_port_select <= rst_n ? write_data[4:0] : '0;
+  end
+
+  clock_gate u_dest_select_gate (
+    .clk         (clk),
+    .enable      (dest_select_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dest_select_clk)
+  );
+
+  always_ff @(posedge dest_select_clk) begin
+    route_dest_select <= rst_n ? write_data[7:0] : '0;
+  end
+
+  clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (live_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    time_to_live <= rst_n ? write_data[15:0] : 16'h0400;
   end
 
   // DROP COUNTER
   // The increment is registered a cycle early. Drops and clears of the counter are
   // always several cycles apart, so the early value is never stale.
   logic [16:0] drop_counter_sum;
+  logic        drop_clear;
+  logic        drop_clk;
 
   assign drop_counter_sum = {1'b0, drop_counter} + 17'd1;
+  assign drop_clear       = write_enable && (offset == MAINTENANCE_DROPS);
 
   always_ff @(posedge clk) begin
     drop_counter_next <= drop_counter_sum[16] ? drop_counter : drop_counter_sum[15:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_clear || drop_increment || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    if (!rst_n || drop_clear) begin
       drop_counter <= '0;
-    end else if (write_enable && offset == MAINTENANCE_DROPS) begin
-      drop_counter <= '0;
-    end else if (drop_increment) begin
+    end else begin
       drop_counter <= drop_counter_next;
     end
   end

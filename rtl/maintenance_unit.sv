@@ -68,6 +68,10 @@ module maintenance_unit #(
   assign in_lanes = {1'b0, in_side[13:12]} + 3'd1;
   assign lane_sum = (in_side[15] ? 6'd0 : {1'b0, lane_count}) + {3'b000, in_lanes};
 
+  logic packet_word;                                // a word of the packet is accepted
+
+  assign packet_word = accept && (in_side[15] || receiving);
+
   logic [2:0] source_group;
   logic [1:0] source_port;
   logic       route_valid;
@@ -78,10 +82,9 @@ module maintenance_unit #(
     if (!rst_n) begin
       receiving  <= 1'b0;
       word_index <= '0;
-      lane_count <= '0;
       oversize   <= 1'b0;
       bad_end    <= 1'b0;
-    end else if (accept && (in_side[15] || receiving)) begin
+    end else if (packet_word) begin
       receiving  <= !in_side[14];
       word_index <= in_side[15] ? 3'd1 : word_index + {2'b00, word_index != 3'd7};
 
@@ -91,24 +94,49 @@ module maintenance_unit #(
         oversize <= 1'b1;
       end
 
-      if (in_side[15] || !oversize) begin
-        lane_count <= lane_sum[4:0];
-      end
-
       bad_end <= in_side[14] && !in_side[15] && in_side[0];
-    end else if (state == BUILD) begin
+    end
+  end
+
+  // LANE COUNT
+  logic lane_load;
+  logic lane_clk;
+
+  assign lane_load = (packet_word && (in_side[15] || !oversize)) || ((state == BUILD) && !packet_word);
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      lane_count <= '0;
+    end else if (packet_word) begin
+      lane_count <= lane_sum[4:0];
+    end else begin
       lane_count <= access_write ? 5'd3 : 5'd4;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && in_side[15]) begin
-      source_group <= in_side[6:4];
-      source_port  <= in_side[3:2];
-      route_valid  <= in_side[0];
-      route_group  <= in_side[11:9];
-      route_port   <= in_side[8:7];
-    end
+  // HEADER FIELDS
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (accept && in_side[15]),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    source_group <= in_side[6:4];
+    source_port  <= in_side[3:2];
+    route_valid  <= in_side[0];
+    route_group  <= in_side[11:9];
+    route_port   <= in_side[8:7];
   end
 
   logic end_accepted;
@@ -142,13 +170,37 @@ module maintenance_unit #(
     );
   end
 
+  // The response leaves the request's priority and transaction ID where they are, so
+  // those fields of the first word load only with a start word, through a gate of their own.
+  logic start_clock;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (write_word && in_side[15] && (state != BUILD)),
+    .test_enable (scan_en),
+    .gated_clk   (start_clock)
+  );
+
   assign store_word0_next = (state == BUILD) ? response_word : in_data;
 
   for (genvar w = 0; w < STORE_WORDS; w++) begin : g_store_word
     logic [127:0] value;
 
-    always_ff @(posedge store_clock[w]) begin
-      value <= (w == 0) ? store_word0_next : in_data;
+    if (w == 0) begin : g_first
+      always_ff @(posedge store_clock[w]) begin
+        value[127:120] <= store_word0_next[127:120];
+        value[117:88]  <= store_word0_next[117:88];
+        value[79:0]    <= store_word0_next[79:0];
+      end
+
+      always_ff @(posedge start_clock) begin
+        value[119:118] <= in_data[119:118];         // packet_priority
+        value[87:80]   <= in_data[87:80];           // transaction_id
+      end
+    end else begin : g_rest
+      always_ff @(posedge store_clock[w]) begin
+        value <= in_data;
+      end
     end
 
     assign store_word[w] = value;
@@ -294,6 +346,7 @@ module maintenance_unit #(
   ) u_registers (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .offset             (offset),
     .write_data         (write_value),
     .write_enable       (local_write),
@@ -345,45 +398,77 @@ module maintenance_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      pending_group <= remote_port[4:2];
-      pending_kind  <= remote_kind;
-    end
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_group <= remote_port[4:2];
+    pending_kind  <= remote_kind;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ACCESS && !remote) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (((state == ACCESS) && !remote) || ((state == WAIT_PARTITION) && partition_answer)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (state == ACCESS) begin
       read_value <= access_write ? 32'h0 : local_read_data;
-    end else if (state == WAIT_PARTITION && partition_answer) begin
+    end else begin
       read_value <= pending_kind ? {16'h0, partition_data} : {24'h0, partition_data[7:0]};
     end
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_cfg
+    logic request_load;
+    logic request_clk;
+
+    assign request_load = issue && (remote_port[4:2] == 3'(g));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         cfg_req_valid[g]  <= 1'b0;
-        cfg_req_write[g]  <= 1'b0;
-        cfg_req_kind[g]   <= 1'b0;
-        cfg_req_port[g]   <= '0;
-        cfg_req_dest[g]   <= '0;
-        cfg_req_wdata[g]  <= '0;
         cfg_done_valid[g] <= 1'b0;
         cfg_done_port[g]  <= '0;
       end else begin
-        cfg_req_valid[g]  <= issue && (remote_port[4:2] == 3'(g));
-        if (issue && (remote_port[4:2] == 3'(g))) begin
-          cfg_req_write[g] <= access_write;
-          cfg_req_kind[g]  <= remote_kind;
-          cfg_req_port[g]  <= remote_port[1:0];
-          cfg_req_dest[g]  <= remote_destination;
-          cfg_req_wdata[g] <= write_value[7:0];
-        end
+        cfg_req_valid[g]  <= request_load;
         cfg_done_valid[g] <= (state == FINISH) && (source_group == 3'(g));
         if ((state == FINISH) && (source_group == 3'(g))) begin
           cfg_done_port[g] <= source_port;
         end
+      end
+    end
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (request_load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      if (!rst_n) begin
+        cfg_req_write[g] <= 1'b0;
+        cfg_req_kind[g]  <= 1'b0;
+        cfg_req_port[g]  <= '0;
+        cfg_req_dest[g]  <= '0;
+        cfg_req_wdata[g] <= '0;
+      end else begin
+        cfg_req_write[g] <= access_write;
+        cfg_req_kind[g]  <= remote_kind;
+        cfg_req_port[g]  <= remote_port[1:0];
+        cfg_req_dest[g]  <= remote_destination;
+        cfg_req_wdata[g] <= write_value[7:0];
       end
     end
   end
@@ -502,8 +587,6 @@ module maintenance_unit #(
       send_index <= '0;
       start_left <= 1'b0;
       tick       <= '0;
-      live_left  <= time_to_live;
-      live_out   <= time_to_live == 16'h0000;
     end else begin
       if (send_load) begin
         send_index <= send_index + 3'd1;
@@ -513,11 +596,26 @@ module maintenance_unit #(
       end
       if (!start_left) begin
         tick <= tick + 4'd1;
-        if (tick == 4'hF && !live_out) begin
-          live_left <= live_left - 16'd1;
-          live_out  <= live_left == 16'd1;
-        end
       end
+    end
+  end
+
+  logic live_clk;
+
+  clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      ((state != SEND) || (!start_left && (tick == 4'hF) && !live_out)),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    if (state != SEND) begin
+      live_left <= time_to_live;
+      live_out  <= time_to_live == 16'h0000;
+    end else begin
+      live_left <= live_left - 16'd1;
+      live_out  <= live_left == 16'd1;
     end
   end
 
@@ -566,28 +664,58 @@ module maintenance_unit #(
   always_ff @(posedge clk) begin
     if (crc_pass) begin
       fetch_index    <= fetch_index + 5'd1;
-      crc_word       <= fetch_data;
       crc_word_valid <= 1'b1;
       crc_word_last  <= fetch_index == lane_count - 5'd1;
-      word_share     <= word_share_next;
       share_valid    <= crc_word_valid;
       share_last     <= crc_word_last;
-      share_field    <= crc_word[15:0];
-      if (share_valid) begin
-        crc <= crc_next;
-      end
-      if (crc_last) begin
-        packet_crc   <= crc_next;
-        received_crc <= share_field;
-      end
     end else begin
       fetch_index    <= '0;
       crc_word_valid <= 1'b0;
       crc_word_last  <= 1'b0;
       share_valid    <= 1'b0;
       share_last     <= 1'b0;
-      crc            <= 16'hFFFF;
     end
+  end
+
+  // CRC REGISTERS
+  logic pass_clk;
+  logic crc_clk;
+  logic result_clk;
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (crc_pass),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    crc_word    <= fetch_data;
+    word_share  <= word_share_next;
+    share_field <= crc_word[15:0];
+  end
+
+  clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (!crc_pass || share_valid),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_pass ? crc_next : 16'hFFFF;
+  end
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (crc_pass && crc_last),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    packet_crc   <= crc_next;
+    received_crc <= share_field;
   end
 
   always_ff @(posedge clk) begin
@@ -600,15 +728,36 @@ module maintenance_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // REQUEST AND ADDRESS
+  logic decode_clk;
+  logic address_clk;
+
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (state == DECODE),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    new_hop      <= hop_count - 8'd1;
+    access_write <= write_request;
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      ((state == DECODE) || (state == BUILD)),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (state == DECODE) begin
-      new_hop           <= hop_count - 8'd1;
-      access_write      <= write_request;
       destination_group <= route_group;
       destination_port  <= route_port;
       origin_group      <= source_group;
       origin_port       <= source_port;
-    end else if (state == BUILD) begin
+    end else begin
       destination_group <= source_group;
       destination_port  <= source_port;
       origin_group      <= 3'(OWN_PORT);

@@ -65,6 +65,7 @@ module rio_switch (
   width_capture u_width_capture (
     .clk       (clk),
     .rst_n     (reset_pin_n),
+    .scan_en   (scan_en),
     .lane_mode (lane_mode),
     .width_map (width_map)
   );
