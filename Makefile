@@ -55,14 +55,15 @@ $(1)_SDC := constraints/$(1).sdc
 $(1)_LIBS := $(STD_SS_LIBS) $$($(1)_MACRO_LIBS)
 $(1)_LEFS := $(STD_LEFS) $$($(1)_MACRO_LEFS)
 $(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route%,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
-  flow/scripts/write_def.tcl flow/common.mk
+  flow/scripts/dont_use.tcl flow/scripts/write_def.tcl flow/common.mk
 $(1)_PLACE_HOOKS := flow/$(1)/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl flow/common.mk
 $(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
   flow/scripts/scan_reorder.tcl flow/scripts/block_clocks.tcl flow/scripts/level_constraints.tcl \
-  flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
+  flow/scripts/stage_report.tcl flow/scripts/dont_use.tcl flow/scripts/write_def.tcl flow/common.mk $$($(1)_SDC)
 $(1)_GRT_HOOKS := flow/$(1)/config.mk $$(wildcard flow/$(1)/global_route*.tcl) flow/scripts/level_constraints.tcl \
-  flow/scripts/block_clocks.tcl flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl flow/scripts/write_def.tcl $$($(1)_SDC)
-$(1)_ROUTE_HOOKS := flow/$(1)/config.mk flow/scripts/write_def.tcl
+  flow/scripts/block_clocks.tcl flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl flow/scripts/dont_use.tcl \
+  flow/scripts/write_def.tcl flow/common.mk $$($(1)_SDC)
+$(1)_ROUTE_HOOKS := flow/$(1)/config.mk flow/scripts/dont_use.tcl flow/scripts/write_def.tcl flow/common.mk
 $(1)_RESULTS := $$($(1)_DIR)/flow/results/asap7/$(1)/base
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \

@@ -26,6 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # sites of 0.54 um). The core keeps four rows (1.08 um) to the die edge.
 export DIE_AREA = 0 0 166.32 166.32
 export CORE_AREA = 1.08 1.08 165.24 165.24
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 
 # PINS
@@ -99,3 +100,6 @@ export FEEDTHROUGH_SLOT_REACH = 1.0
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route_guides.tcl
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl

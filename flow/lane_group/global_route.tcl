@@ -1,3 +1,6 @@
+# DONT-USE LIST
+source $::env(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
 # ROUTING LAYERS
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25

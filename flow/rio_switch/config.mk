@@ -114,6 +114,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_report.tcl
 # DETAILED ROUTE
 # The partitions' clocks are aligned once more on the extracted top, as an
 # ECO at the end of the stage.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/rio_switch/detail_route.tcl
 # Margins of the steps that end the ECO, on the extracted top. Sign-off read
 # the worst setup 11 ps under the flow's own extraction on rio_switch_route_13

@@ -119,6 +119,9 @@ spare_hold_rounds budget_paths
 # and the port paths into the partitions feel it first, since each lies
 # between its input delay and the partition's setup arc with hold buffers in
 # it. Setup and then hold are repaired once more on the extracted parasitics.
+# The repair keeps to the dont-use list that the stage's first hook sets.
+# Without it, the hold repair of release 1.1 left 115 HB1xp67 and HB2xp67
+# delay cells.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

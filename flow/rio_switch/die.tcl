@@ -1,3 +1,6 @@
+# DONT-USE LIST
+source $::env(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
 # DIE FROM THE PARTITION OUTLINE
 # Two rows of three partitions across the spine, so the die follows the
 # partition's outline.

@@ -1,3 +1,6 @@
+# DONT-USE LIST
+source $::env(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
 # TOOL SETTINGS
 # Repair would buffer the nets into and over the partitions against
 # crosstalk, which no limit asks for. The layout tool's own switch for that

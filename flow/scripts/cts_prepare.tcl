@@ -1,3 +1,6 @@
+# DONT-USE LIST
+source $::env(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um. Trunks are routed on M5 and
 # above (19 ohm/um), so the tree is sized with M5's values.
