@@ -11,11 +11,11 @@ include flow/common.mk
 
 LEVELS := lane_group
 
-.PHONY: help synth floorplan place cts grt route final check ci ci-flow check-floorplan-case FORCE
+.PHONY: help synth floorplan place cts grt route final check ci ci-flow check-floorplan-case dont-use-bad-case FORCE
 help:
 	@echo "targets: synth floorplan place cts grt route final check ci-flow, or LEVEL-STAGE for one level"
 	@echo "levels: $(LEVELS)"
-	@echo "stages: synth floorplan place cts grt route final gate check equiv early image picture"
+	@echo "stages: synth floorplan place cts grt route final gate check dont-use equiv early image picture"
 
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
@@ -32,7 +32,7 @@ check: $(LEVELS:%=%-check)
 ci:
 	scripts/ci_steps
 
-ci-flow: lane_group-gate lane_group-check lane_group-equiv check-floorplan-case
+ci-flow: lane_group-gate lane_group-check lane_group-equiv check-floorplan-case dont-use-bad-case
 
 # The floorplan check must reject a small layout that breaks its rules.
 check-floorplan-case:
@@ -43,6 +43,20 @@ check-floorplan-case:
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL: every port prefix on its edge" $(BUILD)/check_floorplan_case.log \
 	    || ! grep -q "^FAIL: no supply via within 40 nm of a macro's signal pins (1 of 1 vias" $(BUILD)/check_floorplan_case.log; then \
 	    echo "check_floorplan passed a layout that breaks its rules"; exit 1; fi
+
+# The dont-use check must reject a netlist that holds one HB1xp67 delay cell
+# beside a scan flop and a clock gate, and name that cell alone.
+dont-use-bad-case:
+	@mkdir -p $(BUILD)
+	@log=$(BUILD)/dont_use_bad_case.log; \
+	if DONT_USE_CELLS="$(DONT_USE_CELLS)" python3 scripts/check_dont_use.py --synth tests/cases/dont_use_synth.v \
+	  tests/cases/dont_use_hold_cell.v > $$log 2>&1; then \
+	  cat $$log; echo "the dont-use check took a netlist with an HB1xp67"; exit 1; \
+	fi; \
+	cat $$log; \
+	if ! grep -q "^FAIL: HB1xp67_ASAP7_75t_R " $$log || grep "^FAIL: " $$log | grep -Eq "SDFH|ICG"; then \
+	  echo "the dont-use check did not name the HB1xp67 alone"; exit 1; \
+	fi
 
 # STAGES OF A LEVEL
 # Each stage has a stamp of its inputs' content. The stamp is remade on every
@@ -72,7 +86,7 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PNR_FLOW_ARGS) $$($(1)_FLOW_ARGS)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gate $(1)-check $(1)-equiv \
-  $(1)-early $(1)-image $(1)-picture
+  $(1)-dont-use $(1)-early $(1)-image $(1)-picture
 
 # SYNTHESIS
 $(1)-synth: $$($(1)_DIR)/synth/synth.v
@@ -178,6 +192,17 @@ $(1)-check: $$($(1)_DIR)/3_place.def
 	  > $$($(1)_DIR)/check_floorplan.log 2>&1 || (cat $$($(1)_DIR)/check_floorplan.log; false)
 	@grep -E "^(PASS|FAIL)" $$($(1)_DIR)/check_floorplan.log
 	scripts/vt_share $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/3_place.def
+
+# DONT-USE CELLS
+# No cell of the dont-use list may be left in the level's netlist, except the
+# scan swap's flops and the clock gates of the RTL's wrapper, each paired by
+# name with its flop or gate in the synthesized netlist. The check reads
+# final.v unless $(1)_DONT_USE_NETLIST names another, and never builds it.
+$(1)_DONT_USE_NETLIST ?= $$($(1)_DIR)/final.v
+
+$(1)-dont-use:
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" python3 scripts/check_dont_use.py --synth $$($(1)_DIR)/synth/synth.v \
+	  $$($(1)_DONT_USE_NETLIST)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 $(1)-equiv: $$($(1)_DIR)/3_place.def

@@ -218,7 +218,7 @@ SIGNOFF_CHECKS := lane_group-scan rio_switch-scan scan-bad-case sim-four-state \
   lane_group-four-state-netlist four-state-bad-case flat-timing flat-bad-case flat-port-skew flat-port-skew-bad-case \
   flat-budgets flat-budgets-bad-case bus-plan rio_switch-placement-check placement-gap-case \
   rio_switch-ir-partitions top-ir-sparse-case handoff handoff-bad-case feedthrough-map-bad-case insertion-delay \
-  measure measure-bad-cases
+  measure measure-bad-cases lane_group-dont-use rio_switch-dont-use dont-use-bad-case
 # SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
