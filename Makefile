@@ -11,7 +11,8 @@ include flow/common.mk
 
 LEVELS := lane_group
 
-.PHONY: help synth floorplan place cts grt route final check ci ci-flow check-floorplan-case dont-use-bad-case FORCE
+.PHONY: help synth floorplan place cts grt route final check ci ci-flow check-floorplan-case dont-use-bad-case \
+  partition-outline partition-outline-bad-case FORCE
 help:
 	@echo "targets: synth floorplan place cts grt route final check ci-flow, or LEVEL-STAGE for one level"
 	@echo "levels: $(LEVELS)"
@@ -33,6 +34,22 @@ ci:
 	scripts/ci_steps
 
 ci-flow: lane_group-gate lane_group-check lane_group-equiv check-floorplan-case dont-use-bad-case
+
+# PARTITION OUTLINE
+# The outline and the top's channel follow the synthesized netlist's area
+# at 53% starting utilization; the floorplan settings must agree.
+OUTLINE_ARGS := --config flow/lane_group/config.mk --top-config flow/rio_switch/config.mk
+
+partition-outline: $(BUILD)/lane_group/synth/synth.v
+	python3 scripts/partition_outline.py $(BUILD)/lane_group/synth/synth.log $(OUTLINE_ARGS)
+
+# A netlist 3% larger than the release's must move the outline.
+partition-outline-bad-case:
+	@mkdir -p $(BUILD)
+	@python3 scripts/partition_outline.py tests/cases/outline_synth.log $(OUTLINE_ARGS) > $(BUILD)/outline_case.log 2>&1; \
+	  status=$$?; cat $(BUILD)/outline_case.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL flow/lane_group/config.mk: DIE_AREA" $(BUILD)/outline_case.log; then \
+	    echo "partition_outline.py passed an outline that does not follow the netlist"; exit 1; fi
 
 # The floorplan check must reject a small layout that breaks its rules.
 check-floorplan-case:
