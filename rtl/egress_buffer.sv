@@ -2,6 +2,7 @@
 module egress_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         stage_full,
   input  logic         head_valid,
@@ -131,21 +132,23 @@ module egress_buffer (
 
   // BANKS
   sram_256x128 u_bank_even (
-    .clk    (clk),
-    .enable (pin_enable[0]),
-    .write  (pin_write[0]),
-    .addr   (pin_addr[0]),
-    .wdata  (pin_wdata[0]),
-    .rdata  (return_data[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (pin_enable[0]),
+    .write   (pin_write[0]),
+    .addr    (pin_addr[0]),
+    .wdata   (pin_wdata[0]),
+    .rdata   (return_data[0])
   );
 
   sram_256x128 u_bank_odd (
-    .clk    (clk),
-    .enable (pin_enable[1]),
-    .write  (pin_write[1]),
-    .addr   (pin_addr[1]),
-    .wdata  (pin_wdata[1]),
-    .rdata  (return_data[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (pin_enable[1]),
+    .write   (pin_write[1]),
+    .addr    (pin_addr[1]),
+    .wdata   (pin_wdata[1]),
+    .rdata   (return_data[1])
   );
 
   // READ RETURN

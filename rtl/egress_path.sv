@@ -202,6 +202,7 @@ module egress_path (
   egress_buffer u_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .stage_full    (stage_full),
     .head_valid    (head_valid),
     .head_bank     (head_bank),

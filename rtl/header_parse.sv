@@ -126,12 +126,13 @@ module header_parse (
   end
 
   sram_256x32 u_table (
-    .clk    (clk),
-    .enable (table_enable),
-    .write  (table_we),
-    .addr   (table_addr),
-    .wdata  (table_wentry),
-    .rdata  (table_entry)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (table_enable),
+    .write   (table_we),
+    .addr    (table_addr),
+    .wdata   (table_wentry),
+    .rdata   (table_entry)
   );
 
   // READ CYCLE

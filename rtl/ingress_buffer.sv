@@ -2,6 +2,7 @@
 module ingress_buffer (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [3:0]          bank_write,
   input  logic [3:0][7:0]     bank_row,
@@ -45,12 +46,13 @@ module ingress_buffer (
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     sram_256x128 u_bank (
-      .clk    (clk),
-      .enable (pin_enable[b]),
-      .write  (pin_write[b]),
-      .addr   (pin_row[b]),
-      .wdata  (pin_data[b]),
-      .rdata  (bank_out[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (pin_enable[b]),
+      .write   (pin_write[b]),
+      .addr    (pin_row[b]),
+      .wdata   (pin_data[b]),
+      .rdata   (bank_out[b])
     );
   end
 

@@ -324,6 +324,7 @@ module lane_group #(
   ingress_buffer u_buffer (
     .clk,
     .rst_n (reset_buffer_n),
+    .scan_en,
     .bank_write,
     .bank_row,
     .bank_data,
