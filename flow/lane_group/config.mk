@@ -80,14 +80,20 @@ export SKIP_REPORT_METRICS = 0
 
 # CLOCK TREE
 # The tree grows from the clk pin at the spine edge, from LVT buffers, with
-# the skew bound and slew aim of tools/tools.mk. The SRAM clock pins are hung
-# on the register tree after it is built. Timing is repaired in the hook,
-# with the SDC read again behind the tree.
+# the skew bound and slew aim of tools/tools.mk. The SRAM clock pins, or
+# the clock gates in front of them, are hung on the register tree after it
+# is built. Timing is repaired in the hook, with the SDC read again behind
+# the tree.
 export LEVEL_SDC := $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
 export CTS_DETACHED_MACROS = fakeram*
 export MACRO_LEAF_CELL = BUFx16f_ASAP7_75t_L
+# The gate in front of each SRAM drives the macro's 25 fF clock pin, which
+# takes the largest kit gate to stay under 60 ps of slew at the typical
+# corner. A gate more than 5 um from its pin is moved to it.
+export MACRO_GATE_CELL = ICGx8DC_ASAP7_75t_L
+export MACRO_GATE_REACH = 5.0
 export CTS_ARGS = $(CTS_TOOL_ARGS) \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

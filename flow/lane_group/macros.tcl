@@ -45,8 +45,21 @@ proc pin_cells {macro_names} {
   foreach name $macro_names {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[[$iterm getMTerm] getName] eq "clk"} continue
+      if {$net eq "NULL"} continue
+
+      # A clock gate in front of the macro stands at its clk pin. Outside
+      # the channel it would go above the band, and for the route table
+      # above the cut rows, 40 um from the pin.
+      if {[[$iterm getMTerm] getName] eq "clk"} {
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {[$other isOutputSignal] && [[$inst getMaster] isSequential] && [$inst getRegion] eq "NULL"} {
+            dict set cells [$inst getName] $inst
+          }
+        }
+        continue
+      }
+      if {[$net getSigType] ne "SIGNAL"} continue
 
       # Inputs are traced back to their drivers, outputs on to their loads.
       set backward [$iterm isInputSignal]

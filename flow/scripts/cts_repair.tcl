@@ -2,13 +2,14 @@ source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
 set block [ord::get_db_block]
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each detached macro clock pin joins the leaf whose buffer stands nearest to
-# it. A leaf is taken only if buffers alone lead back from it to the clock
-# port, and no leaf takes two macros. A leaf behind a clock gate's buffers
-# once took a bank's clock, so that bank would have missed writes whenever
-# the gate was closed. Joining the leaf of the nearest register instead hung
-# bank 3 on a leaf whose buffer stood 35 um away, and five of its registers
-# saw 70.7 ps of clock slew at the typical corner, over sign-off's 60 ps.
+# Each detached macro clock pin, or the CLK pin of the macro's clock gate,
+# joins the leaf whose buffer stands nearest to it. A leaf is taken only if
+# buffers alone lead back from it to the clock port, and no leaf takes two
+# macros. A leaf behind a clock gate's buffers once took a bank's clock, so
+# that bank would have missed writes whenever the gate was closed. Joining
+# the leaf of the nearest register instead hung bank 3 on a leaf whose
+# buffer stood 35 um away, and five of its registers saw 70.7 ps of clock
+# slew at the typical corner, over sign-off's 60 ps.
 proc ungated_leaf {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -60,9 +61,10 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_leaves {}
+set loaded_leaves {}
 foreach detached $::detached_clock_pins {
-  lassign $detached name original_net
-  set iterm [[$block findInst $name] findITerm clk]
+  lassign $detached name pin original_net
+  set iterm [[$block findInst $name] findITerm $pin]
   lassign [$iterm getAvgXY] found x y
   set best {}
   dict for {net location} $leaves {
@@ -74,18 +76,24 @@ foreach detached $::detached_clock_pins {
       set best [list $distance $net]
     }
   }
+  if {$best eq {}} {
+    utl::error FLW 912 "no ungated clock leaf is left for $name/$pin"
+  }
   $iterm connect [lindex $best 1]
   lappend macro_leaves [lindex $best 1]
-  puts [format "%s clk joins %s, %.1f um away" $name [[lindex $best 1] getName] \
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    lappend loaded_leaves [lindex $best 1]
+  }
+  puts [format "%s/%s joins %s, %.1f um away" $name $pin [[lindex $best 1] getName] \
     [ord::dbu_to_microns [lindex $best 0]]]
 }
 
 # An SRAM clock pin loads its leaf about as much as 20 registers do, and
 # left 155 register clock pins at 83 ps of slew at the typical corner, over
 # sign-off's 60 ps. The leaves that take a macro get the tree's largest
-# buffer.
+# buffer. A clock gate in front of a macro takes that load off the leaf.
 if {[info exists ::env(MACRO_LEAF_CELL)]} {
-  foreach net $macro_leaves {
+  foreach net $loaded_leaves {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         replace_cell [[$iterm getInst] getName] $::env(MACRO_LEAF_CELL)
