@@ -36,8 +36,11 @@ GRT_TOOL_TCL := $(CURDIR)/tools/grt_settings.tcl
 # Per-net layers and length bound, for the partition's feedthrough, in a
 # proc that the level's global route hook calls.
 NET_ROUTING_TCL := $(CURDIR)/tools/net_routing.tcl
+# Area pricing of laypnr's setup repair in the ECO after detailed routing,
+# which a level's detail route hook reads from ECO_TOOL_TCL.
+ECO_TOOL_TCL := $(CURDIR)/tools/eco_settings.tcl
 PNR_FLOW_ARGS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" GRT_TOOL_TCL=$(GRT_TOOL_TCL) \
-  NET_ROUTING_TCL=$(NET_ROUTING_TCL)
+  NET_ROUTING_TCL=$(NET_ROUTING_TCL) ECO_TOOL_TCL=$(ECO_TOOL_TCL)
 
 # $(1) script, $(2) log; the script reads its inputs from the environment
 define pnr_script
