@@ -85,7 +85,7 @@ $(1)_RTL ?= $$(shell scripts/design_files designs/$(1).json)
 $(1)_SDC := constraints/$(1).sdc
 $(1)_LIBS := $(STD_SS_LIBS) $$($(1)_MACRO_LIBS)
 $(1)_LEFS := $(STD_LEFS) $$($(1)_MACRO_LEFS)
-$(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route%,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
+$(1)_FLOORPLAN_HOOKS := $$(filter-out flow/$(1)/global_route% flow/$(1)/detail_route%,$$(sort $$(wildcard flow/$(1)/*))) flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/dont_use.tcl flow/scripts/write_def.tcl flow/common.mk
 $(1)_PLACE_HOOKS := flow/$(1)/config.mk flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl flow/common.mk
 $(1)_CTS_HOOKS := flow/$(1)/config.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
@@ -115,7 +115,12 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/stamps/synth
 	$$(call synthesize,$(1),$$($(1)_DIR)/synth,$$($(1)_LIBS),$$($(1)_LEFS),$$($(1)_RTL))
 
 # FLOORPLAN
-# The flow starts from the synthesized netlist and the project's SDC.
+# The flow starts from the synthesized netlist and the project's SDC. The
+# floorplan's setup repair times paths on wire-load models before any cell
+# is placed; on release 1.2's partition it resized 3,852 cells, 3,421 of
+# them to LVT, for 14 endpoints 27 ps short (lane_group_route_27), and
+# release 1.1's netlist gave it nothing to do. Its margin leaves that to
+# placement and the repairs after it.
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.def
 
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/synth/synth.v FORCE
@@ -125,7 +130,7 @@ $$($(1)_DIR)/2_floorplan.def: $$($(1)_DIR)/stamps/floorplan
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_DIR)/synth/synth.v $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$($(1)_FLOW) do-1_synth do-floorplan
+	$$($(1)_FLOW) $(FLOORPLAN_FLOW_ARGS) do-1_synth do-floorplan
 	DB_IN=$$($(1)_RESULTS)/2_floorplan.odb DEF_OUT=$$@ \
 	  $$(call pnr_script,flow/scripts/write_def.tcl,$$($(1)_DIR)/2_floorplan_def.log)
 
@@ -248,6 +253,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 lane_group_GRT_HOOKS += $(NET_ROUTING_TCL)
+lane_group_ROUTE_HOOKS += flow/lane_group/detail_route.tcl flow/scripts/level_constraints.tcl $(lane_group_SDC) $(ECO_TOOL_TCL)
 
 include flow/top_level.mk
 include flow/measure.mk

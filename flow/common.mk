@@ -27,3 +27,7 @@ SRAM_LIBS := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_256x32.lib
 SRAM_LEFS := $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef
 lane_group_MACRO_LIBS := $(SRAM_LIBS)
 lane_group_MACRO_LEFS := $(SRAM_LEFS)
+
+# FLOORPLAN
+# Setup margin of the floorplan stage's repair alone, in ps.
+FLOORPLAN_FLOW_ARGS := SETUP_SLACK_MARGIN=-300

@@ -23,7 +23,7 @@ rio_switch_FLOW_ARGS := PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_GDS=$(abspa
 $(eval $(call level_rules,rio_switch))
 rio_switch_GRT_HOOKS += $(GRT_TOOL_TCL)
 rio_switch_ROUTE_HOOKS += flow/rio_switch/detail_route.tcl flow/scripts/block_clocks.tcl \
-  flow/scripts/level_constraints.tcl $(rio_switch_SDC)
+  flow/scripts/level_constraints.tcl $(rio_switch_SDC) $(ECO_TOOL_TCL)
 
 # PARTITION VIEWS
 # One session a corner and mode. The SDC loses its set_driving_cell lines,

@@ -109,3 +109,16 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/global_route_guide
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+# Setup is brought to this margin on the extracted partition, by sizing, as
+# an ECO at the end of the stage (flow/lane_group/detail_route.tcl). On the
+# routed layout of lane_group_route_15 the ECO's extraction read setup
+# 6.1 ps and hold 4.2 ps under sign-off (+7.3 and +5.1 against +13.4 and
+# +9.3 ps), so the setup margin is the 30 ps aimed at plus 5, and the ECO's
+# hold repair, which only mends what its sizing breaks, works to no margin.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_group/detail_route.tcl
+export ECO_SETUP_MARGIN = 35
+export ECO_HOLD_MARGIN = 0
+# A hold buffer on a path under the setup margin goes if the path keeps this
+# much hold at FF on the flow's extraction, the margin of the repair before
+# routing.
+export ECO_SPARE_HOLD_FLOOR = 10

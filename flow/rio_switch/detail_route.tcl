@@ -123,6 +123,9 @@ spare_hold_rounds budget_paths
 # Without it, the hold repair of release 1.1 left 115 HB1xp67 and HB2xp67
 # delay cells.
 global_route -start_incremental
+if {[info exists ::env(ECO_TOOL_TCL)]} {
+  source $::env(ECO_TOOL_TCL)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 eco_route
