@@ -61,7 +61,8 @@ synthesized = netlists[args.synth]
 final = netlists[args.netlist]
 
 # Scan flops are the twins of the synthesized flops, of the same size and
-# threshold voltage. Clock gates are the wrapper's, as synthesis placed them.
+# threshold voltage. Clock gates are the wrapper's, of any size, since the
+# clock tree sizes up those that drive an SRAM clock pin.
 scan_flops = 0
 clock_gates = 0
 listed = collections.defaultdict(list)
@@ -72,7 +73,7 @@ for name, master in final.items():
     twin = SCAN_TWIN.match(master)
     if twin and origin == f"DFFHQN{twin.group(1)}_ASAP7_75t_{twin.group(2)}":
         scan_flops += 1
-    elif leaf_name(name) == "u_icg" and origin == master:
+    elif leaf_name(name) == "u_icg" and origin is not None and origin.startswith("ICG") and master.startswith("ICG"):
         clock_gates += 1
     else:
         listed[master].append(name)
