@@ -532,9 +532,20 @@ Clock, scan and power
   than the extraction does. The alignment moves a late partition's pin up
   the tree, adds delay buffers to an early one, and sizes a buffer that
   drives partition pins alone, RVT ones included.
-- SRAM clock pins hang on the register tree, not on a tree of their own.
 - Clock gates are the PDK's ICG cells behind the ``clock_gate`` wrapper, with
-  the test enable tied to ``scan_en``.
+  the test enable tied to ``scan_en``. From release 1.2, a register group of
+  four bits or more that loads on a shared enable loads through a gate in
+  place of its hold multiplexers, where the enable had 110 ps or more of
+  setup slack in release 1.1: a gate's clock pin arrives about one gate and
+  one buffer level ahead of its flops, which costs the enable 50 to 90 ps at
+  SS. A gated enable includes the reset term where the group has a reset.
+  Deep enables (the descriptor queues' ``head_pointer``, the transmit
+  scheduler's pick, the counters enabled from ``retire``) and port registers
+  keep their clocking.
+- Each SRAM is clocked through a gate opened by its own enable, since a
+  macro does nothing on an edge where its enable is low and its clock pin
+  draws most of its Liberty power. The gate hangs on the register tree, not
+  on a tree of its own, and stands beside the macro's clock pin.
 - Scan flops replace every flop after the floorplan. Chains are stitched by
   location in each level, eight in each partition and eight at the top, 56 in
   all. ``scan_en`` gets its own buffer tree. Shift runs at 200 MHz in mode
@@ -698,6 +709,22 @@ commit names that reason.
      - The partition's four-state reset test found ``xbar_tx_side[11:7]``
        unknown until the first packet (run record
        ``lane_group_four_state_1``).
+   * - ``be66e76``, ``403f331``, ``be9c459``
+     - Register groups of four bits or more whose enables had 110 ps or
+       more of setup slack load through clock gates in place of hold
+       multiplexers: the top's bus station skid entries, crossbar output
+       words, maintenance registers and width capture, and in the partition
+       the descriptor route bytes and pointers, the egress descriptors'
+       framing fields, the staging pointers, the route table's merged entry
+       and clear address, the table request and the read pointers.
+     - Release 1.2's area and power recovery (run record ``recovery_1``):
+       the top falls from 23,490 to 21,996 cells at synthesis and the
+       partition from 36,385 to 35,279.
+   * - ``7c16433``
+     - Each SRAM wrapper clocks its macro through a clock gate opened by the
+       macro's enable.
+     - Release 1.2's power target: the partition's workload power falls by
+       12.8 mW (run record ``lane_group_route_29``).
 
 After that change both levels were rebuilt and judged in full
 (``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which
