@@ -633,9 +633,15 @@ answer, which must be 0.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant draw leaves four survivors at each level on
-the frozen RTL. Two now have a test that catches them. We found no port or
-interface behaviour that tells the other six from the design.
+The sign-off command's mutant draw on release 1.2's RTL leaves four
+survivors in the draw over all modules at each level, so both levels score
+86.7% (26 of 30) against 90% in release 1.1. Control logic stays at 100% in
+the partition and 95% at the top, with one survivor at the top. Six
+survivors are faults that release 1.1's draw also left. Two more were proved
+equivalent in release 1.1 and replaced, and one is new with the clock gates
+of release 1.2. Apart from partition 29, which a test could reach, we found
+no port or interface behaviour that tells a survivor from the design. Two
+faults in the table have a test that catches them.
 
 .. list-table::
    :header-rows: 1
@@ -643,33 +649,87 @@ interface behaviour that tells the other six from the design.
    * - level, mutant
      - fault
      - caught by
-   * - partition, 107 (control)
+   * - partition, 106 (control)
      - the lane-word count of the upper lanes of a 2x port never reaches 69
        (``ingress_adapter.sv``)
      - ``corners``: over-length packets of 72 and 75 lane words on the
        second port of a 2x group, one stored and one cut through
-   * - partition, 26; top, 19
+   * - partition, 27; top, 19
      - a route-byte write is answered with bit 5 (bit 4) set
        (``config_port.sv``)
      - the partition reset bench, which compares every configuration answer
        in all 16 bits. No port of the top shows it, so sign-off, which runs
        only the top's bench, counts both as survivors (see below).
-   * - partition, 23
+   * - partition, 24
      - the egress adapter's room flag of port 1 held high
      - none: it can fall only for a packet longer than 18 words, which the
        interface forbids
-   * - partition, 29; top, 102
-     - ``after_complete`` or ``next_valid`` wrong for one cycle after reset
-     - none: both are recomputed from reset state in the next cycle, and
-       their only uses also need ``started``, which is reset
+   * - partition, 29
+     - entry 7 of the egress descriptor pool stores every bad flag as 0
+       (``egress_descriptors.sv``)
+     - none: no run stores a bad end word in entry 7 behind another packet
+       (see below)
+   * - partition, 21
+     - bit 1 of the second start header of port 1's adapter, which is tied
+       to zero, inverted (``descriptor_queue.sv``)
+     - none: the one-lane adapter has at most one start in a cycle, so no
+       entry of port 1 takes its second header
+   * - top, 6
+     - an over-length packet on the one-lane port 3 of ``u_lg4`` leaves its
+       lane-word count at 77 instead of 69 (``ingress_adapter.sv``)
+     - none: the count is read only inside an open packet, and the next
+       start sets it to 1
+   * - top, 104
+     - ``next_valid`` of the egress descriptors wrong for one cycle after
+       reset
+     - none: it is recomputed from reset state in the next cycle, and its
+       only use also needs ``started``, which is reset
    * - top, 0
      - a lane-select bit of the egress adapter stuck at 0
      - none: the changed value reaches lane 0 only in cycles in which lane 0
        carries no valid word
-   * - top, 17
+   * - top, 15
      - every ingress bank enabled in every cycle
      - none: it changes power and the read data of cycles in which nothing
        is read
+
+Partition 24 and 27 and top 0, 15, 19 and 104 are release 1.1's partition
+23 and 26 and top 0, 17, 19 and 102, on the same lines with the same kind
+of fault. The draw depends on the RTL's text, so the numbers moved.
+
+Partition 21 and top 6 are the faults that release 1.1's draw held as
+partition 20 and top 6, which the sign-off command proved equivalent and
+replaced. It no longer tries that proof. The framing fields of the egress
+descriptors load through one clock gate per entry since release 1.2, so
+each field is read as a memory with 32 write clocks. The proof's memory
+mapping leaves such a memory whole (``write clock 1 is incompatible with
+other clocks``), and the proof model cannot read the memory cell that is
+left. The same gap keeps the command from setting survivors aside. At each
+level the score falls by exactly the one mutant that the proof no longer
+replaces.
+
+Partition 29 is new. The gates split the pool's one write of the framing
+fields into 32, so a mutant can now fault a single entry. A descriptor whose
+end word arrives while no other packet is queued at its egress port goes
+straight into the head registers, and the pool's copy is read only for a
+packet that ends behind another one. The bad flag is set only on the end
+word of a cut-through packet that its ingress found bad. Over the nine runs
+five such end words reach an egress port. Four find the port idle, and one
+is stored behind another packet, in entry 10 of port 1 in ``u_lg2``. None
+uses entry 7, which belongs to port 0 in every mode. With the flag cleared
+in all 32 entries the ``errors`` run fails, because that packet is then
+delivered whole without ``lane_tx_error``. A test for 29 needs a bad
+cut-through packet to port 0 that ends behind another packet in entry 7,
+and the testbench is locked for this release.
+
+We simulated partition 21 and 29 and top 6 in a copy of the RTL outside the
+repository, each written by hand into its module and so present in every
+instance (for top 6 in every one-lane adapter). All nine runs of the switch
+bench passed in four states, and every output of the top matched the
+unchanged design's in every cycle. Port 1's adapter allocated 276 entries in
+1x, each as the first start of its cycle. An over-length end on a one-lane
+adapter came twice (port 1 of ``u_lg0`` and of ``u_lg1``), so the changed
+count was made and never read.
 
 The maintenance unit keeps a partition's answer only in ``read_value``.
 A write's response packet carries 64 zero bits in its place, because
@@ -679,13 +739,14 @@ it, from the local register or from the answer to its own request, and only
 one request is outstanding at a time. No other output of the unit reads the
 answer, and ``cfg_rsp_valid`` does not change, so neither timing nor data
 at any port of the top differ. The bench may not reach inside ``dut``, so
-no run of it can catch these two. We simulated all nine runs with bit 4 and
-with bit 5 set in every partition's write answer and printed every output of
-the top in every cycle. The outputs matched the unchanged design's in every
-cycle, in 312 build cycles of write responses whose ``read_value`` held the
-changed bit. Both mutants' own runs from the sign-off command's mutant check
-also end in BENCH PASS. This rests on that reading of the RTL and on those
-runs, not on a formal proof.
+no run of it can catch these two. On release 1.2's RTL we simulated all
+nine runs with bit 4 and with bit 5 set in every partition's write answer.
+The outputs of the top matched the unchanged design's in every cycle, over
+312 write answers. The partition reset bench fails in all three of its runs
+on either bit (``cfg_rsp_data 0020 for the route byte write`` with bit 5). Both
+mutants' own runs from the sign-off command's mutant check also end in
+BENCH PASS. This rests on that reading of the RTL and on those runs, not on
+a formal proof.
 
 RTL freeze
 ----------
