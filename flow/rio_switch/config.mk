@@ -126,6 +126,12 @@ export ECO_HOLD_MARGIN = 15
 # on them, sized among the fast cells (doc/budgets.rst).
 export ECO_BUDGET_PINS = lane_* bridge_outer_* scan_*
 export ECO_BUDGET_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+# Crossbar outputs of the partitions and their budgets in ps, those of the
+# partition's SDC in the functional mode (doc/budgets.rst), which the last
+# repair of the ECO holds the hops behind them to.
+export ECO_OUTPUT_BUDGETS = xbar_tx_* 555 xbar_rx_* 540
+export ECO_SETUP_UNCERTAINTY = 30
+export BLOCK_EARLY_INSERTION = $(PARTITION_VIEWS)/lane_group_slow.early_insertion
 # Buffers between a core port and a partition pin are sized on paths under
 # this margin, among these cells.
 export ECO_SIZING_MARGIN = 40

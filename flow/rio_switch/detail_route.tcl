@@ -114,6 +114,56 @@ proc spare_hold_rounds {search} {
 spare_hold_rounds tight_paths
 spare_hold_rounds budget_paths
 
+# PARTITION OUTPUT BUDGETS
+# A partition's output may arrive as late as its budget allows, but its
+# timing view gives the arrival of the present layout, which is earlier, so
+# the top's repair leaves the hop behind such a pin as slow as the view
+# allows. On rio_switch_route_29 the hop from u_lg4's xbar_rx_ready, three
+# repeaters in series on a net of about 140 loads, left 15.7 ps less than
+# its budget gives the top. For the last repair alone, each output pin under
+# ECO_OUTPUT_BUDGETS gets a max delay that takes from the period what its
+# arrival lies ahead of the budget. The budget counts from the partition's
+# mean early clock arrival at SS, its clk pin's early arrival plus the early
+# insertion that its view run writes, as the flat budget check counts.
+proc pin_clock_early {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin in $corner: $text"
+  }
+  return $early
+}
+
+proc budget_output_exceptions {} {
+  set period [get_property [lindex [all_clocks] 0] period]
+  set handle [open $::env(BLOCK_EARLY_INSERTION)]
+  set insertion [string trim [read $handle]]
+  close $handle
+  set exceptions 0
+  set means {}
+  foreach {pattern budget} $::env(ECO_OUTPUT_BUDGETS) {
+    foreach pin [get_pins -quiet -filter "direction == output" u_lg*/$pattern] {
+      set name [get_full_name $pin]
+      set block [string range $name 0 [expr {[string first / $name] - 1}]]
+      if {![dict exists $means $block]} {
+        dict set means $block [expr {[pin_clock_early $block/clk slow] + $insertion}]
+      }
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      set ahead [expr {[dict get $means $block] + $period - $::env(ECO_SETUP_UNCERTAINTY) - $budget - $arrival}]
+      if {$ahead > 0} {
+        set_max_delay [expr {$period - $ahead}] -through $pin
+        incr exceptions
+      }
+    }
+  }
+  puts "Output pins held to their budgets: $exceptions"
+}
+
+if {[info exists ::env(ECO_OUTPUT_BUDGETS)]} {
+  budget_output_exceptions
+}
+
 # LAST REPAIR
 # The alignment moves each partition's clk pin against the top's registers,
 # and the port paths into the partitions feel it first, since each lies

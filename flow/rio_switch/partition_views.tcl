@@ -55,5 +55,22 @@ set handle [open $out/$name.insertion w]
 puts $handle [format %.1f [mean_clock_arrival clk]]
 close $handle
 
+# EARLY INSERTION DELAY
+# The mean early clock arrival at the registers, the SRAMs left out. The
+# late output budgets count from it, and the top's ECO holds the hops behind
+# the outputs to those budgets (flow/rio_switch/detail_route.tcl).
+set early_sum 0.0
+set early_count 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
+  incr early_count
+}
+set handle [open $out/$name.early_insertion w]
+puts $handle [format %.1f [expr {$early_sum / $early_count}]]
+close $handle
+
 report_checks -path_delay max -group_path_count 5 -format end
 report_clock_skew -digits 1
