@@ -786,6 +786,17 @@ commit names that reason.
        macro's enable.
      - Release 1.2's power target: the partition's workload power falls by
        12.8 mW (run record ``lane_group_route_29``).
+   * - this commit
+     - The egress descriptors' framing fields are registers of each entry's
+       generate block (``g_entry[e].done_q``, ``bad_q``, ``last_q``,
+       ``length_q``), and the pool's arrays are wires driven from them.
+     - Sign-off's ``rtl`` check could not read the gated RTL of ``403f331``:
+       each array, written on 32 gated clocks, reads as one memory with 32
+       write clocks, which its memory mapping leaves whole (``write clock 1
+       is incompatible with other clocks``), and the check ended in ERROR on
+       ``lane_group_route_30``. The same memory kept the mutant check's
+       proof from replacing equivalent mutants. The function and the cell
+       count (35,093) are unchanged.
 
 After that change both levels were rebuilt and judged in full
 (``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which

@@ -252,12 +252,25 @@ module egress_descriptors (
       .gated_clk   (entry_clk)
     );
 
+    // The registers are the entry's own, and the pool's arrays only wires:
+    // an array written on 32 clocks reads as one memory with 32 write
+    // clocks, which an equivalence check does not map to flops.
+    logic       done_q;
+    logic       bad_q;
+    logic [1:0] last_q;
+    logic [4:0] length_q;
+
     always_ff @(posedge entry_clk) begin
-      entry_done[e] <= write_done;
-      entry_bad[e] <= write_bad;
-      entry_last[e] <= write_last;
-      entry_length[e] <= write_length;
+      done_q <= write_done;
+      bad_q <= write_bad;
+      last_q <= write_last;
+      length_q <= write_length;
     end
+
+    assign entry_done[e] = done_q;
+    assign entry_bad[e] = bad_q;
+    assign entry_last[e] = last_q;
+    assign entry_length[e] = length_q;
   end
 
 endmodule
