@@ -63,3 +63,74 @@ The estimate of 21,000 cells is what the plan gives for about 2,900 um2 of
 logic. The partition's cells take 5,480 um2 at synthesis (14,260 um2 with the
 7 macros), which sets its outline at 166.32 um for 53% utilization instead of
 the 148 um of the plan.
+
+Release 1.2
+-----------
+
+Synthesis of release 1.2's RTL (commit 6bd7e2b, the RTL of the layouts
+``lane_group_route_33`` and ``rio_switch_route_31``) with the flow's
+settings, counted by ``make cell-kinds`` against its count of release 1.1's
+netlists in the run record ``recovery_1`` (cells include macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release
+     - cells
+     - flops
+     - polarity inverters
+     - hold multiplexers
+     - clock gates
+     - other logic
+   * - ``lane_group``
+     - 1.1
+     - 36,392
+     - 9,485
+     - 4,117
+     - 1,800
+     - 87
+     - 20,896
+   * - ``lane_group``
+     - 1.2
+     - 35,093
+     - 9,485
+     - 3,519
+     - 1,004
+     - 174
+     - 20,904
+   * - ``rio_switch`` alone
+     - 1.1
+     - 23,496
+     - 6,621
+     - 3,862
+     - 2,379
+     - 6
+     - 10,622
+   * - ``rio_switch`` alone
+     - 1.2
+     - 22,278
+     - 6,621
+     - 4,116
+     - 1,635
+     - 48
+     - 9,852
+
+Over all levels release 1.2 has 6 x 35,093 + 22,278 = 232,836 cells at
+synthesis, against 241,800 in release 1.1's release run; the target of
+release 1.2 was at most 225,000, and it is missed (``signoff/pending``,
+``target-cells``). The partition's 174 clock gates include the seven SRAM
+gates of commit 7c16433. The counts of release 1.1 here are those of the
+measure run (36,392 and 23,496 cells), a few cells off its release run.
+The top's synthesis times its paths against the partition's timing view,
+so its count moves with the partition's layout: on the view of
+``lane_group_route_30`` it gave 22,552 cells.
+
+What stays: every register keeps its polarity, since sign-off's RTL check
+pairs registers by name and refuses a register that stores its complement
+(run record ``polarity_1``); the hold multiplexers that remain serve
+groups under 4 bits, enables that kept less than 110 ps in release 1.1,
+the deep enables that finding P1 keeps off gates
+(``head_pointer``, the scheduler's pick, the counters on ``retire``) and
+the top's output allocators, whose gating raised the top from 21,996 to
+23,038 cells at synthesis and was taken out again.
