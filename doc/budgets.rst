@@ -272,99 +272,131 @@ worst pin of each group over the six instances, the misses and the verdicts to
 Results
 ~~~~~~~
 
-The figures are those of ``make flat-budgets`` on ``lane_group_route_14``
-with ``rio_switch_route_24`` (commit 24203a5, ``THREADS=8``), with the
-netlists and SPEF files of *Flat timing* and the budgets above. Each row
-gives the worst pin of the group over the six instances, in ps from the
-mean. Measured is the latest or earliest arrival for an input, and the
-setup or hold required time for an output. Every budget holds, in both
-modes at both corners, and each of the four sessions ends in ``FLAT BUDGETS
-PASS``.
+The figures are those of ``make flat-budgets`` on ``lane_group_route_33``
+with ``rio_switch_route_31``, the layouts of release 1.2 (commit 6bd7e2b,
+``THREADS=8``), with the netlists and SPEF files of *Flat timing* and the
+budgets above. Each row gives the worst pin of the group over the six
+instances, in ps from the mean. Measured is the latest or earliest arrival
+for an input, and the setup or hold required time for an output. Every
+budget holds, in both modes at both corners, and each of the four sessions
+ends in ``FLAT BUDGETS PASS``.
 
-.. table:: Port budgets in func, ``lane_group_route_14`` with ``rio_switch_route_24``
-
-   ================  ======  =====  =======  =======  =========  =======  =========
-   group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
-   ================  ======  =====  =======  =======  =========  =======  =========
-   ``lane``          input   late     390.0    357.7       32.3    343.7       46.3
-   ``lane``          input   early    -45.0     18.3       63.3      8.9       53.9
-   ``lane``          output  late     461.2    577.7      116.6    578.0      116.8
-   ``lane``          output  early     10.0    -38.1       48.1    -17.0       27.0
-   ``xbar_tx``       input   late     500.0    428.1       71.9    205.3      294.7
-   ``xbar_tx``       input   early      0.0    204.5      204.5     89.7       89.7
-   ``xbar_tx``       output  late     356.2    443.5       87.4    639.6      283.5
-   ``xbar_tx``       output  early     10.0    -16.0       26.0    -18.2       28.2
-   ``xbar_rx``       input   late     500.0    272.4      227.6    110.5      389.5
-   ``xbar_rx``       input   early      0.0     99.1       99.1     38.5       38.5
-   ``xbar_rx``       output  late     371.2    399.8       28.7    631.6      260.5
-   ``xbar_rx``       output  early     10.0    -54.4       64.4    -33.4       43.4
-   ``cfg``           input   late     500.0    375.0      125.0    159.1      340.9
-   ``cfg``           input   early      0.0     91.5       91.5     35.2       35.2
-   ``cfg``           output  late     411.2    775.0      363.8    827.9      416.7
-   ``cfg``           output  early     10.0    -14.3       24.3    -17.1       27.1
-   ``rst_n``         input   late     500.0    198.8      301.2     82.3      417.7
-   ``rst_n``         input   early      0.0    110.9      110.9     41.6       41.6
-   ``scan``          input   late     520.0    468.6       51.4    417.5      102.5
-   ``scan``          input   early    -45.0     26.6       71.6     11.4       56.4
-   ``scan``          output  late     421.2    528.0      106.8    536.2      115.1
-   ``scan``          output  early     10.0    -48.3       58.3    -24.9       34.9
-   ``bridge_outer``  input   late     525.0    495.0       30.0    484.5       40.5
-   ``bridge_outer``  input   early    -30.0     18.9       48.9     11.7       41.7
-   ``bridge_outer``  output  late     316.2    447.0      130.9    438.1      121.9
-   ``bridge_outer``  output  early     10.0    -57.1       67.1    -17.5       27.5
-   ``bridge_spine``  input   late     500.0    408.0       92.0    217.6      282.4
-   ``bridge_spine``  input   early      0.0    216.2      216.2    114.9      114.9
-   ``bridge_spine``  output  late     411.2    602.6      191.4    770.4      359.2
-   ``bridge_spine``  output  early     10.0   -157.2      167.2    -81.0       91.0
-   ================  ======  =====  =======  =======  =========  =======  =========
-
-.. table:: Port budgets in shift, ``lane_group_route_14`` with ``rio_switch_route_24``
+.. table:: Port budgets in func, ``lane_group_route_33`` with ``rio_switch_route_31``
 
    ================  ======  =====  =======  =======  =========  =======  =========
    group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
    ================  ======  =====  =======  =======  =========  =======  =========
-   ``lane``          input   late    1810.0   1777.7       32.3   1763.7       46.3
-   ``lane``          input   early    -45.0     18.3       63.3      8.9       53.9
-   ``lane``          output  late    3100.0   3216.6      116.6   3216.8      116.8
-   ``lane``          output  early     10.0    -38.1       48.1    -17.0       27.0
-   ``xbar_tx``       input   late    1750.0    428.1     1321.9    205.3     1544.7
-   ``xbar_tx``       input   early      0.0    204.5      204.5     89.7       89.7
-   ``xbar_tx``       output  late    3220.0   4502.4     1282.4   4698.5     1478.5
-   ``xbar_tx``       output  early     10.0    -16.0       26.0    -18.2       28.2
-   ``xbar_rx``       input   late    1750.0    272.4     1477.6    110.5     1639.5
-   ``xbar_rx``       input   early      0.0     99.1       99.1     38.5       38.5
-   ``xbar_rx``       output  late    3220.0   4458.7     1238.7   4690.5     1470.5
-   ``xbar_rx``       output  early     10.0    -54.4       64.4    -33.4       43.4
-   ``cfg``           input   late    1750.0    375.0     1375.0    159.1     1590.9
-   ``cfg``           input   early      0.0     91.5       91.5     35.2       35.2
-   ``cfg``           output  late    3220.0   4833.8     1613.8   4886.7     1666.7
-   ``cfg``           output  early     10.0    -14.3       24.3    -17.1       27.1
-   ``rst_n``         input   late    1750.0    198.8     1551.2     82.3     1667.7
-   ``rst_n``         input   early      0.0    110.9      110.9     41.6       41.6
-   ``scan``          input   late    1940.0   1888.6       51.4   1837.5      102.5
-   ``scan``          input   early    -45.0     26.6       71.6     11.4       56.4
-   ``scan``          output  late    3065.0   3166.8      101.8   3175.1      110.1
-   ``scan``          output  early     10.0    -48.3       58.3    -24.9       34.9
-   ``bridge_outer``  input   late    1805.0   1775.0       30.0   1764.5       40.5
-   ``bridge_outer``  input   early    -30.0     18.9       48.9     11.7       41.7
-   ``bridge_outer``  output  late    3095.0   3225.9      130.9   3216.9      121.9
-   ``bridge_outer``  output  early     10.0    -57.1       67.1    -17.5       27.5
-   ``bridge_spine``  input   late    1750.0    408.0     1342.0    217.6     1532.4
-   ``bridge_spine``  input   early      0.0    216.2      216.2    114.9      114.9
-   ``bridge_spine``  output  late    3220.0   4661.4     1441.4   4829.2     1609.2
-   ``bridge_spine``  output  early     10.0   -157.2      167.2    -81.0       91.0
+   ``lane``          input   late     390.0    365.4       24.6    348.3       41.7
+   ``lane``          input   early    -45.0     13.3       58.3      7.7       52.7
+   ``lane``          output  late     461.2    579.8      118.6    576.6      115.4
+   ``lane``          output  early     10.0    -32.5       42.5    -17.4       27.4
+   ``xbar_tx``       input   late     500.0    403.0       97.0    212.6      287.4
+   ``xbar_tx``       input   early      0.0    180.4      180.4     89.4       89.4
+   ``xbar_tx``       output  late     356.2    367.5       11.4    625.1      268.9
+   ``xbar_tx``       output  early     10.0     -8.7       18.7    -13.5       23.5
+   ``xbar_rx``       input   late     500.0    241.3      258.7    107.7      392.3
+   ``xbar_rx``       input   early      0.0     74.8       74.8     27.1       27.1
+   ``xbar_rx``       output  late     371.2    392.4       21.3    646.7      275.5
+   ``xbar_rx``       output  early     10.0    -64.5       74.5    -35.1       45.1
+   ``cfg``           input   late     500.0    337.3      162.7    145.0      355.0
+   ``cfg``           input   early      0.0     79.3       79.3     30.6       30.6
+   ``cfg``           output  late     411.2    752.0      340.8    823.8      412.7
+   ``cfg``           output  early     10.0    -24.3       34.3    -15.8       25.8
+   ``rst_n``         input   late     500.0    172.9      327.1     72.4      427.6
+   ``rst_n``         input   early      0.0    104.4      104.4     41.7       41.7
+   ``scan``          input   late     520.0    482.1       37.9    409.5      110.5
+   ``scan``          input   early    -45.0     16.9       61.9      9.6       54.6
+   ``scan``          output  late     421.2    518.8       97.7    527.8      106.6
+   ``scan``          output  early     10.0    -39.7       49.7    -24.4       34.4
+   ``bridge_outer``  input   late     525.0    500.4       24.6    487.0       38.0
+   ``bridge_outer``  input   early    -30.0     21.0       51.0     12.3       42.3
+   ``bridge_outer``  output  late     316.2    437.8      121.6    441.3      125.1
+   ``bridge_outer``  output  early     10.0    -41.6       51.6    -17.9       27.9
+   ``bridge_spine``  input   late     500.0    420.1       79.9    222.5      277.5
+   ``bridge_spine``  input   early      0.0    199.6      199.6    106.8      106.8
+   ``bridge_spine``  output  late     411.2    612.9      201.8    770.9      359.7
+   ``bridge_spine``  output  early     10.0   -153.4      163.4    -75.1       85.1
    ================  ======  =====  =======  =======  =========  =======  =========
 
-The tightest late budgets are the ``xbar_rx_ready`` outputs (28.7 ps to
-spare at SS), the outer bridge inputs (30.0 ps) and the lane inputs
-(32.3 ps). The early budgets keep 41.7 ps or more on every input from a
-core port, and the early checks of the outputs 24.3 ps or more. The top
-keeps one hold buffer in front of a partition input, on the ``xbar_tx_ready``
-pin of one instance, whose early budget is 0 ps.
+.. table:: Port budgets in shift, ``lane_group_route_33`` with ``rio_switch_route_31``
 
-The partition meets these budgets in its own sign-off (setup +39.1 ps at SS,
-hold +8.9 ps at FF on an SRAM data pin), and flat timing passes with setup
-+38.3 ps and hold +11.0 ps (*Flat timing*).
+   ================  ======  =====  =======  =======  =========  =======  =========
+   group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
+   ================  ======  =====  =======  =======  =========  =======  =========
+   ``lane``          input   late    1810.0   1785.4       24.6   1768.3       41.7
+   ``lane``          input   early    -45.0     13.3       58.3      7.7       52.7
+   ``lane``          output  late    3100.0   3218.6      118.6   3215.4      115.4
+   ``lane``          output  early     10.0    -32.5       42.5    -17.4       27.4
+   ``xbar_tx``       input   late    1750.0    403.0     1347.0    212.6     1537.4
+   ``xbar_tx``       input   early      0.0    180.4      180.4     89.4       89.4
+   ``xbar_tx``       output  late    3220.0   4426.4     1206.4   4683.9     1463.9
+   ``xbar_tx``       output  early     10.0     -8.7       18.7    -13.5       23.5
+   ``xbar_rx``       input   late    1750.0    241.3     1508.7    107.7     1642.3
+   ``xbar_rx``       input   early      0.0     74.8       74.8     27.1       27.1
+   ``xbar_rx``       output  late    3220.0   4451.3     1231.3   4705.5     1485.5
+   ``xbar_rx``       output  early     10.0    -64.5       74.5    -35.1       45.1
+   ``cfg``           input   late    1750.0    337.3     1412.7    145.0     1605.0
+   ``cfg``           input   early      0.0     79.3       79.3     30.6       30.6
+   ``cfg``           output  late    3220.0   4810.8     1590.8   4882.7     1662.7
+   ``cfg``           output  early     10.0    -24.3       34.3    -15.8       25.8
+   ``rst_n``         input   late    1750.0    172.9     1577.1     72.4     1677.6
+   ``rst_n``         input   early      0.0    104.4      104.4     41.7       41.7
+   ``scan``          input   late    1940.0   1902.1       37.9   1829.5      110.5
+   ``scan``          input   early    -45.0     16.9       61.9      9.6       54.6
+   ``scan``          output  late    3065.0   3157.7       92.7   3166.6      101.6
+   ``scan``          output  early     10.0    -39.7       49.7    -24.4       34.4
+   ``bridge_outer``  input   late    1805.0   1780.4       24.6   1767.0       38.0
+   ``bridge_outer``  input   early    -30.0     21.0       51.0     12.3       42.3
+   ``bridge_outer``  output  late    3095.0   3216.6      121.6   3220.1      125.1
+   ``bridge_outer``  output  early     10.0    -41.6       51.6    -17.9       27.9
+   ``bridge_spine``  input   late    1750.0    420.1     1329.9    222.5     1527.5
+   ``bridge_spine``  input   early      0.0    199.6      199.6    106.8      106.8
+   ``bridge_spine``  output  late    3220.0   4671.8     1451.8   4829.7     1609.7
+   ``bridge_spine``  output  early     10.0   -153.4      163.4    -75.1       85.1
+   ================  ======  =====  =======  =======  =========  =======  =========
+
+The tightest late budgets are the ``xbar_tx`` outputs (11.4 ps to spare
+at SS, ``u_lg0/xbar_tx_data[119]``), the ``xbar_rx_ready`` outputs
+(21.3 ps), and the outer bridge and lane inputs (24.6 ps each). The early
+budgets keep 27.1 ps or more on every input, and the early checks of the
+outputs 18.7 ps or more. On release 1.1's layouts (``lane_group_route_14``
+with ``rio_switch_route_24``) the tightest were the ``xbar_rx_ready``
+outputs (28.7 ps), the outer bridge inputs (30.0 ps) and the lane inputs
+(32.3 ps).
+
+The partition meets these budgets in its own sign-off, and flat timing
+passes (*Flat timing*).
+
+Release 1.2
+~~~~~~~~~~~
+
+The clock gates of release 1.2 change the partition's netlist and layout,
+so the budgets were derived again on its first gated layouts, from the same
+measures as before: the top's port buffer and wire for the pins that meet
+core ports, and the measured hop plus 20 ps for the crossbar outputs.
+
+- The pins that meet core ports keep their budgets, by 27.2 ps or more
+  (tables above), and those budgets stay.
+- The crossbar output hops came out longer, and the re-derived output
+  budgets were 580 ps. With them the partition leaves its output paths
+  25 to 40 ps less, and its detailed route did not converge: about 2,000
+  shorts, falling only to 1,270 after the router's iterations, on M5 over
+  the bridge band between x = 20 and 40 um and y = 40 and 140 um. Both
+  builds were stopped (run record ``lane_group_route_31``).
+- The budgets therefore stay at 555 ps on ``xbar_tx`` and 540 ps on
+  ``xbar_rx_ready``, and the top keeps to them instead. On the first
+  gated top (``rio_switch_route_29``) the top's repair, which sees a
+  partition output at the arrival of the present layout and not at its
+  budget, had left the hop from ``u_lg4/xbar_rx_ready``, three repeaters
+  in series on a net of about 140 loads, 15.7 ps short, and
+  ``u_lg5/xbar_tx_data[7]`` 3.7 ps short. The partition's timing view now
+  writes its mean early clock insertion, and before the last repair of the
+  top's ECO every crossbar output pin whose arrival lies ahead of its
+  budget gets a maximum delay that leaves the hop behind it only what the
+  budget gives the top (``flow/rio_switch/detail_route.tcl``, commit
+  c0ca4cf, 876 pins). On ``lane_group_route_30`` with
+  ``rio_switch_route_30`` the check then passed, tightest 20.7 ps, and on
+  the release layouts above it passes with 11.4 ps.
 
 Attempts
 ~~~~~~~~

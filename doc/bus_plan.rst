@@ -112,8 +112,49 @@ farthest pair is ``in3`` followed by ``out2``, with the two long hops
 ``in3`` 1 and ``out2`` 1 at 208 and 226 um a bit (below). The plan expected
 about 200 um for each.
 
-Results
--------
+Results of release 1.2
+----------------------
+
+``make bus-plan`` on ``lane_group_route_33`` with ``rio_switch_route_31``,
+the layouts of release 1.2 (commit ``6bd7e2b``, ``THREADS=8``), gives the
+figures below, measured as described under *Results* for release 1.1. The
+stations and the stages are unchanged; the bus stations' skid and output
+words now load through clock gates in place of their hold multiplexers.
+Against release 1.1 the in buses count fewer repeaters (``in0`` 589
+against 650) and the out buses more (``out0`` 985 against 834); the cause
+was not traced.
+
+.. table:: Buses, ``lane_group_route_33`` with ``rio_switch_route_31`` (commit ``6bd7e2b``)
+
+   =========  ====  ==========  =============  =========  ========  ========  =======  =======
+   bus        bits  a bit (um)  all bits (um)  repeaters  setup SS  setup FF  hold SS  hold FF
+   =========  ====  ==========  =============  =========  ========  ========  =======  =======
+   ``in0``    145   256.7       37218.0        589        29.9      457.5     70.0     36.9
+   ``out0``   145   206.4       29851.2        985        199.8     556.0     117.3    49.1
+   ``in1``    145   106.3       15419.8        459        35.4      449.8     88.4     44.7
+   ``out1``   145   93.0        13408.9        730        162.7     541.0     90.8     31.6
+   ``in2``    145   220.1       31919.8        558        38.4      461.9     81.8     44.5
+   ``out2``   145   252.1       36491.6        1047       152.8     501.6     133.1    45.6
+   ``in3``    145   247.5       35893.0        592        27.4      461.2     99.4     45.6
+   ``out3``   145   207.7       30052.9        983        200.5     550.3     142.1    54.1
+   ``in4``    145   105.7       15331.4        446        58.5      464.7     89.1     40.0
+   ``out4``   145   91.9        13254.9        698        165.0     532.9     82.4     30.4
+   ``in5``    145   228.2       33094.6        656        33.9      463.9     98.7     48.2
+   ``out5``   145   250.8       36292.6        1056       171.4     522.4     133.8    48.8
+   ``in6``    145   148.9       21588.8        287        44.1      439.8     89.3     50.6
+   ``out6``   144   150.6       21681.5        574        126.4     518.7     139.7    51.0
+   ``south``  136   425.6       57878.8        2034       31.6      243.2     64.8     27.0
+   ``north``  136   425.7       57888.8        2034       31.5      242.9     65.3     27.1
+   =========  ====  ==========  =============  =========  ========  ========  =======  =======
+
+The tightest bus is ``in3`` at +27.4 ps at SS (``in5`` was the tightest in
+release 1.1 at +44.8 ps), on the hop from its input station into the
+crossbar, the same +27.4 ps as the flat timing's worst path. Every hop's
+hold keeps 27.0 ps or more at FF. The tables after this one are release
+1.1's.
+
+Results of release 1.1
+----------------------
 
 The figures come from ``make bus-plan`` on ``lane_group_route_14`` with
 ``rio_switch_route_24``, the layouts that commit ``24203a5`` built with

@@ -88,8 +88,239 @@ Running it
 
 None of these targets builds a level.
 
-Results
--------
+Results of release 1.2
+----------------------
+
+The figures are those of ``make flat-timing`` on ``lane_group_route_33``
+for the partition and ``rio_switch_route_31`` for the top, the layouts of
+release 1.2 that commit ``6bd7e2b`` builds with ``THREADS=8``, timed with
+the scripts of that commit. The inputs were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, first 12 digits
+   * - ``rio_switch/final.v``
+     - ``06efa28f0c31``
+   * - ``lane_group/final.v``
+     - ``e823916b6ad7``
+   * - ``rio_switch/.../6_final.spef``
+     - ``c448c1a8f09c``
+   * - ``lane_group/.../6_final.spef``
+     - ``ae946637fb99``
+   * - ``constraints/rio_switch.sdc``
+     - ``d6c79a0c1584``
+
+Of the 332,195 nets, 99 have a driver without parasitics (0.03%). All four
+sessions pass, with no failing endpoint in any class.
+
+.. list-table:: Worst slack in ps, ``lane_group_route_33`` with ``rio_switch_route_31`` (commit ``6bd7e2b``)
+   :header-rows: 1
+
+   * - class
+     - func SS setup
+     - func FF setup
+     - func SS hold
+     - func FF hold
+     - shift SS setup
+     - shift FF setup
+   * - ``inside``
+     - 34.8
+     - 338.1
+     - 34.1
+     - 10.8
+     - 4093.6
+     - 4397.0
+   * - ``partition_to_top``
+     - 113.3
+     - 504.0
+     - 89.1
+     - 40.0
+     - 4172.1
+     - 4562.8
+   * - ``top_to_partition``
+     - 111.1
+     - 491.3
+     - 118.7
+     - 44.4
+     - 4169.9
+     - 4550.1
+   * - ``crossbar``
+     - 27.4
+     - 317.4
+     - 49.1
+     - 17.3
+     - 2744.9
+     - 2956.2
+   * - ``bridge``
+     - 31.5
+     - 242.9
+     - 34.9
+     - 12.2
+     - 2810.3
+     - 3021.8
+   * - ``ports``
+     - 31.5
+     - 242.9
+     - 64.8
+     - 27.0
+     - 2670.4
+     - 2918.0
+   * - ``all``
+     - 27.4
+     - 242.9
+     - 34.1
+     - 10.8
+     - 2670.4
+     - 2918.0
+
+.. list-table:: Worst functional paths, ``lane_group_route_33`` with ``rio_switch_route_31`` (commit ``6bd7e2b``)
+   :header-rows: 1
+   :widths: 14 10 8 34 34
+
+   * - class
+     - check
+     - slack (ps)
+     - from
+     - to
+   * - ``inside``
+     - SS setup
+     - 34.8
+     - ``u_lg3/u_egress.u_descriptors.head_length[16]``
+     - ``u_lg3/u_egress.lane_tx_valid[2]``
+   * - ``inside``
+     - SS hold
+     - 34.1
+     - ``u_lg0/u_config.cfg_rsp_data[12]``
+     - ``u_lg0/u_config.request_dest[6]``, scan input
+   * - ``partition_to_top``
+     - SS setup
+     - 113.3
+     - ``u_lg0/u_scheduler.xbar_tx_data[118]``
+     - ``g_station[0].u_station_in.out_word[118]``
+   * - ``partition_to_top``
+     - SS hold
+     - 89.1
+     - ``u_lg4/u_scheduler.xbar_tx_side[3]``
+     - ``g_station[4].u_station_in.out_word[131]``
+   * - ``top_to_partition``
+     - SS setup
+     - 111.1
+     - ``g_station[5].u_station_in.in_ready``
+     - ``u_lg5/u_scheduler.in_flight[2]``
+   * - ``top_to_partition``
+     - SS hold
+     - 118.7
+     - ``g_config_stage[2].width_copy[0]``
+     - ``u_lg2/u_config.width_map[0]``
+   * - ``crossbar``
+     - SS setup
+     - 27.4
+     - ``g_station[3].u_station_in.out_word[138]``
+     - ``g_station[2].u_station_in.out_word[122]``
+   * - ``crossbar``
+     - SS hold
+     - 49.1
+     - ``g_station[2].u_station_in.out_valid``
+     - ``g_station[2].u_station_in.in_ready``, scan input
+   * - ``bridge``
+     - SS setup
+     - 31.5
+     - ``bridge_serdes_rx[130]``
+     - ``u_lg1/u_bridge_south.data_out[130]``
+   * - ``bridge``
+     - SS hold
+     - 34.9
+     - ``u_lg2/u_bridge_north.data_out[115]``
+     - ``u_lg2/u_adapter_0.g_slot[0].g_word[1].word_stored[31]``, scan input
+   * - ``ports``
+     - SS setup
+     - 31.5
+     - ``bridge_serdes_rx[130]``
+     - ``u_lg1/u_bridge_south.data_out[130]``
+   * - ``ports``
+     - SS hold
+     - 64.8
+     - ``u_lg1/u_bridge_north.data_out[130]``
+     - ``bridge_serdes_tx[130]``
+   * - ``inside``
+     - FF setup
+     - 338.1
+     - ``u_lg1/u_parse.u_table.u_macro/rd_out[4]``
+     - ``u_lg1/u_descriptors.entry_cut[28]``
+   * - ``inside``
+     - FF hold
+     - 10.8
+     - ``u_lg0/u_config.cfg_rsp_data[12]``
+     - ``u_lg0/u_config.request_dest[6]``, scan input
+   * - ``partition_to_top``
+     - FF setup
+     - 504.0
+     - ``u_lg0/u_scheduler.xbar_tx_data[113]``
+     - ``g_station[0].u_station_in.out_word[113]``
+   * - ``partition_to_top``
+     - FF hold
+     - 40.0
+     - ``u_lg4/u_scheduler.xbar_tx_side[3]``
+     - ``g_station[4].u_station_in.out_word[131]``
+   * - ``top_to_partition``
+     - FF setup
+     - 491.3
+     - ``g_station[2].u_station_in.in_ready``
+     - ``u_lg2/u_scheduler.in_flight[3]``
+   * - ``top_to_partition``
+     - FF hold
+     - 44.4
+     - ``g_config_stage[2].width_copy[0]``
+     - ``u_lg2/u_config.width_map[0]``
+   * - ``crossbar``
+     - FF setup
+     - 317.4
+     - ``g_station[2].u_station_out.out_word[70]``
+     - ``scan_out[7]``
+   * - ``crossbar``
+     - FF hold
+     - 17.3
+     - ``g_station[5].u_station_out.skid_word[71]``
+     - ``g_station[2].u_station_out.skid_word[117]``, scan input
+   * - ``bridge``
+     - FF setup
+     - 242.9
+     - ``bridge_serdes_rx[126]``
+     - ``u_lg1/u_bridge_south.data_out[126]``
+   * - ``bridge``
+     - FF hold
+     - 12.2
+     - ``u_lg0/u_bridge_north.data_out[115]``
+     - ``u_lg0/u_adapter_0.g_slot[0].g_word[1].word_stored[31]``, scan input
+   * - ``ports``
+     - FF setup
+     - 242.9
+     - ``bridge_serdes_rx[126]``
+     - ``u_lg1/u_bridge_south.data_out[126]``
+   * - ``ports``
+     - FF hold
+     - 27.0
+     - ``u_lg1/u_bridge_north.data_out[130]``
+     - ``bridge_serdes_tx[130]``
+
+The worst flat setup is +27.4 ps at SS, on the crossbar, from
+``g_station[3].u_station_in.out_word[138]`` to
+``g_station[2].u_station_in.out_word[122]`` (+38.3 ps in release 1.1,
+inside a partition). The worst flat hold is +10.8 ps at FF, inside a
+partition, from a configuration answer register to the scan input of the
+next flop of its chain (+11.0 ps in release 1.1, at an SRAM pin). Both keep
+release 1.2's targets of at least +17.7 and +9.5 ps. The partition's own
+worst setup at sign-off, a scan input path timed against its budget, is not
+a flat path: in the flat netlist that input comes from the top's scan port,
+and ``inside`` keeps +34.8 ps. The port skew of the same layouts is at the
+end of *Clock skew at the port registers* below.
+
+The rest of this section gives release 1.1's figures.
+
+Results of release 1.1
+----------------------
 
 The figures are those of ``make flat-timing`` on ``lane_group_route_14``
 for the partition and ``rio_switch_route_24`` for the top, the layouts that
@@ -576,6 +807,23 @@ is a configuration pair, and the worst register is its capture register,
 +21.1 ps from its two partners. No register is over the bar in any
 session. On the release layouts the worst pair was -17.6 ps at SS, from
 ``u_lg2/u_config.cfg_rsp_data[12]`` to ``g_config_stage[2].rsp_data[12]``.
+
+Release 1.2
+~~~~~~~~~~~
+
+On release 1.2's layouts (``lane_group_route_33`` with
+``rio_switch_route_31``, commit ``6bd7e2b``) ``make flat-port-skew``
+passes in all four sessions. Over 5,650 port registers the arrivals lie
+within -31.5 and +25.1 ps of their mean at SS and within -14.7 and +14.8 ps
+at FF. The worst pair at SS is a crossbar pair, from
+``g_station[2].u_station_out.out_word[62]`` to ``u_lg2/u_egress.rx_data[62]``,
++34.3 ps; at FF a configuration pair, from
+``g_config_stage[2].width_copy[5]`` to ``u_lg2/u_egress.wide1``, +23.4 ps.
+The bar is 47.1 ps in func and 250 ps in shift. The partition's port
+registers kept release 1.1's clocking (finding P3). At the top the bus
+stations' skid and output words load through clock gates since release 1.2
+(commit be66e76), and the worst pair at SS starts at one of them, 12.7 ps
+inside the bar.
 
 Bad inputs of the port skew check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -116,8 +116,10 @@ netlists in the run record ``recovery_1`` (cells include macros):
      - 48
      - 9,852
 
-Over all levels release 1.2 has 6 x 35,093 + 22,278 = 232,836 cells at
-synthesis, against 241,800 in release 1.1's release run; the target of
+Sign-off's ``synth_cells`` leaves the macros and the partition blocks out
+(35,086 a partition, 22,272 at the top), and over all levels release 1.2
+has 6 x 35,086 + 22,272 = 232,788 cells at synthesis by that count,
+against 241,800 in release 1.1's release run; the target of
 release 1.2 was at most 225,000, and it is missed (``signoff/pending``,
 ``target-cells``). The partition's 174 clock gates include the seven SRAM
 gates of commit 7c16433. The counts of release 1.1 here are those of the
