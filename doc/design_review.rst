@@ -5,7 +5,8 @@ The plan was reviewed twice by reading it against the requirements, and
 every finding came with a concrete failing case. R1 to R13 come from the
 first review and S1 to S5 from the second. S6 to S10 are our own findings from
 later work, one from the bench's line-rate analysis and four from the
-layout runs. *Switch core plan* and *Switch core interface* carry each fix.
+layout runs. P1 to P3 come from the review of release 1.2's
+area and power recovery. *Switch core plan* and *Switch core interface* carry each fix.
 No requirement was eased.
 
 A row is closed when the test or run that covers it exists and passes.
@@ -154,22 +155,20 @@ until a run in the run table shows it.
        over its slot.
      - ``make measure-feedthrough`` on the routed partition, floorplan
        check of the pin band
-     - open after four attempts, 2,606 of the 2,607 feedthrough nets pass
-       on ``lane_group_route_14``, the layout of release 1.1. The first, length bounds and
-       obstructions over the band, left 2 of 1,960 off M5
-       (``lane_group_route_6``). The second, slot-column guides, passed all
-       1,960 on a rebuild of that layout but 2,614 of 2,619 on
-       ``lane_group_route_11``, where the bridge registers stand at the
-       outer edge. The third moves every feedthrough cell over its slot and
-       closes M3 over the band end. The one net left is bit 134 north, the
-       band's last slot, which runs beside the first bank's pin edge where
-       M4 stays open for the bank's pins and takes 3.7 um of M4 and 0.4 um
-       of M6 (*Layout measures*). No net runs north-south on M6. The
-       fourth moves the band 2 um west, so that its last slots clear that
-       edge by 3 um, and gives the routed partition a setup ECO: all 2,493
-       nets pass at +35.3 / +9.2 ps (``lane_group_route_23``), but the top
-       rebuilt on that partition misses the ``xbar_rx_ready`` budget of
-       ``u_lg2`` by 24.9 ps, so release 1.1 does not take it.
+     - closed on ``lane_group_route_33``, the partition of release 1.2:
+       all 2,444 feedthrough nets stay on M5 over the macro band, no net
+       runs north-south on M6, and the longest M6 jog is 0.38 um (``make
+       measure-feedthrough``). No change aimed at R13 went into release
+       1.2; the partition was laid out anew with the clock gates. Before
+       it, four attempts had not closed it: length bounds and
+       obstructions over the band (``lane_group_route_6``, 2 of 1,960
+       off), slot-column guides (``lane_group_route_11``, 5 of 2,619 off),
+       feedthrough cells over their slots with M3 closed over the band end
+       (``lane_group_route_14``, release 1.1: bit 134 north took 3.7 um of
+       M4 and 0.4 um of M6 beside the first bank's pin edge), and the band
+       2 um west with a setup ECO (``lane_group_route_23``: all 2,493
+       passed, but the top rebuilt on it missed a port budget). The first
+       gated layout, ``lane_group_route_30``, left 2 of 2,621 off M5.
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.
@@ -285,6 +284,68 @@ until a run in the run table shows it.
        of commit 1876471
      - closed, the flat timing passes (setup +17.7 ps, hold +9.5 ps) and
        the port skew is within the bar at both corners (*Flat timing*)
+   * - P1
+     - A clock gate moves its group's setup check from the flop's D pin,
+       behind a hold multiplexer, to the gate's enable pin, whose clock
+       comes about one gate and one buffer level earlier and whose setup is
+       longer than a flop's: about 50 to 90 ps of the enable path at SS. On
+       a deep enable such as the descriptor queues' ``head_pointer``, the
+       worst path of release 1.1, that leaves the path negative.
+     - high
+     - A group is gated only where its enable kept about 110 ps or more in
+       release 1.1 (the gate's cost and release 1.0's margin). The
+       ``head_pointer`` registers, the transmit scheduler's pick and the
+       counters enabled from ``retire`` keep their hold multiplexers, and
+       every gated enable includes the reset term (*Switch core plan*,
+       clock gating).
+     - ``make gate-enables`` on ``lane_group_route_33`` and
+       ``rio_switch_route_31``: setup at SS and hold at FF, functional and
+       shift modes, at the enable pin of every gate that release 1.1's
+       netlist did not have (87 in the partition, 42 at the top), placed
+       and routed
+     - closed, no new gate's enable is negative or unconstrained. Routed,
+       the worst new gate keeps +145.3 ps of setup in the partition (a
+       route byte gate of the descriptor queue) and +112.3 ps at the top
+       (the maintenance unit's drop counter), and +79.7 and +83.0 ps of
+       hold; placed, +143.9 and +189.8 ps of setup and +52.1 and +55.7 ps
+       of hold (run record ``lane_group_route_33``)
+   * - P2
+     - The top's IR drop depends on where each partition's supply current
+       enters the M7 straps, at the middle of its pins. A new outline moves
+       the partition pitch off a multiple of the 5.4 um strap pitch, and the
+       pin centres away from their straps: a 162 um outline would add about
+       0.3 points to the top's 1.53%.
+     - high
+     - The outline and channel come from ``make partition-outline``, which
+       keeps the pitch within 0.2 um of a multiple of 5.4 um with channels
+       of at most 12 um and fails where the floorplan settings differ from
+       its result. The M7 grid keeps its place.
+     - ``make partition-outline`` on release 1.2's netlist (166.32 um, 12 um
+       channels, pitch 178.32 um, +0.12 um from 33 straps); sign-off ``ir``
+       at the top on ``rio_switch_route_31`` and ``make measure-ir-split``
+     - closed, the outline and pitch are release 1.1's, so every pin
+       centre keeps its offset. Sign-off's ``ir`` gives the top 1.24% (share
+       1.8%) and the partition 0.65% (share 1.2%)
+   * - P3
+     - Some port registers already load through clock gates in release 1.1:
+       ``xbar_tx_data`` and ``xbar_tx_side`` on ``xbar_tx_ready``, the
+       crossbar input register on ``xbar_rx_valid`` and ``lane_tx_data`` on
+       ``lane_tx_ready``, about 410 flops a partition. Taking those gates
+       out would add about 2,500 cells and load a late port input on up to
+       144 selects; adding gates to other port registers would change their
+       clock arrival against the top's partners.
+     - medium
+     - Port registers keep release 1.1's clocking and get no new gate. The
+       partition's sign-off times each of those inputs to the gate's
+       enable pin against its budget.
+     - ``make flat-budgets`` and ``make flat-port-skew`` on
+       ``lane_group_route_33`` with ``rio_switch_route_31``; sign-off
+       ``slack`` of the partition
+     - closed, every budget holds in both modes at both corners (tightest
+       11.4 ps, ``u_lg0/xbar_tx_data[119]``, func SS), the worst port
+       register pair is 34.3 ps apart at SS and 23.4 ps at FF against a
+       bar of 47.1 ps, and the partition's sign-off slack passes at
+       +26.0 / +10.6 ps
 
 The cell count stays above the estimate. The run record ``cell_count`` has
 the figures by unit and the reasons.

@@ -10,6 +10,42 @@ spine. We hand over the views of both levels, because the top was built from
 the partition's views and a flat analysis needs the partition's netlist and
 parasitics.
 
+Release 1.2
+-----------
+
+Release 1.2 changes what lies inside both levels, not what the chip sees.
+The core's size (532.008 x 397.71 um), its pins, its supply pins and the
+partition's outline (166.32 um square), pins and abstract are those of
+release 1.1. The layouts are ``lane_group_route_33`` and
+``rio_switch_route_31``, built from commit 6bd7e2b with ``THREADS=8``.
+
+- **Clock gates.** Register groups of four bits or more whose enables had
+  the time for it load through the RTL's clock gate wrapper (the kit's
+  integrated clock gate, test enable on ``scan_en``) in place of their
+  hold multiplexers: 174 gates in the partition, 87 of them new, and 48 at
+  the top, 42 new. In shift mode every gate is open, so the scan chains
+  shift as before (``make lane_group-scan``, ``rio_switch-scan``).
+- **SRAM clocks.** Each of the seven SRAMs of a partition is clocked through
+  a clock gate opened by the macro's own enable. The macro does nothing on
+  an edge where its enable is low, so its function is unchanged; its clock
+  pin sees the gate's output, which the partition's clock tree sizes for
+  the clock slew at the pin.
+- **Cells.** No cell of the flow's dont-use list stands in either final
+  netlist, other than the scan flops of the scan swap and the clock gates
+  of the wrapper (``make lane_group-dont-use``, ``rio_switch-dont-use``).
+  Release 1.1's top held 115 HB delay cells; release 1.2's holds none.
+- **Clock.** ``make insertion-delay`` on the release 1.2 layouts: at SS the
+  top's registers have a mean arrival of 553.0 ps and each partition's
+  549.2 to 560.2 ps, its ``clk`` pin 310.6 to 315.6 ps and its mean 238.6
+  to 244.6 ps behind the pin; at FF the top's mean is 326.1 ps and the
+  partitions' 330.7 to 335.7 ps. The tables below are release 1.1's.
+- **Power and IR.** See *Supply*, where release 1.2's figures stand beside
+  release 1.1's.
+
+The sections below describe release 1.1's layouts where they name a run;
+what they describe holds for release 1.2 unless this section says
+otherwise.
+
 Hand-off views
 --------------
 
@@ -298,6 +334,12 @@ test. The SRAMs have a typical view only, so these figures are estimates.
      - 1.529%
      - 1.534%
      - 1.8%
+
+In release 1.2, sign-off on ``lane_group_route_33`` gives the partition
+60.8 mW and a static drop of 0.65%, and on ``rio_switch_route_31`` the whole
+core 385.5 mW and 1.24%, each taken as the worse rail. The outline, the
+pitch and the M7 grid are release 1.1's, so each partition's pin centre
+keeps its offset from the straps (review finding P2).
 
 The partition's worst point on both rails is at ``clkbuf_leaf_2_clk`` (x
 159.6 um, y 75.6 to 75.9 um). The top's worst points are at the partitions'

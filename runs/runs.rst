@@ -429,6 +429,134 @@ and the core area, in um2.
      - not measured
      - 0
      - not measured
+   * - `lane_group_route_25 <lane_group_route_25.rst>`_
+     - routed, flow report; first gated partition, release 1.1's flow
+     - -1.9
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - `lane_group_route_26 <lane_group_route_26.rst>`_
+     - sign-off timing; setup ECO after routing added
+     - +25.6
+     - 0
+     - +11.3
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_27 <lane_group_route_27.rst>`_
+     - detailed route stopped, not converging; floorplan repair under the dont-use list
+     - +14.4 (global route)
+     - not measured
+     - not measured
+     - 19 in one pass
+     - 824 at the sixth iteration
+     - not measured
+   * - `lane_group_route_28 <lane_group_route_28.rst>`_
+     - sign-off timing and power (74.313 mW); flow of commit 04c23a2
+     - +34.1
+     - 0
+     - +10.6
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_29 <lane_group_route_29.rst>`_
+     - sign-off timing and power (60.864 mW); SRAM clock gating trial
+     - +16.6
+     - 0
+     - +9.3
+     - not measured
+     - 0
+     - not measured
+   * - `lane_group_route_30 <lane_group_route_30.rst>`_
+     - sign-off timing and power (61.165 mW); rtl check ERROR, not released
+     - +36.1
+     - 0
+     - +11.6
+     - not measured
+     - 0
+     - 35,093 cells at synthesis
+   * - `lane_group_route_31 <lane_group_route_31.rst>`_
+     - detailed route stopped, not converging; output budgets at 580 ps
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - about 1,270 shorts
+     - not measured
+   * - `lane_group_route_32 <lane_group_route_32.rst>`_
+     - routed, flow report; framing fields as packed vectors
+     - +21.2
+     - 0
+     - not measured
+     - not measured
+     - 0
+     - 35,093 cells at synthesis
+   * - `lane_group_route_33 <lane_group_route_33.rst>`_
+     - sign-off, SIGNOFF PASS (28 checks); release 1.2 layout
+     - +26.0
+     - 0
+     - +10.6
+     - not measured
+     - 0
+     - 35,093 cells at synthesis, 7,375 um2 in 26,949
+   * - `rio_switch_route_26 <rio_switch_route_26.rst>`_
+     - sign-off timing; dont-use list in the top's ECO, on release 1.1's partition
+     - +38.3
+     - 0
+     - +15.6
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_27, in `lane_group_route_25 <lane_group_route_25.rst>`_
+     - routed, flow report; first gated top
+     - +16.3
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - rio_switch_route_28, in `lane_group_route_28 <lane_group_route_28.rst>`_
+     - routed, flow report
+     - +25.1
+     - 0
+     - +16.6 (global route)
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_29, in `lane_group_route_30 <lane_group_route_30.rst>`_
+     - sign-off timing; two port budgets missed (flat-budgets)
+     - +34.1
+     - 0
+     - +15.2
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_30, in `lane_group_route_30 <lane_group_route_30.rst>`_
+     - routed, flow report; the ECO holds the output budgets, flat-budgets passes
+     - +26.5
+     - 0
+     - not measured
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_31, in `lane_group_route_33 <lane_group_route_33.rst>`_
+     - sign-off checks of the record (timing, power, IR, layout figures); release 1.2 layout, whole run in the release run
+     - +30.9
+     - 0
+     - +14.4
+     - not measured
+     - 0
+     - 5,115 um2 of cells in 211,585
+   * - `polarity_1 <polarity_1.rst>`_
+     - synthesis, clock tree and sign-off's equiv and rtl checks only; register polarity, refused by rtl
+     - not measured
+     - not measured
+     - not measured
+     - GRT-0116 congestion, not routed
+     - not routed
+     - 35,098 cells at synthesis (release 1.1's RTL)
    * - `recovery_1 <recovery_1.rst>`_
      - measure only, on lane_group_route_14 and rio_switch_route_24: register
        groups, cells by kind, power by unit and group (power check alone)
