@@ -633,15 +633,15 @@ answer, which must be 0.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant draw on release 1.2's RTL leaves four
-survivors in the draw over all modules at each level, so both levels score
-86.7% (26 of 30) against 90% in release 1.1. Control logic stays at 100% in
-the partition and 95% at the top, with one survivor at the top. Six
-survivors are faults that release 1.1's draw also left. Two more were proved
-equivalent in release 1.1 and replaced, and one is new with the clock gates
-of release 1.2. Apart from partition 29, which a test could reach, we found
-no port or interface behaviour that tells a survivor from the design. Two
-faults in the table have a test that catches them.
+The sign-off command's mutant draw on release 1.2's RTL (commit 6bd7e2b)
+leaves three survivors in the partition's draw over all modules, which
+scores 90% (27 of 30, one other proved equivalent) with control logic at
+100%, as in release 1.1. The top's draw leaves four, so it scores 86.7%
+(26 of 30, one other proved equivalent) against 90% in release 1.1, with
+control logic at 95% as before. Apart from the new top survivor 0, which
+was not traced, we found no port or interface behaviour that tells a
+survivor from the design. Two faults in the table have a test that catches
+them.
 
 .. list-table::
    :header-rows: 1
@@ -664,72 +664,42 @@ faults in the table have a test that catches them.
      - the egress adapter's room flag of port 1 held high
      - none: it can fall only for a packet longer than 18 words, which the
        interface forbids
-   * - partition, 29
-     - entry 7 of the egress descriptor pool stores every bad flag as 0
-       (``egress_descriptors.sv``)
-     - none: no run stores a bad end word in entry 7 behind another packet
-       (see below)
-   * - partition, 21
-     - bit 1 of the second start header of port 1's adapter, which is tied
-       to zero, inverted (``descriptor_queue.sv``)
-     - none: the one-lane adapter has at most one start in a cycle, so no
-       entry of port 1 takes its second header
-   * - top, 6
-     - an over-length packet on the one-lane port 3 of ``u_lg4`` leaves its
-       lane-word count at 77 instead of 69 (``ingress_adapter.sv``)
-     - none: the count is read only inside an open packet, and the next
-       start sets it to 1
-   * - top, 104
-     - ``next_valid`` of the egress descriptors wrong for one cycle after
-       reset
-     - none: it is recomputed from reset state in the next cycle, and its
-       only use also needs ``started``, which is reset
+   * - partition, 29; top, 104
+     - ``after_complete`` or ``next_valid`` wrong for one cycle after reset
+     - none: both are recomputed from reset state in the next cycle, and
+       their only uses also need ``started``, which is reset
    * - top, 0
-     - a lane-select bit of the egress adapter stuck at 0
-     - none: the changed value reaches lane 0 only in cycles in which lane 0
-       carries no valid word
+     - bit 2 of the length that a head descriptor takes from the entry
+       after it, when both leave together (``egress_descriptors.sv:178``,
+       ``later_length``)
+     - not traced in this release; no run of the locked testbench fails
+       with it
+   * - top, 1
+     - a bit of the lane position behind the egress adapter's
+       ``follow_lane`` stuck at 0 (``egress_adapter.sv:373``)
+     - none found: like release 1.1's top survivor 0, a fault in the
+       adapter's lane selection
    * - top, 15
      - every ingress bank enabled in every cycle
      - none: it changes power and the read data of cycles in which nothing
        is read
 
-Partition 24 and 27 and top 0, 15, 19 and 104 are release 1.1's partition
-23 and 26 and top 0, 17, 19 and 102, on the same lines with the same kind
-of fault. The draw depends on the RTL's text, so the numbers moved.
+Partition 24, 27 and 29 and top 15, 19 and 104 are release 1.1's partition
+23, 26 and 29 and top 17, 19 and 102, with the same kind of fault; the draw
+depends on the RTL's text, so the numbers moved. The faults proved
+equivalent and set aside are partition 21 (bit 10 of a tied start header,
+``descriptor_queue.sv``) and top 6 (the lane-word count of an over-length
+packet on a one-lane adapter, ``ingress_adapter.sv``).
 
-Partition 21 and top 6 are the faults that release 1.1's draw held as
-partition 20 and top 6, which the sign-off command proved equivalent and
-replaced. It no longer tries that proof. The framing fields of the egress
-descriptors load through one clock gate per entry since release 1.2, so
-each field is read as a memory with 32 write clocks. The proof's memory
-mapping leaves such a memory whole (``write clock 1 is incompatible with
-other clocks``), and the proof model cannot read the memory cell that is
-left. The same gap keeps the command from setting survivors aside. At each
-level the score falls by exactly the one mutant that the proof no longer
-replaces.
-
-Partition 29 is new. The gates split the pool's one write of the framing
-fields into 32, so a mutant can now fault a single entry. A descriptor whose
-end word arrives while no other packet is queued at its egress port goes
-straight into the head registers, and the pool's copy is read only for a
-packet that ends behind another one. The bad flag is set only on the end
-word of a cut-through packet that its ingress found bad. Over the nine runs
-five such end words reach an egress port. Four find the port idle, and one
-is stored behind another packet, in entry 10 of port 1 in ``u_lg2``. None
-uses entry 7, which belongs to port 0 in every mode. With the flag cleared
-in all 32 entries the ``errors`` run fails, because that packet is then
-delivered whole without ``lane_tx_error``. A test for 29 needs a bad
-cut-through packet to port 0 that ends behind another packet in entry 7,
-and the testbench is locked for this release.
-
-We simulated partition 21 and 29 and top 6 in a copy of the RTL outside the
-repository, each written by hand into its module and so present in every
-instance (for top 6 in every one-lane adapter). All nine runs of the switch
-bench passed in four states, and every output of the top matched the
-unchanged design's in every cycle. Port 1's adapter allocated 276 entries in
-1x, each as the first start of its cycle. An over-length end on a one-lane
-adapter came twice (port 1 of ``u_lg0`` and of ``u_lg1``), so the changed
-count was made and never read.
+On the RTL of commit 403f331, whose framing fields were one array written on
+32 gated clocks, the command could not run that proof, and both levels
+scored 86.7%; commit 6bd7e2b gave the fields registers of each entry, and
+the proof ran again. Top survivor 0 lies in the pool's read of the length
+field, the place that commit changed, and release 1.1's draw did not hold
+it. A descriptor's pool copy is read only for a packet that ends behind
+another at its egress port, and ``later_length`` only when the head and the
+entry after it leave in one cycle; which runs reach that, and why no output
+then differs, was not traced. The testbench is locked for this release.
 
 The maintenance unit keeps a partition's answer only in ``read_value``.
 A write's response packet carries 64 zero bits in its place, because
