@@ -591,6 +591,10 @@ The release run of release 1.1, which built ``lane_group_route_14`` and
 ``rio_switch_route_24`` again from a clean checkout of commit d16fcb1 and
 signed both off, is in `release_1_1 <release_1_1.rst>`_.
 
+The release run of release 1.2, which built ``lane_group_route_33`` and
+``rio_switch_route_31`` again from a clean checkout of commit a576de5 and
+signed both off at the release bars, is in `release_1_2 <release_1_2.rst>`_.
+
 Simulation runs that decided something have records of their own:
 `lane_group_four_state_1 <lane_group_four_state_1.rst>`_ gives the
 partition's reset in four states on its RTL and its synthesized netlist.

@@ -11,72 +11,132 @@ it passes. Each partition holds 7 SRAM macros, 42 in all.
 
 ![rio_switch, routed](doc/images/rio_switch.png)
 
-The routed top of `rio_switch_route_24`, with the six partitions as blocks
-(north row mirrored) and the crossbar in bit columns at the centre of the
-spine.
+The routed top of `rio_switch_route_31`, the layout of release 1.2, with
+the six partitions as blocks (north row mirrored) and the crossbar in bit
+columns at the centre of the spine. `doc/images/lane_group.png` shows the
+routed partition of `lane_group_route_33`.
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`. It keeps the RTL of release 1.0
-and changes constraints and layout only. The partition's port budgets now
-hold at every pin of every instance (`make flat-budgets` passes in both
-modes at both corners), because the partition repairs the hold of its
-inputs from core ports inside against new early budgets, its bridge
-registers stand at the outer edge under their pins, and the late budgets
-are derived from the top's measured port paths (`doc/budgets.rst`). The
-top keeps no hold buffer in front of a partition input fed from a core
-port (448 in release 1.0). Finding R13 is closer but still open: 2,606 of
-the 2,607 feedthrough nets stay on M5 over the macro band, after four
-attempts (see Status). `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
-a clean checkout of the release commit is the release run.
+Release 1.2 is commit a576de5, to be tagged `v1.2` once its release run
+ends with SIGNOFF PASS at both levels. It recovers area and
+power from the same function, the same testbench and the same limits:
 
-Release 1.1 is commit d16fcb1, tagged `v1.1`. Its release run (2026-12-22,
-19:16 to 20:29 UTC, run record `runs/release_1_1.rst`) built
-`lane_group_route_14` and `rio_switch_route_24` again to the same final DEFs,
-gave SIGNOFF PASS at both levels (29 and 30 checks) with the figures of
-`runs/signoff.csv`, passed `flat-budgets`, and ended with `make signoff: 1 of
-27 steps failed: measure`, for `measure-feedthrough` (finding R13).
+- Register groups of four bits or more that load on a shared enable with
+  110 ps or more of setup slack in release 1.1 load through the RTL's clock
+  gate wrapper in place of their hold multiplexers: 87 new gates in the
+  partition and 42 at the top, each enable with its reset term; deep
+  enables and the partition's port registers keep release 1.1's clocking
+  (review findings P1 and P3, `doc/design_review.rst`).
+- Each SRAM is clocked through a gate opened by its own enable.
+- Storing registers inverted was tried (run record `polarity_1`) and is not
+  in the release: sign-off's `rtl` check refuses a register that stores its
+  complement.
+- The partition outline was derived again from the new netlist at 53%
+  starting utilization (`make partition-outline`): the area still gives
+  166.32 um and 12 um channels, so neither die shrinks (finding P2).
+- Every repair, resize and ECO stage of both levels runs under the flow's
+  dont-use list, and `make lane_group-dont-use` and `rio_switch-dont-use`
+  fail on any barred cell in a final netlist; release 1.1's top held 115 HB
+  delay cells, release 1.2's none.
+- The top's ECO holds each partition output hop to the partition's output
+  budget, so `make flat-budgets` passes on the gated layouts.
+- Finding R13 is closed: every feedthrough net of the new partition stays on
+  M5 over the macro band.
 
-Release 1.0 is commit 1876471, tagged `v1.0`, and stays buildable. Its
-release run built `lane_group_route_6` and `rio_switch_route_18`, gave SIGNOFF
-PASS at both levels (29 and 30 checks) and ended with `make signoff: 2 of 27
-steps failed: flat-budgets measure`.
+Its release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean
+checkout of a576de5 (started 2026-12-23 at 05:19 UTC, run record
+`runs/release_1_2.rst`), built `lane_group_route_33` and
+`rio_switch_route_31` again to the same final DEFs and gave SIGNOFF PASS
+for `lane_group` with 29 checks at the release bars. When this was written
+the top's sign-off in that run was still in its `drc` and `mutants`
+checks, every one of its checks finished so far had passed, and the
+project's steps were still to run; the top's figures below come from the
+recorded sign-off run on the same layout (run record
+`lane_group_route_33`). The run's outcome is not yet known.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| cells at synthesis, partition / top / all levels (sign-off's `synth_cells`) | 36,385 / 23,490 / 241,800 | 35,086 / 22,272 / 232,788 |
+| clock gates, partition / top | 87 / 6 | 174 / 48 |
+| partition power on the workload (`power_mw`) | 75.256 mW | 60.783 mW |
+| of it: internal / switching / leakage | 30.062 / 6.270 / 0.924 mW | 15.930 / 5.931 / 0.922 mW |
+| of it: clock / sequential / combinational / macros | 3.690 / 7.338 / 4.983 / 59.246 mW | 3.043 / 6.430 / 5.032 / 46.278 mW |
+| top alone on the workload (`power_mw` without its partitions) | 20.821 mW | 20.762 mW |
+| whole core on the workload (top's `power_mw`) | 472.4 mW | 385.5 mW |
+| partition die / top die | 27,662 / 211,585 um2 | 27,662 / 211,585 um2 |
+| setup / hold, partition (sign-off) | +39.1 / +8.9 ps | +26.0 / +10.6 ps |
+| setup / hold, top (sign-off) | +34.7 / +15.6 ps | +30.9 / +14.4 ps |
+| setup / hold, flat | +38.3 / +11.0 ps | +27.4 / +10.8 ps |
+
+The macro figure holds the 38 mW that the limits assume for the seven SRAMs
+besides their Liberty power. Release 1.1's power by group comes from run
+record `recovery_1` (the same checks on release 1.1's layouts).
+
+Targets of release 1.2:
+
+| item | release 1.1 | target | release 1.2 | |
+|---|---|---|---|---|
+| cells at synthesis, all levels | 241,800 | at most 225,000 | 232,788 | missed |
+| whole-core power on the workload | 472.4 mW | at most 448 mW | 385.5 mW | met |
+| partition die | 27,662 um2 | smaller, at 53% starting utilization | 27,662 um2 | missed |
+| top die | 211,585 um2 | smaller, channels at most 12 um | 211,585 um2 | missed |
+| setup / hold margin, partition | +39.1 / +8.9 ps | at least +29.6 / +8.8 ps | +26.0 / +10.6 ps | setup missed |
+| setup / hold margin, top | +34.7 / +15.6 ps | at least +20.6 / +10.0 ps | +30.9 / +14.4 ps | met |
+| flat setup / hold | +38.3 / +11.0 ps | at least +17.7 / +9.5 ps | +27.4 / +10.8 ps | met |
+
+The misses stand in `signoff/pending` with their figures and what limits
+them, and under Status below.
+
+Release 1.1 is commit d16fcb1, tagged `v1.1`. It kept the RTL of release
+1.0 and changed constraints and layout only: the partition's port budgets
+hold at every pin of every instance. Its release run (2026-12-22, run record
+`runs/release_1_1.rst`) built `lane_group_route_14` and
+`rio_switch_route_24`, gave SIGNOFF PASS at both levels (29 and 30 checks)
+and ended with `make signoff: 1 of 27 steps failed: measure`, for
+`measure-feedthrough` (finding R13).
+
+Release 1.0 is commit 1876471, tagged `v1.0`. Its release run built
+`lane_group_route_6` and `rio_switch_route_18`, gave SIGNOFF PASS at both
+levels (29 and 30 checks) and ended with `make signoff: 2 of 27 steps
+failed: flat-budgets measure`. Both earlier releases stay buildable from
+their tags.
 
 ## Targets and results
 
-The figures come from the layouts `lane_group_route_14` and
-`rio_switch_route_24`, built with `THREADS=8` from commit 24203a5, whose
-flow the release commit d16fcb1 keeps (records under `runs/`).
-`runs/signoff.csv` holds the sign-off figures recorded on them (`signoff run
---record`). The release run of d16fcb1 built the same layouts again from a
-clean checkout and gave the same figures in every row below
-(`runs/release_1_1.rst`). Setup is at
-SS (0.63 V, 100 C) and hold at FF, with 30 ps and 10 ps of uncertainty and
-5% derates. Figures that rest on the SRAMs' typical-only view are
-estimates.
+The figures come from the layouts `lane_group_route_33` and
+`rio_switch_route_31`, built with `THREADS=8` from commit 6bd7e2b's RTL and
+flow, which the release commit a576de5 keeps; the release run of a576de5
+built the same layouts again (run record `runs/release_1_2.rst`).
+`runs/signoff.csv` holds the sign-off figures recorded on them (`signoff
+run --record`); the project's checks were run on them by hand with the
+committed targets (run record `lane_group_route_33`).
+Setup is at SS (0.63 V, 100 C) and hold at FF, with 30 ps and 10 ps of
+uncertainty and 5% derates. Figures that rest on the SRAMs' typical-only
+view are estimates.
 
 | target | specified | measured | from |
 |---|---|---|---|
-| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +39.1 ps, hold +8.9 ps | sign-off, SIGNOFF PASS |
-| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +34.7 ps, hold +15.6 ps | sign-off |
-| flat timing, both levels | meets the clock in both modes at SS and FF | passes; setup +38.3 ps (inside a partition, `u_descriptors.head_pointer`), hold +11.0 ps (an SRAM pin, estimate) | `make flat-timing`, `doc/flat_timing.rst` |
-| clock skew at the port registers across the levels | within sign-off's bar (47.1 ps in func, 250 ps in shift) of the registers each exchanges data with | passes; worst pair +24.9 ps at SS, +21.3 ps at FF | `make flat-port-skew` |
+| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +26.0 ps (`scan_in[5]` into a scan input), hold +10.6 ps | sign-off, SIGNOFF PASS |
+| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +30.9 ps, hold +14.4 ps | sign-off `slack` (recorded run) |
+| flat timing, both levels | meets the clock in both modes at SS and FF | passes; setup +27.4 ps (crossbar, between two bus stations), hold +10.8 ps (inside a partition) | `make flat-timing`, `doc/flat_timing.rst` |
+| clock skew at the port registers across the levels | within sign-off's bar (47.1 ps in func, 250 ps in shift) of the registers each exchanges data with | passes; worst pair +34.3 ps at SS, +23.4 ps at FF | `make flat-port-skew` |
 | I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels | sign-off `sdc`, `constrained` |
-| partition port budgets | derived, `doc/budgets.rst` | every late and early budget holds at every pin, in both modes at SS and FF; tightest 28.7 ps (`xbar_rx_ready` outputs) | `make flat-budgets` |
-| partition outline | near-square, 53% starting utilization; at most 27,700 um2 | 166.32 um square, 27,662 um2; 41.9% of the core in cells at the end | sign-off `placement`, `goals`, `make measure-utilization` |
+| partition port budgets | derived, `doc/budgets.rst` | every late and early budget holds at every pin, in both modes at SS and FF; tightest 11.4 ps (`xbar_tx_data` outputs) | `make flat-budgets` |
+| partition outline | near-square, 53% starting utilization; at most 27,700 um2 | 166.32 um square, 27,662 um2, derived from the netlist | sign-off `placement`, `goals`, `make partition-outline` |
 | top die | at most 212,000 um2 | 532.008 x 397.71 um, 211,585 um2 | sign-off `goals` |
 | layers | M1 to M6 in the partition, M1 to M7 at the top | as specified, no router violation | sign-off `routing` |
-| DRC, LVS | no class of error beyond a stock block's | no marker beyond a stock block's, LVS clean, at both levels (the top's deck on 432 of its 2,160 windows, the partition's on 58 of 289) | sign-off `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond a stock block's, LVS clean, at both levels | sign-off `drc`, `lvs` |
 | plain channels between partitions | at most 12 um | 12.000 um | `make measure-channels` |
 | SLVT share | at most 25% of cells a level | 0.0% at both levels | `make measure-vt-share` |
-| static IR drop | 3% a rail: 1.2% partition, 1.8% top | partition 0.573% / 0.453%, top 1.529% / 1.534% (VDD / VSS), 2.10% and 1.99% in all | sign-off `ir`, `make measure-ir-split` |
-| crossbar latency, farthest pair | at most 4 cycles | 4 cycles, `u_lg3` to `u_lg2` | bench `test=latency` |
+| static IR drop | 3% a rail: 1.2% partition, 1.8% top | partition 0.650% / 0.552%, top 1.235% / 1.239% (VDD / VSS), 1.885% and 1.791% in all | sign-off `ir`, `make measure-ir-split` |
+| crossbar latency, farthest pair | at most 4 cycles | 4 cycles | bench `test=latency` |
 | bridge bus latency | at most 4 cycles | 3 cycles | bench `test=latency` |
 | route decision | registered at the end of the SRAM read cycle | registered | bench assertion |
 | lane group throughput | 98.5 Gb/s a direction (4x) | 129.84 Gb/s, lowest group and direction | bench `test=workload` |
 | line rate | everything offered at the PCS rate is delivered | 98.46 Gb/s delivered, nothing lost | bench `test=line_rate` |
-| feedthrough layers (review finding R13) | M5 over the macro band, no north-south M6, M6 jogs of 5 um at most | 2,606 of 2,607 nets | `make measure-feedthrough` |
-| size | about 144,000 cells and 42 macros | 241,800 cells at synthesis over all levels, 42 macros | sign-off `size`, `runs/cell_count.rst` |
+| feedthrough layers (review finding R13) | M5 over the macro band, no north-south M6, M6 jogs of 5 um at most | all 2,444 nets | `make measure-feedthrough` |
+| size | about 144,000 cells and 42 macros | 232,788 cells at synthesis over all levels, 42 macros | sign-off `size`, `runs/cell_count.rst` |
 
 The bench also prints the three throughput limits of the plan: 73.55 Gb/s
 under uniform random destinations, 96.74 Gb/s from four 1x ports into one
@@ -86,78 +146,82 @@ group, and 68 Gb/s with 8-byte packets. They are figures, not targets.
 
 Closed:
 
-- RTL of both levels at full size, frozen since commit 4de9f52 with one
-  change that the plan lists; the testbench with its packet-level reference
-  model (nine runs, in Verilator and in four states); mutants above their
-  bars at both levels (90% at each, control logic 100% in the partition and
-  95% at the top); line and branch coverage 99.2% and 97.9% in the
-  partition, 99.4% and 98.1% at the top.
+- RTL of both levels at full size. Since the freeze at commit 4de9f52 it has
+  the changes that the plan lists, those of release 1.2 among them (clock
+  gating, SRAM gates, and the egress descriptors' framing fields as
+  registers of each entry, which sign-off's `rtl` check needs). The
+  testbench with its packet-level reference model (nine runs, in Verilator
+  and in four states) is locked for release 1.2. Mutants are above their
+  bars at both levels: 90% in the partition (control logic 100%), 86.7% at
+  the top (control logic 95%). Line and branch coverage 99.2% and 97.9% in
+  the partition, 99.4% and 98.1% at the top.
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
-  the review table (`doc/design_review.rst`), the port budgets, the bus plan
-  (`doc/bus_plan.rst`), flat timing (`doc/flat_timing.rst`) and the
-  integration notes (`doc/integration.rst`).
+  the review table (`doc/design_review.rst`, with findings P1 to P3 of
+  release 1.2), the port budgets, the bus plan (`doc/bus_plan.rst`), flat
+  timing (`doc/flat_timing.rst`) and the integration notes
+  (`doc/integration.rst`), each with a release 1.2 section.
 - Both levels synthesized, placed, with clock trees, routed and merged to
-  GDS. Both are signed off on `lane_group_route_14` and
-  `rio_switch_route_24`: SIGNOFF PASS with 29 checks in the partition and 30
-  at the top, in the release run of commit d16fcb1.
+  GDS, and signed off on `lane_group_route_33` and `rio_switch_route_31`:
+  SIGNOFF PASS for the partition in the release run of a576de5 (29 checks,
+  release bars); the top's whole run in it had not ended when this was
+  written (see Releases), and its recorded checks all pass.
 - Partition port budgets: every late and early budget holds at every pin of
-  every instance, in both modes at SS and FF (`make flat-budgets`). The
-  partition repairs the hold of its inputs from core ports inside, against
-  early budgets of -45 ps (lane, scan) and -30 ps (bridge), and the top's
-  ECO keeps its port paths to port buffer and wire. Three attempts led
-  there (`doc/budgets.rst`, run records `port_budgets_1` and
-  `lane_group_route_7` to `lane_group_route_14`).
-- Margins against release 1.0: partition setup +29.6 to +39.1 ps and hold
-  +8.8 to +8.9 ps, top setup +20.6 to +34.7 ps and hold +10.0 to +15.6 ps,
-  flat setup +17.7 to +38.3 ps and hold +9.5 to +11.0 ps.
+  every instance, in both modes at SS and FF (`make flat-budgets`); the
+  top's ECO holds each partition output hop to its budget.
+- Finding R13: every feedthrough net of `lane_group_route_33` stays on M5
+  over the macro band (`make measure-feedthrough`).
+- The dont-use list in every stage of both levels, with a check of each
+  final netlist and its bad case.
+- Every new clock gate's enable timed placed and routed (`make
+  gate-enables`): the worst keeps +145.3 ps of setup in the partition and
+  +112.3 ps at the top, and +79.7 and +83.0 ps of hold.
 - Hand-off views of both levels by `make handoff`: GDS, LEF, Liberty and
   SPEF for each corner, netlist, SDC for each mode and the feedthrough pin
   map.
 - Scan: 8 chains in each partition and 8 at the top, shifted through every
-  chain at 200 MHz (`doc/scan.rst`). Reset in four states at both levels.
-- Clock skew at the port registers across the levels, against the bar that
-  sign-off holds each level to (review row S10).
+  chain at 200 MHz (`doc/scan.rst`). Reset in four states at both levels
+  (but see the weakness under Open).
+- Clock skew at the port registers across the levels (review row S10).
 - The IR split, utilization, channels and SLVT share measures.
-- CI runs in about 14 minutes on a clean checkout (18 of 18 steps, on a
-  fresh clone of commit d16fcb1 and again of c6ad741, with an empty HOME).
+- CI: 22 of 22 steps pass on a fresh clone of commit a576de5 with an empty
+  HOME, in 21 minutes, run beside the release run (`.ci/run`, `make ci`).
 
 Open:
 
-- Review finding R13, after four attempts: 1 of the 2,607 feedthrough nets
-  leaves M5 over the macro band. Bit 134 north, the band's last slot, runs
-  beside the first bank's pin edge, where M4 stays open for the bank's
-  pins, and takes 3.7 um of M4 and 0.4 um of M6 (`make
-  measure-feedthrough`, run records `lane_group_route_11` to
-  `lane_group_route_14`). The fourth attempt, after release 1.1's run,
-  moved the band 2 um west and gave the routed partition a setup ECO
-  (commit 1c23d64, run records `lane_group_route_15` to
-  `lane_group_route_24`): every feedthrough net passes (2,493 of 2,493) at
-  +35.3 / +9.2 ps in the partition, but the top rebuilt on it misses the
-  `xbar_rx_ready` budget of `u_lg2` by 24.9 ps at func SS, because the
-  top's repair does not see the budget of a partition output; a budget
-  re-derived from that hop moved the partition, whose ECO then reached only
-  +5.8 ps (`lane_group_route_24`). Commit 21c5cd0 takes that flow out
-  again, so main builds release 1.1's layouts (checked: the same final DEFs
-  as `lane_group_route_14` and `rio_switch_route_24`).
-- The top's ECO after detailed routing (`flow/rio_switch/detail_route.tcl`)
-  runs without the flow's dont-use list, which the routing stage does not
-  set: its repair left 115 HB1xp67 and HB2xp67 delay cells in the top of
-  release 1.1, cells that the list bars in every other stage. Sign-off
-  passes with them; the partition of release 1.1 has none. Found while
-  writing the partition's ECO of the fourth R13 attempt, and not changed,
-  since it changes the released top.
-- Surviving mutants: six of the partition's and top's survivors have no
-  observable behaviour that we found (*Switch core plan*, Surviving
-  mutants). Among them are the two configuration-write mutants (partition
-  26, top 19): the changed bit of a write's answer reaches no port of the
-  top in any cycle, and the bench may not look inside the design, so no run
-  of the switch bench can catch them. The partition's reset bench does.
-- Size: 241,800 cells at synthesis against the estimate of about 144,000,
+- Cells at synthesis: 232,788 over all levels against release 1.2's
+  target of at most 225,000 and the estimate of about 144,000. Gating took
+  1,299 cells from each partition and 1,218 from the top; gating the top's
+  output allocators raised its count and was taken out; storing registers
+  inverted would save about 7,760 more and sign-off's `rtl` check refuses
+  it (`runs/cell_count.rst`, `runs/polarity_1.rst`).
+- Partition and top die: unchanged. At 53% starting utilization the gated
+  netlist still needs the 166.32 um outline; a step down to 164.16 um needs
+  13,909 um2 of synthesized area with the macros, and the netlist has
+  14,175.8 um2.
+- Partition setup margin: +26.0 ps against release 1.2's target of +29.6
+  ps. The worst path is a scan input (`scan_in[5]` to
+  `u_egress.rx_data[121]`, func SS) behind five hold buffers, which keeps
+  45.2 ps of hold at FF at sign-off. The layout of the same netlist under
+  the earlier register names reached +36.1 ps (`lane_group_route_30`), but
+  sign-off's `rtl` check could not read that RTL; no attempt aimed at this
+  path was made.
+- Mutants at the top: 86.7% (26 of 30, bar 85%) against 90% in release
+  1.1. Survivor 0 (`egress_descriptors.sv:178`, bit 2 of the length that a
+  head takes when the entry after it leaves with it) is new with the draw of
+  release 1.2's RTL, and why no output shows it was not traced; survivors
+  1, 15, 19 and 104 are of the kinds that release 1.1 left (*Switch core
+  plan*, Surviving mutants). The testbench is locked for this release.
+- A weakness of the project's four-state reset check, found by reasoning:
+  in the partition's one-cycle reset runs the simulator reports 98 failures
+  of the RTL's concurrent assertions at one clock edge (6,123 ps), where
+  the registers still hold unknowns, and the check reads only the last line
+  of each log (`BENCH PASS`), not the simulator's messages or exit status.
+  Release 1.1 shows the same. Not changed in this release.
+- Size: the design stands above the brief's estimate of about 144,000 cells,
   for the reasons in `runs/cell_count.rst`, with `STAGE_DEPTH` at 4, the
   lowest that the plan accepts.
 
-Each open item that is a check has a row in `signoff/pending`, under the
-name of the project's own check.
+Each open item that is a check or a target has a row in `signoff/pending`.
 
 ## Building and testing
 
@@ -167,7 +231,7 @@ at both levels, the partition's flow through placement with its flow checks, the
 floorplan and scan check with its bad case, the equivalence proof of the
 placed netlist, the reset runs in four states of both levels and of the
 synthesized partition, the scan shift of the placed partition, the project's
-own checks on their bad cases, and the early sign-off of both levels. The function checks of the two levels run beside the other steps, 4 threads each, and the whole run takes about 14 minutes.
+own checks on their bad cases, and the early sign-off of both levels. The function checks of the two levels run beside the other steps, 4 threads each, and the whole run of 22 steps took 21 minutes on a fresh clone of commit a576de5, beside the release run (release 1.1's 18 steps took 13.5 minutes on an idle machine).
 
 | target | what it does |
 |---|---|
@@ -179,6 +243,8 @@ own checks on their bad cases, and the early sign-off of both levels. The functi
 | `make flat-timing`, `flat-port-skew`, `flat-budgets`, `bus-plan`, `measure` | flat timing, port skew across the levels, port budgets at the partition pins, bus report, layout measures |
 | `make insertion-delay` | each partition's clock insertion at SS and FF on the routed levels |
 | `make rio_switch-ir-partitions`, `rio_switch-placement-check` | the top's own IR check with each partition's current spread along its pins, and its placement check, both kept beside sign-off's as second figures |
+| `make partition-outline`, `LEVEL-dont-use`, `gate-enables` | the partition outline derived from the netlist, the dont-use check of a final netlist, the enable timing of every clock gate (with `GATES_REFERENCE_LEVEL` naming the netlist whose gates count as kept) |
+| `make register-groups`, `cell-kinds`, `group-power` | the register groups by enable with their slack, cells by kind, sign-off's power by unit and register group |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and the feedthrough pin map of both levels |
 | `make signoff` | rebuilds every level to GDS, runs the sign-off command on each level (`SIGNOFF_ARGS=--release` for the release bars) and the project's own checks |
 
