@@ -29,7 +29,7 @@ The partition's sign-off at the release bars passed every check, the
 of ``runs/signoff.csv``.
 
 The top's sign-off started at about 06:13 UTC. When this record was
-written (06:50 UTC) it had passed placement, design, crossings, slack,
+written (06:47 UTC) it had passed placement, design, crossings, slack,
 corners, coverage, bench, routing, gatesim, power, lvs and ir, and its
 ``drc`` (33 of 432 windows done) and ``mutants`` checks were still running;
 the project's steps follow it. Its outcome is not in this record.
