@@ -18,8 +18,7 @@ routed partition of `lane_group_route_33`.
 
 ## Releases
 
-Release 1.2 is commit a576de5, to be tagged `v1.2` once its release run
-ends with SIGNOFF PASS at both levels. It recovers area and
+Release 1.2 is the commit tagged `v1.2`, a576de5. It recovers area and
 power from the same function, the same testbench and the same limits:
 
 - Register groups of four bits or more that load on a shared enable with
@@ -45,15 +44,11 @@ power from the same function, the same testbench and the same limits:
   M5 over the macro band.
 
 Its release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean
-checkout of a576de5 (started 2026-12-23 at 05:19 UTC, run record
+checkout of a576de5 (2026-12-23, 05:19 to 07:52 UTC, run record
 `runs/release_1_2.rst`), built `lane_group_route_33` and
-`rio_switch_route_31` again to the same final DEFs and gave SIGNOFF PASS
-for `lane_group` with 29 checks at the release bars. When this was written
-the top's sign-off in that run was still in its `drc` and `mutants`
-checks, every one of its checks finished so far had passed, and the
-project's steps were still to run; the top's figures below come from the
-recorded sign-off run on the same layout (run record
-`lane_group_route_33`). The run's outcome is not yet known.
+`rio_switch_route_31` again to the same final DEFs, gave SIGNOFF PASS at
+both levels (29 and 30 checks at the release bars) with the figures of
+`runs/signoff.csv`, and ended with `make signoff: 0 of 30 steps failed`.
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
@@ -118,7 +113,7 @@ view are estimates.
 | target | specified | measured | from |
 |---|---|---|---|
 | clock, `lane_group` | 941.17 ps, both modes, every corner | setup +26.0 ps (`scan_in[5]` into a scan input), hold +10.6 ps | sign-off, SIGNOFF PASS |
-| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +30.9 ps, hold +14.4 ps | sign-off `slack` (recorded run) |
+| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +30.9 ps, hold +14.4 ps | sign-off, SIGNOFF PASS |
 | flat timing, both levels | meets the clock in both modes at SS and FF | passes; setup +27.4 ps (crossbar, between two bus stations), hold +10.8 ps (inside a partition) | `make flat-timing`, `doc/flat_timing.rst` |
 | clock skew at the port registers across the levels | within sign-off's bar (47.1 ps in func, 250 ps in shift) of the registers each exchanges data with | passes; worst pair +34.3 ps at SS, +23.4 ps at FF | `make flat-port-skew` |
 | I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels | sign-off `sdc`, `constrained` |
@@ -162,9 +157,8 @@ Closed:
   (`doc/integration.rst`), each with a release 1.2 section.
 - Both levels synthesized, placed, with clock trees, routed and merged to
   GDS, and signed off on `lane_group_route_33` and `rio_switch_route_31`:
-  SIGNOFF PASS for the partition in the release run of a576de5 (29 checks,
-  release bars); the top's whole run in it had not ended when this was
-  written (see Releases), and its recorded checks all pass.
+  SIGNOFF PASS with 29 checks in the partition and 30 at the top, at the
+  release bars, in the release run of a576de5.
 - Partition port budgets: every late and early budget holds at every pin of
   every instance, in both modes at SS and FF (`make flat-budgets`); the
   top's ECO holds each partition output hop to its budget.
