@@ -26,15 +26,15 @@ rio_switch_ROUTE_HOOKS += flow/rio_switch/detail_route.tcl flow/scripts/block_cl
   flow/scripts/level_constraints.tcl $(rio_switch_SDC) $(ECO_TOOL_TCL)
 
 # PARTITION VIEWS
-# One session a corner and mode. The SDC loses its set_driving_cell lines,
-# which would count the input driver into every arc of the view. The
-# functional views (lane_group_slow.lib, lane_group_typical.lib,
-# lane_group_fast.lib) hold scan_en at 0, the shift views
-# (lane_group_shift_*.lib) at 1. Sign-off reads the typical view for power.
+# One session a corner. The SDC loses its set_driving_cell lines, which
+# would count the input driver into every arc of the view. The views hold
+# scan_en at 0, and the top's flow and sign-off read them in both modes,
+# since a block's views carry no mode. Shift paths across the partition's
+# pins are timed flat (make flat-timing). Sign-off reads the typical view
+# for power.
 .PHONY: lane_group-views
 lane_group-views: $(PARTITION_VIEWS)/lane_group_slow.lib $(PARTITION_VIEWS)/lane_group_fast.lib \
-  $(PARTITION_VIEWS)/lane_group_typical.lib \
-  $(PARTITION_VIEWS)/lane_group_shift_slow.lib $(PARTITION_VIEWS)/lane_group_shift_fast.lib
+  $(PARTITION_VIEWS)/lane_group_typical.lib
 
 $(PARTITION_VIEWS)/stamp: $(PARTITION_DONE) FORCE
 	@scripts/stamp $@ $(PARTITION_DB) $(PARTITION_SPEF) constraints/lane_group.sdc \
@@ -60,16 +60,9 @@ $(PARTITION_VIEWS)/lane_group_fast.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
 $(PARTITION_VIEWS)/lane_group_typical.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
 	$(call partition_view,func,typical,$(STD_TT_LIBS),lane_group_typical)
 
-$(PARTITION_VIEWS)/lane_group_shift_slow.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
-	$(call partition_view,shift,slow,$(STD_SS_LIBS),lane_group_shift_slow)
-
-$(PARTITION_VIEWS)/lane_group_shift_fast.lib: $(PARTITION_VIEWS)/lane_group_views.sdc
-	$(call partition_view,shift,fast,$(STD_FF_LIBS),lane_group_shift_fast)
-
-# The top's synthesis and floorplan read the functional views.
+# The top's synthesis and floorplan read the views.
 $(BUILD)/rio_switch/synth/synth.v: $(PARTITION_VIEWS)/lane_group_slow.lib
-$(BUILD)/rio_switch/2_floorplan.def: $(PARTITION_VIEWS)/lane_group_fast.lib $(PARTITION_VIEWS)/lane_group_shift_slow.lib \
-  $(PARTITION_VIEWS)/lane_group_shift_fast.lib
+$(BUILD)/rio_switch/2_floorplan.def: $(PARTITION_VIEWS)/lane_group_fast.lib
 
 # POWER SOURCES
 # Feed points for sign-off where the chip's M8 straps cross the top's M7 straps.

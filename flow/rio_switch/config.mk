@@ -13,10 +13,8 @@ export CORNER = WC
 
 # LIBRARIES
 # The partition enters by its abstract and by timing views written from its
-# clock tree database. The flow and the functional mode use the functional
-# views (lane_group_slow.lib, lane_group_fast.lib), written with scan_en at 0
-# so that no scan arc looks like a functional path. The shift mode uses the
-# shift views (lane_group_shift_slow.lib, lane_group_shift_fast.lib).
+# database at PARTITION_STAGE, with scan_en at 0 so that no scan arc looks like
+# a functional path. The flow and sign-off read them in both modes.
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/lane_group/views
 export ASAP7_USE_VT = LVT RVT
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lane_group.lef
