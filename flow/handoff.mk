@@ -212,6 +212,8 @@ insertion-delay:
 # Every stage of both levels is redone from the checkout, then each level is
 # judged alone, since a run needs up to 36 GB, and the project's own checks
 # follow. A failed step is counted and the next one still runs.
+# SIGNOFF_FRESH=0 keeps the stage stamps, so that only stages whose inputs
+# changed are redone on a build that holds the layouts already.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FAILED := $(SIGNOFF_DIR)/failed_steps
 SIGNOFF_CHECKS := lane_group-scan rio_switch-scan scan-bad-case sim-four-state \
@@ -222,6 +224,7 @@ SIGNOFF_CHECKS := lane_group-scan rio_switch-scan scan-bad-case sim-four-state \
 # SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FRESH ?= 1
 SIGNOFF_STEPS := lane_group-build rio_switch-build lane_group-signoff rio_switch-signoff $(SIGNOFF_CHECKS)
 
 define newline
@@ -237,7 +240,9 @@ endef
 
 .PHONY: signoff
 signoff:
+ifeq ($(SIGNOFF_FRESH),1)
 	rm -rf $(foreach level,$(LEVELS),$($(level)_DIR)/stamps $($(level)_DIR)/views/stamp)
+endif
 	@mkdir -p $(SIGNOFF_DIR) && : > $(SIGNOFF_FAILED)
 	$(call signoff_step,lane_group-build,$(MAKE) --no-print-directory lane_group-final lane_group-views)
 	$(call signoff_step,rio_switch-build,$(MAKE) --no-print-directory rio_switch-final)
