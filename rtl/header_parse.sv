@@ -93,15 +93,17 @@ module header_parse (
   logic [31:0]   merged_entry;
 
   // SLOT USE
-  // A lookup owns its slot. Table reads and writes take the slots that no lookup needs.
-  logic free_slot;
+  // A table read or write takes the slot ahead of its lookup, which moves to the port's next
+  // slot. Lookups can be queued on every slot for as long as short packets arrive, so an access
+  // that waited for a free slot could wait without end.
+  logic access_slot;
   logic access_read;
   logic access_write;
 
-  assign lookup_take  = !clearing && lookup_pending;
-  assign free_slot    = !clearing && !lookup_pending;
-  assign access_read  = free_slot && access_state == ACCESS_READ;
-  assign access_write = free_slot && access_state == ACCESS_WRITE;
+  assign access_slot  = access_state == ACCESS_READ || access_state == ACCESS_WRITE;
+  assign lookup_take  = !clearing && !access_slot && lookup_pending;
+  assign access_read  = !clearing && access_state == ACCESS_READ;
+  assign access_write = !clearing && access_state == ACCESS_WRITE;
 
   // ROUTE TABLE
   logic        table_enable;
@@ -116,11 +118,11 @@ module header_parse (
     if (clearing) begin
       table_addr   = clear_dest;
       table_wentry = '0;
-    end else if (lookup_take) begin
-      table_addr   = lookup_dest;
+    end else if (access_slot) begin
+      table_addr   = table_dest;
       table_wentry = merged_entry;
     end else begin
-      table_addr   = table_dest;
+      table_addr   = lookup_dest;
       table_wentry = merged_entry;
     end
   end

@@ -597,6 +597,10 @@ package switch_env_pkg;
                            d.end_cycle, n, d.error_lane));
           if (item != null) begin
             latency[item.source][n] = d.start_cycle - item.issue_cycle;
+            if (item.origin != null)
+              item.origin.delivered_cycle = d.start_cycle;
+            if (item.request != null)
+              item.request.delivered_cycle = d.start_cycle;
             check_start(item, d, n);
           end
           if (back_to_back[n] && last_end[n] >= 0 && d.start_cycle != last_end[n] + 1) begin

@@ -34,6 +34,7 @@ package switch_model_pkg;
     int issue_cycle;
     string what;
     packet origin;    // the packet as offered at ingress, for its start rules
+    packet request;   // the request that a response answers
   endclass
 
   class switch_model;
@@ -242,6 +243,7 @@ package switch_model_pkg;
           return;
         end
         enqueue(source, source, response, cycle, ttype == TTYPE_READ ? "read response" : "write response");
+        last_match.request = p;
         if (mask != 32'hFFFF_FFFF) begin
           last_match.masks[2] = mask;
           last_match.masks[3] = 32'hFFFF_0000;

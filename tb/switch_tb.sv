@@ -1052,6 +1052,125 @@ module switch_tb;
     check_drop_counters(ports);
   endtask
 
+  // The requests of one round: a port writes a route byte of another group's table and reads it
+  // back. While the maintenance unit serves the entry write, a port of a third group reads the
+  // device identity and sends an ordinary packet, which both wait behind that write.
+  task automatic send_table_round(int via, int table_port, bit [7:0] value, int other, int target,
+                                  ref packet round[$]);
+    word_t body[$];
+
+    round.delete();
+    body = '{32'(REG_ROUTE_PORT), 32'(table_port)};
+    round.push_back(env.maint_packet(via, SWITCH_ID, TTYPE_WRITE, 0, 0, body, 0));
+    body = '{32'(REG_ROUTE_DEST), 32'h77};
+    round.push_back(env.maint_packet(via, SWITCH_ID, TTYPE_WRITE, 0, 0, body, 0));
+    body = '{32'(REG_ROUTE_ENTRY), 32'(value)};
+    round.push_back(env.maint_packet(via, SWITCH_ID, TTYPE_WRITE, 0, 0, body, 0));
+    round.push_back(env.read_packet(via, REG_ROUTE_ENTRY));
+    foreach (round[i])
+      env.send(round[i]);
+    env.shadow_route_port = table_port;
+    env.shadow_route_dest = 8'h77;
+
+    for (int waited = 0; waited < 1000 && round[1].delivered_cycle < 0; waited++)
+      @(posedge clk);
+    wait_cycles(20);
+    round.push_back(env.read_packet(other, REG_DEVICE_IDENTITY));
+    round.push_back(env.data_packet(other, DEST_BASE + target, 6));
+    env.send(round[4]);
+    env.send(round[5]);
+  endtask
+
+  // Cycles from each packet's last lane word at lane_rx to the first lane word of its response,
+  // or of itself, at lane_tx; -1 for one that has not arrived within the limit.
+  task automatic wait_round(packet round[$], int limit, output int taken[$]);
+    int waited = 0;
+    bit arrived = 1'b0;
+    while (!arrived && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      arrived = 1'b1;
+      foreach (round[i])
+        if (round[i].delivered_cycle < 0)
+          arrived = 1'b0;
+    end
+    taken.delete();
+    foreach (round[i])
+      taken.push_back(round[i].delivered_cycle < 0 ? -1 : round[i].delivered_cycle - round[i].end_cycle);
+  endtask
+
+  // Route-table reads and writes, and the requests queued behind them in the maintenance unit,
+  // while 8-byte packets at the PCS rate keep a lookup waiting on every slot of the group, in
+  // 4x, then in 2x and 1x. Each is answered no later than on the idle core.
+  task automatic test_table_access();
+    int sources[$] = '{0, 4, 5, 8, 9, 10, 11, 8, 12, 16};
+    int targets[$] = '{0, 4, 5, 8, 9, 10, 11, 12, 20, 20};
+    int via[3] = '{4, 0, 0};
+    int table_port[3] = '{1, 5, 10};
+    bit [7:0] value[3] = '{8'h85, 8'h86, 8'h8B};
+    int other[3] = '{8, 12, 16};
+    int target[3] = '{12, 20, 20};
+    int ports[$] = '{0, 4, 5, 8, 9, 10, 11, 12, 16};
+    string names[6] = '{"route port select write", "route destination select write", "route entry write",
+                        "route entry read", "device identity read", "ordinary packet"};
+    int streams[$];
+    packet round[$];
+    int idle[$];
+    int loaded[$];
+    int taken_before;
+    int taken_after;
+    string line;
+
+    start_switch(12'h024);
+    program_routes(sources, targets);
+
+    for (int r = 0; r < 3; r++) begin
+      streams = (r == 0) ? '{0} : '{4, 5, 8, 9, 10, 11};
+
+      // Idle core
+      send_table_round(via[r], table_port[r], value[r] ^ 8'h60, other[r], target[r], round);
+      wait_round(round, 1000, idle);
+      wait_quiet(1000, "route-table accesses on the idle core");
+
+      // 8-byte packets to their own ports
+      foreach (streams[i])
+        for (int k = 0; k < env.model.lanes_of_port(streams[i]); k++)
+          env.set_rx_pattern(env.first_lane(streams[i]) + k, PATTERN_RATE, 100);
+      env.start_list(streams, streams, 2, 2);
+      wait_cycles(200);
+      taken_before = 0;
+      foreach (streams[i])
+        taken_before += env.monitors[streams[i]].words_taken;
+      send_table_round(via[r], table_port[r], value[r], other[r], target[r], round);
+      wait_round(round, 1000, loaded);
+      taken_after = 0;
+      foreach (streams[i])
+        taken_after += env.monitors[streams[i]].words_taken;
+      line = $sformatf("round %0d, cycles from request to answer, idle and under 8-byte packets:", r);
+      foreach (idle[i])
+        line = {line, $sformatf(" %0d/%0d", idle[i], loaded[i])};
+      $display("%s", line);
+      if (taken_after - taken_before < 200)
+        env.fail($sformatf("round %0d: the 8-byte packets stalled, %0d lane words delivered", r,
+                           taken_after - taken_before));
+      foreach (idle[i])
+        if (idle[i] < 0)
+          env.fail($sformatf("round %0d: %s from port %0d not through within 1000 cycles on the idle core",
+                             r, names[i], round[i].source));
+        else if (loaded[i] < 0)
+          env.fail($sformatf("cycle %0d round %0d: %s from port %0d not through within 1000 cycles, while 8-byte packets kept group %0d's lookups busy",
+                             env.cycle, r, names[i], round[i].source, table_port[r] / 4));
+        else if (loaded[i] > idle[i])
+          env.fail($sformatf("round %0d: %s from port %0d through %0d cycles after its last lane word, %0d on the idle core",
+                             r, names[i], round[i].source, loaded[i], idle[i]));
+
+      env.stop_generators();
+      wait_quiet(3000, "8-byte packets and route-table accesses");
+      env.all_rx(PATTERN_FULL);
+    end
+    check_drop_counters(ports);
+  endtask
+
   // END OF RUN
   function automatic void finish_run();
     // Every test delivers far more than this, so a lower count means the bench lost its traffic.
@@ -1118,6 +1237,7 @@ module switch_tb;
       "backpressure": test_backpressure();
       "errors": test_errors();
       "corners": test_corners();
+      "table_access": test_table_access();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 

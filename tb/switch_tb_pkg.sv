@@ -128,10 +128,12 @@ package switch_tb_pkg;
     int start_cycle;
     int start_lane;
     int end_cycle;        // its last lane word presented
+    int delivered_cycle;  // its first lane word on lane_tx, or its response's
 
     function new();
       start_cycle = -1;
       end_cycle = -1;
+      delivered_cycle = -1;
     endfunction
 
     function bit bad();
