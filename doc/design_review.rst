@@ -3,17 +3,17 @@ Design review
 
 The plan was reviewed twice by reading it against the requirements, and
 every finding came with a concrete failing case. R1 to R13 come from the
-first review and S1 to S5 from the second. S6 to S10 are our own findings from
-later work, one from the bench's line-rate analysis and four from the
-layout runs. P1 to P3 come from the review of release 1.2's
-area and power recovery. *Switch core plan* and *Switch core interface* carry each fix.
+first review and S1 to S5 from the second. S6 to S11 are our own findings from
+later work, one from the bench's line-rate analysis, four from the layout runs
+and one from a test at the ports. P1 to P3 come from the review of release
+1.2's area and power recovery. *Switch core plan* and *Switch core interface* carry each fix.
 No requirement was eased.
 
 A row is closed when the test or run that covers it exists and passes.
 Bench runs are named by their ``test=`` plusarg, and run records by their
 run. Every bench run (workload, line_rate, latency, mixed, maintenance,
-reset, backpressure, errors and corners) passes, and the RTL assertions named
-below are checked in all of them. Rows that need a layout result stay open
+reset, backpressure, errors, corners and table_access) passes, and the RTL
+assertions named below are checked in all of them. Rows that need a layout result stay open
 until a run in the run table shows it.
 
 .. list-table::
@@ -284,6 +284,22 @@ until a run in the run table shows it.
        of commit 1876471
      - closed, the flat timing passes (setup +17.7 ps, hold +9.5 ps) and
        the port skew is within the bar at both corners (*Flat timing*)
+   * - S11
+     - 8-byte packets at the PCS rate keep a lookup waiting on every slot of
+       a group, and route byte reads and writes took only free slots. A
+       route entry write got no answer while such a stream lasted, and the
+       maintenance unit, which serves one packet at a time, held every
+       other port's request and the packets behind it.
+     - high
+     - A route byte access takes the table ahead of the slot's lookup, so a
+       partition answers it a fixed time after the request and the unit's
+       wait for a partition is fixed (*Switch core interface*,
+       Configuration ports of the partition).
+     - ``table_access``: route byte writes and reads into a 4x, a 2x and a
+       1x group while their ports receive 8-byte packets at the PCS rate,
+       with a register read and a packet of a third group queued behind
+       them, each answered no later than on the idle core
+     - closed
    * - P1
      - A clock gate moves its group's setup check from the flop's D pin,
        behind a hold multiplexer, to the gate's enable pin, whose clock

@@ -440,8 +440,10 @@ Configuration ports of the partition
      - 2
      - which port
 
-A route byte write is a read and a write of the whole entry in two free lookup
-slots, so the other three ports' bytes keep their values. A lookup of the same
+A route byte write is a read and a write of the whole entry, so the other three
+ports' bytes keep their values. Once the route table is cleared after reset,
+``cfg_rsp_valid`` follows ``cfg_req_valid`` by 5 cycles for a route byte read
+and by 6 for a write, whatever the lookups. A lookup of the same
 entry before the write sees the old byte, after it the new one; a lookup in the
 same cycle as the write sees the old byte. A write of a drop counter clears it.
 A drop counter counts to 65535 and stays there.

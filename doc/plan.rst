@@ -150,8 +150,15 @@ switch core's reset does.
 
 The configuration port serves the maintenance unit. It reads and writes route
 bytes and reads and clears the per-port drop counters. A route byte write is a
-read-modify-write of the whole entry in two free lookup slots, because the
-macro has no write mask and one entry holds the bytes of all four ports.
+read-modify-write of the whole entry, because the macro has no write mask and
+one entry holds the bytes of all four ports. The read and the write each take
+the table ahead of the slot's lookup, which moves to its port's next slot.
+Short packets can keep a lookup waiting on every slot, so an access does not
+wait for a free one, and the partition answers it a fixed time after the
+request whatever its traffic (*Switch core interface*, section Configuration
+ports of the partition). The maintenance unit has one access open at a
+time, and each costs the lookups one slot for a read and two for a write,
+which the lookup queue absorbs.
 
 Receive ready
 ~~~~~~~~~~~~~
@@ -239,8 +246,12 @@ Top level
   drop-counter registers are reached over the partitions' ``cfg_`` ports.
   Whatever the outcome, the unit signals done to the packet's ingress port.
   That port sends nothing more until then, so a detour through the unit never
-  reorders a port's packets. The time-to-live drop ends every wait, so the
-  unit never holds a port for ever.
+  reorders a port's packets. The unit's wait for a partition has a fixed
+  length, because the partition serves a route byte access ahead of its
+  lookups: the answer arrives 9 cycles after the unit sends a route byte
+  read, 10 after a write and 6 after a drop-counter request. The
+  time-to-live drop ends every wait, so the unit never holds a port for
+  ever.
 
 Latency
 -------
@@ -611,10 +622,10 @@ Verification
 ------------
 
 The testbench checks the core against a packet-level reference model written
-from *Switch core interface*. It has nine runs, chosen by ``test=``:
+from *Switch core interface*. It has ten runs, chosen by ``test=``:
 workload, line_rate, latency, mixed, maintenance, reset, backpressure,
-errors and corners. Every run prints its figures as ``FIGURE`` lines, named
-in the sections above. The findings of the design review and
+errors, corners and table_access. Every run prints its figures as
+``FIGURE`` lines, named in the sections above. The findings of the design review and
 the runs that cover them are listed in *Design review*.
 
 The partition has a reset testbench of its own, which runs in four states
@@ -767,8 +778,15 @@ commit names that reason.
        ``lane_group_route_30``. The same memory kept the mutant check's
        proof from replacing equivalent mutants. The function and the cell
        count (35,093) are unchanged.
+   * - ``02aee7e``
+     - A route byte read or write takes the route table ahead of the lookup
+       of its slot, and the table's address multiplexer selects on
+       registered state alone.
+     - Finding S11 of *Design review*: under 8-byte packets at the PCS rate
+       a route entry write was not answered while the packets lasted. The
+       partition's synthesis gives 35,477 cells.
 
-After that change both levels were rebuilt and judged in full
+After the change of ``e92d7d3`` both levels were rebuilt and judged in full
 (``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which
 fails ``drc``). Flat timing on those layouts misses by 6.6 ps in the
 functional mode, as *Flat timing* records.
