@@ -182,17 +182,29 @@ counter) when:
 - no word arrives for 64 cycles while it is open (a link that stops inside a
   packet); later words are discarded up to the next start.
 
+A dropped packet is counted once, however many drop rules it meets (a bad
+packet whose route is also invalid, for example). The count is in the drop
+counter 7 cycles after its cause at ``lane_rx`` (the last lane word, the
+start or 70th lane word that ends the packet, or the 64th cycle without a
+word) when the group has no other packet to send, and later otherwise. A read
+of the counter in between may or may not include it.
+
 A bad packet that has not yet left on the crossbar is dropped whole. A
 cut-through packet that has already begun to leave is ended on the crossbar
 with the bad flag, and its egress port discards it if nothing of it has been
-sent, or ends it with ``lane_tx_error``.
+sent. Otherwise the port sends the lane words taken, and one lane word of no
+meaning after them when their number is a multiple of four, and marks the
+last lane word sent with ``lane_tx_eop`` and ``lane_tx_error``, unless it ran
+out of words before (see Transmit).
 
 Routing
 -------
 
 Each group holds one route table of 256 entries, addressed by the destination
-ID. An entry holds one route byte for each of the group's four ports, port ``p``
-at bits ``[8p+7:8p]``.
+ID. An entry holds four route bytes whatever the group's width, port ``p``
+at bits ``[8p+7:8p]``. The byte of a port that the width does not have (for
+example switch port ``4g+1`` of a 4x group) is stored and read back like the
+others.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +271,9 @@ Crossbar ports of the partition
 -------------------------------
 
 Each crossbar direction is a valid and ready handshake: a word moves in a cycle
-where valid and ready are both high. Every word carries 16 sideband bits.
+where valid and ready are both high. While valid is high and ready low, the
+word and its sideband are held unchanged until taken. Every word carries 16
+sideband bits.
 The partition's ``xbar_tx_side`` is 0 from the cycle the reset acts and in
 every cycle in which ``xbar_tx_valid`` is low.
 
@@ -394,11 +408,13 @@ Configuration ports of the partition
    * - ``cfg_group_id``
      - in
      - 3
-     - the instance's crossbar port, tied at the top
+     - the instance's crossbar port, tied at the top, so it never changes
    * - ``cfg_width_map``
      - in
      - 12
-     - every group's width code, as sampled by the top
+     - every group's width code, as sampled by the top. It may change one
+       cycle after the partition's ``rst_n`` falls and is steady from then
+       until the next reset.
    * - ``cfg_req_valid``
      - in
      - 1
@@ -430,7 +446,8 @@ Configuration ports of the partition
    * - ``cfg_rsp_data``
      - out
      - 16
-     - route byte read, or drop counter (0 for a write)
+     - route byte read, with bits ``[15:8]`` 0, or drop counter (0 for a
+       write)
    * - ``cfg_done_valid``
      - in
      - 1
@@ -517,20 +534,28 @@ The unit finishes each packet in one of these ways, in this order of checks:
      - dropped, counted
 
 A response has destination ID and source ID of the request swapped, the same
-transaction ID and priority, hop count 0xFF, status 0 in the size field and
-link bits 0. It leaves as one crossbar word to the request's source port, with
-source crossbar port 6. A forwarded packet keeps its link bits and its source
-fields. A packet of fewer than 3 lane words, or whose end word carries bad, is
-dropped and counted with the oversized ones.
+transaction ID and priority, hop count 0xFF, status 0 in the size field, and
+link bits and reserved bits ``[25:24]`` 0. It leaves as one crossbar word to
+the request's source port, with source crossbar port 6. A forwarded packet
+keeps its link bits and its source fields. A packet of fewer than 3 lane words,
+or whose end word carries bad, is dropped and counted with the oversized ones.
 
 The time to live counts from the cycle in which the unit is ready to send a
 forward or response until its start word is granted; once that word has left,
-the rest of the packet follows. A value of 0 drops at once. A read of an offset that is not in the table below returns 0; a
-write to it, or to a read-only register, is ignored. Both are answered.
+the rest of the packet follows. Without contention the count starts 28 cycles
+after the last lane word of a read request at ``lane_rx``, 29 cycles after
+that of a write request and ``2L + ceil(L/4) + 17`` cycles after that of a
+forward of ``L`` lane words. An access to a route entry or drop counter
+starts it later by the wait for the partition's answer. A value of 0 drops at
+once. A read of an offset that is not in the table below returns 0; a write to
+it, or to a read-only register, is ignored. Both are answered. Bits outside a
+register's field are ignored on a write and read as 0.
 
-A forward or a response that has not left within the time to live is dropped
-and counted. When the unit has finished a packet in any way, it signals done to
-the packet's ingress port.
+A forward or a response whose start word has not been granted in the
+``16 x TTL`` cycles after its count starts (``TTL`` is the time to live
+register, and the count starts afresh for each packet) is dropped in the last
+of them and counted. When the unit has finished a packet in any way, it
+signals done to the packet's ingress port.
 
 .. list-table::
    :header-rows: 1
@@ -584,12 +609,14 @@ the packet's ingress port.
      - group width
      - RO
      -
-     - ``[11:0]`` every group's width code
+     - ``[11:0]`` every group's width code as sampled, so a code of 3 reads
+       as 3
    * - 0x010010
      - time to live
      - RW
      - 0x0400
-     - ``[15:0]`` in units of 16 cycles
+     - ``[15:0]`` in units of 16 cycles. A write applies from its own
+       response on, so a write of 0 drops that response.
    * - 0x010014
      - maintenance drop counter
      - RO, write clears
