@@ -303,8 +303,10 @@ module descriptor_queue (
   // Each route result lands in its entry at the end of the table's read cycle.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lookup_take |=> result_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_valid |-> !allocate[result_entry]);
+  // The share check also samples rst_n, since the share follows a new width one edge before a
+  // one-cycle reset clears the pointers.
   for (genvar p = 0; p < 4; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 6'(allocate_pointer[p] - head_pointer[p]) <= port_share);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rst_n |-> 6'(allocate_pointer[p] - head_pointer[p]) <= port_share);
   end
 
 endmodule

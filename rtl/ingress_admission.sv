@@ -183,9 +183,11 @@ module ingress_admission (
   end
 
   // CHECKS
+  // Checks against the width also sample rst_n. Disable iff reads it after the edge, and at the
+  // only edge of a one-cycle reset the credits are still those of the old width.
   for (genvar p = 0; p < 4; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_credit[p] <= fifo_words);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) descriptors_used[p] <= port_descriptors);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rst_n |-> word_credit[p] <= fifo_words);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rst_n |-> descriptors_used[p] <= port_descriptors);
   end
 
 endmodule

@@ -57,14 +57,15 @@ module rio_switch (
   end
 
   // WIDTH CAPTURE
-  // The map is taken three stages before the core leaves reset, so that the
-  // copies in front of the partitions and the partitions' own registers
-  // settle before their units start.
+  // The map is taken at the pin, at every edge that samples rst_n low, so that
+  // the copies in front of the partitions and the partitions' own registers
+  // hold it an edge before the reset reaches their units. A reset of one cycle
+  // then loads every unit's reset values for the new widths.
   logic [11:0] width_map;
 
   width_capture u_width_capture (
     .clk       (clk),
-    .rst_n     (reset_pin_n),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .lane_mode (lane_mode),
     .width_map (width_map)

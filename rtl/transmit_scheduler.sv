@@ -371,8 +371,10 @@ module transmit_scheduler #(
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count <= 3'd4);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_flight <= 4'(CREDITS));
+  // The FIFO check also samples rst_n, since the mask follows a new width one edge before a
+  // one-cycle reset clears the pointers.
   for (genvar p = 0; p < 4; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 11'(written_pointer[p] - read_pointer[p]) <= 11'({1'b0, index_mask} + 11'd1));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rst_n |-> 11'(written_pointer[p] - read_pointer[p]) <= 11'({1'b0, index_mask} + 11'd1));
   end
 
 endmodule

@@ -16,6 +16,9 @@ module switch_tb;
   // in flight through a core that keeps up vary by a few hundred.
   localparam int LINE_RATE_CYCLES = 16000;
 
+  // Words of FIFO that a packet of MAX_WORDS lane words fills
+  localparam int PACKET_WORDS = (MAX_WORDS + 3) / 4;
+
   // CLOCK
   logic clk = 1'b0;
   real period_ns = 0.94117;
@@ -198,14 +201,19 @@ module switch_tb;
 
   // RESET AND START
   task automatic reset_core(int cycles, bit [11:0] mode);
-    int first;
     env.mode_request = mode;
     wait_cycles(2);
+    pulse_reset(cycles);
+  endtask
+
+  // A lane_mode asked for just before this goes out in the cycle in which rst_n falls.
+  task automatic pulse_reset(int cycles);
+    int first;
     env.reset_request = cycles;
     wait_cycles(1);
     if (env.verbose)
       $display("cycle %0d: rst_n low from cycle %0d for %0d cycles, lane_mode %03h", env.cycle,
-               env.reset_first_low, cycles, mode);
+               env.reset_first_low, cycles, env.mode_request);
     first = env.reset_first_low;
     while (env.cycle < first + 6)
       @(posedge clk);
@@ -283,6 +291,55 @@ module switch_tb;
     env.port_tx(target, PATTERN_LOW, 0);
     env.send_many(filler, target, count, MAX_WORDS);
     wait_cycles(500);
+  endtask
+
+  // Each target's link stops and a filler fills its egress FIFO, so that the largest packets
+  // that a source then sends to it stay in the source's own FIFO. Ready must fall before that
+  // FIFO overflows, and not before the port holds half the packets that its descriptors allow,
+  // because ready keeps room for only a few cycles of starts. Then every packet must arrive.
+  task automatic fill_stopped(int sources[$], int fillers[$], int targets[$], string what);
+    packet sent[$];
+    int longest = 0;
+
+    foreach (targets[i]) begin
+      int filled = 128 * env.model.lanes_of_port(targets[i]) / PACKET_WORDS + 2;
+      env.port_tx(targets[i], PATTERN_LOW, 0);
+      env.send_many(fillers[i], targets[i], filled, MAX_WORDS);
+      longest += filled;
+    end
+    foreach (fillers[i])
+      while (!env.drivers[fillers[i]].idle())
+        @(posedge clk);
+    wait_cycles(MAX_WORDS + 20);
+
+    foreach (sources[i]) begin
+      int lanes = env.model.lanes_of_port(sources[i]);
+      int room = 256 * lanes / PACKET_WORDS;
+      int descriptors = 8 * lanes;
+      int started = 0;
+      for (int k = 0; k < room + 4; k++) begin
+        packet p = env.data_packet(sources[i], DEST_BASE + targets[i], MAX_WORDS);
+        env.send(p);
+        sent.push_back(p);
+      end
+      longest += room + 4;
+      wait_ready_low(sources[i], (room + 2) * ((MAX_WORDS + lanes - 1) / lanes));
+      foreach (sent[k])
+        if (sent[k].source == sources[i] && sent[k].start_cycle >= 0)
+          started++;
+      if (env.verbose)
+        $display("cycle %0d port %0d: %0d packets started before lane_rx_ready fell", env.cycle, sources[i], started);
+      if (started > room + 1)
+        env.fail($sformatf("cycle %0d port %0d: %0d largest packets started behind a full egress FIFO, more than the %0d that its ingress FIFO holds",
+                           env.cycle, sources[i], started, room));
+      else if (started < descriptors / 2)
+        env.fail($sformatf("cycle %0d port %0d: lane_rx_ready fell after %0d largest packets, with %0d descriptors and room for %0d",
+                           env.cycle, sources[i], started, descriptors, room));
+    end
+
+    foreach (targets[i])
+      env.port_tx(targets[i], PATTERN_FULL, 100);
+    wait_quiet(longest * MAX_WORDS + 1000, what);
   endtask
 
   // TESTS
@@ -720,10 +777,28 @@ module switch_tb;
     int narrow_ports[$] = '{8, 9, 10, 11, 16, 17, 18, 19};
     int new_sources[$] = '{0, 12, 4, 8, 16, 20, 21, 22, 23};
     int new_targets[$] = '{12, 0, 8, 4, 20, 16, 22, 23, 5};
+    int first_sources[$] = '{8, 4, 0};
+    int first_fillers[$] = '{9, 5, 21};
+    int first_targets[$] = '{16, 20, 12};
+    int narrowed_sources[$] = '{0, 1, 2, 3};
+    int narrowed_fillers[$] = '{8, 9, 10, 11};
+    int narrowed_targets[$] = '{4, 5, 6, 7};
+    int widened_sources[$] = '{0, 4, 5};
+    int widened_fillers[$] = '{16, 20, 21};
+    int widened_targets[$] = '{8, 12, 13};
     packet first[3];
     int waited;
 
-    start_switch(12'h624);
+    // Power-up with rst_n high and a first reset of one cycle, lane_mode steady throughout
+    rst_n = 1'b1;
+    env.reset_started = 1'b1;
+    env.mode_request = 12'h624;
+    wait_cycles(20);
+    pulse_reset(1);
+    wait_ready_all();
+    program_routes({first_sources, first_fillers}, {first_targets, first_targets});
+    fill_stopped(first_sources, first_fillers, first_targets, "packets behind stopped ports after power-up");
+
     program_routes(sources, targets);
     env.reg_write(0, REG_COMPONENT_TAG, 32'h0000_1234);
     env.reg_write(0, REG_TIME_TO_LIVE, 32'h0000_0077);
@@ -784,6 +859,24 @@ module switch_tb;
     env.stop_generators();
     wait_quiet(3000, "traffic in the new widths");
     check_drop_counters(new_sources);
+
+    // Every group from 4x to 1x in a reset of one cycle, lane_mode changed as rst_n falls
+    reset_core(3, 12'h000);
+    wait_ready_all();
+    wait_cycles(300);
+    env.mode_request = 12'hAAA;
+    pulse_reset(1);
+    wait_ready_all();
+    program_routes({narrowed_sources, narrowed_fillers}, {narrowed_targets, narrowed_targets});
+    fill_stopped(narrowed_sources, narrowed_fillers, narrowed_targets, "packets behind stopped 1x ports");
+
+    // And back to 4x and 2x
+    env.mode_request = 12'h444;
+    pulse_reset(1);
+    wait_ready_all();
+    program_routes({widened_sources, widened_fillers}, {widened_targets, widened_targets});
+    fill_stopped(widened_sources, widened_fillers, widened_targets, "packets behind stopped 4x and 2x ports");
+    check_drop_counters(widened_sources);
   endtask
 
   // lane_tx_ready at random, low for long stretches, and only the first lane of a port counts.
