@@ -534,7 +534,14 @@ rises on every port. No port takes a packet earlier.
 
 ``lane_mode`` is sampled during reset and held until the next one. It must be
 steady from the edge where ``rst_n`` is first sampled low until four cycles
-after it is sampled high. A width change needs a reset of the core.
+after it is sampled high. A width change needs a reset of the core, and a
+pulse of one cycle resets every group into its new width.
+
+The top samples ``lane_mode`` at every edge that samples ``rst_n`` low, and
+each partition gets the map on ``cfg_width_map`` in the same cycle as its own
+``rst_n`` falls. A partition needs the map from the edge where it samples
+``rst_n`` low, since it registers the map and then the group's mode before
+its units reset two edges later.
 
 Port budgets and latency
 ------------------------

@@ -201,11 +201,14 @@ Top level
 
 - **Reset distribution and width capture**. ``rst_n`` passes two register
   stages at the top before it reaches the partitions, which add two more. The
-  top's own flops get four stages as well. ``lane_mode`` is sampled while the
-  first reset stage is low and held until the next reset. Each partition
-  receives it as ``cfg_width_map`` from its own configuration stage. The map
-  is taken three stages before the core leaves reset, so the copies and the
-  partitions' own registers settle before their units start.
+  top's own flops get four stages as well. ``lane_mode`` is sampled at every
+  edge that samples ``rst_n`` low and held until the next reset. Each
+  partition receives it as ``cfg_width_map`` from its own configuration
+  stage, in the cycle in which its own ``rst_n`` falls, and registers it
+  twice more (the map and the group's mode). Every copy holds the new map an
+  edge before the reset reaches the units, so the reset values that follow
+  the width, such as the ingress word credit, are those of the new widths
+  after a reset of one cycle as after a longer one.
 - **Input stations**, one for each partition, at the spine centre beside the
   crossbar. A station is a skid-buffer register slice with valid, ready and a
   two-entry buffer, and its ready to the upstream side comes from a register,
@@ -767,6 +770,14 @@ commit names that reason.
        ``lane_group_route_30``. The same memory kept the mutant check's
        proof from replacing equivalent mutants. The function and the cell
        count (35,093) are unchanged.
+   * - ``27a85fd``
+     - ``lane_mode`` is captured at every edge that samples ``rst_n`` low,
+       an edge earlier than before, and the checks that compare state
+       against a width decode also sample ``rst_n``.
+     - A one-cycle reset that changed the width left the ingress word credit
+       of the old width, so a widened port held back starts early (the
+       ``reset`` run, with a one-cycle first reset and one-cycle width
+       changes).
 
 After that change both levels were rebuilt and judged in full
 (``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which

@@ -206,7 +206,7 @@ Open:
   1, 15, 19 and 104 are of the kinds that release 1.1 left (*Switch core
   plan*, Surviving mutants). The testbench is locked for this release.
 - A weakness of the project's four-state reset check, found by reasoning:
-  in the partition's one-cycle reset runs the simulator reports 98 failures
+  in the partition's one-cycle reset runs the simulator reports 66 failures
   of the RTL's concurrent assertions at one clock edge (6,123 ps), where
   the registers still hold unknowns, and the check reads only the last line
   of each log (`BENCH PASS`), not the simulator's messages or exit status.
