@@ -208,11 +208,14 @@ Top level
 
 - **Reset distribution and width capture**. ``rst_n`` passes two register
   stages at the top before it reaches the partitions, which add two more. The
-  top's own flops get four stages as well. ``lane_mode`` is sampled while the
-  first reset stage is low and held until the next reset. Each partition
-  receives it as ``cfg_width_map`` from its own configuration stage. The map
-  is taken three stages before the core leaves reset, so the copies and the
-  partitions' own registers settle before their units start.
+  top's own flops get four stages as well. ``lane_mode`` is sampled at every
+  edge that samples ``rst_n`` low and held until the next reset. Each
+  partition receives it as ``cfg_width_map`` from its own configuration
+  stage, in the cycle in which its own ``rst_n`` falls, and registers it
+  twice more (the map and the group's mode). Every copy holds the new map an
+  edge before the reset reaches the units, so the reset values that follow
+  the width, such as the ingress word credit, are those of the new widths
+  after a reset of one cycle as after a longer one.
 - **Input stations**, one for each partition, at the spine centre beside the
   crossbar. A station is a skid-buffer register slice with valid, ready and a
   two-entry buffer, and its ready to the upstream side comes from a register,
@@ -785,6 +788,14 @@ commit names that reason.
      - Finding S11 of *Design review*: under 8-byte packets at the PCS rate
        a route entry write was not answered while the packets lasted. The
        partition's synthesis gives 35,477 cells.
+   * - ``27a85fd``
+     - ``lane_mode`` is captured at every edge that samples ``rst_n`` low,
+       an edge earlier than before, and the checks that compare state
+       against a width decode also sample ``rst_n``.
+     - A one-cycle reset that changed the width left the ingress word credit
+       of the old width, so a widened port held back starts early (the
+       ``reset`` run, with a one-cycle first reset and one-cycle width
+       changes).
 
 After the change of ``e92d7d3`` both levels were rebuilt and judged in full
 (``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which
