@@ -74,6 +74,11 @@ package switch_env_pkg;
     bit back_to_back[PORTS];       // packets that all wait must leave with no column between them
     int idle_between[PORTS];
 
+    // TRANSMIT PACKING
+    int packing_left[PORTS];       // starts still to come before the last packet of a waiting set
+    bit packing_open[PORTS];       // the set's first packet has started
+    int packing_misses[PORTS];     // columns with free lanes, or empty, while a packet waited
+
     function new(int seed, real period);
       random = new(seed);
       period_ns = period;
@@ -338,6 +343,40 @@ package switch_env_pkg;
       end
     endfunction
 
+    // TRANSMIT PACKING
+    function void expect_packed(int n, int count);
+      packing_left[n] = count;
+      packing_open[n] = 1'b0;
+      packing_misses[n] = 0;
+    endfunction
+
+    // Every column taken from the first start up to the start of the last packet must be full.
+    function void check_packing(int n, int cycle, bit valid[4], bit sop[4], bit ready);
+      int lanes = monitors[n].lanes;
+      int used = 0;
+      int starts = 0;
+      if (packing_left[n] == 0 || !ready)
+        return;
+      for (int k = 0; k < lanes; k++) begin
+        used += valid[k];
+        starts += valid[k] && sop[k];
+      end
+      if (!packing_open[n] && starts == 0)
+        return;
+      packing_open[n] = 1'b1;
+      packing_left[n] -= starts;
+      if (packing_left[n] <= 0) begin
+        packing_left[n] = 0;
+        return;
+      end
+      if (used < lanes) begin
+        packing_misses[n]++;
+        if (verbose || packing_misses[n] <= 4)
+          $display("cycle %0d port %0d: column of %0d of %0d lanes while %0d packets wait", cycle, n,
+                   used, lanes, packing_left[n]);
+      end
+    endfunction
+
     // QUIET
     function bit quiet();
       for (int n = 0; n < PORTS; n++) begin
@@ -580,6 +619,7 @@ package switch_env_pkg;
           monitors[n].abandon();
           continue;
         end
+        check_packing(n, cycle, valid, sop, tx_ready[base]);
         monitors[n].step(cycle, data, valid, sop, eop, error, tx_ready[base]);
         while (monitors[n].finished.size() > 0) begin
           delivery d;

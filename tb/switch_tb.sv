@@ -1052,6 +1052,74 @@ module switch_tb;
     check_drop_counters(ports);
   endtask
 
+  // Packets stored whole behind a low lane_tx_ready leave in full columns once it rises, at
+  // every rate of ready.
+  task automatic send_waiting(int source, int target, int lengths[$], int percent, string what);
+    int lane_words = 0;
+    env.port_tx(target, PATTERN_LOW, 0);
+    foreach (lengths[i]) begin
+      env.send_data(source, target, lengths[i]);
+      lane_words += lengths[i];
+    end
+    wait_cycles(lane_words / env.model.lanes_of_port(source) + 300);
+    env.expect_packed(target, lengths.size());
+    env.port_tx(target, percent >= 100 ? PATTERN_FULL : PATTERN_RANDOM, percent);
+    wait_quiet(4 * lane_words + 2000, what);
+    if (env.packing_misses[target] > 0)
+      env.fail($sformatf("cycle %0d port %0d: %0d columns with free lanes before the last of %0d waiting packets (%s)",
+                         env.cycle, target, env.packing_misses[target], lengths.size(), what));
+    env.expect_packed(target, 0);
+  endtask
+
+  // Lengths of 2 to 69 lane words that the egress FIFO and descriptors of the width take whole.
+  function automatic void waiting_lengths(int lanes, ref int lengths[$]);
+    int packets = lanes == 4 ? env.random.range(3, 20) : lanes == 2 ? env.random.range(3, 10) : env.random.range(2, 4);
+    int word_limit = lanes == 4 ? 380 : lanes == 2 ? 180 : 80;
+    int words = 0;
+    lengths.delete();
+    while (lengths.size() < packets) begin
+      int length = env.random.range(0, 3) == 0 ? env.random.range(2, 9) : env.random.range(2, MAX_WORDS);
+      if (words + (length + 3) / 4 > word_limit)
+        break;
+      words += (length + 3) / 4;
+      lengths.push_back(length);
+    end
+  endfunction
+
+  task automatic test_packing();
+    int sources[$] = '{0, 8, 16, 17};
+    int targets[$] = '{4, 12, 20, 21};
+    int lengths[$];
+
+    start_switch(12'hA50);
+    program_routes(sources, targets);
+
+    // 1x after packets of 4k+1 lane words
+    send_waiting(16, 20, '{9, 5, 12}, 100, "1x after 9 and 5 lane words");
+    send_waiting(17, 21, '{5, 2, 13, 6}, 100, "1x after 5 and 13 lane words");
+
+    // 4x followers after ends at lanes 3, 2 and 0
+    send_waiting(0, 4, '{8, 2, 6}, 100, "4x after an end at lane 3");
+    send_waiting(0, 4, '{3, 2, 6}, 100, "4x after a packet of one column");
+    send_waiting(0, 4, '{5, 2, 6}, 100, "4x after an end at lane 0");
+    send_waiting(0, 4, '{5, 2, 2, 2, 5, 3, 2, 9}, 100, "4x short packets");
+    send_waiting(0, 4, '{45, 33, 37, 13, 13, 61, 33}, 100, "4x long packets");
+
+    // 2x
+    send_waiting(8, 12, '{5, 2, 3, 6, 9}, 100, "2x short packets");
+
+    // Random sets, at full and random transmit rates
+    for (int round = 0; round < 12; round++) begin
+      int percent = round % 3 == 2 ? env.random.range(30, 90) : 100;
+      waiting_lengths(4, lengths);
+      send_waiting(0, 4, lengths, percent, "4x random set");
+      waiting_lengths(2, lengths);
+      send_waiting(8, 12, lengths, percent, "2x random set");
+      waiting_lengths(1, lengths);
+      send_waiting(16 + round % 2, 20 + round % 2, lengths, percent, "1x random set");
+    end
+  endtask
+
   // END OF RUN
   function automatic void finish_run();
     // Every test delivers far more than this, so a lower count means the bench lost its traffic.
@@ -1118,6 +1186,7 @@ module switch_tb;
       "backpressure": test_backpressure();
       "errors": test_errors();
       "corners": test_corners();
+      "packing": test_packing();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 
