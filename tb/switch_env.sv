@@ -350,7 +350,8 @@ package switch_env_pkg;
       packing_misses[n] = 0;
     endfunction
 
-    // Every column taken from the first start up to the start of the last packet must be full.
+    // Every column taken after the first one up to the start of the last packet must be full.
+    // The first column is formed while ready is low, before the packets behind it have arrived.
     function void check_packing(int n, int cycle, bit valid[4], bit sop[4], bit ready);
       int lanes = monitors[n].lanes;
       int used = 0;
@@ -363,10 +364,11 @@ package switch_env_pkg;
       end
       if (!packing_open[n] && starts == 0)
         return;
-      packing_open[n] = 1'b1;
       packing_left[n] -= starts;
-      if (packing_left[n] <= 0) begin
+      if (packing_left[n] <= 0)
         packing_left[n] = 0;
+      if (!packing_open[n] || packing_left[n] == 0) begin
+        packing_open[n] = 1'b1;
         return;
       end
       if (used < lanes) begin

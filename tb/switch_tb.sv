@@ -1062,6 +1062,8 @@ module switch_tb;
       lane_words += lengths[i];
     end
     wait_cycles(lane_words / env.model.lanes_of_port(source) + 300);
+    if (env.verbose)
+      $display("cycle %0d port %0d: %0d waiting packets of %p lane words", env.cycle, target, lengths.size(), lengths);
     env.expect_packed(target, lengths.size());
     env.port_tx(target, percent >= 100 ? PATTERN_FULL : PATTERN_RANDOM, percent);
     wait_quiet(4 * lane_words + 2000, what);
@@ -1100,7 +1102,7 @@ module switch_tb;
 
     // 4x followers after ends at lanes 3, 2 and 0
     send_waiting(0, 4, '{8, 2, 6}, 100, "4x after an end at lane 3");
-    send_waiting(0, 4, '{3, 2, 6}, 100, "4x after a packet of one column");
+    send_waiting(0, 4, '{8, 3, 2, 6}, 100, "4x after a packet of one column");
     send_waiting(0, 4, '{5, 2, 6}, 100, "4x after an end at lane 0");
     send_waiting(0, 4, '{5, 2, 2, 2, 5, 3, 2, 9}, 100, "4x short packets");
     send_waiting(0, 4, '{45, 33, 37, 13, 13, 61, 33}, 100, "4x long packets");
