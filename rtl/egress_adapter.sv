@@ -12,6 +12,7 @@ module egress_adapter #(
   input  logic                   wide2,
 
   input  logic                   arrive,
+  input  logic                   arrive_open,      // a packet of this port is arriving
   output logic                   arrive_bank,
   output logic [7:0]             arrive_addr,
   input  logic [1:0]             written,          // words of this port written into the banks this cycle
@@ -20,8 +21,14 @@ module egress_adapter #(
   output logic                   read_bank,
   output logic [7:0]             read_addr,
   input  logic                   read_grant,
+  output logic                   pair_request,     // 4x: the word after it as well
+  output logic [7:0]             pair_addr,
+  input  logic                   pair_grant,
   input  logic                   return_valid,
-  input  logic [127:0]           incoming,         // the bank word returned to this port
+  input  logic                   return_pair,      // a second word returns, from the other bank
+  input  logic [127:0]           incoming,         // the first bank word returned to this port
+  input  logic [127:0]           even_word,        // 4x: both bank outputs
+  input  logic [127:0]           odd_word,
   output logic [DEPTH-1:0]       slot_write,
   input  logic [127:0]           slot_value [DEPTH],
 
@@ -37,6 +44,12 @@ module egress_adapter #(
   input  logic                   next_bad,
   input  logic [1:0]             next_last,
   input  logic [4:0]             next_length,
+  input  logic                   third_valid,      // the packet after next
+  input  logic                   third_cut,
+  input  logic                   third_done,
+  input  logic                   third_bad,
+  input  logic [1:0]             third_last,
+  input  logic [4:0]             third_length,
   output logic                   head_pop,
   output logic                   head_pop_two,
 
@@ -75,15 +88,25 @@ module egress_adapter #(
 
   logic [SLOT_BITS-1:0]  depth_last;
   logic [COUNT_BITS-1:0] depth;
+  logic                 interleave;
+  logic [SLOT_BITS-1:0] write_order;     // slots in ring order, see PREFETCHED WORDS
+  logic [SLOT_BITS-1:0] read_order;
+  logic [SLOT_BITS-1:0] after_order;
+  logic [SLOT_BITS-1:0] third_order;
   logic [SLOT_BITS-1:0] entry_write_index;
+  logic [SLOT_BITS-1:0] entry_pair_index;
   logic [SLOT_BITS-1:0] entry_read_index;
+  logic [SLOT_BITS-1:0] entry_after_index;
+  logic [SLOT_BITS-1:0] entry_third_index;
   logic [COUNT_BITS-1:0] stored;
   logic [COUNT_BITS-1:0] pending;
+  logic [1:0]           returns;
+  logic [1:0]           grants;
   logic [127:0]         word;
   logic [127:0]         stored_word;
 
   logic [127:0] second_word;
-  logic [SLOT_BITS-1:0] entry_after_index;
+  logic [127:0] third_word;
 
   logic [4:0] word_number;               // of the head word in its packet, from 1
   logic       started;
@@ -93,7 +116,11 @@ module egress_adapter #(
   logic       complete_now;
   logic       next_complete;
   logic       after_complete;
+  logic       later_complete;
+  logic       settled;                   // every packet that has a descriptor is in the banks
+  logic       third_complete;
   logic [5:0] length_both;
+  logic [6:0] length_three;
   logic [COUNT_BITS:0] prefetched;
   logic       first_words;
   logic       released;
@@ -129,6 +156,13 @@ module egress_adapter #(
   logic [2:0] follow_rest;
   logic       follow_retire;
   logic       follow_ends;
+  logic [2:0] third_room;
+  logic [2:0] third_from;                // lane of the column where the third packet starts
+  logic       third_single;
+  logic [2:0] third_count;
+  logic       third_ready;
+  logic       third_start;
+  logic       third_retire;
   logic [2:0] fill;
   logic       discard_retire;
 
@@ -172,8 +206,17 @@ module egress_adapter #(
   assign read_addr = word_address(fetch_pointer[PTR_BITS-1:1], wide4, wide2);
   assign read_request = (fetch_pointer != written_pointer) && (pending < depth);
 
+  // In 4x a column can take up to three words, so a second read goes to the
+  // other bank in the same cycle whenever the word after is written too.
+  logic [PTR_BITS-1:0] pair_pointer;
+
+  assign pair_pointer = (fetch_pointer + 1'b1) & mask;
+  assign pair_addr = word_address(pair_pointer[PTR_BITS-1:1], wide4, wide2);
+  assign pair_request = four_lanes && (pair_pointer != written_pointer) && (pending + 1'b1 < depth);
+  assign grants = 2'(read_grant) + 2'(pair_grant);
+
   assign arrive_next = arrive ? ((arrive_pointer + 1'b1) & mask) : arrive_pointer;
-  assign fetch_next = read_grant ? ((fetch_pointer + 1'b1) & mask) : fetch_pointer;
+  assign fetch_next = (fetch_pointer + PTR_BITS'(grants)) & mask;
   assign occupancy = (arrive_pointer - fetch_pointer) & mask;
 
   // The room flags are registered so that the crossbar ready has little
@@ -208,35 +251,60 @@ module egress_adapter #(
     assign depth = COUNT_BITS'(DEPTH);
   end
 
+  // Words fill the slots in ring order. The six slots of port 0 outside 1x
+  // are visited as 0, 3, 1, 4, 2, 5, so that slots 0 to 2 take the even
+  // bank's words and slots 3 to 5 the odd bank's, and two words can return
+  // in one cycle without a data select for each slot.
+  assign interleave = (MAX_LANES == 4) && (DEPTH == 6) && (wide4 || wide2);
+
+  function automatic logic [SLOT_BITS-1:0] ring_add(input logic [SLOT_BITS-1:0] order, input logic [1:0] step,
+                                                    input logic [SLOT_BITS-1:0] last);
+    logic [SLOT_BITS:0] sum;
+    sum = {1'b0, order} + (SLOT_BITS+1)'(step);
+    if (sum > {1'b0, last}) begin
+      sum = sum - {1'b0, last} - 1'b1;
+    end
+    return sum[SLOT_BITS-1:0];
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] slot_of(input logic [SLOT_BITS-1:0] order, input logic split);
+    if (split) begin
+      return order[0] ? SLOT_BITS'((order >> 1) + 3) : SLOT_BITS'(order >> 1);
+    end
+    return order;
+  endfunction
+
+  assign entry_write_index = slot_of(write_order, interleave);
+  assign entry_pair_index = slot_of(ring_add(write_order, 2'd1, depth_last), interleave);
+  assign entry_read_index = slot_of(read_order, interleave);
+  assign entry_after_index = slot_of(after_order, interleave);
+  assign entry_third_index = slot_of(third_order, interleave);
+  assign returns = 2'(return_valid) + 2'(return_pair);
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      slot_write[i] = return_valid && (entry_write_index == SLOT_BITS'(i));
+      slot_write[i] = (return_valid && (entry_write_index == SLOT_BITS'(i))) ||
+                      (return_pair && (entry_pair_index == SLOT_BITS'(i)));
     end
   end
 
-  // Up to two words leave the slots in a cycle, when a packet ends in a
-  // column and the next one starts in its free lanes.
+  // Up to three words leave the slots in a cycle, when packets end in a
+  // column and the next ones start in its free lanes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_write_index <= '0;
-      entry_read_index <= '0;
-      entry_after_index <= SLOT_BITS'(1);
+      write_order <= '0;
+      read_order <= '0;
+      after_order <= SLOT_BITS'(1);
+      third_order <= SLOT_BITS'(2);
       stored <= '0;
       pending <= '0;
     end else begin
-      if (return_valid) begin
-        entry_write_index <= (entry_write_index == depth_last) ? '0 : entry_write_index + 1'b1;
-      end
-      if (word_done == 2'd1) begin
-        entry_read_index <= entry_after_index;
-        entry_after_index <= (entry_after_index == depth_last) ? '0 : entry_after_index + 1'b1;
-      end else if (word_done == 2'd2) begin
-        entry_read_index <= (entry_after_index == depth_last) ? '0 : entry_after_index + 1'b1;
-        entry_after_index <= (entry_after_index == depth_last) ? SLOT_BITS'(1) :
-                             (entry_after_index + 1'b1 == depth_last) ? '0 : entry_after_index + SLOT_BITS'(2);
-      end
-      stored <= stored + COUNT_BITS'(return_valid) - COUNT_BITS'(word_done);
-      pending <= pending + COUNT_BITS'(read_grant) - COUNT_BITS'(word_done);
+      write_order <= ring_add(write_order, returns, depth_last);
+      read_order <= ring_add(read_order, word_done, depth_last);
+      after_order <= ring_add(after_order, word_done, depth_last);
+      third_order <= ring_add(third_order, word_done, depth_last);
+      stored <= stored + COUNT_BITS'(returns) - COUNT_BITS'(word_done);
+      pending <= pending + COUNT_BITS'(grants) - COUNT_BITS'(word_done);
     end
   end
 
@@ -249,19 +317,41 @@ module egress_adapter #(
     end
   end
 
-  // The word after the head is taken from the slots alone, because a packet
-  // is packed behind another only with three words prefetched.
+  // In 4x the words after the head may also be arriving. A word's bank is
+  // the parity of its place in the ring, so each is taken from its slot or
+  // from the bank output of that parity.
+  logic [127:0] second_stored;
+  logic [127:0] third_stored;
+
   if (MAX_LANES > 1) begin : g_second
     always_comb begin
-      second_word = slot_value[0];
+      second_stored = slot_value[0];
       for (int i = 1; i < DEPTH; i++) begin
         if (entry_after_index == SLOT_BITS'(i)) begin
-          second_word = slot_value[i];
+          second_stored = slot_value[i];
         end
       end
     end
   end else begin : g_second
-    assign second_word = stored_word;
+    assign second_stored = stored_word;
+  end
+
+  if (MAX_LANES == 4) begin : g_third
+    always_comb begin
+      third_stored = slot_value[0];
+      for (int i = 1; i < DEPTH; i++) begin
+        if (entry_third_index == SLOT_BITS'(i)) begin
+          third_stored = slot_value[i];
+        end
+      end
+    end
+
+    assign second_word = (stored >= COUNT_BITS'(2) || !four_lanes) ? second_stored : read_order[0] ? even_word : odd_word;
+    assign third_word = (stored >= COUNT_BITS'(3)) ? third_stored : read_order[0] ? odd_word : even_word;
+  end else begin : g_third
+    assign third_stored = second_stored;
+    assign second_word = second_stored;
+    assign third_word = second_stored;
   end
 
   // A word that arrives while the prefetch is empty is used at once, and is
@@ -276,28 +366,50 @@ module egress_adapter #(
   // last word is written.
   assign written_in_packet = (written_pointer - frame_pointer) & mask;
   assign length_both = {1'b0, head_length} + {1'b0, next_length};
+  assign length_three = {1'b0, length_both} + {2'b00, third_length};
   assign complete_now = head_done && (written_in_packet >= PTR_BITS'(head_length));
   assign next_complete = next_done && (written_in_packet >= PTR_BITS'(length_both));
+  assign third_complete = third_valid && third_done && (written_in_packet >= PTR_BITS'(length_three));
+
+  // The flags of the packets behind the head are judged again after a pop,
+  // which leaves them low for a cycle. A port whose arrived words are all
+  // written and whose last packet has ended holds complete packets only,
+  // and that is known without the lengths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= !arrive && !arrive_open && (written_pointer == arrive_pointer);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_complete <= 1'b0;
       after_complete <= 1'b0;
+      later_complete <= 1'b0;
     end else if (packet_done) begin
-      packet_complete <= next_complete && !head_pop_two;
-      after_complete <= 1'b0;
+      packet_complete <= head_pop_two ? third_complete : next_complete;
+      after_complete <= !head_pop_two && third_complete;
+      later_complete <= 1'b0;
     end else begin
       packet_complete <= complete_now;
       after_complete <= next_complete;
+      later_complete <= third_complete;
     end
   end
 
   // A packet starts once its first two words, or its only word, are in the
   // prefetch or arriving. Counting words in the banks instead would spend
-  // the two-word margin on the read latency.
-  assign prefetched = (COUNT_BITS+1)'(stored) + (COUNT_BITS+1)'(return_valid);
-  assign first_words = (prefetched >= (COUNT_BITS+1)'(2)) || (prefetched != '0 && head_done && head_length == 5'd1);
-  assign released = (head_cut || packet_complete) && first_words;
+  // the two-word margin on the read latency. In 1x and 2x a word lasts four
+  // or two columns, so there a granted second word is early enough. Waiting
+  // for it would leave a column empty behind a short last word, because the
+  // slots cannot hold two words of the next packet behind the last two of
+  // the head.
+  assign prefetched = (COUNT_BITS+1)'(stored) + (COUNT_BITS+1)'(returns);
+  assign first_words = (prefetched >= (COUNT_BITS+1)'(2)) || (prefetched != '0 && head_done && head_length == 5'd1) ||
+                       (!four_lanes && stored != '0 && pending >= COUNT_BITS'(2));
+  assign released = (head_cut || packet_complete || settled) && first_words;
   assign discard = (!started && head_valid && head_bad) || aborting;
   assign last_word = head_done && (word_number == head_length);
 
@@ -324,18 +436,32 @@ module egress_adapter #(
   assign head_retire = head_used && (head_fits || head_rest < width);
   assign head_ends = head_used && head_fits && last_word;
 
-  // The next packet is packed behind a started one when its own start rule
-  // holds and its first two words, or its only word, follow the head word
-  // in the prefetch.
+  // The next packet is packed behind the head by the same start rule: its
+  // first word is in the prefetch behind the head word, or arriving in 4x,
+  // and its second word has been granted.
   assign follow_single = next_done && (next_length == 5'd1);
-  assign follow_ready = next_valid && !next_bad && (next_cut || after_complete) &&
-                        (follow_single ? (stored >= COUNT_BITS'(2)) : (prefetched >= (COUNT_BITS+1)'(3)));
-  assign follow = (MAX_LANES > 1) && started && head_ends && (follow_room != 3'd0) && follow_ready;
+  assign follow_ready = next_valid && !next_bad && (next_cut || after_complete || settled) &&
+                        (four_lanes ? (prefetched >= (COUNT_BITS+1)'(2)) : (stored >= COUNT_BITS'(2))) &&
+                        (follow_single || (pending >= COUNT_BITS'(3)));
+  assign follow = (MAX_LANES > 1) && head_ends && (follow_room != 3'd0) && follow_ready;
   assign follow_count = follow_single ? {1'b0, next_last} + 3'd1 : 3'd4;
   assign follow_fits = (follow_count <= follow_room);
   assign follow_rest = follow_count - follow_room;
   assign follow_retire = follow && (four_lanes || (follow_single && next_last <= 2'd1));
   assign follow_ends = follow && follow_single && follow_fits;
+
+  // In 4x a follower that ends can leave lanes free, and the packet after it
+  // starts there by the same rule. Its first word goes to the carry, or,
+  // when it is its only word, stays in the slots at an offset.
+  assign third_room = follow_room - follow_count;
+  assign third_from = 3'd4 - third_room;
+  assign third_single = third_done && (third_length == 5'd1);
+  assign third_count = third_single ? {1'b0, third_last} + 3'd1 : 3'd4;
+  assign third_ready = third_valid && !third_bad && (third_cut || later_complete || settled) &&
+                       (prefetched >= (COUNT_BITS+1)'(3)) && (third_single || (pending >= COUNT_BITS'(4)));
+  assign third_start = (MAX_LANES == 4) && four_lanes && follow_ends && (third_room != 3'd0) &&
+                       (third_count > third_room) && third_ready;
+  assign third_retire = third_start && !third_single;
 
   // When the source of a started packet stalls and the prefetch runs dry,
   // the packet is ended at once with eop and error on its first lane, so
@@ -346,7 +472,7 @@ module egress_adapter #(
   always_comb begin
     if (starved) begin
       fill = 3'd1;
-    end else if (follow_ends) begin
+    end else if (follow_ends && !third_start) begin
       fill = {1'b0, carry_count} + final_left + follow_count;
     end else if (follow || (head_used && !head_fits)) begin
       fill = width;
@@ -362,8 +488,11 @@ module egress_adapter #(
   for (genvar s = 0; s < MAX_LANES; s++) begin : g_slot
     logic [2:0] position;                // of this lane in the head word
     logic [1:0] follow_lane;
+    logic [1:0] third_lane;
     logic       in_carry;
     logic       in_head;
+    logic       in_follow;
+    logic [31:0] later_value;
     logic       carry_last;
     logic       head_last_lane;
     logic       follow_last_lane;
@@ -373,20 +502,24 @@ module egress_adapter #(
     assign follow_lane = 2'(position - {1'b0, head_last} - 3'd1);
     assign in_carry = (3'(s) < {1'b0, carry_count});
     assign in_head = !last_word || (position <= {1'b0, head_last});
+    assign third_lane = 2'(3'(s) - third_from);
+    assign in_follow = (MAX_LANES < 4) || !third_start || (3'(s) < third_from);
+    assign later_value = in_follow ? second_word[127 - 32*follow_lane -: 32] : third_word[127 - 32*third_lane -: 32];
     assign carry_last = carry_end && (3'(s) + 3'd1 == {1'b0, carry_count});
     assign head_last_lane = head_ends && (position == {1'b0, head_last});
     assign follow_last_lane = follow_ends && (3'(s) + 3'd1 == {1'b0, carry_count} + final_left + follow_count);
 
     if (s < MAX_LANES - 1) begin : g_carried
-      assign value = in_carry ? carry_data[s] : in_head ? word[127 - 32*position[1:0] -: 32] : second_word[127 - 32*follow_lane -: 32];
+      assign value = in_carry ? carry_data[s] : in_head ? word[127 - 32*position[1:0] -: 32] : later_value;
     end else begin : g_top
-      assign value = in_head ? word[127 - 32*position[1:0] -: 32] : second_word[127 - 32*follow_lane -: 32];
+      assign value = in_head ? word[127 - 32*position[1:0] -: 32] : later_value;
     end
 
     assign column_data[32*s +: 32] = value;
     assign column_lanes[s] = (3'(s) < fill);
     assign column_sop[s] = !starved && ((head_start && 3'(s) == {1'b0, carry_count}) ||
-                                        (follow && 3'(s) == {1'b0, carry_count} + final_left));
+                                        (follow && 3'(s) == {1'b0, carry_count} + final_left) ||
+                                        (third_start && 3'(s) == third_from));
     assign column_eop[s] = starved ? (s == 0) : (carry_last || head_last_lane || follow_last_lane);
     assign column_error[s] = starved ? (s == 0) : ((carry_last && carry_error) || (head_last_lane && head_bad));
   end
@@ -402,9 +535,9 @@ module egress_adapter #(
   logic        carry_take;
 
   assign carry_from_follow = follow;
-  assign carry_base = carry_from_follow ? follow_room[1:0] : 2'(offset + head_room[1:0]);
-  assign carry_source = carry_from_follow ? second_word : word;
-  assign carry_take = advance && !starved && ((head_retire && !head_fits) || (follow_retire && !follow_fits));
+  assign carry_base = third_retire ? third_room[1:0] : carry_from_follow ? follow_room[1:0] : 2'(offset + head_room[1:0]);
+  assign carry_source = third_retire ? third_word : carry_from_follow ? second_word : word;
+  assign carry_take = advance && !starved && ((head_retire && !head_fits) || (follow_retire && !follow_fits) || third_retire);
 
   if (MAX_LANES > 1) begin : g_carry
     clock_gate u_carry_gate (
@@ -433,7 +566,8 @@ module egress_adapter #(
   // from the prefetch one a cycle, without a column.
   assign advance = column_load && column_valid;
   assign discard_retire = discard && word_ready;
-  assign word_done = ((advance && !starved) ? (2'(head_retire) + 2'(follow_retire)) : 2'd0) + 2'(discard_retire);
+  assign word_done = ((advance && !starved) ? (2'(head_retire) + 2'(follow_retire) + 2'(third_retire)) : 2'd0) +
+                     2'(discard_retire);
   assign packet_done = (advance && !starved && head_retire && last_word) || (discard_retire && last_word);
   assign head_pop = packet_done;
   assign head_pop_two = packet_done && follow_single && follow_retire;
@@ -463,6 +597,8 @@ module egress_adapter #(
         end else begin
           if (head_used && !head_retire) begin
             offset <= 2'(offset + head_room[1:0]);
+          end else if (third_start && !third_retire) begin
+            offset <= third_room[1:0];
           end else if (follow && !follow_retire) begin
             offset <= follow_room[1:0];
           end else begin
@@ -476,6 +612,10 @@ module egress_adapter #(
             carry_count <= follow_rest[1:0];
             carry_end <= follow_single;
             carry_error <= 1'b0;
+          end else if (third_retire) begin
+            carry_count <= 2'(3'd4 - third_room);
+            carry_end <= 1'b0;
+            carry_error <= 1'b0;
           end else begin
             carry_count <= 2'd0;
             carry_end <= 1'b0;
@@ -484,8 +624,8 @@ module egress_adapter #(
       end
 
       if (packet_done) begin
-        word_number <= (follow_retire && !follow_single) ? 5'd2 : 5'd1;
-        started <= advance && follow && !head_pop_two;
+        word_number <= ((follow_retire && !follow_single) || third_retire) ? 5'd2 : 5'd1;
+        started <= advance && ((follow && !head_pop_two) || third_start);
         if (head_pop_two) begin
           frame_pointer <= (frame_pointer + PTR_BITS'(head_length) + 1'b1) & mask;
         end else begin
@@ -507,7 +647,7 @@ module egress_adapter #(
     !(arrive && (occupancy == mask) && !read_grant));
 
   prefetch_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(return_valid && (stored == depth) && (word_done == 2'd0)));
+    !((COUNT_BITS+1)'(stored) + (COUNT_BITS+1)'(returns) > (COUNT_BITS+1)'(depth) + (COUNT_BITS+1)'(word_done)));
 
   carry_inside_column: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !({1'b0, carry_count} >= width && carry_count != 2'd0));

@@ -20,9 +20,13 @@ module egress_buffer (
   input  logic [3:0]   read_bank,
   input  logic [7:0]   read_addr [4],
   output logic [3:0]   read_grant,
+  input  logic         pair_request,     // port 0 in 4x: the next word as well, from the other bank
+  input  logic [7:0]   pair_addr,
+  output logic         pair_grant,
 
   output logic [3:0]   return_to,        // per port, its read data is on return_data this cycle
-  output logic [3:0]   return_odd,       // and comes from the odd bank
+  output logic [3:0]   return_odd,       // and its first word comes from the odd bank
+  output logic         return_pair,      // port 0 takes a word from each bank
   output logic [127:0] return_data [2]
 );
 
@@ -34,6 +38,9 @@ module egress_buffer (
   logic [1:0] read_here;
   logic [1:0] read_port [2];
   logic [1:0] rotate [2];
+  logic       pair_wanted;
+  logic [7:0] port0_addr [2];
+  logic [1:0] pair_here;
 
   logic [1:0]   pin_enable;
   logic [1:0]   pin_write;
@@ -41,14 +48,22 @@ module egress_buffer (
   logic [127:0] pin_wdata [2];
   logic [1:0]   pin_read;
   logic [1:0]   pin_port [2];
+  logic [1:0]   pin_pair;
 
   // READ REQUESTS BY BANK
+  // A pair is asked for only in 4x, where port 0 reads alone, and only when
+  // its first word's bank is not taken by a write, so that the two words
+  // always return together or the first alone.
+  assign pair_wanted = read_request[0] && pair_request && !write_forced[read_bank[0]];
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int p = 0; p < 4; p++) begin
         bank_request[b][p] = read_request[p] && (read_bank[p] == b[0]);
       end
+      bank_request[b][0] = bank_request[b][0] || (pair_wanted && (read_bank[0] != b[0]));
       read_wanted[b] = |bank_request[b];
+      port0_addr[b] = (read_bank[0] == b[0]) ? read_addr[0] : pair_addr;
     end
   end
 
@@ -89,7 +104,12 @@ module egress_buffer (
     for (int p = 0; p < 4; p++) begin
       read_grant[p] = (read_here[0] && (read_port[0] == p[1:0])) || (read_here[1] && (read_port[1] == p[1:0]));
     end
+    for (int b = 0; b < 2; b++) begin
+      pair_here[b] = read_here[b] && (read_port[b] == 2'd0) && (read_bank[0] != b[0]);
+    end
   end
+
+  assign pair_grant = |pair_here;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
@@ -108,7 +128,9 @@ module egress_buffer (
         pin_enable[b] <= 1'b0;
         pin_write[b] <= 1'b0;
         pin_read[b] <= 1'b0;
+        pin_pair[b] <= 1'b0;
       end else begin
+        pin_pair[b] <= pair_here[b];
         pin_enable[b] <= write_head_here[b] || write_second_here[b] || read_here[b];
         pin_write[b] <= write_head_here[b] || write_second_here[b];
         pin_read[b] <= read_here[b];
@@ -125,7 +147,7 @@ module egress_buffer (
       end else if (write_second_here[b]) begin
         pin_addr[b] <= second_addr;
       end else begin
-        pin_addr[b] <= read_addr[read_port[b]];
+        pin_addr[b] <= (read_port[b] == 2'd0) ? port0_addr[b] : read_addr[read_port[b]];
       end
     end
   end
@@ -161,8 +183,16 @@ module egress_buffer (
         return_odd[p] <= 1'b0;
       end else begin
         return_to[p] <= (pin_read[0] && (pin_port[0] == p[1:0])) || (pin_read[1] && (pin_port[1] == p[1:0]));
-        return_odd[p] <= pin_read[1] && (pin_port[1] == p[1:0]);
+        return_odd[p] <= pin_read[1] && (pin_port[1] == p[1:0]) && !pin_pair[1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_pair <= 1'b0;
+    end else begin
+      return_pair <= |pin_pair;
     end
   end
 

@@ -30,6 +30,13 @@ module egress_descriptors (
   output logic [1:0] next_last [4],
   output logic [4:0] next_length [4],
 
+  output logic       third_valid,        // port 0: the entry after next, registered
+  output logic       third_cut,
+  output logic       third_done,
+  output logic       third_bad,
+  output logic [1:0] third_last,
+  output logic [4:0] third_length,
+
   output logic [3:0] room_one,           // registered, see PER-PORT QUEUES
   output logic [3:0] room_margin
 );
@@ -48,6 +55,9 @@ module egress_descriptors (
   logic [4:0] allocate_index [4];
   logic [4:0] after_index [4];
   logic [4:0] later_index [4];
+  logic [4:0] latest_index;              // port 0: two and three entries after the next
+  logic [4:0] furthest_index;
+  logic       third_valid_next;
   logic [3:0] allocate_port;
   logic [4:0] write_index;
   logic       entry_write;
@@ -127,11 +137,25 @@ module egress_descriptors (
 
     assign head_valid[p] = (count != '0);
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        next_valid[p] <= 1'b0;
-      end else begin
-        next_valid[p] <= (count_next > (BITS+1)'(1)) && !pop_two[p];
+    if (p == 0) begin : g_third
+      assign latest_index = base | 5'((later_pointer + 1'b1) & pointer_mask);
+      assign furthest_index = base | 5'((later_pointer + 2'd2) & pointer_mask);
+      assign third_valid_next = (count_next > (BITS+1)'(2));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          next_valid[p] <= 1'b0;
+        end else begin
+          next_valid[p] <= (count_next > (BITS+1)'(1));
+        end
+      end
+    end else begin : g_third
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          next_valid[p] <= 1'b0;
+        end else begin
+          next_valid[p] <= (count_next > (BITS+1)'(1)) && !pop_two[p];
+        end
       end
     end
 
@@ -178,10 +202,73 @@ module egress_descriptors (
     assign later_length = later_hit[p] ? write_length : entry_length[later_index[p]];
 
     // The entry after the head is held in registers as well, for the
-    // adapter's decision to pack a packet behind the head. After two pops it
-    // is marked not valid for a cycle instead of reading a third entry.
+    // adapter's decision to pack a packet behind the head. Port 0 packs up
+    // to three packets into a column, so it loads that entry after two pops
+    // too and holds the entry after it as well. The other ports mark it not
+    // valid for a cycle after two pops instead of reading a third entry.
+    logic       latest_cut;
+    logic       latest_done;
+    logic       latest_bad;
+    logic [1:0] latest_last;
+    logic [4:0] latest_length;
+
+    if (p == 0) begin : g_latest
+      logic latest_hit;
+      logic furthest_hit;
+
+      assign latest_hit = entry_write && (write_index == latest_index);
+      assign furthest_hit = entry_write && (write_index == furthest_index);
+      assign latest_cut = (latest_hit && allocate) ? write_cut : entry_cut[latest_index];
+      assign latest_done = latest_hit ? write_done : entry_done[latest_index];
+      assign latest_bad = latest_hit ? write_bad : entry_bad[latest_index];
+      assign latest_last = latest_hit ? write_last : entry_last[latest_index];
+      assign latest_length = latest_hit ? write_length : entry_length[latest_index];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          third_valid <= 1'b0;
+        end else begin
+          third_valid <= third_valid_next;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (pop_two[p]) begin
+          third_cut <= (furthest_hit && allocate) ? write_cut : entry_cut[furthest_index];
+          third_done <= furthest_hit ? write_done : entry_done[furthest_index];
+          third_bad <= furthest_hit ? write_bad : entry_bad[furthest_index];
+          third_last <= furthest_hit ? write_last : entry_last[furthest_index];
+          third_length <= furthest_hit ? write_length : entry_length[furthest_index];
+        end else if (pop[p]) begin
+          third_cut <= latest_cut;
+          third_done <= latest_done;
+          third_bad <= latest_bad;
+          third_last <= latest_last;
+          third_length <= latest_length;
+        end else begin
+          third_cut <= later_cut;
+          third_done <= later_done;
+          third_bad <= later_bad;
+          third_last <= later_last;
+          third_length <= later_length;
+        end
+      end
+    end else begin : g_latest
+      assign latest_cut = later_cut;
+      assign latest_done = later_done;
+      assign latest_bad = later_bad;
+      assign latest_last = later_last;
+      assign latest_length = later_length;
+    end
+
     always_ff @(posedge clk) begin
-      if (pop[p]) begin
+      if (pop_two[p]) begin
+        next_cut[p] <= latest_cut;
+        next_done_held[p] <= latest_done;
+        next_bad[p] <= latest_bad;
+        next_last[p] <= latest_last;
+        next_length[p] <= latest_length;
+      end else if (pop[p]) begin
         next_cut[p] <= later_cut;
         next_done_held[p] <= later_done;
         next_bad[p] <= later_bad;

@@ -198,6 +198,10 @@ module egress_path (
   logic [1:0]   written [4];
   logic [3:0]   port_return;
   logic [3:0]   port_return_odd;
+  logic         pair_request;
+  logic [7:0]   pair_addr;
+  logic         pair_grant;
+  logic         return_pair;
 
   egress_buffer u_buffer (
     .clk           (clk),
@@ -218,8 +222,12 @@ module egress_path (
     .read_bank     (read_bank),
     .read_addr     (read_addr),
     .read_grant    (read_grant),
+    .pair_request  (pair_request),
+    .pair_addr     (pair_addr),
+    .pair_grant    (pair_grant),
     .return_to     (port_return),
     .return_odd    (port_return_odd),
+    .return_pair   (return_pair),
     .return_data   (return_data)
   );
 
@@ -246,6 +254,12 @@ module egress_path (
   logic [4:0] desc_next_length [4];
   logic [3:0] desc_room_one;
   logic [3:0] desc_room_margin;
+  logic       desc_third_valid;
+  logic       desc_third_cut;
+  logic       desc_third_done;
+  logic       desc_third_bad;
+  logic [1:0] desc_third_last;
+  logic [4:0] desc_third_length;
 
   egress_descriptors u_descriptors (
     .clk          (clk),
@@ -275,6 +289,12 @@ module egress_path (
     .next_bad     (desc_next_bad),
     .next_last    (desc_next_last),
     .next_length  (desc_next_length),
+    .third_valid  (desc_third_valid),
+    .third_cut    (desc_third_cut),
+    .third_done   (desc_third_done),
+    .third_bad    (desc_third_bad),
+    .third_last   (desc_third_last),
+    .third_length (desc_third_length),
     .room_one     (desc_room_one),
     .room_margin  (desc_room_margin)
   );
@@ -284,7 +304,9 @@ module egress_path (
   // group of port 2 as well (six words) and port 1 one slot of the group of
   // port 3 (four words). In 1x every port has its own three. Every slot is
   // written from one of the two bank outputs, so sharing adds no data
-  // multiplexer.
+  // multiplexer. Outside 1x the two groups of port 0 hold its even and its
+  // odd words, so that both banks can return to it in one cycle.
+  logic [127:0] incoming0;
   logic [3:0]   group_odd;
   logic [127:0] group_data [4];
   logic [2:0]   group_write [4];
@@ -296,9 +318,9 @@ module egress_path (
   logic [127:0] slot_value0 [6];
   logic [127:0] slot_value1 [4];
 
-  assign group_odd[0] = port_return_odd[0];
+  assign group_odd[0] = wide1 && port_return_odd[0];
   assign group_odd[1] = port_return_odd[1];
-  assign group_odd[2] = wide1 ? port_return_odd[2] : port_return_odd[0];
+  assign group_odd[2] = wide1 ? port_return_odd[2] : 1'b1;
   assign group_odd[3] = wide1 ? port_return_odd[3] : port_return_odd[1];
 
   assign group_write[0] = slot_write0[2:0];
@@ -327,6 +349,8 @@ module egress_path (
       assign pool[g][j] = value;
     end
   end
+
+  assign incoming0 = port_return_odd[0] ? return_data[1] : return_data[0];
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -371,6 +395,7 @@ module egress_path (
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[0]),
+    .arrive_open      (open && (open_port == 2'd0)),
     .arrive_bank      (arrive_bank[0]),
     .arrive_addr      (arrive_addr[0]),
     .written          (written[0]),
@@ -378,8 +403,14 @@ module egress_path (
     .read_bank        (read_bank[0]),
     .read_addr        (read_addr[0]),
     .read_grant       (read_grant[0]),
+    .pair_request     (pair_request),
+    .pair_addr        (pair_addr),
+    .pair_grant       (pair_grant),
     .return_valid     (port_return[0]),
-    .incoming         (group_data[0]),
+    .return_pair      (return_pair),
+    .incoming         (incoming0),
+    .even_word        (return_data[0]),
+    .odd_word         (return_data[1]),
     .slot_write       (slot_write0),
     .slot_value       (slot_value0),
     .head_valid       (desc_valid[0]),
@@ -394,6 +425,12 @@ module egress_path (
     .next_bad         (desc_next_bad[0]),
     .next_last        (desc_next_last[0]),
     .next_length      (desc_next_length[0]),
+    .third_valid      (desc_third_valid),
+    .third_cut        (desc_third_cut),
+    .third_done       (desc_third_done),
+    .third_bad        (desc_third_bad),
+    .third_last       (desc_third_last),
+    .third_length     (desc_third_length),
     .head_pop         (head_pop[0]),
     .head_pop_two     (head_pop_two[0]),
     .column_load      (column_load[0]),
@@ -415,6 +452,7 @@ module egress_path (
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[1]),
+    .arrive_open      (open && (open_port == 2'd1)),
     .arrive_bank      (arrive_bank[1]),
     .arrive_addr      (arrive_addr[1]),
     .written          (written[1]),
@@ -422,8 +460,14 @@ module egress_path (
     .read_bank        (read_bank[1]),
     .read_addr        (read_addr[1]),
     .read_grant       (read_grant[1]),
+    .pair_request     (),
+    .pair_addr        (),
+    .pair_grant       (1'b0),
     .return_valid     (port_return[1]),
+    .return_pair      (1'b0),
     .incoming         (group_data[1]),
+    .even_word        ('0),
+    .odd_word         ('0),
     .slot_write       (slot_write1),
     .slot_value       (slot_value1),
     .head_valid       (desc_valid[1]),
@@ -438,6 +482,12 @@ module egress_path (
     .next_bad         (desc_next_bad[1]),
     .next_last        (desc_next_last[1]),
     .next_length      (desc_next_length[1]),
+    .third_valid      (1'b0),
+    .third_cut        (1'b0),
+    .third_done       (1'b0),
+    .third_bad        (1'b0),
+    .third_last       (2'd0),
+    .third_length     (5'd0),
     .head_pop         (head_pop[1]),
     .head_pop_two     (head_pop_two[1]),
     .column_load      (column_load[1]),
@@ -459,6 +509,7 @@ module egress_path (
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[2]),
+    .arrive_open      (open && (open_port == 2'd2)),
     .arrive_bank      (arrive_bank[2]),
     .arrive_addr      (arrive_addr[2]),
     .written          (written[2]),
@@ -466,8 +517,14 @@ module egress_path (
     .read_bank        (read_bank[2]),
     .read_addr        (read_addr[2]),
     .read_grant       (read_grant[2]),
+    .pair_request     (),
+    .pair_addr        (),
+    .pair_grant       (1'b0),
     .return_valid     (port_return[2]),
+    .return_pair      (1'b0),
     .incoming         (group_data[2]),
+    .even_word        ('0),
+    .odd_word         ('0),
     .slot_write       (slot_write2),
     .slot_value       (pool[2]),
     .head_valid       (desc_valid[2]),
@@ -482,6 +539,12 @@ module egress_path (
     .next_bad         (desc_next_bad[2]),
     .next_last        (desc_next_last[2]),
     .next_length      (desc_next_length[2]),
+    .third_valid      (1'b0),
+    .third_cut        (1'b0),
+    .third_done       (1'b0),
+    .third_bad        (1'b0),
+    .third_last       (2'd0),
+    .third_length     (5'd0),
     .head_pop         (head_pop[2]),
     .head_pop_two     (head_pop_two[2]),
     .column_load      (column_load[2]),
@@ -503,6 +566,7 @@ module egress_path (
     .wide4            (wide4),
     .wide2            (wide2),
     .arrive           (arrive[3]),
+    .arrive_open      (open && (open_port == 2'd3)),
     .arrive_bank      (arrive_bank[3]),
     .arrive_addr      (arrive_addr[3]),
     .written          (written[3]),
@@ -510,8 +574,14 @@ module egress_path (
     .read_bank        (read_bank[3]),
     .read_addr        (read_addr[3]),
     .read_grant       (read_grant[3]),
+    .pair_request     (),
+    .pair_addr        (),
+    .pair_grant       (1'b0),
     .return_valid     (port_return[3]),
+    .return_pair      (1'b0),
     .incoming         (group_data[3]),
+    .even_word        ('0),
+    .odd_word         ('0),
     .slot_write       (slot_write3),
     .slot_value       (pool[3]),
     .head_valid       (desc_valid[3]),
@@ -526,6 +596,12 @@ module egress_path (
     .next_bad         (desc_next_bad[3]),
     .next_last        (desc_next_last[3]),
     .next_length      (desc_next_length[3]),
+    .third_valid      (1'b0),
+    .third_cut        (1'b0),
+    .third_done       (1'b0),
+    .third_bad        (1'b0),
+    .third_last       (2'd0),
+    .third_length     (5'd0),
     .head_pop         (head_pop[3]),
     .head_pop_two     (head_pop_two[3]),
     .column_load      (column_load[3]),
