@@ -221,12 +221,13 @@ until a run in the run table shows it.
        receive link delivers, and the egress FIFO fell behind in a sustained
        run.
      - high
-     - Transmit packs the next packet into the free lanes of a column. A
-       carry register holds the lane words that do not fit, and the next
-       packet's first word is read in the cycle its predecessor ends.
+     - Transmit packs every waiting packet into the free lanes of a column,
+       up to three packets a column in 4x, where port 0 reads two words a
+       cycle. A carry register holds the lane words that do not fit.
      - ``line_rate``: every group sends within 1% of what it receives over
        16,000 cycles with both links at the PCS rate, and ready never holds
-       a start back; ``carry_inside_column`` assertion
+       a start back; ``packing``: sets of waiting packets at every width
+       leave in full columns; ``carry_inside_column`` assertion
      - closed
    * - S7
      - A spine 45 um tall overflowed the horizontal tracks at its centre,

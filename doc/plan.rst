@@ -123,11 +123,18 @@ Egress
   complete.
 - **Transmit packing**. A packet starts on the port's first lane, or on the
   lane just after the previous packet's last lane word in the same column.
-  The next packet's first word is read in the cycle its predecessor ends,
-  and a carry register holds the lane words of a word that did not fit the
-  column. Without packing, the last column of every packet leaves partly
-  empty and a 4x link at the PCS rate falls behind its receive link (finding
-  S6 of *Design review*).
+  A waiting packet is packed into the free lanes as soon as its first word
+  is in the prefetch and its second word has been read from the bank. In
+  4x a column can end the head packet, hold a whole short packet and start
+  the one after it, so it can take three words. Port 0 therefore reads
+  both banks in one cycle in 4x, its six slots keep its even and its odd
+  words apart, and a packet's first word may also be taken as it returns
+  from the bank. A carry register holds the lane words of a word that did
+  not fit the column. In 1x and 2x a packet also starts when its first
+  word is stored and its second word has been read, which keeps a port
+  busy behind a last word of one lane word. Without packing, the last
+  column of every packet leaves partly empty and a 4x link at the PCS rate
+  falls behind its receive link (finding S6 of *Design review*).
 
 Cut-through
 ~~~~~~~~~~~
@@ -611,11 +618,15 @@ Verification
 ------------
 
 The testbench checks the core against a packet-level reference model written
-from *Switch core interface*. It has nine runs, chosen by ``test=``:
+from *Switch core interface*. It has ten runs, chosen by ``test=``:
 workload, line_rate, latency, mixed, maintenance, reset, backpressure,
-errors and corners. Every run prints its figures as ``FIGURE`` lines, named
-in the sections above. The findings of the design review and
-the runs that cover them are listed in *Design review*.
+errors, corners and packing. Every run prints its figures as ``FIGURE``
+lines, named in the sections above. The packing run holds a transmit port's
+ready low while a set of packets from a port of the same width waits whole
+in its egress FIFO, then raises it, and every column after the first one
+must be full up to the column where the set's last packet starts. The
+findings of the design review and the runs that cover them are listed in
+*Design review*.
 
 The partition has a reset testbench of its own, which runs in four states
 from unknown registers with every input idle and known. It is run after an
@@ -667,7 +678,8 @@ them.
    * - partition, 29; top, 104
      - ``after_complete`` or ``next_valid`` wrong for one cycle after reset
      - none: both are recomputed from reset state in the next cycle, and
-       their only uses also need ``started``, which is reset
+       their only uses also need a head packet, which the empty descriptor
+       queue does not have after reset
    * - top, 0
      - bit 2 of the length that a head descriptor takes from the entry
        after it, when both leave together (``egress_descriptors.sv:178``,
