@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=corners",
-      "+test=table_access"
+      "+test=table_access",
+      "+test=packing"
     ]
   },
   "spec": "doc/interface.rst",
