@@ -1262,6 +1262,8 @@ module switch_tb;
       env.all_rx(PATTERN_FULL);
     end
     check_drop_counters(ports);
+  endtask
+
   // Packets stored whole behind a low lane_tx_ready leave in full columns once it rises, at
   // every rate of ready.
   task automatic send_waiting(int source, int target, int lengths[$], int percent, string what);
