@@ -66,7 +66,8 @@
       "+test=reset",
       "+test=backpressure",
       "+test=errors",
-      "+test=corners"
+      "+test=corners",
+      "+test=short_packets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,7 +65,8 @@
       "+test=reset",
       "+test=backpressure",
       "+test=errors",
-      "+test=corners"
+      "+test=corners",
+      "+test=short_packets"
     ]
   },
   "spec": "doc/interface.rst",

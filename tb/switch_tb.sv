@@ -16,6 +16,12 @@ module switch_tb;
   // in flight through a core that keeps up vary by a few hundred.
   localparam int LINE_RATE_CYCLES = 16000;
 
+  // SHORT PACKETS
+  // Four 1x ports started together meet a bank conflict that lasts only at some skews of their
+  // FIFOs and lengths, so the run repeats the start with new lengths.
+  localparam int SHORT_ROUNDS = 60;
+  localparam int SHORT_PACKETS_1X = 40;
+
   // CLOCK
   logic clk = 1'b0;
   real period_ns = 0.94117;
@@ -1052,6 +1058,63 @@ module switch_tb;
     check_drop_counters(ports);
   endtask
 
+  // Back-to-back short packets: two 8-byte packets a cycle on a 4x port, both ports of a 2x
+  // group at the PCS rate, and four 1x ports started together into one 4x port. Each round
+  // moves the 2x lanes to new phases and draws new 1x lengths.
+  task automatic test_short_packets();
+    int sources[$] = '{0, 8, 9, 16, 17, 18, 19};
+    int targets[$] = '{4, 12, 12, 20, 20, 20, 20};
+    packet first[4];
+    packet p;
+    int waited;
+
+    start_switch(12'h250);
+    program_routes(sources, targets);
+    for (int l = 8; l < 12; l++)
+      env.set_rx_pattern(l, PATTERN_RATE, 0);
+
+    for (int round = 0; round < SHORT_ROUNDS; round++) begin
+      // The 1x ports start together once their packets before are delivered, which leaves their
+      // ready high.
+      waited = 0;
+      while (waited < 600 && !(env.ready_of(16) && env.ready_of(17) && env.ready_of(18) && env.ready_of(19) &&
+                               env.model.required_between(16, 20) + env.model.required_between(17, 20) +
+                               env.model.required_between(18, 20) + env.model.required_between(19, 20) == 0)) begin
+        @(posedge clk);
+        waited++;
+      end
+      for (int l = 8; l < 12; l++)
+        env.rx_pattern[l].accumulator = env.random.range(0, 999);
+      env.send_many(0, 4, 48, 2);
+      env.send_many(8, 12, env.random.range(20, 28), 2);
+      env.send_many(9, 12, env.random.range(20, 28), 2);
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < SHORT_PACKETS_1X; i++) begin
+          p = env.data_packet(16 + k, DEST_BASE + 20, env.random.range(2, 5));
+          if (i == 0) begin
+            p.not_before = env.cycle + 2;
+            first[k] = p;
+          end
+          env.send(p);
+        end
+
+      waited = 0;
+      while (waited < 600 && !(env.drivers[0].idle() && env.drivers[8].idle() && env.drivers[9].idle() &&
+                               env.drivers[16].idle() && env.drivers[17].idle() &&
+                               env.drivers[18].idle() && env.drivers[19].idle())) begin
+        @(posedge clk);
+        waited++;
+      end
+      for (int k = 1; k < 4; k++)
+        if (first[k].start_cycle != first[0].start_cycle)
+          env.fail($sformatf("round %0d: 1x port %0d started in cycle %0d, port 16 in cycle %0d",
+                             round, 16 + k, first[k].start_cycle, first[0].start_cycle));
+    end
+
+    wait_quiet(2000, "short packets");
+    check_drop_counters(sources);
+  endtask
+
   // END OF RUN
   function automatic void finish_run();
     // Every test delivers far more than this, so a lower count means the bench lost its traffic.
@@ -1118,6 +1181,7 @@ module switch_tb;
       "backpressure": test_backpressure();
       "errors": test_errors();
       "corners": test_corners();
+      "short_packets": test_short_packets();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 
