@@ -12,7 +12,7 @@ No requirement was eased.
 A row is closed when the test or run that covers it exists and passes.
 Bench runs are named by their ``test=`` plusarg, and run records by their
 run. Every bench run (workload, line_rate, latency, mixed, maintenance,
-reset, backpressure, errors and corners) passes, and the RTL assertions named
+reset, backpressure, errors, corners and short_packets) passes, and the RTL assertions named
 below are checked in all of them. Rows that need a layout result stay open
 until a run in the run table shows it.
 
@@ -31,10 +31,13 @@ until a run in the run table shows it.
        17.25 cycles and short ones up to 1.6 words a cycle. With lanes valid
        every cycle the staging queue overflows after about 11 packets.
      - high
-     - Staging takes two words a cycle, ready counts staging and
-       descriptors, and the margin is taken against the PCS rate of 72.4%.
+     - Staging takes two words a cycle and counts as room the slots whose
+       words are written in that cycle. Ready counts FIFO words and
+       descriptors, and in 1x the adapter's completed words. The margin is
+       taken against the PCS rate of 72.4%.
      - ``workload`` (nothing lost), ``line_rate`` (all offered is
-       delivered), adapter slot and admission credit assertions
+       delivered), ``short_packets``, adapter slot and admission credit
+       assertions
      - closed
    * - R2
      - In 1x or 2x, egress reads hold one bank for several cycles while the
@@ -61,9 +64,13 @@ until a run in the run table shows it.
        same bank every cycle, which fills a 4-deep staging queue.
      - high
      - Word ``n`` of port ``p`` in bank ``(n + p) mod 4``, and staging writes
-       every free bank in one cycle.
-     - ``corners``: four 1x ports started in one cycle into one 4x port,
-       adapter slot assertion
+       every free bank in one cycle and counts the slots written in that
+       cycle as room. Ports that drift onto one bank are held back by a 1x
+       port's ready, which falls while its adapter holds two completed
+       words.
+     - ``corners``: four 1x ports started in one cycle into one 4x port;
+       ``short_packets``: the same with packets of 2 to 5 lane words and
+       every lane valid, 60 rounds; adapter slot assertion
      - closed
    * - R5
      - A 4x to 4x cut-through packet with independent PCS gaps on both sides
@@ -209,10 +216,13 @@ until a run in the run table shows it.
        and a lookup of one start a cycle can take.
      - high
      - Adapters sized for three completions, a lookup queue that takes two
-       starts a cycle, and both counted in the ready margin.
+       starts a cycle, both counted in the ready margin, and staging that
+       counts the slots written in a cycle as room, so that it takes two
+       words a cycle while a word waits for the bank being read.
      - ``corners``: 8-byte packets at every lane offset in 4x and 2x;
-       ``workload``: 8-byte packets on every group; adapter slot and start
-       assertions
+       ``workload``: 8-byte packets on every group; ``short_packets``: two
+       8-byte packets a cycle on a 4x port and both 2x ports at the PCS
+       rate; adapter slot and start assertions
      - closed
    * - S6
      - Transmit started every packet on the port's first lane, so the last

@@ -82,6 +82,10 @@ The units below are listed in the order a packet passes them.
   port ``p`` in bank ``(n + p) mod 4``, so ports that start together meet
   different banks. A crossbar read wins its bank. A write that meets a read
   waits in the staging queue, which writes every free bank in the same cycle.
+  The intake counts as room every empty slot and the slot of the first
+  staged word of each bank other than the one being read, since that word is
+  written in the same cycle. A word that waits for the read's bank therefore
+  holds only its own slot.
   The queue depth ``STAGE_DEPTH`` is 4. The specification accepts 4 to 12,
   and 4 is the depth nearest the cell estimate. The intake takes two cycles.
   Up to two adapter words are picked into an intake register in the first,
@@ -166,6 +170,11 @@ later, so at least two cycles of starts must be covered. That is two starts
 (36 words and two descriptors) in 1x and 2x, and four in 4x, where one cycle
 can hold two. Each register between the lane pins and the reservation adds a
 cycle of starts to the margin.
+
+In 1x, four ports whose FIFOs stand one word apart complete words for the
+same bank in the same cycles, and a staging queue of four writes them one a
+cycle. A 1x port's ready therefore also falls while its adapter holds two
+completed words.
 
 .. list-table:: Port shares of a lane group
    :header-rows: 1
@@ -322,8 +331,10 @@ would carry, so a lane word is valid in 72.4% of cycles.
 
 That margin covers two losses:
 
-- Bank conflicts cost at most one write cycle in eight at a staging depth of
-  4, leaving 119 Gb/s.
+- Bank conflicts cost at most one intake cycle in eight at a staging depth
+  of 4, leaving 119 Gb/s, because a word that waits for the bank being read
+  holds only its own slot. Four 1x ports that meet one bank for several
+  cycles are held back by ready (see Receive ready).
 - Every packet starts a new word, so a packet of ``L`` lane words fills
   ``ceil(L/4)`` words. Over the workload's lengths (16 to 276 bytes, equally
   likely) a 4x port at the PCS rate needs 0.75 words a cycle, or 0.86 with
@@ -611,11 +622,17 @@ Verification
 ------------
 
 The testbench checks the core against a packet-level reference model written
-from *Switch core interface*. It has nine runs, chosen by ``test=``:
+from *Switch core interface*. It has ten runs, chosen by ``test=``:
 workload, line_rate, latency, mixed, maintenance, reset, backpressure,
-errors and corners. Every run prints its figures as ``FIGURE`` lines, named
-in the sections above. The findings of the design review and
-the runs that cover them are listed in *Design review*.
+errors, corners and short_packets. Every run prints its figures as
+``FIGURE`` lines, named in the sections above. The findings of the design
+review and the runs that cover them are listed in *Design review*.
+
+The short_packets run sends the shortest packets at the highest start rate
+of each width, in 60 rounds: two 8-byte packets a cycle on a 4x port, both
+ports of a 2x group at the PCS rate with new lane phases each round, and
+four 1x ports with packets of 2 to 5 lane words started together into one
+4x port. Every packet must arrive whole and in order.
 
 The partition has a reset testbench of its own, which runs in four states
 from unknown registers with every input idle and known. It is run after an

@@ -4,6 +4,7 @@ module ingress_admission (
   input  logic             rst_n,
   input  logic [1:0]       group_mode,       // 0 4x, 1 2x, 2 1x
   input  logic             table_ready,
+  input  logic [3:0][2:0]  word_count,       // completed words in each adapter
 
   // lanes at the pins
   input  logic [127:0]     lane_rx_data,
@@ -131,6 +132,9 @@ module ingress_admission (
   end
 
   // CREDITS
+  // Four 1x ports can complete words for one bank together, which staging
+  // drains one a cycle at its lowest depth, so a 1x port's ready also falls
+  // while its adapter holds two completed words.
   logic [3:0][11:0] word_credit;
   logic [3:0][11:0] word_credit_next;
   logic [3:0][5:0]  descriptors_used;
@@ -149,7 +153,8 @@ module ingress_admission (
       port_ready_next[p] = table_ready
                         && port_exists[p]
                         && word_credit_next[p] >= word_margin
-                        && port_descriptors - descriptors_used_next[p] >= descriptor_margin;
+                        && port_descriptors - descriptors_used_next[p] >= descriptor_margin
+                        && !(group_mode[1] && word_count[p] >= 3'd2);
     end
   end
 

@@ -133,6 +133,7 @@ module lane_group #(
   );
 
   // ADMISSION
+  logic [3:0][2:0] word_count;
   logic [127:0]    lane_data;
   logic [3:0]      lane_valid;
   logic [3:0]      lane_sop;
@@ -149,6 +150,7 @@ module lane_group #(
     .rst_n (reset_admission_n),
     .group_mode,
     .table_ready,
+    .word_count,
     .lane_rx_data,
     .lane_rx_valid,
     .lane_rx_sop,
@@ -169,7 +171,6 @@ module lane_group #(
   // INGRESS ADAPTERS
   // The adapter of a port's first lane packs the port: lanes 0 to 3 in 4x,
   // lanes 0 and 2 lead in 2x, every lane in 1x.
-  logic [3:0][2:0]        word_count;
   logic [3:0][1:0][127:0] head_data;
   logic [3:0][1:0][4:0]   head_meta;
   logic [3:0][1:0]        take;

@@ -81,12 +81,31 @@ module write_staging #(
   logic [STAGE_DEPTH-1:0][7:0]         slot_row;
   logic [STAGE_DEPTH-1:0][127:0]       slot_data;
   logic [SLOT_BITS:0]                  slots_free;
+  logic [3:0]                          bank_leaving;   // banks but the read's with a staged word
+  logic                                room_one;
+  logic                                room_two;
 
+  // ROOM
+  // The first staged word of every bank but the read's is written in this
+  // cycle whatever the read does, so its slot counts as room for the intake.
+  // Only the read's bank is used, because read_valid is decided late.
   always_comb begin
-    slots_free = '0;
+    slots_free   = '0;
+    bank_leaving = '0;
     for (int s = 0; s < STAGE_DEPTH; s++) begin
       slots_free = slots_free + (SLOT_BITS+1)'(!slot_valid[s]);
+      for (int b = 0; b < 4; b++) begin
+        if (slot_valid[s] && slot_bank[s] == 2'(b) && read_bank != 2'(b)) begin
+          bank_leaving[b] = 1'b1;
+        end
+      end
     end
+    room_one = slots_free != '0 || bank_leaving != 4'b0000;
+    room_two = slots_free > (SLOT_BITS+1)'(1)
+            || (slots_free != '0 && bank_leaving != 4'b0000)
+            || (bank_leaving[0] && |bank_leaving[3:1])
+            || (bank_leaving[1] && |bank_leaving[3:2])
+            || (bank_leaving[2] && bank_leaving[3]);
   end
 
   // INTAKE REGISTER
@@ -104,8 +123,8 @@ module write_staging #(
   logic [1:0]        pick_enter;
 
   assign pick_same   = pick_port[0] == pick_port[1];
-  assign pick_moves  = slots_free >= (SLOT_BITS+1)'(pick_valid[0]) + (SLOT_BITS+1)'(pick_valid[1]);
-  assign pick_shifts = pick_valid[1] && slots_free == (SLOT_BITS+1)'(1);
+  assign pick_moves  = (&pick_valid) ? room_two : (!(|pick_valid) || room_one);
+  assign pick_shifts = pick_valid[1] && room_one && !room_two;
   assign pick_enter  = pick_moves ? pick_valid : {1'b0, pick_shifts};
 
   // WORD SELECTION
@@ -315,7 +334,8 @@ module write_staging #(
   end
 
   // SLOT ALLOCATION
-  // The lowest open slot takes the first word and the next one the second. The
+  // A slot is open when it is empty or its word is written in this cycle. The
+  // lowest open slot takes the first word and the next one the second. The
   // choice of word depends on the slots alone, and the valid bits only gate the clocks.
   logic [STAGE_DEPTH-1:0]      slot_lowest_open;
   logic [1:0][STAGE_DEPTH-1:0] slot_fill;
@@ -324,7 +344,12 @@ module write_staging #(
     logic [STAGE_DEPTH-1:0] open_slots;
     logic [STAGE_DEPTH-1:0] second_open;
 
-    open_slots       = ~slot_valid;
+    open_slots = ~slot_valid;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_leaving[b]) begin
+        open_slots = open_slots | slot_first[b];
+      end
+    end
     slot_lowest_open = '0;
     second_open      = '0;
     for (int s = STAGE_DEPTH - 1; s >= 0; s--) begin
