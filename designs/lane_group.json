@@ -68,7 +68,8 @@
       "+test=errors",
       "+test=corners",
       "+test=table_access",
-      "+test=packing"
+      "+test=packing",
+      "+test=short_packets"
     ]
   },
   "spec": "doc/interface.rst",
