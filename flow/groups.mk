@@ -81,9 +81,10 @@ gates_spef = $(if $(filter 6_final,$(GATES_STAGE)),$(call gates_results,$(1))/6_
 gates_clock = $(if $(filter 6_final,$(GATES_STAGE)),propagated,ideal)
 gates_name = $(GROUPS_DIR)/gate_enables_$(1)_$(GATES_STAGE)
 
-# The top reads the partition's view of the same mode and corner.
+# The top reads the partition's view of the same corner in both modes, as
+# sign-off does.
 # $(1) level, $(2) mode, $(3) corner
-gates_view = $(if $(filter rio_switch,$(1)),$(GATES_FROM)/lane_group/views/lane_group_$(if $(filter shift,$(2)),shift_)$(3).lib)
+gates_view = $(if $(filter rio_switch,$(1)),$(GATES_FROM)/lane_group/views/lane_group_$(3).lib)
 gates_libs = $(if $(filter slow,$(3)),$(STD_SS_LIBS),$(STD_FF_LIBS)) \
   $(if $(filter lane_group,$(1)),$(SRAM_LIBS),$(call gates_view,$(1),$(2),$(3)))
 
