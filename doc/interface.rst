@@ -237,7 +237,11 @@ to one egress port are sent in that order.
 
 Each port has one lookup slot: every cycle in 4x, cycles where the slot counter
 equals ``p`` modulo 2 in 2x and modulo 4 in 1x. The route and the cut-through
-decision are registered at the end of the route table's read cycle.
+decision are registered at the end of the route table's read cycle. A route
+byte read takes the table for one cycle, and a write for two cycles two apart,
+ahead of the lookup whose slot that cycle is. The lookup moves to its port's
+next slot, 1 cycle later in 4x, 2 in 2x and 4 in 1x. In 2x both cycles of a
+write fall on one port's slots, so a lookup there can move two slots.
 
 Transmit
 --------
@@ -314,7 +318,8 @@ valid route and no contention leaves on ``xbar_tx`` 10 cycles after it is
 presented at ``lane_rx``, and a start word captured in the input port register
 leaves on ``lane_tx`` 6 cycles later when its second word follows at once. A
 packet between two 4x ports therefore takes 20 cycles from ``lane_rx`` to
-``lane_tx``.
+``lane_tx``. A 4x lookup moved by a route byte access (see Routing) leaves
+these figures unchanged.
 
 Bridge bus
 ----------
@@ -412,9 +417,9 @@ Configuration ports of the partition
    * - ``cfg_width_map``
      - in
      - 12
-     - every group's width code, as sampled by the top. It may change one
-       cycle after the partition's ``rst_n`` falls and is steady from then
-       until the next reset.
+     - every group's width code, as sampled by the top. It changes only in
+       the cycle in which the partition's ``rst_n`` falls and is steady from
+       then until the next reset.
    * - ``cfg_req_valid``
      - in
      - 1
@@ -459,11 +464,11 @@ Configuration ports of the partition
 
 A route byte write is a read and a write of the whole entry, so the other three
 ports' bytes keep their values. Once the route table is cleared after reset,
-``cfg_rsp_valid`` follows ``cfg_req_valid`` by 5 cycles for a route byte read
-and by 6 for a write, whatever the lookups. A lookup of the same
-entry before the write sees the old byte, after it the new one; a lookup in the
-same cycle as the write sees the old byte. A write of a drop counter clears it.
-A drop counter counts to 65535 and stays there.
+``cfg_rsp_valid`` follows ``cfg_req_valid`` by 5 cycles for a route byte read,
+by 6 for a route byte write and by 2 for a drop counter, whatever the lookups.
+A lookup that reads the entry before the cycle of a write's ``cfg_rsp_valid``
+sees the old byte, and from that cycle on the new one. A write of a drop
+counter clears it. A drop counter counts to 65535 and stays there.
 
 After a port sends a maintenance packet to the maintenance unit, it sends no
 later packet until the unit signals done for it.
@@ -547,11 +552,13 @@ forward or response until its start word is granted; once that word has left,
 the rest of the packet follows. Without contention the count starts 28 cycles
 after the last lane word of a read request at ``lane_rx``, 29 cycles after
 that of a write request and ``2L + ceil(L/4) + 17`` cycles after that of a
-forward of ``L`` lane words. An access to a route entry or drop counter
-starts it later by the wait for the partition's answer. A value of 0 drops at
-once. A read of an offset that is not in the table below returns 0; a write to
-it, or to a read-only register, is ignored. Both are answered. Bits outside a
-register's field are ignored on a write and read as 0.
+forward of ``L`` lane words. A request that reaches a partition waits a fixed
+time for its answer, so the count starts 37 cycles after the last lane word of
+a read of the route entry register, 39 after that of a write to it, and 34 and
+35 after those of a read and a write of a port's drop counter. A value of 0
+drops at once. A read of an offset that is not in the table below returns 0;
+a write to it, or to a read-only register, is ignored. Both are answered. Bits
+outside a register's field are ignored on a write and read as 0.
 
 A forward or a response whose start word has not been granted in the
 ``16 x TTL`` cycles after its count starts (``TTL`` is the time to live
