@@ -119,7 +119,8 @@ Egress
   words. An adapter read wins a bank unless the queue is full, in which case
   its write goes first. Egress descriptors keep each packet's framing.
 - **Egress adapters**, one for each port. They unpack words to the port's
-  width and prefetch one word, so a read delayed by a staged write never
+  width from prefetch slots (six for port 0 and four for port 1 outside 1x,
+  three for each port in 1x), so a read delayed by a staged write never
   shows at the lanes. A packet that cut through at ingress starts on
   ``lane_tx`` once two of its words, or its end, are buffered. This covers
   the independent gaps of the ingress and egress PCS lanes, so
@@ -657,7 +658,10 @@ packets at the highest start rate of each width, in 60 rounds: two 8-byte
 packets a cycle on a 4x port, both ports of a 2x group at the PCS rate with
 new lane phases each round, and four 1x ports with packets of 2 to 5 lane
 words started together into one 4x port. Every packet must arrive whole and
-in order.
+in order. The table_access run writes and reads route bytes of a 4x, a 2x
+and a 1x group while their ports receive 8-byte packets at the PCS rate.
+Each access, and a register read and a packet queued behind them, must be
+through no later than on the idle core.
 
 The partition has a reset testbench of its own, which runs in four states
 from unknown registers with every input idle and known. It is run after an
@@ -713,13 +717,13 @@ them.
        queue does not have after reset
    * - top, 0
      - bit 2 of the length that a head descriptor takes from the entry
-       after it, when both leave together (``egress_descriptors.sv:178``,
+       after it, when both leave together (``egress_descriptors.sv:202``,
        ``later_length``)
-     - not traced in this release; no run of the locked testbench fails
+     - not traced in release 1.2; no run of that release's testbench fails
        with it
    * - top, 1
      - a bit of the lane position behind the egress adapter's
-       ``follow_lane`` stuck at 0 (``egress_adapter.sv:373``)
+       ``follow_lane`` stuck at 0 (``egress_adapter.sv:502``)
      - none found: like release 1.1's top survivor 0, a fault in the
        adapter's lane selection
    * - top, 15
@@ -742,7 +746,7 @@ field, the place that commit changed, and release 1.1's draw did not hold
 it. A descriptor's pool copy is read only for a packet that ends behind
 another at its egress port, and ``later_length`` only when the head and the
 entry after it leave in one cycle; which runs reach that, and why no output
-then differs, was not traced. The testbench is locked for this release.
+then differs, was not traced. The testbench was locked for that release.
 
 The maintenance unit keeps a partition's answer only in ``read_value``.
 A write's response packet carries 64 zero bits in its place, because
@@ -764,9 +768,9 @@ a formal proof.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit ``4de9f52``, the last commit that
-changed ``rtl/``. Both levels have been routed and signed off or judged in
-full on it, and flat timing meets the clock in both modes. From here on an
+The RTL was frozen as it stood at commit ``4de9f52``. Both levels have been
+routed and signed off or judged in full on it, and flat timing meets the
+clock in both modes. From here on an
 RTL change needs a reason from a report, a review or a failing test, and its
 commit names that reason.
 
@@ -799,7 +803,7 @@ commit names that reason.
        macro's enable.
      - Release 1.2's power target: the partition's workload power falls by
        12.8 mW (run record ``lane_group_route_29``).
-   * - this commit
+   * - ``6bd7e2b``
      - The egress descriptors' framing fields are registers of each entry's
        generate block (``g_entry[e].done_q``, ``bad_q``, ``last_q``,
        ``length_q``), and the pool's arrays are wires driven from them.
@@ -825,6 +829,20 @@ commit names that reason.
        of the old width, so a widened port held back starts early (the
        ``reset`` run, with a one-cycle first reset and one-cycle width
        changes).
+   * - ``d291bfa``
+     - Transmit packing as described under Egress: outside 4x a packet also
+       starts once its first word is stored and its second word read, and
+       in 4x port 0 reads both egress banks in one cycle and packs up to
+       three packets into a column.
+     - Finding S6 of *Design review*: lanes of a 4x column, or a whole 1x
+       column, were left empty while a packet waited (the ``packing`` run).
+   * - ``b707b55``
+     - The staging intake counts the slots written in the same cycle as
+       room, and a 1x port's ready also falls while its adapter holds two
+       completed words.
+     - Findings R1, R4 and S5 of *Design review*: back-to-back short packets
+       filled an ingress adapter's slots while ready was high (the
+       ``short_packets`` run).
 
 After the change of ``e92d7d3`` both levels were rebuilt and judged in full
 (``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which
