@@ -11,11 +11,9 @@ No requirement was eased.
 
 A row is closed when the test or run that covers it exists and passes.
 Bench runs are named by their ``test=`` plusarg, and run records by their
-run. Every bench run (workload, line_rate, latency, mixed, maintenance,
-reset, backpressure, errors, corners, table_access, packing and
-short_packets) passes, and the RTL assertions named below are checked in all
-of them. Rows that need a layout result stay open
-until a run in the run table shows it.
+run. Every bench run listed in *Switch core plan*, Verification, passes, and
+the RTL assertions named below are checked in all of them. Rows that need a
+layout result stay open until a run in the run table shows it.
 
 .. list-table::
    :header-rows: 1

@@ -757,9 +757,9 @@ one request is outstanding at a time. No other output of the unit reads the
 answer, and ``cfg_rsp_valid`` does not change, so neither timing nor data
 at any port of the top differ. The bench may not reach inside ``dut``, so
 no run of it can catch these two. On release 1.2's RTL we simulated all
-nine runs with bit 4 and with bit 5 set in every partition's write answer.
-The outputs of the top matched the unchanged design's in every cycle, over
-312 write answers. The partition reset bench fails in all three of its runs
+nine runs of its testbench with bit 4 and with bit 5 set in every
+partition's write answer. The outputs of the top matched the unchanged
+design's in every cycle, over 312 write answers. The partition reset bench fails in all three of its runs
 on either bit (``cfg_rsp_data 0020 for the route byte write`` with bit 5). Both
 mutants' own runs from the sign-off command's mutant check also end in
 BENCH PASS. This rests on that reading of the RTL and on those runs, not on
