@@ -1307,8 +1307,8 @@ module switch_tb;
   endfunction
 
   task automatic test_packing();
-    int sources[$] = '{0, 8, 16, 17};
-    int targets[$] = '{4, 12, 20, 21};
+    int sources[$] = '{0, 8, 9, 16, 17, 18, 19};
+    int targets[$] = '{4, 12, 13, 20, 21, 22, 23};
     int lengths[$];
 
     start_switch(12'hA50);
@@ -1334,9 +1334,23 @@ module switch_tb;
       waiting_lengths(4, lengths);
       send_waiting(0, 4, lengths, percent, "4x random set");
       waiting_lengths(2, lengths);
-      send_waiting(8, 12, lengths, percent, "2x random set");
+      send_waiting(8 + round % 2, 12 + round % 2, lengths, percent, "2x random set");
       waiting_lengths(1, lengths);
-      send_waiting(16 + round % 2, 20 + round % 2, lengths, percent, "1x random set");
+      send_waiting(16 + round % 4, 20 + round % 4, lengths, percent, "1x random set");
+    end
+
+    // The other groups' transmit ports: group 0 in 1x, group 4 in 2x and
+    // group 5 in 4x
+    start_switch(12'h11A);
+    program_routes('{4, 5, 6, 7, 8, 9, 12}, '{0, 1, 2, 3, 16, 17, 20});
+    for (int round = 0; round < 8; round++) begin
+      int percent = round % 3 == 2 ? env.random.range(30, 90) : 100;
+      waiting_lengths(1, lengths);
+      send_waiting(4 + round % 4, round % 4, lengths, percent, "1x random set, group 0");
+      waiting_lengths(2, lengths);
+      send_waiting(8 + round % 2, 16 + round % 2, lengths, percent, "2x random set, group 4");
+      waiting_lengths(4, lengths);
+      send_waiting(12, 20, lengths, percent, "4x random set, group 5");
     end
   endtask
 
