@@ -252,3 +252,12 @@ endif
 	@count=$$(wc -l < $(SIGNOFF_FAILED)); names=$$(xargs < $(SIGNOFF_FAILED)); \
 	  echo "make signoff: $$count of $(words $(SIGNOFF_STEPS)) steps failed$${names:+: $$names}"; \
 	  [ $$count -eq 0 ]
+
+# The project's own checks alone, on levels already built and signed off.
+.PHONY: signoff-checks
+signoff-checks:
+	@mkdir -p $(SIGNOFF_DIR) && : > $(SIGNOFF_FAILED)
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check))$(newline))
+	@count=$$(wc -l < $(SIGNOFF_FAILED)); names=$$(xargs < $(SIGNOFF_FAILED)); \
+	  echo "make signoff-checks: $$count of $(words $(SIGNOFF_CHECKS)) steps failed$${names:+: $$names}"; \
+	  [ $$count -eq 0 ]
