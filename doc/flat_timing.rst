@@ -88,12 +88,12 @@ Running it
 
 None of these targets builds a level.
 
-Results of release 1.2
-----------------------
+Results of release 1.2.1
+------------------------
 
-The figures are those of ``make flat-timing`` on ``lane_group_route_33``
-for the partition and ``rio_switch_route_31`` for the top, the layouts of
-release 1.2 that commit ``6bd7e2b`` builds with ``THREADS=8``, timed with
+The figures are those of ``make flat-timing`` on ``lane_group_route_35``
+for the partition and ``rio_switch_route_33`` for the top, the layouts of
+release 1.2.1 that commit ``0975a99`` builds with ``THREADS=8``, timed with
 the scripts of that commit. The inputs were:
 
 .. list-table::
@@ -102,20 +102,20 @@ the scripts of that commit. The inputs were:
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.v``
-     - ``06efa28f0c31``
+     - ``76374c07f7ab``
    * - ``lane_group/final.v``
-     - ``e823916b6ad7``
+     - ``f1537203e13f``
    * - ``rio_switch/.../6_final.spef``
-     - ``c448c1a8f09c``
+     - ``3327ee8e2671``
    * - ``lane_group/.../6_final.spef``
-     - ``ae946637fb99``
+     - ``b1dc16a1912a``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
-Of the 332,195 nets, 99 have a driver without parasitics (0.03%). All four
+Of the 360,023 nets, 155 have a driver without parasitics (0.04%). All four
 sessions pass, with no failing endpoint in any class.
 
-.. list-table:: Worst slack in ps, ``lane_group_route_33`` with ``rio_switch_route_31`` (commit ``6bd7e2b``)
+.. list-table:: Worst slack in ps, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
    :header-rows: 1
 
    * - class
@@ -126,56 +126,56 @@ sessions pass, with no failing endpoint in any class.
      - shift SS setup
      - shift FF setup
    * - ``inside``
-     - 34.8
-     - 338.1
-     - 34.1
-     - 10.8
-     - 4093.6
-     - 4397.0
+     - 26.2
+     - 322.1
+     - 28.8
+     - 9.1
+     - 4085.1
+     - 4380.9
    * - ``partition_to_top``
-     - 113.3
-     - 504.0
-     - 89.1
-     - 40.0
-     - 4172.1
-     - 4562.8
+     - 84.8
+     - 466.8
+     - 70.3
+     - 39.9
+     - 4143.7
+     - 4525.7
    * - ``top_to_partition``
-     - 111.1
-     - 491.3
-     - 118.7
-     - 44.4
-     - 4169.9
-     - 4550.1
+     - 106.9
+     - 494.8
+     - 156.9
+     - 52.6
+     - 4165.7
+     - 4553.6
    * - ``crossbar``
-     - 27.4
-     - 317.4
-     - 49.1
-     - 17.3
-     - 2744.9
-     - 2956.2
+     - 25.3
+     - 349.6
+     - 49.9
+     - 17.8
+     - 2795.5
+     - 2988.4
    * - ``bridge``
-     - 31.5
-     - 242.9
-     - 34.9
-     - 12.2
-     - 2810.3
-     - 3021.8
+     - 31.9
+     - 237.1
+     - 28.8
+     - 9.1
+     - 2810.7
+     - 3016.0
    * - ``ports``
-     - 31.5
-     - 242.9
-     - 64.8
-     - 27.0
-     - 2670.4
-     - 2918.0
+     - 11.2
+     - 236.6
+     - 73.8
+     - 22.3
+     - 2650.0
+     - 2906.4
    * - ``all``
-     - 27.4
-     - 242.9
-     - 34.1
-     - 10.8
-     - 2670.4
-     - 2918.0
+     - 11.2
+     - 236.6
+     - 28.8
+     - 9.1
+     - 2650.0
+     - 2906.4
 
-.. list-table:: Worst functional paths, ``lane_group_route_33`` with ``rio_switch_route_31`` (commit ``6bd7e2b``)
+.. list-table:: Worst functional paths, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
    :header-rows: 1
    :widths: 14 10 8 34 34
 
@@ -186,136 +186,159 @@ sessions pass, with no failing endpoint in any class.
      - to
    * - ``inside``
      - SS setup
-     - 34.8
-     - ``u_lg3/u_egress.u_descriptors.head_length[16]``
-     - ``u_lg3/u_egress.lane_tx_valid[2]``
+     - 26.2
+     - ``u_lg2/u_egress.u_descriptors.head_last[4]``
+     - ``u_lg2/u_egress.lane_tx_valid[2]``
+   * - ``partition_to_top``
+     - SS setup
+     - 84.8
+     - ``u_lg0/u_scheduler.xbar_tx_data[95]``
+     - ``g_station[0].u_station_in.out_word[95]``
+   * - ``top_to_partition``
+     - SS setup
+     - 106.9
+     - ``g_station[3].u_station_in.in_ready``
+     - ``u_lg3/u_scheduler.in_flight[3]``
+   * - ``crossbar``
+     - SS setup
+     - 25.3
+     - ``g_station[5].u_station_in.out_word[138]``
+     - ``g_station[3].u_station_in.out_word[4]``
+   * - ``bridge``
+     - SS setup
+     - 31.9
+     - ``bridge_serdes_rx[1]``
+     - ``u_lg1/u_bridge_south.data_out[1]``
+   * - ``ports``
+     - SS setup
+     - 11.2
+     - ``lane_tx_ready[13]``
+     - ``u_lg3/u_egress.u_adapter1.pending[2]``
    * - ``inside``
      - SS hold
-     - 34.1
-     - ``u_lg0/u_config.cfg_rsp_data[12]``
-     - ``u_lg0/u_config.request_dest[6]``, scan input
-   * - ``partition_to_top``
-     - SS setup
-     - 113.3
-     - ``u_lg0/u_scheduler.xbar_tx_data[118]``
-     - ``g_station[0].u_station_in.out_word[118]``
+     - 28.8
+     - ``u_lg0/u_bridge_north.data_out[19]``
+     - ``u_lg0/u_bridge_south.data_out[45]``, scan input
    * - ``partition_to_top``
      - SS hold
-     - 89.1
-     - ``u_lg4/u_scheduler.xbar_tx_side[3]``
-     - ``g_station[4].u_station_in.out_word[131]``
-   * - ``top_to_partition``
-     - SS setup
-     - 111.1
-     - ``g_station[5].u_station_in.in_ready``
-     - ``u_lg5/u_scheduler.in_flight[2]``
+     - 70.3
+     - ``u_lg1/u_scheduler.xbar_tx_side[9]``
+     - ``g_station[1].u_station_in.skid_word[137]``
    * - ``top_to_partition``
      - SS hold
-     - 118.7
-     - ``g_config_stage[2].width_copy[0]``
-     - ``u_lg2/u_config.width_map[0]``
-   * - ``crossbar``
-     - SS setup
-     - 27.4
-     - ``g_station[3].u_station_in.out_word[138]``
-     - ``g_station[2].u_station_in.out_word[122]``
+     - 156.9
+     - ``g_config_stage[4].width_copy[9]``
+     - ``u_lg4/u_egress.cut_group[4]``
    * - ``crossbar``
      - SS hold
-     - 49.1
-     - ``g_station[2].u_station_in.out_valid``
-     - ``g_station[2].u_station_in.in_ready``, scan input
-   * - ``bridge``
-     - SS setup
-     - 31.5
-     - ``bridge_serdes_rx[130]``
-     - ``u_lg1/u_bridge_south.data_out[130]``
+     - 49.9
+     - ``g_station[2].u_station_in.out_word[143]``
+     - ``u_crossbar.g_output[2].u_allocator.held_copy[4]``, scan input
    * - ``bridge``
      - SS hold
-     - 34.9
-     - ``u_lg2/u_bridge_north.data_out[115]``
-     - ``u_lg2/u_adapter_0.g_slot[0].g_word[1].word_stored[31]``, scan input
-   * - ``ports``
-     - SS setup
-     - 31.5
-     - ``bridge_serdes_rx[130]``
-     - ``u_lg1/u_bridge_south.data_out[130]``
+     - 28.8
+     - ``u_lg0/u_bridge_north.data_out[19]``
+     - ``u_lg0/u_bridge_south.data_out[45]``, scan input
    * - ``ports``
      - SS hold
-     - 64.8
-     - ``u_lg1/u_bridge_north.data_out[130]``
-     - ``bridge_serdes_tx[130]``
+     - 73.8
+     - ``u_lg1/u_bridge_north.data_out[131]``
+     - ``bridge_serdes_tx[131]``
    * - ``inside``
      - FF setup
-     - 338.1
-     - ``u_lg1/u_parse.u_table.u_macro/rd_out[4]``
-     - ``u_lg1/u_descriptors.entry_cut[28]``
+     - 322.1
+     - ``u_lg1/u_parse.u_table.u_macro/rd_out[11]``
+     - ``u_lg1/u_descriptors.entry_cut[17]``
+   * - ``partition_to_top``
+     - FF setup
+     - 466.8
+     - ``u_lg0/u_scheduler.xbar_tx_data[126]``
+     - ``g_station[0].u_station_in.out_word[126]``
+   * - ``top_to_partition``
+     - FF setup
+     - 494.8
+     - ``g_station[0].u_station_in.in_ready``
+     - ``u_lg0/u_scheduler.in_flight[3]``
+   * - ``crossbar``
+     - FF setup
+     - 349.6
+     - ``scan_in[5]``
+     - ``g_station[5].u_station_in.skid_word[106]``, scan input
+   * - ``bridge``
+     - FF setup
+     - 237.1
+     - ``bridge_serdes_rx[1]``
+     - ``u_lg1/u_bridge_south.data_out[1]``
+   * - ``ports``
+     - FF setup
+     - 236.6
+     - ``rst_n``
+     - ``u_reset_pin.stage[1]``
    * - ``inside``
      - FF hold
-     - 10.8
-     - ``u_lg0/u_config.cfg_rsp_data[12]``
-     - ``u_lg0/u_config.request_dest[6]``, scan input
-   * - ``partition_to_top``
-     - FF setup
-     - 504.0
-     - ``u_lg0/u_scheduler.xbar_tx_data[113]``
-     - ``g_station[0].u_station_in.out_word[113]``
+     - 9.1
+     - ``u_lg0/u_bridge_north.data_out[19]``
+     - ``u_lg0/u_bridge_south.data_out[45]``, scan input
    * - ``partition_to_top``
      - FF hold
-     - 40.0
-     - ``u_lg4/u_scheduler.xbar_tx_side[3]``
-     - ``g_station[4].u_station_in.out_word[131]``
-   * - ``top_to_partition``
-     - FF setup
-     - 491.3
-     - ``g_station[2].u_station_in.in_ready``
-     - ``u_lg2/u_scheduler.in_flight[3]``
+     - 39.9
+     - ``u_lg4/u_scheduler.xbar_tx_side[12]``
+     - ``g_station[4].u_station_in.out_word[140]``
    * - ``top_to_partition``
      - FF hold
-     - 44.4
-     - ``g_config_stage[2].width_copy[0]``
-     - ``u_lg2/u_config.width_map[0]``
-   * - ``crossbar``
-     - FF setup
-     - 317.4
-     - ``g_station[2].u_station_out.out_word[70]``
-     - ``scan_out[7]``
+     - 52.6
+     - ``g_config_stage[4].width_copy[9]``
+     - ``u_lg4/u_egress.cut_group[4]``
    * - ``crossbar``
      - FF hold
-     - 17.3
-     - ``g_station[5].u_station_out.skid_word[71]``
-     - ``g_station[2].u_station_out.skid_word[117]``, scan input
-   * - ``bridge``
-     - FF setup
-     - 242.9
-     - ``bridge_serdes_rx[126]``
-     - ``u_lg1/u_bridge_south.data_out[126]``
+     - 17.8
+     - ``g_station[0].u_station_out.skid_word[138]``
+     - ``g_station[0].u_station_out.skid_word[129]``, scan input
    * - ``bridge``
      - FF hold
-     - 12.2
-     - ``u_lg0/u_bridge_north.data_out[115]``
-     - ``u_lg0/u_adapter_0.g_slot[0].g_word[1].word_stored[31]``, scan input
-   * - ``ports``
-     - FF setup
-     - 242.9
-     - ``bridge_serdes_rx[126]``
-     - ``u_lg1/u_bridge_south.data_out[126]``
+     - 9.1
+     - ``u_lg0/u_bridge_north.data_out[19]``
+     - ``u_lg0/u_bridge_south.data_out[45]``, scan input
    * - ``ports``
      - FF hold
-     - 27.0
-     - ``u_lg1/u_bridge_north.data_out[130]``
-     - ``bridge_serdes_tx[130]``
+     - 22.3
+     - ``u_lg2/u_egress.g_lane[1].data[7]``
+     - ``lane_tx_data[295]``
 
-The worst flat setup is +27.4 ps at SS, on the crossbar, from
-``g_station[3].u_station_in.out_word[138]`` to
-``g_station[2].u_station_in.out_word[122]`` (+38.3 ps in release 1.1,
-inside a partition). The worst flat hold is +10.8 ps at FF, inside a
-partition, from a configuration answer register to the scan input of the
-next flop of its chain (+11.0 ps in release 1.1, at an SRAM pin). Both keep
-release 1.2's targets of at least +17.7 and +9.5 ps. The partition's own
-worst setup at sign-off, a scan input path timed against its budget, is not
-a flat path: in the flat netlist that input comes from the top's scan port,
-and ``inside`` keeps +34.8 ps. The port skew of the same layouts is at the
-end of *Clock skew at the port registers* below.
+The worst flat setup is +11.2 ps at SS, on a port path (classes ``ports``
+and ``all``) from ``lane_tx_ready[13]`` to
+``u_lg3/u_egress.u_adapter1.pending[2]``, and the same pin of ``u_lg0``
+gives +11.5 ps. The top's side of the path is its input buffer
+(``BUFx3``). Inside the partition the ready passes its port buffer and 12
+cells. The input delay of 330 ps counts from the top's reference register,
+whose late clock arrives at 664.2 ps, and the capturing flop's early clock
+arrives at 558.5 ps::
+
+   664.21  664.21   clock network delay (propagated)
+   330.00  994.21 ^ input external delay
+    19.16 1016.35 ^ input2243/Y (BUFx3_ASAP7_75t_L)
+    50.50 1066.84 ^ u_lg3/port_buffer15671/Y (BUFx2_ASAP7_75t_R)
+   ...
+    46.44 1440.28 v u_lg3/_63636_/Y (AO33x2_ASAP7_75t_L)
+          1440.34   data arrival time
+   558.45 1499.62   clock network delay (propagated)
+   -30.00 1469.62   clock uncertainty
+   -18.13 1451.49   library setup time
+            11.15   slack (MET)
+
+The tightest path between two registers is +25.3 ps on the crossbar,
+from ``g_station[5].u_station_in.out_word[138]`` to
+``g_station[3].u_station_in.out_word[4]``, and the tightest inside a
+partition +26.2 ps. The worst flat hold is +9.1 ps at FF, from a north
+bridge register of ``u_lg0`` to the scan input of a south bridge register
+of the same partition (classes ``inside``, ``bridge`` and ``all``). Both
+worst figures lie below the flat margins of release 1.0 that *Switch core
+plan* keeps as a floor (+17.7 ps setup and +9.5 ps hold), by 6.5 ps and
+0.4 ps. The check itself fails only on negative slack, so it passes.
+
+``make flat-budgets`` passes on the same layouts (*Port budgets of the
+lane group*), and their port skew is at the end of *Clock skew at the port
+registers* below.
 
 The rest of this section gives release 1.1's figures.
 
@@ -586,20 +609,21 @@ Bad inputs
    * - ``flat_period_cut``
      - ``tests/cases/flat_period_cut.sdc``, the top's SDC with the
        functional period cut to 880 ps
-     - setup fails in ``inside`` (-22.9 ps, 138 endpoints), ``crossbar``
-       (-16.3 ps, 10), ``bridge`` (-20.7 ps, 272), ``ports`` (-20.7 ps,
-       333) and ``all`` (-22.9 ps, 481 endpoints)
+     - setup fails in ``inside`` (-34.9 ps, 438 endpoints), ``crossbar``
+       (-35.9 ps, 628), ``bridge`` (-29.3 ps, 176), ``ports`` (-50.0 ps,
+       714) and ``all`` (-50.0 ps, 1,782 endpoints)
    * - ``flat_one_net_partition``
      - ``tests/cases/flat_one_net_partition.spef`` as the partition's SPEF,
        one net only
-     - parasitics missing on 86.83% of the nets
+     - parasitics missing on 86.68% of the nets
    * - ``flat_cut_partition``
      - ``tests/cases/flat_cut_partition.spef`` as the partition's SPEF, cut
        off after its header
      - SPEF not read for ``u_lg0``
 
-The figures are those of ``make flat-bad-case`` on ``lane_group_route_14``
-with ``rio_switch_route_24``. Each case was rejected for its own reason.
+The figures are those of ``make flat-bad-case`` on ``lane_group_route_35``
+with ``rio_switch_route_33`` (commit ``0975a99``). Each case was rejected
+for its own reason.
 
 Clock skew at the port registers
 --------------------------------
@@ -808,22 +832,79 @@ is a configuration pair, and the worst register is its capture register,
 session. On the release layouts the worst pair was -17.6 ps at SS, from
 ``u_lg2/u_config.cfg_rsp_data[12]`` to ``g_config_stage[2].rsp_data[12]``.
 
-Release 1.2
-~~~~~~~~~~~
+Release 1.2.1
+~~~~~~~~~~~~~
 
-On release 1.2's layouts (``lane_group_route_33`` with
-``rio_switch_route_31``, commit ``6bd7e2b``) ``make flat-port-skew``
-passes in all four sessions. Over 5,650 port registers the arrivals lie
-within -31.5 and +25.1 ps of their mean at SS and within -14.7 and +14.8 ps
-at FF. The worst pair at SS is a crossbar pair, from
-``g_station[2].u_station_out.out_word[62]`` to ``u_lg2/u_egress.rx_data[62]``,
-+34.3 ps; at FF a configuration pair, from
-``g_config_stage[2].width_copy[5]`` to ``u_lg2/u_egress.wide1``, +23.4 ps.
-The bar is 47.1 ps in func and 250 ps in shift. The partition's port
-registers kept release 1.1's clocking (finding P3). At the top the bus
-stations' skid and output words load through clock gates since release 1.2
-(commit be66e76), and the worst pair at SS starts at one of them, 12.7 ps
-inside the bar.
+On the layouts of release 1.2.1 (``lane_group_route_35`` with
+``rio_switch_route_33``, commit ``0975a99``) ``make flat-port-skew``
+passes in all four sessions, and the shift sessions again give the same
+arrivals and pairs as the functional ones.
+
+.. list-table:: Mean clock arrival at the port registers in ps, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+   :header-rows: 1
+
+   * - level
+     - registers
+     - SS mean
+     - FF mean
+   * - top
+     - 2952
+     - 612.7
+     - 366.7
+   * - ``u_lg0``, ``u_lg3``
+     - 359
+     - 613.3, 613.1
+     - 378.0, 378.0
+   * - ``u_lg1``, ``u_lg4``
+     - 631
+     - 624.2, 626.3
+     - 380.7, 381.3
+   * - ``u_lg2``, ``u_lg5``
+     - 359
+     - 620.9, 621.2
+     - 386.9, 387.1
+   * - all
+     - 5650
+     - 616.6
+     - 373.9
+
+At SS every partition's mean lies within 13.6 ps of the top's, and at FF
+every partition's mean lies 11.3 to 20.4 ps after it. The port registers
+lie within -23.6 and +17.0 ps of their common mean at SS, and within -19.0
+and +18.7 ps at FF.
+
+.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+   :header-rows: 1
+
+   * - corner
+     - launch
+     - capture
+     - launch (ps)
+     - capture (ps)
+     - skew (ps)
+     - bar, func and shift (ps)
+   * - SS
+     - ``u_lg2/u_egress.xbar_rx_ready``
+     - ``g_station[2].u_station_out.out_word[10]``
+     - 600.8
+     - 626.8
+     - +26.0
+     - 47.1, 250
+   * - FF
+     - ``u_lg2/u_scheduler.xbar_tx_side[1]``
+     - ``g_station[2].u_station_in.skid_word[129]``
+     - 386.3
+     - 355.8
+     - -30.6
+     - 47.1, 250
+
+Both worst pairs are crossbar pairs of ``u_lg2``. The worst register at SS
+is ``g_station[2].u_station_out.skid_valid``, +23.6 ps from its one
+partner, and at FF the capture register of the worst pair, whose one
+partner puts it at -30.6 ps, 16.5 ps inside the functional bar. No register
+is over the bar in any session. The partition's port registers keep release
+1.1's clocking (finding P3), and the bus stations' skid and output words at
+the top load through clock gates (commit ``be66e76``).
 
 Bad inputs of the port skew check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -838,10 +919,11 @@ Bad inputs of the port skew check
      - ``tests/cases/port_skew_late_partition.sdc``, read after the top's
        SDC, which sets the top's wire into the clock pin of ``u_lg2`` to
        65 ps
-     - the mean of the port registers of ``u_lg2`` moves from 563.4 to
-       623.8 ps at SS, and 300 of its 359 port registers and 376 top
-       registers facing it are over the bar, worst pair +75.3 ps from
-       ``g_config_stage[2].done_valid`` to ``u_lg2/u_config.done_valid``.
+     - the mean of the port registers of ``u_lg2`` moves from 620.9 to
+       685.5 ps at SS, and 347 of its 359 port registers and 480 top
+       registers facing it are over the bar, worst pair -80.8 ps from
+       ``u_lg2/u_scheduler.xbar_tx_side[1]`` to
+       ``g_station[2].u_station_in.skid_word[129]``.
        The case passes only when every register over the bar is one of
        ``u_lg2`` or a top register that faces ``u_lg2`` alone, and the worst
        pair has a register in ``u_lg2``
@@ -850,7 +932,8 @@ Bad inputs of the port skew check
      - missing input ``TOP_SPEF``
 
 Both cases were rejected by ``make flat-port-skew-bad-case`` on
-``lane_group_route_14`` with ``rio_switch_route_24``, the first as ``u_lg2``
+``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``),
+the first as ``u_lg2``
 off its partners and nothing else. The check that fails when no
 port register is found has no case of its own. The check was not run at the
 typical corner, and the clock gates on partition pins were not held to the
@@ -895,5 +978,3 @@ Not run
 - The typical corner, which the targets do not time.
 - Slew, capacitance and fanout, which sign-off checks at each level.
 - Crosstalk. The SPEF's coupling capacitances are taken as grounded.
-- ``make flat-bad-case`` and ``make flat-port-skew-bad-case`` on
-  ``lane_group_route_14`` with ``rio_switch_route_24``.
