@@ -272,8 +272,8 @@ worst pin of each group over the six instances, the misses and the verdicts to
 Results
 ~~~~~~~
 
-The figures are those of ``make flat-budgets`` on ``lane_group_route_33``
-with ``rio_switch_route_31``, the layouts of release 1.2 (commit 6bd7e2b,
+The figures are those of ``make flat-budgets`` on ``lane_group_route_35``
+with ``rio_switch_route_33``, the layouts of release 1.2.1 (commit 0975a99,
 ``THREADS=8``), with the netlists and SPEF files of *Flat timing* and the
 budgets above. Each row gives the worst pin of the group over the six
 instances, in ps from the mean. Measured is the latest or earliest arrival
@@ -281,88 +281,90 @@ for an input, and the setup or hold required time for an output. Every
 budget holds, in both modes at both corners, and each of the four sessions
 ends in ``FLAT BUDGETS PASS``.
 
-.. table:: Port budgets in func, ``lane_group_route_33`` with ``rio_switch_route_31``
+.. table:: Port budgets in func, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
 
    ================  ======  =====  =======  =======  =========  =======  =========
    group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
    ================  ======  =====  =======  =======  =========  =======  =========
-   ``lane``          input   late     390.0    365.4       24.6    348.3       41.7
-   ``lane``          input   early    -45.0     13.3       58.3      7.7       52.7
-   ``lane``          output  late     461.2    579.8      118.6    576.6      115.4
-   ``lane``          output  early     10.0    -32.5       42.5    -17.4       27.4
-   ``xbar_tx``       input   late     500.0    403.0       97.0    212.6      287.4
-   ``xbar_tx``       input   early      0.0    180.4      180.4     89.4       89.4
-   ``xbar_tx``       output  late     356.2    367.5       11.4    625.1      268.9
-   ``xbar_tx``       output  early     10.0     -8.7       18.7    -13.5       23.5
-   ``xbar_rx``       input   late     500.0    241.3      258.7    107.7      392.3
-   ``xbar_rx``       input   early      0.0     74.8       74.8     27.1       27.1
-   ``xbar_rx``       output  late     371.2    392.4       21.3    646.7      275.5
-   ``xbar_rx``       output  early     10.0    -64.5       74.5    -35.1       45.1
-   ``cfg``           input   late     500.0    337.3      162.7    145.0      355.0
-   ``cfg``           input   early      0.0     79.3       79.3     30.6       30.6
-   ``cfg``           output  late     411.2    752.0      340.8    823.8      412.7
-   ``cfg``           output  early     10.0    -24.3       34.3    -15.8       25.8
-   ``rst_n``         input   late     500.0    172.9      327.1     72.4      427.6
-   ``rst_n``         input   early      0.0    104.4      104.4     41.7       41.7
-   ``scan``          input   late     520.0    482.1       37.9    409.5      110.5
-   ``scan``          input   early    -45.0     16.9       61.9      9.6       54.6
-   ``scan``          output  late     421.2    518.8       97.7    527.8      106.6
-   ``scan``          output  early     10.0    -39.7       49.7    -24.4       34.4
-   ``bridge_outer``  input   late     525.0    500.4       24.6    487.0       38.0
-   ``bridge_outer``  input   early    -30.0     21.0       51.0     12.3       42.3
-   ``bridge_outer``  output  late     316.2    437.8      121.6    441.3      125.1
-   ``bridge_outer``  output  early     10.0    -41.6       51.6    -17.9       27.9
-   ``bridge_spine``  input   late     500.0    420.1       79.9    222.5      277.5
-   ``bridge_spine``  input   early      0.0    199.6      199.6    106.8      106.8
-   ``bridge_spine``  output  late     411.2    612.9      201.8    770.9      359.7
-   ``bridge_spine``  output  early     10.0   -153.4      163.4    -75.1       85.1
+   ``lane``          input   late     390.0    366.8       23.2    350.8       39.2
+   ``lane``          input   early    -45.0     17.1       62.1      5.8       50.8
+   ``lane``          output  late     461.2    540.7       79.6    556.1       94.9
+   ``lane``          output  early     10.0    -35.6       45.6    -14.4       24.4
+   ``xbar_tx``       input   late     500.0    398.9      101.1    197.9      302.1
+   ``xbar_tx``       input   early      0.0    201.2      201.2     91.7       91.7
+   ``xbar_tx``       output  late     356.2    377.2       21.1    599.0      242.9
+   ``xbar_tx``       output  early     10.0    -26.6       36.6    -28.0       38.0
+   ``xbar_rx``       input   late     500.0    246.5      253.5     98.4      401.6
+   ``xbar_rx``       input   early      0.0    101.3      101.3     40.1       40.1
+   ``xbar_rx``       output  late     371.2    389.4       18.2    639.6      268.5
+   ``xbar_rx``       output  early     10.0    -80.3       90.3    -43.0       53.0
+   ``cfg``           input   late     500.0    344.1      155.9    153.3      346.7
+   ``cfg``           input   early      0.0    111.9      111.9     43.6       43.6
+   ``cfg``           output  late     411.2    691.3      280.1    808.7      397.6
+   ``cfg``           output  early     10.0    -21.9       31.9     -7.3       17.3
+   ``rst_n``         input   late     500.0    215.2      284.8     91.0      409.0
+   ``rst_n``         input   early      0.0    113.6      113.6     43.7       43.7
+   ``scan``          input   late     520.0    464.7       55.3    407.4      112.6
+   ``scan``          input   early    -45.0     25.0       70.0      8.2       53.2
+   ``scan``          output  late     421.2    517.2       96.0    523.7      102.6
+   ``scan``          output  early     10.0    -50.1       60.1    -26.9       36.9
+   ``bridge_outer``  input   late     525.0    493.6       31.4    484.5       40.5
+   ``bridge_outer``  input   early    -30.0     18.2       48.2     10.6       40.6
+   ``bridge_outer``  output  late     316.2    447.0      130.8    445.6      129.5
+   ``bridge_outer``  output  early     10.0    -58.7       68.7    -27.0       37.0
+   ``bridge_spine``  input   late     500.0    417.3       82.7    215.5      284.5
+   ``bridge_spine``  input   early      0.0    194.6      194.6    108.0      108.0
+   ``bridge_spine``  output  late     411.2    589.3      178.1    761.3      350.1
+   ``bridge_spine``  output  early     10.0   -123.3      133.3    -68.4       78.4
    ================  ======  =====  =======  =======  =========  =======  =========
 
-.. table:: Port budgets in shift, ``lane_group_route_33`` with ``rio_switch_route_31``
+.. table:: Port budgets in shift, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
 
    ================  ======  =====  =======  =======  =========  =======  =========
    group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
    ================  ======  =====  =======  =======  =========  =======  =========
-   ``lane``          input   late    1810.0   1785.4       24.6   1768.3       41.7
-   ``lane``          input   early    -45.0     13.3       58.3      7.7       52.7
-   ``lane``          output  late    3100.0   3218.6      118.6   3215.4      115.4
-   ``lane``          output  early     10.0    -32.5       42.5    -17.4       27.4
-   ``xbar_tx``       input   late    1750.0    403.0     1347.0    212.6     1537.4
-   ``xbar_tx``       input   early      0.0    180.4      180.4     89.4       89.4
-   ``xbar_tx``       output  late    3220.0   4426.4     1206.4   4683.9     1463.9
-   ``xbar_tx``       output  early     10.0     -8.7       18.7    -13.5       23.5
-   ``xbar_rx``       input   late    1750.0    241.3     1508.7    107.7     1642.3
-   ``xbar_rx``       input   early      0.0     74.8       74.8     27.1       27.1
-   ``xbar_rx``       output  late    3220.0   4451.3     1231.3   4705.5     1485.5
-   ``xbar_rx``       output  early     10.0    -64.5       74.5    -35.1       45.1
-   ``cfg``           input   late    1750.0    337.3     1412.7    145.0     1605.0
-   ``cfg``           input   early      0.0     79.3       79.3     30.6       30.6
-   ``cfg``           output  late    3220.0   4810.8     1590.8   4882.7     1662.7
-   ``cfg``           output  early     10.0    -24.3       34.3    -15.8       25.8
-   ``rst_n``         input   late    1750.0    172.9     1577.1     72.4     1677.6
-   ``rst_n``         input   early      0.0    104.4      104.4     41.7       41.7
-   ``scan``          input   late    1940.0   1902.1       37.9   1829.5      110.5
-   ``scan``          input   early    -45.0     16.9       61.9      9.6       54.6
-   ``scan``          output  late    3065.0   3157.7       92.7   3166.6      101.6
-   ``scan``          output  early     10.0    -39.7       49.7    -24.4       34.4
-   ``bridge_outer``  input   late    1805.0   1780.4       24.6   1767.0       38.0
-   ``bridge_outer``  input   early    -30.0     21.0       51.0     12.3       42.3
-   ``bridge_outer``  output  late    3095.0   3216.6      121.6   3220.1      125.1
-   ``bridge_outer``  output  early     10.0    -41.6       51.6    -17.9       27.9
-   ``bridge_spine``  input   late    1750.0    420.1     1329.9    222.5     1527.5
-   ``bridge_spine``  input   early      0.0    199.6      199.6    106.8      106.8
-   ``bridge_spine``  output  late    3220.0   4671.8     1451.8   4829.7     1609.7
-   ``bridge_spine``  output  early     10.0   -153.4      163.4    -75.1       85.1
+   ``lane``          input   late    1810.0   1786.8       23.2   1770.8       39.2
+   ``lane``          input   early    -45.0     17.1       62.1      5.8       50.8
+   ``lane``          output  late    3100.0   3179.6       79.6   3194.9       94.9
+   ``lane``          output  early     10.0    -35.6       45.6    -14.4       24.4
+   ``xbar_tx``       input   late    1750.0    398.9     1351.1    197.9     1552.1
+   ``xbar_tx``       input   early      0.0    201.2      201.2     91.7       91.7
+   ``xbar_tx``       output  late    3220.0   4436.1     1216.1   4657.9     1437.9
+   ``xbar_tx``       output  early     10.0    -26.6       36.6    -28.0       38.0
+   ``xbar_rx``       input   late    1750.0    246.5     1503.5     98.4     1651.6
+   ``xbar_rx``       input   early      0.0    101.3      101.3     40.1       40.1
+   ``xbar_rx``       output  late    3220.0   4448.2     1228.2   4698.5     1478.5
+   ``xbar_rx``       output  early     10.0    -80.3       90.3    -43.0       53.0
+   ``cfg``           input   late    1750.0    344.1     1405.9    153.3     1596.7
+   ``cfg``           input   early      0.0    111.9      111.9     43.6       43.6
+   ``cfg``           output  late    3220.0   4750.1     1530.1   4867.6     1647.6
+   ``cfg``           output  early     10.0    -21.9       31.9     -7.3       17.3
+   ``rst_n``         input   late    1750.0    215.2     1534.8     91.0     1659.0
+   ``rst_n``         input   early      0.0    113.6      113.6     43.7       43.7
+   ``scan``          input   late    1940.0   1884.7       55.3   1827.4      112.6
+   ``scan``          input   early    -45.0     25.0       70.0      8.2       53.2
+   ``scan``          output  late    3065.0   3156.0       91.0   3162.6       97.6
+   ``scan``          output  early     10.0    -50.1       60.1    -26.9       36.9
+   ``bridge_outer``  input   late    1805.0   1773.6       31.4   1764.5       40.5
+   ``bridge_outer``  input   early    -30.0     18.2       48.2     10.6       40.6
+   ``bridge_outer``  output  late    3095.0   3225.8      130.8   3224.5      129.5
+   ``bridge_outer``  output  early     10.0    -58.7       68.7    -27.0       37.0
+   ``bridge_spine``  input   late    1750.0    417.3     1332.7    215.5     1534.5
+   ``bridge_spine``  input   early      0.0    194.6      194.6    108.0      108.0
+   ``bridge_spine``  output  late    3220.0   4648.1     1428.1   4820.1     1600.1
+   ``bridge_spine``  output  early     10.0   -123.3      133.3    -68.4       78.4
    ================  ======  =====  =======  =======  =========  =======  =========
 
-The tightest late budgets are the ``xbar_tx`` outputs (11.4 ps to spare
-at SS, ``u_lg0/xbar_tx_data[119]``), the ``xbar_rx_ready`` outputs
-(21.3 ps), and the outer bridge and lane inputs (24.6 ps each). The early
-budgets keep 27.1 ps or more on every input, and the early checks of the
-outputs 18.7 ps or more. On release 1.1's layouts (``lane_group_route_14``
-with ``rio_switch_route_24``) the tightest were the ``xbar_rx_ready``
-outputs (28.7 ps), the outer bridge inputs (30.0 ps) and the lane inputs
-(32.3 ps).
+The tightest late budgets are the ``xbar_rx_ready`` outputs (18.2 ps to
+spare at SS, ``u_lg4/xbar_rx_ready``), the ``xbar_tx`` outputs (21.1 ps,
+``u_lg5/xbar_tx_data[30]``), the lane inputs (23.2 ps,
+``u_lg3/lane_rx_sop[0]``) and the outer bridge inputs (31.4 ps,
+``u_lg1/bridge_outer_in[56]``). The early budgets keep 40.1 ps or more on
+every input, and the early checks of the outputs 17.3 ps or more
+(``u_lg5/cfg_rsp_data[2]`` at FF). On release 1.1's layouts
+(``lane_group_route_14`` with ``rio_switch_route_24``) the tightest were the
+``xbar_rx_ready`` outputs (28.7 ps), the outer bridge inputs (30.0 ps) and
+the lane inputs (32.3 ps).
 
 The partition meets these budgets in its own sign-off, and flat timing
 passes (*Flat timing*).
@@ -375,8 +377,8 @@ so the budgets were derived again on its first gated layouts, from the same
 measures as before: the top's port buffer and wire for the pins that meet
 core ports, and the measured hop plus 20 ps for the crossbar outputs.
 
-- The pins that meet core ports keep their budgets, by 27.2 ps or more
-  (tables above), and those budgets stay.
+- The pins that meet core ports came out within their budgets, and those
+  budgets stay.
 - The crossbar output hops came out longer, and the re-derived output
   budgets were 580 ps. With them the partition leaves its output paths
   25 to 40 ps less, and its detailed route did not converge: about 2,000
@@ -396,7 +398,8 @@ core ports, and the measured hop plus 20 ps for the crossbar outputs.
   budget gives the top (``flow/rio_switch/detail_route.tcl``, commit
   c0ca4cf, 876 pins). On ``lane_group_route_30`` with
   ``rio_switch_route_30`` the check then passed, tightest 20.7 ps, and on
-  the release layouts above it passes with 11.4 ps.
+  the layouts of release 1.2.1 above it passes with 18.2 ps on
+  ``xbar_rx_ready`` and 21.1 ps on ``xbar_tx``.
 
 Attempts
 ~~~~~~~~
@@ -429,8 +432,9 @@ Bad input
 ``tests/cases/flat_budgets_tight_xbar_rx.sdc`` read after the partition's SDC.
 It cuts the functional input budget of the ``xbar_rx`` pins to 150 ps, and
 the check must then miss the ``xbar_rx`` inputs of all six instances. On
-``lane_group_route_14`` with ``rio_switch_route_24`` it does, by 33.1 ps
-(``u_lg5``) to 122.4 ps (``u_lg4``), and the session fails.
+``lane_group_route_35`` with ``rio_switch_route_33`` (commit 0975a99) it
+does, by 28.7 ps (``u_lg0``) to 96.5 ps (``u_lg4``), and the session
+fails.
 
 Not checked
 ~~~~~~~~~~~
