@@ -109,49 +109,59 @@ whole core was simulated for this plan.
 
 The crossbar figure is the one the stage count gives. The path of the
 farthest pair is ``in3`` followed by ``out2``, with the two long hops
-``in3`` 1 and ``out2`` 1 at 208 and 226 um a bit (below). The plan expected
-about 200 um for each.
+``in3`` 1 and ``out2`` 1 at 210 and 222 um a bit on the layouts of release
+1.2.1 (below). The plan expected about 200 um for each.
 
-Results of release 1.2
-----------------------
+Results of release 1.2.1
+------------------------
 
-``make bus-plan`` on ``lane_group_route_33`` with ``rio_switch_route_31``,
-the layouts of release 1.2 (commit ``6bd7e2b``, ``THREADS=8``), gives the
+``make bus-plan`` on ``lane_group_route_35`` with ``rio_switch_route_33``,
+the layouts of release 1.2.1 (commit ``0975a99``, ``THREADS=8``), gives the
 figures below, measured as described under *Results* for release 1.1. The
-stations and the stages are unchanged; the bus stations' skid and output
-words now load through clock gates in place of their hold multiplexers.
-Against release 1.1 the in buses count fewer repeaters (``in0`` 589
-against 650) and the out buses more (``out0`` 985 against 834); the cause
-was not traced.
+stations and the stages are those of the table above, and the bus stations'
+skid and output words load through clock gates. The netlists, SPEFs and SDC
+are those of *Flat timing*, and the routed DEFs are ``rio_switch/final.def``
+(SHA-256 ``b3bab0f71791``) and ``lane_group/final.def``
+(``24864b10a273``).
 
-.. table:: Buses, ``lane_group_route_33`` with ``rio_switch_route_31`` (commit ``6bd7e2b``)
+.. table:: Buses, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
 
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
    bus        bits  a bit (um)  all bits (um)  repeaters  setup SS  setup FF  hold SS  hold FF
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
-   ``in0``    145   256.7       37218.0        589        29.9      457.5     70.0     36.9
-   ``out0``   145   206.4       29851.2        985        199.8     556.0     117.3    49.1
-   ``in1``    145   106.3       15419.8        459        35.4      449.8     88.4     44.7
-   ``out1``   145   93.0        13408.9        730        162.7     541.0     90.8     31.6
-   ``in2``    145   220.1       31919.8        558        38.4      461.9     81.8     44.5
-   ``out2``   145   252.1       36491.6        1047       152.8     501.6     133.1    45.6
-   ``in3``    145   247.5       35893.0        592        27.4      461.2     99.4     45.6
-   ``out3``   145   207.7       30052.9        983        200.5     550.3     142.1    54.1
-   ``in4``    145   105.7       15331.4        446        58.5      464.7     89.1     40.0
-   ``out4``   145   91.9        13254.9        698        165.0     532.9     82.4     30.4
-   ``in5``    145   228.2       33094.6        656        33.9      463.9     98.7     48.2
-   ``out5``   145   250.8       36292.6        1056       171.4     522.4     133.8    48.8
-   ``in6``    145   148.9       21588.8        287        44.1      439.8     89.3     50.6
-   ``out6``   144   150.6       21681.5        574        126.4     518.7     139.7    51.0
-   ``south``  136   425.6       57878.8        2034       31.6      243.2     64.8     27.0
-   ``north``  136   425.7       57888.8        2034       31.5      242.9     65.3     27.1
+   ``in0``    145   253.4       36746.4        421        26.5      456.0     93.2     43.9
+   ``out0``   145   205.9       29757.1        1360       245.4     566.6     98.7     41.9
+   ``in1``    145   105.0       15222.1        219        27.1      440.8     70.3     44.5
+   ``out1``   145   97.6        14052.3        1088       200.1     542.0     93.7     30.5
+   ``in2``    145   230.1       33361.1        412        29.6      458.3     80.8     43.9
+   ``out2``   145   264.6       38268.6        1446       158.0     529.6     155.5    52.5
+   ``in3``    145   247.5       35887.1        447        25.5      447.2     100.2    46.7
+   ``out3``   145   215.5       31149.2        1357       149.8     517.8     103.6    34.5
+   ``in4``    145   104.5       15157.9        242        26.0      457.5     73.6     39.9
+   ``out4``   145   96.6        13912.6        1104       149.2     511.0     82.0     28.8
+   ``in5``    145   239.2       34690.8        530        25.3      456.3     80.8     45.5
+   ``out5``   145   256.3       37065.3        1448       199.1     542.8     142.9    44.3
+   ``in6``    145   152.1       22048.0        290        27.9      436.8     112.2    54.9
+   ``out6``   144   150.8       21717.5        926        93.3      506.7     157.2    55.4
+   ``south``  136   426.9       58063.9        2066       33.7      237.7     73.8     32.7
+   ``north``  136   426.9       58064.0        2066       31.9      237.1     87.0     24.3
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
 
-The tightest bus is ``in3`` at +27.4 ps at SS (``in5`` was the tightest in
-release 1.1 at +44.8 ps), on the hop from its input station into the
-crossbar, the same +27.4 ps as the flat timing's worst path. Every hop's
-hold keeps 27.0 ps or more at FF. The tables after this one are release
-1.1's.
+Every bus meets setup and hold at both corners. The tightest crossbar bus
+is ``in5`` at +25.3 ps at SS, followed by ``in3`` (+25.5 ps), ``in4``
+(+26.0 ps) and ``in0`` (+26.5 ps), each on hop 2 from its input station
+into the crossbar. The worst path of ``in5`` runs from
+``g_station[5].u_station_in.out_word[138]`` to
+``g_station[3].u_station_in.out_word[4]``, so it passes the crossbar's
+allocation and ready to the load of another input station and is not a
+data path into a crossbar output register. It is the *Flat timing*
+crossbar class's worst path. Of the long hops, ``in0`` 1 is the tightest
+at +84.8 ps and ``out2`` 1 at +162.3 ps. The bridge's tightest setup is
++31.9 ps on ``north`` 1, from ``bridge_serdes_rx[1]`` into
+``u_lg1/u_bridge_south.data_out[1]``, the flat bridge class's worst path.
+Every hop's hold keeps 24.3 ps or more at FF, the least on ``north`` 3 from
+``u_lg4/u_bridge_north.data_out[131]`` to ``bridge_host_tx[131]``. The
+tables after this one are release 1.1's.
 
 Results of release 1.1
 ----------------------
