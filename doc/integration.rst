@@ -10,40 +10,65 @@ spine. We hand over the views of both levels, because the top was built from
 the partition's views and a flat analysis needs the partition's netlist and
 parasitics.
 
-Release 1.2
------------
+Release 1.2.1
+-------------
 
-Release 1.2 changes what lies inside both levels, not what the chip sees.
+Release 1.2.1 changes what lies inside both levels, not what the chip sees.
 The core's size (532.008 x 397.71 um), its pins, its supply pins and the
 partition's outline (166.32 um square), pins and abstract are those of
-release 1.1. The layouts are ``lane_group_route_33`` and
-``rio_switch_route_31``, built from commit 6bd7e2b with ``THREADS=8``.
+release 1.1. The layouts are ``lane_group_route_35`` and
+``rio_switch_route_33``, built from commit 0975a99 with ``THREADS=8``.
 
 - **Clock gates.** Register groups of four bits or more whose enables had
   the time for it load through the RTL's clock gate wrapper (the kit's
   integrated clock gate, test enable on ``scan_en``) in place of their
-  hold multiplexers: 174 gates in the partition, 87 of them new, and 48 at
-  the top, 42 new. In shift mode every gate is open, so the scan chains
-  shift as before (``make lane_group-scan``, ``rio_switch-scan``).
+  hold multiplexers: 174 gates in the partition, 87 of them new against
+  release 1.1, and 48 at the top, 42 new. In shift mode every gate is open,
+  and ``make lane_group-scan`` and ``make rio_switch-scan`` pass.
+- **Gate enables.** ``make gate-enables GATES_STAGE=6_final`` times every
+  gate's enable on the routed layouts, the top with the partition's functional view of each
+  corner in both modes. The partition's worst is +46.4 ps of setup at SS
+  (``u_egress.u_adapter1.g_carry.u_carry_gate``) and +51.2 ps of hold at
+  FF. The top's worst setup is +70.9 ps at ``u_width_capture.u_capture_gate``,
+  whose enable comes from ``rst_n`` at the pin, and its worst hold +17.6 ps.
 - **SRAM clocks.** Each of the seven SRAMs of a partition is clocked through
   a clock gate opened by the macro's own enable. The macro does nothing on
-  an edge where its enable is low, so its function is unchanged; its clock
+  an edge where its enable is low, so its function is unchanged. Its clock
   pin sees the gate's output, which the partition's clock tree sizes for
   the clock slew at the pin.
 - **Cells.** No cell of the flow's dont-use list stands in either final
   netlist, other than the scan flops of the scan swap and the clock gates
   of the wrapper (``make lane_group-dont-use``, ``rio_switch-dont-use``).
-  Release 1.1's top held 115 HB delay cells; release 1.2's holds none.
-- **Clock.** ``make insertion-delay`` on the release 1.2 layouts: at SS the
-  top's registers have a mean arrival of 553.0 ps and each partition's
-  549.2 to 560.2 ps, its ``clk`` pin 310.6 to 315.6 ps and its mean 238.6
-  to 244.6 ps behind the pin; at FF the top's mean is 326.1 ps and the
-  partitions' 330.7 to 335.7 ps. The tables below are release 1.1's.
-- **Power and IR.** See *Supply*, where release 1.2's figures stand beside
+  Release 1.1's top held 115 HB delay cells, and the top of release 1.2.1
+  holds none.
+- **Clock.** ``make insertion-delay`` on the layouts of release 1.2.1: at
+  SS the top's registers have a mean arrival of 621.2 ps and each
+  partition's 612.7 to 623.9 ps, its ``clk`` pin 355.8 to 365.1 ps and its
+  mean 256.5 to 258.8 ps behind the pin. At FF the top's mean is 372.1 ps
+  and the partitions' 374.5 to 383.6 ps, with the pin at 214.4 to 223.8 ps.
+  The partitions' registers thus come 8.5 ps before to 2.7 ps after the
+  top's mean at SS and 2.4 to 11.5 ps after it at FF. The tables below are
   release 1.1's.
+- **Sign-off.** The partition passes sign-off on ``lane_group_route_35``
+  with +18.3 ps of setup and +8.7 ps of hold, 37,461 cells at synthesis.
+  Both margins lie below the partition margins of release 1.0 that *Switch
+  core plan* keeps as a floor (+29.6 and +8.8 ps). Flat timing passes with
+  +11.2 ps of setup and +9.1 ps of hold, which lie below the flat floor of
+  +17.7 and +9.5 ps (*Flat timing*).
+- **Bridge feedthrough.** The feedthrough measure on ``lane_group_route_35``
+  passes 2,475 of its 2,476 nets and fails on one. The net from
+  ``bridge_outer_in[24]`` to ``bridge_spine_out[24]`` leaves M5 at the
+  lower edge of the macro band (y = 41.04 um), with 0.25 um of M3, 0.31 um
+  of M4 and two vias there.
+- **Hand-off.** ``make handoff`` wrote ``MANIFEST`` with 23 files, and the
+  fast SPEF of each level has the same SHA-256 sum as the flow's own
+  ``6_final.spef``. The slow and typical SPEFs were not compared again.
+- **Power and IR.** See *Supply*. The split of the IR limit between the
+  levels (``make measure``) was not run, because it reads both sign-off
+  reports.
 
-The sections below describe release 1.1's layouts where they name a run;
-what they describe holds for release 1.2 unless this section says
+The sections below describe release 1.1's layouts where they name a run,
+and what they describe holds for release 1.2.1 unless this section says
 otherwise.
 
 Hand-off views
@@ -335,15 +360,18 @@ test. The SRAMs have a typical view only, so these figures are estimates.
      - 1.534%
      - 1.8%
 
-In release 1.2, sign-off on ``lane_group_route_33`` gives the partition
-60.8 mW and a static drop of 0.65%, and on ``rio_switch_route_31`` the whole
-core 385.5 mW and 1.24%, each taken as the worse rail. The outline, the
-pitch and the M7 grid are release 1.1's, so each partition's pin centre
-keeps its offset from the straps (review finding P2).
+In release 1.2.1, sign-off on ``lane_group_route_35`` gives the partition
+61.086 mW and static drops of 0.84457% on VDD and 0.80143% on VSS. The
+whole core gave 385.5 mW and 1.24% on the worse rail on
+``rio_switch_route_31`` of release 1.2. The outline, the pitch and the M7
+grid are release 1.1's, so each partition's pin centre keeps its offset
+from the straps (review finding P2).
 
-The partition's worst point on both rails is at ``clkbuf_leaf_2_clk`` (x
-159.6 um, y 75.6 to 75.9 um). The top's worst points are at the partitions'
-M6 pins (``u_lg2`` on VDD, ``u_lg0`` on VSS), where sign-off draws each
+On ``lane_group_route_35`` the partition's worst point is at
+``clkbuf_3_3__f_clk`` (x 159.57 um, y 54.81 um) on VDD and at
+``clkbuf_0__10317_`` (x 159.624 um, y 55.08 um) on VSS. On
+``rio_switch_route_31`` the top's worst points are at the partitions' M6
+pins (``u_lg2`` on VDD, ``u_lg0`` on VSS), where sign-off draws each
 partition's current at the middle of its pins. The top's figures come from
 its ``power``, ``ir`` and ``levels`` checks run again once the partition's
 report existed, since the first top run had started before it. ``make
