@@ -101,11 +101,12 @@ from lane to lane, and the crossbar's share of it is the figure below.
      - 4 cycles
 
 Both are bench figures. They come from the ``latency`` run of the bench
-check in the top's sign-off on commit ``24203a5``, whose log gives
-``FIGURE xbar_latency_cycles 4`` and ``FIGURE bridge_latency_cycles 3``, as
-the release run of commit ``1876471`` did. The latency was simulated on the
-RTL only, which has not changed since the release, and no netlist of the
-whole core was simulated for this plan.
+check in the partition's sign-off on ``lane_group_route_35`` (commit
+``0975a99``), whose log gives ``FIGURE xbar_latency_cycles 4`` and
+``FIGURE bridge_latency_cycles 3``, as the release run of commit
+``1876471`` did. The gate-level runs of the same sign-off, with the
+partition's routed netlist in all six places of the RTL top, give the same
+two figures. No netlist of the whole core was simulated for this plan.
 
 The crossbar figure is the one the stage count gives. The path of the
 farthest pair is ``in3`` followed by ``out2``, with the two long hops
