@@ -43,8 +43,8 @@ release 1.1. The layouts are ``lane_group_route_35`` and
   holds none.
 - **Clock.** ``make insertion-delay`` on the layouts of release 1.2.1: at
   SS the top's registers have a mean arrival of 621.2 ps and each
-  partition's 612.7 to 623.9 ps, its ``clk`` pin 355.8 to 365.1 ps and its
-  mean 256.5 to 258.8 ps behind the pin. At FF the top's mean is 372.1 ps
+  partition's 612.7 to 623.9 ps over its 9,503 flops, its ``clk`` pin 355.8
+  to 365.1 ps and its mean 256.5 to 258.8 ps behind the pin. At FF the top's mean is 372.1 ps
   and the partitions' 374.5 to 383.6 ps, with the pin at 214.4 to 223.8 ps.
   The partitions' registers thus come 8.5 ps before to 2.7 ps after the
   top's mean at SS and 2.4 to 11.5 ps after it at FF. The tables below are
@@ -549,7 +549,11 @@ high. *Scan shift check* gives the check and its results.
      - 7 chains of 828 and one of 825
    * - ``8+8g`` to ``15+8g``
      - ``u_lg<g>``, wired to its ``scan_in[7:0]`` and ``scan_out[7:0]``
-     - 7 chains of 1,186 and one of 1,183
+     - 7 chains of 1,188 and one of 1,187
+
+The lengths are those of ``lane_group_route_35`` and
+``rio_switch_route_33``, as ``make lane_group-scan`` and ``make
+rio_switch-scan`` report them.
 
 Reset and width capture
 -----------------------
