@@ -332,9 +332,9 @@ from ``g_station[5].u_station_in.out_word[138]`` to
 partition +26.2 ps. The worst flat hold is +9.1 ps at FF, from a north
 bridge register of ``u_lg0`` to the scan input of a south bridge register
 of the same partition (classes ``inside``, ``bridge`` and ``all``). Both
-worst figures lie below the flat margins of release 1.0 that *Switch core
-plan* keeps as a floor (+17.7 ps setup and +9.5 ps hold), by 6.5 ps and
-0.4 ps. The check itself fails only on negative slack, so it passes.
+miss the flat targets of at least +17.7 ps of setup and +9.5 ps of hold, by
+6.5 ps and 0.4 ps. The check itself fails only on negative slack, so it
+passes.
 
 ``make flat-budgets`` passes on the same layouts (*Port budgets of the
 lane group*), and their port skew is at the end of *Clock skew at the port

@@ -51,10 +51,9 @@ release 1.1. The layouts are ``lane_group_route_35`` and
   release 1.1's.
 - **Sign-off.** The partition passes sign-off on ``lane_group_route_35``
   with +18.3 ps of setup and +8.7 ps of hold, 37,461 cells at synthesis.
-  Both margins lie below the partition margins of release 1.0 that *Switch
-  core plan* keeps as a floor (+29.6 and +8.8 ps). Flat timing passes with
-  +11.2 ps of setup and +9.1 ps of hold, which lie below the flat floor of
-  +17.7 and +9.5 ps (*Flat timing*).
+  Both margins miss the partition's targets of at least +29.6 and +8.8 ps.
+  Flat timing passes with +11.2 ps of setup and +9.1 ps of hold, which miss
+  the flat targets of at least +17.7 and +9.5 ps (*Flat timing*).
 - **Bridge feedthrough.** The feedthrough measure on ``lane_group_route_35``
   passes 2,475 of its 2,476 nets and fails on one. The net from
   ``bridge_outer_in[24]`` to ``bridge_spine_out[24]`` leaves M5 at the
