@@ -35,6 +35,127 @@ proc eco_route {} {
 routed_parasitics
 align_block_clocks {global_route -start_incremental} eco_route
 
+# PORT REGISTERS
+# The first registers behind the core's inputs and the last before its
+# outputs (the scan chains' ends, the width capture, the reset pin's stage)
+# must reach their mean clock arrival within sign-off's port skew bar. A chain end
+# on a gated branch can come late: on rio_switch_route_33,
+# u_maintenance.cfg_req_port[10], the head of chain 7 behind the maintenance
+# unit's request gate, arrived 53.5 ps after the mean at SS against a bar of
+# 47.1 ps. A port register later than 30 ps after the mean at the
+# slow corner leaves its leaf net for the net that feeds the leaf buffer,
+# one level a round, and a move that leaves it no nearer is undone. scan_en
+# reaches every register, so it marks none.
+set ::port_skew_limit 30
+proc port_registers {} {
+  set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}}]
+  set cells {}
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+    if {[string first / [get_full_name $pin]] >= 0} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[string first / [get_full_name $pin]] >= 0} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  set registers {}
+  foreach cell $cells {
+    set name [string map {\\ ""} [get_full_name $cell]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      dict set registers $name [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  return $registers
+}
+
+proc port_register_offsets {registers} {
+  set sum 0.0
+  dict for {name pin} $registers {
+    dict set arrival $name [pin_clock_midway $pin slow]
+    set sum [expr {$sum + [dict get $arrival $name]}]
+  }
+  set mean [expr {$sum / [dict size $registers]}]
+  dict map {name value} $arrival {expr {$value - $mean}}
+}
+
+proc raise_register_clock {name} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {![info exists driver] || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    return ""
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} {
+    return ""
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  return $net
+}
+
+proc align_port_registers {} {
+  set registers [port_registers]
+  set done {}
+  set left {}
+  for {set round 0} {$round < 3} {incr round} {
+    set offsets [port_register_offsets $registers]
+    set moves {}
+    global_route -start_incremental
+    dict for {name offset} $offsets {
+      if {$offset > $::port_skew_limit && $name ni $done} {
+        set net [raise_register_clock $name]
+        if {$net eq ""} {
+          lappend done $name
+        } else {
+          lappend moves $name $net $offset
+        }
+      }
+    }
+    eco_route
+    if {[llength $moves] == 0} {
+      break
+    }
+    set after [port_register_offsets $registers]
+    set undo {}
+    foreach {name net offset} $moves {
+      puts [format "port register %s: %+.1f ps to %+.1f ps from the mean" $name $offset [dict get $after $name]]
+      if {abs([dict get $after $name]) >= abs($offset)} {
+        lappend undo $name $net
+        lappend done $name
+      } else {
+        lappend left $net
+      }
+    }
+    if {[llength $undo] > 0} {
+      global_route -start_incremental
+      foreach {name net} $undo {
+        set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      eco_route
+    }
+  }
+  if {[llength $left] > 0} {
+    global_route -start_incremental
+    remove_unloaded_clock_buffers [lsort -unique $left]
+    eco_route
+  }
+  set offsets [port_register_offsets $registers]
+  set worst [lindex [lsort -real -decreasing [lmap value [dict values $offsets] {expr {abs($value)}}]] 0]
+  puts [format "Port registers: %d, worst %.1f ps from the mean at the slow corner" [dict size $registers] $worst]
+}
+
+align_port_registers
+
 # SPARE HOLD BUFFERS
 # Hold repair before routing leaves buffers on port paths into the
 # partitions that the extracted top does not need: on rio_switch_route_12,
