@@ -273,94 +273,94 @@ Results
 ~~~~~~~
 
 The figures are those of ``make flat-budgets`` on ``lane_group_route_35``
-with ``rio_switch_route_33``, the layouts of release 1.2.1 (commit 0975a99,
-``THREADS=8``), with the netlists and SPEF files of *Flat timing* and the
-budgets above. Each row gives the worst pin of the group over the six
-instances, in ps from the mean. Measured is the latest or earliest arrival
+with ``rio_switch_route_34``, the layouts of release 1.2.1 (commit 5f696e2,
+run by ``make signoff-checks THREADS=4``), with the netlists and SPEF files
+of *Flat timing* and the budgets above. Each row gives the worst pin of the
+group over the six instances, in ps from the mean. Measured is the latest or earliest arrival
 for an input, and the setup or hold required time for an output. Every
 budget holds, in both modes at both corners, and each of the four sessions
 ends in ``FLAT BUDGETS PASS``.
 
-.. table:: Port budgets in func, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+.. table:: Port budgets in func, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
 
    ================  ======  =====  =======  =======  =========  =======  =========
    group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
    ================  ======  =====  =======  =======  =========  =======  =========
-   ``lane``          input   late     390.0    366.8       23.2    350.8       39.2
-   ``lane``          input   early    -45.0     17.1       62.1      5.8       50.8
-   ``lane``          output  late     461.2    540.7       79.6    556.1       94.9
-   ``lane``          output  early     10.0    -35.6       45.6    -14.4       24.4
+   ``lane``          input   late     390.0    370.4       19.6    351.7       38.3
+   ``lane``          input   early    -45.0     13.5       58.5      4.9       49.9
+   ``lane``          output  late     461.2    537.1       76.0    555.3       94.1
+   ``lane``          output  early     10.0    -36.8       46.8    -13.5       23.5
    ``xbar_tx``       input   late     500.0    398.9      101.1    197.9      302.1
    ``xbar_tx``       input   early      0.0    201.2      201.2     91.7       91.7
-   ``xbar_tx``       output  late     356.2    377.2       21.1    599.0      242.9
-   ``xbar_tx``       output  early     10.0    -26.6       36.6    -28.0       38.0
+   ``xbar_tx``       output  late     356.2    377.2       21.0    599.0      242.9
+   ``xbar_tx``       output  early     10.0    -26.5       36.5    -27.9       37.9
    ``xbar_rx``       input   late     500.0    246.5      253.5     98.4      401.6
    ``xbar_rx``       input   early      0.0    101.3      101.3     40.1       40.1
-   ``xbar_rx``       output  late     371.2    389.4       18.2    639.6      268.5
+   ``xbar_rx``       output  late     371.2    389.5       18.4    639.7      268.5
    ``xbar_rx``       output  early     10.0    -80.3       90.3    -43.0       53.0
-   ``cfg``           input   late     500.0    344.1      155.9    153.3      346.7
+   ``cfg``           input   late     500.0    344.0      156.0    153.3      346.7
    ``cfg``           input   early      0.0    111.9      111.9     43.6       43.6
-   ``cfg``           output  late     411.2    691.3      280.1    808.7      397.6
+   ``cfg``           output  late     411.2    691.2      280.1    808.7      397.6
    ``cfg``           output  early     10.0    -21.9       31.9     -7.3       17.3
    ``rst_n``         input   late     500.0    215.2      284.8     91.0      409.0
    ``rst_n``         input   early      0.0    113.6      113.6     43.7       43.7
-   ``scan``          input   late     520.0    464.7       55.3    407.4      112.6
-   ``scan``          input   early    -45.0     25.0       70.0      8.2       53.2
-   ``scan``          output  late     421.2    517.2       96.0    523.7      102.6
-   ``scan``          output  early     10.0    -50.1       60.1    -26.9       36.9
-   ``bridge_outer``  input   late     525.0    493.6       31.4    484.5       40.5
-   ``bridge_outer``  input   early    -30.0     18.2       48.2     10.6       40.6
-   ``bridge_outer``  output  late     316.2    447.0      130.8    445.6      129.5
-   ``bridge_outer``  output  early     10.0    -58.7       68.7    -27.0       37.0
+   ``scan``          input   late     520.0    468.3       51.7    408.2      111.8
+   ``scan``          input   early    -45.0     21.4       66.4      7.3       52.3
+   ``scan``          output  late     421.2    506.3       85.2    522.9      101.7
+   ``scan``          output  early     10.0    -46.5       56.5    -26.1       36.1
+   ``bridge_outer``  input   late     525.0    497.2       27.8    485.3       39.7
+   ``bridge_outer``  input   early    -30.0     14.6       44.6      9.7       39.7
+   ``bridge_outer``  output  late     316.2    429.3      113.1    444.8      128.7
+   ``bridge_outer``  output  early     10.0    -42.6       52.6    -26.1       36.1
    ``bridge_spine``  input   late     500.0    417.3       82.7    215.5      284.5
    ``bridge_spine``  input   early      0.0    194.6      194.6    108.0      108.0
    ``bridge_spine``  output  late     411.2    589.3      178.1    761.3      350.1
    ``bridge_spine``  output  early     10.0   -123.3      133.3    -68.4       78.4
    ================  ======  =====  =======  =======  =========  =======  =========
 
-.. table:: Port budgets in shift, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+.. table:: Port budgets in shift, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
 
    ================  ======  =====  =======  =======  =========  =======  =========
    group             dir     check  allowed  SS meas  SS margin  FF meas  FF margin
    ================  ======  =====  =======  =======  =========  =======  =========
-   ``lane``          input   late    1810.0   1786.8       23.2   1770.8       39.2
-   ``lane``          input   early    -45.0     17.1       62.1      5.8       50.8
-   ``lane``          output  late    3100.0   3179.6       79.6   3194.9       94.9
-   ``lane``          output  early     10.0    -35.6       45.6    -14.4       24.4
+   ``lane``          input   late    1810.0   1790.4       19.6   1771.7       38.3
+   ``lane``          input   early    -45.0     13.5       58.5      4.9       49.9
+   ``lane``          output  late    3100.0   3176.0       76.0   3194.1       94.1
+   ``lane``          output  early     10.0    -36.8       46.8    -13.5       23.5
    ``xbar_tx``       input   late    1750.0    398.9     1351.1    197.9     1552.1
    ``xbar_tx``       input   early      0.0    201.2      201.2     91.7       91.7
-   ``xbar_tx``       output  late    3220.0   4436.1     1216.1   4657.9     1437.9
-   ``xbar_tx``       output  early     10.0    -26.6       36.6    -28.0       38.0
+   ``xbar_tx``       output  late    3220.0   4436.0     1216.0   4657.9     1437.9
+   ``xbar_tx``       output  early     10.0    -26.5       36.5    -27.9       37.9
    ``xbar_rx``       input   late    1750.0    246.5     1503.5     98.4     1651.6
    ``xbar_rx``       input   early      0.0    101.3      101.3     40.1       40.1
-   ``xbar_rx``       output  late    3220.0   4448.2     1228.2   4698.5     1478.5
+   ``xbar_rx``       output  late    3220.0   4448.4     1228.4   4698.5     1478.5
    ``xbar_rx``       output  early     10.0    -80.3       90.3    -43.0       53.0
-   ``cfg``           input   late    1750.0    344.1     1405.9    153.3     1596.7
+   ``cfg``           input   late    1750.0    344.0     1406.0    153.3     1596.7
    ``cfg``           input   early      0.0    111.9      111.9     43.6       43.6
    ``cfg``           output  late    3220.0   4750.1     1530.1   4867.6     1647.6
    ``cfg``           output  early     10.0    -21.9       31.9     -7.3       17.3
    ``rst_n``         input   late    1750.0    215.2     1534.8     91.0     1659.0
    ``rst_n``         input   early      0.0    113.6      113.6     43.7       43.7
-   ``scan``          input   late    1940.0   1884.7       55.3   1827.4      112.6
-   ``scan``          input   early    -45.0     25.0       70.0      8.2       53.2
-   ``scan``          output  late    3065.0   3156.0       91.0   3162.6       97.6
-   ``scan``          output  early     10.0    -50.1       60.1    -26.9       36.9
-   ``bridge_outer``  input   late    1805.0   1773.6       31.4   1764.5       40.5
-   ``bridge_outer``  input   early    -30.0     18.2       48.2     10.6       40.6
-   ``bridge_outer``  output  late    3095.0   3225.8      130.8   3224.5      129.5
-   ``bridge_outer``  output  early     10.0    -58.7       68.7    -27.0       37.0
+   ``scan``          input   late    1940.0   1888.3       51.7   1828.2      111.8
+   ``scan``          input   early    -45.0     21.4       66.4      7.3       52.3
+   ``scan``          output  late    3065.0   3145.2       80.2   3161.7       96.7
+   ``scan``          output  early     10.0    -46.5       56.5    -26.1       36.1
+   ``bridge_outer``  input   late    1805.0   1777.2       27.8   1765.3       39.7
+   ``bridge_outer``  input   early    -30.0     14.6       44.6      9.7       39.7
+   ``bridge_outer``  output  late    3095.0   3208.1      113.1   3223.7      128.7
+   ``bridge_outer``  output  early     10.0    -42.6       52.6    -26.1       36.1
    ``bridge_spine``  input   late    1750.0    417.3     1332.7    215.5     1534.5
    ``bridge_spine``  input   early      0.0    194.6      194.6    108.0      108.0
    ``bridge_spine``  output  late    3220.0   4648.1     1428.1   4820.1     1600.1
    ``bridge_spine``  output  early     10.0   -123.3      133.3    -68.4       78.4
    ================  ======  =====  =======  =======  =========  =======  =========
 
-The tightest late budgets are the ``xbar_rx_ready`` outputs (18.2 ps to
-spare at SS, ``u_lg4/xbar_rx_ready``), the ``xbar_tx`` outputs (21.1 ps,
-``u_lg5/xbar_tx_data[30]``), the lane inputs (23.2 ps,
-``u_lg3/lane_rx_sop[0]``) and the outer bridge inputs (31.4 ps,
-``u_lg1/bridge_outer_in[56]``). The early budgets keep 40.1 ps or more on
-every input, and the early checks of the outputs 17.3 ps or more
+The tightest late budgets are the ``xbar_rx_ready`` outputs (18.4 ps to
+spare at SS, ``u_lg4/xbar_rx_ready``), the lane inputs (19.6 ps,
+``u_lg3/lane_rx_sop[0]``), the ``xbar_tx`` outputs (21.0 ps,
+``u_lg5/xbar_tx_data[30]``) and the outer bridge inputs (27.8 ps,
+``u_lg1/bridge_outer_in[56]``). The early budgets keep 39.7 ps or more on
+every input (``u_lg4/bridge_outer_in[1]`` at FF), and the early checks of the outputs 17.3 ps or more
 (``u_lg5/cfg_rsp_data[2]`` at FF). On release 1.1's layouts
 (``lane_group_route_14`` with ``rio_switch_route_24``) the tightest were the
 ``xbar_rx_ready`` outputs (28.7 ps), the outer bridge inputs (30.0 ps) and
@@ -398,8 +398,8 @@ core ports, and the measured hop plus 20 ps for the crossbar outputs.
   budget gives the top (``flow/rio_switch/detail_route.tcl``, commit
   c0ca4cf, 876 pins). On ``lane_group_route_30`` with
   ``rio_switch_route_30`` the check then passed, tightest 20.7 ps, and on
-  the layouts of release 1.2.1 above it passes with 18.2 ps on
-  ``xbar_rx_ready`` and 21.1 ps on ``xbar_tx``.
+  the layouts of release 1.2.1 above it passes with 18.4 ps on
+  ``xbar_rx_ready`` and 21.0 ps on ``xbar_tx``.
 
 Attempts
 ~~~~~~~~
@@ -432,7 +432,7 @@ Bad input
 ``tests/cases/flat_budgets_tight_xbar_rx.sdc`` read after the partition's SDC.
 It cuts the functional input budget of the ``xbar_rx`` pins to 150 ps, and
 the check must then miss the ``xbar_rx`` inputs of all six instances. On
-``lane_group_route_35`` with ``rio_switch_route_33`` (commit 0975a99) it
+``lane_group_route_35`` with ``rio_switch_route_34`` (commit 5f696e2) it
 does, by 28.7 ps (``u_lg0``) to 96.5 ps (``u_lg4``), and the session
 fails.
 

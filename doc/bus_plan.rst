@@ -116,36 +116,37 @@ farthest pair is ``in3`` followed by ``out2``, with the two long hops
 Results of release 1.2.1
 ------------------------
 
-``make bus-plan`` on ``lane_group_route_35`` with ``rio_switch_route_33``,
-the layouts of release 1.2.1 (commit ``0975a99``, ``THREADS=8``), gives the
+``make bus-plan`` on ``lane_group_route_35`` with ``rio_switch_route_34``,
+the layouts of release 1.2.1 (commit ``5f696e2``, run by
+``make signoff-checks THREADS=4``), gives the
 figures below, measured as described under *Results* for release 1.1. The
 stations and the stages are those of the table above, and the bus stations'
 skid and output words load through clock gates. The netlists, SPEFs and SDC
 are those of *Flat timing*, and the routed DEFs are ``rio_switch/final.def``
-(SHA-256 ``b3bab0f71791``) and ``lane_group/final.def``
+(SHA-256 ``83a849364a3d``) and ``lane_group/final.def``
 (``24864b10a273``).
 
-.. table:: Buses, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+.. table:: Buses, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
 
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
    bus        bits  a bit (um)  all bits (um)  repeaters  setup SS  setup FF  hold SS  hold FF
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
-   ``in0``    145   253.4       36746.4        421        26.5      456.0     93.2     43.9
-   ``out0``   145   205.9       29757.1        1360       245.4     566.6     98.7     41.9
+   ``in0``    145   253.5       36751.1        421        26.5      456.0     93.2     43.9
+   ``out0``   145   205.9       29758.9        1360       245.4     566.6     98.7     41.9
    ``in1``    145   105.0       15222.1        219        27.1      440.8     70.3     44.5
    ``out1``   145   97.6        14052.3        1088       200.1     542.0     93.7     30.5
    ``in2``    145   230.1       33361.1        412        29.6      458.3     80.8     43.9
    ``out2``   145   264.6       38268.6        1446       158.0     529.6     155.5    52.5
    ``in3``    145   247.5       35887.1        447        25.5      447.2     100.2    46.7
-   ``out3``   145   215.5       31149.2        1357       149.8     517.8     103.6    34.5
+   ``out3``   145   215.5       31149.2        1357       149.9     517.9     103.6    34.5
    ``in4``    145   104.5       15157.9        242        26.0      457.5     73.6     39.9
-   ``out4``   145   96.6        13912.6        1104       149.2     511.0     82.0     28.8
-   ``in5``    145   239.2       34690.8        530        25.3      456.3     80.8     45.5
+   ``out4``   145   96.6        13912.6        1104       149.4     511.0     82.0     28.8
+   ``in5``    145   239.3       34692.7        530        25.3      456.3     80.8     45.5
    ``out5``   145   256.3       37065.3        1448       199.1     542.8     142.9    44.3
    ``in6``    145   152.1       22048.0        290        27.9      436.8     112.2    54.9
    ``out6``   144   150.8       21717.5        926        93.3      506.7     157.2    55.4
-   ``south``  136   426.9       58063.9        2066       33.7      237.7     73.8     32.7
-   ``north``  136   426.9       58064.0        2066       31.9      237.1     87.0     24.3
+   ``south``  136   426.9       58063.2        2066       30.1      236.9     57.7     31.8
+   ``north``  136   426.9       58063.8        2066       28.3      236.3     59.3     23.5
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
 
 Every bus meets setup and hold at both corners. The tightest crossbar bus
@@ -158,9 +159,9 @@ allocation and ready to the load of another input station and is not a
 data path into a crossbar output register. It is the *Flat timing*
 crossbar class's worst path. Of the long hops, ``in0`` 1 is the tightest
 at +84.8 ps and ``out2`` 1 at +162.3 ps. The bridge's tightest setup is
-+31.9 ps on ``north`` 1, from ``bridge_serdes_rx[1]`` into
++28.3 ps on ``north`` 1, from ``bridge_serdes_rx[1]`` into
 ``u_lg1/u_bridge_south.data_out[1]``, the flat bridge class's worst path.
-Every hop's hold keeps 24.3 ps or more at FF, the least on ``north`` 3 from
+Every hop's hold keeps 23.5 ps or more at FF, the least on ``north`` 3 from
 ``u_lg4/u_bridge_north.data_out[131]`` to ``bridge_host_tx[131]``. The
 tables after this one are release 1.1's.
 

@@ -92,9 +92,10 @@ Results of release 1.2.1
 ------------------------
 
 The figures are those of ``make flat-timing`` on ``lane_group_route_35``
-for the partition and ``rio_switch_route_33`` for the top, the layouts of
-release 1.2.1 that commit ``0975a99`` builds with ``THREADS=8``, timed with
-the scripts of that commit. The inputs were:
+for the partition, built by commit ``0975a99`` with ``THREADS=8``, and
+``rio_switch_route_34`` for the top, whose routing stage commit ``5f696e2``
+reran. They were timed by ``make signoff-checks THREADS=4`` with the
+scripts of commit ``5f696e2``. The inputs were:
 
 .. list-table::
    :header-rows: 1
@@ -102,20 +103,20 @@ the scripts of that commit. The inputs were:
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.v``
-     - ``76374c07f7ab``
+     - ``16b1c9c75371``
    * - ``lane_group/final.v``
      - ``f1537203e13f``
    * - ``rio_switch/.../6_final.spef``
-     - ``3327ee8e2671``
+     - ``ec53e0796fde``
    * - ``lane_group/.../6_final.spef``
      - ``b1dc16a1912a``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
-Of the 360,023 nets, 155 have a driver without parasitics (0.04%). All four
+Of the 360,025 nets, 155 have a driver without parasitics (0.04%). All four
 sessions pass, with no failing endpoint in any class.
 
-.. list-table:: Worst slack in ps, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+.. list-table:: Worst slack in ps, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
    :header-rows: 1
 
    * - class
@@ -148,34 +149,34 @@ sessions pass, with no failing endpoint in any class.
      - 4553.6
    * - ``crossbar``
      - 25.3
-     - 349.6
+     - 348.8
      - 49.9
      - 17.8
-     - 2795.5
-     - 2988.4
+     - 2792.0
+     - 2987.6
    * - ``bridge``
-     - 31.9
-     - 237.1
+     - 28.3
+     - 236.3
      - 28.8
      - 9.1
-     - 2810.7
-     - 3016.0
+     - 2807.1
+     - 3015.1
    * - ``ports``
-     - 11.2
-     - 236.6
-     - 73.8
-     - 22.3
-     - 2650.0
-     - 2906.4
+     - 7.6
+     - 235.8
+     - 57.7
+     - 21.5
+     - 2646.4
+     - 2905.6
    * - ``all``
-     - 11.2
-     - 236.6
+     - 7.6
+     - 235.8
      - 28.8
      - 9.1
-     - 2650.0
-     - 2906.4
+     - 2646.4
+     - 2905.6
 
-.. list-table:: Worst functional paths, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+.. list-table:: Worst functional paths, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
    :header-rows: 1
    :widths: 14 10 8 34 34
 
@@ -187,8 +188,8 @@ sessions pass, with no failing endpoint in any class.
    * - ``inside``
      - SS setup
      - 26.2
-     - ``u_lg2/u_egress.u_descriptors.head_last[4]``
-     - ``u_lg2/u_egress.lane_tx_valid[2]``
+     - ``u_lg0/u_egress.u_descriptors.head_last[4]``
+     - ``u_lg0/u_egress.lane_tx_valid[2]``
    * - ``partition_to_top``
      - SS setup
      - 84.8
@@ -206,12 +207,12 @@ sessions pass, with no failing endpoint in any class.
      - ``g_station[3].u_station_in.out_word[4]``
    * - ``bridge``
      - SS setup
-     - 31.9
+     - 28.3
      - ``bridge_serdes_rx[1]``
      - ``u_lg1/u_bridge_south.data_out[1]``
    * - ``ports``
      - SS setup
-     - 11.2
+     - 7.6
      - ``lane_tx_ready[13]``
      - ``u_lg3/u_egress.u_adapter1.pending[2]``
    * - ``inside``
@@ -241,7 +242,7 @@ sessions pass, with no failing endpoint in any class.
      - ``u_lg0/u_bridge_south.data_out[45]``, scan input
    * - ``ports``
      - SS hold
-     - 73.8
+     - 57.7
      - ``u_lg1/u_bridge_north.data_out[131]``
      - ``bridge_serdes_tx[131]``
    * - ``inside``
@@ -261,17 +262,17 @@ sessions pass, with no failing endpoint in any class.
      - ``u_lg0/u_scheduler.in_flight[3]``
    * - ``crossbar``
      - FF setup
-     - 349.6
+     - 348.8
      - ``scan_in[5]``
      - ``g_station[5].u_station_in.skid_word[106]``, scan input
    * - ``bridge``
      - FF setup
-     - 237.1
+     - 236.3
      - ``bridge_serdes_rx[1]``
      - ``u_lg1/u_bridge_south.data_out[1]``
    * - ``ports``
      - FF setup
-     - 236.6
+     - 235.8
      - ``rst_n``
      - ``u_reset_pin.stage[1]``
    * - ``inside``
@@ -301,30 +302,30 @@ sessions pass, with no failing endpoint in any class.
      - ``u_lg0/u_bridge_south.data_out[45]``, scan input
    * - ``ports``
      - FF hold
-     - 22.3
+     - 21.5
      - ``u_lg2/u_egress.g_lane[1].data[7]``
      - ``lane_tx_data[295]``
 
-The worst flat setup is +11.2 ps at SS, on a port path (classes ``ports``
+The worst flat setup is +7.6 ps at SS, on a port path (classes ``ports``
 and ``all``) from ``lane_tx_ready[13]`` to
 ``u_lg3/u_egress.u_adapter1.pending[2]``, and the same pin of ``u_lg0``
-gives +11.5 ps. The top's side of the path is its input buffer
+gives +7.9 ps. The top's side of the path is its input buffer
 (``BUFx3``). Inside the partition the ready passes its port buffer and 12
 cells. The input delay of 330 ps counts from the top's reference register,
-whose late clock arrives at 664.2 ps, and the capturing flop's early clock
+whose late clock arrives at 667.8 ps, and the capturing flop's early clock
 arrives at 558.5 ps::
 
-   664.21  664.21   clock network delay (propagated)
-   330.00  994.21 ^ input external delay
-    19.16 1016.35 ^ input2243/Y (BUFx3_ASAP7_75t_L)
-    50.50 1066.84 ^ u_lg3/port_buffer15671/Y (BUFx2_ASAP7_75t_R)
+   667.81  667.81   clock network delay (propagated)
+   330.00  997.81 ^ input external delay
+    19.16 1019.95 ^ input2243/Y (BUFx3_ASAP7_75t_L)
+    50.50 1070.44 ^ u_lg3/port_buffer15671/Y (BUFx2_ASAP7_75t_R)
    ...
-    46.44 1440.28 v u_lg3/_63636_/Y (AO33x2_ASAP7_75t_L)
-          1440.34   data arrival time
+    46.44 1443.88 v u_lg3/_63636_/Y (AO33x2_ASAP7_75t_L)
+          1443.94   data arrival time
    558.45 1499.62   clock network delay (propagated)
    -30.00 1469.62   clock uncertainty
    -18.13 1451.49   library setup time
-            11.15   slack (MET)
+             7.55   slack (MET)
 
 The tightest path between two registers is +25.3 ps on the crossbar,
 from ``g_station[5].u_station_in.out_word[138]`` to
@@ -333,7 +334,7 @@ partition +26.2 ps. The worst flat hold is +9.1 ps at FF, from a north
 bridge register of ``u_lg0`` to the scan input of a south bridge register
 of the same partition (classes ``inside``, ``bridge`` and ``all``). Both
 miss the flat targets of at least +17.7 ps of setup and +9.5 ps of hold, by
-6.5 ps and 0.4 ps. The check itself fails only on negative slack, so it
+10.1 ps and 0.4 ps. The check itself fails only on negative slack, so it
 passes.
 
 ``make flat-budgets`` passes on the same layouts (*Port budgets of the
@@ -610,8 +611,8 @@ Bad inputs
      - ``tests/cases/flat_period_cut.sdc``, the top's SDC with the
        functional period cut to 880 ps
      - setup fails in ``inside`` (-34.9 ps, 438 endpoints), ``crossbar``
-       (-35.9 ps, 628), ``bridge`` (-29.3 ps, 176), ``ports`` (-50.0 ps,
-       714) and ``all`` (-50.0 ps, 1,782 endpoints)
+       (-35.9 ps, 628), ``bridge`` (-32.9 ps, 200), ``ports`` (-53.6 ps,
+       813) and ``all`` (-53.6 ps, 1,881 endpoints)
    * - ``flat_one_net_partition``
      - ``tests/cases/flat_one_net_partition.spef`` as the partition's SPEF,
        one net only
@@ -622,7 +623,7 @@ Bad inputs
      - SPEF not read for ``u_lg0``
 
 The figures are those of ``make flat-bad-case`` on ``lane_group_route_35``
-with ``rio_switch_route_33`` (commit ``0975a99``). Each case was rejected
+with ``rio_switch_route_34`` (commit ``5f696e2``). Each case was rejected
 for its own reason.
 
 Clock skew at the port registers
@@ -836,11 +837,11 @@ Release 1.2.1
 ~~~~~~~~~~~~~
 
 On the layouts of release 1.2.1 (``lane_group_route_35`` with
-``rio_switch_route_33``, commit ``0975a99``) ``make flat-port-skew``
+``rio_switch_route_34``, commit ``5f696e2``) ``make flat-port-skew``
 passes in all four sessions, and the shift sessions again give the same
 arrivals and pairs as the functional ones.
 
-.. list-table:: Mean clock arrival at the port registers in ps, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+.. list-table:: Mean clock arrival at the port registers in ps, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
    :header-rows: 1
 
    * - level
@@ -853,7 +854,7 @@ arrivals and pairs as the functional ones.
      - 366.7
    * - ``u_lg0``, ``u_lg3``
      - 359
-     - 613.3, 613.1
+     - 613.2, 613.1
      - 378.0, 378.0
    * - ``u_lg1``, ``u_lg4``
      - 631
@@ -873,7 +874,7 @@ every partition's mean lies 11.3 to 20.4 ps after it. The port registers
 lie within -23.6 and +17.0 ps of their common mean at SS, and within -19.0
 and +18.7 ps at FF.
 
-.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``)
+.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
    :header-rows: 1
 
    * - corner
@@ -932,7 +933,7 @@ Bad inputs of the port skew check
      - missing input ``TOP_SPEF``
 
 Both cases were rejected by ``make flat-port-skew-bad-case`` on
-``lane_group_route_35`` with ``rio_switch_route_33`` (commit ``0975a99``),
+``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``),
 the first as ``u_lg2``
 off its partners and nothing else. The check that fails when no
 port register is found has no case of its own. The check was not run at the

@@ -16,8 +16,11 @@ Release 1.2.1
 Release 1.2.1 changes what lies inside both levels, not what the chip sees.
 The core's size (532.008 x 397.71 um), its pins, its supply pins and the
 partition's outline (166.32 um square), pins and abstract are those of
-release 1.1. The layouts are ``lane_group_route_35`` and
-``rio_switch_route_33``, built from commit 0975a99 with ``THREADS=8``.
+release 1.1. The layouts are ``lane_group_route_35``, built from commit
+0975a99 with ``THREADS=8``, and ``rio_switch_route_34``, whose routing stage
+commit 5f696e2 reran. Unless a bullet says otherwise, the figures below
+from the top or from flat analysis come from ``make signoff-checks
+THREADS=4`` on these layouts.
 
 - **Clock gates.** Register groups of four bits or more whose enables had
   the time for it load through the RTL's clock gate wrapper (the kit's
@@ -31,6 +34,8 @@ release 1.1. The layouts are ``lane_group_route_35`` and
   (``u_egress.u_adapter1.g_carry.u_carry_gate``) and +51.2 ps of hold at
   FF. The top's worst setup is +70.9 ps at ``u_width_capture.u_capture_gate``,
   whose enable comes from ``rst_n`` at the pin, and its worst hold +17.6 ps.
+  The top's figures are those of ``rio_switch_route_33``, because
+  ``make gate-enables`` was not run again on ``rio_switch_route_34``.
 - **SRAM clocks.** Each of the seven SRAMs of a partition is clocked through
   a clock gate opened by the macro's own enable. The macro does nothing on
   an edge where its enable is low, so its function is unchanged. Its clock
@@ -52,7 +57,7 @@ release 1.1. The layouts are ``lane_group_route_35`` and
 - **Sign-off.** The partition passes sign-off on ``lane_group_route_35``
   with +18.3 ps of setup and +8.7 ps of hold, 37,461 cells at synthesis.
   Both margins miss the partition's targets of at least +29.6 and +8.8 ps.
-  Flat timing passes with +11.2 ps of setup and +9.1 ps of hold, which miss
+  Flat timing passes with +7.6 ps of setup and +9.1 ps of hold, which miss
   the flat targets of at least +17.7 and +9.5 ps (*Flat timing*).
 - **Bridge feedthrough.** The feedthrough measure on ``lane_group_route_35``
   passes 2,475 of its 2,476 nets and fails on one. The net from
@@ -63,8 +68,8 @@ release 1.1. The layouts are ``lane_group_route_35`` and
   fast SPEF of each level has the same SHA-256 sum as the flow's own
   ``6_final.spef``. The slow and typical SPEFs were not compared again.
 - **Power and IR.** See *Supply*. The split of the IR limit between the
-  levels (``make measure``) was not run, because it reads both sign-off
-  reports.
+  levels (``make measure``) fails, because the top's sign-off report of
+  ``rio_switch_route_34`` does not exist yet.
 
 The sections below describe release 1.1's layouts where they name a run,
 and what they describe holds for release 1.2.1 unless this section says
@@ -551,7 +556,7 @@ high. *Scan shift check* gives the check and its results.
      - 7 chains of 1,188 and one of 1,187
 
 The lengths are those of ``lane_group_route_35`` and
-``rio_switch_route_33``, as ``make lane_group-scan`` and ``make
+``rio_switch_route_34``, as ``make lane_group-scan`` and ``make
 rio_switch-scan`` report them.
 
 Reset and width capture
