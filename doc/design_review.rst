@@ -161,12 +161,16 @@ layout result stay open until a run in the run table shows it.
        over its slot.
      - ``make measure-feedthrough`` on the routed partition, floorplan
        check of the pin band
-     - closed on ``lane_group_route_33``, the partition of release 1.2:
-       all 2,444 feedthrough nets stay on M5 over the macro band, no net
-       runs north-south on M6, and the longest M6 jog is 0.38 um (``make
-       measure-feedthrough``). No change aimed at R13 went into release
-       1.2; the partition was laid out anew with the clock gates. Before
-       it, four attempts had not closed it: length bounds and
+     - open on ``lane_group_route_35``, the partition of release 1.2.1:
+       2,475 of 2,476 feedthrough nets stay on M5 over the macro band, no
+       net runs north-south on M6, and the longest M6 jog is 0.38 um
+       (``make measure-feedthrough``). The net from ``bridge_outer_in[24]``
+       to ``bridge_spine_out[24]`` climbs from M3 to M5 at the band's south
+       edge (y 41.04 um), and its M4 patch reaches 12 nm into the band
+       (0.25 um of M3 and 0.31 um of M4 in all). The row was closed on
+       ``lane_group_route_33`` (all 2,444 nets), the partition of release
+       1.2, which was laid out anew with the clock gates and no change aimed
+       at R13; release 1.2.1 lays it out anew again. Before it, four attempts had not closed it: length bounds and
        obstructions over the band (``lane_group_route_6``, 2 of 1,960
        off), slot-column guides (``lane_group_route_11``, 5 of 2,619 off),
        feedthrough cells over their slots with M3 closed over the band end
@@ -334,7 +338,10 @@ layout result stay open until a run in the run table shows it.
        route byte gate of the descriptor queue) and +112.3 ps at the top
        (the maintenance unit's drop counter), and +79.7 and +83.0 ps of
        hold; placed, +143.9 and +189.8 ps of setup and +52.1 and +55.7 ps
-       of hold (run record ``lane_group_route_33``)
+       of hold (run record ``lane_group_route_33``). On release 1.2.1's
+       ``lane_group_route_35`` and ``rio_switch_route_33`` every gate's
+       enable meets, worst +46.4 ps (partition) and +70.9 ps (top) of setup
+       and +51.2 and +17.6 ps of hold
    * - P2
      - The top's IR drop depends on where each partition's supply current
        enters the M7 straps, at the middle of its pins. A new outline moves
@@ -371,7 +378,10 @@ layout result stay open until a run in the run table shows it.
        11.4 ps, ``u_lg0/xbar_tx_data[119]``, func SS), the worst port
        register pair is 34.3 ps apart at SS and 23.4 ps at FF against a
        bar of 47.1 ps, and the partition's sign-off slack passes at
-       +26.0 / +10.6 ps
+       +26.0 / +10.6 ps. On release 1.2.1's ``lane_group_route_35`` with
+       ``rio_switch_route_34`` every budget holds (tightest 17.3 ps,
+       ``u_lg5/cfg_rsp_data[2]`` early at FF), the worst pair is +26.0 ps
+       at SS and -30.6 ps at FF, and the partition passes at +18.3 / +8.7 ps
 
 The cell count stays above the estimate. The run record ``cell_count`` has
 the figures by unit and the reasons.

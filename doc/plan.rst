@@ -679,15 +679,14 @@ answer, which must be 0.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant draw on release 1.2's RTL (commit 6bd7e2b)
+The sign-off command's mutant draw on release 1.2.1's RTL (commit 0975a99)
 leaves three survivors in the partition's draw over all modules, which
-scores 90% (27 of 30, one other proved equivalent) with control logic at
-100%, as in release 1.1. The top's draw leaves four, so it scores 86.7%
-(26 of 30, one other proved equivalent) against 90% in release 1.1, with
-control logic at 95% as before. Apart from the new top survivor 0, which
-was not traced, we found no port or interface behaviour that tells a
-survivor from the design. Two faults in the table have a test that catches
-them.
+scores 90% (27 of 30) with control logic at 95% (one survivor of 20). The
+top's draw leaves five, so it scores 83.3% (25 of 30, one other proved
+equivalent) against a bar of 85%, with control logic at 80% (16 of 20, bar
+70%). The draw counts each mutant in one instance of its unit. Adding packing
+sets into group 0 in 1x, group 4 in 2x and group 5 in 4x (commit b9754a0)
+caught none of the top's survivors.
 
 .. list-table::
    :header-rows: 1
@@ -695,58 +694,44 @@ them.
    * - level, mutant
      - fault
      - caught by
-   * - partition, 106 (control)
-     - the lane-word count of the upper lanes of a 2x port never reaches 69
-       (``ingress_adapter.sv``)
-     - ``corners``: over-length packets of 72 and 75 lane words on the
-       second port of a 2x group, one stored and one cut through
-   * - partition, 27; top, 19
+   * - partition, 28; top, 19
      - a route-byte write is answered with bit 5 (bit 4) set
-       (``config_port.sv``)
+       (``config_port.sv``, ``cfg_rsp_data``)
      - the partition reset bench, which compares every configuration answer
-       in all 16 bits. No port of the top shows it, so sign-off, which runs
-       only the top's bench, counts both as survivors (see below).
+       in all 16 bits. No port of the top shows it (see below), so sign-off,
+       which runs only the top's bench, counts both as survivors.
    * - partition, 24
-     - the egress adapter's room flag of port 1 held high
-     - none: it can fall only for a packet longer than 18 words, which the
-       interface forbids
-   * - partition, 29; top, 104
-     - ``after_complete`` or ``next_valid`` wrong for one cycle after reset
-     - none: both are recomputed from reset state in the next cycle, and
-       their only uses also need a head packet, which the empty descriptor
-       queue does not have after reset
+     - the reset of an egress adapter's pointers and room flags lost
+     - none: the reset run resets the core while every ring is empty, and a
+       ring that starts from any pair of equal pointers works the same
+   * - partition, 30
+     - ``arrive_open`` of the port 3 adapter inverted (``egress_path.sv``)
+     - not traced: it only changes the ``settled`` flag of that adapter
+   * - partition, 107 (control)
+     - the done flag that a head takes from the entry behind it inverted
+       (``egress_descriptors.sv``, ``later_done``)
+     - not traced
    * - top, 0
      - bit 2 of the length that a head descriptor takes from the entry
-       after it, when both leave together (``egress_descriptors.sv:202``,
+       after it, when both leave together (``egress_descriptors.sv``,
        ``later_length``)
-     - not traced in release 1.2; no run of that release's testbench fails
-       with it
+     - not traced; the packing sets into group 4 did not catch it
    * - top, 1
      - a bit of the lane position behind the egress adapter's
-       ``follow_lane`` stuck at 0 (``egress_adapter.sv:502``)
-     - none found: like release 1.1's top survivor 0, a fault in the
-       adapter's lane selection
+       ``follow_lane`` stuck at 0 (``egress_adapter.sv``)
+     - not traced; the 4x packing sets into group 5 did not catch it
    * - top, 15
      - every ingress bank enabled in every cycle
      - none: it changes power and the read data of cycles in which nothing
        is read
-
-Partition 24, 27 and 29 and top 15, 19 and 104 are release 1.1's partition
-23, 26 and 29 and top 17, 19 and 102, with the same kind of fault; the draw
-depends on the RTL's text, so the numbers moved. The faults proved
-equivalent and set aside are partition 21 (bit 10 of a tied start header,
-``descriptor_queue.sv``) and top 6 (the lane-word count of an over-length
-packet on a one-lane adapter, ``ingress_adapter.sv``).
-
-On the RTL of commit 403f331, whose framing fields were one array written on
-32 gated clocks, the command could not run that proof, and both levels
-scored 86.7%; commit 6bd7e2b gave the fields registers of each entry, and
-the proof ran again. Top survivor 0 lies in the pool's read of the length
-field, the place that commit changed, and release 1.1's draw did not hold
-it. A descriptor's pool copy is read only for a packet that ends behind
-another at its egress port, and ``later_length`` only when the head and the
-entry after it leave in one cycle; which runs reach that, and why no output
-then differs, was not traced. The testbench was locked for that release.
+   * - top, 28
+     - bit 0 of the stored word count of group 0's port 3 adapter inverted
+       (``egress_adapter.sv``, ``prefetched``)
+     - not traced; the 1x packing sets into group 0 did not catch it
+   * - top, 94, 102, 104, 109 (control)
+     - the start condition of a 2x adapter, a staging query hit, a
+       descriptor's valid flag after reset and a follower's completion
+     - not traced
 
 The maintenance unit keeps a partition's answer only in ``read_value``.
 A write's response packet carries 64 zero bits in its place, because
