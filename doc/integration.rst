@@ -57,6 +57,9 @@ THREADS=4`` on these layouts.
 - **Sign-off.** The partition passes sign-off on ``lane_group_route_35``
   with +18.3 ps of setup and +8.7 ps of hold, 37,461 cells at synthesis.
   Both margins miss the partition's targets of at least +29.6 and +8.8 ps.
+  The top on ``rio_switch_route_34`` passes every sign-off check but
+  ``mutants`` (83.3% against 85%, a listed miss), with +13.0 ps of setup,
+  below its target of +20.6 ps, and +17.0 ps of hold.
   Flat timing passes with +7.6 ps of setup and +9.1 ps of hold, which miss
   the flat targets of at least +17.7 and +9.5 ps (*Flat timing*).
 - **Bridge feedthrough.** The feedthrough measure on ``lane_group_route_35``
@@ -68,8 +71,8 @@ THREADS=4`` on these layouts.
   fast SPEF of each level has the same SHA-256 sum as the flow's own
   ``6_final.spef``. The slow and typical SPEFs were not compared again.
 - **Power and IR.** See *Supply*. The split of the IR limit between the
-  levels (``make measure``) fails, because the top's sign-off report of
-  ``rio_switch_route_34`` does not exist yet.
+  levels (``make measure-ir-split``) passes, 2.086% on VDD and 2.047% on VSS
+  in all against 3%.
 
 The sections below describe release 1.1's layouts where they name a run,
 and what they describe holds for release 1.2.1 unless this section says
@@ -366,21 +369,17 @@ test. The SRAMs have a typical view only, so these figures are estimates.
 
 In release 1.2.1, sign-off on ``lane_group_route_35`` gives the partition
 61.086 mW and static drops of 0.84457% on VDD and 0.80143% on VSS. The
-whole core gave 385.5 mW and 1.24% on the worse rail on
-``rio_switch_route_31`` of release 1.2. The outline, the pitch and the M7
+whole core gives 388.3 mW, and the top alone drops 1.241% on VDD and
+1.245% on VSS on ``rio_switch_route_34``. The outline, the pitch and the M7
 grid are release 1.1's, so each partition's pin centre keeps its offset
 from the straps (review finding P2).
 
 On ``lane_group_route_35`` the partition's worst point is at
 ``clkbuf_3_3__f_clk`` (x 159.57 um, y 54.81 um) on VDD and at
 ``clkbuf_0__10317_`` (x 159.624 um, y 55.08 um) on VSS. On
-``rio_switch_route_31`` the top's worst points are at the partitions' M6
-pins (``u_lg2`` on VDD, ``u_lg0`` on VSS), where sign-off draws each
-partition's current at the middle of its pins. The top's figures come from
-its ``power``, ``ir`` and ``levels`` checks run again once the partition's
-report existed, since the first top run had started before it. ``make
-rio_switch-ir-partitions`` spreads that current along the pins and gives
-0.208% on VDD and 0.438% on VSS for the top on the same layout.
+``rio_switch_route_34``, ``make rio_switch-ir-partitions``, which spreads
+each partition's current along its pins where sign-off draws it at their
+middle, gives 0.169% on VDD and 0.356% on VSS for the top.
 
 Clock
 -----

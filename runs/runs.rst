@@ -501,6 +501,22 @@ and the core area, in um2.
      - not measured
      - 0
      - 35,093 cells at synthesis, 7,375 um2 in 26,949
+   * - `lane_group_route_34 <lane_group_route_35.rst>`_
+     - sign-off timing; three of release 1.2.1's four mends
+     - +34.6
+     - 0
+     - +11.0
+     - not measured
+     - 0
+     - 37,532 cells at synthesis (flow's count)
+   * - `lane_group_route_35 <lane_group_route_35.rst>`_
+     - sign-off, SIGNOFF PASS (28 checks); release 1.2.1 layout
+     - +18.3
+     - 0
+     - +8.7
+     - not measured
+     - 0
+     - 37,461 cells at synthesis
    * - `rio_switch_route_26 <rio_switch_route_26.rst>`_
      - sign-off timing; dont-use list in the top's ECO, on release 1.1's partition
      - +38.3
@@ -549,6 +565,30 @@ and the core area, in um2.
      - not measured
      - 0
      - 5,115 um2 of cells in 211,585
+   * - rio_switch_route_32, in `lane_group_route_35 <lane_group_route_35.rst>`_
+     - sign-off timing; on lane_group_route_34
+     - +36.1
+     - 0
+     - +14.7
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_33, in `lane_group_route_35 <lane_group_route_35.rst>`_
+     - whole sign-off; clocks (one port register 53.5 ps late) and mutants fail
+     - not recorded
+     - 0
+     - not recorded
+     - not measured
+     - 0
+     - not measured
+   * - rio_switch_route_34, in `lane_group_route_35 <lane_group_route_35.rst>`_
+     - whole sign-off, 28 checks pass, mutants fail (listed); release 1.2.1 layout
+     - +13.0
+     - 0
+     - +17.0
+     - not measured
+     - 0
+     - 5,375.6 um2 of cells in 211,585
    * - `polarity_1 <polarity_1.rst>`_
      - synthesis, clock tree and sign-off's equiv and rtl checks only; register polarity, refused by rtl
      - not measured
@@ -594,6 +634,9 @@ signed both off, is in `release_1_1 <release_1_1.rst>`_.
 The release run of release 1.2, which built ``lane_group_route_33`` and
 ``rio_switch_route_31`` again from a clean checkout of commit a576de5 and
 signed both off at the release bars, is in `release_1_2 <release_1_2.rst>`_.
+
+The four function faults of release 1.2 and the runs that show each one
+before and after its mend are in `function_faults_1 <function_faults_1.rst>`_.
 
 Simulation runs that decided something have records of their own:
 `lane_group_four_state_1 <lane_group_four_state_1.rst>`_ gives the
