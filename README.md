@@ -182,8 +182,8 @@ Closed:
 - CI: 21 of 22 steps pass on a fresh clone of commit 37888d2 (the code and
   checks of e382f4e) with an empty HOME, in 22 minutes, and the partition
   outline step fails as a listed miss (`ci: 21 passed, 1 listed misses, 0
-  failed`). The top's function step ends in SIGNOFF OPEN, its mutant score
-  being a listed row (`.ci/run`, `make ci`).
+  failed`). The top's function step reports `mutants` as open, its score
+  a listed row (`.ci/run`, `make ci`).
 
 Open:
 
