@@ -25,6 +25,13 @@ module switch_tb;
   localparam int SHORT_ROUNDS = 60;
   localparam int SHORT_PACKETS_1X = 40;
 
+  // BURSTS OF BAD PACKETS
+  localparam int BURST_PHASES = 8;
+  localparam int BURST_PACKETS = 32;      // a port's packets in one burst
+  localparam int BURST_SINGLE = 0;        // every lane word a whole packet
+  localparam int BURST_MIXED = 1;         // single lane words and packets of 2 to 6, some ended by a start
+  localparam int BURST_ALTERNATE = 2;     // 4 lane words without an end, then a single lane word
+
   // CLOCK
   logic clk = 1'b0;
   real period_ns = 0.94117;
@@ -1357,15 +1364,11 @@ module switch_tb;
   // Back-to-back short packets: two 8-byte packets a cycle on a 4x port, both ports of a 2x
   // group at the PCS rate, and four 1x ports started together into one 4x port. Each round
   // moves the 2x lanes to new phases and draws new 1x lengths.
-  task automatic test_short_packets();
-    int sources[$] = '{0, 8, 9, 16, 17, 18, 19};
-    int targets[$] = '{4, 12, 12, 20, 20, 20, 20};
+  task automatic send_short_rounds();
     packet first[4];
     packet p;
     int waited;
 
-    start_switch(12'h250);
-    program_routes(sources, targets);
     for (int l = 8; l < 12; l++)
       env.set_rx_pattern(l, PATTERN_RATE, 0);
 
@@ -1408,7 +1411,177 @@ module switch_tb;
     end
 
     wait_quiet(2000, "short packets");
-    check_drop_counters(sources);
+  endtask
+
+  // 0.7244 lane words a cycle, each lane at a phase of its own
+  function automatic void pcs_lanes(int first, int count);
+    for (int l = first; l < first + count; l++) begin
+      env.set_rx_pattern(l, PATTERN_RATE, 0);
+      env.rx_pattern[l].numerator = 7244;
+      env.rx_pattern[l].denominator = 10000;
+      env.rx_pattern[l].accumulator = env.random.range(0, 9999);
+    end
+  endfunction
+
+  function automatic void full_lanes(int first, int count);
+    for (int l = first; l < first + count; l++)
+      env.set_rx_pattern(l, PATTERN_FULL, 100);
+  endfunction
+
+  // Queues one burst and a good packet behind it, and returns the number of bad packets.
+  function automatic int queue_burst(int source, int target, int kind);
+    int bad = 0;
+    for (int i = 0; i < BURST_PACKETS; i++) begin
+      int length;
+      bit no_eop;
+      packet p;
+      case (kind)
+        BURST_SINGLE: begin
+          length = 1;
+          no_eop = 1'b0;
+        end
+        BURST_ALTERNATE: begin
+          length = i % 2 == 0 ? 4 : 1;
+          no_eop = i % 2 == 0;
+        end
+        default: begin
+          length = env.random.range(0, 2) == 0 ? 1 : env.random.range(2, 6);
+          no_eop = length > 1 && env.random.range(0, 1) == 1;
+        end
+      endcase
+      p = env.data_packet(source, DEST_BASE + target, length);
+      p.no_eop = no_eop;
+      bad += p.bad();
+      env.send(p);
+    end
+    env.send_data(source, target, env.random.range(2, 12));
+    return bad;
+  endfunction
+
+  task automatic wait_sent(int ports[$], int timeout, string what);
+    int waited = 0;
+    bit sent = 1'b0;
+    while (!sent && waited < timeout) begin
+      sent = 1'b1;
+      foreach (ports[i])
+        if (!env.drivers[ports[i]].idle())
+          sent = 1'b0;
+      if (!sent) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (!sent)
+      env.fail($sformatf("cycle %0d: %s not all started within %0d cycles", env.cycle, what, timeout));
+  endtask
+
+  // Every bad packet counted once, and the counters read back
+  task automatic check_bursts(int ports[$], int drops_before[$], int bad[$], int stalls_before[$], string what);
+    string line = $sformatf("%s, bad packets and cycles with a start held back:", what);
+    wait_quiet(3000, what);
+    foreach (ports[i]) begin
+      int counted = env.model.port_drops[ports[i]] - drops_before[i];
+      line = {line, $sformatf(" port %0d %0d/%0d", ports[i], bad[i],
+                              env.drivers[ports[i]].ready_stalls - stalls_before[i])};
+      if (counted != bad[i])
+        env.fail($sformatf("port %0d: the model counts %0d drops where %s sent %0d bad packets",
+                           ports[i], counted, what, bad[i]));
+    end
+    $display("%s", line);
+    check_drop_counters(ports);
+  endtask
+
+  // Both ports of a 2x group into one port. First every lane word is a whole packet, so a port
+  // gets two starts in a cycle, then packets of 2 to 6 lane words are mixed in.
+  task automatic bursts_2x();
+    int ports[$] = '{8, 9};
+    int drops_before[$];
+    int stalls_before[$];
+    int bad[$] = '{0, 0};
+
+    foreach (ports[i]) begin
+      drops_before.push_back(env.model.port_drops[ports[i]]);
+      stalls_before.push_back(env.drivers[ports[i]].ready_stalls);
+    end
+    for (int phase = 0; phase < 2 * BURST_PHASES; phase++) begin
+      pcs_lanes(8, 4);
+      foreach (ports[i])
+        bad[i] += queue_burst(ports[i], 12, phase < BURST_PHASES ? BURST_SINGLE : BURST_MIXED);
+      wait_sent(ports, 2000, "2x bursts");
+    end
+    check_bursts(ports, drops_before, bad, stalls_before, "2x bursts");
+  endtask
+
+  // Packets of 4 lane words on a 4x port, each ended by a single lane word whose column also
+  // starts the next one. With full lanes the good packet ahead of each burst moves its first
+  // start across the four lanes.
+  task automatic bursts_4x();
+    int ports[$] = '{0};
+    int drops_before[$];
+    int stalls_before[$];
+    int bad[$] = '{0};
+
+    drops_before.push_back(env.model.port_drops[0]);
+    stalls_before.push_back(env.drivers[0].ready_stalls);
+    for (int phase = 0; phase < 2 * BURST_PHASES; phase++) begin
+      if (phase < BURST_PHASES) begin
+        full_lanes(0, 4);
+        env.send_data(0, 4, 4 + phase);
+      end else begin
+        pcs_lanes(0, 4);
+        env.send_data(0, 4, env.random.range(2, 12));
+      end
+      bad[0] += queue_burst(0, 4, BURST_ALTERNATE);
+      wait_sent(ports, 2000, "4x bursts");
+    end
+    full_lanes(0, 4);
+    check_bursts(ports, drops_before, bad, stalls_before, "4x bursts");
+  endtask
+
+  // The four ports of a 1x group into one port, mixed bursts and then the 4x alternation.
+  task automatic bursts_1x();
+    int ports[$] = '{16, 17, 18, 19};
+    int drops_before[$];
+    int stalls_before[$];
+    int bad[$] = '{0, 0, 0, 0};
+
+    foreach (ports[i]) begin
+      drops_before.push_back(env.model.port_drops[ports[i]]);
+      stalls_before.push_back(env.drivers[ports[i]].ready_stalls);
+    end
+    for (int phase = 0; phase < 2 * BURST_PHASES; phase++) begin
+      pcs_lanes(16, 4);
+      foreach (ports[i])
+        bad[i] += queue_burst(ports[i], 20, phase < BURST_PHASES ? BURST_MIXED : BURST_ALTERNATE);
+      wait_sent(ports, 2000, "1x bursts");
+    end
+    full_lanes(16, 4);
+    check_bursts(ports, drops_before, bad, stalls_before, "1x bursts");
+  endtask
+
+  // The rounds of short packets, then bursts of bad packets at the PCS rate in 2x, 4x and 1x.
+  // +part=rounds, bursts_2x, bursts_4x or bursts_1x runs one part alone.
+  task automatic test_short_packets();
+    int sources[$] = '{0, 8, 9, 16, 17, 18, 19};
+    int targets[$] = '{4, 12, 12, 20, 20, 20, 20};
+    string part = "all";
+
+    void'($value$plusargs("part=%s", part));
+    if (!(part inside {"all", "rounds", "bursts_2x", "bursts_4x", "bursts_1x"}))
+      env.fail($sformatf("unknown part %s", part));
+    start_switch(12'h250);
+    program_routes(sources, targets);
+
+    if (part == "all" || part == "rounds") begin
+      send_short_rounds();
+      check_drop_counters(sources);
+    end
+    if (part == "all" || part == "bursts_2x")
+      bursts_2x();
+    if (part == "all" || part == "bursts_4x")
+      bursts_4x();
+    if (part == "all" || part == "bursts_1x")
+      bursts_1x();
   endtask
 
   // END OF RUN
