@@ -658,10 +658,16 @@ packets at the highest start rate of each width, in 60 rounds: two 8-byte
 packets a cycle on a 4x port, both ports of a 2x group at the PCS rate with
 new lane phases each round, and four 1x ports with packets of 2 to 5 lane
 words started together into one 4x port. Every packet must arrive whole and
-in order. The table_access run writes and reads route bytes of a 4x, a 2x
-and a 1x group while their ports receive 8-byte packets at the PCS rate.
-Each access, and a register read and a packet queued behind them, must be
-through no later than on the idle core.
+in order. The run then sends bursts of bad packets at eight lane phases each,
+with a good packet behind every burst: single lane words on both ports of the
+2x group at the PCS rate, alone and mixed with packets of 2 to 6 lane words
+that the next start may end, packets of 4 lane words each ended by a single
+lane word on the 4x port (two starts a column, with full lanes and at the PCS
+rate), and both kinds on the four 1x ports. Each port's drop counter must
+equal the number of bad packets sent to it. The table_access run writes and
+reads route bytes of a 4x, a 2x and a 1x group while their ports receive
+8-byte packets at the PCS rate. Each access, and a register read and a packet
+queued behind them, must be through no later than on the idle core.
 
 The partition has a reset testbench of its own, which runs in four states
 from unknown registers with every input idle and known. It is run after an
