@@ -13,6 +13,7 @@ module ingress_adapter #(
   input  logic [LANES-1:0]      lane_eop,
   input  logic [1:0]            take,             // words moved to staging this cycle
   output logic [2:0]            word_count,       // completed words waiting
+  output logic [2:0]            word_count_next,  // and after this cycle's take and walk
   output logic [1:0][127:0]     head_data,
   output logic [1:0][4:0]       head_meta,        // start, end, lane words less one, bad
   output logic [1:0]            start_count,
@@ -217,7 +218,7 @@ module ingress_adapter #(
       idle_cycles   <= '0;
     end else begin
       head          <= slot_after(head, {1'b0, take});
-      completed     <= completed - {1'b0, take} + offset;
+      completed     <= word_count_next;
       packet_open   <= open_walk;
       partial_start <= start_walk;
       fill          <= fill_walk[1:0];
@@ -231,7 +232,8 @@ module ingress_adapter #(
   end
 
   // OUTPUTS
-  assign word_count   = completed;
+  assign word_count      = completed;
+  assign word_count_next = completed - {1'b0, take} + offset;
   // The ring need not fill a power of two, so the heads are picked by compare.
   logic [SLOT_BITS-1:0] next_head;
 

@@ -4,7 +4,7 @@ module ingress_admission (
   input  logic             rst_n,
   input  logic [1:0]       group_mode,       // 0 4x, 1 2x, 2 1x
   input  logic             table_ready,
-  input  logic [3:0][2:0]  word_count,       // completed words in each adapter
+  input  logic [3:0][2:0]  word_count_next,  // completed words in each adapter after this cycle
 
   // lanes at the pins
   input  logic [127:0]     lane_rx_data,
@@ -132,14 +132,35 @@ module ingress_admission (
   end
 
   // CREDITS
-  // Four 1x ports can complete words for one bank together, which staging
-  // drains one a cycle at its lowest depth, so a 1x port's ready also falls
-  // while its adapter holds two completed words.
+  // One start can complete two adapter words at once (the empty end word of the
+  // packet it ends, and a packet of one lane word), and the starts of three more
+  // cycles reach the adapter after ready falls. Ready therefore also falls while
+  // the port's adapter will still hold words after this cycle, and the adapters
+  // are sized for what those cycles can complete.
   logic [3:0][11:0] word_credit;
   logic [3:0][11:0] word_credit_next;
   logic [3:0][5:0]  descriptors_used;
   logic [3:0][5:0]  descriptors_used_next;
+  logic [3:0][2:0]  port_words;
+  logic [2:0]       word_limit;
   logic [3:0]       port_ready_next;
+
+  always_comb begin
+    case (group_mode)
+      2'd0: begin
+        port_words = {9'd0, word_count_next[0]};
+        word_limit = 3'd3;
+      end
+      2'd1: begin
+        port_words = {6'd0, word_count_next[2], word_count_next[0]};
+        word_limit = 3'd3;
+      end
+      default: begin
+        port_words = word_count_next;
+        word_limit = 3'd2;
+      end
+    endcase
+  end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -154,7 +175,7 @@ module ingress_admission (
                         && port_exists[p]
                         && word_credit_next[p] >= word_margin
                         && port_descriptors - descriptors_used_next[p] >= descriptor_margin
-                        && !(group_mode[1] && word_count[p] >= 3'd2);
+                        && port_words[p] < word_limit;
     end
   end
 

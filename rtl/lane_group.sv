@@ -134,6 +134,7 @@ module lane_group #(
 
   // ADMISSION
   logic [3:0][2:0] word_count;
+  logic [3:0][2:0] word_count_next;
   logic [127:0]    lane_data;
   logic [3:0]      lane_valid;
   logic [3:0]      lane_sop;
@@ -150,7 +151,7 @@ module lane_group #(
     .rst_n (reset_admission_n),
     .group_mode,
     .table_ready,
-    .word_count,
+    .word_count_next,
     .lane_rx_data,
     .lane_rx_valid,
     .lane_rx_sop,
@@ -204,72 +205,76 @@ module lane_group #(
     endcase
   end
 
-  ingress_adapter #(.LANES(4), .SLOTS(4)) u_adapter_0 (
+  ingress_adapter #(.LANES(4), .SLOTS(6)) u_adapter_0 (
     .clk,
     .scan_en,
-    .rst_n        (reset_adapter_n[0]),
-    .lane_enable  (enable_first),
-    .lane_data    (lane_data),
-    .lane_valid   (lane_valid),
-    .lane_sop     (lane_sop),
-    .lane_eop     (lane_eop),
-    .take         (take[0]),
-    .word_count   (word_count[0]),
-    .head_data    (head_data[0]),
-    .head_meta    (head_meta[0]),
-    .start_count  (start_count[0]),
-    .start_header (start_header[0])
+    .rst_n           (reset_adapter_n[0]),
+    .lane_enable     (enable_first),
+    .lane_data       (lane_data),
+    .lane_valid      (lane_valid),
+    .lane_sop        (lane_sop),
+    .lane_eop        (lane_eop),
+    .take            (take[0]),
+    .word_count      (word_count[0]),
+    .word_count_next (word_count_next[0]),
+    .head_data       (head_data[0]),
+    .head_meta       (head_meta[0]),
+    .start_count     (start_count[0]),
+    .start_header    (start_header[0])
   );
 
-  ingress_adapter #(.LANES(1), .SLOTS(3)) u_adapter_1 (
+  ingress_adapter #(.LANES(1), .SLOTS(5)) u_adapter_1 (
     .clk,
     .scan_en,
-    .rst_n        (reset_adapter_n[1]),
-    .lane_enable  (enable_second),
-    .lane_data    (lane_data[63:32]),
-    .lane_valid   (lane_valid[1]),
-    .lane_sop     (lane_sop[1]),
-    .lane_eop     (lane_eop[1]),
-    .take         (take[1]),
-    .word_count   (word_count[1]),
-    .head_data    (head_data[1]),
-    .head_meta    (head_meta[1]),
-    .start_count  (start_count[1]),
-    .start_header (start_header[1])
+    .rst_n           (reset_adapter_n[1]),
+    .lane_enable     (enable_second),
+    .lane_data       (lane_data[63:32]),
+    .lane_valid      (lane_valid[1]),
+    .lane_sop        (lane_sop[1]),
+    .lane_eop        (lane_eop[1]),
+    .take            (take[1]),
+    .word_count      (word_count[1]),
+    .word_count_next (word_count_next[1]),
+    .head_data       (head_data[1]),
+    .head_meta       (head_meta[1]),
+    .start_count     (start_count[1]),
+    .start_header    (start_header[1])
   );
 
-  ingress_adapter #(.LANES(2), .SLOTS(3)) u_adapter_2 (
+  ingress_adapter #(.LANES(2), .SLOTS(6)) u_adapter_2 (
     .clk,
     .scan_en,
-    .rst_n        (reset_adapter_n[2]),
-    .lane_enable  (enable_third),
-    .lane_data    (lane_data[127:64]),
-    .lane_valid   (lane_valid[3:2]),
-    .lane_sop     (lane_sop[3:2]),
-    .lane_eop     (lane_eop[3:2]),
-    .take         (take[2]),
-    .word_count   (word_count[2]),
-    .head_data    (head_data[2]),
-    .head_meta    (head_meta[2]),
-    .start_count  (start_count[2]),
-    .start_header (start_header[2])
+    .rst_n           (reset_adapter_n[2]),
+    .lane_enable     (enable_third),
+    .lane_data       (lane_data[127:64]),
+    .lane_valid      (lane_valid[3:2]),
+    .lane_sop        (lane_sop[3:2]),
+    .lane_eop        (lane_eop[3:2]),
+    .take            (take[2]),
+    .word_count      (word_count[2]),
+    .word_count_next (word_count_next[2]),
+    .head_data       (head_data[2]),
+    .head_meta       (head_meta[2]),
+    .start_count     (start_count[2]),
+    .start_header    (start_header[2])
   );
 
-  ingress_adapter #(.LANES(1), .SLOTS(3)) u_adapter_3 (
+  ingress_adapter #(.LANES(1), .SLOTS(5)) u_adapter_3 (
     .clk,
     .scan_en,
-    .rst_n        (reset_adapter_n[3]),
-    .lane_enable  (enable_fourth),
-    .lane_data    (lane_data[127:96]),
-    .lane_valid   (lane_valid[3]),
-    .lane_sop     (lane_sop[3]),
-    .lane_eop     (lane_eop[3]),
-    .take         (take[3]),
-    .word_count   (word_count[3]),
-    .head_data    (head_data[3]),
-    .head_meta    (head_meta[3]),
-    .start_count  (start_count[3]),
-    .start_header (start_header[3])
+    .rst_n           (reset_adapter_n[3]),
+    .lane_enable     (enable_fourth),
+    .lane_data       (lane_data[127:96]),
+    .lane_valid      (lane_valid[3]),
+    .lane_sop        (lane_sop[3]),
+    .lane_eop        (lane_eop[3]),
+    .take            (take[3]),
+    .word_count      (word_count[3]),
+    .word_count_next (word_count_next[3]),
+    .head_data       (head_data[3]),
+    .head_meta       (head_meta[3]),
+    .start_count     (start_count[3]),
+    .start_header    (start_header[3])
   );
 
   // WRITE STAGING

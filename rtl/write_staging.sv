@@ -129,8 +129,9 @@ module write_staging #(
 
   // WORD SELECTION
   // Up to two words a cycle from the adapters in turn: the first waiting word of
-  // the first adapter that has one, then its second word or the first word of
-  // the next adapter that has one. The turn is kept as a mask of the adapters
+  // the first adapter that has one, then the first word of the next adapter
+  // that has one, or else the first adapter's second word. Busy ports then
+  // drain alike, which the adapter sizes count on. The turn is kept as a mask of the adapters
   // that come before the wrap, and every pick is one-hot, so the data selects
   // come from the waiting counts through a few gates.
   function automatic logic [3:0] lowest(input logic [3:0] value);
@@ -194,8 +195,8 @@ module write_staging #(
       other_pick = second_lowest(has_one);
     end
     first_has_two = (masked != 4'b0000) ? |(masked_first & has_two) : |(lowest(has_one) & has_two);
-    same_pick     = first_has_two ? first_pick : 4'b0000;
-    next_pick     = first_has_two ? 4'b0000 : other_pick;
+    next_pick     = other_pick;
+    same_pick     = (other_pick == 4'b0000 && first_has_two) ? first_pick : 4'b0000;
 
     word_valid[0] = |has_one && (pick_moves || pick_shifts);
     word_valid[1] = word_valid[0] && pick_moves && (first_has_two || |other_pick);
