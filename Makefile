@@ -51,6 +51,17 @@ partition-outline-bad-case:
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL flow/lane_group/config.mk: DIE_AREA" $(BUILD)/outline_case.log; then \
 	    echo "partition_outline.py passed an outline that does not follow the netlist"; exit 1; fi
 
+# INGRESS ADAPTER SIZES
+# The words that an adapter can hold behind a falling ready, against its size.
+# A 2x port that staging drains two words every other cycle needs more.
+.PHONY: adapter-sizes adapter-sizes-bad-case
+adapter-sizes:
+	python3 scripts/adapter_sizes.py
+
+adapter-sizes-bad-case:
+	@if python3 scripts/adapter_sizes.py --drain 2x=20; then \
+	  echo "adapter_sizes.py passed adapters too small for their drain"; exit 1; fi
+
 # The floorplan check must reject a small layout that breaks its rules.
 check-floorplan-case:
 	@mkdir -p $(BUILD)
