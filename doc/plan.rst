@@ -59,12 +59,15 @@ The units below are listed in the order a packet passes them.
 
 - **Ingress adapters**, one for each lane. The adapter of a port's first lane
   packs the port's lane words into 128-bit words and opens a new word at each
-  start of packet. A 4x port can complete three words in one cycle (for
-  example the open word filled by lane 0, a last word of one lane word at
-  lane 1 and a whole 8-byte packet at lanes 2 and 3), so each adapter holds
-  three completed words. Staging takes two words a cycle from the adapters
-  in turn. The adapter also applies the early-end rules of *Switch core
-  interface*, section Receive.
+  start of packet. A start that ends an open packet also closes that
+  packet's word, empty or not, and a packet of one lane word fills a word of
+  its own, so a start can complete two words at once. A 4x port can then
+  complete four words in one cycle and a 2x port three, while staging takes
+  two. Staging takes them from the adapters in turn, a word from each of two
+  adapters while two hold words. The adapters of lanes 0 and 2, which lead
+  the 4x and 2x ports, hold six words and those of lanes 1 and 3 five (see
+  Receive ready). The adapter also applies the early-end rules of *Switch
+  core interface*, section Receive.
 - **Header parse** with the route table (one ``sram_256x32``). A packet's
   first lane word gives the destination ID, which addresses the table (entry
   layout in *Switch core interface*, section Routing). Starts wait in a
@@ -177,19 +180,51 @@ Receive ready
 
 ``lane_rx_ready`` grants starts, not words, so the PCS never has to stop
 inside a packet. Each start reserves 18 words of its port's FIFO and one
-descriptor, and the unused part is released at the end of the packet. A
-port's ready is high only while its free words, free descriptors and free
-lookup-queue entries cover every start that can still arrive before a low
-ready reaches the PCS. Ready is registered and the PCS answers it one cycle
-later, so at least two cycles of starts must be covered. That is two starts
-(36 words and two descriptors) in 1x and 2x, and four in 4x, where one cycle
-can hold two. Each register between the lane pins and the reservation adds a
-cycle of starts to the margin.
+descriptor, in which its route lookup also waits, and the unused part is
+released at the end of the packet. A port's ready is high only while its
+free words and free descriptors cover every start that can still arrive
+before a low ready reaches the PCS. Ready is decided on the starts in the
+input register, registered, and answered by the PCS a cycle later, so three
+cycles of starts are covered. That is three starts (54 words and three
+descriptors) in 1x, and six (108 words and six descriptors) in 2x and 4x,
+where one cycle can hold two.
 
-In 1x, four ports whose FIFOs stand one word apart complete words for the
-same bank in the same cycles, and a staging queue of four writes them one a
-cycle. A 1x port's ready therefore also falls while its adapter holds two
-completed words.
+Ready also falls while the port's adapter will still hold three completed
+words after the cycle in 4x and 2x, or two in 1x, counting the words that
+staging takes and the adapter completes in that cycle. The starts of three
+more cycles reach the adapter after that, and the adapter must hold what they
+complete. ``scripts/adapter_sizes.py`` (``make adapter-sizes``) searches every
+lane pattern that *Switch core interface* allows for the most words an
+adapter then holds, the open word included. It takes staging's drain as two
+words a cycle for a 4x port, one a cycle for each busy 2x port and one every
+other cycle for each busy 1x port:
+
+.. list-table:: Ingress adapter sizes
+   :header-rows: 1
+
+   * - width
+     - ready falls at
+     - most words held
+     - adapter size
+   * - 4x
+     - 3 words
+     - 5
+     - 6 (lane 0)
+   * - 2x
+     - 3 words
+     - 6
+     - 6 (lanes 0 and 2)
+   * - 1x
+     - 2 words
+     - 4
+     - 5 (lanes 1 and 3), 6 (lanes 0 and 2)
+
+A lower limit in 2x would drop ready at the end of every packet whose last
+two words complete in one cycle. Bank conflicts that stop the intake are
+outside the search. In 4x and 2x no two staged words of one port share a
+bank, so the intake never stops, but four 1x ports can meet the bank being
+read for several cycles. There the short_packets run and the adapter's slot
+assertion stand in for a bound.
 
 .. list-table:: Port shares of a lane group
    :header-rows: 1
