@@ -273,7 +273,9 @@ rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v lane_group-views
 # known once the reset has acted, and the benches check that. The top runs
 # its bench's reset test. The partition has a reset bench of its own, run
 # after an 8-cycle reset in 4x and after the shortest one, of one cycle, in
-# 1x and 2x.
+# 1x and 2x. Its width runs send packets to every transmit port and then
+# reset it with cfg_width_map changed as rst_n falls. They check function,
+# which the equivalence proof carries over, so the netlist does not run them.
 FOUR_STATE_DIR := $(BUILD)/sim
 LANE_GROUP_RESET_BENCH := tb/lane_group_reset_tb.sv
 LANE_GROUP_RESET_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
@@ -283,6 +285,10 @@ LANE_GROUP_RESET_RUNS := reset8_4x reset1_1x reset1_2x
 reset8_4x_PLUSARGS := +reset_cycles=8 +width=0 +group=1
 reset1_1x_PLUSARGS := +reset_cycles=1 +width=2 +group=4
 reset1_2x_PLUSARGS := +reset_cycles=1 +width=1 +group=0
+LANE_GROUP_WIDTH_RUNS := width4x_1x width1x_2x width2x_4x
+width4x_1x_PLUSARGS := +reset_cycles=8 +width=0 +group=1 +new_width=2 +change_cycles=1
+width1x_2x_PLUSARGS := +reset_cycles=1 +width=2 +group=4 +new_width=1 +change_cycles=3
+width2x_4x_PLUSARGS := +reset_cycles=1 +width=1 +group=0 +new_width=0 +change_cycles=1
 FOUR_STATE_TIMEOUT := 120
 
 .PHONY: sim-four-state rio_switch-four-state lane_group-four-state lane_group-four-state-netlist four-state-bad-case
@@ -307,10 +313,11 @@ endef
 
 lane_group-four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
-	@$(foreach run,$(LANE_GROUP_RESET_RUNS),\
+	@$(foreach run,$(LANE_GROUP_RESET_RUNS) $(LANE_GROUP_WIDTH_RUNS),\
 	  timeout $(FOUR_STATE_TIMEOUT) $(call four_state_bench,$(LANE_GROUP_RESET_SOURCES),,lane_group_reset_tb,$($(run)_PLUSARGS)) \
 	    > $(FOUR_STATE_DIR)/lane_group_$(run).log 2>&1;)true
-	$(call bench_verdict,$(LANE_GROUP_RESET_RUNS:%=$(FOUR_STATE_DIR)/lane_group_%.log))
+	$(call bench_verdict,$(LANE_GROUP_RESET_RUNS:%=$(FOUR_STATE_DIR)/lane_group_%.log) \
+	  $(LANE_GROUP_WIDTH_RUNS:%=$(FOUR_STATE_DIR)/lane_group_%.log))
 
 # The synthesized netlist runs with the kit's cell models, which hold the
 # clock gate's own. A gate passes on an unknown that an if statement of the

@@ -10,6 +10,15 @@ module lane_group_reset_tb;
   localparam int REPORT_LINES = 40;     // unknown outputs printed cycle by cycle
   localparam int ANSWER_CYCLES = 64;    // longest wait for a configuration answer
 
+  // WIDTH CHANGE IN TRAFFIC
+  localparam int TRAFFIC_DELAY = 4;     // cycles after the reset acts before the first crossbar word
+  localparam int CHANGE_BY = 250;       // cycles of traffic within which the second reset must fall
+  localparam int QUIET_CYCLES = 8;      // lane_tx quiet after the second reset, before new words
+  localparam int LONGEST = 69;          // lane words of a packet
+  localparam int SHORTEST_OLD = 24;     // at least six columns in 4x, so a packet outlasts the reset
+  localparam int NEW_PACKETS = 2;       // packets to each port in the new width
+  localparam int READY_PERCENT = 80;    // lane_tx_ready of each lane
+
   // CLOCK
   logic clk = 1'b0;
   real period_ns = 0.94117;
@@ -107,6 +116,9 @@ module lane_group_reset_tb;
   int reset_cycles;
   int idle_cycles;
   int width_code;
+  int new_width;
+  int change_cycles;
+  bit traffic;
   int group;
   bit skip_reset;
   string unknown_input;
@@ -117,6 +129,9 @@ module lane_group_reset_tb;
   int ready_by;
   int ready_rise;
   int last_cycle;
+  int change_low = -1;
+  int change_last = -1;
+  int change_acted = -1;
 
   // RESULTS
   int cycle;
@@ -175,6 +190,254 @@ module lane_group_reset_tb;
       check_known(name, value, width);
   endfunction
 
+  // TRAFFIC
+  // Packets from the crossbar to every port of the width, round robin. Lane
+  // word i of the n-th packet is {port, n, i}, so a word out of place names
+  // itself. The map changes in the cycle in which rst_n falls, as the top's
+  // copy does.
+  typedef struct {
+    bit [31:0] data;
+    bit        first;
+    bit        last;
+  } lane_word_t;
+
+  typedef struct {
+    bit [127:0] data;
+    bit [15:0]  side;
+  } xbar_word_t;
+
+  lane_word_t expected[4][$];
+  xbar_word_t xbar_queue[$];
+  bit         xbar_offered;
+  bit         xbar_accepted;
+  int         packets_sent;
+  int         new_left;
+  int         next_port;
+  bit [31:0]  random_state = 32'h2545F491;
+
+  bit        tx_open[4];
+  bit        tx_held[4];
+  bit        tx_lost[4];
+  int        tx_words[4];              // lane words of the open packet taken so far
+  int        tx_packets[4];            // packets ended
+  bit [31:0] held_data[4];
+  bit [3:0]  held_flags[4];
+  bit [3:0]  tx_ready;
+
+  function automatic int random_range(int low, int high);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return low + int'(random_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic int lanes_of(int code);
+    return code == 0 ? 4 : code == 1 ? 2 : 1;
+  endfunction
+
+  function automatic int current_code();
+    return (change_acted >= 0 && cycle >= change_acted) ? new_width : width_code;
+  endfunction
+
+  function automatic void queue_packet(int port, int length);
+    int columns = (length + 3) / 4;
+    lane_word_t word;
+    xbar_word_t item;
+    for (int i = 0; i < length; i++) begin
+      word.data = {4'(port), 12'(packets_sent), 16'(i)};
+      word.first = i == 0;
+      word.last = i == length - 1;
+      expected[port].push_back(word);
+    end
+    for (int j = 0; j < columns; j++) begin
+      item.data = '0;
+      for (int k = 0; k < 4 && 4 * j + k < length; k++)
+        item.data[127 - 32 * k -: 32] = {4'(port), 12'(packets_sent), 16'(4 * j + k)};
+      item.side = '0;
+      item.side[15] = j == 0;
+      item.side[14] = j == columns - 1;
+      item.side[13:12] = j == columns - 1 ? 2'((length - 1) % 4) : 2'd3;
+      item.side[11:9] = 3'(group);
+      item.side[8:7] = 2'(port);
+      item.side[6:4] = 3'((group + 1) % 6);
+      item.side[0] = j == 0;
+      xbar_queue.push_back(item);
+    end
+    packets_sent++;
+  endfunction
+
+  // One cycle of one port, with the ready driven in it, by the transmit
+  // rules of the width that the port has in this cycle.
+  function automatic void watch_port(int port, int code);
+    int lanes = lanes_of(code);
+    int base = port * lanes;
+    bit stopped = 1'b0;
+    bit ended = 1'b0;
+    int first_empty = lanes;
+
+    if (tx_held[port])
+      for (int k = 0; k < lanes; k++)
+        if (lane_tx_data[32 * (base + k) +: 32] !== held_data[base + k] ||
+            {lane_tx_valid[base + k], lane_tx_sop[base + k], lane_tx_eop[base + k], lane_tx_error[base + k]} !== held_flags[base + k])
+          fail($sformatf("cycle %0d port %0d: lane %0d changed while the column waited for ready", cycle, port, base + k));
+    tx_held[port] = 1'b0;
+
+    for (int k = 0; k < lanes; k++)
+      if (lane_tx_error[base + k] === 1'b1 && lane_tx_valid[base + k] === 1'b1)
+        fail($sformatf("cycle %0d port %0d: lane_tx_error on lane %0d", cycle, port, base + k));
+
+    if (lane_tx_valid[base] !== 1'b1) begin
+      for (int k = 1; k < lanes; k++)
+        if (lane_tx_valid[base + k] === 1'b1)
+          fail($sformatf("cycle %0d port %0d: lane %0d valid while the first lane is not", cycle, port, base + k));
+      if (tx_open[port])
+        fail($sformatf("cycle %0d port %0d: lane_tx_valid fell inside a packet", cycle, port));
+      return;
+    end
+
+    if (!tx_ready[base]) begin
+      tx_held[port] = 1'b1;
+      for (int k = 0; k < lanes; k++) begin
+        held_data[base + k] = lane_tx_data[32 * (base + k) +: 32];
+        held_flags[base + k] = {lane_tx_valid[base + k], lane_tx_sop[base + k], lane_tx_eop[base + k], lane_tx_error[base + k]};
+      end
+      return;
+    end
+
+    for (int k = 0; k < lanes; k++) begin
+      int l = base + k;
+      if (lane_tx_valid[l] !== 1'b1) begin
+        if (!stopped)
+          first_empty = k;
+        stopped = 1'b1;
+        continue;
+      end
+      if (stopped) begin
+        fail($sformatf("cycle %0d port %0d: lane %0d valid above a lane that is not", cycle, port, l));
+        continue;
+      end
+      if (lane_tx_sop[l] === 1'b1) begin
+        if (k != 0 && !ended)
+          fail($sformatf("cycle %0d port %0d: start on lane %0d, neither the first lane nor just after an end", cycle, port, l));
+        if (tx_open[port])
+          fail($sformatf("cycle %0d port %0d: start of packet inside a packet", cycle, port));
+        tx_open[port] = 1'b1;
+        tx_words[port] = 0;
+      end else if (!tx_open[port]) begin
+        fail($sformatf("cycle %0d port %0d: word on lane %0d outside a packet", cycle, port, l));
+        continue;
+      end
+      ended = 1'b0;
+      if (!tx_lost[port]) begin
+        if (expected[port].size() == 0) begin
+          fail($sformatf("cycle %0d port %0d: lane word %08h on lane %0d, none expected", cycle, port,
+                         lane_tx_data[32 * l +: 32], l));
+          tx_lost[port] = 1'b1;
+        end else if (lane_tx_data[32 * l +: 32] !== expected[port][0].data ||
+                     lane_tx_sop[l] !== expected[port][0].first || lane_tx_eop[l] !== expected[port][0].last) begin
+          fail($sformatf("cycle %0d port %0d: lane word %08h sop %b eop %b on lane %0d, expected %08h sop %b eop %b",
+                         cycle, port, lane_tx_data[32 * l +: 32], lane_tx_sop[l], lane_tx_eop[l], l,
+                         expected[port][0].data, expected[port][0].first, expected[port][0].last));
+          tx_lost[port] = 1'b1;
+        end else begin
+          void'(expected[port].pop_front());
+        end
+      end
+      tx_words[port]++;
+      if (lane_tx_eop[l] === 1'b1) begin
+        tx_open[port] = 1'b0;
+        tx_packets[port]++;
+        ended = 1'b1;
+      end
+    end
+
+    if (tx_open[port] && stopped)
+      fail($sformatf("cycle %0d port %0d: column inside a packet ends at lane %0d", cycle, port, base + first_empty));
+  endfunction
+
+  // The second reset falls once every port has sent a packet and is inside
+  // the next one, and port 0 has sent two columns of it.
+  function automatic void plan_change();
+    int code = width_code;
+    bit all_open = 1'b1;
+    for (int p = 0; p < 4 / lanes_of(code); p++)
+      all_open &= tx_open[p] && tx_packets[p] > 0;
+    if (!(all_open && tx_words[0] >= 2 * lanes_of(code)) && cycle < acted + TRAFFIC_DELAY + CHANGE_BY)
+      return;
+    if (!all_open)
+      fail($sformatf("cycle %0d: the ports were not all inside a second packet within %0d cycles of traffic", cycle, CHANGE_BY));
+    change_low = cycle + 1;
+    change_last = change_low + change_cycles - 1;
+    change_acted = change_low + RESET_STAGES;
+    last_low = change_last;
+    ready_by = last_low + RESET_STAGES + CLEAR_CYCLES + READY_MARGIN;
+    last_cycle = last_low + RESET_STAGES + idle_cycles;
+  endfunction
+
+  function automatic void check_traffic();
+    int code = current_code();
+    if (cycle < acted)
+      return;
+
+    // The reset acts: every port in the new width, nothing open, nothing expected
+    if (cycle == change_acted) begin
+      for (int p = 0; p < 4; p++) begin
+        tx_open[p] = 1'b0;
+        tx_held[p] = 1'b0;
+        tx_lost[p] = 1'b0;
+        expected[p].delete();
+      end
+      xbar_queue.delete();
+      xbar_offered = 1'b0;
+      new_left = NEW_PACKETS * (4 / lanes_of(new_width));
+      next_port = 0;
+    end
+    if (change_acted >= 0 && cycle >= change_acted && cycle <= change_acted + QUIET_CYCLES &&
+        lane_tx_valid !== 4'b0000)
+      fail($sformatf("cycle %0d: lane_tx_valid %b after the reset acted", cycle, lane_tx_valid));
+
+    for (int p = 0; p < 4 / lanes_of(code); p++)
+      watch_port(p, code);
+    if (change_low < 0 && cycle >= acted + TRAFFIC_DELAY)
+      plan_change();
+  endfunction
+
+  // Words are offered up to the edge where the second reset acts, as the
+  // crossbar's station would, and the new width's packets after a quiet spell.
+  task automatic drive_traffic(int next);
+    bit offer;
+    if (xbar_offered && xbar_accepted)
+      void'(xbar_queue.pop_front());
+    xbar_offered = 1'b0;
+    lane_tx_ready = tx_ready;
+    if (next <= acted + TRAFFIC_DELAY)
+      return;
+
+    if (change_acted < 0 || next <= change_acted) begin
+      while (xbar_queue.size() < 4) begin
+        queue_packet(next_port, random_range(SHORTEST_OLD, LONGEST));
+        next_port = (next_port + 1) % (4 / lanes_of(width_code));
+      end
+    end else if (next > change_acted + QUIET_CYCLES) begin
+      while (xbar_queue.size() < 4 && new_left > 0) begin
+        queue_packet(next_port, random_range(2, LONGEST));
+        next_port = (next_port + 1) % (4 / lanes_of(new_width));
+        new_left--;
+      end
+    end else begin
+      return;
+    end
+
+    offer = xbar_queue.size() > 0;
+    if (offer) begin
+      xbar_rx_valid = 1'b1;
+      xbar_rx_data = xbar_queue[0].data;
+      xbar_rx_side = xbar_queue[0].side;
+      xbar_offered = 1'b1;
+      xbar_accepted = xbar_rx_ready === 1'b1;
+    end
+  endtask
+
   // INPUTS
   // Lanes idle, every sink ready, no requests, scan off, bridge idle.
   task automatic drive_idle(int next);
@@ -190,7 +453,7 @@ module lane_group_reset_tb;
     xbar_rx_side = '0;
     xbar_rx_valid = 1'b0;
     cfg_group_id = 3'(group);
-    cfg_width_map = {6{2'(width_code)}};
+    cfg_width_map = (change_low >= 0 && next >= change_low) ? {6{2'(new_width)}} : {6{2'(width_code)}};
     cfg_req_valid = 1'b0;
     cfg_req_write = 1'b0;
     cfg_req_kind = 1'b0;
@@ -201,7 +464,8 @@ module lane_group_reset_tb;
     cfg_done_port = '0;
     scan_en = 1'b0;
     scan_in = '0;
-    rst_n = skip_reset || next < first_low || next > last_low;
+    rst_n = skip_reset || ((next < first_low || next > first_low + reset_cycles - 1) &&
+                           (next < change_low || next > change_last));
   endtask
 
   // An input left unknown on purpose, to show the bench failing.
@@ -298,7 +562,9 @@ module lane_group_reset_tb;
     check_data("cfg_rsp_data", cfg_rsp_data, 16, cfg_rsp_valid);
 
     // Nothing leaves an idle core
-    if (lane_tx_valid !== 4'b0000 && !$isunknown(lane_tx_valid))
+    if (traffic)
+      check_traffic();
+    else if (lane_tx_valid !== 4'b0000 && !$isunknown(lane_tx_valid))
       fail($sformatf("cycle %0d: lane_tx_valid %b in an idle core", cycle, lane_tx_valid));
     if (xbar_tx_valid === 1'b1)
       fail($sformatf("cycle %0d: xbar_tx_valid high in an idle core", cycle));
@@ -328,9 +594,14 @@ module lane_group_reset_tb;
     cycle <= cycle + 1;
 
   always @(negedge clk) begin
+    if (traffic)
+      for (int l = 0; l < 4; l++)
+        tx_ready[l] = random_range(0, 99) < READY_PERCENT;
     if (cycle > 0)
       check_outputs();
     drive_idle(cycle + 1);
+    if (traffic)
+      drive_traffic(cycle + 1);
     drive_unknown();
     drive_access();
     if (cycle >= last_cycle)
@@ -349,13 +620,21 @@ module lane_group_reset_tb;
                      accesses.size() - access_next, accesses.size(), cycle));
     if (!skip_reset && unknown_input == "")
       $display("%0d of %0d configuration accesses answered", access_next, accesses.size());
+    if (traffic) begin
+      for (int p = 0; p < 4; p++)
+        if (expected[p].size() > 0)
+          fail($sformatf("port %0d: %0d lane words of the new width never sent", p, expected[p].size()));
+      if (change_low >= 0)
+        $display("width code %0d to %0d with rst_n low in cycles %0d to %0d, reset acted at cycle %0d, %0d packets",
+                 width_code, new_width, change_low, change_last, change_acted, packets_sent);
+    end
     if (report_lines > REPORT_LINES)
       $display("%0d more unknown outputs not printed cycle by cycle", report_lines - REPORT_LINES);
     if (skip_reset)
       $display("rst_n held high, reset skipped, outputs checked from cycle %0d", acted);
     else
       $display("rst_n low in cycles %0d to %0d, reset acted at cycle %0d, checked to cycle %0d",
-               first_low, last_low, acted, last_cycle);
+               first_low, first_low + reset_cycles - 1, acted, last_cycle);
     if (ready_rise >= 0)
       $display("lane_rx_ready high on every lane from cycle %0d, %0d cycles after the last reset cycle",
                ready_rise, ready_rise - last_low - RESET_STAGES);
@@ -381,6 +660,9 @@ module lane_group_reset_tb;
       width_code = 0;
     if (!$value$plusargs("group=%d", group))
       group = 1;
+    traffic = $value$plusargs("new_width=%d", new_width);
+    if (!$value$plusargs("change_cycles=%d", change_cycles))
+      change_cycles = 1;
     if (!$value$plusargs("unknown_input=%s", unknown_input))
       unknown_input = "";
     skip_reset = $test$plusargs("skip_reset");
@@ -391,7 +673,8 @@ module lane_group_reset_tb;
     ready_by = last_low + RESET_STAGES + CLEAR_CYCLES + READY_MARGIN;
     last_cycle = last_low + RESET_STAGES + idle_cycles;
     if (reset_cycles < 1 || width_code < 0 || width_code > 3 || group < 0 || group > 5 ||
-        idle_cycles < CLEAR_CYCLES + READY_MARGIN + 100)
+        idle_cycles < CLEAR_CYCLES + READY_MARGIN + 100 ||
+        (traffic && (new_width < 0 || new_width > 2 || change_cycles < 1 || skip_reset || unknown_input != "")))
       fail("plusargs out of range");
     case (unknown_input)
       "", "lane_rx_valid", "lane_rx_sop", "lane_tx_ready", "xbar_tx_ready", "xbar_rx_valid",

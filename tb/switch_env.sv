@@ -442,6 +442,22 @@ package switch_env_pkg;
           offset_seen[n][k] = 0;
     endfunction
 
+    // PACKETS CUT BY RESET
+    // The monitors still follow the old widths here. A packet that the reset
+    // ends must have carried only its own first lane words, in order.
+    function void check_cut_packets();
+      for (int n = 0; n < PORTS; n++) begin
+        if (monitors[n] == null || !monitors[n].active)
+          continue;
+        if (verbose)
+          $display("cycle %0d port %0d: packet cut by the reset after %0d lane words", cycle - 1, n,
+                   monitors[n].words.size());
+        if (!model.starts_pending(n, monitors[n].words))
+          fail($sformatf("cycle %0d port %0d: packet cut by the reset carried %0d lane words that do not start any packet sent to the port:%s",
+                         cycle - 1, n, monitors[n].words.size(), model.show(monitors[n].words)));
+      end
+    endfunction
+
     // THROUGHPUT
     function void window_open();
       for (int g = 0; g < GROUPS; g++) begin
@@ -513,7 +529,7 @@ package switch_env_pkg;
       // RESET RULES
       if (cycle >= reset_first_low + 5 && cycle <= reset_last_low + 5 + 250 && ready_now != 0)
         fail($sformatf("cycle %0d: lane_rx_ready %06h during reset or route-table clearing", cycle, ready_now));
-      if (waiting_rise && cycle >= reset_first_low + 5 && tx_valid != 0)
+      if ((waiting_rise || cycle == reset_first_low + 5) && cycle >= reset_first_low + 5 && tx_valid != 0)
         fail($sformatf("cycle %0d: lane_tx_valid %06h during reset", cycle, tx_valid));
       if (waiting_rise && cycle > reset_last_low + 5) begin
         bit all_up = 1'b1;
@@ -579,6 +595,7 @@ package switch_env_pkg;
       mode = mode_request;
       reset_n = reset_started && !(cycle >= reset_first_low && cycle <= reset_last_low);
       if (cycle == reset_first_low + 5) begin
+        check_cut_packets();
         model.reset(mode_request);
         build_ports();
         reset_seen = 1'b1;

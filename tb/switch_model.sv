@@ -393,6 +393,24 @@ package switch_model_pkg;
       return null;
     endfunction
 
+    function bit starts_pending(int target, word_t words[$]);
+      for (int s = 0; s < PORTS; s++) begin
+        int key = s * PORTS + target;
+        for (int i = 0; i < pending[key].size(); i++) begin
+          expected item = pending[key][i];
+          bit same = words.size() <= item.words.size();
+          for (int k = 0; k < words.size() && same; k++)
+            if (((words[k] ^ item.words[k]) & item.masks[k]) != 0)
+              same = 1'b0;
+          if (same)
+            return 1'b1;
+          if (!item.optional)
+            break;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function int required();
       int count = 0;
       for (int key = 0; key < PORTS * PORTS; key++)

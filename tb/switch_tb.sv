@@ -775,7 +775,35 @@ module switch_tb;
     check_drop_counters(ports);
   endtask
 
-  // A one-cycle reset in mid-packet, an access in the first cycle allowed, and a width change.
+  // The reset falls while the first target is inside a packet and at least half the targets
+  // are. Every port is held to its old width up to the edge where the reset acts, and the
+  // same routes must then carry packets in the new widths.
+  task automatic change_width_in_traffic(int sources[$], int targets[$], int shortest, bit [11:0] mode,
+                                         int cycles);
+    int waited = 0;
+    int open_targets = 0;
+    env.start_list(sources, targets, shortest, MAX_WORDS);
+    while (waited < 600 && !(env.monitors[targets[0]].active && env.monitors[targets[0]].words.size() >= 8 &&
+                             2 * open_targets >= targets.size())) begin
+      @(posedge clk);
+      waited++;
+      open_targets = 0;
+      foreach (targets[i])
+        open_targets += env.monitors[targets[i]].active;
+    end
+    if (waited >= 600)
+      env.fail($sformatf("cycle %0d: no cycle found with port %0d inside a packet", env.cycle, targets[0]));
+    env.mode_request = mode;
+    pulse_reset(cycles);
+    wait_ready_all();
+    program_routes(sources, targets);
+    foreach (sources[i])
+      env.send_many(sources[i], targets[i], 3, env.random.range(2, MAX_WORDS));
+    wait_quiet(1500, $sformatf("traffic after lane_mode %03h", mode));
+  endtask
+
+  // A one-cycle reset in mid-packet, an access in the first cycle allowed, and width changes,
+  // the last ones in mid-traffic.
   task automatic test_reset();
     int sources[$] = '{0, 12, 4, 20, 8, 16, 5, 9};
     int targets[$] = '{12, 0, 20, 4, 16, 8, 9, 5};
@@ -792,6 +820,8 @@ module switch_tb;
     int widened_sources[$] = '{0, 4, 5};
     int widened_fillers[$] = '{16, 20, 21};
     int widened_targets[$] = '{8, 12, 13};
+    int ring_sources[$] = '{0, 4, 8, 12, 16, 20};
+    int ring_targets[$] = '{4, 8, 12, 16, 20, 0};
     packet first[3];
     int waited;
 
@@ -883,6 +913,17 @@ module switch_tb;
     program_routes({widened_sources, widened_fillers}, {widened_targets, widened_targets});
     fill_stopped(widened_sources, widened_fillers, widened_targets, "packets behind stopped 4x and 2x ports");
     check_drop_counters(widened_sources);
+
+    // Width changes in mid-traffic, lane_mode changed as rst_n falls
+    reset_core(3, 12'h000);
+    wait_ready_all();
+    program_routes({0}, {4});
+    change_width_in_traffic({0}, {4}, MAX_WORDS, 12'h008, 1);
+    change_width_in_traffic({0}, {4}, MAX_WORDS, 12'h000, 3);
+    change_width_in_traffic({0}, {4}, MAX_WORDS, 12'h008, 3);
+    program_routes(ring_sources, ring_targets);
+    change_width_in_traffic(ring_sources, ring_targets, 32, 12'h249, 1);
+    change_width_in_traffic(ring_sources, ring_targets, 32, 12'h816, 3);
   endtask
 
   // lane_tx_ready at random, low for long stretches, and only the first lane of a port counts.
