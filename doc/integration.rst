@@ -574,9 +574,12 @@ pulse of one cycle resets every group into its new width.
 
 The top samples ``lane_mode`` at every edge that samples ``rst_n`` low, and
 each partition gets the map on ``cfg_width_map`` in the same cycle as its own
-``rst_n`` falls. A partition needs the map from the edge where it samples
-``rst_n`` low, since it registers the map and then the group's mode before
-its units reset two edges later.
+``rst_n`` falls. The partition registers the map at the edge where it
+samples ``rst_n`` low, and at the next edge, the one before its units reset,
+decodes it into the group's mode and the egress path's width decode. A
+partition therefore needs the map from the edge where it samples ``rst_n``
+low, and its ports keep the rules of their old widths up to the edge where
+the reset acts.
 
 Port budgets and latency
 ------------------------

@@ -226,11 +226,14 @@ Top level
 - **Reset distribution and width capture**. ``rst_n`` passes two register
   stages at the top before it reaches the partitions, which add two more. The
   top's own flops get four stages as well. ``lane_mode`` is sampled at every
-  edge that samples ``rst_n`` low and held until the next reset. Each
-  partition receives it as ``cfg_width_map`` from its own configuration
-  stage, in the cycle in which its own ``rst_n`` falls, and registers it
-  twice more (the map and the group's mode). Every copy holds the new map an
-  edge before the reset reaches the units, so the reset values that follow
+  edge that samples ``rst_n`` low and held until the next reset, and the
+  maintenance unit reads this copy. Each partition receives it as
+  ``cfg_width_map`` from its own configuration stage, in the cycle in which
+  its own ``rst_n`` falls. The partition's configuration port registers the
+  map at the next edge (header parse reads this copy), and the group's mode
+  and the egress path's width decode are registered from it at the edge
+  before the units' reset acts. Every transmit port therefore keeps the
+  rules of its old width up to that edge, and the reset values that follow
   the width, such as the ingress word credit, are those of the new widths
   after a reset of one cycle as after a longer one.
 - **Input stations**, one for each partition, at the spine centre beside the

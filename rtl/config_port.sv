@@ -18,7 +18,7 @@ module config_port (
   input  logic        cfg_done_valid,
   input  logic [1:0]  cfg_done_port,
 
-  // group settings, static after reset
+  // group settings, loaded during reset and static after it
   output logic [2:0]  group_id,
   output logic [11:0] width_map,
   output logic [1:0]  group_mode,     // 0 4x, 1 2x, 2 1x
@@ -69,7 +69,8 @@ module config_port (
     end
   end
 
-  // The mode is static after reset, so it is registered once more to keep its decode off every unit's paths.
+  // The mode is registered once more to keep its decode off every unit's paths. It
+  // changes at the edge before the units' reset acts, as the egress path's decode does.
   always_comb begin
     case (group_id)
       3'd0:    own_code = width_map[1:0];

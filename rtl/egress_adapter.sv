@@ -643,14 +643,16 @@ module egress_adapter #(
   end
 
   // CHECKS
+  // Checks against the width also sample rst_n, since the width follows a new
+  // map one edge before a one-cycle reset clears the state.
   fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(arrive && (occupancy == mask) && !read_grant));
+    rst_n |-> !(arrive && (occupancy == mask) && !read_grant));
 
   prefetch_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !((COUNT_BITS+1)'(stored) + (COUNT_BITS+1)'(returns) > (COUNT_BITS+1)'(depth) + (COUNT_BITS+1)'(word_done)));
+    rst_n |-> !((COUNT_BITS+1)'(stored) + (COUNT_BITS+1)'(returns) > (COUNT_BITS+1)'(depth) + (COUNT_BITS+1)'(word_done)));
 
   carry_inside_column: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !({1'b0, carry_count} >= width && carry_count != 2'd0));
+    rst_n |-> !({1'b0, carry_count} >= width && carry_count != 2'd0));
 
   // A packet whose words have all been in the banks for longer than the
   // read latency must never run dry.

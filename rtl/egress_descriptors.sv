@@ -162,8 +162,9 @@ module egress_descriptors (
     assign room_one[p] = one_free;
     assign room_margin[p] = margin_free;
 
+    // The size follows a new width one edge before a one-cycle reset clears the count.
     descriptor_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(allocate_port[p] && (count == size) && !pop[p]));
+      rst_n |-> !(allocate_port[p] && (count == size) && !pop[p]));
 
     descriptor_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(pop[p] && (count == '0)) && !(pop_two[p] && (!pop[p] || count < (BITS+1)'(2))));

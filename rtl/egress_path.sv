@@ -38,8 +38,10 @@ module egress_path (
     endcase
   end
 
-  // The width map is held from reset on, so its decode is registered once
-  // here and not reset.
+  // The map comes from the configuration port's register, which changes two
+  // edges before the reset acts, so this decode changes at the edge before,
+  // with the group's mode. It is not reset, and the reset loads the values of
+  // the new width.
   always_ff @(posedge clk) begin
     wide4 <= (own_code == 2'd0);
     wide2 <= (own_code == 2'd1);
@@ -810,9 +812,11 @@ module egress_path (
     end
   end
 
+  // The first lanes follow a new width one edge before a one-cycle reset
+  // clears the open state, so the check also samples rst_n.
   for (genvar l = 0; l < 4; l++) begin : g_lane_check
     valid_inside_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(tx_open[l] && first_lane[l] && !lane_tx_valid[l]));
+      rst_n |-> !(tx_open[l] && first_lane[l] && !lane_tx_valid[l]));
   end
 
 endmodule

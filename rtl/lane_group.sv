@@ -466,12 +466,15 @@ module lane_group #(
   );
 
   // EGRESS
+  // The egress decode reads the registered map, as the group's mode does.
+  // cfg_width_map changes three edges before the reset acts, and decoded from
+  // it the last column before the reset would follow the new width.
   egress_path u_egress (
     .clk,
     .rst_n     (reset_egress_n),
     .scan_en,
     .group_id  (cfg_group_id),
-    .width_map (cfg_width_map),
+    .width_map,
     .xbar_rx_data,
     .xbar_rx_side,
     .xbar_rx_valid,

@@ -57,10 +57,11 @@ module rio_switch (
   end
 
   // WIDTH CAPTURE
-  // The map is taken at the pin, at every edge that samples rst_n low, so that
-  // the copies in front of the partitions and the partitions' own registers
-  // hold it an edge before the reset reaches their units. A reset of one cycle
-  // then loads every unit's reset values for the new widths.
+  // The map is taken at the pin, at every edge that samples rst_n low. The
+  // stage in front of each partition copies it as the partition's rst_n falls,
+  // and the partition's units decode it at the edge before their reset acts, so
+  // they keep the old widths up to that edge and a reset of one cycle loads the
+  // reset values of the new ones.
   logic [11:0] width_map;
 
   width_capture u_width_capture (

@@ -222,7 +222,7 @@ Open:
   before its lookup has run leaves that lookup to land on a freed
   descriptor, not traced.
 - A weakness of the project's four-state reset check: in the partition's
-  one-cycle reset runs the simulator reports 38 and 36 failures of the
+  one-cycle reset runs the simulator reports 26 failures each of the
   RTL's concurrent assertions at the one reset edge, where `disable iff`
   reads `rst_n` after the edge while the assertions sample state from
   before it, and the check reads only the last line of each log (`BENCH
