@@ -274,8 +274,7 @@ rio_switch-early-synth: $(BUILD)/rio_switch/synth/synth.v lane_group-views
 # its bench's reset test. The partition has a reset bench of its own, run
 # after an 8-cycle reset in 4x and after the shortest one, of one cycle, in
 # 1x and 2x. Its width runs send packets to every transmit port and then
-# reset it with cfg_width_map changed as rst_n falls. They check function,
-# which the equivalence proof carries over, so the netlist does not run them.
+# reset it with cfg_width_map changed as rst_n falls.
 FOUR_STATE_DIR := $(BUILD)/sim
 LANE_GROUP_RESET_BENCH := tb/lane_group_reset_tb.sv
 LANE_GROUP_RESET_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
@@ -329,11 +328,12 @@ lane_group-four-state-netlist:
 	@test -f $(LANE_GROUP_FOUR_STATE_NETLIST) || (echo "missing netlist $(LANE_GROUP_FOUR_STATE_NETLIST)"; false)
 	scripts/netlist_models --cells $(KIT_DIR)/verilog/stdcell --netlist $(LANE_GROUP_FOUR_STATE_NETLIST) \
 	  $(addprefix --macro ,$(LANE_GROUP_RESET_MODELS)) --out $(FOUR_STATE_DIR)/lane_group_netlist
-	@$(foreach run,$(LANE_GROUP_RESET_RUNS),\
+	@$(foreach run,$(LANE_GROUP_RESET_RUNS) $(LANE_GROUP_WIDTH_RUNS),\
 	  timeout $(FOUR_STATE_TIMEOUT) $(call four_state_bench,$(LANE_GROUP_RESET_BENCH) $(LANE_GROUP_FOUR_STATE_NETLIST),\
 	    $(FOUR_STATE_DIR)/lane_group_netlist/models.f,lane_group_reset_tb,$($(run)_PLUSARGS)) \
 	    > $(FOUR_STATE_DIR)/lane_group_netlist_$(run).log 2>&1;)true
-	$(call bench_verdict,$(LANE_GROUP_RESET_RUNS:%=$(FOUR_STATE_DIR)/lane_group_netlist_%.log))
+	$(call bench_verdict,$(LANE_GROUP_RESET_RUNS:%=$(FOUR_STATE_DIR)/lane_group_netlist_%.log) \
+	  $(LANE_GROUP_WIDTH_RUNS:%=$(FOUR_STATE_DIR)/lane_group_netlist_%.log))
 
 # BAD CASES OF THE FOUR-STATE BENCH
 # Each case gives an output and the plusargs of a run. The run must end in
