@@ -31,11 +31,14 @@ layout result stay open until a run in the run table shows it.
        every cycle the staging queue overflows after about 11 packets.
      - high
      - Staging takes two words a cycle and counts as room the slots whose
-       words are written in that cycle. Ready counts FIFO words and
-       descriptors, and in 1x the adapter's completed words. The margin is
+       words are written in that cycle. Ready counts FIFO words,
+       descriptors and the words that the port's adapter will hold after
+       the cycle, and the adapters hold what three more cycles of starts
+       can complete (*Switch core plan*, Receive ready). The margin is
        taken against the PCS rate of 72.4%.
      - ``workload`` (nothing lost), ``line_rate`` (all offered is
-       delivered), ``short_packets``, adapter slot and admission credit
+       delivered), ``short_packets`` (with bursts of bad packets at every
+       width), ``make adapter-sizes``, adapter slot and admission credit
        assertions
      - closed
    * - R2
@@ -65,11 +68,12 @@ layout result stay open until a run in the run table shows it.
      - Word ``n`` of port ``p`` in bank ``(n + p) mod 4``, and staging writes
        every free bank in one cycle and counts the slots written in that
        cycle as room. Ports that drift onto one bank are held back by a 1x
-       port's ready, which falls while its adapter holds two completed
-       words.
+       port's ready, which falls while its adapter will hold two completed
+       words after the cycle, and the adapters hold five words or more.
      - ``corners``: four 1x ports started in one cycle into one 4x port;
        ``short_packets``: the same with packets of 2 to 5 lane words and
-       every lane valid, 60 rounds; adapter slot assertion
+       every lane valid, 60 rounds, and bursts of bad packets on four 1x
+       ports; adapter slot assertion
      - closed
    * - R5
      - A 4x to 4x cut-through packet with independent PCS gaps on both sides
@@ -218,14 +222,17 @@ layout result stay open until a run in the run table shows it.
        and brings two starts in one cycle, more than adapters of two words
        and a lookup of one start a cycle can take.
      - high
-     - Adapters sized for three completions, a lookup queue that takes two
-       starts a cycle, both counted in the ready margin, and staging that
-       counts the slots written in a cycle as room, so that it takes two
-       words a cycle while a word waits for the bank being read.
+     - Adapters sized for what three cycles of starts behind a falling
+       ready can complete (six words on lanes 0 and 2, five on lanes 1 and
+       3), ready that counts the adapter's words after the cycle, a lookup
+       queue that takes two starts a cycle, and staging that counts the
+       slots written in a cycle as room, so that it takes two words a cycle
+       while a word waits for the bank being read.
      - ``corners``: 8-byte packets at every lane offset in 4x and 2x;
        ``workload``: 8-byte packets on every group; ``short_packets``: two
        8-byte packets a cycle on a 4x port and both 2x ports at the PCS
-       rate; adapter slot and start assertions
+       rate, and bursts of bad packets of one lane word; ``make
+       adapter-sizes``; adapter slot and start assertions
      - closed
    * - S6
      - Transmit started every packet on the port's first lane, so the last
