@@ -36,6 +36,7 @@ module ingress_adapter #(
   logic [SLOTS-1:0][3:0][31:0] slot_data;
   logic [SLOTS-1:0][4:0]       slot_meta;
   logic [SLOT_BITS-1:0]        head;
+  logic [SLOT_BITS-1:0]        tail;             // slot of the open word
   logic [2:0]            completed;
   logic                  packet_open;
   logic                  partial_start;
@@ -161,9 +162,11 @@ module ingress_adapter #(
 
   // SLOT WRITE
   // Every lane word of a slot has its own gated clock, because it loads once a packet word.
+  // The open word's slot is a register of its own, which keeps the ring's modulo
+  // off the path to those gates.
   logic [SLOT_BITS-1:0] partial_slot;
 
-  assign partial_slot = slot_after(head, completed);
+  assign partial_slot = tail;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     for (genvar q = 0; q < 4; q++) begin : g_word
@@ -210,6 +213,7 @@ module ingress_adapter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head          <= '0;
+      tail          <= '0;
       completed     <= '0;
       packet_open   <= 1'b0;
       partial_start <= 1'b0;
@@ -218,6 +222,7 @@ module ingress_adapter #(
       idle_cycles   <= '0;
     end else begin
       head          <= slot_after(head, {1'b0, take});
+      tail          <= slot_after(tail, offset);
       completed     <= word_count_next;
       packet_open   <= open_walk;
       partial_start <= start_walk;
@@ -264,5 +269,6 @@ module ingress_adapter #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slots_needed <= 4'(SLOTS));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) starts <= 3'd2);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, take} <= completed);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tail == slot_after(head, completed));
 
 endmodule
