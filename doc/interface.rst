@@ -184,7 +184,7 @@ counter) when:
 
 A dropped packet is counted once, however many drop rules it meets (a bad
 packet whose route is also invalid, for example). The count is in the drop
-counter 7 cycles after its cause at ``lane_rx`` (the last lane word, the
+counter 8 cycles after its cause at ``lane_rx`` (the last lane word, the
 start or 70th lane word that ends the packet, or the 64th cycle without a
 word) when the group has no other packet to send, and later otherwise. A read
 of the counter in between may or may not include it.
