@@ -714,11 +714,18 @@ on the synthesized netlist. Every control output, the whole crossbar
 sideband among them, must be 0 or 1 from the cycle in which the reset acts,
 two cycles after the partition samples ``rst_n`` low. The data outputs count
 only while their valid is high, and the bridge outputs must be known from
-the first cycle. Once the route table is cleared, the bench makes one
+the first cycle. Three more runs change ``cfg_width_map`` as ``rst_n`` falls
+while every transmit port sends, and check each lane word and column
+against the old width up to the reset and quiet lanes from it. Once the route table is cleared, the bench makes one
 configuration access of each kind (a route byte written and read back, a
 cleared byte read, a drop counter read and cleared) and compares each
 answer in all 16 bits. The top's bench cannot see the data of a write
 answer, which must be 0.
+
+The reset run of the core bench resets the core five times in mid-traffic
+while it changes ``lane_mode``, with resets of one and three cycles and
+every change between widths, and its transmit monitor holds each port to
+the rules of its old width up to the edge where the reset acts.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -872,6 +879,19 @@ commit names that reason.
      - Findings R1, R4 and S5 of *Design review*: back-to-back short packets
        filled an ingress adapter's slots while ready was high (the
        ``short_packets`` run).
+   * - ``3472731``, ``2e45213``
+     - Ready also falls while the port's adapter will hold three words after
+       the cycle (two in 1x), the adapters hold six and five words, staging
+       takes its second word from the next adapter with one, and the open
+       word's slot is a register.
+     - Findings R1, R4 and S5 of *Design review*: bursts of bad packets
+       overflowed the ingress adapters while ready was high, at every width
+       (the ``short_packets`` run's bursts).
+   * - ``e4a07e9``
+     - The egress path decodes the partition's registered copy of the width
+       map, and its checks against the width also sample ``rst_n``.
+     - A reset that changed the width broke ``lane_tx`` in the cycle before
+       the reset acted (the ``reset`` run's width changes in mid-traffic).
 
 After the change of ``e92d7d3`` both levels were rebuilt and judged in full
 (``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which
