@@ -1391,6 +1391,11 @@ module switch_tb;
     // group 5 in 4x
     start_switch(12'h11A);
     program_routes('{4, 5, 6, 7, 8, 9, 12}, '{0, 1, 2, 3, 16, 17, 20});
+
+    // One-word packets behind a longer one
+    send_waiting(7, 3, '{6, 3}, 100, "1x one-word packet last");
+    send_waiting(9, 17, '{5, 2, 3, 6, 9}, 100, "2x one-word follower, then the packet after it");
+
     for (int round = 0; round < 8; round++) begin
       int percent = round % 3 == 2 ? env.random.range(30, 90) : 100;
       waiting_lengths(1, lengths);
