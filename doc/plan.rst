@@ -663,20 +663,22 @@ follow from the top's budgets and the station plan, and are derived in
 Cells
 -----
 
-The design has about 37,000 cells a partition and 24,000 at the top, about
-246,000 in all, against the estimate of 144,000. The run record
+The design has about 41,800 cells a partition and 22,100 at the top, about
+273,000 in all, against the estimate of 144,000. The run record
 ``cell_count`` gives the figures by unit. The main reasons are these:
 
 - A partition holds about 9,300 flops. Every flop of the library has an
   inverted output only, so a register costs a flop and an inverter.
-- Word-wide stores sit in the ingress adapters, the staging queue, the
-  egress prefetch, the transmit carry and the output queue.
+- Word-wide stores sit in the ingress adapters (24 words a partition), the
+  staging queue, the egress prefetch, the transmit carry and the output
+  queue.
 - The top has 12 bus stations, each with two entries of 145 bits.
 
 The staging depth is already at the lowest accepted value. The cell ceilings
 in the sign-off limits are twice the estimates (42,000 a partition and
 36,000 at the top), because synthesis settings alone move the count by
-half.
+half. The partition stands 194 cells under its ceiling, so any further
+storage in it needs cells recovered elsewhere.
 
 Verification
 ------------
@@ -730,14 +732,12 @@ the rules of its old width up to the edge where the reset acts.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant draw on release 1.2.1's RTL (commit 0975a99)
-leaves three survivors in the partition's draw over all modules, which
-scores 90% (27 of 30) with control logic at 95% (one survivor of 20). The
-top's draw leaves five, so it scores 83.3% (25 of 30, one other proved
-equivalent) against a bar of 85%, with control logic at 80% (16 of 20, bar
-70%). The draw counts each mutant in one instance of its unit. Adding packing
-sets into group 0 in 1x, group 4 in 2x and group 5 in 4x (commit b9754a0)
-caught none of the top's survivors.
+The sign-off command's mutant draw on release 1.2.2's RTL (commit 8867377)
+leaves two survivors in the partition's draw over all modules, which scores
+93.3% (28 of 30, one other proved equivalent) with control logic at 95% (one
+survivor of 20). The top's draw leaves three, so it scores 90% (27 of 30, one
+other proved equivalent), with control logic at 80% (16 of 20, bar 70%). The
+draw counts each mutant in one instance of its unit.
 
 .. list-table::
    :header-rows: 1
@@ -755,34 +755,31 @@ caught none of the top's survivors.
      - the reset of an egress adapter's pointers and room flags lost
      - none: the reset run resets the core while every ring is empty, and a
        ring that starts from any pair of equal pointers works the same
-   * - partition, 30
-     - ``arrive_open`` of the port 3 adapter inverted (``egress_path.sv``)
-     - not traced: it only changes the ``settled`` flag of that adapter
-   * - partition, 107 (control)
+   * - partition, 108 (control)
      - the done flag that a head takes from the entry behind it inverted
        (``egress_descriptors.sv``, ``later_done``)
      - not traced
-   * - top, 0
-     - bit 2 of the length that a head descriptor takes from the entry
-       after it, when both leave together (``egress_descriptors.sv``,
-       ``later_length``)
-     - not traced; the packing sets into group 4 did not catch it
    * - top, 1
      - a bit of the lane position behind the egress adapter's
        ``follow_lane`` stuck at 0 (``egress_adapter.sv``)
-     - not traced; the 4x packing sets into group 5 did not catch it
+     - none found: it changes lane 0 only when the next packet's first lane
+       word would follow a last head word whose lanes all left earlier, and
+       by reading the adapter never forms that column at any width; a probe
+       on every group's port 0 adapter saw the state in none of the twelve
+       runs. The proof did not decide it.
    * - top, 15
      - every ingress bank enabled in every cycle
      - none: it changes power and the read data of cycles in which nothing
        is read
-   * - top, 28
-     - bit 0 of the stored word count of group 0's port 3 adapter inverted
-       (``egress_adapter.sv``, ``prefetched``)
-     - not traced; the 1x packing sets into group 0 did not catch it
    * - top, 94, 102, 104, 109 (control)
      - the start condition of a 2x adapter, a staging query hit, a
        descriptor's valid flag after reset and a follower's completion
      - not traced
+
+The packing run's fixed sets into group 0's 1x port 3 and group 4's 2x port
+1 (a one-lane-word packet behind a longer one, and two packets that leave
+the egress descriptors together) catch the earlier survivors in
+``later_length`` and ``prefetched``.
 
 The maintenance unit keeps a partition's answer only in ``read_value``.
 A write's response packet carries 64 zero bits in its place, because

@@ -517,6 +517,22 @@ and the core area, in um2.
      - not measured
      - 0
      - 37,461 cells at synthesis
+   * - lane_group_grt_2, in `function_faults_2 <function_faults_2.rst>`_
+     - global route; trial of commit 3472731, stopped in detailed routing
+     - -23.6
+     - -0.077
+     - +8.0
+     - not measured
+     - not routed
+     - 42,264 cells at synthesis (flow's count, adapters of seven and five words)
+   * - `lane_group_route_36 <lane_group_route_36.rst>`_
+     - sign-off, SIGNOFF PASS (28 checks); release 1.2.2 layout
+     - +29.3
+     - 0
+     - +11.3
+     - not measured
+     - 0
+     - 41,806 cells at synthesis
    * - `rio_switch_route_26 <rio_switch_route_26.rst>`_
      - sign-off timing; dont-use list in the top's ECO, on release 1.1's partition
      - +38.3
@@ -589,6 +605,14 @@ and the core area, in um2.
      - not measured
      - 0
      - 5,375.6 um2 of cells in 211,585
+   * - rio_switch_route_35, in `lane_group_route_36 <lane_group_route_36.rst>`_
+     - whole sign-off, SIGNOFF PASS (29 checks); release 1.2.2 layout
+     - +30.4
+     - 0
+     - +16.1
+     - not measured
+     - 0
+     - 5,482 um2 of cells in 211,585
    * - `polarity_1 <polarity_1.rst>`_
      - synthesis, clock tree and sign-off's equiv and rtl checks only; register polarity, refused by rtl
      - not measured
@@ -637,6 +661,8 @@ signed both off at the release bars, is in `release_1_2 <release_1_2.rst>`_.
 
 The four function faults of release 1.2 and the runs that show each one
 before and after its mend are in `function_faults_1 <function_faults_1.rst>`_.
+The two function faults of release 1.2.1 are in `function_faults_2
+<function_faults_2.rst>`_.
 
 Simulation runs that decided something have records of their own:
 `lane_group_four_state_1 <lane_group_four_state_1.rst>`_ gives the
