@@ -165,24 +165,12 @@ layout result stay open until a run in the run table shows it.
        over its slot.
      - ``make measure-feedthrough`` on the routed partition, floorplan
        check of the pin band
-     - open on ``lane_group_route_35``, the partition of release 1.2.1:
-       2,475 of 2,476 feedthrough nets stay on M5 over the macro band, no
-       net runs north-south on M6, and the longest M6 jog is 0.38 um
-       (``make measure-feedthrough``). The net from ``bridge_outer_in[24]``
-       to ``bridge_spine_out[24]`` climbs from M3 to M5 at the band's south
-       edge (y 41.04 um), and its M4 patch reaches 12 nm into the band
-       (0.25 um of M3 and 0.31 um of M4 in all). The row was closed on
-       ``lane_group_route_33`` (all 2,444 nets), the partition of release
-       1.2, which was laid out anew with the clock gates and no change aimed
-       at R13; release 1.2.1 lays it out anew again. Before it, four attempts had not closed it: length bounds and
-       obstructions over the band (``lane_group_route_6``, 2 of 1,960
-       off), slot-column guides (``lane_group_route_11``, 5 of 2,619 off),
-       feedthrough cells over their slots with M3 closed over the band end
-       (``lane_group_route_14``, release 1.1: bit 134 north took 3.7 um of
-       M4 and 0.4 um of M6 beside the first bank's pin edge), and the band
-       2 um west with a setup ECO (``lane_group_route_23``: all 2,493
-       passed, but the top rebuilt on it missed a port budget). The first
-       gated layout, ``lane_group_route_30``, left 2 of 2,621 off M5.
+     - closed on ``lane_group_route_36``, the partition of release 1.2.2:
+       all 2,612 feedthrough nets stay on M5 over the macro band, no net
+       runs north-south on M6, and the longest M6 jog is 0.24 um. The row
+       closes and opens with the layout, with no change aimed at it: the
+       partitions of releases 1.2 and 1.2.2 passed, those of releases 1.0,
+       1.1 and 1.2.1 left one or two nets off M5 at the band's edge.
    * - S1
      - A link that stops inside a cut-through packet leaves its crossbar
        output and the source group's crossbar input held for ever.

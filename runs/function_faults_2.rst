@@ -92,7 +92,10 @@ cells against 37,468 in release 1.2.1, under the 42,000 of its limits.
 
 A trial layout of commit 3472731, before the slot register, ran 23.6 ps
 short at global route on the path from ``u_adapter_3.head`` into the gate of
-slot 0, through the modulo of a ring of five; it was stopped there.
+slot 0, through the modulo of a ring of five (``lane_group_grt_2``, 42,264
+cells with adapters of seven and five words); it was stopped in detailed
+routing. With the slot register and adapters of six and five words,
+``lane_group_route_36`` gave +21.6 ps at global route.
 
 What stays weak
 ---------------
