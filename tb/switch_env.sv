@@ -79,6 +79,17 @@ package switch_env_pkg;
     bit packing_open[PORTS];       // the set's first packet has started
     int packing_misses[PORTS];     // columns with free lanes, or empty, while a packet waited
 
+    // PAIRED 8-BYTE PACKETS
+    int pair_leader[PORTS];        // the port whose completed words make this port send, or -1
+    int pair_dest[PORTS];          // destination ID of those packets
+    int pair_first_word = 2;       // the leader's first word that calls for one
+    int pair_sent[PORTS];
+    int pair_skipped[PORTS];       // called for while lane_rx_ready was low
+    int pair_late[PORTS];          // not sent whole in the cycle that called for it
+    packet pair_packet[PORTS];
+    packet pair_stopped[PORTS];    // the leader's packet after a skip, whose later words go alone
+    int error_ends[PORTS];         // deliveries ended with lane_tx_error
+
     function new(int seed, real period);
       random = new(seed);
       period_ns = period;
@@ -92,6 +103,8 @@ package switch_env_pkg;
       reset_first_low = -100000;
       reset_last_low = -100000;
       max_cycles = 60000;
+      for (int n = 0; n < PORTS; n++)
+        pair_leader[n] = -1;
     endfunction
 
     // FAILURES
@@ -647,6 +660,8 @@ package switch_env_pkg;
           if (verbose)
             $display("cycle %0d port %0d: end of delivery, %0d words, header %08h, word 1 %08h, error %0d",
                      cycle, n, d.words.size(), d.words[0], d.words.size() > 1 ? d.words[1] : 32'h0, d.error);
+          if (d.error)
+            error_ends[n]++;
           item = model.deliver(d);
           // A packet ended for want of words carries its error on the first lane. Only a bad
           // packet that arrived whole ends on the lane of its own last word.
@@ -679,6 +694,33 @@ package switch_env_pkg;
       rx_sop = '0;
       rx_eop = '0;
       rx_data = '0;
+
+      // An 8-byte packet goes in the cycle in which the leader's packet completes a word, so
+      // this runs ahead of the drivers, on the leader's lanes of this cycle.
+      for (int n = 0; n < PORTS; n++) begin
+        int leader = pair_leader[n];
+        bit lane_avail[4];
+        packet p;
+        if (leader < 0 || drivers[n] == null || drivers[leader] == null)
+          continue;
+        for (int k = 0; k < 4; k++)
+          lane_avail[k] = k < drivers[leader].lanes && avail[first_lane(leader) + (k < drivers[leader].lanes ? k : 0)];
+        if (drivers[leader].words_completed(lane_avail, pair_first_word) == 0)
+          continue;
+        // A skipped packet leaves this port's FIFO a word behind, so the rest of the leader's
+        // packet would meet other banks.
+        if (!ready_prev[first_lane(n)] || drivers[leader].current == pair_stopped[n]) begin
+          pair_skipped[n]++;
+          pair_stopped[n] = drivers[leader].current;
+          continue;
+        end
+        p = data_packet(n, pair_dest[n], 2);
+        p.not_before = cycle;
+        drivers[n].add(p);
+        pair_packet[n] = p;
+        pair_sent[n]++;
+      end
+
       for (int n = 0; n < PORTS; n++) begin
         word_t data[4];
         bit valid[4];
@@ -693,6 +735,11 @@ package switch_env_pkg;
         for (int k = 0; k < 4; k++)
           lane_avail[k] = k < drivers[n].lanes && avail[base + (k < drivers[n].lanes ? k : 0)];
         drivers[n].step(cycle, lane_avail, ready_prev[base], data, valid, sop, eop);
+        if (pair_packet[n] != null) begin
+          if (pair_packet[n].end_cycle != cycle || pair_packet[n].start_cycle != cycle)
+            pair_late[n]++;
+          pair_packet[n] = null;
+        end
         for (int k = 0; k < drivers[n].lanes; k++) begin
           rx_data[32 * (base + k) +: 32] = data[k];
           rx_valid[base + k] = valid[k];

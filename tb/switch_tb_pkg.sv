@@ -198,6 +198,23 @@ package switch_tb_pkg;
       return p;
     endfunction
 
+    // 128-bit words of the open packet, from word first on, that the lanes of this cycle
+    // complete. The driver's state is left as it is.
+    function int words_completed(bit avail[4], int first);
+      int next = position;
+      int count = 0;
+      if (current == null || pause_left > 0)
+        return 0;
+      for (int k = 0; k < lanes && next < current.words.size(); k++) begin
+        if (!avail[k])
+          continue;
+        next++;
+        if ((next % 4 == 0 || next == current.words.size()) && (next - 1) / 4 >= first)
+          count++;
+      end
+      return count;
+    endfunction
+
     function void step(int cycle, bit avail[4], bit ready_prev, output word_t data[4],
                        output bit valid[4], output bit sop[4], output bit eop[4]);
       int starts = 0;
