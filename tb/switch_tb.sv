@@ -25,6 +25,14 @@ module switch_tb;
   localparam int SHORT_ROUNDS = 60;
   localparam int SHORT_PACKETS_1X = 40;
 
+  // CUT-THROUGH BETWEEN 2X PORTS
+  // A packet loses a word to a bank conflict only at some lane phases, so every group runs
+  // one packet a round with new phases.
+  localparam int CUT_ROUNDS = 60;
+  localparam int CUT_SHORTEST = 24;
+  localparam int CUT_DEST = 8'h31;
+  localparam int BESIDE_DEST = 8'h32;
+
   // BURSTS OF BAD PACKETS
   localparam int BURST_PHASES = 8;
   localparam int BURST_PACKETS = 32;      // a port's packets in one burst
@@ -415,7 +423,7 @@ module switch_tb;
   endtask
 
   // Every port offered exactly the PCS rate and sent at it, each group to the next one.
-  task automatic test_line_rate();
+  task automatic rate_4x();
     int sources[$] = '{0, 4, 8, 12, 16, 20};
     int targets[$] = '{4, 8, 12, 16, 20, 0};
     int stalls[PORTS];
@@ -463,6 +471,110 @@ module switch_tb;
     env.all_rx(PATTERN_FULL);
     check_drop_counters(sources);
     $display("FIGURE line_rate_gbps %0.2f", lowest);
+  endtask
+
+  // Every group 2x. Port 4g+1 sends one cut-through packet a round to port 4h (h = g+1), with
+  // its lanes and port 4h's lane_tx_ready at the PCS rate. In each cycle in which that packet
+  // completes a word from its third on, port 4g sends an 8-byte packet to port 4h+1. Word n
+  // of port p goes to bank (n + p) mod 4, so port 4g first sends as many 8-byte packets as
+  // put each of these words in the bank of the long packet's word of the same cycle.
+  task automatic cut_through_2x();
+    int ports[$];
+    int errors_before[GROUPS];
+    int stalls_before[GROUPS];
+    int sent = 0;
+    int cut = 0;
+    int beside = 0;
+    int skipped = 0;
+    int late = 0;
+    int stalls = 0;
+
+    start_switch(12'h555);
+    for (int g = 0; g < GROUPS; g++)
+      env.set_route_byte(0, 4 * g + 1, CUT_DEST, env.route_to(4 * ((g + 1) % GROUPS)));
+    for (int g = 0; g < GROUPS; g++)
+      env.set_route_byte(0, 4 * g, BESIDE_DEST, env.route_to(4 * ((g + 1) % GROUPS) + 1));
+    wait_quiet(200 * 2 * GROUPS + 500, "route programming");
+
+    for (int g = 0; g < GROUPS; g++) begin
+      errors_before[g] = env.error_ends[4 * ((g + 1) % GROUPS)];
+      stalls_before[g] = env.drivers[4 * g + 1].ready_stalls;
+      env.pair_leader[4 * g] = 4 * g + 1;
+      env.pair_dest[4 * g] = BESIDE_DEST;
+      env.pair_sent[4 * g] = 0;
+      env.pair_skipped[4 * g] = 0;
+      env.pair_late[4 * g] = 0;
+    end
+
+    for (int round = 0; round < CUT_ROUNDS; round++) begin
+      int waited = 0;
+      while (!env.quiet() && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!env.quiet()) begin
+        env.give_up($sformatf("round %0d of cut-through packets between 2x ports", round), 1000);
+        break;
+      end
+
+      for (int g = 0; g < GROUPS; g++) begin
+        int words_ahead;
+        packet p;
+        pcs_lanes(4 * g + 2, 2);
+        pcs_transmit(4 * ((g + 1) % GROUPS));
+
+        // Port 4g's FIFO one word ahead of port 4g+1's at the long packet's third word
+        words_ahead = (env.drivers[4 * g + 1].wide_words_sent + 3 - env.drivers[4 * g].wide_words_sent) % 4;
+        if (words_ahead < 0)
+          words_ahead += 4;
+        for (int i = 0; i < words_ahead; i++)
+          env.send(env.data_packet(4 * g, BESIDE_DEST, 2));
+
+        p = env.data_packet(4 * g + 1, CUT_DEST, env.random.range(CUT_SHORTEST, MAX_WORDS));
+        p.what = $sformatf("cut-through packet %0d", p.id);
+        p.not_before = env.cycle + 4;
+        env.send(p);
+        sent++;
+      end
+    end
+
+    for (int g = 0; g < GROUPS; g++)
+      env.pair_leader[4 * g] = -1;
+    wait_quiet(2000, "cut-through packets between 2x ports");
+    env.all_tx(PATTERN_FULL);
+    env.all_rx(PATTERN_FULL);
+
+    for (int g = 0; g < GROUPS; g++) begin
+      cut += env.error_ends[4 * ((g + 1) % GROUPS)] - errors_before[g];
+      stalls += env.drivers[4 * g + 1].ready_stalls - stalls_before[g];
+      beside += env.pair_sent[4 * g];
+      skipped += env.pair_skipped[4 * g];
+      late += env.pair_late[4 * g];
+    end
+    $display("cut-through packets between 2x ports: %0d sent, %0d ended with lane_tx_error, %0d cycles with a start held back",
+             sent, cut, stalls);
+    $display("8-byte packets in the bank of a word: %0d sent, %0d not sent for a low lane_rx_ready",
+             beside, skipped);
+    if (late > 0)
+      env.fail($sformatf("%0d 8-byte packets beside cut-through packets were not sent whole in the cycle of their word",
+                         late));
+    for (int n = 0; n < 4 * GROUPS; n++)
+      if (n % 4 < 2)
+        ports.push_back(n);
+    check_drop_counters(ports);
+  endtask
+
+  // +part=rate or cut_2x runs one part alone.
+  task automatic test_line_rate();
+    string part = "all";
+
+    void'($value$plusargs("part=%s", part));
+    if (!(part inside {"all", "rate", "cut_2x"}))
+      env.fail($sformatf("unknown part %s", part));
+    if (part == "all" || part == "rate")
+      rate_4x();
+    if (part == "all" || part == "cut_2x")
+      cut_through_2x();
   endtask
 
   // One packet at a time between every pair of groups.
@@ -1467,6 +1579,14 @@ module switch_tb;
       env.rx_pattern[l].denominator = 10000;
       env.rx_pattern[l].accumulator = env.random.range(0, 9999);
     end
+  endfunction
+
+  // lane_tx_ready at 0.7244 a cycle
+  function automatic void pcs_transmit(int lane);
+    env.set_tx_pattern(lane, PATTERN_RATE, 0);
+    env.tx_pattern[lane].numerator = 7244;
+    env.tx_pattern[lane].denominator = 10000;
+    env.tx_pattern[lane].accumulator = env.random.range(0, 9999);
   endfunction
 
   function automatic void full_lanes(int first, int count);
