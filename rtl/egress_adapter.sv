@@ -63,7 +63,8 @@ module egress_adapter #(
 
   output logic                   words_room,       // registered, see FIFO POINTERS
   output logic                   words_spare,
-  output logic                   packet_room
+  output logic                   packet_room,
+  output logic                   streaming         // the started head packet is still arriving
 );
 
   localparam int WORD_MARGIN = 4;        // words that can arrive before a low ready takes effect, and one spare
@@ -402,13 +403,16 @@ module egress_adapter #(
   // A packet starts once its first two words, or its only word, are in the
   // prefetch or arriving. Counting words in the banks instead would spend
   // the two-word margin on the read latency. In 1x and 2x a word lasts four
-  // or two columns, so there a granted second word is early enough. Waiting
-  // for it would leave a column empty behind a short last word, because the
-  // slots cannot hold two words of the next packet behind the last two of
-  // the head.
+  // or two columns, so for a packet whose end is in the banks a granted
+  // second word is early enough. Waiting for it would leave a column empty
+  // behind a short last word, because the slots cannot hold two words of the
+  // next packet behind the last two of the head. A packet that is still
+  // arriving waits for the second word itself: its later words can wait a
+  // cycle for their bank behind another port's read (three in 1x), and the
+  // start must allow for that.
   assign prefetched = (COUNT_BITS+1)'(stored) + (COUNT_BITS+1)'(returns);
   assign first_words = (prefetched >= (COUNT_BITS+1)'(2)) || (prefetched != '0 && head_done && head_length == 5'd1) ||
-                       (!four_lanes && stored != '0 && pending >= COUNT_BITS'(2));
+                       (!four_lanes && head_done && stored != '0 && pending >= COUNT_BITS'(2));
   assign released = (head_cut || packet_complete || settled) && first_words;
   assign discard = (!started && head_valid && head_bad) || aborting;
   assign last_word = head_done && (word_number == head_length);
@@ -438,11 +442,12 @@ module egress_adapter #(
 
   // The next packet is packed behind the head by the same start rule: its
   // first word is in the prefetch behind the head word, or arriving in 4x,
-  // and its second word has been granted.
+  // and its second word has been granted, or in 1x and 2x is in the prefetch
+  // while the packet is still arriving.
   assign follow_single = next_done && (next_length == 5'd1);
   assign follow_ready = next_valid && !next_bad && (next_cut || after_complete || settled) &&
                         (four_lanes ? (prefetched >= (COUNT_BITS+1)'(2)) : (stored >= COUNT_BITS'(2))) &&
-                        (follow_single || (pending >= COUNT_BITS'(3)));
+                        (follow_single || (pending >= COUNT_BITS'(3) && (four_lanes || next_done || stored >= COUNT_BITS'(3))));
   assign follow = (MAX_LANES > 1) && head_ends && (follow_room != 3'd0) && follow_ready;
   assign follow_count = follow_single ? {1'b0, next_last} + 3'd1 : 3'd4;
   assign follow_fits = (follow_count <= follow_room);
@@ -467,6 +472,7 @@ module egress_adapter #(
   // the packet is ended at once with eop and error on its first lane, so
   // that valid never falls inside it. The rest of it is dropped on arrival.
   assign starved = started && !word_ready;
+  assign streaming = started && !head_done;
   assign column_valid = starved || (carry_count != 2'd0) || head_used;
 
   always_comb begin

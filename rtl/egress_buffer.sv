@@ -23,6 +23,7 @@ module egress_buffer (
   input  logic         pair_request,     // port 0 in 4x: the next word as well, from the other bank
   input  logic [7:0]   pair_addr,
   output logic         pair_grant,
+  input  logic [3:0]   streaming,        // the port's started packet is still arriving
 
   output logic [3:0]   return_to,        // per port, its read data is on return_data this cycle
   output logic [3:0]   return_odd,       // and its first word comes from the odd bank
@@ -87,12 +88,19 @@ module egress_buffer (
   end
 
   // ROUND-ROBIN READ GRANT
+  // A read of the port whose started packet is still arriving goes first,
+  // because that packet began with two words in hand and its next word is
+  // due at the lanes within a word's time. One packet arrives at a time.
+  logic [1:0] streaming_read;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      streaming_read[b] = |(bank_request[b] & streaming);
       read_here[b] = 1'b0;
       read_port[b] = 2'd0;
       for (int offset = 3; offset >= 0; offset--) begin
-        if (bank_request[b][rotate[b] + offset[1:0]] && !write_forced[b]) begin
+        if (bank_request[b][rotate[b] + offset[1:0]] && !write_forced[b] &&
+            (!streaming_read[b] || streaming[rotate[b] + offset[1:0]])) begin
           read_here[b] = 1'b1;
           read_port[b] = rotate[b] + offset[1:0];
         end

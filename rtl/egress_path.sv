@@ -204,6 +204,7 @@ module egress_path (
   logic [7:0]   pair_addr;
   logic         pair_grant;
   logic         return_pair;
+  logic [3:0]   streaming;
 
   egress_buffer u_buffer (
     .clk           (clk),
@@ -227,6 +228,7 @@ module egress_path (
     .pair_request  (pair_request),
     .pair_addr     (pair_addr),
     .pair_grant    (pair_grant),
+    .streaming     (streaming),
     .return_to     (port_return),
     .return_odd    (port_return_odd),
     .return_pair   (return_pair),
@@ -444,7 +446,8 @@ module egress_path (
     .column_error     (column_error0),
     .words_room       (words_room[0]),
     .words_spare      (words_spare[0]),
-    .packet_room      (packet_room[0])
+    .packet_room      (packet_room[0]),
+    .streaming        (streaming[0])
   );
 
   egress_adapter #(.PORT(1), .MAX_LANES(2), .DEPTH(4), .PTR_BITS(8)) u_adapter1 (
@@ -501,7 +504,8 @@ module egress_path (
     .column_error     (column_error1),
     .words_room       (words_room[1]),
     .words_spare      (words_spare[1]),
-    .packet_room      (packet_room[1])
+    .packet_room      (packet_room[1]),
+    .streaming        (streaming[1])
   );
 
   egress_adapter #(.PORT(2), .MAX_LANES(1), .DEPTH(3), .PTR_BITS(7)) u_adapter2 (
@@ -558,7 +562,8 @@ module egress_path (
     .column_error     (column_error2),
     .words_room       (words_room[2]),
     .words_spare      (words_spare[2]),
-    .packet_room      (packet_room[2])
+    .packet_room      (packet_room[2]),
+    .streaming        (streaming[2])
   );
 
   egress_adapter #(.PORT(3), .MAX_LANES(1), .DEPTH(3), .PTR_BITS(7)) u_adapter3 (
@@ -615,7 +620,8 @@ module egress_path (
     .column_error     (column_error3),
     .words_room       (words_room[3]),
     .words_spare      (words_spare[3]),
-    .packet_room      (packet_room[3])
+    .packet_room      (packet_room[3]),
+    .streaming        (streaming[3])
   );
 
   // CROSSBAR READY

@@ -34,7 +34,7 @@ module write_staging #(
   output logic [3:0][10:0]      written_pointer,  // words of each port taken, in step with the framing
 
   // is a word still waiting here
-  input  logic [1:0]            query_port,
+  input  logic [1:0]            query_port,       // port of the packet being sent
   input  logic [9:0]            query_index,
   output logic                  query_hit
 );
@@ -301,21 +301,36 @@ module write_staging #(
   end
 
   // BANK WRITES
-  // Each bank takes its lowest staged word unless the read has it. The data
-  // and row follow the staged words alone, so the read, which is decided late
-  // in the cycle, reaches only the write enables.
+  // Each bank takes its lowest staged word of the port that the scheduler is
+  // sending, or else its lowest staged word, unless the read has it. A word of
+  // a cut-through packet on the crossbar must not wait behind another port's
+  // word, since the egress starts such a packet with only two of its words in
+  // hand. The read that can take its bank is of the same packet, four words
+  // or more back, so the word is written before the scheduler reaches it.
+  // The data and row follow the staged words alone, so the read, which is
+  // decided late in the cycle, reaches only the write enables.
   logic [3:0][STAGE_DEPTH-1:0] slot_first;
   logic [STAGE_DEPTH-1:0]      slot_leave;
   logic [3:0]                  bank_blocked;
 
   always_comb begin
+    logic [STAGE_DEPTH-1:0] in_bank;
+    logic [STAGE_DEPTH-1:0] sending;
+
     slot_first = '0;
     slot_leave = '0;
     bank_row   = '0;
     bank_data  = '0;
     for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < STAGE_DEPTH; s++) begin
+        in_bank[s] = slot_valid[s] && slot_bank[s] == 2'(b);
+        sending[s] = in_bank[s] && slot_port[s] == query_port;
+      end
+      if (sending != '0) begin
+        in_bank = sending;
+      end
       for (int s = STAGE_DEPTH - 1; s >= 0; s--) begin
-        if (slot_valid[s] && slot_bank[s] == 2'(b)) begin
+        if (in_bank[s]) begin
           slot_first[b]    = '0;
           slot_first[b][s] = 1'b1;
         end
