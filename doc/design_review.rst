@@ -80,9 +80,14 @@ layout result stay open until a run in the run table shows it.
        runs dry, so ``lane_tx_valid`` falls inside the packet.
      - medium
      - Egress starts a cut-through packet once two words or its end are
-       buffered.
+       buffered, and no later word waits where the first two did not:
+       staging gives a bank to the port being sent first, the egress banks
+       grant the still-arriving packet's reads first, and a 1x or 2x packet
+       that is still arriving starts on its second word in the prefetch.
      - the bench's transmit monitor in every run, ``line_rate`` with both
-       links at the PCS rate, ``valid_inside_packet`` assertion
+       links at the PCS rate and its cut-through part between 2x ports with
+       another port's word in the bank of each word, ``valid_inside_packet``
+       assertion
      - closed
    * - R6
      - A hop-1 maintenance packet after reset carries an invalid route, and

@@ -85,6 +85,8 @@ The units below are listed in the order a packet passes them.
   port ``p`` in bank ``(n + p) mod 4``, so ports that start together meet
   different banks. A crossbar read wins its bank. A write that meets a read
   waits in the staging queue, which writes every free bank in the same cycle.
+  Each bank takes a staged word of the port that the scheduler is sending
+  before the words of other ports (see Cut-through).
   The intake counts as room every empty slot and the slot of the first
   staged word of each bank other than the one being read, since that word is
   written in the same cycle. A word that waits for the read's bank therefore
@@ -120,7 +122,9 @@ Egress
 - **Egress staging and banks** (two ``sram_256x128``, even and odd words).
   Words enter per-port egress FIFOs through a write-staging queue of four
   words. An adapter read wins a bank unless the queue is full, in which case
-  its write goes first. Egress descriptors keep each packet's framing.
+  its write goes first. Among the reads of a bank, that of the port whose
+  started packet is still arriving goes first and the others take turns.
+  Egress descriptors keep each packet's framing.
 - **Egress adapters**, one for each port. They unpack words to the port's
   width from prefetch slots (six for port 0 and four for port 1 outside 1x,
   three for each port in 1x), so a read delayed by a staged write never
@@ -138,9 +142,9 @@ Egress
   both banks in one cycle in 4x, its six slots keep its even and its odd
   words apart, and a packet's first word may also be taken as it returns
   from the bank. A carry register holds the lane words of a word that did
-  not fit the column. In 1x and 2x a packet also starts when its first
-  word is stored and its second word has been read, which keeps a port
-  busy behind a last word of one lane word. Without packing, the last
+  not fit the column. In 1x and 2x a packet whose end is in the banks also
+  starts when its first word is stored and its second word has been read,
+  which keeps a port busy behind a last word of one lane word. Without packing, the last
   column of every packet leaves partly empty and a 4x link at the PCS rate
   falls behind its receive link (finding S6 of *Design review*).
 
@@ -149,11 +153,34 @@ Cut-through
 
 A packet cuts through when its egress port is no wider than its ingress port.
 The egress port then drains no faster than the ingress port fills, so once the
-egress adapter has two words in hand it never runs dry. Such a packet may leave
-on the crossbar once its first word is stored. Every other packet, and every
-maintenance packet, leaves once its last word is stored. The decision must be
-registered at the end of the route table's read cycle, because a later
-decision would delay every cut-through packet.
+egress adapter has two words in hand it never runs dry, as long as no later
+word of the packet takes longer from ``lane_rx`` to the prefetch than the
+second one did. Between 2x ports at the PCS rate the two words leave less
+than a cycle for the gaps of both links, so a later word must not wait where
+the first two did not:
+
+- In the write-staging queue, a bank takes a staged word of the port that
+  the scheduler is sending before the words of other ports. The only read
+  that can take the bank of such a word is of the same packet, four words
+  or more back, so the word is still in its bank before the scheduler
+  reaches it. A bank still writes one staged word a cycle, so the number of
+  staged words, the intake's room and the adapter sizes of Receive ready do
+  not depend on which word it takes.
+- The packet holds its group's crossbar output and the crossbar input of
+  its egress group until its end. While it arrives, the egress ready asks
+  the other ports of the group for only two words of room, which they can
+  only gain.
+- At the egress banks, the reads of the port whose started packet is still
+  arriving go before other ports' reads. Its writes can still wait behind
+  another port's read of the same bank, a cycle in 2x and up to three in
+  1x, where a word lasts four columns. A 1x or 2x packet that is still
+  arriving therefore starts once its second word is in the prefetch, not
+  when that word is granted, which moves the start out by a cycle.
+
+Such a packet may leave on the crossbar once its first word is stored. Every
+other packet, and every maintenance packet, leaves once its last word is
+stored. The decision must be registered at the end of the route table's read
+cycle, because a later decision would delay every cut-through packet.
 
 Bridge stage and configuration port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,6 +717,16 @@ errors, corners, table_access, packing and short_packets. Every run prints
 its figures as ``FIGURE`` lines, named in the sections above. The findings of
 the design review and the runs that cover them are listed in *Design review*.
 
+The line_rate run first sends traffic from every 4x port at the PCS rate on
+both links and checks that all of it is delivered. Its second part sets
+every group to 2x and, in 60 rounds of new lane phases, sends a cut-through
+packet of 24 to 69 lane words from port ``4g+1`` of each group to port ``4h``
+of the next one, both links at the PCS rate. Port ``4g`` sends an 8-byte
+packet in each cycle in which that packet completes a word from its third
+on, after enough 8-byte packets to bring its FIFO word count one ahead of
+port ``4g+1``'s modulo 4, so each of its words goes to the bank of the
+packet's word. Every packet must leave whole, with no ``lane_tx_error``.
+
 The packing run holds a transmit port's ready low while a set of packets
 from a port of the same width waits whole in its egress FIFO, then raises
 it, and every column after the first one must be full up to the column where
@@ -889,6 +926,16 @@ commit names that reason.
        map, and its checks against the width also sample ``rst_n``.
      - A reset that changed the width broke ``lane_tx`` in the cycle before
        the reset acted (the ``reset`` run's width changes in mid-traffic).
+   * - ``a49fe8b``
+     - Write staging gives a bank to the staged word of the port being sent
+       before other ports' words, the egress banks grant the read of the
+       port whose started packet is still arriving first, and a 1x or 2x
+       packet that is still arriving starts once its second word is in the
+       prefetch.
+     - Finding R5 of *Design review*: a cut-through packet between 2x ports
+       at the PCS rate ended with ``lane_tx_error`` when a later word waited
+       a cycle behind another port's word of the same bank (the
+       ``line_rate`` run's cut-through part).
 
 After the change of ``e92d7d3`` both levels were rebuilt and judged in full
 (``lane_group_route_4``, SIGNOFF PASS, and ``rio_switch_route_4``, which
