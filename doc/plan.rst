@@ -136,7 +136,8 @@ Egress
 - **Transmit packing**. A packet starts on the port's first lane, or on the
   lane just after the previous packet's last lane word in the same column.
   A waiting packet is packed into the free lanes as soon as its first word
-  is in the prefetch and its second word has been read from the bank. In
+  is in the prefetch and its second word has been read from the bank, or in
+  1x and 2x is in the prefetch too while the packet is still arriving. In
   4x a column can end the head packet, hold a whole short packet and start
   the one after it, so it can take three words. Port 0 therefore reads
   both banks in one cycle in 4x, its six slots keep its even and its odd
@@ -144,9 +145,10 @@ Egress
   from the bank. A carry register holds the lane words of a word that did
   not fit the column. In 1x and 2x a packet whose end is in the banks also
   starts when its first word is stored and its second word has been read,
-  which keeps a port busy behind a last word of one lane word. Without packing, the last
-  column of every packet leaves partly empty and a 4x link at the PCS rate
-  falls behind its receive link (finding S6 of *Design review*).
+  which keeps a port busy behind a last word of one lane word. Without
+  packing, the last column of every packet leaves partly empty and a 4x
+  link at the PCS rate falls behind its receive link (finding S6 of *Design
+  review*).
 
 Cut-through
 ~~~~~~~~~~~
@@ -690,8 +692,8 @@ follow from the top's budgets and the station plan, and are derived in
 Cells
 -----
 
-The design has about 41,800 cells a partition and 22,100 at the top, about
-273,000 in all, against the estimate of 144,000. The run record
+The design has about 42,000 cells a partition and 22,000 at the top, about
+274,000 in all, against the estimate of 144,000. The run record
 ``cell_count`` gives the figures by unit. The main reasons are these:
 
 - A partition holds about 9,300 flops. Every flop of the library has an
@@ -701,11 +703,11 @@ The design has about 41,800 cells a partition and 22,100 at the top, about
   queue.
 - The top has 12 bus stations, each with two entries of 145 bits.
 
-The staging depth is already at the lowest accepted value. The cell ceilings
-in the sign-off limits are twice the estimates (42,000 a partition and
+The staging depth is already at the lowest accepted value. The planned
+cells in the sign-off limits are twice the estimates (42,000 a partition and
 36,000 at the top), because synthesis settings alone move the count by
-half. The partition stands 194 cells under its ceiling, so any further
-storage in it needs cells recovered elsewhere.
+half, and the ``size`` check allows 1.5 times that (63,000 and 54,000). On
+release 1.2.3 the partition has 42,002 cells at synthesis and the top 21,982.
 
 Verification
 ------------
@@ -769,7 +771,7 @@ the rules of its old width up to the edge where the reset acts.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant draw on release 1.2.2's RTL (commit 8867377)
+The sign-off command's mutant draw on release 1.2.3's RTL (commit a49fe8b)
 leaves two survivors in the partition's draw over all modules, which scores
 93.3% (28 of 30, one other proved equivalent) with control logic at 95% (one
 survivor of 20). The top's draw leaves three, so it scores 90% (27 of 30, one
@@ -792,7 +794,7 @@ draw counts each mutant in one instance of its unit.
      - the reset of an egress adapter's pointers and room flags lost
      - none: the reset run resets the core while every ring is empty, and a
        ring that starts from any pair of equal pointers works the same
-   * - partition, 108 (control)
+   * - partition, 107 (control)
      - the done flag that a head takes from the entry behind it inverted
        (``egress_descriptors.sv``, ``later_done``)
      - not traced
@@ -808,9 +810,10 @@ draw counts each mutant in one instance of its unit.
      - every ingress bank enabled in every cycle
      - none: it changes power and the read data of cycles in which nothing
        is read
-   * - top, 94, 102, 104, 109 (control)
-     - the start condition of a 2x adapter, a staging query hit, a
-       descriptor's valid flag after reset and a follower's completion
+   * - top, 97, 102, 104, 109 (control)
+     - the granted-second-word start of a 2x adapter for a packet whose end
+       is in the banks, a staging query hit, a descriptor's valid flag after
+       reset and a follower's completion
      - not traced
 
 The packing run's fixed sets into group 0's 1x port 3 and group 4's 2x port

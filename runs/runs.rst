@@ -533,6 +533,14 @@ and the core area, in um2.
      - not measured
      - 0
      - 41,806 cells at synthesis
+   * - `lane_group_route_37 <lane_group_route_37.rst>`_
+     - clean-checkout build and sign-off, SIGNOFF PASS (28 checks); release 1.2.3 layout
+     - +31.9
+     - 0
+     - +7.7
+     - not measured
+     - 0
+     - 42,002 cells at synthesis
    * - `rio_switch_route_26 <rio_switch_route_26.rst>`_
      - sign-off timing; dont-use list in the top's ECO, on release 1.1's partition
      - +38.3
@@ -613,6 +621,14 @@ and the core area, in um2.
      - not measured
      - 0
      - 5,482 um2 of cells in 211,585
+   * - rio_switch_route_36, in `lane_group_route_37 <lane_group_route_37.rst>`_
+     - clean-checkout build and sign-off, SIGNOFF PASS (29 checks); release 1.2.3 layout
+     - +22.7
+     - 0
+     - +14.5
+     - not measured
+     - 0
+     - 5,400 um2 of cells in 211,585
    * - `polarity_1 <polarity_1.rst>`_
      - synthesis, clock tree and sign-off's equiv and rtl checks only; register polarity, refused by rtl
      - not measured
@@ -662,7 +678,8 @@ signed both off at the release bars, is in `release_1_2 <release_1_2.rst>`_.
 The four function faults of release 1.2 and the runs that show each one
 before and after its mend are in `function_faults_1 <function_faults_1.rst>`_.
 The two function faults of release 1.2.1 are in `function_faults_2
-<function_faults_2.rst>`_.
+<function_faults_2.rst>`_, and the cut-through fault of release 1.2.2 in
+`function_faults_3 <function_faults_3.rst>`_.
 
 Simulation runs that decided something have records of their own:
 `lane_group_four_state_1 <lane_group_four_state_1.rst>`_ gives the

@@ -11,53 +11,70 @@ it passes. Each partition holds 7 SRAM macros, 42 in all.
 
 ![rio_switch, routed](doc/images/rio_switch.png)
 
-The routed top of `rio_switch_route_35`, the layout of release 1.2.2, with
+The routed top of `rio_switch_route_36`, the layout of release 1.2.3, with
 the six partitions as blocks (north row mirrored) and the crossbar in bit
 columns at the centre of the spine. `doc/images/lane_group.png` shows the
-routed partition of `lane_group_route_36`.
+routed partition of `lane_group_route_37`.
 
 ## Releases
 
-Release 1.2.2 is commit 8867377, tagged `v1.2.2`. It mends two function
-faults of release 1.2.1 that a test at the ports shows, and lays both levels
-out anew. Each fault has a part of a testbench run that fails on release
-1.2.1's RTL and passes on this one (run record `runs/function_faults_2.rst`):
+Release 1.2.3 is commit a49fe8b, tagged `v1.2.3`. It mends one function
+fault of release 1.2.2, seen at the ports on input that the interface
+allows, and lays both levels out anew from a clean checkout. A cut-through
+packet between 2x ports at the PCS rate could end with `lane_tx_eop` and
+`lane_tx_error` although its source sent it whole, when one of its later
+words waited a cycle for its bank behind a word of the group's other port.
+A later word of a cut-through packet no longer waits where its first two
+did not (*Switch core plan*, Cut-through):
 
-- Bursts of bad packets no longer overflow an ingress adapter while
-  `lane_rx_ready` is high: a port's ready also falls while its adapter will
-  hold three words after the cycle (two in 1x), the adapters hold six words
-  (lanes 0 and 2) and five (lanes 1 and 3), and staging takes its second word
-  from the next adapter that has one (run `short_packets`, its burst parts;
-  `make adapter-sizes`).
-- A reset that changes the width keeps every transmit port to the rules of
-  its old width until the reset acts, since the egress path decodes the
-  partition's registered copy of the map (run `reset`, and the partition's
-  reset bench).
+- each ingress bank takes the staged word of the port being sent before
+  other ports' words;
+- at the egress banks, the reads of the port whose started packet is still
+  arriving go first;
+- a 1x or 2x packet that is still arriving starts once its second word is
+  in the prefetch rather than when it is granted, which covers the cycle
+  that its later words can still wait for an egress bank.
 
-The interface now gives 8 cycles, at every width, from a drop's cause to
-its count. The packing run also sends two fixed sets that catch two mutants
-which had survived at the top.
+The `line_rate` run has a second part for this fault: 60 rounds of
+cut-through packets between the 2x ports of every group, with a word of the
+other port for the same bank beside each of their words. It fails on
+release 1.2.2's RTL (9 of 360 packets end with `lane_tx_error`) and passes
+on this one, at `STAGE_DEPTH` 4 and 12 (run record
+`runs/function_faults_3.rst`). Four 1x ports at full rate into one group
+now deliver 97.78 Gb/s against 98.83, since each still-arriving 1x packet
+starts a cycle later.
 
-Both levels were built with `THREADS=8` from commit 2e45213 (the later
-commits change tests and documents only) and judged by one `make signoff
-SIGNOFF_FRESH=0 SIGNOFF_ARGS=--record` at commit 8867377 on 2026-12-24, which
-reused the built stages (run record `runs/lane_group_route_36.rst`). Both levels gave SIGNOFF PASS, the partition with 28 checks and the
-top with 29. The run ended with `make signoff: 0 of 30 steps failed`: every
-project check passed, finding R13's feedthrough check among them.
+Both levels were rebuilt and judged by one `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit a49fe8b on
+2026-12-24, which laid out `lane_group_route_37` and `rio_switch_route_36`
+from the committed files and took 100 minutes (run record
+`runs/lane_group_route_37.rst`). Both levels gave SIGNOFF PASS, the
+partition with 28 checks and the top with 29, and the run ended with `make
+signoff: 0 of 30 steps failed`: every project check passed, flat timing,
+port budgets, port skew and finding R13's feedthrough check among them.
 Both layouts come from the flow alone, with each level's ECO stage after
 routing; no ECO script or patch outside the flow exists for them or for
 earlier releases.
 
-| figure | release 1.2.1 | release 1.2.2 |
+| figure | release 1.2.2 | release 1.2.3 |
 |---|---|---|
-| cells at synthesis, partition / top / all levels (`synth_cells`) | 37,461 / 22,110 / 246,876 | 41,806 / 22,300 / 273,136 |
-| partition power on the workload (`power_mw`) | 61.086 mW | 62.113 mW |
-| whole core on the workload (top's `power_mw`) | 388.3 mW | 394.65 mW |
-| setup / hold, partition (sign-off) | +18.3 / +8.7 ps | +29.3 / +11.3 ps |
-| setup / hold, top (sign-off) | +13.0 / +17.0 ps | +30.4 / +16.1 ps |
-| setup / hold, flat | +7.6 / +9.1 ps | +24.7 / +11.7 ps |
-| mutants caught, partition / top (all modules) | 90% / 83.3% | 93.3% / 90% |
+| cells at synthesis, partition / top (`synth_cells`) | 41,806 / 22,300 | 42,002 / 21,982 |
+| cells over all levels (`all_levels_cells`) | 273,136 | 273,210 |
+| partition power on the workload (`power_mw`) | 62.113 mW | 62.255 mW |
+| whole core on the workload (top's `power_mw`) | 394.65 mW | 395.62 mW |
+| setup / hold, partition (sign-off) | +29.3 / +11.3 ps | +31.9 / +7.7 ps |
+| setup / hold, top (sign-off) | +30.4 / +16.1 ps | +22.7 / +14.5 ps |
+| setup / hold, flat | +24.7 / +11.7 ps | +15.7 / +11.8 ps |
+| mutants caught, partition / top (all modules) | 93.3% / 90% | 93.3% / 90% |
 | partition die / top die | 27,662 / 211,585 um2 | 27,662 / 211,585 um2 |
+
+Release 1.2.2 is commit 8867377, tagged `v1.2.2`. It mended two function
+faults of release 1.2.1 (run record `runs/function_faults_2.rst`): bursts
+of bad packets that overflowed an ingress adapter, and a reset that changed
+the width and broke `lane_tx` before it acted. Its layouts
+`lane_group_route_36` and `rio_switch_route_35` gave SIGNOFF PASS at both
+levels in a `make signoff` that reused stages built from commit 2e45213 (run
+record `runs/lane_group_route_36.rst`).
 
 Release 1.2.1 is commit e382f4e, tagged `v1.2.1`. It mended four function
 faults of release 1.2 (run record `runs/function_faults_1.rst`): back-to-back
@@ -75,15 +92,15 @@ repair stage runs under the dont-use list. Its release run (run record
 `rio_switch_route_31` and gave SIGNOFF PASS at both levels with every
 project step passing. Its targets and how they stand today:
 
-| item | release 1.1 | target | release 1.2 | release 1.2.2 |
+| item | release 1.1 | target | release 1.2 | release 1.2.3 |
 |---|---|---|---|---|
-| cells at synthesis, all levels | 241,800 | at most 225,000 | 232,788, missed | 273,136, missed |
-| whole-core power on the workload | 472.4 mW | at most 448 mW | 385.5 mW, met | 394.7 mW, met |
+| cells at synthesis, all levels | 241,800 | at most 225,000 | 232,788, missed | 273,210, missed |
+| whole-core power on the workload | 472.4 mW | at most 448 mW | 385.5 mW, met | 395.6 mW, met |
 | partition die | 27,662 um2 | smaller, at 53% starting utilization | 27,662 um2, missed | 27,662 um2, missed |
 | top die | 211,585 um2 | smaller, channels at most 12 um | 211,585 um2, missed | 211,585 um2, missed |
-| setup / hold margin, partition | +39.1 / +8.9 ps | at least +29.6 / +8.8 ps | +26.0 / +10.6 ps, setup missed | +29.3 / +11.3 ps, setup missed by 0.3 ps |
-| setup / hold margin, top | +34.7 / +15.6 ps | at least +20.6 / +10.0 ps | +30.9 / +14.4 ps, met | +30.4 / +16.1 ps, met |
-| flat setup / hold | +38.3 / +11.0 ps | at least +17.7 / +9.5 ps | +27.4 / +10.8 ps, met | +24.7 / +11.7 ps, met |
+| setup / hold margin, partition | +39.1 / +8.9 ps | at least +29.6 / +8.8 ps | +26.0 / +10.6 ps, setup missed | +31.9 / +7.7 ps, hold missed by 1.1 ps |
+| setup / hold margin, top | +34.7 / +15.6 ps | at least +20.6 / +10.0 ps | +30.9 / +14.4 ps, met | +22.7 / +14.5 ps, met |
+| flat setup / hold | +38.3 / +11.0 ps | at least +17.7 / +9.5 ps | +27.4 / +10.8 ps, met | +15.7 / +11.8 ps, setup missed by 2.0 ps |
 
 The misses stand in `signoff/pending` with their figures and what limits
 them, and under Status below.
@@ -103,40 +120,40 @@ measure`. Every earlier release stays buildable from its tag.
 
 ## Targets and results
 
-The figures come from the layouts `lane_group_route_36` and
-`rio_switch_route_35` (built from commit 2e45213 with `THREADS=8`) and from
-the `make signoff` run at commit 8867377 that judged them, which wrote
-`runs/signoff.csv` (`--record`) and ran the project's checks (run record
-`runs/lane_group_route_36.rst`).
+The figures come from the one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+run from a clean checkout of commit a49fe8b, which built the layouts
+`lane_group_route_37` and `rio_switch_route_36`, judged them, wrote
+`runs/signoff.csv` and ran the project's checks (run record
+`runs/lane_group_route_37.rst`).
 Setup is at SS (0.63 V, 100 C) and hold at FF, with 30 ps and 10 ps of
 uncertainty and 5% derates. Figures that rest on the SRAMs' typical-only
 view are estimates.
 
 | target | specified | measured | from |
 |---|---|---|---|
-| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +29.3 ps (`scan_in[0]` into a scan input), hold +11.3 ps | sign-off, SIGNOFF PASS |
-| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +30.4 ps (`bridge_serdes_rx[134]` into `u_lg1`), hold +16.1 ps | sign-off, SIGNOFF PASS |
-| flat timing, both levels | meets the clock in both modes at SS and FF | passes; setup +24.7 ps (`bridge_serdes_rx[134]` into `u_lg1`), hold +11.7 ps (inside a partition's bridge stage) | `make flat-timing`, `doc/flat_timing.rst` |
-| clock skew at the port registers across the levels | within sign-off's bar (47.1 ps in func, 250 ps in shift) of the registers each exchanges data with | passes; worst pair +21.9 ps at SS, -18.7 ps at FF | `make flat-port-skew` |
+| clock, `lane_group` | 941.17 ps, both modes, every corner | setup +31.9 ps (`scan_in[5]` into a scan input), hold +7.7 ps (a scan input at FF) | sign-off, SIGNOFF PASS |
+| clock, `rio_switch` | 941.17 ps, both modes, every corner | setup +22.7 ps (`rst_n` into `u_reset_pin.stage[1]`), hold +14.5 ps | sign-off, SIGNOFF PASS |
+| flat timing, both levels | meets the clock in both modes at SS and FF | passes; setup +15.7 ps (`rst_n` into `u_reset_pin.stage[1]`), hold +11.8 ps (a scan input in `u_lg0`) | `make flat-timing`, `doc/flat_timing.rst` |
+| clock skew at the port registers across the levels | within sign-off's bar (47.1 ps in func, 250 ps in shift) of the registers each exchanges data with | passes; worst pair -32.0 ps at SS, -25.6 ps at FF | `make flat-port-skew` |
 | I/O delay outside the core | 330 ps on lane ports, 470 ps on bridge and reset | in the SDC of both levels | sign-off `sdc`, `constrained` |
-| partition port budgets | derived, `doc/budgets.rst` | every late and early budget holds at every pin, in both modes at SS and FF; tightest 16.4 ps (`u_lg1/cfg_rsp_data[13]`, early at FF) | `make flat-budgets` |
+| partition port budgets | derived, `doc/budgets.rst` | every late and early budget holds at every pin, in both modes at SS and FF; tightest 5.6 ps (`u_lg4/bridge_outer_in[43]`, late at SS) | `make flat-budgets` |
 | partition outline | near-square, 53% starting utilization; at most 27,700 um2 | 166.32 um square, 27,662 um2, at 56.3% starting utilization; `make partition-outline` derives 172.80 um, above the area limit (listed miss) | sign-off `placement`, `goals`, `make partition-outline` |
 | top die | at most 212,000 um2 | 532.008 x 397.71 um, 211,585 um2 | sign-off `goals` |
 | layers | M1 to M6 in the partition, M1 to M7 at the top | as specified, no router violation | sign-off `routing` |
 | DRC, LVS | no class of error beyond a stock block's | no marker beyond a stock block's, LVS clean, at both levels | sign-off `drc`, `lvs` |
 | plain channels between partitions | at most 12 um | 12.000 um | `make measure-channels` |
 | SLVT share | at most 25% of cells a level | 0.0% at both levels | `make measure-vt-share` |
-| static IR drop | 3% a rail: 1.2% partition, 1.8% top | partition 0.784% / 0.746%, top 1.262% / 1.267%, 2.046% and 2.012% in all (VDD / VSS) | sign-off `ir`, `make measure-ir-split` |
+| static IR drop | 3% a rail: 1.2% partition, 1.8% top | partition 0.598% / 0.594%, top 1.265% / 1.270%, 1.863% and 1.864% in all (VDD / VSS) | sign-off `ir`, `make measure-ir-split` |
 | crossbar latency, farthest pair | at most 4 cycles | 4 cycles | bench `test=latency` |
 | bridge bus latency | at most 4 cycles | 3 cycles | bench `test=latency` |
 | route decision | registered at the end of the SRAM read cycle | registered | bench assertion |
 | lane group throughput | 98.5 Gb/s a direction (4x) | 129.84 Gb/s, lowest group and direction | bench `test=workload` |
-| line rate | everything offered at the PCS rate is delivered | 98.46 Gb/s delivered, nothing lost | bench `test=line_rate` |
-| feedthrough layers (review finding R13) | M5 over the macro band, no north-south M6, M6 jogs of 5 um at most | 2,612 of 2,612 nets, longest M6 jog 0.24 um | `make measure-feedthrough` |
-| size | about 144,000 cells and 42 macros | 273,136 cells at synthesis over all levels, 42 macros | sign-off `size`, `runs/cell_count.rst` |
+| line rate | everything offered at the PCS rate is delivered | 98.46 Gb/s delivered, nothing lost; cut-through packets between 2x ports beside words of the same bank arrive whole | bench `test=line_rate` |
+| feedthrough layers (review finding R13) | M5 over the macro band, no north-south M6, M6 jogs of 5 um at most | 2,466 of 2,466 nets, longest M6 jog 0.29 um | `make measure-feedthrough` |
+| size | about 144,000 cells and 42 macros | 273,210 cells over all levels (sign-off's `all_levels_cells`), 42 macros | sign-off `size`, `runs/cell_count.rst` |
 
 The bench also prints the three throughput limits of the plan: 79.45 Gb/s
-under uniform random destinations, 98.83 Gb/s from four 1x ports into one
+under uniform random destinations, 97.78 Gb/s from four 1x ports into one
 group, and 68 Gb/s with 8-byte packets. They are figures, not targets.
 
 ## Status
@@ -144,27 +161,29 @@ group, and 68 Gb/s with 8-byte packets. They are figures, not targets.
 Closed:
 
 - RTL of both levels at full size. Since the freeze at commit 4de9f52 it has
-  the changes that the plan lists, those of release 1.2.2 among them (the
-  two function mends). The testbench with its packet-level reference model
+  the changes that the plan lists, those of release 1.2.3 among them (the
+  cut-through mend). The testbench with its packet-level reference model
   has twelve runs, in Verilator and in four states; each mend of releases
-  1.2.1 and 1.2.2 has a run that fails on the RTL before it. Mutants score
+  1.2.1 to 1.2.3 has a run that fails on the RTL before it. Mutants score
   93.3% in the partition and 90% at the top (control logic 95% and 80%).
   Line and branch coverage pass at both levels.
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
   the review table (`doc/design_review.rst`), the port budgets, the bus plan
   (`doc/bus_plan.rst`), flat timing (`doc/flat_timing.rst`) and the
-  integration notes (`doc/integration.rst`).
+  integration notes (`doc/integration.rst`), the last three with the
+  figures of `lane_group_route_37` and `rio_switch_route_36`.
 - Both levels synthesized, placed, with clock trees, routed and merged to
-  GDS, and signed off on `lane_group_route_36` and `rio_switch_route_35` by
-  one `make signoff` at commit 8867377: SIGNOFF PASS at both levels (28 checks in the partition, 29 at the top).
+  GDS, and signed off on `lane_group_route_37` and `rio_switch_route_36` by
+  one `make signoff` from a clean checkout of commit a49fe8b: SIGNOFF PASS
+  at both levels (28 checks in the partition, 29 at the top).
 - The project's checks, all passing in the same run: flat timing in both
-  modes at SS and FF, +24.7 / +11.7 ps (`make flat-timing`); clock skew at
-  the port registers across the levels, worst pair +21.9 ps at SS and
-  -18.7 ps at FF against 47.1 ps (`make flat-port-skew`); every partition
-  port budget at every pin of every instance, tightest 16.4 ps
-  (`u_lg1/cfg_rsp_data[13]`, early at FF, `make flat-budgets`); the IR
-  split, 2.046% and 2.012%; every feedthrough net on M5 over the macro band,
-  2,612 of 2,612 (finding R13); scan shift, four-state reset, hand-off,
+  modes at SS and FF, +15.7 / +11.8 ps (`make flat-timing`); clock skew at
+  the port registers across the levels, worst pair -32.0 ps at SS and
+  -25.6 ps at FF against 47.1 ps (`make flat-port-skew`); every partition
+  port budget at every pin of every instance, tightest 5.6 ps
+  (`u_lg4/bridge_outer_in[43]`, late at SS, `make flat-budgets`); the IR
+  split, 1.863% and 1.864%; every feedthrough net on M5 over the macro band,
+  2,466 of 2,466 (finding R13); scan shift, four-state reset, hand-off,
   channels, utilization, SLVT share and dont-use, each with its bad case.
 - The dont-use list in every stage of both levels, with a check of each
   final netlist and its bad case.
@@ -179,44 +198,46 @@ Closed:
 
 Open:
 
-- Cells at synthesis: 273,136 over all levels against release 1.2's target
-  of at most 225,000 and the estimate of about 144,000. The mends since
-  release 1.2 added 6,720 cells to each partition, 4,345 of them for the
-  larger ingress adapters; the partition stands 194 cells under its ceiling
-  of 42,000 (`runs/cell_count.rst` gives release 1.2's breakdown).
+- Cells: 273,210 over all levels (sign-off's `all_levels_cells`) against
+  release 1.2's target of at most 225,000 and the estimate of about
+  144,000. The mends since release 1.2 added about 6,700 cells to each
+  partition, 4,345 of them for the larger ingress adapters of release 1.2.2.
+  The `size` check allows 63,000 a partition and 54,000 at the top
+  (`runs/cell_count.rst` gives release 1.2's breakdown).
 - Partition outline: `make partition-outline` derives 172.80 um at 53%
   starting utilization from the netlist, above the die limit of 27,700 um2,
   so the CI step fails as a listed miss; the layouts keep 166.32 um at 56.3%.
   Partition and top die are unchanged at 27,662 and 211,585 um2.
-- Partition setup +29.3 ps against release 1.2's target of +29.6 ps; the
-  worst path is again a scan input behind hold buffers (`scan_in[0]` into
-  `u_descriptors.entry_words[114]`). No attempt aimed at it was made.
+- Partition hold +7.7 ps against release 1.2's target of +8.8 ps, on a scan
+  input at FF, and flat setup +15.7 ps against +17.7 ps, on the reset pin's
+  path into the top's reset stage. Both moved with the new layout, which
+  made no change aimed at them; the partition's setup now meets its target.
 - Mutants that survive: in the partition the route-byte write answer (which
   the partition reset bench catches), the lost reset of an egress adapter's
   ring and one control mutant; at the top the same write answer, an ingress
   bank enable (power only) and `follow_lane` in the 4x egress adapter, which
   no column that the adapter forms reaches by reading and by probe
   (*Switch core plan*, Surviving mutants).
-- Weaknesses found by reasoning and listed in the run records: the adapter
-  size search leaves out bank conflicts that stop staging's intake, which
-  four 1x ports can meet for several cycles, so no proof bounds the 1x
-  adapters there (`runs/function_faults_2.rst`); the narrowing half of the
-  width fault of release 1.2 shows only by an assertion; a store-and-forward
-  follower may miss one column after a double pop; a bad packet dropped at
-  the head before its lookup has run leaves that lookup to land on a freed
+- Weaknesses found by reasoning and listed in the run records: the bounds
+  on the egress write wait that the later 1x and 2x start covers (a cycle in
+  2x, three in 1x) come from reading the arbitration, and the cut-through
+  test covers 2x only and passes with either half of the mend alone
+  (`runs/function_faults_3.rst`); the adapter size search leaves out bank
+  conflicts that stop staging's intake, which four 1x ports can meet for
+  several cycles, so no proof bounds the 1x adapters there
+  (`runs/function_faults_2.rst`); the narrowing half of the width fault of
+  release 1.2 shows only by an assertion; a store-and-forward follower may
+  miss one column after a double pop; a bad packet dropped at the head
+  before its lookup has run leaves that lookup to land on a freed
   descriptor, not traced (`runs/function_faults_1.rst`).
 - A weakness of the project's four-state reset check: in the partition's
-  one-cycle reset runs the simulator reports 26 failures each of the
+  one-cycle reset runs the simulator reports 30 failures each of the
   RTL's concurrent assertions at the one reset edge, where `disable iff`
   reads `rst_n` after the edge while the assertions sample state from
   before it, and the check reads only the last line of each log (`BENCH
   PASS`), not the simulator's messages or exit status.
-- Not run on release 1.2.2: the release bars (`--release`), a rebuild from a
-  clean checkout (the sign-off run reused the stages built from commit
-  2e45213), CI on a fresh clone and `make gate-enables`.
-- `doc/flat_timing.rst`, `doc/bus_plan.rst` and `doc/integration.rst` still
-  give the layout figures of release 1.2.1 in their release sections;
-  release 1.2.2's are in this README and in `runs/lane_group_route_36.rst`.
+- Not run on release 1.2.3: the release bars (`--release`) and CI on a
+  fresh clone before landing.
 
 Each open item that is a check or a target has a row in `signoff/pending`.
 
