@@ -62,9 +62,10 @@ from the crossbar to ``u_lg<g>``. Bit ``b`` of crossbar output ``o`` is bit
      - the mirror of ``south``
 
 The stations stand where the floorplan puts them. By the mean place of their
-registers' output pins in the routed top, every input station and every
-crossbar output register lies at x = 265 to 267 um, in the middle of the
-144 bit columns. The input stations of the south row lie at y = 176 to
+registers' output pins in the routed top of release 1.1
+(``rio_switch_route_24`` with ``lane_group_route_14``), every input station
+and every crossbar output register lies at x = 265 to 267 um, in the middle
+of the 144 bit columns. The input stations of the south row lie at y = 176 to
 188 um and those of the north row at 210 to 222 um, with the crossbar output
 registers between them at 190 to 207 um. The output stations of the outer
 partitions sit at x = 111 um in the west column and 464 to 465 um in the
@@ -73,7 +74,7 @@ columns. The maintenance unit's output register lies at x = 382 um. Both
 bridge directions cross the spine at x = 205 um, from y = 170.8 to
 226.9 um. In the partition the bridge registers' output pins lie 3.2 um
 (``u_bridge_south``) and 6.3 um (``u_bridge_north``) from the outer edge on
-average.
+average. These places were not measured on the layouts of release 1.2.3.
 
 Latency
 -------
@@ -101,8 +102,8 @@ from lane to lane, and the crossbar's share of it is the figure below.
      - 4 cycles
 
 Both are bench figures. They come from the ``latency`` run of the bench
-check in the partition's sign-off on ``lane_group_route_35`` (commit
-``0975a99``), whose log gives ``FIGURE xbar_latency_cycles 4`` and
+check in the partition's sign-off on ``lane_group_route_37`` (commit
+``a49fe8b``), whose log gives ``FIGURE xbar_latency_cycles 4`` and
 ``FIGURE bridge_latency_cycles 3``, as the release run of commit
 ``1876471`` did. The gate-level runs of the same sign-off, with the
 partition's routed netlist in all six places of the RTL top, give the same
@@ -110,60 +111,61 @@ two figures. No netlist of the whole core was simulated for this plan.
 
 The crossbar figure is the one the stage count gives. The path of the
 farthest pair is ``in3`` followed by ``out2``, with the two long hops
-``in3`` 1 and ``out2`` 1 at 210 and 222 um a bit on the layouts of release
-1.2.1 (below). The plan expected about 200 um for each.
+``in3`` 1 and ``out2`` 1 at 218 and 213 um a bit on the layouts of release
+1.2.3 (below). The plan expected about 200 um for each.
 
-Results of release 1.2.1
+Results of release 1.2.3
 ------------------------
 
-``make bus-plan`` on ``lane_group_route_35`` with ``rio_switch_route_34``,
-the layouts of release 1.2.1 (commit ``5f696e2``, run by
-``make signoff-checks THREADS=4``), gives the
-figures below, measured as described under *Results* for release 1.1. The
-stations and the stages are those of the table above, and the bus stations'
-skid and output words load through clock gates. The netlists, SPEFs and SDC
-are those of *Flat timing*, and the routed DEFs are ``rio_switch/final.def``
-(SHA-256 ``83a849364a3d``) and ``lane_group/final.def``
-(``24864b10a273``).
+``make bus-plan`` on ``lane_group_route_37`` with ``rio_switch_route_36``,
+the layouts of release 1.2.3, gives the figures below, measured as
+described under *Results* for release 1.1. Both layouts were built and
+judged by one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit ``a49fe8b``. The stations and the stages are those of
+the table above, and the bus stations' skid and output words load through
+clock gates. The netlists, SPEFs and SDC are those of *Flat timing*, and the
+routed DEFs are ``rio_switch/final.def`` (SHA-256 ``51a5e37cd48a``) and
+``lane_group/final.def`` (``a30fe53eaf8c``).
 
-.. table:: Buses, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
+.. table:: Buses, ``lane_group_route_37`` with ``rio_switch_route_36`` (commit ``a49fe8b``)
 
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
    bus        bits  a bit (um)  all bits (um)  repeaters  setup SS  setup FF  hold SS  hold FF
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
-   ``in0``    145   253.5       36751.1        421        26.5      456.0     93.2     43.9
-   ``out0``   145   205.9       29758.9        1360       245.4     566.6     98.7     41.9
-   ``in1``    145   105.0       15222.1        219        27.1      440.8     70.3     44.5
-   ``out1``   145   97.6        14052.3        1088       200.1     542.0     93.7     30.5
-   ``in2``    145   230.1       33361.1        412        29.6      458.3     80.8     43.9
-   ``out2``   145   264.6       38268.6        1446       158.0     529.6     155.5    52.5
-   ``in3``    145   247.5       35887.1        447        25.5      447.2     100.2    46.7
-   ``out3``   145   215.5       31149.2        1357       149.9     517.9     103.6    34.5
-   ``in4``    145   104.5       15157.9        242        26.0      457.5     73.6     39.9
-   ``out4``   145   96.6        13912.6        1104       149.4     511.0     82.0     28.8
-   ``in5``    145   239.3       34692.7        530        25.3      456.3     80.8     45.5
-   ``out5``   145   256.3       37065.3        1448       199.1     542.8     142.9    44.3
-   ``in6``    145   152.1       22048.0        290        27.9      436.8     112.2    54.9
-   ``out6``   144   150.8       21717.5        926        93.3      506.7     157.2    55.4
-   ``south``  136   426.9       58063.2        2066       30.1      236.9     57.7     31.8
-   ``north``  136   426.9       58063.8        2066       28.3      236.3     59.3     23.5
+   ``in0``    145   263.0       38128.0        564        40.8      442.8     76.4     40.5
+   ``out0``   145   200.6       29003.2        1218       223.2     571.2     103.4    33.5
+   ``in1``    145   101.4       14706.0        229        53.2      440.6     65.0     46.2
+   ``out1``   145   92.3        13300.4        920        175.0     525.7     93.2     27.0
+   ``in2``    145   206.9       29994.7        420        40.0      439.0     89.6     46.6
+   ``out2``   145   252.3       36503.0        1346       178.4     538.1     113.8    49.3
+   ``in3``    145   251.6       36476.5        494        41.1      445.6     93.1     47.2
+   ``out3``   145   207.1       29947.9        1251       202.2     552.5     98.5     29.2
+   ``in4``    145   103.2       14971.1        244        46.0      455.0     66.4     46.0
+   ``out4``   145   93.0        13410.2        895        197.2     530.9     81.9     29.0
+   ``in5``    145   226.3       32814.4        563        51.0      457.5     80.3     45.2
+   ``out5``   145   248.6       35973.2        1306       153.4     535.0     105.4    51.2
+   ``in6``    145   154.7       22429.5        429        41.4      449.3     115.8    45.7
+   ``out6``   144   148.3       21360.2        437        130.1     512.9     123.6    40.1
+   ``south``  136   425.4       57860.8        2085       30.7      244.9     61.7     30.5
+   ``north``  136   425.5       57870.5        2080       30.6      244.5     62.0     39.3
    =========  ====  ==========  =============  =========  ========  ========  =======  =======
 
 Every bus meets setup and hold at both corners. The tightest crossbar bus
-is ``in5`` at +25.3 ps at SS, followed by ``in3`` (+25.5 ps), ``in4``
-(+26.0 ps) and ``in0`` (+26.5 ps), each on hop 2 from its input station
-into the crossbar. The worst path of ``in5`` runs from
-``g_station[5].u_station_in.out_word[138]`` to
-``g_station[3].u_station_in.out_word[4]``, so it passes the crossbar's
+is ``in2`` at +40.0 ps at SS, followed by ``in0`` (+40.8 ps) and ``in3``
+(+41.1 ps), each on hop 2 from its input station into the crossbar, and
+``in6`` (+41.4 ps) on its one hop from the maintenance unit. The worst path
+of ``in2`` runs from ``g_station[2].u_station_in.out_word[143]`` to
+``g_station[1].u_station_in.out_word[97]``, so it passes the crossbar's
 allocation and ready to the load of another input station and is not a
 data path into a crossbar output register. It is the *Flat timing*
-crossbar class's worst path. Of the long hops, ``in0`` 1 is the tightest
-at +84.8 ps and ``out2`` 1 at +162.3 ps. The bridge's tightest setup is
-+28.3 ps on ``north`` 1, from ``bridge_serdes_rx[1]`` into
-``u_lg1/u_bridge_south.data_out[1]``, the flat bridge class's worst path.
-Every hop's hold keeps 23.5 ps or more at FF, the least on ``north`` 3 from
-``u_lg4/u_bridge_north.data_out[131]`` to ``bridge_host_tx[131]``. The
-tables after this one are release 1.1's.
+crossbar class's worst path. Of the long hops, ``out5`` 1 is the tightest
+at +153.4 ps and ``in0`` 1 the next at +154.0 ps, and ``out2`` 1 keeps
++193.1 ps. The bridge's tightest setup is +30.6 ps on ``north`` 1, from
+``bridge_serdes_rx[6]`` into ``u_lg1/u_bridge_south.data_out[6]``, the flat
+bridge class's worst path. Every hop's hold keeps 27.0 ps or more at FF,
+the least on ``out1`` 1 from ``u_crossbar.out_word[273]`` to
+``g_station[1].u_station_out.out_word[129]``. The tables after this one
+are release 1.1's.
 
 Results of release 1.1
 ----------------------

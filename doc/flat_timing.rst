@@ -88,14 +88,14 @@ Running it
 
 None of these targets builds a level.
 
-Results of release 1.2.1
+Results of release 1.2.3
 ------------------------
 
-The figures are those of ``make flat-timing`` on ``lane_group_route_35``
-for the partition, built by commit ``0975a99`` with ``THREADS=8``, and
-``rio_switch_route_34`` for the top, whose routing stage commit ``5f696e2``
-reran. They were timed by ``make signoff-checks THREADS=4`` with the
-scripts of commit ``5f696e2``. The inputs were:
+The figures are those of ``make flat-timing`` on ``lane_group_route_37``
+for the partition and ``rio_switch_route_36`` for the top, the layouts of
+release 1.2.3. Both were built and timed by one
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of
+commit ``a49fe8b``. The inputs were:
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +103,20 @@ scripts of commit ``5f696e2``. The inputs were:
    * - file
      - SHA-256, first 12 digits
    * - ``rio_switch/final.v``
-     - ``16b1c9c75371``
+     - ``4c553d710751``
    * - ``lane_group/final.v``
-     - ``f1537203e13f``
+     - ``f365fc993e4c``
    * - ``rio_switch/.../6_final.spef``
-     - ``ec53e0796fde``
+     - ``3b9a0d95ffa4``
    * - ``lane_group/.../6_final.spef``
-     - ``b1dc16a1912a``
+     - ``9b05ddbc3a4f``
    * - ``constraints/rio_switch.sdc``
      - ``d6c79a0c1584``
 
-Of the 360,025 nets, 155 have a driver without parasitics (0.04%). All four
+Of the 391,644 nets, 84 have a driver without parasitics (0.02%). All four
 sessions pass, with no failing endpoint in any class.
 
-.. list-table:: Worst slack in ps, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
+.. list-table:: Worst slack in ps, ``lane_group_route_37`` with ``rio_switch_route_36`` (commit ``a49fe8b``)
    :header-rows: 1
 
    * - class
@@ -127,56 +127,56 @@ sessions pass, with no failing endpoint in any class.
      - shift SS setup
      - shift FF setup
    * - ``inside``
-     - 26.2
-     - 322.1
-     - 28.8
-     - 9.1
-     - 4085.1
-     - 4380.9
+     - 35.5
+     - 318.7
+     - 20.9
+     - 11.8
+     - 4094.3
+     - 4377.5
    * - ``partition_to_top``
-     - 84.8
-     - 466.8
-     - 70.3
-     - 39.9
-     - 4143.7
-     - 4525.7
+     - 154.0
+     - 497.3
+     - 65.0
+     - 46.4
+     - 4212.9
+     - 4556.1
    * - ``top_to_partition``
-     - 106.9
-     - 494.8
-     - 156.9
-     - 52.6
-     - 4165.7
-     - 4553.6
+     - 69.8
+     - 481.3
+     - 184.2
+     - 54.7
+     - 4128.7
+     - 4540.1
    * - ``crossbar``
-     - 25.3
-     - 348.8
-     - 49.9
-     - 17.8
-     - 2792.0
-     - 2987.6
+     - 40.0
+     - 335.1
+     - 46.7
+     - 15.1
+     - 2763.8
+     - 2973.9
    * - ``bridge``
-     - 28.3
-     - 236.3
-     - 28.8
-     - 9.1
-     - 2807.1
-     - 3015.1
+     - 30.6
+     - 244.5
+     - 20.9
+     - 12.1
+     - 2809.4
+     - 3023.3
    * - ``ports``
-     - 7.6
-     - 235.8
-     - 57.7
-     - 21.5
-     - 2646.4
-     - 2905.6
+     - 15.7
+     - 225.5
+     - 61.7
+     - 18.6
+     - 2676.2
+     - 2921.7
    * - ``all``
-     - 7.6
-     - 235.8
-     - 28.8
-     - 9.1
-     - 2646.4
-     - 2905.6
+     - 15.7
+     - 225.5
+     - 20.9
+     - 11.8
+     - 2676.2
+     - 2921.7
 
-.. list-table:: Worst functional paths, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
+.. list-table:: Worst functional paths, ``lane_group_route_37`` with ``rio_switch_route_36`` (commit ``a49fe8b``)
    :header-rows: 1
    :widths: 14 10 8 34 34
 
@@ -187,155 +187,156 @@ sessions pass, with no failing endpoint in any class.
      - to
    * - ``inside``
      - SS setup
-     - 26.2
-     - ``u_lg0/u_egress.u_descriptors.head_last[4]``
-     - ``u_lg0/u_egress.lane_tx_valid[2]``
+     - 35.5
+     - ``u_lg1/u_adapter_0.lane_words[5]``
+     - ``u_lg1/u_adapter_0.g_slot[4].g_word[0].u_gate``, gate enable
    * - ``partition_to_top``
      - SS setup
-     - 84.8
-     - ``u_lg0/u_scheduler.xbar_tx_data[95]``
-     - ``g_station[0].u_station_in.out_word[95]``
+     - 154.0
+     - ``u_lg0/u_scheduler.xbar_tx_data[88]``
+     - ``g_station[0].u_station_in.out_word[88]``
    * - ``top_to_partition``
      - SS setup
-     - 106.9
-     - ``g_station[3].u_station_in.in_ready``
-     - ``u_lg3/u_scheduler.in_flight[3]``
-   * - ``crossbar``
-     - SS setup
-     - 25.3
-     - ``g_station[5].u_station_in.out_word[138]``
-     - ``g_station[3].u_station_in.out_word[4]``
-   * - ``bridge``
-     - SS setup
-     - 28.3
-     - ``bridge_serdes_rx[1]``
-     - ``u_lg1/u_bridge_south.data_out[1]``
-   * - ``ports``
-     - SS setup
-     - 7.6
-     - ``lane_tx_ready[13]``
-     - ``u_lg3/u_egress.u_adapter1.pending[2]``
-   * - ``inside``
-     - SS hold
-     - 28.8
-     - ``u_lg0/u_bridge_north.data_out[19]``
-     - ``u_lg0/u_bridge_south.data_out[45]``, scan input
-   * - ``partition_to_top``
-     - SS hold
-     - 70.3
-     - ``u_lg1/u_scheduler.xbar_tx_side[9]``
-     - ``g_station[1].u_station_in.skid_word[137]``
-   * - ``top_to_partition``
-     - SS hold
-     - 156.9
-     - ``g_config_stage[4].width_copy[9]``
-     - ``u_lg4/u_egress.cut_group[4]``
-   * - ``crossbar``
-     - SS hold
-     - 49.9
-     - ``g_station[2].u_station_in.out_word[143]``
-     - ``u_crossbar.g_output[2].u_allocator.held_copy[4]``, scan input
-   * - ``bridge``
-     - SS hold
-     - 28.8
-     - ``u_lg0/u_bridge_north.data_out[19]``
-     - ``u_lg0/u_bridge_south.data_out[45]``, scan input
-   * - ``ports``
-     - SS hold
-     - 57.7
-     - ``u_lg1/u_bridge_north.data_out[131]``
-     - ``bridge_serdes_tx[131]``
-   * - ``inside``
-     - FF setup
-     - 322.1
-     - ``u_lg1/u_parse.u_table.u_macro/rd_out[11]``
-     - ``u_lg1/u_descriptors.entry_cut[17]``
-   * - ``partition_to_top``
-     - FF setup
-     - 466.8
-     - ``u_lg0/u_scheduler.xbar_tx_data[126]``
-     - ``g_station[0].u_station_in.out_word[126]``
-   * - ``top_to_partition``
-     - FF setup
-     - 494.8
+     - 69.8
      - ``g_station[0].u_station_in.in_ready``
-     - ``u_lg0/u_scheduler.in_flight[3]``
+     - ``u_lg0/u_scheduler.in_flight[2]``
+   * - ``crossbar``
+     - SS setup
+     - 40.0
+     - ``g_station[2].u_station_in.out_word[143]``
+     - ``g_station[1].u_station_in.out_word[97]``
+   * - ``bridge``
+     - SS setup
+     - 30.6
+     - ``bridge_serdes_rx[6]``
+     - ``u_lg1/u_bridge_south.data_out[6]``
+   * - ``ports``
+     - SS setup
+     - 15.7
+     - ``rst_n``
+     - ``u_reset_pin.stage[1]``
+   * - ``inside``
+     - SS hold
+     - 20.9
+     - ``u_lg1/u_bridge_north.data_out[0]``
+     - ``u_lg1/u_adapter_0.g_slot[3].g_word[0].word_stored[24]``, scan input
+   * - ``partition_to_top``
+     - SS hold
+     - 65.0
+     - ``u_lg1/u_scheduler.xbar_tx_side[7]``
+     - ``g_station[1].u_station_in.skid_word[135]``
+   * - ``top_to_partition``
+     - SS hold
+     - 184.2
+     - ``g_station[5].u_station_out.out_word[25]``
+     - ``u_lg5/u_egress.rx_data[25]``
+   * - ``crossbar``
+     - SS hold
+     - 46.7
+     - ``g_station[0].u_station_in.out_word[143]``
+     - ``g_station[0].u_station_in.out_word[64]``, scan input
+   * - ``bridge``
+     - SS hold
+     - 20.9
+     - ``u_lg1/u_bridge_north.data_out[0]``
+     - ``u_lg1/u_adapter_0.g_slot[3].g_word[0].word_stored[24]``, scan input
+   * - ``ports``
+     - SS hold
+     - 61.7
+     - ``u_lg1/u_bridge_north.data_out[135]``
+     - ``bridge_serdes_tx[135]``
+   * - ``inside``
+     - FF setup
+     - 318.7
+     - ``u_lg2/u_parse.u_table.u_macro/rd_out[2]``
+     - ``u_lg2/u_descriptors.entry_drop[9]``
+   * - ``partition_to_top``
+     - FF setup
+     - 497.3
+     - ``u_lg5/u_scheduler.xbar_tx_data[33]``
+     - ``g_station[5].u_station_in.out_word[33]``
+   * - ``top_to_partition``
+     - FF setup
+     - 481.3
+     - ``g_station[0].u_station_in.in_ready``
+     - ``u_lg0/u_scheduler.in_flight[2]``
    * - ``crossbar``
      - FF setup
-     - 348.8
-     - ``scan_in[5]``
-     - ``g_station[5].u_station_in.skid_word[106]``, scan input
+     - 335.1
+     - ``g_station[5].u_station_out.skid_word[113]``
+     - ``scan_out[7]``
    * - ``bridge``
      - FF setup
-     - 236.3
-     - ``bridge_serdes_rx[1]``
-     - ``u_lg1/u_bridge_south.data_out[1]``
+     - 244.5
+     - ``bridge_serdes_rx[6]``
+     - ``u_lg1/u_bridge_south.data_out[6]``
    * - ``ports``
      - FF setup
-     - 235.8
+     - 225.5
      - ``rst_n``
      - ``u_reset_pin.stage[1]``
    * - ``inside``
      - FF hold
-     - 9.1
-     - ``u_lg0/u_bridge_north.data_out[19]``
-     - ``u_lg0/u_bridge_south.data_out[45]``, scan input
+     - 11.8
+     - ``u_lg0/u_config.cfg_rsp_data[13]``
+     - ``u_lg0/u_config.request_dest[3]``, scan input
    * - ``partition_to_top``
      - FF hold
-     - 39.9
-     - ``u_lg4/u_scheduler.xbar_tx_side[12]``
-     - ``g_station[4].u_station_in.out_word[140]``
+     - 46.4
+     - ``u_lg1/u_scheduler.xbar_tx_side[12]``
+     - ``g_station[1].u_station_in.skid_word[140]``
    * - ``top_to_partition``
      - FF hold
-     - 52.6
-     - ``g_config_stage[4].width_copy[9]``
-     - ``u_lg4/u_egress.cut_group[4]``
+     - 54.7
+     - ``g_config_stage[4].width_copy[1]``
+     - ``u_lg4/u_config.width_map[1]``
    * - ``crossbar``
      - FF hold
-     - 17.8
-     - ``g_station[0].u_station_out.skid_word[138]``
-     - ``g_station[0].u_station_out.skid_word[129]``, scan input
+     - 15.1
+     - ``g_config_stage[5].req_dest[2]``
+     - ``g_station[5].u_station_out.out_word[94]``, scan input
    * - ``bridge``
      - FF hold
-     - 9.1
-     - ``u_lg0/u_bridge_north.data_out[19]``
-     - ``u_lg0/u_bridge_south.data_out[45]``, scan input
+     - 12.1
+     - ``u_lg0/u_bridge_north.data_out[0]``
+     - ``u_lg0/u_adapter_0.g_slot[3].g_word[0].word_stored[24]``, scan input
    * - ``ports``
      - FF hold
-     - 21.5
-     - ``u_lg2/u_egress.g_lane[1].data[7]``
-     - ``lane_tx_data[295]``
+     - 18.6
+     - ``g_group_reset[3].u_reset.stage[1]``
+     - ``scan_out[0]``
 
-The worst flat setup is +7.6 ps at SS, on a port path (classes ``ports``
-and ``all``) from ``lane_tx_ready[13]`` to
-``u_lg3/u_egress.u_adapter1.pending[2]``, and the same pin of ``u_lg0``
-gives +7.9 ps. The top's side of the path is its input buffer
-(``BUFx3``). Inside the partition the ready passes its port buffer and 12
-cells. The input delay of 330 ps counts from the top's reference register,
-whose late clock arrives at 667.8 ps, and the capturing flop's early clock
-arrives at 558.5 ps::
+The worst flat setup is +15.7 ps at SS, on a port path (classes ``ports``
+and ``all``) from ``rst_n`` to the top's first reset stage
+``u_reset_pin.stage[1]``, and the next endpoint, a bridge input, has
++30.6 ps. The path crosses no partition pin. The top puts its input buffer
+and six hold buffers on it. The input delay of 470 ps counts from a late
+clock arrival of 643.1 ps, and the capturing flop's early clock arrives at
+532.9 ps::
 
-   667.81  667.81   clock network delay (propagated)
-   330.00  997.81 ^ input external delay
-    19.16 1019.95 ^ input2243/Y (BUFx3_ASAP7_75t_L)
-    50.50 1070.44 ^ u_lg3/port_buffer15671/Y (BUFx2_ASAP7_75t_R)
+   643.12  643.12   clock network delay (propagated)
+   470.00 1113.12 v input external delay
+    13.32 1126.44 v rst_n (in)
+    36.14 1162.58 v hold12373/Y (BUFx2_ASAP7_75t_R)
    ...
-    46.44 1443.88 v u_lg3/_63636_/Y (AO33x2_ASAP7_75t_L)
-          1443.94   data arrival time
-   558.45 1499.62   clock network delay (propagated)
-   -30.00 1469.62   clock uncertainty
-   -18.13 1451.49   library setup time
-             7.55   slack (MET)
+    29.85 1410.15 v hold15125/Y (BUFx2_ASAP7_75t_R)
+          1410.19   data arrival time
+   532.91 1474.08   clock network delay (propagated)
+   -30.00 1444.08   clock uncertainty
+   -18.24 1425.84   library setup time
+            15.65   slack (MET)
 
-The tightest path between two registers is +25.3 ps on the crossbar,
-from ``g_station[5].u_station_in.out_word[138]`` to
-``g_station[3].u_station_in.out_word[4]``, and the tightest inside a
-partition +26.2 ps. The worst flat hold is +9.1 ps at FF, from a north
-bridge register of ``u_lg0`` to the scan input of a south bridge register
-of the same partition (classes ``inside``, ``bridge`` and ``all``). Both
-miss the flat targets of at least +17.7 ps of setup and +9.5 ps of hold, by
-10.1 ps and 0.4 ps. The check itself fails only on negative slack, so it
-passes.
+The top's own sign-off times the same path at +22.7 ps. The tightest setup
+inside a partition is +35.5 ps, from ``u_lg1/u_adapter_0.lane_words[5]`` to
+the enable of a clock gate in the same adapter, and the tightest on the
+crossbar is +40.0 ps, from ``g_station[2].u_station_in.out_word[143]`` to
+``g_station[1].u_station_in.out_word[97]``. The worst flat hold is
++11.8 ps at FF, from ``u_lg0/u_config.cfg_rsp_data[13]`` to the scan input
+of ``u_lg0/u_config.request_dest[3]`` (classes ``inside`` and ``all``). The
+setup misses the flat target of at least +17.7 ps by 2.0 ps, and the hold
+meets the target of at least +9.5 ps. The check itself fails only on
+negative slack, so it passes. The ``inside`` FF setup path starts at an SRAM
+read port, so it rests on the SRAMs' typical view and is an estimate.
 
 ``make flat-budgets`` passes on the same layouts (*Port budgets of the
 lane group*), and their port skew is at the end of *Clock skew at the port
@@ -610,21 +611,21 @@ Bad inputs
    * - ``flat_period_cut``
      - ``tests/cases/flat_period_cut.sdc``, the top's SDC with the
        functional period cut to 880 ps
-     - setup fails in ``inside`` (-34.9 ps, 438 endpoints), ``crossbar``
-       (-35.9 ps, 628), ``bridge`` (-32.9 ps, 200), ``ports`` (-53.6 ps,
-       813) and ``all`` (-53.6 ps, 1,881 endpoints)
+     - setup fails in ``inside`` (-25.7 ps, 2,652 endpoints), ``crossbar``
+       (-21.2 ps, 286), ``bridge`` (-30.6 ps, 272), ``ports`` (-45.5 ps,
+       419) and ``all`` (-45.5 ps, 3,319 endpoints)
    * - ``flat_one_net_partition``
      - ``tests/cases/flat_one_net_partition.spef`` as the partition's SPEF,
        one net only
-     - parasitics missing on 86.68% of the nets
+     - parasitics missing on 87.79% of the nets
    * - ``flat_cut_partition``
      - ``tests/cases/flat_cut_partition.spef`` as the partition's SPEF, cut
        off after its header
      - SPEF not read for ``u_lg0``
 
-The figures are those of ``make flat-bad-case`` on ``lane_group_route_35``
-with ``rio_switch_route_34`` (commit ``5f696e2``). Each case was rejected
-for its own reason.
+The figures are those of ``make flat-bad-case`` on ``lane_group_route_37``
+with ``rio_switch_route_36`` (commit ``a49fe8b``), in the same
+``make signoff`` run. Each case was rejected for its own reason.
 
 Clock skew at the port registers
 --------------------------------
@@ -686,9 +687,9 @@ partitions.
      - ``g_station[N].u_station_in``, ``g_station[N].u_station_out``
      - 438, 151
    * - ``cfg_*``
-     - ``u_config``, the width and cut-through registers of ``u_egress``
+     - ``u_config``, its width map among them
      - ``g_config_stage[N]``
-     - 17, 63
+     - 17, 36
    * - ``rst_n``
      - ``u_reset_pin``
      - ``g_group_reset[N].u_reset``
@@ -704,11 +705,10 @@ partitions.
 
 Capturing pins that are not on a register are left out. In each partition
 the trace ends 15 times at a clock gate enable (among them the gates of the
-receive path, of the transmit port and of the lanes) and 10 times at an
-AND-OR or OR-AND cell. On the release layouts those 10 were traced to cells
-behind ``cfg_width_map`` whose output is held constant because
-``cfg_group_id`` is tied. On these layouts the session log gives the same
-count by cell type, and they were not traced again.
+receive path, of the transmit port and of the lanes) and twice at a full
+adder (``FAx1``). These counts are those that the session log gives by cell
+type on ``lane_group_route_37``, and the two full adder pins were not traced
+further.
 
 Results
 ~~~~~~~
@@ -833,15 +833,15 @@ is a configuration pair, and the worst register is its capture register,
 session. On the release layouts the worst pair was -17.6 ps at SS, from
 ``u_lg2/u_config.cfg_rsp_data[12]`` to ``g_config_stage[2].rsp_data[12]``.
 
-Release 1.2.1
+Release 1.2.3
 ~~~~~~~~~~~~~
 
-On the layouts of release 1.2.1 (``lane_group_route_35`` with
-``rio_switch_route_34``, commit ``5f696e2``) ``make flat-port-skew``
+On the layouts of release 1.2.3 (``lane_group_route_37`` with
+``rio_switch_route_36``, commit ``a49fe8b``) ``make flat-port-skew``
 passes in all four sessions, and the shift sessions again give the same
 arrivals and pairs as the functional ones.
 
-.. list-table:: Mean clock arrival at the port registers in ps, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
+.. list-table:: Mean clock arrival at the port registers in ps, ``lane_group_route_37`` with ``rio_switch_route_36`` (commit ``a49fe8b``)
    :header-rows: 1
 
    * - level
@@ -850,31 +850,30 @@ arrivals and pairs as the functional ones.
      - FF mean
    * - top
      - 2952
-     - 612.7
-     - 366.7
+     - 593.8
+     - 357.1
    * - ``u_lg0``, ``u_lg3``
-     - 359
-     - 613.2, 613.1
-     - 378.0, 378.0
+     - 350
+     - 599.6, 599.6
+     - 370.4, 370.3
    * - ``u_lg1``, ``u_lg4``
-     - 631
-     - 624.2, 626.3
-     - 380.7, 381.3
+     - 622
+     - 594.1, 594.6
+     - 372.7, 373.1
    * - ``u_lg2``, ``u_lg5``
-     - 359
-     - 620.9, 621.2
-     - 386.9, 387.1
+     - 350
+     - 605.6, 605.7
+     - 372.3, 372.4
    * - all
-     - 5650
-     - 616.6
-     - 373.9
+     - 5596
+     - 596.1
+     - 364.2
 
-At SS every partition's mean lies within 13.6 ps of the top's, and at FF
-every partition's mean lies 11.3 to 20.4 ps after it. The port registers
-lie within -23.6 and +17.0 ps of their common mean at SS, and within -19.0
-and +18.7 ps at FF.
+At SS every partition's mean lies 0.3 to 11.9 ps after the top's, and at FF
+13.2 to 16.0 ps after it. The port registers lie within -24.5 and +21.0 ps
+of their common mean at SS, and within -16.6 and +14.8 ps at FF.
 
-.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``)
+.. list-table:: Worst pair of each corner against the sign-off bar, ``lane_group_route_37`` with ``rio_switch_route_36`` (commit ``a49fe8b``)
    :header-rows: 1
 
    * - corner
@@ -885,24 +884,24 @@ and +18.7 ps at FF.
      - skew (ps)
      - bar, func and shift (ps)
    * - SS
-     - ``u_lg2/u_egress.xbar_rx_ready``
-     - ``g_station[2].u_station_out.out_word[10]``
-     - 600.8
-     - 626.8
-     - +26.0
+     - ``u_lg5/u_scheduler.xbar_tx_side[0]``
+     - ``g_station[5].u_station_in.out_word[128]``
+     - 617.1
+     - 585.2
+     - -32.0
      - 47.1, 250
    * - FF
-     - ``u_lg2/u_scheduler.xbar_tx_side[1]``
-     - ``g_station[2].u_station_in.skid_word[129]``
-     - 386.3
-     - 355.8
-     - -30.6
+     - ``u_lg4/u_scheduler.xbar_tx_side[0]``
+     - ``g_station[4].u_station_in.out_word[128]``
+     - 379.0
+     - 353.4
+     - -25.6
      - 47.1, 250
 
-Both worst pairs are crossbar pairs of ``u_lg2``. The worst register at SS
-is ``g_station[2].u_station_out.skid_valid``, +23.6 ps from its one
-partner, and at FF the capture register of the worst pair, whose one
-partner puts it at -30.6 ps, 16.5 ps inside the functional bar. No register
+Both worst pairs are crossbar pairs, from the transmit port register of a
+partition to its input station. At each corner the worst register is the
+capture register of the worst pair, whose one partner puts it at -32.0 ps
+at SS, 15.1 ps inside the functional bar, and at -25.6 ps at FF. No register
 is over the bar in any session. The partition's port registers keep release
 1.1's clocking (finding P3), and the bus stations' skid and output words at
 the top load through clock gates (commit ``be66e76``).
@@ -920,11 +919,11 @@ Bad inputs of the port skew check
      - ``tests/cases/port_skew_late_partition.sdc``, read after the top's
        SDC, which sets the top's wire into the clock pin of ``u_lg2`` to
        65 ps
-     - the mean of the port registers of ``u_lg2`` moves from 620.9 to
-       685.5 ps at SS, and 347 of its 359 port registers and 480 top
-       registers facing it are over the bar, worst pair -80.8 ps from
-       ``u_lg2/u_scheduler.xbar_tx_side[1]`` to
-       ``g_station[2].u_station_in.skid_word[129]``.
+     - the mean of the port registers of ``u_lg2`` moves from 605.6 to
+       667.8 ps at SS, and all 350 of its port registers and 492 top
+       registers facing it are over the bar, worst pair -92.1 ps from
+       ``u_lg2/u_scheduler.xbar_tx_data[0]`` to
+       ``g_station[2].u_station_in.out_word[0]``.
        The case passes only when every register over the bar is one of
        ``u_lg2`` or a top register that faces ``u_lg2`` alone, and the worst
        pair has a register in ``u_lg2``
@@ -933,12 +932,11 @@ Bad inputs of the port skew check
      - missing input ``TOP_SPEF``
 
 Both cases were rejected by ``make flat-port-skew-bad-case`` on
-``lane_group_route_35`` with ``rio_switch_route_34`` (commit ``5f696e2``),
-the first as ``u_lg2``
-off its partners and nothing else. The check that fails when no
-port register is found has no case of its own. The check was not run at the
-typical corner, and the clock gates on partition pins were not held to the
-bar.
+``lane_group_route_37`` with ``rio_switch_route_36`` (commit ``a49fe8b``),
+the first as ``u_lg2`` off its partners and nothing else. The check that
+fails when no port register is found has no case of its own. The check was
+not run at the typical corner, and the clock gates on partition pins were
+not held to the bar.
 
 How the rule and the alignment came about
 -----------------------------------------

@@ -10,32 +10,39 @@ spine. We hand over the views of both levels, because the top was built from
 the partition's views and a flat analysis needs the partition's netlist and
 parasitics.
 
-Release 1.2.1
+Release 1.2.3
 -------------
 
-Release 1.2.1 changes what lies inside both levels, not what the chip sees.
-The core's size (532.008 x 397.71 um), its pins, its supply pins and the
-partition's outline (166.32 um square), pins and abstract are those of
-release 1.1. The layouts are ``lane_group_route_35``, built from commit
-0975a99 with ``THREADS=8``, and ``rio_switch_route_34``, whose routing stage
-commit 5f696e2 reran. Unless a bullet says otherwise, the figures below
-from the top or from flat analysis come from ``make signoff-checks
-THREADS=4`` on these layouts.
+Release 1.2.3 changes what lies inside both levels. The core's size
+(532.008 x 397.71 um), its ports and the edge and layer of each, its supply
+pins, the partitions' places and the partition's outline (166.32 um square)
+are those of release 1.1. A lane port stands on the die edge in front of
+its partition's lane pin, and the port of a partition's scan chain on the
+die edge nearest to its scan pin. The pin placer sets those partition pins
+again in every build (*Partition pins*), so the places of these ports along
+their edges must be taken from this release's ``rio_switch.lef``.
+
+The layouts are ``lane_group_route_37`` and ``rio_switch_route_36``, both
+built from a clean checkout of commit a49fe8b and judged by one
+``make signoff THREADS=8 SIGNOFF_ARGS=--record``, which ran sign-off on each
+level and then the project's own checks. The figures below come from that
+run.
 
 - **Clock gates.** Register groups of four bits or more whose enables had
   the time for it load through the RTL's clock gate wrapper (the kit's
   integrated clock gate, test enable on ``scan_en``) in place of their
-  hold multiplexers: 174 gates in the partition, 87 of them new against
-  release 1.1, and 48 at the top, 42 new. In shift mode every gate is open,
-  and ``make lane_group-scan`` and ``make rio_switch-scan`` pass.
-- **Gate enables.** ``make gate-enables GATES_STAGE=6_final`` times every
-  gate's enable on the routed layouts, the top with the partition's functional view of each
-  corner in both modes. The partition's worst is +46.4 ps of setup at SS
-  (``u_egress.u_adapter1.g_carry.u_carry_gate``) and +51.2 ps of hold at
-  FF. The top's worst setup is +70.9 ps at ``u_width_capture.u_capture_gate``,
-  whose enable comes from ``rst_n`` at the pin, and its worst hold +17.6 ps.
-  The top's figures are those of ``rio_switch_route_33``, because
-  ``make gate-enables`` was not run again on ``rio_switch_route_34``.
+  hold multiplexers. The dont-use check counts 210 gates of the wrapper in
+  the partition and 48 at the top. In shift mode every gate is open, and
+  ``make lane_group-scan`` and ``make rio_switch-scan`` pass.
+- **Gate enables.** ``make gate-enables GATES_STAGE=6_final``, run on the
+  same build after the sign-off run with release 1.2.2's synthesized
+  netlists as the references, times every gate's enable on the routed
+  layouts, the top with the partition's functional view of each corner in
+  both modes. No gate is new. The partition's worst is +35.5 ps of setup at
+  SS (``u_adapter_0.g_slot[4].g_word[0].u_gate``) and +48.4 ps of hold at
+  FF (``u_egress.u_rx_gate``). The top's worst setup is +47.9 ps and its
+  worst hold +63.5 ps, both at ``u_width_capture.u_capture_gate``, whose
+  enable comes from ``rst_n`` at the pin.
 - **SRAM clocks.** Each of the seven SRAMs of a partition is clocked through
   a clock gate opened by the macro's own enable. The macro does nothing on
   an edge where its enable is low, so its function is unchanged. Its clock
@@ -44,38 +51,38 @@ THREADS=4`` on these layouts.
 - **Cells.** No cell of the flow's dont-use list stands in either final
   netlist, other than the scan flops of the scan swap and the clock gates
   of the wrapper (``make lane_group-dont-use``, ``rio_switch-dont-use``).
-  Release 1.1's top held 115 HB delay cells, and the top of release 1.2.1
+  Release 1.1's top held 115 HB delay cells, and the top of release 1.2.3
   holds none.
-- **Clock.** ``make insertion-delay`` on the layouts of release 1.2.1: at
-  SS the top's registers have a mean arrival of 621.2 ps and each
-  partition's 612.7 to 623.9 ps over its 9,503 flops, its ``clk`` pin 355.8
-  to 365.1 ps and its mean 256.5 to 258.8 ps behind the pin. At FF the top's mean is 372.1 ps
-  and the partitions' 374.5 to 383.6 ps, with the pin at 214.4 to 223.8 ps.
-  The partitions' registers thus come 8.5 ps before to 2.7 ps after the
-  top's mean at SS and 2.4 to 11.5 ps after it at FF. The tables below are
-  release 1.1's.
-- **Sign-off.** The partition passes sign-off on ``lane_group_route_35``
-  with +18.3 ps of setup and +8.7 ps of hold, 37,461 cells at synthesis.
-  Both margins miss the partition's targets of at least +29.6 and +8.8 ps.
-  The top on ``rio_switch_route_34`` passes every sign-off check but
-  ``mutants`` (83.3% against 85%, a listed miss), with +13.0 ps of setup,
-  below its target of +20.6 ps, and +17.0 ps of hold.
-  Flat timing passes with +7.6 ps of setup and +9.1 ps of hold, which miss
-  the flat targets of at least +17.7 and +9.5 ps (*Flat timing*).
-- **Bridge feedthrough.** The feedthrough measure on ``lane_group_route_35``
-  passes 2,475 of its 2,476 nets and fails on one. The net from
-  ``bridge_outer_in[24]`` to ``bridge_spine_out[24]`` leaves M5 at the
-  lower edge of the macro band (y = 41.04 um), with 0.25 um of M3, 0.31 um
-  of M4 and two vias there.
+- **Clock.** ``make insertion-delay`` on the layouts of release 1.2.3: at
+  SS the top's registers have a mean arrival of 598.2 ps and each
+  partition's 596.1 to 604.9 ps over its 10,716 flops, its ``clk`` pin 318.0
+  to 322.4 ps and its mean 278.1 to 282.5 ps behind the pin. At FF the top's
+  mean is 358.2 ps and the partitions' 366.4 to 370.9 ps, with the pin at
+  192.8 to 197.6 ps. The partitions' registers thus come 2.1 ps before to
+  6.7 ps after the top's mean at SS and 8.2 to 12.7 ps after it at FF. The
+  tables below are release 1.1's.
+- **Sign-off.** The partition passes sign-off on ``lane_group_route_37``
+  with +31.9 ps of setup and +7.7 ps of hold, 42,002 cells at synthesis.
+  The setup meets the partition's target of at least +29.6 ps, and the hold
+  misses its target of at least +8.8 ps. The top on ``rio_switch_route_36``
+  passes every sign-off check, ``mutants`` at 90% against 85%, with
+  +22.7 ps of setup and +14.5 ps of hold, which meet its targets of at
+  least +20.6 and +10.0 ps. Flat timing passes with +15.7 ps of setup and
+  +11.8 ps of hold. The setup misses the flat target of at least +17.7 ps,
+  and the hold meets the flat target of at least +9.5 ps (*Flat timing*).
+- **Bridge feedthrough.** The feedthrough measure on ``lane_group_route_37``
+  passes all 2,466 of its nets. No net leaves M5 over the macro band
+  (y = 41.04 to 125.04 um), none runs north and south on M6, and the longest
+  M6 jog is 0.288 um.
 - **Hand-off.** ``make handoff`` wrote ``MANIFEST`` with 23 files, and the
   fast SPEF of each level has the same SHA-256 sum as the flow's own
   ``6_final.spef``. The slow and typical SPEFs were not compared again.
 - **Power and IR.** See *Supply*. The split of the IR limit between the
-  levels (``make measure-ir-split``) passes, 2.086% on VDD and 2.047% on VSS
+  levels (``make measure-ir-split``) passes, 1.863% on VDD and 1.864% on VSS
   in all against 3%.
 
 The sections below describe release 1.1's layouts where they name a run,
-and what they describe holds for release 1.2.1 unless this section says
+and what they describe holds for release 1.2.3 unless this section says
 otherwise.
 
 Hand-off views
@@ -127,10 +134,11 @@ views read the partition's view of the same corner.
 Each SPEF is likewise extracted in a session of its own corner. The three
 SPEFs of a level carry the same parasitics, because the PDK gives one set of
 extraction rules with a single process model, so wire R and C do not change
-with the corner. The layouts of this release are ``lane_group_route_14`` and
-``rio_switch_route_24``, built from commit 24203a5 with ``THREADS=8`` and
-built again, to the same final DEFs, by the release run of commit d16fcb1
-(run record ``release_1_1``). ``make handoff`` in that run wrote
+with the corner. This was compared on release 1.1's layouts,
+``lane_group_route_14`` and ``rio_switch_route_24``, built from commit
+24203a5 with ``THREADS=8`` and built again, to the same final DEFs, by the
+release run of commit d16fcb1 (run record ``release_1_1``). ``make
+handoff`` in that run wrote
 ``MANIFEST`` with 23 files, and the fast SPEF of each level has the same
 SHA-256 sum as the flow's own ``6_final.spef``. On that run's views,
 ``scripts/spef_corners.py`` compared the slow and typical SPEFs with the
@@ -187,7 +195,12 @@ Partition pins
 
 Every signal pin of the partition is a 24 x 84 nm shape on M5 at one of its
 two horizontal edges. The outer edge faces the die edge, the spine edge the
-spine. The x ranges below are in the partition's own coordinates.
+spine. The floorplan script places the bridge pins and ``clk`` and keeps the
+crossbar pins around the middle of the spine edge. The pin placer puts the
+lane, ``cfg_``, ``rst_n`` and scan pins anywhere on their edges outside the
+bridge band, so their places change from one build to the next. The x
+ranges below are in the partition's own coordinates, from the abstract of
+``lane_group_route_37``.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +212,11 @@ spine. The x ranges below are in the partition's own coordinates.
    * - ``lane_rx_*``
      - 144
      - outer
-     - 6.924 to 101.772
+     - 6.924 to 160.812
    * - ``lane_tx_*``
      - 148
      - outer
-     - 105.996 to 162.732
+     - 42.156 to 113.772
    * - ``bridge_outer_in``, ``bridge_outer_out``
      - 272
      - outer
@@ -219,7 +232,7 @@ spine. The x ranges below are in the partition's own coordinates.
    * - ``cfg_*``
      - 56
      - spine
-     - 4.428 to 102.348
+     - 2.316 to 52.044
    * - ``clk``
      - 1
      - spine
@@ -227,12 +240,12 @@ spine. The x ranges below are in the partition's own coordinates.
    * - ``rst_n``
      - 1
      - spine
-     - 113.196
+     - 38.604
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 17
      - spine
-     - 158.892, 0.780 to 1.068 (bits 7 to 4) and 158.988 to 159.276 (bits 3
-       to 0), 113.292 to 113.964
+     - 4.140, 0.780 to 1.068 (bits 7 to 4) and 165.228 to 165.516 (bits 3
+       to 0), 158.988 to 161.196
    * - ``VDD``, ``VSS``
      - 31 straps each
      - across, on M6
@@ -367,19 +380,19 @@ test. The SRAMs have a typical view only, so these figures are estimates.
      - 1.534%
      - 1.8%
 
-In release 1.2.1, sign-off on ``lane_group_route_35`` gives the partition
-61.086 mW and static drops of 0.84457% on VDD and 0.80143% on VSS. The
-whole core gives 388.3 mW, and the top alone drops 1.241% on VDD and
-1.245% on VSS on ``rio_switch_route_34``. The outline, the pitch and the M7
+In release 1.2.3, sign-off on ``lane_group_route_37`` gives the partition
+62.255 mW and static drops of 0.59771% on VDD and 0.59429% on VSS. The
+whole core gives 395.6 mW, and the top alone drops 1.265% on VDD and
+1.270% on VSS on ``rio_switch_route_36``. The outline, the pitch and the M7
 grid are release 1.1's, so each partition's pin centre keeps its offset
 from the straps (review finding P2).
 
-On ``lane_group_route_35`` the partition's worst point is at
-``clkbuf_3_3__f_clk`` (x 159.57 um, y 54.81 um) on VDD and at
-``clkbuf_0__10317_`` (x 159.624 um, y 55.08 um) on VSS. On
-``rio_switch_route_34``, ``make rio_switch-ir-partitions``, which spreads
+On ``lane_group_route_37`` the partition's worst point is at
+``rebuffer6336`` (x 48.249 um, y 125.55 um) on VDD and at
+``u_egress.g_lane[3].u_gate.u_icg`` (x 159.462 um, y 59.4 um) on VSS. On
+``rio_switch_route_36``, ``make rio_switch-ir-partitions``, which spreads
 each partition's current along its pins where sign-off draws it at their
-middle, gives 0.169% on VDD and 0.356% on VSS for the top.
+middle, gives 0.172% on VDD and 0.363% on VSS for the top.
 
 Clock
 -----
@@ -552,11 +565,12 @@ high. *Scan shift check* gives the check and its results.
      - 7 chains of 828 and one of 825
    * - ``8+8g`` to ``15+8g``
      - ``u_lg<g>``, wired to its ``scan_in[7:0]`` and ``scan_out[7:0]``
-     - 7 chains of 1,188 and one of 1,187
+     - 7 chains of 1,340 and one of 1,336
 
-The lengths are those of ``lane_group_route_35`` and
-``rio_switch_route_34``, as ``make lane_group-scan`` and ``make
-rio_switch-scan`` report them.
+The lengths are those of ``lane_group_route_37`` and
+``rio_switch_route_36``, as ``make lane_group-scan`` and
+``make rio_switch-scan`` report them in the ``make signoff`` run of
+release 1.2.3, where every chain passes a shift of 2,744 bits.
 
 Reset and width capture
 -----------------------

@@ -44,6 +44,12 @@ on this one, at `STAGE_DEPTH` 4 and 12 (run record
 now deliver 97.78 Gb/s against 98.83, since each still-arriving 1x packet
 starts a cycle later.
 
+The core's size, ports, supply pins and partition outline are unchanged,
+but the lane and scan ports stand at other places along their edges than
+in release 1.2.2, because the pin placer sets the partition's lane and scan
+pins in every build: take them from this release's `rio_switch.lef`
+(`doc/integration.rst`).
+
 Both levels were rebuilt and judged by one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit a49fe8b on
 2026-12-24, which laid out `lane_group_route_37` and `rio_switch_route_36`
