@@ -56,8 +56,11 @@ SIGNOFF_ARGS=--record` from a clean checkout of commit a49fe8b on
 from the committed files and took 100 minutes (run record
 `runs/lane_group_route_37.rst`). Both levels gave SIGNOFF PASS, the
 partition with 28 checks and the top with 29, and the run ended with `make
-signoff: 0 of 30 steps failed`: every project check passed, flat timing,
-port budgets, port skew and finding R13's feedthrough check among them.
+signoff: 0 of 30 steps failed`: every project check of that run passed,
+flat timing, port budgets, port skew and finding R13's feedthrough check
+among them. The floorplan check, which runs in CI and not in `make
+signoff`, fails its utilization bound at placement by 0.01 points (listed
+under Open).
 Both layouts come from the flow alone, with each level's ECO stage after
 routing; no ECO script or patch outside the flow exists for them or for
 earlier releases.
@@ -214,6 +217,10 @@ Open:
   starting utilization from the netlist, above the die limit of 27,700 um2,
   so the CI step fails as a listed miss; the layouts keep 166.32 um at 56.3%.
   Partition and top die are unchanged at 27,662 and 211,585 um2.
+- The floorplan check (`make lane_group-check`, a CI step) fails its rule of
+  50% to 62% of the core at placement: 62.01% on release 1.2.3's placed
+  partition, 3.2 um2 of cells over the bound, against 61.97% on release
+  1.2.2. Its other items pass, and the CI step is a listed miss.
 - Partition hold +7.7 ps against release 1.2's target of +8.8 ps, on a scan
   input at FF, and flat setup +15.7 ps against +17.7 ps, on the reset pin's
   path into the top's reset stage. Both moved with the new layout, which
@@ -255,7 +262,7 @@ at both levels, the partition's flow through placement with its flow checks, the
 floorplan and scan check with its bad case, the equivalence proof of the
 placed netlist, the reset runs in four states of both levels and of the
 synthesized partition, the scan shift of the placed partition, the project's
-own checks on their bad cases, and the early sign-off of both levels. The function checks of the two levels run beside the other steps, 4 threads each, and the whole run of 24 steps took 22 minutes on a fresh clone of commit 37888d2 (before the two steps of the adapter sizes were added). A failed step with a row `ci:NAME` in `signoff/pending` is reported as a listed miss, and any other failed step fails CI.
+own checks on their bad cases, and the early sign-off of both levels. The function checks of the two levels run beside the other steps, 4 threads each, and the whole run of 24 steps took 23 minutes on a fresh clone of commit 631a427 with an empty `HOME`, which ended with `ci: 22 passed, 1 listed misses, 1 failed`; the failed step, the floorplan check, has had its pending row since. A failed step with a row `ci:NAME` in `signoff/pending` is reported as a listed miss, and any other failed step fails CI.
 
 | target | what it does |
 |---|---|
