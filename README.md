@@ -19,30 +19,13 @@ routed partition of `lane_group_route_37`.
 ## Releases
 
 Release 1.2.3 is commit a49fe8b, tagged `v1.2.3`. It mends one function
-fault of release 1.2.2, seen at the ports on input that the interface
-allows, and lays both levels out anew from a clean checkout. A cut-through
-packet between 2x ports at the PCS rate could end with `lane_tx_eop` and
-`lane_tx_error` although its source sent it whole, when one of its later
-words waited a cycle for its bank behind a word of the group's other port.
-A later word of a cut-through packet no longer waits where its first two
-did not (*Switch core plan*, Cut-through):
-
-- each ingress bank takes the staged word of the port being sent before
-  other ports' words;
-- at the egress banks, the reads of the port whose started packet is still
-  arriving go first;
-- a 1x or 2x packet that is still arriving starts once its second word is
-  in the prefetch rather than when it is granted, which covers the cycle
-  that its later words can still wait for an egress bank.
-
-The `line_rate` run has a second part for this fault: 60 rounds of
-cut-through packets between the 2x ports of every group, with a word of the
-other port for the same bank beside each of their words. It fails on
-release 1.2.2's RTL (9 of 360 packets end with `lane_tx_error`) and passes
-on this one, at `STAGE_DEPTH` 4 and 12 (run record
-`runs/function_faults_3.rst`). Four 1x ports at full rate into one group
-now deliver 97.78 Gb/s against 98.83, since each still-arriving 1x packet
-starts a cycle later.
+fault of release 1.2.2 and lays both levels out anew from a clean checkout.
+A cut-through packet between 2x ports at the PCS rate now leaves whole,
+because no later word of a cut-through packet waits where its first two
+did not (*Switch core plan*, Cut-through). The `line_rate` run's second
+part covers it (run record `runs/function_faults_3.rst`). Four 1x ports at
+full rate into one group deliver 97.78 Gb/s (98.83 in release 1.2.2),
+because a 1x packet that is still arriving starts a cycle later.
 
 The core's size, ports, supply pins and partition outline are unchanged,
 but the lane and scan ports stand at other places along their edges than
