@@ -706,7 +706,7 @@ partitions.
 Capturing pins that are not on a register are left out. In each partition
 the trace ends 15 times at a clock gate enable (among them the gates of the
 receive path, of the transmit port and of the lanes) and twice at a full
-adder (``FAx1``). These counts are those that the session log gives by cell
+adder (``FAx1``). These counts are those that the timing run's log gives by cell
 type on ``lane_group_route_37``, and the two full adder pins were not traced
 further.
 
